@@ -1,0 +1,365 @@
+Interface
+=========
+
+This note gives what is seen at the ports and registers of ``fdt_top`` and of its
+partition ``fdt_dec``, fully enough to verify from. Times are in core cycles of
+``clk_core`` (888.9 ps) unless a clock is named. Bit 0 is the least significant bit.
+
+Top ports
+---------
+
+=================  ====  =====  =========  ==============================================
+port               dir   width  clock      meaning
+=================  ====  =====  =========  ==============================================
+clk_core           in    1      -          core clock from the chip PLL, 1,125 MHz
+div_sync           in    1      clk_core   divider alignment strobe, honoured only in core reset
+core_rst_n         in    1      async      core family reset, active low
+pclk               in    1      -          APB clock, 100 MHz, asynchronous to clk_core
+presetn            in    1      async      APB reset, active low
+flit<k>_valid      in    1      clk_core   beat valid on flit port k (k = 0 to 3)
+flit<k>_data       in    512    clk_core   beat data, four 128-bit slots
+flit<k>_sb         in    16     clk_core   beat sideband
+rec<j>_valid       out   1      clk_qtr    record word valid on record port j (j = 0, 1)
+rec<j>_data        out   512    clk_qtr    record word, eight 64-bit records
+rec<j>_ready       in    1      clk_qtr    consumer accepts the word
+trig_out           out   2      clk_core   latency trigger per link, a level
+qtr_phase          out   1      clk_core   high in the core cycle that ends on a rising clk_qtr edge
+apb_psel           in    1      pclk       APB3 select
+apb_penable        in    1      pclk       APB3 enable
+apb_pwrite         in    1      pclk       APB3 write
+apb_paddr          in    12     pclk       byte address, bits 1:0 ignored
+apb_pwdata         in    32     pclk       write data
+apb_prdata         out   32     pclk       read data
+apb_pready         out   1      pclk       APB3 ready
+apb_pslverr        out   1      pclk       APB3 error
+test_mode          in    1      static     1 in scan modes, bypasses the dividers
+scan_en            in    1      static     scan shift enable, also the clock gates' test enable
+scan_in            in    23     clk_core   scan chain inputs
+scan_out           out   23     clk_core   scan chain outputs
+=================  ====  =====  =========  ==============================================
+
+Flit port k feeds partition ``u_dec<k>``. Port 0 is link 0 downstream (H2D and M2S),
+port 1 link 0 upstream (D2H and S2M), port 2 link 1 downstream, port 3 link 1 upstream.
+Scan chains 4k to 4k+3 are the four chains of ``u_dec<k>``, chains 16 to 21 are the
+top's core family chains and chain 22 is the top's pclk chain. The scan ports stand in
+the RTL with ``scan_out`` tied low; the chains are stitched in the layout.
+
+Partition ports
+---------------
+
+=================  ====  =====  =========  ==============================================
+port               dir   width  clock      meaning
+=================  ====  =====  =========  ==============================================
+clk_core           in    1      -          core clock
+core_rst_n         in    1      async      core family reset, active low
+div_sync           in    1      clk_core   strobe, already registered once by the top
+flit_valid         in    1      clk_core   beat valid
+flit_data          in    512    clk_core   beat data
+flit_sb            in    16     clk_core   beat sideband
+msg_valid          out   4      clk_half   lane valid
+msg_data           out   512    clk_half   four 128-bit message records
+half_phase         out   1      clk_core   high in the core cycle that ends on a rising clk_half edge
+cfg_enable         in    1      clk_core   accept beats (0: beats are dropped and counted)
+cfg_stat_sel       in    4      clk_core   statistics counter selected onto ``stat_data``
+stat_data          out   32     clk_core   selected counter, two cycles after ``cfg_stat_sel``
+test_mode          in    1      static     bypasses the /2 divider
+scan_en            in    1      static     scan shift enable and clock gate test enable
+scan_in            in    4      clk_core   scan chain inputs
+scan_out           out   4      clk_core   scan chain outputs, tied low in the RTL
+=================  ====  =====  =========  ==============================================
+
+Every partition port is registered at the boundary, and every output comes straight
+from a register. ``msg_*`` are launched by ``clk_half`` registers.
+
+Flit beats
+----------
+
+A beat is accepted in every cycle in which ``flit_valid`` is 1. There is no ready.
+``flit_data[128*s+127:128*s]`` is slot s (s = 0 to 3). The sideband is:
+
+========  ==========  ===================================================
+bits      field       meaning
+========  ==========  ===================================================
+0         first       first beat of a flit
+1         size        0: 68-byte flit (one beat), 1: 256-byte flit (four beats)
+3:2       beat        beat number within a 256-byte flit, 0 for a 68-byte flit
+5:4       protocol    1: CXL.cache/mem, 0, 2 and 3: other (counted, not decoded)
+15:6      reserved    ignored
+========  ==========  ===================================================
+
+Slot 0 of the first beat is the header slot. Every other slot of the flit is a generic
+slot: three in a 68-byte flit, fifteen in a 256-byte flit (beat b, slot s is generic
+slot 4b+s). The header slot is:
+
+==========  ==========  =================================================
+bits        field       meaning
+==========  ==========  =================================================
+59:0        layout      4-bit layout code of generic slot g at bits 4g-1:4g-4 (g = 1 to 15)
+99:60       credit      8-bit credit return for channels 0 to 4, channel c at 60+8c
+127:100     reserved    ignored
+==========  ==========  =================================================
+
+A 68-byte flit uses layout codes 1 to 3 only. A beat that is not the expected one (a
+beat with ``first`` 0 while no 256-byte flit is open, or a 256-byte flit whose beat
+numbers do not count 1, 2, 3) is dropped and counted as a framing error, and the open
+flit is closed. Beats of other protocols are counted and not decoded.
+
+Slot layouts
+------------
+
+A generic slot carries up to four messages of 32, 64 or 96 bits at 32-bit offsets.
+
+====  ===============================  ========
+code  messages (size at offset)        count
+====  ===============================  ========
+0     data slot, no message            0
+1     32@0 32@32 32@64 32@96           4
+2     64@0 64@64                       2
+3     64@0 32@64 32@96                 3
+4     32@0 32@32 64@64                 3
+5     96@0                             1
+6     96@0 32@96                       2
+7     32@0 96@32                       2
+8     32@0 32@32 32@64                 3
+9     32@0 32@32                       2
+10    32@0                             1
+11    64@0                             1
+12    64@0 32@64                       2
+13    reserved: slot discarded         0
+14    reserved: slot discarded         0
+15    reserved: slot discarded         0
+====  ===============================  ========
+
+A slot with a reserved code is discarded and counted as a format error. Every message
+begins with the same fields:
+
+======  ========  ====================================================
+bits    field     meaning
+======  ========  ====================================================
+2:0     channel   0: Req, 1: Rsp, 2: Data header, 3: Mem request or NDR, 4: Mem RwD or DRS, 5 to 7: unknown
+6:3     opcode    message opcode, passed through
+22:7    tag       16-bit tag (CXL.mem Tag; CQID or UQID in bits 11:0 for CXL.cache)
+rest    payload   passed through
+======  ========  ====================================================
+
+The messages of a flit leave the partition in flit order: generic slot order, then
+offset order within a slot.
+
+Message records
+---------------
+
+Each lane of ``msg_data`` carries one 128-bit message record:
+``msg_data[128*l+127:128*l]`` for lane l.
+
+=======  ==========  ==================================================
+bits     field       meaning
+=======  ==========  ==================================================
+95:0     message     the message's bits, zero-extended from 32 or 64 bits
+127:96   timestamp   ingress timestamp of the message's flit
+=======  ==========  ==================================================
+
+The timestamp is a 32-bit count of core cycles, cleared by an honoured ``div_sync`` and
+taken when the first beat of the flit is registered at the input. The four partitions'
+counters therefore read alike in every cycle.
+
+In each half-rate cycle the partition presents up to four records. Lanes 0 and 1 hold
+the two messages compacted in the first of the two core cycles, lanes 2 and 3 those of
+the second, and lanes in ascending order are in flit order. ``msg_valid[l]`` marks a
+lane that holds a record. A lane without a record has ``msg_data`` bits of 0.
+
+Partition order and rate
+------------------------
+
+The partition sends at most two messages per core cycle. Slots that carry messages are
+written to the four lane queues in rotation, so the heads of the four queues are always
+the four oldest queued slots and two messages can be sent in every cycle while any are
+queued. A slot that finds its queue full is dropped and its messages are counted as
+dropped. Each queue holds ``LANE_QUEUE_DEPTH`` slots (4). A burst of up to
+``4 * LANE_QUEUE_DEPTH`` message slots beyond the drain is absorbed without loss.
+
+Pairing at the top
+------------------
+
+Each link pairs its downstream partition's messages with its upstream partition's.
+
+==========  ======================================  ======================================  =========
+class       request                                 completion                              tag bits
+==========  ======================================  ======================================  =========
+0 (mem)     downstream channel 3 or 4 (M2S Req/RwD)  upstream channel 3 or 4 (S2M NDR/DRS)   15:0
+1 (D2H)     upstream channel 0 (D2H Req)            downstream channel 1 (H2D Rsp)          11:0
+2 (snoop)   downstream channel 0 (H2D Req)          upstream channel 1 (D2H Rsp)            11:0
+==========  ======================================  ======================================  =========
+
+Channel 2 (data headers) and channels 5 to 7 are counted and not paired. For classes 1
+and 2, tag bits 15:12 are ignored (treated as 0). The identity of a transaction is its
+class and tag. The tracker holds one entry for each identity it has open.
+
+- A request always writes its entry. If an entry for another identity, or an older
+  request of the same identity, was open there, that request is displaced and counted
+  as unpaired. A request never waits for a completion.
+- A completion whose identity matches the open entry, and whose timestamp is not older
+  than the entry's request timestamp, is paired: it closes the entry and makes a pair
+  record. A completion that finds no open entry, an entry of another identity, or an
+  entry whose request is younger than itself, is counted as unmatched and leaves the
+  entry unchanged.
+- Latency is the completion's timestamp minus the request's, saturated at 65,535.
+- Lookups are taken in flit order within each direction. Between the directions the
+  order is that of arrival at the tracker. A request and a completion of one identity
+  that reach the tracker in the same core cycle are taken with the older timestamp first
+  (the request first when equal).
+- Lookups that meet a busy bank port wait in the conflict buffer. A lookup that finds
+  the buffer full is lost and counted.
+
+Records
+-------
+
+A record is 64 bits. ``rec<j>_data[64*r+63:64*r]`` is record r of a word (r = 0 to 7),
+and record 0 is the oldest.
+
+=======  ===========  ====================================================
+bits     field        pair record (type 0)
+=======  ===========  ====================================================
+1:0      type         0 pair, 1 time, 2 unused, 3 fill
+3:2      class        pairing class
+4        direction    direction of the completion, 0 downstream, 1 upstream
+8:5      opcode       opcode of the request
+24:9     tag          tag of the transaction
+40:25    latency      core cycles, saturated at 65,535
+63:41    time         bits 22:0 of the completion's timestamp
+=======  ===========  ====================================================
+
+A time record (type 1) holds the full 32-bit timestamp in bits 63:32 and zeros
+elsewhere. A fill record (type 3) is all zeros except its type. The reader keeps bits
+31:23 of the last time record and takes them as the upper bits of every later pair
+record. Before it stores a pair record whose timestamp bits 31:23 differ from those of
+the last time record written, the packer writes a time record. If either does not fit,
+both are dropped and counted. After any drop the next stored pair record is preceded by
+a time record.
+
+Each link buffers 32 records ahead of its packer, which absorbs 16 core cycles of four
+pairings per cycle against a drain of two. A record that finds this buffer full is
+dropped and counted. The packer writes a word when it holds eight records, or when it
+holds at least one and no record has arrived for 16 core cycles (the word is then padded
+with fill records). The capture FIFO holds 256 words. A word that finds it full is
+dropped, and its pair records are counted as dropped.
+
+Record port
+-----------
+
+``rec<j>_valid`` and ``rec<j>_data`` change only on rising edges of ``clk_qtr``. A word
+is transferred at a rising edge of ``clk_qtr`` at which ``rec<j>_valid`` and
+``rec<j>_ready`` are both 1. With ready held at 1 the port delivers one word in every
+clk_qtr cycle while the FIFO has words. Words leave in the order they were written, and
+none is repeated or lost by a change of ready.
+
+Latency trigger
+---------------
+
+Each link compares the latency of every pair record with ``TRIG_THRESH<j>``. When
+``CTRL.trig_enable[j]`` is 1, ``trig_out[j]`` is 0 and a latency is at least the
+threshold, ``trig_out[j]`` rises, and ``EVENT_TIME<j>`` and ``EVENT_COUNT<j>`` take the
+pair's completion timestamp and the link's pair count (the number of pairs before this
+one). ``trig_out[j]`` stays 1 until software writes 1 to ``TRIG_CLEAR`` bit j. From
+the cycle in which a beat is registered at the flit port's input register to the cycle
+in which ``trig_out`` rises, without contention, at most 20 core cycles pass.
+
+Registers
+---------
+
+The register block is an APB3 slave on ``pclk``. Every access takes at least one wait
+state. Addresses 0x000 to 0x00C are held on the pclk side. All others belong to the
+core family and are read through a request and acknowledge handshake. While the core
+family is in reset, an access to an address from 0x010 up completes at once with
+``apb_pslverr`` 1 and read data 0. An access to an address that is not listed completes
+with ``apb_pslverr`` 1. Counters are 32 bits and wrap.
+
+=======  ===============  ======  ===========================================================
+addr     name             access  contents
+=======  ===============  ======  ===========================================================
+0x000    ID               RO      0x0FD7_0100
+0x004    CTRL             RW      3:0 dec_enable per partition, 5:4 trig_enable per link (reset 0x0F)
+0x008    TRIG_THRESH0     RW      15:0 latency threshold of link 0 (reset 0xFFFF)
+0x00C    TRIG_THRESH1     RW      15:0 latency threshold of link 1 (reset 0xFFFF)
+0x010    TRIG_CLEAR       WO      1:0 write 1 to clear ``trig_out[j]``, reads 0
+0x014    STATUS           RO      1:0 trig_out, 2 half-phase mismatch (sticky, cleared by core reset)
+0x020    EVENT_TIME0      RO      timestamp saved by the trigger of link 0
+0x024    EVENT_COUNT0     RO      pair count saved by the trigger of link 0
+0x028    EVENT_TIME1      RO      timestamp saved by the trigger of link 1
+0x02C    EVENT_COUNT1     RO      pair count saved by the trigger of link 1
+0x040    PAIRS<j>         RO      pair records made (0x040 link 0, 0x044 link 1)
+0x048    UNMATCHED<j>     RO      completions counted as unmatched (0x048, 0x04C)
+0x050    DISPLACED<j>     RO      requests displaced and counted as unpaired (0x050, 0x054)
+0x058    LOST<j>          RO      lookups lost on a full conflict buffer (0x058, 0x05C)
+0x060    REC_DROP<j>      RO      pair records dropped before the record port (0x060, 0x064)
+0x068    UNPAIRED<j>      RO      channel 2 and 5 to 7 messages seen (0x068, 0x06C)
+0x100    DEC<k>_STAT<n>   RO      partition k counter n at 0x100 + 0x40*k + 4*n, n as below
+=======  ===============  ======  ===========================================================
+
+Partition counters, selected by ``cfg_stat_sel``:
+
+===  =====================================================
+n    counter
+===  =====================================================
+0    flits accepted (first beats)
+1    beats accepted
+2    messages sent to the top
+3    slots dropped on a full lane queue
+4    messages dropped on a full lane queue
+5    slots discarded for a reserved layout code
+6    beats dropped for framing errors or ``cfg_enable`` 0
+7    beats of other protocols
+8    channel 0 credit balance (returned minus sent, 16 bits signed, sign-extended)
+9    channel 1 credit balance
+10   channel 2 credit balance
+11   channel 3 credit balance
+12   channel 4 credit balance
+13   to 15 read 0
+===  =====================================================
+
+A message is counted as sent on its channel when it is compacted, and credits are
+counted as returned when the header slot is decoded.
+
+Configuration crossing
+----------------------
+
+Writes to CTRL and TRIG_THRESH<j> take effect in the core family within 8 core cycles
+and 3 pclk cycles after the APB access ends. When either reset domain leaves reset the
+whole held configuration is sent across once more, so the core family always runs with
+the values that APB reads back. A write to TRIG_CLEAR is sent as a command and acts
+once. Accesses to the same register in back-to-back APB cycles are all applied in order.
+
+Resets
+------
+
+========  ===============================================================================
+domain    while in reset
+========  ===============================================================================
+core      flit beats are dropped and not counted, ``msg_valid`` and ``rec<j>_valid`` are 0,
+          ``trig_out`` is 0, every counter restarts from 0, the tracker's entries are closed,
+          the FIFOs are empty, and core-family APB accesses end with ``apb_pslverr``
+APB       ``apb_pready`` is 0 and no access is taken; the core family keeps running with
+          its last configuration, which is sent again at release
+========  ===============================================================================
+
+The first beat in the first cycle after ``core_rst_n`` has risen and been synchronized
+(two core cycles) is captured. An APB access that starts in the first pclk cycle after
+``presetn`` has been synchronized is taken.
+
+Order and collisions
+--------------------
+
+================================================  =================================================
+case                                              outcome
+================================================  =================================================
+two lookups to one bank port in one core cycle    the older goes first, the other waits in the conflict buffer
+request and completion of one identity in flight  the completion sees every request that reached the tracker before it
+request reuses an identity one cycle after its    the request is not counted as displaced, and the entry
+completion                                        stays open for the new request
+completion older than the open request            counted as unmatched, entry unchanged (a stale completion)
+trigger condition while ``trig_out`` is 1         ignored, event registers unchanged
+TRIG_CLEAR and a new trigger in one cycle         the clear acts first and the trigger fires
+record buffer full                                record dropped and counted, the tracker does not wait
+capture FIFO full                                 word dropped and its pair records counted
+``div_sync`` outside core reset                   ignored
+statistics read while the counter moves           the value of one cycle, no torn read
+================================================  =================================================

@@ -1,0 +1,170 @@
+Leven-FDT block plan
+====================
+
+Leven-FDT is the CXL.cache/mem flit decoder and transaction pairer of a protocol
+analyzer. It taps two x8 links, link 0 on the host side of a switch and link 1 on the
+device side. Four copies of the hardened partition ``fdt_dec`` decode one link
+direction each, and the top ``fdt_top`` pairs requests with completions per link,
+packs paired records into a capture FIFO and drains it to the trace memory controller.
+The kit is ASAP7 and the flow is OpenROAD-flow-scripts with our own hook scripts.
+Ports, formats and registers are given in the interface note.
+
+Levels and names
+----------------
+
+=======================  ==========================================================
+item                     name
+=======================  ==========================================================
+levels                   ``fdt_dec`` (partition), ``fdt_top`` (top)
+partition instances      ``u_dec0`` link 0 down, ``u_dec1`` link 0 up, ``u_dec2`` link 1 down, ``u_dec3`` link 1 up
+link units               ``u_link0``, ``u_link1`` (module ``fdt_link``, not hardened)
+register block           ``u_regs`` (module ``fdt_regs``)
+clocks                   ``clk_core``, ``clk_half``, ``clk_qtr``, ``pclk``
+modes                    ``func``, ``shift``
+sizing parameter         ``LANE_QUEUE_DEPTH`` in ``fdt_dec``
+=======================  ==========================================================
+
+Clocking
+--------
+
+=========  ==========================================  =========  ==========  ==================
+clock      source                                      frequency  period      setup uncertainty
+=========  ==========================================  =========  ==========  ==================
+clk_core   port ``clk_core``                           1,125 MHz  888.9 ps    26.7 ps
+clk_half   /2 divider in each partition and at the top  562.5 MHz  1,777.8 ps  53.3 ps
+clk_qtr    /4 divider at the top                       281.25 MHz 3,555.6 ps  106.7 ps
+pclk       port ``pclk``, asynchronous                 100 MHz    10 ns       300 ps
+=========  ==========================================  =========  ==========  ==================
+
+Hold uncertainty is 8 ps on every clock. There are six dividers, four /2 in the
+partitions and one /2 and one /4 at the top. Each is a register on clk_core followed by
+a clock mux (``fdt_clk_mux``) that selects clk_core when ``test_mode`` is 1. The
+generated clock is defined on the mux output.
+
+The strobe ``div_sync`` aligns the dividers. The top registers the pin once and sends
+the registered strobe to each partition, and each level registers it once more before
+its dividers, so every divider sees it after exactly two registers. A level honours the
+strobe only while its own synchronized core reset is asserted. In a cycle with an
+honoured strobe ``s``:
+
+- the /2 register ``half`` is loaded with 0, otherwise it toggles;
+- the /4 count ``count`` is loaded with 0, otherwise it counts up by one;
+- the /4 register ``qtr`` is loaded with 0, otherwise with the inverse of ``count[1]``;
+- ``half_phase`` is loaded with 1, otherwise it toggles;
+- ``qtr_phase`` is loaded with ``s`` or ``count == 3``.
+
+clk_half and clk_qtr then rise together on the second core edge after the strobe and
+every fourth edge after that, and clk_half rises on every second edge. The strobe
+registers and the divider registers have no reset, so the dividers run through reset.
+The chip must pulse the strobe for at least one cycle, at least four core cycles before
+it releases ``core_rst_n``. A strobe outside reset is ignored, because realigning in
+traffic would shorten a divided clock period and clear the timestamps under open
+transactions. The honoured strobe also clears the timestamp counters.
+
+Resets
+------
+
+``core_rst_n`` resets the core family (clk_core, clk_half and clk_qtr) and ``presetn``
+the APB domain. Both are asynchronous. Each level has its own reset synchronizer per
+domain (``fdt_reset_sync``, asynchronous assertion, release after two clk_core edges),
+and every other register has a synchronous reset or none. Registers on clk_half and
+clk_qtr take the clk_core synchronizer's output, which changes on a core edge and is
+stable for a whole divided period around their edges. A reset of one domain alone:
+
+- core reset alone: the partitions drop beats, the tracker closes every entry, the
+  FIFOs empty, counters clear and ``trig_out`` falls. The register block keeps its
+  values and sends the whole configuration again after release.
+- APB reset alone: the register block returns to its reset values, the core family
+  keeps running with its last configuration until the reset configuration arrives after
+  release. A status handshake in flight is abandoned and the core side returns to idle.
+
+Partition ``fdt_dec``
+---------------------
+
+=====  =====  ================================================================
+stage  clock  work
+=====  =====  ================================================================
+P0     core   input registers; framing; timestamp of the first beat
+P1     core   header decode; layout codes of the four slots registered in copies
+P2     core   per-slot message count and channel of each message position
+P3     core   credit counters; message slots written to the lane queues in rotation
+P4     core   extractor: the two oldest head slots unpacked into up to eight records
+P5     core   compactor: the two oldest messages selected, head slots popped
+P6     half   output register, two core cycles per half-rate cycle
+=====  =====  ================================================================
+
+Slots that carry messages are written to the four lane queues in rotation, not by slot
+position. A slot with one message followed by a slot with three therefore never waits
+behind its own lane, and the four heads are always the four oldest slots. Since every
+queued slot carries at least one message and two messages leave per cycle, only the two
+oldest heads can supply a cycle's messages, so the extractor unpacks those two. Each
+head keeps a count of the messages already sent, and the compactor pops a head once all
+of its messages are sent.
+
+Top ``fdt_top`` and the tag tracker
+-----------------------------------
+
+Each link unit receives eight records per half-rate cycle on clk_half registers above
+its partitions. In the first core cycle of a half-rate cycle the tracker takes lanes 0
+and 1 of both partitions, and in the second lanes 2 and 3. Each message is classed as a
+request, a completion or other (interface note, pairing table), and its location is
+hashed from class and tag:
+
+``loc[9:0] = tag[9:0] ^ {2'b00, tag[15:10], class[1:0]}``, bank ``loc[2:0]``, index
+``loc[9:3]``.
+
+Every bank is a ``fakeregfile_128x64`` with one write port (requests) and one read port
+(completions), both on clk_core. An entry holds class (2 bits), tag (16), request opcode
+(4), request timestamp (32) and record index (10, the link's request count). Valid bits
+are held in registers. The pipeline is:
+
+=====  ===============================================================================
+stage  work
+=====  ===============================================================================
+T0     issue: per bank one request and one completion, from the conflict buffer first, then the new group
+T1     falling-edge registers at the macro pins; the SRAM samples at the end of the cycle
+T2     compare class, tag and timestamp order; latency; valid bit cleared on a pair
+T3     latency against the threshold; pair record to the record buffer
+T4     ``trig_out`` register
+=====  ===============================================================================
+
+A request writes at the end of T1 and a completion reads at the end of T1, so a
+completion reads every request issued in an earlier cycle. The valid bit of a request
+is set at the end of T0, and that of a completion is cleared at the end of T2. To keep
+each location's operations in order we state one interlock and no forward: a lookup
+issues only if no completion to its location is in T1 or T2, no older candidate for its
+location is still waiting, and its bank port is free. The older of two candidates for
+one location issues first. Within the new group, candidates are ordered by timestamp,
+older first, and the request first when equal. A lookup that does not issue waits in the
+conflict buffer (16 entries, oldest first, shared by the link's banks). A new lookup
+that finds the buffer full is lost and counted.
+
+A request that finds the valid bit set displaces the open request, which is counted as
+unpaired. A completion pairs only if the entry is valid, its class and tag are equal,
+and its timestamp is not older than the entry's request timestamp. A completion older
+than its request is one that was overtaken by the reuse of its tag between the two
+directions' queues. It is counted as unmatched and leaves the entry to the new request.
+
+Record path
+-----------
+
+Pair records go from T3 into a 32-record buffer per link, then to the packer, which
+fills 512-bit words of eight records and inserts time records as the interface note
+states. The capture FIFO is two ``fakeram7_256x256`` side by side on clk_half, written
+in one half-rate cycle and read in the next, the slots following the /4 count. Read
+words pass to a prefetch register and the ``rec<j>`` output register on clk_qtr.
+``rec<j>_ready`` enables the output register directly.
+
+Register block
+--------------
+
+The APB3 slave holds CTRL and the thresholds on pclk. The configuration crosses to the
+core family as held data qualified by a toggle through a two-stage synchronizer. Each
+release of either reset sends the whole configuration again. TRIG_CLEAR crosses as a
+toggle command. Status reads cross by a request toggle and an acknowledge toggle, each
+through a two-stage synchronizer, with the address and the read data held.
+
+Sizes and margins
+-----------------
+
+To be completed from the first synthesis and placement.
