@@ -1,0 +1,143 @@
+// Flit port input registers, beat framing and the ingress timestamp.
+module fdt_dec_ingress (
+  input  logic         clk_core,
+  input  logic         core_reset,
+  input  logic         strobe_honoured,
+  input  logic         scan_en,
+  input  logic         flit_valid,
+  input  logic [511:0] flit_data,
+  input  logic [5:0]   flit_sb,
+  input  logic         cfg_enable,
+  output logic         beat_valid,
+  output logic         beat_first,
+  output logic [1:0]   beat_number,
+  output logic         beat_other_first,
+  output logic [511:0] beat_data,
+  output logic [31:0]  beat_stamp,
+  output logic         event_flit,
+  output logic         event_beat,
+  output logic         event_framing,
+  output logic         event_other
+);
+
+  localparam logic [1:0] PROTOCOL_CXL = 2'd1;
+
+  logic         in_valid;
+  logic [511:0] in_data;
+  logic         in_first;
+  logic         in_size;         // 1: 256-byte flit
+  logic [1:0]   in_beat;
+  logic [1:0]   in_protocol;
+  logic         enable_q;
+  logic [31:0]  timestamp;
+  logic         flit_open;
+  logic [1:0]   next_beat;
+  logic [31:0]  flit_stamp;
+  logic         first_expected;
+  logic         next_expected;
+  logic         framed;
+  logic         is_cxl;
+  logic         accept;
+  logic         accept_first;
+  logic         stamp_clk;
+  logic         beat_clk;
+
+  // INPUT REGISTERS
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= flit_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    in_data     <= flit_data;
+    in_first    <= flit_sb[0];
+    in_size     <= flit_sb[1];
+    in_beat     <= flit_sb[3:2];
+    in_protocol <= flit_sb[5:4];
+    enable_q    <= cfg_enable;
+  end
+
+  // TIMESTAMP
+  // No reset: the counter is aligned across levels by the honoured strobe alone.
+  always_ff @(posedge clk_core) begin
+    if (strobe_honoured) begin
+      timestamp <= '0;
+    end else begin
+      timestamp <= timestamp + 32'd1;
+    end
+  end
+
+  // FRAMING
+  assign first_expected = in_first & ~flit_open & (in_beat == 2'd0);
+  assign next_expected  = ~in_first & flit_open & (in_beat == next_beat);
+  assign framed         = enable_q & (first_expected | next_expected);
+  assign is_cxl         = (in_protocol == PROTOCOL_CXL);
+  assign accept         = in_valid & framed & is_cxl;
+  assign accept_first   = in_valid & framed & in_first;
+
+  // A beat dropped for framing or while disabled closes the open flit.
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      flit_open <= 1'b0;
+      next_beat <= 2'd0;
+    end else if (in_valid) begin
+      if (!framed) begin
+        flit_open <= 1'b0;
+      end else if (in_first) begin
+        flit_open <= in_size;
+        next_beat <= 2'd1;
+      end else begin
+        flit_open <= (next_beat != 2'd3);
+        next_beat <= next_beat + 2'd1;
+      end
+    end
+  end
+
+  fdt_clk_gate u_stamp_gate (
+    .clk         (clk_core),
+    .enable      (accept_first),
+    .test_enable (scan_en),
+    .gclk        (stamp_clk)
+  );
+
+  always_ff @(posedge stamp_clk) begin
+    flit_stamp <= timestamp;
+  end
+
+  // BEAT TO HEADER DECODE
+  fdt_clk_gate u_beat_gate (
+    .clk         (clk_core),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_first  <= in_first;
+    beat_number <= in_beat;
+    beat_data   <= in_data;
+    beat_stamp  <= in_first ? timestamp : flit_stamp;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      beat_valid       <= 1'b0;
+      beat_other_first <= 1'b0;
+      event_flit       <= 1'b0;
+      event_beat       <= 1'b0;
+      event_framing    <= 1'b0;
+      event_other      <= 1'b0;
+    end else begin
+      beat_valid       <= accept;
+      beat_other_first <= accept_first & ~is_cxl;
+      event_flit       <= accept & in_first;
+      event_beat       <= accept;
+      event_framing    <= in_valid & ~framed;
+      event_other      <= in_valid & framed & ~is_cxl;
+    end
+  end
+
+endmodule
