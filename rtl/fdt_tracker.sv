@@ -1,0 +1,225 @@
+// Tag tracker of one link: issue, bank lookups, compare and pair records.
+module fdt_tracker (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+  input  logic             half_state,
+
+  // Receive registers
+  input  logic [3:0]       down_valid,
+  input  logic [3:0][22:0] down_head,
+  input  logic [3:0][31:0] down_stamp,
+  input  logic [3:0]       up_valid,
+  input  logic [3:0][22:0] up_head,
+  input  logic [3:0][31:0] up_stamp,
+
+  // Pair records, registered at the end of T3
+  output logic [3:0]       in_valid,
+  output logic [255:0]     in_record,
+  output logic [35:0]      in_time_high,
+
+  // Events of this cycle for the link counters
+  output logic [2:0]       other_step,
+  output logic [2:0]       lost_step,
+  output logic [3:0]       displaced_step,
+  output logic [2:0]       unmatched_step
+);
+
+  // GROUP STAGE
+  logic [3:0]       next_lookup;
+  logic [3:0][9:0]  next_loc;
+  logic [3:0]       lookup;
+  logic [3:0]       completion;
+  logic [3:0][1:0]  cls;
+  logic [3:0][15:0] tag;
+  logic [3:0][3:0]  opcode;
+  logic [3:0][31:0] stamp;
+  logic [3:0][9:0]  loc;
+  logic [3:0][9:0]  request_index;
+  logic [5:0]       order;
+  logic [5:0]       same_loc;
+  logic [5:0]       same_port;
+
+  fdt_tracker_group u_group (
+    .clk           (clk),
+    .reset         (reset),
+    .half_state    (half_state),
+    .down_valid    (down_valid),
+    .down_head     (down_head),
+    .down_stamp    (down_stamp),
+    .up_valid      (up_valid),
+    .up_head       (up_head),
+    .up_stamp      (up_stamp),
+    .next_lookup   (next_lookup),
+    .next_loc      (next_loc),
+    .lookup        (lookup),
+    .completion    (completion),
+    .cls           (cls),
+    .tag           (tag),
+    .opcode        (opcode),
+    .stamp         (stamp),
+    .loc           (loc),
+    .request_index (request_index),
+    .order         (order),
+    .same_loc      (same_loc),
+    .same_port     (same_port),
+    .other_count   (other_step)
+  );
+
+  // ISSUE
+  logic [7:0]       bank_wen;
+  logic [7:0][6:0]  bank_waddr;
+  logic [7:0][63:0] bank_wdata;
+  logic [7:0]       bank_ren;
+  logic [7:0][6:0]  bank_raddr;
+  logic [7:0][63:0] bank_rdata;
+  logic [7:0]       write_valid;
+  logic [7:0][6:0]  write_index;
+  logic [3:0]       read_valid;
+  logic [3:0]       read_high;
+  logic [3:0][6:0]  read_index;
+  logic [3:0][1:0]  read_cls;
+  logic [3:0][15:0] read_tag;
+  logic [3:0][31:0] read_stamp;
+  logic [3:0]       read_direction;
+  logic [3:0][9:0]  read_sequence;
+
+  fdt_tracker_issue u_issue (
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .next_lookup    (next_lookup),
+    .next_loc       (next_loc),
+    .lookup         (lookup),
+    .completion     (completion),
+    .cls            (cls),
+    .tag            (tag),
+    .opcode         (opcode),
+    .stamp          (stamp),
+    .loc            (loc),
+    .request_index  (request_index),
+    .order          (order),
+    .same_loc       (same_loc),
+    .same_port      (same_port),
+    .bank_wen       (bank_wen),
+    .bank_waddr     (bank_waddr),
+    .bank_wdata     (bank_wdata),
+    .bank_ren       (bank_ren),
+    .bank_raddr     (bank_raddr),
+    .write_valid    (write_valid),
+    .write_index    (write_index),
+    .read_valid     (read_valid),
+    .read_high      (read_high),
+    .read_index     (read_index),
+    .read_cls       (read_cls),
+    .read_tag       (read_tag),
+    .read_stamp     (read_stamp),
+    .read_direction (read_direction),
+    .read_sequence  (read_sequence),
+    .lost_count     (lost_step)
+  );
+
+  // BANKS
+  for (genvar b = 0; b < 8; b++) begin : gen_bank
+    fdt_sram_rf128x64 u_bank (
+      .clk   (clk),
+      .wen   (bank_wen[b]),
+      .waddr (bank_waddr[b]),
+      .wdata (bank_wdata[b]),
+      .ren   (bank_ren[b]),
+      .raddr (bank_raddr[b]),
+      .rdata (bank_rdata[b])
+    );
+  end
+
+  // VALID BITS
+  logic [7:0]      write_found;
+  logic [3:0]      read_found;
+  logic [3:0]      pair;
+  logic [3:0]      unmatched;
+  logic [3:0]      pair_high;
+  logic [3:0][6:0] pair_index;
+
+  fdt_tracker_valid u_valid (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .write_valid (write_valid),
+    .write_index (write_index),
+    .write_found (write_found),
+    .read_high   (read_high),
+    .read_index  (read_index),
+    .read_found  (read_found),
+    .clear_valid (pair),
+    .clear_high  (pair_high),
+    .clear_index (pair_index)
+  );
+
+  // A request that finds its location open displaces the request held there.
+  logic [3:0] displaced_count;
+
+  always_comb begin
+    displaced_count = 4'd0;
+    for (int b = 0; b < 8; b++) begin
+      displaced_count = displaced_count + {3'b000, write_valid[b] & write_found[b]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      displaced_step <= 4'd0;
+    end else begin
+      displaced_step <= displaced_count;
+    end
+  end
+
+  // COMPARE
+  logic [3:0][63:0] record;
+  logic [3:0][8:0]  time_high;
+
+  for (genvar r = 0; r < 4; r++) begin : gen_compare
+    fdt_tracker_compare u_compare (
+      .clk        (clk),
+      .reset      (reset),
+      .scan_en    (scan_en),
+      .lookup     (read_valid[r]),
+      .high       (read_high[r]),
+      .index      (read_index[r]),
+      .entry_low  (bank_rdata[r]),
+      .entry_high (bank_rdata[r+4]),
+      .found      (read_found[r]),
+      .cls        (read_cls[r]),
+      .tag        (read_tag[r]),
+      .stamp      (read_stamp[r]),
+      .direction  (read_direction[r]),
+      .pair       (pair[r]),
+      .unmatched  (unmatched[r]),
+      .pair_high  (pair_high[r]),
+      .pair_index (pair_index[r]),
+      .record     (record[r]),
+      .time_high  (time_high[r])
+    );
+  end
+
+  always_comb begin
+    unmatched_step = 3'd0;
+    for (int r = 0; r < 4; r++) begin
+      unmatched_step = unmatched_step + {2'b00, unmatched[r]};
+    end
+  end
+
+  // RECORDS
+  fdt_tracker_record u_record (
+    .clk           (clk),
+    .reset         (reset),
+    .scan_en       (scan_en),
+    .read_sequence (read_sequence),
+    .pair          (pair),
+    .record        (record),
+    .time_high     (time_high),
+    .in_valid      (in_valid),
+    .in_record     (in_record),
+    .in_time_high  (in_time_high)
+  );
+
+endmodule

@@ -1,0 +1,177 @@
+// Group stage of the tracker: four messages of one core cycle, classed, hashed and ordered.
+module fdt_tracker_group (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             half_state,        // 1 in the first core cycle of a half-rate cycle
+  input  logic [3:0]       down_valid,
+  input  logic [3:0][22:0] down_head,         // channel, opcode and tag of each lane
+  input  logic [3:0][31:0] down_stamp,
+  input  logic [3:0]       up_valid,
+  input  logic [3:0][22:0] up_head,
+  input  logic [3:0][31:0] up_stamp,
+
+  // This cycle's lookups, for the conflict buffer's compare ahead of issue
+  output logic [3:0]       next_lookup,
+  output logic [3:0][9:0]  next_loc,
+
+  // Registered group, member n: 0 and 1 downstream, 2 and 3 upstream, lanes in flit order
+  output logic [3:0]       lookup,
+  output logic [3:0]       completion,
+  output logic [3:0][1:0]  cls,
+  output logic [3:0][15:0] tag,
+  output logic [3:0][3:0]  opcode,
+  output logic [3:0][31:0] stamp,
+  output logic [3:0][9:0]  loc,
+  output logic [3:0][9:0]  request_index,
+  output logic [5:0]       order,            // pair (i,j), i < j: member i is taken first
+  output logic [5:0]       same_loc,
+  output logic [5:0]       same_port,
+  output logic [2:0]       other_count
+);
+
+  // LANE SELECT
+  // Lanes 0 and 1 are taken in the first core cycle of a half-rate cycle, lanes 2 and 3 in the second.
+  logic [3:0]       valid_in;
+  logic [3:0][22:0] head_in;
+  logic [3:0][31:0] stamp_in;
+
+  always_comb begin
+    if (half_state) begin
+      valid_in = {up_valid[1], up_valid[0], down_valid[1], down_valid[0]};
+      head_in  = {up_head[1], up_head[0], down_head[1], down_head[0]};
+      stamp_in = {up_stamp[1], up_stamp[0], down_stamp[1], down_stamp[0]};
+    end else begin
+      valid_in = {up_valid[3], up_valid[2], down_valid[3], down_valid[2]};
+      head_in  = {up_head[3], up_head[2], down_head[3], down_head[2]};
+      stamp_in = {up_stamp[3], up_stamp[2], down_stamp[3], down_stamp[2]};
+    end
+  end
+
+  // CLASS AND LOCATION
+  logic [3:0]       is_request;
+  logic [3:0]       is_completion;
+  logic [3:0]       is_lookup;
+  logic [3:0][1:0]  cls_in;
+  logic [3:0][15:0] tag_in;
+  logic [3:0][9:0]  loc_in;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      logic [2:0] channel;
+      logic       memory;
+      logic       upstream;
+      channel  = head_in[n][2:0];
+      memory   = (channel == 3'd3) || (channel == 3'd4);
+      upstream = n >= 2;
+
+      is_request[n]    = valid_in[n] & (upstream ? (channel == 3'd0) : (memory || channel == 3'd0));
+      is_completion[n] = valid_in[n] & (upstream ? (memory || channel == 3'd1) : (channel == 3'd1));
+      is_lookup[n]     = is_request[n] | is_completion[n];
+
+      if (memory) begin
+        cls_in[n] = 2'd0;
+      end else if ((channel == 3'd0) ^ upstream) begin
+        cls_in[n] = 2'd2;
+      end else begin
+        cls_in[n] = 2'd1;
+      end
+
+      // CXL.cache tags are 12 bits
+      tag_in[n] = head_in[n][22:7];
+      if (!memory) begin
+        tag_in[n][15:12] = 4'h0;
+      end
+
+      loc_in[n] = tag_in[n][9:0] ^ {2'b00, tag_in[n][15:10], cls_in[n]};
+    end
+  end
+
+  assign next_lookup = is_lookup;
+  assign next_loc    = loc_in;
+
+  // ORDER WITHIN THE GROUP
+  // Older timestamp first, then the request, then downstream before upstream and lane order.
+  // Timestamps wrap, so they are compared by the sign of their difference.
+  logic [5:0] order_in;
+  logic [5:0] same_loc_in;
+  logic [5:0] same_port_in;
+
+  always_comb begin
+    int p;
+    p = 0;
+    for (int i = 0; i < 3; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        logic        older;
+        logic        equal;
+        logic        same_bank;
+        older           = signed'(stamp_in[i] - stamp_in[j]) < 0;
+        equal           = stamp_in[i] == stamp_in[j];
+        order_in[p]     = older | (equal & (is_request[i] | ~is_request[j]));
+        same_loc_in[p]  = loc_in[i] == loc_in[j];
+        same_bank       = is_completion[i] ? (loc_in[i][1:0] == loc_in[j][1:0]) : (loc_in[i][2:0] == loc_in[j][2:0]);
+        same_port_in[p] = (is_completion[i] == is_completion[j]) & same_bank;
+        p = p + 1;
+      end
+    end
+  end
+
+  // REQUEST INDEX
+  logic [9:0]      request_count;
+  logic [3:0][9:0] index_in;
+  logic [2:0]      request_total;
+
+  always_comb begin
+    logic [2:0] ahead;
+    ahead = 3'd0;
+    for (int n = 0; n < 4; n++) begin
+      index_in[n] = request_count + {7'd0, ahead};
+      ahead       = ahead + {2'b00, is_request[n]};
+    end
+    request_total = ahead;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_count <= 10'd0;
+    end else begin
+      request_count <= request_count + {7'd0, request_total};
+    end
+  end
+
+  // OTHER MESSAGES
+  logic [2:0] other_in;
+
+  always_comb begin
+    other_in = 3'd0;
+    for (int n = 0; n < 4; n++) begin
+      other_in = other_in + {2'b00, valid_in[n] & ~is_lookup[n]};
+    end
+  end
+
+  // GROUP REGISTER
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup      <= 4'b0000;
+      other_count <= 3'd0;
+    end else begin
+      lookup      <= is_lookup;
+      other_count <= other_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    completion    <= is_completion;
+    cls           <= cls_in;
+    tag           <= tag_in;
+    stamp         <= stamp_in;
+    loc           <= loc_in;
+    request_index <= index_in;
+    order         <= order_in;
+    same_loc      <= same_loc_in;
+    same_port     <= same_port_in;
+    for (int n = 0; n < 4; n++) begin
+      opcode[n] <= head_in[n][6:3];
+    end
+  end
+
+endmodule

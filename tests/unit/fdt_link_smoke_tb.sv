@@ -1,0 +1,267 @@
+// Short unit test of the link unit's pairing cases.
+module fdt_link_smoke_tb;
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  // CLOCKS
+  // The dividers are modelled as at the top: clk_half and clk_qtr rise together every fourth edge.
+  logic       clk_core = 1'b0;
+  logic       half = 1'b0;
+  logic [1:0] count = 2'd0;
+  logic       qtr = 1'b0;
+  logic       core_reset = 1'b1;
+
+  always #444 clk_core = ~clk_core;
+
+  always_ff @(posedge clk_core) begin
+    half  <= ~half;
+    count <= count + 2'd1;
+    qtr   <= ~count[1];
+  end
+
+  // DUT
+  logic [3:0]   down_valid = '0;
+  logic [511:0] down_data = '0;
+  logic [3:0]   up_valid = '0;
+  logic [511:0] up_data = '0;
+  logic         trig_enable = 1'b1;
+  logic [15:0]  trig_thresh = 16'd40;
+  logic         trig_clear = 1'b0;
+  logic         trig_out;
+  logic [31:0]  event_time;
+  logic [31:0]  event_count;
+  logic [31:0]  count_pairs;
+  logic [31:0]  count_unmatched;
+  logic [31:0]  count_displaced;
+  logic [31:0]  count_lost;
+  logic [31:0]  count_rec_drop;
+  logic [31:0]  count_other;
+  logic         rec_valid;
+  logic [511:0] rec_data;
+
+  fdt_link dut (
+    .clk_core        (clk_core),
+    .clk_half        (half),
+    .clk_qtr         (qtr),
+    .core_reset      (core_reset),
+    .scan_en         (1'b0),
+    .qtr_count       (count),
+    .half_state      (half),
+    .down_valid      (down_valid),
+    .down_data       (down_data),
+    .up_valid        (up_valid),
+    .up_data         (up_data),
+    .trig_enable     (trig_enable),
+    .trig_thresh     (trig_thresh),
+    .trig_clear      (trig_clear),
+    .trig_out        (trig_out),
+    .event_time      (event_time),
+    .event_count     (event_count),
+    .count_pairs     (count_pairs),
+    .count_unmatched (count_unmatched),
+    .count_displaced (count_displaced),
+    .count_lost      (count_lost),
+    .count_rec_drop  (count_rec_drop),
+    .count_other     (count_other),
+    .rec_valid       (rec_valid),
+    .rec_data        (rec_data),
+    .rec_ready       (1'b1)
+  );
+
+  // STIMULUS
+  // One half-rate cycle of messages is staged per direction, then driven for one clk_half period.
+  logic [3:0]   stage_down_valid = '0;
+  logic [511:0] stage_down_data = '0;
+  logic [3:0]   stage_up_valid = '0;
+  logic [511:0] stage_up_data = '0;
+  int           errors = 0;
+
+  task automatic message(input bit upstream, input int lane, input bit [2:0] channel,
+                         input bit [3:0] opcode, input bit [15:0] tag, input bit [31:0] stamp);
+    logic [127:0] record;
+    record        = '0;
+    record[2:0]   = channel;
+    record[6:3]   = opcode;
+    record[22:7]  = tag;
+    record[127:96] = stamp;
+    if (upstream) begin
+      stage_up_valid[lane]          = 1'b1;
+      stage_up_data[128*lane +: 128] = record;
+    end else begin
+      stage_down_valid[lane]          = 1'b1;
+      stage_down_data[128*lane +: 128] = record;
+    end
+  endtask
+
+  task automatic send();
+    @(posedge half);
+    down_valid       <= stage_down_valid;
+    down_data        <= stage_down_data;
+    up_valid         <= stage_up_valid;
+    up_data          <= stage_up_data;
+    stage_down_valid = '0;
+    stage_down_data  = '0;
+    stage_up_valid   = '0;
+    stage_up_data    = '0;
+    @(posedge half);
+    down_valid <= '0;
+    down_data  <= '0;
+    up_valid   <= '0;
+    up_data    <= '0;
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  // RECORD MONITOR
+  logic [63:0] seen[$];
+
+  always @(posedge clk_core) begin
+    for (int p = 0; p < 4; p++) begin
+      if (!core_reset && dut.in_valid[p]) begin
+        seen.push_back(dut.in_record[64*p +: 64]);
+      end
+    end
+  end
+
+  function automatic logic [63:0] pair_record(bit [1:0] cls, bit upstream, bit [3:0] opcode,
+                                              bit [15:0] tag, bit [15:0] latency, bit [31:0] stamp);
+    return {stamp[22:0], latency, tag, opcode, upstream, cls, 2'b00};
+  endfunction
+
+  logic [63:0] expected[$];
+
+  task automatic expect_count(input string name, input logic [31:0] value, input int wanted);
+    if (value !== 32'(wanted)) begin
+      $display("FAIL %s is %0d, expected %0d", name, value, wanted);
+      errors++;
+    end
+  endtask
+
+  // CASES
+  // Downstream channel 3 is an M2S request and upstream channel 3 an S2M completion (class 0).
+  // Upstream channel 0 is a D2H request (class 1), answered by downstream channel 1.
+  initial begin
+    idle(6);
+    core_reset <= 1'b0;
+    idle(4);
+
+    // A request, then its completion 50 cycles later: the trigger fires at threshold 40.
+    message(0, 0, 3'd3, 4'h5, 16'h0011, 32'd100);
+    send();
+    idle(4);
+    message(1, 0, 3'd3, 4'h0, 16'h0011, 32'd150);
+    send();
+    expected.push_back(pair_record(2'd0, 1'b1, 4'h5, 16'h0011, 16'd50, 32'd150));
+    idle(12);
+    if (trig_out !== 1'b1 || event_time !== 32'd150 || event_count !== 32'd0) begin
+      $display("FAIL trigger: trig_out %b time %0d count %0d", trig_out, event_time, event_count);
+      errors++;
+    end
+
+    // A completion one core cycle behind its request, and one in the same core cycle with an
+    // equal timestamp, which is taken after the request.
+    trig_clear <= 1'b1;
+    @(posedge clk_core);
+    trig_clear <= 1'b0;
+    message(0, 0, 3'd3, 4'h6, 16'h0222, 32'd200);
+    message(1, 2, 3'd3, 4'h0, 16'h0222, 32'd205);
+    message(0, 1, 3'd4, 4'h7, 16'h0333, 32'd300);
+    message(1, 1, 3'd3, 4'h0, 16'h0333, 32'd300);
+    send();
+    expected.push_back(pair_record(2'd0, 1'b1, 4'h7, 16'h0333, 16'd0, 32'd300));
+    expected.push_back(pair_record(2'd0, 1'b1, 4'h6, 16'h0222, 16'd5, 32'd205));
+    idle(12);
+    if (trig_out !== 1'b0) begin
+      $display("FAIL trigger not cleared");
+      errors++;
+    end
+
+    // A tag reused one core cycle after its completion: no displacement, and the new request
+    // pairs with the next completion.
+    message(0, 0, 3'd3, 4'h1, 16'h4444, 32'd400);
+    send();
+    idle(4);
+    message(1, 0, 3'd3, 4'h0, 16'h4444, 32'd410);
+    message(0, 2, 3'd3, 4'h2, 16'h4444, 32'd411);
+    send();
+    idle(4);
+    message(1, 0, 3'd3, 4'h0, 16'h4444, 32'd430);
+    send();
+    expected.push_back(pair_record(2'd0, 1'b1, 4'h1, 16'h4444, 16'd10, 32'd410));
+    expected.push_back(pair_record(2'd0, 1'b1, 4'h2, 16'h4444, 16'd19, 32'd430));
+    idle(12);
+
+    // Two requests to one bank in one core cycle (locations 0x009 and 0x011, bank 1), then
+    // their completions, also to one bank in one cycle.
+    message(0, 0, 3'd3, 4'h3, 16'h0009, 32'd500);
+    message(1, 0, 3'd0, 4'h4, 16'h0010, 32'd500);
+    send();
+    idle(4);
+    message(1, 0, 3'd3, 4'h0, 16'h0009, 32'd520);
+    message(0, 0, 3'd1, 4'h0, 16'h0010, 32'd521);
+    send();
+    expected.push_back(pair_record(2'd0, 1'b1, 4'h3, 16'h0009, 16'd20, 32'd520));
+    expected.push_back(pair_record(2'd1, 1'b0, 4'h4, 16'h0010, 16'd21, 32'd521));
+    idle(12);
+
+    // A stale completion, stamped before the open request, is unmatched and leaves the entry.
+    message(0, 0, 3'd3, 4'h8, 16'h0555, 32'd600);
+    send();
+    idle(4);
+    message(1, 0, 3'd3, 4'h0, 16'h0555, 32'd590);
+    send();
+    idle(4);
+    message(1, 0, 3'd3, 4'h0, 16'h0555, 32'd620);
+    send();
+    expected.push_back(pair_record(2'd0, 1'b1, 4'h8, 16'h0555, 16'd20, 32'd620));
+    idle(12);
+
+    // A saturated latency, and a data header that is only counted.
+    message(0, 0, 3'd3, 4'h9, 16'h0666, 32'd1000);
+    message(0, 1, 3'd2, 4'h0, 16'h0666, 32'd1000);
+    send();
+    idle(4);
+    message(1, 0, 3'd3, 4'h0, 16'h0666, 32'd71000);
+    send();
+    expected.push_back(pair_record(2'd0, 1'b1, 4'h9, 16'h0666, 16'hFFFF, 32'd71000));
+    idle(12);
+
+    // CHECKS
+    if (seen.size() != expected.size()) begin
+      $display("FAIL %0d records seen, %0d expected", seen.size(), expected.size());
+      errors++;
+    end
+    for (int i = 0; i < seen.size() && i < expected.size(); i++) begin
+      if (seen[i] !== expected[i]) begin
+        $display("FAIL record %0d is %h, expected %h", i, seen[i], expected[i]);
+        errors++;
+      end
+    end
+    expect_count("pairs", count_pairs, expected.size());
+    expect_count("unmatched", count_unmatched, 1);
+    expect_count("displaced", count_displaced, 0);
+    expect_count("lost", count_lost, 0);
+    expect_count("other", count_other, 1);
+    if (trig_out !== 1'b1 || event_time !== 32'd71000 || event_count !== 32'd8) begin
+      $display("FAIL second trigger: trig_out %b time %0d count %0d", trig_out, event_time, event_count);
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("SMOKE PASS");
+    end else begin
+      $display("SMOKE FAIL with %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #2000000;
+    $display("SMOKE FAIL watchdog");
+    $finish;
+  end
+
+endmodule
