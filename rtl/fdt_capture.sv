@@ -1,0 +1,112 @@
+// Capture path of one link from pair records to the record port.
+module fdt_capture (
+  input  logic         clk_core,
+  input  logic         clk_half,
+  input  logic         clk_qtr,
+  input  logic         core_reset,
+  input  logic         scan_en,
+  input  logic [1:0]   qtr_count,
+  input  logic         half_state,
+  input  logic [3:0]   in_valid,
+  input  logic [255:0] in_record,
+  input  logic [35:0]  in_time_high,   // bits 31:23 of each record's completion timestamp
+  output logic         rec_valid,
+  output logic [511:0] rec_data,
+  input  logic         rec_ready,
+  output logic [31:0]  count_drop
+);
+
+  // RECORD BUFFER
+  logic [1:0]   head_take;
+  logic [1:0]   head_valid;
+  logic [127:0] head_record;
+  logic [8:0]   head_time_high;
+  logic [1:0]   head_mark;
+  logic [2:0]   buffer_drops;
+
+  fdt_capture_buffer u_buffer (
+    .clk            (clk_core),
+    .reset          (core_reset),
+    .scan_en        (scan_en),
+    .in_valid       (in_valid),
+    .in_record      (in_record),
+    .in_time_high   (in_time_high),
+    .head_take      (head_take),
+    .head_valid     (head_valid),
+    .head_record    (head_record),
+    .head_time_high (head_time_high),
+    .head_mark      (head_mark),
+    .drop_count     (buffer_drops)
+  );
+
+  // PACKER
+  logic          fifo_full;
+  logic          word_valid;
+  logic          word_bank;
+  logic [1023:0] bank_data;
+  logic [3:0]    word_drops;
+
+  fdt_capture_packer u_packer (
+    .clk            (clk_core),
+    .reset          (core_reset),
+    .scan_en        (scan_en),
+    .head_valid     (head_valid),
+    .head_record    (head_record),
+    .head_time_high (head_time_high),
+    .head_mark      (head_mark),
+    .head_take      (head_take),
+    .fifo_full      (fifo_full),
+    .word_valid     (word_valid),
+    .word_bank      (word_bank),
+    .bank_data      (bank_data),
+    .drop_pairs     (word_drops)
+  );
+
+  // CAPTURE FIFO
+  fdt_capture_fifo u_fifo (
+    .clk_core   (clk_core),
+    .clk_half   (clk_half),
+    .clk_qtr    (clk_qtr),
+    .reset      (core_reset),
+    .scan_en    (scan_en),
+    .qtr_count  (qtr_count),
+    .word_valid (word_valid),
+    .word_bank  (word_bank),
+    .bank_data  (bank_data),
+    .full       (fifo_full),
+    .rec_valid  (rec_valid),
+    .rec_data   (rec_data),
+    .rec_ready  (rec_ready)
+  );
+
+  // DROP COUNTER
+  logic [3:0]  drop_amount;
+  logic [31:0] drop_total;
+  logic        drop_clk;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      drop_amount <= 4'd0;
+    end else begin
+      drop_amount <= {1'b0, buffer_drops} + word_drops;
+    end
+  end
+
+  fdt_clk_gate u_drop_gate (
+    .clk         (clk_core),
+    .enable      (core_reset | (drop_amount != 4'd0)),
+    .test_enable (scan_en),
+    .gclk        (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk) begin
+    if (core_reset) begin
+      drop_total <= 32'd0;
+    end else begin
+      drop_total <= drop_total + {28'd0, drop_amount};
+    end
+  end
+
+  assign count_drop = drop_total;
+
+endmodule

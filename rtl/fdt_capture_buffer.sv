@@ -1,0 +1,275 @@
+// Record buffer of one link: up to four pair records in and two out per core cycle.
+module fdt_capture_buffer (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic [3:0]   in_valid,
+  input  logic [255:0] in_record,
+  input  logic [35:0]  in_time_high,
+  input  logic [1:0]   head_take,      // head records taken by the packer in this cycle
+  output logic [1:0]   head_valid,
+  output logic [127:0] head_record,
+  output logic [8:0]   head_time_high, // of the oldest head record
+  output logic [1:0]   head_mark,      // upper time bits differ from the record stored before
+  output logic [2:0]   drop_count      // records dropped on a full buffer in this cycle
+);
+
+  localparam int DEPTH = 32;
+  localparam int ENTRY_BITS = 74;      // mark, time bits 31:23, record
+
+  // INPUT REGISTER
+  logic [3:0]  arrive_valid;
+  logic [63:0] arrive_record [4];
+  logic [8:0]  arrive_high [4];
+  logic [3:0]  arrive_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrive_valid <= 4'b0000;
+    end else begin
+      arrive_valid <= in_valid;
+    end
+  end
+
+  for (genvar r = 0; r < 4; r++) begin : gen_arrive
+    fdt_clk_gate u_arrive_gate (
+      .clk         (clk),
+      .enable      (in_valid[r]),
+      .test_enable (scan_en),
+      .gclk        (arrive_clk[r])
+    );
+
+    logic [63:0] record_q;
+    logic [8:0]  high_q;
+
+    always_ff @(posedge arrive_clk[r]) begin
+      record_q <= in_record[64*r +: 64];
+      high_q   <= in_time_high[9*r +: 9];
+    end
+
+    assign arrive_record[r] = record_q;
+    assign arrive_high[r]   = high_q;
+  end
+
+  // ADMISSION
+  // Valid bits are packed from bit 0, so the records that fit are always a prefix.
+  logic [3:0]  room;                   // room[r]: at least r+1 entries free
+  logic [3:0]  accepted;
+  logic [3:0]  dropped;
+  logic [2:0]  accepted_count;
+  logic [3:0]  mark;
+  logic [8:0]  last_high;
+  logic        drop_seen;
+
+  assign accepted = arrive_valid & room;
+  assign dropped  = arrive_valid & ~room;
+
+  always_comb begin
+    accepted_count = 3'd0;
+    drop_count     = 3'd0;
+    for (int r = 0; r < 4; r++) begin
+      accepted_count = accepted_count + {2'b00, accepted[r]};
+      drop_count     = drop_count + {2'b00, dropped[r]};
+    end
+  end
+
+  // The first record stored after a drop is marked, so that it gets a time record.
+  always_comb begin
+    mark[0] = drop_seen | (arrive_high[0] != last_high);
+    for (int r = 1; r < 4; r++) begin
+      mark[r] = arrive_high[r] != arrive_high[r-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_seen <= 1'b0;
+    end else if (|dropped) begin
+      drop_seen <= 1'b1;
+    end else if (|accepted) begin
+      drop_seen <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_high <= 9'd0;
+    end else begin
+      for (int r = 0; r < 4; r++) begin
+        if (accepted[r]) begin
+          last_high <= arrive_high[r];
+        end
+      end
+    end
+  end
+
+  // STORE
+  logic [DEPTH-1:0]      write_ptr;    // one-hot
+  logic [ENTRY_BITS-1:0] entry [DEPTH];
+  logic [ENTRY_BITS-1:0] arrive_entry [4];
+  logic [DEPTH-1:0]      entry_clk;
+
+  for (genvar r = 0; r < 4; r++) begin : gen_arrive_entry
+    assign arrive_entry[r] = {mark[r], arrive_high[r], arrive_record[r]};
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
+    logic [3:0]            select;
+    logic [ENTRY_BITS-1:0] entry_d;
+
+    for (genvar r = 0; r < 4; r++) begin : gen_select
+      assign select[r] = write_ptr[(e - r + DEPTH) % DEPTH] & accepted[r];
+    end
+
+    always_comb begin
+      entry_d = '0;
+      for (int r = 0; r < 4; r++) begin
+        entry_d = entry_d | ({ENTRY_BITS{select[r]}} & arrive_entry[r]);
+      end
+    end
+
+    fdt_clk_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (|select),
+      .test_enable (scan_en),
+      .gclk        (entry_clk[e])
+    );
+
+    logic [ENTRY_BITS-1:0] value;
+
+    always_ff @(posedge entry_clk[e]) begin
+      value <= entry_d;
+    end
+
+    assign entry[e] = value;
+  end
+
+  // HEAD REGISTERS
+  // The two oldest records wait here so that the packer decides from registers alone.
+  logic [DEPTH-1:0]      read_ptr;     // one-hot
+  logic [DEPTH-1:0]      read_ptr_next;
+  logic [5:0]            occupancy;
+  logic [ENTRY_BITS-1:0] oldest;
+  logic [ENTRY_BITS-1:0] second;
+  logic [ENTRY_BITS-1:0] head [2];
+  logic [ENTRY_BITS-1:0] head_d [2];
+  logic [1:0]            head_valid_d;
+  logic [1:0]            head_count;
+  logic [1:0]            remain;
+  logic [1:0]            refill;
+  logic                  have_one;
+  logic                  have_two;
+  logic [1:0]            head_clk;
+
+  always_comb begin
+    oldest = '0;
+    second = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      oldest = oldest | ({ENTRY_BITS{read_ptr[e]}} & entry[e]);
+      second = second | ({ENTRY_BITS{read_ptr[(e + DEPTH - 1) % DEPTH]}} & entry[e]);
+    end
+  end
+
+  assign have_one   = occupancy != 6'd0;
+  assign have_two   = occupancy > 6'd1;
+  assign head_count = {1'b0, head_valid[0]} + {1'b0, head_valid[1]};
+  assign remain     = head_count - head_take;
+
+  always_comb begin
+    case (remain)
+      2'd0: begin
+        refill          = have_two ? 2'd2 : {1'b0, have_one};
+        head_d[0]       = oldest;
+        head_d[1]       = second;
+        head_valid_d[0] = have_one;
+        head_valid_d[1] = have_two;
+      end
+      2'd1: begin
+        refill          = {1'b0, have_one};
+        head_d[0]       = (head_take == 2'd0) ? head[0] : head[1];
+        head_d[1]       = oldest;
+        head_valid_d[0] = 1'b1;
+        head_valid_d[1] = have_one;
+      end
+      default: begin
+        refill          = 2'd0;
+        head_d[0]       = head[0];
+        head_d[1]       = head[1];
+        head_valid_d[0] = 1'b1;
+        head_valid_d[1] = 1'b1;
+      end
+    endcase
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : gen_head
+    fdt_clk_gate u_head_gate (
+      .clk         (clk),
+      .enable      (remain != 2'd2),
+      .test_enable (scan_en),
+      .gclk        (head_clk[h])
+    );
+
+    logic [ENTRY_BITS-1:0] value;
+
+    always_ff @(posedge head_clk[h]) begin
+      value <= head_d[h];
+    end
+
+    assign head[h]                 = value;
+    assign head_record[64*h +: 64] = value[63:0];
+    assign head_mark[h]            = value[73];
+  end
+
+  assign head_time_high = head[0][72:64];
+
+  // POINTERS AND OCCUPANCY
+  // The room flags for the next cycle are worked out for each refill count in parallel,
+  // which keeps the packer's decision off the long end of the occupancy sum.
+  logic [6:0] occupancy_sum;
+  logic [3:0] room_refill [3];
+
+  assign occupancy_sum = {1'b0, occupancy} + {4'b0000, accepted_count};
+
+  always_comb begin
+    for (int f = 0; f < 3; f++) begin
+      for (int r = 0; r < 4; r++) begin
+        room_refill[f][r] = occupancy_sum <= 7'(DEPTH - 1 - r + f);
+      end
+    end
+  end
+
+  always_comb begin
+    case (refill)
+      2'd1:    read_ptr_next = {read_ptr[DEPTH-2:0], read_ptr[DEPTH-1]};
+      2'd2:    read_ptr_next = {read_ptr[DEPTH-3:0], read_ptr[DEPTH-1:DEPTH-2]};
+      default: read_ptr_next = read_ptr;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_ptr  <= DEPTH'(1);
+      read_ptr   <= DEPTH'(1);
+      occupancy  <= 6'd0;
+      room       <= 4'b1111;
+      head_valid <= 2'b00;
+    end else begin
+      case (accepted_count)
+        3'd1:    write_ptr <= {write_ptr[DEPTH-2:0], write_ptr[DEPTH-1]};
+        3'd2:    write_ptr <= {write_ptr[DEPTH-3:0], write_ptr[DEPTH-1:DEPTH-2]};
+        3'd3:    write_ptr <= {write_ptr[DEPTH-4:0], write_ptr[DEPTH-1:DEPTH-3]};
+        3'd4:    write_ptr <= {write_ptr[DEPTH-5:0], write_ptr[DEPTH-1:DEPTH-4]};
+        default: write_ptr <= write_ptr;
+      endcase
+      read_ptr   <= read_ptr_next;
+      occupancy  <= 6'(occupancy_sum - {5'b00000, refill});
+      case (refill)
+        2'd1:    room <= room_refill[1];
+        2'd2:    room <= room_refill[2];
+        default: room <= room_refill[0];
+      endcase
+      head_valid <= head_valid_d;
+    end
+  end
+
+endmodule
