@@ -81,6 +81,7 @@ module fdt_capture_smoke_tb;
   int          last_seq = -1;
   logic [8:0]  current_high;
   logic        have_time = 1'b0;
+  logic        after_time = 1'b0;     // the last record other than a fill was a time record
   logic [8:0]  stream_high = 9'd0;
   int          qtr_cycles = 0;
   int          valid_cycles = 0;
@@ -144,6 +145,7 @@ module fdt_capture_smoke_tb;
             end
             current_high = value[63:55];
             have_time    = 1'b1;
+            after_time   = 1'b1;
           end
           2'd3: begin
             if (value[63:2] != '0) begin
@@ -156,12 +158,15 @@ module fdt_capture_smoke_tb;
             received++;
             if (seq <= last_seq) begin
               fail($sformatf("record %0d after %0d", seq, last_seq));
+            end else if (seq != last_seq + 1 && !after_time) begin
+              fail($sformatf("record %0d follows a drop without a time record", seq));
             end else if (!sent_record.exists(seq) || sent_record[seq] != value) begin
               fail($sformatf("record %0d differs from the one sent", seq));
             end else if (!have_time || current_high != sent_high[seq]) begin
               fail($sformatf("record %0d has upper time bits %0h, sent %0h", seq, current_high, sent_high[seq]));
             end
-            last_seq = seq;
+            last_seq   = seq;
+            after_time = 1'b0;
           end
           default: fail("unused record type");
         endcase
@@ -260,6 +265,16 @@ module fdt_capture_smoke_tb;
       fail("the FIFO does not hold 256 words");
     end
     check_accounts("full");
+
+    // Full FIFO at a rate the record buffer absorbs, so that only whole words are dropped
+    @(negedge clk_qtr);
+    rec_ready <= 1'b0;
+    repeat (2600) send_cycle(1);
+    @(negedge clk_qtr);
+    rec_ready <= 1'b1;
+    repeat (200) send_cycle(1);
+    drain();
+    check_accounts("full, words only");
 
     // Record buffer overflow at four records per cycle
     repeat (40) send_cycle(4);
