@@ -1,0 +1,159 @@
+source /opt/signoff/sdc.tcl
+
+# MODE
+if {[info exists ::FDT_MODE]} {
+    set sdc_mode $::FDT_MODE
+} elseif {[info exists ::env(FDT_MODE)]} {
+    set sdc_mode $::env(FDT_MODE)
+} else {
+    set sdc_mode func
+}
+if {$sdc_mode ni {func shift}} {
+    error "FDT_MODE is $sdc_mode, expected func or shift"
+}
+
+# CLOCKS
+if {$sdc_mode eq "shift"} {
+    create_clock -name clk_core -period 10000 [get_ports clk_core]
+    set core_family [get_clocks clk_core]
+} else {
+    create_clock -name clk_core -period 888.8 [get_ports clk_core]
+
+    # The divided clocks are defined on the clock mux outputs, after the divider
+    # registers, so that their latency runs through the register's clock-to-output.
+    create_generated_clock -name clk_half -source [get_ports clk_core] -divide_by 2 \
+        [get_pins u_half_div.u_clk_mux.u_ao/Y]
+    create_generated_clock -name clk_qtr -source [get_ports clk_core] -divide_by 4 \
+        [get_pins u_qtr_div.u_clk_mux.u_ao/Y]
+    set core_family [get_clocks {clk_core clk_half clk_qtr}]
+}
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# UNCERTAINTY
+set_clock_uncertainty -hold 8 [all_clocks]
+if {$sdc_mode eq "shift"} {
+    set_clock_uncertainty -setup 300 [all_clocks]
+} else {
+    set_clock_uncertainty -setup 26.7 [get_clocks clk_core]
+    set_clock_uncertainty -setup 53.4 [get_clocks clk_half]
+    set_clock_uncertainty -setup 106.7 [get_clocks clk_qtr]
+    set_clock_uncertainty -setup 300 [get_clocks pclk]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have a typical view only, so their delays carry 10% each way.
+set sram_cells [get_lib_cells {*/fakeram7_256x256 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# MODES
+if {$sdc_mode eq "shift"} {
+    # Shift: the divider muxes pass clk_core and every scan flop takes its scan input.
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+} else {
+    # Functional: the divider muxes pass the divided clocks. scan_en stays free, so
+    # that shift paths are timed and repaired at the functional clocks too.
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# PORT LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT GROUPS
+set clock_ports [get_ports {clk_core pclk}]
+set reset_ports [get_ports {core_rst_n presetn}]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set record_inputs [get_ports {rec0_ready rec1_ready}]
+set record_outputs [get_ports {rec0_valid rec0_data* rec1_valid rec1_data*}]
+set pclk_scan_in [get_ports {scan_in[22]}]
+set pclk_scan_out [get_ports {scan_out[22]}]
+
+set core_inputs {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[get_property $port direction] ne "input"} continue
+    if {$name in {clk_core pclk core_rst_n presetn scan_in[22]}} continue
+    if {[string match apb_* $name] || [string match rec*_ready $name]} continue
+    lappend core_inputs $port
+}
+set core_outputs {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[get_property $port direction] ne "output"} continue
+    if {$name eq "scan_out\[22\]"} continue
+    if {[string match apb_* $name] || [string match rec* $name]} continue
+    lappend core_outputs $port
+}
+
+if {$sdc_mode eq "shift"} {
+    # SCAN SHIFT PORTS
+    set core_clock [at_mean_arrival clk_core]
+    set pclk_clock [at_mean_arrival pclk]
+    set_input_delay -max 4000 {*}$core_clock [concat $core_inputs $record_inputs]
+    set_input_delay -min 0 {*}$core_clock [concat $core_inputs $record_inputs]
+    set_output_delay -max 4000 {*}$core_clock [concat $core_outputs $record_outputs]
+    set_output_delay -min 0 {*}$core_clock [concat $core_outputs $record_outputs]
+    set_input_delay -max 4000 {*}$pclk_clock [concat $apb_inputs $pclk_scan_in]
+    set_input_delay -min 0 {*}$pclk_clock [concat $apb_inputs $pclk_scan_in]
+    set_output_delay -max 4000 {*}$pclk_clock [concat $apb_outputs $pclk_scan_out]
+    set_output_delay -min 0 {*}$pclk_clock [concat $apb_outputs $pclk_scan_out]
+} else {
+    # SOUTH FLIT PORTS, STROBE, TRIGGER AND SCAN ON CLK_CORE
+    set core_clock [at_mean_arrival clk_core]
+    set_input_delay -max 440 {*}$core_clock $core_inputs
+    set_input_delay -min 0 {*}$core_clock $core_inputs
+    set_output_delay -max 440 {*}$core_clock $core_outputs
+    set_output_delay -min 0 {*}$core_clock $core_outputs
+
+    # NORTH RECORD PORTS ON CLK_QTR
+    set qtr_clock [at_mean_arrival clk_qtr]
+    set_input_delay -max 1600 {*}$qtr_clock $record_inputs
+    set_input_delay -min 0 {*}$qtr_clock $record_inputs
+    set_output_delay -max 1420 {*}$qtr_clock $record_outputs
+    set_output_delay -min 0 {*}$qtr_clock $record_outputs
+
+    # WEST APB AND PCLK SCAN CHAIN
+    set pclk_clock [at_mean_arrival pclk]
+    set_input_delay -max 5000 {*}$pclk_clock $apb_inputs
+    set_input_delay -min 0 {*}$pclk_clock $apb_inputs
+    set_output_delay -max 5000 {*}$pclk_clock $apb_outputs
+    set_output_delay -min 0 {*}$pclk_clock $apb_outputs
+    set_input_delay -max 440 {*}$pclk_clock $pclk_scan_in
+    set_input_delay -min 0 {*}$pclk_clock $pclk_scan_in
+    set_output_delay -max 440 {*}$pclk_clock $pclk_scan_out
+    set_output_delay -min 0 {*}$pclk_clock $pclk_scan_out
+}
+
+# CROSSINGS BETWEEN PCLK AND THE CORE FAMILY
+# Configuration, commands and status cross as held data qualified by toggles through
+# two-stage synchronizers. Only the spread of the held bits matters, so it is bounded
+# to one core cycle with the clock latencies left out.
+set_max_delay 888 -ignore_clock_latency -from [get_clocks pclk] -to $core_family
+set_max_delay 888 -ignore_clock_latency -from $core_family -to [get_clocks pclk]
+
+# The clocks are unrelated, so no hold relation exists between them, and the
+# synchronizers take the toggles at any phase.
+set_false_path -hold -from [get_clocks pclk] -to $core_family
+set_false_path -hold -from $core_family -to [get_clocks pclk]
+
+# ASYNCHRONOUS RESETS
+# core_rst_n and presetn go only to the reset synchronizers of each level, which
+# assert at once and release on clk_core or pclk. Assertion is bounded to one core
+# cycle so that every level enters reset in the same cycle.
+set_max_delay 888 -ignore_clock_latency -from $reset_ports
+
+# The synchronizers release the reset, so hold at their asynchronous pins has no
+# edge to refer to.
+set_false_path -hold -from $reset_ports

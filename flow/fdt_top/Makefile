@@ -1,0 +1,49 @@
+FDT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+WORK = $(FDT_ROOT)/build/fdt_top
+RESULTS = $(WORK)/results/asap7/fdt_top/base
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FDT_ROOT)/flow/fdt_top/config.mk WORK_HOME=$(WORK) \
+	NUM_CORES=$(NUM_CORES)
+
+.PHONY: abstract synth floorplan place check early clean
+
+# PARTITION ABSTRACT
+# Floorplan-level views of fdt_dec, from the partition's own flow run to its floorplan in
+# this build folder, for use until the partition flow writes its placed views.
+ABSTRACT = $(WORK)/abstract
+DEC_WORK = $(WORK)/dec
+DEC_RESULTS = $(DEC_WORK)/results/asap7/fdt_dec/base
+DEC_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FDT_ROOT)/flow/fdt_dec/config.mk WORK_HOME=$(DEC_WORK) NUM_CORES=$(NUM_CORES)
+
+abstract:
+	$(DEC_ORFS) floorplan
+	$(DEC_ORFS) ABSTRACT_SOURCE=2_floorplan do-generate_abstract
+	mkdir -p $(ABSTRACT)
+	cp $(DEC_RESULTS)/fdt_dec.lef $(DEC_RESULTS)/fdt_dec_slow.lib $(ABSTRACT)/
+
+# TOP FLOW
+synth:
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+# FLOORPLAN AND SCAN CHECK
+check:
+	cd $(FDT_ROOT) && FLOW_HOME=$(FLOW_HOME) CHECK_LEVEL=top \
+		CHECK_DB=$(RESULTS)/3_place.odb CHECK_CONFIG=flow/fdt_top/config.mk \
+		openroad -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+early:
+	cd $(FDT_ROOT) && signoff run signoff/fdt_top.toml --early $(RESULTS)/3_place.odb \
+		--out build/fdt_top/early
+
+clean:
+	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects

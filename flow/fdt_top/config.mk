@@ -1,0 +1,67 @@
+export DESIGN_NAME = fdt_top
+export DESIGN_NICKNAME = fdt_top
+export PLATFORM = asap7
+export FLOW_VARIANT ?= base
+
+FDT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FDT_SCRIPTS = $(FDT_ROOT)/flow/scripts
+PLATFORM_HOME = $(FLOW_HOME)/platforms/asap7
+
+# PARTITION VIEWS
+# The partition's own abstract is used once its flow has written one. Until then the
+# top runs on a floorplan-level abstract built in its own build folder.
+FDT_DEC_VIEWS ?= $(firstword $(wildcard $(FDT_ROOT)/build/fdt_dec/views) $(FDT_ROOT)/build/fdt_top/abstract)
+export FDT_DEC_LEF = $(FDT_DEC_VIEWS)/fdt_dec.lef
+export FDT_DEC_LIB = $(FDT_DEC_VIEWS)/fdt_dec_slow.lib
+
+# SYNTHESIS
+export VERILOG_FILES = $(sort $(wildcard $(FDT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = fdt_dec
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 888.8
+export SDC_FILE = $(FDT_ROOT)/constraints/fdt_top.sdc
+export FDT_MODE = func
+
+export ADDITIONAL_LEFS = $(PLATFORM_HOME)/lef/fakeram7_256x256.lef \
+                         $(PLATFORM_HOME)/lef/fakeregfile_128x64.lef \
+                         $(FDT_DEC_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_HOME)/lib/NLDM/fakeram7_256x256.lib \
+                         $(PLATFORM_HOME)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(FDT_DEC_LIB)
+export GDS_ALLOW_EMPTY = fake.*
+
+# DFFHQx4 and DFFLQx4 have no scan twin. The platform assigns this list after the design.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*
+
+# FLOORPLAN
+# Partitions in a row on the south edge at y = 4 um, 12 um channels, 4 um at the sides.
+export DIE_AREA = 0 0 384 197.1
+export CORE_AREA = 1.08 1.08 382.914 196.02
+export FOOTPRINT_TCL = $(FDT_SCRIPTS)/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FDT_SCRIPTS)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FDT_SCRIPTS)/top_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# SCAN
+# Six core family chains on scan_in[21:16] and one pclk chain on scan_in[22]. The first
+# stage of every synchronizer stays plain.
+export FDT_SCAN_ENABLE = scan_en
+export FDT_SCAN_IN = scan_in
+export FDT_SCAN_OUT = scan_out
+export FDT_SCAN_GROUPS = {{clk_core clk_half clk_qtr} 16 6} {{pclk} 22 1}
+export FDT_SCAN_SKIP = *_sync.stage1*
+export FDT_SCAN_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+export FDT_PARTITION_CHAINS = 4
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FDT_SCRIPTS)/top_scan_stitch.tcl
+export SKIP_REPORT_METRICS = 1
