@@ -1,0 +1,95 @@
+{
+  "top": "fdt_dec",
+  "files": [
+    "rtl/fdt_clk_gate.sv",
+    "rtl/fdt_clk_mux.sv",
+    "rtl/fdt_dec.sv",
+    "rtl/fdt_dec_compact.sv",
+    "rtl/fdt_dec_credit.sv",
+    "rtl/fdt_dec_extract.sv",
+    "rtl/fdt_dec_header.sv",
+    "rtl/fdt_dec_ingress.sv",
+    "rtl/fdt_dec_lane_queue.sv",
+    "rtl/fdt_dec_lane_write.sv",
+    "rtl/fdt_dec_layout.sv",
+    "rtl/fdt_dec_out.sv",
+    "rtl/fdt_dec_stats.sv",
+    "rtl/fdt_half_div.sv",
+    "rtl/fdt_reset_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "fdt_tb",
+    "files": [
+      "rtl/fdt_capture.sv",
+      "rtl/fdt_capture_buffer.sv",
+      "rtl/fdt_capture_fifo.sv",
+      "rtl/fdt_capture_packer.sv",
+      "rtl/fdt_link.sv",
+      "rtl/fdt_link_counter.sv",
+      "rtl/fdt_qtr_div.sv",
+      "rtl/fdt_regs.sv",
+      "rtl/fdt_sram_rf128x64.sv",
+      "rtl/fdt_sram_sp256x256.sv",
+      "rtl/fdt_sync.sv",
+      "rtl/fdt_top.sv",
+      "rtl/fdt_tracker.sv",
+      "rtl/fdt_tracker_compare.sv",
+      "rtl/fdt_tracker_group.sv",
+      "rtl/fdt_tracker_issue.sv",
+      "rtl/fdt_tracker_record.sv",
+      "rtl/fdt_tracker_valid.sv",
+      "rtl/fdt_trigger.sv",
+      "tb/macros/fakeram7_256x256.sv",
+      "tb/macros/fakeregfile_128x64.sv",
+      "tb/fdt_ref_model.sv",
+      "tb/fdt_tb_traffic.sv",
+      "tb/fdt_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_dec0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=resets",
+      "+test=record_port",
+      "+test=div_sync",
+      "+test=bursts",
+      "+test=tracker",
+      "+test=capture_burst",
+      "+test=apb"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/fdt_ref_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/fdt_dec/config.mk",
+    "sdc": [
+      "constraints/fdt_dec.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,506 @@
+package fdt_ref_model_pkg;
+
+  // SIZES
+  localparam int LANE_QUEUE_DEPTH = 4;
+  localparam int LANES            = 4;
+  localparam int LOCATIONS        = 1024;
+  localparam int LATENCY_MAX      = 65535;
+
+  // Stage offsets from the input register at. Only their difference between
+  // the two directions of a link matters, so they order lookups at the tracker.
+  localparam int QUEUE_WRITE_STAGE = 3;
+  localparam int COMPACT_STAGE     = 5;
+
+  // MESSAGE KINDS
+  localparam int KIND_OTHER      = 0;
+  localparam int KIND_REQUEST    = 1;
+  localparam int KIND_COMPLETION = 2;
+
+  // RECORD TYPES
+  localparam bit [1:0] RECORD_PAIR = 2'd0;
+  localparam bit [1:0] RECORD_TIME = 2'd1;
+  localparam bit [1:0] RECORD_FILL = 2'd3;
+
+  // PARTITION COUNTERS
+  localparam int STAT_FLITS          = 0;
+  localparam int STAT_BEATS          = 1;
+  localparam int STAT_SENT           = 2;
+  localparam int STAT_SLOT_DROPS     = 3;
+  localparam int STAT_MESSAGE_DROPS  = 4;
+  localparam int STAT_RESERVED_SLOTS = 5;
+  localparam int STAT_BEAT_DROPS     = 6;
+  localparam int STAT_OTHER_PROTOCOL = 7;
+  localparam int STAT_CREDIT         = 8;
+
+  typedef struct {
+    int          id;
+    int          port;
+    int          link;
+    int          dir;            // 0 downstream, 1 upstream
+    longint      beat_cycle;     // core at at which the beat was registered
+    longint      arrive;         // compaction cycle, which orders lookups at the tracker
+    int unsigned ts;
+    bit [95:0]   bits;
+    int          channel;
+    int          opcode;
+    int          tag;            // identity tag, bits 15:12 cleared for classes 1 and 2
+    int          kind;
+    int          cls;
+    bit          dropped;
+  } message_t;
+
+  typedef struct {
+    bit [63:0]   record;         // time field taken from the model timestamp
+    int unsigned ts;
+    int          latency;
+    longint      arrive;
+    longint      beat_cycle;
+    int          request_id;
+    int          completion_id;
+    int unsigned count;          // pairs made on the link before this one
+  } pair_t;
+
+  typedef struct {
+    int unsigned ts;
+    int unsigned count;
+    int          latency;
+    longint      beat_cycle;
+    longint      arrive;
+  } trigger_t;
+
+  // LAYOUT TABLE
+  function automatic int layout_count(int code);
+    case (code)
+      1:       return 4;
+      2:       return 2;
+      3:       return 3;
+      4:       return 3;
+      5:       return 1;
+      6:       return 2;
+      7:       return 2;
+      8:       return 3;
+      9:       return 2;
+      10:      return 1;
+      11:      return 1;
+      12:      return 2;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic bit layout_reserved(int code);
+    return code >= 13;
+  endfunction
+
+  // Offset and size in bits of message i of a layout.
+  function automatic void layout_message(int code, int i, output int offset, output int size);
+    int offsets[4];
+    int sizes[4];
+    offsets = '{0, 0, 0, 0};
+    sizes   = '{0, 0, 0, 0};
+    case (code)
+      1:  begin offsets = '{0, 32, 64, 96}; sizes = '{32, 32, 32, 32}; end
+      2:  begin offsets = '{0, 64, 0, 0};   sizes = '{64, 64, 0, 0};   end
+      3:  begin offsets = '{0, 64, 96, 0};  sizes = '{64, 32, 32, 0};  end
+      4:  begin offsets = '{0, 32, 64, 0};  sizes = '{32, 32, 64, 0};  end
+      5:  begin offsets = '{0, 0, 0, 0};    sizes = '{96, 0, 0, 0};    end
+      6:  begin offsets = '{0, 96, 0, 0};   sizes = '{96, 32, 0, 0};   end
+      7:  begin offsets = '{0, 32, 0, 0};   sizes = '{32, 96, 0, 0};   end
+      8:  begin offsets = '{0, 32, 64, 0};  sizes = '{32, 32, 32, 0};  end
+      9:  begin offsets = '{0, 32, 0, 0};   sizes = '{32, 32, 0, 0};   end
+      10: begin offsets = '{0, 0, 0, 0};    sizes = '{32, 0, 0, 0};    end
+      11: begin offsets = '{0, 0, 0, 0};    sizes = '{64, 0, 0, 0};    end
+      12: begin offsets = '{0, 64, 0, 0};   sizes = '{64, 32, 0, 0};   end
+      default: ;
+    endcase
+    offset = offsets[i];
+    size   = sizes[i];
+  endfunction
+
+  function automatic bit [95:0] extract_message(bit [127:0] slot, int offset, int size);
+    bit [127:0] shifted;
+    bit [95:0]  message;
+    shifted = slot >> offset;
+    message = shifted[95:0];
+    if (size == 32)
+      message[95:32] = '0;
+    else if (size == 64)
+      message[95:64] = '0;
+    return message;
+  endfunction
+
+  // PAIRING CLASSES
+  function automatic void classify(int dir, int channel, int raw_tag,
+                                   output int kind, output int cls, output int tag);
+    kind = KIND_OTHER;
+    cls  = 0;
+    tag  = raw_tag & 16'hffff;
+    if (channel == 3 || channel == 4) begin
+      cls  = 0;
+      kind = dir ? KIND_COMPLETION : KIND_REQUEST;
+    end else if (channel == 0) begin
+      cls  = dir ? 1 : 2;
+      kind = KIND_REQUEST;
+      tag  = raw_tag & 12'hfff;
+    end else if (channel == 1) begin
+      cls  = dir ? 2 : 1;
+      kind = KIND_COMPLETION;
+      tag  = raw_tag & 12'hfff;
+    end
+  endfunction
+
+  function automatic int location(int cls, int tag);
+    bit [15:0] t;
+    bit [1:0]  c;
+    bit [9:0]  loc;
+    t   = tag[15:0];
+    c   = cls[1:0];
+    loc = t[9:0] ^ {2'b00, t[15:10], c};
+    return int'(loc);
+  endfunction
+
+  function automatic bit [63:0] pair_record(int cls, int dir, int opcode, int tag, int latency,
+                                            int unsigned ts);
+    bit [63:0] record;
+    bit [31:0] time_stamp;
+    time_stamp      = ts;
+    record          = '0;
+    record[1:0]     = RECORD_PAIR;
+    record[3:2]     = cls[1:0];
+    record[4]       = dir[0];
+    record[8:5]     = opcode[3:0];
+    record[24:9]    = tag[15:0];
+    record[40:25]   = latency[15:0];
+    record[63:41]   = time_stamp[22:0];
+    return record;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // PARTITION: framing, decode, lane queues and counters of one flit port
+  // ---------------------------------------------------------------------------
+  class fdt_partition_model;
+    int          port;
+    int          link;
+    int          dir;
+
+    // framing
+    bit          flit_open;
+    int          next_beat;
+    bit [59:0]   layouts;
+    int unsigned flit_ts;
+
+    // counters
+    int unsigned stat[8];
+    int          credit[5];
+
+    // lane queues, each entry the cycle its slot is popped
+    longint      queue_pop[LANES][$];
+    int          write_lane;
+    longint      compact_last;
+    longint      compact_before_last;
+
+    static int   next_id = 0;
+
+    function new(int port);
+      this.port = port;
+      link      = port / 2;
+      dir       = port % 2;
+      reset();
+    endfunction
+
+    function void reset();
+      flit_open           = 0;
+      next_beat           = 0;
+      layouts             = '0;
+      flit_ts             = 0;
+      write_lane          = 0;
+      compact_last        = -10;
+      compact_before_last = -10;
+      foreach (stat[n])
+        stat[n] = 0;
+      foreach (credit[c])
+        credit[c] = 0;
+      foreach (queue_pop[l])
+        queue_pop[l].delete();
+    endfunction
+
+    function int unsigned counter(int n);
+      bit [15:0] balance;
+      if (n < 8)
+        return stat[n];
+      if (n < 13) begin
+        balance = credit[n - STAT_CREDIT][15:0];
+        return {{16{balance[15]}}, balance};
+      end
+      return 0;
+    endfunction
+
+    // Slots queued in a lane when a write is judged in cycle write_cycle.
+    function int occupancy(int lane, longint write_cycle);
+      while (queue_pop[lane].size() > 0 && queue_pop[lane][0] < write_cycle)
+        void'(queue_pop[lane].pop_front());
+      return queue_pop[lane].size();
+    endfunction
+
+    // One registered beat. Messages of the beat, dropped ones included, go to out.
+    function void beat(longint cycle, int unsigned ts, bit enable, bit [511:0] data, bit [15:0] sb,
+                       ref message_t out[$]);
+      bit         first;
+      int         beat_number;
+      int         protocol;
+      int         generic[4];
+      bit [127:0] slot;
+      first       = sb[0];
+      beat_number = int'(sb[3:2]);
+      protocol    = int'(sb[5:4]);
+
+      if (!enable) begin
+        stat[STAT_BEAT_DROPS]++;
+        return;
+      end
+      if (protocol != 1) begin
+        stat[STAT_OTHER_PROTOCOL]++;
+        return;
+      end
+
+      // framing
+      if (first) begin
+        flit_open = sb[1];
+        next_beat = 1;
+        layouts   = data[59:0];
+        flit_ts   = ts;
+        stat[STAT_FLITS]++;
+        stat[STAT_BEATS]++;
+        for (int c = 0; c < 5; c++)
+          credit[c] += int'(data[60 + 8 * c +: 8]);
+        generic = '{0, 1, 2, 3};
+      end else begin
+        if (!flit_open || beat_number != next_beat) begin
+          stat[STAT_BEAT_DROPS]++;
+          flit_open = 0;
+          return;
+        end
+        stat[STAT_BEATS]++;
+        generic   = '{4 * beat_number, 4 * beat_number + 1, 4 * beat_number + 2, 4 * beat_number + 3};
+        next_beat = next_beat + 1;
+        if (next_beat == 4)
+          flit_open = 0;
+      end
+
+      // slots
+      for (int s = 0; s < 4; s++) begin
+        int code;
+        int count;
+        int g;
+        g = generic[s];
+        if (g == 0)
+          continue;
+        code  = int'(layouts[4 * g - 4 +: 4]);
+        count = layout_count(code);
+        slot  = data[128 * s +: 128];
+        if (layout_reserved(code)) begin
+          stat[STAT_RESERVED_SLOTS]++;
+          continue;
+        end
+        if (count == 0)
+          continue;
+        queue_slot(cycle, ts, slot, code, count, out);
+      end
+    endfunction
+
+    function void queue_slot(longint cycle, int unsigned ts, bit [127:0] slot, int code, int count,
+                             ref message_t out[$]);
+      longint write_cycle;
+      bit     drop;
+      write_cycle = cycle + QUEUE_WRITE_STAGE;
+      drop        = occupancy(write_lane, write_cycle) >= LANE_QUEUE_DEPTH;
+      if (drop) begin
+        stat[STAT_SLOT_DROPS]++;
+        stat[STAT_MESSAGE_DROPS] += count;
+      end
+      for (int i = 0; i < count; i++) begin
+        message_t m;
+        int       offset;
+        int       size;
+        int       raw_tag;
+        layout_message(code, i, offset, size);
+        m.id         = next_id++;
+        m.port       = port;
+        m.link       = link;
+        m.dir        = dir;
+        m.beat_cycle = cycle;
+        m.ts         = flit_ts;
+        m.bits       = extract_message(slot, offset, size);
+        m.channel    = int'(m.bits[2:0]);
+        m.opcode     = int'(m.bits[6:3]);
+        raw_tag      = int'(m.bits[22:7]);
+        classify(dir, m.channel, raw_tag, m.kind, m.cls, m.tag);
+        m.dropped    = drop;
+        m.arrive     = -1;
+        if (!drop) begin
+          longint at;
+          at = cycle + COMPACT_STAGE;
+          if (at < compact_last)
+            at = compact_last;
+          if (at < compact_before_last + 1)
+            at = compact_before_last + 1;
+          compact_before_last = compact_last;
+          compact_last        = at;
+          m.arrive            = at;
+          stat[STAT_SENT]++;
+          if (m.channel < 5)
+            credit[m.channel] -= 1;
+        end
+        out.push_back(m);
+      end
+      if (!drop) begin
+        queue_pop[write_lane].push_back(compact_last);
+        write_lane = (write_lane + 1) % LANES;
+      end
+    endfunction
+  endclass
+
+  // ---------------------------------------------------------------------------
+  // LINK: tag tracker, pair records, counters and latency trigger
+  // ---------------------------------------------------------------------------
+  class fdt_link_model;
+    int          link;
+
+    // tracker entries
+    bit          entry_valid[LOCATIONS];
+    int          entry_cls[LOCATIONS];
+    int          entry_tag[LOCATIONS];
+    int          entry_opcode[LOCATIONS];
+    int          entry_id[LOCATIONS];
+    int unsigned entry_ts[LOCATIONS];
+
+    // counters
+    int unsigned pairs;
+    int unsigned unmatched;
+    int unsigned displaced;
+    int unsigned unpaired;
+    int unsigned lookups;
+
+    // configuration in effect and trigger state
+    bit          trig_enable;
+    int          threshold;
+    bit          trig_state;
+
+    message_t    pending[$];
+    pair_t       new_pairs[$];
+    trigger_t    new_triggers[$];
+
+    function new(int link);
+      this.link   = link;
+      trig_enable = 0;
+      threshold   = 16'hffff;
+      reset();
+    endfunction
+
+    function void reset();
+      foreach (entry_valid[i])
+        entry_valid[i] = 0;
+      pairs      = 0;
+      unmatched  = 0;
+      displaced  = 0;
+      unpaired   = 0;
+      lookups    = 0;
+      trig_state = 0;
+      pending.delete();
+      new_pairs.delete();
+      new_triggers.delete();
+    endfunction
+
+    function void set_config(bit enable, int thresh);
+      trig_enable = enable;
+      threshold   = thresh;
+    endfunction
+
+    function void clear_trigger();
+      trig_state = 0;
+    endfunction
+
+    // Same cycle: older timestamp first, the request first when equal, then flit order.
+    function bit precedes(message_t a, message_t b);
+      if (a.arrive != b.arrive)
+        return a.arrive < b.arrive;
+      if (a.ts != b.ts)
+        return $signed(a.ts - b.ts) < 0;
+      if (a.kind != b.kind)
+        return a.kind == KIND_REQUEST;
+      return a.id < b.id;
+    endfunction
+
+    function void add(message_t m);
+      int i;
+      if (m.dropped)
+        return;
+      i = pending.size();
+      while (i > 0 && precedes(m, pending[i - 1]))
+        i--;
+      pending.insert(i, m);
+    endfunction
+
+    // Take every lookup that no later beat can precede.
+    function void advance(longint now);
+      while (pending.size() > 0 && pending[0].arrive <= now + COMPACT_STAGE)
+        lookup(pending.pop_front());
+    endfunction
+
+    function void flush();
+      while (pending.size() > 0)
+        lookup(pending.pop_front());
+    endfunction
+
+    function void lookup(message_t m);
+      int loc;
+      if (m.kind == KIND_OTHER) begin
+        if (m.channel == 2 || m.channel >= 5)
+          unpaired++;
+        return;
+      end
+      lookups++;
+      loc = location(m.cls, m.tag);
+      if (m.kind == KIND_REQUEST) begin
+        if (entry_valid[loc])
+          displaced++;
+        entry_valid[loc]  = 1;
+        entry_cls[loc]    = m.cls;
+        entry_tag[loc]    = m.tag;
+        entry_opcode[loc] = m.opcode;
+        entry_id[loc]     = m.id;
+        entry_ts[loc]     = m.ts;
+        return;
+      end
+      if (entry_valid[loc] && entry_cls[loc] == m.cls && entry_tag[loc] == m.tag &&
+          $signed(m.ts - entry_ts[loc]) >= 0) begin
+        pair_t       p;
+        int unsigned difference;
+        difference      = m.ts - entry_ts[loc];
+        p.latency       = difference > LATENCY_MAX ? LATENCY_MAX : int'(difference);
+        p.ts            = m.ts;
+        p.record        = pair_record(m.cls, m.dir, entry_opcode[loc], m.tag, p.latency, m.ts);
+        p.arrive        = m.arrive;
+        p.beat_cycle    = m.beat_cycle;
+        p.request_id    = entry_id[loc];
+        p.completion_id = m.id;
+        p.count         = pairs;
+        entry_valid[loc] = 0;
+        if (trig_enable && !trig_state && p.latency >= threshold) begin
+          trigger_t t;
+          t.ts         = m.ts;
+          t.count      = pairs;
+          t.latency    = p.latency;
+          t.beat_cycle = m.beat_cycle;
+          t.arrive     = m.arrive;
+          trig_state   = 1;
+          new_triggers.push_back(t);
+        end
+        pairs++;
+        new_pairs.push_back(p);
+      end else begin
+        unmatched++;
+      end
+    endfunction
+  endclass
+
+endpackage

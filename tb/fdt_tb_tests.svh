@@ -1,0 +1,843 @@
+  // DIRECTED TAGS
+  // Directed transactions use locations below 256, which the paired sources
+  // never open, so background traffic cannot displace them.
+  localparam int DIRECTED_LOCATIONS = 256;
+  int directed_location = 64;
+
+  function automatic int directed_tag(int cls);
+    int loc;
+    loc = directed_location;
+    directed_location = directed_location + 1;
+    if (directed_location == DIRECTED_LOCATIONS)
+      directed_location = 64;
+    if (cls == 0)
+      return 16'h1000 | (loc ^ 16'h10);
+    return loc ^ cls;
+  endfunction
+
+  function automatic void reserve_directed_locations();
+    for (int j = 0; j < 2; j++)
+      for (int loc = 0; loc < DIRECTED_LOCATIONS; loc++)
+        pairs[j].free_at[loc] = NEVER;
+  endfunction
+
+  task automatic wait_phase(int phase);
+    while (((cycle + 1 - strobe_for(cycle + 1) - 3) % 4) != phase)
+      @(posedge clk_core);
+  endtask
+
+  function automatic int minimum(int a, int b);
+    return a < b ? a : b;
+  endfunction
+
+  // Dense slots of unpaired data headers on port p: four messages each.
+  function automatic void send_dense(int p, bit wide, int slots);
+    flit_builder f;
+    f = new(wide);
+    for (int g = 1; g <= slots; g++) begin
+      bit [95:0] messages [$];
+      for (int m = 0; m < 4; m++)
+        messages.push_back(make_message(2, $urandom % 16, $urandom % 65536, 32));
+      f.set_slot(g, 1, messages);
+    end
+    for (int b = 0; b < f.beats(); b++)
+      port_queue[p].push_back(f.make_beat(b));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // WORKLOAD: full ingress on all four ports, every message a lookup
+  // ---------------------------------------------------------------------------
+  localparam int WORKLOAD_WINDOW = 1600;
+
+  task automatic test_workload();
+    longint    window_start;
+    longint    window_end;
+    bit [31:0] beats;
+    int        beats_before;
+    int        beats_after;
+    real       window_ns;
+    real       ingress;
+    real       lookup_rate;
+    reserve_directed_locations();
+    startup();
+    set_sources(MODE_PAIRED);
+    wait_core(64);
+    window_start = cycle + 1;
+    logging      = 1;
+    wait_core(400);
+
+    // statistics read in traffic give the value of one cycle
+    beats_before = partition[0].stat[STAT_BEATS];
+    apb_read(ADDR_DEC + 4 * STAT_BEATS, beats);
+    beats_after = partition[0].stat[STAT_BEATS];
+    if (beats + 16 < beats_before || beats > beats_after)
+      fail($sformatf("DEC0_STAT1 read %0d in traffic, outside %0d to %0d", beats, beats_before,
+                     beats_after));
+
+    @(posedge clk_core);
+    wait_core(int'(window_start + WORKLOAD_WINDOW - cycle - 1));
+    logging    = 0;
+    window_end = cycle + 1;
+    drain_completions();
+    settle();
+    check_counters();
+
+    // figures over the window
+    window_ns   = real'(window_end - window_start) * core_period;
+    ingress     = 1.0e9;
+    lookup_rate = 1.0e9;
+    for (int p = 0; p < 4; p++) begin
+      int  decoded;
+      real gbps;
+      decoded = 0;
+      for (int i = 0; i < beat_log[p].size(); i++) begin
+        bit complete;
+        complete = 1;
+        for (int id = beat_log[p][i].first_id; id < beat_log[p][i].first_id + beat_log[p][i].count; id++)
+          complete &= delivered.exists(id);
+        decoded += complete;
+      end
+      gbps = real'(decoded) * 64.0 / window_ns;
+      $display("note: port %0d decoded %0d of %0d beats in %0d cycles, %0.3f GB/s", p, decoded,
+               beat_log[p].size(), window_end - window_start, gbps);
+      if (gbps < ingress)
+        ingress = gbps;
+    end
+    for (int j = 0; j < 2; j++) begin
+      int  lookups;
+      real rate;
+      lookups = 0;
+      for (int p = 2 * j; p < 2 * j + 2; p++)
+        for (int i = 0; i < beat_log[p].size(); i++)
+          for (int id = beat_log[p][i].first_id; id < beat_log[p][i].first_id + beat_log[p][i].count; id++)
+            lookups += delivered.exists(id);
+      rate = real'(lookups) / (real'(window_end - window_start) / 2.0);
+      $display("note: link %0d made %0d lookups, %0.3f per half-rate cycle", j, lookups, rate);
+      if (rate < lookup_rate)
+        lookup_rate = rate;
+    end
+    $display("FIGURE ingress_gbps %0.3f", ingress);
+    $display("FIGURE lookups_per_half_cycle %0.3f", lookup_rate);
+    $display("FIGURE window_start_ns %0.1f", real'(window_start) * core_period);
+    $display("FIGURE window_end_ns %0.1f", real'(window_end) * core_period);
+    if (ingress < 72.0)
+      fail($sformatf("ingress %0.3f GB/s is below 72 GB/s", ingress));
+    if (lookup_rate < 8.0)
+      fail($sformatf("%0.3f lookups per half-rate cycle, below 8", lookup_rate));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // LATENCY: flit beat to trig_out without contention
+  // ---------------------------------------------------------------------------
+  task automatic test_latency();
+    int worst;
+    startup();
+    apb_write(ADDR_THRESH, 40);
+    apb_write(ADDR_THRESH + 4, 40);
+    apb_write(ADDR_CTRL, 32'h3f);
+    wait_config();
+
+    // three pairs below the threshold on each link first
+    for (int j = 0; j < 2; j++)
+      for (int i = 0; i < 3; i++) begin
+        send_pair(j, 2 * j, directed_tag(2 * j), 20);
+        wait_core(8);
+      end
+    wait_core(80);
+
+    for (int trial = 0; trial < 6; trial++) begin
+      int        j;
+      int        cls;
+      int        tag;
+      bit [95:0] completion;
+      j   = trial % 2;
+      cls = trial % 3;
+      tag = directed_tag(cls);
+      @(posedge clk_core);
+      send_flit(request_port(j, cls), request_message(cls, tag));
+      wait_core(50);
+
+      // completion beat at each phase of clk_qtr, alone or second in its slot
+      wait_phase(trial % 4);
+      completion = completion_message(cls, tag);
+      if (trial % 2)
+        send_flit(completion_port(j, cls), make_message(2, 0, 0, 32), 2, 1 + trial % 3, completion);
+      else
+        send_flit(completion_port(j, cls), completion, 1, 1 + trial % 3);
+      wait_core(40);
+      if (trig_out[j] !== 1'b1)
+        fail($sformatf("trig_out[%0d] low after a latency of 50 with threshold 40", j));
+
+      if (trial < 2) begin
+        check_event(j);
+        // a trigger condition while trig_out is high changes nothing
+        send_pair(j, cls, directed_tag(cls), 45);
+        wait_core(80);
+        check_event(j);
+      end
+      clear_trigger(j);
+      if (trig_out[j] !== 1'b0)
+        fail($sformatf("trig_out[%0d] high after TRIG_CLEAR", j));
+    end
+
+    worst = 0;
+    foreach (trigger_latency[i])
+      if (trigger_latency[i] > worst)
+        worst = trigger_latency[i];
+    if (trigger_latency.size() != 6)
+      fail($sformatf("%0d triggers seen, 6 expected", trigger_latency.size()));
+    $display("note: trigger latencies %p", trigger_latency);
+    $display("FIGURE trigger_latency_cycles %0d", worst);
+    settle();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // RESETS: each domain alone in traffic, configuration after release
+  // ---------------------------------------------------------------------------
+  // A pair one below the threshold, then one at it: only the second triggers.
+  task automatic check_threshold(int j, int threshold);
+    send_pair(j, 0, directed_tag(0), threshold - 1);
+    wait_core(10);
+    send_pair(j, 0, directed_tag(0), threshold);
+    wait_core(threshold + 40);
+    if (trig_out[j] !== 1'b1)
+      fail($sformatf("trig_out[%0d] low after a latency of %0d", j, threshold));
+    apb_check(ADDR_THRESH + 4 * j, threshold, $sformatf("TRIG_THRESH%0d", j));
+    clear_trigger(j);
+  endtask
+
+  // A pair that must not trigger under the configuration in effect.
+  task automatic check_no_trigger(int j, int latency);
+    send_pair(j, 0, directed_tag(0), latency);
+    wait_core(latency + 40);
+    if (trig_out[j] !== 1'b0)
+      fail($sformatf("trig_out[%0d] high after a latency of %0d", j, latency));
+  endtask
+
+  task automatic apb_reset_assert();
+    @(negedge pclk);
+    presetn = 0;
+  endtask
+
+  // Release, then an access in the first pclk cycle after synchronization.
+  task automatic apb_reset_release(bit [11:0] addr, bit [31:0] value, string name);
+    @(negedge pclk);
+    presetn  = 1;
+    apb_ctrl = CTRL_RESET;
+    apb_thresh[0] = THRESH_RESET;
+    apb_thresh[1] = THRESH_RESET;
+    core_ctrl     = CTRL_RESET;
+    config_writes = 0;
+    for (int j = 0; j < 2; j++)
+      link[j].set_config(0, 16'hffff);
+    @(negedge pclk);
+    @(negedge pclk);
+    apb_idle_since = $realtime;
+    apb_check(addr, value, name);
+  endtask
+
+  task automatic test_resets();
+    reserve_directed_locations();
+    startup();
+    for (int p = 0; p < 4; p++)
+      source[p].small_only = 1;
+    for (int j = 0; j < 2; j++)
+      pairs[j].max_delay = 48;
+
+    // odd number of threshold writes, back to back
+    apb_write(ADDR_THRESH, 150);
+    apb_write(ADDR_THRESH, 170);
+    apb_write(ADDR_THRESH, 190);
+    apb_write(ADDR_CTRL, 32'h3f);
+    wait_config();
+
+    // core reset alone in traffic, traffic stopped inside it
+    set_sources(MODE_PAIRED);
+    wait_core(200);
+    @(posedge clk_core);
+    core_reset_request = 1;
+    wait_core(50);
+    apb_check(ADDR_PAIRS, 0, "PAIRS0 in core reset", 1);
+    apb_check(ADDR_DEC + 4 * STAT_BEATS, 0, "DEC0_STAT1 in core reset", 1);
+    apb_write(ADDR_TRIG_CLEAR, 3, 1);
+    apb_check(ADDR_CTRL, 32'h3f, "CTRL in core reset");
+    set_sources(MODE_OFF);
+    wait_ports_idle();
+    for (int j = 0; j < 2; j++)
+      pairs[j].forget(cycle);
+    wait_core(4);
+    core_reset_request = 0;
+    wait_core(4);
+    wait_config();
+
+    // counters restart from 0, beats in reset were not counted
+    check_counters(1);
+    check_threshold(0, 190);
+
+    // even number of writes, then a core reset with a strobe, traffic running through release
+    apb_write(ADDR_THRESH, 200);
+    apb_write(ADDR_THRESH, 210);
+    wait_config();
+    set_sources(MODE_PAIRED);
+    wait_core(200);
+    core_reset(40, 21);
+    wait_core(150);
+    drain_completions();
+    settle();
+    wait_config();
+    check_counters(1);
+    check_threshold(0, 210);
+
+    // APB reset alone after an odd number of configuration writes
+    if (config_writes % 2 == 0)
+      apb_write(ADDR_THRESH + 4, 32'h1234);
+    wait_config();
+    set_sources(MODE_PAIRED);
+    wait_core(100);
+    fork
+      apb_request(0, ADDR_PAIRS, 0, 0, 0, 0, "PAIRS0 across an APB reset");
+      begin
+        repeat (3) @(negedge pclk);
+        presetn = 0;
+      end
+    join
+    if (!response_aborted)
+      fail("core-family read completed across an APB reset");
+
+    // an access in APB reset is not taken
+    @(negedge pclk);
+    apb_psel    = 1;
+    apb_pwrite  = 1;
+    apb_paddr   = ADDR_THRESH + 4;
+    apb_pwdata  = 32'h55;
+    @(negedge pclk);
+    apb_penable = 1;
+    repeat (3) @(negedge pclk);
+    apb_psel    = 0;
+    apb_penable = 0;
+
+    // the core family keeps its last configuration
+    drain_completions();
+    wait_core(100);
+    send_pair(0, 0, directed_tag(0), 250);
+    wait_core(290);
+    if (trig_out[0] !== 1'b1)
+      fail("trig_out[0] low in APB reset with threshold 210 and a latency of 250");
+    apb_reset_release(ADDR_CTRL, CTRL_RESET, "CTRL after APB reset");
+    apb_check(ADDR_THRESH, THRESH_RESET, "TRIG_THRESH0 after APB reset");
+    apb_check(ADDR_THRESH + 4, THRESH_RESET, "TRIG_THRESH1 after APB reset");
+    wait_config();
+    if (trig_out[0] !== 1'b1)
+      fail("trig_out[0] fell at the APB reset");
+    clear_trigger(0);
+    check_no_trigger(0, 250);
+
+    // even number of writes, then APB reset in traffic
+    apb_write(ADDR_CTRL, 32'h3f);
+    apb_write(ADDR_THRESH, 240);
+    apb_write(ADDR_THRESH, 230);
+    apb_write(ADDR_THRESH + 4, 32'hffff);
+    wait_config();
+    check_threshold(0, 230);
+    set_sources(MODE_PAIRED);
+    wait_core(100);
+    apb_reset_assert();
+    repeat (10) @(negedge pclk);
+    apb_reset_release(ADDR_THRESH, THRESH_RESET, "TRIG_THRESH0 after APB reset");
+    wait_core(100);
+    drain_completions();
+    settle();
+    check_no_trigger(0, 250);
+    apb_write(ADDR_CTRL, 32'h3f);
+    wait_config();
+    check_no_trigger(0, 250);
+    settle();
+    check_counters(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // RECORD PORT: ready high, random and low
+  // ---------------------------------------------------------------------------
+  task automatic test_record_port();
+    longint    window_start;
+    longint    window_end;
+    bit [31:0] value;
+    int        lookups;
+    reserve_directed_locations();
+    startup();
+
+    // a backlog drains at one word per clk_qtr cycle with ready held high
+    ready_mode = '{READY_LOW, READY_LOW};
+    run_paired(300);
+    wait_core(120);
+    if (words_received[0] + words_received[1] != 0)
+      fail("words transferred with ready low");
+    backlog_check = '{1, 1};
+    ready_mode    = '{READY_HIGH, READY_HIGH};
+    settle();
+    if (backlog_check[0] || backlog_check[1])
+      fail("backlog never drained");
+    check_counters();
+
+    // random ready under full traffic: no word lost or repeated
+    ready_mode    = '{READY_RANDOM, READY_RANDOM};
+    ready_percent = '{70, 55};
+    run_paired(500);
+    settle();
+    check_counters();
+
+    // ready low until the capture FIFO overflows: drops counted, lookups unchanged
+    allow_drops = '{1, 1};
+    ready_mode  = '{READY_LOW, READY_LOW};
+    set_sources(MODE_PAIRED);
+    @(posedge clk_core);
+    window_start = cycle + 1;
+    logging      = 1;
+    wait_core(1300);
+    logging    = 0;
+    window_end = cycle + 1;
+    drain_completions();
+    wait_core(120);
+    for (int j = 0; j < 2; j++) begin
+      apb_check(ADDR_PAIRS + 4 * j, link[j].pairs, $sformatf("PAIRS%0d with ready low", j));
+      apb_check(ADDR_LOST + 4 * j, 0, $sformatf("LOST%0d with ready low", j));
+      apb_check(ADDR_UNMATCHED + 4 * j, link[j].unmatched, $sformatf("UNMATCHED%0d with ready low", j));
+      apb_read(ADDR_REC_DROP + 4 * j, value);
+      if (value == 0)
+        fail($sformatf("REC_DROP%0d is 0 after the capture FIFO overflowed", j));
+      lookups = 0;
+      for (int p = 2 * j; p < 2 * j + 2; p++)
+        for (int i = 0; i < beat_log[p].size(); i++)
+          lookups += beat_log[p][i].count;
+      $display("note: link %0d with ready low: %0d records dropped, %0.3f lookups per half-rate cycle",
+               j, value, real'(lookups) / (real'(window_end - window_start) / 2.0));
+      if (real'(lookups) / (real'(window_end - window_start) / 2.0) < 8.0)
+        fail($sformatf("link %0d lookup rate fell with ready low", j));
+    end
+    ready_mode = '{READY_HIGH, READY_HIGH};
+    settle();
+    check_counters();
+
+    // the first pair stored after a drop has a time record ahead of it
+    expect_time_record = '{1, 1};
+    send_pair(0, 0, directed_tag(0), 30);
+    send_pair(1, 1, directed_tag(1), 30);
+    settle();
+    if (expect_time_record[0] || expect_time_record[1])
+      fail("no pair record arrived after the drop");
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DIV_SYNC: strobe ignored in traffic, honoured in reset, qtr_phase every cycle
+  // ---------------------------------------------------------------------------
+  task automatic test_div_sync();
+    reserve_directed_locations();
+    startup();
+    apb_write(ADDR_THRESH, 1000);
+    apb_write(ADDR_THRESH + 4, 1000);
+    apb_write(ADDR_CTRL, 32'h3f);
+    wait_config();
+    trig_limit = 400;
+
+    // strobes in traffic, one and three cycles long, off the divider phase
+    set_sources(MODE_PAIRED);
+    wait_core(300);
+    wait_phase(1);
+    strobe_length = 1;
+    wait_core(203);
+    wait_phase(2);
+    strobe_length = 3;
+    wait_core(300);
+    drain_completions();
+    settle();
+    check_counters();
+    check_status();
+
+    // strobe in a core reset realigns the dividers two cycles later
+    @(posedge clk_core);
+    core_reset_request = 1;
+    wait_core(10);
+    wait_phase(2);
+    strobe_length = 1;
+    wait_core(20);
+    core_reset_request = 0;
+    for (int j = 0; j < 2; j++)
+      pairs[j].forget(cycle);
+    wait_core(4);
+    wait_config();
+    set_sources(MODE_PAIRED);
+    wait_core(300);
+    drain_completions();
+    settle();
+    check_counters();
+    check_status();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // BURSTS: lane queues in rotation and their depth
+  // ---------------------------------------------------------------------------
+  task automatic test_bursts();
+    int unsigned start_stat [4][8];
+    reserve_directed_locations();
+    startup();
+
+    // 3 then 1 lookups, all in slot position 1, at two per cycle: no loss
+    for (int p = 0; p < 4; p++)
+      source[p].small_only = 1;
+    set_sources(MODE_ALTERNATE);
+    wait_core(300);
+    for (int p = 0; p < 4; p++) begin
+      source[p].small_only    = 0;
+      source[p].large_percent = 100;
+    end
+    wait_core(300);
+    drain_completions();
+    settle();
+    for (int k = 0; k < 4; k++)
+      if (partition[k].stat[STAT_SLOT_DROPS] != 0)
+        fail($sformatf("model drops slots on port %0d in the alternating run", k));
+    check_counters();
+
+    // 16 dense slots at the highest rate are absorbed
+    @(posedge clk_core);
+    for (int p = 0; p < 4; p++) begin
+      send_dense(p, 1, 15);
+      send_dense(p, 0, 1);
+    end
+    settle();
+    for (int k = 0; k < 4; k++)
+      check_partition(k, STAT_SENT, STAT_MESSAGE_DROPS);
+
+    // 33 dense slots overflow the queues: drops counted
+    for (int k = 0; k < 4; k++)
+      start_stat[k] = partition[k].stat;
+    @(posedge clk_core);
+    for (int p = 0; p < 4; p++) begin
+      send_dense(p, 1, 15);
+      send_dense(p, 1, 15);
+      send_dense(p, 0, 3);
+    end
+    settle();
+    for (int k = 0; k < 4; k++) begin
+      bit [31:0] slots;
+      bit [31:0] messages;
+      bit [31:0] sent;
+      int        nominal;
+      int        observed;
+      apb_read(ADDR_DEC + 12'(64 * k + 4 * STAT_SLOT_DROPS), slots);
+      apb_read(ADDR_DEC + 12'(64 * k + 4 * STAT_MESSAGE_DROPS), messages);
+      apb_read(ADDR_DEC + 12'(64 * k + 4 * STAT_SENT), sent);
+      nominal  = int'(partition[k].stat[STAT_SLOT_DROPS] - start_stat[k][STAT_SLOT_DROPS]);
+      observed = int'(slots - start_stat[k][STAT_SLOT_DROPS]);
+      $display("note: port %0d dropped %0d of 33 dense slots, the model %0d", k, observed, nominal);
+      if (observed < 1)
+        fail($sformatf("port %0d: no slot dropped in a burst of 33 dense slots", k));
+      if (observed < nominal - 1 || observed > nominal + 1)
+        fail($sformatf("port %0d: %0d slots dropped, %0d expected", k, observed, nominal));
+      if (messages - start_stat[k][STAT_MESSAGE_DROPS] != 4 * observed)
+        fail($sformatf("port %0d: %0d messages dropped with %0d slots", k,
+                       messages - start_stat[k][STAT_MESSAGE_DROPS], observed));
+      if (sent - start_stat[k][STAT_SENT] + 4 * observed != 33 * 4)
+        fail($sformatf("port %0d: %0d messages sent and %0d dropped of %0d", k,
+                       sent - start_stat[k][STAT_SENT], 4 * observed, 33 * 4));
+      // the model follows the counted drops, which the depth rule fixes to one slot
+      partition[k].stat[STAT_SLOT_DROPS]    += observed - nominal;
+      partition[k].stat[STAT_MESSAGE_DROPS] += 4 * (observed - nominal);
+      partition[k].stat[STAT_SENT]          -= 4 * (observed - nominal);
+      partition[k].credit[2]                += 4 * (observed - nominal);
+      link[k / 2].unpaired                  -= 4 * (observed - nominal);
+    end
+    check_counters(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // TRACKER: random tags at full rate and the collisions of one identity
+  // ---------------------------------------------------------------------------
+  task automatic test_tracker();
+    bit [31:0] lost;
+    int        tag;
+    int        other;
+    reserve_directed_locations();
+    startup();
+    apb_write(ADDR_THRESH, 300);
+    apb_write(ADDR_THRESH + 4, 300);
+    apb_write(ADDR_CTRL, 32'h3f);
+    wait_config();
+    trig_limit = 400;
+
+    // random tags at full rate
+    run_paired(1200);
+    settle();
+    lost = 0;
+    for (int j = 0; j < 2; j++) begin
+      bit [31:0] value;
+      apb_read(ADDR_LOST + 4 * j, value);
+      lost += value;
+    end
+    $display("FIGURE tracker_lost_lookups %0d", lost);
+    check_counters();
+    trig_limit = TRIGGER_LIMIT;
+
+    // completion meeting its request in flight: same cycle, one and two cycles later
+    for (int latency = 0; latency < 3; latency++)
+      for (int j = 0; j < 2; j++) begin
+        tag = directed_tag(0);
+        @(posedge clk_core);
+        send_flit(request_port(j, 0), request_message(0, tag));
+        if (latency == 0)
+          send_flit(completion_port(j, 0), completion_message(0, tag));
+        else
+          fork
+            delayed_flit(completion_port(j, 0), completion_message(0, tag), latency);
+          join_none
+        wait_core(20);
+      end
+
+    // tag reused one cycle after its completion: no displacement, the entry stays open
+    tag = directed_tag(2);
+    send_pair(1, 2, tag, 40);
+    wait_core(41);
+    send_flit(request_port(1, 2), request_message(2, tag));
+    fork
+      delayed_flit(completion_port(1, 2), completion_message(2, tag), 40);
+    join_none
+    wait_core(80);
+
+    // completion and reuse in one cycle: the request goes first and takes the completion
+    tag = directed_tag(0);
+    send_pair(0, 0, tag, 40);
+    wait_core(40);
+    send_flit(request_port(0, 0), request_message(0, tag));
+    fork
+      delayed_flit(completion_port(0, 0), completion_message(0, tag), 40);
+    join_none
+    wait_core(80);
+
+    // review case 2: the reuse overtakes the old completion held up in its partition
+    for (int j = 0; j < 2; j++) begin
+      int cls;
+      cls = j == 0 ? 0 : 1;
+      tag = directed_tag(cls);
+      @(posedge clk_core);
+      send_flit(request_port(j, cls), request_message(cls, tag));
+      wait_core(60);
+      for (int i = 0; i < 4; i++)
+        send_dense(completion_port(j, cls), 0, 3);
+      send_flit(completion_port(j, cls), completion_message(cls, tag));
+      wait_core(7);
+      send_flit(request_port(j, cls), request_message(cls, tag, 9));
+      fork
+        delayed_flit(completion_port(j, cls), completion_message(cls, tag), 60);
+      join_none
+      wait_core(100);
+    end
+
+    // review case 3: a lost completion leaves its tag open until the next request
+    tag = directed_tag(2);
+    @(posedge clk_core);
+    send_flit(request_port(1, 2), request_message(2, tag));
+    wait_core(350);
+    send_pair(1, 2, tag, 30);
+    wait_core(60);
+
+    // review case 4: class and full tag are compared
+    @(posedge clk_core);
+    send_flit(request_port(0, 0), request_message(0, 1));
+    wait_core(10);
+    send_flit(request_port(0, 1), request_message(1, 0));
+    wait_core(20);
+    send_flit(completion_port(0, 0), completion_message(0, 1));
+    wait_core(10);
+    send_flit(completion_port(0, 1), completion_message(1, 0));
+    wait_core(40);
+    send_flit(request_port(0, 0), request_message(0, 1));
+    wait_core(5);
+    send_flit(request_port(0, 1), request_message(1, 1));
+    wait_core(25);
+    send_flit(completion_port(0, 1), completion_message(1, 1));
+    wait_core(10);
+    send_flit(completion_port(0, 0), completion_message(0, 1));
+    wait_core(40);
+    send_flit(request_port(1, 0), request_message(0, 16'h0004));
+    wait_core(20);
+    send_flit(completion_port(1, 0), completion_message(0, 16'h0400));
+    wait_core(10);
+    send_flit(completion_port(1, 0), completion_message(0, 16'h0004));
+    wait_core(40);
+
+    // classes 1 and 2 ignore tag bits 15:12
+    @(posedge clk_core);
+    send_flit(request_port(0, 2), request_message(2, 16'h5023));
+    wait_core(25);
+    send_flit(completion_port(0, 2), completion_message(2, 16'hA023));
+    wait_core(40);
+
+    // a completion with no request
+    send_flit(completion_port(1, 1), completion_message(1, directed_tag(1)));
+    wait_core(20);
+
+    // two requests and then two completions to one bank in one cycle
+    tag   = directed_tag(0);
+    other = tag ^ 16'h0008;
+    @(posedge clk_core);
+    send_flit(request_port(0, 0), request_message(0, tag), 2, 2, request_message(0, other));
+    wait_core(40);
+    send_flit(completion_port(0, 0), completion_message(0, tag), 2, 3, completion_message(0, other));
+    wait_core(60);
+
+    settle();
+    check_counters(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // CAPTURE BURST: completion bursts against the 32-record buffer
+  // ---------------------------------------------------------------------------
+  task automatic completion_burst(int cycles);
+    set_sources(MODE_REQUESTS);
+    wait_core(cycles);
+    set_sources(MODE_OFF);
+    wait_ports_idle();
+    wait_core(60);
+    for (int j = 0; j < 2; j++) begin
+      bit [31:0] lost;
+      apb_read(ADDR_LOST + 4 * j, lost);
+      $display("note: link %0d: %0d lookups lost after %0d cycles of requests", j, lost, cycles);
+    end
+    set_sources(MODE_COMPLETIONS);
+    while (pairs[0].open_count() > 0 || pairs[1].open_count() > 0)
+      @(posedge clk_core);
+    settle();
+  endtask
+
+  task automatic test_capture_burst();
+    bit [31:0] drops;
+    reserve_directed_locations();
+    startup();
+    for (int p = 0; p < 4; p++) begin
+      source[p].small_only = 1;
+      source[p].min_age    = 0;
+    end
+
+    // 12 cycles of four pairings per cycle fit the record buffer
+    completion_burst(12);
+    check_counters();
+
+    // 100 cycles overflow it: every pair the tracker made is either stored or counted
+    allow_drops = '{1, 1};
+    completion_burst(100);
+    for (int j = 0; j < 2; j++) begin
+      bit [31:0] made;
+      apb_read(ADDR_PAIRS + 4 * j, made);
+      apb_read(ADDR_REC_DROP + 4 * j, drops);
+      $display("note: link %0d: %0d pairs made, %0d stored, %0d dropped", j, made,
+               received_pairs[j], drops);
+      if (drops == 0)
+        fail($sformatf("link %0d: no record dropped in a burst of 400 pairings", j));
+      if (received_pairs[j] + drops != made)
+        fail($sformatf("link %0d: %0d stored and %0d dropped of %0d pairs made", j,
+                       received_pairs[j], drops, made));
+    end
+    check_counters(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // APB: register map, errors and the partitions' statistics
+  // ---------------------------------------------------------------------------
+  task automatic test_apb();
+    bit [11:0] unlisted [14] = '{12'h018, 12'h01C, 12'h030, 12'h034, 12'h038, 12'h03C, 12'h070,
+                                 12'h0FC, 12'h200, 12'h204, 12'h3FC, 12'h400, 12'h800, 12'hFFC};
+    bit [31:0] data;
+    reserve_directed_locations();
+    startup();
+
+    // reset values and read-back
+    apb_check(ADDR_ID, ID_VALUE, "ID");
+    apb_check(ADDR_ID | 12'h3, ID_VALUE, "ID with address bits 1:0 set");
+    apb_check(ADDR_CTRL, CTRL_RESET, "CTRL");
+    apb_check(ADDR_THRESH, THRESH_RESET, "TRIG_THRESH0");
+    apb_check(ADDR_THRESH + 4, THRESH_RESET, "TRIG_THRESH1");
+    apb_check(ADDR_TRIG_CLEAR, 0, "TRIG_CLEAR");
+    apb_check(ADDR_STATUS, 0, "STATUS");
+    for (int j = 0; j < 2; j++) begin
+      apb_read(ADDR_EVENT_TIME + 8 * j, data);
+      apb_read(ADDR_EVENT_COUNT + 8 * j, data);
+    end
+    apb_write(ADDR_CTRL, 32'hffff_ffff);
+    apb_check(ADDR_CTRL, 32'h3f, "CTRL");
+    apb_write(ADDR_CTRL, CTRL_RESET);
+    apb_write(ADDR_THRESH | 12'h2, 32'habcd_1234);
+    apb_check(ADDR_THRESH, 32'h1234, "TRIG_THRESH0");
+    apb_write(ADDR_THRESH + 4, 32'h0001_5678);
+    apb_check(ADDR_THRESH + 4, 32'h5678, "TRIG_THRESH1");
+    apb_write(ADDR_THRESH, THRESH_RESET);
+    apb_write(ADDR_THRESH + 4, THRESH_RESET);
+
+    // unlisted addresses end with an error
+    foreach (unlisted[i]) begin
+      apb_read(unlisted[i], data, 1);
+      apb_write(unlisted[i], 32'hffff_ffff, 1);
+    end
+    apb_check(ADDR_CTRL, CTRL_RESET, "CTRL after writes to unlisted addresses");
+
+    // statistics: lookups, unpaired channels and credits on every port
+    set_sources(MODE_MIXED);
+    wait_core(300);
+    set_sources(MODE_OFF);
+    wait_ports_idle();
+
+    // framing errors, other protocols and reserved layouts
+    @(posedge clk_core);
+    for (int p = 0; p < 4; p++) begin
+      flit_builder f;
+      beat_t       b;
+      bit [95:0]   messages [$];
+      for (int protocol = 0; protocol < 4; protocol++)
+        if (protocol != 1) begin
+          f = new(0);
+          f.protocol = protocol;
+          port_queue[p].push_back(f.make_beat(0));
+        end
+      f = new(1);
+      b = f.make_beat(2);
+      port_queue[p].push_back(b);
+      f = new(1);
+      for (int g = 1; g < 8; g++) begin
+        messages.delete();
+        messages.push_back(make_message(5 + g % 3, g, g, 64));
+        messages.push_back(make_message(2, g, g, 64));
+        f.set_slot(g, 2, messages);
+      end
+      port_queue[p].push_back(f.make_beat(0));
+      port_queue[p].push_back(f.make_beat(1));
+      port_queue[p].push_back(f.make_beat(3));
+      port_queue[p].push_back(f.make_beat(3));
+      f = new(1);
+      for (int g = 1; g < 16; g++)
+        if (g % 4 == 1)
+          f.set_reserved(g, 13 + g % 3);
+        else begin
+          messages.delete();
+          messages.push_back(make_message(7, g, g, 96));
+          f.set_slot(g, 5, messages);
+        end
+      for (int n = 0; n < 4; n++)
+        port_queue[p].push_back(f.make_beat(n));
+    end
+    wait_ports_idle();
+
+    // partition 2 disabled: beats dropped and counted
+    apb_write(ADDR_CTRL, 32'h0b);
+    wait_config();
+    set_sources(MODE_MIXED, 4'b0100);
+    wait_core(60);
+    set_sources(MODE_OFF);
+    wait_ports_idle();
+    apb_write(ADDR_CTRL, CTRL_RESET);
+    wait_config();
+    drain_completions();
+    settle();
+    check_counters(1);
+    check_status();
+  endtask
