@@ -21,7 +21,8 @@ module fdt_dec #(
 );
 
   localparam int LANES = 4;
-  localparam int QUEUE_WIDTH = 167;
+  localparam int DATA_WIDTH = 160;
+  localparam int INFO_WIDTH = 7;
 
   logic         core_reset;
   logic         clk_half;
@@ -30,8 +31,7 @@ module fdt_dec #(
 
   logic         beat_valid;
   logic         beat_first;
-  logic [1:0]   beat_number;
-  logic         beat_other_first;
+  logic [15:0]  beat_code;
   logic [511:0] beat_data;
   logic [31:0]  beat_stamp;
   logic         event_flit;
@@ -56,11 +56,13 @@ module fdt_dec #(
   logic [3:0]   entry_present;
 
   logic [LANES-1:0] lane_write;
-  logic [667:0]     lane_write_data;
+  logic [639:0]     lane_write_data;
+  logic [27:0]      lane_write_info;
   logic [LANES-1:0] lane_full;
   logic [LANES-1:0] lane_nonempty;
   logic [LANES-1:0] lane_pop;
-  logic [667:0]     lane_head;
+  logic [639:0]     lane_head;
+  logic [27:0]      lane_head_info;
   logic [2:0]       event_slot_drop;
   logic [4:0]       event_message_drop;
 
@@ -114,8 +116,7 @@ module fdt_dec #(
     .cfg_enable       (cfg_enable),
     .beat_valid       (beat_valid),
     .beat_first       (beat_first),
-    .beat_number      (beat_number),
-    .beat_other_first (beat_other_first),
+    .beat_code        (beat_code),
     .beat_data        (beat_data),
     .beat_stamp       (beat_stamp),
     .event_flit       (event_flit),
@@ -131,8 +132,7 @@ module fdt_dec #(
     .scan_en          (scan_en),
     .beat_valid       (beat_valid),
     .beat_first       (beat_first),
-    .beat_number      (beat_number),
-    .beat_other_first (beat_other_first),
+    .beat_code        (beat_code),
     .beat_data        (beat_data),
     .beat_stamp       (beat_stamp),
     .slot_data        (slot_data),
@@ -188,66 +188,79 @@ module fdt_dec #(
     .lane_full          (lane_full),
     .lane_write         (lane_write),
     .lane_write_data    (lane_write_data),
+    .lane_write_info    (lane_write_info),
     .event_slot_drop    (event_slot_drop),
     .event_message_drop (event_message_drop)
   );
 
   fdt_dec_lane_queue #(
-    .DEPTH (LANE_QUEUE_DEPTH),
-    .WIDTH (QUEUE_WIDTH)
+    .DEPTH      (LANE_QUEUE_DEPTH),
+    .WIDTH      (DATA_WIDTH),
+    .INFO_WIDTH (INFO_WIDTH)
   ) u_lane0 (
     .clk_core   (clk_core),
     .core_reset (core_reset),
     .scan_en    (scan_en),
     .write      (lane_write[0]),
-    .write_data (lane_write_data[0 +: QUEUE_WIDTH]),
+    .write_data (lane_write_data[0 +: DATA_WIDTH]),
+    .write_info (lane_write_info[0 +: INFO_WIDTH]),
     .pop        (lane_pop[0]),
-    .head_data  (lane_head[0 +: QUEUE_WIDTH]),
+    .head_data  (lane_head[0 +: DATA_WIDTH]),
+    .head_info  (lane_head_info[0 +: INFO_WIDTH]),
     .nonempty   (lane_nonempty[0]),
     .full       (lane_full[0])
   );
 
   fdt_dec_lane_queue #(
-    .DEPTH (LANE_QUEUE_DEPTH),
-    .WIDTH (QUEUE_WIDTH)
+    .DEPTH      (LANE_QUEUE_DEPTH),
+    .WIDTH      (DATA_WIDTH),
+    .INFO_WIDTH (INFO_WIDTH)
   ) u_lane1 (
     .clk_core   (clk_core),
     .core_reset (core_reset),
     .scan_en    (scan_en),
     .write      (lane_write[1]),
-    .write_data (lane_write_data[QUEUE_WIDTH +: QUEUE_WIDTH]),
+    .write_data (lane_write_data[DATA_WIDTH +: DATA_WIDTH]),
+    .write_info (lane_write_info[INFO_WIDTH +: INFO_WIDTH]),
     .pop        (lane_pop[1]),
-    .head_data  (lane_head[QUEUE_WIDTH +: QUEUE_WIDTH]),
+    .head_data  (lane_head[DATA_WIDTH +: DATA_WIDTH]),
+    .head_info  (lane_head_info[INFO_WIDTH +: INFO_WIDTH]),
     .nonempty   (lane_nonempty[1]),
     .full       (lane_full[1])
   );
 
   fdt_dec_lane_queue #(
-    .DEPTH (LANE_QUEUE_DEPTH),
-    .WIDTH (QUEUE_WIDTH)
+    .DEPTH      (LANE_QUEUE_DEPTH),
+    .WIDTH      (DATA_WIDTH),
+    .INFO_WIDTH (INFO_WIDTH)
   ) u_lane2 (
     .clk_core   (clk_core),
     .core_reset (core_reset),
     .scan_en    (scan_en),
     .write      (lane_write[2]),
-    .write_data (lane_write_data[2*QUEUE_WIDTH +: QUEUE_WIDTH]),
+    .write_data (lane_write_data[2*DATA_WIDTH +: DATA_WIDTH]),
+    .write_info (lane_write_info[2*INFO_WIDTH +: INFO_WIDTH]),
     .pop        (lane_pop[2]),
-    .head_data  (lane_head[2*QUEUE_WIDTH +: QUEUE_WIDTH]),
+    .head_data  (lane_head[2*DATA_WIDTH +: DATA_WIDTH]),
+    .head_info  (lane_head_info[2*INFO_WIDTH +: INFO_WIDTH]),
     .nonempty   (lane_nonempty[2]),
     .full       (lane_full[2])
   );
 
   fdt_dec_lane_queue #(
-    .DEPTH (LANE_QUEUE_DEPTH),
-    .WIDTH (QUEUE_WIDTH)
+    .DEPTH      (LANE_QUEUE_DEPTH),
+    .WIDTH      (DATA_WIDTH),
+    .INFO_WIDTH (INFO_WIDTH)
   ) u_lane3 (
     .clk_core   (clk_core),
     .core_reset (core_reset),
     .scan_en    (scan_en),
     .write      (lane_write[3]),
-    .write_data (lane_write_data[3*QUEUE_WIDTH +: QUEUE_WIDTH]),
+    .write_data (lane_write_data[3*DATA_WIDTH +: DATA_WIDTH]),
+    .write_info (lane_write_info[3*INFO_WIDTH +: INFO_WIDTH]),
     .pop        (lane_pop[3]),
-    .head_data  (lane_head[3*QUEUE_WIDTH +: QUEUE_WIDTH]),
+    .head_data  (lane_head[3*DATA_WIDTH +: DATA_WIDTH]),
+    .head_info  (lane_head_info[3*INFO_WIDTH +: INFO_WIDTH]),
     .nonempty   (lane_nonempty[3]),
     .full       (lane_full[3])
   );
@@ -258,6 +271,7 @@ module fdt_dec #(
     .core_reset       (core_reset),
     .scan_en          (scan_en),
     .head_data        (lane_head),
+    .head_info        (lane_head_info),
     .head_valid       (lane_nonempty),
     .pop              (lane_pop),
     .take_first       (take_first),

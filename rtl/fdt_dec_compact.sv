@@ -3,7 +3,8 @@ module fdt_dec_compact (
   input  logic         clk_core,
   input  logic         core_reset,
   input  logic         scan_en,
-  input  logic [667:0] head_data,     // four lanes of {stamp 32, count 3, code 4, slot 128}
+  input  logic [639:0] head_data,     // four lanes of {stamp 32, slot 128}
+  input  logic [27:0]  head_info,     // four lanes of {count 3, code 4}
   input  logic [3:0]   head_valid,
   output logic [3:0]   pop,
   output logic         take_first,
@@ -19,33 +20,33 @@ module fdt_dec_compact (
 );
 
   localparam int LANES = 4;
-  localparam int QUEUE_WIDTH = 167;
-  localparam int DATA_SPLIT = 80;
+  localparam int DATA_WIDTH = 160;
+  localparam int INFO_WIDTH = 7;
+  localparam int SPLIT = 80;
 
+  logic                   local_reset;
   logic [LANES-1:0]       oldest;           // one-hot lane of the oldest head
   logic [LANES-1:0]       oldest_first_low;
   logic [LANES-1:0]       oldest_first_high;
   logic [LANES-1:0]       oldest_next_low;
   logic [LANES-1:0]       oldest_next_high;
   logic [1:0]             sent;             // messages of the oldest head already sent
-  logic [QUEUE_WIDTH-1:0] head [LANES];
-  logic [LANES-1:0]       second_lane;
+  logic [DATA_WIDTH-1:0]  head [LANES];
+  logic [INFO_WIDTH-1:0]  info [LANES];
+  logic [2:0]             remaining [LANES];
+  logic [LANES-1:0]       case_two;
+  logic [LANES-1:0]       case_done;
+  logic [LANES-1:0]       case_from_next;
+  logic [LANES-1:0]       case_next_done;
+  logic [1:0]             case_sent [LANES];
+  logic [11:0]            case_first_select [LANES];
+  logic [11:0]            case_second_select [LANES];
+  logic [2:0]             case_next_select [LANES];
   logic                   first_valid;
-  logic                   next_valid;
-  logic [3:0]             first_code;
-  logic [2:0]             first_count;
-  logic [3:0]             next_code;
-  logic [2:0]             next_count;
-  logic [2:0]             remaining;
   logic                   two_from_first;
-  logic                   first_done;
   logic                   from_next;
-  logic                   next_done;
   logic [LANES-1:0]       oldest_next;
   logic [1:0]             sent_next;
-  logic [3:0]             first_place;
-  logic [3:0]             second_place;
-  logic [1:0]             next_size;
   logic [11:0]            first_select_next;
   logic [11:0]            second_select_next;
   logic [2:0]             next_select_next;
@@ -112,73 +113,76 @@ module fdt_dec_compact (
     return result;
   endfunction
 
-  // HEADS OF THE TWO OLDEST SLOTS
-  assign second_lane = {oldest[LANES-2:0], oldest[LANES-1]};
+  // Local copy of the core reset, to keep the reset fan-out inside the unit.
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    local_reset <= core_reset;
+  end
 
+  // HEADS OF THE TWO OLDEST SLOTS
   always_comb begin
-    first_valid = |(head_valid & oldest);
-    next_valid  = |(head_valid & second_lane);
-    first_code  = '0;
-    first_count = '0;
-    next_code   = '0;
-    next_count  = '0;
     first_entry = '0;
     next_entry  = '0;
     for (int q = 0; q < LANES; q++) begin
-      head[q] = head_data[QUEUE_WIDTH*q +: QUEUE_WIDTH];
-      first_code  |= head[q][131:128] & {4{oldest[q]}};
-      first_count |= head[q][134:132] & {3{oldest[q]}};
-      next_code   |= head[q][131:128] & {4{second_lane[q]}};
-      next_count  |= head[q][134:132] & {3{second_lane[q]}};
-      first_entry[DATA_SPLIT-1:0]   |= head[q][DATA_SPLIT-1:0] & {DATA_SPLIT{oldest_first_low[q]}};
-      first_entry[159:DATA_SPLIT]   |= {head[q][166:135], head[q][127:DATA_SPLIT]} & {(160-DATA_SPLIT){oldest_first_high[q]}};
-      next_entry[DATA_SPLIT-1:0]    |= head[q][DATA_SPLIT-1:0] & {DATA_SPLIT{oldest_next_low[(q+LANES-1)%LANES]}};
-      next_entry[159:DATA_SPLIT]    |= {head[q][166:135], head[q][127:DATA_SPLIT]} & {(160-DATA_SPLIT){oldest_next_high[(q+LANES-1)%LANES]}};
+      head[q] = head_data[DATA_WIDTH*q +: DATA_WIDTH];
+      info[q] = head_info[INFO_WIDTH*q +: INFO_WIDTH];
+      first_entry[SPLIT-1:0]          |= head[q][SPLIT-1:0] & {SPLIT{oldest_first_low[q]}};
+      first_entry[DATA_WIDTH-1:SPLIT] |= head[q][DATA_WIDTH-1:SPLIT] & {(DATA_WIDTH-SPLIT){oldest_first_high[q]}};
+      next_entry[SPLIT-1:0]           |= head[q][SPLIT-1:0] & {SPLIT{oldest_next_low[(q+LANES-1)%LANES]}};
+      next_entry[DATA_WIDTH-1:SPLIT]  |= head[q][DATA_WIDTH-1:SPLIT] & {(DATA_WIDTH-SPLIT){oldest_next_high[(q+LANES-1)%LANES]}};
     end
   end
 
   // CHOICE
-  // At most one message comes from the second head, because the oldest has at least one left.
+  // Each lane is evaluated as if it held the oldest head, and the outcome of the oldest lane
+  // is selected last, which keeps the pointer out of the depth of the decision. At most one
+  // message comes from the second head, because the oldest has at least one left.
   always_comb begin
-    remaining      = first_count - {1'b0, sent};
-    two_from_first = first_valid & (remaining >= 3'd2);
-    first_done     = first_valid & (remaining <= 3'd2);
-    from_next      = first_valid & (remaining == 3'd1) & next_valid;
-    next_done      = from_next & (next_count == 3'd1);
     for (int q = 0; q < LANES; q++) begin
-      pop[q] = (first_done & oldest[q]) | (next_done & second_lane[q]);
+      remaining[q]      = info[q][6:4] - {1'b0, sent};
+      case_two[q]       = head_valid[q] & (remaining[q] >= 3'd2);
+      case_done[q]      = head_valid[q] & (remaining[q] <= 3'd2);
+      case_from_next[q] = head_valid[q] & (remaining[q] == 3'd1) & head_valid[(q+1)%LANES];
+      case_next_done[q] = case_from_next[q] & (info[(q+1)%LANES][6:4] == 3'd1);
+      if (case_done[q]) begin
+        case_sent[q] = (case_from_next[q] & ~case_next_done[q]) ? 2'd1 : 2'd0;
+      end else if (head_valid[q]) begin
+        case_sent[q] = sent + 2'd2;
+      end else begin
+        case_sent[q] = sent;
+      end
+      case_first_select[q]  = head_valid[q] ? word_select(place(info[q][3:0], sent)) : 12'd0;
+      case_second_select[q] = case_two[q] ? word_select(place(info[q][3:0], sent + 2'd1)) : 12'd0;
+      for (int w = 0; w < 3; w++) begin
+        case_next_select[q][w] = case_from_next[q] & (w < int'(first_size(info[(q+1)%LANES][3:0])));
+      end
     end
-    if (next_done) begin
-      oldest_next = {oldest[LANES-3:0], oldest[LANES-1:LANES-2]};
-    end else if (first_done) begin
-      oldest_next = second_lane;
-    end else begin
-      oldest_next = oldest;
-    end
-    if (first_done) begin
-      sent_next = (from_next & ~next_done) ? 2'd1 : 2'd0;
-    end else if (first_valid) begin
-      sent_next = sent + 2'd2;
-    end else begin
-      sent_next = sent;
-    end
-  end
 
-  // WORD SELECTS
-  always_comb begin
-    first_place        = place(first_code, sent);
-    second_place       = place(first_code, sent + 2'd1);
-    next_size          = first_size(next_code);
-    first_select_next  = first_valid ? word_select(first_place) : 12'd0;
-    second_select_next = two_from_first ? word_select(second_place) : 12'd0;
-    for (int w = 0; w < 3; w++) begin
-      next_select_next[w] = from_next & (w < int'(next_size));
+    first_valid        = |(head_valid & oldest);
+    two_from_first     = |(case_two & oldest);
+    from_next          = |(case_from_next & oldest);
+    sent_next          = '0;
+    first_select_next  = '0;
+    second_select_next = '0;
+    next_select_next   = '0;
+    for (int q = 0; q < LANES; q++) begin
+      sent_next          |= case_sent[q] & {2{oldest[q]}};
+      first_select_next  |= case_first_select[q] & {12{oldest[q]}};
+      second_select_next |= case_second_select[q] & {12{oldest[q]}};
+      next_select_next   |= case_next_select[q] & {3{oldest[q]}};
+    end
+
+    for (int q = 0; q < LANES; q++) begin
+      pop[q] = (oldest[q] & case_done[q]) | (oldest[(q+LANES-1)%LANES] & case_next_done[(q+LANES-1)%LANES]);
+      oldest_next[q] = (oldest[q] & ~case_done[q])
+                     | (oldest[(q+LANES-1)%LANES] & case_done[(q+LANES-1)%LANES] & ~case_next_done[(q+LANES-1)%LANES])
+                     | (oldest[(q+LANES-2)%LANES] & case_next_done[(q+LANES-2)%LANES]);
     end
   end
 
   // STATE
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (local_reset) begin
       oldest           <= 4'b0001;
       sent             <= 2'd0;
       take_first       <= 1'b0;
@@ -202,7 +206,7 @@ module fdt_dec_compact (
   // The head muxes take their selects from copies of the oldest lane, one for each half.
   (* keep *)
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (local_reset) begin
       oldest_first_low <= 4'b0001;
     end else begin
       oldest_first_low <= oldest_next;
@@ -211,7 +215,7 @@ module fdt_dec_compact (
 
   (* keep *)
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (local_reset) begin
       oldest_first_high <= 4'b0001;
     end else begin
       oldest_first_high <= oldest_next;
@@ -220,7 +224,7 @@ module fdt_dec_compact (
 
   (* keep *)
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (local_reset) begin
       oldest_next_low <= 4'b0001;
     end else begin
       oldest_next_low <= oldest_next;
@@ -229,7 +233,7 @@ module fdt_dec_compact (
 
   (* keep *)
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (local_reset) begin
       oldest_next_high <= 4'b0001;
     end else begin
       oldest_next_high <= oldest_next;

@@ -12,10 +12,17 @@ module fdt_dec_credit (
 
   localparam int CHANNELS = 5;
 
+  logic               local_reset;
   logic signed [8:0]  delta [CHANNELS];
   logic signed [8:0]  delta_next [CHANNELS];
   logic [CHANNELS-1:0] changed;
   logic [CHANNELS-1:0] balance_clk;
+
+  // Local copy of the core reset, to keep the reset fan-out inside the unit.
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    local_reset <= core_reset;
+  end
 
   // CHANGE PER CYCLE
   always_comb begin
@@ -32,7 +39,7 @@ module fdt_dec_credit (
 
   always_ff @(posedge clk_core) begin
     for (int c = 0; c < CHANNELS; c++) begin
-      if (core_reset) begin
+      if (local_reset) begin
         delta[c]   <= '0;
         changed[c] <= 1'b0;
       end else begin
@@ -46,7 +53,7 @@ module fdt_dec_credit (
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     fdt_clk_gate u_balance_gate (
       .clk         (clk_core),
-      .enable      (changed[c] | core_reset),
+      .enable      (changed[c] | local_reset),
       .test_enable (scan_en),
       .gclk        (balance_clk[c])
     );
@@ -54,7 +61,7 @@ module fdt_dec_credit (
     logic [15:0] balance_q;
 
     always_ff @(posedge balance_clk[c]) begin
-      if (core_reset) begin
+      if (local_reset) begin
         balance_q <= '0;
       end else begin
         balance_q <= balance_q + {{7{delta[c][8]}}, delta[c]};

@@ -1,12 +1,11 @@
-// Header slot decode: layout code, message count and queue order of each slot.
+// Header decode: message count and queue order of each slot of a beat.
 module fdt_dec_header (
   input  logic         clk_core,
   input  logic         core_reset,
   input  logic         scan_en,
   input  logic         beat_valid,
   input  logic         beat_first,
-  input  logic [1:0]   beat_number,
-  input  logic         beat_other_first,
+  input  logic [15:0]  beat_code,
   input  logic [511:0] beat_data,
   input  logic [31:0]  beat_stamp,
   output logic [511:0] slot_data,
@@ -25,59 +24,21 @@ module fdt_dec_header (
   localparam int SLOTS = 4;
   localparam int SLOT_WIDTH = 128;
 
-  logic [47:0] layout_later;   // codes of generic slots 4 to 15
-  logic        layout_load;
-  logic        layout_clk;
-  logic [3:0]  code [SLOTS];
-  logic [2:0]  count [SLOTS];
+  logic [3:0]       code [SLOTS];
+  logic [2:0]       count [SLOTS];
   logic [SLOTS-1:0] carries;
   logic [SLOTS-1:0] reserved;
-  logic [1:0]  rank [SLOTS];
-  logic [2:0]  carried;
-  logic [9:0]  pick;
-  logic [3:0]  slot_load;
-  logic [3:0]  slot_clk;
-  logic        stamp_clk;
+  logic [1:0]       rank [SLOTS];
+  logic [2:0]       carried;
+  logic [9:0]       pick;
+  logic [3:0]       slot_load;
+  logic [3:0]       slot_clk;
+  logic             stamp_clk;
 
-  // HEADER LAYOUT OF THE OPEN FLIT
-  assign layout_load = (beat_valid & beat_first) | beat_other_first;
-
-  fdt_clk_gate u_layout_gate (
-    .clk         (clk_core),
-    .enable      (layout_load),
-    .test_enable (scan_en),
-    .gclk        (layout_clk)
-  );
-
-  // A first beat of another protocol clears the layout, so later beats of its flit carry no messages.
-  always_ff @(posedge layout_clk) begin
-    if (beat_other_first) begin
-      layout_later <= '0;
-    end else begin
-      layout_later <= beat_data[59:12];
-    end
-  end
-
-  // SLOT CODES
-  // Generic slot g = 4b + s takes its code from header bits 4g-1:4g-4.
+  // MESSAGE COUNTS
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (!beat_valid) begin
-        code[s] = 4'd0;
-      end else if (beat_first) begin
-        code[s] = (s == 0) ? 4'd0 : beat_data[4*s-4 +: 4];
-      end else begin
-        case (beat_number)
-          2'd2:    code[s] = layout_later[16 + 4*s +: 4];
-          2'd3:    code[s] = layout_later[32 + 4*s +: 4];
-          default: code[s] = layout_later[4*s +: 4];
-        endcase
-      end
-    end
-  end
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
+      code[s] = beat_valid ? beat_code[4*s +: 4] : 4'd0;
       case (code[s])
         4'd1:    count[s] = 3'd4;
         4'd2:    count[s] = 3'd2;
@@ -130,14 +91,14 @@ module fdt_dec_header (
   assign slot_load[3] = carries[3];
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic [SLOT_WIDTH-1:0] data_q;
+
     fdt_clk_gate u_slot_gate (
       .clk         (clk_core),
       .enable      (slot_load[s]),
       .test_enable (scan_en),
       .gclk        (slot_clk[s])
     );
-
-    logic [SLOT_WIDTH-1:0] data_q;
 
     always_ff @(posedge slot_clk[s]) begin
       data_q <= beat_data[SLOT_WIDTH*s +: SLOT_WIDTH];
@@ -164,8 +125,8 @@ module fdt_dec_header (
     end
   end
 
-  // The pick bits drive the four 4:1 slot muxes of the next stage, so each 32-bit
-  // word of the entries has its own copy. The copies are kept apart in synthesis.
+  // The pick bits drive the slot muxes of the next stage, so each 32-bit word of the
+  // entries has its own copy. The copies are kept apart in synthesis.
   (* keep *)
   always_ff @(posedge clk_core) begin
     slot_pick_word0 <= pick;

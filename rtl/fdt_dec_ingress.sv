@@ -10,8 +10,7 @@ module fdt_dec_ingress (
   input  logic         cfg_enable,
   output logic         beat_valid,
   output logic         beat_first,
-  output logic [1:0]   beat_number,
-  output logic         beat_other_first,
+  output logic [15:0]  beat_code,       // layout codes of the beat's four slots
   output logic [511:0] beat_data,
   output logic [31:0]  beat_stamp,
   output logic         event_flit,
@@ -33,13 +32,16 @@ module fdt_dec_ingress (
   logic         flit_open;
   logic [1:0]   next_beat;
   logic [31:0]  flit_stamp;
+  logic [47:0]  layout_later;    // codes of generic slots 4 to 15
+  logic [15:0]  later_code;
+  logic [15:0]  code;
   logic         first_expected;
   logic         next_expected;
   logic         framed;
   logic         is_cxl;
   logic         accept;
   logic         accept_first;
-  logic         stamp_clk;
+  logic         flit_clk;
   logic         beat_clk;
 
   // INPUT REGISTERS
@@ -96,15 +98,29 @@ module fdt_dec_ingress (
     end
   end
 
-  fdt_clk_gate u_stamp_gate (
+  // FLIT STAMP AND LAYOUT
+  // A first beat of another protocol clears the layout, so the later beats of its flit carry no messages.
+  fdt_clk_gate u_flit_gate (
     .clk         (clk_core),
     .enable      (accept_first),
     .test_enable (scan_en),
-    .gclk        (stamp_clk)
+    .gclk        (flit_clk)
   );
 
-  always_ff @(posedge stamp_clk) begin
-    flit_stamp <= timestamp;
+  always_ff @(posedge flit_clk) begin
+    flit_stamp   <= timestamp;
+    layout_later <= is_cxl ? in_data[59:12] : 48'd0;
+  end
+
+  // SLOT CODES
+  // Generic slot g = 4b + s takes its code from header bits 4g-1:4g-4.
+  always_comb begin
+    case (in_beat)
+      2'd2:    later_code = layout_later[31:16];
+      2'd3:    later_code = layout_later[47:32];
+      default: later_code = layout_later[15:0];
+    endcase
+    code = in_first ? {in_data[11:0], 4'd0} : later_code;
   end
 
   // BEAT TO HEADER DECODE
@@ -117,7 +133,7 @@ module fdt_dec_ingress (
 
   always_ff @(posedge beat_clk) begin
     beat_first  <= in_first;
-    beat_number <= in_beat;
+    beat_code   <= code;
     beat_data   <= in_data;
     beat_stamp  <= in_first ? timestamp : flit_stamp;
   end
@@ -125,14 +141,12 @@ module fdt_dec_ingress (
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       beat_valid       <= 1'b0;
-      beat_other_first <= 1'b0;
       event_flit       <= 1'b0;
       event_beat       <= 1'b0;
       event_framing    <= 1'b0;
       event_other      <= 1'b0;
     end else begin
       beat_valid       <= accept;
-      beat_other_first <= accept_first & ~is_cxl;
       event_flit       <= accept & in_first;
       event_beat       <= accept;
       event_framing    <= in_valid & ~framed;

@@ -13,9 +13,16 @@ module fdt_dec_out (
   output logic [511:0] msg_data
 );
 
+  logic         local_reset;
   logic [255:0] early_records;
   logic [1:0]   early_valid;
   logic         early_clk;
+
+  // Local copy of the core reset, to keep the reset fan-out inside the unit.
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    local_reset <= core_reset;
+  end
 
   // EARLY PAIR
   // The even bank changes on clk_half edges, so its pair is copied on the core edge between them.
@@ -31,7 +38,7 @@ module fdt_dec_out (
   end
 
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (local_reset) begin
       early_valid <= '0;
     end else if (half_state) begin
       early_valid <= even_valid;
@@ -40,7 +47,7 @@ module fdt_dec_out (
 
   // OUTPUT REGISTERS
   always_ff @(posedge clk_half) begin
-    if (core_reset) begin
+    if (local_reset) begin
       msg_valid <= '0;
       msg_data  <= '0;
     end else begin

@@ -18,26 +18,49 @@ module fdt_dec_stats (
 
   localparam int COUNTERS = 8;
 
+  logic                local_reset;
   logic [4:0]          amount [COUNTERS];
+  logic [COUNTERS-1:0] counted;
   logic [31:0]         counter [COUNTERS];
   logic [COUNTERS-1:0] counter_clk;
   logic [3:0]          select;
 
+  // Local copy of the core reset, to keep the reset fan-out inside the unit.
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    local_reset <= core_reset;
+  end
+
   // EVENTS PER CYCLE
-  assign amount[0] = 5'(event_flit);
-  assign amount[1] = 5'(event_beat);
-  assign amount[2] = 5'(sent_valid[0]) + 5'(sent_valid[1]);
-  assign amount[3] = 5'(event_slot_drop);
-  assign amount[4] = event_message_drop;
-  assign amount[5] = 5'(event_reserved);
-  assign amount[6] = 5'(event_framing);
-  assign amount[7] = 5'(event_other);
+  // The events are registered once more here, so that the counter adders start at a local flop.
+  always_ff @(posedge clk_core) begin
+    if (local_reset) begin
+      for (int n = 0; n < COUNTERS; n++) begin
+        amount[n] <= '0;
+      end
+    end else begin
+      amount[0] <= 5'(event_flit);
+      amount[1] <= 5'(event_beat);
+      amount[2] <= 5'(sent_valid[0]) + 5'(sent_valid[1]);
+      amount[3] <= 5'(event_slot_drop);
+      amount[4] <= event_message_drop;
+      amount[5] <= 5'(event_reserved);
+      amount[6] <= 5'(event_framing);
+      amount[7] <= 5'(event_other);
+    end
+  end
 
   // COUNTERS
+  always_comb begin
+    for (int n = 0; n < COUNTERS; n++) begin
+      counted[n] = (amount[n] != 5'd0);
+    end
+  end
+
   for (genvar n = 0; n < COUNTERS; n++) begin : g_counter
     fdt_clk_gate u_counter_gate (
       .clk         (clk_core),
-      .enable      ((amount[n] != 5'd0) | core_reset),
+      .enable      (counted[n] | local_reset),
       .test_enable (scan_en),
       .gclk        (counter_clk[n])
     );
@@ -45,7 +68,7 @@ module fdt_dec_stats (
     logic [31:0] count_q;
 
     always_ff @(posedge counter_clk[n]) begin
-      if (core_reset) begin
+      if (local_reset) begin
         count_q <= '0;
       end else begin
         count_q <= count_q + 32'(amount[n]);

@@ -307,7 +307,7 @@ module fdt_dec_smoke_tb;
     core_rst_n = 1'b1;
     idle(4);
 
-    // Random flits with gaps, checked in order.
+    // Random flits with gaps, checked in order. A strobe outside reset must not clear the timestamp.
     for (int f = 0; f < 60; f++) begin
       random_codes(codes, (f % 7) == 3);
       long_flit = ($urandom_range(0, 2) == 0);
@@ -315,6 +315,11 @@ module fdt_dec_smoke_tb;
         idle(1);
       end
       send_flit(long_flit, codes);
+      if (f == 30) begin
+        div_sync = 1'b1;
+        idle(1);
+        div_sync = 1'b0;
+      end
     end
     wait_drained();
     check_stat(3, 0);
