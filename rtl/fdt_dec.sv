@@ -51,10 +51,6 @@ module fdt_dec #(
   logic         credit_valid;
   logic [2:0]   event_reserved;
 
-  logic [539:0] entry_data;
-  logic [31:0]  entry_stamp;
-  logic [3:0]   entry_present;
-
   logic [LANES-1:0] lane_write;
   logic [639:0]     lane_write_data;
   logic [27:0]      lane_write_info;
@@ -103,7 +99,7 @@ module fdt_dec #(
     .strobe_honoured (strobe_honoured)
   );
 
-  // P0 INGRESS
+  // INGRESS
   // Sideband bits 15:6 are reserved and not registered.
   fdt_dec_ingress u_ingress (
     .clk_core         (clk_core),
@@ -125,7 +121,7 @@ module fdt_dec #(
     .event_other      (event_other)
   );
 
-  // P1 HEADER DECODE
+  // HEADER DECODE
   fdt_dec_header u_header (
     .clk_core         (clk_core),
     .core_reset       (core_reset),
@@ -148,26 +144,7 @@ module fdt_dec #(
     .event_reserved   (event_reserved)
   );
 
-  // P2 SLOT PACKING
-  fdt_dec_layout u_layout (
-    .clk_core        (clk_core),
-    .core_reset      (core_reset),
-    .scan_en         (scan_en),
-    .slot_data       (slot_data),
-    .slot_stamp      (slot_stamp),
-    .slot_code       (slot_code),
-    .slot_count      (slot_count),
-    .slot_pick_word0 (slot_pick_word0),
-    .slot_pick_word1 (slot_pick_word1),
-    .slot_pick_word2 (slot_pick_word2),
-    .slot_pick_word3 (slot_pick_word3),
-    .entry_valid     (entry_valid),
-    .entry_data      (entry_data),
-    .entry_stamp     (entry_stamp),
-    .entry_present   (entry_present)
-  );
-
-  // P3 CREDITS AND LANE QUEUES
+  // CREDITS AND LANE QUEUES
   fdt_dec_credit u_credit (
     .clk_core      (clk_core),
     .core_reset    (core_reset),
@@ -182,9 +159,15 @@ module fdt_dec #(
   fdt_dec_lane_write u_lane_write (
     .clk_core           (clk_core),
     .core_reset         (core_reset),
-    .entry_data         (entry_data),
-    .entry_stamp        (entry_stamp),
-    .entry_present      (entry_present),
+    .slot_data          (slot_data),
+    .slot_stamp         (slot_stamp),
+    .slot_code          (slot_code),
+    .slot_count         (slot_count),
+    .slot_pick_word0    (slot_pick_word0),
+    .slot_pick_word1    (slot_pick_word1),
+    .slot_pick_word2    (slot_pick_word2),
+    .slot_pick_word3    (slot_pick_word3),
+    .entry_valid        (entry_valid),
     .lane_full          (lane_full),
     .lane_write         (lane_write),
     .lane_write_data    (lane_write_data),
@@ -265,7 +248,7 @@ module fdt_dec #(
     .full       (lane_full[3])
   );
 
-  // P4 MESSAGE CHOICE
+  // MESSAGE CHOICE
   fdt_dec_compact u_compact (
     .clk_core         (clk_core),
     .core_reset       (core_reset),
@@ -286,7 +269,7 @@ module fdt_dec #(
     .next_stamp       (next_stamp)
   );
 
-  // P5 RECORD EXTRACTION
+  // RECORD EXTRACTION
   fdt_dec_extract u_extract (
     .clk_core         (clk_core),
     .core_reset       (core_reset),
@@ -310,7 +293,7 @@ module fdt_dec #(
     .sent_channel     (sent_channel)
   );
 
-  // P6 HALF-RATE OUTPUT
+  // HALF-RATE OUTPUT
   fdt_dec_out u_out (
     .clk_core     (clk_core),
     .clk_half     (clk_half),

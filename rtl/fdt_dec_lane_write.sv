@@ -1,10 +1,16 @@
-// Writes the entries of a beat to the four lane queues in rotation.
+// Writes the message slots of a beat to the four lane queues in rotation.
 module fdt_dec_lane_write (
   input  logic         clk_core,
   input  logic         core_reset,
-  input  logic [539:0] entry_data,        // four entries of {count 3, code 4, slot 128}
-  input  logic [31:0]  entry_stamp,
-  input  logic [3:0]   entry_present,
+  input  logic [511:0] slot_data,
+  input  logic [31:0]  slot_stamp,
+  input  logic [15:0]  slot_code,
+  input  logic [11:0]  slot_count,
+  input  logic [9:0]   slot_pick_word0,
+  input  logic [9:0]   slot_pick_word1,
+  input  logic [9:0]   slot_pick_word2,
+  input  logic [9:0]   slot_pick_word3,
+  input  logic [3:0]   entry_valid,
   input  logic [3:0]   lane_full,
   output logic [3:0]   lane_write,
   output logic [639:0] lane_write_data,   // four lanes of {stamp 32, slot 128}
@@ -14,25 +20,26 @@ module fdt_dec_lane_write (
 );
 
   localparam int LANES = 4;
-  localparam int ENTRY_WIDTH = 135;
+  localparam int SLOTS = 4;
+  localparam int WORDS = 4;
   localparam int DATA_WIDTH = 160;
   localparam int INFO_WIDTH = 7;
-  localparam int GROUPS = 4;
-  localparam int GROUP_WIDTH = DATA_WIDTH / GROUPS;
 
-  logic                   local_reset;
-  logic [LANES-1:0]       write_lane;      // one-hot lane of the next entry
-  logic [LANES-1:0]       select [LANES][GROUPS];
-  logic [DATA_WIDTH-1:0]  data [LANES];
-  logic [INFO_WIDTH-1:0]  info [LANES];
-  logic [LANES-1:0]       target [LANES];
-  logic                   in_order;
-  logic [LANES-1:0]       accepted;
-  logic [LANES-1:0]       dropped;
-  logic [2:0]             written;
-  logic [LANES-1:0]       write_lane_next;
-  logic [2:0]             slot_drops;
-  logic [4:0]             message_drops;
+  logic                  local_reset;
+  logic [LANES-1:0]      write_lane;       // one-hot lane of the beat's first entry
+  logic [LANES-1:0]      select [LANES][WORDS];
+  logic [9:0]            pick_word [WORDS];
+  logic [SLOTS-1:0]      lane_slot [LANES][WORDS];
+  logic [INFO_WIDTH-1:0] slot_info [SLOTS];
+  logic [LANES-1:0]      target [LANES];
+  logic                  in_order;
+  logic [LANES-1:0]      accepted;
+  logic [LANES-1:0]      dropped;
+  logic [2:0]            written;
+  logic [LANES-1:0]      write_lane_next;
+  logic [2:0]            slot_drops;
+  logic [4:0]            message_drops;
+  logic [2:0]            entry_count;
 
   function automatic logic [3:0] rotate(input logic [3:0] value, input int amount);
     logic [3:0] result;
@@ -45,6 +52,23 @@ module fdt_dec_lane_write (
     return result;
   endfunction
 
+  // Index of the pick bit for entry j and slot s.
+  function automatic int pick_index(input int j, input int s);
+    int base;
+    case (j)
+      1:       base = 4;
+      2:       base = 7;
+      3:       base = 9;
+      default: base = 0;
+    endcase
+    return base + s - j;
+  endfunction
+
+  assign pick_word[0] = slot_pick_word0;
+  assign pick_word[1] = slot_pick_word1;
+  assign pick_word[2] = slot_pick_word2;
+  assign pick_word[3] = slot_pick_word3;
+
   // Local copy of the core reset, to keep the reset fan-out inside the unit.
   (* keep *)
   always_ff @(posedge clk_core) begin
@@ -52,35 +76,54 @@ module fdt_dec_lane_write (
   end
 
   // ACCEPTANCE
-  // Entries are accepted in order, so once one finds its lane full the rest of the beat is dropped
-  // and the rotation stays where it was.
+  // Entry j of the beat goes to the lane j places after write_lane. Entries are accepted in
+  // order, so once one finds its lane full the rest of the beat is dropped and the rotation
+  // stays where it was.
   always_comb begin
     in_order = 1'b1;
     for (int j = 0; j < LANES; j++) begin
-      data[j]     = {entry_stamp, entry_data[ENTRY_WIDTH*j +: 128]};
-      info[j]     = entry_data[ENTRY_WIDTH*j+128 +: INFO_WIDTH];
       target[j]   = rotate(write_lane, j);
-      in_order    = in_order & entry_present[j] & ~|(lane_full & target[j]);
+      in_order    = in_order & entry_valid[j] & ~|(lane_full & target[j]);
       accepted[j] = in_order;
     end
-    dropped = entry_present & ~accepted;
+    dropped = entry_valid & ~accepted;
     written = 3'(accepted[0]) + 3'(accepted[1]) + 3'(accepted[2]) + 3'(accepted[3]);
     write_lane_next = rotate(write_lane, int'(written));
   end
 
-  // LANE MUX
-  // Lane q takes entry j when the rotation started j lanes before it.
+  // SLOT TO LANE MUX
+  // The slot of lane q is the one whose entry index is q minus the rotation. Each 32-bit word
+  // has its own copies of the rotation and the picks.
   always_comb begin
     for (int q = 0; q < LANES; q++) begin
+      for (int w = 0; w < WORDS; w++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          lane_slot[q][w][s] = 1'b0;
+          for (int j = 0; j <= s; j++) begin
+            lane_slot[q][w][s] |= select[q][w][(q-j+LANES)%LANES] & pick_word[w][pick_index(j, s)];
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_info[s] = {slot_count[3*s +: 3], slot_code[4*s +: 4]};
+    end
+    for (int q = 0; q < LANES; q++) begin
       lane_write[q] = 1'b0;
-      lane_write_data[DATA_WIDTH*q +: DATA_WIDTH] = '0;
-      lane_write_info[INFO_WIDTH*q +: INFO_WIDTH] = '0;
       for (int j = 0; j < LANES; j++) begin
         lane_write[q] |= accepted[j] & target[j][q];
-        for (int g = 0; g < GROUPS; g++) begin
-          lane_write_data[DATA_WIDTH*q+GROUP_WIDTH*g +: GROUP_WIDTH] |= data[j][GROUP_WIDTH*g +: GROUP_WIDTH] & {GROUP_WIDTH{select[q][g][(q-j+LANES)%LANES]}};
+      end
+      lane_write_data[DATA_WIDTH*q+128 +: 32] = slot_stamp;
+      lane_write_data[DATA_WIDTH*q +: 128] = '0;
+      lane_write_info[INFO_WIDTH*q +: INFO_WIDTH] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        for (int w = 0; w < WORDS; w++) begin
+          lane_write_data[DATA_WIDTH*q+32*w +: 32] |= slot_data[128*s+32*w +: 32] & {32{lane_slot[q][w][s]}};
         end
-        lane_write_info[INFO_WIDTH*q +: INFO_WIDTH] |= info[j] & {INFO_WIDTH{select[q][0][(q-j+LANES)%LANES]}};
+        lane_write_info[INFO_WIDTH*q +: INFO_WIDTH] |= slot_info[s] & {INFO_WIDTH{lane_slot[q][0][s]}};
       end
     end
   end
@@ -90,7 +133,11 @@ module fdt_dec_lane_write (
     slot_drops    = 3'(dropped[0]) + 3'(dropped[1]) + 3'(dropped[2]) + 3'(dropped[3]);
     message_drops = '0;
     for (int j = 0; j < LANES; j++) begin
-      message_drops = message_drops + (dropped[j] ? 5'(info[j][6:4]) : 5'd0);
+      entry_count = '0;
+      for (int s = j; s < SLOTS; s++) begin
+        entry_count |= slot_count[3*s +: 3] & {3{pick_word[0][pick_index(j, s)]}};
+      end
+      message_drops = message_drops + (dropped[j] ? 5'(entry_count) : 5'd0);
     end
   end
 
@@ -107,9 +154,8 @@ module fdt_dec_lane_write (
     end
   end
 
-  // Each lane's data mux has its own copies of the rotation, one for every 40 bits.
   for (genvar q = 0; q < LANES; q++) begin : g_lane
-    for (genvar g = 0; g < GROUPS; g++) begin : g_copy
+    for (genvar w = 0; w < WORDS; w++) begin : g_copy
       logic [LANES-1:0] select_q;
 
       (* keep *)
@@ -121,7 +167,7 @@ module fdt_dec_lane_write (
         end
       end
 
-      assign select[q][g] = select_q;
+      assign select[q][w] = select_q;
     end
   end
 

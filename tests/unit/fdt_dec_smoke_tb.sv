@@ -1,4 +1,4 @@
-// Unit smoke test of fdt_dec: order, rate, rotation, queue overflow, counters and reset.
+// Unit smoke test of the fdt_dec partition.
 // Build it with the kit's INVBUF, AO and SEQ RVT cell models, which model the clock gates and clock muxes.
 module fdt_dec_smoke_tb;
 
