@@ -99,10 +99,14 @@ bits        field       meaning
 127:100     reserved    ignored
 ==========  ==========  =================================================
 
-A 68-byte flit uses layout codes 1 to 3 only. A beat that is not the expected one (a
-beat with ``first`` 0 while no 256-byte flit is open, or a 256-byte flit whose beat
-numbers do not count 1, 2, 3) is dropped and counted as a framing error, and the open
-flit is closed. Beats of other protocols are counted and not decoded.
+A 68-byte flit has generic slots 1 to 3 only, and the header's layout fields for slots 4
+to 15 are ignored. A first beat must carry beat number 0. A beat that is not the expected
+one is dropped and counted as a framing error, and the open flit is closed. Such beats
+are a beat with ``first`` 0 while no 256-byte flit is open, a beat of a 256-byte flit
+whose beat number does not follow 1, 2, 3, and a first beat while a 256-byte flit is
+open. A beat dropped because ``cfg_enable`` is 0 also closes the open flit. Framing
+applies to every protocol. Beats of other protocols are counted in counter 7 only, not
+in counters 0 and 1, and their slots carry no messages.
 
 Slot layouts
 ------------
