@@ -80,8 +80,14 @@ module fdt_capture (
   );
 
   // DROP COUNTER
+  // The upper 24 bits take a precomputed increment when the low byte carries, which keeps
+  // the 32-bit add short. The low byte carries at most once in 21 cycles, and the
+  // increment follows the upper bits one cycle after they change.
   logic [3:0]  drop_amount;
-  logic [31:0] drop_total;
+  logic [7:0]  drop_low;
+  logic [23:0] drop_high;
+  logic [23:0] drop_high_next;          // drop_high + 1
+  logic [8:0]  low_sum;
   logic        drop_clk;
 
   always_ff @(posedge clk_core) begin
@@ -92,6 +98,12 @@ module fdt_capture (
     end
   end
 
+  always_ff @(posedge clk_core) begin
+    drop_high_next <= drop_high + 24'd1;
+  end
+
+  assign low_sum = {1'b0, drop_low} + {5'd0, drop_amount};
+
   fdt_clk_gate u_drop_gate (
     .clk         (clk_core),
     .enable      (core_reset | (drop_amount != 4'd0)),
@@ -101,12 +113,16 @@ module fdt_capture (
 
   always_ff @(posedge drop_clk) begin
     if (core_reset) begin
-      drop_total <= 32'd0;
+      drop_low  <= 8'd0;
+      drop_high <= 24'd0;
     end else begin
-      drop_total <= drop_total + {28'd0, drop_amount};
+      drop_low <= low_sum[7:0];
+      if (low_sum[8]) begin
+        drop_high <= drop_high_next;
+      end
     end
   end
 
-  assign count_drop = drop_total;
+  assign count_drop = {drop_high, drop_low};
 
 endmodule

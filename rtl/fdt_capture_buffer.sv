@@ -104,51 +104,78 @@ module fdt_capture_buffer (
   end
 
   // STORE
-  logic [DEPTH-1:0]      write_ptr;    // one-hot
-  logic [ENTRY_BITS-1:0] entry [DEPTH];
+  // Entry p of the buffer is row p/4 of bank p%4. The up to four records of a cycle go to
+  // consecutive entries and so to four different banks, which lets every bank share one
+  // input mux among its rows.
+  logic [4:0]            write_ptr;
   logic [ENTRY_BITS-1:0] arrive_entry [4];
-  logic [DEPTH-1:0]      entry_clk;
+  logic [ENTRY_BITS-1:0] bank_out [4];  // entry of each bank at or after the read pointer
+  logic [4:0]            read_ptr;
+  logic [2:0]            read_row [4];  // row of each bank at or after the read pointer
+  logic [1:0]            refill;        // records moved to the head registers
 
   for (genvar r = 0; r < 4; r++) begin : gen_arrive_entry
     assign arrive_entry[r] = {mark[r], arrive_high[r], arrive_record[r]};
   end
 
-  for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
-    logic [3:0]            select;
-    logic [ENTRY_BITS-1:0] entry_d;
+  for (genvar b = 0; b < 4; b++) begin : gen_bank
+    logic [1:0]            source;      // input record that lands in this bank
+    logic [4:0]            write_entry;
+    logic [4:0]            read_entry [3];  // for each refill count
+    logic                  bank_write;
+    logic [ENTRY_BITS-1:0] bank_in;
+    logic [ENTRY_BITS-1:0] row_value [8];
 
-    for (genvar r = 0; r < 4; r++) begin : gen_select
-      assign select[r] = write_ptr[(e - r + DEPTH) % DEPTH] & accepted[r];
+    assign source      = 2'(b) - write_ptr[1:0];
+    assign write_entry = write_ptr + {3'b000, source};
+    for (genvar f = 0; f < 3; f++) begin : gen_refill
+      logic [4:0] moved;
+
+      assign moved          = read_ptr + 5'(f);
+      assign read_entry[f]  = moved + {3'b000, 2'(b) - moved[1:0]};
+    end
+    assign bank_write  = accepted[source];
+    assign bank_in     = arrive_entry[source];
+
+    for (genvar i = 0; i < 8; i++) begin : gen_row
+      logic                  row_clk;
+      logic [ENTRY_BITS-1:0] value;
+
+      fdt_clk_gate u_row_gate (
+        .clk         (clk),
+        .enable      (bank_write & (write_entry[4:2] == 3'(i))),
+        .test_enable (scan_en),
+        .gclk        (row_clk)
+      );
+
+      always_ff @(posedge row_clk) begin
+        value <= bank_in;
+      end
+
+      assign row_value[i] = value;
     end
 
-    always_comb begin
-      entry_d = '0;
-      for (int r = 0; r < 4; r++) begin
-        entry_d = entry_d | ({ENTRY_BITS{select[r]}} & arrive_entry[r]);
+    // Rows are registered with the read pointer, worked out for each refill count in
+    // parallel, to keep the adders out of the read mux and off the packer's decision.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        read_row[b] <= 3'd0;
+      end else begin
+        case (refill)
+          2'd1:    read_row[b] <= read_entry[1][4:2];
+          2'd2:    read_row[b] <= read_entry[2][4:2];
+          default: read_row[b] <= read_entry[0][4:2];
+        endcase
       end
     end
 
-    fdt_clk_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (|select),
-      .test_enable (scan_en),
-      .gclk        (entry_clk[e])
-    );
-
-    logic [ENTRY_BITS-1:0] value;
-
-    always_ff @(posedge entry_clk[e]) begin
-      value <= entry_d;
-    end
-
-    assign entry[e] = value;
+    assign bank_out[b] = row_value[read_row[b]];
   end
 
   // HEAD REGISTERS
   // The two oldest records wait here so that the packer decides from registers alone.
-  logic [DEPTH-1:0]      read_ptr;     // one-hot
-  logic [DEPTH-1:0]      read_ptr_next;
   logic [5:0]            occupancy;
+  logic [1:0]            read_next;
   logic [ENTRY_BITS-1:0] oldest;
   logic [ENTRY_BITS-1:0] second;
   logic [ENTRY_BITS-1:0] head [2];
@@ -156,20 +183,13 @@ module fdt_capture_buffer (
   logic [1:0]            head_valid_d;
   logic [1:0]            head_count;
   logic [1:0]            remain;
-  logic [1:0]            refill;
   logic                  have_one;
   logic                  have_two;
   logic [1:0]            head_clk;
 
-  always_comb begin
-    oldest = '0;
-    second = '0;
-    for (int e = 0; e < DEPTH; e++) begin
-      oldest = oldest | ({ENTRY_BITS{read_ptr[e]}} & entry[e]);
-      second = second | ({ENTRY_BITS{read_ptr[(e + DEPTH - 1) % DEPTH]}} & entry[e]);
-    end
-  end
-
+  assign read_next  = read_ptr[1:0] + 2'd1;
+  assign oldest     = bank_out[read_ptr[1:0]];
+  assign second     = bank_out[read_next];
   assign have_one   = occupancy != 6'd0;
   assign have_two   = occupancy > 6'd1;
   assign head_count = {1'b0, head_valid[0]} + {1'b0, head_valid[1]};
@@ -202,14 +222,14 @@ module fdt_capture_buffer (
   end
 
   for (genvar h = 0; h < 2; h++) begin : gen_head
+    logic [ENTRY_BITS-1:0] value;
+
     fdt_clk_gate u_head_gate (
       .clk         (clk),
       .enable      (remain != 2'd2),
       .test_enable (scan_en),
       .gclk        (head_clk[h])
     );
-
-    logic [ENTRY_BITS-1:0] value;
 
     always_ff @(posedge head_clk[h]) begin
       value <= head_d[h];
@@ -238,37 +258,23 @@ module fdt_capture_buffer (
     end
   end
 
-  always_comb begin
-    case (refill)
-      2'd1:    read_ptr_next = {read_ptr[DEPTH-2:0], read_ptr[DEPTH-1]};
-      2'd2:    read_ptr_next = {read_ptr[DEPTH-3:0], read_ptr[DEPTH-1:DEPTH-2]};
-      default: read_ptr_next = read_ptr;
-    endcase
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_ptr  <= DEPTH'(1);
-      read_ptr   <= DEPTH'(1);
+      write_ptr  <= 5'd0;
+      read_ptr   <= 5'd0;
       occupancy  <= 6'd0;
       room       <= 4'b1111;
       head_valid <= 2'b00;
     end else begin
-      case (accepted_count)
-        3'd1:    write_ptr <= {write_ptr[DEPTH-2:0], write_ptr[DEPTH-1]};
-        3'd2:    write_ptr <= {write_ptr[DEPTH-3:0], write_ptr[DEPTH-1:DEPTH-2]};
-        3'd3:    write_ptr <= {write_ptr[DEPTH-4:0], write_ptr[DEPTH-1:DEPTH-3]};
-        3'd4:    write_ptr <= {write_ptr[DEPTH-5:0], write_ptr[DEPTH-1:DEPTH-4]};
-        default: write_ptr <= write_ptr;
-      endcase
-      read_ptr   <= read_ptr_next;
+      write_ptr  <= write_ptr + {2'b00, accepted_count};
+      read_ptr   <= read_ptr + {3'b000, refill};
       occupancy  <= 6'(occupancy_sum - {5'b00000, refill});
+      head_valid <= head_valid_d;
       case (refill)
         2'd1:    room <= room_refill[1];
         2'd2:    room <= room_refill[2];
         default: room <= room_refill[0];
       endcase
-      head_valid <= head_valid_d;
     end
   end
 

@@ -88,15 +88,19 @@ module fdt_capture_fifo (
 
   // LEVEL
   // Counts every accepted word until it leaves the record port, so the FIFO holds 256
-  // words in all, prefetch and output register included.
+  // words in all, prefetch and output register included. An accepted word is counted a
+  // cycle late, which is safe because the packer completes words at least four cycles apart.
   logic       taken;
+  logic       word_counted;
   logic [8:0] level;
 
   always_ff @(posedge clk_core) begin
     if (reset) begin
-      level <= 9'd0;
+      word_counted <= 1'b0;
+      level        <= 9'd0;
     end else begin
-      level <= level + {8'd0, word_valid} - {8'd0, first_cycle & taken};
+      word_counted <= word_valid;
+      level        <= level + {8'd0, word_counted} - {8'd0, first_cycle & taken};
     end
   end
 

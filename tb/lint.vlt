@@ -24,3 +24,7 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/fdt_top.sv" -match "*'strobe_honoured
 
 // The capture unit takes its SRAM slots from the /4 count alone
 lint_off -rule UNUSEDSIGNAL -file "*rtl/fdt_capture.sv" -match "*'half_state'*"
+
+// Bits 1:0 of an entry position in the record buffer are the bank number itself
+lint_off -rule UNUSEDSIGNAL -file "*rtl/fdt_capture_buffer.sv" -match "*'write_entry'[1:0]*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/fdt_capture_buffer.sv" -match "*'read_entry'*"
