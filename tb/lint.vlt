@@ -27,4 +27,3 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/fdt_capture.sv" -match "*'half_state'*"
 
 // Bits 1:0 of an entry position in the record buffer are the bank number itself
 lint_off -rule UNUSEDSIGNAL -file "*rtl/fdt_capture_buffer.sv" -match "*'write_entry'[1:0]*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/fdt_capture_buffer.sv" -match "*'read_entry'*"
