@@ -128,14 +128,15 @@ module fdt_capture_buffer (
 
     assign source      = 2'(b) - write_ptr[1:0];
     assign write_entry = write_ptr + {3'b000, source};
+    assign bank_write  = accepted[source];
+    assign bank_in     = arrive_entry[source];
+
     for (genvar f = 0; f < 3; f++) begin : gen_refill
       logic [4:0] moved;
 
-      assign moved          = read_ptr + 5'(f);
-      assign read_entry[f]  = moved + {3'b000, 2'(b) - moved[1:0]};
+      assign moved         = read_ptr + 5'(f);
+      assign read_entry[f] = moved + {3'b000, 2'(b) - moved[1:0]};
     end
-    assign bank_write  = accepted[source];
-    assign bank_in     = arrive_entry[source];
 
     for (genvar i = 0; i < 8; i++) begin : gen_row
       logic                  row_clk;

@@ -39,10 +39,6 @@ module fdt_regs (
   localparam logic [5:0]  CTRL_RESET = 6'h0F;
   localparam logic [15:0] THRESH_RESET = 16'hFFFF;
 
-  //==========================================================================
-  // APB SIDE
-  //==========================================================================
-
   // CROSSINGS INTO PCLK
   logic core_in_reset;
   logic status_ack;
@@ -249,10 +245,6 @@ module fdt_regs (
       end
     end
   end
-
-  //==========================================================================
-  // CORE SIDE
-  //==========================================================================
 
   // CROSSINGS INTO CLK_CORE
   logic       apb_in_reset;
