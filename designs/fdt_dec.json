@@ -11,7 +11,6 @@
     "rtl/fdt_dec_ingress.sv",
     "rtl/fdt_dec_lane_queue.sv",
     "rtl/fdt_dec_lane_write.sv",
-    "rtl/fdt_dec_layout.sv",
     "rtl/fdt_dec_out.sv",
     "rtl/fdt_dec_stats.sv",
     "rtl/fdt_half_div.sv",

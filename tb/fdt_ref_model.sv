@@ -255,35 +255,45 @@ package fdt_ref_model_pkg;
 
       if (!enable) begin
         stat[STAT_BEAT_DROPS]++;
-        return;
-      end
-      if (protocol != 1) begin
-        stat[STAT_OTHER_PROTOCOL]++;
+        flit_open = 0;
         return;
       end
 
-      // framing
+      // framing, for every protocol
       if (first) begin
+        if (flit_open || beat_number != 0) begin
+          stat[STAT_BEAT_DROPS]++;
+          flit_open = 0;
+          return;
+        end
         flit_open = sb[1];
         next_beat = 1;
-        layouts   = data[59:0];
-        flit_ts   = ts;
-        stat[STAT_FLITS]++;
-        stat[STAT_BEATS]++;
-        for (int c = 0; c < 5; c++)
-          credit[c] += int'(data[60 + 8 * c +: 8]);
-        generic = '{0, 1, 2, 3};
       end else begin
         if (!flit_open || beat_number != next_beat) begin
           stat[STAT_BEAT_DROPS]++;
           flit_open = 0;
           return;
         end
-        stat[STAT_BEATS]++;
-        generic   = '{4 * beat_number, 4 * beat_number + 1, 4 * beat_number + 2, 4 * beat_number + 3};
         next_beat = next_beat + 1;
         if (next_beat == 4)
           flit_open = 0;
+      end
+      if (protocol != 1) begin
+        stat[STAT_OTHER_PROTOCOL]++;
+        return;
+      end
+
+      // header and generic slots of the beat
+      stat[STAT_BEATS]++;
+      if (first) begin
+        layouts = data[59:0];
+        flit_ts = ts;
+        stat[STAT_FLITS]++;
+        for (int c = 0; c < 5; c++)
+          credit[c] += int'(data[60 + 8 * c +: 8]);
+        generic = '{0, 1, 2, 3};
+      end else begin
+        generic = '{4 * beat_number, 4 * beat_number + 1, 4 * beat_number + 2, 4 * beat_number + 3};
       end
 
       // slots

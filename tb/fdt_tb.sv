@@ -108,8 +108,8 @@ module fdt_tb;
   );
 
   // RUN STATE
-  string  test_name;
-  int     seed;
+  string  test_name = "";
+  int     seed = 1;
   int     errors = 0;
   longint cycle = 0;
   bit     checking = 0;
@@ -139,12 +139,12 @@ module fdt_tb;
   // record ports
   int        ready_mode [2] = '{READY_HIGH, READY_HIGH};
   int        ready_percent [2] = '{100, 100};
-  bit        record_seen [2];
-  bit        last_valid [2];
-  bit [511:0] last_data [2];
+  bit        record_seen [2] = '{0, 0};
+  bit        last_valid [2] = '{0, 0};
+  bit [511:0] last_data [2] = '{'0, '0};
   longint    last_transfer_cycle = 0;
-  bit        backlog_check [2];
-  bit        backlog_started [2];
+  bit        backlog_check [2] = '{0, 0};
+  bit        backlog_started [2] = '{0, 0};
 
   // scoreboard
   typedef struct {
@@ -154,7 +154,7 @@ module fdt_tb;
 
   class link_book;
     pair_t   by_record [bit [63:0]][$];
-    int      pending;
+    int      pending = 0;
     stream_t stream [$];
 
     function void add(pair_t p);
@@ -186,25 +186,25 @@ module fdt_tb;
   endclass
 
   link_book  book [2];
-  int        received_pairs [2];
-  int        words_received [2];
-  bit        allow_drops [2];
+  int        received_pairs [2] = '{0, 0};
+  int        words_received [2] = '{0, 0};
+  bit        allow_drops [2] = '{0, 0};
   bit        offset_known = 0;
   int        ts_offset = 0;
-  bit [8:0]  reader_upper [2];
-  bit        time_waiting [2];
-  bit [31:0] time_value [2];
-  bit        previous_was_time [2];
-  bit        expect_time_record [2];
-  longint    max_arrive [2];
+  bit [8:0]  reader_upper [2] = '{0, 0};
+  bit        time_waiting [2] = '{0, 0};
+  bit [31:0] time_value [2] = '{0, 0};
+  bit        previous_was_time [2] = '{0, 0};
+  bit        expect_time_record [2] = '{0, 0};
+  longint    max_arrive [2] = '{0, 0};
   bit        delivered [int];
 
   // trigger
   trigger_t  trig_events [2][$];
   trigger_t  last_event [2];
-  bit        trig_previous [2];
-  bit        clear_pending [2];
-  longint    clear_deadline [2];
+  bit        trig_previous [2] = '{0, 0};
+  bit        clear_pending [2] = '{0, 0};
+  longint    clear_deadline [2] = '{0, 0};
   int        trig_limit = TRIGGER_LIMIT;
   int        trigger_latency [$];
 
@@ -1042,6 +1042,8 @@ module fdt_tb;
     end
     rec_ready[0] = 1;
     rec_ready[1] = 1;
+    for (int j = 0; j < 2; j++)
+      last_event[j] = '{0, 0, 0, 0, 0};
     $display("test %s seed %0d clk_core period %0.4f ns", test_name, seed, core_period);
 
     case (test_name)

@@ -44,6 +44,18 @@
       port_queue[p].push_back(f.make_beat(b));
   endfunction
 
+  // A 256-byte flit with one unpaired message in each of its first slots.
+  function automatic flit_builder unpaired_flit(int slots);
+    flit_builder f;
+    f = new(1);
+    for (int n = 1; n <= slots; n++) begin
+      bit [95:0] messages [$];
+      messages.push_back(make_message(n % 2 ? 2 : 5 + n % 3, n, n, 64));
+      f.set_slot(n, 11, messages);
+    end
+    return f;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // WORKLOAD: full ingress on all four ports, every message a lookup
   // ---------------------------------------------------------------------------
@@ -286,7 +298,8 @@
     drain_completions();
     settle();
     wait_config();
-    check_counters(1);
+    check_counters();
+    check_partition(0, STAT_RESERVED_SLOTS, 15);
     check_threshold(0, 210);
 
     // APB reset alone after an odd number of configuration writes
@@ -353,7 +366,7 @@
     wait_config();
     check_no_trigger(0, 250);
     settle();
-    check_counters(1);
+    check_counters();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -748,7 +761,8 @@
   task automatic test_apb();
     bit [11:0] unlisted [14] = '{12'h018, 12'h01C, 12'h030, 12'h034, 12'h038, 12'h03C, 12'h070,
                                  12'h0FC, 12'h200, 12'h204, 12'h3FC, 12'h400, 12'h800, 12'hFFC};
-    bit [31:0] data;
+    bit [31:0]   data;
+    flit_builder closing;
     reserve_directed_locations();
     startup();
 
@@ -791,8 +805,8 @@
     @(posedge clk_core);
     for (int p = 0; p < 4; p++) begin
       flit_builder f;
+      flit_builder g;
       beat_t       b;
-      bit [95:0]   messages [$];
       for (int protocol = 0; protocol < 4; protocol++)
         if (protocol != 1) begin
           f = new(0);
@@ -800,42 +814,70 @@
           port_queue[p].push_back(f.make_beat(0));
         end
       f = new(1);
-      b = f.make_beat(2);
-      port_queue[p].push_back(b);
+      f.protocol = 2;
+      for (int n = 0; n < 4; n++)
+        port_queue[p].push_back(f.make_beat(n));
+
+      // continuation with no open flit, and a first beat numbered 1
       f = new(1);
-      for (int g = 1; g < 8; g++) begin
-        messages.delete();
-        messages.push_back(make_message(5 + g % 3, g, g, 64));
-        messages.push_back(make_message(2, g, g, 64));
-        f.set_slot(g, 2, messages);
-      end
+      port_queue[p].push_back(f.make_beat(2));
+      f = new(0);
+      b = f.make_beat(0);
+      b.sb[3:2] = 2'd1;
+      port_queue[p].push_back(b);
+
+      // beat numbers 0, 1, 3: the third beat and the one after are dropped
+      f = unpaired_flit(7);
       port_queue[p].push_back(f.make_beat(0));
       port_queue[p].push_back(f.make_beat(1));
       port_queue[p].push_back(f.make_beat(3));
       port_queue[p].push_back(f.make_beat(3));
+
+      // a first beat inside an open 256-byte flit closes it
+      f = unpaired_flit(15);
+      g = unpaired_flit(3);
+      g.wide = 0;
+      port_queue[p].push_back(f.make_beat(0));
+      port_queue[p].push_back(f.make_beat(1));
+      port_queue[p].push_back(g.make_beat(0));
+      port_queue[p].push_back(f.make_beat(2));
+
+      // reserved layouts among messages
       f = new(1);
-      for (int g = 1; g < 16; g++)
-        if (g % 4 == 1)
-          f.set_reserved(g, 13 + g % 3);
-        else begin
-          messages.delete();
-          messages.push_back(make_message(7, g, g, 96));
-          f.set_slot(g, 5, messages);
+      for (int n = 1; n < 16; n++)
+        if (n % 4 == 1) begin
+          f.set_reserved(n, 13 + n % 3);
+        end else begin
+          bit [95:0] messages [$];
+          messages.push_back(make_message(7, n, n, 96));
+          f.set_slot(n, 5, messages);
         end
       for (int n = 0; n < 4; n++)
         port_queue[p].push_back(f.make_beat(n));
     end
     wait_ports_idle();
 
+    // a beat dropped while cfg_enable is 0 closes the open flit
+    closing = unpaired_flit(15);
+    @(posedge clk_core);
+    port_queue[2].push_back(closing.make_beat(0));
+    port_queue[2].push_back(closing.make_beat(1));
+    wait_ports_idle();
     // partition 2 disabled: beats dropped and counted
     apb_write(ADDR_CTRL, 32'h0b);
     wait_config();
+    @(posedge clk_core);
+    port_queue[2].push_back(closing.make_beat(2));
+    wait_ports_idle();
     set_sources(MODE_MIXED, 4'b0100);
     wait_core(60);
     set_sources(MODE_OFF);
     wait_ports_idle();
     apb_write(ADDR_CTRL, CTRL_RESET);
     wait_config();
+    @(posedge clk_core);
+    port_queue[2].push_back(closing.make_beat(2));
+    wait_ports_idle();
     drain_completions();
     settle();
     check_counters(1);
