@@ -1,0 +1,98 @@
+Timing budgets of fdt_dec
+=========================
+
+The partition ``fdt_dec`` is timed alone against port budgets that we derive from the
+top's. Every budget counts from the mean clock arrival at the partition's own registers
+(``at_mean_arrival`` in the constraints), so the top can keep its side of each path
+without knowing the partition's tree. Times are in ps at the slow corner (SS, 0.63 V,
+100 C), and every figure below already allows for the 5% early and late derates on cells
+and nets, which apply inside the partition as well as at the top. The constraints are in
+``constraints/fdt_dec.sdc``, one file for both modes.
+
+Clocks
+------
+
+=========  =====  ==========  ===================  ================  ==========================
+clock      mode   period      setup uncertainty    hold uncertainty  source
+=========  =====  ==========  ===================  ================  ==========================
+clk_core   func   888.8       26.7                 8                 port ``clk_core``
+clk_half   func   1,777.6     53.4                 8                 /2 on ``u_half_div.u_clk_mux.u_ao/Y``
+clk_core   shift  10,000      300                  8                 port ``clk_core``
+=========  =====  ==========  ===================  ================  ==========================
+
+In shift mode ``test_mode`` is 1, so the clock mux passes clk_core to the clk_half
+registers and no divided clock exists. ``scan_en`` is held at 1 in shift mode by case
+analysis and is left free in functional mode, where it is timed as an input on clk_core.
+There is no false path or multicycle path between clk_core and clk_half. A transfer
+between them has one core period, because each clk_half edge lies on a clk_core edge.
+
+Functional budgets
+------------------
+
+The partition stands on the south edge of the die. Flit beats enter at its south pins,
+and everything else leaves or enters at its north pins, facing the top's band. The top
+places a strip of port buffers, about 4 um tall, between its south pins and the
+partition, and its register block, strobe register and receive registers in the band
+above the partitions.
+
+=================================  =========  =====  =====  ===================
+ports                              clock      max    min    partition keeps
+=================================  =========  =====  =====  ===================
+``flit_valid``, ``flit_data``,     clk_core   500    0      362 to the register
+``flit_sb``
+``div_sync``, ``cfg_enable``,      clk_core   500    0      362 to the register
+``cfg_stat_sel``, ``scan_in``,
+``scan_en``
+``half_phase``, ``stat_data``,     clk_core   500    0      362 from the clock
+``scan_out``
+``msg_valid``, ``msg_data``        clk_half   1,420  0      304 from the clock
+=================================  =========  =====  =====  ===================
+
+The flit budget follows from the top's 440 ps input delay at its south pins. The top's
+port buffer and the few microns of wire to the partition pin take about 20 ps, and we
+allow 40 ps for the partition's registers being clocked ahead of the top's mean, which is
+the window that sign-off keeps port registers in at the top (5% of the period). That
+gives 500 ps, and the partition keeps 888.8 - 26.7 - 500 = 362 ps from its pin to the
+register, setup included.
+
+The strobe, the configuration and the scan controls come from registers at the top's
+centre. The outer partitions ``u_dec0`` and ``u_dec3`` lie about 150 um from the centre,
+which the top crosses with clock-to-output (about 50 ps), two or three buffers on M5 and
+M6 (about 150 ps) and the same 40 ps of skew. We round the top's share up to the flit
+budget, so all clk_core inputs have one figure. Outputs to the centre are budgeted the
+same way in reverse.
+
+The message lanes leave on clk_half registers and are taken by the top's clk_half
+receive registers one half-rate period later: 1,777.6 - 53.4 = 1,724 ps. The partition
+keeps 304 ps for clock-to-output and the wire to its north pin, so the output delay is
+1,420 ps. That split is set by the top's view of the partition, not by the half-rate
+path. The view has only the ``clk_core`` pin, so the top times ``msg_*`` as launched on
+every core edge and taken one core period later, and the top then has
+888.8 - 26.7 - 304 = 558 ps from the partition pin to its receive register. Flat timing
+gives the true half-rate figure with about 900 ps more.
+
+Every minimum is 0, which matches the top's minimum at its own pins. The top must keep
+its strip and receive paths at least as long as the skew between its registers and the
+partition's at the fast corner.
+
+Shift budgets
+-------------
+
+Every port is timed against the 10 ns scan clock with 5,000 ps each way. The top's
+budget at its test pins is 4,000 ps, and up to 1,000 ps go to the top's buffered route
+from its west pins to the farthest partition and the skew between levels. The partition
+keeps 10,000 - 300 - 5,000 = 4,700 ps, which only a chain's first and last hops use.
+
+Reset
+-----
+
+``core_rst_n`` is asynchronous and reaches only the partition's reset synchronizer. It
+is bounded by ``set_max_delay -ignore_clock_latency`` to 888 ps, the specification's
+bound, and its removal check is dropped by ``set_false_path -hold``, since the
+synchronizer's second stage absorbs a release near the clock edge.
+
+Port electrical figures
+-----------------------
+
+Every input is driven by ``BUFx4_ASAP7_75t_R``, the clock port included, and every
+output has a 5 fF load.

@@ -1,0 +1,44 @@
+ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_HOME  ?= /opt/orfs/flow
+NUM_CORES  ?= 6
+BUILD      := $(ROOT)/build/fdt_dec
+RESULTS    := $(BUILD)/results/asap7/fdt_dec/base
+
+# RTL from a commit instead of the working tree
+ifneq ($(FDT_COMMIT),)
+  SNAPSHOT := $(BUILD)/src/$(FDT_COMMIT)
+  ORFS_VARS += FDT_RTL=$(SNAPSHOT)/rtl
+endif
+
+ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=flow/fdt_dec/config.mk NUM_CORES=$(NUM_CORES) $(ORFS_VARS)
+
+.PHONY: snapshot synth floorplan place ci check early clean
+
+snapshot:
+ifneq ($(FDT_COMMIT),)
+	rm -rf $(SNAPSHOT) && mkdir -p $(SNAPSHOT)
+	git -C $(ROOT) archive $(FDT_COMMIT) rtl | tar -x -m -C $(SNAPSHOT)
+endif
+
+synth floorplan place: snapshot
+	$(ORFS) $@
+
+# Synthesis to detailed placement, then the placed checks
+ci: place check
+
+# Constraint names, check_setup, placement, macros and supplies, in both modes
+check:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/fdt_dec/check.tcl FDT_MODE=func
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/fdt_dec/check.tcl FDT_MODE=shift
+
+early:
+	cd $(ROOT) && signoff run signoff/fdt_dec.toml --early build/fdt_dec/results/asap7/fdt_dec/base/3_place.odb \
+	  --out build/fdt_dec/early
+
+# One ORFS step again from the database before it, without checking dependencies
+do-%:
+	$(ORFS) do-$*
+
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects

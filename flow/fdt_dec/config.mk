@@ -1,0 +1,55 @@
+# DESIGN
+export DESIGN_NAME     = fdt_dec
+export DESIGN_NICKNAME = fdt_dec
+export PLATFORM        = asap7
+
+export FDT_ROOT  := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FDT_FLOW  := $(FDT_ROOT)/flow
+export WORK_HOME ?= $(FDT_ROOT)/build/fdt_dec
+
+# FDT_RTL can name a snapshot of rtl/ taken from a commit.
+export FDT_RTL ?= $(FDT_ROOT)/rtl
+export VERILOG_FILES ?= $(sort $(wildcard $(FDT_RTL)/fdt_dec*.sv)) \
+                        $(addprefix $(FDT_RTL)/,fdt_half_div.sv fdt_clk_mux.sv fdt_clk_gate.sv \
+                                                fdt_reset_sync.sv fdt_sync.sv)
+export SDC_FILE = $(FDT_ROOT)/constraints/fdt_dec.sdc
+
+# LIBRARIES AND CORNERS
+# The first flavour gives the flops and the clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# DFFHQx4 and DFFLQx4 have no scan twin, so flops map to the QN cells that the scan swap replaces.
+# The platform assigns this list after the design, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ABC_AREA               = 0
+export ABC_CLOCK_PERIOD_IN_PS = 888.8
+
+# FLOORPLAN
+# Outline of the plan's partition slot, from the first synthesis at 54% of the core
+export DIE_AREA  = 0 0 86.4 98.28
+export CORE_AREA = 1.08 1.08 85.32 97.2
+export MAX_ROUTING_LAYER = M6
+export POST_FLOORPLAN_TCL = $(FDT_FLOW)/fdt_dec/floorplan.tcl
+export PDN_TCL            = $(FDT_FLOW)/fdt_dec/pdn.tcl
+
+# SCAN
+export FDT_SCAN_ENABLE = scan_en
+export FDT_SCAN_IN     = scan_in
+export FDT_SCAN_OUT    = scan_out
+export FDT_SCAN_GROUPS = {{clk_half clk_core} 0 4}
+export FDT_SCAN_SKIP   =
+export FDT_SCAN_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+
+# PLACEMENT
+export PLACE_DENSITY        = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FDT_FLOW)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FDT_FLOW)/fdt_dec/detail_place.tcl
