@@ -89,6 +89,7 @@ module fdt_capture (
   logic [23:0] drop_high_next;          // drop_high + 1
   logic [8:0]  low_sum;
   logic        drop_clk;
+  logic        drop_high_clk;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
@@ -113,13 +114,24 @@ module fdt_capture (
 
   always_ff @(posedge drop_clk) begin
     if (core_reset) begin
-      drop_low  <= 8'd0;
-      drop_high <= 24'd0;
+      drop_low <= 8'd0;
     end else begin
       drop_low <= low_sum[7:0];
-      if (low_sum[8]) begin
-        drop_high <= drop_high_next;
-      end
+    end
+  end
+
+  fdt_clk_gate u_drop_high_gate (
+    .clk         (clk_core),
+    .enable      (core_reset | low_sum[8]),
+    .test_enable (scan_en),
+    .gclk        (drop_high_clk)
+  );
+
+  always_ff @(posedge drop_high_clk) begin
+    if (core_reset) begin
+      drop_high <= 24'd0;
+    end else begin
+      drop_high <= drop_high_next;
     end
   end
 
