@@ -454,15 +454,15 @@
     wait_config();
     trig_limit = 400;
 
-    // strobes in traffic, one and three cycles long, off the divider phase
+    // strobes in traffic at every phase of the /4 count, one and three cycles long
     set_sources(MODE_PAIRED);
     wait_core(300);
-    wait_phase(1);
-    strobe_length = 1;
-    wait_core(203);
-    wait_phase(2);
-    strobe_length = 3;
-    wait_core(300);
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_phase(phase);
+      strobe_length = phase == 2 ? 3 : 1;
+      wait_core(120);
+    end
+    wait_core(100);
     drain_completions();
     settle();
     check_counters();
