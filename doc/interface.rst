@@ -240,8 +240,13 @@ the last time record written, the packer writes a time record. If either does no
 both are dropped and counted. After any drop the next stored pair record is preceded by
 a time record.
 
-Each link buffers 32 records ahead of its packer, which absorbs 16 core cycles of four
-pairings per cycle against a drain of two. A record that finds this buffer full is
+A time record always shares a word with the pair record that follows it. When only the
+last record of a word is free, it is filled with a fill record and the pair goes to the
+next word, so fill records can stand inside a stream and not only at its end.
+
+Each link buffers 32 records ahead of its packer, plus two in the packer's input
+registers, which absorbs 16 core cycles of four pairings per cycle against a drain of
+two. A record that finds this buffer full is
 dropped and counted. The packer writes a word when it holds eight records, or when it
 holds at least one and no record has arrived for 16 core cycles (the word is then padded
 with fill records). The capture FIFO holds 256 words. A word that finds it full is
