@@ -39,6 +39,7 @@ module fdt_tracker (
   logic [5:0]       order;
   logic [5:0]       same_loc;
   logic [5:0]       same_port;
+  logic [3:0][1:0]  slot_rank;
 
   fdt_tracker_group u_group (
     .clk           (clk),
@@ -63,10 +64,46 @@ module fdt_tracker (
     .order         (order),
     .same_loc      (same_loc),
     .same_port     (same_port),
+    .slot_rank     (slot_rank),
     .other_count   (other_step)
   );
 
   // ISSUE
+  logic [15:0]       issued;
+  logic [15:0]       slot_completion;
+  logic [15:0][9:0]  slot_loc;
+  logic [15:0][63:0] slot_entry;
+  logic [15:0]       slot_direction;
+  logic [15:0][9:0]  slot_sequence;
+
+  fdt_tracker_issue u_issue (
+    .clk             (clk),
+    .reset           (reset),
+    .scan_en         (scan_en),
+    .next_lookup     (next_lookup),
+    .next_loc        (next_loc),
+    .lookup          (lookup),
+    .completion      (completion),
+    .cls             (cls),
+    .tag             (tag),
+    .opcode          (opcode),
+    .stamp           (stamp),
+    .loc             (loc),
+    .request_index   (request_index),
+    .order           (order),
+    .same_loc        (same_loc),
+    .same_port       (same_port),
+    .slot_rank       (slot_rank),
+    .issued          (issued),
+    .slot_completion (slot_completion),
+    .slot_loc        (slot_loc),
+    .slot_entry      (slot_entry),
+    .slot_direction  (slot_direction),
+    .slot_sequence   (slot_sequence),
+    .lost_count      (lost_step)
+  );
+
+  // BANK PORTS
   logic [7:0]       bank_wen;
   logic [7:0][6:0]  bank_waddr;
   logic [7:0][63:0] bank_wdata;
@@ -84,39 +121,31 @@ module fdt_tracker (
   logic [3:0]       read_direction;
   logic [3:0][9:0]  read_sequence;
 
-  fdt_tracker_issue u_issue (
-    .clk            (clk),
-    .reset          (reset),
-    .scan_en        (scan_en),
-    .next_lookup    (next_lookup),
-    .next_loc       (next_loc),
-    .lookup         (lookup),
-    .completion     (completion),
-    .cls            (cls),
-    .tag            (tag),
-    .opcode         (opcode),
-    .stamp          (stamp),
-    .loc            (loc),
-    .request_index  (request_index),
-    .order          (order),
-    .same_loc       (same_loc),
-    .same_port      (same_port),
-    .bank_wen       (bank_wen),
-    .bank_waddr     (bank_waddr),
-    .bank_wdata     (bank_wdata),
-    .bank_ren       (bank_ren),
-    .bank_raddr     (bank_raddr),
-    .write_valid    (write_valid),
-    .write_index    (write_index),
-    .read_valid     (read_valid),
-    .read_high      (read_high),
-    .read_index     (read_index),
-    .read_cls       (read_cls),
-    .read_tag       (read_tag),
-    .read_stamp     (read_stamp),
-    .read_direction (read_direction),
-    .read_sequence  (read_sequence),
-    .lost_count     (lost_step)
+  fdt_tracker_port u_port (
+    .clk             (clk),
+    .reset           (reset),
+    .scan_en         (scan_en),
+    .issued          (issued),
+    .slot_completion (slot_completion),
+    .slot_loc        (slot_loc),
+    .slot_entry      (slot_entry),
+    .slot_direction  (slot_direction),
+    .slot_sequence   (slot_sequence),
+    .bank_wen        (bank_wen),
+    .bank_waddr      (bank_waddr),
+    .bank_wdata      (bank_wdata),
+    .bank_ren        (bank_ren),
+    .bank_raddr      (bank_raddr),
+    .write_valid     (write_valid),
+    .write_index     (write_index),
+    .read_valid      (read_valid),
+    .read_high       (read_high),
+    .read_index      (read_index),
+    .read_cls        (read_cls),
+    .read_tag        (read_tag),
+    .read_stamp      (read_stamp),
+    .read_direction  (read_direction),
+    .read_sequence   (read_sequence)
   );
 
   // BANKS
@@ -155,13 +184,23 @@ module fdt_tracker (
     .clear_index (pair_index)
   );
 
-  // A request that finds its location open displaces the request held there.
+  // A request that finds its location open displaces the request held there. The flags are
+  // registered before they are counted, to keep the count off the valid-bit read path.
+  logic [7:0] displaced;
   logic [3:0] displaced_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      displaced <= 8'd0;
+    end else begin
+      displaced <= write_valid & write_found;
+    end
+  end
 
   always_comb begin
     displaced_count = 4'd0;
     for (int b = 0; b < 8; b++) begin
-      displaced_count = displaced_count + {3'b000, write_valid[b] & write_found[b]};
+      displaced_count = displaced_count + {3'b000, displaced[b]};
     end
   end
 

@@ -28,17 +28,48 @@ module fdt_tracker_compare (
   // COMPARE
   // Entry word: class 1:0, tag 17:2, opcode 21:18, request timestamp 53:22, request index 63:54.
   logic [63:0] entry;
+  logic [31:0] request_stamp;
   logic        same;
-  logic [31:0] difference;
+  logic        stale;
   logic        pair_next;
 
-  assign entry      = high ? entry_high : entry_low;
-  assign same       = found & (entry[1:0] == cls) & (entry[17:2] == tag);
-  assign difference = stamp - entry[53:22];
+  assign entry         = high ? entry_high : entry_low;
+  assign request_stamp = entry[53:22];
+  assign same          = found & (entry[1:0] == cls) & (entry[17:2] == tag);
 
-  // A completion stamped before the open request is stale and leaves the entry alone.
-  assign pair_next = lookup & same & ~difference[31];
+  // Timestamps wrap, so the completion is older when the difference is negative. Only the
+  // borrow into bit 31 is needed, which keeps the full subtraction off the SRAM read path.
+  assign stale     = stamp[31] ^ request_stamp[31] ^ (stamp[30:0] < request_stamp[30:0]);
+  assign pair_next = lookup & same & ~stale;
 
+  // SATURATION
+  // The latency is saturated when the difference reaches 2^16: the upper halves differ by more
+  // than the borrow out of the lower half. The upper half of the completion is checked against
+  // the request's plus one by a sum-is-zero test, which needs no carry chain.
+  logic        low_borrow;
+  logic        high_same;
+  logic [15:0] high_sum_a;
+  logic [15:0] high_sum_b;
+  logic [15:0] high_zero;
+  logic        high_next;
+  logic        saturated_next;
+
+  assign low_borrow = stamp[15:0] < request_stamp[15:0];
+  assign high_same  = stamp[31:16] == request_stamp[31:16];
+  assign high_sum_a = stamp[31:16];
+  assign high_sum_b = ~request_stamp[31:16];
+
+  always_comb begin
+    high_zero[0] = ~(high_sum_a[0] ^ high_sum_b[0]);
+    for (int i = 1; i < 16; i++) begin
+      high_zero[i] = (high_sum_a[i] ^ high_sum_b[i]) == (high_sum_a[i-1] | high_sum_b[i-1]);
+    end
+  end
+
+  assign high_next      = &high_zero;
+  assign saturated_next = low_borrow ? ~high_next : ~high_same;
+
+  // T3 REGISTERS
   always_ff @(posedge clk) begin
     if (reset) begin
       pair      <= 1'b0;
@@ -50,7 +81,8 @@ module fdt_tracker_compare (
   end
 
   logic        stage_clk;
-  logic [30:0] difference_q;
+  logic        saturated_q;
+  logic [15:0] request_low_q;
   logic [3:0]  opcode_q;
   logic [1:0]  cls_q;
   logic [15:0] tag_q;
@@ -65,20 +97,21 @@ module fdt_tracker_compare (
   );
 
   always_ff @(posedge stage_clk) begin
-    pair_high    <= high;
-    pair_index   <= index;
-    difference_q <= difference[30:0];
-    opcode_q     <= entry[21:18];
-    cls_q        <= cls;
-    tag_q        <= tag;
-    direction_q  <= direction;
-    stamp_q      <= stamp;
+    pair_high     <= high;
+    pair_index    <= index;
+    saturated_q   <= saturated_next;
+    request_low_q <= request_stamp[15:0];
+    opcode_q      <= entry[21:18];
+    cls_q         <= cls;
+    tag_q         <= tag;
+    direction_q   <= direction;
+    stamp_q       <= stamp;
   end
 
   // RECORD
   logic [15:0] latency;
 
-  assign latency   = (|difference_q[30:16]) ? 16'hFFFF : difference_q[15:0];
+  assign latency   = saturated_q ? 16'hFFFF : (stamp_q[15:0] - request_low_q);
   assign record    = {stamp_q[22:0], latency, tag_q, opcode_q, direction_q, cls_q, 2'b00};
   assign time_high = stamp_q[31:23];
 

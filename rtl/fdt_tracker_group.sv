@@ -26,6 +26,7 @@ module fdt_tracker_group (
   output logic [5:0]       order,            // pair (i,j), i < j: member i is taken first
   output logic [5:0]       same_loc,
   output logic [5:0]       same_port,
+  output logic [3:0][1:0]  slot_rank,         // lookups among the lower members, for slot order
   output logic [2:0]       other_count
 );
 
@@ -138,6 +139,19 @@ module fdt_tracker_group (
     end
   end
 
+  // SLOT ORDER
+  // Free conflict buffer entries are handed out in member order, counted ahead of the issue cycle.
+  logic [3:0][1:0] slot_rank_in;
+
+  always_comb begin
+    logic [1:0] ahead;
+    ahead = 2'd0;
+    for (int n = 0; n < 4; n++) begin
+      slot_rank_in[n] = ahead;
+      ahead           = ahead + {1'b0, is_lookup[n]};
+    end
+  end
+
   // OTHER MESSAGES
   logic [2:0] other_in;
 
@@ -169,6 +183,7 @@ module fdt_tracker_group (
     order         <= order_in;
     same_loc      <= same_loc_in;
     same_port     <= same_port_in;
+    slot_rank     <= slot_rank_in;
     for (int n = 0; n < 4; n++) begin
       opcode[n] <= head_in[n][6:3];
     end

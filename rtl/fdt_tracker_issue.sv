@@ -1,46 +1,36 @@
 // Conflict buffer of the tracker and issue of lookups to the bank ports.
 module fdt_tracker_issue (
-  input  logic              clk,
-  input  logic              reset,
-  input  logic              scan_en,
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   scan_en,
 
   // Group in its group stage, compared with the buffer ahead of its issue cycle
-  input  logic [3:0]        next_lookup,
-  input  logic [3:0][9:0]   next_loc,
+  input  logic [3:0]             next_lookup,
+  input  logic [3:0][9:0]        next_loc,
 
   // Group in its issue cycle (T0)
-  input  logic [3:0]        lookup,
-  input  logic [3:0]        completion,
-  input  logic [3:0][1:0]   cls,
-  input  logic [3:0][15:0]  tag,
-  input  logic [3:0][3:0]   opcode,
-  input  logic [3:0][31:0]  stamp,
-  input  logic [3:0][9:0]   loc,
-  input  logic [3:0][9:0]   request_index,
-  input  logic [5:0]        order,
-  input  logic [5:0]        same_loc,
-  input  logic [5:0]        same_port,
+  input  logic [3:0]             lookup,
+  input  logic [3:0]             completion,
+  input  logic [3:0][1:0]        cls,
+  input  logic [3:0][15:0]       tag,
+  input  logic [3:0][3:0]        opcode,
+  input  logic [3:0][31:0]       stamp,
+  input  logic [3:0][9:0]        loc,
+  input  logic [3:0][9:0]        request_index,
+  input  logic [5:0]             order,
+  input  logic [5:0]             same_loc,
+  input  logic [5:0]             same_port,
+  input  logic [3:0][1:0]        slot_rank,
 
-  // Bank ports in T1, to the falling-edge registers of the banks
-  output logic [7:0]        bank_wen,
-  output logic [7:0][6:0]   bank_waddr,
-  output logic [7:0][63:0]  bank_wdata,
-  output logic [7:0]        bank_ren,
-  output logic [7:0][6:0]   bank_raddr,
+  // Slots issued in the last cycle, and every slot's content
+  output logic [15:0]            issued,
+  output logic [15:0]            slot_completion,
+  output logic [15:0][9:0]       slot_loc,
+  output logic [15:0][63:0]      slot_entry,
+  output logic [15:0]            slot_direction,
+  output logic [15:0][9:0]       slot_sequence,
 
-  // Lookups in T2: requests by bank, completions by read slot (banks r and r+4)
-  output logic [7:0]        write_valid,
-  output logic [7:0][6:0]   write_index,
-  output logic [3:0]        read_valid,
-  output logic [3:0]        read_high,
-  output logic [3:0][6:0]   read_index,
-  output logic [3:0][1:0]   read_cls,
-  output logic [3:0][15:0]  read_tag,
-  output logic [3:0][31:0]  read_stamp,
-  output logic [3:0]        read_direction,
-  output logic [3:0][9:0]   read_sequence,
-
-  output logic [2:0]        lost_count
+  output logic [2:0]             lost_count
 );
 
   localparam int SLOTS = 16;
@@ -60,22 +50,14 @@ module fdt_tracker_issue (
   endfunction
 
   // SLOT STATE
-  logic [SLOTS-1:0]             present;
-  logic [SLOTS-1:0]             issued;           // issued in the last cycle, content still held
-  logic [SLOTS-1:0]             issued_completion;// completions issued two cycles ago
-  logic [SLOTS-1:0]             hold1;            // older completion to the location one cycle ago
-  logic [SLOTS-1:0]             hold2;            // the same, two cycles ago
-  logic [SLOTS-1:0]             allocated;        // written in the last cycle
-  logic [SLOTS-1:0][1:0]        allocated_member;
-  logic [SLOTS-1:0][SLOTS-1:0]  older_loc;        // row k, bit j: j is older than k, same location
-  logic [SLOTS-1:0][SLOTS-1:0]  older_port;       // row k, bit j: j is older than k, same bank port
-
-  logic [SLOTS-1:0]             slot_completion;
-  logic [SLOTS-1:0][9:0]        slot_loc;
-  logic [SLOTS-1:0][7:0]        slot_bank;        // one-hot
-  logic [SLOTS-1:0][63:0]       slot_entry;       // SRAM word of a request
-  logic [SLOTS-1:0]             slot_direction;
-  logic [SLOTS-1:0][9:0]        slot_sequence;
+  logic [SLOTS-1:0]            present;
+  logic [SLOTS-1:0]            issued_completion;   // completions issued two cycles ago
+  logic [SLOTS-1:0]            hold1;               // older completion to the location one cycle ago
+  logic [SLOTS-1:0]            hold2;               // the same, two cycles ago
+  logic [SLOTS-1:0]            allocated;           // written in the last cycle
+  logic [SLOTS-1:0][1:0]       allocated_member;
+  logic [SLOTS-1:0][SLOTS-1:0] older_loc;           // row k, bit j: j is older than k, same location
+  logic [SLOTS-1:0][SLOTS-1:0] older_port;          // row k, bit j: j is older than k, same bank port
 
   // COMPARE AHEAD OF ISSUE
   // Each lookup of the next group is compared with the slots and with this group here, so
@@ -132,12 +114,14 @@ module fdt_tracker_issue (
   end
 
   // FREE SLOTS
-  // Slot s is the free_rank[s]-th free slot, counted as a thermometer in four quads.
-  logic [SLOTS-1:0]      free;
-  logic [SLOTS-1:0][3:0] free_below;   // bit k: more than k free slots below s
-  logic [3:0]            free_total;   // bit k: more than k free slots
-
-  assign free = ~present;
+  // The four slots the next group may take are chosen a cycle ahead, from the slots free now
+  // and not taken by this group. A slot whose lookup issues is therefore free again one cycle
+  // later, and no allocation waits for this cycle's issue decision.
+  logic [3:0][SLOTS-1:0] target;       // [k]: the k-th free slot, one-hot
+  logic [3:0]            target_valid;
+  logic [3:0]            group_more;   // bit k: more than k lookups in the group
+  logic [SLOTS-1:0]      taken;
+  logic [SLOTS-1:0]      free_next;
 
   function automatic logic [3:0] add_thermometer(logic [3:0] a, logic [3:0] b);
     logic [3:0] sum;
@@ -151,6 +135,24 @@ module fdt_tracker_issue (
   endfunction
 
   always_comb begin
+    group_more = 4'b0000;
+    for (int n = 0; n < 4; n++) begin
+      group_more = add_thermometer(group_more, {3'b000, lookup[n]});
+    end
+    taken = '0;
+    for (int k = 0; k < 4; k++) begin
+      taken = taken | ({SLOTS{group_more[k]}} & target[k]);
+    end
+    free_next = ~present & ~taken;
+  end
+
+  // Slot s is the k-th free slot when exactly k free slots lie below it, counted as a
+  // thermometer in four quads.
+  logic [SLOTS-1:0][3:0] free_below;
+  logic [3:0]            free_total;
+  logic [3:0][SLOTS-1:0] target_next;
+
+  always_comb begin
     logic [3:0][3:0] quad_count;
     logic [3:0][3:0] quad_below;
     for (int q = 0; q < 4; q++) begin
@@ -158,7 +160,7 @@ module fdt_tracker_issue (
       running = 4'b0000;
       for (int i = 0; i < 4; i++) begin
         free_below[4*q+i] = running;
-        running = add_thermometer(running, {3'b000, free[4*q+i]});
+        running = add_thermometer(running, {3'b000, free_next[4*q+i]});
       end
       quad_count[q] = running;
     end
@@ -170,9 +172,25 @@ module fdt_tracker_issue (
       free_below[s] = add_thermometer(quad_below[s/4], free_below[s]);
     end
     free_total = add_thermometer(quad_below[3], quad_count[3]);
+    for (int s = 0; s < SLOTS; s++) begin
+      target_next[0][s] = free_next[s] & ~free_below[s][0];
+      for (int k = 1; k < 4; k++) begin
+        target_next[k][s] = free_next[s] & free_below[s][k-1] & ~free_below[s][k];
+      end
+    end
   end
 
-  // A group's lookups take free slots in group order, whether they issue at once or not.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      target       <= '0;
+      target_valid <= 4'b0000;
+    end else begin
+      target       <= target_next;
+      target_valid <= free_total;
+    end
+  end
+
+  // A group's lookups take the targets in member order, whether they issue at once or not.
   logic [3:0]            has_slot;
   logic [3:0][SLOTS-1:0] allocate;     // [n][s]
   logic [SLOTS-1:0]      allocate_any;
@@ -180,15 +198,11 @@ module fdt_tracker_issue (
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      has_slot[n] = lookup[n] & free_total[rank[n]];
-      for (int s = 0; s < SLOTS; s++) begin
-        logic exact;
-        exact = rank[n] == 2'd0 ? ~free_below[s][0] : (free_below[s][rank[n]-1] & ~free_below[s][rank[n]]);
-        allocate[n][s] = lookup[n] & free[s] & exact;
-      end
+      has_slot[n] = lookup[n] & target_valid[slot_rank[n]];
+      allocate[n] = {SLOTS{lookup[n]}} & target[slot_rank[n]];
     end
     for (int s = 0; s < SLOTS; s++) begin
-      allocate_any[s]    = |{allocate[3][s], allocate[2][s], allocate[1][s], allocate[0][s]};
+      allocate_any[s]    = allocate[3][s] | allocate[2][s] | allocate[1][s] | allocate[0][s];
       allocate_member[s] = {allocate[3][s] | allocate[2][s], allocate[3][s] | allocate[1][s]};
     end
   end
@@ -197,7 +211,6 @@ module fdt_tracker_issue (
   // A lookup waits while an older lookup to its location waits, or while a completion to its
   // location is one or two cycles past issue. A buffered lookup learns of those completions
   // from hold1 and hold2; a completion that issued was an older waiter one cycle before.
-  logic [SLOTS-1:0] slot_blocked;
   logic [SLOTS-1:0] slot_eligible;
   logic [3:0]       new_older_waits;
   logic [3:0]       new_older_completion;
@@ -207,8 +220,7 @@ module fdt_tracker_issue (
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
-      slot_blocked[k]  = (|(present & older_loc[k])) | hold1[k] | hold2[k];
-      slot_eligible[k] = present[k] & ~slot_blocked[k];
+      slot_eligible[k] = present[k] & ~(|(present & older_loc[k])) & ~hold1[k] & ~hold2[k];
     end
     for (int n = 0; n < 4; n++) begin
       new_older_waits[n]      = (|(present & match_now[n])) | (|(member_before[n] & member_same_loc[n]));
@@ -314,14 +326,13 @@ module fdt_tracker_issue (
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : gen_slot
-    logic       slot_clk;
-    logic [1:0] member;
-    logic       completion_q;
-    logic [9:0] loc_q;
-    logic [7:0] bank_q;
+    logic        slot_clk;
+    logic [1:0]  member;
+    logic        completion_q;
+    logic [9:0]  loc_q;
     logic [63:0] entry_q;
-    logic       direction_q;
-    logic [9:0] sequence_q;
+    logic        direction_q;
+    logic [9:0]  sequence_q;
 
     assign member = allocate_member[s];
 
@@ -335,7 +346,6 @@ module fdt_tracker_issue (
     always_ff @(posedge slot_clk) begin
       completion_q <= completion[member];
       loc_q        <= loc[member];
-      bank_q       <= 8'b1 << loc[member][2:0];
       entry_q      <= {request_index[member], stamp[member], opcode[member], tag[member], cls[member]};
       direction_q  <= member[1];
       sequence_q   <= {cycle_count, rank[member]};
@@ -343,7 +353,6 @@ module fdt_tracker_issue (
 
     assign slot_completion[s] = completion_q;
     assign slot_loc[s]        = loc_q;
-    assign slot_bank[s]       = bank_q;
     assign slot_entry[s]      = entry_q;
     assign slot_direction[s]  = direction_q;
     assign slot_sequence[s]   = sequence_q;
@@ -351,6 +360,25 @@ module fdt_tracker_issue (
 
   // Age rows are written when a slot is taken, and the slot's column is cleared in every
   // other row, since the new lookup is younger than all others.
+  logic [3:0][SLOTS-1:0] new_row_loc;
+  logic [3:0][SLOTS-1:0] new_row_port;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      for (int j = 0; j < SLOTS; j++) begin
+        logic [1:0] other;
+        other = allocate_member[j];
+        if (allocate_any[j]) begin
+          new_row_loc[n][j]  = member_before[n][other] & member_same_loc[n][other];
+          new_row_port[n][j] = member_before[n][other] & member_same_port[n][other];
+        end else begin
+          new_row_loc[n][j]  = present[j] & match_now[n][j];
+          new_row_port[n][j] = present[j] & new_slot_same_port[n][j];
+        end
+      end
+    end
+  end
+
   logic matrix_clk;
 
   fdt_clk_gate u_matrix_gate (
@@ -362,114 +390,14 @@ module fdt_tracker_issue (
 
   always_ff @(posedge matrix_clk) begin
     for (int k = 0; k < SLOTS; k++) begin
-      for (int j = 0; j < SLOTS; j++) begin
-        if (allocate_any[k]) begin
-          logic [1:0] mine;
-          logic [1:0] theirs;
-          mine   = allocate_member[k];
-          theirs = allocate_member[j];
-          if (allocate_any[j]) begin
-            older_loc[k][j]  <= member_before[mine][theirs] & member_same_loc[mine][theirs];
-            older_port[k][j] <= member_before[mine][theirs] & member_same_port[mine][theirs];
-          end else begin
-            older_loc[k][j]  <= present[j] & match_now[mine][j];
-            older_port[k][j] <= present[j] & new_slot_same_port[mine][j];
-          end
-        end else if (allocate_any[j]) begin
-          older_loc[k][j]  <= 1'b0;
-          older_port[k][j] <= 1'b0;
-        end
+      if (allocate_any[k]) begin
+        older_loc[k]  <= new_row_loc[allocate_member[k]];
+        older_port[k] <= new_row_port[allocate_member[k]];
+      end else begin
+        older_loc[k]  <= older_loc[k] & ~allocate_any;
+        older_port[k] <= older_port[k] & ~allocate_any;
       end
     end
-  end
-
-  // T1 BANK PORTS
-  // Slots issued in the last cycle still hold their content, and their selects come straight
-  // from registers, so only the one-hot multiplexer sits ahead of the falling-edge registers.
-  logic [7:0][SLOTS-1:0] write_select;
-  logic [7:0][SLOTS-1:0] read_select;
-
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        write_select[b][s] = issued[s] & ~slot_completion[s] & slot_bank[s][b];
-        read_select[b][s]  = issued[s] & slot_completion[s] & slot_bank[s][b];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      bank_wen[b]   = |write_select[b];
-      bank_ren[b]   = |read_select[b];
-      bank_waddr[b] = '0;
-      bank_wdata[b] = '0;
-      bank_raddr[b] = '0;
-      for (int s = 0; s < SLOTS; s++) begin
-        bank_waddr[b] = bank_waddr[b] | ({7{write_select[b][s]}} & slot_loc[s][9:3]);
-        bank_wdata[b] = bank_wdata[b] | ({64{write_select[b][s]}} & slot_entry[s]);
-        bank_raddr[b] = bank_raddr[b] | ({7{read_select[b][s]}} & slot_loc[s][9:3]);
-      end
-    end
-  end
-
-  // T2 REGISTERS
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      write_valid <= 8'd0;
-      read_valid  <= 4'd0;
-    end else begin
-      write_valid <= bank_wen;
-      for (int r = 0; r < 4; r++) begin
-        read_valid[r] <= bank_ren[r] | bank_ren[r+4];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    write_index <= bank_waddr;
-  end
-
-  logic [3:0][SLOTS-1:0] slot_select;
-  logic [3:0][60:0]      read_info;
-  logic [3:0]            read_clk;
-
-  always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      slot_select[r] = read_select[r] | read_select[r+4];
-      read_info[r]   = '0;
-      for (int s = 0; s < SLOTS; s++) begin
-        read_info[r] = read_info[r] |
-                       ({61{slot_select[r][s]}} & {slot_sequence[s], slot_direction[s], slot_entry[s][53:22], slot_entry[s][17:0]});
-      end
-    end
-  end
-
-  for (genvar r = 0; r < 4; r++) begin : gen_read
-    logic        high_q;
-    logic [6:0]  index_q;
-    logic [60:0] info_q;
-
-    fdt_clk_gate u_read_gate (
-      .clk         (clk),
-      .enable      (bank_ren[r] | bank_ren[r+4]),
-      .test_enable (scan_en),
-      .gclk        (read_clk[r])
-    );
-
-    always_ff @(posedge read_clk[r]) begin
-      high_q  <= bank_ren[r+4];
-      index_q <= bank_raddr[r] | bank_raddr[r+4];
-      info_q  <= read_info[r];
-    end
-
-    assign read_high[r]      = high_q;
-    assign read_index[r]     = index_q;
-    assign read_sequence[r]  = info_q[60:51];
-    assign read_direction[r] = info_q[50];
-    assign read_stamp[r]     = info_q[49:18];
-    assign read_tag[r]       = info_q[17:2];
-    assign read_cls[r]       = info_q[1:0];
   end
 
 endmodule
