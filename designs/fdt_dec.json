@@ -48,6 +48,7 @@
       "rtl/fdt_tracker_compare.sv",
       "rtl/fdt_tracker_group.sv",
       "rtl/fdt_tracker_issue.sv",
+      "rtl/fdt_tracker_port.sv",
       "rtl/fdt_tracker_record.sv",
       "rtl/fdt_tracker_valid.sv",
       "rtl/fdt_trigger.sv",

@@ -123,7 +123,6 @@ module fdt_tb;
 
   // core reset and strobe, as edge numbers of clk_core
   bit     core_reset_request = 1;
-  bit     strobe_request = 0;
   int     strobe_length = 0;
   longint reset_assert_edge = 0;
   longint reset_release_edge = NEVER;
@@ -144,7 +143,6 @@ module fdt_tb;
   bit [511:0] last_data [2] = '{'0, '0};
   longint    last_transfer_cycle = 0;
   bit        backlog_check [2] = '{0, 0};
-  bit        backlog_started [2] = '{0, 0};
 
   // scoreboard
   typedef struct {
@@ -219,7 +217,6 @@ module fdt_tb;
 
   // APB
   realtime   apb_idle_since = -1.0;
-  realtime   apb_last_end = 0.0;
   int        apb_reset_age = 0;
 
   // ---------------------------------------------------------------------------
@@ -414,9 +411,7 @@ module fdt_tb;
       last_transfer_cycle = now;
     end
     if (backlog_check[j] && rec_ready[j]) begin
-      if (valid)
-        backlog_started[j] = 1;
-      else if (book[j].pending > 0)
+      if (!valid && book[j].pending > 0)
         fail($sformatf("rec%0d idle for a clk_qtr cycle with words still to deliver", j));
       if (book[j].pending == 0)
         backlog_check[j] = 0;
@@ -509,6 +504,8 @@ module fdt_tb;
         RECORD_TIME: begin
           if (fill_seen)
             fail($sformatf("rec%0d time record after a fill record", j));
+          if (r == 7 || word[64 * r + 64 +: 2] != RECORD_PAIR)
+            fail($sformatf("rec%0d time record not followed by a pair record in its word", j));
           if (record[31:2] != 0)
             fail($sformatf("rec%0d time record with bits 31:2 set: %016h", j, record));
           reader_upper[j]      = record[63:55];
@@ -707,7 +704,6 @@ module fdt_tb;
       if (!response_aborted && waits == 0)
         fail($sformatf("APB access to %03h completed without a wait state", request_addr));
       @(posedge pclk);
-      apb_last_end = $realtime;
       if (!response_aborted)
         judge_access();
       @(negedge pclk);
