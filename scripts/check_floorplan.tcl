@@ -549,7 +549,7 @@ foreach inst $cells {
     } elseif {$kind eq "flop"} {
         set master [[$inst getMaster] getName]
         if {[string match DFFASR* $master]} continue
-        if {[regexp {(^|[./])stage1(\[[0-9]+\])?([.$]|$)} [$inst getName]]} continue
+        if {[regexp {(^|[./])stage1(\\?\[[0-9]+\\?\])?([.$]|$)} [$inst getName]]} continue
         fail "flip-flop [$inst getName] ($master) is not a scan flop"
     }
 }

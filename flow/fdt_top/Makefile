@@ -8,7 +8,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FDT_ROOT)/flow/fdt_top/config.mk WORK_HOME=$(WORK) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: abstract synth floorplan place check early clean
+.PHONY: abstract synth floorplan place flow check early clean
 
 # PARTITION ABSTRACT
 # Floorplan-level views of fdt_dec, from the partition's own flow run to its floorplan in
@@ -26,14 +26,20 @@ abstract:
 	cp $(DEC_RESULTS)/fdt_dec.lef $(DEC_RESULTS)/fdt_dec_slow.lib $(ABSTRACT)/
 
 # TOP FLOW
+# Floorplan and placement run on the synthesized netlist as it stands, so that RTL edits
+# made meanwhile start no new synthesis halfway.
 synth:
 	$(ORFS) synth
 
-floorplan: synth
-	$(ORFS) floorplan
+floorplan:
+	$(ORFS) do-floorplan
 
-place: floorplan
-	$(ORFS) place
+place:
+	$(ORFS) do-place
+
+flow: synth
+	$(MAKE) floorplan
+	$(MAKE) place
 
 # FLOORPLAN AND SCAN CHECK
 check:

@@ -15,9 +15,9 @@ export FDT_DEC_LEF = $(FDT_DEC_VIEWS)/fdt_dec.lef
 export FDT_DEC_LIB = $(FDT_DEC_VIEWS)/fdt_dec_slow.lib
 
 # SYNTHESIS
-export VERILOG_FILES = $(sort $(wildcard $(FDT_ROOT)/rtl/*.sv))
+# fdt_dec is read from its Liberty view alone, as a black box with the view's ports.
+export VERILOG_FILES = $(filter-out $(FDT_ROOT)/rtl/fdt_dec%,$(sort $(wildcard $(FDT_ROOT)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_BLACKBOXES = fdt_dec
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_ARGS = -noabc
@@ -40,8 +40,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* IC
 
 # FLOORPLAN
 # Partitions in a row on the south edge at y = 4 um, 12 um channels, 4 um at the sides.
-export DIE_AREA = 0 0 384 197.1
-export CORE_AREA = 1.08 1.08 382.914 196.02
+# The band above them is sized for 52% from the first synthesis: 20,200 um2 of the
+# top's own cells after scan swap and 15,700 um2 of SRAMs need 69,000 um2 outside the
+# partitions, so the die grows from the plan's 197 um to 271 um.
+export DIE_AREA = 0 0 384 271.08
+export CORE_AREA = 1.08 1.08 382.914 270.0
 export FOOTPRINT_TCL = $(FDT_SCRIPTS)/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FDT_SCRIPTS)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1

@@ -42,15 +42,15 @@ for {set k 0} {$k < 4} {incr k} {
 set master [[lindex $partitions 0] getMaster]
 set partition_width [expr {[$master getWidth] / double($dbu)}]
 set partition_height [expr {[$master getHeight] / double($dbu)}]
-set row_width [expr {4 * $partition_width + 3 * $channel + 2 * $side_margin}]
-if {$row_width > $die_width + 0.01} {
-    error "four partitions of $partition_width um need $row_width um, the die is $die_width um"
-}
 # Each step is rounded down to the grid, so no channel grows past 12 um.
 set partition_x [list [on_grid $side_margin]]
 for {set k 1} {$k < 4} {incr k} {
     set x [expr {[lindex $partition_x end] + $partition_width + $channel}]
     lappend partition_x [expr {floor($x / 0.192 + 1e-6) * 0.192}]
+}
+set east_margin [expr {$die_width - [lindex $partition_x end] - $partition_width}]
+if {$east_margin < $side_margin - 0.2} {
+    error "four partitions of $partition_width um leave [format %.3f $east_margin] um at the east side of the die"
 }
 for {set k 0} {$k < 4} {incr k} {
     place_block [lindex $partitions $k] [lindex $partition_x $k] $partition_y R0
@@ -58,15 +58,18 @@ for {set k 0} {$k < 4} {incr k} {
 set partition_top [expr {[on_grid $partition_y] + $partition_height}]
 
 # CAPTURE FIFOS
-# Each link's pair stands at its outer end of the band, 10 um above the partitions, pins
-# facing each other across a 20 um channel for the write and read registers.
+# Each link's pair stands at its outer end of the band, under the north edge and its
+# record port pins, pins facing each other across a 20 um channel for the write and
+# read registers. In the plan's outline this leaves the 10 um gap above the partitions.
 set fifo_master [[ord::get_db] findMaster fakeram7_256x256]
 set fifo_width [expr {[$fifo_master getWidth] / double($dbu)}]
 set fifo_height [expr {[$fifo_master getHeight] / double($dbu)}]
 set fifo_channel 20.0
-set fifo_y [expr {$partition_top + 10.0}]
-if {$fifo_y + $fifo_height > $die_height - 1.0} {
-    error "capture FIFO top at [expr {$fifo_y + $fifo_height}] um leaves the die of $die_height um"
+set core [$block getCoreArea]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set fifo_y [expr {floor(($core_top - 1.0 - $fifo_height) / 0.192) * 0.192}]
+if {$fifo_y < $partition_top + 9.5} {
+    error "capture FIFO at y = $fifo_y um leaves no gap of about 10 um above the partitions"
 }
 set fifo_span [expr {2 * $fifo_width + $fifo_channel}]
 set fifo_x0 [list $side_margin [expr {$die_width - $side_margin - $fifo_span}]]
@@ -82,7 +85,8 @@ for {set j 0} {$j < 2} {incr j} {
 
 # TRACKER BANKS
 # Two rows of four between the FIFO and the centre, pins west, each with a 15 um logic
-# column on its pin side. The receive registers take the 16 um strip below the rows.
+# column on its pin side. The receive registers take the 16 um strip above the
+# partitions, and the rows stand in the middle of the band above that strip.
 set bank_master [[ord::get_db] findMaster fakeregfile_128x64]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
@@ -90,8 +94,10 @@ set bank_column 15.0
 set bank_pitch [expr {$bank_column + $bank_width}]
 set receive_strip 16.0
 set bank_row_gap 3.0
-set bank_y [list [expr {$partition_top + $receive_strip}] \
-                 [expr {$partition_top + $receive_strip + $bank_height + $bank_row_gap}]]
+set bank_floor [expr {$partition_top + $receive_strip}]
+set bank_block [expr {2 * $bank_height + $bank_row_gap}]
+set bank_y0 [expr {$bank_floor + max(0.0, ($core_top - 1.0 - $bank_floor - $bank_block) / 2.0)}]
+set bank_y [list $bank_y0 [expr {$bank_y0 + $bank_height + $bank_row_gap}]]
 set centre [expr {$die_width / 2.0}]
 set bank_x0 [list [expr {$centre - 4 * $bank_pitch}] [expr {$centre + 6.0}]]
 for {set j 0} {$j < 2} {incr j} {
@@ -108,7 +114,6 @@ for {set j 0} {$j < 2} {incr j} {
 # CHANNEL BLOCKAGES
 # Soft blockages keep placement out of the partition channels and side strips, which
 # carry only buffers for the nets that cross them.
-set core [$block getCoreArea]
 set strip_edges [list [expr {[$core xMin] / double($dbu)}]]
 foreach x $partition_x {
     lappend strip_edges $x [expr {$x + $partition_width}]
@@ -193,7 +198,7 @@ for {set j 0} {$j < 2} {incr j} {
 }
 place_ports {div_sync clk_core qtr_phase} north [expr {$centre - 1.5}] [expr {$centre + 1.5}]
 
-# West, beside u_dec0: APB at the height of the gap under the FIFO, resets and test below.
+# West, beside u_dec0: APB in its upper part, resets and test below.
 set apb [concat apb_psel apb_penable apb_pwrite [bus apb_paddr 12] [bus apb_pwdata 32] \
              [bus apb_prdata 32] apb_pready apb_pslverr pclk presetn]
 place_ports $apb west [expr {$partition_top - 40.0}] [expr {$partition_top - 2.0}]
