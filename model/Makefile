@@ -36,11 +36,14 @@ pipeline: lifecycle
 	    "request disagrees with the reference on displacement" COMPLETION_HOLD=1
 
 # CONFLICT BUFFER SIZING
+# The planned depth must lose under one lookup in a million with the plan's structure.
 buffer: $(BUILD)/conflict_buffer
 	$(BUILD)/conflict_buffer | tee $(BUILD)/conflict_buffer.txt
-	@awk -v depth=$(PLANNED_DEPTH) '$$1 == depth && NF == 5 { found = 1; rate = $$4 } \
+	@awk -v depth=$(PLANNED_DEPTH) '$$1 == "structure" { structure = $$2 } \
+	    structure == "plan" && $$1 == depth && NF == 5 { found = 1; rate = $$4 } \
 	    END { if (!found) { print "conflict buffer: no row for depth " depth; exit 1 } \
-	          if (rate + 0 >= 1e-6) { print "conflict buffer: depth " depth " loses " rate; exit 1 } }' \
+	          if (rate + 0 >= 1e-6) { print "conflict buffer: depth " depth " loses " rate; exit 1 } \
+	          print "conflict buffer: depth " depth " loses " rate " of lookups" }' \
 	    $(BUILD)/conflict_buffer.txt
 
 $(BUILD)/conflict_buffer: $(MODEL)/conflict_buffer.c

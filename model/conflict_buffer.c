@@ -14,11 +14,23 @@ struct lookup {
     uint64_t arrival;
 };
 
+/*
+ * plan: one read and one write port per bank, and a buffer entry freed by an issue
+ * takes a new lookup in the same cycle.
+ * slots: one completion per bank pair (r, r+4), and every lookup takes a slot from its
+ * arrival to the cycle after its issue, allocated a cycle ahead.
+ */
+struct structure {
+    const char *name;
+    int read_ports;
+    int slots_ahead;
+};
+
 struct result {
     uint64_t lookups;
     uint64_t lost;
     uint64_t longest_wait;
-    uint64_t occupancy[DEPTH_MAX + 1];   /* cycles ending with this many entries */
+    uint64_t occupancy[DEPTH_MAX + 1];   /* cycles ending with this many waiting */
 };
 
 static uint64_t random_state;
@@ -31,12 +43,13 @@ static uint64_t next_random(void)
     return z ^ (z >> 31);
 }
 
-static struct result run(int depth, uint64_t cycles, uint64_t seed)
+static struct result run(const struct structure *s, int depth, uint64_t cycles, uint64_t seed)
 {
     struct result r;
     struct lookup buffer[DEPTH_MAX];
     struct lookup candidate[DEPTH_MAX + LOOKUPS_PER_CYCLE];
     int count = 0;
+    int slots_free = depth;
 
     /* per location: last cycle a completion to it is in T1 or T2, and marks of the current cycle */
     static uint64_t completion_busy_until[LOCATIONS];
@@ -52,6 +65,7 @@ static struct result run(int depth, uint64_t cycles, uint64_t seed)
     for (uint64_t cycle = 1; cycle <= cycles; cycle++) {
         int total = 0;
         int kept = 0;
+        int admitted = 0;
         uint8_t read_busy[BANKS] = {0};
         uint8_t write_busy[BANKS] = {0};
         uint64_t bits = next_random();
@@ -60,19 +74,31 @@ static struct result run(int depth, uint64_t cycles, uint64_t seed)
         for (int i = 0; i < count; i++)
             candidate[total++] = buffer[i];
         for (int i = 0; i < LOOKUPS_PER_CYCLE; i++) {
-            candidate[total].location = (uint16_t)(bits & (LOCATIONS - 1));
-            candidate[total].completion = (uint8_t)((bits >> 10) & 1);
-            candidate[total].arrival = cycle;
-            total++;
+            struct lookup l;
+            l.location = (uint16_t)(bits & (LOCATIONS - 1));
+            l.completion = (uint8_t)((bits >> 10) & 1);
+            l.arrival = cycle;
             bits >>= 11;
+            r.lookups++;
+
+            /* lanes beyond the slots chosen last cycle are lost */
+            if (s->slots_ahead && admitted >= slots_free) {
+                r.lost++;
+                continue;
+            }
+            candidate[total++] = l;
+            admitted++;
         }
-        r.lookups += LOOKUPS_PER_CYCLE;
+
+        /* next group's slots: free now, not held by a waiting lookup or by this group */
+        if (s->slots_ahead)
+            slots_free = depth - count - admitted;
 
         /* ISSUE, OLDEST FIRST */
         for (int i = 0; i < total; i++) {
             struct lookup *l = &candidate[i];
             int bank = l->location % BANKS;
-            uint8_t *port = l->completion ? &read_busy[bank] : &write_busy[bank];
+            uint8_t *port = l->completion ? &read_busy[bank % s->read_ports] : &write_busy[bank];
             int blocked = completion_busy_until[l->location] >= cycle
                           || issued_in[l->location] == cycle
                           || waiting_in[l->location] == cycle
@@ -100,36 +126,45 @@ static struct result run(int depth, uint64_t cycles, uint64_t seed)
 
 int main(int argc, char **argv)
 {
-    static const int depths[] = {4, 8, 12, 16, 24};
+    static const int depths[] = {4, 8, 12, 16, 20, 24};
+    static const struct structure structures[] = {
+        {"plan", BANKS, 0},
+        {"slots", BANKS / 2, 1},
+    };
     const int depth_count = sizeof depths / sizeof depths[0];
-    uint64_t cycles = argc > 1 ? strtoull(argv[1], NULL, 10) : 60000000ull;
+    uint64_t cycles = argc > 1 ? strtoull(argv[1], NULL, 10) : 30000000ull;
     uint64_t seed = argc > 2 ? strtoull(argv[2], NULL, 10) : 1;
     struct result r;
 
-    printf("cycles %llu, seed %llu\n\n", (unsigned long long)cycles, (unsigned long long)seed);
-    printf("depth  lookups      lost       loss_rate   longest_wait\n");
-    for (int d = 0; d < depth_count; d++) {
-        r = run(depths[d], cycles, seed);
-        printf("%-6d %-12llu %-10llu %-11.2e %llu\n",
-               depths[d],
-               (unsigned long long)r.lookups,
-               (unsigned long long)r.lost,
-               (double)r.lost / (double)r.lookups,
-               (unsigned long long)r.longest_wait);
+    printf("cycles %llu, seed %llu\n", (unsigned long long)cycles, (unsigned long long)seed);
+    for (size_t k = 0; k < sizeof structures / sizeof structures[0]; k++) {
+        const struct structure *s = &structures[k];
+
+        printf("\nstructure %s\n", s->name);
+        printf("depth  lookups      lost       loss_rate   longest_wait\n");
+        for (int d = 0; d < depth_count; d++) {
+            r = run(s, depths[d], cycles, seed);
+            printf("%-6d %-12llu %-10llu %-11.2e %llu\n",
+                   depths[d],
+                   (unsigned long long)r.lookups,
+                   (unsigned long long)r.lost,
+                   (double)r.lost / (double)r.lookups,
+                   (unsigned long long)r.longest_wait);
+        }
+
+        /* occupancy tail of the deepest buffer, cycles ending with at least k waiting */
+        printf("\nwaiting  share_of_cycles\n");
+        for (int n = 1; n <= depths[depth_count - 1]; n++) {
+            uint64_t at_least = 0;
+            for (int j = n; j <= DEPTH_MAX; j++)
+                at_least += r.occupancy[j];
+            if (at_least == 0)
+                break;
+            printf("%-8d %.2e\n", n, (double)at_least / (double)cycles);
+        }
     }
 
     /* With no loss seen in n lookups, 3/n bounds the rate at 95% confidence. */
     printf("\nbound for no loss seen: %.2e\n", 3.0 / (double)r.lookups);
-
-    /* occupancy tail of the deepest buffer, cycles ending with at least k entries */
-    printf("\nentries  share_of_cycles\n");
-    for (int k = 1; k <= depths[depth_count - 1]; k++) {
-        uint64_t at_least = 0;
-        for (int j = k; j <= DEPTH_MAX; j++)
-            at_least += r.occupancy[j];
-        if (at_least == 0)
-            break;
-        printf("%-8d %.2e\n", k, (double)at_least / (double)cycles);
-    }
     return 0;
 }
