@@ -68,10 +68,16 @@ module fdt_link (
   logic [3:0]   in_valid;
   logic [255:0] in_record;
   logic [35:0]  in_time_high;
-  logic [2:0]   other_step;
-  logic [2:0]   lost_step;
-  logic [3:0]   displaced_step;
-  logic [2:0]   unmatched_step;
+  logic [7:0]       pair;
+  logic [7:0][2:0]  pair_position;
+  logic [7:0][15:0] pair_latency;
+  logic [7:0][31:0] pair_stamp;
+  logic [2:0]       other_step;
+  logic [2:0]       lost_step;
+  logic [3:0]       displaced_step;
+  logic [3:0]       unmatched_step;
+  logic [3:0]       pair_step;
+  logic [3:0]       drop_step;
 
   fdt_tracker u_tracker (
     .clk            (clk_core),
@@ -87,10 +93,16 @@ module fdt_link (
     .in_valid       (in_valid),
     .in_record      (in_record),
     .in_time_high   (in_time_high),
+    .pair           (pair),
+    .pair_position  (pair_position),
+    .pair_latency   (pair_latency),
+    .pair_stamp     (pair_stamp),
     .other_step     (other_step),
     .lost_step      (lost_step),
     .displaced_step (displaced_step),
-    .unmatched_step (unmatched_step)
+    .unmatched_step (unmatched_step),
+    .pair_step      (pair_step),
+    .drop_step      (drop_step)
   );
 
   // TRIGGER
@@ -101,28 +113,20 @@ module fdt_link (
     .trig_enable  (trig_enable),
     .trig_thresh  (trig_thresh),
     .trig_clear   (trig_clear),
-    .in_valid     (in_valid),
-    .in_record    (in_record),
-    .in_time_high (in_time_high),
-    .pair_count   (count_pairs),
+    .pair         (pair),
+    .position     (pair_position),
+    .latency      (pair_latency),
+    .stamp        (pair_stamp),
+    .pair_total   (count_pairs),
     .trig_out     (trig_out),
     .event_time   (event_time),
     .event_count  (event_count)
   );
 
   // COUNTERS
-  // The pair count moves one cycle after its records reach the trigger, which reads the
-  // count of earlier pairs.
-  logic [2:0] pair_step;
-
-  always_comb begin
-    pair_step = 3'd0;
-    for (int p = 0; p < 4; p++) begin
-      pair_step = pair_step + {2'b00, in_valid[p]};
-    end
-  end
-
-  fdt_link_counter #(.STEP_BITS(3)) u_count_pairs (
+  // Pairs are counted one cycle after the trigger has seen them, since it reads the count of
+  // earlier pairs.
+  fdt_link_counter #(.STEP_BITS(4)) u_count_pairs (
     .clk     (clk_core),
     .reset   (core_reset),
     .scan_en (scan_en),
@@ -130,7 +134,7 @@ module fdt_link (
     .count   (count_pairs)
   );
 
-  fdt_link_counter #(.STEP_BITS(3)) u_count_unmatched (
+  fdt_link_counter #(.STEP_BITS(4)) u_count_unmatched (
     .clk     (clk_core),
     .reset   (core_reset),
     .scan_en (scan_en),
@@ -163,6 +167,8 @@ module fdt_link (
   );
 
   // CAPTURE
+  logic [31:0] capture_drops;
+
   fdt_capture u_capture (
     .clk_core     (clk_core),
     .clk_half     (clk_half),
@@ -177,7 +183,26 @@ module fdt_link (
     .rec_valid    (rec_valid),
     .rec_data     (rec_data),
     .rec_ready    (rec_ready),
-    .count_drop   (count_rec_drop)
+    .count_drop   (capture_drops)
   );
+
+  // Records dropped ahead of the capture unit, when more than twelve wait, are added to its count.
+  logic [31:0] order_drops;
+
+  fdt_link_counter #(.STEP_BITS(4)) u_count_order_drops (
+    .clk     (clk_core),
+    .reset   (core_reset),
+    .scan_en (scan_en),
+    .step    (drop_step),
+    .count   (order_drops)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      count_rec_drop <= 32'd0;
+    end else begin
+      count_rec_drop <= capture_drops + order_drops;
+    end
+  end
 
 endmodule

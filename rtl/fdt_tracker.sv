@@ -18,11 +18,19 @@ module fdt_tracker (
   output logic [255:0]     in_record,
   output logic [35:0]      in_time_high,
 
-  // Events of this cycle for the link counters
+  // Pairs made in T3, by bank, for the trigger
+  output logic [7:0]       pair,
+  output logic [7:0][2:0]  pair_position,
+  output logic [7:0][15:0] pair_latency,
+  output logic [7:0][31:0] pair_stamp,
+
+  // Events of the last cycle for the link counters
   output logic [2:0]       other_step,
   output logic [2:0]       lost_step,
   output logic [3:0]       displaced_step,
-  output logic [2:0]       unmatched_step
+  output logic [3:0]       unmatched_step,
+  output logic [3:0]       pair_step,
+  output logic [3:0]       drop_step
 );
 
   // GROUP STAGE
@@ -112,14 +120,13 @@ module fdt_tracker (
   logic [7:0][63:0] bank_rdata;
   logic [7:0]       write_valid;
   logic [7:0][6:0]  write_index;
-  logic [3:0]       read_valid;
-  logic [3:0]       read_high;
-  logic [3:0][6:0]  read_index;
-  logic [3:0][1:0]  read_cls;
-  logic [3:0][15:0] read_tag;
-  logic [3:0][31:0] read_stamp;
-  logic [3:0]       read_direction;
-  logic [3:0][9:0]  read_sequence;
+  logic [7:0]       read_valid;
+  logic [7:0][6:0]  read_index;
+  logic [7:0][1:0]  read_cls;
+  logic [7:0][15:0] read_tag;
+  logic [7:0][31:0] read_stamp;
+  logic [7:0]       read_direction;
+  logic [7:0][9:0]  read_sequence;
 
   fdt_tracker_port u_port (
     .clk             (clk),
@@ -139,7 +146,6 @@ module fdt_tracker (
     .write_valid     (write_valid),
     .write_index     (write_index),
     .read_valid      (read_valid),
-    .read_high       (read_high),
     .read_index      (read_index),
     .read_cls        (read_cls),
     .read_tag        (read_tag),
@@ -163,11 +169,9 @@ module fdt_tracker (
 
   // VALID BITS
   logic [7:0]      write_found;
-  logic [3:0]      read_found;
-  logic [3:0]      pair;
-  logic [3:0]      unmatched;
-  logic [3:0]      pair_high;
-  logic [3:0][6:0] pair_index;
+  logic [7:0]      read_found;
+  logic [7:0]      unmatched;
+  logic [7:0][6:0] pair_index;
 
   fdt_tracker_valid u_valid (
     .clk         (clk),
@@ -176,11 +180,9 @@ module fdt_tracker (
     .write_valid (write_valid),
     .write_index (write_index),
     .write_found (write_found),
-    .read_high   (read_high),
     .read_index  (read_index),
     .read_found  (read_found),
     .clear_valid (pair),
-    .clear_high  (pair_high),
     .clear_index (pair_index)
   );
 
@@ -213,37 +215,46 @@ module fdt_tracker (
   end
 
   // COMPARE
-  logic [3:0][63:0] record;
-  logic [3:0][8:0]  time_high;
+  logic [7:0][63:0] record;
+  logic [7:0][8:0]  time_high;
 
-  for (genvar r = 0; r < 4; r++) begin : gen_compare
+  for (genvar b = 0; b < 8; b++) begin : gen_compare
     fdt_tracker_compare u_compare (
       .clk        (clk),
       .reset      (reset),
       .scan_en    (scan_en),
-      .lookup     (read_valid[r]),
-      .high       (read_high[r]),
-      .index      (read_index[r]),
-      .entry_low  (bank_rdata[r]),
-      .entry_high (bank_rdata[r+4]),
-      .found      (read_found[r]),
-      .cls        (read_cls[r]),
-      .tag        (read_tag[r]),
-      .stamp      (read_stamp[r]),
-      .direction  (read_direction[r]),
-      .pair       (pair[r]),
-      .unmatched  (unmatched[r]),
-      .pair_high  (pair_high[r]),
-      .pair_index (pair_index[r]),
-      .record     (record[r]),
-      .time_high  (time_high[r])
+      .lookup     (read_valid[b]),
+      .index      (read_index[b]),
+      .entry      (bank_rdata[b]),
+      .found      (read_found[b]),
+      .cls        (read_cls[b]),
+      .tag        (read_tag[b]),
+      .stamp      (read_stamp[b]),
+      .direction  (read_direction[b]),
+      .pair       (pair[b]),
+      .unmatched  (unmatched[b]),
+      .pair_index (pair_index[b]),
+      .latency    (pair_latency[b]),
+      .pair_stamp (pair_stamp[b]),
+      .record     (record[b]),
+      .time_high  (time_high[b])
     );
   end
 
+  logic [3:0] unmatched_count;
+
   always_comb begin
-    unmatched_step = 3'd0;
-    for (int r = 0; r < 4; r++) begin
-      unmatched_step = unmatched_step + {2'b00, unmatched[r]};
+    unmatched_count = 4'd0;
+    for (int b = 0; b < 8; b++) begin
+      unmatched_count = unmatched_count + {3'b000, unmatched[b]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unmatched_step <= 4'd0;
+    end else begin
+      unmatched_step <= unmatched_count;
     end
   end
 
@@ -256,6 +267,9 @@ module fdt_tracker (
     .pair          (pair),
     .record        (record),
     .time_high     (time_high),
+    .position      (pair_position),
+    .pair_count    (pair_step),
+    .drop_count    (drop_step),
     .in_valid      (in_valid),
     .in_record     (in_record),
     .in_time_high  (in_time_high)

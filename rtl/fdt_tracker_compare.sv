@@ -1,4 +1,4 @@
-// Tag compare and latency of the completion in one read slot.
+// Tag compare and latency of the completion read from one bank.
 module fdt_tracker_compare (
   input  logic        clk,
   input  logic        reset,
@@ -6,10 +6,8 @@ module fdt_tracker_compare (
 
   // T2
   input  logic        lookup,
-  input  logic        high,             // bank r+4 rather than r
   input  logic [6:0]  index,
-  input  logic [63:0] entry_low,
-  input  logic [63:0] entry_high,
+  input  logic [63:0] entry,
   input  logic        found,            // valid bit of the location
   input  logic [1:0]  cls,
   input  logic [15:0] tag,
@@ -19,21 +17,20 @@ module fdt_tracker_compare (
   // T3
   output logic        pair,
   output logic        unmatched,
-  output logic        pair_high,
   output logic [6:0]  pair_index,
+  output logic [15:0] latency,
+  output logic [31:0] pair_stamp,       // completion timestamp
   output logic [63:0] record,
   output logic [8:0]  time_high
 );
 
   // COMPARE
   // Entry word: class 1:0, tag 17:2, opcode 21:18, request timestamp 53:22, request index 63:54.
-  logic [63:0] entry;
   logic [31:0] request_stamp;
   logic        same;
   logic        stale;
   logic        pair_next;
 
-  assign entry         = high ? entry_high : entry_low;
   assign request_stamp = entry[53:22];
   assign same          = found & (entry[1:0] == cls) & (entry[17:2] == tag);
 
@@ -42,7 +39,7 @@ module fdt_tracker_compare (
   assign stale     = stamp[31] ^ request_stamp[31] ^ (stamp[30:0] < request_stamp[30:0]);
   assign pair_next = lookup & same & ~stale;
 
-  // SATURATION
+  // LATENCY
   // The latency is saturated when the difference reaches 2^16: the upper halves differ by more
   // than the borrow out of the lower half. The upper half of the completion is checked against
   // the request's plus one by a sum-is-zero test, which needs no carry chain.
@@ -52,7 +49,8 @@ module fdt_tracker_compare (
   logic [15:0] high_sum_b;
   logic [15:0] high_zero;
   logic        high_next;
-  logic        saturated_next;
+  logic        saturated;
+  logic [15:0] latency_next;
 
   assign low_borrow = stamp[15:0] < request_stamp[15:0];
   assign high_same  = stamp[31:16] == request_stamp[31:16];
@@ -66,8 +64,9 @@ module fdt_tracker_compare (
     end
   end
 
-  assign high_next      = &high_zero;
-  assign saturated_next = low_borrow ? ~high_next : ~high_same;
+  assign high_next    = &high_zero;
+  assign saturated    = low_borrow ? ~high_next : ~high_same;
+  assign latency_next = saturated ? 16'hFFFF : (stamp[15:0] - request_stamp[15:0]);
 
   // T3 REGISTERS
   always_ff @(posedge clk) begin
@@ -81,13 +80,10 @@ module fdt_tracker_compare (
   end
 
   logic        stage_clk;
-  logic        saturated_q;
-  logic [15:0] request_low_q;
   logic [3:0]  opcode_q;
   logic [1:0]  cls_q;
   logic [15:0] tag_q;
   logic        direction_q;
-  logic [31:0] stamp_q;
 
   fdt_clk_gate u_gate (
     .clk         (clk),
@@ -97,22 +93,17 @@ module fdt_tracker_compare (
   );
 
   always_ff @(posedge stage_clk) begin
-    pair_high     <= high;
-    pair_index    <= index;
-    saturated_q   <= saturated_next;
-    request_low_q <= request_stamp[15:0];
-    opcode_q      <= entry[21:18];
-    cls_q         <= cls;
-    tag_q         <= tag;
-    direction_q   <= direction;
-    stamp_q       <= stamp;
+    pair_index  <= index;
+    latency     <= latency_next;
+    opcode_q    <= entry[21:18];
+    cls_q       <= cls;
+    tag_q       <= tag;
+    direction_q <= direction;
+    pair_stamp  <= stamp;
   end
 
   // RECORD
-  logic [15:0] latency;
-
-  assign latency   = saturated_q ? 16'hFFFF : (stamp_q[15:0] - request_low_q);
-  assign record    = {stamp_q[22:0], latency, tag_q, opcode_q, direction_q, cls_q, 2'b00};
-  assign time_high = stamp_q[31:23];
+  assign record    = {pair_stamp[22:0], latency, tag_q, opcode_q, direction_q, cls_q, 2'b00};
+  assign time_high = pair_stamp[31:23];
 
 endmodule

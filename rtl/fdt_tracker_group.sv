@@ -104,13 +104,11 @@ module fdt_tracker_group (
       for (int j = i + 1; j < 4; j++) begin
         logic        older;
         logic        equal;
-        logic        same_bank;
         older           = signed'(stamp_in[i] - stamp_in[j]) < 0;
         equal           = stamp_in[i] == stamp_in[j];
         order_in[p]     = older | (equal & (is_request[i] | ~is_request[j]));
         same_loc_in[p]  = loc_in[i] == loc_in[j];
-        same_bank       = is_completion[i] ? (loc_in[i][1:0] == loc_in[j][1:0]) : (loc_in[i][2:0] == loc_in[j][2:0]);
-        same_port_in[p] = (is_completion[i] == is_completion[j]) & same_bank;
+        same_port_in[p] = (is_completion[i] == is_completion[j]) & (loc_in[i][2:0] == loc_in[j][2:0]);
         p = p + 1;
       end
     end

@@ -233,8 +233,7 @@ module fdt_tracker_issue (
   end
 
   // PORT ARBITRATION
-  // One request per bank and one completion per bank pair (r, r+4) issue in a cycle, the oldest
-  // eligible first. The pair limit keeps pair records to four per cycle.
+  // One request and one completion per bank issue in a cycle, the oldest eligible first.
   logic [SLOTS-1:0]      slot_win;
   logic [3:0]            new_win;
   logic [3:0][SLOTS-1:0] new_slot_same_port;
@@ -245,9 +244,7 @@ module fdt_tracker_issue (
     end
     for (int n = 0; n < 4; n++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        logic same_bank;
-        same_bank = completion[n] ? (slot_loc[s][1:0] == loc[n][1:0]) : (slot_loc[s][2:0] == loc[n][2:0]);
-        new_slot_same_port[n][s] = (slot_completion[s] == completion[n]) & same_bank;
+        new_slot_same_port[n][s] = (slot_completion[s] == completion[n]) & (slot_loc[s][2:0] == loc[n][2:0]);
       end
       new_win[n] = new_eligible[n] &
                    ~(|(slot_eligible & new_slot_same_port[n])) &

@@ -19,17 +19,16 @@ module fdt_tracker_port (
   output logic [7:0]        bank_ren,
   output logic [7:0][6:0]   bank_raddr,
 
-  // Lookups in T2: requests by bank, completions by read slot (banks r and r+4)
+  // Lookups in T2, by bank
   output logic [7:0]        write_valid,
   output logic [7:0][6:0]   write_index,
-  output logic [3:0]        read_valid,
-  output logic [3:0]        read_high,
-  output logic [3:0][6:0]   read_index,
-  output logic [3:0][1:0]   read_cls,
-  output logic [3:0][15:0]  read_tag,
-  output logic [3:0][31:0]  read_stamp,
-  output logic [3:0]        read_direction,
-  output logic [3:0][9:0]   read_sequence
+  output logic [7:0]        read_valid,
+  output logic [7:0][6:0]   read_index,
+  output logic [7:0][1:0]   read_cls,
+  output logic [7:0][15:0]  read_tag,
+  output logic [7:0][31:0]  read_stamp,
+  output logic [7:0]        read_direction,
+  output logic [7:0][9:0]   read_sequence
 );
 
   localparam int SLOTS = 16;
@@ -37,10 +36,9 @@ module fdt_tracker_port (
   // SWITCH
   logic [7:0][SLOTS-1:0] write_select;
   logic [7:0][SLOTS-1:0] read_select;
-  logic [3:0][SLOTS-1:0] pair_select;
   logic [7:0][70:0]      write_port;
   logic [7:0][6:0]       read_port;
-  logic [3:0][60:0]      read_info;
+  logic [7:0][60:0]      read_info;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -51,44 +49,31 @@ module fdt_tracker_port (
         read_select[b][s]  = issued[s] & slot_completion[s] & in_bank;
       end
     end
-    for (int r = 0; r < 4; r++) begin
-      pair_select[r] = read_select[r] | read_select[r+4];
-    end
   end
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       write_port[b] = '0;
       read_port[b]  = '0;
+      read_info[b]  = '0;
       for (int s = 0; s < SLOTS; s++) begin
         write_port[b] = write_port[b] | ({71{write_select[b][s]}} & {slot_loc[s][9:3], slot_entry[s]});
         read_port[b]  = read_port[b] | ({7{read_select[b][s]}} & slot_loc[s][9:3]);
-      end
-    end
-    for (int r = 0; r < 4; r++) begin
-      read_info[r] = '0;
-      for (int s = 0; s < SLOTS; s++) begin
-        read_info[r] = read_info[r] |
-                       ({61{pair_select[r][s]}} & {slot_sequence[s], slot_direction[s], slot_entry[s][53:22], slot_entry[s][17:0]});
+        read_info[b]  = read_info[b] |
+                        ({61{read_select[b][s]}} & {slot_sequence[s], slot_direction[s], slot_entry[s][53:22], slot_entry[s][17:0]});
       end
     end
   end
 
   // PORT REGISTERS
-  logic [3:0] port_read;
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      bank_wen  <= 8'd0;
-      bank_ren  <= 8'd0;
-      port_read <= 4'd0;
+      bank_wen <= 8'd0;
+      bank_ren <= 8'd0;
     end else begin
       for (int b = 0; b < 8; b++) begin
         bank_wen[b] <= |write_select[b];
         bank_ren[b] <= |read_select[b];
-      end
-      for (int r = 0; r < 4; r++) begin
-        port_read[r] <= |pair_select[r];
       end
     end
   end
@@ -97,12 +82,16 @@ module fdt_tracker_port (
     bank_raddr <= read_port;
   end
 
-  for (genvar b = 0; b < 8; b++) begin : gen_write
-    logic       write_clk;
-    logic [6:0] waddr_q;
-    logic [63:0] wdata_q;
+  logic [7:0][60:0] port_info;
 
-    fdt_clk_gate u_gate (
+  for (genvar b = 0; b < 8; b++) begin : gen_port
+    logic        write_clk;
+    logic        info_clk;
+    logic [6:0]  waddr_q;
+    logic [63:0] wdata_q;
+    logic [60:0] info_q;
+
+    fdt_clk_gate u_write_gate (
       .clk         (clk),
       .enable      (|write_select[b]),
       .test_enable (scan_en),
@@ -114,72 +103,59 @@ module fdt_tracker_port (
       wdata_q <= write_port[b][63:0];
     end
 
-    assign bank_waddr[b] = waddr_q;
-    assign bank_wdata[b] = wdata_q;
-  end
-
-  logic [3:0][60:0] port_info;
-
-  for (genvar r = 0; r < 4; r++) begin : gen_read_port
-    logic        info_clk;
-    logic [60:0] info_q;
-
-    fdt_clk_gate u_gate (
+    fdt_clk_gate u_info_gate (
       .clk         (clk),
-      .enable      (|pair_select[r]),
+      .enable      (|read_select[b]),
       .test_enable (scan_en),
       .gclk        (info_clk)
     );
 
     always_ff @(posedge info_clk) begin
-      info_q <= read_info[r];
+      info_q <= read_info[b];
     end
 
-    assign port_info[r] = info_q;
+    assign bank_waddr[b] = waddr_q;
+    assign bank_wdata[b] = wdata_q;
+    assign port_info[b]  = info_q;
   end
 
   // T1 REGISTERS
-  // The banks are read and written at the end of T1; the lookups move on to their compare.
+  // The banks are read and written at the end of T1, and the lookups move on to their compare.
   always_ff @(posedge clk) begin
     if (reset) begin
       write_valid <= 8'd0;
-      read_valid  <= 4'd0;
+      read_valid  <= 8'd0;
     end else begin
       write_valid <= bank_wen;
-      read_valid  <= port_read;
+      read_valid  <= bank_ren;
     end
   end
 
   always_ff @(posedge clk) begin
     write_index <= bank_waddr;
+    read_index  <= bank_raddr;
   end
 
-  for (genvar r = 0; r < 4; r++) begin : gen_read
+  for (genvar b = 0; b < 8; b++) begin : gen_read
     logic        read_clk;
-    logic        high_q;
-    logic [6:0]  index_q;
     logic [60:0] info_q;
 
     fdt_clk_gate u_gate (
       .clk         (clk),
-      .enable      (port_read[r]),
+      .enable      (bank_ren[b]),
       .test_enable (scan_en),
       .gclk        (read_clk)
     );
 
     always_ff @(posedge read_clk) begin
-      high_q  <= bank_ren[r+4];
-      index_q <= bank_raddr[r] | bank_raddr[r+4];
-      info_q  <= port_info[r];
+      info_q <= port_info[b];
     end
 
-    assign read_high[r]      = high_q;
-    assign read_index[r]     = index_q;
-    assign read_sequence[r]  = info_q[60:51];
-    assign read_direction[r] = info_q[50];
-    assign read_stamp[r]     = info_q[49:18];
-    assign read_tag[r]       = info_q[17:2];
-    assign read_cls[r]       = info_q[1:0];
+    assign read_sequence[b]  = info_q[60:51];
+    assign read_direction[b] = info_q[50];
+    assign read_stamp[b]     = info_q[49:18];
+    assign read_tag[b]       = info_q[17:2];
+    assign read_cls[b]       = info_q[1:0];
   end
 
 endmodule

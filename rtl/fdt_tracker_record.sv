@@ -1,75 +1,144 @@
-// Pair records of one cycle, packed oldest first for the record buffer.
+// Pair records in order of age, passed to the record buffer four per cycle.
 module fdt_tracker_record (
   input  logic             clk,
   input  logic             reset,
   input  logic             scan_en,
 
-  // Read slots in T2
-  input  logic [3:0][9:0]  read_sequence,
+  // Completions in T2, by bank
+  input  logic [7:0][9:0]  read_sequence,
 
-  // Read slots in T3
-  input  logic [3:0]       pair,
-  input  logic [3:0][63:0] record,
-  input  logic [3:0][8:0]  time_high,
+  // Completions in T3, by bank
+  input  logic [7:0]       pair,
+  input  logic [7:0][63:0] record,
+  input  logic [7:0][8:0]  time_high,
+  output logic [7:0][2:0]  position,      // pairs of this cycle that are older
 
+  output logic [3:0]       pair_count,    // pairs made in the last cycle
+  output logic [3:0]       drop_count,    // records dropped in the last cycle
   output logic [3:0]       in_valid,
   output logic [255:0]     in_record,
   output logic [35:0]      in_time_high
 );
 
-  // AGE OF THE READ SLOTS
+  localparam int SPARE = 8;             // records held over for later cycles
+
+  // AGE OF THE COMPLETIONS
   // Lookups wait far less than the 128 cycles the wrapping sequence numbers can tell apart.
-  logic [3:0][3:0] older;     // [r][q]: slot q holds the older lookup
+  logic [7:0][7:0] older;               // [r][q]: bank q holds the older completion
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 4; r++) begin
-      for (int q = 0; q < 4; q++) begin
+    for (int r = 0; r < 8; r++) begin
+      for (int q = 0; q < 8; q++) begin
         older[r][q] <= (q != r) && (signed'(10'(read_sequence[q] - read_sequence[r])) < 0);
       end
     end
   end
 
-  // PACKING
-  logic [3:0][1:0]  position;
-  logic [2:0]       count;
-  logic [3:0]       valid_next;
-  logic [3:0][63:0] record_next;
-  logic [3:0][8:0]  high_next;
+  logic [3:0] count;
 
   always_comb begin
-    count = 3'd0;
-    for (int r = 0; r < 4; r++) begin
-      position[r] = 2'd0;
-      for (int q = 0; q < 4; q++) begin
-        position[r] = position[r] + {1'b0, pair[q] & older[r][q]};
+    count = 4'd0;
+    for (int r = 0; r < 8; r++) begin
+      position[r] = 3'd0;
+      for (int q = 0; q < 8; q++) begin
+        position[r] = position[r] + {2'b00, pair[q] & older[r][q]};
       end
-      count = count + {2'b00, pair[r]};
+      count = count + {3'b000, pair[r]};
     end
-    for (int p = 0; p < 4; p++) begin
-      valid_next[p]  = count > 3'(p);
-      record_next[p] = '0;
-      high_next[p]   = '0;
-      for (int r = 0; r < 4; r++) begin
-        if (pair[r] && position[r] == 2'(p)) begin
-          record_next[p] = record_next[p] | record[r];
-          high_next[p]   = high_next[p] | time_high[r];
-        end
+  end
+
+  // ORDER
+  // Every bank may complete a lookup in a cycle, but the record buffer takes four records. The
+  // records held over from earlier cycles go first, then this cycle's in order of age; up to
+  // eight wait for later cycles, and any beyond them are dropped and counted.
+  logic [SPARE-1:0][72:0] spare;
+  logic [3:0]             spare_count;
+  logic [4:0]             total;
+  logic [3:0]             valid_next;
+  logic [3:0][72:0]       out_next;
+  logic [SPARE-1:0][72:0] spare_next;
+  logic [3:0]             spare_count_next;
+  logic [3:0]             drop_next;
+
+  function automatic logic [72:0] take_new(logic [7:0] pairs, logic [7:0][2:0] positions,
+                                           logic [7:0][72:0] items, logic [3:0] index);
+    logic [72:0] item;
+    item = '0;
+    for (int r = 0; r < 8; r++) begin
+      if (pairs[r] && {1'b0, positions[r]} == index) begin
+        item = item | items[r];
       end
+    end
+    return item;
+  endfunction
+
+  logic [7:0][72:0] fresh;
+
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      fresh[r] = {time_high[r], record[r]};
+    end
+    total = {1'b0, spare_count} + {1'b0, count};
+
+    for (int p = 0; p < 4; p++) begin
+      valid_next[p] = total > 5'(p);
+      if (4'(p) < spare_count) begin
+        out_next[p] = spare[p];
+      end else begin
+        out_next[p] = take_new(pair, position, fresh, 4'(p) - spare_count);
+      end
+    end
+
+    for (int q = 0; q < SPARE; q++) begin
+      if (4'(q + 4) < spare_count) begin
+        spare_next[q] = spare[q + 4];
+      end else begin
+        spare_next[q] = take_new(pair, position, fresh, 4'(q + 4) - spare_count);
+      end
+    end
+
+    if (total <= 5'd4) begin
+      spare_count_next = 4'd0;
+      drop_next        = 4'd0;
+    end else if (total <= 5'(4 + SPARE)) begin
+      spare_count_next = 4'(total - 5'd4);
+      drop_next        = 4'd0;
+    end else begin
+      spare_count_next = 4'(SPARE);
+      drop_next        = 4'(total - 5'(4 + SPARE));
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      in_valid <= 4'b0000;
+      in_valid    <= 4'b0000;
+      spare_count <= 4'd0;
+      pair_count  <= 4'd0;
+      drop_count  <= 4'd0;
     end else begin
-      in_valid <= valid_next;
+      in_valid    <= valid_next;
+      spare_count <= spare_count_next;
+      pair_count  <= count;
+      drop_count  <= drop_next;
     end
+  end
+
+  logic spare_clk;
+
+  fdt_clk_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (total > 5'd4),
+    .test_enable (scan_en),
+    .gclk        (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare <= spare_next;
   end
 
   for (genvar p = 0; p < 4; p++) begin : gen_out
     logic        out_clk;
-    logic [63:0] record_q;
-    logic [8:0]  high_q;
+    logic [72:0] out_q;
 
     fdt_clk_gate u_gate (
       .clk         (clk),
@@ -79,12 +148,11 @@ module fdt_tracker_record (
     );
 
     always_ff @(posedge out_clk) begin
-      record_q <= record_next[p];
-      high_q   <= high_next[p];
+      out_q <= out_next[p];
     end
 
-    assign in_record[64*p +: 64]  = record_q;
-    assign in_time_high[9*p +: 9] = high_q;
+    assign in_record[64*p +: 64]  = out_q[63:0];
+    assign in_time_high[9*p +: 9] = out_q[72:64];
   end
 
 endmodule

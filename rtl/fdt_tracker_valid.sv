@@ -10,31 +10,21 @@ module fdt_tracker_valid (
   output logic [7:0]      write_found,
 
   // Completions in T2 look at their location
-  input  logic [3:0]      read_high,
-  input  logic [3:0][6:0] read_index,
-  output logic [3:0]      read_found,
+  input  logic [7:0][6:0] read_index,
+  output logic [7:0]      read_found,
 
   // Pairs in T3 close their location
-  input  logic [3:0]      clear_valid,
-  input  logic [3:0]      clear_high,
-  input  logic [3:0][6:0] clear_index
+  input  logic [7:0]      clear_valid,
+  input  logic [7:0][6:0] clear_index
 );
 
-  logic [7:0][127:0] entry_open;
-
   for (genvar b = 0; b < 8; b++) begin : gen_bank
-    localparam int SLOT = b % 4;
-    localparam logic HIGH = b >= 4;
-
-    logic         clear;
     logic         bank_clk;
     logic [127:0] bits_q;
 
-    assign clear = clear_valid[SLOT] & (clear_high[SLOT] == HIGH);
-
     fdt_clk_gate u_gate (
       .clk         (clk),
-      .enable      (reset | write_valid[b] | clear),
+      .enable      (reset | write_valid[b] | clear_valid[b]),
       .test_enable (scan_en),
       .gclk        (bank_clk)
     );
@@ -47,19 +37,15 @@ module fdt_tracker_valid (
         for (int i = 0; i < 128; i++) begin
           if (write_valid[b] && write_index[b] == 7'(i)) begin
             bits_q[i] <= 1'b1;
-          end else if (clear && clear_index[SLOT] == 7'(i)) begin
+          end else if (clear_valid[b] && clear_index[b] == 7'(i)) begin
             bits_q[i] <= 1'b0;
           end
         end
       end
     end
 
-    assign entry_open[b]  = bits_q;
     assign write_found[b] = bits_q[write_index[b]];
-  end
-
-  for (genvar r = 0; r < 4; r++) begin : gen_read
-    assign read_found[r] = read_high[r] ? entry_open[r+4][read_index[r]] : entry_open[r][read_index[r]];
+    assign read_found[b]  = bits_q[read_index[b]];
   end
 
 endmodule

@@ -1,40 +1,71 @@
 // Latency trigger of one link and its event registers.
 module fdt_trigger (
-  input  logic         clk,
-  input  logic         reset,
-  input  logic         scan_en,
-  input  logic         trig_enable,
-  input  logic [15:0]  trig_thresh,
-  input  logic         trig_clear,
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+  input  logic             trig_enable,
+  input  logic [15:0]      trig_thresh,
+  input  logic             trig_clear,
 
-  // Pair records of this cycle, oldest first
-  input  logic [3:0]   in_valid,
-  input  logic [255:0] in_record,
-  input  logic [35:0]  in_time_high,
-  input  logic [31:0]  pair_count,      // pairs before this cycle's records
+  // Pairs made in this cycle (T3), by bank
+  input  logic [7:0]       pair,
+  input  logic [7:0][2:0]  position,      // pairs of the same cycle that are older
+  input  logic [7:0][15:0] latency,
+  input  logic [7:0][31:0] stamp,
+  input  logic [31:0]      pair_total,    // pairs made before the last cycle's
 
-  output logic         trig_out,
-  output logic [31:0]  event_time,
-  output logic [31:0]  event_count
+  output logic             trig_out,
+  output logic [31:0]      event_time,
+  output logic [31:0]      event_count
 );
 
   // THRESHOLD
-  logic [3:0] fire;
-  logic [1:0] first;
+  logic [7:0] fire;
+  logic [7:0] first;
+  logic [31:0] first_time;
+  logic [2:0]  first_position;
 
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      fire[p] = in_valid[p] & trig_enable & (in_record[64*p+25 +: 16] >= trig_thresh);
+    for (int r = 0; r < 8; r++) begin
+      fire[r] = pair[r] & trig_enable & (latency[r] >= trig_thresh);
     end
-    if (fire[0]) begin
-      first = 2'd0;
-    end else if (fire[1]) begin
-      first = 2'd1;
-    end else if (fire[2]) begin
-      first = 2'd2;
+    first_time     = '0;
+    first_position = '0;
+    for (int r = 0; r < 8; r++) begin
+      first[r] = fire[r];
+      for (int q = 0; q < 8; q++) begin
+        if (q != r) begin
+          first[r] = first[r] & ~(fire[q] & (position[q] < position[r]));
+        end
+      end
+      first_time     = first_time | ({32{first[r]}} & stamp[r]);
+      first_position = first_position | ({3{first[r]}} & position[r]);
+    end
+  end
+
+  logic        fired;
+  logic [31:0] fired_time;
+  logic [2:0]  fired_position;
+  logic        fired_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fired <= 1'b0;
     end else begin
-      first = 2'd3;
+      fired <= |fire;
     end
+  end
+
+  fdt_clk_gate u_fired_gate (
+    .clk         (clk),
+    .enable      (|fire),
+    .test_enable (scan_en),
+    .gclk        (fired_clk)
+  );
+
+  always_ff @(posedge fired_clk) begin
+    fired_time     <= first_time;
+    fired_position <= first_position;
   end
 
   // TRIGGER
@@ -43,13 +74,13 @@ module fdt_trigger (
   logic load;
 
   assign held = trig_out & ~trig_clear;
-  assign load = ~held & (|fire);
+  assign load = ~held & fired;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       trig_out <= 1'b0;
     end else begin
-      trig_out <= held | (|fire);
+      trig_out <= held | fired;
     end
   end
 
@@ -68,8 +99,8 @@ module fdt_trigger (
       event_time  <= 32'd0;
       event_count <= 32'd0;
     end else begin
-      event_time  <= {in_time_high[9*first +: 9], in_record[64*first+41 +: 23]};
-      event_count <= pair_count + {30'd0, first};
+      event_time  <= fired_time;
+      event_count <= pair_total + {29'd0, fired_position};
     end
   end
 
