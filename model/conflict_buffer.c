@@ -15,10 +15,10 @@ struct lookup {
 };
 
 /*
- * plan: one read and one write port per bank, and a buffer entry freed by an issue
- * takes a new lookup in the same cycle.
- * slots: one completion per bank pair (r, r+4), and every lookup takes a slot from its
- * arrival to the cycle after its issue, allocated a cycle ahead.
+ * plan: a buffer entry freed by an issue takes a new lookup in the same cycle.
+ * slots: every lookup takes a slot from its arrival to the cycle after its issue, and
+ * the next group's slots are chosen a cycle ahead.
+ * read_ports below eight share one completion port between banks r and r+read_ports.
  */
 struct structure {
     const char *name;
@@ -43,7 +43,8 @@ static uint64_t next_random(void)
     return z ^ (z >> 31);
 }
 
-static struct result run(const struct structure *s, int depth, uint64_t cycles, uint64_t seed)
+static struct result run(const struct structure *s, int depth, int completions_only,
+                         uint64_t cycles, uint64_t seed)
 {
     struct result r;
     struct lookup buffer[DEPTH_MAX];
@@ -76,7 +77,7 @@ static struct result run(const struct structure *s, int depth, uint64_t cycles, 
         for (int i = 0; i < LOOKUPS_PER_CYCLE; i++) {
             struct lookup l;
             l.location = (uint16_t)(bits & (LOCATIONS - 1));
-            l.completion = (uint8_t)((bits >> 10) & 1);
+            l.completion = completions_only ? 1 : (uint8_t)((bits >> 10) & 1);
             l.arrival = cycle;
             bits >>= 11;
             r.lookups++;
@@ -129,7 +130,7 @@ int main(int argc, char **argv)
     static const int depths[] = {4, 8, 12, 16, 20, 24};
     static const struct structure structures[] = {
         {"plan", BANKS, 0},
-        {"slots", BANKS / 2, 1},
+        {"slots", BANKS, 1},
     };
     const int depth_count = sizeof depths / sizeof depths[0];
     uint64_t cycles = argc > 1 ? strtoull(argv[1], NULL, 10) : 30000000ull;
@@ -143,7 +144,7 @@ int main(int argc, char **argv)
         printf("\nstructure %s\n", s->name);
         printf("depth  lookups      lost       loss_rate   longest_wait\n");
         for (int d = 0; d < depth_count; d++) {
-            r = run(s, depths[d], cycles, seed);
+            r = run(s, depths[d], 0, cycles, seed);
             printf("%-6d %-12llu %-10llu %-11.2e %llu\n",
                    depths[d],
                    (unsigned long long)r.lookups,
@@ -162,6 +163,17 @@ int main(int argc, char **argv)
                 break;
             printf("%-8d %.2e\n", n, (double)at_least / (double)cycles);
         }
+    }
+
+    /* a burst of completions only, at the planned depth */
+    printf("\ncompletions only, depth 16\n");
+    for (size_t k = 0; k < sizeof structures / sizeof structures[0]; k++) {
+        struct result b = run(&structures[k], 16, 1, cycles / 8, seed);
+        printf("%-6s %-12llu %-10llu %.2e\n",
+               structures[k].name,
+               (unsigned long long)b.lookups,
+               (unsigned long long)b.lost,
+               (double)b.lost / (double)b.lookups);
     }
 
     /* With no loss seen in n lookups, 3/n bounds the rate at 95% confidence. */
