@@ -91,22 +91,41 @@ module fdt_tracker_group (
   assign next_loc    = loc_in;
 
   // ORDER WITHIN THE GROUP
-  // Older timestamp first, then the request, then downstream before upstream and lane order.
-  // Timestamps wrap, so they are compared by the sign of their difference.
-  logic [5:0] order_in;
-  logic [5:0] same_loc_in;
-  logic [5:0] same_port_in;
+  // Each direction keeps its flit order, and the two directions are merged by the older
+  // timestamp, then the request, then downstream first. Timestamps wrap, so they are compared
+  // by the sign of their difference. Members that are not lookups take no part in the merge.
+  logic [1:0][1:0] down_first;        // [i][j]: down i goes before up j on its own
+  logic [5:0]      order_in;
+  logic [5:0]      same_loc_in;
+  logic [5:0]      same_port_in;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      for (int j = 0; j < 2; j++) begin
+        logic older;
+        logic equal;
+        older            = signed'(stamp_in[i] - stamp_in[j+2]) < 0;
+        equal            = stamp_in[i] == stamp_in[j+2];
+        down_first[i][j] = older | (equal & (is_request[i] | ~is_request[j+2]));
+      end
+    end
+  end
+
+  // Pair (i,j), i < j, is bit 0: (0,1), 1: (0,2), 2: (0,3), 3: (1,2), 4: (1,3), 5: (2,3).
+  always_comb begin
+    order_in[0] = 1'b1;
+    order_in[5] = 1'b1;
+    order_in[1] = down_first[0][0];
+    order_in[2] = (is_lookup[2] & down_first[0][0]) | down_first[0][1];
+    order_in[3] = (~is_lookup[0] | down_first[0][0]) & down_first[1][0];
+    order_in[4] = (is_lookup[2] & order_in[3]) | ((~is_lookup[0] | order_in[2]) & down_first[1][1]);
+  end
 
   always_comb begin
     int p;
     p = 0;
     for (int i = 0; i < 3; i++) begin
       for (int j = i + 1; j < 4; j++) begin
-        logic        older;
-        logic        equal;
-        older           = signed'(stamp_in[i] - stamp_in[j]) < 0;
-        equal           = stamp_in[i] == stamp_in[j];
-        order_in[p]     = older | (equal & (is_request[i] | ~is_request[j]));
         same_loc_in[p]  = loc_in[i] == loc_in[j];
         same_port_in[p] = (is_completion[i] == is_completion[j]) & (loc_in[i][2:0] == loc_in[j][2:0]);
         p = p + 1;
