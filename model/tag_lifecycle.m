@@ -1,4 +1,3 @@
--- Tag lifecycle of one tracker location over the two directions of a link.
 
 const
   QUEUE_DEPTH : 3;              -- messages between the tap and the tracker, per direction

@@ -1,4 +1,3 @@
--- Tracker bank pipeline, one core cycle per step, against a serial reference.
 
 const
   BUFFER_DEPTH : 2;
