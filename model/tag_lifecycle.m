@@ -1,4 +1,3 @@
-
 const
   QUEUE_DEPTH : 3;              -- messages between the tap and the tracker, per direction
   TIME_LIMIT : 15;

@@ -1,4 +1,3 @@
-
 const
   BUFFER_DEPTH : 2;
   COMPLETION_HOLD : 2;          -- a completion holds its location in T1 to T(hold)
