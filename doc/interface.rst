@@ -213,6 +213,15 @@ class and tag. The tracker holds one entry for each identity it has open.
   (the request first when equal).
 - Lookups that meet a busy bank port wait in the conflict buffer. A lookup that finds
   the buffer full is lost and counted.
+- A second completion of one request (an NDR and a DRS of one M2S Req) finds the entry
+  closed and is counted as unmatched.
+
+Pairing is exact under two conditions on the traffic, which CXL agents keep. A tag is
+reused no earlier than one core cycle after its completion's timestamp, and a completion
+reaches the tap after its own request. Because the two directions' queues delay messages
+differently, by up to 81 core cycles at ``LANE_QUEUE_DEPTH`` 4, a completion can still
+reach the tracker ahead of a reused tag's request (a stale completion, above) but never
+ahead of its own request.
 
 Records
 -------

@@ -133,9 +133,12 @@ completion reads every request issued in an earlier cycle. The valid bit of a re
 is set at the end of T0, and that of a completion is cleared at the end of T2. To keep
 each location's operations in order we state one interlock and no forward: a lookup
 issues only if no completion to its location is in T1 or T2, no older candidate for its
-location is still waiting, and its bank port is free. The older of two candidates for
-one location issues first. Within the new group, candidates are ordered by timestamp,
-older first, and the request first when equal. A lookup that does not issue waits in the
+location waits or issues in the same cycle, and its bank port is free. Within the new
+group, the messages of one direction keep their lane order, which is flit order. The two
+directions are merged by timestamp, older first, and the request first when equal. The
+model check of the bank pipeline found both rules necessary: the looser interlock let a
+request and a completion of one location issue together, and a timestamp sort inside one
+direction reordered two messages of one flit. A lookup that does not issue waits in the
 conflict buffer (16 entries, oldest first, shared by the link's banks). A new lookup
 that finds the buffer full is lost and counted.
 
