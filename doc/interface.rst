@@ -216,12 +216,13 @@ class and tag. The tracker holds one entry for each identity it has open.
 - A second completion of one request (an NDR and a DRS of one M2S Req) finds the entry
   closed and is counted as unmatched.
 
-Pairing is exact under two conditions on the traffic, which CXL agents keep. A tag is
-reused no earlier than one core cycle after its completion's timestamp, and a completion
-reaches the tap after its own request. Because the two directions' queues delay messages
-differently, by up to 81 core cycles at ``LANE_QUEUE_DEPTH`` 4, a completion can still
-reach the tracker ahead of a reused tag's request (a stale completion, above) but never
-ahead of its own request.
+Pairing is exact under two conditions on the traffic. A tag is reused no earlier than
+one core cycle after its completion's timestamp, and a completion reaches the tracker
+after its own request. The two directions' queues can delay messages differently, by up
+to 81 core cycles at ``LANE_QUEUE_DEPTH`` 4, so the second condition holds for every
+transaction whose completion follows its request at the tap by more than 81 core cycles
+(72 ns). A completion that overtakes its own request finds no entry and is counted as
+unmatched, and the request is later counted as displaced.
 
 Records
 -------
