@@ -79,10 +79,10 @@ module fdt_tracker (
   // ISSUE
   logic [15:0]       issued;
   logic [15:0]       slot_completion;
-  logic [15:0][9:0]  slot_loc;
+  logic [15:0][2:0]  slot_bank;
+  logic [15:0][6:0]  slot_index;
   logic [15:0][63:0] slot_entry;
-  logic [15:0]       slot_direction;
-  logic [15:0][9:0]  slot_sequence;
+  logic [15:0][60:0] slot_read;
 
   fdt_tracker_issue u_issue (
     .clk             (clk),
@@ -104,10 +104,10 @@ module fdt_tracker (
     .slot_rank       (slot_rank),
     .issued          (issued),
     .slot_completion (slot_completion),
-    .slot_loc        (slot_loc),
+    .slot_bank       (slot_bank),
+    .slot_index      (slot_index),
     .slot_entry      (slot_entry),
-    .slot_direction  (slot_direction),
-    .slot_sequence   (slot_sequence),
+    .slot_read       (slot_read),
     .lost_count      (lost_step)
   );
 
@@ -134,10 +134,10 @@ module fdt_tracker (
     .scan_en         (scan_en),
     .issued          (issued),
     .slot_completion (slot_completion),
-    .slot_loc        (slot_loc),
+    .slot_bank       (slot_bank),
+    .slot_index      (slot_index),
     .slot_entry      (slot_entry),
-    .slot_direction  (slot_direction),
-    .slot_sequence   (slot_sequence),
+    .slot_read       (slot_read),
     .bank_wen        (bank_wen),
     .bank_waddr      (bank_waddr),
     .bank_wdata      (bank_wdata),

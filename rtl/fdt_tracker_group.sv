@@ -55,13 +55,19 @@ module fdt_tracker_group (
   logic [3:0][1:0]  cls_in;
   logic [3:0][15:0] tag_in;
   logic [3:0][9:0]  loc_in;
+  logic [3:0][3:0]  opcode_in;
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      logic [2:0] channel;
-      logic       memory;
-      logic       upstream;
-      channel  = head_in[n][2:0];
+      logic [22:0] head;
+      logic [2:0]  channel;
+      logic        memory;
+      logic        upstream;
+      logic [15:0] tag_bits;
+      head     = head_in[n];
+      channel  = head[2:0];
+
+      opcode_in[n] = head[6:3];
       memory   = (channel == 3'd3) || (channel == 3'd4);
       upstream = n >= 2;
 
@@ -78,12 +84,13 @@ module fdt_tracker_group (
       end
 
       // CXL.cache tags are 12 bits
-      tag_in[n] = head_in[n][22:7];
+      tag_bits = head[22:7];
       if (!memory) begin
-        tag_in[n][15:12] = 4'h0;
+        tag_bits[15:12] = 4'h0;
       end
 
-      loc_in[n] = tag_in[n][9:0] ^ {2'b00, tag_in[n][15:10], cls_in[n]};
+      tag_in[n] = tag_bits;
+      loc_in[n] = tag_bits[9:0] ^ {2'b00, tag_bits[15:10], cls_in[n]};
     end
   end
 
@@ -94,7 +101,7 @@ module fdt_tracker_group (
   // Each direction keeps its flit order, and the two directions are merged by the older
   // timestamp, then the request, then downstream first. Timestamps wrap, so they are compared
   // by the sign of their difference. Members that are not lookups take no part in the merge.
-  logic [1:0][1:0] down_first;        // [i][j]: down i goes before up j on its own
+  logic [3:0]      down_first;        // bit 2i+j: down i goes before up j on its own
   logic [5:0]      order_in;
   logic [5:0]      same_loc_in;
   logic [5:0]      same_port_in;
@@ -106,7 +113,7 @@ module fdt_tracker_group (
         logic equal;
         older            = signed'(stamp_in[i] - stamp_in[j+2]) < 0;
         equal            = stamp_in[i] == stamp_in[j+2];
-        down_first[i][j] = older | (equal & (is_request[i] | ~is_request[j+2]));
+        down_first[2*i+j] = older | (equal & (is_request[i] | ~is_request[j+2]));
       end
     end
   end
@@ -115,20 +122,26 @@ module fdt_tracker_group (
   always_comb begin
     order_in[0] = 1'b1;
     order_in[5] = 1'b1;
-    order_in[1] = down_first[0][0];
-    order_in[2] = (is_lookup[2] & down_first[0][0]) | down_first[0][1];
-    order_in[3] = (~is_lookup[0] | down_first[0][0]) & down_first[1][0];
-    order_in[4] = (is_lookup[2] & order_in[3]) | ((~is_lookup[0] | order_in[2]) & down_first[1][1]);
+    order_in[1] = down_first[0];
+    order_in[2] = (is_lookup[2] & down_first[0]) | down_first[1];
+    order_in[3] = (~is_lookup[0] | down_first[0]) & down_first[2];
+    order_in[4] = (is_lookup[2] & order_in[3]) | ((~is_lookup[0] | order_in[2]) & down_first[3]);
   end
 
   always_comb begin
     int p;
     p = 0;
-    for (int i = 0; i < 3; i++) begin
-      for (int j = i + 1; j < 4; j++) begin
-        same_loc_in[p]  = loc_in[i] == loc_in[j];
-        same_port_in[p] = (is_completion[i] == is_completion[j]) & (loc_in[i][2:0] == loc_in[j][2:0]);
-        p = p + 1;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        logic [9:0] loc_i;
+        logic [9:0] loc_j;
+        if (j > i) begin
+          loc_i           = loc_in[i];
+          loc_j           = loc_in[j];
+          same_loc_in[p]  = loc_i == loc_j;
+          same_port_in[p] = (is_completion[i] == is_completion[j]) & (loc_i[2:0] == loc_j[2:0]);
+          p = p + 1;
+        end
       end
     end
   end
@@ -201,9 +214,7 @@ module fdt_tracker_group (
     same_loc      <= same_loc_in;
     same_port     <= same_port_in;
     slot_rank     <= slot_rank_in;
-    for (int n = 0; n < 4; n++) begin
-      opcode[n] <= head_in[n][6:3];
-    end
+    opcode        <= opcode_in;
   end
 
 endmodule

@@ -25,10 +25,10 @@ module fdt_tracker_issue (
   // Slots issued in the last cycle, and every slot's content
   output logic [15:0]            issued,
   output logic [15:0]            slot_completion,
-  output logic [15:0][9:0]       slot_loc,
-  output logic [15:0][63:0]      slot_entry,
-  output logic [15:0]            slot_direction,
-  output logic [15:0][9:0]       slot_sequence,
+  output logic [15:0][2:0]       slot_bank,
+  output logic [15:0][6:0]       slot_index,
+  output logic [15:0][63:0]      slot_entry,        // word a request writes
+  output logic [15:0][60:0]      slot_read,         // what a completion carries to its compare
 
   output logic [2:0]             lost_count
 );
@@ -58,6 +58,7 @@ module fdt_tracker_issue (
   logic [SLOTS-1:0][1:0]       allocated_member;
   logic [SLOTS-1:0][SLOTS-1:0] older_loc;           // row k, bit j: j is older than k, same location
   logic [SLOTS-1:0][SLOTS-1:0] older_port;          // row k, bit j: j is older than k, same bank port
+  logic [SLOTS-1:0][9:0]       slot_loc;
 
   // COMPARE AHEAD OF ISSUE
   // Each lookup of the next group is compared with the slots and with this group here, so
@@ -65,15 +66,27 @@ module fdt_tracker_issue (
   logic [3:0][SLOTS-1:0] match_slot;
   logic [3:0][3:0]       match_group;
 
-  always_ff @(posedge clk) begin
+  logic [3:0][SLOTS-1:0] match_slot_next;
+  logic [3:0][3:0]       match_group_next;
+
+  always_comb begin
     for (int n = 0; n < 4; n++) begin
+      logic [SLOTS-1:0] row_slot;
+      logic [3:0]       row_group;
       for (int s = 0; s < SLOTS; s++) begin
-        match_slot[n][s] <= next_lookup[n] & (next_loc[n] == slot_loc[s]);
+        row_slot[s] = next_lookup[n] & (next_loc[n] == slot_loc[s]);
       end
       for (int m = 0; m < 4; m++) begin
-        match_group[n][m] <= next_lookup[n] & (next_loc[n] == loc[m]);
+        row_group[m] = next_lookup[n] & (next_loc[n] == loc[m]);
       end
+      match_slot_next[n]  = row_slot;
+      match_group_next[n] = row_group;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    match_slot  <= match_slot_next;
+    match_group <= match_group_next;
   end
 
   // Slots written in the last cycle hold members of the last group.
@@ -81,9 +94,15 @@ module fdt_tracker_issue (
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
+      logic [3:0]       group_row;
+      logic [SLOTS-1:0] slot_row;
+      logic [SLOTS-1:0] row;
+      group_row = match_group[n];
+      slot_row  = match_slot[n];
       for (int s = 0; s < SLOTS; s++) begin
-        match_now[n][s] = allocated[s] ? match_group[n][allocated_member[s]] : match_slot[n][s];
+        row[s] = allocated[s] ? group_row[allocated_member[s]] : slot_row[s];
       end
+      match_now[n] = row;
     end
   end
 
@@ -96,20 +115,26 @@ module fdt_tracker_issue (
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       logic [1:0] ahead;
+      logic [3:0] before_row;
+      logic [3:0] loc_row;
+      logic [3:0] port_row;
       ahead = 2'd0;
       for (int m = 0; m < 4; m++) begin
         if (m == n) begin
-          member_before[n][m]    = 1'b0;
-          member_same_loc[n][m]  = 1'b0;
-          member_same_port[n][m] = 1'b0;
+          before_row[m] = 1'b0;
+          loc_row[m]    = 1'b0;
+          port_row[m]   = 1'b0;
         end else begin
-          member_before[n][m]    = lookup[m] & (m < n ? order[pair_bit(m, n)] : ~order[pair_bit(m, n)]);
-          member_same_loc[n][m]  = same_loc[pair_bit(m, n)];
-          member_same_port[n][m] = same_port[pair_bit(m, n)];
+          before_row[m] = lookup[m] & (m < n ? order[pair_bit(m, n)] : ~order[pair_bit(m, n)]);
+          loc_row[m]    = same_loc[pair_bit(m, n)];
+          port_row[m]   = same_port[pair_bit(m, n)];
         end
-        ahead = ahead + {1'b0, member_before[n][m]};
+        ahead = ahead + {1'b0, before_row[m]};
       end
-      rank[n] = ahead;
+      member_before[n]    = before_row;
+      member_same_loc[n]  = loc_row;
+      member_same_port[n] = port_row;
+      rank[n]             = ahead;
     end
   end
 
@@ -172,11 +197,18 @@ module fdt_tracker_issue (
       free_below[s] = add_thermometer(quad_below[s/4], free_below[s]);
     end
     free_total = add_thermometer(quad_below[3], quad_count[3]);
-    for (int s = 0; s < SLOTS; s++) begin
-      target_next[0][s] = free_next[s] & ~free_below[s][0];
-      for (int k = 1; k < 4; k++) begin
-        target_next[k][s] = free_next[s] & free_below[s][k-1] & ~free_below[s][k];
+    for (int k = 0; k < 4; k++) begin
+      logic [SLOTS-1:0] row;
+      for (int s = 0; s < SLOTS; s++) begin
+        logic [3:0] below;
+        below = free_below[s];
+        if (k == 0) begin
+          row[s] = free_next[s] & ~below[0];
+        end else begin
+          row[s] = free_next[s] & below[k-1] & ~below[k];
+        end
       end
+      target_next[k] = row;
     end
   end
 
@@ -232,6 +264,10 @@ module fdt_tracker_issue (
     end
   end
 
+  logic [3:0][2:0] group_bank;
+
+  assign group_bank = {loc[3][2:0], loc[2][2:0], loc[1][2:0], loc[0][2:0]};
+
   // PORT ARBITRATION
   // One request and one completion per bank issue in a cycle, the oldest eligible first.
   logic [SLOTS-1:0]      slot_win;
@@ -243,9 +279,11 @@ module fdt_tracker_issue (
       slot_win[k] = slot_eligible[k] & ~(|(slot_eligible & older_port[k]));
     end
     for (int n = 0; n < 4; n++) begin
+      logic [SLOTS-1:0] port_row;
       for (int s = 0; s < SLOTS; s++) begin
-        new_slot_same_port[n][s] = (slot_completion[s] == completion[n]) & (slot_loc[s][2:0] == loc[n][2:0]);
+        port_row[s] = (slot_completion[s] == completion[n]) & (slot_bank[s] == group_bank[n]);
       end
+      new_slot_same_port[n] = port_row;
       new_win[n] = new_eligible[n] &
                    ~(|(slot_eligible & new_slot_same_port[n])) &
                    ~(|(new_eligible & member_before[n] & member_same_port[n]));
@@ -274,8 +312,10 @@ module fdt_tracker_issue (
       waits = 1'b0;
       goes  = 1'b0;
       for (int n = 0; n < 4; n++) begin
-        waits = waits | (allocate[n][s] & ~new_win[n]);
-        goes  = goes | (allocate[n][s] & new_win[n]);
+        logic [SLOTS-1:0] row;
+        row   = allocate[n];
+        waits = waits | (row[s] & ~new_win[n]);
+        goes  = goes | (row[s] & new_win[n]);
       end
       present_next[s] = (present[s] & ~slot_win[s]) | waits;
       issued_next[s]  = (present[s] & slot_win[s]) | goes;
@@ -350,9 +390,10 @@ module fdt_tracker_issue (
 
     assign slot_completion[s] = completion_q;
     assign slot_loc[s]        = loc_q;
+    assign slot_bank[s]       = loc_q[2:0];
+    assign slot_index[s]      = loc_q[9:3];
     assign slot_entry[s]      = entry_q;
-    assign slot_direction[s]  = direction_q;
-    assign slot_sequence[s]   = sequence_q;
+    assign slot_read[s]       = {sequence_q, direction_q, entry_q[53:22], entry_q[17:0]};
   end
 
   // Age rows are written when a slot is taken, and the slot's column is cleared in every
@@ -362,17 +403,31 @@ module fdt_tracker_issue (
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
+      logic [3:0]       before_row;
+      logic [3:0]       loc_row;
+      logic [3:0]       port_row;
+      logic [SLOTS-1:0] match_row;
+      logic [SLOTS-1:0] same_port_row;
+      logic [SLOTS-1:0] row_loc;
+      logic [SLOTS-1:0] row_port;
+      before_row    = member_before[n];
+      loc_row       = member_same_loc[n];
+      port_row      = member_same_port[n];
+      match_row     = match_now[n];
+      same_port_row = new_slot_same_port[n];
       for (int j = 0; j < SLOTS; j++) begin
         logic [1:0] other;
         other = allocate_member[j];
         if (allocate_any[j]) begin
-          new_row_loc[n][j]  = member_before[n][other] & member_same_loc[n][other];
-          new_row_port[n][j] = member_before[n][other] & member_same_port[n][other];
+          row_loc[j]  = before_row[other] & loc_row[other];
+          row_port[j] = before_row[other] & port_row[other];
         end else begin
-          new_row_loc[n][j]  = present[j] & match_now[n][j];
-          new_row_port[n][j] = present[j] & new_slot_same_port[n][j];
+          row_loc[j]  = present[j] & match_row[j];
+          row_port[j] = present[j] & same_port_row[j];
         end
       end
+      new_row_loc[n]  = row_loc;
+      new_row_port[n] = row_port;
     end
   end
 

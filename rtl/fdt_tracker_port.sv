@@ -7,10 +7,10 @@ module fdt_tracker_port (
   // Slots issued in the last cycle
   input  logic [15:0]       issued,
   input  logic [15:0]       slot_completion,
-  input  logic [15:0][9:0]  slot_loc,
+  input  logic [15:0][2:0]  slot_bank,
+  input  logic [15:0][6:0]  slot_index,
   input  logic [15:0][63:0] slot_entry,
-  input  logic [15:0]       slot_direction,
-  input  logic [15:0][9:0]  slot_sequence,
+  input  logic [15:0][60:0] slot_read,          // sequence, direction, timestamp, tag and class
 
   // Bank ports, registered here and sampled by the banks' falling-edge registers
   output logic [7:0]        bank_wen,
@@ -42,26 +42,39 @@ module fdt_tracker_port (
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
+      logic [SLOTS-1:0] write_row;
+      logic [SLOTS-1:0] read_row;
       for (int s = 0; s < SLOTS; s++) begin
         logic in_bank;
-        in_bank            = slot_loc[s][2:0] == 3'(b);
-        write_select[b][s] = issued[s] & ~slot_completion[s] & in_bank;
-        read_select[b][s]  = issued[s] & slot_completion[s] & in_bank;
+        in_bank      = slot_bank[s] == 3'(b);
+        write_row[s] = issued[s] & ~slot_completion[s] & in_bank;
+        read_row[s]  = issued[s] & slot_completion[s] & in_bank;
       end
+      write_select[b] = write_row;
+      read_select[b]  = read_row;
     end
   end
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      write_port[b] = '0;
-      read_port[b]  = '0;
-      read_info[b]  = '0;
+      logic [SLOTS-1:0] write_row;
+      logic [SLOTS-1:0] read_row;
+      logic [70:0]      write_word;
+      logic [6:0]       read_word;
+      logic [60:0]      info_word;
+      write_row  = write_select[b];
+      read_row   = read_select[b];
+      write_word = '0;
+      read_word  = '0;
+      info_word  = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        write_port[b] = write_port[b] | ({71{write_select[b][s]}} & {slot_loc[s][9:3], slot_entry[s]});
-        read_port[b]  = read_port[b] | ({7{read_select[b][s]}} & slot_loc[s][9:3]);
-        read_info[b]  = read_info[b] |
-                        ({61{read_select[b][s]}} & {slot_sequence[s], slot_direction[s], slot_entry[s][53:22], slot_entry[s][17:0]});
+        write_word = write_word | ({71{write_row[s]}} & {slot_index[s], slot_entry[s]});
+        read_word  = read_word | ({7{read_row[s]}} & slot_index[s]);
+        info_word  = info_word | ({61{read_row[s]}} & slot_read[s]);
       end
+      write_port[b] = write_word;
+      read_port[b]  = read_word;
+      read_info[b]  = info_word;
     end
   end
 

@@ -26,12 +26,20 @@ module fdt_tracker_record (
   // Lookups wait far less than the 128 cycles the wrapping sequence numbers can tell apart.
   logic [7:0][7:0] older;               // [r][q]: bank q holds the older completion
 
-  always_ff @(posedge clk) begin
+  logic [7:0][7:0] older_next;
+
+  always_comb begin
     for (int r = 0; r < 8; r++) begin
+      logic [7:0] row;
       for (int q = 0; q < 8; q++) begin
-        older[r][q] <= (q != r) && (signed'(10'(read_sequence[q] - read_sequence[r])) < 0);
+        row[q] = (q != r) && (signed'(10'(read_sequence[q] - read_sequence[r])) < 0);
       end
+      older_next[r] = row;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    older <= older_next;
   end
 
   logic [3:0] count;
@@ -39,11 +47,15 @@ module fdt_tracker_record (
   always_comb begin
     count = 4'd0;
     for (int r = 0; r < 8; r++) begin
-      position[r] = 3'd0;
+      logic [7:0] row;
+      logic [2:0] ahead;
+      row   = older[r];
+      ahead = 3'd0;
       for (int q = 0; q < 8; q++) begin
-        position[r] = position[r] + {2'b00, pair[q] & older[r][q]};
+        ahead = ahead + {2'b00, pair[q] & row[q]};
       end
-      count = count + {3'b000, pair[r]};
+      position[r] = ahead;
+      count       = count + {3'b000, pair[r]};
     end
   end
 
