@@ -1,5 +1,7 @@
 # MODE
-# FDT_MODE is func or shift, as a Tcl variable or in the environment.
+# FDT_MODE is func or shift, as a Tcl variable or in the environment. flow is func as the layout
+# flow sees it, with the scan enable free and unclocked, so that its tree is buffered like any
+# other net and the scan-in paths are repaired for hold.
 if {[info exists ::FDT_MODE]} {
   set FDT_MODE $::FDT_MODE
 } elseif {[info exists ::env(FDT_MODE)]} {
@@ -7,14 +9,14 @@ if {[info exists ::FDT_MODE]} {
 } else {
   set FDT_MODE func
 }
-if {$FDT_MODE ni {func shift}} {
-  error "FDT_MODE must be func or shift, not '$FDT_MODE'"
+if {$FDT_MODE ni {func shift flow}} {
+  error "FDT_MODE must be func, shift or flow, not '$FDT_MODE'"
 }
 
 set clk_core_port [get_ports clk_core]
 
 # CLOCKS
-if {$FDT_MODE eq "func"} {
+if {$FDT_MODE ne "shift"} {
   create_clock -name clk_core -period 888.8 $clk_core_port
   set_clock_uncertainty -setup 26.7 [get_clocks clk_core]
   set_clock_uncertainty -hold 8 [get_clocks clk_core]
@@ -32,10 +34,16 @@ if {$FDT_MODE eq "func"} {
 }
 
 # TEST CONTROLS
-if {$FDT_MODE eq "func"} {
+if {$FDT_MODE ne "shift"} {
   # Functional mode selects the divider output at the clock mux.
   set_case_analysis 0 [get_ports test_mode]
-} else {
+}
+if {$FDT_MODE eq "func"} {
+  # The scan enable is held at 0 in functional operation. Timed at the core clock, it would need
+  # a tree to every scan flop within one period of a pin that the top feeds from its test pins.
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {$FDT_MODE eq "shift"} {
   # Scan shift bypasses the divider, so clk_core clocks every register through the mux.
   set_case_analysis 1 [get_ports test_mode]
   # Shift holds the scan enable, which also opens every clock gate.
@@ -61,7 +69,7 @@ set control_inputs [get_ports {div_sync cfg_enable cfg_stat_sel[*] scan_in[*]}]
 set core_outputs [get_ports {half_phase stat_data[*] scan_out[*]}]
 set message_outputs [get_ports {msg_valid[*] msg_data[*]}]
 
-if {$FDT_MODE eq "func"} {
+if {$FDT_MODE ne "shift"} {
   set half_reference [at_mean_arrival clk_half]
 
   # Flit beats from the top's south pins through its buffer strip
@@ -69,7 +77,6 @@ if {$FDT_MODE eq "func"} {
   set_input_delay {*}$core_reference -min 0 $flit_inputs
 
   # Strobe, configuration and scan from the top's centre
-  set control_inputs [concat $control_inputs [get_ports scan_en]]
   set_input_delay {*}$core_reference -max 500 $control_inputs
   set_input_delay {*}$core_reference -min 0 $control_inputs
 

@@ -21,8 +21,10 @@ clk_core   shift  10,000      300                  8                 port ``clk_
 =========  =====  ==========  ===================  ================  ==========================
 
 In shift mode ``test_mode`` is 1, so the clock mux passes clk_core to the clk_half
-registers and no divided clock exists. ``scan_en`` is held at 1 in shift mode by case
-analysis and is left free in functional mode, where it is timed as an input on clk_core.
+registers and no divided clock exists. Case analysis holds ``scan_en`` at 1 in shift mode
+and at 0 in functional mode. The scan enable is static in operation, and timed at the core
+clock it would need a tree to every scan flop within one period of a pin that the top feeds
+from its west test pins. The scan-in paths are timed in both modes.
 There is no false path or multicycle path between clk_core and clk_half. A transfer
 between them has one core period, because each clk_half edge lies on a clk_core edge.
 
@@ -41,8 +43,7 @@ ports                              clock      max    min    partition keeps
 ``flit_valid``, ``flit_data``,     clk_core   500    0      362 to the register
 ``flit_sb``
 ``div_sync``, ``cfg_enable``,      clk_core   500    0      362 to the register
-``cfg_stat_sel``, ``scan_in``,
-``scan_en``
+``cfg_stat_sel``, ``scan_in``
 ``half_phase``, ``stat_data``,     clk_core   500    0      362 from the clock
 ``scan_out``
 ``msg_valid``, ``msg_data``        clk_half   1,420  0      304 from the clock
@@ -55,12 +56,13 @@ the window that sign-off keeps port registers in at the top (5% of the period). 
 gives 500 ps, and the partition keeps 888.8 - 26.7 - 500 = 362 ps from its pin to the
 register, setup included.
 
-The strobe, the configuration and the scan controls come from registers at the top's
-centre. The outer partitions ``u_dec0`` and ``u_dec3`` lie about 150 um from the centre,
-which the top crosses with clock-to-output (about 50 ps), two or three buffers on M5 and
-M6 (about 150 ps) and the same 40 ps of skew. We round the top's share up to the flit
-budget, so all clk_core inputs have one figure. Outputs to the centre are budgeted the
-same way in reverse.
+The strobe and the configuration come from registers at the top's centre. The outer
+partitions ``u_dec0`` and ``u_dec3`` lie about 150 um from the centre, which the top
+crosses with clock-to-output (about 50 ps), two or three buffers on M5 and M6 (about
+150 ps) and the same 40 ps of skew. We round the top's share up to the flit budget, so
+all clk_core inputs have one figure. Outputs to the centre are budgeted the same way in
+reverse. The scan inputs and outputs take the same figures. They carry no data in
+functional mode, but their paths to the scan flops are timed there.
 
 The message lanes leave on clk_half registers and are taken by the top's clk_half
 receive registers one half-rate period later: 1,777.6 - 53.4 = 1,724 ps. The partition

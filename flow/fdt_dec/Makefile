@@ -13,7 +13,7 @@ endif
 ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/fdt_dec/config.mk NUM_CORES=$(NUM_CORES) $(ORFS_VARS)
 
-.PHONY: snapshot synth floorplan place ci check early clean
+.PHONY: snapshot synth floorplan place ci check early sdc clean
 
 snapshot:
 ifneq ($(FDT_COMMIT),)
@@ -35,6 +35,11 @@ check:
 early:
 	cd $(ROOT) && signoff run signoff/fdt_dec.toml --early build/fdt_dec/results/asap7/fdt_dec/base/3_place.odb \
 	  --out build/fdt_dec/early
+
+# A changed SDC into the synthesized database, ahead of do-floorplan
+sdc:
+	cp $(ROOT)/constraints/fdt_dec.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
 
 # One ORFS step again from the database before it, without checking dependencies
 do-%:

@@ -17,7 +17,7 @@ proc sta::sta_warn {id message} {
 }
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$database
+read_db [file join $::env(RESULTS_DIR) $database]
 set ::FDT_MODE $mode
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -29,9 +29,10 @@ foreach message $::unmatched {
 
 # OpenSTA passes no clock through a clock gate whose test enable is held at 1, so the shift
 # mode's registers behind the gates would show as unconstrained. They are checked here with the
-# scan enable free and test_mode still at 1.
+# scan enable switching at the scan clock instead, test_mode still at 1.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
+  set_input_delay -clock clk_core 5000 [get_ports scan_en]
 }
 
 # TIMING SETUP

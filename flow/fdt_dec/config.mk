@@ -13,6 +13,7 @@ export VERILOG_FILES ?= $(sort $(wildcard $(FDT_RTL)/fdt_dec*.sv)) \
                         $(addprefix $(FDT_RTL)/,fdt_half_div.sv fdt_clk_mux.sv fdt_clk_gate.sv \
                                                 fdt_reset_sync.sv fdt_sync.sv)
 export SDC_FILE = $(FDT_ROOT)/constraints/fdt_dec.sdc
+export FDT_MODE ?= flow
 
 # LIBRARIES AND CORNERS
 # The first flavour gives the flops and the clock buffers.
@@ -34,9 +35,9 @@ export ABC_AREA               = 0
 export ABC_CLOCK_PERIOD_IN_PS = 888.8
 
 # FLOORPLAN
-# Outline of the plan's partition slot, from the first synthesis at 54% of the core
-export DIE_AREA  = 0 0 86.4 98.28
-export CORE_AREA = 1.08 1.08 85.32 97.2
+# 54% of the core for the 3,750 um2 placed at LANE_QUEUE_DEPTH 4, in the plan's 85:97 proportions
+export DIE_AREA  = 0 0 80.19 91.26
+export CORE_AREA = 1.08 1.08 79.11 90.18
 export MAX_ROUTING_LAYER = M6
 export POST_FLOORPLAN_TCL = $(FDT_FLOW)/fdt_dec/floorplan.tcl
 export PDN_TCL            = $(FDT_FLOW)/fdt_dec/pdn.tcl
@@ -50,6 +51,7 @@ export FDT_SCAN_SKIP   =
 export FDT_SCAN_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 
 # PLACEMENT
+export SKIP_REPORT_METRICS  = 1
 export PLACE_DENSITY        = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FDT_FLOW)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FDT_FLOW)/fdt_dec/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FDT_FLOW)/fdt_dec/detail_place.tcl

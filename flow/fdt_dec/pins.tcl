@@ -6,9 +6,9 @@ proc fdt_bus {name first last} {
   return $bits
 }
 
-# Place the pins in the given order along one edge on every step'th M5 track, centred on the
-# die. An empty name leaves a slot free.
-proc fdt_place_row {pins edge step} {
+# Place the pins in the given order along one edge, on every third M5 track or as close as the
+# edge allows, centred on the die. An empty name leaves a slot free.
+proc fdt_place_row {pins edge} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set pitch 0.048
@@ -16,11 +16,11 @@ proc fdt_place_row {pins edge step} {
   set die_width [ord::dbu_to_microns [$die dx]]
   set tracks [expr {int(($die_width - $offset) / $pitch)}]
   set count [llength $pins]
-  set first [expr {($tracks - ($count - 1) * $step) / 2}]
-  set last [expr {$first + ($count - 1) * $step}]
-  if {$first < 4 || $last > $tracks - 4} {
-    utl::error FLW 901 "[llength $pins] pins at a step of $step tracks do not fit the $edge edge"
+  set step [expr {min(3, ($tracks - 8) / ($count - 1))}]
+  if {$step < 2} {
+    utl::error FLW 901 "$count pins do not fit the $edge edge at two tracks apart"
   }
+  set first [expr {($tracks - ($count - 1) * $step) / 2}]
   set depth 0.240
   set y [expr {$edge eq "north" ? [ord::dbu_to_microns [$die yMax]] - $depth / 2 : [ord::dbu_to_microns [$die yMin]] + $depth / 2}]
   set index 0
@@ -37,7 +37,7 @@ proc fdt_place_row {pins edge step} {
 # SOUTH EDGE
 # Flit data in bus order, with valid and sideband between the two halves
 set south [concat [fdt_bus flit_data 0 255] flit_valid [fdt_bus flit_sb 0 15] [fdt_bus flit_data 256 511]]
-fdt_place_row $south south 3
+fdt_place_row $south south
 
 # NORTH EDGE
 # Message lanes 0 and 1 to the west, 2 and 3 to the east, and the control group with clk_core
@@ -47,7 +47,7 @@ set lanes_east [concat msg_valid\[2\] [fdt_bus msg_data 256 383] msg_valid\[3\] 
 set control_west [concat [fdt_bus scan_in 0 3] scan_en test_mode core_rst_n div_sync cfg_enable [fdt_bus cfg_stat_sel 0 3]]
 set control_east [concat half_phase [fdt_bus stat_data 0 31] [fdt_bus scan_out 0 3]]
 set north [concat $lanes_west $control_west {{} {}} clk_core {{} {}} $control_east $lanes_east]
-fdt_place_row $north north 3
+fdt_place_row $north north
 
 # Every port must have been named above
 foreach bterm [[ord::get_db_block] getBTerms] {

@@ -6,7 +6,7 @@ set ::FDT_MODE func
 set picture $::env(REPORTS_DIR)/fdt_dec_place.mvg
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$database
+read_db [file join $::env(RESULTS_DIR) $database]
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
@@ -15,12 +15,15 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1 > $report
 report_tns -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
+set registers [all_registers]
 foreach clock {clk_core clk_half} {
-  report_checks -path_delay max -corner slow -group_path_count 1 -path_group $clock \
+  report_checks -path_delay max -corner slow -from $registers -to [all_registers -clock $clock] \
     -fields {fanout cap slew} -digits 1 >> $report
 }
-report_checks -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 \
-  -format end -digits 1 >> $report
+report_checks -path_delay max -corner slow -from $registers -to $registers -group_path_count 30 \
+  -endpoint_path_count 1 -format end -digits 1 >> $report
+report_checks -path_delay max -corner slow -from [all_inputs] -fields {fanout cap slew} -digits 1 >> $report
+report_checks -path_delay max -corner slow -to [all_outputs] -fields {fanout cap slew} -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
 # CELLS

@@ -2,7 +2,7 @@
 # cells that the flow added in grey, and a legend.
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set scale 10.0
+set scale 8.0
 set width [expr {int([ord::dbu_to_microns [$die dx]] * $scale)}]
 set height [expr {int([ord::dbu_to_microns [$die dy]] * $scale)}]
 set legend_width 220
@@ -54,7 +54,7 @@ foreach bterm [$block getBTerms] {
 set row 20
 puts $handle "font 'DejaVu-Sans'"
 puts $handle "font-size 14"
-foreach {label colour} [concat $colours {"top-level registers" #000000 "flow buffers" #a0a0a0 "taps" #404040}] {
+foreach {label colour} [concat $colours {"logic (synthesis names)" #000000 "flow buffers" #a0a0a0 "taps" #404040}] {
   puts $handle "fill $colour rectangle [expr {$width + 10}],[expr {$row - 10}] [expr {$width + 22}],[expr {$row + 2}]"
   puts $handle "fill black text [expr {$width + 28}],$row '$label'"
   incr row 20

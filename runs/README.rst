@@ -1,0 +1,99 @@
+Runs
+====
+
+Each run that decided something has a short record beside this file. Figures are at SS
+with the constraints of ``constraints/fdt_dec.sdc`` in functional mode. Before the clock
+tree they use ideal clocks and placement parasitics, and hold is read at FF. Area is the
+synthesized area for a synthesis run and the placed cell area, taps included, after
+placement. Utilization is placed cell area over core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - date
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC count
+     - area (um2)
+     - utilization
+     - record
+   * - dec-01
+     - 2026-12-20
+     - e3e7051
+     - fdt_dec
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,357
+     - n/a
+     - `dec-01 <dec-01.rst>`_
+   * - dec-02
+     - 2026-12-20
+     - b4c3ebb
+     - fdt_dec
+     - detailed placement
+     - -11.4
+     - -637.2
+     - -0.3
+     - 0
+     - n/a
+     - 3,750
+     - 46.3%
+     - `dec-02 <dec-02.rst>`_
+   * - dec-03
+     - 2026-12-20
+     - b4c3ebb
+     - fdt_dec
+     - detailed placement
+     - +150.0
+     - 0
+     - -0.4
+     - 0
+     - n/a
+     - 3,720
+     - 53.5%
+     - `dec-03 <dec-03.rst>`_
+   * - dec-04
+     - 2026-12-20
+     - b4c3ebb
+     - fdt_dec
+     - detailed placement
+     - +170.2
+     - 0
+     - -0.4
+     - 0
+     - n/a
+     - 3,736
+     - 53.7%
+     - `dec-04 <dec-04.rst>`_
+
+Running the partition flow
+--------------------------
+
+The partition is built through placement by ``flow/fdt_dec/Makefile``, which calls
+ORFS with ``DESIGN_CONFIG=flow/fdt_dec/config.mk`` and six cores, under
+``build/fdt_dec``:
+
+========================================  ==================================================
+command                                   does
+========================================  ==================================================
+``make -C flow/fdt_dec ci``               synthesis to detailed placement, then the placed checks
+``make -C flow/fdt_dec check``            the placed checks alone, on ``3_place.odb``
+``make -C flow/fdt_dec early``            ``signoff run --early`` on ``3_place.odb``
+``make -C flow/fdt_dec do-3_3_place_gp``  one ORFS step from its saved input
+``make -C flow/fdt_dec sdc``              a changed SDC into the synthesized database
+========================================  ==================================================
+
+``FDT_COMMIT=<rev>`` builds the RTL of that commit instead of the working tree. The
+placed checks fail on an SDC name that matches nothing, any ``check_setup`` finding
+(unconstrained endpoints included), an illegal placement or macro, and a supply pin or
+net that is not connected, in both modes.
