@@ -85,7 +85,8 @@
       "+test=bursts",
       "+test=tracker",
       "+test=capture_burst",
-      "+test=apb"
+      "+test=apb",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/plan.rst",

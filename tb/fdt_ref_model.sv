@@ -197,11 +197,13 @@ package fdt_ref_model_pkg;
     int          write_lane;
     longint      compact_last;
     longint      compact_before_last;
+    int          compact_stage;
 
     static int   next_id = 0;
 
-    function new(int port);
-      this.port = port;
+    function new(int port, int compact_stage = COMPACT_STAGE);
+      this.port          = port;
+      this.compact_stage = compact_stage;
       link      = port / 2;
       dir       = port % 2;
       reset();
@@ -348,7 +350,7 @@ package fdt_ref_model_pkg;
         m.arrive     = -1;
         if (!drop) begin
           longint at;
-          at = cycle + COMPACT_STAGE;
+          at = cycle + compact_stage;
           if (at < compact_last)
             at = compact_last;
           if (at < compact_before_last + 1)
@@ -395,7 +397,7 @@ package fdt_ref_model_pkg;
     int          threshold;
     bit          trig_state;
 
-    message_t    pending[$];
+    message_t    pending[2][$];   // by direction, in flit order
     pair_t       new_pairs[$];
     trigger_t    new_triggers[$];
 
@@ -415,7 +417,8 @@ package fdt_ref_model_pkg;
       unpaired   = 0;
       lookups    = 0;
       trig_state = 0;
-      pending.delete();
+      pending[0].delete();
+      pending[1].delete();
       new_pairs.delete();
       new_triggers.delete();
     endfunction
@@ -429,7 +432,8 @@ package fdt_ref_model_pkg;
       trig_state = 0;
     endfunction
 
-    // Same cycle: older timestamp first, the request first when equal, then flit order.
+    // Flit order within a direction. Between the directions in one cycle the older
+    // timestamp goes first, then the request, then downstream.
     function bit precedes(message_t a, message_t b);
       if (a.arrive != b.arrive)
         return a.arrive < b.arrive;
@@ -437,28 +441,28 @@ package fdt_ref_model_pkg;
         return $signed(a.ts - b.ts) < 0;
       if (a.kind != b.kind)
         return a.kind == KIND_REQUEST;
-      return a.id < b.id;
+      return a.dir == 0;
     endfunction
 
     function void add(message_t m);
-      int i;
-      if (m.dropped)
-        return;
-      i = pending.size();
-      while (i > 0 && precedes(m, pending[i - 1]))
-        i--;
-      pending.insert(i, m);
+      if (!m.dropped)
+        pending[m.dir].push_back(m);
     endfunction
 
     // Take every lookup that no later beat can precede.
     function void advance(longint now);
-      while (pending.size() > 0 && pending[0].arrive <= now + COMPACT_STAGE)
-        lookup(pending.pop_front());
-    endfunction
-
-    function void flush();
-      while (pending.size() > 0)
-        lookup(pending.pop_front());
+      forever begin
+        bit down;
+        bit up;
+        down = pending[0].size() > 0 && pending[0][0].arrive <= now + COMPACT_STAGE;
+        up   = pending[1].size() > 0 && pending[1][0].arrive <= now + COMPACT_STAGE;
+        if (down && (!up || precedes(pending[0][0], pending[1][0])))
+          lookup(pending[0].pop_front());
+        else if (up)
+          lookup(pending[1].pop_front());
+        else
+          break;
+      end
     endfunction
 
     function void lookup(message_t m);

@@ -115,6 +115,7 @@ module fdt_tb;
   bit     checking = 0;
 
   fdt_partition_model partition [4];
+  fdt_partition_model shadow [4];       // compactor one cycle after the queue write
   fdt_link_model      link [2];
   paired_source       pairs [2];
   beat_source         source [4];
@@ -196,6 +197,8 @@ module fdt_tb;
   bit        expect_time_record [2] = '{0, 0};
   longint    max_arrive [2] = '{0, 0};
   bit        delivered [int];
+  bit        case_logging = 0;
+  bit [63:0] case_pairs [2][$];
 
   // trigger
   trigger_t  trig_events [2][$];
@@ -355,6 +358,10 @@ module fdt_tb;
     if (core_in_reset(now))
       return;
     partition[p].beat(now, timestamp(now), core_ctrl[p], b.data, b.sb, out);
+    begin
+      message_t ignored [$];
+      shadow[p].beat(now, timestamp(now), core_ctrl[p], b.data, b.sb, ignored);
+    end
     foreach (out[i])
       link[p / 2].add(out[i]);
     if (logging) begin
@@ -367,8 +374,10 @@ module fdt_tb;
   endtask
 
   function automatic void core_reset_asserted(longint now);
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 4; p++) begin
       partition[p].reset();
+      shadow[p].reset();
+    end
     for (int j = 0; j < 2; j++) begin
       link[j].reset();
       trig_events[j].delete();
@@ -486,6 +495,8 @@ module fdt_tb;
 
   function automatic void expect_pair(int j, pair_t p);
     book[j].add(p);
+    if (case_logging)
+      case_pairs[j].push_back(p.record);
   endfunction
 
   function automatic void take_word(int j, bit [511:0] word);
@@ -1023,8 +1034,10 @@ module fdt_tb;
       seed = seed * 31 + test_name[i];
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 4; p++) begin
       partition[p] = new(p);
+      shadow[p]    = new(p, COMPACT_STAGE - 1);
+    end
     for (int j = 0; j < 2; j++) begin
       link[j]  = new(j);
       pairs[j] = new(j);
@@ -1052,6 +1065,7 @@ module fdt_tb;
       "tracker":       test_tracker();
       "capture_burst": test_capture_burst();
       "apb":           test_apb();
+      "model_cases":   test_model_cases();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 

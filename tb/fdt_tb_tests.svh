@@ -1,6 +1,5 @@
   // DIRECTED TAGS
-  // Directed transactions use locations below 256, which the paired sources
-  // never open, so background traffic cannot displace them.
+  // Directed transactions take locations 64 to 255 in turn. Fixed cases use those below.
   localparam int DIRECTED_LOCATIONS = 256;
   int directed_location = 64;
 
@@ -15,20 +14,10 @@
     return loc ^ cls;
   endfunction
 
-  function automatic void reserve_directed_locations();
-    for (int j = 0; j < 2; j++)
-      for (int loc = 0; loc < DIRECTED_LOCATIONS; loc++)
-        pairs[j].free_at[loc] = NEVER;
-  endfunction
-
   task automatic wait_phase(int phase);
     while (((cycle + 1 - strobe_for(cycle + 1) - 3) % 4) != phase)
       @(posedge clk_core);
   endtask
-
-  function automatic int minimum(int a, int b);
-    return a < b ? a : b;
-  endfunction
 
   // Dense slots of unpaired data headers on port p: four messages each.
   function automatic void send_dense(int p, bit wide, int slots);
@@ -70,7 +59,6 @@
     real       window_ns;
     real       ingress;
     real       lookup_rate;
-    reserve_directed_locations();
     startup();
     set_sources(MODE_PAIRED);
     wait_core(64);
@@ -157,6 +145,20 @@
       end
     wait_core(80);
 
+    // the packer's 16-cycle wait: pairs made 10 cycles apart share a word, 30 apart do not
+    for (int j = 0; j < 2; j++)
+      for (int gap = 10; gap <= 30; gap += 20) begin
+        int words;
+        words = words_received[j];
+        send_pair(j, 2 * j, directed_tag(2 * j), 20);
+        wait_core(gap - 1);
+        send_pair(j, 2 * j, directed_tag(2 * j), 20);
+        wait_core(150);
+        if (words_received[j] - words != (gap < 16 ? 1 : 2))
+          fail($sformatf("rec%0d: two pairs %0d cycles apart came in %0d words", j, gap,
+                         words_received[j] - words));
+      end
+
     for (int trial = 0; trial < 6; trial++) begin
       int        j;
       int        cls;
@@ -192,12 +194,28 @@
         fail($sformatf("trig_out[%0d] high after TRIG_CLEAR", j));
     end
 
+    // two pairs over the threshold in one cycle: the first in flit order triggers
+    for (int j = 0; j < 2; j++) begin
+      int first;
+      int second;
+      first  = directed_tag(0);
+      second = directed_tag(0);
+      @(posedge clk_core);
+      send_flit(request_port(j, 0), request_message(0, first), 2, 2, request_message(0, second));
+      wait_core(60);
+      send_flit(completion_port(j, 0), completion_message(0, first), 2, 3,
+                completion_message(0, second));
+      wait_core(60);
+      check_event(j);
+      clear_trigger(j);
+    end
+
     worst = 0;
     foreach (trigger_latency[i])
       if (trigger_latency[i] > worst)
         worst = trigger_latency[i];
-    if (trigger_latency.size() != 6)
-      fail($sformatf("%0d triggers seen, 6 expected", trigger_latency.size()));
+    if (trigger_latency.size() != 8)
+      fail($sformatf("%0d triggers seen, 8 expected", trigger_latency.size()));
     $display("note: trigger latencies %p", trigger_latency);
     $display("FIGURE trigger_latency_cycles %0d", worst);
     settle();
@@ -250,7 +268,6 @@
   endtask
 
   task automatic test_resets();
-    reserve_directed_locations();
     startup();
     for (int p = 0; p < 4; p++)
       source[p].small_only = 1;
@@ -377,7 +394,6 @@
     longint    window_end;
     bit [31:0] value;
     int        lookups;
-    reserve_directed_locations();
     startup();
 
     // a backlog drains at one word per clk_qtr cycle with ready held high
@@ -446,7 +462,6 @@
   // DIV_SYNC: strobe ignored in traffic, honoured in reset, qtr_phase every cycle
   // ---------------------------------------------------------------------------
   task automatic test_div_sync();
-    reserve_directed_locations();
     startup();
     apb_write(ADDR_THRESH, 1000);
     apb_write(ADDR_THRESH + 4, 1000);
@@ -491,9 +506,36 @@
   // ---------------------------------------------------------------------------
   // BURSTS: lane queues in rotation and their depth
   // ---------------------------------------------------------------------------
+  // Judge the slots port k dropped in one burst of dense data headers, then let the
+  // model follow the counted drops.
+  task automatic take_drops(int k, int unsigned plan_start, int unsigned near_start, int burst);
+    bit [31:0] slots;
+    bit [31:0] messages;
+    int        plan;
+    int        near;
+    int        observed;
+    int        missed;
+    apb_read(ADDR_DEC + 12'(64 * k + 4 * STAT_SLOT_DROPS), slots);
+    apb_read(ADDR_DEC + 12'(64 * k + 4 * STAT_MESSAGE_DROPS), messages);
+    plan     = int'(partition[k].stat[STAT_SLOT_DROPS] - plan_start);
+    near     = int'(shadow[k].stat[STAT_SLOT_DROPS] - near_start);
+    observed = int'(slots - (partition[k].stat[STAT_SLOT_DROPS] - plan));
+    $display("note: burst %0d port %0d dropped %0d slots, %0d to %0d expected", burst, k,
+             observed, near, plan);
+    if (observed < 1 || observed < near || observed > plan)
+      fail($sformatf("burst %0d port %0d: %0d slots dropped, %0d to %0d expected", burst, k,
+                     observed, near, plan));
+    missed = observed - plan;
+    partition[k].stat[STAT_SLOT_DROPS]    += missed;
+    partition[k].stat[STAT_MESSAGE_DROPS] += 4 * missed;
+    partition[k].stat[STAT_SENT]          -= 4 * missed;
+    partition[k].credit[2]                += 4 * missed;
+    link[k / 2].unpaired                  -= 4 * missed;
+    if (messages != partition[k].stat[STAT_MESSAGE_DROPS])
+      fail($sformatf("port %0d: %0d messages dropped with %0d slots", k, messages, slots));
+  endtask
+
   task automatic test_bursts();
-    int unsigned start_stat [4][8];
-    reserve_directed_locations();
     startup();
 
     // 3 then 1 lookups, all in slot position 1, at two per cycle: no loss
@@ -523,45 +565,36 @@
     for (int k = 0; k < 4; k++)
       check_partition(k, STAT_SENT, STAT_MESSAGE_DROPS);
 
-    // 33 dense slots overflow the queues: drops counted
-    for (int k = 0; k < 4; k++)
-      start_stat[k] = partition[k].stat;
-    @(posedge clk_core);
-    for (int p = 0; p < 4; p++) begin
-      send_dense(p, 1, 15);
-      send_dense(p, 1, 15);
-      send_dense(p, 0, 3);
+    // Overflow bursts from each position of the lane rotation, then 68-byte dense flits
+    // that lose two or three slots in one cycle. The interface note fixes the depth but
+    // not the cycle in which a popped slot's space is taken again, so each burst's drops
+    // must lie between the compactor two cycles after the queue write, as the plan's
+    // stage table has it, and one cycle after.
+    for (int burst = 0; burst < 5; burst++) begin
+      int unsigned plan_drops [4];
+      int unsigned near_drops [4];
+      for (int k = 0; k < 4; k++) begin
+        plan_drops[k] = partition[k].stat[STAT_SLOT_DROPS];
+        near_drops[k] = shadow[k].stat[STAT_SLOT_DROPS];
+      end
+      @(posedge clk_core);
+      for (int p = 0; p < 4; p++)
+        if (burst < 4) begin
+          if (burst > 0)
+            send_dense(p, 0, burst);
+          send_dense(p, 1, 15);
+          send_dense(p, 1, 15);
+          send_dense(p, 0, 3);
+        end else begin
+          for (int i = 0; i < 12; i++)
+            send_dense(p, 0, 3);
+        end
+      wait_ports_idle();
+      wait_core(100);
+      for (int k = 0; k < 4; k++)
+        take_drops(k, plan_drops[k], near_drops[k], burst);
     end
     settle();
-    for (int k = 0; k < 4; k++) begin
-      bit [31:0] slots;
-      bit [31:0] messages;
-      bit [31:0] sent;
-      int        nominal;
-      int        observed;
-      apb_read(ADDR_DEC + 12'(64 * k + 4 * STAT_SLOT_DROPS), slots);
-      apb_read(ADDR_DEC + 12'(64 * k + 4 * STAT_MESSAGE_DROPS), messages);
-      apb_read(ADDR_DEC + 12'(64 * k + 4 * STAT_SENT), sent);
-      nominal  = int'(partition[k].stat[STAT_SLOT_DROPS] - start_stat[k][STAT_SLOT_DROPS]);
-      observed = int'(slots - start_stat[k][STAT_SLOT_DROPS]);
-      $display("note: port %0d dropped %0d of 33 dense slots, the model %0d", k, observed, nominal);
-      if (observed < 1)
-        fail($sformatf("port %0d: no slot dropped in a burst of 33 dense slots", k));
-      if (observed < nominal - 1 || observed > nominal + 1)
-        fail($sformatf("port %0d: %0d slots dropped, %0d expected", k, observed, nominal));
-      if (messages - start_stat[k][STAT_MESSAGE_DROPS] != 4 * observed)
-        fail($sformatf("port %0d: %0d messages dropped with %0d slots", k,
-                       messages - start_stat[k][STAT_MESSAGE_DROPS], observed));
-      if (sent - start_stat[k][STAT_SENT] + 4 * observed != 33 * 4)
-        fail($sformatf("port %0d: %0d messages sent and %0d dropped of %0d", k,
-                       sent - start_stat[k][STAT_SENT], 4 * observed, 33 * 4));
-      // the model follows the counted drops, which the depth rule fixes to one slot
-      partition[k].stat[STAT_SLOT_DROPS]    += observed - nominal;
-      partition[k].stat[STAT_MESSAGE_DROPS] += 4 * (observed - nominal);
-      partition[k].stat[STAT_SENT]          -= 4 * (observed - nominal);
-      partition[k].credit[2]                += 4 * (observed - nominal);
-      link[k / 2].unpaired                  -= 4 * (observed - nominal);
-    end
     check_counters(1);
   endtask
 
@@ -572,7 +605,6 @@
     bit [31:0] lost;
     int        tag;
     int        other;
-    reserve_directed_locations();
     startup();
     apb_write(ADDR_THRESH, 300);
     apb_write(ADDR_THRESH + 4, 300);
@@ -726,7 +758,6 @@
 
   task automatic test_capture_burst();
     bit [31:0] drops;
-    reserve_directed_locations();
     startup();
     for (int p = 0; p < 4; p++) begin
       source[p].small_only = 1;
@@ -763,7 +794,6 @@
                                  12'h0FC, 12'h200, 12'h204, 12'h3FC, 12'h400, 12'h800, 12'hFFC};
     bit [31:0]   data;
     flit_builder closing;
-    reserve_directed_locations();
     startup();
 
     // reset values and read-back
@@ -882,4 +912,183 @@
     settle();
     check_counters(1);
     check_status();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // MODEL CASES: the counterexamples of the model check, each on both links
+  // ---------------------------------------------------------------------------
+  longint      case_base;
+  int unsigned case_start [4];
+  bit [63:0]   case_expected [$];
+
+  function automatic bit [95:0] memory_request(int tag);
+    return make_message(3, $urandom % 16, tag, 32);
+  endfunction
+
+  function automatic bit [95:0] memory_completion(int tag);
+    return make_message(3, $urandom % 16, tag, 32);
+  endfunction
+
+  // Five 68-byte flits of data headers, four to a slot, from the next cycle.
+  function automatic void header_burst(int p);
+    for (int i = 0; i < 5; i++)
+      send_dense(p, 0, 3);
+  endfunction
+
+  task automatic case_begin(int j);
+    wait_core(40);
+    @(posedge clk_core);
+    case_base     = cycle + 1;
+    case_start    = '{link[j].pairs, link[j].unmatched, link[j].displaced, link[j].unpaired};
+    case_logging  = 1;
+    case_pairs[j].delete();
+    case_expected.delete();
+  endtask
+
+  task automatic at_ts(int ts);
+    while (cycle + 1 < case_base + ts)
+      @(posedge clk_core);
+  endtask
+
+  function automatic void case_pair(int cls, int tag, int dir, int latency);
+    case_expected.push_back(pair_record(cls, dir, 0, tag, latency, 0));
+  endfunction
+
+  // The model must give the outcome the case states, and the scoreboard holds the RTL to it.
+  task automatic case_end(int j, string name, int pairs_made, int unmatched, int displaced,
+                          int unpaired);
+    int unsigned now [4];
+    bit [63:0]   mask;
+    bit [63:0]   made [$];
+    wait_core(120);
+    case_logging = 0;
+    now  = '{link[j].pairs, link[j].unmatched, link[j].displaced, link[j].unpaired};
+    mask = 64'h0000_01ff_ffff_fe1f;   // type, class, direction, tag and latency
+    if (now[0] - case_start[0] != pairs_made || now[1] - case_start[1] != unmatched ||
+        now[2] - case_start[2] != displaced || now[3] - case_start[3] != unpaired)
+      fail($sformatf("case %s link %0d: model counts %0d pairs, %0d unmatched, %0d displaced, %0d unpaired",
+                     name, j, now[0] - case_start[0], now[1] - case_start[1],
+                     now[2] - case_start[2], now[3] - case_start[3]));
+    foreach (case_pairs[j][i])
+      made.push_back(case_pairs[j][i] & mask);
+    foreach (case_expected[i]) begin
+      int found;
+      found = -1;
+      foreach (made[k])
+        if (found < 0 && made[k] == (case_expected[i] & mask))
+          found = k;
+      if (found < 0)
+        fail($sformatf("case %s link %0d: model makes no pair %s", name, j,
+                       describe(case_expected[i])));
+      else
+        made.delete(found);
+    end
+    if (made.size() > 0)
+      fail($sformatf("case %s link %0d: model makes %0d pairs the case does not", name, j,
+                     made.size()));
+  endtask
+
+  task automatic test_model_cases();
+    startup();
+    for (int j = 0; j < 2; j++) begin
+      int down;
+      int up;
+      down = 2 * j;
+      up   = 2 * j + 1;
+
+      // completion_first
+      case_begin(j);
+      at_ts(4);
+      header_burst(down);
+      at_ts(10);
+      send_flit(down, memory_request(16'h0009));
+      at_ts(12);
+      send_flit(up, memory_completion(16'h0009));
+      at_ts(40);
+      header_burst(down);
+      at_ts(46);
+      send_flit(down, memory_request(16'h0009));
+      at_ts(48);
+      send_flit(up, memory_completion(16'h0009));
+      at_ts(100);
+      send_flit(up, memory_completion(16'h0009));
+      case_pair(0, 16'h0009, 1, 38);
+      case_pair(0, 16'h0009, 1, 54);
+      case_end(j, "completion_first", 2, 1, 0, 120);
+
+      // group_order
+      case_begin(j);
+      at_ts(10);
+      send_flit(down, memory_request(16'h0000));
+      at_ts(20);
+      send_flit(up, memory_completion(16'h0000), 2, 1, make_message(0, 3, 16'h0001, 32));
+      at_ts(40);
+      send_flit(down, make_message(1, 3, 16'h0001, 32));
+      case_pair(0, 16'h0000, 1, 10);
+      case_pair(1, 16'h0001, 0, 20);
+      case_end(j, "group_order", 2, 0, 0, 0);
+
+      // reuse_after_completion, the reused request at ts 21 to 24
+      for (int reuse = 21; reuse <= 24; reuse++) begin
+        case_begin(j);
+        at_ts(10);
+        send_flit(down, memory_request(16'h0005), 2, 1, memory_request(16'h000D));
+        at_ts(20);
+        send_flit(up, memory_completion(16'h000D), 2, 1, memory_completion(16'h0005));
+        at_ts(reuse);
+        send_flit(down, memory_request(16'h0005));
+        at_ts(40);
+        send_flit(up, memory_completion(16'h0005));
+        case_pair(0, 16'h000D, 1, 10);
+        case_pair(0, 16'h0005, 1, 10);
+        case_pair(0, 16'h0005, 1, 40 - reuse);
+        case_end(j, $sformatf("reuse_after_completion at %0d", reuse), 3, 0, 0, 0);
+      end
+
+      // reuse_same_stamp
+      case_begin(j);
+      at_ts(10);
+      send_flit(down, memory_request(16'h000B));
+      at_ts(14);
+      header_burst(up);
+      at_ts(20);
+      send_flit(down, memory_request(16'h000B));
+      send_flit(up, memory_completion(16'h000B));
+      at_ts(60);
+      send_flit(up, memory_completion(16'h000B));
+      case_pair(0, 16'h000B, 1, 0);
+      case_end(j, "reuse_same_stamp", 1, 1, 1, 60);
+
+      // same_cycle_pair
+      case_begin(j);
+      at_ts(10);
+      send_flit(down, memory_request(16'h0005));
+      at_ts(20);
+      send_flit(up, memory_completion(16'h0005));
+      at_ts(100);
+      send_flit(down, memory_request(16'h0005));
+      send_flit(up, memory_completion(16'h0005));
+      at_ts(120);
+      send_flit(up, memory_completion(16'h0005));
+      case_pair(0, 16'h0005, 1, 10);
+      case_pair(0, 16'h0005, 1, 0);
+      case_end(j, "same_cycle_pair", 2, 1, 0, 0);
+
+      // stale_completion
+      case_begin(j);
+      at_ts(10);
+      send_flit(down, memory_request(16'h0007));
+      at_ts(14);
+      header_burst(up);
+      at_ts(20);
+      send_flit(up, memory_completion(16'h0007));
+      at_ts(30);
+      send_flit(down, memory_request(16'h0007));
+      at_ts(70);
+      send_flit(up, memory_completion(16'h0007));
+      case_pair(0, 16'h0007, 1, 40);
+      case_end(j, "stale_completion", 1, 1, 1, 60);
+    end
+    settle();
+    check_counters();
   endtask
