@@ -215,8 +215,7 @@ module fdt_tracker (
   end
 
   // COMPARE
-  logic [7:0][63:0] record;
-  logic [7:0][8:0]  time_high;
+  logic [7:0][39:0] pair_fields;
 
   for (genvar b = 0; b < 8; b++) begin : gen_compare
     fdt_tracker_compare u_compare (
@@ -235,9 +234,8 @@ module fdt_tracker (
       .unmatched  (unmatched[b]),
       .pair_index (pair_index[b]),
       .latency    (pair_latency[b]),
-      .pair_stamp (pair_stamp[b]),
-      .record     (record[b]),
-      .time_high  (time_high[b])
+      .pair_stamp  (pair_stamp[b]),
+      .pair_fields (pair_fields[b])
     );
   end
 
@@ -265,8 +263,8 @@ module fdt_tracker (
     .scan_en       (scan_en),
     .read_sequence (read_sequence),
     .pair          (pair),
-    .record        (record),
-    .time_high     (time_high),
+    .stamp         (pair_stamp),
+    .fields        (pair_fields),
     .position      (pair_position),
     .pair_count    (pair_step),
     .drop_count    (drop_step),

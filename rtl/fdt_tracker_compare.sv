@@ -20,8 +20,7 @@ module fdt_tracker_compare (
   output logic [6:0]  pair_index,
   output logic [15:0] latency,
   output logic [31:0] pair_stamp,       // completion timestamp
-  output logic [63:0] record,
-  output logic [8:0]  time_high
+  output logic [39:0] pair_fields       // saturation, request time 15:0, tag, opcode, direction, class
 );
 
   // COMPARE
@@ -39,7 +38,7 @@ module fdt_tracker_compare (
   assign stale     = stamp[31] ^ request_stamp[31] ^ (stamp[30:0] < request_stamp[30:0]);
   assign pair_next = lookup & same & ~stale;
 
-  // LATENCY
+  // SATURATION
   // The latency is saturated when the difference reaches 2^16: the upper halves differ by more
   // than the borrow out of the lower half. The upper half of the completion is checked against
   // the request's plus one by a sum-is-zero test, which needs no carry chain.
@@ -50,7 +49,6 @@ module fdt_tracker_compare (
   logic [15:0] high_zero;
   logic        high_next;
   logic        saturated;
-  logic [15:0] latency_next;
 
   assign low_borrow = stamp[15:0] < request_stamp[15:0];
   assign high_same  = stamp[31:16] == request_stamp[31:16];
@@ -64,9 +62,8 @@ module fdt_tracker_compare (
     end
   end
 
-  assign high_next    = &high_zero;
-  assign saturated    = low_borrow ? ~high_next : ~high_same;
-  assign latency_next = saturated ? 16'hFFFF : (stamp[15:0] - request_stamp[15:0]);
+  assign high_next = &high_zero;
+  assign saturated = low_borrow ? ~high_next : ~high_same;
 
   // T3 REGISTERS
   always_ff @(posedge clk) begin
@@ -80,6 +77,8 @@ module fdt_tracker_compare (
   end
 
   logic        stage_clk;
+  logic        saturated_q;
+  logic [15:0] request_low_q;
   logic [3:0]  opcode_q;
   logic [1:0]  cls_q;
   logic [15:0] tag_q;
@@ -93,17 +92,20 @@ module fdt_tracker_compare (
   );
 
   always_ff @(posedge stage_clk) begin
-    pair_index  <= index;
-    latency     <= latency_next;
-    opcode_q    <= entry[21:18];
-    cls_q       <= cls;
-    tag_q       <= tag;
-    direction_q <= direction;
-    pair_stamp  <= stamp;
+    pair_index    <= index;
+    saturated_q   <= saturated;
+    request_low_q <= request_stamp[15:0];
+    opcode_q      <= entry[21:18];
+    cls_q         <= cls;
+    tag_q         <= tag;
+    direction_q   <= direction;
+    pair_stamp    <= stamp;
   end
 
-  // RECORD
-  assign record    = {pair_stamp[22:0], latency, tag_q, opcode_q, direction_q, cls_q, 2'b00};
-  assign time_high = pair_stamp[31:23];
+  // LATENCY
+  // Only the saturation flags are formed on the SRAM read path; the 16-bit difference is taken
+  // a cycle later, here for the trigger and again for each record the record buffer takes.
+  assign latency     = saturated_q ? 16'hFFFF : (pair_stamp[15:0] - request_low_q);
+  assign pair_fields = {saturated_q, request_low_q, tag_q, opcode_q, direction_q, cls_q};
 
 endmodule

@@ -9,8 +9,8 @@ module fdt_tracker_record (
 
   // Completions in T3, by bank
   input  logic [7:0]       pair,
-  input  logic [7:0][63:0] record,
-  input  logic [7:0][8:0]  time_high,
+  input  logic [7:0][31:0] stamp,
+  input  logic [7:0][39:0] fields,        // saturation, request time 15:0, tag, opcode, direction, class
   output logic [7:0][2:0]  position,      // pairs of this cycle that are older
 
   output logic [3:0]       pair_count,    // pairs made in the last cycle
@@ -63,18 +63,18 @@ module fdt_tracker_record (
   // Every bank may complete a lookup in a cycle, but the record buffer takes four records. The
   // records held over from earlier cycles go first, then this cycle's in order of age; up to
   // eight wait for later cycles, and any beyond them are dropped and counted.
-  logic [SPARE-1:0][72:0] spare;
+  logic [SPARE-1:0][71:0] spare;
   logic [3:0]             spare_count;
   logic [4:0]             total;
   logic [3:0]             valid_next;
-  logic [3:0][72:0]       out_next;
-  logic [SPARE-1:0][72:0] spare_next;
+  logic [3:0][71:0]       out_next;
+  logic [SPARE-1:0][71:0] spare_next;
   logic [3:0]             spare_count_next;
   logic [3:0]             drop_next;
 
-  function automatic logic [72:0] take_new(logic [7:0] pairs, logic [7:0][2:0] positions,
-                                           logic [7:0][72:0] items, logic [3:0] index);
-    logic [72:0] item;
+  function automatic logic [71:0] take_new(logic [7:0] pairs, logic [7:0][2:0] positions,
+                                           logic [7:0][71:0] items, logic [3:0] index);
+    logic [71:0] item;
     item = '0;
     for (int r = 0; r < 8; r++) begin
       if (pairs[r] && {1'b0, positions[r]} == index) begin
@@ -84,11 +84,11 @@ module fdt_tracker_record (
     return item;
   endfunction
 
-  logic [7:0][72:0] fresh;
+  logic [7:0][71:0] fresh;
 
   always_comb begin
     for (int r = 0; r < 8; r++) begin
-      fresh[r] = {time_high[r], record[r]};
+      fresh[r] = {stamp[r], fields[r]};
     end
     total = {1'b0, spare_count} + {1'b0, count};
 
@@ -148,9 +148,12 @@ module fdt_tracker_record (
     spare <= spare_next;
   end
 
+  // The latency of each record leaving is taken from the held fields, to keep the subtraction
+  // ahead of the record buffer's input register rather than in front of these registers.
   for (genvar p = 0; p < 4; p++) begin : gen_out
     logic        out_clk;
-    logic [72:0] out_q;
+    logic [71:0] out_q;
+    logic [15:0] latency;
 
     fdt_clk_gate u_gate (
       .clk         (clk),
@@ -163,8 +166,9 @@ module fdt_tracker_record (
       out_q <= out_next[p];
     end
 
-    assign in_record[64*p +: 64]  = out_q[63:0];
-    assign in_time_high[9*p +: 9] = out_q[72:64];
+    assign latency                = out_q[39] ? 16'hFFFF : (out_q[55:40] - out_q[38:23]);
+    assign in_record[64*p +: 64]  = {out_q[62:40], latency, out_q[22:0], 2'b00};
+    assign in_time_high[9*p +: 9] = out_q[71:63];
   end
 
 endmodule
