@@ -93,6 +93,19 @@ is bounded by ``set_max_delay -ignore_clock_latency`` to 888 ps, the specificati
 bound, and its removal check is dropped by ``set_false_path -hold``, since the
 synchronizer's second stage absorbs a release near the clock edge.
 
+Margins
+-------
+
+Inside the partition we keep these margins on top of the uncertainty and the derates:
+
+- At placement, with ideal clocks, a clk_core register path may be at most 45 ps short at
+  SS. The clock tree's useful skew and timing repair are expected to recover that much,
+  and no more.
+- The outline is sized so that placed cells, taps included, cover 54% of the core, which
+  leaves room for the clock tree, hold buffers and repair.
+- Port paths must meet the budgets above with the same derates. Hold at ports counts
+  from a minimum delay of 0.
+
 Port electrical figures
 -----------------------
 

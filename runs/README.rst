@@ -86,14 +86,19 @@ ORFS with ``DESIGN_CONFIG=flow/fdt_dec/config.mk`` and six cores, under
 ========================================  ==================================================
 command                                   does
 ========================================  ==================================================
-``make -C flow/fdt_dec ci``               synthesis to detailed placement, then the placed checks
+``make -C flow/fdt_dec ci``               synthesis, floorplan to detailed placement in one
+                                          session, then the placed checks
+``make -C flow/fdt_dec place``            synthesis to detailed placement, stage by stage
 ``make -C flow/fdt_dec check``            the placed checks alone, on ``3_place.odb``
+``make -C flow/fdt_dec report``           timing, cells, congestion and the picture
 ``make -C flow/fdt_dec early``            ``signoff run --early`` on ``3_place.odb``
 ``make -C flow/fdt_dec do-3_3_place_gp``  one ORFS step from its saved input
 ``make -C flow/fdt_dec sdc``              a changed SDC into the synthesized database
 ========================================  ==================================================
 
 ``FDT_COMMIT=<rev>`` builds the RTL of that commit instead of the working tree. The
-placed checks fail on an SDC name that matches nothing, any ``check_setup`` finding
-(unconstrained endpoints included), an illegal placement or macro, and a supply pin or
-net that is not connected, in both modes.
+placed checks read the constraints afresh in each sign-off mode and fail on an SDC name
+that matches nothing, any ``check_setup`` finding (unconstrained endpoints included), an
+illegal placement or macro, a supply pin or net that is not connected, a pin off its
+edge, and scan chains that miss a scan flop, visit one twice or do not run from
+``scan_in[k]`` to ``scan_out[k]``. The ``ci`` target takes about ten minutes on six cores.

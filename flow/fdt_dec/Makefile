@@ -1,8 +1,10 @@
-ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+THIS       := $(abspath $(lastword $(MAKEFILE_LIST)))
+ROOT       := $(abspath $(dir $(THIS))/../..)
 FLOW_HOME  ?= /opt/orfs/flow
 NUM_CORES  ?= 6
 BUILD      := $(ROOT)/build/fdt_dec
 RESULTS    := $(BUILD)/results/asap7/fdt_dec/base
+REPORTS    := $(BUILD)/reports/asap7/fdt_dec/base
 
 # RTL from a commit instead of the working tree
 ifneq ($(FDT_COMMIT),)
@@ -13,7 +15,7 @@ endif
 ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/fdt_dec/config.mk NUM_CORES=$(NUM_CORES) $(ORFS_VARS)
 
-.PHONY: snapshot synth floorplan place ci check early sdc clean
+.PHONY: snapshot synth floorplan place ci check report early sdc clean
 
 snapshot:
 ifneq ($(FDT_COMMIT),)
@@ -24,16 +26,24 @@ endif
 synth floorplan place: snapshot
 	$(ORFS) $@
 
-# Synthesis to detailed placement, then the placed checks
-ci: place check
+# Synthesis, then floorplan to detailed placement in one session, then the placed checks
+ci: synth
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/fdt_dec/place_session.tcl RUN_LOG_NAME_STEM=3_place_session
+	$(MAKE) -f $(THIS) check FDT_CHECK_ODB=3_5_place_dp.odb
 
-# Constraint names, check_setup, placement, macros and supplies, in both modes
+# Constraint names, check_setup, placement, macros, supplies, pin sides and scan chains, in both
+# sign-off modes
 check:
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/fdt_dec/check.tcl FDT_MODE=func
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/fdt_dec/check.tcl FDT_MODE=shift
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/fdt_dec/check.tcl FDT_MODE=func RUN_LOG_NAME_STEM=check_func
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/fdt_dec/check.tcl FDT_MODE=shift RUN_LOG_NAME_STEM=check_shift
+
+# Timing at SS, cells, congestion and the placement picture of 3_place.odb
+report:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/fdt_dec/report.tcl RUN_LOG_NAME_STEM=report
+	convert mvg:$(REPORTS)/fdt_dec_place.mvg PNG8:$(REPORTS)/fdt_dec_place.png
 
 early:
-	cd $(ROOT) && signoff run signoff/fdt_dec.toml --early build/fdt_dec/results/asap7/fdt_dec/base/3_place.odb \
+	cd $(ROOT) && signoff run signoff/fdt_dec.toml -j $(NUM_CORES) --early build/fdt_dec/results/asap7/fdt_dec/base/3_place.odb \
 	  --out build/fdt_dec/early
 
 # A changed SDC into the synthesized database, ahead of do-floorplan

@@ -92,6 +92,108 @@ foreach net [$block getNets] {
   }
 }
 
+# PIN SIDES
+# Flit pins on the south edge, every other signal pin on the north edge, clk_core near its centre
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set side [expr {[$box yMin] == [$die yMin] ? "south" : ([$box yMax] == [$die yMax] ? "north" : "other")}]
+  set wanted [expr {[string match flit_* [$bterm getName]] ? "south" : "north"}]
+  if {$side ne $wanted} {
+    lappend failures "pin [$bterm getName] is on the $side edge, not the $wanted"
+  }
+}
+set box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set offset [ord::dbu_to_microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2)}]]
+if {$offset > 5.0} {
+  lappend failures "clk_core lies $offset um from the centre of the north edge"
+}
+
+# SCAN CHAINS
+# Each chain runs from its scan_in pin over SI and QN, through buffers and inverters, to its
+# scan_out pin, and together they hold every scan flop once.
+proc check_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[check_loads [$output getNet]]
+        }
+      }
+    } else {
+      lappend found [list [$inst getName] [[$iterm getMTerm] getName]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend found [list port [$bterm getName]]
+  }
+  return $found
+}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict set scan_flops [$inst getName] 0
+  }
+}
+for {set chain 0} {[$block findBTerm "$::env(FDT_SCAN_IN)\[$chain\]"] ne "NULL"} {incr chain} {
+  set net [[$block findBTerm "$::env(FDT_SCAN_IN)\[$chain\]"] getNet]
+  set length 0
+  set end ""
+  set rising_seen 0
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach load [check_loads $net] {
+      lassign $load name pin
+      if {$name eq "port"} {
+        set end $pin
+      } elseif {$pin eq "SI"} {
+        set inst [$block findInst $name]
+        if {![dict exists $scan_flops $name] || [dict get $scan_flops $name]} {
+          lappend failures "chain $chain reaches $name twice or off the scan flops"
+          break
+        }
+        dict set scan_flops $name 1
+        incr length
+        if {[string match SDFL* [[$inst getMaster] getName]] && $rising_seen} {
+          lappend failures "chain $chain has falling-edge $name after a rising-edge flop"
+        }
+        set rising_seen [expr {$rising_seen || [string match SDFH* [[$inst getMaster] getName]]}]
+        set next [[$inst findITerm QN] getNet]
+        set last $name
+      }
+    }
+    set net $next
+  }
+  if {$end ne "$::env(FDT_SCAN_OUT)\[$chain\]"} {
+    lappend failures "chain $chain ends at '$end', not at $::env(FDT_SCAN_OUT)\[$chain\]"
+  }
+  foreach pattern $::env(FDT_SCAN_SKIP) {
+    if {$length && [string match $pattern $last]} {
+      lappend failures "chain $chain ends on $last, a synchronizer's first stage"
+    }
+  }
+  puts "chain $chain: $length scan flops, ends at $end"
+}
+set expected 0
+foreach group $::env(FDT_SCAN_GROUPS) {
+  incr expected [lindex $group 2]
+}
+if {$chain != $expected} {
+  lappend failures "$chain scan chains, not $expected"
+}
+dict for {name reached} $scan_flops {
+  if {!$reached} {
+    lappend failures "scan flop $name is on no chain"
+  }
+}
+
 # VERDICT
 foreach failure [lrange $failures 0 49] {
   puts "FAIL $failure"
