@@ -47,7 +47,10 @@ The placed checks (``make -C flow/fdt_dec check``) pass in both modes. They were
 on three bad inputs and failed on each: an SDC with a misspelled port and without the
 message output delays (the unmatched name and 516 unconstrained endpoints), and a
 database with one supply pin disconnected and one cell moved onto another (DPL-0033, the
-pin, and PSM-0069 on both nets).
+pin, and PSM-0069 on both nets). The pin-side and scan chain checks, added after this run,
+pass on it and failed on a copy with ``flit_data[7]`` moved to the north edge and one SI
+pin cut (the pin, chain 3 stopping after 1,317 flops, and the 371 flops left off). The
+``ci`` target, which places in one session, took 7.5 minutes and passed.
 
 ``signoff run signoff/fdt_dec.toml --early`` passes lock, placement (taps), exceptions and
 constrained, and fails sdc only because the configuration has no ``[[timing.port]]``

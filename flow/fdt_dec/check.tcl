@@ -145,14 +145,15 @@ foreach inst [$block getInsts] {
 for {set chain 0} {[$block findBTerm "$::env(FDT_SCAN_IN)\[$chain\]"] ne "NULL"} {incr chain} {
   set net [[$block findBTerm "$::env(FDT_SCAN_IN)\[$chain\]"] getNet]
   set length 0
-  set end ""
+  set ends {}
   set rising_seen 0
   while {$net ne "NULL"} {
     set next "NULL"
+    set ends {}
     foreach load [check_loads $net] {
       lassign $load name pin
       if {$name eq "port"} {
-        set end $pin
+        lappend ends $pin
       } elseif {$pin eq "SI"} {
         set inst [$block findInst $name]
         if {![dict exists $scan_flops $name] || [dict get $scan_flops $name]} {
@@ -171,15 +172,15 @@ for {set chain 0} {[$block findBTerm "$::env(FDT_SCAN_IN)\[$chain\]"] ne "NULL"}
     }
     set net $next
   }
-  if {$end ne "$::env(FDT_SCAN_OUT)\[$chain\]"} {
-    lappend failures "chain $chain ends at '$end', not at $::env(FDT_SCAN_OUT)\[$chain\]"
+  if {"$::env(FDT_SCAN_OUT)\[$chain\]" ni $ends} {
+    lappend failures "chain $chain ends at '$ends', not at $::env(FDT_SCAN_OUT)\[$chain\]"
   }
   foreach pattern $::env(FDT_SCAN_SKIP) {
     if {$length && [string match $pattern $last]} {
       lappend failures "chain $chain ends on $last, a synchronizer's first stage"
     }
   }
-  puts "chain $chain: $length scan flops, ends at $end"
+  puts "chain $chain: $length scan flops, ends at $ends"
 }
 set expected 0
 foreach group $::env(FDT_SCAN_GROUPS) {
