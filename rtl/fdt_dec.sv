@@ -1,6 +1,6 @@
 // Flit decoder partition for one link direction.
 module fdt_dec #(
-  parameter int LANE_QUEUE_DEPTH = 4
+  parameter int LANE_QUEUE_DEPTH = 8
 ) (
   input  logic         clk_core,
   input  logic         core_rst_n,

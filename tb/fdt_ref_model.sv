@@ -1,7 +1,7 @@
 package fdt_ref_model_pkg;
 
   // SIZES
-  localparam int LANE_QUEUE_DEPTH = 4;
+  localparam int LANE_QUEUE_DEPTH = 8;
   localparam int LANES            = 4;
   localparam int LOCATIONS        = 1024;
   localparam int LATENCY_MAX      = 65535;
