@@ -178,7 +178,7 @@ The partition sends at most two messages per core cycle. Slots that carry messag
 written to the four lane queues in rotation, so the heads of the four queues are always
 the four oldest queued slots and two messages can be sent in every cycle while any are
 queued. A slot that finds its queue full is dropped and its messages are counted as
-dropped. Each queue holds ``LANE_QUEUE_DEPTH`` slots (4). A burst of up to
+dropped. Each queue holds ``LANE_QUEUE_DEPTH`` slots (8). A burst of up to
 ``4 * LANE_QUEUE_DEPTH`` message slots beyond the drain is absorbed without loss.
 
 Pairing at the top
@@ -218,11 +218,14 @@ class and tag. The tracker holds one entry for each identity it has open.
 
 Pairing is exact under two conditions on the traffic. A tag is reused no earlier than
 one core cycle after its completion's timestamp, and a completion reaches the tracker
-after its own request. The two directions' queues can delay messages differently, by up
-to 81 core cycles at ``LANE_QUEUE_DEPTH`` 4, so the second condition holds for every
-transaction whose completion follows its request at the tap by more than 81 core cycles
-(72 ns). A completion that overtakes its own request finds no entry and is counted as
-unmatched, and the request is later counted as displaced.
+after its own request. The delays of the two directions from the tap to the issue stage
+differ by up to 113 core cycles (100 ns) at ``LANE_QUEUE_DEPTH`` 8: 64 for four full
+lane queues, 48 for a full conflict buffer and one for the half-rate packing. The second
+condition therefore holds for every transaction whose completion follows its request at
+the tap by more than 113 core cycles. A completion that overtakes its own request finds
+no entry and is counted as unmatched, and its request stays open until the identity is
+used again. If the next completion of that identity also overtakes its request, it pairs
+with the stale request.
 
 Records
 -------

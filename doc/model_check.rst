@@ -163,10 +163,10 @@ models as written, and the broken runs restore the plan's text.
    transaction of that identity does the same, its completion pairs with the stale request
    and reports a latency that belongs to no transaction (``tag_lifecycle.completion_first``).
    The delays of the two directions from the tap to the issue stage differ by at most about
-   81 core cycles (72 ns):
+   81 core cycles (72 ns) at a ``LANE_QUEUE_DEPTH`` of 4, and 113 (100 ns) at 8:
 
    - 32 cycles for four full lane queues of 4 slots with up to four messages each, drained
-     at two messages per cycle;
+     at two messages per cycle (64 at a depth of 8);
    - 48 cycles for a full conflict buffer of 16, whose head is held at most two cycles;
    - one cycle for the half-rate packing.
 
