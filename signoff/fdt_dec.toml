@@ -17,6 +17,37 @@ name = "shift"
 sdc = ["constraints/fdt_dec.sdc"]
 vars = { FDT_MODE = "shift" }
 
+# Port budgets, derived from the top's in doc/timing_budgets.rst
+[[timing.port]]
+name = "flit*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "msg*"
+modes = ["func"]
+output_ns = [0.0, 1.42]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 # Scan is stitched in the layout
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -30,3 +61,9 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "asynchronous core reset into the partition's own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "the same reset in scan shift, where the synchronizer is not on a chain"
