@@ -69,8 +69,9 @@ module fdt_link (
   logic [255:0] in_record;
   logic [35:0]  in_time_high;
   logic [7:0]       pair;
+  logic [7:0]       pair_reached;
+  logic [7:0][7:0]  pair_older;
   logic [7:0][2:0]  pair_position;
-  logic [7:0][15:0] pair_latency;
   logic [7:0][31:0] pair_stamp;
   logic [2:0]       other_step;
   logic [2:0]       lost_step;
@@ -84,6 +85,7 @@ module fdt_link (
     .reset          (core_reset),
     .scan_en        (scan_en),
     .half_state     (half_state),
+    .trig_thresh    (trig_thresh),
     .down_valid     (down_valid_q),
     .down_head      (down_head_q),
     .down_stamp     (down_stamp_q),
@@ -94,8 +96,9 @@ module fdt_link (
     .in_record      (in_record),
     .in_time_high   (in_time_high),
     .pair           (pair),
+    .pair_reached   (pair_reached),
+    .pair_older     (pair_older),
     .pair_position  (pair_position),
-    .pair_latency   (pair_latency),
     .pair_stamp     (pair_stamp),
     .other_step     (other_step),
     .lost_step      (lost_step),
@@ -111,11 +114,11 @@ module fdt_link (
     .reset        (core_reset),
     .scan_en      (scan_en),
     .trig_enable  (trig_enable),
-    .trig_thresh  (trig_thresh),
     .trig_clear   (trig_clear),
     .pair         (pair),
+    .reached      (pair_reached),
+    .older        (pair_older),
     .position     (pair_position),
-    .latency      (pair_latency),
     .stamp        (pair_stamp),
     .pair_total   (count_pairs),
     .trig_out     (trig_out),

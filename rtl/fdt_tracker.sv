@@ -4,6 +4,7 @@ module fdt_tracker (
   input  logic             reset,
   input  logic             scan_en,
   input  logic             half_state,
+  input  logic [15:0]      trig_thresh,
 
   // Receive registers
   input  logic [3:0]       down_valid,
@@ -20,8 +21,9 @@ module fdt_tracker (
 
   // Pairs made in T3, by bank, for the trigger
   output logic [7:0]       pair,
+  output logic [7:0]       pair_reached,
+  output logic [7:0][7:0]  pair_older,
   output logic [7:0][2:0]  pair_position,
-  output logic [7:0][15:0] pair_latency,
   output logic [7:0][31:0] pair_stamp,
 
   // Events of the last cycle for the link counters
@@ -219,21 +221,22 @@ module fdt_tracker (
 
   for (genvar b = 0; b < 8; b++) begin : gen_compare
     fdt_tracker_compare u_compare (
-      .clk        (clk),
-      .reset      (reset),
-      .scan_en    (scan_en),
-      .lookup     (read_valid[b]),
-      .index      (read_index[b]),
-      .entry      (bank_rdata[b]),
-      .found      (read_found[b]),
-      .cls        (read_cls[b]),
-      .tag        (read_tag[b]),
-      .stamp      (read_stamp[b]),
-      .direction  (read_direction[b]),
-      .pair       (pair[b]),
-      .unmatched  (unmatched[b]),
-      .pair_index (pair_index[b]),
-      .latency    (pair_latency[b]),
+      .clk         (clk),
+      .reset       (reset),
+      .scan_en     (scan_en),
+      .lookup      (read_valid[b]),
+      .index       (read_index[b]),
+      .entry       (bank_rdata[b]),
+      .found       (read_found[b]),
+      .cls         (read_cls[b]),
+      .tag         (read_tag[b]),
+      .stamp       (read_stamp[b]),
+      .direction   (read_direction[b]),
+      .threshold   (trig_thresh),
+      .pair        (pair[b]),
+      .unmatched   (unmatched[b]),
+      .pair_index  (pair_index[b]),
+      .reached     (pair_reached[b]),
       .pair_stamp  (pair_stamp[b]),
       .pair_fields (pair_fields[b])
     );
@@ -265,6 +268,7 @@ module fdt_tracker (
     .pair          (pair),
     .stamp         (pair_stamp),
     .fields        (pair_fields),
+    .older         (pair_older),
     .position      (pair_position),
     .pair_count    (pair_step),
     .drop_count    (drop_step),

@@ -13,12 +13,13 @@ module fdt_tracker_compare (
   input  logic [15:0] tag,
   input  logic [31:0] stamp,
   input  logic        direction,
+  input  logic [15:0] threshold,        // trigger threshold
 
   // T3
   output logic        pair,
   output logic        unmatched,
   output logic [6:0]  pair_index,
-  output logic [15:0] latency,
+  output logic        reached,          // latency at or above the threshold
   output logic [31:0] pair_stamp,       // completion timestamp
   output logic [39:0] pair_fields       // saturation, request time 15:0, tag, opcode, direction, class
 );
@@ -37,6 +38,29 @@ module fdt_tracker_compare (
   // borrow into bit 31 is needed, which keeps the full subtraction off the SRAM read path.
   assign stale     = stamp[31] ^ request_stamp[31] ^ (stamp[30:0] < request_stamp[30:0]);
   assign pair_next = lookup & same & ~stale;
+
+  // THRESHOLD
+  // The latency reaches the threshold when the completion time less the threshold and the
+  // request time is not negative. The three terms are first reduced to two by a carry-save
+  // step, so that the threshold, which settles early, adds no carry chain ahead of the same
+  // borrow test as the order test above.
+  logic [31:0] term_threshold;
+  logic [31:0] term_request;
+  logic [31:0] partial_sum;
+  logic [30:0] partial_carry;
+  logic [31:0] carry_word;
+  logic        reached_next;
+
+  assign term_threshold = ~{16'd0, threshold};
+  assign term_request   = ~request_stamp;
+  assign partial_sum    = stamp ^ term_threshold ^ term_request;
+  assign partial_carry  = (stamp[30:0] & term_threshold[30:0]) | (stamp[30:0] & term_request[30:0]) |
+                          (term_threshold[30:0] & term_request[30:0]);
+
+  // Both two's complement ones are folded in: one fills bit 0 of the shifted carries, the
+  // other turns the sum into a difference against the inverted carry word.
+  assign carry_word   = ~{partial_carry, 1'b1};
+  assign reached_next = ~(partial_sum[31] ^ carry_word[31] ^ (partial_sum[30:0] < carry_word[30:0]));
 
   // SATURATION
   // The latency is saturated when the difference reaches 2^16: the upper halves differ by more
@@ -93,6 +117,7 @@ module fdt_tracker_compare (
 
   always_ff @(posedge stage_clk) begin
     pair_index    <= index;
+    reached       <= reached_next;
     saturated_q   <= saturated;
     request_low_q <= request_stamp[15:0];
     opcode_q      <= entry[21:18];
@@ -102,10 +127,8 @@ module fdt_tracker_compare (
     pair_stamp    <= stamp;
   end
 
-  // LATENCY
-  // Only the saturation flags are formed on the SRAM read path; the 16-bit difference is taken
-  // a cycle later, here for the trigger and again for each record the record buffer takes.
-  assign latency     = saturated_q ? 16'hFFFF : (pair_stamp[15:0] - request_low_q);
+  // Only the saturation flags are formed on the SRAM read path. The 16-bit difference is taken
+  // as each record leaves for the record buffer.
   assign pair_fields = {saturated_q, request_low_q, tag_q, opcode_q, direction_q, cls_q};
 
 endmodule

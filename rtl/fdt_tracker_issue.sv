@@ -140,8 +140,8 @@ module fdt_tracker_issue (
 
   // FREE SLOTS
   // The four slots the next group may take are chosen a cycle ahead, from the slots free now
-  // and not taken by this group. A slot whose lookup issues is therefore free again one cycle
-  // later, and no allocation waits for this cycle's issue decision.
+  // and not taken by this group, so no allocation waits for this cycle's issue decision. A
+  // slot whose lookup issues in cycle t can be taken by the group of cycle t+2.
   logic [3:0][SLOTS-1:0] target;       // [k]: the k-th free slot, one-hot
   logic [3:0]            target_valid;
   logic [3:0]            group_more;   // bit k: more than k lookups in the group

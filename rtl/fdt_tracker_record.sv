@@ -11,6 +11,7 @@ module fdt_tracker_record (
   input  logic [7:0]       pair,
   input  logic [7:0][31:0] stamp,
   input  logic [7:0][39:0] fields,        // saturation, request time 15:0, tag, opcode, direction, class
+  output logic [7:0][7:0]  older,         // [r][q]: bank q holds the older completion
   output logic [7:0][2:0]  position,      // pairs of this cycle that are older
 
   output logic [3:0]       pair_count,    // pairs made in the last cycle
@@ -24,7 +25,6 @@ module fdt_tracker_record (
 
   // AGE OF THE COMPLETIONS
   // Lookups wait far less than the 128 cycles the wrapping sequence numbers can tell apart.
-  logic [7:0][7:0] older;               // [r][q]: bank q holds the older completion
 
   logic [7:0][7:0] older_next;
 

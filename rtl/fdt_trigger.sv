@@ -4,13 +4,13 @@ module fdt_trigger (
   input  logic             reset,
   input  logic             scan_en,
   input  logic             trig_enable,
-  input  logic [15:0]      trig_thresh,
   input  logic             trig_clear,
 
   // Pairs made in this cycle (T3), by bank
   input  logic [7:0]       pair,
+  input  logic [7:0]       reached,       // latency at or above the threshold
+  input  logic [7:0][7:0]  older,         // [r][q]: bank q holds the older completion
   input  logic [7:0][2:0]  position,      // pairs of the same cycle that are older
-  input  logic [7:0][15:0] latency,
   input  logic [7:0][31:0] stamp,
   input  logic [31:0]      pair_total,    // pairs made before the last cycle's
 
@@ -19,25 +19,18 @@ module fdt_trigger (
   output logic [31:0]      event_count
 );
 
-  // THRESHOLD
-  logic [7:0] fire;
-  logic [7:0] first;
+  // FIRST PAIR OVER THE THRESHOLD
+  logic [7:0]  fire;
+  logic [7:0]  first;
   logic [31:0] first_time;
   logic [2:0]  first_position;
 
   always_comb begin
-    for (int r = 0; r < 8; r++) begin
-      fire[r] = pair[r] & trig_enable & (latency[r] >= trig_thresh);
-    end
+    fire           = pair & reached & {8{trig_enable}};
     first_time     = '0;
     first_position = '0;
     for (int r = 0; r < 8; r++) begin
-      first[r] = fire[r];
-      for (int q = 0; q < 8; q++) begin
-        if (q != r) begin
-          first[r] = first[r] & ~(fire[q] & (position[q] < position[r]));
-        end
-      end
+      first[r]       = fire[r] & ~(|(fire & older[r]));
       first_time     = first_time | ({32{first[r]}} & stamp[r]);
       first_position = first_position | ({3{first[r]}} & position[r]);
     end

@@ -219,7 +219,7 @@ module fdt_link_smoke_tb;
     expected.push_back(pair_record(2'd0, 1'b1, 4'h8, 16'h0555, 16'd20, 32'd620));
     idle(12);
 
-    // A saturated latency, and a data header that is only counted.
+    // A saturated latency fires the trigger again, and a data header is only counted.
     message(0, 0, 3'd3, 4'h9, 16'h0666, 32'd1000);
     message(0, 1, 3'd2, 4'h0, 16'h0666, 32'd1000);
     send();
@@ -227,6 +227,31 @@ module fdt_link_smoke_tb;
     message(1, 0, 3'd3, 4'h0, 16'h0666, 32'd71000);
     send();
     expected.push_back(pair_record(2'd0, 1'b1, 4'h9, 16'h0666, 16'hFFFF, 32'd71000));
+    idle(12);
+    if (trig_out !== 1'b1 || event_time !== 32'd71000 || event_count !== 32'd8) begin
+      $display("FAIL second trigger: trig_out %b time %0d count %0d", trig_out, event_time, event_count);
+      errors++;
+    end
+
+    // The threshold itself: a latency of 39 leaves the trigger low, one of 40 raises it.
+    trig_clear <= 1'b1;
+    @(posedge clk_core);
+    trig_clear <= 1'b0;
+    message(0, 0, 3'd3, 4'hA, 16'h0777, 32'd80000);
+    message(0, 1, 3'd3, 4'hB, 16'h0778, 32'd80001);
+    send();
+    idle(4);
+    message(1, 0, 3'd3, 4'h0, 16'h0777, 32'd80039);
+    send();
+    idle(12);
+    if (trig_out !== 1'b0) begin
+      $display("FAIL trigger raised by a latency below the threshold");
+      errors++;
+    end
+    message(1, 0, 3'd3, 4'h0, 16'h0778, 32'd80041);
+    send();
+    expected.push_back(pair_record(2'd0, 1'b1, 4'hA, 16'h0777, 16'd39, 32'd80039));
+    expected.push_back(pair_record(2'd0, 1'b1, 4'hB, 16'h0778, 16'd40, 32'd80041));
     idle(12);
 
     // CHECKS
@@ -245,8 +270,8 @@ module fdt_link_smoke_tb;
     expect_count("displaced", count_displaced, 0);
     expect_count("lost", count_lost, 0);
     expect_count("other", count_other, 1);
-    if (trig_out !== 1'b1 || event_time !== 32'd71000 || event_count !== 32'd8) begin
-      $display("FAIL second trigger: trig_out %b time %0d count %0d", trig_out, event_time, event_count);
+    if (trig_out !== 1'b1 || event_time !== 32'd80041 || event_count !== 32'd10) begin
+      $display("FAIL third trigger: trig_out %b time %0d count %0d", trig_out, event_time, event_count);
       errors++;
     end
     if (errors == 0) begin
