@@ -65,9 +65,9 @@ module fdt_link (
   end
 
   // TRACKER
-  logic [3:0]   in_valid;
-  logic [255:0] in_record;
-  logic [35:0]  in_time_high;
+  logic [3:0]       in_valid;
+  logic [255:0]     in_record;
+  logic [35:0]      in_time_high;
   logic [7:0]       pair;
   logic [7:0]       pair_reached;
   logic [7:0][7:0]  pair_older;

@@ -25,7 +25,6 @@ module fdt_tracker_record (
 
   // AGE OF THE COMPLETIONS
   // Lookups wait far less than the 128 cycles the wrapping sequence numbers can tell apart.
-
   logic [7:0][7:0] older_next;
 
   always_comb begin
