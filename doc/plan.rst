@@ -121,32 +121,52 @@ are held in registers. The pipeline is:
 =====  ===============================================================================
 stage  work
 =====  ===============================================================================
-T0     issue: per bank one request and one completion, from the conflict buffer first, then the new group
+G      group: the four messages classed, hashed and ordered, compared with the buffer
+T0     issue: per bank one request and one completion, oldest first, buffer before group
+B      bank port: issued lookups switched onto the bank ports and registered
 T1     falling-edge registers at the macro pins; the SRAM samples at the end of the cycle
-T2     compare class, tag and timestamp order; latency; valid bit cleared on a pair
-T3     latency against the threshold; pair record to the record buffer
+T2     valid bits read; compare class, tag and timestamp order; requests set their valid bit
+T3     latency and threshold; pair record out; a pair clears its valid bit at the end
 T4     ``trig_out`` register
 =====  ===============================================================================
 
+The group stage and the bank-port stage were added to the first plan's five stages. The
+group stage keeps the ordering of four messages off the issue path, and the bank-port
+register is there because the switch from the buffer into the falling-edge registers in
+half a cycle missed by about 110 ps before wiring.
+
 A request writes at the end of T1 and a completion reads at the end of T1, so a
-completion reads every request issued in an earlier cycle. The valid bit of a request
-is set at the end of T0, and that of a completion is cleared at the end of T2. To keep
-each location's operations in order we state one interlock and no forward: a lookup
-issues only if no completion to its location is in T1 or T2, no older candidate for its
+completion reads every request issued in an earlier cycle. To keep each location's
+operations in order we state one interlock and no forward: a lookup issues only if no
+completion to its location is in its two cycles after issue, no older candidate for its
 location waits or issues in the same cycle, and its bank port is free. Within the new
 group, the messages of one direction keep their lane order, which is flit order. The two
-directions are merged by timestamp, older first, and the request first when equal. The
-model check of the bank pipeline found both rules necessary: the looser interlock let a
-request and a completion of one location issue together, and a timestamp sort inside one
-direction reordered two messages of one flit. A lookup that does not issue waits in the
-conflict buffer (16 entries, oldest first, shared by the link's banks). A new lookup
-that finds the buffer full is lost and counted.
+directions are merged by timestamp, older first, then the request first, then the
+downstream message first. The model check of the bank pipeline found both rules
+necessary: the looser interlock let a request and a completion of one location issue
+together, and a timestamp sort inside one direction reordered two messages of one flit.
+Since requests read and set their valid bit in T2 and pairs clear it at the end of T3,
+the interlock also keeps a valid-bit read from meeting a pending clear.
+
+A lookup that does not issue waits in the conflict buffer (16 entries, shared by the
+link's banks). Free entries are chosen one cycle ahead, in lane order, for the group that
+will issue next, and an entry freed in one cycle is reused by the group two cycles later.
+A new lookup that finds no free entry is lost and counted, even if its bank port is free.
+The model note gives the loss at full rate: with this allocation 16 entries
+meet the one-in-a-million target with no lost lookup in 120 million.
 
 A request that finds the valid bit set displaces the open request, which is counted as
 unpaired. A completion pairs only if the entry is valid, its class and tag are equal,
-and its timestamp is not older than the entry's request timestamp. A completion older
+and its timestamp is not older than the entry's request timestamp. Timestamps are
+compared by the sign of their 32-bit difference, so they may wrap. A completion older
 than its request is one that was overtaken by the reuse of its tag between the two
 directions' queues. It is counted as unmatched and leaves the entry to the new request.
+
+Up to eight completions can pair in one cycle, one per bank, while the record buffer takes
+four. The record stage passes the four oldest pairs on and holds up to eight more for
+later cycles. A pair that finds this stage full is dropped and counted in REC_DROP. The
+trigger judges every pair in the cycle it is made, and the event count orders the pairs
+of one cycle by age.
 
 Record path
 -----------
