@@ -75,6 +75,19 @@ placement. Utilization is placed cell area over core area.
      - 3,736
      - 53.7%
      - `dec-04 <dec-04.rst>`_
+   * - dec-05
+     - 2026-12-20
+     - ce1c1bf
+     - fdt_dec
+     - detailed placement
+     - +170.5
+     - 0
+     - -0.4
+     - 0
+     - n/a
+     - 5,021
+     - 55.4%
+     - `dec-05 <dec-05.rst>`_
 
 Running the partition flow
 --------------------------

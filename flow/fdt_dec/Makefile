@@ -26,10 +26,10 @@ endif
 synth floorplan place: snapshot
 	$(ORFS) $@
 
-# Synthesis, then floorplan to detailed placement in one session, then the placed checks
-ci: synth
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/fdt_dec/place_session.tcl RUN_LOG_NAME_STEM=3_place_session
-	$(MAKE) -f $(THIS) check FDT_CHECK_ODB=3_5_place_dp.odb
+# Synthesis to detailed placement stage by stage, then the placed checks. One session for all
+# stages crashed in repair_design after the chains were stitched (run dec-05).
+ci: place
+	$(MAKE) -f $(THIS) check
 
 # Constraint names, check_setup, placement, macros, supplies, pin sides and scan chains, in both
 # sign-off modes

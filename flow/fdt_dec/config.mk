@@ -35,9 +35,9 @@ export ABC_AREA               = 0
 export ABC_CLOCK_PERIOD_IN_PS = 888.8
 
 # FLOORPLAN
-# 54% of the core for the 3,750 um2 placed at LANE_QUEUE_DEPTH 4, in the plan's 85:97 proportions
-export DIE_AREA  = 0 0 80.19 91.26
-export CORE_AREA = 1.08 1.08 79.11 90.18
+# About 54% of the core for the cells placed at LANE_QUEUE_DEPTH 8 (run dec-05), in the plan's 85:97 proportions
+export DIE_AREA  = 0 0 91.368 103.68
+export CORE_AREA = 1.08 1.08 90.288 102.6
 export MAX_ROUTING_LAYER = M6
 export POST_FLOORPLAN_TCL = $(FDT_FLOW)/fdt_dec/floorplan.tcl
 export PDN_TCL            = $(FDT_FLOW)/fdt_dec/pdn.tcl
