@@ -33,6 +33,18 @@
       port_queue[p].push_back(f.make_beat(b));
   endfunction
 
+  // Dense slots at the highest rate: 256-byte flits, then a 68-byte flit for the rest.
+  function automatic void dense_burst(int p, int slots);
+    while (slots >= 15) begin
+      send_dense(p, 1, 15);
+      slots -= 15;
+    end
+    while (slots > 0) begin
+      send_dense(p, 0, slots < 3 ? slots : 3);
+      slots -= 3;
+    end
+  endfunction
+
   // A 256-byte flit with one unpaired message in each of its first slots.
   function automatic flit_builder unpaired_flit(int slots);
     flit_builder f;
@@ -555,12 +567,10 @@
         fail($sformatf("model drops slots on port %0d in the alternating run", k));
     check_counters();
 
-    // 16 dense slots at the highest rate are absorbed
+    // 4 * LANE_QUEUE_DEPTH dense slots at the highest rate are absorbed
     @(posedge clk_core);
-    for (int p = 0; p < 4; p++) begin
-      send_dense(p, 1, 15);
-      send_dense(p, 0, 1);
-    end
+    for (int p = 0; p < 4; p++)
+      dense_burst(p, 4 * LANE_QUEUE_DEPTH);
     settle();
     for (int k = 0; k < 4; k++)
       check_partition(k, STAT_SENT, STAT_MESSAGE_DROPS);
@@ -582,11 +592,9 @@
         if (burst < 4) begin
           if (burst > 0)
             send_dense(p, 0, burst);
-          send_dense(p, 1, 15);
-          send_dense(p, 1, 15);
-          send_dense(p, 0, 3);
+          dense_burst(p, 4 * LANE_QUEUE_DEPTH + 20);
         end else begin
-          for (int i = 0; i < 12; i++)
+          for (int i = 0; i < 3 * LANE_QUEUE_DEPTH; i++)
             send_dense(p, 0, 3);
         end
       wait_ports_idle();
