@@ -60,6 +60,6 @@ flops lead each chain.
 Hand-off
 --------
 
-``make signoff`` rebuilds every level from a clean checkout. The hand-off views (GDS,
-LEF, Liberty per corner, netlist, SPEF and SDC for both modes) are written under
-``build/``. Until the layout is routed, only the floorplan-level views exist.
+The flow reaches placement at both levels. Routing, GDS and the hand-off views (LEF,
+Liberty per corner, netlist, SPEF and SDC for both modes) are not built yet, and the
+README lists what is open.
