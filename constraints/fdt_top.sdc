@@ -1,6 +1,7 @@
 source /opt/signoff/sdc.tcl
 
 # MODE
+# Sign-off reads func and shift. The flow times flow, which is func with scan_en free.
 if {[info exists ::FDT_MODE]} {
     set sdc_mode $::FDT_MODE
 } elseif {[info exists ::env(FDT_MODE)]} {
@@ -8,8 +9,8 @@ if {[info exists ::FDT_MODE]} {
 } else {
     set sdc_mode func
 }
-if {$sdc_mode ni {func shift}} {
-    error "FDT_MODE is $sdc_mode, expected func or shift"
+if {$sdc_mode ni {func shift flow}} {
+    error "FDT_MODE is $sdc_mode, expected func, shift or flow"
 }
 
 # CLOCKS
@@ -61,9 +62,12 @@ if {$sdc_mode eq "shift"} {
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
 } else {
-    # Functional: the divider muxes pass the divided clocks. scan_en stays free, so
-    # that shift paths are timed and repaired at the functional clocks too.
+    # Functional: the divider muxes pass the divided clocks.
     set_case_analysis 0 [get_ports test_mode]
+}
+if {$sdc_mode eq "func"} {
+    # Functional: scan_en is static at 0, so the scan muxes pass the functional data.
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # PORT LOADS
@@ -147,6 +151,14 @@ set_max_delay 888 -ignore_clock_latency -from $core_family -to [get_clocks pclk]
 # synchronizers take the toggles at any phase.
 set_false_path -hold -from [get_clocks pclk] -to $core_family
 set_false_path -hold -from $core_family -to [get_clocks pclk]
+
+# SCAN ENABLE IN THE FLOW
+if {$sdc_mode eq "flow"} {
+    # scan_en is left free in the flow so that the scan paths get hold repair at the
+    # functional clocks. It switches only in shift, at 100 MHz, where sign-off times it,
+    # so its setup to the 24,000 scan enable pins is not held to the core period here.
+    set_false_path -setup -from [get_ports scan_en]
+}
 
 # ASYNCHRONOUS RESETS
 # core_rst_n and presetn go only to the reset synchronizers of each level, which

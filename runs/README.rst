@@ -88,6 +88,45 @@ placement. Utilization is placed cell area over core area.
      - 5,021
      - 55.4%
      - `dec-05 <dec-05.rst>`_
+   * - top-01
+     - 2026-12-20
+     - 597f725
+     - fdt_top
+     - synthesis; floorplan at 384 x 197 um, global placement failed (GPL-0301)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18,395
+     - 87.5% (plan's definition)
+     - `top-01 <top-01.rst>`_
+   * - top-02
+     - 2026-12-20
+     - 597f725
+     - fdt_top
+     - global placement at 384 x 271 um, tool crash (signal 6)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `top-02 <top-02.rst>`_
+   * - top-03
+     - 2026-12-20
+     - 597f725
+     - fdt_top
+     - detailed placement at 384 x 271 um
+     - -1,225.2
+     - -1,265,160
+     - -277.8
+     - n/a
+     - n/a
+     - 21,534
+     - 53.4% (plan's definition)
+     - `top-03 <top-03.rst>`_
 
 Running the partition flow
 --------------------------
@@ -115,3 +154,21 @@ that matches nothing, any ``check_setup`` finding (unconstrained endpoints inclu
 illegal placement or macro, a supply pin or net that is not connected, a pin off its
 edge, and scan chains that miss a scan flop, visit one twice or do not run from
 ``scan_in[k]`` to ``scan_out[k]``. The ``ci`` target takes about ten minutes on six cores.
+
+Running the top flow
+--------------------
+
+The top is built through placement by ``flow/fdt_top/Makefile`` with four cores, under
+``build/fdt_top``. Its figures are read with ``constraints/fdt_top.sdc``, and its area
+and utilization follow the plan's definition for the top: its own cells and SRAMs over
+the core area outside the partitions.
+
+==========================================  ==================================================
+command                                     does
+==========================================  ==================================================
+``make -C flow/fdt_top abstract``           floorplan-level views of ``fdt_dec`` from the partition's flow
+``make -C flow/fdt_top flow``               synthesis, then floorplan and placement on that netlist
+``make -C flow/fdt_top check``              ``scripts/check_floorplan.tcl`` on ``3_place.odb``
+``make -C flow/fdt_top early``              ``signoff run --early`` on ``3_place.odb``
+``tests/faults/floorplan_faults.sh``        plants a bad SRAM orientation and a rising-edge SRAM input register, expects the check to fail
+==========================================  ==================================================

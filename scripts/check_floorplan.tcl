@@ -500,9 +500,10 @@ proc scan_output_net {inst} {
 }
 
 # Clock ports reached from a flip-flop's clock pin, through buffers, gates, muxes and
-# divider registers.
+# divider registers. Selects and enables reach other ports, which are left out.
+set clock_ports {clk_core pclk}
 proc clock_roots {inst} {
-    global clock_root_cache
+    global clock_root_cache clock_ports
     set roots {}
     set queue [list [pin_net $inst CLK]]
     set seen {}
@@ -516,7 +517,10 @@ proc clock_roots {inst} {
         }
         set driver [driver_of $net]
         if {[lindex $driver 0] eq "bterm"} {
-            lappend roots [[lindex $driver 1] getName]
+            set port [[lindex $driver 1] getName]
+            if {$port in $clock_ports} {
+                lappend roots $port
+            }
             continue
         }
         if {[lindex $driver 0] ne "iterm"} continue
@@ -557,8 +561,14 @@ note "[dict size $scan_flops] scan flops"
 
 set chained {}
 set chain_count 0
+set scan_inputs {}
 foreach bterm [$block getBTerms] {
-    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} continue
+    if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+        lappend scan_inputs [list $index $bterm]
+    }
+}
+foreach entry [lsort -integer -index 0 $scan_inputs] {
+    lassign $entry index bterm
     set net [$bterm getNet]
     set order {}
     set roots {}
@@ -611,8 +621,10 @@ foreach bterm [$block getBTerms] {
         if {$net eq "NULL"} break
     }
     incr chain_count
-    set flops [llength [lsearch -all -inline -not $order */scan_in*]]
-    note "chain scan_in\[$index\]: $flops flops, clocks {$roots}, ends at [expr {$end eq "" ? "nothing" : $end}]"
+    set through [lsearch -all -inline $order */scan_in*]
+    set flops [expr {[llength $order] - [llength $through]}]
+    set via [expr {[llength $through] ? " through [join $through {, }]," : ""}]
+    note "chain scan_in\[$index\]:$via $flops flops, clocks {$roots}, ends at [expr {$end eq "" ? "nothing" : $end}]"
     if {$end ne "scan_out\[$index\]"} {
         fail "chain scan_in\[$index\] ends at [expr {$end eq "" ? "no port" : $end}], not scan_out\[$index\]"
     }

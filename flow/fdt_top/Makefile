@@ -23,7 +23,7 @@ abstract:
 	$(DEC_ORFS) floorplan
 	$(DEC_ORFS) ABSTRACT_SOURCE=2_floorplan do-generate_abstract
 	mkdir -p $(ABSTRACT)
-	cp $(DEC_RESULTS)/fdt_dec.lef $(DEC_RESULTS)/fdt_dec_slow.lib $(ABSTRACT)/
+	cp $(DEC_RESULTS)/fdt_dec.lef $(DEC_RESULTS)/fdt_dec_slow.lib $(DEC_RESULTS)/fdt_dec_fast.lib $(ABSTRACT)/
 
 # TOP FLOW
 # Floorplan and placement run on the synthesized netlist as it stands, so that RTL edits

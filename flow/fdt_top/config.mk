@@ -25,7 +25,7 @@ export ADDER_MAP_FILE =
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 888.8
 export SDC_FILE = $(FDT_ROOT)/constraints/fdt_top.sdc
-export FDT_MODE = func
+export FDT_MODE = flow
 
 export ADDITIONAL_LEFS = $(PLATFORM_HOME)/lef/fakeram7_256x256.lef \
                          $(PLATFORM_HOME)/lef/fakeregfile_128x64.lef \
@@ -65,6 +65,10 @@ export FDT_SCAN_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 export FDT_PARTITION_CHAINS = 4
 
 # PLACEMENT
+# Timing-driven global placement crashed in its rebuffering (RequiredCmp::requiredsSave,
+# signal 6) after 38 minutes on this netlist, so the top is placed for wire length and
+# routability, and repaired in the resize step.
 export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FDT_SCRIPTS)/top_scan_stitch.tcl
 export SKIP_REPORT_METRICS = 1

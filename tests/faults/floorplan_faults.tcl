@@ -17,7 +17,9 @@ if {$sram eq ""} {
 
 switch $::env(FAULT) {
     orientation {
+        $sram setPlacementStatus PLACED
         $sram setOrient R180
+        $sram setPlacementStatus FIRM
         puts "planted: [$sram getName] turned to R180"
     }
     rising_register {
