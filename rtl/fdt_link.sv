@@ -36,6 +36,22 @@ module fdt_link (
   input  logic         rec_ready
 );
 
+  // LOCAL RESET
+  // Two copies of the core reset beside the link, one for the tracker and one for the rest,
+  // so that the reset trees start here and not at the top's centre. The link enters and
+  // leaves reset one core cycle after the synchronizer.
+  logic [1:0] reset_copy;
+
+  for (genvar c = 0; c < 2; c++) begin : gen_reset
+    (* keep *) logic reset_q;
+
+    always_ff @(posedge clk_core) begin
+      reset_q <= core_reset;
+    end
+
+    assign reset_copy[c] = reset_q;
+  end
+
   // RECEIVE REGISTERS
   // Only the fields the tracker reads are kept: channel, opcode, tag and timestamp.
   logic [3:0]       down_valid_q;
@@ -46,7 +62,7 @@ module fdt_link (
   logic [3:0][31:0] up_stamp_q;
 
   always_ff @(posedge clk_half) begin
-    if (core_reset) begin
+    if (reset_copy[1]) begin
       down_valid_q <= 4'b0000;
       up_valid_q   <= 4'b0000;
     end else begin
@@ -82,7 +98,7 @@ module fdt_link (
 
   fdt_tracker u_tracker (
     .clk            (clk_core),
-    .reset          (core_reset),
+    .reset          (reset_copy[0]),
     .scan_en        (scan_en),
     .half_state     (half_state),
     .trig_thresh    (trig_thresh),
@@ -111,7 +127,7 @@ module fdt_link (
   // TRIGGER
   fdt_trigger u_trigger (
     .clk          (clk_core),
-    .reset        (core_reset),
+    .reset        (reset_copy[1]),
     .scan_en      (scan_en),
     .trig_enable  (trig_enable),
     .trig_clear   (trig_clear),
@@ -131,7 +147,7 @@ module fdt_link (
   // earlier pairs.
   fdt_link_counter #(.STEP_BITS(4)) u_count_pairs (
     .clk     (clk_core),
-    .reset   (core_reset),
+    .reset   (reset_copy[1]),
     .scan_en (scan_en),
     .step    (pair_step),
     .count   (count_pairs)
@@ -139,7 +155,7 @@ module fdt_link (
 
   fdt_link_counter #(.STEP_BITS(4)) u_count_unmatched (
     .clk     (clk_core),
-    .reset   (core_reset),
+    .reset   (reset_copy[1]),
     .scan_en (scan_en),
     .step    (unmatched_step),
     .count   (count_unmatched)
@@ -147,7 +163,7 @@ module fdt_link (
 
   fdt_link_counter #(.STEP_BITS(4)) u_count_displaced (
     .clk     (clk_core),
-    .reset   (core_reset),
+    .reset   (reset_copy[1]),
     .scan_en (scan_en),
     .step    (displaced_step),
     .count   (count_displaced)
@@ -155,7 +171,7 @@ module fdt_link (
 
   fdt_link_counter #(.STEP_BITS(3)) u_count_lost (
     .clk     (clk_core),
-    .reset   (core_reset),
+    .reset   (reset_copy[1]),
     .scan_en (scan_en),
     .step    (lost_step),
     .count   (count_lost)
@@ -163,7 +179,7 @@ module fdt_link (
 
   fdt_link_counter #(.STEP_BITS(3)) u_count_other (
     .clk     (clk_core),
-    .reset   (core_reset),
+    .reset   (reset_copy[1]),
     .scan_en (scan_en),
     .step    (other_step),
     .count   (count_other)
@@ -176,7 +192,7 @@ module fdt_link (
     .clk_core     (clk_core),
     .clk_half     (clk_half),
     .clk_qtr      (clk_qtr),
-    .core_reset   (core_reset),
+    .core_reset   (reset_copy[1]),
     .scan_en      (scan_en),
     .qtr_count    (qtr_count),
     .half_state   (half_state),
@@ -194,14 +210,14 @@ module fdt_link (
 
   fdt_link_counter #(.STEP_BITS(4)) u_count_order_drops (
     .clk     (clk_core),
-    .reset   (core_reset),
+    .reset   (reset_copy[1]),
     .scan_en (scan_en),
     .step    (drop_step),
     .count   (order_drops)
   );
 
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (reset_copy[1]) begin
       count_rec_drop <= 32'd0;
     end else begin
       count_rec_drop <= capture_drops + order_drops;

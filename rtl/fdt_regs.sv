@@ -40,13 +40,20 @@ module fdt_regs (
   localparam logic [15:0] THRESH_RESET = 16'hFFFF;
 
   // CROSSINGS INTO PCLK
+  // The core reset crosses from a register of its own beside this block, not from the
+  // synchronizer output that fans out to the whole core family.
+  logic core_reset_q;
   logic core_in_reset;
   logic status_ack;
   logic status_ack_sync;
 
+  always_ff @(posedge clk_core) begin
+    core_reset_q <= core_reset;
+  end
+
   fdt_sync u_core_reset_sync (
     .clk (pclk),
-    .d   (core_reset),
+    .d   (core_reset_q),
     .q   (core_in_reset)
   );
 

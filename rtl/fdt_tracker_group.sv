@@ -30,6 +30,22 @@ module fdt_tracker_group (
   output logic [2:0]       other_count
 );
 
+  // PHASE COPIES
+  // The phase register sits at the top's centre, so each member's lane select takes a local
+  // copy. A register of the inverted phase equals the phase one cycle later, since the phase
+  // toggles in every core cycle outside reset.
+  logic [3:0] phase;
+
+  for (genvar n = 0; n < 4; n++) begin : gen_phase
+    (* keep *) logic phase_q;
+
+    always_ff @(posedge clk) begin
+      phase_q <= ~half_state;
+    end
+
+    assign phase[n] = phase_q;
+  end
+
   // LANE SELECT
   // Lanes 0 and 1 are taken in the first core cycle of a half-rate cycle, lanes 2 and 3 in the second.
   logic [3:0]       valid_in;
@@ -37,14 +53,26 @@ module fdt_tracker_group (
   logic [3:0][31:0] stamp_in;
 
   always_comb begin
-    if (half_state) begin
-      valid_in = {up_valid[1], up_valid[0], down_valid[1], down_valid[0]};
-      head_in  = {up_head[1], up_head[0], down_head[1], down_head[0]};
-      stamp_in = {up_stamp[1], up_stamp[0], down_stamp[1], down_stamp[0]};
-    end else begin
-      valid_in = {up_valid[3], up_valid[2], down_valid[3], down_valid[2]};
-      head_in  = {up_head[3], up_head[2], down_head[3], down_head[2]};
-      stamp_in = {up_stamp[3], up_stamp[2], down_stamp[3], down_stamp[2]};
+    for (int n = 0; n < 2; n++) begin
+      if (phase[n]) begin
+        valid_in[n]   = down_valid[n];
+        head_in[n]    = down_head[n];
+        stamp_in[n]   = down_stamp[n];
+      end else begin
+        valid_in[n]   = down_valid[n+2];
+        head_in[n]    = down_head[n+2];
+        stamp_in[n]   = down_stamp[n+2];
+      end
+
+      if (phase[n+2]) begin
+        valid_in[n+2] = up_valid[n];
+        head_in[n+2]  = up_head[n];
+        stamp_in[n+2] = up_stamp[n];
+      end else begin
+        valid_in[n+2] = up_valid[n+2];
+        head_in[n+2]  = up_head[n+2];
+        stamp_in[n+2] = up_stamp[n+2];
+      end
     end
   end
 
