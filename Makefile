@@ -7,7 +7,7 @@ CHECKS     := build/checks
 
 export FLOW_HOME
 
-.PHONY: test bench bench-top bench-dec mutants-top dec-place dec-check dec-early top-synth \
+.PHONY: test bench bench-top bench-dec mutants-top dec-place dec-check dec-views dec-early top-synth \
         top-early floorplan-check floorplan-faults model unit signoff clean
 
 # TEST COMMAND OF CI
@@ -48,6 +48,17 @@ dec-place:
 
 dec-check:
 	$(MAKE) -C flow/fdt_dec check NUM_CORES=$(NUM_CORES)
+
+# Placed views of the partition for the top, one corner per session
+DEC_RESULTS := build/fdt_dec/results/asap7/fdt_dec/base
+
+dec-views:
+	for corner in slow fast; do \
+	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/fdt_dec/config.mk \
+	        NUM_CORES=$(NUM_CORES) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract || exit 1; \
+	done
+	mkdir -p build/fdt_dec/views
+	cp $(DEC_RESULTS)/fdt_dec.lef $(DEC_RESULTS)/fdt_dec_slow.lib $(DEC_RESULTS)/fdt_dec_fast.lib build/fdt_dec/views/
 
 dec-early:
 	$(SIGNOFF) run signoff/fdt_dec.toml --early build/fdt_dec/results/asap7/fdt_dec/base/3_place.odb \
