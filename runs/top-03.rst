@@ -66,5 +66,16 @@ buffers to ``u_dec3/scan_en``. Since ``scan_en`` is static in functional operati
 SDC now holds it at 0 in func mode and the flow mode keeps it free for hold with its setup
 cut. The placement itself was made with the earlier SDC.
 
+The early sign-off run on this database passes its five checks::
+
+    make -C flow/fdt_top early
+    PASS  exceptions   3 of 3 items passed, 616 s
+    PASS  sdc          23 of 23 items passed, 627 s
+    PASS  constrained  12 of 12 items passed, 628 s
+    SIGNOFF PARTIAL fdt_top (not signed off): 5 passed; ...
+
+It notes that ``fdt_dec`` has no Liberty view at the path the configuration names, so the
+paths through the partitions were not judged there.
+
 Not run: clock tree, global route (and with it review finding R12), hold repair, and
 timing against the partition's placed views.
