@@ -7,27 +7,14 @@ CHECKS     := build/checks
 
 export FLOW_HOME
 
-.PHONY: test bench bench-top bench-dec mutants-top dec-place dec-check dec-views dec-early top-synth \
-        top-early floorplan-check floorplan-faults model unit signoff clean
+.PHONY: test bench bench-top bench-dec mutants-top dec-place dec-check dec-views dec-views-ready dec-early top-synth \
+        top-floorplan top-early floorplan-check floorplan-faults model unit signoff clean
 
 # TEST COMMAND OF CI
-# Each step runs even if an earlier one failed; the summary line counts them.
-TEST_STEPS := bench-top bench-dec dec-place dec-check dec-early floorplan-check floorplan-faults top-early
-
+# Three lanes side by side (top synthesis and floorplan, bench and mutants, partition
+# placement and its checks), then the top's early run; one summary line at the end.
 test:
-	@mkdir -p $(CHECKS)
-	@pass=0; fail=0; failed=""; \
-	for step in $(TEST_STEPS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step > $(CHECKS)/$$step.log 2>&1; then \
-	        pass=$$((pass + 1)); echo "ok: $$step"; \
-	    else \
-	        fail=$$((fail + 1)); failed="$$failed $$step"; echo "FAILED: $$step"; tail -n 30 $(CHECKS)/$$step.log; \
-	    fi; \
-	    grep -h -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" $(CHECKS)/$$step.log || true; \
-	done; \
-	echo "$$pass passed, $$fail failed"; \
-	test $$fail -eq 0
+	bash scripts/test.sh
 
 # BENCH AND MUTANTS
 # A verdict of FAIL or ERROR exits non-zero; OPEN and PARTIAL exit 0 and are printed.
@@ -57,8 +44,19 @@ dec-views:
 	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/fdt_dec/config.mk \
 	        NUM_CORES=$(NUM_CORES) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract || exit 1; \
 	done
-	mkdir -p build/fdt_dec/views
-	cp $(DEC_RESULTS)/fdt_dec.lef $(DEC_RESULTS)/fdt_dec_slow.lib $(DEC_RESULTS)/fdt_dec_fast.lib build/fdt_dec/views/
+	rm -rf build/fdt_dec/views build/fdt_dec/views.new
+	mkdir -p build/fdt_dec/views.new
+	cp $(DEC_RESULTS)/fdt_dec.lef $(DEC_RESULTS)/fdt_dec_slow.lib $(DEC_RESULTS)/fdt_dec_fast.lib build/fdt_dec/views.new/
+	mv build/fdt_dec/views.new build/fdt_dec/views
+
+# For CI's top lane: wait until the dec lane has written the views, at most 40 minutes
+dec-views-ready:
+	for wait in $$(seq 240); do \
+	    test -f build/fdt_dec/views/fdt_dec_fast.lib && exit 0; \
+	    grep -q "^fail" build/checks/dec.results 2>/dev/null && { echo "the dec lane failed"; exit 1; }; \
+	    sleep 10; \
+	done; \
+	echo "no partition views after 40 minutes"; exit 1
 
 dec-early:
 	$(SIGNOFF) run signoff/fdt_dec.toml --early build/fdt_dec/results/asap7/fdt_dec/base/3_place.odb \
@@ -69,13 +67,20 @@ floorplan-check:
 	    CHECK_CONFIG=flow/fdt_dec/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl
 
 floorplan-faults:
-	bash tests/faults/floorplan_faults.sh
+	bash tests/faults/floorplan_faults.sh build/fdt_top/results/asap7/fdt_top/base/2_floorplan.odb
 
 # TOP
-top-synth:
-	$(MAKE) -C flow/fdt_top synth NUM_CORES=$(NUM_CORES)
+# The netlist alone needs no partition view; the database and the floorplan need its LEF.
+TOP_NETLIST := $(ROOT)/build/fdt_top/results/asap7/fdt_top/base/1_2_yosys.v
 
-top-early: top-synth
+top-synth:
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/fdt_top/config.mk \
+	    WORK_HOME=$(ROOT)/build/fdt_top NUM_CORES=4 $(TOP_NETLIST)
+
+top-floorplan:
+	$(MAKE) -C flow/fdt_top synth floorplan NUM_CORES=4
+
+top-early:
 	$(SIGNOFF) run signoff/fdt_top.toml --early build/fdt_top/results/asap7/fdt_top/base/1_2_yosys.v \
 	    --out build/signoff/early-top
 

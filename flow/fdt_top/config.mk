@@ -15,8 +15,10 @@ export FDT_DEC_LEF = $(FDT_DEC_VIEWS)/fdt_dec.lef
 export FDT_DEC_LIB = $(FDT_DEC_VIEWS)/fdt_dec_slow.lib
 
 # SYNTHESIS
-# fdt_dec is read from its Liberty view alone, as a black box with the view's ports.
-export VERILOG_FILES = $(filter-out $(FDT_ROOT)/rtl/fdt_dec%,$(sort $(wildcard $(FDT_ROOT)/rtl/*.sv)))
+# fdt_dec is a black box with its RTL's ports, so synthesis needs no partition view and can
+# start before the partition is placed. Floorplan and placement read the view.
+export VERILOG_FILES = $(sort $(wildcard $(FDT_ROOT)/rtl/*.sv))
+export SYNTH_BLACKBOXES = fdt_dec
 export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -32,7 +34,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_HOME)/lef/fakeram7_256x256.lef \
                          $(FDT_DEC_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_HOME)/lib/NLDM/fakeram7_256x256.lib \
                          $(PLATFORM_HOME)/lib/NLDM/fakeregfile_128x64.lib \
-                         $(FDT_DEC_LIB)
+                         $(wildcard $(FDT_DEC_LIB))
 export GDS_ALLOW_EMPTY = fake.*
 
 # DFFHQx4 and DFFLQx4 have no scan twin. The platform assigns this list after the design.
@@ -42,9 +44,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* IC
 # Partitions in a row on the south edge at y = 4 um, 12 um channels, 4 um at the sides.
 # The band above them is sized for 52% from the first synthesis: 20,200 um2 of the
 # top's own cells after scan swap and 15,700 um2 of SRAMs need 69,000 um2 outside the
-# partitions, so the die grows from the plan's 197 um to 271 um.
-export DIE_AREA = 0 0 384 271.08
-export CORE_AREA = 1.08 1.08 382.914 270.0
+# partitions, so the die grows from the plan's 197 um to 271 um. The partitions of run
+# dec-05 (LANE_QUEUE_DEPTH 8, 91.37 x 103.68 um) widen it to 409.7 um and add 12.4 um.
+export DIE_AREA = 0 0 409.728 283.5
+export CORE_AREA = 1.08 1.08 408.648 282.42
 export FOOTPRINT_TCL = $(FDT_SCRIPTS)/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FDT_SCRIPTS)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1

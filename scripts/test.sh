@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# CI checks in three lanes side by side, then the steps that need all three.
+set -u
+cd "$(dirname "$0")/.."
+
+logs=build/checks
+rm -rf "$logs" build/fdt_dec/views
+mkdir -p "$logs"
+
+# A step that fails stops its lane, and the steps after it are counted as failed.
+run_lane() {
+    local lane=$1
+    shift
+    local broken=""
+    for step in "$@"; do
+        if [ -n "$broken" ]; then
+            echo "fail $step (not run: $broken failed)" >> "$logs/$lane.results"
+            continue
+        fi
+        local start=$SECONDS
+        if make --no-print-directory "$step" > "$logs/$step.log" 2>&1; then
+            echo "pass $step ($((SECONDS - start)) s)" >> "$logs/$lane.results"
+        else
+            echo "fail $step ($((SECONDS - start)) s)" >> "$logs/$lane.results"
+            broken=$step
+        fi
+    done
+}
+
+# LANES
+# The top's floorplan waits for the placed partition's views from the dec lane.
+run_lane top top-synth dec-views-ready top-floorplan floorplan-faults top-early &
+run_lane bench bench-top bench-dec mutants-top &
+run_lane dec dec-place dec-views dec-check dec-early floorplan-check &
+wait
+
+# SUMMARY
+passed=0
+failed=0
+for lane in top bench dec; do
+    while read -r verdict rest; do
+        echo "$verdict: $rest"
+        if [ "$verdict" = pass ]; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+            step=${rest%% *}
+            if [ -f "$logs/$step.log" ]; then
+                echo "---- last lines of $logs/$step.log"
+                tail -n 40 "$logs/$step.log"
+                echo "----"
+            fi
+        fi
+    done < "$logs/$lane.results"
+done
+grep -h -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$logs"/*.log || true
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
