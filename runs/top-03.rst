@@ -5,8 +5,7 @@ The netlist of top-01 was placed at 384 x 271 um with ``GPL_TIMING_DRIVEN = 0`` 
 
     make -C flow/fdt_top floorplan place
     make -C flow/fdt_top check
-    TIMING_DB=build/fdt_top/results/asap7/fdt_top/base/3_place.odb TIMING_CORNER=SS \
-        openroad -exit flow/scripts/top_timing.tcl
+    make -C flow/fdt_top timing
 
 .. image:: top-03.png
 

@@ -1,6 +1,3 @@
-#!/usr/bin/env openroad
-# Usage: CHECK_DB=placed.odb CHECK_CONFIG=flow/LEVEL/config.mk openroad -exit scripts/check_floorplan.tcl
-
 set failures {}
 proc fail {message} {
     global failures

@@ -8,7 +8,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FDT_ROOT)/flow/fdt_top/config.mk WORK_HOME=$(WORK) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: abstract synth floorplan place flow check early clean
+.PHONY: abstract synth floorplan place flow check timing crossing early clean
 
 # PARTITION ABSTRACT
 # Floorplan-level views of fdt_dec, from the partition's own flow run to its floorplan in
@@ -46,6 +46,20 @@ check:
 	cd $(FDT_ROOT) && FLOW_HOME=$(FLOW_HOME) CHECK_LEVEL=top \
 		CHECK_DB=$(RESULTS)/3_place.odb CHECK_CONFIG=flow/fdt_top/config.mk \
 		openroad -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+# PLACED TIMING AND THE M6 LOAD OVER THE CAPTURE FIFOS
+timing:
+	for corner in SS FF; do \
+		TIMING_DB=$(RESULTS)/3_place.odb TIMING_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_splash -exit -threads 1 $(FDT_ROOT)/flow/scripts/top_timing.tcl \
+		> $(WORK)/timing_$$corner.log 2>&1 || exit 1; \
+	done
+
+crossing:
+	mkdir -p $(WORK)/route_check
+	ROUTE_DB=$(RESULTS)/3_place.odb ROUTE_OUT=$(WORK)/route_check \
+		openroad -no_splash -exit -threads $(NUM_CORES) \
+		$(FDT_ROOT)/flow/scripts/top_fifo_crossing.tcl > $(WORK)/route_check/route.log 2>&1
 
 early:
 	cd $(FDT_ROOT) && signoff run signoff/fdt_top.toml --early $(RESULTS)/3_place.odb \

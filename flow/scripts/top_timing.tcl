@@ -1,6 +1,3 @@
-# Placed timing of the top at one corner, from the database and the committed SDC
-# Usage: TIMING_DB=3_place.odb TIMING_CORNER=SS|FF openroad -exit flow/scripts/top_timing.tcl
-
 set platform $::env(FLOW_HOME)/platforms/asap7
 set root [file normalize [file join [file dirname [info script]] ../..]]
 set corner $::env(TIMING_CORNER)

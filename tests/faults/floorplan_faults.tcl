@@ -1,6 +1,4 @@
 # deliberate test bug: plants one floorplan or scan fault in a copy of a placed database
-# FAULT=orientation turns the first capture FIFO SRAM to R180.
-# FAULT=rising_register swaps the flop in front of the first SRAM input for a rising-edge one.
 read_db $::env(FAULT_IN)
 set block [ord::get_db_block]
 set sram ""
