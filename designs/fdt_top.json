@@ -86,7 +86,8 @@
       "+test=tracker",
       "+test=capture_burst",
       "+test=apb",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=bank_conflicts"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1066,6 +1066,7 @@ module fdt_tb;
       "capture_burst": test_capture_burst();
       "apb":           test_apb();
       "model_cases":   test_model_cases();
+      "bank_conflicts": test_bank_conflicts();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -143,6 +143,7 @@
   // ---------------------------------------------------------------------------
   task automatic test_latency();
     int worst;
+    int plain;
     startup();
     apb_write(ADDR_THRESH, 40);
     apb_write(ADDR_THRESH + 4, 40);
@@ -206,6 +207,14 @@
         fail($sformatf("trig_out[%0d] high after TRIG_CLEAR", j));
     end
 
+    // the figure counts the six triggers without contention above
+    plain = trigger_latency.size();
+    worst = 0;
+    foreach (trigger_latency[i])
+      if (trigger_latency[i] > worst)
+        worst = trigger_latency[i];
+    trig_limit = 2 * TRIGGER_LIMIT;
+
     // two pairs over the threshold in one cycle: the first in flit order triggers
     for (int j = 0; j < 2; j++) begin
       int first;
@@ -222,12 +231,41 @@
       clear_trigger(j);
     end
 
-    worst = 0;
-    foreach (trigger_latency[i])
-      if (trigger_latency[i] > worst)
-        worst = trigger_latency[i];
-    if (trigger_latency.size() != 8)
-      fail($sformatf("%0d triggers seen, 8 expected", trigger_latency.size()));
+    // two pairs over the threshold made in one cycle with different timestamps: the last
+    // message of one flit and the first of the next are compacted together, and the older
+    // pair triggers
+    for (int j = 0; j < 2; j++)
+      for (int parity = 0; parity < 2; parity++) begin
+        int          first;
+        int          second;
+        flit_builder older;
+        flit_builder younger;
+        bit [95:0]   messages [$];
+        first  = directed_tag(0);
+        second = directed_tag(0);
+        @(posedge clk_core);
+        send_flit(request_port(j, 0), request_message(0, first), 2, 2, request_message(0, second));
+        wait_core(60 + parity);
+        older = new(0);
+        messages.push_back(make_message(2, 0, 0, 32));
+        messages.push_back(make_message(2, 0, 0, 32));
+        messages.push_back(completion_message(0, first));
+        older.set_slot(1, 8, messages);
+        younger = new(0);
+        messages.delete();
+        messages.push_back(completion_message(0, second));
+        younger.set_slot(1, 10, messages);
+        port_queue[completion_port(j, 0)].push_back(older.make_beat(0));
+        port_queue[completion_port(j, 0)].push_back(younger.make_beat(0));
+        wait_core(60);
+        check_event(j);
+        clear_trigger(j);
+      end
+
+    if (plain != 6)
+      fail($sformatf("%0d triggers without contention, 6 expected", plain));
+    if (trigger_latency.size() != 12)
+      fail($sformatf("%0d triggers seen, 12 expected", trigger_latency.size()));
     $display("note: trigger latencies %p", trigger_latency);
     $display("FIGURE trigger_latency_cycles %0d", worst);
     settle();
@@ -1099,4 +1137,64 @@
     end
     settle();
     check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // BANK CONFLICTS: four requests per cycle into one bank overflow the conflict buffer
+  // ---------------------------------------------------------------------------
+  // Which lookups are lost is the tracker's own affair, so this run holds the counters to
+  // what any loss implies: a lost request leaves its completion unmatched, and every pair
+  // record that arrives is one the reference model makes.
+  task automatic test_bank_conflicts();
+    localparam int CYCLES = 20;
+    bit [31:0] value [6];
+    int        requests;
+    startup();
+
+    // class 0 tags 8i and class 1 tags 8i + 1 all fall in bank 0, each on its own location
+    @(posedge clk_core);
+    for (int i = 0; i < CYCLES; i++) begin
+      send_flit(0, request_message(0, 16 * i), 2, 1, request_message(0, 16 * i + 8));
+      send_flit(1, request_message(1, 512 + 16 * i + 1), 2, 1,
+                request_message(1, 512 + 16 * i + 9));
+    end
+    requests = 4 * CYCLES;
+    wait_ports_idle();
+    wait_core(60);
+
+    // completions for all, one per cycle into the bank's read port
+    @(posedge clk_core);
+    for (int i = 0; i < CYCLES; i++) begin
+      send_flit(1, completion_message(0, 16 * i));
+      send_flit(0, make_message(2, 0, 0, 32));
+      send_flit(1, completion_message(0, 16 * i + 8));
+      send_flit(0, make_message(2, 0, 0, 32));
+      send_flit(0, completion_message(1, 512 + 16 * i + 1));
+      send_flit(1, make_message(2, 0, 0, 32));
+      send_flit(0, completion_message(1, 512 + 16 * i + 9));
+      send_flit(1, make_message(2, 0, 0, 32));
+    end
+    settle();
+
+    apb_read(ADDR_PAIRS, value[0]);
+    apb_read(ADDR_UNMATCHED, value[1]);
+    apb_read(ADDR_DISPLACED, value[2]);
+    apb_read(ADDR_LOST, value[3]);
+    apb_read(ADDR_REC_DROP, value[4]);
+    apb_read(ADDR_UNPAIRED, value[5]);
+    $display("note: %0d requests into one bank: %0d lost, %0d pairs, %0d unmatched", requests,
+             value[3], value[0], value[1]);
+    if (value[3] == 0)
+      fail("no lookup lost with four requests per cycle into one bank");
+    if (value[1] != value[3] || value[0] + value[1] != requests || value[2] != 0)
+      fail($sformatf("LOST0 %0d, UNMATCHED0 %0d, PAIRS0 %0d, DISPLACED0 %0d for %0d transactions",
+                     value[3], value[1], value[0], value[2], requests));
+    if (value[4] != 0 || received_pairs[0] != value[0])
+      fail($sformatf("%0d pair records for %0d pairs, REC_DROP0 %0d", received_pairs[0], value[0],
+                     value[4]));
+    if (value[5] != link[0].unpaired)
+      fail($sformatf("UNPAIRED0 reads %0d, expected %0d", value[5], link[0].unpaired));
+    check_link(1);
+    for (int k = 0; k < 4; k++)
+      check_partition(k, STAT_FLITS, STAT_MESSAGE_DROPS);
   endtask
