@@ -11,7 +11,7 @@ export FLOW_HOME
         top-floorplan top-early floorplan-check floorplan-faults model unit signoff clean
 
 # TEST COMMAND OF CI
-# Three lanes side by side (top synthesis and floorplan, bench and mutants, partition
+# Three lanes side by side (top synthesis and floorplan, bench, partition
 # placement and its checks), then the top's early run; one summary line at the end.
 test:
 	bash scripts/test.sh

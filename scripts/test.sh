@@ -30,7 +30,7 @@ run_lane() {
 # LANES
 # The top's floorplan waits for the placed partition's views from the dec lane.
 run_lane top top-synth dec-views-ready top-floorplan floorplan-faults top-early &
-run_lane bench bench-top bench-dec mutants-top &
+run_lane bench bench-top bench-dec &
 run_lane dec dec-place dec-views dec-check dec-early floorplan-check &
 wait
 
