@@ -127,6 +127,19 @@ placement. Utilization is placed cell area over core area.
      - 21,534
      - 53.4% (plan's definition)
      - `top-03 <top-03.rst>`_
+   * - top-04
+     - 2026-12-20
+     - 597f725
+     - fdt_top
+     - global route of top-03, 10 congestion iterations, no repair
+     - n/a
+     - n/a
+     - n/a
+     - 38,977
+     - n/a
+     - 21,534
+     - 53.4% (plan's definition)
+     - `top-04 <top-04.rst>`_
 
 Running the partition flow
 --------------------------

@@ -2,7 +2,8 @@ FDT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 WORK = $(FDT_ROOT)/build/fdt_top
-RESULTS = $(WORK)/results/asap7/fdt_top/base
+FLOW_VARIANT ?= base
+RESULTS = $(WORK)/results/asap7/fdt_top/$(FLOW_VARIANT)
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FDT_ROOT)/flow/fdt_top/config.mk WORK_HOME=$(WORK) \
@@ -52,14 +53,14 @@ timing:
 	for corner in SS FF; do \
 		TIMING_DB=$(RESULTS)/3_place.odb TIMING_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
 		openroad -no_splash -exit -threads 1 $(FDT_ROOT)/flow/scripts/top_timing.tcl \
-		> $(WORK)/timing_$$corner.log 2>&1 || exit 1; \
+		> $(WORK)/timing_$(FLOW_VARIANT)_$$corner.log 2>&1 || exit 1; \
 	done
 
 crossing:
-	mkdir -p $(WORK)/route_check
-	ROUTE_DB=$(RESULTS)/3_place.odb ROUTE_OUT=$(WORK)/route_check \
+	mkdir -p $(WORK)/route_check/$(FLOW_VARIANT)
+	ROUTE_DB=$(RESULTS)/3_place.odb ROUTE_OUT=$(WORK)/route_check/$(FLOW_VARIANT) \
 		openroad -no_splash -exit -threads $(NUM_CORES) \
-		$(FDT_ROOT)/flow/scripts/top_fifo_crossing.tcl > $(WORK)/route_check/route.log 2>&1
+		$(FDT_ROOT)/flow/scripts/top_fifo_crossing.tcl > $(WORK)/route_check/$(FLOW_VARIANT)/route.log 2>&1
 
 early:
 	cd $(FDT_ROOT) && signoff run signoff/fdt_top.toml --early $(RESULTS)/3_place.odb \
