@@ -145,8 +145,9 @@ foreach inst $macros {
 
 # KEEP-OUTS
 # No two macros overlap, and no cell lies within the row halo of a macro.
-set halo_x [dict get $settings MACRO_ROWS_HALO_X]
-set halo_y [dict get $settings MACRO_ROWS_HALO_Y]
+# The platform's own halo of 2 um stands where the settings give none.
+set halo_x [expr {[dict exists $settings MACRO_ROWS_HALO_X] ? [dict get $settings MACRO_ROWS_HALO_X] : 2.0}]
+set halo_y [expr {[dict exists $settings MACRO_ROWS_HALO_Y] ? [dict get $settings MACRO_ROWS_HALO_Y] : 2.0}]
 foreach first $macros {
     lassign [box_um [$first getBBox]] x0 y0 x1 y1
     if {$x0 < [um [$core xMin]] - 0.001 || $y0 < [um [$core yMin]] - 0.001 || \
@@ -370,7 +371,12 @@ if {$misplaced > 10} {
 
 # ROUTING LAYERS
 set max_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
-set flow_layer [dict get $settings MAX_ROUTING_LAYER]
+if {![dict exists $settings MAX_ROUTING_LAYER]} {
+    fail "the flow settings name no MAX_ROUTING_LAYER"
+    set flow_layer none
+} else {
+    set flow_layer [dict get $settings MAX_ROUTING_LAYER]
+}
 note "top routing layer: $max_layer in the database, $flow_layer in the flow settings"
 if {$flow_layer ne $top_layer || $max_layer ne $top_layer} {
     fail "top routing layer is $flow_layer in the settings and $max_layer in the database, the plan says $top_layer"
