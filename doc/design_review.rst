@@ -68,7 +68,8 @@ Findings of the first review
      - Shared conflict buffer per link, sized by a queueing model, losses counted. Per-location
        interlock in the issue stage.
      - ``tracker``: random tags at full rate report the loss count, completion meeting its request
-       in flight, tag reused one cycle after its completion. Model check of the bank pipeline.
+       in flight, tag reused one cycle after its completion. ``model_cases``: the model check's
+       counterexamples. Model check of the bank pipeline and the buffer sizing program.
    * - R8
      - Beats dropped in reset cannot be counted, since the counter is itself in reset.
      - medium
@@ -78,8 +79,12 @@ Findings of the first review
    * - R9
      - The top's area was not counted.
      - medium
-     - The plan states the top's count, and the band above the partitions was raised.
-     - First synthesis count of each level and the utilization check at placement (runs/).
+     - The plan states the top's count, and the band above the partitions was raised. The
+       first synthesis found 138,982 cells of the top's own, most of them in the tracker's
+       conflict buffer and bank-port switch, so the die was raised again to 409.7 x 283.5 um.
+       The size stays open in signoff/pending.
+     - Synthesis counts in runs top-01 and dec-05, and the utilization check at placement
+       (runs top-03, dec-05).
    * - R10
      - A scan swap to rising-edge flops puts the SRAM input registers back on the sampling edge.
      - low
@@ -122,7 +127,7 @@ Second round
      - A completion older than the open request is stale: counted as unmatched, the entry stays
        with the new request, and no latency is computed. The earlier request is counted as
        displaced. One transaction is lost from the trace but never mispaired.
-     - ``tracker``: stale completion case. Tag lifecycle model.
+     - ``tracker``: stale completion case. ``model_cases``. Tag lifecycle model.
    * - S3
      - A lost completion leaves its tag open, and the next use of the tag gives a false latency.
      - high
