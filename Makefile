@@ -77,8 +77,11 @@ top-synth:
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/fdt_top/config.mk \
 	    WORK_HOME=$(ROOT)/build/fdt_top NUM_CORES=4 $(TOP_NETLIST)
 
+# The database is made from the netlist as it stands, without checking synthesis's inputs,
+# since the partition view it now reads was not there when the netlist was made.
 top-floorplan:
-	$(MAKE) -C flow/fdt_top synth floorplan NUM_CORES=4
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/fdt_top/config.mk \
+	    WORK_HOME=$(ROOT)/build/fdt_top NUM_CORES=4 do-1_synth do-floorplan
 
 top-early:
 	$(SIGNOFF) run signoff/fdt_top.toml --early build/fdt_top/results/asap7/fdt_top/base/1_2_yosys.v \

@@ -15,10 +15,15 @@ export FDT_DEC_LEF = $(FDT_DEC_VIEWS)/fdt_dec.lef
 export FDT_DEC_LIB = $(FDT_DEC_VIEWS)/fdt_dec_slow.lib
 
 # SYNTHESIS
-# fdt_dec is a black box with its RTL's ports, so synthesis needs no partition view and can
-# start before the partition is placed. Floorplan and placement read the view.
+# fdt_dec is a black box. Where the partition's Liberty view exists it gives the ports.
+# Otherwise the RTL does, so that synthesis can start before the partition is placed, and
+# floorplan and placement read the view once it is there.
+ifneq ($(wildcard $(FDT_DEC_LIB)),)
+export VERILOG_FILES = $(filter-out $(FDT_ROOT)/rtl/fdt_dec%,$(sort $(wildcard $(FDT_ROOT)/rtl/*.sv)))
+else
 export VERILOG_FILES = $(sort $(wildcard $(FDT_ROOT)/rtl/*.sv))
 export SYNTH_BLACKBOXES = fdt_dec
+endif
 export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
