@@ -7,7 +7,7 @@ CHECKS     := build/checks
 
 export FLOW_HOME
 
-.PHONY: test bench bench-top bench-dec mutants-top dec-place dec-check dec-views dec-views-ready dec-early top-synth \
+.PHONY: test bench bench-top bench-dec mutants-top dec-place dec-check dec-views dec-views-ready dec-early top-abstract top-synth \
         top-floorplan top-early floorplan-check floorplan-faults model unit signoff clean
 
 # TEST COMMAND OF CI
@@ -70,18 +70,18 @@ floorplan-faults:
 	bash tests/faults/floorplan_faults.sh build/fdt_top/results/asap7/fdt_top/base/2_floorplan.odb
 
 # TOP
-# The netlist alone needs no partition view; the database and the floorplan need its LEF.
-TOP_NETLIST := $(ROOT)/build/fdt_top/results/asap7/fdt_top/base/1_2_yosys.v
+# CI's top lane runs on floorplan-level views of the partition, made from its own
+# synthesis and floorplan, so that it need not wait for the partition's placement.
+TOP_CI = FDT_DEC_VIEWS=$(ROOT)/build/fdt_top/abstract NUM_CORES=4
+
+top-abstract:
+	$(MAKE) -C flow/fdt_top abstract $(TOP_CI)
 
 top-synth:
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/fdt_top/config.mk \
-	    WORK_HOME=$(ROOT)/build/fdt_top NUM_CORES=4 $(TOP_NETLIST)
+	$(MAKE) -C flow/fdt_top synth $(TOP_CI)
 
-# The database is made from the netlist as it stands, without checking synthesis's inputs,
-# since the partition view it now reads was not there when the netlist was made.
 top-floorplan:
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/fdt_top/config.mk \
-	    WORK_HOME=$(ROOT)/build/fdt_top NUM_CORES=4 do-1_synth do-floorplan
+	$(MAKE) -C flow/fdt_top floorplan $(TOP_CI)
 
 top-early:
 	$(SIGNOFF) run signoff/fdt_top.toml --early build/fdt_top/results/asap7/fdt_top/base/1_2_yosys.v \

@@ -28,8 +28,9 @@ run_lane() {
 }
 
 # LANES
-# The top's floorplan waits for the placed partition's views from the dec lane.
-run_lane top top-synth dec-views-ready top-floorplan floorplan-faults top-early &
+# The top lane places the partitions from floorplan-level views of its own. Its early run
+# waits for the placed partition's views, which the sign-off configuration names.
+run_lane top top-abstract top-synth top-floorplan floorplan-faults dec-views-ready top-early &
 run_lane bench bench-top bench-dec &
 run_lane dec dec-place dec-views dec-check dec-early floorplan-check &
 wait

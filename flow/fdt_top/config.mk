@@ -15,15 +15,8 @@ export FDT_DEC_LEF = $(FDT_DEC_VIEWS)/fdt_dec.lef
 export FDT_DEC_LIB = $(FDT_DEC_VIEWS)/fdt_dec_slow.lib
 
 # SYNTHESIS
-# fdt_dec is a black box. Where the partition's Liberty view exists it gives the ports.
-# Otherwise the RTL does, so that synthesis can start before the partition is placed, and
-# floorplan and placement read the view once it is there.
-ifneq ($(wildcard $(FDT_DEC_LIB)),)
+# fdt_dec is read from its Liberty view alone, as a black box with the view's ports.
 export VERILOG_FILES = $(filter-out $(FDT_ROOT)/rtl/fdt_dec%,$(sort $(wildcard $(FDT_ROOT)/rtl/*.sv)))
-else
-export VERILOG_FILES = $(sort $(wildcard $(FDT_ROOT)/rtl/*.sv))
-export SYNTH_BLACKBOXES = fdt_dec
-endif
 export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -39,7 +32,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_HOME)/lef/fakeram7_256x256.lef \
                          $(FDT_DEC_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_HOME)/lib/NLDM/fakeram7_256x256.lib \
                          $(PLATFORM_HOME)/lib/NLDM/fakeregfile_128x64.lib \
-                         $(wildcard $(FDT_DEC_LIB))
+                         $(FDT_DEC_LIB)
 export GDS_ALLOW_EMPTY = fake.*
 
 # DFFHQx4 and DFFLQx4 have no scan twin. The platform assigns this list after the design.
