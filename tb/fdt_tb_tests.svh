@@ -233,19 +233,21 @@
 
     // two pairs over the threshold made in one cycle with different timestamps: the last
     // message of one flit and the first of the next are compacted together, and the older
-    // pair triggers
+    // pair triggers, with the younger in each bank in turn
     for (int j = 0; j < 2; j++)
-      for (int parity = 0; parity < 2; parity++) begin
+      for (int bank = 0; bank < 8; bank++) begin
         int          first;
         int          second;
         flit_builder older;
         flit_builder younger;
         bit [95:0]   messages [$];
+        while (((directed_location + 1) & 7) != bank)
+          void'(directed_tag(0));
         first  = directed_tag(0);
         second = directed_tag(0);
         @(posedge clk_core);
         send_flit(request_port(j, 0), request_message(0, first), 2, 2, request_message(0, second));
-        wait_core(60 + parity);
+        wait_core(60 + bank % 2);
         older = new(0);
         messages.push_back(make_message(2, 0, 0, 32));
         messages.push_back(make_message(2, 0, 0, 32));
@@ -264,8 +266,8 @@
 
     if (plain != 6)
       fail($sformatf("%0d triggers without contention, 6 expected", plain));
-    if (trigger_latency.size() != 12)
-      fail($sformatf("%0d triggers seen, 12 expected", trigger_latency.size()));
+    if (trigger_latency.size() != 24)
+      fail($sformatf("%0d triggers seen, 24 expected", trigger_latency.size()));
     $display("note: trigger latencies %p", trigger_latency);
     $display("FIGURE trigger_latency_cycles %0d", worst);
     settle();
@@ -939,18 +941,23 @@
     port_queue[2].push_back(closing.make_beat(0));
     port_queue[2].push_back(closing.make_beat(1));
     wait_ports_idle();
-    // partition 2 disabled: beats dropped and counted
-    apb_write(ADDR_CTRL, 32'h0b);
-    wait_config();
-    @(posedge clk_core);
-    port_queue[2].push_back(closing.make_beat(2));
-    wait_ports_idle();
-    set_sources(MODE_MIXED, 4'b0100);
-    wait_core(60);
-    set_sources(MODE_OFF);
-    wait_ports_idle();
-    apb_write(ADDR_CTRL, CTRL_RESET);
-    wait_config();
+    // each partition disabled in turn: beats dropped and counted, and partition 2 closes
+    // its open flit
+    for (int k = 0; k < 4; k++) begin
+      apb_write(ADDR_CTRL, CTRL_RESET & ~(1 << k));
+      wait_config();
+      if (k == 2) begin
+        @(posedge clk_core);
+        port_queue[2].push_back(closing.make_beat(2));
+        wait_ports_idle();
+      end
+      set_sources(MODE_MIXED, 4'b0001 << k);
+      wait_core(40);
+      set_sources(MODE_OFF);
+      wait_ports_idle();
+      apb_write(ADDR_CTRL, CTRL_RESET);
+      wait_config();
+    end
     @(posedge clk_core);
     port_queue[2].push_back(closing.make_beat(2));
     wait_ports_idle();
@@ -1194,7 +1201,63 @@
                      value[4]));
     if (value[5] != link[0].unpaired)
       fail($sformatf("UNPAIRED0 reads %0d, expected %0d", value[5], link[0].unpaired));
+
+    // Link 1: two requests per cycle into one bank's write port, and the completions of
+    // the later ones while those still wait. A completion must wait behind its own request.
+    // Ten requests stay well inside the buffer, so nothing is lost and the model is exact.
+    @(posedge clk_core);
+    for (int i = 0; i < 5; i++)
+      send_flit(2, request_message(0, 16 * i + 2), 2, 1, request_message(0, 16 * i + 10));
+    wait_core(3);
+    for (int i = 2; i < 5; i++) begin
+      send_flit(3, completion_message(0, 16 * i + 2), 2, 1, completion_message(0, 16 * i + 10));
+      wait_core(1);
+    end
+    wait_core(20);
+    for (int i = 0; i < 2; i++) begin
+      send_flit(3, completion_message(0, 16 * i + 2));
+      send_flit(3, completion_message(0, 16 * i + 10));
+    end
+    settle();
     check_link(1);
+
+    // Link 0: completions of requests sent one per cycle hammer one bank's read port, four
+    // per cycle. A lost completion leaves its request open, and nothing is unmatched.
+    @(posedge clk_core);
+    for (int i = 0; i < 32; i++) begin
+      send_flit(0, request_message(0, 16 * i + 3));
+      send_flit(0, make_message(2, 0, 0, 32));
+      send_flit(1, make_message(2, 0, 0, 32));
+      send_flit(1, request_message(1, 512 + 16 * i + 2));
+    end
+    wait_ports_idle();
+    wait_core(60);
+    @(posedge clk_core);
+    for (int i = 0; i < 32; i += 2) begin
+      send_flit(1, completion_message(0, 16 * i + 3), 2, 1, completion_message(0, 16 * i + 19));
+      send_flit(0, completion_message(1, 512 + 16 * i + 2), 2, 1,
+                completion_message(1, 512 + 16 * i + 18));
+    end
+    requests = 64;
+    settle();
+    begin
+      bit [31:0] after [4];
+      apb_read(ADDR_PAIRS, after[0]);
+      apb_read(ADDR_UNMATCHED, after[1]);
+      apb_read(ADDR_DISPLACED, after[2]);
+      apb_read(ADDR_LOST, after[3]);
+      $display("note: %0d completions into one bank: %0d lost, %0d pairs", requests,
+               after[3] - value[3], after[0] - value[0]);
+      if (after[3] == value[3])
+        fail("no completion lost with four completions per cycle into one bank");
+      if (after[0] - value[0] + after[3] - value[3] != requests || after[1] != value[1] ||
+          after[2] != value[2])
+        fail($sformatf("%0d completions: %0d pairs, %0d lost, %0d unmatched, %0d displaced",
+                       requests, after[0] - value[0], after[3] - value[3], after[1] - value[1],
+                       after[2] - value[2]));
+      if (received_pairs[0] != after[0])
+        fail($sformatf("%0d pair records for %0d pairs", received_pairs[0], after[0]));
+    end
     for (int k = 0; k < 4; k++)
       check_partition(k, STAT_FLITS, STAT_MESSAGE_DROPS);
   endtask
