@@ -190,4 +190,31 @@ through a two-stage synchronizer, with the address and the read data held.
 Sizes and margins
 -----------------
 
-To be completed from the first synthesis and placement.
+We count utilization with our own check (``scripts/check_floorplan.tcl``). In a partition
+it is all placed cells over the core area, and at the top the top's own cells and SRAMs
+over the core area outside the partitions' outlines.
+
+- Lane queue depth. The first synthesis gave 19,331 cells at ``LANE_QUEUE_DEPTH`` 4, and
+  each step of depth adds about 1,190 cells, so 27,000 cells would need a depth of about
+  10. We use 8, the largest allowed, which gives 24,081 cells (runs dec-01 and dec-05).
+  A header-only burst of 32 message slots per partition beyond the drain is absorbed.
+- Partition outline. At depth 8 the placed cells take 5,021 um2, so 54% gives a core of
+  about 9,300 um2. We keep the 85:97 proportion of the first estimate: 91.37 x 103.68 um
+  with a core ring of 1.08 um (run dec-05, 55.4%).
+- Top size. The top's own logic is 138,982 cells at the first synthesis (run top-01),
+  against 18,000 in the requirements' estimate and the 25,000 to 28,000 that the first
+  plan counted from its named registers. Most of the excess is the tracker's issue stage
+  and the switch from the 16 conflict-buffer entries onto 16 bank ports, each 61 to 71
+  bits wide. The size stays open until that switch is rebuilt.
+- Top outline. At 52% the top's 36,200 um2 of cells and SRAMs need about 69,600 um2 of
+  core outside the partitions. With the four partitions in a row (4 x 91.37 um, three 12 um
+  channels and 4 um at each side) the die is 409.7 um wide, and the band above the
+  partitions grows to about 176 um, which makes the die 409.7 x 283.5 um, about 1.45:1.
+- Conflict buffer. The sizing program of the model note loses no lookup in 120 million
+  at full rate with 16 entries allocated a cycle ahead, and about 6e-6 with 12, so we keep
+  16 against the target of one in a million.
+- Record buffer. A burst of four pairings per core cycle against a drain of two grows the
+  buffer by two records a cycle, so 32 records hold 16 core cycles of such a burst.
+- Timing margins. The partition's ports are budgeted in the timing budgets note. Inside
+  each level we place to the full period less the uncertainty and the 5% derates, and we
+  keep about 5% of the period for the clock tree and routing.
