@@ -206,7 +206,7 @@ over the core area outside the partitions' outlines.
   plan counted from its named registers. Most of the excess is the tracker's issue stage
   and the switch from the 16 conflict-buffer entries onto 16 bank ports, each 61 to 71
   bits wide. The size stays open until that switch is rebuilt.
-- Top outline. At 52% the top's 36,200 um2 of cells and SRAMs need about 69,600 um2 of
+- Top outline. At 52% the top's 35,900 um2 of cells and SRAMs need about 69,000 um2 of
   core outside the partitions. With the four partitions in a row (4 x 91.37 um, three 12 um
   channels and 4 um at each side) the die is 409.7 um wide, and the band above the
   partitions grows to about 176 um, which makes the die 409.7 x 283.5 um, about 1.45:1.
