@@ -1147,64 +1147,28 @@
   endtask
 
   // ---------------------------------------------------------------------------
-  // BANK CONFLICTS: four requests per cycle into one bank overflow the conflict buffer
+  // BANK CONFLICTS: four lookups per cycle into one bank overflow the conflict buffer
   // ---------------------------------------------------------------------------
-  // Which lookups are lost is the tracker's own affair, so this run holds the counters to
-  // what any loss implies: a lost request leaves its completion unmatched, and every pair
-  // record that arrives is one the reference model makes.
+  // Which lookups are lost is the tracker's own affair, so the lossy phases hold each link
+  // to what any loss implies: a lost request leaves its completion unmatched, a lost
+  // completion leaves its request open, and every pair record that arrives is one the
+  // reference model makes.
+  task automatic read_link(int j, output bit [31:0] value [5]);
+    apb_read(ADDR_PAIRS + 4 * j, value[0]);
+    apb_read(ADDR_UNMATCHED + 4 * j, value[1]);
+    apb_read(ADDR_DISPLACED + 4 * j, value[2]);
+    apb_read(ADDR_LOST + 4 * j, value[3]);
+    apb_read(ADDR_REC_DROP + 4 * j, value[4]);
+  endtask
+
   task automatic test_bank_conflicts();
-    localparam int CYCLES = 20;
-    bit [31:0] value [6];
-    int        requests;
+    bit [31:0] start [2][5];
+    bit [31:0] value [2][5];
     startup();
 
-    // class 0 tags 8i and class 1 tags 8i + 1 all fall in bank 0, each on its own location
-    @(posedge clk_core);
-    for (int i = 0; i < CYCLES; i++) begin
-      send_flit(0, request_message(0, 16 * i), 2, 1, request_message(0, 16 * i + 8));
-      send_flit(1, request_message(1, 512 + 16 * i + 1), 2, 1,
-                request_message(1, 512 + 16 * i + 9));
-    end
-    requests = 4 * CYCLES;
-    wait_ports_idle();
-    wait_core(60);
-
-    // completions for all, one per cycle into the bank's read port
-    @(posedge clk_core);
-    for (int i = 0; i < CYCLES; i++) begin
-      send_flit(1, completion_message(0, 16 * i));
-      send_flit(0, make_message(2, 0, 0, 32));
-      send_flit(1, completion_message(0, 16 * i + 8));
-      send_flit(0, make_message(2, 0, 0, 32));
-      send_flit(0, completion_message(1, 512 + 16 * i + 1));
-      send_flit(1, make_message(2, 0, 0, 32));
-      send_flit(0, completion_message(1, 512 + 16 * i + 9));
-      send_flit(1, make_message(2, 0, 0, 32));
-    end
-    settle();
-
-    apb_read(ADDR_PAIRS, value[0]);
-    apb_read(ADDR_UNMATCHED, value[1]);
-    apb_read(ADDR_DISPLACED, value[2]);
-    apb_read(ADDR_LOST, value[3]);
-    apb_read(ADDR_REC_DROP, value[4]);
-    apb_read(ADDR_UNPAIRED, value[5]);
-    $display("note: %0d requests into one bank: %0d lost, %0d pairs, %0d unmatched", requests,
-             value[3], value[0], value[1]);
-    if (value[3] == 0)
-      fail("no lookup lost with four requests per cycle into one bank");
-    if (value[1] != value[3] || value[0] + value[1] != requests || value[2] != 0)
-      fail($sformatf("LOST0 %0d, UNMATCHED0 %0d, PAIRS0 %0d, DISPLACED0 %0d for %0d transactions",
-                     value[3], value[1], value[0], value[2], requests));
-    if (value[4] != 0 || received_pairs[0] != value[0])
-      fail($sformatf("%0d pair records for %0d pairs, REC_DROP0 %0d", received_pairs[0], value[0],
-                     value[4]));
-    if (value[5] != link[0].unpaired)
-      fail($sformatf("UNPAIRED0 reads %0d, expected %0d", value[5], link[0].unpaired));
-
-    // Link 1: two requests per cycle into one bank's write port, and the completions of
-    // the later ones while those still wait. A completion must wait behind its own request.
-    // Ten requests stay well inside the buffer, so nothing is lost and the model is exact.
+    // Link 1 first: two requests per cycle into one bank's write port, and the completions
+    // of the later ones while those still wait. A completion must wait behind its own
+    // request. Ten requests stay well inside the buffer, so the model is exact here.
     @(posedge clk_core);
     for (int i = 0; i < 5; i++)
       send_flit(2, request_message(0, 16 * i + 2), 2, 1, request_message(0, 16 * i + 10));
@@ -1220,44 +1184,89 @@
     end
     settle();
     check_link(1);
+    for (int j = 0; j < 2; j++)
+      read_link(j, start[j]);
 
-    // Link 0: completions of requests sent one per cycle hammer one bank's read port, four
-    // per cycle. A lost completion leaves its request open, and nothing is unmatched.
+    // Both links: class 0 tags 16i and 16i + 8 and class 1 tags 512 + 16i + 1 and
+    // 512 + 16i + 9 all fall in bank 0, each on its own location, four requests a cycle.
+    // Then one completion per cycle for each.
     @(posedge clk_core);
-    for (int i = 0; i < 32; i++) begin
-      send_flit(0, request_message(0, 16 * i + 3));
-      send_flit(0, make_message(2, 0, 0, 32));
-      send_flit(1, make_message(2, 0, 0, 32));
-      send_flit(1, request_message(1, 512 + 16 * i + 2));
-    end
+    for (int j = 0; j < 2; j++)
+      for (int i = 0; i < 20; i++) begin
+        send_flit(2 * j, request_message(0, 16 * i), 2, 1, request_message(0, 16 * i + 8));
+        send_flit(2 * j + 1, request_message(1, 512 + 16 * i + 1), 2, 1,
+                  request_message(1, 512 + 16 * i + 9));
+      end
     wait_ports_idle();
     wait_core(60);
     @(posedge clk_core);
-    for (int i = 0; i < 32; i += 2) begin
-      send_flit(1, completion_message(0, 16 * i + 3), 2, 1, completion_message(0, 16 * i + 19));
-      send_flit(0, completion_message(1, 512 + 16 * i + 2), 2, 1,
-                completion_message(1, 512 + 16 * i + 18));
-    end
-    requests = 64;
+    for (int j = 0; j < 2; j++)
+      for (int i = 0; i < 20; i++) begin
+        send_flit(2 * j + 1, completion_message(0, 16 * i));
+        send_flit(2 * j, make_message(2, 0, 0, 32));
+        send_flit(2 * j + 1, completion_message(0, 16 * i + 8));
+        send_flit(2 * j, make_message(2, 0, 0, 32));
+        send_flit(2 * j, completion_message(1, 512 + 16 * i + 1));
+        send_flit(2 * j + 1, make_message(2, 0, 0, 32));
+        send_flit(2 * j, completion_message(1, 512 + 16 * i + 9));
+        send_flit(2 * j + 1, make_message(2, 0, 0, 32));
+      end
     settle();
-    begin
-      bit [31:0] after [4];
-      apb_read(ADDR_PAIRS, after[0]);
-      apb_read(ADDR_UNMATCHED, after[1]);
-      apb_read(ADDR_DISPLACED, after[2]);
-      apb_read(ADDR_LOST, after[3]);
-      $display("note: %0d completions into one bank: %0d lost, %0d pairs", requests,
-               after[3] - value[3], after[0] - value[0]);
-      if (after[3] == value[3])
-        fail("no completion lost with four completions per cycle into one bank");
-      if (after[0] - value[0] + after[3] - value[3] != requests || after[1] != value[1] ||
-          after[2] != value[2])
-        fail($sformatf("%0d completions: %0d pairs, %0d lost, %0d unmatched, %0d displaced",
-                       requests, after[0] - value[0], after[3] - value[3], after[1] - value[1],
-                       after[2] - value[2]));
-      if (received_pairs[0] != after[0])
-        fail($sformatf("%0d pair records for %0d pairs", received_pairs[0], after[0]));
+    for (int j = 0; j < 2; j++) begin
+      read_link(j, value[j]);
+      judge_losses(j, "requests", 80, start[j], value[j], 1);
+      start[j] = value[j];
+    end
+
+    // Both links: requests one per cycle into bank 3, then their completions four per
+    // cycle into that bank's read port.
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      for (int i = 0; i < 32; i++) begin
+        send_flit(2 * j, request_message(0, 16 * i + 3));
+        send_flit(2 * j, make_message(2, 0, 0, 32));
+        send_flit(2 * j + 1, make_message(2, 0, 0, 32));
+        send_flit(2 * j + 1, request_message(1, 512 + 16 * i + 2));
+      end
+    wait_ports_idle();
+    wait_core(60);
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      for (int i = 0; i < 32; i += 2) begin
+        send_flit(2 * j + 1, completion_message(0, 16 * i + 3), 2, 1,
+                  completion_message(0, 16 * i + 19));
+        send_flit(2 * j, completion_message(1, 512 + 16 * i + 2), 2, 1,
+                  completion_message(1, 512 + 16 * i + 18));
+      end
+    settle();
+    for (int j = 0; j < 2; j++) begin
+      read_link(j, value[j]);
+      judge_losses(j, "completions", 64, start[j], value[j], 0);
+      apb_check(ADDR_UNPAIRED + 4 * j, link[j].unpaired, $sformatf("UNPAIRED%0d", j));
     end
     for (int k = 0; k < 4; k++)
       check_partition(k, STAT_FLITS, STAT_MESSAGE_DROPS);
   endtask
+
+  // Counters of one lossy phase of n transactions on link j.
+  function automatic void judge_losses(int j, string what, int n, bit [31:0] start [5],
+                                       bit [31:0] value [5], bit requests_lost);
+    int pairs_made;
+    int unmatched;
+    int displaced;
+    int lost;
+    pairs_made = int'(value[0] - start[0]);
+    unmatched  = int'(value[1] - start[1]);
+    displaced  = int'(value[2] - start[2]);
+    lost       = int'(value[3] - start[3]);
+    $display("note: link %0d, %0d %s into one bank: %0d lost, %0d pairs, %0d unmatched", j, n,
+             what, lost, pairs_made, unmatched);
+    if (lost == 0)
+      fail($sformatf("link %0d: no lookup lost with four %s per cycle into one bank", j, what));
+    if (pairs_made + lost != n || displaced != 0 || unmatched != (requests_lost ? lost : 0))
+      fail($sformatf("link %0d: %0d %s gave %0d pairs, %0d lost, %0d unmatched, %0d displaced",
+                     j, n, what, pairs_made, lost, unmatched, displaced));
+    if (value[4] != 0 || received_pairs[j] != value[0])
+      fail($sformatf("link %0d: %0d pair records for %0d pairs, REC_DROP%0d %0d", j,
+                     received_pairs[j], value[0], j, value[4]));
+  endfunction
