@@ -32,15 +32,20 @@ module fdt_tracker_group (
 
   // PHASE COPIES
   // The phase register sits at the top's centre, so each member's lane select takes a local
-  // copy. A register of the inverted phase equals the phase one cycle later, since the phase
-  // toggles in every core cycle outside reset.
+  // copy. Each copy loads the inverted phase in reset and toggles after it, which keeps it
+  // equal to the phase, and its own feedback keeps synthesis from merging the copies of
+  // both links into one register.
   logic [3:0] phase;
 
   for (genvar n = 0; n < 4; n++) begin : gen_phase
     (* keep *) logic phase_q;
 
     always_ff @(posedge clk) begin
-      phase_q <= ~half_state;
+      if (reset) begin
+        phase_q <= ~half_state;
+      end else begin
+        phase_q <= ~phase_q;
+      end
     end
 
     assign phase[n] = phase_q;
