@@ -40,13 +40,14 @@ dec-check:
 DEC_RESULTS := build/fdt_dec/results/asap7/fdt_dec/base
 
 dec-views:
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/fdt_dec/config.mk \
 	        NUM_CORES=$(NUM_CORES) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract || exit 1; \
 	done
 	rm -rf build/fdt_dec/views build/fdt_dec/views.new
 	mkdir -p build/fdt_dec/views.new
-	cp $(DEC_RESULTS)/fdt_dec.lef $(DEC_RESULTS)/fdt_dec_slow.lib $(DEC_RESULTS)/fdt_dec_fast.lib build/fdt_dec/views.new/
+	cp $(DEC_RESULTS)/fdt_dec.lef $(DEC_RESULTS)/fdt_dec_slow.lib $(DEC_RESULTS)/fdt_dec_typical.lib \
+	    $(DEC_RESULTS)/fdt_dec_fast.lib build/fdt_dec/views.new/
 	mv build/fdt_dec/views.new build/fdt_dec/views
 
 # For CI's top lane: wait until the dec lane has written the views, at most 40 minutes

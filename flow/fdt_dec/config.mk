@@ -22,6 +22,8 @@ export CORNER       = WC
 export CORNERS      = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# Only for the typical view of the partition
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # DFFHQx4 and DFFLQx4 have no scan twin, so flops map to the QN cells that the scan swap replaces.
 # The platform assigns this list after the design, hence the override.
