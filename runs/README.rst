@@ -140,6 +140,19 @@ placement. Utilization is placed cell area over core area.
      - 21,534
      - 53.4% (plan's definition)
      - `top-04 <top-04.rst>`_
+   * - top-05
+     - 2026-12-20
+     - 994b7e9
+     - fdt_top
+     - global placement at 409.7 x 283.5 um; resize stalled and stopped
+     - -1,667.8 (unrepaired)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 57,558 (synthesized, SRAMs in)
+     - about 74% (plan's definition, estimated)
+     - `top-05 <top-05.rst>`_
 
 Running the partition flow
 --------------------------
@@ -151,8 +164,8 @@ ORFS with ``DESIGN_CONFIG=flow/fdt_dec/config.mk`` and six cores, under
 ========================================  ==================================================
 command                                   does
 ========================================  ==================================================
-``make -C flow/fdt_dec ci``               synthesis, floorplan to detailed placement in one
-                                          session, then the placed checks
+``make -C flow/fdt_dec ci``               synthesis to detailed placement, stage by stage,
+                                          then the placed checks
 ``make -C flow/fdt_dec place``            synthesis to detailed placement, stage by stage
 ``make -C flow/fdt_dec check``            the placed checks alone, on ``3_place.odb``
 ``make -C flow/fdt_dec report``           timing, cells, congestion and the picture
