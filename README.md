@@ -9,7 +9,7 @@ streams 64-bit pair records through a capture FIFO to the trace memory controlle
 clk_core runs at 1,125 MHz, with /2 and /4 divided clocks made inside the block, and an
 APB3 register block runs on its own 100 MHz clock.
 
-![fdt_top placed](runs/top-03.png)
+![fdt_top placed, run top-03](runs/top-03.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), the review findings and their tests in
@@ -22,24 +22,34 @@ in [runs/](runs/README.rst).
 ## State
 
 The RTL is complete at full size: four partitions at `LANE_QUEUE_DEPTH` 8 and the top with
-its 20 SRAMs. The testbench passes all ten runs at the top and at the partition. Both
-levels are placed on their designed floorplans. Clock trees, routing, GDS and the full
-sign-off run have not been made, so nothing is signed off yet.
+its 20 SRAMs. The testbench passes all ten runs at the top and at the partition. The
+partition is placed on its designed floorplan with timing met at SS. The top was placed
+once on an earlier RTL (run top-03) and stopped in repair on the current one (run top-05).
+Clock trees, routing, GDS and the full sign-off run have not been made, so nothing is
+signed off.
 
-Closed so far: the bench's throughput, lookup-rate and trigger-latency goals, and placed
-setup timing of the partition at SS.
+Closed so far: the bench's throughput, lookup-rate and trigger-latency goals, the
+partition's placed setup timing at SS, its cell count against the plan's, and the
+early sign-off of both levels' constraints (with the pending rows below).
 
 Open:
 
-- The top's size. Synthesis gives 138,982 cells of the top's own logic against the
-  specification's estimate of 18,000 (run top-01), mostly the tracker's conflict buffer
-  and its switch onto the bank ports. The synthesis size limit (1.5 times 36,000) is
-  missed, and the outline grows to 409.7 x 283.5 um, about 1.45:1 against the 2:1 of the
-  specification.
-- Placed setup timing of the top (run top-03: -1,225 ps on the phase fan-out, fixed in
-  the RTL at `994b7e9`; see the runs table for the rerun).
+- The top's size. Synthesis gives 167,948 cells of the top's own logic at `994b7e9`
+  (run top-05), against 18,000 in the requirements' estimate. Most of it is the tracker's
+  issue stage and the switch from its 16 conflict-buffer entries onto 16 bank ports. The
+  synthesis size limit (1.5 times 36,000) is missed (`signoff/pending`), and the outline
+  grew to 409.7 x 283.5 um, about 1.45:1 against the 2:1 of the requirements, without
+  reaching 52% utilization.
+- Placed setup timing of the top: -1,225 ps in run top-03, on the fan-out of the
+  half-rate phase and the core reset from the centre. The local copies meant to fix it
+  were merged by synthesis (run top-05); the phase copies now have their own feedback,
+  and the reset copies still need it.
+- The top's early sign-off leaves 880 receive-register inputs unconstrained, because the
+  placed partition's view has no arcs to `msg_*` (`signoff/pending`).
+- Global route over the inner capture SRAMs overflows (run top-04, review finding R12).
 - Clock trees, insertion delay and skew, hold, IR drop, routing, DRC and LVS: not run.
-- Mutants in CI: the mutant run takes longer than CI's 20 minutes (see below).
+- Mutants: the signoff mutant run on the full top takes over an hour, so it runs outside
+  CI (`make mutants-top`) and had not finished when this README was written.
 
 ## Targets
 
@@ -48,17 +58,17 @@ placement parasitics.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| ingress per direction | 72 GB/s | 72.007 GB/s | bench `workload`, `994b7e9` |
-| tracker lookups per half-rate cycle | 8 | 8.0 | bench `workload`, `994b7e9` |
-| flit beat to trigger, no contention | at most 20 core cycles | 17 | bench `latency`, `994b7e9` |
+| ingress per direction | 72 GB/s | 72.007 GB/s | bench `workload`, `1264573` |
+| tracker lookups per half-rate cycle | 8 | 8.0 | bench `workload`, `1264573` |
+| flit beat to trigger, no contention | at most 20 core cycles | 17 | bench `latency`, `1264573` |
 | setup, fdt_dec placed, clk_core | met | +170.5 ps | dec-05, `ce1c1bf` |
-| hold, fdt_dec placed, FF | met | -0.4 ps, before clock tree | dec-05, `ce1c1bf` |
+| hold, fdt_dec placed, FF | met | -0.4 ps, before the clock tree | dec-05, `ce1c1bf` |
 | setup, fdt_top placed, clk_core | met | -1,225.2 ps | top-03, `597f725` |
 | cells, fdt_dec | about 27,000 | 24,081 | dec-05, `ce1c1bf` |
-| cells, fdt_top's own | about 18,000 | 138,982 | top-01, `597f725` |
+| cells, fdt_top's own | about 18,000 | 167,948 | top-05, `994b7e9` |
 | utilization, fdt_dec | 54% | 55.4% | dec-05, `ce1c1bf` |
-| utilization, fdt_top | 52% | 53.4% | top-03, `597f725` |
-| outline | about 2:1 | 1.45:1 (409.7 x 283.5 um) | top-04 floorplan |
+| utilization, fdt_top | 52% | 53.4% on the earlier RTL, about 74% now | top-03, top-05 |
+| outline | about 2:1 | 1.45:1 (409.7 x 283.5 um) | top-05, `994b7e9` |
 | channels between partitions | at most 12 um | 11.9 um | top-03, `597f725` |
 | SLVT share | at most 32% | 6.1% (fdt_dec) | dec-05, `ce1c1bf` |
 | routing layers | M6 partition, M7 top | set in the flow, held by the floorplan check | dec-05, top-03 |
