@@ -153,6 +153,19 @@ placement. Utilization is placed cell area over core area.
      - 57,558 (synthesized, SRAMs in)
      - about 74% (plan's definition, estimated)
      - `top-05 <top-05.rst>`_
+   * - top-06
+     - 2026-12-20
+     - 597f725
+     - fdt_top
+     - global placement with capture regions, dropped there
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `top-06 <top-06.rst>`_
 
 Running the partition flow
 --------------------------
