@@ -1161,28 +1161,46 @@
     apb_read(ADDR_REC_DROP + 4 * j, value[4]);
   endtask
 
+  // Tag number i of a sweep, on its own location in bank sweep.
+  function automatic int swept_tag(int cls, int sweep, int i);
+    int loc;
+    loc = 256 + 8 * (10 * (sweep / 2) + i) + sweep;
+    return loc ^ cls;
+  endfunction
+
   task automatic test_bank_conflicts();
     bit [31:0] start [2][5];
     bit [31:0] value [2][5];
     startup();
 
-    // Link 1 first: two requests per cycle into one bank's write port, and the completions
-    // of the later ones while those still wait. A completion must wait behind its own
-    // request. Ten requests stay well inside the buffer, so the model is exact here.
-    @(posedge clk_core);
-    for (int i = 0; i < 5; i++)
-      send_flit(2, request_message(0, 16 * i + 2), 2, 1, request_message(0, 16 * i + 10));
-    wait_core(3);
-    for (int i = 2; i < 5; i++) begin
-      send_flit(3, completion_message(0, 16 * i + 2), 2, 1, completion_message(0, 16 * i + 10));
-      wait_core(1);
-    end
-    wait_core(20);
-    for (int i = 0; i < 2; i++) begin
-      send_flit(3, completion_message(0, 16 * i + 2));
-      send_flit(3, completion_message(0, 16 * i + 10));
+    // Lossless first: two requests per cycle into one bank's write port, and the
+    // completions of the later ones while those still wait, each of which must wait behind
+    // its own request. The sweep takes both classes, so the completions come from either
+    // direction and in every lane of the group, every bank, and three arrival offsets. Ten
+    // requests stay well inside the buffer, so the model is exact here.
+    for (int sweep = 0; sweep < 8; sweep++) begin
+      int cls;
+      cls = sweep % 2;
+      @(posedge clk_core);
+      for (int j = 0; j < 2; j++)
+        for (int i = 0; i < 5; i++)
+          send_flit(request_port(j, cls), request_message(cls, swept_tag(cls, sweep, 2 * i)), 2,
+                    1, request_message(cls, swept_tag(cls, sweep, 2 * i + 1)));
+      wait_core(2 + sweep % 3);
+      for (int i = 2; i < 5; i++) begin
+        for (int j = 0; j < 2; j++)
+          send_flit(completion_port(j, cls), completion_message(cls, swept_tag(cls, sweep, 2 * i)),
+                    2, 1, completion_message(cls, swept_tag(cls, sweep, 2 * i + 1)));
+        wait_core(1);
+      end
+      wait_core(20);
+      for (int i = 0; i < 4; i++)
+        for (int j = 0; j < 2; j++)
+          send_flit(completion_port(j, cls), completion_message(cls, swept_tag(cls, sweep, i)));
+      wait_core(60);
     end
     settle();
+    check_link(0);
     check_link(1);
     for (int j = 0; j < 2; j++)
       read_link(j, start[j]);
