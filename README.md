@@ -22,7 +22,7 @@ in [runs/](runs/README.rst).
 ## State
 
 The RTL is complete at full size: four partitions at `LANE_QUEUE_DEPTH` 8 and the top with
-its 20 SRAMs. The testbench passes all ten runs at the top and at the partition. The
+its 20 SRAMs. The testbench passes all eleven runs at the top and at the partition (commit `27bb251`). The
 partition is placed on its designed floorplan with timing met at SS. The top was placed
 once on an earlier RTL (run top-03) and stopped in repair on the current one (run top-05).
 Clock trees, routing, GDS and the full sign-off run have not been made, so nothing is
@@ -87,7 +87,7 @@ the sign-off command, which judges every level and is not part of this repositor
 
 | command | does |
 |---|---|
-| `make test` | the CI test: bench at both levels, mutants, the partition through placement with its checks and early sign-off, the top's synthesis, floorplan, floorplan faults and early sign-off |
+| `make test` | the CI test, about 20 minutes: bench at both levels, the partition through placement with its checks and early sign-off, the top's synthesis, floorplan, floorplan faults and early sign-off |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make -C flow/fdt_dec ci` | the partition from RTL to detailed placement, with the placed checks |
 | `make -C flow/fdt_top flow` | the top from RTL to detailed placement |
