@@ -11,7 +11,14 @@ foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${corner}_nldm_2*.lib*
 }
 read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
-set views [expr {[file isdirectory $root/build/fdt_dec/views] ? "$root/build/fdt_dec/views" : "$root/build/fdt_top/abstract"}]
+# The partition views that the placement was made with, named by FDT_DEC_VIEWS as in the flow
+if {[info exists ::env(FDT_DEC_VIEWS)]} {
+    set views $::env(FDT_DEC_VIEWS)
+} elseif {[file isdirectory $root/build/fdt_dec/views]} {
+    set views $root/build/fdt_dec/views
+} else {
+    set views $root/build/fdt_top/abstract
+}
 set view_corner [expr {$corner eq "SS" ? "slow" : "fast"}]
 read_liberty $views/fdt_dec_$view_corner.lib
 
