@@ -6,7 +6,7 @@ package fdt_ref_model_pkg;
   localparam int LOCATIONS        = 1024;
   localparam int LATENCY_MAX      = 65535;
 
-  // Stage offsets from the input register at. Only their difference between
+  // Stage offsets from the input register edge. Only their difference between
   // the two directions of a link matters, so they order lookups at the tracker.
   localparam int QUEUE_WRITE_STAGE = 3;
   localparam int COMPACT_STAGE     = 5;
@@ -37,7 +37,7 @@ package fdt_ref_model_pkg;
     int          port;
     int          link;
     int          dir;            // 0 downstream, 1 upstream
-    longint      beat_cycle;     // core at at which the beat was registered
+    longint      beat_cycle;     // core edge at which the beat was registered
     longint      arrive;         // compaction cycle, which orders lookups at the tracker
     int unsigned ts;
     bit [95:0]   bits;

@@ -323,7 +323,7 @@ module fdt_tb;
     for (int p = 0; p < 4; p++)
       drive_port(p, now);
 
-    // record port ready, changed after each rising clk_qtr at
+    // record port ready, changed after each rising clk_qtr edge
     if (qtr_cycle(now - 1))
       for (int j = 0; j < 2; j++)
         case (ready_mode[j])
@@ -350,8 +350,8 @@ module fdt_tb;
     else
       b = port_queue[p].pop_front();
     flit_valid[p] = b.valid;
-    flit_sb[p]    = b.valid ? b.sb : 16'($urandom);
-    flit_data[p]  = b.valid ? b.data : {16{$urandom}};
+    flit_sb[p]    = b.sb;
+    flit_data[p]  = b.data;
     if (!b.valid)
       return;
     last_beat_cycle = now;
@@ -390,7 +390,7 @@ module fdt_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // MONITORS: outputs are sampled a quarter period after the falling at
+  // MONITORS: outputs are sampled a quarter period after the falling edge
   // ---------------------------------------------------------------------------
   always @(negedge clk_core) begin : monitor
     longint now;
@@ -407,7 +407,7 @@ module fdt_tb;
 
   function automatic void watch_record_port(int j, bit valid, bit [511:0] data, longint now);
     if (record_seen[j] && !qtr_cycle(now - 1) && (valid != last_valid[j] || data != last_data[j]))
-      fail($sformatf("rec%0d changed away from a rising clk_qtr at", j));
+      fail($sformatf("rec%0d changed away from a rising clk_qtr edge", j));
     record_seen[j] = 1;
     last_valid[j]  = valid;
     last_data[j]   = data;

@@ -771,6 +771,31 @@
     send_flit(completion_port(1, 1), completion_message(1, directed_tag(1)));
     wait_core(20);
 
+    // a 256-byte completion flit with idle cycles between its beats, whose sideband marks a
+    // first beat: only valid beats are taken, and the completion keeps beat 0's timestamp
+    tag = directed_tag(0);
+    @(posedge clk_core);
+    send_flit(request_port(0, 0), request_message(0, tag));
+    wait_core(20);
+    begin
+      flit_builder f;
+      beat_t       idle;
+      bit [95:0]   messages [$];
+      f = new(1);
+      messages.push_back(completion_message(0, tag));
+      f.set_slot(14, 10, messages);
+      idle.valid = 0;
+      idle.data  = {16{$urandom}};
+      idle.sb    = sideband(1, 1, 0, 1);
+      for (int n = 0; n < 4; n++) begin
+        port_queue[completion_port(0, 0)].push_back(f.make_beat(n));
+        if (n < 3)
+          for (int i = 0; i <= n; i++)
+            port_queue[completion_port(0, 0)].push_back(idle);
+      end
+    end
+    wait_core(60);
+
     // two requests and then two completions to one bank in one cycle
     tag   = directed_tag(0);
     other = tag ^ 16'h0008;

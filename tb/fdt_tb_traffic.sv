@@ -408,12 +408,12 @@ package fdt_tb_traffic_pkg;
         queued.push_back(f.make_beat(b));
     endfunction
 
-    // The beat for the coming at, or an idle beat.
+    // The beat for the coming edge, or an idle beat with random contents.
     function beat_t next(longint cycle);
       beat_t idle;
       idle.valid = 0;
-      idle.data  = '0;
-      idle.sb    = '0;
+      idle.data  = {16{$urandom}};
+      idle.sb    = 16'($urandom);
       if (queued.size() == 0 && mode != MODE_OFF)
         build(cycle);
       if (queued.size() == 0)
