@@ -166,6 +166,19 @@ placement. Utilization is placed cell area over core area.
      - n/a
      - n/a
      - `top-06 <top-06.rst>`_
+   * - top-07
+     - 2026-12-20
+     - 597f725
+     - fdt_top
+     - detailed placement and global route at 384 x 271 um, FIFO SRAMs facing the centre
+     - -1,398.7
+     - -1,305,806
+     - n/a
+     - 23,678
+     - n/a
+     - 21,425
+     - 53.3% (plan's definition)
+     - `top-07 <top-07.rst>`_
 
 Running the partition flow
 --------------------------

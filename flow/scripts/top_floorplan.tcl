@@ -59,8 +59,8 @@ set partition_top [expr {[on_grid $partition_y] + $partition_height}]
 
 # CAPTURE FIFOS
 # Each link's pair stands at its outer end of the band, under the north edge and its
-# record port pins, pins facing each other across a 20 um channel for the write and
-# read registers. In the plan's outline this leaves the 10 um gap above the partitions.
+# record port pins, with a 20 um channel between the two SRAMs. In the plan's outline
+# this leaves the 10 um gap above the partitions.
 set fifo_master [[ord::get_db] findMaster fakeram7_256x256]
 set fifo_width [expr {[$fifo_master getWidth] / double($dbu)}]
 set fifo_height [expr {[$fifo_master getHeight] / double($dbu)}]
@@ -71,6 +71,13 @@ set fifo_y [expr {floor(($core_top - 1.0 - $fifo_height) / 0.192) * 0.192}]
 if {$fifo_y < $partition_top + 9.5} {
     error "capture FIFO at y = $fifo_y um leaves no gap of about 10 um above the partitions"
 }
+# Both SRAMs of a pair face the centre, so that only the outer one is reached across
+# the other. Facing each other across the channel (FDT_FIFO_FACING = channel) left 65%
+# more global route overflow.
+set fifo_facing centre
+if {[info exists ::env(FDT_FIFO_FACING)]} {
+    set fifo_facing $::env(FDT_FIFO_FACING)
+}
 set fifo_span [expr {2 * $fifo_width + $fifo_channel}]
 set fifo_x0 [list $side_margin [expr {$die_width - $side_margin - $fifo_span}]]
 for {set j 0} {$j < 2} {incr j} {
@@ -79,8 +86,13 @@ for {set j 0} {$j < 2} {incr j} {
         error "link $j has [llength $names] capture FIFO SRAMs, expected 2"
     }
     set x [lindex $fifo_x0 $j]
-    place_block [$block findInst [lindex $names 0]] $x $fifo_y MY
-    place_block [$block findInst [lindex $names 1]] [expr {$x + $fifo_width + $fifo_channel}] $fifo_y R0
+    set orients {MY R0}
+    if {$fifo_facing eq "centre"} {
+        set orients [expr {$j == 0 ? {MY MY} : {R0 R0}}]
+    }
+    place_block [$block findInst [lindex $names 0]] $x $fifo_y [lindex $orients 0]
+    place_block [$block findInst [lindex $names 1]] [expr {$x + $fifo_width + $fifo_channel}] $fifo_y \
+        [lindex $orients 1]
 }
 
 # TRACKER BANKS
