@@ -75,7 +75,6 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # PORT GROUPS
-set clock_ports [get_ports {clk_core pclk}]
 set reset_ports [get_ports {core_rst_n presetn}]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
