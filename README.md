@@ -48,8 +48,10 @@ Open:
   placed partition's view has no arcs to `msg_*` (`signoff/pending`).
 - Global route over the inner capture SRAMs overflows (run top-04, review finding R12).
 - Clock trees, insertion delay and skew, hold, IR drop, routing, DRC and LVS: not run.
-- Mutants: the signoff mutant run on the full top takes over an hour, so it runs outside
-  CI (`make mutants-top`) and had not finished when this README was written.
+- Mutants: the signoff mutant run takes over an hour, so it runs outside CI
+  (`make mutants-top`). At the top the mutant check passed; at the partition 24 of 30
+  mutants of the all-modules draw were caught against 26 needed, because the survivors change
+  payload bits that the top never outputs (`signoff/pending`).
 
 ## Targets
 
