@@ -3,16 +3,15 @@ ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME  ?= /opt/orfs/flow
 NUM_CORES  ?= 6
 SIGNOFF    ?= signoff
-CHECKS     := build/checks
 
 export FLOW_HOME
 
 .PHONY: test bench bench-top bench-dec mutants-top dec-place dec-check dec-views dec-views-ready dec-early top-abstract top-synth \
-        top-floorplan top-early floorplan-check floorplan-faults model unit signoff clean
+        top-floorplan top-early floorplan-check floorplan-faults model clean
 
 # TEST COMMAND OF CI
-# Three lanes side by side (top synthesis and floorplan, bench, partition
-# placement and its checks), then the top's early run; one summary line at the end.
+# Three lanes side by side (the top through floorplan and early sign-off, the bench, the
+# partition through placement and its checks); one summary line at the end.
 test:
 	bash scripts/test.sh
 

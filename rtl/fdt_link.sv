@@ -37,9 +37,10 @@ module fdt_link (
 );
 
   // LOCAL RESET
-  // Two copies of the core reset beside the link, one for the tracker and one for the rest,
-  // so that the reset trees start here and not at the top's centre. The link enters and
-  // leaves reset one core cycle after the synchronizer.
+  // Two copies of the core reset, one for the tracker and one for the rest, meant to start
+  // the reset trees beside the link. The link enters and leaves reset one core cycle after
+  // the synchronizer. Synthesis still merges these with the other links' copies, since all
+  // take the same input (run top-05).
   logic [1:0] reset_copy;
 
   for (genvar c = 0; c < 2; c++) begin : gen_reset

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# CI checks in three lanes side by side, then the steps that need all three.
+# CI checks in three lanes side by side, with one summary line.
 set -u
 cd "$(dirname "$0")/.."
 
