@@ -46,7 +46,9 @@ Open:
   and the reset copies still need it.
 - The top's early sign-off leaves 880 receive-register inputs unconstrained, because the
   placed partition's view has no arcs to `msg_*` (`signoff/pending`).
-- Global route over the inner capture SRAMs overflows (run top-04, review finding R12).
+- Global route over the inner capture SRAMs overflows: 38,977 with the SRAMs facing each
+  other (run top-04, review finding R12), 23,678 with them facing the centre (run top-07,
+  now the flow's default, which the plan's floorplan text does not show yet).
 - Clock trees, insertion delay and skew, hold, IR drop, routing, DRC and LVS: not run.
 - Mutants: the signoff mutant run takes over an hour, so it runs outside CI
   (`make mutants-top`). At the top the mutant check passed; at the partition 24 of 30
@@ -69,11 +71,11 @@ placement parasitics.
 | cells, fdt_dec | about 27,000 | 24,081 | dec-05, `ce1c1bf` |
 | cells, fdt_top's own | about 18,000 | 167,948 | top-05, `994b7e9` |
 | utilization, fdt_dec | 54% | 55.4% | dec-05, `ce1c1bf` |
-| utilization, fdt_top | 52% | 53.4% on the earlier RTL, about 74% now | top-03, top-05 |
+| utilization, fdt_top | 52% | 53.4% on the earlier RTL, about 74% now | top-03, `597f725`; top-05, `994b7e9` |
 | outline | about 2:1 | 1.45:1 (409.7 x 283.5 um) | top-05, `994b7e9` |
 | channels between partitions | at most 12 um | 11.9 um | top-03, `597f725` |
 | SLVT share | at most 32% | 6.1% (fdt_dec) | dec-05, `ce1c1bf` |
-| routing layers | M6 partition, M7 top | set in the flow, held by the floorplan check | dec-05, top-03 |
+| routing layers | M6 partition, M7 top | set in the flow, held by the floorplan check | dec-05, `ce1c1bf`; top-03, `597f725` |
 | insertion delay | 595 ps core, 714 ps divided | not built | |
 | skew | 80 ps in a partition, 100 ps across | not built | |
 | static IR drop | 3% per rail | not run | |
