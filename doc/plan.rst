@@ -250,9 +250,18 @@ registers, so the divided branches start early and are balanced to clk_core. Clo
 therefore list the divider registers apart from the sinks.
 
 At the top the partitions' clock pins are sinks with the insertion of their views (about
-250 ps at SS), and the SRAMs' clock pins are taken off before the tree and joined after it
-to the leaf net of their own wrapper's input registers, so each SRAM is clocked with the
-registers beside it. Setup is repaired against the built tree at SS, and hold in a session
+250 ps at SS). The tree builder puts the clock gates on the same branch as the partitions,
+which the register branch matches only with a delay chain at its root, so gated registers
+were clocked up to 180 ps before the free ones at FF (run top-14). After the tree is built,
+each gate's clock input is moved to the ungated trunk net that brings the mean arrival of
+its registers to that of the free registers. A trunk net behind a clock gate is never a
+candidate, since it carries that gate's enable.
+
+Each SRAM clock pin has a BUFx12 of its own beside the macro's edge. The buffer's input is
+taken off before the tree and joined after it to the leaf net of the wrapper's input
+registers, then moved to the ungated trunk net that clocks the SRAM at the mean arrival of
+its clock's registers. Joined to a shared leaf net without a buffer, a bank's read clock
+arrived 263 ps after its compare registers' at SS, with a 380 ps slew (run top-14). Setup is repaired against the built tree at SS, and hold in a session
 of its own at FF, because with both corners loaded OpenSTA gives a divided clock the other
 corner's delay up to its divider.
 

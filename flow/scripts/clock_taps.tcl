@@ -42,38 +42,88 @@ proc tap_mean {clock} {
   return [expr {[dict get $means slow] * 1e12}]
 }
 
-proc tap_arrival {pin} {
+# Arrivals are read from the path iterators, which an edit leaves empty until arrivals are found again
+proc tap_arrival {pin {clock clk_core}} {
+  sta::find_timing_cmd 0
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  return [expr {[dict get $times clk_core slow] * 1e12}]
+  return [expr {[dict get $times $clock slow] * 1e12}]
 }
 
-# Moves the pin to the trunk net, within the radius in um, whose driver arrives closest to the
-# pin's present arrival plus the offset.
-proc tap_retap {iterm offset radius} {
-  set block [ord::get_db_block]
-  set here [[$iterm getInst] getLocation]
-  set present [tap_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-  set target [expr {$present + $offset}]
-  set best ""
-  set best_error 1e9
-  foreach net [$block getNets] {
+# The clock that reaches the pin uninverted
+proc tap_clock {pin} {
+  sta::find_timing_cmd 0
+  return [lindex [dict keys [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]] 0]
+}
+
+# Whether the net is reached from its root through buffers alone. A net behind a clock gate
+# carries that gate's enable and must never take another load.
+proc tap_ungated {net} {
+  while {1} {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+      return 1
+    }
+    set master [[[$output getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 0
+    }
+    if {![regexp {^BUFx} $master]} {
+      return 1
+    }
+    set net [[[$output getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 1
+    }
+  }
+}
+
+# The ungated trunk nets, each with its driver and its loads' locations, listed once a session.
+# Retaps add loads to these nets but no new ones.
+proc tap_trunks {} {
+  if {[info exists ::tap_trunk_list]} {
+    return $::tap_trunk_list
+  }
+  set ::tap_trunk_list {}
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} {
       continue
     }
     set output [$net getFirstOutput]
-    if {$output eq "NULL" || ![regexp {^BUFx} [[[$output getInst] getMaster] getName]]} {
+    if {$output eq "NULL" || ![regexp {^BUFx} [[[$output getInst] getMaster] getName]] || ![tap_ungated $net]} {
       continue
     }
-    set distance 1e9
+    set points {}
     foreach load [$net getITerms] {
-      lassign [[$load getInst] getLocation] x y
-      set distance [expr {min($distance, abs($x - [lindex $here 0]) + abs($y - [lindex $here 1]))}]
+      lappend points {*}[[$load getInst] getLocation]
     }
-    if {[ord::dbu_to_microns $distance] > $radius} {
+    lappend ::tap_trunk_list [list $net $output $points]
+  }
+  return $::tap_trunk_list
+}
+
+# Moves the pin to the trunk net of the clock, within the radius in um, whose driver arrives
+# closest to the pin's present arrival plus the offset.
+proc tap_retap {iterm offset radius {clock clk_core}} {
+  lassign [[$iterm getInst] getLocation] here_x here_y
+  set reach [ord::microns_to_dbu $radius]
+  set present [tap_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $clock]
+  set target [expr {$present + $offset}]
+  set best ""
+  set best_error 1e9
+  foreach trunk [tap_trunks] {
+    lassign $trunk net output points
+    set near 0
+    foreach {x y} $points {
+      if {abs($x - $here_x) + abs($y - $here_y) <= $reach} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
       continue
     }
     set pin [get_pins [[$output getInst] getName]/[[$output getMTerm] getName]]
-    if {[catch {tap_arrival $pin} arrival]} {
+    if {[catch {tap_arrival $pin $clock} arrival]} {
       continue
     }
     if {abs($arrival - $target) < $best_error} {

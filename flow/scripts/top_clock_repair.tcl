@@ -3,7 +3,7 @@ set root_net [[$block findBTerm clk_core] getNet]
 set_dont_touch [get_nets $::top_divider_nets]
 
 # SRAM CLOCK PINS
-# Each SRAM's clock pins join the leaf net of its wrapper's falling-edge input registers.
+# Each SRAM's clock buffers join the leaf net of its wrapper's falling-edge input registers.
 set wrapper_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -20,15 +20,17 @@ foreach inst [$block getInsts] {
     dict set wrapper_nets $wrapper [$clock_pin getNet]
   }
 }
-foreach iterm $::top_sram_pins {
+set sram_buffers {}
+foreach {input iterm} $::top_sram_pins {
   set name [[$iterm getInst] getName]
   set wrapper [string range $name 0 [expr {[string last . $name] - 1}]]
   if {![dict exists $wrapper_nets $wrapper]} {
     utl::error FLW 959 "no clocked register in $wrapper for $name"
   }
-  $iterm connect [dict get $wrapper_nets $wrapper]
+  $input connect [dict get $wrapper_nets $wrapper]
+  lappend sram_buffers [$input getInst] $iterm
 }
-utl::info FLW 960 "[llength $::top_sram_pins] SRAM clock pins joined to their wrappers' leaf nets"
+utl::info FLW 960 "[expr {[llength $sram_buffers] / 2}] SRAM clock buffers joined to their wrappers' leaf nets"
 
 source [file join [file dirname [info script]] clock_taps.tcl]
 
@@ -64,6 +66,69 @@ foreach {mux_name clock} $::env(FDT_CLOCK_MUXES_CLOCKS) {
   tap_retap [$mux findITerm A1] $offset 30
   set_case_analysis 0 [get_ports test_mode]
 }
+
+# SRAM CLOCK TAPS
+# Each SRAM buffer's input moves to the trunk net that clocks the macro at the mean of its
+# clock's registers (the capture FIFOs are on clk_half). The buffer's output stands for the
+# macro's pin, which has no arrival of its own in OpenSTA.
+set means {}
+foreach {buffer iterm} $sram_buffers {
+  set output [get_pins [$buffer getName]/Y]
+  set clock [tap_clock $output]
+  if {![dict exists $means $clock]} {
+    dict set means $clock [tap_mean $clock]
+  }
+  tap_retap [$buffer findITerm A] [expr {[dict get $means $clock] - [tap_arrival $output $clock]}] 40 $clock
+}
+
+# GATED BRANCHES
+# The tree builder hangs the clock gates on the partitions' branch, which reaches them ahead of
+# the register branch's root delay chain: gated registers were clocked up to 180 ps before the
+# free ones at FF (run top-14). Each gate's input moves to the trunk net that brings its
+# registers' mean to the free registers' mean.
+proc top_gate_of {inst} {
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set output [[$iterm getNet] getFirstOutput]
+    if {$output eq "NULL"} {
+      return ""
+    }
+    set driver [$output getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![regexp {^BUFx} $master]} {
+      return ""
+    }
+    set iterm [$driver findITerm A]
+  }
+  return ""
+}
+
+estimate_parasitics -placement
+set free {}
+set gated {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
+  set time [expr {[lindex [dict values $corners] 0] * 1e12}]
+  set gate [top_gate_of [sta::sta_to_db_inst [$pin instance]]]
+  if {$gate eq ""} {
+    lappend free $time
+  } else {
+    dict lappend gated [$gate getName] $time
+  }
+}
+set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+set moved 0
+dict for {gate times} $gated {
+  set offset [expr {$free_mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
+  if {abs($offset) > 20} {
+    tap_retap [[$block findInst $gate] findITerm CLK] $offset 40
+    incr moved
+  }
+}
+utl::info FLW 961 [format "%d of %d clock gates retapped towards the free registers' mean of %.1f ps" \
+  $moved [dict size $gated] $free_mean]
 
 foreach clock {clk_core clk_half clk_qtr} {
   utl::info FLW 957 [format "mean slow-corner insertion %.1f ps on %s" [tap_mean $clock] $clock]

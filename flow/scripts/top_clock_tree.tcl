@@ -87,19 +87,34 @@ foreach mux_name $::env(FDT_CLOCK_MUXES) {
 
 # SRAM CLOCK PINS
 # The tree builder puts the SRAMs on a macro tree of their own with the partitions, which clocks
-# them apart from the input registers beside them. Their clock pins are taken off before the
-# tree is built and joined afterwards to the leaf net of their own wrapper's registers
-# (top_clock_repair.tcl).
+# them apart from the input registers beside them. Each clock pin gets a buffer of its own
+# beside the macro's edge, whose input is taken off before the tree is built and joined
+# afterwards to the tree (top_clock_repair.tcl). Joined to a shared leaf net, an SRAM's clock
+# arrived 263 ps after its compare registers' at SS, with a 380 ps slew (run top-14).
 set ::top_sram_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni {fakeregfile_128x64 fakeram7_256x256}} {
     continue
   }
+  set macro [$inst getBBox]
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
-      lappend ::top_sram_pins $iterm
-      $iterm disconnect
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || [$iterm getNet] eq "NULL"} {
+      continue
     }
+    set pin [$iterm getBBox]
+    set y [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    if {[$pin xMin] - [$macro xMin] < [$macro xMax] - [$pin xMax]} {
+      set x [expr {[ord::dbu_to_microns [$macro xMin]] - 2.0}]
+    } else {
+      set x [expr {[ord::dbu_to_microns [$macro xMax]] + 2.0}]
+    }
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    regsub -all {[^A-Za-z0-9]} $pin_name _ label
+    insert_buffer -load_pins [get_pins $pin_name] -buffer_cell BUFx12_ASAP7_75t_SL -location [list $x $y] \
+      -buffer_name ${label}_clock -net_name ${label}_clock
+    set input [[[$iterm getNet] getFirstOutput] getInst]
+    lappend ::top_sram_pins [$input findITerm A] $iterm
+    [$input findITerm A] disconnect
   }
 }
-utl::info FLW 958 "[llength $::top_sram_pins] SRAM clock pins held off the tree"
+utl::info FLW 958 "[expr {[llength $::top_sram_pins] / 2}] SRAM clock buffers held off the tree"
