@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FDT_ROOT)/flow/fdt_top/config.mk WORK_HOME=$(WORK) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: abstract synth floorplan place flow check timing crossing early clean cts route final gds power-sources congestion
+.PHONY: abstract synth floorplan place flow check timing crossing early clean cts hold-cts route final gds power-sources congestion
 
 # PARTITION ABSTRACT
 # Floorplan-level views of fdt_dec, from the partition's own flow run to its floorplan in
@@ -47,13 +47,27 @@ flow: synth
 # corner, hold repair at the fast corner.
 HOLD_REPAIR = $(FDT_ROOT)/flow/scripts/hold_repair.tcl
 
+# Hold repair at the top did not converge in run top-14 (15,921 buffers, 151 ps still failing on
+# a gated branch's skew), so TOP_HOLD_REPAIR=0 takes the tree's database on as it stands and
+# leaves the hold misses to sign-off.
+TOP_HOLD_REPAIR ?= 1
+
 cts:
 	$(ORFS) do-4_1_cts CORNERS=slow
+	$(MAKE) hold-cts
+
+hold-cts:
+ifeq ($(TOP_HOLD_REPAIR),1)
 	$(ORFS) run RUN_SCRIPT=$(HOLD_REPAIR) CORNERS=fast FDT_HOLD_STAGE=4_1_cts RUN_LOG_NAME_STEM=4_2_hold
+else
+	cp $(RESULTS)/4_1_cts.odb $(RESULTS)/4_cts.odb
+endif
 
 route:
 	$(ORFS) do-5_1_grt CORNERS=slow
+ifeq ($(TOP_HOLD_REPAIR),1)
 	$(ORFS) run RUN_SCRIPT=$(HOLD_REPAIR) CORNERS=fast FDT_HOLD_STAGE=5_1_grt RUN_LOG_NAME_STEM=5_1_hold
+endif
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final:

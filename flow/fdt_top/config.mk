@@ -40,12 +40,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* IC
 
 # FLOORPLAN
 # Partitions in a row on the south edge at y = 4 um, 12 um channels, the row centred.
-# The first synthesis of the whole top gave 22,200 um2 of its own cells (57,750 um2 less
-# 19,900 of partition views and 15,700 of SRAMs). With about 15% more for scan flops and
-# repair, 52% needs about 79,000 um2 of core outside the partitions' 37,900 um2, which a
-# 2:1 die of 487.7 x 243.8 um gives.
-export DIE_AREA = 0 0 487.68 243.84
-export CORE_AREA = 1.08 1.08 486.594 242.73
+# The placed top takes 43,900 um2 of its own cells and SRAMs (run top-14, 55.3% of the
+# 79,400 um2 outside the partitions' 37,900 um2), and the tree and repair add about four
+# points more. 48.6% placed, for about 52% once routed, needs 90,400 um2 outside the
+# partitions, which a 2:1 die of 509.8 x 254.9 um gives.
+export DIE_AREA = 0 0 509.76 254.88
+export CORE_AREA = 1.08 1.08 508.68 253.80
 export FOOTPRINT_TCL = $(FDT_SCRIPTS)/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FDT_SCRIPTS)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1
@@ -109,3 +109,15 @@ export SETUP_SLACK_MARGIN     = 20
 # 500 rounds in 20 minutes without moving the worst slack.
 export TNS_END_PERCENT        = 5
 export HOLD_SLACK_MARGIN      = 2
+
+# ROUTING
+# The placed top still overflows (runs top-14 and top-18), so global route leaves its
+# overflow in place and detailed route stops after a few passes. Sign-off reads the shorts
+# and spacing errors that remain. After each set of extra iterations the global router takes
+# the trunk rule off the clock nets in congested gcells and starts again; with ten iterations
+# a set, each set took an hour in run top-17. Incremental repair and the detailed router's
+# antenna rounds each cost another pass at this size.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 2 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION ?= 3
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
