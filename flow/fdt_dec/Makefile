@@ -56,8 +56,11 @@ route:
 
 # Scan shift hold repair on the routed database, ahead of fill, from the copy that route
 # leaves. A route that stops with DRT-1231 runs again with that pin's net unrouted, up to four
-# attempts. Not yet part of route, because every attempt so far stopped so in its third pass
-# (runs dec-09 and dec-11).
+# attempts. Every such attempt so far stopped in its third pass (runs dec-09 and dec-11), so
+# the route now starts from the guides alone unless FDT_ECO_UNROUTE is set to listed.
+FDT_ECO_UNROUTE ?= all
+export FDT_ECO_UNROUTE
+
 shift-hold:
 	$(LAYOUT_ORFS) run RUN_SCRIPT=$(ROOT)/flow/fdt_dec/extract.tcl RUN_LOG_NAME_STEM=5_2_extract
 	rm -f $(RESULTS)/5_2_eco_strip.txt

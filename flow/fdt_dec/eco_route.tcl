@@ -21,6 +21,21 @@ if {[file exists $strip_list]} {
   close $list_file
 }
 
+# With FDT_ECO_UNROUTE set to all, every signal net loses its wire and the router starts again
+# from the guides that the repair session left. Both routes of run dec-11 that kept the old
+# wires stopped with DRT-1231 in their third pass.
+if {[info exists ::env(FDT_ECO_UNROUTE)] && $::env(FDT_ECO_UNROUTE) eq "all"} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+  utl::info FLW 922 "$unrouted nets lose their wires ahead of detailed route"
+}
+
 utl::teeStringBegin
 set failed [catch {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
