@@ -375,6 +375,19 @@ placement. Utilization is placed cell area over core area.
      - 61,795 synthesized
      - n/a
      - `top-16 <top-16.rst>`_
+   * - top-17
+     - 2026-12-21
+     - b7da663
+     - fdt_top
+     - global route of top-14's tree database, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 55.3% placed
+     - `top-17 <top-17.rst>`_
 
 Running the partition flow
 --------------------------

@@ -1,10 +1,14 @@
 include = "signoff/fdt_dec.limits.toml"
 design = "designs/fdt_dec.json"
 
+# The flow's work folder, which a run may name with -D work=...
+[vars]
+work = "build/fdt_dec"
+
 [files]
-synth = "build/fdt_dec/results/asap7/fdt_dec/base/1_2_yosys.v"
-odb = "build/fdt_dec/results/asap7/fdt_dec/base/6_final.odb"
-gds = "build/fdt_dec/results/asap7/fdt_dec/base/6_final.gds"
+synth = "$work/results/asap7/fdt_dec/base/1_2_yosys.v"
+odb = "$work/results/asap7/fdt_dec/base/6_final.odb"
+gds = "$work/results/asap7/fdt_dec/base/6_final.gds"
 
 # Modes
 [[mode]]

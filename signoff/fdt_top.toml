@@ -2,9 +2,10 @@ include = "signoff/fdt_top.limits.toml"
 design = "designs/fdt_top.json"
 patience = 4
 
-# The flow's work folder, which a run may name with -D work=...
+# The flow's work folders, which a run may name with -D work=... and -D dec=...
 [vars]
 work = "build/fdt_top"
+dec = "build/fdt_dec"
 
 [files]
 synth = "$work/results/asap7/fdt_top/base/1_2_yosys.v"
@@ -22,9 +23,9 @@ model = ["tb/macros/fakeram7_256x256.sv"]
 
 [[macro]]
 name = "fdt_dec"
-lef = "build/fdt_dec/views/fdt_dec.lef"
-gds = "build/fdt_dec/results/asap7/fdt_dec/base/6_final.gds"
-lib = { slow = "build/fdt_dec/views/fdt_dec_slow.lib", fast = "build/fdt_dec/views/fdt_dec_fast.lib", typical = "build/fdt_dec/views/fdt_dec_typical.lib" }
+lef = "$dec/views/fdt_dec.lef"
+gds = "$dec/results/asap7/fdt_dec/base/6_final.gds"
+lib = { slow = "$dec/views/fdt_dec_slow.lib", fast = "$dec/views/fdt_dec_fast.lib", typical = "$dec/views/fdt_dec_typical.lib" }
 
 # Modes
 [[mode]]

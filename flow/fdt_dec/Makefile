@@ -85,9 +85,10 @@ views:
 	done
 	rm -rf $(VIEWS) && mv $(VIEWS).new $(VIEWS)
 
-# Synthesis to GDS and views, then the whole sign-off run
+# Synthesis to GDS and views, with the scan shift hold ECO on the routed database (run dec-12
+# routed it clean from the guides), then the whole sign-off run
 gds: place
-	$(MAKE) -f $(THIS) cts route final views
+	$(MAKE) -f $(THIS) cts route shift-hold final views
 
 signoff:
 	cd $(ROOT) && signoff run signoff/fdt_dec.toml -j $(LAYOUT_CORES) --out build/signoff/dec-full
