@@ -388,6 +388,32 @@ placement. Utilization is placed cell area over core area.
      - n/a
      - 55.3% placed
      - `top-17 <top-17.rst>`_
+   * - top-18
+     - 2026-12-21
+     - 32e9d00
+     - fdt_top
+     - setup repair after the tree, cut off
+     - -445.8 placed; -138.1 in repair
+     - n/a
+     - n/a
+     - 31,326 placed
+     - n/a
+     - 61,795 synthesized
+     - 48.6% placed (plan's definition)
+     - `top-18 <top-18.rst>`_
+   * - dec-12
+     - 2026-12-21
+     - 82feb5a
+     - fdt_dec
+     - ECO route from the guides, GDS; sign-off cut off
+     - not read
+     - n/a
+     - not read
+     - n/a
+     - 0 routing markers
+     - n/a
+     - n/a
+     - `dec-12 <dec-12.rst>`_
 
 Running the partition flow
 --------------------------
@@ -413,8 +439,8 @@ command                                   does
                                           detailed route and fill cells, and a copy of the
                                           routed database for the ECO
 ``make -C flow/fdt_dec shift-hold``       hold repair in scan shift at SS and FF on that copy,
-                                          its detailed route and fill cells, outside ``gds``
-                                          until it routes clean (runs dec-09 and dec-11)
+                                          its detailed route from the guides alone and fill
+                                          cells (runs dec-11 and dec-12)
 ``make -C flow/fdt_dec final``            density fill, final report, ``6_final.odb`` and
                                           ``6_final.gds``
 ``make -C flow/fdt_dec views``            Liberty at SS, FF and TT, LEF and netlist of the

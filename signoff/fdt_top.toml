@@ -67,6 +67,7 @@ sources.VDD = [
   ["M7", 4.168, 183.600],
   ["M7", 4.168, 205.200],
   ["M7", 4.168, 226.800],
+  ["M7", 4.168, 248.400],
   ["M7", 14.968, 10.800],
   ["M7", 14.968, 32.400],
   ["M7", 14.968, 54.000],
@@ -78,6 +79,7 @@ sources.VDD = [
   ["M7", 14.968, 183.600],
   ["M7", 14.968, 205.200],
   ["M7", 14.968, 226.800],
+  ["M7", 14.968, 248.400],
   ["M7", 25.768, 10.800],
   ["M7", 25.768, 32.400],
   ["M7", 25.768, 54.000],
@@ -89,6 +91,7 @@ sources.VDD = [
   ["M7", 25.768, 183.600],
   ["M7", 25.768, 205.200],
   ["M7", 25.768, 226.800],
+  ["M7", 25.768, 248.400],
   ["M7", 36.568, 10.800],
   ["M7", 36.568, 32.400],
   ["M7", 36.568, 54.000],
@@ -100,6 +103,7 @@ sources.VDD = [
   ["M7", 36.568, 183.600],
   ["M7", 36.568, 205.200],
   ["M7", 36.568, 226.800],
+  ["M7", 36.568, 248.400],
   ["M7", 47.368, 10.800],
   ["M7", 47.368, 32.400],
   ["M7", 47.368, 54.000],
@@ -111,6 +115,7 @@ sources.VDD = [
   ["M7", 47.368, 183.600],
   ["M7", 47.368, 205.200],
   ["M7", 47.368, 226.800],
+  ["M7", 47.368, 248.400],
   ["M7", 58.168, 10.800],
   ["M7", 58.168, 32.400],
   ["M7", 58.168, 54.000],
@@ -122,6 +127,7 @@ sources.VDD = [
   ["M7", 58.168, 183.600],
   ["M7", 58.168, 205.200],
   ["M7", 58.168, 226.800],
+  ["M7", 58.168, 248.400],
   ["M7", 68.968, 10.800],
   ["M7", 68.968, 32.400],
   ["M7", 68.968, 54.000],
@@ -133,6 +139,7 @@ sources.VDD = [
   ["M7", 68.968, 183.600],
   ["M7", 68.968, 205.200],
   ["M7", 68.968, 226.800],
+  ["M7", 68.968, 248.400],
   ["M7", 79.768, 10.800],
   ["M7", 79.768, 32.400],
   ["M7", 79.768, 54.000],
@@ -144,6 +151,7 @@ sources.VDD = [
   ["M7", 79.768, 183.600],
   ["M7", 79.768, 205.200],
   ["M7", 79.768, 226.800],
+  ["M7", 79.768, 248.400],
   ["M7", 90.568, 10.800],
   ["M7", 90.568, 32.400],
   ["M7", 90.568, 54.000],
@@ -155,6 +163,7 @@ sources.VDD = [
   ["M7", 90.568, 183.600],
   ["M7", 90.568, 205.200],
   ["M7", 90.568, 226.800],
+  ["M7", 90.568, 248.400],
   ["M7", 101.368, 10.800],
   ["M7", 101.368, 32.400],
   ["M7", 101.368, 54.000],
@@ -166,6 +175,7 @@ sources.VDD = [
   ["M7", 101.368, 183.600],
   ["M7", 101.368, 205.200],
   ["M7", 101.368, 226.800],
+  ["M7", 101.368, 248.400],
   ["M7", 112.168, 10.800],
   ["M7", 112.168, 32.400],
   ["M7", 112.168, 54.000],
@@ -177,6 +187,7 @@ sources.VDD = [
   ["M7", 112.168, 183.600],
   ["M7", 112.168, 205.200],
   ["M7", 112.168, 226.800],
+  ["M7", 112.168, 248.400],
   ["M7", 122.968, 10.800],
   ["M7", 122.968, 32.400],
   ["M7", 122.968, 54.000],
@@ -188,6 +199,7 @@ sources.VDD = [
   ["M7", 122.968, 183.600],
   ["M7", 122.968, 205.200],
   ["M7", 122.968, 226.800],
+  ["M7", 122.968, 248.400],
   ["M7", 133.768, 10.800],
   ["M7", 133.768, 32.400],
   ["M7", 133.768, 54.000],
@@ -199,6 +211,7 @@ sources.VDD = [
   ["M7", 133.768, 183.600],
   ["M7", 133.768, 205.200],
   ["M7", 133.768, 226.800],
+  ["M7", 133.768, 248.400],
   ["M7", 144.568, 10.800],
   ["M7", 144.568, 32.400],
   ["M7", 144.568, 54.000],
@@ -210,6 +223,7 @@ sources.VDD = [
   ["M7", 144.568, 183.600],
   ["M7", 144.568, 205.200],
   ["M7", 144.568, 226.800],
+  ["M7", 144.568, 248.400],
   ["M7", 155.368, 10.800],
   ["M7", 155.368, 32.400],
   ["M7", 155.368, 54.000],
@@ -221,6 +235,7 @@ sources.VDD = [
   ["M7", 155.368, 183.600],
   ["M7", 155.368, 205.200],
   ["M7", 155.368, 226.800],
+  ["M7", 155.368, 248.400],
   ["M7", 166.168, 10.800],
   ["M7", 166.168, 32.400],
   ["M7", 166.168, 54.000],
@@ -232,6 +247,7 @@ sources.VDD = [
   ["M7", 166.168, 183.600],
   ["M7", 166.168, 205.200],
   ["M7", 166.168, 226.800],
+  ["M7", 166.168, 248.400],
   ["M7", 176.968, 10.800],
   ["M7", 176.968, 32.400],
   ["M7", 176.968, 54.000],
@@ -243,6 +259,7 @@ sources.VDD = [
   ["M7", 176.968, 183.600],
   ["M7", 176.968, 205.200],
   ["M7", 176.968, 226.800],
+  ["M7", 176.968, 248.400],
   ["M7", 187.768, 10.800],
   ["M7", 187.768, 32.400],
   ["M7", 187.768, 54.000],
@@ -254,6 +271,7 @@ sources.VDD = [
   ["M7", 187.768, 183.600],
   ["M7", 187.768, 205.200],
   ["M7", 187.768, 226.800],
+  ["M7", 187.768, 248.400],
   ["M7", 198.568, 10.800],
   ["M7", 198.568, 32.400],
   ["M7", 198.568, 54.000],
@@ -265,6 +283,7 @@ sources.VDD = [
   ["M7", 198.568, 183.600],
   ["M7", 198.568, 205.200],
   ["M7", 198.568, 226.800],
+  ["M7", 198.568, 248.400],
   ["M7", 209.368, 10.800],
   ["M7", 209.368, 32.400],
   ["M7", 209.368, 54.000],
@@ -276,6 +295,7 @@ sources.VDD = [
   ["M7", 209.368, 183.600],
   ["M7", 209.368, 205.200],
   ["M7", 209.368, 226.800],
+  ["M7", 209.368, 248.400],
   ["M7", 220.168, 10.800],
   ["M7", 220.168, 32.400],
   ["M7", 220.168, 54.000],
@@ -287,6 +307,7 @@ sources.VDD = [
   ["M7", 220.168, 183.600],
   ["M7", 220.168, 205.200],
   ["M7", 220.168, 226.800],
+  ["M7", 220.168, 248.400],
   ["M7", 230.968, 10.800],
   ["M7", 230.968, 32.400],
   ["M7", 230.968, 54.000],
@@ -298,6 +319,7 @@ sources.VDD = [
   ["M7", 230.968, 183.600],
   ["M7", 230.968, 205.200],
   ["M7", 230.968, 226.800],
+  ["M7", 230.968, 248.400],
   ["M7", 241.768, 10.800],
   ["M7", 241.768, 32.400],
   ["M7", 241.768, 54.000],
@@ -309,6 +331,7 @@ sources.VDD = [
   ["M7", 241.768, 183.600],
   ["M7", 241.768, 205.200],
   ["M7", 241.768, 226.800],
+  ["M7", 241.768, 248.400],
   ["M7", 252.568, 10.800],
   ["M7", 252.568, 32.400],
   ["M7", 252.568, 54.000],
@@ -320,6 +343,7 @@ sources.VDD = [
   ["M7", 252.568, 183.600],
   ["M7", 252.568, 205.200],
   ["M7", 252.568, 226.800],
+  ["M7", 252.568, 248.400],
   ["M7", 263.368, 10.800],
   ["M7", 263.368, 32.400],
   ["M7", 263.368, 54.000],
@@ -331,6 +355,7 @@ sources.VDD = [
   ["M7", 263.368, 183.600],
   ["M7", 263.368, 205.200],
   ["M7", 263.368, 226.800],
+  ["M7", 263.368, 248.400],
   ["M7", 274.168, 10.800],
   ["M7", 274.168, 32.400],
   ["M7", 274.168, 54.000],
@@ -342,6 +367,7 @@ sources.VDD = [
   ["M7", 274.168, 183.600],
   ["M7", 274.168, 205.200],
   ["M7", 274.168, 226.800],
+  ["M7", 274.168, 248.400],
   ["M7", 284.968, 10.800],
   ["M7", 284.968, 32.400],
   ["M7", 284.968, 54.000],
@@ -353,6 +379,7 @@ sources.VDD = [
   ["M7", 284.968, 183.600],
   ["M7", 284.968, 205.200],
   ["M7", 284.968, 226.800],
+  ["M7", 284.968, 248.400],
   ["M7", 295.768, 10.800],
   ["M7", 295.768, 32.400],
   ["M7", 295.768, 54.000],
@@ -364,6 +391,7 @@ sources.VDD = [
   ["M7", 295.768, 183.600],
   ["M7", 295.768, 205.200],
   ["M7", 295.768, 226.800],
+  ["M7", 295.768, 248.400],
   ["M7", 306.568, 10.800],
   ["M7", 306.568, 32.400],
   ["M7", 306.568, 54.000],
@@ -375,6 +403,7 @@ sources.VDD = [
   ["M7", 306.568, 183.600],
   ["M7", 306.568, 205.200],
   ["M7", 306.568, 226.800],
+  ["M7", 306.568, 248.400],
   ["M7", 317.368, 10.800],
   ["M7", 317.368, 32.400],
   ["M7", 317.368, 54.000],
@@ -386,6 +415,7 @@ sources.VDD = [
   ["M7", 317.368, 183.600],
   ["M7", 317.368, 205.200],
   ["M7", 317.368, 226.800],
+  ["M7", 317.368, 248.400],
   ["M7", 328.168, 10.800],
   ["M7", 328.168, 32.400],
   ["M7", 328.168, 54.000],
@@ -397,6 +427,7 @@ sources.VDD = [
   ["M7", 328.168, 183.600],
   ["M7", 328.168, 205.200],
   ["M7", 328.168, 226.800],
+  ["M7", 328.168, 248.400],
   ["M7", 338.968, 10.800],
   ["M7", 338.968, 32.400],
   ["M7", 338.968, 54.000],
@@ -408,6 +439,7 @@ sources.VDD = [
   ["M7", 338.968, 183.600],
   ["M7", 338.968, 205.200],
   ["M7", 338.968, 226.800],
+  ["M7", 338.968, 248.400],
   ["M7", 349.768, 10.800],
   ["M7", 349.768, 32.400],
   ["M7", 349.768, 54.000],
@@ -419,6 +451,7 @@ sources.VDD = [
   ["M7", 349.768, 183.600],
   ["M7", 349.768, 205.200],
   ["M7", 349.768, 226.800],
+  ["M7", 349.768, 248.400],
   ["M7", 360.568, 10.800],
   ["M7", 360.568, 32.400],
   ["M7", 360.568, 54.000],
@@ -430,6 +463,7 @@ sources.VDD = [
   ["M7", 360.568, 183.600],
   ["M7", 360.568, 205.200],
   ["M7", 360.568, 226.800],
+  ["M7", 360.568, 248.400],
   ["M7", 371.368, 10.800],
   ["M7", 371.368, 32.400],
   ["M7", 371.368, 54.000],
@@ -441,6 +475,7 @@ sources.VDD = [
   ["M7", 371.368, 183.600],
   ["M7", 371.368, 205.200],
   ["M7", 371.368, 226.800],
+  ["M7", 371.368, 248.400],
   ["M7", 382.168, 10.800],
   ["M7", 382.168, 32.400],
   ["M7", 382.168, 54.000],
@@ -452,6 +487,7 @@ sources.VDD = [
   ["M7", 382.168, 183.600],
   ["M7", 382.168, 205.200],
   ["M7", 382.168, 226.800],
+  ["M7", 382.168, 248.400],
   ["M7", 392.968, 10.800],
   ["M7", 392.968, 32.400],
   ["M7", 392.968, 54.000],
@@ -463,6 +499,7 @@ sources.VDD = [
   ["M7", 392.968, 183.600],
   ["M7", 392.968, 205.200],
   ["M7", 392.968, 226.800],
+  ["M7", 392.968, 248.400],
   ["M7", 403.768, 10.800],
   ["M7", 403.768, 32.400],
   ["M7", 403.768, 54.000],
@@ -474,6 +511,7 @@ sources.VDD = [
   ["M7", 403.768, 183.600],
   ["M7", 403.768, 205.200],
   ["M7", 403.768, 226.800],
+  ["M7", 403.768, 248.400],
   ["M7", 414.568, 10.800],
   ["M7", 414.568, 32.400],
   ["M7", 414.568, 54.000],
@@ -485,6 +523,7 @@ sources.VDD = [
   ["M7", 414.568, 183.600],
   ["M7", 414.568, 205.200],
   ["M7", 414.568, 226.800],
+  ["M7", 414.568, 248.400],
   ["M7", 425.368, 10.800],
   ["M7", 425.368, 32.400],
   ["M7", 425.368, 54.000],
@@ -496,6 +535,7 @@ sources.VDD = [
   ["M7", 425.368, 183.600],
   ["M7", 425.368, 205.200],
   ["M7", 425.368, 226.800],
+  ["M7", 425.368, 248.400],
   ["M7", 436.168, 10.800],
   ["M7", 436.168, 32.400],
   ["M7", 436.168, 54.000],
@@ -507,6 +547,7 @@ sources.VDD = [
   ["M7", 436.168, 183.600],
   ["M7", 436.168, 205.200],
   ["M7", 436.168, 226.800],
+  ["M7", 436.168, 248.400],
   ["M7", 446.968, 10.800],
   ["M7", 446.968, 32.400],
   ["M7", 446.968, 54.000],
@@ -518,6 +559,7 @@ sources.VDD = [
   ["M7", 446.968, 183.600],
   ["M7", 446.968, 205.200],
   ["M7", 446.968, 226.800],
+  ["M7", 446.968, 248.400],
   ["M7", 457.768, 10.800],
   ["M7", 457.768, 32.400],
   ["M7", 457.768, 54.000],
@@ -529,6 +571,7 @@ sources.VDD = [
   ["M7", 457.768, 183.600],
   ["M7", 457.768, 205.200],
   ["M7", 457.768, 226.800],
+  ["M7", 457.768, 248.400],
   ["M7", 468.568, 10.800],
   ["M7", 468.568, 32.400],
   ["M7", 468.568, 54.000],
@@ -540,6 +583,7 @@ sources.VDD = [
   ["M7", 468.568, 183.600],
   ["M7", 468.568, 205.200],
   ["M7", 468.568, 226.800],
+  ["M7", 468.568, 248.400],
   ["M7", 479.368, 10.800],
   ["M7", 479.368, 32.400],
   ["M7", 479.368, 54.000],
@@ -550,7 +594,32 @@ sources.VDD = [
   ["M7", 479.368, 162.000],
   ["M7", 479.368, 183.600],
   ["M7", 479.368, 205.200],
-  ["M7", 479.368, 226.800]
+  ["M7", 479.368, 226.800],
+  ["M7", 479.368, 248.400],
+  ["M7", 490.168, 10.800],
+  ["M7", 490.168, 32.400],
+  ["M7", 490.168, 54.000],
+  ["M7", 490.168, 75.600],
+  ["M7", 490.168, 97.200],
+  ["M7", 490.168, 118.800],
+  ["M7", 490.168, 140.400],
+  ["M7", 490.168, 162.000],
+  ["M7", 490.168, 183.600],
+  ["M7", 490.168, 205.200],
+  ["M7", 490.168, 226.800],
+  ["M7", 490.168, 248.400],
+  ["M7", 500.968, 10.800],
+  ["M7", 500.968, 32.400],
+  ["M7", 500.968, 54.000],
+  ["M7", 500.968, 75.600],
+  ["M7", 500.968, 97.200],
+  ["M7", 500.968, 118.800],
+  ["M7", 500.968, 140.400],
+  ["M7", 500.968, 162.000],
+  ["M7", 500.968, 183.600],
+  ["M7", 500.968, 205.200],
+  ["M7", 500.968, 226.800],
+  ["M7", 500.968, 248.400]
 ]
 sources.VSS = [
   ["M7", 3.080, 10.800],
@@ -564,6 +633,7 @@ sources.VSS = [
   ["M7", 3.080, 183.600],
   ["M7", 3.080, 205.200],
   ["M7", 3.080, 226.800],
+  ["M7", 3.080, 248.400],
   ["M7", 13.880, 10.800],
   ["M7", 13.880, 32.400],
   ["M7", 13.880, 54.000],
@@ -575,6 +645,7 @@ sources.VSS = [
   ["M7", 13.880, 183.600],
   ["M7", 13.880, 205.200],
   ["M7", 13.880, 226.800],
+  ["M7", 13.880, 248.400],
   ["M7", 24.680, 10.800],
   ["M7", 24.680, 32.400],
   ["M7", 24.680, 54.000],
@@ -586,6 +657,7 @@ sources.VSS = [
   ["M7", 24.680, 183.600],
   ["M7", 24.680, 205.200],
   ["M7", 24.680, 226.800],
+  ["M7", 24.680, 248.400],
   ["M7", 35.480, 10.800],
   ["M7", 35.480, 32.400],
   ["M7", 35.480, 54.000],
@@ -597,6 +669,7 @@ sources.VSS = [
   ["M7", 35.480, 183.600],
   ["M7", 35.480, 205.200],
   ["M7", 35.480, 226.800],
+  ["M7", 35.480, 248.400],
   ["M7", 46.280, 10.800],
   ["M7", 46.280, 32.400],
   ["M7", 46.280, 54.000],
@@ -608,6 +681,7 @@ sources.VSS = [
   ["M7", 46.280, 183.600],
   ["M7", 46.280, 205.200],
   ["M7", 46.280, 226.800],
+  ["M7", 46.280, 248.400],
   ["M7", 57.080, 10.800],
   ["M7", 57.080, 32.400],
   ["M7", 57.080, 54.000],
@@ -619,6 +693,7 @@ sources.VSS = [
   ["M7", 57.080, 183.600],
   ["M7", 57.080, 205.200],
   ["M7", 57.080, 226.800],
+  ["M7", 57.080, 248.400],
   ["M7", 67.880, 10.800],
   ["M7", 67.880, 32.400],
   ["M7", 67.880, 54.000],
@@ -630,6 +705,7 @@ sources.VSS = [
   ["M7", 67.880, 183.600],
   ["M7", 67.880, 205.200],
   ["M7", 67.880, 226.800],
+  ["M7", 67.880, 248.400],
   ["M7", 78.680, 10.800],
   ["M7", 78.680, 32.400],
   ["M7", 78.680, 54.000],
@@ -641,6 +717,7 @@ sources.VSS = [
   ["M7", 78.680, 183.600],
   ["M7", 78.680, 205.200],
   ["M7", 78.680, 226.800],
+  ["M7", 78.680, 248.400],
   ["M7", 89.480, 10.800],
   ["M7", 89.480, 32.400],
   ["M7", 89.480, 54.000],
@@ -652,6 +729,7 @@ sources.VSS = [
   ["M7", 89.480, 183.600],
   ["M7", 89.480, 205.200],
   ["M7", 89.480, 226.800],
+  ["M7", 89.480, 248.400],
   ["M7", 100.280, 10.800],
   ["M7", 100.280, 32.400],
   ["M7", 100.280, 54.000],
@@ -663,6 +741,7 @@ sources.VSS = [
   ["M7", 100.280, 183.600],
   ["M7", 100.280, 205.200],
   ["M7", 100.280, 226.800],
+  ["M7", 100.280, 248.400],
   ["M7", 111.080, 10.800],
   ["M7", 111.080, 32.400],
   ["M7", 111.080, 54.000],
@@ -674,6 +753,7 @@ sources.VSS = [
   ["M7", 111.080, 183.600],
   ["M7", 111.080, 205.200],
   ["M7", 111.080, 226.800],
+  ["M7", 111.080, 248.400],
   ["M7", 121.880, 10.800],
   ["M7", 121.880, 32.400],
   ["M7", 121.880, 54.000],
@@ -685,6 +765,7 @@ sources.VSS = [
   ["M7", 121.880, 183.600],
   ["M7", 121.880, 205.200],
   ["M7", 121.880, 226.800],
+  ["M7", 121.880, 248.400],
   ["M7", 132.680, 10.800],
   ["M7", 132.680, 32.400],
   ["M7", 132.680, 54.000],
@@ -696,6 +777,7 @@ sources.VSS = [
   ["M7", 132.680, 183.600],
   ["M7", 132.680, 205.200],
   ["M7", 132.680, 226.800],
+  ["M7", 132.680, 248.400],
   ["M7", 143.480, 10.800],
   ["M7", 143.480, 32.400],
   ["M7", 143.480, 54.000],
@@ -707,6 +789,7 @@ sources.VSS = [
   ["M7", 143.480, 183.600],
   ["M7", 143.480, 205.200],
   ["M7", 143.480, 226.800],
+  ["M7", 143.480, 248.400],
   ["M7", 154.280, 10.800],
   ["M7", 154.280, 32.400],
   ["M7", 154.280, 54.000],
@@ -718,6 +801,7 @@ sources.VSS = [
   ["M7", 154.280, 183.600],
   ["M7", 154.280, 205.200],
   ["M7", 154.280, 226.800],
+  ["M7", 154.280, 248.400],
   ["M7", 165.080, 10.800],
   ["M7", 165.080, 32.400],
   ["M7", 165.080, 54.000],
@@ -729,6 +813,7 @@ sources.VSS = [
   ["M7", 165.080, 183.600],
   ["M7", 165.080, 205.200],
   ["M7", 165.080, 226.800],
+  ["M7", 165.080, 248.400],
   ["M7", 175.880, 10.800],
   ["M7", 175.880, 32.400],
   ["M7", 175.880, 54.000],
@@ -740,6 +825,7 @@ sources.VSS = [
   ["M7", 175.880, 183.600],
   ["M7", 175.880, 205.200],
   ["M7", 175.880, 226.800],
+  ["M7", 175.880, 248.400],
   ["M7", 186.680, 10.800],
   ["M7", 186.680, 32.400],
   ["M7", 186.680, 54.000],
@@ -751,6 +837,7 @@ sources.VSS = [
   ["M7", 186.680, 183.600],
   ["M7", 186.680, 205.200],
   ["M7", 186.680, 226.800],
+  ["M7", 186.680, 248.400],
   ["M7", 197.480, 10.800],
   ["M7", 197.480, 32.400],
   ["M7", 197.480, 54.000],
@@ -762,6 +849,7 @@ sources.VSS = [
   ["M7", 197.480, 183.600],
   ["M7", 197.480, 205.200],
   ["M7", 197.480, 226.800],
+  ["M7", 197.480, 248.400],
   ["M7", 208.280, 10.800],
   ["M7", 208.280, 32.400],
   ["M7", 208.280, 54.000],
@@ -773,6 +861,7 @@ sources.VSS = [
   ["M7", 208.280, 183.600],
   ["M7", 208.280, 205.200],
   ["M7", 208.280, 226.800],
+  ["M7", 208.280, 248.400],
   ["M7", 219.080, 10.800],
   ["M7", 219.080, 32.400],
   ["M7", 219.080, 54.000],
@@ -784,6 +873,7 @@ sources.VSS = [
   ["M7", 219.080, 183.600],
   ["M7", 219.080, 205.200],
   ["M7", 219.080, 226.800],
+  ["M7", 219.080, 248.400],
   ["M7", 229.880, 10.800],
   ["M7", 229.880, 32.400],
   ["M7", 229.880, 54.000],
@@ -795,6 +885,7 @@ sources.VSS = [
   ["M7", 229.880, 183.600],
   ["M7", 229.880, 205.200],
   ["M7", 229.880, 226.800],
+  ["M7", 229.880, 248.400],
   ["M7", 240.680, 10.800],
   ["M7", 240.680, 32.400],
   ["M7", 240.680, 54.000],
@@ -806,6 +897,7 @@ sources.VSS = [
   ["M7", 240.680, 183.600],
   ["M7", 240.680, 205.200],
   ["M7", 240.680, 226.800],
+  ["M7", 240.680, 248.400],
   ["M7", 251.480, 10.800],
   ["M7", 251.480, 32.400],
   ["M7", 251.480, 54.000],
@@ -817,6 +909,7 @@ sources.VSS = [
   ["M7", 251.480, 183.600],
   ["M7", 251.480, 205.200],
   ["M7", 251.480, 226.800],
+  ["M7", 251.480, 248.400],
   ["M7", 262.280, 10.800],
   ["M7", 262.280, 32.400],
   ["M7", 262.280, 54.000],
@@ -828,6 +921,7 @@ sources.VSS = [
   ["M7", 262.280, 183.600],
   ["M7", 262.280, 205.200],
   ["M7", 262.280, 226.800],
+  ["M7", 262.280, 248.400],
   ["M7", 273.080, 10.800],
   ["M7", 273.080, 32.400],
   ["M7", 273.080, 54.000],
@@ -839,6 +933,7 @@ sources.VSS = [
   ["M7", 273.080, 183.600],
   ["M7", 273.080, 205.200],
   ["M7", 273.080, 226.800],
+  ["M7", 273.080, 248.400],
   ["M7", 283.880, 10.800],
   ["M7", 283.880, 32.400],
   ["M7", 283.880, 54.000],
@@ -850,6 +945,7 @@ sources.VSS = [
   ["M7", 283.880, 183.600],
   ["M7", 283.880, 205.200],
   ["M7", 283.880, 226.800],
+  ["M7", 283.880, 248.400],
   ["M7", 294.680, 10.800],
   ["M7", 294.680, 32.400],
   ["M7", 294.680, 54.000],
@@ -861,6 +957,7 @@ sources.VSS = [
   ["M7", 294.680, 183.600],
   ["M7", 294.680, 205.200],
   ["M7", 294.680, 226.800],
+  ["M7", 294.680, 248.400],
   ["M7", 305.480, 10.800],
   ["M7", 305.480, 32.400],
   ["M7", 305.480, 54.000],
@@ -872,6 +969,7 @@ sources.VSS = [
   ["M7", 305.480, 183.600],
   ["M7", 305.480, 205.200],
   ["M7", 305.480, 226.800],
+  ["M7", 305.480, 248.400],
   ["M7", 316.280, 10.800],
   ["M7", 316.280, 32.400],
   ["M7", 316.280, 54.000],
@@ -883,6 +981,7 @@ sources.VSS = [
   ["M7", 316.280, 183.600],
   ["M7", 316.280, 205.200],
   ["M7", 316.280, 226.800],
+  ["M7", 316.280, 248.400],
   ["M7", 327.080, 10.800],
   ["M7", 327.080, 32.400],
   ["M7", 327.080, 54.000],
@@ -894,6 +993,7 @@ sources.VSS = [
   ["M7", 327.080, 183.600],
   ["M7", 327.080, 205.200],
   ["M7", 327.080, 226.800],
+  ["M7", 327.080, 248.400],
   ["M7", 337.880, 10.800],
   ["M7", 337.880, 32.400],
   ["M7", 337.880, 54.000],
@@ -905,6 +1005,7 @@ sources.VSS = [
   ["M7", 337.880, 183.600],
   ["M7", 337.880, 205.200],
   ["M7", 337.880, 226.800],
+  ["M7", 337.880, 248.400],
   ["M7", 348.680, 10.800],
   ["M7", 348.680, 32.400],
   ["M7", 348.680, 54.000],
@@ -916,6 +1017,7 @@ sources.VSS = [
   ["M7", 348.680, 183.600],
   ["M7", 348.680, 205.200],
   ["M7", 348.680, 226.800],
+  ["M7", 348.680, 248.400],
   ["M7", 359.480, 10.800],
   ["M7", 359.480, 32.400],
   ["M7", 359.480, 54.000],
@@ -927,6 +1029,7 @@ sources.VSS = [
   ["M7", 359.480, 183.600],
   ["M7", 359.480, 205.200],
   ["M7", 359.480, 226.800],
+  ["M7", 359.480, 248.400],
   ["M7", 370.280, 10.800],
   ["M7", 370.280, 32.400],
   ["M7", 370.280, 54.000],
@@ -938,6 +1041,7 @@ sources.VSS = [
   ["M7", 370.280, 183.600],
   ["M7", 370.280, 205.200],
   ["M7", 370.280, 226.800],
+  ["M7", 370.280, 248.400],
   ["M7", 381.080, 10.800],
   ["M7", 381.080, 32.400],
   ["M7", 381.080, 54.000],
@@ -949,6 +1053,7 @@ sources.VSS = [
   ["M7", 381.080, 183.600],
   ["M7", 381.080, 205.200],
   ["M7", 381.080, 226.800],
+  ["M7", 381.080, 248.400],
   ["M7", 391.880, 10.800],
   ["M7", 391.880, 32.400],
   ["M7", 391.880, 54.000],
@@ -960,6 +1065,7 @@ sources.VSS = [
   ["M7", 391.880, 183.600],
   ["M7", 391.880, 205.200],
   ["M7", 391.880, 226.800],
+  ["M7", 391.880, 248.400],
   ["M7", 402.680, 10.800],
   ["M7", 402.680, 32.400],
   ["M7", 402.680, 54.000],
@@ -971,6 +1077,7 @@ sources.VSS = [
   ["M7", 402.680, 183.600],
   ["M7", 402.680, 205.200],
   ["M7", 402.680, 226.800],
+  ["M7", 402.680, 248.400],
   ["M7", 413.480, 10.800],
   ["M7", 413.480, 32.400],
   ["M7", 413.480, 54.000],
@@ -982,6 +1089,7 @@ sources.VSS = [
   ["M7", 413.480, 183.600],
   ["M7", 413.480, 205.200],
   ["M7", 413.480, 226.800],
+  ["M7", 413.480, 248.400],
   ["M7", 424.280, 10.800],
   ["M7", 424.280, 32.400],
   ["M7", 424.280, 54.000],
@@ -993,6 +1101,7 @@ sources.VSS = [
   ["M7", 424.280, 183.600],
   ["M7", 424.280, 205.200],
   ["M7", 424.280, 226.800],
+  ["M7", 424.280, 248.400],
   ["M7", 435.080, 10.800],
   ["M7", 435.080, 32.400],
   ["M7", 435.080, 54.000],
@@ -1004,6 +1113,7 @@ sources.VSS = [
   ["M7", 435.080, 183.600],
   ["M7", 435.080, 205.200],
   ["M7", 435.080, 226.800],
+  ["M7", 435.080, 248.400],
   ["M7", 445.880, 10.800],
   ["M7", 445.880, 32.400],
   ["M7", 445.880, 54.000],
@@ -1015,6 +1125,7 @@ sources.VSS = [
   ["M7", 445.880, 183.600],
   ["M7", 445.880, 205.200],
   ["M7", 445.880, 226.800],
+  ["M7", 445.880, 248.400],
   ["M7", 456.680, 10.800],
   ["M7", 456.680, 32.400],
   ["M7", 456.680, 54.000],
@@ -1026,6 +1137,7 @@ sources.VSS = [
   ["M7", 456.680, 183.600],
   ["M7", 456.680, 205.200],
   ["M7", 456.680, 226.800],
+  ["M7", 456.680, 248.400],
   ["M7", 467.480, 10.800],
   ["M7", 467.480, 32.400],
   ["M7", 467.480, 54.000],
@@ -1037,6 +1149,7 @@ sources.VSS = [
   ["M7", 467.480, 183.600],
   ["M7", 467.480, 205.200],
   ["M7", 467.480, 226.800],
+  ["M7", 467.480, 248.400],
   ["M7", 478.280, 10.800],
   ["M7", 478.280, 32.400],
   ["M7", 478.280, 54.000],
@@ -1047,5 +1160,30 @@ sources.VSS = [
   ["M7", 478.280, 162.000],
   ["M7", 478.280, 183.600],
   ["M7", 478.280, 205.200],
-  ["M7", 478.280, 226.800]
+  ["M7", 478.280, 226.800],
+  ["M7", 478.280, 248.400],
+  ["M7", 489.080, 10.800],
+  ["M7", 489.080, 32.400],
+  ["M7", 489.080, 54.000],
+  ["M7", 489.080, 75.600],
+  ["M7", 489.080, 97.200],
+  ["M7", 489.080, 118.800],
+  ["M7", 489.080, 140.400],
+  ["M7", 489.080, 162.000],
+  ["M7", 489.080, 183.600],
+  ["M7", 489.080, 205.200],
+  ["M7", 489.080, 226.800],
+  ["M7", 489.080, 248.400],
+  ["M7", 499.880, 10.800],
+  ["M7", 499.880, 32.400],
+  ["M7", 499.880, 54.000],
+  ["M7", 499.880, 75.600],
+  ["M7", 499.880, 97.200],
+  ["M7", 499.880, 118.800],
+  ["M7", 499.880, 140.400],
+  ["M7", 499.880, 162.000],
+  ["M7", 499.880, 183.600],
+  ["M7", 499.880, 205.200],
+  ["M7", 499.880, 226.800],
+  ["M7", 499.880, 248.400]
 ]

@@ -109,6 +109,10 @@ export SETUP_SLACK_MARGIN     = 20
 # 500 rounds in 20 minutes without moving the worst slack.
 export TNS_END_PERCENT        = 5
 export HOLD_SLACK_MARGIN      = 2
+# Setup repair after the tree was still moving at -138 ps after about 780 iterations in run
+# top-18, where the compare paths need more than sizing (plan, Sizes and margins); the bound
+# ends the stage in a known time.
+export FDT_SETUP_MAX_ITERATIONS ?= 1000
 
 # ROUTING
 # The placed top still overflows (runs top-14 and top-18), so global route leaves its

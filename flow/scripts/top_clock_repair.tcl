@@ -141,7 +141,13 @@ foreach clock {clk_core clk_half clk_qtr} {
 source $::env(FDT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper -setup
+# FDT_SETUP_MAX_ITERATIONS, when set, bounds the repair so that the stage ends in a known time
+# on a design whose worst paths need more than sizing and buffering.
+if {[info exists ::env(FDT_SETUP_MAX_ITERATIONS)] && $::env(FDT_SETUP_MAX_ITERATIONS) ne ""} {
+  repair_timing_helper -setup -max_iterations $::env(FDT_SETUP_MAX_ITERATIONS)
+} else {
+  repair_timing_helper -setup
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
