@@ -19,7 +19,9 @@ ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_CORES ?= 8
 LAYOUT_ORFS = cd $(ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=flow/fdt_dec/config.mk NUM_CORES=$(LAYOUT_CORES) $(ORFS_VARS)
-VIEWS := $(BUILD)/views
+VIEWS ?= $(BUILD)/views
+# views of an earlier stage with its tree built (see views.tcl), into a folder of their own
+FDT_VIEW_STAGE ?=
 
 .PHONY: snapshot synth floorplan place ci check report early sdc clean cts route shift-hold final views gds signoff
 
@@ -80,7 +82,7 @@ final:
 views:
 	rm -rf $(VIEWS).new
 	for corner in slow fast typical; do \
-	  $(LAYOUT_ORFS) run RUN_SCRIPT=$(ROOT)/flow/fdt_dec/views.tcl CORNERS=$$corner FDT_VIEW_DIR=$(VIEWS).new \
+	  $(LAYOUT_ORFS) run RUN_SCRIPT=$(ROOT)/flow/fdt_dec/views.tcl CORNERS=$$corner FDT_VIEW_DIR=$(VIEWS).new FDT_VIEW_STAGE=$(FDT_VIEW_STAGE) \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	rm -rf $(VIEWS) && mv $(VIEWS).new $(VIEWS)

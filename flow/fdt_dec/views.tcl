@@ -6,8 +6,19 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set corner $::env(CORNERS)
 set view_dir $::env(FDT_VIEW_DIR)
 file mkdir $view_dir
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# FDT_VIEW_STAGE names an earlier database with its tree built, such as 4_cts, for views that
+# the top's tree can be built on before the partition is routed; its wires are then estimated
+# from the placement.
+set stage 6_final
+if {[info exists ::env(FDT_VIEW_STAGE)] && $::env(FDT_VIEW_STAGE) ne ""} {
+  set stage $::env(FDT_VIEW_STAGE)
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 
 # CONSTRAINTS
 # Functional mode against the built tree, without the driving cell on the inputs, which
@@ -20,6 +31,9 @@ set_propagated_clock [all_clocks]
 
 # The top's tree gives the latency up to the pin, so none is counted here.
 set_clock_latency -source 0 [all_clocks]
+if {$stage ne "6_final"} {
+  estimate_parasitics -placement
+}
 
 # VIEWS
 write_timing_model -scene $corner $view_dir/fdt_dec_$corner.lib

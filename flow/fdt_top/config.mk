@@ -34,6 +34,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_HOME)/lib/NLDM/fakeram7_256x256.lib \
                          $(PLATFORM_HOME)/lib/NLDM/fakeregfile_128x64.lib \
                          $(FDT_DEC_LIB)
 export GDS_ALLOW_EMPTY = fake.*
+# The partition's layout is streamed into the top's GDS as its own cell.
+export FDT_DEC_GDS ?= $(FDT_ROOT)/build/fdt_dec/results/asap7/fdt_dec/base/6_final.gds
+export ADDITIONAL_GDS = $(FDT_DEC_GDS)
 
 # DFFHQx4 and DFFLQx4 have no scan twin. The platform assigns this list after the design.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*
