@@ -86,8 +86,41 @@ foreach inst [$block getInsts] {
 
 # The margin is 2 ps, because this session reads the worst shift path within 1.5 ps of sign-off
 # at both corners. At 6 ps, 2,029 endpoints took 2,082 buffers, against 385 and 429 at 2 ps.
+# After the full route from the guides the worst shift path came out 2.05 ps below this
+# session's figure, 0.05 fs short of zero at FF (run dec-13), so the margin is 3 ps.
 global_route -start_incremental
-repair_timing -hold -hold_margin 2 -max_buffer_percent 40 -verbose
+repair_timing -hold -hold_margin 3 -max_buffer_percent 40 -verbose
+
+# SLEW
+# The routed partition left scan-enable nets over the 320 ps slew limit: 331 ps on the pins of
+# one 91-load net before the ECO and 378 ps after the route from the guides (run dec-13). The
+# driver of each net with a pin over 90% of the limit in this session is sized up to the
+# strongest buffer of its threshold voltage.
+set_max_transition [sta::time_sta_ui 288e-12] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 3
+set slew_report [sta::redirect_string_end]
+set resized {}
+foreach line [split $slew_report \n] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $resized [$inst getName]]} continue
+    if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_([LRS]+)$} $master -> vt] && $master ne "BUFx24_ASAP7_75t_$vt"} {
+      set stronger [expr {[string match BUFx16f* $master] ? "BUFx24_ASAP7_75t_$vt" : "BUFx16f_ASAP7_75t_$vt"}]
+      replace_cell [$inst getName] $stronger
+      $inst setPlacementStatus PLACED
+      dict set resized [$inst getName] "$master to $stronger"
+    }
+  }
+}
+dict for {name change} $resized {
+  utl::info FLW 923 "slew: $name sized up from $change"
+}
+utl::info FLW 924 "[dict size $resized] drivers of nets over 90% of the slew limit sized up"
 detailed_placement
 report_hold "after repair"
 foreach enable $enables {

@@ -125,6 +125,10 @@ export FDT_SETUP_MAX_ITERATIONS ?= 1000
 # a set, each set took an hour in run top-17. Incremental repair and the detailed router's
 # antenna rounds each cost another pass at this size.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 2 -allow_congestion -verbose
+# FDT_TRUNK_RULE=off takes the trunk rule off the clock nets ahead of global route
+# (flow/scripts/top_route_rules.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(FDT_SCRIPTS)/top_route_rules.tcl
+export FDT_TRUNK_RULE ?= on
 export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION ?= 3
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
