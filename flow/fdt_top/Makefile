@@ -63,8 +63,10 @@ else
 	cp $(RESULTS)/4_1_cts.odb $(RESULTS)/4_cts.odb
 endif
 
+# Global route runs in a session of its own (top_global_route.tcl), since the flow's step
+# stops on the overflow in its power recovery route.
 route:
-	$(ORFS) do-5_1_grt CORNERS=slow
+	$(ORFS) run RUN_SCRIPT=$(FDT_ROOT)/flow/scripts/top_global_route.tcl CORNERS=slow RUN_LOG_NAME_STEM=5_1_grt
 ifeq ($(TOP_HOLD_REPAIR),1)
 	$(ORFS) run RUN_SCRIPT=$(HOLD_REPAIR) CORNERS=fast FDT_HOLD_STAGE=5_1_grt RUN_LOG_NAME_STEM=5_1_hold
 endif

@@ -118,17 +118,20 @@ export HOLD_SLACK_MARGIN      = 2
 export FDT_SETUP_MAX_ITERATIONS ?= 1000
 
 # ROUTING
-# The placed top still overflows (runs top-14 and top-18), so global route leaves its
+# The placed top still overflows (runs top-14, top-18 and top-20), so global route leaves its
 # overflow in place and detailed route stops after a few passes. Sign-off reads the shorts
 # and spacing errors that remain. After each set of extra iterations the global router takes
-# the trunk rule off the clock nets in congested gcells and starts again; with ten iterations
-# a set, each set took an hour in run top-17. Incremental repair and the detailed router's
-# antenna rounds each cost another pass at this size.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 2 -allow_congestion -verbose
-# FDT_TRUNK_RULE=off takes the trunk rule off the clock nets ahead of global route
-# (flow/scripts/top_route_rules.tcl).
+# the trunk rule off the clock nets in congested gcells and starts again (an hour a set of ten
+# in run top-17). Incremental repair and the detailed router's antenna rounds each cost
+# another pass at this size.
+# With the trunk rule kept, the router took it off 411 clock nets in 29 batches over an hour
+# and had not ended (run top-20), so it is taken off ahead of global route
+# (flow/scripts/top_route_rules.tcl) until the overflow is gone; FDT_TRUNK_RULE=on keeps it.
+# Without the batches, ten extra iterations take minutes.
+export FDT_GRT_ITERATIONS ?= 10
+export GLOBAL_ROUTE_ARGS = -congestion_iterations $(FDT_GRT_ITERATIONS) -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FDT_SCRIPTS)/top_route_rules.tcl
-export FDT_TRUNK_RULE ?= on
+export FDT_TRUNK_RULE ?= off
 export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION ?= 3
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -1,0 +1,24 @@
+# GLOBAL ROUTE OF THE TOP
+# The flow's own global route step ends with an incremental route for power recovery that
+# does not take -allow_congestion and so stops on the overflow that the main route left in
+# place (GRT-0116, run top-20). This session makes the main route alone, with the flow's
+# arguments, and writes the guides and the database that detailed route reads.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+source_step_tcl PRE GLOBAL_ROUTE
+
+set additional_args ""
+append_env_var additional_args dbProcessNode -db_process_node 1
+append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+log_cmd pin_access {*}$additional_args
+log_cmd global_route -congestion_report_file $::global_route_congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
