@@ -115,7 +115,8 @@ set used 0.0
 set excluded 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[master_kind $master] eq "physical" && [string match FILLER* [$master getName]]} continue
+    # Fill is not placement: the flow places decap cells only as fill, after routing.
+    if {[master_kind $master] eq "physical" && [regexp {^(FILLER|DECAP)} [$master getName]]} continue
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master getName] eq "fdt_dec"} {
         set excluded [expr {$excluded + $area}]
