@@ -2,12 +2,13 @@ read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 
 # NETLIST
-# Physical-only cells carry no function and have no simulation model.
+# Physical-only cells (taps, and fill on a routed database) carry no function and have no
+# simulation model.
 write_verilog $::env(SCAN_NETLIST).full
 set source [open $::env(SCAN_NETLIST).full r]
 set sink [open $::env(SCAN_NETLIST) w]
 while {[gets $source line] >= 0} {
-    if {[regexp {^\s*TAPCELL_\S+\s+\S+\s+\(\);} $line]} {
+    if {[regexp {^\s*(TAPCELL|FILLER|DECAP)\S*\s+\S+\s+\(\);} $line]} {
         continue
     }
     puts $sink $line
