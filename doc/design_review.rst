@@ -101,7 +101,9 @@ Findings of the first review
      - A gap under each FIFO and a global route check there first.
      - Global routes of the top with their congestion maps (runs top-10, top-11, top-13,
        top-14). With the banks in one row (top-14) the largest overflow left lies over the
-       inner SRAMs, where the records cross to the packer, so the finding stays open.
+       inner SRAMs, where the records cross to the packer, so the finding stays open. On
+       the larger die of run top-20 the inner SRAMs carry 10 and 91 gcells of overflow 1
+       after global route, and the overflow has moved to the tracker logic under the banks.
 
 Second round
 ------------

@@ -414,6 +414,58 @@ placement. Utilization is placed cell area over core area.
      - n/a
      - n/a
      - `dec-12 <dec-12.rst>`_
+   * - dec-13
+     - 2026-12-21
+     - aac5785
+     - fdt_dec
+     - GDS with the shift-mode ECO; sign-off FAIL (slew, shift hold, record)
+     - +50.7 (sign-off)
+     - 0
+     - -0.05 fs shift at FF
+     - 0
+     - 0 (sign-off)
+     - 6,023 routed
+     - 66.9% routed
+     - `dec-13 <dec-13.rst>`_
+   * - dec-14
+     - 2026-12-21
+     - 7b70067
+     - fdt_dec
+     - ECO again to GDS; sign-off FAIL (slew on one net, shift hold)
+     - +44.5 (sign-off)
+     - 0
+     - -0.04 fs shift at FF
+     - 0
+     - 0 (sign-off)
+     - 6,039 routed
+     - 67.1% routed
+     - `dec-14 <dec-14.rst>`_
+   * - top-19
+     - 2026-12-21
+     - 2128c31
+     - fdt_top
+     - tree on the partition's placed views, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 57,710 synthesized
+     - 47.3% placed (plan's definition)
+     - `top-19 <top-19.rst>`_
+   * - top-20
+     - 2026-12-21
+     - 654f29e
+     - fdt_top
+     - global route; detailed route running when recorded
+     - -130.0 after the tree; -534.2 global routes
+     - -103,895 after the tree
+     - -630.7 (no repair)
+     - 38,884
+     - n/a
+     - 57,710 synthesized
+     - 47.3% placed (plan's definition)
+     - `top-20 <top-20.rst>`_
 
 Running the partition flow
 --------------------------

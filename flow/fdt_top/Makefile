@@ -48,9 +48,11 @@ flow: synth
 HOLD_REPAIR = $(FDT_ROOT)/flow/scripts/hold_repair.tcl
 
 # Hold repair at the top did not converge in run top-14 (15,921 buffers, 151 ps still failing on
-# a gated branch's skew), so TOP_HOLD_REPAIR=0 takes the tree's database on as it stands and
-# leaves the hold misses to sign-off.
-TOP_HOLD_REPAIR ?= 1
+# a gated branch's skew), and its repair after global route ends in an incremental route that
+# stops on the overflow (GRT-0116, run top-20). Until the overflow is gone the tree's database
+# is taken on as it stands and the hold misses are left to sign-off; TOP_HOLD_REPAIR=1 runs both
+# repairs.
+TOP_HOLD_REPAIR ?= 0
 
 cts:
 	$(ORFS) do-4_1_cts CORNERS=slow

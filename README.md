@@ -9,7 +9,7 @@ streams 64-bit pair records through a capture FIFO to the trace memory controlle
 clk_core runs at 1,125 MHz, with /2 and /4 divided clocks made inside the block, and an
 APB3 register block runs on its own 100 MHz clock.
 
-![fdt_top after its clock tree and setup repair, run top-14](runs/top-14.png)
+![fdt_dec routed to GDS with its shift-mode hold ECO, run dec-14](runs/dec-14.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), the review findings and their tests in
@@ -24,47 +24,54 @@ in [runs/](runs/README.rst).
 ## State
 
 Nothing is signed off. The RTL is complete at full size (four partitions at
-`LANE_QUEUE_DEPTH` 8, the top with its 20 SRAMs) and is not frozen. The bench passes at both
+`LANE_QUEUE_DEPTH` 8, the top with its 20 SRAMs) and frozen (below). The bench passes at both
 levels, with coverage above 90% and the mutant bars met.
 
-- The partition is routed to GDS (run dec-08). Its whole sign-off run (dec-10) passes 25
-  checks, DRC, LVS, IR drop and setup among them, and fails only hold: up to 41.0 ps in
-  scan shift and 3.9 ps on a functional scan-in path (`signoff/pending`). The hold repair
-  on the routed database now reads what sign-off reads and clears both modes at SS and FF
-  with 429 buffers, but its detailed route stopped with DRT-1231 in the third pass on a
-  different pin each time (runs dec-09 and dec-11), so the dec-08 layout stands.
-- The top is placed on a 2:1 die at 55% by the plan's definition. Its tracker banks now
-  stand in one row under the north edge, facing their FIFOs, which cut the global route
-  overflow of the placed design from 280,711 to 98,132 (runs top-11 and top-14; map in
-  runs/). With the banks away from the band, each bank's read data reaches its compare
-  logic late: -498 ps placed and -414 ps after the clock tree and setup repair (top-14),
-  where the two-row floorplan of top-10 reached -25.7 ps but could not be routed.
-- Hold at the top: the divider registers now end their scan chains, and the worst miss at
-  FF before repair fell from -403.9 to -228.2 ps. Repair still leaves -151.2 ps on one scan
-  input after 15,921 buffers (top-14).
-- Detailed route, GDS and the top's sign-off run have not been made.
+- The partition is routed to GDS with the scan-shift hold ECO in its flow (run dec-14). Its
+  whole sign-off run passes 24 checks, DRC, LVS, IR drop, equivalence, gate-level
+  simulation and setup (+44.5 ps) among them, and functional hold is met at every corner.
+  It fails on two items (`signoff/pending`): 26 pins at SS and 37 at FF of one scan-enable
+  net over the 0.32 ns slew limit (up to 0.340 ns), and one scan-shift hold path that comes
+  out at -0.04 fs at FF. The own checks pass on its clock tree, crossings, SLVT share and
+  layers, and fail on utilization: 67.1% routed against 54%, where placement gives 55.4%.
+- The top is synthesized, placed on a 509.8 x 254.9 um die at 47.3% by the plan's
+  definition, its clock tree built and its setup repaired to -130.0 ps with placement
+  parasitics (run top-20), and globally routed with 38,884 overflow left in place, over the
+  middle tracker banks and in two bands below them, where each link's tracker logic is
+  packed (map in runs/).
+  Setup with the global routes is -534.2 ps, and hold -630.7 ps with no hold repair made.
+  Its detailed route, GDS and sign-off run were not finished when this was written.
 
 Open:
 
-- The top's size: 167,183 cells of its own against 18,000 in the requirements' estimate
+- The top's size: 167,187 cells of its own against 18,000 in the requirements' estimate
   (`signoff/pending`). Its flops alone come to about 27,400 cells, and the conflict buffer's
   switch onto 16 bank ports is most of the rest (plan, Sizes and margins).
-- Routability of the top: 98,132 overflow remains over the inner capture FIFOs and where the
-  message buses meet the receive registers (run top-14).
-- Timing of the bank read data into the compare logic with the banks in one row: placement
-  guides for each bank's registers, or a register stage on the read data (one more cycle of
-  trigger latency, 18 of the 20 allowed). Timing-driven placement made no progress in an
-  hour (run top-15), and a first set of bank regions stopped the global placer (top-16).
-- Clock insertion at the top: 620.1 ps mean on clk_core and 642.8 ps on clk_qtr at SS
-  against 595 ps and 714 ps (run top-14), and 127 ps of skew among the clk_half registers at
-  FF (run top-10).
-- The partition's hold in scan shift, after an ECO that routes clean.
-- The partitions' timing views have no arcs to `msg_*`, which are launched by clk_half
-  registers behind the partition's own divider, so the top's early sign-off lists 880
-  unconstrained receive-register inputs (`signoff/pending`). Flat timing across the
+- Routability of the top: 38,884 overflow after global route (top-20). The global router
+  took the clock trunk rule off clock nets a few at a time and did not end, so the rule is
+  taken off before global route until the overflow is gone (`FDT_TRUNK_RULE`).
+- Top timing: -130.0 ps after the tree on the compare paths (placement parasitics), -534.2
+  ps with global routes; hold repair at the top does not converge (top-14) and its routed
+  step stops on the overflow, so it is off (`TOP_HOLD_REPAIR=0`).
+- Clock insertion at the top: 723.7 ps mean on clk_core and 724.7 ps on clk_qtr at SS
+  against 595 ps and 714 ps (top-20). The /2 divider register found no trunk tap within
+  30 um that arrives 80 ps later, so clk_half's registers are 77 ps ahead of clk_core's.
+- The partition's slew on one scan-enable net (it needs splitting) and its one shift hold
+  path at zero slack (dec-14); its utilization after hold repair (67.1%).
+- The partitions' timing views for the top have no arcs to `msg_*` in the early sign-off
+  (880 unconstrained receive-register inputs, `signoff/pending`); flat timing across the
   hierarchy (`make checks-flat`) times them.
-- RTL freeze is not declared. The top has not been routed yet, and its compare timing may
-  still call for a register stage in the tracker.
+
+## RTL freeze
+
+The RTL is frozen at its state of commit `ffd0a35`, the last RTL change (the top SDC's
+functional false paths on the scan ports, from the early sign-off of run top-11). No run of
+this pass called for an RTL change: the partition's misses are in its layout, and the top's
+compare paths went from -414.2 ps (top-14) to -130.0 ps after the tree (top-20) once the SRAM
+clock pins were tapped at their clock's mean. From now on an RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit. The known candidate is a
+register stage on the tracker banks' read data (one more cycle of trigger latency, 18 of the
+20 allowed), if the compare paths stay negative once the top is routed.
 
 ## Targets
 
@@ -73,26 +80,27 @@ placement parasitics, clock tree figures placement parasitics.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| ingress per direction | 72 GB/s | 72.007 GB/s | bench `workload`, `f4ee05a` |
+| ingress per direction | 72 GB/s | 72.007 GB/s | bench `workload`, `f4ee05a`; sign-off of dec-14, `7b70067` |
 | tracker lookups per half-rate cycle | 8 | 8.0 | bench `workload`, `f4ee05a` |
 | flit beat to trigger, no contention | at most 20 core cycles | 17 | bench `latency`, `f4ee05a` |
-| line and branch coverage | 90% | fdt_dec 99.6% / 98.8%, fdt_top 99.4% / 98.8% | CI (`make coverage-dec coverage-top`), `12a7475` |
-| setup, fdt_dec routed | met | +40.7 ps (sign-off, SS) | dec-10, `ce1c1bf` |
-| hold, fdt_dec routed | met | -3.9 ps func, -41.0 ps shift (sign-off) | dec-10, `ce1c1bf` |
-| setup, fdt_top after the tree | met | -414.2 ps (one-row banks); -25.7 ps with two rows, not routable | top-14, `c7f4dd6`; top-10, `11aae15` |
-| hold, fdt_top after the tree, FF | met | -151.2 ps when repair was stopped | top-14, `c7f4dd6` |
-| insertion delay, clk_core | at most 595 ps | fdt_dec 253.2 ps (sign-off); fdt_top 620.1 ps mean | dec-10, `ce1c1bf`; top-14, `c7f4dd6` |
-| insertion delay, divided | at most 714 ps | fdt_dec 242.5 ps; fdt_top 535.9 ps (clk_half), 642.8 ps (clk_qtr) | dec-10, `ce1c1bf`; top-14, `c7f4dd6` |
-| skew | 80 ps in a partition, 100 ps across | fdt_dec 47.2 ps (own check); fdt_top 126.9 ps among clk_half registers at FF | dec-08, `ce1c1bf`; top-10, `11aae15` |
-| cells, fdt_dec | about 27,000 | 24,081 | dec-05, `ce1c1bf` |
-| cells, fdt_top's own | about 18,000 | 167,183 | top-11, `f4ee05a` |
-| utilization, fdt_dec | 54% | 55.4% placed | dec-05, `ce1c1bf` |
-| utilization, fdt_top | 52% | 55.3% placed | top-14, `c7f4dd6` |
-| outline | about 2:1 | 2.00:1 (487.68 x 243.84 um) | top-14, `c7f4dd6` |
-| channels between partitions | at most 12 um | 11.93 um | top-14, `c7f4dd6` |
-| SLVT share | at most 32% | fdt_dec 9.4% (own check); top not measured on its current database | dec-08, `ce1c1bf` |
-| routing layers | M6 partition, M7 top | fdt_dec highest M6 (own check); top set to M7 in the flow, not routed | dec-08, `ce1c1bf` |
-| static IR drop | 3% per rail (1.0% partition share, 2.0% top) | fdt_dec 0.60% (sign-off); top not run (fed at 990 chip-grid contact points once routed) | dec-10, `ce1c1bf` |
+| line and branch coverage | 90% | fdt_dec 99.6% / 98.8%, fdt_top 99.4% / 98.8% | CI (`make coverage-dec coverage-top`), `12a7475`; fdt_dec again in dec-14's sign-off |
+| setup, fdt_dec routed | met | +44.5 ps (sign-off, SS) | dec-14, `7b70067` |
+| hold, fdt_dec routed | met | func met (+0.3 fs at FF); shift -0.04 fs at FF, one endpoint (sign-off) | dec-14, `7b70067` |
+| slew, fdt_dec routed | at most 0.32 ns | 0.340 ns at FF on one scan-enable net (37 pins) | dec-14, `7b70067` |
+| setup, fdt_top | met | -130.0 ps after the tree (placement parasitics); -534.2 ps with global routes | top-20, `2128c31` to `654f29e` |
+| hold, fdt_top, FF | met | -630.7 ps with global routes, no hold repair | top-20, `654f29e` |
+| insertion delay, clk_core | at most 595 ps | fdt_dec 241.5 ps mean, 303.5 ps at most (own check, SS); fdt_top 723.7 ps mean | dec-14, `7b70067`; top-20, `d6ffad1` |
+| insertion delay, divided | at most 714 ps | fdt_dec 256.9 ps mean (clk_half); fdt_top 646.5 ps (clk_half), 724.7 ps (clk_qtr) mean | dec-14, `7b70067`; top-20, `d6ffad1` |
+| skew | 80 ps in a partition, 100 ps across | fdt_dec 62.0 ps clk_core, 13.5 ps on the core/half crossing (own check, SS); fdt_top not measured on a routed database | dec-14, `7b70067` |
+| cells, fdt_dec | about 27,000 | 24,081 | dec-14, `7b70067` |
+| cells, fdt_top's own | about 18,000 | 167,187 | top-20, `2128c31` |
+| utilization, fdt_dec | 54% | 55.4% placed, 67.1% routed | dec-14, `7b70067` |
+| utilization, fdt_top | 52% | 47.3% placed | top-20, `2128c31` |
+| outline | about 2:1 | 2.00:1 (509.76 x 254.88 um) | top-20, `2128c31` |
+| channels between partitions | at most 12 um | 11.93 um | top-20, `2128c31` |
+| SLVT share | at most 32% | fdt_dec 9.2% (own check); top not measured on a routed database | dec-14, `7b70067` |
+| routing layers | M6 partition, M7 top | fdt_dec highest M6 (own check); top set to M7 in the flow | dec-14, `7b70067` |
+| static IR drop | 3% per rail (1.0% partition share, 2.0% top) | fdt_dec 0.60% (sign-off); top not run | dec-14, `7b70067` |
 
 ## Tools
 
