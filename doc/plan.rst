@@ -261,9 +261,17 @@ Each SRAM clock pin has a BUFx12 of its own beside the macro's edge. The buffer'
 taken off before the tree and joined after it to the leaf net of the wrapper's input
 registers, then moved to the ungated trunk net that clocks the SRAM at the mean arrival of
 its clock's registers. Joined to a shared leaf net without a buffer, a bank's read clock
-arrived 263 ps after its compare registers' at SS, with a 380 ps slew (run top-14). Setup is repaired against the built tree at SS, and hold in a session
-of its own at FF, because with both corners loaded OpenSTA gives a divided clock the other
-corner's delay up to its divider.
+arrived 263 ps after its compare registers' at SS, with a 380 ps slew (run top-14). Setup is
+repaired against the built tree at SS, and hold in a session of its own at FF, because with
+both corners loaded OpenSTA gives a divided clock the other corner's delay up to its divider.
+
+Two parts of this stand open at the top while its placement overflows (run top-20). The
+global router takes the trunk rule off clock nets in congested gcells a few at a time and
+starts again after each batch, without end at this overflow, so the top takes the rule off
+before global route (``FDT_TRUNK_RULE=off``); its trunk then routes on M5 and above at the
+default spacing. Hold repair at the top is off (``TOP_HOLD_REPAIR=0``), since it did not
+converge after the tree (run top-14) and its step after global route stops on the overflow.
+The partition keeps both.
 
 Power grid
 ----------

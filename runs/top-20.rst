@@ -85,3 +85,15 @@ by one track each:
 
 Setup with the global routes is -534.2 ps against -130.0 ps with placement parasitics, and
 hold -630.7 ps with no hold repair made.
+
+The worst path with the global routes (a session on ``5_1_grt.odb`` at SS) ends in a
+slot's completion flag fanning out to bank port 5's write data: its last gate, a NAND2x1,
+drives 54.7 fF of wire with a 901 ps slew, 248 ps of wire delay to the register, and the
+launch clock, behind the slot's clock gate, arrives 137 ps after the capture clock::
+
+    u_link0.u_tracker.u_port.gen_port[5].wdata_q[25]$_DFF_P_/D   1428.0  1962.3  -534.2 (VIOLATED)
+    u_link0.u_tracker.gen_compare[6].u_compare.unmatched$_SDFF_PP0_/D  1615.7  2090.4  -474.7 (VIOLATED)
+
+The routes over the congested tracker logic are long, and no repair runs after global route:
+the flow's incremental repair is skipped at this size, and its routes end without
+``-allow_congestion``.
