@@ -5,7 +5,7 @@ RTL ``ffd0a35``. Synthesis, floorplan and placement on the partition's floorplan
 abstract, flow of ``2128c31``, four cores (as in top-19). The tree stage on the partition's
 views from its tree database (``FDT_VIEW_STAGE=4_cts``, ``d6ffad1``), six cores, without hold
 repair. Global and detailed route in a second work folder from the tree database, flow of
-``654f29e`` (global route) and ``d3842de`` (two detailed route passes), eight cores::
+``654f29e`` (global route) and ``d3842de`` (detailed route passes 0 to 2), eight cores::
 
     make -C flow/fdt_top cts TOP_HOLD_REPAIR=0 FDT_DEC_VIEWS=<views from 4_cts> NUM_CORES=6
     make -C flow/fdt_top route final WORK=<second folder> TOP_HOLD_REPAIR=0 FDT_DEC_VIEWS=<views from 4_cts> NUM_CORES=8
@@ -97,3 +97,16 @@ launch clock, behind the slot's clock gate, arrives 137 ps after the capture clo
 The routes over the congested tracker logic are long, and no repair runs after global route:
 the flow's incremental repair is skipped at this size, and its routes end without
 ``-allow_congestion``.
+
+Detailed route
+--------------
+
+``DETAILED_ROUTE_END_ITERATION=2`` runs passes 0 to 2 (three passes, where the setting was
+meant for two). On eight cores:
+
+=======  ==========================  ============
+pass     violations after it         duration
+=======  ==========================  ============
+0        275,767                     62 min
+1        130,952                     64 min
+=======  ==========================  ============

@@ -133,6 +133,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations $(FDT_GRT_ITERATIONS) -allow_c
 export PRE_GLOBAL_ROUTE_TCL = $(FDT_SCRIPTS)/top_route_rules.tcl
 export FDT_TRUNK_RULE ?= off
 export SKIP_INCREMENTAL_REPAIR = 1
-# Two passes: each pass of a route with this overflow takes most of an hour on eight cores.
+# Passes 0 to 2: each pass of the route of run top-20 took about an hour on eight cores.
 export DETAILED_ROUTE_END_ITERATION ?= 2
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
