@@ -121,6 +121,52 @@ dict for {name change} $resized {
   utl::info FLW 923 "slew: $name sized up from $change"
 }
 utl::info FLW 924 "[dict size $resized] drivers of nets over 90% of the slew limit sized up"
+
+# Sizing up took only 51 ps off the one scan-enable net of run dec-14, whose 91 loads and wire
+# set its slew, and the route from the guides adds about 15% to this session's figure. So a
+# net of more than 32 loads with a pin still over 75% of the limit (240 ps) is split: a new
+# BUFx16f at the centroid of the loads east of the median drives those loads.
+set_max_transition [sta::time_sta_ui 240e-12] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 3
+set slew_report [sta::redirect_string_end]
+set split {}
+foreach line [split $slew_report \n] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[dict exists $split [$net getName]] || [$net getSigType] in {CLOCK POWER GROUND}} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+    }
+  }
+  if {[llength $loads] <= 32} continue
+  set loads [lsort -integer -index 0 $loads]
+  set east [lrange $loads [expr {[llength $loads] / 2}] end]
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach load $east {
+    set iterm [lindex $load 1]
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $east]
+  set vt [regsub {^.*_ASAP7_75t_} [[[[$net getFirstOutput] getInst] getMaster] getName] {}]
+  set label slew_split_[dict size $split]
+  insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell BUFx16f_ASAP7_75t_$vt \
+    -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+    -buffer_name $label -net_name ${label}_net
+  dict set split [$net getName] $count
+}
+dict for {name count} $split {
+  utl::info FLW 925 "slew: $name split, $count of its loads moved to a buffer of their own"
+}
 detailed_placement
 report_hold "after repair"
 foreach enable $enables {
