@@ -107,6 +107,13 @@ meant for two). On eight cores:
 =======  ==========================  ============
 pass     violations after it         duration
 =======  ==========================  ============
-0        275,767                     62 min
-1        130,952                     64 min
+0        275,767                     67 min
+1        130,952                     61 min
+2        130,620                     52 min
 =======  ==========================  ============
+
+The third pass removed almost nothing: the markers sit where the global route left its
+overflow, and no pass can clear them without free tracks.
+
+Detailed route took 3 h 0 min in all, pin access and track assignment included, with a
+peak of 24.8 GB.
