@@ -117,3 +117,19 @@ overflow, and no pass can clear them without free tracks.
 
 Detailed route took 3 h 0 min in all, pin access and track assignment included, with a
 peak of 24.8 GB.
+
+Final and GDS
+-------------
+
+``make -C flow/fdt_top final`` on fourteen cores, with the partition's routed views and the
+GDS of run dec-15 streamed in as the ``fdt_dec`` cell (``ADDITIONAL_GDS``), wrote
+``6_final.odb``, its parasitics and a 507 MB ``6_final.gds`` in about 15 minutes. The flow's
+own IR report, which feeds the grid its own way and is not the plan's feed points, reads 5.34%
+on VDD and 2.50% on VSS.
+
+.. image:: top-20.png
+
+The white crosses are the 130,620 routing markers, over the tracker logic of both links.
+
+Not run: the top's sign-off run, its own checks on the routed database (flat timing, clock,
+crossings) and its scan shift simulation; the session ended first.

@@ -9,7 +9,7 @@ streams 64-bit pair records through a capture FIFO to the trace memory controlle
 clk_core runs at 1,125 MHz, with /2 and /4 divided clocks made inside the block, and an
 APB3 register block runs on its own 100 MHz clock.
 
-![fdt_dec routed to GDS with its shift-mode hold ECO, run dec-14](runs/dec-14.png)
+![fdt_top at GDS, with its routing markers over the tracker logic, run top-20](runs/top-20.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), the review findings and their tests in
@@ -27,20 +27,24 @@ Nothing is signed off. The RTL is complete at full size (four partitions at
 `LANE_QUEUE_DEPTH` 8, the top with its 20 SRAMs) and frozen (below). The bench passes at both
 levels, with coverage above 90% and the mutant bars met.
 
-- The partition is routed to GDS with the scan-shift hold ECO in its flow (run dec-14). Its
-  whole sign-off run passes 24 checks, DRC, LVS, IR drop, equivalence, gate-level
-  simulation and setup (+44.5 ps) among them, and functional hold is met at every corner.
-  It fails on two items (`signoff/pending`): 26 pins at SS and 37 at FF of one scan-enable
-  net over the 0.32 ns slew limit (up to 0.340 ns), and one scan-shift hold path that comes
-  out at -0.04 fs at FF. The own checks pass on its clock tree, crossings, SLVT share and
-  layers, and fail on utilization: 67.1% routed against 54%, where placement gives 55.4%.
+- The partition is routed to GDS with the scan-shift hold ECO in its flow, which now also
+  sizes up and splits long scan-enable nets (run dec-15). Its sign-off run failed only on
+  two pending rows that no longer had a miss under them (slew and scan-shift hold are met);
+  the rows are removed, and the run after that was not finished when this was written.
+  DRC, LVS, IR drop (0.60%), equivalence, gate-level simulation and setup pass; functional
+  hold is met at every corner. The own checks pass on its clock tree, crossings, SLVT
+  share and layers (dec-14), and fail on utilization: 67.1% routed against 54%, where
+  placement gives 55.4%.
 - The top is synthesized, placed on a 509.8 x 254.9 um die at 47.3% by the plan's
   definition, its clock tree built and its setup repaired to -130.0 ps with placement
   parasitics (run top-20), and globally routed with 38,884 overflow left in place, over the
   middle tracker banks and in two bands below them, where each link's tracker logic is
   packed (map in runs/).
   Setup with the global routes is -534.2 ps, and hold -630.7 ps with no hold repair made.
-  Its detailed route, GDS and sign-off run were not finished when this was written.
+  Detailed route (three passes, three hours on eight cores) left 130,620 markers over the
+  tracker logic, and the top reached GDS with the partition's layout in it (49.2% routed by
+  the plan's definition). The top's sign-off run and its own timing checks have not been
+  run on it.
 
 Open:
 
@@ -56,8 +60,9 @@ Open:
 - Clock insertion at the top: 723.7 ps mean on clk_core and 724.7 ps on clk_qtr at SS
   against 595 ps and 714 ps (top-20). The /2 divider register found no trunk tap within
   30 um that arrives 80 ps later, so clk_half's registers are 77 ps ahead of clk_core's.
-- The partition's slew on one scan-enable net (it needs splitting) and its one shift hold
-  path at zero slack (dec-14); its utilization after hold repair (67.1%).
+- The partition's utilization after hold repair (67.1%), and its sign-off run after the
+  stale pending rows were removed. A scan-shift hold path came out at zero slack after two
+  routes (dec-13, dec-14) and positive after the third (dec-15); the cause was not found.
 - The partitions' timing views for the top have no arcs to `msg_*` in the early sign-off
   (880 unconstrained receive-register inputs, `signoff/pending`); flat timing across the
   hierarchy (`make checks-flat`) times them.
@@ -84,9 +89,9 @@ placement parasitics, clock tree figures placement parasitics.
 | tracker lookups per half-rate cycle | 8 | 8.0 | bench `workload`, `f4ee05a` |
 | flit beat to trigger, no contention | at most 20 core cycles | 17 | bench `latency`, `f4ee05a` |
 | line and branch coverage | 90% | fdt_dec 99.6% / 98.8%, fdt_top 99.4% / 98.8% | CI (`make coverage-dec coverage-top`), `12a7475`; fdt_dec again in dec-14's sign-off |
-| setup, fdt_dec routed | met | +44.5 ps (sign-off, SS) | dec-14, `7b70067` |
-| hold, fdt_dec routed | met | func met (+0.3 fs at FF); shift -0.04 fs at FF, one endpoint (sign-off) | dec-14, `7b70067` |
-| slew, fdt_dec routed | at most 0.32 ns | 0.340 ns at FF on one scan-enable net (37 pins) | dec-14, `7b70067` |
+| setup, fdt_dec routed | met | +41.4 ps (sign-off, SS) | dec-15, `10af200` |
+| hold, fdt_dec routed | met | met in both modes: +0.6 fs at FF, +13.6 ps at SS (sign-off; -0.04 fs in shift at FF in dec-14) | dec-15, `10af200`; dec-14, `7b70067` |
+| slew, fdt_dec routed | at most 0.32 ns | met (sign-off); 0.340 ns at FF on one scan-enable net before it was split | dec-15, `10af200`; dec-14, `7b70067` |
 | setup, fdt_top | met | -130.0 ps after the tree (placement parasitics); -534.2 ps with global routes | top-20, `2128c31` to `654f29e` |
 | hold, fdt_top, FF | met | -630.7 ps with global routes, no hold repair | top-20, `654f29e` |
 | insertion delay, clk_core | at most 595 ps | fdt_dec 241.5 ps mean, 303.5 ps at most (own check, SS); fdt_top 723.7 ps mean | dec-14, `7b70067`; top-20, `d6ffad1` |
@@ -95,12 +100,12 @@ placement parasitics, clock tree figures placement parasitics.
 | cells, fdt_dec | about 27,000 | 24,081 | dec-14, `7b70067` |
 | cells, fdt_top's own | about 18,000 | 167,187 | top-20, `2128c31` |
 | utilization, fdt_dec | 54% | 55.4% placed, 67.1% routed | dec-14, `7b70067` |
-| utilization, fdt_top | 52% | 47.3% placed | top-20, `2128c31` |
+| utilization, fdt_top | 52% | 47.3% placed, 49.2% routed (own check) | top-20, `2128c31` to `778e091` |
 | outline | about 2:1 | 2.00:1 (509.76 x 254.88 um) | top-20, `2128c31` |
 | channels between partitions | at most 12 um | 11.93 um | top-20, `2128c31` |
 | SLVT share | at most 32% | fdt_dec 9.2% (own check); top not measured on a routed database | dec-14, `7b70067` |
 | routing layers | M6 partition, M7 top | fdt_dec highest M6 (own check); top set to M7 in the flow | dec-14, `7b70067` |
-| static IR drop | 3% per rail (1.0% partition share, 2.0% top) | fdt_dec 0.60% (sign-off); top not run | dec-14, `7b70067` |
+| static IR drop | 3% per rail (1.0% partition share, 2.0% top) | fdt_dec 0.60% (sign-off); top not run by sign-off | dec-15, `10af200` |
 
 ## Tools
 
