@@ -440,6 +440,19 @@ placement. Utilization is placed cell area over core area.
      - 6,039 routed
      - 67.1% routed
      - `dec-14 <dec-14.rst>`_
+   * - dec-15
+     - 2026-12-21
+     - 10af200
+     - fdt_dec
+     - ECO with net splitting to GDS; sign-off failed only on two stale pending rows
+     - +41.4 (sign-off)
+     - 0
+     - +0.6 fs at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 6,041 routed
+     - 67.1% routed
+     - `dec-15 <dec-15.rst>`_
    * - top-19
      - 2026-12-21
      - 2128c31
@@ -457,12 +470,12 @@ placement. Utilization is placed cell area over core area.
      - 2026-12-21
      - 654f29e
      - fdt_top
-     - global route; detailed route running when recorded
+     - GDS after three detailed route passes; sign-off not run
      - -130.0 after the tree; -534.2 global routes
      - -103,895 after the tree
      - -630.7 (no repair)
      - 38,884
-     - n/a
+     - 130,620 routing markers
      - 57,710 synthesized
      - 47.3% placed (plan's definition)
      - `top-20 <top-20.rst>`_
