@@ -444,7 +444,7 @@ placement. Utilization is placed cell area over core area.
      - 2026-12-21
      - 10af200
      - fdt_dec
-     - ECO with net splitting to GDS; sign-off failed only on two stale pending rows
+     - ECO with net splitting to GDS; SIGNOFF PASS
      - +41.4 (sign-off)
      - 0
      - +0.6 fs at FF (sign-off)

@@ -23,18 +23,17 @@ in [runs/](runs/README.rst).
 
 ## State
 
-Nothing is signed off. The RTL is complete at full size (four partitions at
+The partition `fdt_dec` is signed off: `SIGNOFF PASS fdt_dec: 26 passed` (run dec-15). The
+top is not. The RTL is complete at full size (four partitions at
 `LANE_QUEUE_DEPTH` 8, the top with its 20 SRAMs) and frozen (below). The bench passes at both
 levels, with coverage above 90% and the mutant bars met.
 
 - The partition is routed to GDS with the scan-shift hold ECO in its flow, which now also
-  sizes up and splits long scan-enable nets (run dec-15). Its sign-off run failed only on
-  two pending rows that no longer had a miss under them (slew and scan-shift hold are met);
-  the rows are removed, and the run after that was not finished when this was written.
-  DRC, LVS, IR drop (0.60%), equivalence, gate-level simulation and setup pass; functional
-  hold is met at every corner. The own checks pass on its clock tree, crossings, SLVT
-  share and layers (dec-14), and fail on utilization: 67.1% routed against 54%, where
-  placement gives 55.4%.
+  sizes up and splits long scan-enable nets (run dec-15). Its whole sign-off run passes,
+  figures recorded in `runs/signoff.csv`: DRC, LVS, IR drop (0.60%), equivalence, gate-level
+  simulation, setup (+41.4 ps at SS) and hold in both modes (+0.6 fs at FF) among them. The
+  own checks pass on its clock tree, crossings, SLVT share and layers (dec-14), and fail on
+  utilization: 67.1% routed against 54%, where placement gives 55.4%.
 - The top is synthesized, placed on a 509.8 x 254.9 um die at 47.3% by the plan's
   definition, its clock tree built and its setup repaired to -130.0 ps with placement
   parasitics (run top-20), and globally routed with 38,884 overflow left in place, over the
@@ -42,9 +41,10 @@ levels, with coverage above 90% and the mutant bars met.
   packed (map in runs/).
   Setup with the global routes is -534.2 ps, and hold -630.7 ps with no hold repair made.
   Detailed route (three passes, three hours on eight cores) left 130,620 markers over the
-  tracker logic, and the top reached GDS with the partition's layout in it (49.2% routed by
-  the plan's definition). The top's sign-off run and its own timing checks have not been
-  run on it.
+  tracker logic, and the top reached GDS with the partition's layout in it. Its own
+  floorplan, outline, layer and SLVT checks pass on the routed database (49.2% by the plan's
+  definition, 2.00:1, highest layer M7, SLVT 15.3%). The top's sign-off run and its own
+  timing, clock and crossing checks have not been run on it.
 
 Open:
 
@@ -103,8 +103,8 @@ placement parasitics, clock tree figures placement parasitics.
 | utilization, fdt_top | 52% | 47.3% placed, 49.2% routed (own check) | top-20, `2128c31` to `778e091` |
 | outline | about 2:1 | 2.00:1 (509.76 x 254.88 um) | top-20, `2128c31` |
 | channels between partitions | at most 12 um | 11.93 um | top-20, `2128c31` |
-| SLVT share | at most 32% | fdt_dec 9.2% (own check); top not measured on a routed database | dec-14, `7b70067` |
-| routing layers | M6 partition, M7 top | fdt_dec highest M6 (own check); top set to M7 in the flow | dec-14, `7b70067` |
+| SLVT share | at most 32% | fdt_dec 9.2%, fdt_top 15.3% (own check) | dec-14, `7b70067`; top-20, `778e091` |
+| routing layers | M6 partition, M7 top | fdt_dec highest M6, fdt_top highest M7 (own check) | dec-14, `7b70067`; top-20, `778e091` |
 | static IR drop | 3% per rail (1.0% partition share, 2.0% top) | fdt_dec 0.60% (sign-off); top not run by sign-off | dec-15, `10af200` |
 
 ## Tools
