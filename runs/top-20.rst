@@ -133,3 +133,18 @@ The white crosses are the 130,620 routing markers, over the tracker logic of bot
 
 Not run: the top's sign-off run, its own checks on the routed database (flat timing, clock,
 crossings) and its scan shift simulation; the session ended first.
+
+Own clock check on the routed top at SS (``make checks-clock-fdt_top-SS``, extracted
+parasitics, partitions read flat), run after the record above::
+
+    insertion clk_core                  all          60988     663.4     921.4     921.4     595  MISS
+    insertion clk_half                  all           4007     620.1     881.3     881.3     714  MISS
+    insertion clk_qtr                   all           1027    1035.9    1357.4    1357.4     714  MISS
+    skew clk_core across levels         levels       60988     663.4     921.4     257.9     100  MISS
+    skew clk_half across levels         levels       4007     620.1     881.3     199.5     100  MISS
+    skew clk_core/clk_half crossing     paths         8054         -         -     211.8     100  MISS
+    skew clk_half/clk_qtr crossing      paths         2052         -         -     724.1     100  MISS
+
+Skew inside each partition stays at 62 ps (clk_core) and 6 ps (clk_half). The routed tree is
+far later than the tree stage's estimate (clk_qtr 1,035.9 ps mean against 724.7 ps): the trunk
+routes at default spacing through the overflow. The FF corner was not run.

@@ -57,8 +57,9 @@ Open:
 - Top timing: -130.0 ps after the tree on the compare paths (placement parasitics), -534.2
   ps with global routes; hold repair at the top does not converge (top-14) and its routed
   step stops on the overflow, so it is off (`TOP_HOLD_REPAIR=0`).
-- Clock insertion at the top: 723.7 ps mean on clk_core and 724.7 ps on clk_qtr at SS
-  against 595 ps and 714 ps (top-20). The /2 divider register found no trunk tap within
+- Clock insertion and skew at the top: routed, 921.4 ps at most on clk_core and 1,357.4 ps on
+  clk_qtr at SS against 595 and 714 ps, and 257.9 ps of skew across levels (own check,
+  top-20). The /2 divider register found no trunk tap within
   30 um that arrives 80 ps later, so clk_half's registers are 77 ps ahead of clk_core's.
 - The partition's utilization after hold repair (67.1%), and its sign-off run after the
   stale pending rows were removed. A scan-shift hold path came out at zero slack after two
@@ -94,9 +95,9 @@ placement parasitics, clock tree figures placement parasitics.
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off); 0.340 ns at FF on one scan-enable net before it was split | dec-15, `10af200`; dec-14, `7b70067` |
 | setup, fdt_top | met | -130.0 ps after the tree (placement parasitics); -534.2 ps with global routes | top-20, `2128c31` to `654f29e` |
 | hold, fdt_top, FF | met | -630.7 ps with global routes, no hold repair | top-20, `654f29e` |
-| insertion delay, clk_core | at most 595 ps | fdt_dec 241.5 ps mean, 303.5 ps at most (own check, SS); fdt_top 723.7 ps mean | dec-14, `7b70067`; top-20, `d6ffad1` |
-| insertion delay, divided | at most 714 ps | fdt_dec 256.9 ps mean (clk_half); fdt_top 646.5 ps (clk_half), 724.7 ps (clk_qtr) mean | dec-14, `7b70067`; top-20, `d6ffad1` |
-| skew | 80 ps in a partition, 100 ps across | fdt_dec 62.0 ps clk_core, 13.5 ps on the core/half crossing (own check, SS); fdt_top not measured on a routed database | dec-14, `7b70067` |
+| insertion delay, clk_core | at most 595 ps | fdt_dec 303.5 ps at most (own check, SS); fdt_top 921.4 ps at most routed (own check, SS), 723.7 ps mean at the tree stage | dec-14, `7b70067`; top-20, `778e091` |
+| insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 881.3 ps (clk_half), 1,357.4 ps (clk_qtr) at most routed (own check, SS) | dec-14, `7b70067`; top-20, `778e091` |
+| skew | 80 ps in a partition, 100 ps across | in each partition 62 ps (own check, SS, also at the top); across levels 257.9 ps, core/half crossing 211.8 ps, half/quarter 724.1 ps at the top | dec-14, `7b70067`; top-20, `778e091` |
 | cells, fdt_dec | about 27,000 | 24,081 | dec-14, `7b70067` |
 | cells, fdt_top's own | about 18,000 | 167,187 | top-20, `2128c31` |
 | utilization, fdt_dec | 54% | 55.4% placed, 67.1% routed | dec-14, `7b70067` |
