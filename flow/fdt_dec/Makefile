@@ -2,7 +2,8 @@ THIS       := $(abspath $(lastword $(MAKEFILE_LIST)))
 ROOT       := $(abspath $(dir $(THIS))/../..)
 FLOW_HOME  ?= /opt/orfs/flow
 NUM_CORES  ?= 6
-BUILD      := $(ROOT)/build/fdt_dec
+# The work folder follows WORK_HOME when it is set, as the flow's config does.
+BUILD      := $(or $(WORK_HOME),$(ROOT)/build/fdt_dec)
 RESULTS    := $(BUILD)/results/asap7/fdt_dec/base
 REPORTS    := $(BUILD)/reports/asap7/fdt_dec/base
 

@@ -91,20 +91,31 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -hold -hold_margin 3 -max_buffer_percent 40 -verbose
 
+# The pins over a slew limit given in seconds, read from the slew report: the session reads
+# the kit's time unit (ps), so the limit is converted before set_max_transition.
+proc slew_pins_over {limit} {
+  set_max_transition [sta::time_sta_ui $limit] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin ne ""} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 # SLEW
 # The routed partition left scan-enable nets over the 320 ps slew limit: 331 ps on the pins of
 # one 91-load net before the ECO and 378 ps after the route from the guides (run dec-13). The
 # driver of each net with a pin over 90% of the limit in this session is sized up to the
 # strongest buffer of its threshold voltage.
-set_max_transition [sta::time_sta_ui 288e-12] [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators -digits 3
-set slew_report [sta::redirect_string_end]
 set resized {}
-foreach line [split $slew_report \n] {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} continue
+foreach pin [slew_pins_over 288e-12] {
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
     set inst [sta::sta_to_db_inst [$driver instance]]
     set master [[$inst getMaster] getName]
@@ -126,15 +137,8 @@ utl::info FLW 924 "[dict size $resized] drivers of nets over 90% of the slew lim
 # set its slew, and the route from the guides adds about 15% to this session's figure. So a
 # net of more than 32 loads with a pin still over 75% of the limit (240 ps) is split: a new
 # BUFx16f at the centroid of the loads east of the median drives those loads.
-set_max_transition [sta::time_sta_ui 240e-12] [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators -digits 3
-set slew_report [sta::redirect_string_end]
 set split {}
-foreach line [split $slew_report \n] {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} continue
+foreach pin [slew_pins_over 240e-12] {
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   if {[dict exists $split [$net getName]] || [$net getSigType] in {CLOCK POWER GROUND}} continue
   set loads {}
