@@ -9,7 +9,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FDT_ROOT)/flow/fdt_top/config.mk WORK_HOME=$(WORK) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: abstract synth floorplan place flow check timing crossing early clean cts hold-cts route final gds power-sources congestion
+.PHONY: abstract synth floorplan place flow check timing crossing early clean cts hold-cts global-route route final gds \
+	power-sources congestion
 
 # PARTITION ABSTRACT
 # Floorplan-level views of fdt_dec, from the partition's own flow run to its floorplan in
@@ -67,12 +68,14 @@ endif
 
 # Global route runs in a session of its own (top_global_route.tcl), since the flow's step
 # stops on the overflow in its power recovery route.
-route:
+route: global-route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+global-route:
 	$(ORFS) run RUN_SCRIPT=$(FDT_ROOT)/flow/scripts/top_global_route.tcl CORNERS=slow RUN_LOG_NAME_STEM=5_1_grt
 ifeq ($(TOP_HOLD_REPAIR),1)
 	$(ORFS) run RUN_SCRIPT=$(HOLD_REPAIR) CORNERS=fast FDT_HOLD_STAGE=5_1_grt RUN_LOG_NAME_STEM=5_1_hold
 endif
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final:
 	$(ORFS) do-finish do-gds

@@ -133,6 +133,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations $(FDT_GRT_ITERATIONS) -allow_c
 export PRE_GLOBAL_ROUTE_TCL = $(FDT_SCRIPTS)/top_route_rules.tcl
 export FDT_TRUNK_RULE ?= off
 export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global route runs in flow/scripts/top_global_route.tcl instead, whose
+# incremental routes allow the overflow; FDT_GRT_REPAIR=0 leaves it out (as in run top-20).
+export FDT_GRT_REPAIR ?= 1
 # Passes 0 to 2: each pass of the route of run top-20 took about an hour on eight cores.
 export DETAILED_ROUTE_END_ITERATION ?= 2
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
