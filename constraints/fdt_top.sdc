@@ -21,11 +21,13 @@ if {$sdc_mode eq "shift"} {
     create_clock -name clk_core -period 888.8 [get_ports clk_core]
 
     # The divided clocks are defined on the clock mux outputs, after the divider
-    # registers, so that their latency runs through the register's clock-to-output.
+    # registers, so that their latency runs through the register's clock-to-output. The
+    # tree builder clones a mux whose sinks lie far apart (clone_1_u_qtr_div..., run top-20),
+    # and each copy carries the same clock.
     create_generated_clock -name clk_half -source [get_ports clk_core] -divide_by 2 \
-        [get_pins u_half_div.u_clk_mux.u_ao/Y]
+        [get_pins *u_half_div.u_clk_mux.u_ao/Y]
     create_generated_clock -name clk_qtr -source [get_ports clk_core] -divide_by 4 \
-        [get_pins u_qtr_div.u_clk_mux.u_ao/Y]
+        [get_pins *u_qtr_div.u_clk_mux.u_ao/Y]
     set core_family [get_clocks {clk_core clk_half clk_qtr}]
 }
 create_clock -name pclk -period 10000 [get_ports pclk]

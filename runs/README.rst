@@ -479,6 +479,32 @@ placement. Utilization is placed cell area over core area.
      - 57,710 synthesized
      - 47.3% placed (plan's definition)
      - `top-20 <top-20.rst>`_
+   * - top-21
+     - 2026-12-22
+     - 5e32163
+     - fdt_top
+     - whole sign-off run and own checks on top-20's layout
+     - -622.0 (sign-off)
+     - n/a
+     - -601.8 SS, -455.7 FF (sign-off)
+     - n/a
+     - 19 rules beyond stock; 2,014 LVS shorts
+     - n/a
+     - 49.2% routed (plan's definition)
+     - `top-21 <top-21.rst>`_
+   * - top-22
+     - 2026-12-22
+     - 5e32163
+     - fdt_top
+     - placement at density 0.54, tree and global route; rejected
+     - -361.9 after the tree; -1,009.1 global routes
+     - n/a
+     - -458.5 (no repair)
+     - 24,154
+     - n/a
+     - n/a
+     - n/a
+     - `top-22 <top-22.rst>`_
 
 Running the partition flow
 --------------------------
@@ -539,6 +565,7 @@ command                                     does
 ``make -C flow/fdt_top timing``             placed timing at SS and FF in func mode
 ``make -C flow/fdt_top crossing``           global route and the M6 load across each capture FIFO SRAM
 ``make -C flow/fdt_top congestion``         global route of ``3_place.odb`` (or ``CONGESTION_STAGE``) and its overflow map
+``make -C flow/fdt_top global-route``       global route of the tree database with setup repair on its routes (``FDT_GRT_REPAIR``)
 ``make -C flow/fdt_top early``              ``signoff run --early`` on ``3_place.odb``
 ``tests/faults/floorplan_faults.sh``        plants a bad SRAM orientation and a rising-edge SRAM input register, expects the check to fail
 ==========================================  ==================================================

@@ -45,12 +45,43 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the flow after floorplan and global placement"
 
+# Inputs that the top never reads
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "byte address bits 1:0 are ignored, and no writable register is wider than 16 bits (Interface, Top ports and Registers)"
+
 # Crossings
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_dec*.core_rst_n"]
+modes = ["func"]
+reason = "each partition synchronizes the core reset itself; the partition's own sign-off judges that synchronizer"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous resets into each domain's own reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_toggle", "u_regs.clear_toggle", "u_regs.status_req", "u_regs.status_ack", "u_apb_reset.reset", "u_regs.u_core_reset_copy.reset"]
+modes = ["func"]
+reason = "register block handshake between pclk and clk_core: write toggles, the status request and its acknowledge, and each domain's reset state, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ctrl_q", "u_regs.thresh0_q", "u_regs.thresh1_q", "u_regs.status_addr", "u_regs.read_data"]
+modes = ["func"]
+reason = "configuration, read address and read data are held while the handshake runs and are taken on a load that follows the synchronized toggle, request or acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_dec*.msg_valid", "u_dec*.msg_data"]
+modes = ["func"]
+reason = "the partitions' messages are launched by clk_half registers behind each partition's own divider, which the partition's Liberty view does not model, so they read as asynchronous here; flat timing across the hierarchy times them as clk_half paths"
 
 # POWER FEED POINTS
 # Written by make -C flow/fdt_top power-sources (flow/scripts/power_sources.tcl).

@@ -35,38 +35,47 @@ levels, with coverage above 90% and the mutant bars met.
   own checks pass on its clock tree, crossings, SLVT share and layers (dec-14), and fail on
   utilization: 67.1% routed against 54%, where placement gives 55.4%.
 - The top is synthesized, placed on a 509.8 x 254.9 um die at 47.3% by the plan's
-  definition, its clock tree built and its setup repaired to -130.0 ps with placement
-  parasitics (run top-20), and globally routed with 38,884 overflow left in place, over the
-  middle tracker banks and in two bands below them, where each link's tracker logic is
-  packed (map in runs/).
-  Setup with the global routes is -534.2 ps, and hold -630.7 ps with no hold repair made.
-  Detailed route (three passes, three hours on eight cores) left 130,620 markers over the
-  tracker logic, and the top reached GDS with the partition's layout in it. Its own
-  floorplan, outline, layer and SLVT checks pass on the routed database (49.2% by the plan's
-  definition, 2.00:1, highest layer M7, SLVT 15.3%). The top's sign-off run and its own
-  timing, clock and crossing checks have not been run on it.
+  definition, its clock tree built, globally routed with 38,884 overflow left in place over
+  the middle tracker banks and below them (map in runs/), detailed routed in three passes to
+  130,620 markers, and written to GDS with the partition's layout in it (run top-20). Its
+  whole sign-off run (run top-21) passes lock, design, bench, coverage, mutants, gatesim,
+  equivalence, RTL match, placement, grid, power, parasitics, corners, SDC and exceptions, and
+  fails on slack (setup -622.0 ps, hold -601.8 ps at SS), slew and capacitance, clocks, DRC
+  and LVS (2,014 shorts, from the unfinished route), IR drop (4.08% on VDD), the partition
+  LEF the top was built with, and the 880 receive-register inputs that the partition's view
+  leaves unconstrained; every item is in `signoff/pending`. Its crossing and structure
+  failures were configuration and SDC gaps, mended and passing on the same database. Its
+  own floorplan, outline, layer and SLVT checks pass; its clock, flat timing and crossing
+  checks and its scan shift simulation fail (2 of 23 chains).
+- The next top run, top-23, moves the dividers under the clk_core pin, buffers `test_mode`
+  and repairs setup against the global routes, to be judged at global route.
 
 Open:
 
-- The top's size: 167,187 cells of its own against 18,000 in the requirements' estimate
-  (`signoff/pending`). Its flops alone come to about 27,400 cells, and the conflict buffer's
-  switch onto 16 bank ports is most of the rest (plan, Sizes and margins).
-- Routability of the top: 38,884 overflow after global route (top-20). The global router
-  took the clock trunk rule off clock nets a few at a time and did not end, so the rule is
-  taken off before global route until the overflow is gone (`FDT_TRUNK_RULE`).
-- Top timing: -130.0 ps after the tree on the compare paths (placement parasitics), -534.2
-  ps with global routes; hold repair at the top does not converge (top-14) and its routed
-  step stops on the overflow, so it is off (`TOP_HOLD_REPAIR=0`).
+- The top's size: 145,650 cells without buffers and ties against 54,000 allowed and 18,000
+  in the requirements' estimate (`signoff/pending`). Its flops alone come to about 27,400
+  cells, and the conflict buffer's switch onto 16 bank ports is most of the rest (plan,
+  Sizes and margins).
+- Routability of the top: 38,884 overflow after global route (top-20). The overflow follows
+  the conflict buffer and its switch, which are bound by wires at 34% cell density (top-22).
+  A lower placement density for the whole top cut the overflow by 38% and doubled the setup
+  miss, so it was not kept. The global router took the clock trunk rule off clock nets a few
+  at a time and did not end, so the rule is taken off before global route until the overflow
+  is gone (`FDT_TRUNK_RULE`).
+- Top timing and hold: setup -622.0 ps and hold -601.8 ps at SS in sign-off (top-21). Hold
+  repair at the top does not converge (top-14), so it is off (`TOP_HOLD_REPAIR=0`).
 - Clock insertion and skew at the top: routed, 921.4 ps at most on clk_core and 1,357.4 ps on
   clk_qtr at SS against 595 and 714 ps, and 257.9 ps of skew across levels (own check,
-  top-20). The /2 divider register found no trunk tap within
-  30 um that arrives 80 ps later, so clk_half's registers are 77 ps ahead of clk_core's.
-- The partition's utilization after hold repair (67.1%), and its sign-off run after the
-  stale pending rows were removed. A scan-shift hold path came out at zero slack after two
-  routes (dec-13, dec-14) and positive after the third (dec-15); the cause was not found.
-- The partitions' timing views for the top have no arcs to `msg_*` in the early sign-off
-  (880 unconstrained receive-register inputs, `signoff/pending`); flat timing across the
-  hierarchy (`make checks-flat`) times them.
+  top-21). The divider registers stay on the root net where no trunk tap arrives late enough.
+- IR drop at the top: 4.08% on VDD and 2.99% on VSS against 2% (top-21).
+- The partition's utilization after hold repair (67.1%). A scan-shift hold path came out at
+  zero slack after two routes (dec-13, dec-14) and positive after the third (dec-15); the
+  cause was not found.
+- The partitions' timing views for the top have no arcs to `msg_*` (880 unconstrained
+  receive-register inputs, `signoff/pending`); flat timing across the hierarchy (`make
+  checks-flat`) times them.
+- `make signoff` has not run from a clean checkout in one piece: its stages take about seven
+  hours, longer than a session. Each stage was run on its own (runs dec-15, top-20, top-21).
 
 ## RTL freeze
 
@@ -93,20 +102,20 @@ placement parasitics, clock tree figures placement parasitics.
 | setup, fdt_dec routed | met | +41.4 ps (sign-off, SS) | dec-15, `10af200` |
 | hold, fdt_dec routed | met | met in both modes: +0.6 fs at FF, +13.6 ps at SS (sign-off; -0.04 fs in shift at FF in dec-14) | dec-15, `10af200`; dec-14, `7b70067` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off); 0.340 ns at FF on one scan-enable net before it was split | dec-15, `10af200`; dec-14, `7b70067` |
-| setup, fdt_top | met | -130.0 ps after the tree (placement parasitics); -534.2 ps with global routes | top-20, `2128c31` to `654f29e` |
-| hold, fdt_top, FF | met | -630.7 ps with global routes, no hold repair | top-20, `654f29e` |
+| setup, fdt_top | met | -622.0 ps routed (sign-off, SS); -130.0 ps after the tree (placement parasitics), -534.2 ps with global routes | top-21 on top-20's layout, `5e32163`; top-20, `2128c31` to `654f29e` |
+| hold, fdt_top | met | -455.7 ps at FF and -601.8 ps at SS in func, -1,025.7 ps in shift at SS (sign-off, no hold repair) | top-21 on top-20's layout, `5e32163` |
 | insertion delay, clk_core | at most 595 ps | fdt_dec 303.5 ps at most (own check, SS); fdt_top 921.4 ps at most routed (own check, SS), 723.7 ps mean at the tree stage | dec-14, `7b70067`; top-20, `778e091` |
 | insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 881.3 ps (clk_half), 1,357.4 ps (clk_qtr) at most routed (own check, SS) | dec-14, `7b70067`; top-20, `778e091` |
 | skew | 80 ps in a partition, 100 ps across | in each partition 62 ps (own check, SS, also at the top); across levels 257.9 ps, core/half crossing 211.8 ps, half/quarter 724.1 ps at the top | dec-14, `7b70067`; top-20, `778e091` |
 | cells, fdt_dec | about 27,000 | 24,081 | dec-14, `7b70067` |
-| cells, fdt_top's own | about 18,000 | 167,187 | top-20, `2128c31` |
+| cells, fdt_top's own | about 18,000 | 167,187 synthesized; 145,650 without buffers and ties (sign-off) | top-20, `2128c31`; top-21 |
 | utilization, fdt_dec | 54% | 55.4% placed, 67.1% routed | dec-14, `7b70067` |
 | utilization, fdt_top | 52% | 47.3% placed, 49.2% routed (own check) | top-20, `2128c31` to `778e091` |
 | outline | about 2:1 | 2.00:1 (509.76 x 254.88 um) | top-20, `2128c31` |
 | channels between partitions | at most 12 um | 11.93 um | top-20, `2128c31` |
 | SLVT share | at most 32% | fdt_dec 9.2%, fdt_top 15.3% (own check) | dec-14, `7b70067`; top-20, `778e091` |
 | routing layers | M6 partition, M7 top | fdt_dec highest M6, fdt_top highest M7 (own check) | dec-14, `7b70067`; top-20, `778e091` |
-| static IR drop | 3% per rail (1.0% partition share, 2.0% top) | fdt_dec 0.60% (sign-off); top not run by sign-off | dec-15, `10af200` |
+| static IR drop | 3% per rail (1.0% partition share, 2.0% top) | fdt_dec 0.60% (sign-off); fdt_top 4.08% on VDD, 2.99% on VSS (sign-off) | dec-15, `10af200`; top-21, `5e32163` |
 
 ## Tools
 
