@@ -505,6 +505,19 @@ placement. Utilization is placed cell area over core area.
      - n/a
      - n/a
      - `top-22 <top-22.rst>`_
+   * - top-23
+     - 2026-12-22
+     - d4e87f7
+     - fdt_top
+     - dividers at the clock root, test_mode buffered, tree and global route with setup repair
+     - -114.5 after the tree; -374.3 global routes, repaired
+     - n/a
+     - -370.1 (no repair)
+     - 38,671 (main route)
+     - n/a
+     - n/a
+     - n/a
+     - `top-23 <top-23.rst>`_
 
 Running the partition flow
 --------------------------

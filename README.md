@@ -47,8 +47,10 @@ levels, with coverage above 90% and the mutant bars met.
   failures were configuration and SDC gaps, mended and passing on the same database. Its
   own floorplan, outline, layer and SLVT checks pass; its clock, flat timing and crossing
   checks and its scan shift simulation fail (2 of 23 chains).
-- The next top run, top-23, moves the dividers under the clk_core pin, buffers `test_mode`
-  and repairs setup against the global routes, to be judged at global route.
+- Run top-23 moves the dividers under the clk_core pin, buffers `test_mode` and repairs slew
+  and setup against the global routes. Judged at global route against top-20: setup -374.3
+  ps (from -534.2), hold -370.1 ps (from -630.7), the same overflow (38,671). It is not yet
+  detailed routed.
 
 Open:
 
@@ -62,11 +64,13 @@ Open:
   miss, so it was not kept. The global router took the clock trunk rule off clock nets a few
   at a time and did not end, so the rule is taken off before global route until the overflow
   is gone (`FDT_TRUNK_RULE`).
-- Top timing and hold: setup -622.0 ps and hold -601.8 ps at SS in sign-off (top-21). Hold
-  repair at the top does not converge (top-14), so it is off (`TOP_HOLD_REPAIR=0`).
+- Top timing and hold: setup -622.0 ps and hold -601.8 ps at SS in sign-off (top-21); -374.3
+  and -370.1 ps with global routes in top-23. Hold repair at the top does not converge
+  (top-14), so it is off (`TOP_HOLD_REPAIR=0`).
 - Clock insertion and skew at the top: routed, 921.4 ps at most on clk_core and 1,357.4 ps on
   clk_qtr at SS against 595 and 714 ps, and 257.9 ps of skew across levels (own check,
-  top-21). The divider registers stay on the root net where no trunk tap arrives late enough.
+  top-21). The divider registers stay on the root net where no trunk tap arrives late enough,
+  and in top-23 the /2 mux sits behind the buffers of its register's data loads.
 - IR drop at the top: 4.08% on VDD and 2.99% on VSS against 2% (top-21).
 - The partition's utilization after hold repair (67.1%). A scan-shift hold path came out at
   zero slack after two routes (dec-13, dec-14) and positive after the third (dec-15); the
@@ -102,7 +106,7 @@ placement parasitics, clock tree figures placement parasitics.
 | setup, fdt_dec routed | met | +41.4 ps (sign-off, SS) | dec-15, `10af200` |
 | hold, fdt_dec routed | met | met in both modes: +0.6 fs at FF, +13.6 ps at SS (sign-off; -0.04 fs in shift at FF in dec-14) | dec-15, `10af200`; dec-14, `7b70067` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off); 0.340 ns at FF on one scan-enable net before it was split | dec-15, `10af200`; dec-14, `7b70067` |
-| setup, fdt_top | met | -622.0 ps routed (sign-off, SS); -130.0 ps after the tree (placement parasitics), -534.2 ps with global routes | top-21 on top-20's layout, `5e32163`; top-20, `2128c31` to `654f29e` |
+| setup, fdt_top | met | -622.0 ps routed (sign-off, SS); -534.2 ps with global routes in top-20, -374.3 ps in top-23 after repair on them | top-21 on top-20's layout, `5e32163`; top-20, `2128c31` to `654f29e`; top-23, `d4e87f7` |
 | hold, fdt_top | met | -455.7 ps at FF and -601.8 ps at SS in func, -1,025.7 ps in shift at SS (sign-off, no hold repair) | top-21 on top-20's layout, `5e32163` |
 | insertion delay, clk_core | at most 595 ps | fdt_dec 303.5 ps at most (own check, SS); fdt_top 921.4 ps at most routed (own check, SS), 723.7 ps mean at the tree stage | dec-14, `7b70067`; top-20, `778e091` |
 | insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 881.3 ps (clk_half), 1,357.4 ps (clk_qtr) at most routed (own check, SS) | dec-14, `7b70067`; top-20, `778e091` |
