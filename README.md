@@ -78,8 +78,8 @@ Open:
 - The partitions' timing views for the top have no arcs to `msg_*` (880 unconstrained
   receive-register inputs, `signoff/pending`); flat timing across the hierarchy (`make
   checks-flat`) times them.
-- `make signoff` has not run from a clean checkout in one piece: its stages take about seven
-  hours, longer than a session. Each stage was run on its own (runs dec-15, top-20, top-21).
+- `make signoff` has not run from a clean checkout in one piece, since its stages take about
+  seven hours in all. Each stage was run on its own (runs dec-15, top-20, top-21).
 
 ## RTL freeze
 
