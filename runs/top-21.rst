@@ -122,7 +122,9 @@ scan shift                          fail: chains 20 and 21 of 23 have 18 and 11 
 
 The own checks read the SDC of this commit, before the clock mux's copy was named, and count
 1,027 clk_qtr register pins as reached by no clock; their clk_qtr figures cover the other
-1,027.
+1,027. Run again with the SDC that names the copy, the clock check covers all 2,054, with the
+same maximum (1,357.4 ps at SS) and a minimum of 783.7 ps, and the crossing report has 10
+findings at SS and 6 at FF (a hold of -77.7 ps from clk_qtr to clk_core added).
 
 In the scan shift simulation (zero delay, Icarus) every chain comes out after its expected
 length, and chains 20 and 21 are wrong on about as many bits as the input has edges, so one
