@@ -518,6 +518,19 @@ placement. Utilization is placed cell area over core area.
      - n/a
      - n/a
      - `top-23 <top-23.rst>`_
+   * - top-24
+     - 2026-12-22
+     - (this commit)
+     - fdt_top
+     - tree stage with test_mode repaired after the dividers' data loads are split off
+     - -114.5 after the tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `top-24 <top-24.rst>`_
 
 Running the partition flow
 --------------------------

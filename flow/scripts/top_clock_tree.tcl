@@ -35,16 +35,6 @@ detailed_placement
 utl::info FLW 963 [format "%d divider cells moved to %.2f %.2f and legalized" $divider_count \
   [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $divider_y]]
 
-# TEST MODE
-# test_mode is held at 0 in the flow's constraints, so placement repair saw no slew on it and
-# left one unbuffered net from the west pin to the partitions and the clock muxes (4.5 ns at
-# sign-off, run top-20). It is repaired with the case analysis lifted.
-set_dont_use $::env(DONT_USE_CELLS)
-unset_case_analysis [get_ports test_mode]
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports test_mode]
-
 proc top_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -123,6 +113,18 @@ foreach mux_name $::env(FDT_CLOCK_MUXES) {
   lappend ::top_divider_nets {*}$clock_nets
   utl::info FLW 953 "$mux_name: divider path [llength $clock_nets] nets, kept for the clock"
 }
+
+# TEST MODE
+# test_mode is held at 0 in the flow's constraints, so placement repair saw no slew on it and
+# left one unbuffered net from the west pin to the partitions and the clock muxes (4.5 ns at
+# sign-off, run top-20). It is repaired with the case analysis lifted, once the dividers' data
+# loads are behind their buffers: repaired before, the /2 register's output got a buffer tree
+# that put its mux five nets away (run top-23).
+set_dont_use $::env(DONT_USE_CELLS)
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # SRAM CLOCK PINS
 # The tree builder puts the SRAMs on a macro tree of their own with the partitions, which clocks
