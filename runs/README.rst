@@ -520,7 +520,7 @@ placement. Utilization is placed cell area over core area.
      - `top-23 <top-23.rst>`_
    * - top-24
      - 2026-12-22
-     - (this commit)
+     - be78f62
      - fdt_top
      - tree stage with test_mode repaired after the dividers' data loads are split off
      - -114.5 after the tree
