@@ -50,7 +50,8 @@ levels, with coverage above 90% and the mutant bars met.
 - Run top-23 moves the dividers under the clk_core pin, buffers `test_mode` and repairs slew
   and setup against the global routes. Judged at global route against top-20: setup -374.3
   ps (from -534.2), hold -370.1 ps (from -630.7), the same overflow (38,671). It is not yet
-  detailed routed.
+  detailed routed. Run top-24 repeats its tree stage with `test_mode` repaired after the
+  dividers' data loads are split off: clk_half comes within 6.4 ps of clk_core's mean.
 
 Open:
 
@@ -69,8 +70,8 @@ Open:
   (top-14), so it is off (`TOP_HOLD_REPAIR=0`).
 - Clock insertion and skew at the top: routed, 921.4 ps at most on clk_core and 1,357.4 ps on
   clk_qtr at SS against 595 and 714 ps, and 257.9 ps of skew across levels (own check,
-  top-21). The divider registers stay on the root net where no trunk tap arrives late enough,
-  and in top-23 the /2 mux sits behind the buffers of its register's data loads.
+  top-21). The divider registers stay on the root net, since even the root puts their
+  clocks behind clk_core's mean (top-24), which sign-off's clocks check fails.
 - IR drop at the top: 4.08% on VDD and 2.99% on VSS against 2% (top-21).
 - The partition's utilization after hold repair (67.1%). A scan-shift hold path came out at
   zero slack after two routes (dec-13, dec-14) and positive after the third (dec-15); the
