@@ -39,8 +39,8 @@ levels, with coverage above 90% and the mutant bars met.
   the middle tracker banks and below them (map in runs/), detailed routed in three passes to
   130,620 markers, and written to GDS with the partition's layout in it (run top-20). Its
   whole sign-off run (run top-21) passes lock, design, bench, coverage, mutants, gatesim,
-  equivalence, RTL match, placement, grid, power, parasitics, corners, SDC and exceptions, and
-  fails on slack (setup -622.0 ps, hold -601.8 ps at SS), slew and capacitance, clocks, DRC
+  equivalence, RTL match, placement, grid, power, parasitics, corners, SDC, exceptions, levels
+  and goals, and fails on slack (setup -622.0 ps, hold -601.8 ps at SS), slew and capacitance, clocks, DRC
   and LVS (2,014 shorts, from the unfinished route), IR drop (4.08% on VDD), the partition
   LEF the top was built with, and the 880 receive-register inputs that the partition's view
   leaves unconstrained; every item is in `signoff/pending`. Its crossing and structure
