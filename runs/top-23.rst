@@ -70,6 +70,11 @@ iterations, the worst 5% of the 4,198 failing endpoints) moved the worst slack f
 -374.3 ps in 20 minutes, on the compare paths behind ``gen_compare[6]``. The overflow after
 the incremental routes was not reported.
 
+The map of the main route's congestion report (``flow/scripts/congestion_picture.tcl``, 10,585
+congested gcells) matches top-20's: the bands under the middle banks of each link.
+
+.. image:: top-23-congestion.png
+
 Not run: detailed route, sign-off and the own checks on this database. The changes stand
 for the next run to GDS; the clk_half delay from the buffered divider path and the divider
 registers on the root net are the next clock faults to take up.

@@ -98,29 +98,31 @@ register stage on the tracker banks' read data (one more cycle of trigger latenc
 Figures at SS (0.63 V, 100 C) unless stated. Placement figures use ideal clocks and
 placement parasitics, clock tree figures placement parasitics.
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| ingress per direction | 72 GB/s | 72.007 GB/s | bench `workload`, `f4ee05a`; sign-off of dec-14, `7b70067` |
-| tracker lookups per half-rate cycle | 8 | 8.0 | bench `workload`, `f4ee05a` |
-| flit beat to trigger, no contention | at most 20 core cycles | 17 | bench `latency`, `f4ee05a` |
-| line and branch coverage | 90% | fdt_dec 99.6% / 98.8%, fdt_top 99.4% / 98.8% | CI (`make coverage-dec coverage-top`), `12a7475`; fdt_dec again in dec-14's sign-off |
-| setup, fdt_dec routed | met | +41.4 ps (sign-off, SS) | dec-15, `10af200` |
-| hold, fdt_dec routed | met | met in both modes: +0.6 fs at FF, +13.6 ps at SS (sign-off; -0.04 fs in shift at FF in dec-14) | dec-15, `10af200`; dec-14, `7b70067` |
-| slew, fdt_dec routed | at most 0.32 ns | met (sign-off); 0.340 ns at FF on one scan-enable net before it was split | dec-15, `10af200`; dec-14, `7b70067` |
-| setup, fdt_top | met | -622.0 ps routed (sign-off, SS); -534.2 ps with global routes in top-20, -374.3 ps in top-23 after repair on them | top-21 on top-20's layout, `5e32163`; top-20, `2128c31` to `654f29e`; top-23, `d4e87f7` |
-| hold, fdt_top | met | -455.7 ps at FF and -601.8 ps at SS in func, -1,025.7 ps in shift at SS (sign-off, no hold repair) | top-21 on top-20's layout, `5e32163` |
-| insertion delay, clk_core | at most 595 ps | fdt_dec 303.5 ps at most (own check, SS); fdt_top 921.4 ps at most routed (own check, SS), 723.7 ps mean at the tree stage | dec-14, `7b70067`; top-20, `778e091` |
-| insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 881.3 ps (clk_half), 1,357.4 ps (clk_qtr) at most routed (own check, SS) | dec-14, `7b70067`; top-20, `778e091` |
-| skew | 80 ps in a partition, 100 ps across | in each partition 62 ps (own check, SS, also at the top); across levels 257.9 ps, core/half crossing 211.8 ps, half/quarter 724.1 ps at the top | dec-14, `7b70067`; top-20, `778e091` |
-| cells, fdt_dec | about 27,000 | 24,081 | dec-14, `7b70067` |
-| cells, fdt_top's own | about 18,000 | 167,187 synthesized; 145,650 without buffers and ties (sign-off) | top-20, `2128c31`; top-21 |
-| utilization, fdt_dec | 54% | 55.4% placed, 67.1% routed | dec-14, `7b70067` |
-| utilization, fdt_top | 52% | 47.3% placed, 49.2% routed (own check) | top-20, `2128c31` to `778e091` |
-| outline | about 2:1 | 2.00:1 (509.76 x 254.88 um) | top-20, `2128c31` |
-| channels between partitions | at most 12 um | 11.93 um | top-20, `2128c31` |
-| SLVT share | at most 32% | fdt_dec 9.2%, fdt_top 15.3% (own check) | dec-14, `7b70067`; top-20, `778e091` |
-| routing layers | M6 partition, M7 top | fdt_dec highest M6, fdt_top highest M7 (own check) | dec-14, `7b70067`; top-20, `778e091` |
-| static IR drop | 3% per rail (1.0% partition share, 2.0% top) | fdt_dec 0.60% (sign-off); fdt_top 4.08% on VDD, 2.99% on VSS (sign-off) | dec-15, `10af200`; top-21, `5e32163` |
+| target | specification | measured | state | run, commit |
+|---|---|---|---|---|
+| ingress per direction | 72 GB/s | 72.007 GB/s | met | bench `workload`, `f4ee05a`; sign-off of dec-14, `7b70067` |
+| tracker lookups per half-rate cycle | 8 | 8.0 | met | bench `workload`, `f4ee05a` |
+| flit beat to trigger, no contention | at most 20 core cycles | 17 | met | bench `latency`, `f4ee05a` |
+| line and branch coverage | 90% | fdt_dec 99.6% / 98.8%, fdt_top 99.4% / 98.8% | met | CI (`make coverage-dec coverage-top`), `12a7475`; fdt_dec again in dec-14's sign-off |
+| setup, fdt_dec routed | met | +41.4 ps (sign-off, SS) | met | dec-15, `10af200` |
+| hold, fdt_dec routed | met | met in both modes: +0.6 fs at FF, +13.6 ps at SS (sign-off; -0.04 fs in shift at FF in dec-14) | met | dec-15, `10af200`; dec-14, `7b70067` |
+| slew, fdt_dec routed | at most 0.32 ns | met (sign-off); 0.340 ns at FF on one scan-enable net before it was split | met | dec-15, `10af200`; dec-14, `7b70067` |
+| setup, fdt_top | met | -622.0 ps routed (sign-off, SS); -534.2 ps with global routes in top-20, -374.3 ps in top-23 after repair on them | open | top-21 on top-20's layout, `5e32163`; top-20, `2128c31` to `654f29e`; top-23, `d4e87f7` |
+| hold, fdt_top | met | -455.7 ps at FF and -601.8 ps at SS in func, -1,025.7 ps in shift at SS (sign-off, no hold repair) | open | top-21 on top-20's layout, `5e32163` |
+| slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | 20,725 pins over the slew limit (4.47 ns at most), 21 over capacitance (sign-off, SS) | open | top-21 on top-20's layout, `5e32163` |
+| DRC and LVS | clean | fdt_dec clean (sign-off); fdt_top 19 rule types beyond a stock block's, 2,014 LVS shorts (sign-off) | open (top); met (partition) | dec-15, `10af200`; top-21, `5e32163` |
+| insertion delay, clk_core | at most 595 ps | fdt_dec 303.5 ps at most (own check, SS); fdt_top 921.4 ps at most routed (own check, SS), 723.7 ps mean at the tree stage in top-20, 663.0 ps in top-24 | open (top); met (partition) | dec-14, `7b70067`; top-20, `778e091`; top-24, `be78f62` |
+| insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 881.3 ps (clk_half), 1,357.4 ps (clk_qtr) at most routed (own check, SS) | open (top); met (partition) | dec-14, `7b70067`; top-20, `778e091` |
+| skew | 80 ps in a partition, 100 ps across | in each partition 62 ps (own check, SS, also at the top); across levels 257.9 ps, core/half crossing 211.8 ps, half/quarter 724.1 ps at the top | open (top); met (partition) | dec-14, `7b70067`; top-20, `778e091` |
+| cells, fdt_dec | about 27,000 | 24,081 | met | dec-14, `7b70067` |
+| cells, fdt_top's own | about 18,000 | 167,187 synthesized; 145,650 without buffers and ties (sign-off) | open | top-20, `2128c31`; top-21, `5e32163` |
+| utilization, fdt_dec | 54% | 55.4% placed, 67.1% routed | open | dec-14, `7b70067` |
+| utilization, fdt_top | 52% | 47.3% placed, 49.2% routed (own check) | met | top-20, `2128c31` to `778e091` |
+| outline | about 2:1 | 2.00:1 (509.76 x 254.88 um) | met | top-20, `2128c31` |
+| channels between partitions | at most 12 um | 11.93 um | met | top-20, `2128c31` |
+| SLVT share | at most 32% | fdt_dec 9.2%, fdt_top 15.3% (own check) | met | dec-14, `7b70067`; top-20, `778e091` |
+| routing layers | M6 partition, M7 top | fdt_dec highest M6, fdt_top highest M7 (own check) | met | dec-14, `7b70067`; top-20, `778e091` |
+| static IR drop | 3% per rail (1.0% partition share, 2.0% top) | fdt_dec 0.60% (sign-off); fdt_top 4.08% on VDD, 2.99% on VSS (sign-off) | open (top); met (partition) | dec-15, `10af200`; top-21, `5e32163` |
 
 ## Tools
 
