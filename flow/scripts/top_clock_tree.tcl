@@ -117,7 +117,7 @@ foreach mux_name $::env(FDT_CLOCK_MUXES) {
 # TEST MODE
 # test_mode is held at 0 in the flow's constraints, so placement repair saw no slew on it and
 # left one unbuffered net from the west pin to the partitions and the clock muxes (4.5 ns at
-# sign-off, run top-20). It is repaired with the case analysis lifted, once the dividers' data
+# sign-off, run top-21). It is repaired with the case analysis lifted, once the dividers' data
 # loads are behind their buffers: repaired before, the /2 register's output got a buffer tree
 # that put its mux five nets away (run top-23).
 set_dont_use $::env(DONT_USE_CELLS)

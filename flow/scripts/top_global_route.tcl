@@ -23,23 +23,24 @@ report_worst_slack -min -digits 1
 # The flow's own repair at this stage ends each round with an incremental route that stops on
 # the overflow (GRT-0116), so the rounds run here with the overflow allowed. Setup alone, since
 # this session holds the slow corner. Without it, 20,725 pins broke the slew limit at sign-off
-# on long routes around the overflow (run top-20).
+# on long routes around the overflow (run top-21).
+proc reroute_changed {report} {
+  log_cmd global_route -start_incremental
+  log_cmd detailed_placement
+  log_cmd global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/$report
+}
+
 if {$::env(FDT_GRT_REPAIR)} {
   set_dont_use $::env(DONT_USE_CELLS)
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   repair_design_helper
-  log_cmd global_route -start_incremental
-  log_cmd detailed_placement
-  log_cmd global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+  reroute_changed congestion_post_repair_design.rpt
 
   estimate_parasitics -global_routing
   repair_timing_helper -setup -max_iterations $::env(FDT_SETUP_MAX_ITERATIONS)
-  log_cmd global_route -start_incremental
-  log_cmd detailed_placement
-  log_cmd global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+  reroute_changed congestion_post_repair_timing.rpt
 
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 1
