@@ -214,18 +214,20 @@ class and tag. The tracker holds one entry for each identity it has open.
   order is that of arrival at the tracker. A request and a completion of one identity
   that reach the tracker in the same core cycle are taken with the older timestamp first
   (the request first when equal).
-- Lookups that meet a busy bank port wait in the conflict buffer. A lookup that finds
-  the buffer full is lost and counted.
+- Each bank keeps its lookups in a queue of 8 in arrival order. A lookup that finds its
+  bank's queue full is lost and counted in ``LOST<j>``. Lookups to other banks are not
+  affected.
 - A second completion of one request (an NDR and a DRS of one M2S Req) finds the entry
   closed and is counted as unmatched.
 
 Pairing is exact under two conditions on the traffic. A tag is reused no earlier than
 one core cycle after its completion's timestamp, and a completion reaches the tracker
 after its own request. The delays of the two directions from the tap to the issue stage
-differ by up to 113 core cycles (100 ns) at ``LANE_QUEUE_DEPTH`` 8: 64 for four full
-lane queues, 48 for a full conflict buffer and one for the half-rate packing. The second
+differ by up to 89 core cycles (79 ns) at ``LANE_QUEUE_DEPTH`` 8: 64 for four full
+lane queues, 24 for a full bank queue (8 entries, each held at most two cycles by a
+completion to its location ahead of it) and one for the half-rate packing. The second
 condition therefore holds for every transaction whose completion follows its request at
-the tap by more than 113 core cycles. A completion that overtakes its own request finds
+the tap by more than 89 core cycles. A completion that overtakes its own request finds
 no entry and is counted as unmatched, and its request stays open until the identity is
 used again. If the next completion of that identity also overtakes its request, it pairs
 with the stale request.
@@ -234,7 +236,10 @@ Records
 -------
 
 A record is 64 bits. ``rec<j>_data[64*r+63:64*r]`` is record r of a word (r = 0 to 7),
-and record 0 is the oldest.
+and record 0 was stored first. Pair records are stored by bank: the pairs of one bank
+leave in the order they were made, and pairs of different banks made within a few core
+cycles of each other may leave in either order. The time field of each record is its own
+completion's timestamp, so a reader that needs age order sorts by it.
 
 =======  ===========  ====================================================
 bits     field        pair record (type 0)
@@ -260,10 +265,11 @@ A time record always shares a word with the pair record that follows it. When on
 last record of a word is free, it is filled with a fill record and the pair goes to the
 next word, so fill records can stand inside a stream and not only at its end.
 
-Each link buffers 32 records ahead of its packer, plus two in the packer's input
-registers, which absorbs 16 core cycles of four pairings per cycle against a drain of
-two. A record that finds this buffer full is
-dropped and counted. The packer writes a word when it holds eight records, or when it
+Each bank keeps up to two pair records in a queue of its own, and the eight queues drain
+four records a core cycle, taken in rotation, into a 32-record buffer ahead of the packer.
+The packer holds two more in its input registers. The buffer absorbs 16 core cycles of
+four pairings per cycle against a drain of two. A record that finds its bank queue or
+this buffer full is dropped and counted. The packer writes a word when it holds eight records, or when it
 holds at least one and no record has arrived for 16 core cycles (the word is then padded
 with fill records). The capture FIFO holds 256 words. A word that finds it full is
 dropped, and its pair records are counted as dropped.
@@ -314,7 +320,7 @@ addr     name             access  contents
 0x040    PAIRS<j>         RO      pair records made (0x040 link 0, 0x044 link 1)
 0x048    UNMATCHED<j>     RO      completions counted as unmatched (0x048, 0x04C)
 0x050    DISPLACED<j>     RO      requests displaced and counted as unpaired (0x050, 0x054)
-0x058    LOST<j>          RO      lookups lost on a full conflict buffer (0x058, 0x05C)
+0x058    LOST<j>          RO      lookups lost on a full bank queue (0x058, 0x05C)
 0x060    REC_DROP<j>      RO      pair records dropped before the record port (0x060, 0x064)
 0x068    UNPAIRED<j>      RO      channel 2 and 5 to 7 messages seen (0x068, 0x06C)
 0x100    DEC<k>_STAT<n>   RO      partition k counter n at 0x100 + 0x40*k + 4*n, n as below
@@ -376,14 +382,14 @@ Order and collisions
 ================================================  =================================================
 case                                              outcome
 ================================================  =================================================
-two lookups to one bank port in one core cycle    the older goes first, the other waits in the conflict buffer
+two lookups to one bank port in one core cycle    the older goes first, the other waits in its bank queue
 request and completion of one identity in flight  the completion sees every request that reached the tracker before it
 request reuses an identity one cycle after its    the request is not counted as displaced, and the entry
 completion                                        stays open for the new request
 completion older than the open request            counted as unmatched, entry unchanged (a stale completion)
 trigger condition while ``trig_out`` is 1         ignored, event registers unchanged
 TRIG_CLEAR and a new trigger in one cycle         the clear acts first and the trigger fires
-record buffer full                                record dropped and counted, the tracker does not wait
+bank record queue or record buffer full           record dropped and counted, the tracker does not wait
 capture FIFO full                                 word dropped and its pair records counted
 ``div_sync`` outside core reset                   ignored
 statistics read while the counter moves           the value of one cycle, no torn read

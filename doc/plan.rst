@@ -120,25 +120,31 @@ hashed from class and tag:
 Every bank is a ``fakeregfile_128x64`` with one write port (requests) and one read port
 (completions), both on clk_core. An entry holds class (2 bits), tag (16), request opcode
 (4), request timestamp (32) and record index (10, the link's request count). Valid bits
-are held in registers. The pipeline is:
+are held in registers beside each bank.
+
+A location lives in one bank, so the tracker is built by bank. Each bank has its own
+lookup queue, issue, port registers, valid bits, compare and record queue, and these
+form one column of logic beside the bank (``fdt_tracker_bank``). Only two structures
+span the link: the group stage, which writes up to four lookups a cycle into the bank
+queues, and the drain, which takes up to four pair records a cycle from the bank record
+queues. The pipeline is:
 
 =====  ===============================================================================
 stage  work
 =====  ===============================================================================
-G      group: the four messages classed, hashed and ordered, compared with the buffer
-T0     issue: per bank one request and one completion, oldest first, buffer before group
-B      bank port: issued lookups switched onto the bank ports and registered
+G      group: the four messages classed, hashed and ordered; each lookup's rank among
+       the group's lookups to its bank; registered
+Q      queue write: each bank's lookups written to its queue in group order
+I      issue: the head of each bank queue, and the entry behind it when it is the
+       other kind and another location, registered onto the bank ports
 T1     falling-edge registers at the macro pins; the SRAM samples at the end of the cycle
 T2     valid bits read; compare class, tag and timestamp order; requests set their valid bit
-T3     latency and threshold; pair record out; a pair clears its valid bit at the end
-T4     ``trig_out`` register
+T3     latency and threshold; a pair clears its valid bit at the end and is written to
+       its bank's record queue
+T4     ``trig_out`` register; the drain takes four records in rotation
 =====  ===============================================================================
 
-The group stage and the bank-port stage were added to the first plan's five stages. The
-group stage keeps the ordering of four messages off the issue path, and the bank-port
-register is there because the switch from the buffer into the falling-edge registers in
-half a cycle missed by about 110 ps before wiring. The two added stages lengthen the path
-from a flit beat to the trigger:
+The path from a flit beat to the trigger keeps the stage count of the first full pass:
 
 =============================================  ==================================
 step                                           core cycles after P0 registers it
@@ -147,31 +153,52 @@ P1 to P5 in the partition                      5
 wait for the half-rate edge and P6             1 to 2
 top receive register (one half-rate period)    2
 second group of the half-rate cycle            0 to 1
-G, T0, B, T1, T2, T3 and the T4 register       7
+G, Q, I, T1, T2, T3 and the T4 register        7
 total                                          15 to 17 of the 20 allowed
 =============================================  ==================================
 
-The bench's latency run measures 17 cycles.
+Group order and bank queues
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A request writes at the end of T1 and a completion reads at the end of T1, so a
-completion reads every request issued in an earlier cycle. To keep each location's
-operations in order we state one interlock and no forward: a lookup issues only if no
-completion to its location is in its two cycles after issue, no older candidate for its
-location waits or issues in the same cycle, and its bank port is free. Within the new
-group, the messages of one direction keep their lane order, which is flit order. The two
-directions are merged by timestamp, older first, then the request first, then the
-downstream message first. The model check of the bank pipeline found both rules
-necessary: the looser interlock let a request and a completion of one location issue
-together, and a timestamp sort inside one direction reordered two messages of one flit.
-Since requests read and set their valid bit in T2 and pairs clear it at the end of T3,
-the interlock also keeps a valid-bit read from meeting a pending clear.
+Within a group the messages of one direction keep their lane order, which is flit order.
+The two directions are merged by timestamp, older first, then the request first, then
+the downstream message first. The group stage turns this order into two small numbers
+per lookup: its rank among the group's lookups (for the trigger's age order) and its
+rank among the group's lookups to the same bank. In Q each bank writes its lookups at
+its tail plus their bank rank, so every bank queue holds its lookups in arrival order.
 
-A lookup that does not issue waits in the conflict buffer (16 entries, shared by the
-link's banks). Free entries are chosen one cycle ahead, in lane order, for the group that
-will issue next, and an entry freed in one cycle is reused by the group two cycles later.
-A new lookup that finds no free entry is lost and counted, even if its bank port is free.
-The model note gives the loss at full rate: with this allocation 16 entries
-meet the one-in-a-million target with no lost lookup in 120 million.
+A bank queue has ``BANK_QUEUE_DEPTH`` entries (8). Two identities at one location differ
+in class or in tag bits 15:10, because tag bits 9:0 follow from the location, class and
+tag bits 15:10. An entry therefore keeps only those 8 bits of the identity, and is 62 bits:
+kind, index (7), class and tag bits 15:10 (8), timestamp (32), and either the opcode and
+record index of a request (14) or the direction and group sequence of a completion (11).
+The SRAM entry keeps the full tag, since its spare bits cost nothing. Entries are written in four
+columns (entry number modulo 4), since the four places a group can write are always in
+four different columns. Each column takes one of the four group members, so an entry
+needs no choice of its own. The space a group can use is the depth less the entries
+left after this cycle's issue. A lookup that finds no space is lost and counted in
+``LOST<j>``, and lookups to other banks, or behind it to the same bank, are not affected.
+
+Issue
+~~~~~
+
+Each bank issues its head in every core cycle, a request onto the write port and a
+completion onto the read port. In the same cycle it also issues the entry behind the head
+when that entry is the other kind and has another index. Nothing issues past a held
+head, so a location's lookups leave the queue in arrival order and no age matrix is
+needed.
+
+A request writes at the end of T1 and a completion reads at the end of T1, so a completion
+reads every request issued in an earlier cycle. Requests read and set their valid bit
+in T2, and pairs clear it at the end of T3. A lookup that issued in the two cycles after
+a completion to its location would therefore read the valid bit before the pair closes it.
+The interlock keeps this from happening: an entry issues only if no completion to its
+index issued from its bank in the last two cycles. It compares the entry's index with
+the two completion indices that the bank itself issued, and nothing outside the bank.
+The model check of the first full pass found that a request and a completion of one
+location must never issue together, and that lookups of one direction must stay in
+flit order. Both hold here by queue order and by the rule that the second entry has
+another index.
 
 A request that finds the valid bit set displaces the open request, which is counted as
 unpaired. A completion pairs only if the entry is valid, its class and tag are equal,
@@ -180,21 +207,58 @@ compared by the sign of their 32-bit difference, so they may wrap. A completion 
 than its request is one that was overtaken by the reuse of its tag between the two
 directions' queues. It is counted as unmatched and leaves the entry to the new request.
 
-Up to eight completions can pair in one cycle, one per bank, while the record buffer takes
-four. The record stage registers each cycle's pairs with their rank by age, then passes
-the four oldest pairs on and holds up to eight more for later cycles. A pair that finds
-this stage full is dropped and counted in REC_DROP. The trigger judges every pair in the
-cycle it is made, and the event count orders the pairs of one cycle by age.
+Records by bank
+~~~~~~~~~~~~~~~
+
+A bank makes at most one pair a cycle. At the end of T3 the pair is written into the
+bank's record queue (``BANK_RECORD_DEPTH`` entries, 2), beside the compare. A pair that
+finds its queue full is dropped and counted in ``REC_DROP<j>``. The drain takes up to
+four records a cycle from the queues, the first four non-empty queues from a pointer
+that moves on by one bank each cycle, and registers them as the inputs of the record
+buffer. Records of nearby cycles can therefore leave in bank order and not in order of
+age. Each record carries bits 31:23 of its own completion timestamp, so the packer
+applies the time-record rule to every record as before (case S6).
+
+The trigger judges every pair in the cycle it is made. The group sequence of each
+completion (an 8-bit cycle count and the 2-bit group rank) orders one cycle's pairs by
+age: each pair counts the pairs of its cycle that are older, and the event count is the
+link's pair count before the cycle plus that number.
 
 Record path
 -----------
 
-Pair records go from T3 into a 32-record buffer per link, then to the packer, which
-fills 512-bit words of eight records and inserts time records as the interface note
-states. The capture FIFO is two ``fakeram7_256x256`` side by side on clk_half, written
-in one half-rate cycle and read in the next, the slots following the /4 count. Read
-words pass to a prefetch register and the ``rec<j>`` output register on clk_qtr.
+Pair records go from the drain into a 32-record buffer per link, then to the packer,
+which fills 512-bit words of eight records and inserts time records as the interface
+note states. The capture FIFO is two ``fakeram7_256x256`` side by side on clk_half,
+written in one half-rate cycle and read in the next, the slots following the /4 count.
+Read words pass to a prefetch register and the ``rec<j>`` output register on clk_qtr.
 ``rec<j>_ready`` enables the output register directly.
+
+Sizes by unit
+~~~~~~~~~~~~~
+
+Flip-flops and choice inputs per link, counted from the structure above. A choice
+input is one data input of a multiplexer, per bit. Cell counts come from the synthesis
+of each run and are given in its record.
+
+==================  =============  ================================================
+unit                flip-flops     choice inputs per bit and width
+==================  =============  ================================================
+group stage         about 340      lane select 2 x 4 members x 55 bits
+bank queues         8 x 496        writes 4 x 4 columns x 62, reads 2 x 8 x 62, per bank
+port and T1         8 x 208        none (one source each)
+valid bits          8 x 128        128 per bank read, twice
+compare             8 x 82         none
+record queues       8 x 144        2 x 72 per bank
+drain               288 + 64       4 outputs x 8 queues x 72
+==================  =============  ================================================
+
+In the first full pass the shared conflict buffer had 16 entries with two 16 x 16 age
+matrices, and its switch chose each of the 16 bank ports from 16 entries of 61 to 71 bits,
+which is 16 x 16 x 71 choice inputs per link, on wires that crossed the whole link.
+The bank queues hold more flip-flops (3,968 against about 1,900), but their choices are
+local to one bank column, and the only link-wide wires left are the group stage's four
+members of about 72 bits, which reach all eight queues.
 
 Register block
 --------------
@@ -308,27 +372,27 @@ over the core area outside the partitions' outlines.
 - Partition outline. At depth 8 the placed cells take 5,021 um2, so 54% gives a core of
   about 9,300 um2. We keep the 85:97 proportion of the first estimate: 91.37 x 103.68 um
   with a core ring of 1.08 um (run dec-05, 55.4%).
-- Top size. The top's own logic is 169,993 cells and 22,200 um2 at the synthesis of run
-  top-08, against 18,000 cells in the requirements' estimate and the 25,000 to 28,000 that
-  the first plan counted from its named registers. Each link has about 13,700 flops: the
-  receive registers, the 16-entry conflict buffer, the bank-port and T1 registers, 1,024
-  valid bits, the 32-record buffer, the record stage, the packer and the FIFO's falling-edge
-  write, read, prefetch and output registers. The switch from the 16 conflict-buffer
-  entries onto the 16 bank ports, each 61 to 71 bits wide, adds about 20,000 cells a link.
-  The size stays open. Even without the switch the flops alone come to about 27,400 cells,
-  half the 54,000 that sign-off allows, so the estimate cannot be met with the function
-  that findings R6, R7 and the second review's case 5 call for. The switch is the part that
-  can still shrink, for example by splitting the buffer into two pools of eight entries
-  that each serve four banks, which halves it. That change is not made.
-- Top outline. The first full synthesis counted the partition views as the top's own logic,
-  which made the top look 74% full in run top-05. Without them, the top's 22,200 um2 of
-  cells with about 15% for scan flops and repair, and its 15,700 um2 of SRAMs, need about
-  79,000 um2 of core outside the partitions at 52%. A 2:1 die of 487.7 x 243.8 um gives
-  that, with the partition row centred on the south edge and 43 um of top logic beside it
-  on each side.
-- Conflict buffer. The sizing program of the model note loses no lookup in 120 million
-  at full rate with 16 entries allocated a cycle ahead, and about 6e-6 with 12, so we keep
-  16 against the target of one in a million.
+- Top size. The top's planned size is 30,000 own cells: the specification's 126,000
+  placed cells less four partitions of 24,081. The first full pass synthesized 167,187
+  cells (run top-20), over half of them in the shared conflict buffer, its switch onto the
+  bank ports and the record stage's sort. The banked tracker removes those structures.
+  Its flip-flops are counted in the table of sizes by unit, and the cells of every unit
+  are counted at synthesis in the run records.
+- Top outline. The partition row is 4 x 91.37 um with three 12 um channels, 401.5 um, so
+  the smallest 2:1 die around it is about 407 x 204 um. We use 415 x 207 um (85,905 um2,
+  within the 86,000 um2 of the limits), with the row at y = 4 um and about 99 um of top
+  band above it. The core outside the partitions is about 45,500 um2. The 20 SRAMs take
+  15,666 um2 of it, so 52% leaves about 8,000 um2 for the top's own cells. Every flip-flop
+  of the kit takes at least 0.29 um2 (0.34 um2 as a scan flop), so 52% holds the top to
+  about 23,000 scan flops with no logic at all. The first full pass had about 14,500 flops
+  a link, mostly in registers that the function needs (receive registers, valid bits,
+  record buffer, packer and FIFO registers), so the utilization is decided by the flip-flop
+  count and is measured at each placement.
+- Bank queues. The sizing program of the model note runs the bank queues at full rate
+  with uniformly random tags, and 8 entries per bank is the smallest depth that loses
+  under one lookup in a million there.
+- Bank record queues. Two entries per bank, drained four a cycle in rotation, lose under
+  one pair record in a million at full rate in the same program.
 - Record buffer. A burst of four pairings per core cycle against a drain of two grows the
   buffer by two records a cycle, so 32 records hold 16 core cycles of such a burst.
 - Timing margins. The partition's ports are budgeted in the timing budgets note. Inside

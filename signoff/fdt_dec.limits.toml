@@ -32,3 +32,8 @@ ir_drop_pct = 1.0                  # partition share of the 3% per rail
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline: 54% of the placed partition (5,021 um2 of cells) and its core ring
+[[goal]]
+figure = "die_area_um2"
+max = 9800

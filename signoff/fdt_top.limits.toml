@@ -1,7 +1,9 @@
 # Top fdt_top: transaction pairer, capture FIFOs and register block
 kind = "block"
 kit = "asap7"
-cells = 36000                      # ceiling: twice the planned 18,000 cells of the top's own logic
+cells = 60000                      # ceiling: twice the top's planned 30,000 own cells, corrected from 18,000:
+                                   # the specification's 126,000 placed cells less four partitions of
+                                   # 24,081 at the largest lane-queue depth (8)
 
 [timing]
 max_delay_ns = 0.888               # bound on crossings between pclk and the core family, and on asynchronous resets
@@ -105,3 +107,11 @@ min = 8.0
 [[goal]]
 figure = "bench_trigger_latency_cycles"   # flit beat to trigger decision, run without contention
 max = 20
+
+# Outline: a 2:1 die around the partition row on the south edge (4 x 91.37 um and three
+# 12 um channels, 401.5 um), with the top's band above it. The row sets the smallest such
+# die, about 407 x 204 um. In 415 x 207 um a top of 30,000 to 47,000 own cells with its
+# 20 SRAMs (15,666 um2) stands at about 43 to 52% of the core outside the partitions.
+[[goal]]
+figure = "die_area_um2"
+max = 86000
