@@ -29,11 +29,11 @@
     "rtl/fdt_sync.sv",
     "rtl/fdt_top.sv",
     "rtl/fdt_tracker.sv",
+    "rtl/fdt_tracker_age.sv",
+    "rtl/fdt_tracker_bank.sv",
     "rtl/fdt_tracker_compare.sv",
+    "rtl/fdt_tracker_drain.sv",
     "rtl/fdt_tracker_group.sv",
-    "rtl/fdt_tracker_issue.sv",
-    "rtl/fdt_tracker_port.sv",
-    "rtl/fdt_tracker_record.sv",
     "rtl/fdt_tracker_valid.sv",
     "rtl/fdt_trigger.sv"
   ],

@@ -10,23 +10,11 @@ module fdt_tracker_group (
   input  logic [3:0][22:0] up_head,
   input  logic [3:0][31:0] up_stamp,
 
-  // This cycle's lookups, for the conflict buffer's compare ahead of issue
-  output logic [3:0]       next_lookup,
-  output logic [3:0][9:0]  next_loc,
-
   // Registered group, member n: 0 and 1 downstream, 2 and 3 upstream, lanes in flit order
   output logic [3:0]       lookup,
-  output logic [3:0]       completion,
-  output logic [3:0][1:0]  cls,
-  output logic [3:0][15:0] tag,
-  output logic [3:0][3:0]  opcode,
-  output logic [3:0][31:0] stamp,
-  output logic [3:0][9:0]  loc,
-  output logic [3:0][9:0]  request_index,
-  output logic [5:0]       order,            // pair (i,j), i < j: member i is taken first
-  output logic [5:0]       same_loc,
-  output logic [5:0]       same_port,
-  output logic [3:0][1:0]  slot_rank,         // lookups among the lower members, for slot order
+  output logic [3:0][2:0]  bank,
+  output logic [3:0][1:0]  bank_rank,         // lookups to the same bank taken before this one
+  output logic [3:0][61:0] entry,             // bank queue entry
   output logic [2:0]       other_count
 );
 
@@ -131,17 +119,12 @@ module fdt_tracker_group (
     end
   end
 
-  assign next_lookup = is_lookup;
-  assign next_loc    = loc_in;
-
   // ORDER WITHIN THE GROUP
   // Each direction keeps its flit order, and the two directions are merged by the older
   // timestamp, then the request, then downstream first. Timestamps wrap, so they are compared
   // by the sign of their difference. Members that are not lookups take no part in the merge.
   logic [3:0]      down_first;        // bit 2i+j: down i goes before up j on its own
   logic [5:0]      order_in;
-  logic [5:0]      same_loc_in;
-  logic [5:0]      same_port_in;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -165,21 +148,41 @@ module fdt_tracker_group (
     order_in[4] = (is_lookup[2] & order_in[3]) | ((~is_lookup[0] | order_in[2]) & down_first[3]);
   end
 
+  // RANKS
+  // Each lookup counts the group's lookups that are taken before it, and those among them
+  // that go to its own bank. The bank rank is its place in the bank queue's write.
+  logic [3:0][1:0] group_rank_in;
+  logic [3:0][1:0] bank_rank_in;
+
+  function automatic int pair_bit(int i, int j);
+    if (i == 0) begin
+      return j - 1;
+    end else if (i == 1) begin
+      return j + 1;
+    end
+    return 5;
+  endfunction
+
   always_comb begin
-    int p;
-    p = 0;
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        logic [9:0] loc_i;
-        logic [9:0] loc_j;
-        if (j > i) begin
-          loc_i           = loc_in[i];
-          loc_j           = loc_in[j];
-          same_loc_in[p]  = loc_i == loc_j;
-          same_port_in[p] = (is_completion[i] == is_completion[j]) & (loc_i[2:0] == loc_j[2:0]);
-          p = p + 1;
+    for (int n = 0; n < 4; n++) begin
+      logic [1:0] ahead;
+      logic [1:0] ahead_bank;
+      logic [3:0] row;
+      ahead      = 2'd0;
+      ahead_bank = 2'd0;
+      for (int m = 0; m < 4; m++) begin
+        if (m == n) begin
+          row[m] = 1'b0;
+        end else if (m < n) begin
+          row[m] = is_lookup[m] & order_in[pair_bit(m, n)];
+        end else begin
+          row[m] = is_lookup[m] & ~order_in[pair_bit(n, m)];
         end
+        ahead      = ahead + {1'b0, row[m]};
+        ahead_bank = ahead_bank + {1'b0, row[m] & (loc_in[m][2:0] == loc_in[n][2:0])};
       end
+      group_rank_in[n] = ahead;
+      bank_rank_in[n]  = ahead_bank;
     end
   end
 
@@ -206,19 +209,6 @@ module fdt_tracker_group (
     end
   end
 
-  // SLOT ORDER
-  // Free conflict buffer entries are handed out in member order, counted ahead of the issue cycle.
-  logic [3:0][1:0] slot_rank_in;
-
-  always_comb begin
-    logic [1:0] ahead;
-    ahead = 2'd0;
-    for (int n = 0; n < 4; n++) begin
-      slot_rank_in[n] = ahead;
-      ahead           = ahead + {1'b0, is_lookup[n]};
-    end
-  end
-
   // OTHER MESSAGES
   logic [2:0] other_in;
 
@@ -226,6 +216,39 @@ module fdt_tracker_group (
     other_in = 3'd0;
     for (int n = 0; n < 4; n++) begin
       other_in = other_in + {2'b00, valid_in[n] & ~is_lookup[n]};
+    end
+  end
+
+  // GROUP SEQUENCE
+  // Orders the pairs of one cycle by age in the trigger. Lookups wait far less than the
+  // 128 cycles that the wrapping count can tell apart.
+  logic [7:0] cycle_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cycle_count <= 8'd0;
+    end else begin
+      cycle_count <= cycle_count + 8'd1;
+    end
+  end
+
+  // QUEUE ENTRIES
+  // Kind 0, index 7:1, class 9:8, tag 15:10 at 15:10, timestamp 47:16, and 61:48 either the
+  // record index and opcode of a request or the direction and sequence of a completion.
+  // Tag bits 9:0 follow from the location, so they are not kept.
+  logic [3:0][61:0] entry_in;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      logic [13:0] detail;
+      logic [15:0] tag_n;
+      tag_n = tag_in[n];
+      if (is_completion[n]) begin
+        detail = {3'b000, n >= 2, cycle_count, group_rank_in[n]};
+      end else begin
+        detail = {index_in[n], opcode_in[n]};
+      end
+      entry_in[n] = {detail, stamp_in[n], tag_n[15:10], cls_in[n], loc_in[n][9:3], is_completion[n]};
     end
   end
 
@@ -241,17 +264,11 @@ module fdt_tracker_group (
   end
 
   always_ff @(posedge clk) begin
-    completion    <= is_completion;
-    cls           <= cls_in;
-    tag           <= tag_in;
-    stamp         <= stamp_in;
-    loc           <= loc_in;
-    request_index <= index_in;
-    order         <= order_in;
-    same_loc      <= same_loc_in;
-    same_port     <= same_port_in;
-    slot_rank     <= slot_rank_in;
-    opcode        <= opcode_in;
+    for (int n = 0; n < 4; n++) begin
+      bank[n] <= loc_in[n][2:0];
+    end
+    bank_rank <= bank_rank_in;
+    entry     <= entry_in;
   end
 
 endmodule
