@@ -31,6 +31,9 @@ set_case_analysis 0 [get_ports test_mode]
 utl::info FLW 914 [format "mean slow-corner insertion %.1f ps on clk_core, %.1f ps on clk_half" \
   [tap_mean clk_core] [tap_mean clk_half]]
 
+# SCAN ORDER
+source $::env(FDT_FLOW)/fdt_dec/scan_order.tcl
+
 # SETUP REPAIR
 # This session holds the slow corner alone, since with both loaded OpenSTA gives the divided
 # clock the other corner's delay up to the divider. Hold is repaired at the fast corner in a
