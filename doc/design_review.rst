@@ -155,3 +155,169 @@ Second round
      - The packer compares with the upper bits of the last time record written, and after any
        drop writes a time record before the next pair.
      - ``record_port``: time record after a drop.
+
+Review of the banked tracker
+----------------------------
+
+The tracker was rebuilt by bank after the first full pass, and this round takes the new
+plan (the tracker sections, Record path, Sizes by unit and Sizes and margins) against the
+interface note (Pairing at the top, Records, Latency trigger, Registers, Order and
+collisions) and the cases above. Loss rates marked as estimates come from stepping the
+plan's queue and issue rules cycle by cycle over 200,000 to 1,000,000 cycles of random tags. That
+calculation is not part of the repository, and the sizing program of the model note is the
+run that must confirm each figure. The fixes are proposals and are not yet in the plan or
+the interface note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 8 30 33
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - B1
+     - A read stream in which every M2S Req gets an NDR and a DRS (the interface's own second
+       completion). The two completions reach one bank queue back to back. The first issues in
+       cycle t, the interlock holds the second in t+1 and t+2, and nothing behind it issues.
+       With two requests downstream and one NDR and DRS pair upstream a cycle, 6.2e-3 of the
+       lookups are lost (estimate), over 6,000 times the plan's bound, and 3.0e-3 at three
+       lookups a cycle. The hold is also a cycle longer than the hazard, since a lookup issued
+       in t+2 reads the valid bit in t+4, after the pair cleared it at the end of t+3.
+     - high
+     - Replace the interlock by a bypass inside the bank. The valid bit read in T2 is masked
+       by the clear of a T3 pair with the same index, and a request's set wins over that clear.
+       Lookups of one location then issue in consecutive cycles, because the later one's SRAM
+       access at the end of its T1 already follows the earlier one's. The estimate falls to
+       8e-6 (the level of B2), or to 6e-4 with a one-cycle hold. The pipeline model of the bank
+       is run again with the bypass.
+     - ``bank_conflicts`` with an NDR and DRS stream at full rate, reporting ``LOST<j>`` per
+       lookup. The sizing program with the same traffic. Pipeline model.
+   * - B2
+     - Four requests a cycle at random tags (two M2S Req downstream, two D2H Req upstream).
+       No entry can issue with the head, so each bank issues one a cycle against binomial
+       arrivals of mean 0.5. The Markov chain of one bank's queue level gives a loss of 2.3e-6
+       per lookup at 8 entries (4.7e-7 at 9). The plan's "under one in a million" holds only
+       where requests and completions are mixed.
+     - low
+     - State the bound for groups of one kind in the plan and the interface. The depth stays
+       at 8, because the four write columns need a multiple of four, and 12 entries would add
+       3,968 flip-flops that the top does not have (B10).
+     - ``tracker`` request bursts at random tags report lost lookups per lookup. Sizing
+       program with groups of one kind.
+   * - B3
+     - Bank 0 is full during a burst of four lookups a cycle to it. Identity X is open with
+       R1 at timestamp 100. Its completion C1 (480) and the reuse R2 (490) both meet the full
+       queue and are lost, counted in ``LOST<j>``. C2 of X (590) then finds space, pairs with
+       R1 and records a latency of 490 against a true 100, and the trigger can fire on it.
+       S3's fix relies on R2 reaching the bank. The interface calls pairing exact under its two
+       traffic conditions and does not require that nothing is lost.
+     - medium
+     - Interface, Pairing at the top: pairing is exact only while ``LOST<j>`` and partition
+       counters 3 and 4 stay at 0, and after a lost request a later completion of its identity
+       can pair with the request before it and report a latency that is too long. No design
+       change, because a lost lookup never reaches its bank, and marking its location would take
+       128 more flip-flops per bank.
+     - ``bank_conflicts``: a tag reused inside a one-bank burst, with the stated outcome.
+   * - B4
+     - Class 0 tag 5: R1 downstream at timestamp 1000, its NDR C1 upstream at 1200, and R2
+       reuses the tag at 1201, which meets the reuse condition. C1 waits 60 cycles in full
+       upstream lane queues while R2 passes at once, so R2 displaces R1 and C1 is stale. Both
+       conditions under which the interface calls pairing exact hold, and a transaction is lost.
+       The 89-cycle skew is also built wrongly. A request, its completion and a reuse of the
+       identity share one bank queue, which keeps their order, so the 24 cycles of a full bank
+       queue do not apply. The sum leaves out the span from a flit's timestamp (first beat) to
+       its last beat, at least 3 cycles for a 256-byte flit.
+     - medium
+     - Interface: the first condition becomes a reuse no earlier than the skew after the
+       completion's timestamp, and the skew is given once as 64 cycles for four full lane queues
+       plus the beat span of a 256-byte flit. A reuse within the skew loses the earlier
+       transaction as in S2, counted in ``DISPLACED<j>`` and ``UNMATCHED<j>``.
+     - ``model_cases``: ``stale_completion`` with the completion held behind a full upstream
+       lane queue and the reuse one cycle after its timestamp.
+   * - B5
+     - Bank 3 holds five queued requests when completion A reaches it, and completion B
+       reaches the empty bank 5 one cycle later, so B pairs four cycles before A. A meets the
+       threshold. The interface takes ``EVENT_COUNT`` as the pairs before this one and orders
+       lookups by arrival, which gives N. The plan gives the pair count before A's cycle plus
+       the older pairs of that cycle, N+1, and N if B had paired in A's cycle. Neither order
+       matches the stored records (bank order). When pairs of two banks meet the threshold in
+       one cycle, no document says which of them sets ``EVENT_TIME`` and ``EVENT_COUNT``.
+     - medium
+     - Interface, Latency trigger: ``EVENT_COUNT`` is ``PAIRS<j>`` before the core cycle in
+       which the pair is made plus the pairs of that cycle that reached the tracker before it,
+       so it can differ from arrival order by the pairs that passed it in other banks. Of
+       several pairs over the threshold in one cycle, the one that arrived first sets both
+       registers. The bench predicts the count from a cycle model of the bank queues.
+     - ``latency``: two pairs of one cycle over the threshold, and a triggering pair held
+       behind a backlog while a younger pair in another bank passes it.
+   * - B6
+     - After more than 2^23 cycles of traffic the reader holds upper time bits X, not 0. A
+       core reset with a ``div_sync`` strobe clears the timestamps, and the packer's copy of the
+       last time record leaves reset at 0. The first pair after release has bits 31:23 of 0, so
+       no time record is written, and the reader places the next 7.5 ms of records X times 2^23
+       cycles late. A copy kept through reset fails when the reset emptied the FIFO before the
+       reader took the word with the last time record. The drop rule does not cover a reset.
+     - medium
+     - Interface, Records: after a core reset the first stored pair record is preceded by a
+       time record, as after a drop. Reset sets the packer's drop flag.
+     - ``resets``: the first record word after release starts with a time record and its pair.
+   * - B7
+     - A trigger saves ``EVENT_TIME0`` and ``EVENT_COUNT0``, then a core reset alone. The
+       interface clears counters and ``trig_out`` in reset but gives no value for the event
+       registers, so a read in the first cycle after release has no stated outcome.
+     - low
+     - Interface, Resets: the event registers clear to 0 in a core reset.
+     - ``resets``: event registers read after a core reset that follows a trigger.
+   * - B8
+     - A displaced request is "counted as unpaired" in the plan (Issue) and in the interface
+       (Pairing at the top), while ``UNPAIRED<j>`` counts channel 2 and 5 to 7 messages and
+       ``DISPLACED<j>`` counts displaced requests. A bench written from the text expects
+       ``UNPAIRED<j>`` to move.
+     - low
+     - Both notes say "counted in ``DISPLACED<j>``".
+     - ``tracker``: ``DISPLACED<j>`` and ``UNPAIRED<j>`` read after one displacement.
+   * - B9
+     - A request carries its record index (the link's request count, 10 bits) through its
+       bank queue entry and the write port into the SRAM, and no record field, register or
+       trigger reads it back. It sets the entry width at 62 bits, where a completion needs 59,
+       so it costs 384 flip-flops in the queues of the two links alone.
+     - low
+     - Name its reader in the interface, or drop it from the entry and the write port with a
+       written reason, since the requirements list it among the SRAM contents.
+     - Synthesis count of the bank queues in the run record.
+   * - B10
+     - The flip-flops that the plan itself lists, per link: 9,156 in the tracker units, the
+       receive registers (at least the 55 bits read by the group stage and a valid, 8 x 56),
+       the record buffer (32 x 71, a record without its type plus timestamp bits 31:23), the
+       packer (2 x 71 and a 512-bit word) and the prefetch and output registers (1,024), with
+       512 counter and event bits for both links. That is 27,620. The kit's smallest scan flop
+       (SDFHx1) is 1.35 x 0.27 um, 0.3645 um2 and not 0.34, so they take 10,070 um2 against the
+       8,000 um2 that 52% of the 45,500 um2 outside the partitions leaves beside the SRAMs' 15,666 um2. The top
+       is at 56.6% before any logic (52.1% even with unscanned flops), and the planned 30,000 own
+       cells cannot hold these flops and the table's 21,800 choice inputs per link.
+     - high
+     - Derive the top's area by unit in Sizes and margins. Cut storage that can be derived:
+       the bank queue timestamp as its low 8 bits against a timestamp counter at the top (no
+       lookup issues more than about 100 cycles after its timestamp), the record index (B9) and
+       the completion's direction, which follows from its class. That saves 3,584 flip-flops
+       and leaves 8,760 um2 of flip-flops alone, so 52% at the top is not reachable within the
+       86,000 um2 die with this function. The plan says so, and the miss stands in
+       signoff/pending with the figure of the first placement.
+     - Utilization check at the first placement of the banked tracker, and the synthesis cell
+       counts by unit in its run record.
+   * - B11
+     - On the 415 um die a link has 207.5 um of width. Its FIFO pair takes 86.5 um (two
+       33.25 um macros and the 20 um channel), so the bank row, from 15 um beyond it to 3 um
+       from the centre, has at most 103 um. Eight banks of 8.36 um with their 8.5 um logic
+       columns need 134.9 um, more than the 121 um left with no gaps at all. The Floorplan
+       section still gives the 487.68 x 243.84 um die, on which the row fits (139 um), and
+       43 um of top logic beside the partition row, where 415 um leaves 6.8 um.
+     - high
+     - Rewrite the Floorplan section for 415 x 207 um. Keep one row of banks at a pitch of
+       about 12.9 um and place each bank's logic below its macro, where the band has about
+       65 um above the partitions, with the 4.5 um beside each macro left for the escape of
+       its pins. A global route of that floorplan decides it before placement.
+     - Floorplan check in CI, and the global route congestion map of the first run on the
+       new outline.
