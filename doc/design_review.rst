@@ -294,9 +294,10 @@ the interface note.
        packer (2 x 71 and a 512-bit word) and the prefetch and output registers (1,024), with
        512 counter and event bits for both links. That is 27,620. The kit's smallest scan flop
        (SDFHx1) is 1.35 x 0.27 um, 0.3645 um2 and not 0.34, so they take 10,070 um2 against the
-       8,000 um2 that 52% of the 45,500 um2 outside the partitions leaves beside the SRAMs' 15,666 um2. The top
-       is at 56.6% before any logic (52.1% even with unscanned flops), and the planned 30,000 own
-       cells cannot hold these flops and the table's 21,800 choice inputs per link.
+       8,000 um2 that 52% of the 45,500 um2 outside the partitions leaves beside the SRAMs'
+       15,666 um2. The top is at 56.6% before any logic (52.1% even with unscanned flops), and
+       the planned 30,000 own cells cannot hold these flops and the table's 21,800 choice
+       inputs per link.
      - high
      - Derive the top's area by unit in Sizes and margins. Cut storage that can be derived:
        the bank queue timestamp as its low 8 bits against a timestamp counter at the top (no
