@@ -223,11 +223,15 @@ class and tag. The tracker holds one entry for each identity it has open.
 Pairing is exact under two conditions on the traffic. A tag is reused no earlier than
 one core cycle after its completion's timestamp, and a completion reaches the tracker
 after its own request. The delays of the two directions from the tap to the issue stage
-differ by up to 89 core cycles (79 ns) at ``LANE_QUEUE_DEPTH`` 8: 64 for four full
-lane queues, 24 for a full bank queue (8 entries, each held at most two cycles by a
-completion to its location ahead of it) and one for the half-rate packing. The second
-condition therefore holds for every transaction whose completion follows its request at
-the tap by more than 89 core cycles. A completion that overtakes its own request finds
+differ by up to 68 core cycles (61 ns) at ``LANE_QUEUE_DEPTH`` 8: 64 for four full
+lane queues, three for the beats of a 256-byte flit and one for the half-rate packing.
+The bank queues add nothing to this skew, because a request and its completion share one
+location and so one queue, which keeps their arrival order. The second condition
+therefore holds for every transaction whose completion follows its request at the tap by
+more than 68 core cycles. Pairing is exact only while no lookup is lost (``LOST<j>``)
+and no message is dropped in the partitions (statistics counters 3 and 4): a lost
+completion leaves its request open, and the next completion of that identity can pair
+with it. A completion that overtakes its own request finds
 no entry and is counted as unmatched, and its request stays open until the identity is
 used again. If the next completion of that identity also overtakes its request, it pairs
 with the stale request.
@@ -289,8 +293,10 @@ Latency trigger
 Each link compares the latency of every pair record with ``TRIG_THRESH<j>``. When
 ``CTRL.trig_enable[j]`` is 1, ``trig_out[j]`` is 0 and a latency is at least the
 threshold, ``trig_out[j]`` rises, and ``EVENT_TIME<j>`` and ``EVENT_COUNT<j>`` take the
-pair's completion timestamp and the link's pair count (the number of pairs before this
-one). ``trig_out[j]`` stays 1 until software writes 1 to ``TRIG_CLEAR`` bit j. From
+pair's completion timestamp and the link's pair count before this pair: the pairs made in
+earlier core cycles, plus the pairs made in the same core cycle whose lookups reached the
+tracker earlier. When several pairs of one core cycle reach the threshold, the one whose
+lookup reached the tracker first sets both registers. A core reset clears both to 0. ``trig_out[j]`` stays 1 until software writes 1 to ``TRIG_CLEAR`` bit j. From
 the cycle in which a beat is registered at the flit port's input register to the cycle
 in which ``trig_out`` rises, without contention, at most 20 core cycles pass.
 

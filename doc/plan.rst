@@ -136,9 +136,10 @@ G      group: the four messages classed, hashed and ordered; each lookup's rank 
        the group's lookups to its bank; registered
 Q      queue write: each bank's lookups written to its queue in group order
 I      issue: the head of each bank queue, and the entry behind it when it is the
-       other kind and another location, registered onto the bank ports
+       other kind and another index, registered onto the bank ports
 T1     falling-edge registers at the macro pins; the SRAM samples at the end of the cycle
-T2     valid bits read; compare class, tag and timestamp order; requests set their valid bit
+T2     valid bits read, with the bypass of a T3 clear; compare class, tag and timestamp
+       order; requests set their valid bit
 T3     latency and threshold; a pair clears its valid bit at the end and is written to
        its bank's record queue
 T4     ``trig_out`` register; the drain takes four records in rotation
@@ -184,24 +185,24 @@ Issue
 
 Each bank issues its head in every core cycle, a request onto the write port and a
 completion onto the read port. In the same cycle it also issues the entry behind the head
-when that entry is the other kind and has another index. Nothing issues past a held
-head, so a location's lookups leave the queue in arrival order and no age matrix is
-needed.
+when that entry is the other kind and has another index. A location's lookups therefore
+leave the queue in arrival order and no age matrix is needed.
 
 A request writes at the end of T1 and a completion reads at the end of T1, so a completion
 reads every request issued in an earlier cycle. Requests read and set their valid bit
-in T2, and pairs clear it at the end of T3. A lookup that issued in the two cycles after
-a completion to its location would therefore read the valid bit before the pair closes it.
-The interlock keeps this from happening: an entry issues only if no completion to its
-index issued from its bank in the last two cycles. It compares the entry's index with
-the two completion indices that the bank itself issued, and nothing outside the bank.
-The model check of the first full pass found that a request and a completion of one
-location must never issue together, and that lookups of one direction must stay in
-flit order. Both hold here by queue order and by the rule that the second entry has
-another index.
+in T2, and pairs clear it at the end of T3. A lookup issued in the cycle after a completion
+to its location reads the valid bit in the cycle in which that pair closes it, so the
+closing pair is applied to the read (a bypass), and a request that opens the location in
+that cycle wins over the clear. No lookup waits for another. A first version held the
+location for two cycles behind every completion, which blocked the whole bank queue behind
+the second completion of an M2S request (an NDR and a DRS) and lost about 6e-3 of the
+lookups of such a read stream at full rate (review finding B1). The model check of the
+first full pass found that a request and a completion of one location must never issue
+together, and that lookups of one direction must stay in flit order. Both hold here by
+queue order and by the rule that the second entry has another index.
 
-A request that finds the valid bit set displaces the open request, which is counted as
-unpaired. A completion pairs only if the entry is valid, its class and tag are equal,
+A request that finds the valid bit set displaces the open request, which is counted in
+``DISPLACED<j>``. A completion pairs only if the entry is valid, its class and tag are equal,
 and its timestamp is not older than the entry's request timestamp. Timestamps are
 compared by the sign of their 32-bit difference, so they may wrap. A completion older
 than its request is one that was overtaken by the reuse of its tag between the two

@@ -58,30 +58,17 @@ module fdt_tracker_bank #(
   assign head       = slot[head_ptr];
   assign second     = slot[second_ptr];
 
-  // INTERLOCK
-  // A lookup must not reach T2 before the pair of a completion to its index has closed the
-  // valid bit at the end of T3, so it waits two cycles behind that completion's issue.
-  logic       hold1_valid;
-  logic [6:0] hold1_index;
-  logic       hold2_valid;
-  logic [6:0] hold2_index;
-
-  function automatic logic held(logic [6:0] index, logic v1, logic [6:0] i1, logic v2, logic [6:0] i2);
-    return (v1 && index == i1) || (v2 && index == i2);
-  endfunction
-
   // ISSUE
-  // The head issues unless it is held. The entry behind it goes with it when it is the other
+  // The head issues in every cycle. The entry behind it goes with it when it is the other
   // kind and another index, so the two ports are used and no index is issued twice.
   logic issue_head;
   logic issue_second;
   logic [1:0] issued;
 
   always_comb begin
-    issue_head   = (count != '0) && !held(head[7:1], hold1_valid, hold1_index, hold2_valid, hold2_index);
+    issue_head   = count != '0;
     issue_second = issue_head && (count > (PTR+1)'(1)) &&
-                   (second[0] != head[0]) && (second[7:1] != head[7:1]) &&
-                   !held(second[7:1], hold1_valid, hold1_index, hold2_valid, hold2_index);
+                   (second[0] != head[0]) && (second[7:1] != head[7:1]);
     issued       = {1'b0, issue_head} + {1'b0, issue_second};
   end
 
@@ -152,23 +139,14 @@ module fdt_tracker_bank #(
 
   always_ff @(posedge clk) begin
     if (reset_bank) begin
-      head_ptr    <= '0;
-      count       <= '0;
-      hold1_valid <= 1'b0;
-      hold2_valid <= 1'b0;
-      lost        <= 3'd0;
+      head_ptr <= '0;
+      count    <= '0;
+      lost     <= 3'd0;
     end else begin
-      head_ptr    <= head_ptr + PTR'(issued);
-      count       <= left + (PTR+1)'(taken_count);
-      hold1_valid <= (issue_head && head[0]) || (issue_second && second[0]);
-      hold2_valid <= hold1_valid;
-      lost        <= {2'b00, miss[0]} + {2'b00, miss[1]} + {2'b00, miss[2]} + {2'b00, miss[3]};
+      head_ptr <= head_ptr + PTR'(issued);
+      count    <= left + (PTR+1)'(taken_count);
+      lost     <= {2'b00, miss[0]} + {2'b00, miss[1]} + {2'b00, miss[2]} + {2'b00, miss[3]};
     end
-  end
-
-  always_ff @(posedge clk) begin
-    hold1_index <= head[0] ? head[7:1] : second[7:1];
-    hold2_index <= hold1_index;
   end
 
   // BANK PORTS

@@ -28,7 +28,8 @@ module fdt_tracker_valid (
     .gclk        (bits_clk)
   );
 
-  // A request and a pair never meet on one location in a cycle, because of the issue interlock.
+  // A request that opens a location in the cycle in which a pair closes it wins, since the
+  // request reached the bank after the completion.
   always_ff @(posedge bits_clk) begin
     if (reset) begin
       bits_q <= '0;
@@ -43,7 +44,10 @@ module fdt_tracker_valid (
     end
   end
 
-  assign write_found = bits_q[write_index];
-  assign read_found  = bits_q[read_index];
+  // BYPASS
+  // A lookup issued in the cycle after a completion to its location reads the valid bit in
+  // the cycle in which that pair closes it, so the closing pair is applied to the read.
+  assign write_found = bits_q[write_index] & ~(clear_valid && clear_index == write_index);
+  assign read_found  = bits_q[read_index] & ~(clear_valid && clear_index == read_index);
 
 endmodule
