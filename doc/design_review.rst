@@ -165,8 +165,9 @@ interface note (Pairing at the top, Records, Latency trigger, Registers, Order a
 collisions) and the cases above. Loss rates marked as estimates come from stepping the
 plan's queue and issue rules cycle by cycle over 200,000 to 1,000,000 cycles of random tags. That
 calculation is not part of the repository, and the sizing program of the model note is the
-run that must confirm each figure. The fixes are proposals and are not yet in the plan or
-the interface note.
+run that must confirm each figure. The fixes of B1, B3, B4, B5, B6, B7 and B8 are now in
+the plan, the interface note and the RTL, as each row says. B2, B9, B10 and B11 are
+answered in their rows.
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +192,8 @@ the interface note.
        Lookups of one location then issue in consecutive cycles, because the later one's SRAM
        access at the end of its T1 already follows the earlier one's. The estimate falls to
        8e-6 (the level of B2), or to 6e-4 with a one-cycle hold. The pipeline model of the bank
-       is run again with the bypass.
+       is run again with the bypass. Adopted: the plan's Issue section and
+       ``fdt_tracker_valid`` apply the T3 clear to the T2 read, and the hold is gone.
      - ``bank_conflicts`` with an NDR and DRS stream at full rate, reporting ``LOST<j>`` per
        lookup. The sizing program with the same traffic. Pipeline model.
    * - B2
@@ -218,7 +220,7 @@ the interface note.
        counters 3 and 4 stay at 0, and after a lost request a later completion of its identity
        can pair with the request before it and report a latency that is too long. No design
        change, because a lost lookup never reaches its bank, and marking its location would take
-       128 more flip-flops per bank.
+       128 more flip-flops per bank. Adopted in the interface note.
      - ``bank_conflicts``: a tag reused inside a one-bank burst, with the stated outcome.
    * - B4
      - Class 0 tag 5: R1 downstream at timestamp 1000, its NDR C1 upstream at 1200, and R2
@@ -233,7 +235,8 @@ the interface note.
      - Interface: the first condition becomes a reuse no earlier than the skew after the
        completion's timestamp, and the skew is given once as 64 cycles for four full lane queues
        plus the beat span of a 256-byte flit. A reuse within the skew loses the earlier
-       transaction as in S2, counted in ``DISPLACED<j>`` and ``UNMATCHED<j>``.
+       transaction as in S2, counted in ``DISPLACED<j>`` and ``UNMATCHED<j>``. The skew of
+       68 cycles is adopted in the interface note.
      - ``model_cases``: ``stale_completion`` with the completion held behind a full upstream
        lane queue and the reuse one cycle after its timestamp.
    * - B5
@@ -249,7 +252,8 @@ the interface note.
        which the pair is made plus the pairs of that cycle that reached the tracker before it,
        so it can differ from arrival order by the pairs that passed it in other banks. Of
        several pairs over the threshold in one cycle, the one that arrived first sets both
-       registers. The bench predicts the count from a cycle model of the bank queues.
+       registers. The bench predicts the count from a cycle model of the bank queues. Adopted
+       in the interface note, which the RTL's age order of each cycle's pairs already follows.
      - ``latency``: two pairs of one cycle over the threshold, and a triggering pair held
        behind a backlog while a younger pair in another bank passes it.
    * - B6
@@ -261,14 +265,16 @@ the interface note.
        reader took the word with the last time record. The drop rule does not cover a reset.
      - medium
      - Interface, Records: after a core reset the first stored pair record is preceded by a
-       time record, as after a drop. Reset sets the packer's drop flag.
+       time record, as after a drop. Reset sets the packer's drop flag. The packer already
+       forces a time record after reset, and the interface note now says so.
      - ``resets``: the first record word after release starts with a time record and its pair.
    * - B7
      - A trigger saves ``EVENT_TIME0`` and ``EVENT_COUNT0``, then a core reset alone. The
        interface clears counters and ``trig_out`` in reset but gives no value for the event
        registers, so a read in the first cycle after release has no stated outcome.
      - low
-     - Interface, Resets: the event registers clear to 0 in a core reset.
+     - Interface, Resets: the event registers clear to 0 in a core reset. Adopted in the
+       interface note (Latency trigger), as the RTL already does.
      - ``resets``: event registers read after a core reset that follows a trigger.
    * - B8
      - A displaced request is "counted as unpaired" in the plan (Issue) and in the interface
@@ -276,7 +282,7 @@ the interface note.
        ``DISPLACED<j>`` counts displaced requests. A bench written from the text expects
        ``UNPAIRED<j>`` to move.
      - low
-     - Both notes say "counted in ``DISPLACED<j>``".
+     - Both notes say "counted in ``DISPLACED<j>``". Adopted.
      - ``tracker``: ``DISPLACED<j>`` and ``UNPAIRED<j>`` read after one displacement.
    * - B9
      - A request carries its record index (the link's request count, 10 bits) through its
@@ -305,7 +311,12 @@ the interface note.
        the completion's direction, which follows from its class. That saves 3,584 flip-flops
        and leaves 8,760 um2 of flip-flops alone, so 52% at the top is not reachable within the
        86,000 um2 die with this function. The plan says so, and the miss stands in
-       signoff/pending with the figure of the first placement.
+       signoff/pending with the figure of the first placement. Answered: the synthesis of
+       run top-25 counts 32,742 flip-flops and 164,960 cells, so the 86,000 um2 die would
+       hold the top's own cells and SRAMs at about 90%. The top keeps the 509.8 x 254.9 um
+       die, and the die-area goal and the size stand in signoff/pending with that figure.
+       The timestamp cut is not made, because it ties the queue to a second timestamp
+       counter at the top.
      - Utilization check at the first placement of the banked tracker, and the synthesis cell
        counts by unit in its run record.
    * - B11
@@ -319,6 +330,7 @@ the interface note.
      - Rewrite the Floorplan section for 415 x 207 um. Keep one row of banks at a pitch of
        about 12.9 um and place each bank's logic below its macro, where the band has about
        65 um above the partitions, with the 4.5 um beside each macro left for the escape of
-       its pins. A global route of that floorplan decides it before placement.
+       its pins. A global route of that floorplan decides it before placement. Answered by
+       B10: on the kept die the bank row has about 146 um per link, an 18.3 um pitch.
      - Floorplan check in CI, and the global route congestion map of the first run on the
        new outline.

@@ -203,7 +203,7 @@ class and tag. The tracker holds one entry for each identity it has open.
 
 - A request always writes its entry. If an entry for another identity, or an older
   request of the same identity, was open there, that request is displaced and counted
-  as unpaired. A request never waits for a completion.
+  in ``DISPLACED<j>``. A request never waits for a completion.
 - A completion whose identity matches the open entry, and whose timestamp is not older
   than the entry's request timestamp, is paired: it closes the entry and makes a pair
   record. A completion that finds no open entry, an entry of another identity, or an
@@ -262,8 +262,8 @@ elsewhere. A fill record (type 3) is all zeros except its type. The reader keeps
 31:23 of the last time record and takes them as the upper bits of every later pair
 record. Before it stores a pair record whose timestamp bits 31:23 differ from those of
 the last time record written, the packer writes a time record. If either does not fit,
-both are dropped and counted. After any drop the next stored pair record is preceded by
-a time record.
+both are dropped and counted. After a core reset and after any drop, the next stored pair
+record is preceded by a time record.
 
 A time record always shares a word with the pair record that follows it. When only the
 last record of a word is free, it is filled with a fill record and the pair goes to the

@@ -238,28 +238,42 @@ Read words pass to a prefetch register and the ``rec<j>`` output register on clk
 Sizes by unit
 ~~~~~~~~~~~~~
 
-Flip-flops and choice inputs per link, counted from the structure above. A choice
-input is one data input of a multiplexer, per bit. Cell counts come from the synthesis
-of each run and are given in its record.
+Flip-flops and choice inputs per link, counted from the structure above, and the cells of
+each unit in the kit as a synthesis that keeps the hierarchy maps them (run top-25, one
+link). A choice input is one data input of a multiplexer, per bit.
 
-==================  =============  ================================================
-unit                flip-flops     choice inputs per bit and width
-==================  =============  ================================================
-group stage         about 340      lane select 2 x 4 members x 55 bits
-bank queues         8 x 496        writes 4 x 4 columns x 62, reads 2 x 8 x 62, per bank
-port and T1         8 x 208        none (one source each)
-valid bits          8 x 128        128 per bank read, twice
-compare             8 x 82         none
-record queues       8 x 144        2 x 72 per bank
-drain               288 + 64       4 outputs x 8 queues x 72
-==================  =============  ================================================
+==================  =============  ===================================  =======
+unit                flip-flops     choice inputs per bit and width      cells
+==================  =============  ===================================  =======
+group stage         301            lane select 2 x 4 members x 55 bits  2,122
+bank queues and     8 x 496        writes 4 x 4 columns x 62, reads     4,815 to
+issue                              2 x 8 x 62, per bank                 6,191 each
+port and T1         8 x 208        none (one source each)               in the above
+valid bits          8 x 128        128 per bank read, twice             8 x 1,212
+compare             8 x 82         none                                 8 x 559
+table wrappers      8 x 80         none                                 8 x 162
+record queues       8 x 144        2 x 72 per bank                      in the bank
+drain               295            4 outputs x 8 queues x 72            3,472
+age order           60             none                                 1,575
+record buffer       2,880          4 writes x 32 entries x 73           7,946
+packer              1,037                                               4,740
+FIFO and port       1,071 + 532                                         5,159
+==================  =============  ===================================  =======
+
+The whole top synthesizes to 164,960 cells in the flat flow (run top-25), of which 32,742
+are flip-flops, against 167,187 in the first full pass. Two thirds of the cells are in
+the bank columns, where each bank's queue reads, column writes and valid-bit reads map to
+about four cells per flip-flop. The flip-flops alone are more than half of the 60,000 cells
+that sign-off allows, so the size limit cannot be met with the storage that the function
+needs: the bank queues that hold the loss bound, the 1,024 valid bits, the 32-record buffer
+of case S5 and the FIFO's registers of finding R1.
 
 In the first full pass the shared conflict buffer had 16 entries with two 16 x 16 age
 matrices, and its switch chose each of the 16 bank ports from 16 entries of 61 to 71 bits,
 which is 16 x 16 x 71 choice inputs per link, on wires that crossed the whole link.
 The bank queues hold more flip-flops (3,968 against about 1,900), but their choices are
 local to one bank column, and the only link-wide wires left are the group stage's four
-members of about 72 bits, which reach all eight queues.
+members of 67 bits (entry, bank and rank), which reach all eight queues.
 
 Register block
 --------------
@@ -279,22 +293,29 @@ Flit pins are on the south edge in bus order, and ``msg_*``, ``half_phase``, ``c
 Its grid has rails on M1 and M2 and straps on M5 and M6, and the M6 straps are its supply
 pins.
 
-The top is a 487.68 x 243.84 um die (2:1) and routes on M2 to M7:
+The top is a 509.76 x 254.88 um die (2:1) and routes on M2 to M7. The outline was to
+shrink to 415 x 207 um with the banked tracker, but the tracker's storage keeps the top's
+own area at about 26,200 um2 after synthesis (run top-25, Sizes and margins), which that die
+would hold at about 90%.
 
 - The four partitions stand in a row on the south edge at y = 4 um, ``u_dec0`` to
   ``u_dec3`` from west to east, with 12 um channels under soft blockages. The row is
-  centred, so 43 um of top logic stands beside it on each side.
+  centred, so 54 um of top logic stands beside it on each side.
 - Each link's capture FIFO stands at its outer end of the die, under the north edge.
   Both SRAMs face the centre (MY for link 0, R0 for link 1) with a 20 um channel between
   them, so only the outer SRAM is reached across the inner one. The record port pins
   are above the pair.
-- Each link's eight tracker banks stand in one row under the north edge, evenly spread
-  from 15 um beside its FIFO pair to 3 um from the centre, each with its pins and a logic
-  column of about 8.5 um on the side of its FIFO (R0 for link 0, MY for link 1). The band
-  between the banks and the partitions is free of macros, and holds the receive
-  registers above the partitions and the tracker logic. Two rows of four in the middle of
-  the band left three times the global route overflow of the placed design (runs top-11
-  and top-13).
+- Each link's eight tracker banks stand in one row under the north edge, from 15 um
+  beside its FIFO pair to the edge of a 24 um centre zone, at a pitch of 18.3 um. Each
+  bank is one column of logic (``fdt_tracker_bank``): its queue, issue, port registers,
+  valid bits, compare and record queue stand on the macro's pin side and below it. The
+  pins face the FIFO pair (R0 for link 0, MY for link 1), the way the records leave.
+- The receive registers and the group stage of each link stand above its two partitions'
+  ``msg_*`` pins, below the bank columns.
+- The centre zone holds the clock root and the register block. The divider registers,
+  their inverters and clock muxes are placed and fixed under the ``clk_core`` pin before
+  global placement, and the register block's registers below them, so that neither
+  follows its data.
 - Flit pins stand straight below the partition pins that they feed. ``trig_out`` is in
   the centre channel on the south edge, ``clk_core``, ``div_sync`` and ``qtr_phase`` at
   the north centre, APB, resets and test ports on the west edge beside ``u_dec0``.
@@ -380,15 +401,13 @@ over the core area outside the partitions' outlines.
   Its flip-flops are counted in the table of sizes by unit, and the cells of every unit
   are counted at synthesis in the run records.
 - Top outline. The partition row is 4 x 91.37 um with three 12 um channels, 401.5 um, so
-  the smallest 2:1 die around it is about 407 x 204 um. We use 415 x 207 um (85,905 um2,
-  within the 86,000 um2 of the limits), with the row at y = 4 um and about 99 um of top
-  band above it. The core outside the partitions is about 45,500 um2. The 20 SRAMs take
-  15,666 um2 of it, so 52% leaves about 8,000 um2 for the top's own cells. Every flip-flop
-  of the kit takes at least 0.29 um2 (0.34 um2 as a scan flop), so 52% holds the top to
-  about 23,000 scan flops with no logic at all. The first full pass had about 14,500 flops
-  a link, mostly in registers that the function needs (receive registers, valid bits,
-  record buffer, packer and FIFO registers), so the utilization is decided by the flip-flop
-  count and is measured at each placement.
+  the smallest 2:1 die around it is about 407 x 204 um, and the limits hold the die to
+  86,000 um2. The core outside the partitions is then about 46,800 um2. The synthesized top
+  (run top-25) has 26,230 um2 of its own cells, 28,600 um2 once its 32,742 flip-flops are
+  scan flops, and its SRAMs take 15,666 um2, which is about 95% of that core. At 52% it
+  needs about 85,000 um2 outside the partitions, which the 509.76 x 254.88 um die of the
+  first full pass gives (128,300 um2 of core, 90,400 um2 outside the partitions). We keep
+  that die, and the die-area goal stays open in signoff/pending.
 - Bank queues. The sizing program of the model note runs the bank queues at full rate
   with uniformly random tags, and 8 entries per bank is the smallest depth that loses
   under one lookup in a million there.

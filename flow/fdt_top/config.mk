@@ -43,10 +43,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* IC
 
 # FLOORPLAN
 # Partitions in a row on the south edge at y = 4 um, 12 um channels, the row centred.
-# The placed top takes 43,900 um2 of its own cells and SRAMs (run top-14, 55.3% of the
-# 79,400 um2 outside the partitions' 37,900 um2), and the tree and repair add about four
-# points more. 48.6% placed, for about 52% once routed, needs 90,400 um2 outside the
-# partitions, which a 2:1 die of 509.8 x 254.9 um gives.
+# The banked tracker synthesizes to 164,960 cells, 26,230 um2 of the top's own (run top-25),
+# much as the first full pass did, so the top keeps the 2:1 die of 509.8 x 254.9 um that
+# holds that area and the 15,666 um2 of SRAMs at about 48% placed outside the partitions.
+# A die within the limits' goal of 86,000 um2 would hold them at about 95% (plan, Sizes
+# and margins).
 export DIE_AREA = 0 0 509.76 254.88
 export CORE_AREA = 1.08 1.08 508.68 253.80
 export FOOTPRINT_TCL = $(FDT_SCRIPTS)/top_floorplan.tcl

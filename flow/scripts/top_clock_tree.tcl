@@ -6,35 +6,6 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set ::top_divider_nets {}
 
-# DIVIDER PLACEMENT
-# The placer sees no clock net, so the dividers and their clock muxes stood where their data
-# and test_mode nets pulled them: the /4 mux at the west edge, 190 um from its register, and the
-# /2 registers 140 um south of the clk_core pin (run top-20). They are moved under the pin,
-# below the tracker banks, and legalized there.
-set root_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
-set bank_bottom [$root_box yMin]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
-    set box [$inst getBBox]
-    if {abs(([$box xMin] + [$box xMax]) / 2 - $root_x) < [ord::microns_to_dbu 40.0]} {
-      set bank_bottom [expr {min($bank_bottom, [$box yMin])}]
-    }
-  }
-}
-set divider_y [expr {$bank_bottom - [ord::microns_to_dbu 4.0]}]
-set divider_count 0
-foreach inst [$block getInsts] {
-  if {[string match u_half_div.* [$inst getName]] || [string match u_qtr_div.* [$inst getName]]} {
-    $inst setLocation $root_x $divider_y
-    $inst setPlacementStatus PLACED
-    incr divider_count
-  }
-}
-detailed_placement
-utl::info FLW 963 [format "%d divider cells moved to %.2f %.2f and legalized" $divider_count \
-  [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $divider_y]]
-
 proc top_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -97,18 +97,19 @@ for {set j 0} {$j < 2} {incr j} {
 }
 
 # TRACKER BANKS
-# Each link's eight banks stand in one row under the north edge, spread evenly from 15 um
-# beside its FIFO pair to 3 um from the centre, with the pins and a logic column on the
-# FIFO's side (R0 for link 0, MY for link 1). The band below them is then free of macros.
-# Two rows of four in the middle of the band left three times the global route overflow
-# (runs top-11 and top-13), and wider columns between them more still (top-12).
+# Each bank is one column of logic: its queue, issue, port registers, valid bits, compare and
+# record queue stand beside the macro's pin edge and below it. The eight banks of a link
+# stand in one row under the north edge, between 15 um beside its FIFO pair and the centre
+# zone, which holds the clock root and the register block. The pins face the FIFO pair
+# (R0 for link 0, MY for link 1), since the records leave each column that way.
 set bank_master [[ord::get_db] findMaster fakeregfile_128x64]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 set centre [expr {$die_width / 2.0}]
+set centre_zone 24.0
 set bank_y [expr {floor(($core_top - 1.0 - $bank_height) / 0.192) * 0.192}]
-set row_start [list [expr {$edge_margin + $fifo_span + 15.0}] [expr {$centre + 3.0}]]
-set row_end [list [expr {$centre - 3.0}] [expr {$die_width - $edge_margin - $fifo_span - 15.0}]]
+set row_start [list [expr {$edge_margin + $fifo_span + 15.0}] [expr {$centre + $centre_zone / 2.0}]]
+set row_end [list [expr {$centre - $centre_zone / 2.0}] [expr {$die_width - $edge_margin - $fifo_span - 15.0}]]
 for {set j 0} {$j < 2} {incr j} {
     set names [insts_of fakeregfile_128x64 u_link$j*]
     if {[llength $names] != 8} {
@@ -116,14 +117,13 @@ for {set j 0} {$j < 2} {incr j} {
     }
     set bank_pitch [expr {([lindex $row_end $j] - [lindex $row_start $j]) / 8.0}]
     for {set i 0} {$i < 8} {incr i} {
+        set slot_x [expr {[lindex $row_start $j] + $i * $bank_pitch}]
         if {$j == 0} {
-            set x [expr {[lindex $row_start $j] + ($i + 1) * $bank_pitch - $bank_width}]
-            set orient R0
+            place_block [$block findInst [lindex $names $i]] [expr {$slot_x + $bank_pitch - $bank_width}] \
+                $bank_y R0
         } else {
-            set x [expr {[lindex $row_start $j] + $i * $bank_pitch}]
-            set orient MY
+            place_block [$block findInst [lindex $names $i]] $slot_x $bank_y MY
         }
-        place_block [$block findInst [lindex $names $i]] $x $bank_y $orient
     }
 }
 

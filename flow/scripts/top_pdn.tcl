@@ -37,3 +37,6 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name sram -voltage_domains CORE -macro \
     -cells {fakeram7_256x256 fakeregfile_128x64} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# CLOCK ROOT AND REGISTER BLOCK
+source [file join [file dirname [info script]] top_fixed_cells.tcl]
