@@ -1,10 +1,16 @@
 package fdt_ref_model_pkg;
 
   // SIZES
-  localparam int LANE_QUEUE_DEPTH = 8;
-  localparam int LANES            = 4;
-  localparam int LOCATIONS        = 1024;
-  localparam int LATENCY_MAX      = 65535;
+  localparam int LANE_QUEUE_DEPTH  = 8;
+  localparam int LANES             = 4;
+  localparam int LOCATIONS         = 1024;
+  localparam int LATENCY_MAX       = 65535;
+  localparam int BANKS             = 8;
+  localparam int BANK_QUEUE_DEPTH  = 8;
+  localparam int BANK_RECORD_DEPTH = 2;
+  localparam int DRAIN_WIDTH       = 4;
+  localparam int DRAIN_VARIANTS    = 16;
+  localparam int INTERLOCK_CYCLES  = 2;
 
   // Stage offsets from the input register edge. Only their difference between
   // the two directions of a link matters, so they order lookups at the tracker.
@@ -54,6 +60,9 @@ package fdt_ref_model_pkg;
     int unsigned ts;
     int          latency;
     longint      arrive;
+    longint      made;           // issue cycle of the completion
+    int          bank;
+    int          rank;
     longint      beat_cycle;
     int          request_id;
     int          completion_id;
@@ -66,6 +75,7 @@ package fdt_ref_model_pkg;
     int          latency;
     longint      beat_cycle;
     longint      arrive;
+    int          delay;          // cycles the completion waited in its bank queue
   } trigger_t;
 
   // LAYOUT TABLE
@@ -372,8 +382,17 @@ package fdt_ref_model_pkg;
   endclass
 
   // ---------------------------------------------------------------------------
-  // LINK: tag tracker, pair records, counters and latency trigger
+  // LINK: tag tracker by bank, pair records, counters and latency trigger
   // ---------------------------------------------------------------------------
+  // Cycles are counted in compaction cycles of the partitions: the group of cycle a holds
+  // the messages compacted in cycle a, is written to the bank queues at the end of cycle a
+  // and issues from cycle a + 1. Only differences of these cycles reach the checks.
+  typedef struct {
+    message_t m;
+    int       rank;           // place in its group, which orders one cycle's pairs by age
+    int       index;          // loc[9:3]
+  } lookup_t;
+
   class fdt_link_model;
     int          link;
 
@@ -385,12 +404,22 @@ package fdt_ref_model_pkg;
     int          entry_id[LOCATIONS];
     int unsigned entry_ts[LOCATIONS];
 
+    // bank lookup queues and the completions each bank issued in its last cycles
+    lookup_t     queue[BANKS][$];
+    longint      completion_cycle[BANKS][$];
+    int          completion_index[BANKS][$];
+    longint      stepped;
+
+    // bank record queues, one copy for each drain variant
+    int          record_level[DRAIN_VARIANTS][BANKS];
+    int          record_dropped[DRAIN_VARIANTS][$];   // completion ids
+
     // counters
     int unsigned pairs;
     int unsigned unmatched;
     int unsigned displaced;
     int unsigned unpaired;
-    int unsigned lookups;
+    int unsigned lost;
 
     // configuration in effect and trigger state
     bit          trig_enable;
@@ -405,17 +434,28 @@ package fdt_ref_model_pkg;
       this.link   = link;
       trig_enable = 0;
       threshold   = 16'hffff;
+      stepped     = 0;
       reset();
     endfunction
 
     function void reset();
       foreach (entry_valid[i])
         entry_valid[i] = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        queue[b].delete();
+        completion_cycle[b].delete();
+        completion_index[b].delete();
+      end
+      for (int v = 0; v < DRAIN_VARIANTS; v++) begin
+        for (int b = 0; b < BANKS; b++)
+          record_level[v][b] = 0;
+        record_dropped[v].delete();
+      end
       pairs      = 0;
       unmatched  = 0;
       displaced  = 0;
       unpaired   = 0;
-      lookups    = 0;
+      lost       = 0;
       trig_state = 0;
       pending[0].delete();
       pending[1].delete();
@@ -449,30 +489,110 @@ package fdt_ref_model_pkg;
         pending[m.dir].push_back(m);
     endfunction
 
-    // Take every lookup that no later beat can precede.
+    // A beat registered in cycle now is compacted COMPACT_STAGE cycles later at the
+    // earliest, so every group up to now + COMPACT_STAGE is complete.
     function void advance(longint now);
-      forever begin
-        bit down;
-        bit up;
-        down = pending[0].size() > 0 && pending[0][0].arrive <= now + COMPACT_STAGE;
-        up   = pending[1].size() > 0 && pending[1][0].arrive <= now + COMPACT_STAGE;
-        if (down && (!up || precedes(pending[0][0], pending[1][0])))
-          lookup(pending[0].pop_front());
-        else if (up)
-          lookup(pending[1].pop_front());
-        else
-          break;
+      while (stepped < now + COMPACT_STAGE) begin
+        stepped++;
+        step(stepped);
       end
     endfunction
 
-    function void lookup(message_t m);
-      int loc;
-      if (m.kind == KIND_OTHER) begin
-        if (m.channel == 2 || m.channel >= 5)
-          unpaired++;
-        return;
+    function bit held(int b, int index, longint a);
+      foreach (completion_cycle[b][i])
+        if (completion_cycle[b][i] >= a - INTERLOCK_CYCLES && completion_index[b][i] == index)
+          return 1;
+      return 0;
+    endfunction
+
+    // One core cycle: issue from every bank queue, then the group of cycle a written.
+    function void step(longint a);
+      pair_t made[$];
+      for (int b = 0; b < BANKS; b++) begin
+        lookup_t head;
+        while (completion_cycle[b].size() > 0 && completion_cycle[b][0] < a - INTERLOCK_CYCLES) begin
+          void'(completion_cycle[b].pop_front());
+          void'(completion_index[b].pop_front());
+        end
+        if (queue[b].size() == 0 || held(b, queue[b][0].index, a))
+          continue;
+        head = queue[b].pop_front();
+        issue(b, head, a, made);
+        if (queue[b].size() > 0 && queue[b][0].m.kind != head.m.kind &&
+            queue[b][0].index != head.index && !held(b, queue[b][0].index, a)) begin
+          lookup_t second;
+          second = queue[b].pop_front();
+          issue(b, second, a, made);
+        end
       end
-      lookups++;
+      for (int i = 1; i < made.size(); i++)
+        for (int k = i; k > 0 && older(made[k], made[k - 1]); k--) begin
+          pair_t swap;
+          swap        = made[k];
+          made[k]     = made[k - 1];
+          made[k - 1] = swap;
+        end
+      take_pairs(made, a);
+      write_group(a);
+    endfunction
+
+    function bit older(pair_t a, pair_t b);
+      return a.arrive < b.arrive || (a.arrive == b.arrive && a.rank < b.rank);
+    endfunction
+
+    // Pairs of one cycle in age order: each counts the pairs made before it.
+    function void take_pairs(pair_t made[$], longint a);
+      for (int v = 0; v < DRAIN_VARIANTS; v++)
+        drain(v, a, made);
+      foreach (made[i]) begin
+        pair_t p;
+        p       = made[i];
+        p.count = pairs;
+        if (trig_enable && !trig_state && p.latency >= threshold) begin
+          trigger_t t;
+          t.ts         = p.ts;
+          t.count      = pairs;
+          t.latency    = p.latency;
+          t.beat_cycle = p.beat_cycle;
+          t.arrive     = p.arrive;
+          t.delay      = int'(p.made - p.arrive - 1);
+          trig_state   = 1;
+          new_triggers.push_back(t);
+        end
+        pairs++;
+        new_pairs.push_back(p);
+      end
+    endfunction
+
+    // Record queues of two and a drain of four in rotation from a pointer that moves one
+    // bank a cycle. The variants cover the pointer's eight phases, with the full flag
+    // judged before (variants 0 to 7) or after (8 to 15) the cycle's drain.
+    function void drain(int v, longint a, pair_t made[$]);
+      int start_level[BANKS];
+      int taken;
+      int pointer;
+      start_level = record_level[v];
+      pointer = int'((a + v) % BANKS);
+      taken   = 0;
+      for (int i = 0; i < BANKS && taken < DRAIN_WIDTH; i++)
+        if (record_level[v][(pointer + i) % BANKS] > 0) begin
+          record_level[v][(pointer + i) % BANKS]--;
+          taken++;
+        end
+      foreach (made[i]) begin
+        int level;
+        level = v < BANKS ? start_level[made[i].bank] : record_level[v][made[i].bank];
+        if (level >= BANK_RECORD_DEPTH)
+          record_dropped[v].push_back(made[i].completion_id);
+        else
+          record_level[v][made[i].bank]++;
+      end
+    endfunction
+
+    function void issue(int b, lookup_t l, longint a, ref pair_t made[$]);
+      message_t m;
+      int       loc;
+      m   = l.m;
       loc = location(m.cls, m.tag);
       if (m.kind == KIND_REQUEST) begin
         if (entry_valid[loc])
@@ -485,6 +605,8 @@ package fdt_ref_model_pkg;
         entry_ts[loc]     = m.ts;
         return;
       end
+      completion_cycle[b].push_back(a);
+      completion_index[b].push_back(l.index);
       if (entry_valid[loc] && entry_cls[loc] == m.cls && entry_tag[loc] == m.tag &&
           $signed(m.ts - entry_ts[loc]) >= 0) begin
         pair_t       p;
@@ -494,25 +616,81 @@ package fdt_ref_model_pkg;
         p.ts            = m.ts;
         p.record        = pair_record(m.cls, m.dir, entry_opcode[loc], m.tag, p.latency, m.ts);
         p.arrive        = m.arrive;
+        p.made          = a;
+        p.bank          = b;
+        p.rank          = l.rank;
         p.beat_cycle    = m.beat_cycle;
         p.request_id    = entry_id[loc];
         p.completion_id = m.id;
-        p.count         = pairs;
+        p.count         = 0;
         entry_valid[loc] = 0;
-        if (trig_enable && !trig_state && p.latency >= threshold) begin
-          trigger_t t;
-          t.ts         = m.ts;
-          t.count      = pairs;
-          t.latency    = p.latency;
-          t.beat_cycle = m.beat_cycle;
-          t.arrive     = m.arrive;
-          trig_state   = 1;
-          new_triggers.push_back(t);
-        end
-        pairs++;
-        new_pairs.push_back(p);
+        made.push_back(p);
       end else begin
         unmatched++;
+      end
+    endfunction
+
+    // The group of cycle a in order. Messages that are not lookups take no part in the
+    // order. Each bank takes its lookups while it has space after this cycle's issue, and
+    // the rest are lost.
+    function void write_group(longint a);
+      message_t group [$];
+      forever begin
+        bit       down;
+        bit       up;
+        message_t m;
+        for (int d = 0; d < 2; d++)
+          while (pending[d].size() > 0 && pending[d][0].arrive <= a &&
+                 pending[d][0].kind == KIND_OTHER) begin
+            m = pending[d].pop_front();
+            if (m.channel == 2 || m.channel >= 5)
+              unpaired++;
+          end
+        down = pending[0].size() > 0 && pending[0][0].arrive <= a;
+        up   = pending[1].size() > 0 && pending[1][0].arrive <= a;
+        if (down && (!up || precedes(pending[0][0], pending[1][0])))
+          group.push_back(pending[0].pop_front());
+        else if (up)
+          group.push_back(pending[1].pop_front());
+        else
+          break;
+      end
+
+      // A request and a completion of one identity in one group are taken older first and
+      // the request first when equal, even where the merge of the two directions puts the
+      // completion ahead (a completion at one head, the request behind another message).
+      // The request then moves ahead of the completion with the messages of its direction
+      // that stand between them, so each direction keeps flit order.
+      for (int i = 0; i < group.size(); i++)
+        if (group[i].kind == KIND_COMPLETION)
+          for (int k = i + 1; k < group.size(); k++)
+            if (group[k].kind == KIND_REQUEST && group[k].cls == group[i].cls &&
+                group[k].tag == group[i].tag && $signed(group[k].ts - group[i].ts) <= 0) begin
+              message_t moved [$];
+              int       dir;
+              dir = group[k].dir;
+              for (int n = i + 1; n <= k; n++)
+                if (group[n].dir == dir)
+                  moved.push_back(group[n]);
+              for (int n = k; n > i; n--)
+                if (group[n].dir == dir)
+                  group.delete(n);
+              for (int n = moved.size() - 1; n >= 0; n--)
+                group.insert(i, moved[n]);
+              break;
+            end
+
+      foreach (group[i]) begin
+        lookup_t l;
+        int      loc;
+        loc     = location(group[i].cls, group[i].tag);
+        l.m     = group[i];
+        l.rank  = i;
+        l.index = loc >> 3;
+        if (queue[loc % BANKS].size() >= BANK_QUEUE_DEPTH)
+          lost++;
+        else
+          queue[loc % BANKS].push_back(l);
       end
     endfunction
   endclass

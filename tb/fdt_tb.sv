@@ -25,7 +25,7 @@ module fdt_tb;
 
   localparam int     TRIGGER_LIMIT = 20;
   localparam int     CONFIG_CYCLES = 8;
-  localparam int     ORDER_WINDOW  = 24;
+  localparam int     RECORD_WINDOW = 8;    // issue cycles within which banks may swap
   localparam int     APB_TIMEOUT   = 200;
   localparam longint NEVER         = 64'h3fff_ffff_ffff_ffff;
 
@@ -150,37 +150,48 @@ module fdt_tb;
   // scoreboard
   typedef struct {
     bit     is_time;
-    longint arrive;
+    longint made;
   } stream_t;
 
+  // Expected pairs by bank, each bank's in the order the model makes them.
   class link_book;
-    pair_t   by_record [bit [63:0]][$];
+    pair_t   by_bank [BANKS][$];
+    pair_t   passed [$];            // overtaken by a later pair of their bank
     int      pending = 0;
     stream_t stream [$];
 
     function void add(pair_t p);
-      by_record[p.record].push_back(p);
+      by_bank[p.bank].push_back(p);
       pending++;
     endfunction
 
-    function bit has(bit [63:0] key);
-      return by_record.exists(key) && by_record[key].size() > 0;
+    function int find(bit [63:0] key, int bank);
+      foreach (by_bank[bank][i])
+        if (by_bank[bank][i].record == key)
+          return i;
+      return -1;
     endfunction
 
-    function pair_t take(bit [63:0] key);
+    function pair_t take(int bank, int place);
+      for (int i = 0; i < place; i++) begin
+        passed.push_back(by_bank[bank].pop_front());
+        pending--;
+      end
       pending--;
-      return by_record[key].pop_front();
+      return by_bank[bank].pop_front();
     endfunction
 
     function void missing(ref pair_t list [$]);
-      list.delete();
-      foreach (by_record[key])
-        for (int i = 0; i < by_record[key].size(); i++)
-          list.push_back(by_record[key][i]);
+      list = passed;
+      for (int b = 0; b < BANKS; b++)
+        foreach (by_bank[b][i])
+          list.push_back(by_bank[b][i]);
     endfunction
 
     function void clear();
-      by_record.delete();
+      for (int b = 0; b < BANKS; b++)
+        by_bank[b].delete();
+      passed.delete();
       stream.delete();
       pending = 0;
     endfunction
@@ -197,7 +208,7 @@ module fdt_tb;
   bit [31:0] time_value [2] = '{0, 0};
   bit        previous_was_time [2] = '{0, 0};
   bit        expect_time_record [2] = '{0, 0};
-  longint    max_arrive [2] = '{0, 0};
+  longint    max_made [2] = '{0, 0};
   bit        delivered [int];
   bit        case_logging = 0;
   bit [63:0] case_pairs [2][$];
@@ -457,9 +468,10 @@ module fdt_tb;
           n = int'(now - e.beat_cycle);
           trigger_latency.push_back(n);
           last_event[j] = e;
-          if (n > trig_limit)
-            fail($sformatf("trig_out[%0d] rose %0d cycles after the completion beat (limit %0d)",
-                           j, n, trig_limit));
+          // the limit holds without contention, and a wait in the bank queue adds to it
+          if (n > trig_limit + e.delay)
+            fail($sformatf("trig_out[%0d] rose %0d cycles after the completion beat (limit %0d, %0d of them in its bank queue)",
+                           j, n, trig_limit + e.delay, e.delay));
         end
       end
       if (!t && trig_previous[j]) begin
@@ -467,7 +479,8 @@ module fdt_tb;
           fail($sformatf("trig_out[%0d] fell without TRIG_CLEAR", j));
         clear_pending[j] = 0;
       end
-      if (trig_events[j].size() > 0 && !t && now > trig_events[j][0].beat_cycle + trig_limit) begin
+      if (trig_events[j].size() > 0 && !t &&
+          now > trig_events[j][0].beat_cycle + trig_limit + trig_events[j][0].delay) begin
         fail($sformatf("trig_out[%0d] did not rise for a latency of %0d (threshold %0d)",
                        j, trig_events[j][0].latency, link[j].threshold));
         void'(trig_events[j].pop_front());
@@ -551,11 +564,14 @@ module fdt_tb;
     pair_t       p;
     bit [31:0]   actual;
     int unsigned ts;
+    int          bank;
+    int          place;
+    bank = location(int'(record[3:2]), int'(record[24:9])) % BANKS;
     if (!offset_known) begin
       int candidates [4] = '{0, 1, -1, 2};
       foreach (candidates[i]) begin
         key = with_time(record, record[63:41] - candidates[i]);
-        if (book[j].has(key)) begin
+        if (book[j].find(key, bank) >= 0) begin
           offset_known = 1;
           ts_offset    = candidates[i];
           $display("note: timestamps read %0d above the bench's count of core cycles from the strobe",
@@ -564,13 +580,24 @@ module fdt_tb;
         end
       end
     end
-    key = with_time(record, record[63:41] - ts_offset);
-    if (!book[j].has(key)) begin
+    key   = with_time(record, record[63:41] - ts_offset);
+    place = book[j].find(key, bank);
+    if (place < 0) begin
       fail($sformatf("rec%0d unexpected pair record: %s", j, describe(record)));
       previous_was_time[j] = 0;
       return;
     end
-    p = book[j].take(key);
+
+    // a bank's pairs leave in the order it made them, and only a drop lets one pass another
+    if (place > 0 && !allow_drops[j]) begin
+      pair_t waiting;
+      waiting = book[j].by_bank[bank][0];
+      fail($sformatf("rec%0d pair record of bank %0d ahead of %0d older pairs of its bank: %s (beat %0d, issued %0d), first waiting %s (beat %0d, issued %0d)",
+                     j, bank, place, describe(record), book[j].by_bank[bank][place].beat_cycle,
+                     book[j].by_bank[bank][place].made, describe(waiting.record), waiting.beat_cycle,
+                     waiting.made));
+    end
+    p = book[j].take(bank, place);
     received_pairs[j]++;
     ts     = p.ts + ts_offset;
     actual = {reader_upper[j], record[63:41]};
@@ -580,16 +607,17 @@ module fdt_tb;
       fail($sformatf("rec%0d time record %08h ahead of a pair stamped %08h", j, time_value[j], ts));
     if (expect_time_record[j] && !previous_was_time[j])
       fail($sformatf("rec%0d first pair record after a drop has no time record ahead of it", j));
-    if (p.arrive < max_arrive[j] - ORDER_WINDOW)
-      fail($sformatf("rec%0d pair record out of order: %s", j, describe(record)));
-    if (p.arrive > max_arrive[j])
-      max_arrive[j] = p.arrive;
+    if (p.made < max_made[j] - RECORD_WINDOW)
+      fail($sformatf("rec%0d pair record of bank %0d made %0d cycles before one already stored: %s",
+                     j, bank, max_made[j] - p.made, describe(record)));
+    if (p.made > max_made[j])
+      max_made[j] = p.made;
     expect_time_record[j] = 0;
     time_waiting[j]       = 0;
     previous_was_time[j]  = 0;
     delivered[p.request_id]    = 1;
     delivered[p.completion_id] = 1;
-    book[j].stream.push_back('{0, p.arrive});
+    book[j].stream.push_back('{0, p.made});
   endfunction
 
   // After any drop the next stored pair has a time record ahead of it, so a time
@@ -609,12 +637,12 @@ module fdt_tb;
       after  = -1;
       found  = 0;
       foreach (stream[i])
-        if (!stream[i].is_time && stream[i].arrive < missing[m].arrive - ORDER_WINDOW)
+        if (!stream[i].is_time && stream[i].made < missing[m].made - RECORD_WINDOW)
           earlier = i;
       if (earlier < 0)
         continue;
       for (int i = earlier + 1; i < stream.size(); i++)
-        if (!stream[i].is_time && stream[i].arrive > missing[m].arrive + ORDER_WINDOW) begin
+        if (!stream[i].is_time && stream[i].made > missing[m].made + RECORD_WINDOW) begin
           after = i;
           break;
         end
@@ -637,7 +665,7 @@ module fdt_tb;
       time_waiting[j]       = 0;
       previous_was_time[j]  = 0;
       expect_time_record[j] = 0;
-      max_arrive[j]         = 0;
+      max_made[j]           = 0;
     end
   endfunction
 
@@ -900,7 +928,7 @@ module fdt_tb;
     apb_check(ADDR_PAIRS + 4 * j, link[j].pairs, $sformatf("PAIRS%0d", j));
     apb_check(ADDR_UNMATCHED + 4 * j, link[j].unmatched, $sformatf("UNMATCHED%0d", j));
     apb_check(ADDR_DISPLACED + 4 * j, link[j].displaced, $sformatf("DISPLACED%0d", j));
-    apb_check(ADDR_LOST + 4 * j, 0, $sformatf("LOST%0d", j));
+    apb_check(ADDR_LOST + 4 * j, link[j].lost, $sformatf("LOST%0d", j));
     apb_check(ADDR_UNPAIRED + 4 * j, link[j].unpaired, $sformatf("UNPAIRED%0d", j));
     apb_read(ADDR_REC_DROP + 4 * j, drops);
     book[j].missing(missing);
@@ -1074,7 +1102,7 @@ module fdt_tb;
     rec_ready[0] = 1;
     rec_ready[1] = 1;
     for (int j = 0; j < 2; j++)
-      last_event[j] = '{0, 0, 0, 0, 0};
+      last_event[j] = '{0, 0, 0, 0, 0, 0};
     $display("test %s seed %0d clk_core period %0.4f ns", test_name, seed, core_period);
 
     case (test_name)

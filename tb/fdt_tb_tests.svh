@@ -826,8 +826,37 @@
     wait_core(40);
     send_flit(completion_port(0, 0), completion_message(0, tag), 2, 3, completion_message(0, other));
     wait_core(60);
-
     settle();
+    check_counters(1);
+
+    // A request and its completion with one timestamp in one group, the request behind
+    // another completion in its own flit and its completion at the head of the other
+    // direction: the request is taken first and the two pair. This case comes last, since a
+    // miss here leaves the counters apart from the model for the rest of the run.
+    for (int j = 0; j < 2; j++) begin
+      bit [95:0]   down [$];
+      bit [95:0]   up [$];
+      int          open_tag;
+      int unsigned unmatched;
+      bit [31:0]   value;
+      open_tag = directed_tag(0);
+      tag      = directed_tag(1);
+      @(posedge clk_core);
+      send_flit(request_port(j, 0), request_message(0, open_tag));
+      wait_core(30);
+      down.push_back(completion_message(1, tag));
+      up.push_back(completion_message(0, open_tag));
+      up.push_back(request_message(1, tag));
+      unmatched = link[j].unmatched;
+      send_group(j, down, up);
+      settle();
+      if (link[j].unmatched != unmatched)
+        fail($sformatf("link %0d: the model counts a completion unmatched in its request's group", j));
+      apb_read(ADDR_UNMATCHED + 4 * j, value);
+      if (value != link[j].unmatched)
+        fail($sformatf("link %0d: a completion taken ahead of its own request in one group (UNMATCHED%0d %0d, %0d expected)",
+                       j, j, value, link[j].unmatched));
+    end
     check_counters(1);
   endtask
 
@@ -1194,12 +1223,11 @@
   endtask
 
   // ---------------------------------------------------------------------------
-  // BANK CONFLICTS: four lookups per cycle into one bank overflow the conflict buffer
+  // BANK QUEUES: lookups by bank, their issue, losses and the record queues
   // ---------------------------------------------------------------------------
-  // Which lookups are lost is the tracker's own affair, so the lossy phases hold each link
-  // to what any loss implies: a lost request leaves its completion unmatched, a lost
-  // completion leaves its request open, and every pair record that arrives is one the
-  // reference model makes.
+  // The reference model follows each bank queue cycle by cycle, so LOST and REC_DROP are
+  // checked exactly. Each case also asks the model whether the stimulus did what the case
+  // is written for, so that a change of the bench cannot leave a case empty.
   task automatic read_link(int j, output bit [31:0] value [5]);
     apb_read(ADDR_PAIRS + 4 * j, value[0]);
     apb_read(ADDR_UNMATCHED + 4 * j, value[1]);
@@ -1215,26 +1243,103 @@
     return loc ^ cls;
   endfunction
 
-  task automatic test_bank_conflicts();
-    bit [31:0] start [2][5];
-    bit [31:0] value [2][5];
-    startup();
+  // A tag of class cls at location loc, with tag bits 15:10 set to high (below 4 for
+  // classes 1 and 2).
+  function automatic int tag_at(int cls, int loc, int high = 0);
+    return (high << 10) | (loc ^ ((high << 2) | cls));
+  endfunction
 
-    // Lossless first: two requests per cycle into one bank's write port, and the
-    // completions of the later ones while those still wait, each of which must wait behind
-    // its own request. The sweep takes both classes, so the completions come from either
-    // direction and in every lane of the group, every bank, and three arrival offsets. Ten
-    // requests stay well inside the buffer, so the model is exact here.
+  // Location i of bank b among those the cases below use.
+  function automatic int bank_location(int b, int i);
+    return 8 * (80 + i) + b;
+  endfunction
+
+  // One group: up to two messages from each direction of link j, compacted in one core
+  // cycle. A direction with none sends an idle beat, so the groups stay in step.
+  function automatic void group_beat(int p, bit [95:0] messages [$]);
+    beat_t idle;
+    if (messages.size() == 0) begin
+      idle.valid = 0;
+      idle.data  = '0;
+      idle.sb    = '0;
+      port_queue[p].push_back(idle);
+    end else begin
+      send_flit(p, messages[0], messages.size(), 1, messages.size() > 1 ? messages[1] : '0);
+    end
+  endfunction
+
+  function automatic void send_group(int j, bit [95:0] down [$], bit [95:0] up [$]);
+    group_beat(2 * j, down);
+    group_beat(2 * j + 1, up);
+  endfunction
+
+  // A request of class cls at loc, sent alone on its port.
+  function automatic void open_at(int j, int cls, int loc, int high = 0);
+    send_flit(request_port(j, cls), request_message(cls, tag_at(cls, loc, high)));
+  endfunction
+
+  // Completions, one a cycle on each link, for every entry the model holds open, so that
+  // the next case starts from a closed table.
+  task automatic close_open();
+    settle();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      for (int loc = 0; loc < LOCATIONS; loc++)
+        if (link[j].entry_valid[loc]) begin
+          bit [95:0] completion [$];
+          bit [95:0] none [$];
+          completion.push_back(completion_message(link[j].entry_cls[loc], link[j].entry_tag[loc]));
+          if (link[j].entry_cls[loc] == 1)
+            send_group(j, completion, none);
+          else
+            send_group(j, none, completion);
+        end
+    settle();
+    for (int j = 0; j < 2; j++)
+      for (int loc = 0; loc < LOCATIONS; loc++)
+        if (link[j].entry_valid[loc])
+          fail($sformatf("link %0d: location %03h still open in the model", j, loc));
+  endtask
+
+  int unsigned bank_start [2][5];
+
+  function automatic void bank_case_begin();
+    for (int j = 0; j < 2; j++)
+      bank_start[j] = '{link[j].pairs, link[j].unmatched, link[j].displaced, link[j].lost,
+                        link[j].unpaired};
+  endfunction
+
+  // The model's counts for the case on each link, which the case states, then the
+  // design's counters against the model.
+  task automatic bank_case_end(string name, int pairs_made, int unmatched, int displaced, int lost);
+    settle();
+    for (int j = 0; j < 2; j++) begin
+      int made [4];
+      made = '{int'(link[j].pairs - bank_start[j][0]), int'(link[j].unmatched - bank_start[j][1]),
+               int'(link[j].displaced - bank_start[j][2]), int'(link[j].lost - bank_start[j][3])};
+      $display("note: %s link %0d: %0d pairs, %0d unmatched, %0d displaced, %0d lost", name, j,
+               made[0], made[1], made[2], made[3]);
+      if (made[0] != pairs_made || made[1] != unmatched || made[2] != displaced || made[3] != lost)
+        fail($sformatf("case %s link %0d: the model counts %0d pairs, %0d unmatched, %0d displaced, %0d lost, the case %0d, %0d, %0d, %0d",
+                       name, j, made[0], made[1], made[2], made[3], pairs_made, unmatched,
+                       displaced, lost));
+      check_link(j);
+    end
+  endtask
+
+  // Sweep of one bank per round: two requests per cycle into one bank, and the
+  // completions of the later ones while those still wait behind them.
+  task automatic bank_sweep(int flits);
     for (int sweep = 0; sweep < 8; sweep++) begin
       int cls;
       cls = sweep % 2;
       @(posedge clk_core);
       for (int j = 0; j < 2; j++)
-        for (int i = 0; i < 5; i++)
+        for (int i = 0; i < flits; i++)
           send_flit(request_port(j, cls), request_message(cls, swept_tag(cls, sweep, 2 * i)), 2,
                     1, request_message(cls, swept_tag(cls, sweep, 2 * i + 1)));
       wait_core(2 + sweep % 3);
-      for (int i = 2; i < 5; i++) begin
+      for (int i = 2; i < flits; i++) begin
         for (int j = 0; j < 2; j++)
           send_flit(completion_port(j, cls), completion_message(cls, swept_tag(cls, sweep, 2 * i)),
                     2, 1, completion_message(cls, swept_tag(cls, sweep, 2 * i + 1)));
@@ -1246,9 +1351,31 @@
           send_flit(completion_port(j, cls), completion_message(cls, swept_tag(cls, sweep, i)));
       wait_core(60);
     end
+  endtask
+
+  task automatic test_bank_conflicts();
+    bit [31:0] start [2][5];
+    bit [31:0] value [2][5];
+    startup();
+
+    // Two requests per cycle into one bank, and the completions of the later ones while
+    // those still wait, each of which must wait behind its own request. The sweep takes
+    // both classes, so the completions come from either direction and in every lane of the
+    // group, every bank, and three arrival offsets. Six requests and four completions stay
+    // inside a bank queue. Ten requests and six completions overflow it, and the model
+    // gives which lookups are lost.
+    bank_case_begin();
+    bank_sweep(3);
+    bank_case_end("sweep of six", 48, 0, 0, 0);
+    bank_case_begin();
+    bank_sweep(5);
     settle();
-    check_link(0);
-    check_link(1);
+    for (int j = 0; j < 2; j++) begin
+      check_link(j);
+      if (link[j].lost == bank_start[j][3])
+        fail($sformatf("link %0d: the model loses no lookup in the sweep of ten", j));
+    end
+    close_open();
     for (int j = 0; j < 2; j++)
       read_link(j, start[j]);
 
@@ -1281,6 +1408,7 @@
       read_link(j, value[j]);
       judge_losses(j, "requests", 80, start[j], value[j], 1);
       start[j] = value[j];
+      check_link(j);
     end
 
     // Both links: requests one per cycle into bank 3, then their completions four per
@@ -1307,10 +1435,19 @@
     for (int j = 0; j < 2; j++) begin
       read_link(j, value[j]);
       judge_losses(j, "completions", 64, start[j], value[j], 0);
-      apb_check(ADDR_UNPAIRED + 4 * j, link[j].unpaired, $sformatf("UNPAIRED%0d", j));
+      check_link(j);
     end
     for (int k = 0; k < 4; k++)
       check_partition(k, STAT_FLITS, STAT_MESSAGE_DROPS);
+    close_open();
+
+    bank_queue_fill();
+    bank_second_issue();
+    bank_same_location();
+    bank_reuse_in_queue();
+    bank_records_together();
+    bank_record_overflow();
+    bank_reset_queued();
   endtask
 
   // Counters of one lossy phase of n transactions on link j.
@@ -1335,6 +1472,331 @@
       fail($sformatf("link %0d: %0d pair records for %0d pairs, REC_DROP%0d %0d", j,
                      received_pairs[j], value[0], j, value[4]));
   endfunction
+
+  // Four requests a cycle into bank 5: the queue takes four, then four more while one
+  // issues, then two of the third group, and the two upstream requests of that group are
+  // lost. Their completions are unmatched.
+  task automatic bank_queue_fill();
+    bank_case_begin();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      for (int g = 0; g < 3; g++) begin
+        bit [95:0] down [$];
+        bit [95:0] up [$];
+        for (int i = 0; i < 2; i++) begin
+          down.push_back(request_message(0, tag_at(0, bank_location(5, 4 * g + i))));
+          up.push_back(request_message(1, tag_at(1, bank_location(5, 4 * g + 2 + i))));
+        end
+        send_group(j, down, up);
+      end
+    settle();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      for (int i = 0; i < 12; i++) begin
+        int cls;
+        cls = i % 4 < 2 ? 0 : 1;
+        send_flit(completion_port(j, cls), completion_message(cls, tag_at(cls, bank_location(5, i))));
+      end
+    bank_case_end("queue fill", 10, 2, 0, 2);
+  endtask
+
+  // Groups of two requests and two completions of other locations into bank 6. After the
+  // first cycle the head and the entry behind it issue together, two a cycle, so only one
+  // lookup of the third group is lost (two would be at one a cycle).
+  task automatic bank_second_issue();
+    bank_case_begin();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      for (int i = 0; i < 6; i++)
+        open_at(j, 0, bank_location(6, 10 + i));
+    settle();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      for (int g = 0; g < 3; g++) begin
+        bit [95:0] down [$];
+        bit [95:0] up [$];
+        for (int i = 0; i < 2; i++) begin
+          down.push_back(request_message(0, tag_at(0, bank_location(6, 2 * g + i))));
+          up.push_back(completion_message(0, tag_at(0, bank_location(6, 10 + 2 * g + i))));
+        end
+        send_group(j, down, up);
+      end
+    settle();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      for (int i = 0; i < 6; i++)
+        send_flit(completion_port(j, 0), completion_message(0, tag_at(0, bank_location(6, i))));
+    bank_case_end("second issue", 11, 0, 0, 1);
+    close_open();
+  endtask
+
+  // The entry behind the head never issues with it when it has the head's location. First
+  // a request and its own completion with one timestamp in each of six groups, then groups
+  // of two requests and two completions, in which the second request and the first
+  // completion share a location.
+  task automatic bank_same_location();
+    bank_case_begin();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      for (int g = 0; g < 6; g++) begin
+        bit [95:0] down [$];
+        bit [95:0] up [$];
+        down.push_back(request_message(0, tag_at(0, bank_location(7, g))));
+        up.push_back(completion_message(0, tag_at(0, bank_location(7, g))));
+        send_group(j, down, up);
+      end
+    bank_case_end("request and completion in one group", 6, 0, 0, 0);
+
+    bank_case_begin();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      for (int i = 0; i < 3; i++)
+        open_at(j, 0, bank_location(7, 30 + i));
+    settle();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      for (int g = 0; g < 3; g++) begin
+        bit [95:0] down [$];
+        bit [95:0] up [$];
+        down.push_back(request_message(0, tag_at(0, bank_location(7, 10 + g))));
+        down.push_back(request_message(0, tag_at(0, bank_location(7, 20 + g))));
+        up.push_back(completion_message(0, tag_at(0, bank_location(7, 20 + g))));
+        up.push_back(completion_message(0, tag_at(0, bank_location(7, 30 + g))));
+        send_group(j, down, up);
+      end
+    bank_case_end("same location behind the head", 4, 0, 0, 2);
+    close_open();
+  endtask
+
+  // A completion and the reuse of its tag one cycle later, both waiting in the queue of
+  // bank 2 behind four requests: the request is not displaced and the entry stays open
+  // for it.
+  task automatic bank_reuse_in_queue();
+    bank_case_begin();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      open_at(j, 0, bank_location(2, 0));
+    wait_core(30);
+    for (int j = 0; j < 2; j++) begin
+      bit [95:0] down [$];
+      bit [95:0] up [$];
+      bit [95:0] none [$];
+      for (int i = 1; i <= 2; i++) begin
+        down.push_back(request_message(0, tag_at(0, bank_location(2, i))));
+        up.push_back(request_message(1, tag_at(1, bank_location(2, 2 + i))));
+      end
+      send_group(j, down, up);
+      up.delete();
+      up.push_back(completion_message(0, tag_at(0, bank_location(2, 0))));
+      send_group(j, none, up);
+      down.delete();
+      down.push_back(request_message(0, tag_at(0, bank_location(2, 0)), 9));
+      send_group(j, down, none);
+    end
+    wait_core(40);
+    for (int j = 0; j < 2; j++)
+      send_flit(completion_port(j, 0), completion_message(0, tag_at(0, bank_location(2, 0))));
+    settle();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      for (int i = 1; i <= 4; i++) begin
+        int cls;
+        cls = i <= 2 ? 0 : 1;
+        send_flit(completion_port(j, cls), completion_message(cls, tag_at(cls, bank_location(2, i))));
+      end
+    bank_case_end("reuse in the queue", 6, 0, 0, 0);
+  endtask
+
+  // Eight banks pair in one cycle. Banks 0 to 3 are held two cycles by a completion of
+  // another identity at the same location, so their pairing completions issue with those
+  // of banks 4 to 7 one group later. The record port may take the eight in any bank order,
+  // each exactly once, and one pair over the threshold counts the older pairs of its cycle.
+  task automatic bank_records_together();
+    apb_write(ADDR_CTRL, 32'h3f);
+    for (int target = 0; target < 3; target++) begin
+      int        trigger_bank;
+      int        threshold;
+      bit [95:0] none [$];
+      trigger_bank = target == 0 ? 6 : target == 1 ? 1 : 3;
+      threshold    = 60;
+      apb_write(ADDR_THRESH, threshold);
+      apb_write(ADDR_THRESH + 4, threshold);
+      wait_config();
+      bank_case_begin();
+      @(posedge clk_core);
+      for (int j = 0; j < 2; j++)
+        open_at(j, trigger_bank % 4 < 2 ? 1 : 0, bank_location(trigger_bank, 30 + target));
+      wait_core(40);
+      for (int j = 0; j < 2; j++)
+        for (int b = 0; b < 8; b++)
+          if (b != trigger_bank)
+            open_at(j, b % 4 < 2 ? 1 : 0, bank_location(b, 30 + target));
+      wait_core(40);
+      for (int j = 0; j < 2; j++) begin
+        for (int g = 0; g < 4; g++) begin
+          bit [95:0] down [$];
+          bit [95:0] up [$];
+          if (g == 1) begin
+            send_group(j, none, none);
+            continue;
+          end
+          for (int i = 0; i < 2; i++) begin
+            int b;
+            b = (g == 3 ? 4 : 0) + i;
+            down.push_back(completion_message(1, tag_at(1, bank_location(b, 30 + target), g == 0)));
+            up.push_back(completion_message(0, tag_at(0, bank_location(b + 2, 30 + target), g == 0)));
+          end
+          send_group(j, down, up);
+        end
+      end
+      bank_case_end($sformatf("eight banks in one cycle, trigger in bank %0d", trigger_bank), 8, 4, 0, 0);
+      for (int j = 0; j < 2; j++) begin
+        if (trig_out[j] !== 1'b1)
+          fail($sformatf("trig_out[%0d] low after a pair over the threshold among eight", j));
+        check_event(j);
+        clear_trigger(j);
+      end
+    end
+    apb_write(ADDR_THRESH, THRESH_RESET);
+    apb_write(ADDR_THRESH + 4, THRESH_RESET);
+    apb_write(ADDR_CTRL, CTRL_RESET);
+    wait_config();
+  endtask
+
+  // Every bank holds three completions of an identity that is not open, all at one
+  // location, and behind them five completions that pair. The chains end together, so
+  // eight banks pair in each of three cycles while four records a cycle drain. The
+  // records lost at the bank record queues are counted in REC_DROP, and they must be the
+  // ones that one phase of the drain's rotation loses, judged before or after the drain.
+  task automatic bank_record_overflow();
+    pair_t      missing_before [$];
+    int         ids [2][$];
+    int         matched [2];
+    bank_case_begin();
+    for (int j = 0; j < 2; j++)
+      for (int v = 0; v < DRAIN_VARIANTS; v++)
+        link[j].record_dropped[v].delete();
+    allow_drops = '{1, 1};
+
+    // the pairing requests, one a cycle to each bank
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      for (int i = 0; i < 5; i++)
+        for (int b = 0; b < 8; b++)
+          open_at(j, b % 4 < 2 ? 1 : 0, bank_location(b, i));
+    settle();
+    for (int j = 0; j < 2; j++) begin
+      book[j].missing(missing_before);
+      if (missing_before.size() != 0)
+        fail($sformatf("link %0d: %0d pair records missing before the record queue case", j,
+                       missing_before.size()));
+    end
+
+    // rounds of one lookup per bank, banks 0 to 3 in one group and 4 to 7 in the next
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      for (int round = 0; round < 8; round++)
+        for (int half = 0; half < 2; half++) begin
+          bit [95:0] down [$];
+          bit [95:0] up [$];
+          for (int i = 0; i < 2; i++) begin
+            int b;
+            int place;
+            b     = 4 * half + i;
+            place = round < 3 ? 0 : round - 3;
+            down.push_back(completion_message(1, tag_at(1, bank_location(b, place), round < 3)));
+            up.push_back(completion_message(0, tag_at(0, bank_location(b + 2, place), round < 3)));
+          end
+          send_group(j, down, up);
+        end
+    bank_case_end("record queue overflow", 40, 24, 0, 0);
+
+    // the missing records are those of one drain variant
+    for (int j = 0; j < 2; j++) begin
+      pair_t missing [$];
+      int    fewest;
+      book[j].missing(missing);
+      foreach (missing[i])
+        ids[j].push_back(missing[i].completion_id);
+      ids[j].sort();
+      matched[j] = -1;
+      fewest     = 1000;
+      for (int v = 0; v < DRAIN_VARIANTS; v++) begin
+        int dropped [$];
+        dropped = link[j].record_dropped[v];
+        dropped.sort();
+        if (dropped.size() < fewest)
+          fewest = dropped.size();
+        if (dropped == ids[j] && matched[j] < 0)
+          matched[j] = v;
+      end
+      $display("note: link %0d: %0d records dropped at the bank record queues, drain variant %0d",
+               j, ids[j].size(), matched[j]);
+      if (fewest == 0)
+        fail($sformatf("link %0d: some drain variant loses no record in the record queue case", j));
+      if (matched[j] < 0)
+        fail($sformatf("link %0d: the %0d records missing are not those of any phase of the drain",
+                       j, ids[j].size()));
+    end
+
+    // the first pair stored after the drops has a time record ahead of it
+    expect_time_record = '{1, 1};
+    send_pair(0, 0, tag_at(0, bank_location(0, 40)), 30);
+    send_pair(1, 1, tag_at(1, bank_location(0, 41)), 30);
+    settle();
+    if (expect_time_record[0] || expect_time_record[1])
+      fail("no pair record arrived after the record queue drops");
+    check_link(0);
+    check_link(1);
+    allow_drops = '{0, 0};
+  endtask
+
+  // A core reset while bank 1 holds queued lookups behind a chain of completions to one
+  // location: after release the counters start from 0, nothing that was queued reaches the
+  // table, and no record made before the reset leaves.
+  task automatic bank_reset_queued();
+    bit [95:0] down [$];
+    bit [95:0] up [$];
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      for (int i = 0; i < 2; i++)
+        open_at(j, 0, bank_location(1, 1 + i));
+    settle();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++) begin
+      down.delete();
+      up.delete();
+      for (int i = 0; i < 2; i++) begin
+        down.push_back(completion_message(1, tag_at(1, bank_location(1, 0), 1)));
+        up.push_back(completion_message(0, tag_at(0, bank_location(1, 0), 1)));
+      end
+      send_group(j, down, up);
+      down.delete();
+      up.delete();
+      for (int i = 0; i < 2; i++) begin
+        down.push_back(request_message(0, tag_at(0, bank_location(1, 3 + i))));
+        up.push_back(completion_message(0, tag_at(0, bank_location(1, 1 + i))));
+      end
+      send_group(j, down, up);
+    end
+    // The chain holds the queue for about eleven cycles from the write of the second group,
+    // and the reset reaches the tracker in the middle of that window.
+    wait_core(16);
+    core_reset(20);
+    wait_core(4);
+    wait_config();
+    check_counters();
+
+    bank_case_begin();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      for (int i = 1; i <= 4; i++)
+        send_flit(completion_port(j, 0), completion_message(0, tag_at(0, bank_location(1, i))));
+    settle();
+    for (int j = 0; j < 2; j++)
+      send_pair(j, 0, tag_at(0, bank_location(1, 3)), 20);
+    bank_case_end("after a reset with lookups queued", 1, 4, 0, 0);
+  endtask
 
   // ---------------------------------------------------------------------------
   // LIMITS: saturated latency, credit balances that wrap, TRIG_CLEAR meeting a trigger

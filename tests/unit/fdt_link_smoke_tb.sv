@@ -133,6 +133,15 @@ module fdt_link_smoke_tb;
 
   logic [63:0] expected[$];
 
+  // Bank of a pair record: location bits 2:0 from its class and tag.
+  function automatic int bank_of(logic [63:0] record);
+    logic [15:0] tag;
+    logic [1:0]  cls;
+    tag = record[24:9];
+    cls = record[3:2];
+    return int'(tag[2:0] ^ {tag[10], cls});
+  endfunction
+
   task automatic expect_count(input string name, input logic [31:0] value, input int wanted);
     if (value !== 32'(wanted)) begin
       $display("FAIL %s is %0d, expected %0d", name, value, wanted);
@@ -255,14 +264,31 @@ module fdt_link_smoke_tb;
     idle(12);
 
     // CHECKS
+    // Records of one bank keep their order, and those of different banks may interleave.
     if (seen.size() != expected.size()) begin
       $display("FAIL %0d records seen, %0d expected", seen.size(), expected.size());
       errors++;
     end
-    for (int i = 0; i < seen.size() && i < expected.size(); i++) begin
-      if (seen[i] !== expected[i]) begin
-        $display("FAIL record %0d is %h, expected %h", i, seen[i], expected[i]);
+    for (int b = 0; b < 8; b++) begin
+      logic [63:0] seen_bank[$];
+      logic [63:0] expected_bank[$];
+      foreach (seen[i])
+        if (bank_of(seen[i]) == b)
+          seen_bank.push_back(seen[i]);
+      foreach (expected[i])
+        if (bank_of(expected[i]) == b)
+          expected_bank.push_back(expected[i]);
+      if (seen_bank.size() != expected_bank.size()) begin
+        $display("FAIL bank %0d: %0d records seen, %0d expected", b, seen_bank.size(),
+                 expected_bank.size());
         errors++;
+      end
+      for (int i = 0; i < seen_bank.size() && i < expected_bank.size(); i++) begin
+        if (seen_bank[i] !== expected_bank[i]) begin
+          $display("FAIL bank %0d record %0d is %h, expected %h", b, i, seen_bank[i],
+                   expected_bank[i]);
+          errors++;
+        end
       end
     end
     expect_count("pairs", count_pairs, expected.size());
