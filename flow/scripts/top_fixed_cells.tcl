@@ -4,6 +4,7 @@
 # since global placement diverged at once with the register block in one (run top-25).
 set block [ord::get_db_block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set site_origin [[[lindex [$block getRows] 0] getBBox] xMin]
 
 # Occupied spans per row, from the tap cells and macros placed so far. Rows are uniform, so
 # each box is entered in the rows it covers.
@@ -38,7 +39,7 @@ proc row_at {y} {
 # Packs instances left to right into rows from the top of a box downwards, each followed by
 # a gap of free sites so that later upsizing finds room.
 proc pack_fixed {names x0 y_top x1 gap_sites} {
-  upvar #0 row_spans row_spans site_width site_width
+  upvar #0 row_spans row_spans site_width site_width site_origin site_origin
   set block [ord::get_db_block]
   set rows [lsort -integer -decreasing [dict keys $row_spans]]
   set row_index 0
@@ -55,7 +56,7 @@ proc pack_fixed {names x0 y_top x1 gap_sites} {
         utl::error FLW 971 "no room for $name below the box top"
       }
       set y [lindex $rows $row_index]
-      set x [expr {(($x - $x0 + $site_width - 1) / $site_width) * $site_width + $x0}]
+      set x [expr {(($x - $site_origin + $site_width - 1) / $site_width) * $site_width + $site_origin}]
       if {$x + $width > $x1} {
         incr row_index
         set x $x0
