@@ -1,25 +1,133 @@
+# KIT CLOCK GATES IN SHIFT
+# The kit's clock gates time CLK to GCLK only under the condition "(ENA) + (!ENA * SE)", which
+# OpenSTA leaves false with scan_en held at 1, so every gated register was unclocked in shift
+# (9,521 endpoints of the partition). The sequential libraries are read without that condition,
+# which leaves the gate's clock arc on in both states of the enable.
+if {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) eq "shift"} {
+    rename read_liberty read_kit_liberty
+    proc read_liberty {path} {
+        if {![string match *_SEQ_* [file tail $path]]} {
+            return [read_kit_liberty $path]
+        }
+        set handle [open "|gzip -dcf $path"]
+        set text [read $handle]
+        close $handle
+        if {![regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]} {
+            puts "FAIL: no clock gate condition found in $path"
+            exit 1
+        }
+        if {![info exists ::env(CHECK_OUT)]} {
+            puts "FAIL: CHECK_OUT is not set"
+            exit 1
+        }
+        set folder [file join $::env(CHECK_OUT) liberty]
+        file mkdir $folder
+        set copy [file join $folder [string map {.gz ""} [file tail $path]]]
+        set handle [open $copy w]
+        puts -nonewline $handle $text
+        close $handle
+        return [read_kit_liberty $copy]
+    }
+}
+
 source [file join [file dirname [info script]] flat_session.tcl]
 set out [argument CHECK_OUT]
 file mkdir $out
-set report [file join $out crossings_${level}_${corner}.rpt]
-set excerpt [file join $out crossings_${level}_${corner}.rst]
-if {$mode ne "func"} {
-    fail_now "the divided clocks exist only in func mode"
-}
+# The func names stay as the checks' make targets know them.
+set stem [expr {$mode eq "func" ? "crossings_${level}_${corner}" : "crossings_${level}_${mode}_${corner}"}]
+set report [file join $out $stem.rpt]
+set excerpt [file join $out $stem.rst]
+set table [file join $out $stem.tsv]
 
 # RELATED CLOCKS
-# clk_core, every clk_half divider (the top's and one in each partition) and clk_qtr
+# clk_core, every clk_half divider (the top's and one in each partition) and clk_qtr. In
+# shift the muxes pass clk_core, so each divider's registers are found behind its mux and the
+# paths between them are grouped by these functional clocks.
+set divider_muxes [dict create clk_half {*u_half_div.u_clk_mux.u_ao/Y} clk_qtr {*u_qtr_div.u_clk_mux.u_ao/Y}]
+foreach partition $partitions {
+    dict set divider_muxes clk_half_$partition $partition/u_half_div.u_clk_mux.u_ao/Y
+}
 set related {}
-foreach clock [all_clocks] {
-    set name [get_property $clock name]
-    if {[clock_domain $name] in {clk_core clk_half clk_qtr}} {
-        lappend related $name
+if {$mode eq "func"} {
+    foreach clock [all_clocks] {
+        set name [get_property $clock name]
+        if {[clock_domain $name] in {clk_core clk_half clk_qtr}} {
+            lappend related $name
+        }
+    }
+} else {
+    lappend related clk_core
+    dict for {name pattern} $divider_muxes {
+        if {[llength [get_pins -quiet $pattern]]} {
+            lappend related $name
+        }
     }
 }
 set related [lsort $related]
 set expected [expr {$level eq "fdt_top" ? 7 : 2}]
 if {[llength $related] != $expected} {
     fail_now "found related clocks {$related}, expected $expected"
+}
+
+# Register and SRAM clock pins behind one clock mux output, through buffers and gates
+proc clock_sinks {root} {
+    global register_clock_pins
+    set sinks {}
+    set queue [list $root]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue pin]
+        foreach net [get_nets -quiet -of_objects $pin] {
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set name [get_full_name $load]
+                if {[dict exists $seen $name]} continue
+                dict set seen $name 1
+                set cell [get_cells -of_objects $load]
+                if {[dict exists $register_clock_pins $name] || [regexp {^(fakeram|fakeregfile)} [get_property $cell ref_name]]} {
+                    lappend sinks $load
+                    continue
+                }
+                foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+                    if {[llength [get_property $output clocks]]} {
+                        lappend queue $output
+                    }
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+# DOMAINS IN SHIFT
+# Every register of the core family belongs to clk_core unless it is found behind a divider.
+set domain_of_cell {}
+set domain_pins {}
+if {$mode eq "shift"} {
+    set register_clock_pins {}
+    foreach pin [all_registers -clock_pins] {
+        dict set register_clock_pins [get_full_name $pin] 1
+    }
+    dict for {name pattern} $divider_muxes {
+        if {$name ni $related} continue
+        foreach root [get_pins $pattern] {
+            foreach sink [clock_sinks $root] {
+                dict set domain_of_cell [get_full_name [get_cells -of_objects $sink]] $name
+                dict lappend domain_pins $name $sink
+            }
+        }
+        if {![dict exists $domain_pins $name]} {
+            fail_now "no register found behind the $name mux"
+        }
+        puts "shift: [llength [dict get $domain_pins $name]] clock pins behind the $name mux"
+    }
+    set core_clock [get_clocks clk_core]
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $domain_of_cell $cell]} continue
+        if {[lsearch -exact [get_property $pin clocks] $core_clock] < 0} continue
+        dict set domain_of_cell $cell clk_core
+        dict lappend domain_pins clk_core $pin
+    }
 }
 
 # Launch and capture edge of a path end, as {clock edge time}, read from its full report
@@ -50,6 +158,36 @@ proc edge_kinds {end} {
     return [list [expr {$mark eq "^" ? "rise" : "fall"}] $capture]
 }
 
+# Every path end from one functional clock to another, worst path per endpoint. In shift one
+# search from each clock's registers to those of all the others serves every capture clock.
+set shift_ends {}
+proc crossing_ends {from to check} {
+    global mode domain_pins domain_of_cell related shift_ends
+    if {$mode eq "func"} {
+        return [launched_by $from $check $to 1000000]
+    }
+    if {![dict exists $shift_ends $from $check]} {
+        set targets {}
+        foreach other $related {
+            if {$other eq $from} continue
+            foreach pin [dict get $domain_pins $other] {
+                lappend targets [get_cells -of_objects $pin]
+            }
+        }
+        puts "shift: $check paths from the [llength [dict get $domain_pins $from]] registers of $from to [llength $targets] others"
+        set found {}
+        foreach end [find_timing_paths -from [dict get $domain_pins $from] -to $targets -path_delay $check \
+                         -group_path_count 10000000 -endpoint_path_count 1] {
+            set cell [get_cells -quiet -of_objects [get_property $end endpoint]]
+            if {![llength $cell] || ![dict exists $domain_of_cell [get_full_name $cell]]} continue
+            dict lappend found [dict get $domain_of_cell [get_full_name $cell]] $end
+        }
+        dict set shift_ends $from $check $found
+    }
+    set found [dict get $shift_ends $from $check]
+    return [expr {[dict exists $found $to] ? [dict get $found $to] : {}}]
+}
+
 # PATHS PER PAIR AND EDGE RELATION
 # Every endpoint of each pair is read with its worst path, and the endpoints are grouped
 # by the edges that launch and capture them.
@@ -61,7 +199,7 @@ foreach from $related {
         if {$from eq $to} continue
         foreach check {max min} {
             set groups {}
-            foreach end [launched_by $from $check $to 1000000] {
+            foreach end [crossing_ends $from $to $check] {
                 set key [edge_kinds $end]
                 set slack [get_property $end slack]
                 lappend listing [format "%-16s %-16s %-5s %-4s %-4s %9.1f  %s -> %s" $from $to \
@@ -89,20 +227,59 @@ if {![llength $rows]} {
 }
 
 # EXCEPTIONS
-# No false path, multicycle or clock group may stand between two of the related clocks. A
-# multicycle inside one clock is listed with the comment above it in the SDC as its reason.
-set written [file join $out crossings_${level}_${corner}.sdc]
+# No false path, multicycle, delay bound or clock group may stand between two of the related
+# clocks, and no arc may be disabled. A multicycle inside one clock is listed with the comment
+# above it in the SDC as its reason.
+set written [file join $out $stem.sdc]
 write_sdc -no_timestamp $written
 set handle [open $written]
 set session_sdc [read $handle]
 close $handle
 set exceptions {}
+set in_force {}
 set forbidden {}
 
+# Functional clocks of the registers that a list of pins or cells names
+proc object_clocks {kind names} {
+    global mode domain_of_cell related
+    set found {}
+    foreach name $names {
+        if {$kind eq "pins"} {
+            set pins [get_pins -quiet $name]
+            set cells [get_cells -quiet -of_objects $pins]
+        } else {
+            set cells [get_cells -quiet $name]
+            set pins {}
+        }
+        foreach cell $cells {
+            if {$mode eq "shift"} {
+                set cell_name [get_full_name $cell]
+                if {[dict exists $domain_of_cell $cell_name]} {
+                    lappend found [dict get $domain_of_cell $cell_name]
+                }
+                continue
+            }
+            foreach pin [get_pins -quiet -of_objects $cell] {
+                foreach clock [get_property $pin clocks] {
+                    lappend found [get_property $clock name]
+                }
+            }
+        }
+    }
+    set named {}
+    foreach name [lsort -unique $found] {
+        if {$name in $related} {
+            lappend named $name
+        }
+    }
+    return $named
+}
+
 # Related clocks named on one side of an exception: all of them where the side is left
-# open, none where it names only pins, ports or cells, which this report does not trace.
+# open, none where it names only ports, which are budgets and not crossings. Pins and cells
+# count with the clocks of their registers.
 proc side_clocks {line side} {
-    global related
+    global related mode
     set starts [regexp -all -inline -indices -- [format {-(?:rise_|fall_)?%s\M} $side] $line]
     if {![llength $starts]} {
         return $related
@@ -115,17 +292,27 @@ proc side_clocks {line side} {
         }
         foreach {- list} [regexp -all -inline {get_clocks \{?([^\]\}]*)\}?} $rest] {
             foreach name $list {
-                if {$name in $related} {
+                if {$mode eq "shift" && $name eq "clk_core"} {
+                    lappend named {*}$related
+                } elseif {$name in $related} {
                     lappend named $name
                 }
             }
         }
+        foreach {- kind list} [regexp -all -inline {get_(pins|cells) \{([^\}]*)\}} $rest] {
+            lappend named {*}[object_clocks $kind $list]
+        }
     }
-    return $named
+    return [lsort -unique $named]
 }
 
 foreach line [split [string map [list "\\\n" " "] $session_sdc] "\n"] {
-    if {![regexp {^(set_multicycle_path|set_false_path|set_clock_groups)\M} $line -> command]} continue
+    if {![regexp {^(set_multicycle_path|set_false_path|set_clock_groups|set_max_delay|set_min_delay|set_disable_timing)\M} $line -> command]} continue
+    if {$command eq "set_disable_timing"} {
+        lappend forbidden $line
+        lappend in_force [list forbidden $line]
+        continue
+    }
     if {$command eq "set_multicycle_path"} {
         lappend exceptions $line
     }
@@ -141,12 +328,17 @@ foreach line [split [string map [list "\\\n" " "] $session_sdc] "\n"] {
         }
         if {$holding > 1} {
             lappend forbidden $line
+            lappend in_force [list forbidden $line]
+        } else {
+            lappend in_force [list other $line]
         }
         continue
     }
     set crossing 0
+    set touching 0
     foreach launch [side_clocks $line from] {
         foreach capture [side_clocks $line to] {
+            set touching 1
             if {$launch ne $capture} {
                 set crossing 1
             }
@@ -154,6 +346,9 @@ foreach line [split [string map [list "\\\n" " "] $session_sdc] "\n"] {
     }
     if {$crossing} {
         lappend forbidden $line
+        lappend in_force [list forbidden $line]
+    } else {
+        lappend in_force [list [expr {$touching ? "inside" : "other"}] $line]
     }
 }
 
@@ -178,6 +373,9 @@ foreach line $source_lines {
 # REPORT
 set lines [list "crossings among clk_core, clk_half and clk_qtr in $level, mode $mode, corner $corner, clocks $clocks" \
     "netlist $netlist" ""]
+if {$mode eq "shift"} {
+    lappend lines "shift: every register is on clk_core; the clocks below are the functional ones of each end" ""
+}
 lappend lines [format "%-16s %-16s %-5s %-24s %-24s %8s %9s" launch capture check "launch edge (ps)" "capture edge (ps)" endpoints "slack"]
 foreach row $rows {
     lassign $row from to kind launch capture endpoints slack start finish
@@ -198,6 +396,9 @@ foreach reason $reasons {
     }
 }
 foreach line $forbidden {
+    if {[string length $line] > 300} {
+        set line "[string range $line 0 296] ..."
+    }
     lappend lines "forbidden exception between related clocks: $line"
     incr misses
 }
@@ -212,11 +413,29 @@ foreach line $listing {
 }
 close $handle
 
+# TABLE FOR THE CROSSING REPORT
+# Tab-separated: the session, every row, every exception in force with its class, and the
+# multicycles of the committed SDC with their reasons.
+set handle [open $table w]
+puts $handle [join [list session $level $mode $corner $clocks $netlist $parasitics $sdc] \t]
+foreach row $rows {
+    lassign $row from to kind launch capture endpoints slack start finish
+    puts $handle [join [list row $from $to $kind {*}[lrange $launch 1 2] {*}[lrange $capture 1 2] $endpoints \
+        [format %.1f $slack] $start $finish] \t]
+}
+foreach entry $in_force {
+    puts $handle [join [list exception {*}$entry] \t]
+}
+foreach reason $reasons {
+    puts $handle [join [list multicycle {*}$reason] \t]
+}
+close $handle
+
 # EXCERPT FOR THE RUN RECORD
 set rule [string repeat = 16]
 set border "$rule  $rule  [string repeat = 5]  [string repeat = 14]  [string repeat = 14]  [string repeat = 9]  [string repeat = 11]"
 set handle [open $excerpt w]
-set title "Crossings of $level at $corner"
+set title [expr {$mode eq "func" ? "Crossings of $level at $corner" : "Crossings of $level in $mode at $corner"}]
 puts $handle "$title\n[string repeat - [string length $title]]\n"
 puts $handle $border
 puts $handle [format "%-16s  %-16s  %-5s  %-14s  %-14s  %9s  %11s" launch capture check "launch (ps)" "capture (ps)" endpoints "slack (ps)"]

@@ -171,5 +171,36 @@ sta_check "$work/crossing_unexplained" "$work/placed" ideal scripts/checks/cross
     "$work/placed/fdt_dec.spef" "$work/crossing_unexplained.sdc"
 expect_caught crossing_unexplained "reason: none written" "$work/crossing_clean" "$work/crossing_unexplained"
 
+# A false path from clk_half to clk_core, named by its clocks, then by the cells at its ends,
+# in func and in shift, where the ends are told apart by the divider mux they sit behind
+cp constraints/fdt_dec.sdc "$work/crossing_false.sdc"
+cat >> "$work/crossing_false.sdc" <<'SDC'
+# Message lanes are read only once the top has taken them.
+set_false_path -from [get_clocks clk_half] -to [get_clocks clk_core]
+SDC
+sta_check "$work/crossing_false" "$work/placed" ideal scripts/checks/crossings.tcl \
+    "$work/placed/fdt_dec.spef" "$work/crossing_false.sdc"
+expect_caught crossing_false_path "forbidden exception between related clocks" \
+    "$work/crossing_clean" "$work/crossing_false"
+cp constraints/fdt_dec.sdc "$work/crossing_cells.sdc"
+cat >> "$work/crossing_cells.sdc" <<'SDC'
+# Message lanes are read only once the top has taken them.
+set_false_path -from [get_cells {u_out.msg_data*}] -to [get_cells {u_extract.*}]
+SDC
+sta_check "$work/crossing_cells" "$work/placed" ideal scripts/checks/crossings.tcl \
+    "$work/placed/fdt_dec.spef" "$work/crossing_cells.sdc"
+expect_caught crossing_false_cells "forbidden exception between related clocks" \
+    "$work/crossing_clean" "$work/crossing_cells"
+shift_check() {
+    local stem=$1 sdc=$2
+    run "$stem" env CHECK_LEVEL=fdt_dec CHECK_MODE=shift CHECK_CORNER=SS CHECK_CLOCKS=ideal \
+        CHECK_NETLIST="$work/placed/fdt_dec.v" CHECK_SPEF="$work/placed/fdt_dec.spef" CHECK_SDC="$sdc" \
+        CHECK_OUT="$stem.out" sta -no_splash -threads 1 -exit scripts/checks/crossings.tcl
+}
+shift_check "$work/crossing_shift_clean" constraints/fdt_dec.sdc
+shift_check "$work/crossing_shift_cells" "$work/crossing_cells.sdc"
+expect_caught crossing_shift_false_cells "forbidden exception between related clocks" \
+    "$work/crossing_shift_clean" "$work/crossing_shift_cells"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
