@@ -10,7 +10,6 @@ package fdt_ref_model_pkg;
   localparam int BANK_RECORD_DEPTH = 2;
   localparam int DRAIN_WIDTH       = 4;
   localparam int DRAIN_VARIANTS    = 16;
-  localparam int INTERLOCK_CYCLES  = 2;
 
   // Stage offsets from the input register edge. Only their difference between
   // the two directions of a link matters, so they order lookups at the tracker.
@@ -404,10 +403,8 @@ package fdt_ref_model_pkg;
     int          entry_id[LOCATIONS];
     int unsigned entry_ts[LOCATIONS];
 
-    // bank lookup queues and the completions each bank issued in its last cycles
+    // bank lookup queues
     lookup_t     queue[BANKS][$];
-    longint      completion_cycle[BANKS][$];
-    int          completion_index[BANKS][$];
     longint      stepped;
 
     // bank record queues, one copy for each drain variant
@@ -420,6 +417,7 @@ package fdt_ref_model_pkg;
     int unsigned displaced;
     int unsigned unpaired;
     int unsigned lost;
+    int          widest;          // most pairs made in one cycle, cleared by the bench
 
     // configuration in effect and trigger state
     bit          trig_enable;
@@ -441,11 +439,8 @@ package fdt_ref_model_pkg;
     function void reset();
       foreach (entry_valid[i])
         entry_valid[i] = 0;
-      for (int b = 0; b < BANKS; b++) begin
+      for (int b = 0; b < BANKS; b++)
         queue[b].delete();
-        completion_cycle[b].delete();
-        completion_index[b].delete();
-      end
       for (int v = 0; v < DRAIN_VARIANTS; v++) begin
         for (int b = 0; b < BANKS; b++)
           record_level[v][b] = 0;
@@ -456,6 +451,7 @@ package fdt_ref_model_pkg;
       displaced  = 0;
       unpaired   = 0;
       lost       = 0;
+      widest     = 0;
       trig_state = 0;
       pending[0].delete();
       pending[1].delete();
@@ -498,28 +494,19 @@ package fdt_ref_model_pkg;
       end
     endfunction
 
-    function bit held(int b, int index, longint a);
-      foreach (completion_cycle[b][i])
-        if (completion_cycle[b][i] >= a - INTERLOCK_CYCLES && completion_index[b][i] == index)
-          return 1;
-      return 0;
-    endfunction
-
-    // One core cycle: issue from every bank queue, then the group of cycle a written.
+    // One core cycle: issue from every bank queue, then the group of cycle a written. The
+    // table is taken whole at issue, since a lookup issued in the cycle after a completion
+    // to its location sees that pair's clear.
     function void step(longint a);
       pair_t made[$];
       for (int b = 0; b < BANKS; b++) begin
         lookup_t head;
-        while (completion_cycle[b].size() > 0 && completion_cycle[b][0] < a - INTERLOCK_CYCLES) begin
-          void'(completion_cycle[b].pop_front());
-          void'(completion_index[b].pop_front());
-        end
-        if (queue[b].size() == 0 || held(b, queue[b][0].index, a))
+        if (queue[b].size() == 0)
           continue;
         head = queue[b].pop_front();
         issue(b, head, a, made);
         if (queue[b].size() > 0 && queue[b][0].m.kind != head.m.kind &&
-            queue[b][0].index != head.index && !held(b, queue[b][0].index, a)) begin
+            queue[b][0].index != head.index) begin
           lookup_t second;
           second = queue[b].pop_front();
           issue(b, second, a, made);
@@ -542,6 +529,8 @@ package fdt_ref_model_pkg;
 
     // Pairs of one cycle in age order: each counts the pairs made before it.
     function void take_pairs(pair_t made[$], longint a);
+      if (made.size() > widest)
+        widest = made.size();
       for (int v = 0; v < DRAIN_VARIANTS; v++)
         drain(v, a, made);
       foreach (made[i]) begin
@@ -605,8 +594,6 @@ package fdt_ref_model_pkg;
         entry_ts[loc]     = m.ts;
         return;
       end
-      completion_cycle[b].push_back(a);
-      completion_index[b].push_back(l.index);
       if (entry_valid[loc] && entry_cls[loc] == m.cls && entry_tag[loc] == m.tag &&
           $signed(m.ts - entry_ts[loc]) >= 0) begin
         pair_t       p;

@@ -216,6 +216,7 @@ module fdt_tb;
   // trigger
   trigger_t  trig_events [2][$];
   trigger_t  last_event [2];
+  bit        event_held [2] = '{0, 0};   // event registers hold a trigger since the core reset
   bit        trig_previous [2] = '{0, 0};
   bit        clear_pending [2] = '{0, 0};
   bit        trigger_free = 0;          // a test judges trig_out itself
@@ -397,6 +398,7 @@ module fdt_tb;
       link[j].reset();
       trig_events[j].delete();
       clear_pending[j] = 0;
+      event_held[j]    = 0;
     end
     flush_edge = now;
     if (strobe_edge.size() > 0)
@@ -468,6 +470,7 @@ module fdt_tb;
           n = int'(now - e.beat_cycle);
           trigger_latency.push_back(n);
           last_event[j] = e;
+          event_held[j] = 1;
           // the limit holds without contention, and a wait in the bank queue adds to it
           if (n > trig_limit + e.delay)
             fail($sformatf("trig_out[%0d] rose %0d cycles after the completion beat (limit %0d, %0d of them in its bank queue)",
@@ -962,9 +965,12 @@ module fdt_tb;
       fail($sformatf("STATUS trigger bits %b, trig_out %b", status[1:0], trig_out));
   endtask
 
+  // A core reset clears both event registers.
   task automatic do_check_event(int j);
-    apb_check(ADDR_EVENT_TIME + 8 * j, last_event[j].ts + ts_offset, $sformatf("EVENT_TIME%0d", j));
-    apb_check(ADDR_EVENT_COUNT + 8 * j, last_event[j].count, $sformatf("EVENT_COUNT%0d", j));
+    apb_check(ADDR_EVENT_TIME + 8 * j, event_held[j] ? last_event[j].ts + ts_offset : 0,
+              $sformatf("EVENT_TIME%0d", j));
+    apb_check(ADDR_EVENT_COUNT + 8 * j, event_held[j] ? last_event[j].count : 0,
+              $sformatf("EVENT_COUNT%0d", j));
   endtask
 
 

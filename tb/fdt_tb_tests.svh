@@ -1569,8 +1569,8 @@
   endtask
 
   // A completion and the reuse of its tag one cycle later, both waiting in the queue of
-  // bank 2 behind four requests: the request is not displaced and the entry stays open
-  // for it.
+  // bank 2 behind four requests. The request issues in the cycle after the completion and
+  // sees its pair's clear, so it is not displaced and the entry stays open for it.
   task automatic bank_reuse_in_queue();
     bank_case_begin();
     @(posedge clk_core);
@@ -1607,49 +1607,74 @@
     bank_case_end("reuse in the queue", 6, 0, 0, 0);
   endtask
 
-  // Eight banks pair in one cycle. Banks 0 to 3 are held two cycles by a completion of
-  // another identity at the same location, so their pairing completions issue with those
-  // of banks 4 to 7 one group later. The record port may take the eight in any bank order,
-  // each exactly once, and one pair over the threshold counts the older pairs of its cycle.
+  // Class of the pairs that bank b takes in a staircase: class 1 (completions downstream)
+  // in even banks, class 0 (upstream) in odd ones, so every group holds two of each.
+  function automatic int stair_class(int b);
+    return b % 2 == 0 ? 1 : 0;
+  endfunction
+
+  // Requests for a staircase at locations first and up, one a cycle on each port and never
+  // two in a row to one bank.
+  function automatic void stair_requests(int j, int steps [4], int first, int skip_bank = -1,
+                                         int skip_place = -1);
+    for (int i = 0; i < 2 * steps[0]; i++)
+      for (int b = 0; b < BANKS; b++)
+        if (i < 2 * steps[b / 2] && !(b == skip_bank && i == skip_place))
+          open_at(j, stair_class(b), bank_location(b, first + i));
+  endfunction
+
+  // Pairing completions two a cycle into each bank of the pair 2p, 2p + 1, for steps[p]
+  // cycles, pair after pair. A bank issues one completion a cycle, so a bank that took 2n
+  // pairs n cycles before the last pair of banks ends its backlog with them.
+  function automatic void staircase(int j, int steps [4], int first);
+    for (int p = 0; p < 4; p++)
+      for (int step = 0; step < steps[p]; step++) begin
+        bit [95:0] down [$];
+        bit [95:0] up [$];
+        for (int i = 0; i < 2; i++) begin
+          int place;
+          place = first + 2 * step + i;
+          down.push_back(completion_message(1, tag_at(1, bank_location(2 * p, place))));
+          up.push_back(completion_message(0, tag_at(0, bank_location(2 * p + 1, place))));
+        end
+        send_group(j, down, up);
+      end
+  endfunction
+
+  // Eight banks pair in one cycle at the end of a staircase of 4, 2, 1 and 1 cycles. The
+  // record port may take the eight in any bank order, each exactly once, and one pair over
+  // the threshold counts the older pairs of its cycle.
   task automatic bank_records_together();
+    int steps [4] = '{4, 2, 1, 1};
+    apb_write(ADDR_THRESH, 100);
+    apb_write(ADDR_THRESH + 4, 100);
     apb_write(ADDR_CTRL, 32'h3f);
+    wait_config();
     for (int target = 0; target < 3; target++) begin
-      int        trigger_bank;
-      int        threshold;
-      bit [95:0] none [$];
-      trigger_bank = target == 0 ? 6 : target == 1 ? 1 : 3;
-      threshold    = 60;
-      apb_write(ADDR_THRESH, threshold);
-      apb_write(ADDR_THRESH + 4, threshold);
-      wait_config();
+      int bank;
+      int first;
+      int last;
+      bank  = target == 0 ? 6 : target == 1 ? 1 : 3;
+      first = 14 + 8 * target;
+      last  = first + 2 * steps[bank / 2] - 1;
       bank_case_begin();
       @(posedge clk_core);
       for (int j = 0; j < 2; j++)
-        open_at(j, trigger_bank % 4 < 2 ? 1 : 0, bank_location(trigger_bank, 30 + target));
-      wait_core(40);
+        open_at(j, stair_class(bank), bank_location(bank, last));
+      wait_core(60);
       for (int j = 0; j < 2; j++)
-        for (int b = 0; b < 8; b++)
-          if (b != trigger_bank)
-            open_at(j, b % 4 < 2 ? 1 : 0, bank_location(b, 30 + target));
+        stair_requests(j, steps, first, bank, last - first);
+      wait_ports_idle();
       wait_core(40);
       for (int j = 0; j < 2; j++) begin
-        for (int g = 0; g < 4; g++) begin
-          bit [95:0] down [$];
-          bit [95:0] up [$];
-          if (g == 1) begin
-            send_group(j, none, none);
-            continue;
-          end
-          for (int i = 0; i < 2; i++) begin
-            int b;
-            b = (g == 3 ? 4 : 0) + i;
-            down.push_back(completion_message(1, tag_at(1, bank_location(b, 30 + target), g == 0)));
-            up.push_back(completion_message(0, tag_at(0, bank_location(b + 2, 30 + target), g == 0)));
-          end
-          send_group(j, down, up);
-        end
+        link[j].widest = 0;
+        staircase(j, steps, first);
       end
-      bank_case_end($sformatf("eight banks in one cycle, trigger in bank %0d", trigger_bank), 8, 4, 0, 0);
+      bank_case_end($sformatf("eight banks in one cycle, trigger in bank %0d", bank), 32, 0, 0, 0);
+      for (int j = 0; j < 2; j++)
+        if (link[j].widest != BANKS)
+          fail($sformatf("link %0d: the model makes at most %0d pairs in one cycle of the staircase",
+                         j, link[j].widest));
       for (int j = 0; j < 2; j++) begin
         if (trig_out[j] !== 1'b1)
           fail($sformatf("trig_out[%0d] low after a pair over the threshold among eight", j));
@@ -1663,27 +1688,21 @@
     wait_config();
   endtask
 
-  // Every bank holds three completions of an identity that is not open, all at one
-  // location, and behind them five completions that pair. The chains end together, so
-  // eight banks pair in each of three cycles while four records a cycle drain. The
-  // records lost at the bank record queues are counted in REC_DROP, and they must be the
-  // ones that one phase of the drain's rotation loses, judged before or after the drain.
+  // A staircase of 7, 3, 2 and 1 cycles: six to eight banks pair in each of four cycles
+  // while four records a cycle drain. The records lost at the bank record queues are
+  // counted in REC_DROP, and they must be the ones that one phase of the drain's rotation
+  // loses, with the full flag judged before or after the drain.
   task automatic bank_record_overflow();
-    pair_t      missing_before [$];
-    int         ids [2][$];
-    int         matched [2];
+    pair_t missing_before [$];
+    int    steps [4] = '{7, 3, 2, 1};
     bank_case_begin();
     for (int j = 0; j < 2; j++)
       for (int v = 0; v < DRAIN_VARIANTS; v++)
         link[j].record_dropped[v].delete();
     allow_drops = '{1, 1};
-
-    // the pairing requests, one a cycle to each bank
     @(posedge clk_core);
     for (int j = 0; j < 2; j++)
-      for (int i = 0; i < 5; i++)
-        for (int b = 0; b < 8; b++)
-          open_at(j, b % 4 < 2 ? 1 : 0, bank_location(b, i));
+      stair_requests(j, steps, 0);
     settle();
     for (int j = 0; j < 2; j++) begin
       book[j].missing(missing_before);
@@ -1691,52 +1710,38 @@
         fail($sformatf("link %0d: %0d pair records missing before the record queue case", j,
                        missing_before.size()));
     end
-
-    // rounds of one lookup per bank, banks 0 to 3 in one group and 4 to 7 in the next
     @(posedge clk_core);
     for (int j = 0; j < 2; j++)
-      for (int round = 0; round < 8; round++)
-        for (int half = 0; half < 2; half++) begin
-          bit [95:0] down [$];
-          bit [95:0] up [$];
-          for (int i = 0; i < 2; i++) begin
-            int b;
-            int place;
-            b     = 4 * half + i;
-            place = round < 3 ? 0 : round - 3;
-            down.push_back(completion_message(1, tag_at(1, bank_location(b, place), round < 3)));
-            up.push_back(completion_message(0, tag_at(0, bank_location(b + 2, place), round < 3)));
-          end
-          send_group(j, down, up);
-        end
-    bank_case_end("record queue overflow", 40, 24, 0, 0);
+      staircase(j, steps, 0);
+    bank_case_end("record queue overflow", 52, 0, 0, 0);
 
-    // the missing records are those of one drain variant
     for (int j = 0; j < 2; j++) begin
       pair_t missing [$];
+      int    ids [$];
+      int    matched;
       int    fewest;
       book[j].missing(missing);
       foreach (missing[i])
-        ids[j].push_back(missing[i].completion_id);
-      ids[j].sort();
-      matched[j] = -1;
-      fewest     = 1000;
+        ids.push_back(missing[i].completion_id);
+      ids.sort();
+      matched = -1;
+      fewest  = 1000;
       for (int v = 0; v < DRAIN_VARIANTS; v++) begin
         int dropped [$];
         dropped = link[j].record_dropped[v];
         dropped.sort();
         if (dropped.size() < fewest)
           fewest = dropped.size();
-        if (dropped == ids[j] && matched[j] < 0)
-          matched[j] = v;
+        if (dropped == ids && matched < 0)
+          matched = v;
       end
       $display("note: link %0d: %0d records dropped at the bank record queues, drain variant %0d",
-               j, ids[j].size(), matched[j]);
+               j, ids.size(), matched);
       if (fewest == 0)
         fail($sformatf("link %0d: some drain variant loses no record in the record queue case", j));
-      if (matched[j] < 0)
+      if (matched < 0)
         fail($sformatf("link %0d: the %0d records missing are not those of any phase of the drain",
-                       j, ids[j].size()));
+                       j, ids.size()));
     end
 
     // the first pair stored after the drops has a time record ahead of it
@@ -1751,51 +1756,54 @@
     allow_drops = '{0, 0};
   endtask
 
-  // A core reset while bank 1 holds queued lookups behind a chain of completions to one
-  // location: after release the counters start from 0, nothing that was queued reaches the
-  // table, and no record made before the reset leaves.
+  // A core reset while bank 1 holds a request and a completion queued behind eight
+  // completions of identities that are not open: after release the counters and event
+  // registers read 0, nothing that was queued reaches the table, and no record made before
+  // the reset leaves.
   task automatic bank_reset_queued();
-    bit [95:0] down [$];
-    bit [95:0] up [$];
     @(posedge clk_core);
     for (int j = 0; j < 2; j++)
-      for (int i = 0; i < 2; i++)
-        open_at(j, 0, bank_location(1, 1 + i));
+      open_at(j, 0, bank_location(1, 1));
     settle();
     @(posedge clk_core);
     for (int j = 0; j < 2; j++) begin
+      bit [95:0] down [$];
+      bit [95:0] up [$];
+      for (int g = 0; g < 2; g++) begin
+        down.delete();
+        up.delete();
+        for (int i = 0; i < 2; i++) begin
+          down.push_back(completion_message(1, tag_at(1, bank_location(1, 8 + 4 * g + i), 1)));
+          up.push_back(completion_message(0, tag_at(0, bank_location(1, 10 + 4 * g + i), 1)));
+        end
+        send_group(j, down, up);
+      end
       down.delete();
       up.delete();
-      for (int i = 0; i < 2; i++) begin
-        down.push_back(completion_message(1, tag_at(1, bank_location(1, 0), 1)));
-        up.push_back(completion_message(0, tag_at(0, bank_location(1, 0), 1)));
-      end
-      send_group(j, down, up);
-      down.delete();
-      up.delete();
-      for (int i = 0; i < 2; i++) begin
-        down.push_back(request_message(0, tag_at(0, bank_location(1, 3 + i))));
-        up.push_back(completion_message(0, tag_at(0, bank_location(1, 1 + i))));
-      end
+      down.push_back(request_message(0, tag_at(0, bank_location(1, 2))));
+      up.push_back(completion_message(0, tag_at(0, bank_location(1, 1))));
       send_group(j, down, up);
     end
-    // The chain holds the queue for about eleven cycles from the write of the second group,
-    // and the reset reaches the tracker in the middle of that window.
-    wait_core(16);
+
+    // The last two lookups wait about six cycles in the queue, and the reset reaches the
+    // tracker in the middle of that wait.
+    wait_core(13);
     core_reset(20);
     wait_core(4);
     wait_config();
     check_counters();
+    check_event(0);
+    check_event(1);
 
     bank_case_begin();
     @(posedge clk_core);
     for (int j = 0; j < 2; j++)
-      for (int i = 1; i <= 4; i++)
+      for (int i = 1; i <= 2; i++)
         send_flit(completion_port(j, 0), completion_message(0, tag_at(0, bank_location(1, i))));
     settle();
     for (int j = 0; j < 2; j++)
-      send_pair(j, 0, tag_at(0, bank_location(1, 3)), 20);
-    bank_case_end("after a reset with lookups queued", 1, 4, 0, 0);
+      send_pair(j, 0, tag_at(0, bank_location(1, 2)), 20);
+    bank_case_end("after a reset with lookups queued", 1, 2, 0, 0);
   endtask
 
   // ---------------------------------------------------------------------------
