@@ -818,6 +818,43 @@
     end
     wait_core(60);
 
+    // The skew bound between the directions: a request in the last beat of a 256-byte flit
+    // behind four full lane queues, and its completion on an idle port 69 core cycles later
+    // at the tap, pair. This stimulus gives a skew of 55 cycles, short of the 68 that the
+    // bound allows, so a completion 54 cycles after its request overtakes it and is
+    // unmatched, one 55 cycles after pairs, and the next completion closes a stale request.
+    for (int trial = 0; trial < 3; trial++) begin
+      int          gap;
+      int          ahead;
+      int unsigned pairs_before;
+      int unsigned unmatched_before;
+      flit_builder f;
+      bit [95:0]   messages [$];
+      gap = trial == 0 ? 54 : trial == 1 ? 55 : 69;
+      tag = directed_tag(0);
+      pairs_before     = link[0].pairs;
+      unmatched_before = link[0].unmatched;
+      @(posedge clk_core);
+      dense_burst(0, 4 * LANE_QUEUE_DEPTH);
+      ahead = port_queue[0].size();
+      f = new(1);
+      messages.push_back(request_message(0, tag));
+      f.set_slot(15, 10, messages);
+      for (int b = 0; b < 4; b++)
+        port_queue[0].push_back(f.make_beat(b));
+      fork
+        delayed_flit(completion_port(0, 0), completion_message(0, tag), ahead + gap);
+      join_none
+      wait_core(ahead + gap + 120);
+      if (link[0].pairs - pairs_before != (trial > 0) || link[0].unmatched - unmatched_before != (trial == 0))
+        fail($sformatf("model: a completion %0d cycles after its request behind full lane queues made %0d pairs and %0d unmatched",
+                       gap, link[0].pairs - pairs_before, link[0].unmatched - unmatched_before));
+      if (trial == 0) begin
+        send_flit(completion_port(0, 0), completion_message(0, tag));
+        wait_core(40);
+      end
+    end
+
     // two requests and then two completions to one bank in one cycle
     tag   = directed_tag(0);
     other = tag ^ 16'h0008;
