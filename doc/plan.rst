@@ -177,7 +177,9 @@ The SRAM entry keeps the full tag, since its spare bits cost nothing. Entries ar
 columns (entry number modulo 4), since the four places a group can write are always in
 four different columns. Each column takes one of the four group members, so an entry
 needs no choice of its own. The space a group can use is the depth less the entries
-left after this cycle's issue. A lookup that finds no space is lost and counted in
+that stay after the head issues. The entry behind the head is counted as staying even
+when it issues, which keeps the issue compare off the write path (run top-25 measured
+-314.5 ps at SS on that path before this change). A lookup that finds no space is lost and counted in
 ``LOST<j>``, and lookups to other banks, or behind it to the same bank, are not affected.
 
 Issue

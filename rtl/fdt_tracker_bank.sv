@@ -74,7 +74,8 @@ module fdt_tracker_bank #(
 
   // QUEUE WRITE
   // A group writes at most four entries, which fall into four different columns, so each
-  // column takes one member. The space is counted after this cycle's issue.
+  // column takes one member. The space counts the head as gone, since it always issues, but
+  // not the entry behind it, which keeps the issue compare off the write path.
   logic [PTR:0]     left;
   logic [PTR:0]     space;
   logic [3:0]       take;
@@ -82,7 +83,7 @@ module fdt_tracker_bank #(
   logic [PTR-1:0]   tail;
 
   assign left  = count - (PTR+1)'(issued);
-  assign space = (PTR+1)'(DEPTH) - left;
+  assign space = (PTR+1)'(DEPTH) - count + (PTR+1)'(count != '0);
   assign tail  = head_ptr + count[PTR-1:0];
 
   always_comb begin
