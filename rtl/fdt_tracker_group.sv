@@ -210,12 +210,15 @@ module fdt_tracker_group (
   end
 
   // OTHER MESSAGES
-  logic [2:0] other_in;
+  // Each member's flag is registered before the flags are summed, to keep the sum off the
+  // lane select and class decode (run top-25).
+  logic [3:0] other_flag;
+  logic [2:0] other_sum;
 
   always_comb begin
-    other_in = 3'd0;
+    other_sum = 3'd0;
     for (int n = 0; n < 4; n++) begin
-      other_in = other_in + {2'b00, valid_in[n] & ~is_lookup[n]};
+      other_sum = other_sum + {2'b00, other_flag[n]};
     end
   end
 
@@ -256,10 +259,12 @@ module fdt_tracker_group (
   always_ff @(posedge clk) begin
     if (reset) begin
       lookup      <= 4'b0000;
+      other_flag  <= 4'b0000;
       other_count <= 3'd0;
     end else begin
       lookup      <= is_lookup;
-      other_count <= other_in;
+      other_flag  <= valid_in & ~is_lookup;
+      other_count <= other_sum;
     end
   end
 
