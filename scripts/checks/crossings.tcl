@@ -158,34 +158,27 @@ proc edge_kinds {end} {
     return [list [expr {$mark eq "^" ? "rise" : "fall"}] $capture]
 }
 
-# Every path end from one functional clock to another, worst path per endpoint. In shift one
-# search from each clock's registers to those of all the others serves every capture clock.
-set shift_ends {}
-proc crossing_ends {from to check} {
-    global mode domain_pins domain_of_cell related shift_ends
-    if {$mode eq "func"} {
-        return [launched_by $from $check $to 1000000]
-    }
-    if {![dict exists $shift_ends $from $check]} {
-        set targets {}
-        foreach other $related {
-            if {$other eq $from} continue
-            foreach pin [dict get $domain_pins $other] {
-                lappend targets [get_cells -of_objects $pin]
-            }
+# Path ends from the registers of one functional clock in shift, worst path per endpoint, by
+# the clock of the endpoint. One search serves every capture clock. Its ends live only until the
+# next search, so they are read at once.
+proc shift_ends {from check} {
+    global domain_pins domain_of_cell related
+    set targets {}
+    foreach other $related {
+        if {$other eq $from} continue
+        foreach pin [dict get $domain_pins $other] {
+            lappend targets [get_cells -of_objects $pin]
         }
-        puts "shift: $check paths from the [llength [dict get $domain_pins $from]] registers of $from to [llength $targets] others"
-        set found {}
-        foreach end [find_timing_paths -from [dict get $domain_pins $from] -to $targets -path_delay $check \
-                         -group_path_count 10000000 -endpoint_path_count 1] {
-            set cell [get_cells -quiet -of_objects [get_property $end endpoint]]
-            if {![llength $cell] || ![dict exists $domain_of_cell [get_full_name $cell]]} continue
-            dict lappend found [dict get $domain_of_cell [get_full_name $cell]] $end
-        }
-        dict set shift_ends $from $check $found
     }
-    set found [dict get $shift_ends $from $check]
-    return [expr {[dict exists $found $to] ? [dict get $found $to] : {}}]
+    puts "shift: $check paths from the [llength [dict get $domain_pins $from]] registers of $from to [llength $targets] others"
+    set found {}
+    foreach end [find_timing_paths -from [dict get $domain_pins $from] -to $targets -path_delay $check \
+                     -group_path_count 10000000 -endpoint_path_count 1] {
+        set cell [get_cells -quiet -of_objects [get_property $end endpoint]]
+        if {![llength $cell] || ![dict exists $domain_of_cell [get_full_name $cell]]} continue
+        dict lappend found [dict get $domain_of_cell [get_full_name $cell]] $end
+    }
+    return $found
 }
 
 # PATHS PER PAIR AND EDGE RELATION
@@ -194,34 +187,57 @@ proc crossing_ends {from to check} {
 set rows {}
 set listing {}
 set misses 0
+proc group_ends {from to check ends} {
+    global rows listing misses count
+    set groups {}
+    foreach end $ends {
+        set key [edge_kinds $end]
+        set slack [get_property $end slack]
+        lappend listing [format "%-16s %-16s %-5s %-4s %-4s %9.1f  %s -> %s" $from $to \
+            [expr {$check eq "max" ? "setup" : "hold"}] {*}$key $slack \
+            [pin_name [get_property $end startpoint]] [pin_name [get_property $end endpoint]]]
+        dict incr count $from,$to,$check,$key
+        if {[dict exists $groups $key] && [lindex [dict get $groups $key] 0] <= $slack} continue
+        dict set groups $key [list $slack $end]
+    }
+    dict for {key value} $groups {
+        lassign $value slack end
+        lassign [edge_relation $end] launch capture
+        set endpoints [dict get $count $from,$to,$check,$key]
+        if {$slack < 0} {
+            incr misses
+        }
+        lappend rows [list $from $to [expr {$check eq "max" ? "setup" : "hold"}] $launch $capture \
+            $endpoints $slack [pin_name [get_property $end startpoint]] [pin_name [get_property $end endpoint]]]
+    }
+}
+
 foreach from $related {
-    foreach to $related {
-        if {$from eq $to} continue
-        foreach check {max min} {
-            set groups {}
-            foreach end [crossing_ends $from $to $check] {
-                set key [edge_kinds $end]
-                set slack [get_property $end slack]
-                lappend listing [format "%-16s %-16s %-5s %-4s %-4s %9.1f  %s -> %s" $from $to \
-                    [expr {$check eq "max" ? "setup" : "hold"}] {*}$key $slack \
-                    [pin_name [get_property $end startpoint]] [pin_name [get_property $end endpoint]]]
-                dict incr count $from,$to,$check,$key
-                if {[dict exists $groups $key] && [lindex [dict get $groups $key] 0] <= $slack} continue
-                dict set groups $key [list $slack $end]
-            }
-            dict for {key value} $groups {
-                lassign $value slack end
-                lassign [edge_relation $end] launch capture
-                set endpoints [dict get $count $from,$to,$check,$key]
-                if {$slack < 0} {
-                    incr misses
-                }
-                lappend rows [list $from $to [expr {$check eq "max" ? "setup" : "hold"}] $launch $capture \
-                    $endpoints $slack [pin_name [get_property $end startpoint]] [pin_name [get_property $end endpoint]]]
+    foreach check {max min} {
+        if {$mode eq "shift"} {
+            set found [shift_ends $from $check]
+        }
+        foreach to $related {
+            if {$from eq $to} continue
+            if {$mode eq "func"} {
+                group_ends $from $to $check [launched_by $from $check $to 1000000]
+            } elseif {[dict exists $found $to]} {
+                group_ends $from $to $check [dict get $found $to]
             }
         }
     }
 }
+
+# Rows by launch clock, capture clock, then setup ahead of hold
+set rows [lsort -command {apply {{a b} {
+    foreach index {0 1} {
+        set order [string compare [lindex $a $index] [lindex $b $index]]
+        if {$order != 0} {
+            return $order
+        }
+    }
+    return [expr {([lindex $a 2] eq "hold") - ([lindex $b 2] eq "hold")}]
+}}} $rows]
 if {![llength $rows]} {
     fail_now "no path between the related clocks"
 }
