@@ -11,6 +11,7 @@ export FLOW_HOME
 
 include scripts/sim/sim.mk
 include scripts/checks/checks.mk
+include scripts/handoff/handoff.mk
 include tests/cases/timing_model/case.mk
 
 .PHONY: test signoff bench bench-top bench-dec mutants-top top-synth-ready dec-place dec-check dec-views dec-views-ready dec-early top-abstract top-synth \
