@@ -60,9 +60,8 @@ module fdt_tracker (
   );
 
   // GROUP STAGE
-  logic [3:0]       lookup;
-  logic [3:0][2:0]  bank;
-  logic [3:0][1:0]  bank_rank;
+  logic [3:0][7:0]  write_bank;
+  logic [3:0][3:0]  bank_rank;
   logic [3:0][61:0] entry;
 
   fdt_tracker_group u_group (
@@ -75,8 +74,7 @@ module fdt_tracker (
     .up_valid    (up_valid),
     .up_head     (up_head),
     .up_stamp    (up_stamp),
-    .lookup      (lookup),
-    .bank        (bank),
+    .write_bank  (write_bank),
     .bank_rank   (bank_rank),
     .entry       (entry),
     .other_count (other_step)
@@ -109,8 +107,7 @@ module fdt_tracker (
       .reset         (reset),
       .scan_en       (scan_en),
       .threshold     (threshold),
-      .lookup        (lookup),
-      .bank          (bank),
+      .write_bank    (write_bank),
       .bank_rank     (bank_rank),
       .entry         (entry),
       .read_sequence (read_sequence[b]),

@@ -10,9 +10,8 @@ module fdt_tracker_bank #(
   input  logic [15:0]      threshold,
 
   // Group stage
-  input  logic [3:0]       lookup,
-  input  logic [3:0][2:0]  bank,
-  input  logic [3:0][1:0]  bank_rank,
+  input  logic [3:0][7:0]  write_bank,        // one-hot per member
+  input  logic [3:0][3:0]  bank_rank,         // one-hot per member
   input  logic [3:0][61:0] entry,
 
   // Completions in T2, and their outcome in T3
@@ -86,27 +85,40 @@ module fdt_tracker_bank #(
   assign space = (PTR+1)'(DEPTH) - count + (PTR+1)'(count != '0);
   assign tail  = head_ptr + count[PTR-1:0];
 
+  // Rank k fits when k is below the space, and it goes to entry tail + k, in column
+  // (tail + k) mod 4. The tail is local and early, so the late one-hot rank meets it in the
+  // last gates before the entries. A column's data does not wait for the fit, since only
+  // the entry's clock gate uses it.
+  logic [3:0] fits;
+
   always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      fits[k] = (PTR+1)'(k) < space;
+    end
     for (int n = 0; n < 4; n++) begin
-      logic mine;
-      mine    = lookup[n] && bank[n] == BANK;
-      take[n] = mine && ((PTR+1)'(bank_rank[n]) < space);
-      miss[n] = mine && !take[n];
+      take[n] = write_bank[n][BANK] && |(bank_rank[n] & fits);
+      miss[n] = write_bank[n][BANK] && !take[n];
     end
   end
 
-  logic [DEPTH-1:0] write_slot;
+  logic [DEPTH-1:0]         write_slot;
   logic [COLUMNS-1:0][61:0] column_data;
 
   always_comb begin
     write_slot  = '0;
     column_data = '0;
     for (int n = 0; n < 4; n++) begin
-      logic [PTR-1:0] place;
-      place = tail + PTR'(bank_rank[n]);
-      if (take[n]) begin
-        write_slot[place]        = 1'b1;
-        column_data[place[1:0]] = column_data[place[1:0]] | entry[n];
+      for (int k = 0; k < 4; k++) begin
+        logic [PTR-1:0] place;
+        place = tail + PTR'(k);
+        if (take[n] && bank_rank[n][k]) begin
+          write_slot[place] = 1'b1;
+        end
+        for (int c = 0; c < COLUMNS; c++) begin
+          if (write_bank[n][BANK] && bank_rank[n][k] && place[1:0] == 2'(c)) begin
+            column_data[c] = column_data[c] | entry[n];
+          end
+        end
       end
     end
   end

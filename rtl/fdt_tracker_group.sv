@@ -11,9 +11,8 @@ module fdt_tracker_group (
   input  logic [3:0][31:0] up_stamp,
 
   // Registered group, member n: 0 and 1 downstream, 2 and 3 upstream, lanes in flit order
-  output logic [3:0]       lookup,
-  output logic [3:0][2:0]  bank,
-  output logic [3:0][1:0]  bank_rank,         // lookups to the same bank taken before this one
+  output logic [3:0][7:0]  write_bank,        // bank of each lookup, one-hot
+  output logic [3:0][3:0]  bank_rank,         // lookups to the same bank taken before it, one-hot
   output logic [3:0][61:0] entry,             // bank queue entry
   output logic [2:0]       other_count
 );
@@ -256,13 +255,16 @@ module fdt_tracker_group (
   end
 
   // GROUP REGISTER
+  // Bank and rank leave one-hot, since every bank queue decodes them on its write path.
   always_ff @(posedge clk) begin
     if (reset) begin
-      lookup      <= 4'b0000;
+      write_bank  <= '0;
       other_flag  <= 4'b0000;
       other_count <= 3'd0;
     end else begin
-      lookup      <= is_lookup;
+      for (int n = 0; n < 4; n++) begin
+        write_bank[n] <= {7'd0, is_lookup[n]} << loc_in[n][2:0];
+      end
       other_flag  <= valid_in & ~is_lookup;
       other_count <= other_sum;
     end
@@ -270,9 +272,8 @@ module fdt_tracker_group (
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      bank[n] <= loc_in[n][2:0];
+      bank_rank[n] <= 4'b0001 << bank_rank_in[n];
     end
-    bank_rank <= bank_rank_in;
     entry     <= entry_in;
   end
 
