@@ -36,6 +36,7 @@ status=$?
 set -e
 seconds=$(( $(date +%s) - start ))
 states=$(sed -n 's/^[[:space:]]*\([0-9]*\) states, [0-9]* rules fired.*/\1/p' "$build/$name.log" | tail -n 1)
+rules=$(sed -n 's/^[[:space:]]*[0-9]* states, \([0-9]*\) rules fired.*/\1/p' "$build/$name.log" | tail -n 1)
 
 if [ "$status" -eq 124 ]; then
     result="TIMEOUT"
@@ -53,5 +54,6 @@ else
     fi
 fi
 
-printf '%-34s %-7s %-10s %6s s  %s\n' "$name" "$result" "${states:-none}" "$seconds" "$expect" | tee -a "$build/summary.txt"
+printf '%-42s %-7s %-10s %-11s %4s s  %s\n' "$name" "$result" "${states:-none}" "${rules:-none}" "$seconds" "$expect" \
+    | tee -a "$build/summary.txt"
 [ "$result" = PASS ] || [ "$result" = FOUND ]

@@ -1,107 +1,98 @@
 const
-  BUFFER_DEPTH : 2;
-  COMPLETION_HOLD : 2;          -- a completion holds its location in T1 to T(hold)
-  SAME_CYCLE_BLOCK : true;      -- a lookup also waits for one to its location issued ahead of it in the cycle
-  LANE_ORDER : true;            -- the new group keeps the lane order of each direction
-  HEAD_WAIT_LIMIT : 2;          -- cycles the oldest buffered lookup may be held
+  QUEUE_DEPTH : 3;              -- bank queue entries
+  REQUEST_BYPASS : true;        -- a request's valid read in T2 sees the clear of a pair in T3
+  COMPLETION_BYPASS : true;     -- a completion's valid read in T2 sees it as well
+  SET_WINS : true;              -- a request's set wins over a pair's clear on one edge
+  SECOND_OTHER_INDEX : true;    -- the entry behind the head issues only at another index
+  DIRECTION_ORDER : true;       -- the group keeps lane order within each direction
+  SECOND_STAYS : true;          -- the space counts the entry behind the head as staying
+  INTERLOCK : 0;                -- cycles after its issue in which a completion holds its index
+  HEAD_WAIT_LIMIT : 0;          -- cycles the head may be held
 
 type
-  -- identity 0: class 0 at location 0, 1: class 1 at location 0, 2: class 0 at location 1
+  -- identity 0: class 0 at index 0, 1: class 1 at index 0, 2: class 0 at index 1
   identity_t : 0..2;
   location_t : 0..1;
   kind_t : enum { REQUEST, COMPLETION };
   direction_t : enum { DOWN, UP };
   time_t : 0..1;
-  choice_t : 0..12;             -- 0 for an empty lane, else kind, identity and timestamp
-  slot_t : 0..BUFFER_DEPTH+1;   -- conflict buffer, then the two lanes of the new group
-  decision_t : enum { ISSUE, WAIT, LOST };
+  lane_t : 0..1;
+  position_t : 0..QUEUE_DEPTH-1;
 
-  -- The expected outcome travels with every lookup from its arrival.
+  -- A lookup is coded as 1 + 6 * kind + 2 * identity + timestamp, 0 for none. The codes
+  -- of requests, 1 to 6, also name an entry's contents.
+  code_t : 0..12;
+  entry_t : 1..6;
+
+  -- Expected outcome from the reference at arrival. Request: 1 if it displaces an open
+  -- request. Completion: 0 if unmatched, else 1 + the timestamp of the request it pairs with.
+  outcome_t : 0..2;
+
   lookup_t : record
-    kind : kind_t;
-    identity : identity_t;
-    time : time_t;
-    displaced : boolean;        -- request: an open request is displaced
-    paired : boolean;           -- completion: it pairs
-    request_time : time_t;      -- completion: timestamp of the request it pairs with
-  end;
-
-  stage_t : record
-    present : boolean;
-    lookup : lookup_t;
-  end;
-
-  data_t : record
-    identity : identity_t;
-    time : time_t;
-  end;
-
-  read_stage_t : record
-    present : boolean;
-    lookup : lookup_t;
-    data : data_t;              -- read at the end of T1
-  end;
-
-  reference_t : record
-    valid : boolean;
-    identity : identity_t;
-    time : time_t;
+    code : code_t;
+    outcome : outcome_t;
   end;
 
 var
   -- TRACKER STATE
   valid : array [location_t] of boolean;
-  table : array [location_t] of data_t;
-  buffer_count : 0..BUFFER_DEPTH;
-  slot : array [slot_t] of lookup_t;   -- slots from buffer_count up are empty between cycles
-  t1_request : stage_t;
-  t1_completion : stage_t;
-  t2_completion : read_stage_t;
+  table : array [location_t] of entry_t;        -- undefined while closed
+  queue_count : 0..QUEUE_DEPTH;
+  queue : array [position_t] of lookup_t;       -- entries from queue_count up are undefined
+  t1_request : lookup_t;                        -- code 0 when the stage is empty
+  t1_completion : lookup_t;
+  t2_request : lookup_t;
+  t2_completion : lookup_t;
+  t2_data : entry_t;                            -- read at the end of T1
+  t3_pair : 0..2;                               -- 1 + location of a pair in T3, else 0
   head_wait : 0..HEAD_WAIT_LIMIT;
+  group_next : boolean;                         -- the second step of the cycle is due
+  group_space : 0..QUEUE_DEPTH;                 -- entries the group may write, while it is due
 
   -- SERIAL REFERENCE
-  reference : array [location_t] of reference_t;
+  reference : array [location_t] of 0..6;       -- entry code, 0 while closed
 
 -- LOOKUP FIELDS
 
-function location_of(i : identity_t) : location_t;
+function kind_of(c : code_t) : kind_t;
 begin
-  if i = 2 then return 1; else return 0; end;
+  if c <= 6 then return REQUEST; else return COMPLETION; end;
 end;
 
-function direction_of(k : kind_t; i : identity_t) : direction_t;
+function identity_of(c : code_t) : identity_t;
+begin
+  return ((c - 1) / 2) % 3;
+end;
+
+function time_of(c : code_t) : time_t;
+begin
+  return (c - 1) % 2;
+end;
+
+function location_of(c : code_t) : location_t;
+begin
+  if identity_of(c) = 2 then return 1; else return 0; end;
+end;
+
+-- the entry a request writes, or the one a completion pairs with
+function entry_of(c : code_t) : entry_t;
+begin
+  return ((c - 1) % 6) + 1;
+end;
+
+function direction_of(c : code_t) : direction_t;
 begin
   -- class 1 requests travel upstream and its completions downstream
-  if (i = 1) = (k = REQUEST) then
+  if (identity_of(c) = 1) = (kind_of(c) = REQUEST) then
     return UP;
   else
     return DOWN;
   end;
 end;
 
-function kind_of(c : choice_t) : kind_t;
-begin
-  if c <= 6 then return REQUEST; else return COMPLETION; end;
-end;
-
-function identity_of(c : choice_t) : identity_t;
-begin
-  return ((c - 1) / 2) % 3;
-end;
-
-function time_of(c : choice_t) : time_t;
-begin
-  return (c - 1) % 2;
-end;
-
-function direction_of_choice(c : choice_t) : direction_t;
-begin
-  return direction_of(kind_of(c), identity_of(c));
-end;
-
 -- Two lanes of one direction are in flit order, so their timestamps never decrease.
--- Lanes of different directions are taken once, in choice order.
-function legal_group(c0 : choice_t; c1 : choice_t) : boolean;
+-- Lanes of different directions are taken once, in code order.
+function legal_group(c0 : code_t; c1 : code_t) : boolean;
 begin
   if c0 = 0 then
     return c1 = 0;
@@ -109,41 +100,49 @@ begin
   if c1 = 0 then
     return true;
   end;
-  if direction_of_choice(c0) = direction_of_choice(c1) then
+  if direction_of(c0) = direction_of(c1) then
     return time_of(c0) <= time_of(c1);
   else
     return c0 <= c1;
   end;
 end;
 
--- True if lane a is taken before lane b by timestamp, the request first when equal.
-function older(a : choice_t; b : choice_t) : boolean;
+-- GROUP ORDER
+
+-- Merge rule between the directions: older first, then the request, then downstream.
+function merged_before(a : code_t; b : code_t) : boolean;
 begin
-  return time_of(a) < time_of(b)
-         | (time_of(a) = time_of(b) & kind_of(a) = REQUEST & kind_of(b) = COMPLETION);
+  if time_of(a) != time_of(b) then
+    return time_of(a) < time_of(b);
+  end;
+  if kind_of(a) != kind_of(b) then
+    return kind_of(a) = REQUEST;
+  end;
+  return direction_of(a) = DOWN & direction_of(b) = UP;
 end;
 
--- Order the issue stage gives lanes 0 and 1.
-function issue_swaps(a : choice_t; b : choice_t) : boolean;
+-- True if the group stage writes lane 1 ahead of lane 0.
+function group_swaps(a : code_t; b : code_t) : boolean;
 begin
-  if LANE_ORDER & direction_of_choice(a) = direction_of_choice(b) then
+  if DIRECTION_ORDER & direction_of(a) = direction_of(b) then
     return false;
   end;
-  return older(b, a);
+  return merged_before(b, a);
 end;
 
--- The interface fixes the order of lanes 0 and 1 within a direction (flit order) and
--- between directions for one identity (timestamp order). Elsewhere the order is free,
--- and the reference follows the issue stage.
-function reference_swaps(a : choice_t; b : choice_t) : boolean;
+-- The interface fixes the order within a direction (flit order) and between directions
+-- for one identity (older first, the request first when equal). Elsewhere the order is
+-- free, and the reference follows the group stage.
+function reference_swaps(a : code_t; b : code_t) : boolean;
 begin
-  if direction_of_choice(a) = direction_of_choice(b) then
+  if direction_of(a) = direction_of(b) then
     return false;
   end;
   if identity_of(a) = identity_of(b) then
-    return older(b, a);
+    return time_of(b) < time_of(a)
+           | (time_of(b) = time_of(a) & kind_of(b) = REQUEST & kind_of(a) = COMPLETION);
   end;
-  return issue_swaps(a, b);
+  return group_swaps(a, b);
 end;
 
 -- REFERENCE
@@ -152,251 +151,272 @@ end;
 procedure reference_take(var l : lookup_t);
 var
   e : location_t;
+  open : 0..6;
 begin
-  e := location_of(l.identity);
-  if l.kind = REQUEST then
-    l.displaced := reference[e].valid;
-    reference[e].valid := true;
-    reference[e].identity := l.identity;
-    reference[e].time := l.time;
+  e := location_of(l.code);
+  open := reference[e];
+  if kind_of(l.code) = REQUEST then
+    l.outcome := (open != 0) ? 1 : 0;
+    reference[e] := entry_of(l.code);
   else
-    l.paired := false;
-    if reference[e].valid then
-      if reference[e].identity = l.identity & reference[e].time <= l.time then
-        l.paired := true;
-        l.request_time := reference[e].time;
-        reference[e].valid := false;
-        undefine reference[e].identity;
-        undefine reference[e].time;
+    l.outcome := 0;
+    if open != 0 then
+      if open = entry_of(l.code) | open = entry_of(l.code) - 1 & time_of(l.code) = 1 then
+        l.outcome := 1 + time_of(open);
+        reference[e] := 0;
       end;
     end;
   end;
 end;
 
-procedure arrive(x : slot_t; c : choice_t);
+-- INTERLOCK
+-- Completions issued one and two cycles ago are in T1 and T2.
+
+function interlocked(e : location_t) : boolean;
 begin
-  slot[x].kind := kind_of(c);
-  slot[x].identity := identity_of(c);
-  slot[x].time := time_of(c);
+  if INTERLOCK >= 1 & t1_completion.code != 0 then
+    if location_of(t1_completion.code) = e then return true; end;
+  end;
+  if INTERLOCK >= 2 & t2_completion.code != 0 then
+    if location_of(t2_completion.code) = e then return true; end;
+  end;
+  return false;
 end;
 
 -- ONE CORE CYCLE
+-- A cycle is two steps: the bank issues and its pipeline moves on, then the group of the
+-- cycle is written into the space left after the issue. The group step is chosen freely.
 
-ruleset c0 : choice_t; c1 : choice_t do
-  rule "cycle"
-    legal_group(c0, c1)
+rule "issue and pipeline"
+  !group_next
+==>
+var
+  head_issues : boolean;
+  second_issues : boolean;
+  issued_request : lookup_t;
+  issued_completion : lookup_t;
+  left : 0..QUEUE_DEPTH;
+  staying : 0..QUEUE_DEPTH;
+  e : location_t;
+  hit : boolean;
+  open : boolean;
+  set_valid : array [location_t] of boolean;
+  clear_valid : array [location_t] of boolean;
+  next_pair : 0..2;
+begin
+  -- I: HEAD, AND THE ENTRY BEHIND IT WHEN IT IS THE OTHER KIND AND ANOTHER INDEX
+  head_issues := false;
+  second_issues := false;
+  if queue_count >= 1 then
+    head_issues := !interlocked(location_of(queue[0].code));
+  end;
+  if queue_count >= 2 & head_issues then
+    if kind_of(queue[1].code) != kind_of(queue[0].code)
+       & (!SECOND_OTHER_INDEX | location_of(queue[1].code) != location_of(queue[0].code))
+       & !interlocked(location_of(queue[1].code)) then
+      second_issues := true;
+    end;
+  end;
+  cover "the entry behind the head issues with it" head_issues & second_issues;
+  -- Vacuous without the interlock, which alone can hold the head.
+  cover "the head is held by the interlock" INTERLOCK = 0 | (queue_count >= 1 & !head_issues);
+
+  issued_request.code := 0;
+  undefine issued_request.outcome;
+  issued_completion.code := 0;
+  undefine issued_completion.outcome;
+  for p : position_t do
+    if p < queue_count & ((p = 0 & head_issues) | (p = 1 & second_issues)) then
+      if kind_of(queue[p].code) = REQUEST then
+        issued_request := queue[p];
+      else
+        issued_completion := queue[p];
+      end;
+    end;
+  end;
+
+  -- Drain bound: only an interlock could hold the head.
+  if queue_count >= 1 & !head_issues then
+    assert head_wait < HEAD_WAIT_LIMIT "bank queue head held too long";
+    head_wait := head_wait + 1;
+  else
+    head_wait := 0;
+  end;
+
+  -- Space for the group: the depth less the entries that stay, where the entry behind the
+  -- head counts as staying even when it issues.
+  staying := queue_count;
+  if head_issues then
+    staying := staying - 1;
+  end;
+  if second_issues & !SECOND_STAYS then
+    staying := staying - 1;
+  end;
+
+  -- entries left after the issue, in arrival order
+  left := 0;
+  for p : position_t do
+    if p < queue_count & !((p = 0 & head_issues) | (p = 1 & second_issues)) then
+      if left != p then
+        queue[left] := queue[p];
+      end;
+      left := left + 1;
+    end;
+  end;
+  for p : position_t do
+    if p >= left then
+      undefine queue[p];
+    end;
+  end;
+  queue_count := left;
+  group_space := QUEUE_DEPTH - staying;
+
+  for l : location_t do
+    set_valid[l] := false;
+    clear_valid[l] := false;
+  end;
+
+  -- T3: A PAIR CLEARS ITS VALID BIT AT THE END OF THE CYCLE
+  if t3_pair != 0 then
+    clear_valid[t3_pair - 1] := true;
+  end;
+
+  -- T2: REQUEST READS AND SETS ITS VALID BIT
+  if t2_request.code != 0 then
+    e := location_of(t2_request.code);
+    open := valid[e];
+    if REQUEST_BYPASS & t3_pair = 1 + e then
+      open := false;
+    end;
+    cover "a request reads the valid bit through the bypass" !REQUEST_BYPASS | t3_pair = 1 + e;
+    assert open = (t2_request.outcome = 1) "request disagrees with the reference on displacement";
+    if open then
+      cover "a request displaces an open request" true;
+    end;
+    set_valid[e] := true;
+  end;
+
+  -- T2: COMPLETION READS THE VALID BIT AND COMPARES
+  next_pair := 0;
+  if t2_completion.code != 0 then
+    e := location_of(t2_completion.code);
+    hit := false;
+    open := valid[e];
+    if COMPLETION_BYPASS & t3_pair = 1 + e then
+      open := false;
+    end;
+    cover "a completion reads the valid bit through the bypass" !COMPLETION_BYPASS | t3_pair = 1 + e;
+    if open then
+      assert !isundefined(t2_data) "completion read a valid entry before its request was written";
+      hit := identity_of(t2_data) = identity_of(t2_completion.code)
+             & time_of(t2_data) <= time_of(t2_completion.code);
+      if identity_of(t2_data) = identity_of(t2_completion.code) & !hit then
+        cover "a completion older than the open request is unmatched" true;
+      end;
+    end;
+    assert hit = (t2_completion.outcome != 0) "completion disagrees with the reference on pairing";
+    if hit then
+      assert time_of(t2_data) = t2_completion.outcome - 1 "completion paired with another request than the reference";
+      next_pair := 1 + e;
+      cover "a completion pairs" true;
+    else
+      cover "a completion is unmatched" true;
+    end;
+  end;
+
+  -- T1: SRAM READ AND WRITE AT THE END OF THE CYCLE
+  -- A read and a write to one address on one edge return the old entry.
+  undefine t2_data;
+  if t1_completion.code != 0 then
+    if !isundefined(table[location_of(t1_completion.code)]) then
+      t2_data := table[location_of(t1_completion.code)];
+    end;
+  end;
+
+  -- VALID BITS
+  -- The contents of a closed entry are never used, so the model forgets them.
+  -- Without the bypass, a set and a clear must never meet. The cover is vacuous with the
+  -- interlock, which keeps them apart.
+  for l : location_t do
+    if set_valid[l] & clear_valid[l] then
+      assert REQUEST_BYPASS "valid bit set and cleared on one edge";
+    end;
+    cover "a request opens a location on the edge its pair closes it"
+      INTERLOCK > 0 | (set_valid[l] & clear_valid[l]);
+    if set_valid[l] & (SET_WINS | !clear_valid[l]) then
+      valid[l] := true;
+    elsif clear_valid[l] then
+      valid[l] := false;
+      undefine table[l];
+    end;
+  end;
+  if t1_request.code != 0 then
+    table[location_of(t1_request.code)] := entry_of(t1_request.code);
+  end;
+
+  -- STAGE REGISTERS
+  t3_pair := next_pair;
+  t2_completion := t1_completion;
+  t2_request := t1_request;
+  t1_request := issued_request;
+  t1_completion := issued_completion;
+  group_next := true;
+end;
+
+ruleset c0 : code_t; c1 : code_t do
+  rule "group"
+    group_next & legal_group(c0, c1)
   ==>
   var
-    count : 0..BUFFER_DEPTH+2;
-    decision : array [slot_t] of decision_t;
-    kept : 0..BUFFER_DEPTH+2;
-    blocked : boolean;
-    completion_busy : array [location_t] of boolean;
-    waiting_at : array [location_t] of boolean;
-    issued_at : array [location_t] of boolean;
-    write_busy : boolean;
-    read_busy : boolean;
-    lane0 : slot_t;             -- slot of lane 0 of the new group
-    lane1 : slot_t;
-    e : location_t;
-    hit : boolean;
-    request_slot : slot_t;
-    completion_slot : slot_t;
-    set_valid : array [location_t] of boolean;
-    clear_valid : array [location_t] of boolean;
+    left : 0..QUEUE_DEPTH;
+    written : 0..QUEUE_DEPTH;
+    lane_code : array [lane_t] of code_t;
+    lane_position : array [lane_t] of 0..QUEUE_DEPTH;   -- QUEUE_DEPTH when lost
+    member : lane_t;
+    first : lane_t;
   begin
-    -- NEW GROUP BEHIND THE BUFFER, IN ISSUE ORDER
-    count := buffer_count;
-    lane0 := count;
-    lane1 := count + 1;
-    if c1 != 0 then
-      if issue_swaps(c0, c1) then
-        lane0 := count + 1;
-        lane1 := count;
-      end;
-      arrive(lane1, c1);
-      count := count + 1;
-    end;
-    if c0 != 0 then
-      arrive(lane0, c0);
-      count := count + 1;
-    end;
-
-    -- ISSUE DECISIONS, OLDEST FIRST
-    for l : location_t do
-      completion_busy[l] := false;
-      waiting_at[l] := false;
-      issued_at[l] := false;
-    end;
-    if COMPLETION_HOLD >= 1 & t1_completion.present then
-      completion_busy[location_of(t1_completion.lookup.identity)] := true;
-    end;
-    if COMPLETION_HOLD >= 2 & t2_completion.present then
-      completion_busy[location_of(t2_completion.lookup.identity)] := true;
-    end;
-    write_busy := false;
-    read_busy := false;
-    kept := 0;
-    for x : slot_t do
-      if x < count then
-        alias l : slot[x] do
-          e := location_of(l.identity);
-
-          -- completion to the location in T1 or T2, older candidate to the location, bank port
-          blocked := completion_busy[e] | waiting_at[e] | (SAME_CYCLE_BLOCK & issued_at[e]);
-          if l.kind = REQUEST then
-            blocked := blocked | write_busy;
-          else
-            blocked := blocked | read_busy;
-          end;
-
-          if !blocked then
-            decision[x] := ISSUE;
-            issued_at[e] := true;
-            if l.kind = REQUEST then
-              write_busy := true;
-              request_slot := x;
-            else
-              read_busy := true;
-              completion_slot := x;
-            end;
-          elsif x < buffer_count | kept < BUFFER_DEPTH then
-            decision[x] := WAIT;
-            waiting_at[e] := true;
-            kept := kept + 1;
-          else
-            decision[x] := LOST;
-            cover "a lookup is lost on a full buffer" true;
-          end;
-        end;
-      end;
-    end;
-
-    -- REFERENCE TAKES THE ARRIVING LOOKUPS
-    -- A lost lookup never reaches the tracker.
-    if c1 = 0 then
-      if c0 != 0 then
-        if decision[lane0] != LOST then reference_take(slot[lane0]); end;
-      end;
-    elsif reference_swaps(c0, c1) then
-      if decision[lane1] != LOST then reference_take(slot[lane1]); end;
-      if decision[lane0] != LOST then reference_take(slot[lane0]); end;
+    -- Q: THE GROUP AT THE TAIL IN GROUP ORDER, WHILE SPACE LASTS
+    left := queue_count;
+    written := 0;
+    lane_code[0] := c0;
+    lane_code[1] := c1;
+    lane_position[0] := QUEUE_DEPTH;
+    lane_position[1] := QUEUE_DEPTH;
+    if c1 != 0 & group_swaps(c0, c1) then
+      first := 1;
     else
-      if decision[lane0] != LOST then reference_take(slot[lane0]); end;
-      if decision[lane1] != LOST then reference_take(slot[lane1]); end;
+      first := 0;
     end;
-
-    for l : location_t do
-      set_valid[l] := false;
-      clear_valid[l] := false;
-    end;
-
-    -- T0: VALID BIT OF A REQUEST
-    if write_busy then
-      alias l : slot[request_slot] do
-        e := location_of(l.identity);
-        assert valid[e] = l.displaced "request disagrees with the reference on displacement";
-        if valid[e] then
-          cover "a request displaces an open request" true;
-        end;
-        set_valid[e] := true;
-      end;
-    end;
-
-    -- T2: COMPARE AND VALID CLEAR
-    if t2_completion.present then
-      alias l : t2_completion.lookup do
-        e := location_of(l.identity);
-        hit := false;
-        if valid[e] then
-          assert !isundefined(t2_completion.data.identity) "completion read a valid entry before its request was written";
-          hit := t2_completion.data.identity = l.identity & t2_completion.data.time <= l.time;
-        end;
-        assert hit = l.paired "completion disagrees with the reference on pairing";
-        if hit then
-          assert t2_completion.data.time = l.request_time "completion paired with another request than the reference";
-          assert t2_completion.data.time <= l.time "negative latency";
-          clear_valid[e] := true;
-          cover "a completion pairs" true;
+    for k : lane_t do
+      member := (first + k) % 2;
+      if lane_code[member] != 0 then
+        if written < group_space then
+          queue[left].code := lane_code[member];
+          lane_position[member] := left;
+          left := left + 1;
+          written := written + 1;
         else
-          cover "a completion is unmatched" true;
+          cover "a lookup is lost on a full queue" true;
         end;
       end;
     end;
+    queue_count := left;
 
-    -- T1: SRAM READ AND WRITE AT THE END OF THE CYCLE
-    -- A read and a write to one address on one edge return the old entry.
-    t2_completion.present := t1_completion.present;
-    if t1_completion.present then
-      t2_completion.lookup := t1_completion.lookup;
-      t2_completion.data := table[location_of(t1_completion.lookup.identity)];
+    -- REFERENCE TAKES THE WRITTEN LOOKUPS
+    -- A lost lookup never reaches the tracker.
+    if c1 != 0 & reference_swaps(c0, c1) then
+      first := 1;
     else
-      undefine t2_completion.lookup;
-      undefine t2_completion.data;
+      first := 0;
     end;
-    if t1_request.present then
-      e := location_of(t1_request.lookup.identity);
-      table[e].identity := t1_request.lookup.identity;
-      table[e].time := t1_request.lookup.time;
-    end;
-
-    -- VALID BITS
-    -- The contents of a closed entry are never used, so the model forgets them.
-    for l : location_t do
-      assert !(set_valid[l] & clear_valid[l]) "valid bit set and cleared on one edge";
-      if set_valid[l] then
-        valid[l] := true;
-      elsif clear_valid[l] then
-        valid[l] := false;
-        if !t1_request.present then
-          undefine table[l];
-        elsif location_of(t1_request.lookup.identity) != l then
-          undefine table[l];
-        end;
+    for k : lane_t do
+      member := (first + k) % 2;
+      if lane_position[member] < QUEUE_DEPTH then
+        reference_take(queue[lane_position[member]]);
       end;
     end;
-
-    -- T0 TO T1
-    t1_request.present := write_busy;
-    if write_busy then
-      t1_request.lookup := slot[request_slot];
-    else
-      undefine t1_request.lookup;
-    end;
-    t1_completion.present := read_busy;
-    if read_busy then
-      t1_completion.lookup := slot[completion_slot];
-    else
-      undefine t1_completion.lookup;
-    end;
-
-    -- DRAIN
-    -- The head of the buffer is held only by completions to its location in T1 or T2.
-    if buffer_count > 0 & decision[0] = WAIT then
-      assert head_wait < HEAD_WAIT_LIMIT "conflict buffer head held too long";
-      head_wait := head_wait + 1;
-    else
-      head_wait := 0;
-    end;
-
-    -- CONFLICT BUFFER, OLDEST FIRST
-    kept := 0;
-    for x : slot_t do
-      if x < count then
-        if decision[x] = WAIT then
-          if kept != x then
-            slot[kept] := slot[x];
-          end;
-          kept := kept + 1;
-        end;
-      end;
-    end;
-    for x : slot_t do
-      if x >= kept then
-        undefine slot[x];
-      end;
-    end;
-    buffer_count := kept;
+    group_next := false;
+    undefine group_space;
   end;
 end;
 
@@ -406,38 +426,44 @@ begin
   for l : location_t do
     valid[l] := false;
     undefine table[l];
-    reference[l].valid := false;
-    undefine reference[l].identity;
-    undefine reference[l].time;
+    reference[l] := 0;
   end;
-  buffer_count := 0;
-  undefine slot;
-  t1_request.present := false;
-  undefine t1_request.lookup;
-  t1_completion.present := false;
-  undefine t1_completion.lookup;
-  t2_completion.present := false;
-  undefine t2_completion.lookup;
-  undefine t2_completion.data;
+  queue_count := 0;
+  undefine queue;
+  t1_request.code := 0;
+  undefine t1_request.outcome;
+  t1_completion.code := 0;
+  undefine t1_completion.outcome;
+  t2_request.code := 0;
+  undefine t2_request.outcome;
+  t2_completion.code := 0;
+  undefine t2_completion.outcome;
+  undefine t2_data;
+  t3_pair := 0;
   head_wait := 0;
+  group_next := false;
+  undefine group_space;
 end;
 
 -- PROPERTIES
 
+function at(s : lookup_t; l : location_t) : boolean;
+begin
+  if s.code != 0 then
+    return location_of(s.code) = l;
+  end;
+  return false;
+end;
+
 function settled(l : location_t) : boolean;
 begin
-  if t1_request.present then
-    if location_of(t1_request.lookup.identity) = l then return false; end;
+  if at(t1_request, l) | at(t1_completion, l) | at(t2_request, l) | at(t2_completion, l)
+     | t3_pair = 1 + l then
+    return false;
   end;
-  if t1_completion.present then
-    if location_of(t1_completion.lookup.identity) = l then return false; end;
-  end;
-  if t2_completion.present then
-    if location_of(t2_completion.lookup.identity) = l then return false; end;
-  end;
-  for x : slot_t do
-    if x < buffer_count then
-      if location_of(slot[x].identity) = l then return false; end;
+  for p : position_t do
+    if p < queue_count then
+      if location_of(queue[p].code) = l then return false; end;
     end;
   end;
   return true;
@@ -446,6 +472,5 @@ end;
 invariant "a settled entry belongs to exactly the last request written"
   forall l : location_t do
     settled(l) ->
-      (valid[l] = reference[l].valid
-       & (valid[l] -> (table[l].identity = reference[l].identity & table[l].time = reference[l].time)))
+      (valid[l] = (reference[l] != 0) & (valid[l] -> table[l] = reference[l]))
   end;
