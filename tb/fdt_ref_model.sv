@@ -403,8 +403,9 @@ package fdt_ref_model_pkg;
     int          entry_id[LOCATIONS];
     int unsigned entry_ts[LOCATIONS];
 
-    // bank lookup queues
+    // bank lookup queues, and the entries each counts as staying in this cycle's write
     lookup_t     queue[BANKS][$];
+    int          staying[BANKS];
     longint      stepped;
 
     // bank record queues, one copy for each drain variant
@@ -439,8 +440,10 @@ package fdt_ref_model_pkg;
     function void reset();
       foreach (entry_valid[i])
         entry_valid[i] = 0;
-      for (int b = 0; b < BANKS; b++)
+      for (int b = 0; b < BANKS; b++) begin
         queue[b].delete();
+        staying[b] = 0;
+      end
       for (int v = 0; v < DRAIN_VARIANTS; v++) begin
         for (int b = 0; b < BANKS; b++)
           record_level[v][b] = 0;
@@ -501,6 +504,7 @@ package fdt_ref_model_pkg;
       pair_t made[$];
       for (int b = 0; b < BANKS; b++) begin
         lookup_t head;
+        staying[b] = queue[b].size() > 0 ? queue[b].size() - 1 : 0;
         if (queue[b].size() == 0)
           continue;
         head = queue[b].pop_front();
@@ -618,8 +622,8 @@ package fdt_ref_model_pkg;
     endfunction
 
     // The group of cycle a in order. Messages that are not lookups take no part in the
-    // order. Each bank takes its lookups while it has space after this cycle's issue, and
-    // the rest are lost.
+    // order. Each bank takes its lookups while it has space, counting its head as gone and
+    // the entry behind the head as staying even when that issues too, and the rest are lost.
     function void write_group(longint a);
       message_t group [$];
       forever begin
@@ -674,10 +678,12 @@ package fdt_ref_model_pkg;
         l.m     = group[i];
         l.rank  = i;
         l.index = loc >> 3;
-        if (queue[loc % BANKS].size() >= BANK_QUEUE_DEPTH)
+        if (staying[loc % BANKS] >= BANK_QUEUE_DEPTH) begin
           lost++;
-        else
+        end else begin
           queue[loc % BANKS].push_back(l);
+          staying[loc % BANKS]++;
+        end
       end
     endfunction
   endclass

@@ -557,24 +557,28 @@
     check_counters();
     check_status();
 
-    // strobe in a core reset realigns the dividers two cycles later
-    @(posedge clk_core);
-    core_reset_request = 1;
-    wait_core(10);
-    wait_phase(2);
-    strobe_length = 1;
-    wait_core(20);
-    core_reset_request = 0;
-    for (int j = 0; j < 2; j++)
-      pairs[j].forget(cycle);
-    wait_core(4);
-    wait_config();
-    set_sources(MODE_PAIRED);
-    wait_core(300);
-    drain_completions();
-    settle();
-    check_counters();
-    check_status();
+    // A strobe in a core reset realigns the dividers two cycles later. At phases 1 and 3
+    // it moves clk_half by one core cycle, and every unit that follows the half-rate phase
+    // must take it up in reset.
+    for (int i = 0; i < 3; i++) begin
+      @(posedge clk_core);
+      core_reset_request = 1;
+      wait_core(10);
+      wait_phase(i == 0 ? 2 : 2 * i - 1);
+      strobe_length = 1;
+      wait_core(20);
+      core_reset_request = 0;
+      for (int j = 0; j < 2; j++)
+        pairs[j].forget(cycle);
+      wait_core(4);
+      wait_config();
+      set_sources(MODE_PAIRED);
+      wait_core(300);
+      drain_completions();
+      settle();
+      check_counters();
+      check_status();
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -817,6 +821,37 @@
       end
     end
     wait_core(60);
+
+    // A stale completion in every bank of both links: the request's tag is reused while its
+    // completion waits behind a header burst in its partition, so the completion reaches the
+    // tracker after the new request, older than it, and is unmatched. The next completion
+    // pairs with the new request.
+    for (int b = 0; b < BANKS; b++) begin
+      int unsigned counts [2][3];
+      for (int j = 0; j < 2; j++)
+        counts[j] = '{link[j].pairs, link[j].unmatched, link[j].displaced};
+      for (int j = 0; j < 2; j++) begin
+        tag = tag_at(0, bank_location(b, 44));
+        @(posedge clk_core);
+        send_flit(request_port(j, 0), request_message(0, tag));
+        wait_core(20);
+        for (int i = 0; i < 4; i++)
+          send_dense(completion_port(j, 0), 0, 3);
+        send_flit(completion_port(j, 0), completion_message(0, tag));
+        wait_core(4);
+        send_flit(request_port(j, 0), request_message(0, tag, 9));
+        fork
+          delayed_flit(completion_port(j, 0), completion_message(0, tag), 60);
+        join_none
+      end
+      wait_core(100);
+      for (int j = 0; j < 2; j++)
+        if (link[j].pairs - counts[j][0] != 1 || link[j].unmatched - counts[j][1] != 1 ||
+            link[j].displaced - counts[j][2] != 1)
+          fail($sformatf("model: the stale completion case in bank %0d of link %0d gives %0d pairs, %0d unmatched, %0d displaced",
+                         b, j, link[j].pairs - counts[j][0], link[j].unmatched - counts[j][1],
+                         link[j].displaced - counts[j][2]));
+    end
 
     // The skew bound between the directions: a request in the last beat of a 256-byte flit
     // behind four full lane queues, and its completion on an idle port 69 core cycles later
@@ -1537,19 +1572,20 @@
     bank_case_end("queue fill", 10, 2, 0, 2);
   endtask
 
-  // Groups of two requests and two completions of other locations into bank 6. After the
-  // first cycle the head and the entry behind it issue together, two a cycle, so only one
-  // lookup of the third group is lost (two would be at one a cycle).
+  // Groups of two requests and two completions of other locations into bank 6. From the
+  // third cycle the head and the entry behind it issue together, two a cycle. The space for
+  // a group counts the entry behind the head as staying, so the third and fourth groups
+  // lose two lookups each, and five would be lost at one issue a cycle.
   task automatic bank_second_issue();
     bank_case_begin();
     @(posedge clk_core);
     for (int j = 0; j < 2; j++)
-      for (int i = 0; i < 6; i++)
+      for (int i = 0; i < 8; i++)
         open_at(j, 0, bank_location(6, 10 + i));
     settle();
     @(posedge clk_core);
     for (int j = 0; j < 2; j++)
-      for (int g = 0; g < 3; g++) begin
+      for (int g = 0; g < 4; g++) begin
         bit [95:0] down [$];
         bit [95:0] up [$];
         for (int i = 0; i < 2; i++) begin
@@ -1561,9 +1597,9 @@
     settle();
     @(posedge clk_core);
     for (int j = 0; j < 2; j++)
-      for (int i = 0; i < 6; i++)
+      for (int i = 0; i < 8; i++)
         send_flit(completion_port(j, 0), completion_message(0, tag_at(0, bank_location(6, i))));
-    bank_case_end("second issue", 11, 0, 0, 1);
+    bank_case_end("second issue", 12, 0, 0, 4);
     close_open();
   endtask
 
@@ -1680,18 +1716,19 @@
 
   // Eight banks pair in one cycle at the end of a staircase of 4, 2, 1 and 1 cycles. The
   // record port may take the eight in any bank order, each exactly once, and one pair over
-  // the threshold counts the older pairs of its cycle.
+  // the threshold counts the older pairs of its cycle. The pairs' ages are told apart by
+  // wrapping cycle numbers, so the staircase starts at both halves of a 64-cycle period.
   task automatic bank_records_together();
     int steps [4] = '{4, 2, 1, 1};
     apb_write(ADDR_THRESH, 100);
     apb_write(ADDR_THRESH + 4, 100);
     apb_write(ADDR_CTRL, 32'h3f);
     wait_config();
-    for (int target = 0; target < 3; target++) begin
+    for (int target = 0; target < 4; target++) begin
       int bank;
       int first;
       int last;
-      bank  = target == 0 ? 6 : target == 1 ? 1 : 3;
+      bank  = target < 2 ? 6 : target == 2 ? 1 : 3;
       first = 14 + 8 * target;
       last  = first + 2 * steps[bank / 2] - 1;
       bank_case_begin();
@@ -1703,6 +1740,8 @@
         stair_requests(j, steps, first, bank, last - first);
       wait_ports_idle();
       wait_core(40);
+      while (cycle % 64 != 32 * (target % 2))
+        @(posedge clk_core);
       for (int j = 0; j < 2; j++) begin
         link[j].widest = 0;
         staircase(j, steps, first);
@@ -1943,14 +1982,24 @@
     int        fall_delay;
     int        rise_delay;
     longint    fall_at;
+    longint    saturated_start;
     startup();
     apb_write(ADDR_CTRL, 32'h3f);
     wait_config();
 
     // latencies above 65,535 saturate and meet the largest threshold
+    saturated_start = cycle;
     send_pair(0, 0, directed_tag(0), 65600);
     send_pair(1, 1, directed_tag(1), 65601);
-    wait_core(65660);
+
+    // meanwhile a pair in every bank whose timestamps straddle 65,536, so that the lower
+    // halves borrow from the upper ones without a saturated latency
+    while (timestamp(cycle + 1) < 65536 - 30)
+      @(posedge clk_core);
+    for (int b = 0; b < BANKS; b++)
+      for (int j = 0; j < 2; j++)
+        send_pair(j, 0, tag_at(0, bank_location(b, 46)), 40);
+    wait_core(int'(saturated_start + 65660 - cycle));
     for (int j = 0; j < 2; j++) begin
       if (trig_out[j] !== 1'b1)
         fail($sformatf("trig_out[%0d] low after a saturated latency with threshold 65,535", j));
