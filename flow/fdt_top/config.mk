@@ -43,14 +43,13 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* IC
 
 # FLOORPLAN
 # Partitions in a row on the south edge at y = 4 um, 12 um channels, the row centred.
-# The banked tracker synthesizes to 164,960 cells, 26,230 um2 of the top's own (run top-25),
-# much as the first full pass did. On the 509.8 x 254.9 um die of that pass its placement
-# stood at 45.7% outside the partitions with 1,361 global route overflow (top-25), so the
-# die is 497.9 x 248.9 um, for about 49% placed and 52% once the tree and repair are in.
-# A die within the limits' goal of 86,000 um2 would hold the top at about 95% (plan, Sizes
-# and margins).
-export DIE_AREA = 0 0 497.88 248.94
-export CORE_AREA = 1.08 1.08 496.80 247.86
+# The banked tracker synthesizes to 145,537 cells (run top-27). Placed on the die of the
+# first full pass it stood at 45.7% outside the partitions with 1,361 global route overflow
+# (top-25), and at 46.6% on a die of 497.9 x 248.9 um (top-27), so the die is 489.2 x 244.6
+# um, for about 49% placed and 52% once the tree and repair are in. A die within the
+# limits' goal of 86,000 um2 would hold the top at about 90% (plan, Sizes and margins).
+export DIE_AREA = 0 0 489.24 244.62
+export CORE_AREA = 1.08 1.08 488.16 243.54
 export FOOTPRINT_TCL = $(FDT_SCRIPTS)/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FDT_SCRIPTS)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1
