@@ -56,6 +56,7 @@ struct result {
 struct traffic {
     const char *name;
     int completions_only;
+    int read_stream;            /* two requests, then an NDR and a DRS of one location */
     int interlock;              /* cycles after its issue in which a completion holds its index */
     int second_stays;
 };
@@ -131,6 +132,7 @@ static void run(const struct traffic *t, int depth, int with_records, uint64_t c
     for (uint64_t cycle = 1; cycle <= cycles; cycle++) {
         int made[BANKS] = {0};
         uint64_t bits = next_random();
+        unsigned read_location = (unsigned)(bits >> 44) & 1023;
 
         /* ISSUE: the head, and the entry behind it when it is the other kind and another index */
         for (int b = 0; b < BANKS; b++) {
@@ -174,10 +176,16 @@ static void run(const struct traffic *t, int depth, int with_records, uint64_t c
 
         /* GROUP: written in order into the space left after the issue */
         for (int i = 0; i < LOOKUPS_PER_CYCLE; i++) {
-            struct bank *k = &bank[bits & (BANKS - 1)];
+            unsigned location = (unsigned)bits & 1023;
             struct lookup l;
-            l.index = (uint8_t)((bits >> 3) & ((1 << INDEX_BITS) - 1));
             l.completion = t->completions_only ? 1 : (uint8_t)((bits >> 10) & 1);
+            if (t->read_stream) {
+                l.completion = i >= 2;
+                if (l.completion)
+                    location = read_location;
+            }
+            struct bank *k = &bank[location & (BANKS - 1)];
+            l.index = (uint8_t)(location >> 3);
             l.arrival = cycle;
             bits >>= 11;
             r->lookups++;
@@ -235,10 +243,12 @@ int main(int argc, char **argv)
 {
     static const int depths[] = {4, 5, 6, 7, 8, 9, 10, 11, 12};
     static const struct traffic traffics[] = {
-        {"plan_mixed", 0, 0, 1},
-        {"plan_completions", 1, 0, 1},
-        {"interlock_mixed", 0, 2, 0},
-        {"interlock_completions", 1, 2, 0},
+        {"plan_mixed", 0, 0, 0, 1},
+        {"plan_completions", 1, 0, 0, 1},
+        {"plan_reads", 0, 1, 0, 1},
+        {"interlock_mixed", 0, 0, 2, 0},
+        {"interlock_completions", 1, 0, 2, 0},
+        {"interlock_reads", 0, 1, 2, 0},
     };
     enum { DEPTH_COUNT = sizeof depths / sizeof depths[0] };
     enum { TRAFFIC_COUNT = sizeof traffics / sizeof traffics[0] };
