@@ -531,6 +531,19 @@ placement. Utilization is placed cell area over core area.
      - n/a
      - n/a
      - `top-24 <top-24.rst>`_
+   * - top-25
+     - 2026-12-22
+     - 20adb27
+     - fdt_top
+     - banked tracker: synthesis, placement and congestion probe on the die of top-20
+     - -314.5
+     - n/a
+     - n/a
+     - 1,361
+     - n/a
+     - 41,345
+     - 45.7%
+     - `top-25 <top-25.rst>`_
 
 Running the partition flow
 --------------------------
