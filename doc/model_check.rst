@@ -10,7 +10,7 @@ reference. A small C program sizes the bank queues and the bank record queues.
 ``make -C model`` (the top's ``make model``) runs all three outside CI, with rumur from
 the distribution's ``rumur`` package and the verifiers compiled with ``cc -O2 -mcx16``.
 Outputs, logs, counterexample traces and ``summary.txt`` go to ``build/model``. The whole
-target took 8 min 38 s on a shared machine.
+target took 9 min 51 s on a shared machine.
 
 Tag lifecycle
 -------------
@@ -122,10 +122,10 @@ tag_lifecycle                             none                               189
 tag_lifecycle.no_time_check               ``TIME_CHECK`` false               968         1,628        0 s    wrong pair
 tag_lifecycle.reuse_same_cycle            ``REUSE_GAP`` 0                    2,173       3,518        0 s    wrong pair
 tag_lifecycle.completion_first            ``OWN_REQUEST_FIRST`` false        2,516       4,740        0 s    wrong pair
-tracker_pipeline                          none                               14,832,852  80,721,690   162 s  no error
-tracker_pipeline.interlock                first banked version               6,411,362   85,443,512   127 s  no error
+tracker_pipeline                          none                               14,832,852  80,721,690   169 s  no error
+tracker_pipeline.interlock                first banked version               6,411,362   85,443,512   138 s  no error
 tracker_pipeline.second_same_index        ``SECOND_OTHER_INDEX`` false       80,004      198,377      1 s    wrong pairing
-tracker_pipeline.no_request_bypass        ``REQUEST_BYPASS`` false           1,014,787   4,810,934    28 s   wrong displacement
+tracker_pipeline.no_request_bypass        ``REQUEST_BYPASS`` false           1,014,787   4,810,934    27 s   wrong displacement
 tracker_pipeline.no_completion_bypass     ``COMPLETION_BYPASS`` false        1,016,585   4,875,866    29 s   wrong pairing
 tracker_pipeline.clear_wins               ``SET_WINS`` false                 1,014,787   4,810,935    28 s   wrong owner of an entry
 tracker_pipeline.timestamp_order          ``DIRECTION_ORDER`` false          273,590     1,195,769    7 s    wrong displacement
