@@ -32,12 +32,14 @@ done
 # MANIFEST
 commit=$(git rev-parse HEAD)
 changes=$(git status --porcelain -- constraints scripts tb rtl designs | wc -l)
+state=""
+[ "$changes" -eq 0 ] || state=" with uncommitted changes in $changes files of constraints, scripts, tb, rtl or designs"
 {
     echo "Hand-off of Leven-FDT"
     echo
-    echo "commit        $commit$([ "$changes" -eq 0 ] || echo " with $changes uncommitted changes in constraints, scripts, tb, rtl or designs")"
-    echo "fdt_dec       run ${HANDOFF_DEC_RUN:?}, database $(realpath "${HANDOFF_DEC_DB:?}")"
-    echo "fdt_top       run ${HANDOFF_TOP_RUN:?}, database $(realpath "${HANDOFF_TOP_DB:?}")"
+    echo "commit        $commit$state"
+    echo "fdt_dec       run ${HANDOFF_DEC_RUN:?}, database $(realpath -s --relative-to=. "${HANDOFF_DEC_DB:?}")"
+    echo "fdt_top       run ${HANDOFF_TOP_RUN:?}, database $(realpath -s --relative-to=. "${HANDOFF_TOP_DB:?}")"
     echo
     echo "The three SPEF files of a level are one extraction: the kit has one set of extraction rules."
     echo "The SDC files are each level's constraints as the timer holds them at SS, with the registers"
@@ -45,17 +47,17 @@ changes=$(git status --porcelain -- constraints scripts tb rtl designs | wc -l)
     echo
     echo "Databases (sha256, bytes, path)"
     for db in "$HANDOFF_DEC_DB" "$HANDOFF_TOP_DB"; do
-        echo "$(sha256sum "$db" | cut -d' ' -f1)  $(stat -c %s "$db")  $(realpath "$db")"
+        echo "$(sha256sum "$db" | cut -d' ' -f1)  $(stat -c %s "$db")  $(realpath -s --relative-to=. "$db")"
     done
     echo
-    echo "Views in $build, not committed (sha256, bytes, file)"
+    echo "Views in $(realpath -s --relative-to=. "$build"), not committed (sha256, bytes, file)"
     for file in "${binary[@]}"; do
         echo "$(sha256sum "$file" | cut -d' ' -f1)  $(stat -c %s "$file")  ${file#"$build"/}"
     done
     echo
     echo "Views and reports committed with this manifest (sha256, bytes, file)"
     for file in "${committed[@]}"; do
-        echo "$(sha256sum "$file" | cut -d' ' -f1)  $(stat -c %s "$file")  $(realpath --relative-to=. "$file")"
+        echo "$(sha256sum "$file" | cut -d' ' -f1)  $(stat -c %s "$file")  $(realpath -s --relative-to=. "$file")"
     done
 } > "$manifest"
 echo "HANDOFF MANIFEST WRITTEN: ${#binary[@]} views in $build, ${#committed[@]} in $text, $manifest"

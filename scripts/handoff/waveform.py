@@ -117,6 +117,8 @@ def main():
     axis = top + row_height * len(rows) + 12
     out.append('fill black font-size 12 text %d,%d "%.1f ns"' % (left, axis + 12, arguments.start / 1000))
     out.append('text %d,%d "%.1f ns"' % (width - right - 60, axis + 12, arguments.end / 1000))
+    out.append('fill #f0a0a0 rectangle %d,%d %d,%d' % (left + 300, axis + 2, left + 320, axis + 14))
+    out.append('fill black text %d,%d "unknown (x)"' % (left + 326, axis + 12))
     with open(arguments.mvg, "w") as handle:
         handle.write("\n".join(out) + "\n")
 
