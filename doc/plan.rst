@@ -180,7 +180,9 @@ needs no choice of its own. The space a group can use is the depth less the entr
 that stay after the head issues. The entry behind the head is counted as staying even
 when it issues, which keeps the issue compare off the write path (run top-25 measured
 -314.5 ps at SS on that path before this change). A lookup that finds no space is lost and counted in
-``LOST<j>``, and lookups to other banks, or behind it to the same bank, are not affected.
+``LOST<j>``. Space is used in group order, so the lookups of its group behind it in the
+same bank are lost too, while other banks and later cycles are not affected. A lookup
+written in Q issues in the next cycle at the earliest.
 
 Issue
 ~~~~~
@@ -411,10 +413,16 @@ over the core area outside the partitions' outlines.
   first full pass gives (128,300 um2 of core, 90,400 um2 outside the partitions). We keep
   that die, and the die-area goal stays open in signoff/pending.
 - Bank queues. The sizing program of the model note runs the bank queues at full rate
-  with uniformly random tags, and 8 entries per bank is the smallest depth that loses
-  under one lookup in a million there.
-- Bank record queues. Two entries per bank, drained four a cycle in rotation, lose under
-  one pair record in a million at full rate in the same program.
+  with uniformly random tags and equal shares of requests and completions. Seven entries
+  lose 5.7e-7 of the lookups and eight 2.5e-8. The depth must be a multiple of four, since a
+  group's four places must fall in four different write columns, so it is 8. Traffic of
+  one kind (requests only or completions only) loses 2.3e-6 at 8, and a read stream whose
+  every M2S request gets an NDR and a DRS loses 1.3e-5, because the second issue needs a
+  request and a completion at the head.
+- Bank record queues. Two entries per bank, drained four a cycle in rotation, drop 3.8e-7
+  of the pair records at full rate in the same program. A queue counts the place that the
+  drain frees in the same cycle as space, and counted before the drain two entries would
+  drop 1.6e-4.
 - Record buffer. A burst of four pairings per core cycle against a drain of two grows the
   buffer by two records a cycle, so 32 records hold 16 core cycles of such a burst.
 - Timing margins. The partition's ports are budgeted in the timing budgets note. Inside

@@ -122,11 +122,20 @@ module fdt_capture (
   logic        drop_clk;
   logic        drop_high_clk;
 
+  // Both drop counts are registered before they are added, since the packer's count comes
+  // late in the cycle from the buffer's head (run top-28).
+  logic [2:0] buffer_drops_q;
+  logic [3:0] word_drops_q;
+
   always_ff @(posedge clk_core) begin
     if (reset_count) begin
-      drop_amount <= 4'd0;
+      buffer_drops_q <= 3'd0;
+      word_drops_q   <= 4'd0;
+      drop_amount    <= 4'd0;
     end else begin
-      drop_amount <= {1'b0, buffer_drops} + word_drops;
+      buffer_drops_q <= buffer_drops;
+      word_drops_q   <= word_drops;
+      drop_amount    <= {1'b0, buffer_drops_q} + word_drops_q;
     end
   end
 
