@@ -75,7 +75,7 @@ bash scripts/sim/icarus.sh "$out/run.log" fdt_divider_tb DIVIDERS "+vcd=$out/run
 # EXCERPT
 {
     echo "Reset simulation of the six dividers, $label"
-    echo "netlists: $top, $partition"
+    echo "netlists: $(realpath -s --relative-to=. "$top"), $(realpath -s --relative-to=. "$partition")"
     echo "commit: $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- tb scripts/handoff || echo ' with uncommitted changes')"
     echo
     grep -E "^(before|after|note|FIGURE|DIVIDERS)" "$out/run.log" || echo "(no result lines in the log)"
