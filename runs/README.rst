@@ -544,6 +544,32 @@ placement. Utilization is placed cell area over core area.
      - 41,345
      - 45.7%
      - `top-25 <top-25.rst>`_
+   * - top-26
+     - 2026-12-22
+     - 6eb1e36
+     - fdt_top
+     - tree stage on a 497.9 x 248.9 um die
+     - -202.7 placed, -47.8 after the tree
+     - -57,602 placed
+     - n/a
+     - 2,123
+     - n/a
+     - 41,104
+     - 48.7%
+     - `top-26 <top-26.rst>`_
+   * - top-27
+     - 2026-12-22
+     - f5f0ffb
+     - fdt_top
+     - tree stage, bank and rank one-hot
+     - -238.2 placed, -34.9 after the tree
+     - -5,056 placed
+     - n/a
+     - n/a
+     - n/a
+     - 39,360
+     - 46.6%
+     - `top-27 <top-27.rst>`_
 
 Running the partition flow
 --------------------------
