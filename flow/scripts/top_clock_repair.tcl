@@ -34,52 +34,10 @@ utl::info FLW 960 "[expr {[llength $sram_buffers] / 2}] SRAM clock buffers joine
 
 source [file join [file dirname [info script]] clock_taps.tcl]
 
-# DIVIDER TAPS
-# The tree builder clocks each divider register like any leaf, which puts its divided clock a
-# whole clk_core insertion late. Each register and its mux's test input are taken from the
-# trunk instead, at the point whose arrival brings the divided registers to the mean of the
-# clk_core registers at the slow corner: the register for the functional mode, the mux input
-# for scan shift, where clk_core passes the mux.
+# The constraints are read against the built tree for the taps below.
 set ::clock_tree_built 1
 source $::env(FDT_SDC)
 set_propagated_clock [all_clocks]
-
-foreach {mux_name clock} $::env(FDT_CLOCK_MUXES_CLOCKS) {
-  set mux [$block findInst $mux_name]
-  set net [[$mux findITerm B1] getNet]
-  while {1} {
-    set divider [top_driver $net]
-    if {[string match SDFH* [[$divider getMaster] getName]]} {
-      break
-    }
-    set net [[$divider findITerm A] getNet]
-  }
-  foreach iterm [list [$divider findITerm CLK] [$mux findITerm A1]] {
-    $iterm disconnect
-    $iterm connect $root_net
-  }
-  set offset [expr {[tap_mean clk_core] - [tap_mean $clock]}]
-  tap_retap [$divider findITerm CLK] $offset 30
-
-  set_case_analysis 1 [get_ports test_mode]
-  set offset [expr {[tap_mean clk_core] - [tap_mean $clock]}]
-  tap_retap [$mux findITerm A1] $offset 30
-  set_case_analysis 0 [get_ports test_mode]
-}
-
-# SRAM CLOCK TAPS
-# Each SRAM buffer's input moves to the trunk net that clocks the macro at the mean of its
-# clock's registers (the capture FIFOs are on clk_half). The buffer's output stands for the
-# macro's pin, which has no arrival of its own in OpenSTA.
-set means {}
-foreach {buffer iterm} $sram_buffers {
-  set output [get_pins [$buffer getName]/Y]
-  set clock [tap_clock $output]
-  if {![dict exists $means $clock]} {
-    dict set means $clock [tap_mean $clock]
-  }
-  tap_retap [$buffer findITerm A] [expr {[dict get $means $clock] - [tap_arrival $output $clock]}] 40 $clock
-}
 
 # GATED BRANCHES
 # The tree builder hangs the clock gates on the partitions' branch, which reaches them ahead of
@@ -129,6 +87,51 @@ dict for {gate times} $gated {
 }
 utl::info FLW 961 [format "%d of %d clock gates retapped towards the free registers' mean of %.1f ps" \
   $moved [dict size $gated] $free_mean]
+
+# DIVIDER TAPS
+# The tree builder clocks each divider register like any leaf, which puts its divided clock a
+# whole clk_core insertion late. Each register and its mux's test input are taken from the
+# trunk instead, at the point whose arrival brings the divided registers to the mean of the
+# clk_core registers at the slow corner: the register for the functional mode, the mux input
+# for scan shift, where clk_core passes the mux. This comes after the gates are retapped,
+# since retapping 344 gates after the dividers left clk_half 100 ps ahead of clk_core (run top-26).
+
+foreach {mux_name clock} $::env(FDT_CLOCK_MUXES_CLOCKS) {
+  set mux [$block findInst $mux_name]
+  set net [[$mux findITerm B1] getNet]
+  while {1} {
+    set divider [top_driver $net]
+    if {[string match SDFH* [[$divider getMaster] getName]]} {
+      break
+    }
+    set net [[$divider findITerm A] getNet]
+  }
+  foreach iterm [list [$divider findITerm CLK] [$mux findITerm A1]] {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  set offset [expr {[tap_mean clk_core] - [tap_mean $clock]}]
+  tap_retap [$divider findITerm CLK] $offset 30
+
+  set_case_analysis 1 [get_ports test_mode]
+  set offset [expr {[tap_mean clk_core] - [tap_mean $clock]}]
+  tap_retap [$mux findITerm A1] $offset 30
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# SRAM CLOCK TAPS
+# Each SRAM buffer's input moves to the trunk net that clocks the macro at the mean of its
+# clock's registers (the capture FIFOs are on clk_half). The buffer's output stands for the
+# macro's pin, which has no arrival of its own in OpenSTA.
+set means {}
+foreach {buffer iterm} $sram_buffers {
+  set output [get_pins [$buffer getName]/Y]
+  set clock [tap_clock $output]
+  if {![dict exists $means $clock]} {
+    dict set means $clock [tap_mean $clock]
+  }
+  tap_retap [$buffer findITerm A] [expr {[dict get $means $clock] - [tap_arrival $output $clock]}] 40 $clock
+}
 
 foreach clock {clk_core clk_half clk_qtr} {
   utl::info FLW 957 [format "mean slow-corner insertion %.1f ps on %s" [tap_mean $clock] $clock]
