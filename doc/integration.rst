@@ -53,8 +53,8 @@ Reset sequence
 --------------
 
 ``core_rst_n`` resets the core family (clk_core, clk_half and clk_qtr) and ``presetn`` the
-APB domain. Both are asynchronous, active low and independent, and each level
-synchronizes each of them itself.
+APB domain. Both are asynchronous, active low and independent, and each level has its own
+synchronizer for each reset that it uses.
 
 ====  ==============================================  =============================================
 step  chip                                            block
@@ -86,38 +86,35 @@ each level names the register that sets that mean.
 
 ``fdt_top``:
 
-=========================  ==========  ======  =====================================
-ports                      clock       edge    budget outside the block
-=========================  ==========  ======  =====================================
-``flit<k>_*``              clk_core    south   input 440 ps
-``trig_out``               clk_core    south   output 440 ps
-``rec<j>_valid``,          clk_qtr     north   output 1,420 ps
-``rec<j>_data``
-``rec<j>_ready``           clk_qtr     north   input 1,600 ps
-``div_sync``               clk_core    north   input 440 ps
-``qtr_phase``              clk_core    north   output 440 ps
-``apb_*``                  pclk        west    5.0 ns each way
-``core_rst_n``,            none        west    asynchronous, 888 ps to every
-``presetn``                                    synchronizer
-``scan_in``, ``scan_out``  clk_core    west    func: 440 ps, hold checks only;
-                           (22: pclk)          shift: 4.0 ns each way
-``test_mode``,             static      west    held by case analysis in each mode
-``scan_en``
-=========================  ==========  ======  =====================================
+=================================  ========  =====  ==========================================
+ports                              clock     edge   budget outside the block
+=================================  ========  =====  ==========================================
+``flit<k>_*``                      clk_core  south  input 440 ps
+``trig_out``                       clk_core  south  output 440 ps
+``rec<j>_valid``, ``rec<j>_data``  clk_qtr   north  output 1,420 ps
+``rec<j>_ready``                   clk_qtr   north  input 1,600 ps
+``div_sync``                       clk_core  north  input 440 ps
+``qtr_phase``                      clk_core  north  output 440 ps
+``apb_*``                          pclk      west   5.0 ns each way
+``core_rst_n``, ``presetn``        none      west   asynchronous, 888 ps to every synchronizer
+``scan_in``, ``scan_out``          clk_core  west   func: 440 ps, hold checks only; shift: 4.0 ns each way
+``test_mode``, ``scan_en``         static    west   held by case analysis in each mode
+=================================  ========  =====  ==========================================
+
+Chain 22 of ``scan_in`` and ``scan_out`` is timed on pclk.
 
 ``fdt_dec``, derived in the timing budgets note:
 
-===============================================  =========  =====  =====================
-ports                                            clock      edge   budget outside
-===============================================  =========  =====  =====================
-``flit_valid``, ``flit_data``, ``flit_sb``       clk_core   south  input 500 ps
-``div_sync``, ``cfg_enable``, ``cfg_stat_sel``,  clk_core   north  input 500 ps
-``scan_in``
-``half_phase``, ``stat_data``, ``scan_out``      clk_core   north  output 500 ps
-``msg_valid``, ``msg_data``                      clk_half   north  output 1,420 ps
-``core_rst_n``                                   none       north  asynchronous, 888 ps
-every port in shift                              clk_core          5.0 ns each way
-===============================================  =========  =====  =====================
+===========================================================  ========  =====  ====================
+ports                                                        clock     edge   budget outside
+===========================================================  ========  =====  ====================
+``flit_valid``, ``flit_data``, ``flit_sb``                   clk_core  south  input 500 ps
+``div_sync``, ``cfg_enable``, ``cfg_stat_sel``, ``scan_in``  clk_core  north  input 500 ps
+``half_phase``, ``stat_data``, ``scan_out``                  clk_core  north  output 500 ps
+``msg_valid``, ``msg_data``                                  clk_half  north  output 1,420 ps
+``core_rst_n``                                               none      north  asynchronous, 888 ps
+every port in shift                                          clk_core         5.0 ns each way
+===========================================================  ========  =====  ====================
 
 Every minimum is 0. The partition's Liberty views have no arcs for ``msg_*``, which are
 launched by clk_half behind the partition's own divider, so the top times those ports in flat
@@ -131,16 +128,13 @@ every clock gate. In shift both ``clk_core`` and ``pclk`` run at 100 MHz. ``scan
 0 in functional operation, ``scan_out`` is then not to be sampled and ``scan_in`` is ignored.
 Falling-edge flops lead each chain.
 
-=============================  ===========================  ====================================
-ports                          chains                       flops per chain
-=============================  ===========================  ====================================
-``scan_in[4k+3:4k]``,          the four chains of           2,367 or 2,368 (dec-15's partition)
-``scan_out[4k+3:4k]``          ``u_dec<k>``
-``scan_in[21:16]``,            the top's core family        4,854 or 4,855 (run top-20)
-``scan_out[21:16]``
-``scan_in[22]``,               the top's pclk chain         88 (run top-20)
-``scan_out[22]``
-=============================  ===========================  ====================================
+===========================================  ===========================  ====================================
+ports                                        chains                       flops per chain
+===========================================  ===========================  ====================================
+``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]``  the four chains of u_dec<k>  2,367 or 2,368 (dec-15's partition)
+``scan_in[21:16]``, ``scan_out[21:16]``      the top's core family        4,854 or 4,855 (run top-20)
+``scan_in[22]``, ``scan_out[22]``            the top's pclk chain         88 (run top-20)
+===========================================  ===========================  ====================================
 
 A partition on its own has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``.
 
@@ -180,30 +174,22 @@ final databases of both levels (``CHECK_DEC_DB`` and ``CHECK_TOP_DB``, by defaul
 are in ``scripts/handoff/handoff.mk``. Text views go to ``handoff/``, which is committed with
 the run that made them, and large files to ``build/handoff/``:
 
-=================================================  ============  ==============================
-view                                               where         from
-=================================================  ============  ==============================
-GDS of each level (the top's holds the             build         the flow's ``6_final.gds``,
-partition's layout)                                              which must be newer than the
-                                                                 database
-netlist without physical cells, and one with fill,  build         the database, through the own
-taps, decaps and supply pins                                     checks' view writer
-SPEF at SS, TT and FF                              build         one extraction, since the kit
-                                                                 has one set of rules
-SDC for func and shift                             ``handoff/``  each level's constraints as the
-                                                                 timer holds them at SS
-LEF, Liberty at SS, TT and FF                      ``handoff/``  one OpenROAD session a corner,
-                                                                 func, no driving cell
-pin tables (edge, layer, offset, clock per mode,   ``handoff/``  the database and the hand-off
-bus order)                                                       SDC
-insertion delays at the port registers, SS and FF  ``handoff/``  flat session on the hand-off
-                                                                 views
-own clock check at SS and FF                       ``handoff/``  ``scripts/checks/clock_tree.tcl``
-reset simulation of the dividers (log excerpt and  ``handoff/``  gate level, on the hand-off
-picture)                                                         netlists
-crossing report                                    ``doc/``      ``make crossing-report``
-manifest: commit, runs, every view with sha256     ``handoff/``  ``scripts/handoff/manifest.sh``
-=================================================  ============  ==============================
+=============================  ============  ===============================================================
+view                           where         from
+=============================  ============  ===============================================================
+GDS                            build         the flow's ``6_final.gds``, which must be newer than the database (the top's holds the partition's layout)
+netlist, logic only            build         the database, through the own checks' view writer
+netlist with physical cells    build         the same session, with fill, taps, decaps and supply pins
+SPEF at SS, TT and FF          build         one extraction, since the kit has one set of rules
+SDC for func and shift         ``handoff/``  each level's constraints as the timer holds them at SS
+LEF, Liberty at SS, TT and FF  ``handoff/``  one OpenROAD session a corner, func, no driving cell
+pin table                      ``handoff/``  the database and the hand-off SDC: edge, layer, offset, clock per mode, bus order
+insertion delays, SS and FF    ``handoff/``  a flat session on the hand-off views
+own clock check, SS and FF     ``handoff/``  ``scripts/checks/clock_tree.tcl``
+divider reset simulation       ``handoff/``  gate level on the hand-off netlists: log excerpt and picture
+crossing report                ``doc/``      ``make crossing-report``
+manifest                       ``handoff/``  commit, runs and every view with its sha256
+=============================  ============  ===============================================================
 
 The insertion tables give, for the registers behind the flit ports and at the record ports
 (at the partition, the flit and message ports), the late clock arrival from the block pin per
