@@ -19,5 +19,6 @@ yosys -q -l "$out.log" -p "
     read_liberty -lib $lib/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
     read_slang $macros $files --top $level
     proc
+    bwmuxmap
     opt_clean
     write_verilog -noattr $out"
