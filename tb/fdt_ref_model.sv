@@ -411,6 +411,7 @@ package fdt_ref_model_pkg;
     // bank record queues, one copy for each drain variant
     int          record_level[DRAIN_VARIANTS][BANKS];
     int          record_dropped[DRAIN_VARIANTS][$];   // completion ids
+    int          record_dropped_bank[DRAIN_VARIANTS][$];
 
     // counters
     int unsigned pairs;
@@ -418,6 +419,7 @@ package fdt_ref_model_pkg;
     int unsigned displaced;
     int unsigned unpaired;
     int unsigned lost;
+    int unsigned stale;           // unmatched completions older than their identity's request
     int          widest;          // most pairs made in one cycle, cleared by the bench
 
     // configuration in effect and trigger state
@@ -448,12 +450,14 @@ package fdt_ref_model_pkg;
         for (int b = 0; b < BANKS; b++)
           record_level[v][b] = 0;
         record_dropped[v].delete();
+        record_dropped_bank[v].delete();
       end
       pairs      = 0;
       unmatched  = 0;
       displaced  = 0;
       unpaired   = 0;
       lost       = 0;
+      stale      = 0;
       widest     = 0;
       trig_state = 0;
       pending[0].delete();
@@ -575,9 +579,10 @@ package fdt_ref_model_pkg;
       foreach (made[i]) begin
         int level;
         level = v < BANKS ? start_level[made[i].bank] : record_level[v][made[i].bank];
-        if (level >= BANK_RECORD_DEPTH)
+        if (level >= BANK_RECORD_DEPTH) begin
           record_dropped[v].push_back(made[i].completion_id);
-        else
+          record_dropped_bank[v].push_back(made[i].bank);
+        end else
           record_level[v][made[i].bank]++;
       end
     endfunction
@@ -618,6 +623,8 @@ package fdt_ref_model_pkg;
         made.push_back(p);
       end else begin
         unmatched++;
+        if (entry_valid[loc] && entry_cls[loc] == m.cls && entry_tag[loc] == m.tag)
+          stale++;
       end
     endfunction
 

@@ -829,7 +829,7 @@
     for (int b = 0; b < BANKS; b++) begin
       int unsigned counts [2][3];
       for (int j = 0; j < 2; j++)
-        counts[j] = '{link[j].pairs, link[j].unmatched, link[j].displaced};
+        counts[j] = '{link[j].pairs, link[j].stale, link[j].displaced};
       for (int j = 0; j < 2; j++) begin
         tag = tag_at(0, bank_location(b, 44));
         @(posedge clk_core);
@@ -838,7 +838,7 @@
         for (int i = 0; i < 4; i++)
           send_dense(completion_port(j, 0), 0, 3);
         send_flit(completion_port(j, 0), completion_message(0, tag));
-        wait_core(4);
+        wait_core(7);
         send_flit(request_port(j, 0), request_message(0, tag, 9));
         fork
           delayed_flit(completion_port(j, 0), completion_message(0, tag), 60);
@@ -846,10 +846,10 @@
       end
       wait_core(100);
       for (int j = 0; j < 2; j++)
-        if (link[j].pairs - counts[j][0] != 1 || link[j].unmatched - counts[j][1] != 1 ||
+        if (link[j].pairs - counts[j][0] != 1 || link[j].stale - counts[j][1] != 1 ||
             link[j].displaced - counts[j][2] != 1)
-          fail($sformatf("model: the stale completion case in bank %0d of link %0d gives %0d pairs, %0d unmatched, %0d displaced",
-                         b, j, link[j].pairs - counts[j][0], link[j].unmatched - counts[j][1],
+          fail($sformatf("model: the stale completion case in bank %0d of link %0d gives %0d pairs, %0d stale, %0d displaced",
+                         b, j, link[j].pairs - counts[j][0], link[j].stale - counts[j][1],
                          link[j].displaced - counts[j][2]));
     end
 
@@ -1680,26 +1680,31 @@
     bank_case_end("reuse in the queue", 6, 0, 0, 0);
   endtask
 
-  // Class of the pairs that bank b takes in a staircase: class 1 (completions downstream)
-  // in even banks, class 0 (upstream) in odd ones, so every group holds two of each.
-  function automatic int stair_class(int b);
-    return b % 2 == 0 ? 1 : 0;
+  // Banks take roles in a staircase: role k falls on bank k + turn (modulo 8). Even roles
+  // take class 1 pairs (completions downstream) and odd roles class 0 (upstream), so every
+  // group holds two of each.
+  function automatic int stair_bank(int role, int turn);
+    return (role + turn) % BANKS;
+  endfunction
+
+  function automatic int stair_class(int role);
+    return role % 2 == 0 ? 1 : 0;
   endfunction
 
   // Requests for a staircase at locations first and up, one a cycle on each port and never
   // two in a row to one bank.
-  function automatic void stair_requests(int j, int steps [4], int first, int skip_bank = -1,
-                                         int skip_place = -1);
+  function automatic void stair_requests(int j, int steps [4], int first, int turn,
+                                         int skip_role = -1, int skip_place = -1);
     for (int i = 0; i < 2 * steps[0]; i++)
-      for (int b = 0; b < BANKS; b++)
-        if (i < 2 * steps[b / 2] && !(b == skip_bank && i == skip_place))
-          open_at(j, stair_class(b), bank_location(b, first + i));
+      for (int k = 0; k < BANKS; k++)
+        if (i < 2 * steps[k / 2] && !(k == skip_role && i == skip_place))
+          open_at(j, stair_class(k), bank_location(stair_bank(k, turn), first + i));
   endfunction
 
-  // Pairing completions two a cycle into each bank of the pair 2p, 2p + 1, for steps[p]
-  // cycles, pair after pair. A bank issues one completion a cycle, so a bank that took 2n
-  // pairs n cycles before the last pair of banks ends its backlog with them.
-  function automatic void staircase(int j, int steps [4], int first);
+  // Pairing completions two a cycle into each of roles 2p and 2p + 1 for steps[p] cycles,
+  // pair after pair. A bank issues one completion a cycle, so a bank that took 2n pairs n
+  // cycles before the last pair of banks ends its backlog with them.
+  function automatic void staircase(int j, int steps [4], int first, int turn);
     for (int p = 0; p < 4; p++)
       for (int step = 0; step < steps[p]; step++) begin
         bit [95:0] down [$];
@@ -1707,8 +1712,8 @@
         for (int i = 0; i < 2; i++) begin
           int place;
           place = first + 2 * step + i;
-          down.push_back(completion_message(1, tag_at(1, bank_location(2 * p, place))));
-          up.push_back(completion_message(0, tag_at(0, bank_location(2 * p + 1, place))));
+          down.push_back(completion_message(1, tag_at(1, bank_location(stair_bank(2 * p, turn), place))));
+          up.push_back(completion_message(0, tag_at(0, bank_location(stair_bank(2 * p + 1, turn), place))));
         end
         send_group(j, down, up);
       end
@@ -1716,37 +1721,37 @@
 
   // Eight banks pair in one cycle at the end of a staircase of 4, 2, 1 and 1 cycles. The
   // record port may take the eight in any bank order, each exactly once, and one pair over
-  // the threshold counts the older pairs of its cycle. The pairs' ages are told apart by
-  // wrapping cycle numbers, so the staircase starts at both halves of a 64-cycle period.
+  // the threshold counts the older pairs of its cycle. The trigger falls on each bank in
+  // turn, and the pairs' ages are told apart by wrapping cycle numbers, so each staircase
+  // runs at both halves of a 64-cycle period.
   task automatic bank_records_together();
     int steps [4] = '{4, 2, 1, 1};
+    int first = 14;
     apb_write(ADDR_THRESH, 100);
     apb_write(ADDR_THRESH + 4, 100);
     apb_write(ADDR_CTRL, 32'h3f);
     wait_config();
-    for (int target = 0; target < 4; target++) begin
-      int bank;
-      int first;
+    for (int round = 0; round < 2 * BANKS; round++) begin
+      int role;
       int last;
-      bank  = target < 2 ? 6 : target == 2 ? 1 : 3;
-      first = 14 + 8 * target;
-      last  = first + 2 * steps[bank / 2] - 1;
+      role = round % BANKS;
+      last = first + 2 * steps[role / 2] - 1;
       bank_case_begin();
       @(posedge clk_core);
       for (int j = 0; j < 2; j++)
-        open_at(j, stair_class(bank), bank_location(bank, last));
+        open_at(j, stair_class(role), bank_location(role, last));
       wait_core(60);
       for (int j = 0; j < 2; j++)
-        stair_requests(j, steps, first, bank, last - first);
+        stair_requests(j, steps, first, 0, role, last - first);
       wait_ports_idle();
       wait_core(40);
-      while (cycle % 64 != 32 * (target % 2))
+      while (cycle % 64 != 32 * (round / BANKS))
         @(posedge clk_core);
       for (int j = 0; j < 2; j++) begin
         link[j].widest = 0;
-        staircase(j, steps, first);
+        staircase(j, steps, first, 0);
       end
-      bank_case_end($sformatf("eight banks in one cycle, trigger in bank %0d", bank), 32, 0, 0, 0);
+      bank_case_end($sformatf("eight banks in one cycle, trigger in bank %0d", role), 32, 0, 0, 0);
       for (int j = 0; j < 2; j++)
         if (link[j].widest != BANKS)
           fail($sformatf("link %0d: the model makes at most %0d pairs in one cycle of the staircase",
@@ -1765,56 +1770,65 @@
   endtask
 
   // A staircase of 7, 3, 2 and 1 cycles: six to eight banks pair in each of four cycles
-  // while four records a cycle drain. The records lost at the bank record queues are
-  // counted in REC_DROP, and they must be the ones that one phase of the drain's rotation
-  // loses, with the full flag judged before or after the drain.
+  // while four records a cycle drain. It runs once with each bank in the first role, each
+  // turn one cycle later in the drain's rotation, so that every bank's record queue
+  // overflows in every phase of the drain. The records lost
+  // at the bank record queues are counted in REC_DROP, and they must be the ones that one
+  // phase of the drain's rotation loses, with the full flag judged before or after the drain.
   task automatic bank_record_overflow();
     pair_t missing_before [$];
     int    steps [4] = '{7, 3, 2, 1};
-    bank_case_begin();
     for (int j = 0; j < 2; j++)
-      for (int v = 0; v < DRAIN_VARIANTS; v++)
+      for (int v = 0; v < DRAIN_VARIANTS; v++) begin
         link[j].record_dropped[v].delete();
-    allow_drops = '{1, 1};
-    @(posedge clk_core);
-    for (int j = 0; j < 2; j++)
-      stair_requests(j, steps, 0);
-    settle();
+        link[j].record_dropped_bank[v].delete();
+      end
     for (int j = 0; j < 2; j++) begin
       book[j].missing(missing_before);
       if (missing_before.size() != 0)
         fail($sformatf("link %0d: %0d pair records missing before the record queue case", j,
                        missing_before.size()));
     end
-    @(posedge clk_core);
-    for (int j = 0; j < 2; j++)
-      staircase(j, steps, 0);
-    bank_case_end("record queue overflow", 52, 0, 0, 0);
+    allow_drops = '{1, 1};
+    for (int turn = 0; turn < BANKS; turn++) begin
+      bank_case_begin();
+      @(posedge clk_core);
+      for (int j = 0; j < 2; j++)
+        stair_requests(j, steps, 0, turn);
+      settle();
+      while (cycle % BANKS != turn)
+        @(posedge clk_core);
+      for (int j = 0; j < 2; j++)
+        staircase(j, steps, 0, turn);
+      bank_case_end($sformatf("record queue overflow, turn %0d", turn), 52, 0, 0, 0);
+    end
 
     for (int j = 0; j < 2; j++) begin
       pair_t missing [$];
       int    ids [$];
       int    matched;
-      int    fewest;
       book[j].missing(missing);
       foreach (missing[i])
         ids.push_back(missing[i].completion_id);
       ids.sort();
       matched = -1;
-      fewest  = 1000;
       for (int v = 0; v < DRAIN_VARIANTS; v++) begin
         int dropped [$];
+        bit banks [BANKS];
         dropped = link[j].record_dropped[v];
         dropped.sort();
-        if (dropped.size() < fewest)
-          fewest = dropped.size();
         if (dropped == ids && matched < 0)
           matched = v;
+        banks = '{default: 0};
+        foreach (link[j].record_dropped_bank[v][i])
+          banks[link[j].record_dropped_bank[v][i]] = 1;
+        for (int b = 0; b < BANKS; b++)
+          if (!banks[b])
+            fail($sformatf("link %0d: drain variant %0d loses no record of bank %0d in the record queue case",
+                           j, v, b));
       end
       $display("note: link %0d: %0d records dropped at the bank record queues, drain variant %0d",
                j, ids.size(), matched);
-      if (fewest == 0)
-        fail($sformatf("link %0d: some drain variant loses no record in the record queue case", j));
       if (matched < 0)
         fail($sformatf("link %0d: the %0d records missing are not those of any phase of the drain",
                        j, ids.size()));
