@@ -9,7 +9,7 @@ package fdt_ref_model_pkg;
   localparam int BANK_QUEUE_DEPTH  = 8;
   localparam int BANK_RECORD_DEPTH = 2;
   localparam int DRAIN_WIDTH       = 4;
-  localparam int DRAIN_VARIANTS    = 16;
+  localparam int DRAIN_VARIANTS    = 8;
 
   // Stage offsets from the input register edge. Only their difference between
   // the two directions of a link matters, so they order lookups at the tracker.
@@ -562,13 +562,11 @@ package fdt_ref_model_pkg;
     endfunction
 
     // Record queues of two and a drain of four in rotation from a pointer that moves one
-    // bank a cycle. The variants cover the pointer's eight phases, with the full flag
-    // judged before (variants 0 to 7) or after (8 to 15) the cycle's drain.
+    // bank a cycle. A queue counts the place that the drain frees in the same cycle as
+    // space. The variants cover the pointer's eight phases.
     function void drain(int v, longint a, pair_t made[$]);
-      int start_level[BANKS];
       int taken;
       int pointer;
-      start_level = record_level[v];
       pointer = int'((a + v) % BANKS);
       taken   = 0;
       for (int i = 0; i < BANKS && taken < DRAIN_WIDTH; i++)
@@ -577,9 +575,7 @@ package fdt_ref_model_pkg;
           taken++;
         end
       foreach (made[i]) begin
-        int level;
-        level = v < BANKS ? start_level[made[i].bank] : record_level[v][made[i].bank];
-        if (level >= BANK_RECORD_DEPTH) begin
+        if (record_level[v][made[i].bank] >= BANK_RECORD_DEPTH) begin
           record_dropped[v].push_back(made[i].completion_id);
           record_dropped_bank[v].push_back(made[i].bank);
         end else

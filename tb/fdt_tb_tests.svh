@@ -1772,9 +1772,9 @@
   // A staircase of 7, 3, 2 and 1 cycles: six to eight banks pair in each of four cycles
   // while four records a cycle drain. It runs once with each bank in the first role, each
   // turn one cycle later in the drain's rotation, so that every bank's record queue
-  // overflows in every phase of the drain. The records lost
-  // at the bank record queues are counted in REC_DROP, and they must be the ones that one
-  // phase of the drain's rotation loses, with the full flag judged before or after the drain.
+  // overflows in every phase of the drain. The records lost at the bank record queues are
+  // counted in REC_DROP, and they must be the ones that one phase of the drain's rotation
+  // loses.
   task automatic bank_record_overflow();
     pair_t missing_before [$];
     int    steps [4] = '{7, 3, 2, 1};
