@@ -159,6 +159,7 @@ foreach group $::env(FDT_SCAN_GROUPS) {
     dict lappend by_edge $edge $flop
   }
   set order {}
+  set tapped {}
   lassign [order_centre [$block findInst "$::env(FDT_SCAN_IN)_${first_chain}_buffer"]] at_x at_y
   foreach edge {L H} {
     if {![dict exists $by_edge $edge]} {
@@ -174,14 +175,14 @@ foreach group $::env(FDT_SCAN_GROUPS) {
       set arrival [dict get $arrivals [$flop getName]]
       dict lappend gates $gate [list $flop $leaf $arrival]
     }
-    # A flop on a trunk tap (the divider) is a gate of its own, far ahead of its leaves.
+    # A flop on a trunk tap (the divider) runs far ahead of its gate's leaves and is set aside.
     set ranked {}
     dict for {gate entries} $gates {
       set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 2 }]] / [llength $entries]}]
       set kept {}
       foreach entry $entries {
         if {[lindex $entry 2] < $mean - 50.0} {
-          lappend ranked [list [lindex $entry 2] [list $entry]]
+          lappend tapped [lindex $entry 0]
         } else {
           lappend kept $entry
         }
@@ -223,6 +224,23 @@ foreach group $::env(FDT_SCAN_GROUPS) {
           }
         }
       }
+    }
+  }
+
+  # A flop on a trunk tap goes just ahead of the last flop under no clock mux. At either end of a
+  # chain it would be a port register 200 ps ahead of the mean arrival (run dec-16), and the
+  # chain would end on a clk_half register, whose path to scan_out crosses to clk_core.
+  if {[llength $tapped]} {
+    for {set tail [expr {[llength $order] - 1}]} {$tail > 0} {incr tail -1} {
+      set gate [$block findInst [dict get $::order_gates [lindex $order $tail]]]
+      if {$gate eq "NULL" || ![string match AO22* [[$gate getMaster] getName]]} {
+        break
+      }
+    }
+    set last [lindex $order $tail]
+    set order [concat [lreplace $order $tail $tail] $tapped [list $last]]
+    foreach flop $tapped {
+      utl::info FLW 935 "[$flop getName] on a trunk tap goes ahead of [$last getName]"
     }
   }
 
