@@ -20,6 +20,13 @@ the partition's own netlist, with the partition's parasitics under its instance 
 reads the level's committed SDC in the given mode and adds the partitions' /2 clocks
 (``clk_half_u_dec0`` to ``clk_half_u_dec3``) as the partition SDC defines them.
 
+In shift mode the session reads the kit's sequential libraries from copies that drop the
+clock gates' condition ``(ENA) + (!ENA * SE)`` on the CLK to GCLK arc, as sign-off reads
+them. With ``scan_en`` held at 1, OpenSTA passes only the falling edge through a gate read
+as it is, so no register behind a gate would be timed in shift (9,521 unconstrained
+endpoints on dec-15). Every session fails when a register or SRAM input is timed against
+no clock, in either mode. Unconstrained ports are only listed.
+
 Checks
 ------
 
@@ -106,27 +113,43 @@ Fault tests
 or constraints. Each test passes only if the check passes on the clean
 copy and fails on the planted one with the expected message.
 
-=========================  ================================================  ===================
-test                       fault                                             caught by
-=========================  ================================================  ===================
-slvt_share                 40% of the cells swapped to their SLVT twins      ``slvt_share``
-routed_layer               one routed net moved onto M7                      ``outline_layers``
-top_outline                the top's die cut to a quarter of its height      ``outline_layers``
-flat_slow_output           ``half_phase`` loaded with 3,000 times its        ``flat_timing``
-                           capacitance
-flat_missing_parasitics    the ``half_phase`` net left out of the SPEF       ``flat_timing``
-flat_unknown_cell          a cell in the netlist that no library defines     ``flat_timing``
-flat_partition_net         see below                                         ``flat_timing``
-clock_insertion            the clock port net loaded 200 times over          ``clock_tree``
-crossing_multicycle        a multicycle from clk_core to clk_half            ``crossings``
-crossing_unexplained       a multicycle inside clk_core without a comment    ``crossings``
-=========================  ================================================  ===================
+==========================  ================================================  ===================
+test                        fault                                             caught by
+==========================  ================================================  ===================
+slvt_share                  40% of the cells swapped to their SLVT twins      ``slvt_share``
+routed_layer                one routed net moved onto M7                      ``outline_layers``
+top_outline                 the top's die cut to a quarter of its height      ``outline_layers``
+flat_slow_output            ``half_phase`` loaded with 3,000 times its        ``flat_timing``
+                            capacitance
+flat_missing_parasitics     the ``half_phase`` net left out of the SPEF       ``flat_timing``
+flat_unknown_cell           a cell in the netlist that no library defines     ``flat_timing``
+flat_kit_clock_gates        the clock gates read from the kit as they are,    ``flat_timing``
+                            in shift at SS
+flat_partition_net          see below                                         ``flat_timing``
+clock_insertion             the clock port net loaded 200 times over          ``clock_tree``
+crossing_multicycle         a multicycle from clk_core to clk_half            ``crossings``
+crossing_unexplained        a multicycle inside clk_core without a comment    ``crossings``
+crossing_false_path         a false path from clk_half to clk_core, named     ``crossings``
+                            by its clocks
+crossing_false_cells        a false path from ``u_out.msg_data*`` to          ``crossings``
+                            ``u_extract.*``, named by cells
+crossing_shift_false_cells  the same false path by cells, in shift at SS      ``crossings``
+==========================  ================================================  ===================
 
 ``top_outline`` and ``flat_partition_net`` run on the top's placed database. A placed top
 has no routing, so ``top_outline`` compares only the outline finding.
 ``flat_partition_net`` loads the partition's divider state net 30,000 times over in the
 partition's parasitics, which the top session reads under each instance path, and expects
 shift mode at SS, which passes without it, to fail in ``u_dec0`` to ``u_dec3``.
+``flat_kit_clock_gates`` runs copies of ``flat_timing.tcl`` and ``flat_session.tcl`` in which
+the line that swaps in the copies of the sequential libraries is deleted, and expects the
+session to fail on the untimed register inputs. The two cell tests name the clk_half
+registers ``u_out.msg_data*`` and the clk_core registers ``u_extract.*``. In shift both are
+clocked by clk_core, and the check tells them apart by the divider mux that each sits behind.
+
+The crossing report of the hand-off has fault tests of its own in
+``tests/faults/handoff_faults.sh`` (``make handoff-faults``). One of them adds the false
+path from clk_half to clk_core to the partition's SDC and expects the report to refuse it.
 
 The script reads the partition's ``3_place.odb``, ``4_cts.odb`` and ``6_final.odb`` and the
 top's ``3_place.odb`` by default. ``FAULT_PLACED_DB``, ``FAULT_CTS_DB``, ``FAULT_ROUTED_DB``
@@ -185,3 +208,58 @@ planted fault.
 The clock tree check at the top was tried only on a stock tree that we built on a copy of an
 earlier top placement to exercise the script. That tree is not the project's and misses
 every limit (clk_core insertion up to 4.9 ns), so it is no result.
+
+The shift rows above, and every shift session before the clock gate copies, read the kit's
+libraries as they are, so they timed no register behind a clock gate.
+
+Shift mode with the clock gate copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed dec-15 in shift from its ``6_final.odb`` (views by ``write_views.tcl``, committed
+SDC, propagated clocks), once with the scripts of commit ``7b556ce``, which read the clock
+gates from the kit, and once with the copies. 7,697 of the partition's 9,471 registers sit
+behind its 57 clock gates.
+
+=================================  ==========  ==========  ==========  ==========
+figure                             SS, kit     SS, copies  FF, kit     FF, copies
+=================================  ==========  ==========  ==========  ==========
+unconstrained endpoints            9,521       0           9,521       0
+setup endpoints timed              3,845       19,545      3,845       19,545
+gated registers with SI timed      0           7,697       0           7,697
+worst setup, clk_core (ps)         4,421.1     4,424.6     4,564.8     4,572.1
+worst setup, reset (ps)            872.9       872.9       878.8       878.8
+worst hold (ps)                    29.3        13.6        5.3         0.6
+=================================  ==========  ==========  ==========  ==========
+
+Both worst holds with the copies end at scan inputs of gated registers
+(``u_header.g_slot[1].data_q[64]`` at SS and ``u_lane1.g_entry[2].entry_q[128]`` at FF).
+The worst clk_core setup is the input ``flit_data[486]``. Its budget counts from the mean
+clock arrival of the registers, which now takes in the gated ones. Both sessions pass, as
+do func at SS and FF with the new check. The partition's crossing report is the same with
+both scripts in func at SS and in shift at SS and FF (report, table and excerpt compared).
+
+``make checks-flat`` ran on top-20's layout in ``build/top_b`` with dec-15 in every
+partition copy, in 11 minutes with two jobs. No session found an untimed register input. In
+shift at SS the old scripts left 67,658 endpoints unconstrained, 1,072 of them ports. The
+shift figures of the top, with the old scripts on the same views:
+
+=========  ========  =====  ==========  ==========
+session    clock     check  kit (ps)    copies (ps)
+=========  ========  =====  ==========  ==========
+shift SS   clk_core  setup  -112.0      -107.4
+shift SS   clk_core  hold   -684.0      -1,025.7
+shift SS   pclk      hold   37.5        -0.1
+shift FF   clk_core  setup  37.0        32.0
+shift FF   clk_core  hold   -428.4      -725.1
+shift FF   pclk      hold   12.6        -6.2
+=========  ========  =====  ==========  ==========
+
+The worst shift hold at SS (``u_link1.up_head_q[70]`` to the scan input of
+``u_link1.u_capture.u_fifo.rec_data[13]``) is the one that the crossing check found in
+shift on this layout. The pclk misses are new, on scan inputs in the register block
+(``scan_in[22]`` to ``u_regs.apb_prdata[1]`` at SS). The func sessions, which read the kit's
+libraries as before, missed 13 clock pairs at SS and 10 at FF on this layout.
+
+All 14 fault tests passed with the defaults, on dec-15's databases and the top placement
+in ``build/fdt_top`` that top-20 was routed from, in six minutes on one thread.
+``flat_kit_clock_gates`` failed the planted session with 9,518 untimed register inputs.

@@ -1,35 +1,3 @@
-# KIT CLOCK GATES IN SHIFT
-# The kit's clock gates time CLK to GCLK only under the condition "(ENA) + (!ENA * SE)", which
-# OpenSTA leaves false with scan_en held at 1, so every gated register was unclocked in shift
-# (9,521 endpoints of the partition). The sequential libraries are read without that condition,
-# which leaves the gate's clock arc on in both states of the enable.
-if {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) eq "shift"} {
-    rename read_liberty read_kit_liberty
-    proc read_liberty {path} {
-        if {![string match *_SEQ_* [file tail $path]]} {
-            return [read_kit_liberty $path]
-        }
-        set handle [open "|gzip -dcf $path"]
-        set text [read $handle]
-        close $handle
-        if {![regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]} {
-            puts "FAIL: no clock gate condition found in $path"
-            exit 1
-        }
-        if {![info exists ::env(CHECK_OUT)]} {
-            puts "FAIL: CHECK_OUT is not set"
-            exit 1
-        }
-        set folder [file join $::env(CHECK_OUT) liberty]
-        file mkdir $folder
-        set copy [file join $folder [string map {.gz ""} [file tail $path]]]
-        set handle [open $copy w]
-        puts -nonewline $handle $text
-        close $handle
-        return [read_kit_liberty $copy]
-    }
-}
-
 source [file join [file dirname [info script]] flat_session.tcl]
 set out [argument CHECK_OUT]
 file mkdir $out

@@ -67,7 +67,33 @@ foreach vt {LVT RVT SLVT} {
     }
 }
 lappend libraries $platform/lib/NLDM/fakeram7_256x256.lib $platform/lib/NLDM/fakeregfile_128x64.lib
+
+# The kit's clock gates time CLK to GCLK under the condition "(ENA) + (!ENA * SE)". With
+# scan_en held at 1 OpenSTA lets only the falling edge of CLK through, so in shift every
+# register behind a gate lost its clock (9,521 unconstrained endpoints in the partition). In
+# shift the sequential libraries are read from copies without that condition, as sign-off
+# reads them. A copy is renamed into place whole, since sessions run in parallel share it.
+proc ungated_copy {path} {
+    set handle [open "|gzip -dcf $path"]
+    set text [read $handle]
+    close $handle
+    if {![regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]} {
+        fail_now "no clock gate condition found in $path"
+    }
+    set folder [file join [argument CHECK_OUT] liberty]
+    file mkdir $folder
+    set copy [file join $folder [string map {.gz ""} [file tail $path]]]
+    set handle [open $copy.[pid] w]
+    puts -nonewline $handle $text
+    close $handle
+    file rename -force $copy.[pid] $copy
+    return $copy
+}
+
 foreach library $libraries {
+    if {$mode eq "shift" && [string match *_SEQ_* [file tail $library]]} {
+        set library [ungated_copy $library]
+    }
     read_liberty $library
 }
 
@@ -169,6 +195,39 @@ foreach line [split $annotation "\n"] {
 if {[llength $unannotated]} {
     puts "drivers without parasitics: [lrange $unannotated 0 19]"
     fail_now "[llength $unannotated] loaded drivers have no parasitics"
+}
+
+# UNTIMED REGISTERS
+# A register whose clock pin sees no active edge still lists its clock, and its inputs drop out
+# of every report without a word. An input of a register or SRAM left unconstrained fails the
+# session. Unconstrained ports are listed only, as port budgets are the SDC's.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set unconstrained [sta::redirect_string_end]
+set stated 0
+regexp {There (?:are|is) (\d+) unconstrained endpoints?} $unconstrained -> stated
+set untimed_pins {}
+set untimed_ports {}
+foreach line [split $unconstrained "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [regexp {unconstrained endpoints?\.$} $name]} continue
+    if {[llength [get_pins -quiet $name]]} {
+        lappend untimed_pins $name
+    } elseif {[llength [get_ports -quiet $name]]} {
+        lappend untimed_ports $name
+    } else {
+        fail_now "unread line from check_setup: $line"
+    }
+}
+if {[llength $untimed_pins] + [llength $untimed_ports] != $stated} {
+    fail_now "check_setup states $stated unconstrained endpoints and lists [expr {[llength $untimed_pins] + [llength $untimed_ports]}]"
+}
+if {[llength $untimed_ports]} {
+    puts "unconstrained ports in $mode: [llength $untimed_ports], [lrange $untimed_ports 0 9]"
+}
+if {[llength $untimed_pins]} {
+    puts "untimed register inputs: [lrange $untimed_pins 0 19]"
+    fail_now "[llength $untimed_pins] register inputs are timed against no clock in $mode"
 }
 
 # Clock names by domain, for the tables of the checks

@@ -127,6 +127,26 @@ sed '0,/SDFHx1_ASAP7_75t_L /s//SDFHx9_ASAP7_75t_L /' "$work/placed/fdt_dec.v" > 
 sta_check "$work/flat_unknown" "$work/unknown" ideal scripts/checks/flat_timing.tcl "$work/placed/fdt_dec.spef"
 expect_caught flat_unknown_cell "does not link whole" "$work/flat_clean" "$work/flat_unknown"
 
+# The kit's clock gates read as they are, in copies of the session scripts. Shift mode then
+# leaves every register behind a gate without a clock, and the session must refuse to pass.
+mkdir -p "$work/kit_gates"
+cp scripts/checks/flat_timing.tcl "$work/kit_gates/"
+sed '/set library \[ungated_copy \$library\]/d' scripts/checks/flat_session.tcl > "$work/kit_gates/flat_session.tcl"
+flat_shift() {
+    local stem=$1 scripts=$2
+    run "$stem" env CHECK_LEVEL=fdt_dec CHECK_MODE=shift CHECK_CORNER=SS CHECK_CLOCKS=ideal \
+        CHECK_NETLIST="$work/placed/fdt_dec.v" CHECK_SPEF="$work/placed/fdt_dec.spef" CHECK_SDC=constraints/fdt_dec.sdc \
+        CHECK_OUT="$stem.out" sta -no_splash -threads 1 -exit "$scripts/flat_timing.tcl"
+}
+flat_shift "$work/flat_shift_clean" scripts/checks
+if [ "$(diff scripts/checks/flat_session.tcl "$work/kit_gates/flat_session.tcl" | grep -c '^<')" -ne 1 ]; then
+    verdict FAIL flat_kit_clock_gates "the kit's reading was not planted in the copy of flat_session.tcl"
+else
+    flat_shift "$work/flat_kit_gates" "$work/kit_gates"
+    expect_caught flat_kit_clock_gates "register inputs are timed against no clock in shift" \
+        "$work/flat_shift_clean" "$work/flat_kit_gates"
+fi
+
 # FLAT TIMING AT THE TOP
 # The partition's divider state net loaded 30,000 times over, in the parasitics that the
 # top session reads under each partition's instance path. Shift mode passes without it.
