@@ -102,8 +102,9 @@ proc tap_trunks {} {
 }
 
 # Moves the pin to the trunk net of the clock, within the radius in um, whose driver arrives
-# closest to the pin's present arrival plus the offset.
-proc tap_retap {iterm offset radius {clock clk_core}} {
+# closest to the pin's present arrival plus the offset. It stays where it is when no trunk net
+# comes closer than its present net, unless leave is 1, for a pin that must not stay there.
+proc tap_retap {iterm offset radius {clock clk_core} {leave 0}} {
   lassign [[$iterm getInst] getLocation] here_x here_y
   set reach [ord::microns_to_dbu $radius]
   set present [tap_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $clock]
@@ -131,7 +132,7 @@ proc tap_retap {iterm offset radius {clock clk_core}} {
       set best_error [expr {abs($arrival - $target)}]
     }
   }
-  if {$best eq "" || $best_error > abs($offset)} {
+  if {$best eq "" || ($best_error > abs($offset) && !$leave)} {
     utl::warn FLW 912 "no tree net near [[$iterm getInst] getName] arrives [format %.1f $offset] ps later"
     return
   }

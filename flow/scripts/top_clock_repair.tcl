@@ -113,6 +113,22 @@ foreach {mux_name clock} $::env(FDT_CLOCK_MUXES_CLOCKS) {
   set offset [expr {[tap_mean clk_core] - [tap_mean $clock]}]
   tap_retap [$divider findITerm CLK] $offset 30
 
+  # The trunk nets near the root come in steps of about 20 ps, and the nearest one left the
+  # /2 register 57 ps early in top-28. Buffers in front of its clock pin make up the rest.
+  set lag [expr {[tap_mean clk_core] - [tap_mean $clock]}]
+  set added 0
+  while {$lag > 15.0 && $added < 4} {
+    set tap_net [[$divider findITerm CLK] getNet]
+    insert_buffer -net [get_nets [$tap_net getName]] -load_pins [get_pins [$divider getName]/CLK] \
+      -buffer_cell BUFx2_ASAP7_75t_SL -buffer_name ${clock}_divider_delay_$added \
+      -net_name ${clock}_divider_delay_net_$added
+    estimate_parasitics -placement
+    set lag [expr {[tap_mean clk_core] - [tap_mean $clock]}]
+    incr added
+  }
+  utl::info FLW 964 [format "%s: %d delay buffers at its divider, %.1f ps behind clk_core's mean" \
+    $clock $added [expr {-$lag}]]
+
   set_case_analysis 1 [get_ports test_mode]
   set offset [expr {[tap_mean clk_core] - [tap_mean $clock]}]
   tap_retap [$mux findITerm A1] $offset 30
@@ -122,7 +138,9 @@ foreach {mux_name clock} $::env(FDT_CLOCK_MUXES_CLOCKS) {
 # SRAM CLOCK TAPS
 # Each SRAM buffer's input moves to the trunk net that clocks the macro at the mean of its
 # clock's registers (the capture FIFOs are on clk_half). The buffer's output stands for the
-# macro's pin, which has no arrival of its own in OpenSTA.
+# macro's pin, which has no arrival of its own in OpenSTA. A buffer always leaves the
+# wrapper's leaf net, even for a trunk net further from the target: left there in top-28,
+# its wire slowed that leaf to 174.7 ps, and its input registers' hold missed by 184 ps.
 set means {}
 foreach {buffer iterm} $sram_buffers {
   set output [get_pins [$buffer getName]/Y]
@@ -130,7 +148,7 @@ foreach {buffer iterm} $sram_buffers {
   if {![dict exists $means $clock]} {
     dict set means $clock [tap_mean $clock]
   }
-  tap_retap [$buffer findITerm A] [expr {[dict get $means $clock] - [tap_arrival $output $clock]}] 40 $clock
+  tap_retap [$buffer findITerm A] [expr {[dict get $means $clock] - [tap_arrival $output $clock]}] 40 $clock 1
 }
 
 foreach clock {clk_core clk_half clk_qtr} {
