@@ -570,6 +570,19 @@ placement. Utilization is placed cell area over core area.
      - 39,360
      - 46.6%
      - `top-27 <top-27.rst>`_
+   * - top-28
+     - 2026-12-22
+     - 71b71ce
+     - fdt_top
+     - global route with setup and slew repair, die 489.2 x 244.6 um
+     - -38.0 at global route
+     - n/a
+     - -251.0 at SS
+     - 597
+     - n/a
+     - 39,340
+     - 49.0%
+     - `top-28 <top-28.rst>`_
 
 Running the partition flow
 --------------------------
