@@ -9,7 +9,7 @@ streams 64-bit pair records through a capture FIFO to the trace memory controlle
 clk_core runs at 1,125 MHz, with /2 and /4 divided clocks made inside the block, and an
 APB3 register block runs on its own 100 MHz clock.
 
-![fdt_top at GDS, with its routing markers over the tracker logic, run top-20](runs/top-20.png)
+![fdt_top with the banked tracker after its clock tree, registers coloured by unit and each bank column in its own colour, run top-28](runs/top-28.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), the review findings and their tests in
@@ -24,74 +24,62 @@ in [runs/](runs/README.rst).
 ## State
 
 The partition `fdt_dec` is signed off: `SIGNOFF PASS fdt_dec: 26 passed` (run dec-15). The
-top is not. The RTL is complete at full size (four partitions at
-`LANE_QUEUE_DEPTH` 8, the top with its 20 SRAMs) and frozen (below). The bench passes at both
-levels, with coverage above 90% and the mutant bars met.
+top is not. Its tag tracker was rebuilt by bank after the first full pass, and the new top
+has been taken through placement, its clock tree and global route, but not yet detailed
+route or sign-off.
 
-- The partition is routed to GDS with the scan-shift hold ECO in its flow, which now also
-  sizes up and splits long scan-enable nets (run dec-15). Its whole sign-off run passes,
-  figures recorded in `runs/signoff.csv`: DRC, LVS, IR drop (0.60%), equivalence, gate-level
-  simulation, setup (+41.4 ps at SS) and hold in both modes (+0.6 fs at FF) among them. The
-  own checks pass on its clock tree, crossings, SLVT share and layers (dec-14), and fail on
-  utilization: 67.1% routed against 54%, where placement gives 55.4%.
-- The top is synthesized, placed on a 509.8 x 254.9 um die at 47.3% by the plan's
-  definition, its clock tree built, globally routed with 38,884 overflow left in place over
-  the middle tracker banks and below them (map in runs/), detailed routed in three passes to
-  130,620 markers, and written to GDS with the partition's layout in it (run top-20). Its
-  whole sign-off run (run top-21) passes lock, design, bench, coverage, mutants, gatesim,
-  equivalence, RTL match, placement, grid, power, parasitics, corners, SDC, exceptions, levels
-  and goals, and fails on slack (setup -622.0 ps, hold -601.8 ps at SS), slew and capacitance, clocks, DRC
-  and LVS (2,014 shorts, from the unfinished route), IR drop (4.08% on VDD), the partition
-  LEF the top was built with, and the 880 receive-register inputs that the partition's view
-  leaves unconstrained; every item is in `signoff/pending`. Its crossing and structure
-  failures were configuration and SDC gaps, mended and passing on the same database. Its
-  own floorplan, outline, layer and SLVT checks pass; its clock, flat timing and crossing
-  checks and its scan shift simulation fail (2 of 23 chains).
-- Run top-23 moves the dividers under the clk_core pin, buffers `test_mode` and repairs slew
-  and setup against the global routes. Judged at global route against top-20: setup -374.3
-  ps (from -534.2), hold -370.1 ps (from -630.7), the same overflow (38,671). It is not yet
-  detailed routed. Run top-24 repeats its tree stage with `test_mode` repaired after the
-  dividers' data loads are split off: clk_half comes within 6.4 ps of clk_core's mean.
+- The partition is routed to GDS with the scan-shift hold ECO in its flow (run dec-15). Its
+  whole sign-off run passes, figures recorded in `runs/signoff.csv`: DRC, LVS, IR drop
+  (0.60%), equivalence, gate-level simulation, setup (+41.4 ps at SS) and hold in both modes
+  among them. Its own checks pass on its clock tree, crossings, SLVT share and layers, and
+  fail on utilization: 67.1% routed against 54%, where placement gives 55.4%.
+- The first full pass took the top to GDS (run top-20) and through sign-off (run top-21),
+  which failed on the layout: 38,884 global route overflow over the tracker's shared conflict
+  buffer and its switch onto the bank ports, and every miss downstream of it. The figures of
+  that layout stay in the table below for what they show, but its RTL is gone.
+- The tracker is now built by bank (plan, Top fdt_top and the tag tracker): each bank has its
+  own lookup queue in arrival order, issue, valid bits, compare and record queue, and a drain
+  takes four records a cycle in rotation. The design review's third round (B1 to B11) is in
+  doc/design_review.rst, the bank pipeline is model checked and the queues are sized by the
+  model note's program. The bench, coverage and mutant bars are kept at both levels.
+- On the same die the banked top placed with 1,361 global route overflow against 30,392 by
+  the same probe, and 45% less wire (run top-25). Four RTL changes followed from its placed
+  timing and the top's die shrank to 489.2 x 244.6 um (runs top-26 to top-28). Run top-28
+  places at 49.0% outside the partitions, has 2,123 overflow at the probe and -30.4 ps of
+  setup after its tree at SS.
 
 Open:
 
-- The top's size: 145,650 cells without buffers and ties against 54,000 allowed and 18,000
-  in the requirements' estimate (`signoff/pending`). Its flops alone come to about 27,400
-  cells, and the conflict buffer's switch onto 16 bank ports is most of the rest (plan,
-  Sizes and margins).
-- Routability of the top: 38,884 overflow after global route (top-20). The overflow follows
-  the conflict buffer and its switch, which are bound by wires at 34% cell density (top-22).
-  A lower placement density for the whole top cut the overflow by 38% and doubled the setup
-  miss, so it was not kept. The global router took the clock trunk rule off clock nets a few
-  at a time and did not end, so the rule is taken off before global route until the overflow
-  is gone (`FDT_TRUNK_RULE`).
-- Top timing and hold: setup -622.0 ps and hold -601.8 ps at SS in sign-off (top-21); -374.3
-  and -370.1 ps with global routes in top-23. Hold repair at the top does not converge
-  (top-14), so it is off (`TOP_HOLD_REPAIR=0`).
-- Clock insertion and skew at the top: routed, 921.4 ps at most on clk_core and 1,357.4 ps on
-  clk_qtr at SS against 595 and 714 ps, and 257.9 ps of skew across levels (own check,
-  top-21). The divider registers stay on the root net, since even the root puts their
-  clocks behind clk_core's mean (top-24), which sign-off's clocks check fails.
-- IR drop at the top: 4.08% on VDD and 2.99% on VSS against 2% (top-21).
-- The partition's utilization after hold repair (67.1%). A scan-shift hold path came out at
-  zero slack after two routes (dec-13, dec-14) and positive after the third (dec-15); the
-  cause was not found.
-- The partitions' timing views for the top have no arcs to `msg_*` (880 unconstrained
-  receive-register inputs, `signoff/pending`); flat timing across the hierarchy (`make
-  checks-flat`) times them.
-- `make signoff` has not run from a clean checkout in one piece, since its stages take about
-  seven hours in all. Each stage was run on its own (runs dec-15, top-20, top-21).
+- The top's size and die: 145,537 cells synthesized against 60,000 placed (90,000
+  synthesized) allowed, and a die of 119,679 um2 against the goal of 86,000 um2. The storage
+  that the function needs is 32,742 flip-flops, which map to about four cells each as in the
+  partition, and a die within the goal would hold the top at about 90% (plan, Sizes and
+  margins; `signoff/pending`).
+- The top's clock tree: at SS its own sinks span 560 to 914 ps on clk_core against 595 ps,
+  the divided clocks are 60 ps ahead of clk_core's mean because the taps near the clock root
+  do not come closer than 57 ps to the divider's target, and skew across levels is 400.7 ps
+  (own check on top-28's tree). Hold repair at FF after that tree found 22,843 failing
+  endpoints and left -276.5 ps after 7,400 iterations and 11,584 buffers, so it was stopped.
+  The tree has to be balanced before hold can close.
+- The bank columns are not laid out as columns: the placer groups each bank's registers in a
+  block, and its regions, which would enforce columns, diverged (run top-25).
+- Detailed route, sign-off, IR drop, the partition LEF hand-off and the record row of the new
+  top, and the own checks on its final database.
+- The partition's utilization after hold repair (67.1%).
+- The partitions' timing views carry no arcs to `msg_*` (880 unconstrained receive-register
+  inputs): `write_timing_model` writes none behind a divided clock, shown on the small case
+  in tests/cases/timing_model. Flat timing across the hierarchy (`make checks-flat`) times
+  them.
+- `make signoff` has not run from a clean checkout in one piece.
 
-## RTL freeze
+## RTL changes after freeze
 
-The RTL is frozen at its state of commit `ffd0a35`, the last RTL change (the top SDC's
-functional false paths on the scan ports, from the early sign-off of run top-11). No run of
-this pass called for an RTL change: the partition's misses are in its layout, and the top's
-compare paths went from -414.2 ps (top-14) to -130.0 ps after the tree (top-20) once the SRAM
-clock pins were tapped at their clock's mean. From now on an RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit. The known candidate is a
-register stage on the tracker banks' read data (one more cycle of trigger latency, 18 of the
-20 allowed), if the compare paths stay negative once the top is routed.
+The RTL was frozen at `ffd0a35` after the first full pass. The tracker was rebuilt by bank
+from `15ea430`, for the routing overflow of runs top-20 to top-22 and the review of the
+banked plan, and four changes followed from the placed timing of the new top: the bypass of
+the T3 clear into the T2 valid reads in place of a two-cycle hold (`4594dae`, review finding
+B1), the bank queue's space (`8de3cea`), the one-hot bank rank (`f5f0ffb`) and registered
+counts in the group stage and the capture unit (`6eb1e36`, `5c5838e`).
 
 ## Targets
 
@@ -107,22 +95,22 @@ placement parasitics, clock tree figures placement parasitics.
 | setup, fdt_dec routed | met | +41.4 ps (sign-off, SS) | met | dec-15, `10af200` |
 | hold, fdt_dec routed | met | met in both modes: +0.6 fs at FF, +13.6 ps at SS (sign-off; -0.04 fs in shift at FF in dec-14) | met | dec-15, `10af200`; dec-14, `7b70067` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off); 0.340 ns at FF on one scan-enable net before it was split | met | dec-15, `10af200`; dec-14, `7b70067` |
-| setup, fdt_top | met | -622.0 ps routed (sign-off, SS); -534.2 ps with global routes in top-20, -374.3 ps in top-23 after repair on them | open | top-21 on top-20's layout, `5e32163`; top-20, `2128c31` to `654f29e`; top-23, `d4e87f7` |
-| hold, fdt_top | met | -455.7 ps at FF and -601.8 ps at SS in func, -1,025.7 ps in shift at SS (sign-off, no hold repair) | open | top-21 on top-20's layout, `5e32163` |
-| slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | 20,725 pins over the slew limit (4.47 ns at most), 21 over capacitance (sign-off, SS) | open | top-21 on top-20's layout, `5e32163` |
-| DRC and LVS | clean | fdt_dec clean (sign-off); fdt_top 19 rule types beyond a stock block's, 2,014 LVS shorts (sign-off) | open (top); met (partition) | dec-15, `10af200`; top-21, `5e32163` |
-| insertion delay, clk_core | at most 595 ps | fdt_dec 303.5 ps at most (own check, SS); fdt_top 921.4 ps at most routed (own check, SS), 723.7 ps mean at the tree stage in top-20, 663.0 ps in top-24 | open (top); met (partition) | dec-14, `7b70067`; top-20, `778e091`; top-24, `be78f62` |
-| insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 881.3 ps (clk_half), 1,357.4 ps (clk_qtr) at most routed (own check, SS) | open (top); met (partition) | dec-14, `7b70067`; top-20, `778e091` |
-| skew | 80 ps in a partition, 100 ps across | in each partition 62 ps (own check, SS, also at the top); across levels 257.9 ps, core/half crossing 211.8 ps, half/quarter 724.1 ps at the top | open (top); met (partition) | dec-14, `7b70067`; top-20, `778e091` |
+| setup, fdt_top | met | banked tracker: -38.0 ps with global routes after repair on them (SS); first full pass: -622.0 ps routed (sign-off) | open | top-28, `71b71ce`; top-21, `5e32163` |
+| hold, fdt_top | met | banked tracker: -251.0 ps at SS with global routes, no hold repair; first full pass: -455.7 ps at FF and -601.8 ps at SS in func, -1,025.7 ps in shift at SS (sign-off) | open | top-28, `71b71ce`; top-21, `5e32163` |
+| slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | first full pass: 20,725 pins over the slew limit (4.47 ns at most), 21 over capacitance (sign-off, SS); the banked top is not routed | open | top-21, `5e32163` |
+| DRC and LVS | clean | fdt_dec clean (sign-off); fdt_top of the first full pass 19 rule types beyond a stock block's, 2,014 LVS shorts (sign-off); the banked top is not routed | open (top); met (partition) | dec-15, `10af200`; top-21, `5e32163` |
+| insertion delay, clk_core | at most 595 ps | fdt_dec 303.5 ps at most (own check, SS); fdt_top 914.3 ps at most, 614.0 ps mean at the tree stage (own check and tree stage, SS) | open (top); met (partition) | dec-14, `7b70067`; top-28, `71b71ce` |
+| insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 744.9 ps (clk_half), 759.5 ps (clk_qtr) at most at the tree stage (own check, SS) | open (top); met (partition) | dec-14, `7b70067`; top-28, `71b71ce` |
+| skew | 80 ps in a partition, 100 ps across | in each partition 62.1 ps (own check, SS, also at the top); across levels 400.7 ps, core/half crossing 258.5 ps, half/quarter 159.7 ps at the top's tree stage | open (top); met (partition) | dec-14, `7b70067`; top-28, `71b71ce` |
 | cells, fdt_dec | about 27,000 | 24,081 | met | dec-14, `7b70067` |
-| cells, fdt_top's own | about 18,000 | 167,187 synthesized; 145,650 without buffers and ties (sign-off) | open | top-20, `2128c31`; top-21, `5e32163` |
+| cells, fdt_top's own | about 18,000 (limits: 60,000 placed) | 145,537 synthesized with the banked tracker, 32,742 of them flip-flops | open | top-27, `f5f0ffb` |
 | utilization, fdt_dec | 54% | 55.4% placed, 67.1% routed | open | dec-14, `7b70067` |
-| utilization, fdt_top | 52% | 47.3% placed, 49.2% routed (own check) | met | top-20, `2128c31` to `778e091` |
-| outline | about 2:1 | 2.00:1 (509.76 x 254.88 um) | met | top-20, `2128c31` |
-| channels between partitions | at most 12 um | 11.93 um | met | top-20, `2128c31` |
-| SLVT share | at most 32% | fdt_dec 9.2%, fdt_top 15.3% (own check) | met | dec-14, `7b70067`; top-20, `778e091` |
-| routing layers | M6 partition, M7 top | fdt_dec highest M6, fdt_top highest M7 (own check) | met | dec-14, `7b70067`; top-20, `778e091` |
-| static IR drop | 3% per rail (1.0% partition share, 2.0% top) | fdt_dec 0.60% (sign-off); fdt_top 4.08% on VDD, 2.99% on VSS (sign-off) | open (top); met (partition) | dec-15, `10af200`; top-21, `5e32163` |
+| utilization, fdt_top | 52% | 49.0% placed (own check) | met | top-28, `4174147` |
+| outline | about 2:1, die at most 86,000 um2 (limits) | 2.00:1, 489.24 x 244.62 um (119,679 um2) | open (die area) | top-28, `4174147` |
+| channels between partitions | at most 12 um | 11.93 um | met | top-28, `4174147` |
+| SLVT share | at most 32% | fdt_dec 9.2%, fdt_top 14.7% at global route (own check) | met | dec-14, `7b70067`; top-28, `71b71ce` |
+| routing layers | M6 partition, M7 top | fdt_dec highest M6, fdt_top highest M7 (own check) | met | dec-14, `7b70067`; top-28, `4174147` |
+| static IR drop | 3% per rail (1.0% partition share, 2.0% top) | fdt_dec 0.60% (sign-off); fdt_top of the first full pass 4.08% on VDD, 2.99% on VSS (sign-off); the banked top is not routed | open (top); met (partition) | dec-15, `10af200`; top-21, `5e32163` |
 
 ## Tools
 
@@ -141,6 +129,6 @@ the sign-off command, which judges every level and is not part of this repositor
 | `make -C flow/fdt_dec gds` | the partition from RTL to GDS and its hand-off views |
 | `make -C flow/fdt_top gds` | the top from RTL to GDS on the partition's views |
 | `make checks`, `make sim-own` | the project's own sign-off scripts and simulations |
-| `make model` | the Murphi models and the conflict-buffer sizing (outside CI, about 4 minutes) |
+| `make model` | the Murphi models and the bank-queue sizing (outside CI, about 10 minutes) |
 
 CI runs `.ci/run`, which installs its packages and calls `make test`.
