@@ -1138,13 +1138,13 @@ module fdt_tb;
 
   // WATCHDOG
   // The limits run waits 65,600 core cycles for one saturated latency, and the bank queue
-  // run takes about 80,000 core cycles.
+  // run takes about 90,000 core cycles.
   initial begin
     #40000.0;
     if (test_name == "limits")
       #60000.0;
     if (test_name == "bank_conflicts")
-      #50000.0;
+      #60000.0;
     $display("BENCH ERROR watchdog expired at cycle %0d", cycle);
     $display("BENCH FAIL");
     $finish;

@@ -1382,8 +1382,9 @@
   endfunction
 
   // The model's counts for the case on each link, which the case states, then the
-  // design's counters against the model.
-  task automatic bank_case_end(string name, int pairs_made, int unmatched, int displaced, int lost);
+  // design's counters against the model unless the case leaves them to a later one.
+  task automatic bank_case_end(string name, int pairs_made, int unmatched, int displaced, int lost,
+                               bit counters = 1);
     settle();
     for (int j = 0; j < 2; j++) begin
       int made [4];
@@ -1395,7 +1396,8 @@
         fail($sformatf("case %s link %0d: the model counts %0d pairs, %0d unmatched, %0d displaced, %0d lost, the case %0d, %0d, %0d, %0d",
                        name, j, made[0], made[1], made[2], made[3], pairs_made, unmatched,
                        displaced, lost));
-      check_link(j);
+      if (counters)
+        check_link(j);
     end
   endtask
 
@@ -1721,8 +1723,9 @@
 
   // Eight banks pair in one cycle at the end of a staircase of 4, 2, 1 and 1 cycles. The
   // record port may take the eight in any bank order, each exactly once, and one pair over
-  // the threshold counts the older pairs of its cycle. The trigger falls on each bank in
-  // turn, and the pairs' ages are told apart by wrapping cycle numbers, so each staircase
+  // the threshold counts the older pairs of its cycle. Each bank takes the trigger as the
+  // oldest pair of the eight and as the youngest, so that it is compared both ways with
+  // every other bank. The ages are told apart by wrapping cycle numbers, so each of these
   // runs at both halves of a 64-cycle period.
   task automatic bank_records_together();
     int steps [4] = '{4, 2, 1, 1};
@@ -1731,27 +1734,32 @@
     apb_write(ADDR_THRESH + 4, 100);
     apb_write(ADDR_CTRL, 32'h3f);
     wait_config();
-    for (int round = 0; round < 2 * BANKS; round++) begin
+    for (int round = 0; round < 4 * BANKS; round++) begin
+      int bank;
       int role;
+      int turn;
       int last;
-      role = round % BANKS;
+      bank = round % BANKS;
+      role = (round / BANKS) % 2 == 0 ? 0 : BANKS - 1;
+      turn = (bank - role + BANKS) % BANKS;
       last = first + 2 * steps[role / 2] - 1;
       bank_case_begin();
       @(posedge clk_core);
       for (int j = 0; j < 2; j++)
-        open_at(j, stair_class(role), bank_location(role, last));
+        open_at(j, stair_class(role), bank_location(bank, last));
       wait_core(60);
       for (int j = 0; j < 2; j++)
-        stair_requests(j, steps, first, 0, role, last - first);
+        stair_requests(j, steps, first, turn, role, last - first);
       wait_ports_idle();
       wait_core(40);
-      while (cycle % 64 != 32 * (round / BANKS))
+      while (cycle % 64 != 32 * (round / (2 * BANKS)))
         @(posedge clk_core);
       for (int j = 0; j < 2; j++) begin
         link[j].widest = 0;
-        staircase(j, steps, first, 0);
+        staircase(j, steps, first, turn);
       end
-      bank_case_end($sformatf("eight banks in one cycle, trigger in bank %0d", role), 32, 0, 0, 0);
+      bank_case_end($sformatf("eight banks in one cycle, trigger in bank %0d as the %s", bank,
+                              role == 0 ? "oldest" : "youngest"), 32, 0, 0, 0, round % BANKS == BANKS - 1);
       for (int j = 0; j < 2; j++)
         if (link[j].widest != BANKS)
           fail($sformatf("link %0d: the model makes at most %0d pairs in one cycle of the staircase",
