@@ -334,3 +334,16 @@ answered in their rows.
        B10: on the kept die the bank row has about 146 um per link, an 18.3 um pitch.
      - Floorplan check in CI, and the global route congestion map of the first run on the
        new outline.
+   * - B12
+     - A request and its completion in one core cycle with one timestamp, where the request
+       stands behind another completion in its own flit: downstream H2D Rsp of tag t, upstream
+       NDR of another tag and then D2H Req of tag t. The merge at the heads takes the H2D Rsp
+       first (both heads are completions, so downstream goes first), and it is counted as
+       unmatched. The interface promised the request first. Found by the top bench
+       (``tracker``).
+     - low
+     - No design change: no order of the group can keep flit order and take every request
+       of one cycle before its completion (downstream completion A and request B, upstream
+       completion B and request A). The interface now states the merge at the heads and the
+       outcome of this case.
+     - ``tracker``: the case, with the outcome of the interface note.

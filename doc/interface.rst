@@ -211,9 +211,18 @@ class and tag. The tracker holds one entry for each identity it has open.
   entry unchanged.
 - Latency is the completion's timestamp minus the request's, saturated at 65,535.
 - Lookups are taken in flit order within each direction. Between the directions the
-  order is that of arrival at the tracker. A request and a completion of one identity
-  that reach the tracker in the same core cycle are taken with the older timestamp first
-  (the request first when equal).
+  order is that of arrival at the tracker. In one core cycle the tracker takes up to two
+  lookups of each direction and merges the two at their heads: of the next lookup of each
+  direction, the one with the older timestamp goes first, on equal timestamps a request
+  goes before a completion, and otherwise the downstream lookup goes first. A request and
+  its completion that reach the tracker in one core cycle with one timestamp therefore
+  pair when the request reaches the head of its direction first. When flit order puts
+  another completion ahead of the request and that completion goes before the request's
+  own completion at the heads, the completion is taken first, counted as unmatched, and
+  the request stays open. No order can take every such request first: with downstream
+  completion A and request B, and upstream completion B and request A, all with one
+  timestamp, flit order and the rule would need A's request before A's completion before
+  B's request before B's completion before A's request.
 - Each bank keeps its lookups in a queue of 8 in arrival order. A lookup that finds its
   bank's queue full is lost and counted in ``LOST<j>``. Lookups to other banks are not
   affected.

@@ -10,6 +10,7 @@ module fdt_capture (
   input  logic [3:0]   in_valid,
   input  logic [255:0] in_record,
   input  logic [35:0]  in_time_high,   // bits 31:23 of each record's completion timestamp
+  input  logic         lost_step,      // pair records dropped in the bank record queues
   output logic         rec_valid,
   output logic [511:0] rec_data,
   input  logic         rec_ready,
@@ -17,6 +18,9 @@ module fdt_capture (
 );
 
   // RECORD BUFFER
+  // A pair dropped in a bank record queue is known one cycle before the records made with it
+  // reach the buffer's input registers, so the flag is registered once more to meet them.
+  logic         lost_ahead;
   logic [1:0]   head_take;
   logic [1:0]   head_valid;
   logic [127:0] head_record;
@@ -55,6 +59,14 @@ module fdt_capture (
     .reset    (reset_count)
   );
 
+  always_ff @(posedge clk_core) begin
+    if (reset_buffer) begin
+      lost_ahead <= 1'b0;
+    end else begin
+      lost_ahead <= lost_step;
+    end
+  end
+
   fdt_capture_buffer u_buffer (
     .clk            (clk_core),
     .reset          (reset_buffer),
@@ -62,6 +74,7 @@ module fdt_capture (
     .in_valid       (in_valid),
     .in_record      (in_record),
     .in_time_high   (in_time_high),
+    .lost_ahead     (lost_ahead),
     .head_take      (head_take),
     .head_valid     (head_valid),
     .head_record    (head_record),

@@ -6,6 +6,7 @@ module fdt_capture_buffer (
   input  logic [3:0]   in_valid,
   input  logic [255:0] in_record,
   input  logic [35:0]  in_time_high,
+  input  logic         lost_ahead,     // a pair made with this cycle's records was dropped ahead
   input  logic [1:0]   head_take,      // head records taken by the packer in this cycle
   output logic [1:0]   head_valid,
   output logic [127:0] head_record,
@@ -73,9 +74,11 @@ module fdt_capture_buffer (
     end
   end
 
-  // The first record stored after a drop is marked, so that it gets a time record.
+  // The first record stored after a drop is marked, so that it gets a time record. Pairs
+  // dropped in the bank record queues count as drops here, in the cycle in which the records
+  // made with them arrive.
   always_comb begin
-    mark[0] = drop_seen | (arrive_high[0] != last_high);
+    mark[0] = drop_seen | lost_ahead | (arrive_high[0] != last_high);
     for (int r = 1; r < 4; r++) begin
       mark[r] = arrive_high[r] != arrive_high[r-1];
     end
@@ -84,7 +87,7 @@ module fdt_capture_buffer (
   always_ff @(posedge clk) begin
     if (reset) begin
       drop_seen <= 1'b0;
-    end else if (|dropped) begin
+    end else if (|dropped || (lost_ahead && !(|accepted))) begin
       drop_seen <= 1'b1;
     end else if (|accepted) begin
       drop_seen <= 1'b0;

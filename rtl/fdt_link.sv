@@ -210,6 +210,7 @@ module fdt_link (
     .in_valid     (in_valid),
     .in_record    (in_record),
     .in_time_high (in_time_high),
+    .lost_step    (drop_step != 4'd0),
     .rec_valid    (rec_valid),
     .rec_data     (rec_data),
     .rec_ready    (rec_ready),
