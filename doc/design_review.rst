@@ -331,7 +331,7 @@ answered in their rows.
        about 12.9 um and place each bank's logic below its macro, where the band has about
        65 um above the partitions, with the 4.5 um beside each macro left for the escape of
        its pins. A global route of that floorplan decides it before placement. Answered by
-       B10: on the kept die the bank row has about 146 um per link, an 18.3 um pitch.
+       B10: on the die of run top-28 the bank row has about 127 um per link, a 15.9 um pitch.
      - Floorplan check in CI, and the global route congestion map of the first run on the
        new outline.
    * - B12
