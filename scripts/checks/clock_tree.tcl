@@ -238,6 +238,21 @@ foreach line $lines {
     puts $line
     puts $handle $line
 }
+
+# The earliest and latest sinks of each clock, for reading the tree's tails
+set items {}
+dict for {name value} $latency {
+    lappend items [list $name $value [dict get $domain_of $name]]
+}
+set items [lsort -real -index 1 $items]
+puts $handle ""
+foreach domain [lsort -unique [lmap item $items {lindex $item 2}]] {
+    set mine [lsearch -all -inline -index 2 $items $domain]
+    puts $handle "earliest and latest sinks of $domain"
+    foreach item [concat [lrange $mine 0 9] [lrange $mine end-19 end]] {
+        puts $handle [format "    %-90s %8.1f" [lindex $item 0] [lindex $item 1]]
+    }
+}
 close $handle
 
 if {$misses} {
