@@ -624,9 +624,10 @@ package fdt_ref_model_pkg;
       end
     endfunction
 
-    // The group of cycle a in order. Messages that are not lookups take no part in the
-    // order. Each bank takes its lookups while it has space, counting its head as gone and
-    // the entry behind the head as staying even when that issues too, and the rest are lost.
+    // The group of cycle a, merged at the heads of the two directions. Messages that are
+    // not lookups take no part in the order. Each bank takes its lookups while it has space,
+    // counting its head as gone and the entry behind the head as staying even when that
+    // issues too, and the rest are lost.
     function void write_group(longint a);
       message_t group [$];
       forever begin
@@ -649,30 +650,6 @@ package fdt_ref_model_pkg;
         else
           break;
       end
-
-      // A request and a completion of one identity in one group are taken older first and
-      // the request first when equal, even where the merge of the two directions puts the
-      // completion ahead (a completion at one head, the request behind another message).
-      // The request then moves ahead of the completion with the messages of its direction
-      // that stand between them, so each direction keeps flit order.
-      for (int i = 0; i < group.size(); i++)
-        if (group[i].kind == KIND_COMPLETION)
-          for (int k = i + 1; k < group.size(); k++)
-            if (group[k].kind == KIND_REQUEST && group[k].cls == group[i].cls &&
-                group[k].tag == group[i].tag && $signed(group[k].ts - group[i].ts) <= 0) begin
-              message_t moved [$];
-              int       dir;
-              dir = group[k].dir;
-              for (int n = i + 1; n <= k; n++)
-                if (group[n].dir == dir)
-                  moved.push_back(group[n]);
-              for (int n = k; n > i; n--)
-                if (group[n].dir == dir)
-                  group.delete(n);
-              for (int n = moved.size() - 1; n >= 0; n--)
-                group.insert(i, moved[n]);
-              break;
-            end
 
       foreach (group[i]) begin
         lookup_t l;

@@ -903,14 +903,14 @@
 
     // A request and its completion with one timestamp in one group, the request behind
     // another completion in its own flit and its completion at the head of the other
-    // direction: the request is taken first and the two pair. This case comes last, since a
-    // miss here leaves the counters apart from the model for the rest of the run.
+    // direction. At the heads the two completions meet and the downstream one goes first,
+    // so the request's own completion is unmatched and the request stays open until the
+    // next completion of its tag.
     for (int j = 0; j < 2; j++) begin
       bit [95:0]   down [$];
       bit [95:0]   up [$];
       int          open_tag;
       int unsigned unmatched;
-      bit [31:0]   value;
       open_tag = directed_tag(0);
       tag      = directed_tag(1);
       @(posedge clk_core);
@@ -922,13 +922,12 @@
       unmatched = link[j].unmatched;
       send_group(j, down, up);
       settle();
-      if (link[j].unmatched != unmatched)
-        fail($sformatf("link %0d: the model counts a completion unmatched in its request's group", j));
-      apb_read(ADDR_UNMATCHED + 4 * j, value);
-      if (value != link[j].unmatched)
-        fail($sformatf("link %0d: a completion taken ahead of its own request in one group (UNMATCHED%0d %0d, %0d expected)",
-                       j, j, value, link[j].unmatched));
+      if (link[j].unmatched != unmatched + 1 || !link[j].entry_valid[location(1, tag)])
+        fail($sformatf("model: link %0d takes a request behind another completion before its own completion", j));
+      send_flit(completion_port(j, 1), completion_message(1, tag));
+      wait_core(40);
     end
+    settle();
     check_counters(1);
   endtask
 
@@ -1842,15 +1841,9 @@
                        j, ids.size()));
     end
 
-    // the first pair stored after the drops has a time record ahead of it
-    expect_time_record = '{1, 1};
-    send_pair(0, 0, tag_at(0, bank_location(0, 40)), 30);
-    send_pair(1, 1, tag_at(1, bank_location(0, 41)), 30);
-    settle();
-    if (expect_time_record[0] || expect_time_record[1])
-      fail("no pair record arrived after the record queue drops");
-    check_link(0);
-    check_link(1);
+    // The pair stored next after a drop has a time record ahead of it. That pair can be
+    // one of the burst from another bank, so check_link looks for the time record between
+    // the pairs made well before and well after each drop.
     allow_drops = '{0, 0};
   endtask
 
