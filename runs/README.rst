@@ -583,6 +583,19 @@ placement. Utilization is placed cell area over core area.
      - 39,340
      - 49.0%
      - `top-28 <top-28.rst>`_
+   * - top-29
+     - 2026-12-22
+     - 758768d
+     - fdt_top
+     - global route with repair, divider delays and SRAM buffers off their leaves
+     - -42.2 at global route
+     - n/a
+     - -254.3 at SS
+     - 0
+     - n/a
+     - 39,340
+     - 49.0%
+     - `top-29 <top-29.rst>`_
 
 Running the partition flow
 --------------------------
