@@ -45,8 +45,10 @@ route or sign-off.
 - On the same die the banked top placed with 1,361 global route overflow against 30,392 by
   the same probe, and 45% less wire (run top-25). Four RTL changes followed from its placed
   timing and the top's die shrank to 489.2 x 244.6 um (runs top-26 to top-28). Run top-28
-  places at 49.0% outside the partitions, has 2,123 overflow at the probe and -30.4 ps of
-  setup after its tree at SS.
+  places at 49.0% outside the partitions, and run top-29, on the same placement with the
+  divider and SRAM clock taps corrected, routes globally with no overflow, -42.2 ps of setup
+  after repair on the global routes and -254.3 ps of hold at SS, with the three clocks'
+  mean insertions within 6.4 ps of each other.
 
 Open:
 
@@ -56,11 +58,12 @@ Open:
   partition, and a die within the goal would hold the top at about 90% (plan, Sizes and
   margins; `signoff/pending`).
 - The top's clock tree: at SS its own sinks span 560 to 914 ps on clk_core against 595 ps,
-  the divided clocks are 60 ps ahead of clk_core's mean because the taps near the clock root
-  do not come closer than 57 ps to the divider's target, and skew across levels is 400.7 ps
-  (own check on top-28's tree). Hold repair at FF after that tree found 22,843 failing
-  endpoints and left -276.5 ps after 7,400 iterations and 11,584 buffers, so it was stopped.
-  The tree has to be balanced before hold can close.
+  with the tails in the capture units' gated packer registers and the FIFO's write registers,
+  and skew across levels is 400.4 ps (own check on top-29's tree). Hold repair at FF after
+  top-28's tree found 22,843 failing endpoints and left -276.5 ps after 7,400 iterations and
+  11,584 buffers, so it was stopped. The FIFO write's worst hold (-248.2 ps) is a zero-cycle
+  check at a core edge where the packer's word never changes, which needs a multicycle hold
+  exception backed by a bench assertion (run top-29).
 - The bank columns are not laid out as columns: the placer groups each bank's registers in a
   block, and its regions, which would enforce columns, diverged (run top-25).
 - Detailed route, sign-off, IR drop, the partition LEF hand-off and the record row of the new
@@ -95,13 +98,13 @@ placement parasitics, clock tree figures placement parasitics.
 | setup, fdt_dec routed | met | +41.4 ps (sign-off, SS) | met | dec-15, `10af200` |
 | hold, fdt_dec routed | met | met in both modes: +0.6 fs at FF, +13.6 ps at SS (sign-off; -0.04 fs in shift at FF in dec-14) | met | dec-15, `10af200`; dec-14, `7b70067` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off); 0.340 ns at FF on one scan-enable net before it was split | met | dec-15, `10af200`; dec-14, `7b70067` |
-| setup, fdt_top | met | banked tracker: -38.0 ps with global routes after repair on them (SS); first full pass: -622.0 ps routed (sign-off) | open | top-28, `71b71ce`; top-21, `5e32163` |
-| hold, fdt_top | met | banked tracker: -251.0 ps at SS with global routes, no hold repair; first full pass: -455.7 ps at FF and -601.8 ps at SS in func, -1,025.7 ps in shift at SS (sign-off) | open | top-28, `71b71ce`; top-21, `5e32163` |
+| setup, fdt_top | met | banked tracker: -42.2 ps with global routes after repair on them (SS); first full pass: -622.0 ps routed (sign-off) | open | top-29, `758768d`; top-21, `5e32163` |
+| hold, fdt_top | met | banked tracker: -254.3 ps at SS with global routes, no hold repair; first full pass: -455.7 ps at FF and -601.8 ps at SS in func, -1,025.7 ps in shift at SS (sign-off) | open | top-29, `758768d`; top-21, `5e32163` |
 | slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | first full pass: 20,725 pins over the slew limit (4.47 ns at most), 21 over capacitance (sign-off, SS); the banked top is not routed | open | top-21, `5e32163` |
 | DRC and LVS | clean | fdt_dec clean (sign-off); fdt_top of the first full pass 19 rule types beyond a stock block's, 2,014 LVS shorts (sign-off); the banked top is not routed | open (top); met (partition) | dec-15, `10af200`; top-21, `5e32163` |
-| insertion delay, clk_core | at most 595 ps | fdt_dec 303.5 ps at most (own check, SS); fdt_top 914.3 ps at most, 614.0 ps mean at the tree stage (own check and tree stage, SS) | open (top); met (partition) | dec-14, `7b70067`; top-28, `71b71ce` |
-| insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 744.9 ps (clk_half), 759.5 ps (clk_qtr) at most at the tree stage (own check, SS) | open (top); met (partition) | dec-14, `7b70067`; top-28, `71b71ce` |
-| skew | 80 ps in a partition, 100 ps across | in each partition 62.1 ps (own check, SS, also at the top); across levels 400.7 ps, core/half crossing 258.5 ps, half/quarter 159.7 ps at the top's tree stage | open (top); met (partition) | dec-14, `7b70067`; top-28, `71b71ce` |
+| insertion delay, clk_core | at most 595 ps | fdt_dec 303.5 ps at most (own check, SS); fdt_top 914.1 ps at most, 614.4 ps mean at the tree stage (own check and tree stage, SS) | open (top); met (partition) | dec-14, `7b70067`; top-29, `758768d` |
+| insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 808.6 ps (clk_half), 776.1 ps (clk_qtr) at most at the tree stage (own check, SS) | open (top); met (partition) | dec-14, `7b70067`; top-29, `758768d` |
+| skew | 80 ps in a partition, 100 ps across | in each partition 62.1 ps (own check, SS, also at the top); across levels 400.4 ps, core/half crossing 228.2 ps, half/quarter 112.7 ps at the top's tree stage | open (top); met (partition) | dec-14, `7b70067`; top-29, `758768d` |
 | cells, fdt_dec | about 27,000 | 24,081 | met | dec-14, `7b70067` |
 | cells, fdt_top's own | about 18,000 (limits: 60,000 placed) | 145,537 synthesized with the banked tracker, 32,742 of them flip-flops | open | top-27, `f5f0ffb` |
 | utilization, fdt_dec | 54% | 55.4% placed, 67.1% routed | open | dec-14, `7b70067` |
