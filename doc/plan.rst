@@ -345,23 +345,29 @@ which the register branch matches only with a delay chain at its root, so gated 
 were clocked up to 180 ps before the free ones at FF (run top-14). After the tree is built,
 each gate's clock input is moved to the ungated trunk net that brings the mean arrival of
 its registers to that of the free registers. A trunk net behind a clock gate is never a
-candidate, since it carries that gate's enable.
+candidate, since it carries that gate's enable. The dividers are tapped after the gates,
+because the gates' moves shift clk_core's mean: tapped before them, clk_half ended 100 ps
+ahead of clk_core (run top-26). The trunk nets near the root come in steps of about 20 ps,
+so BUFx2 delay buffers in front of each divider register make up the rest, up to four
+(run top-29, where the three clocks' means came within 6.4 ps of each other).
 
 Each SRAM clock pin has a BUFx12 of its own beside the macro's edge. The buffer's input is
 taken off before the tree and joined after it to the leaf net of the wrapper's input
 registers, then moved to the ungated trunk net that clocks the SRAM at the mean arrival of
-its clock's registers. Joined to a shared leaf net without a buffer, a bank's read clock
+its clock's registers. It leaves the leaf net even when no trunk net is closer to its target:
+left there, its wire slowed the leaf of a FIFO's input registers to 174.7 ps (run top-28). Joined to a shared leaf net without a buffer, a bank's read clock
 arrived 263 ps after its compare registers' at SS, with a 380 ps slew (run top-14). Setup is
 repaired against the built tree at SS, and hold in a session of its own at FF, because with
 both corners loaded OpenSTA gives a divided clock the other corner's delay up to its divider.
 
-Two parts of this stand open at the top while its placement overflows (run top-20). The
-global router takes the trunk rule off clock nets in congested gcells a few at a time and
-starts again after each batch, without end at this overflow, so the top takes the rule off
-before global route (``FDT_TRUNK_RULE=off``); its trunk then routes on M5 and above at the
-default spacing. Hold repair at the top is off (``TOP_HOLD_REPAIR=0``), since it did not
-converge after the tree (run top-14) and its step after global route stops on the overflow.
-The partition keeps both.
+Two parts of this stood open at the top while its placement overflowed (run top-20) and
+are still off. The global router took the trunk rule off clock nets in congested gcells a few
+at a time without end, so the top takes the rule off before global route
+(``FDT_TRUNK_RULE=off``); the banked top routes globally with no overflow (run top-29), so
+the rule can be tried again. Hold repair at the top is off (``TOP_HOLD_REPAIR=0``): after
+top-28's tree it found 22,843 failing endpoints at FF and stood at -276.5 ps after 11,584
+buffers, because the top's own sinks still spread from 560 to 914 ps at SS. The partition
+keeps both.
 
 Power grid
 ----------

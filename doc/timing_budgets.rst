@@ -106,6 +106,38 @@ Inside the partition we keep these margins on top of the uncertainty and the der
 - Port paths must meet the budgets above with the same derates. Hold at ports counts
   from a minimum delay of 0.
 
+Clock insertion budget
+----------------------
+
+Insertion is counted from the block pin at SS. The specification allows 595 ps on clk_core
+and 714 ps on the divided clocks, skew of 80 ps within a partition domain and 100 ps across
+the levels and on the core/half and half/quarter crossings. We share it out as follows.
+
+=========  ==============================  ====================  ================  =================
+clock      top pin to partition pin        inside the partition  top's own sinks   measured, SS
+=========  ==============================  ====================  ================  =================
+clk_core   at most 280 ps, the same to     at most 310 ps,       at most 595 ps,   partition 303.5 ps
+           all four pins within 40 ps      skew 80 ps            within 100 ps of  inside (dec-14);
+                                                                 the partitions'   top's sinks 560.2
+                                                                 sinks             to 914.1, the
+                                                                                   partitions' 513.6
+                                                                                   to 630.9 (top-29)
+clk_half   the partition's own divider,    at most 270 ps from   at most 714 ps,   partition 262.8 ps
+           clocked from clk_core's         the divider           its mean within   (dec-14); top's
+           branch at the partition pin                           20 ps of          mean 608.0 against
+                                                                 clk_core's        614.4 (top-29)
+clk_qtr    none (top only)                 none                  at most 714 ps,   mean 612.0, at
+                                                                 its mean within   most 776.1
+                                                                 20 ps of          (top-29)
+                                                                 clk_core's
+=========  ==============================  ====================  ================  =================
+
+The top's divider registers are clocked from the trunk ahead of the leaves, with delay
+buffers in front of them, so that each divided clock's mean meets clk_core's (plan, Clock
+tree). The partitions' insertion enters the top's tree as the sink delays of their clock pins.
+The top's own sinks are over budget in run top-29 at the capture units at the die's outer
+ends, which is open in the README.
+
 Port electrical figures
 -----------------------
 
