@@ -167,10 +167,10 @@ What stays uncovered, and why:
 The top's survivors in that draw are a bit of a partition statistics counter's step, bit 21
 of the capture unit's drop counter (reached only after two million drops), the
 configuration resend after a core reset alone, the packer's idle count and an SRAM enable
-held high. From reading the RTL, not by proof, we expect the last three to change no output,
-as in earlier draws: the core side keeps its configuration through its own reset, the idle
-count changes only after it reached 15 with nothing left to flush, and an enabled SRAM with
-its write enable low only reads. The first two have no test yet.
+held high. The last three survived earlier draws too, where reading the RTL, not a proof,
+gave reasons why none changes an output: the core side keeps its configuration through its
+own reset, and the idle count changes only after it reached 15 with nothing left to flush.
+The first two have no test yet.
 
 Own simulations
 ---------------
