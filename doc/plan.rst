@@ -406,10 +406,11 @@ over the core area outside the partitions' outlines.
   with a core ring of 1.08 um (run dec-05, 55.4%).
 - Top size. The top's planned size is 30,000 own cells: the specification's 126,000
   placed cells less four partitions of 24,081. The first full pass synthesized 167,187
-  cells (run top-20), over half of them in the shared conflict buffer, its switch onto the
-  bank ports and the record stage's sort. The banked tracker removes those structures.
-  Its flip-flops are counted in the table of sizes by unit, and the cells of every unit
-  are counted at synthesis in the run records.
+  cells (run top-20). A generic synthesis put over half of one link's gates in the shared
+  conflict buffer, its switch onto the bank ports and the record stage's sort, and the
+  banked tracker removes those structures. In the kit's cells the banked top still comes to
+  145,537 (run top-27), because its flip-flops (table of sizes by unit) map to about four
+  cells each. The size limit stays open in signoff/pending.
 - Top outline. The partition row is 4 x 91.37 um with three 12 um channels, 401.5 um, so
   the smallest 2:1 die around it is about 407 x 204 um, and the limits hold the die to
   86,000 um2. The core outside the partitions is then about 46,800 um2. The synthesized top
