@@ -15,8 +15,13 @@ Top bench
 ---------
 
 The top bench takes the records at the record ports and the counters over APB, so it
-judges the partitions only through pairing. It has twelve runs, about 18 s together in
-the command's build.
+judges the partitions only through pairing. Its model follows each bank queue and each
+bank record queue cycle by cycle, with the drain in all eight phases of its rotation. Every
+expected pair record must arrive exactly once with all 64 bits, the records of one bank in
+the order the bank made them; records of different banks may pass each other only within
+8 issue cycles, which is the bench's reading of the interface's "within a few core cycles"
+(the drain can reorder by about 5, and the runs showed at most 3). It has twelve runs,
+about 14 s together in the command's build.
 
 ==============  ==========================================================================
 run             what it checks
@@ -32,12 +37,19 @@ record_port     ready high, random and low, one word per clk_qtr cycle, capture 
 div_sync        strobes in traffic at every /4 phase, a strobe in core reset
 bursts          lane queue depth and overflow on every port, with 68-byte flits of three and
                 of two dense slots that lose several slots in one cycle
-tracker         random tags at full rate and the collisions of one identity
+tracker         random tags at full rate and the collisions of one identity, a stale
+                completion in every bank, a request behind another completion in its
+                flit (review finding B12), and the skew between the directions up to
+                55 core cycles
 capture_burst   the 32-record buffer, full and overflowing
 apb             register map, errors, framing, other protocols, reserved layouts, each
                 partition disabled
 model_cases     the counterexamples of the model check on both links
-bank_conflicts  four lookups a cycle into one bank, lossless and lossy
+bank_conflicts  the bank queues of 8: fill and loss with four lookups a cycle into one
+                bank, the entry behind the head issuing with it or not, a tag reused one
+                cycle after its completion in one queue, eight banks pairing in one cycle
+                with the event count, record-queue overflow in every drain phase, and a
+                core reset with lookups queued
 limits          latencies of 65,600 core cycles saturated at 65,535 and meeting the
                 threshold 65,535, credit balances of every partition past 32,767,
                 TRIG_CLEAR meeting a new trigger, a core reset after each of two
