@@ -596,6 +596,19 @@ placement. Utilization is placed cell area over core area.
      - 39,340
      - 49.0%
      - `top-29 <top-29.rst>`_
+   * - top-30
+     - 2026-12-22
+     - 758768d
+     - fdt_top
+     - top-29's tree: global route with the trunk rule on, and hold repair at FF (stopped)
+     - -497.1 before repair
+     - n/a
+     - -170.2 at FF after 9,808 buffers
+     - 71
+     - n/a
+     - n/a
+     - n/a
+     - `top-30 <top-30.rst>`_
 
 Running the partition flow
 --------------------------
