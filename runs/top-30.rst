@@ -36,6 +36,6 @@ It was stopped after 7,040 iterations and 9,808 buffers, with the worst hold sti
 After top-28's tree the same repair at the tree stage had started from 22,843 endpoints. The
 worst endpoints are scan inputs of the packer's registers: the chains were stitched by
 location after global placement, before the tree, so a hop can join registers whose clocks
-differ by the tree's whole spread at the capture units. The partition's flow now chains its
+differ by the tree's whole spread at the capture units (a reading of the flow, the hops were not traced). The partition's flow now chains its
 scan flops by clock gate and leaf after the tree (run dec-16), which cut its hold buffers from
 5,831 to 2,109; the top's stitching has not been changed that way yet.
