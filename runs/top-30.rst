@@ -32,10 +32,11 @@ Hold repair at FF after global route
             0 |       0 |       0 |            0 |    +0.0% | -182.977 | -312205.000 | ...gen_slot[5].slot[34]$_DFF_P_/SI
          7040 |       0 |    9808 |            0 |    +0.9% | -170.159 | -188775.641 | ...gen_slot[5].slot[52]$_DFF_P_
 
-It was stopped after 7,040 iterations and 9,808 buffers, with the worst hold still -170.2 ps.
-After top-28's tree the same repair at the tree stage had started from 22,843 endpoints. The
-worst endpoints are scan inputs of the packer's registers: the chains were stitched by
+It was stopped after 7,040 iterations and 9,808 buffers, with the worst hold still -170.2
+ps. After top-28's tree the same repair at the tree stage had started from 22,843 endpoints.
+The worst endpoints are scan inputs of the packer's registers: the chains were stitched by
 location after global placement, before the tree, so a hop can join registers whose clocks
-differ by the tree's whole spread at the capture units (a reading of the flow, the hops were not traced). The partition's flow now chains its
-scan flops by clock gate and leaf after the tree (run dec-16), which cut its hold buffers from
-5,831 to 2,109; the top's stitching has not been changed that way yet.
+differ by the tree's whole spread at the capture units (a reading of the flow, the hops were
+not traced). The partition's flow now chains its scan flops by clock gate and leaf after the
+tree (run dec-16), which cut its hold buffers from 5,831 to 2,109; the top's stitching has
+not been changed that way yet.
