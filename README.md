@@ -39,7 +39,7 @@ route or sign-off.
   that layout stay in the table below for what they show, but its RTL is gone.
 - The tracker is now built by bank (plan, Top fdt_top and the tag tracker): each bank has its
   own lookup queue in arrival order, issue, valid bits, compare and record queue, and a drain
-  takes four records a cycle in rotation. The design review's third round (B1 to B11) is in
+  takes four records a cycle in rotation. The design review's third round (B1 to B12) is in
   doc/design_review.rst, the bank pipeline is model checked and the queues are sized by the
   model note's program. The bench, coverage and mutant bars are kept at both levels.
 - On the same die the banked top placed with 1,361 global route overflow against 30,392 by
@@ -60,10 +60,12 @@ Open:
 - The top's clock tree: at SS its own sinks span 560 to 914 ps on clk_core against 595 ps,
   with the tails in the capture units' gated packer registers and the FIFO's write registers,
   and skew across levels is 400.4 ps (own check on top-29's tree). Hold repair at FF after
-  top-28's tree found 22,843 failing endpoints and left -276.5 ps after 7,400 iterations and
-  11,584 buffers, so it was stopped. The FIFO write's worst hold (-248.2 ps) is a zero-cycle
-  check at a core edge where the packer's word never changes, which needs a multicycle hold
-  exception backed by a bench assertion (run top-29).
+  top-28's tree found 22,843 failing endpoints, and after top-29's global routes 16,083; it
+  stalled at -276.5 and -170.2 ps on scan inputs of the packer, since the top still stitches
+  its chains before the tree (runs top-28 and top-30). The FIFO write's worst hold at SS
+  (-248.2 ps) is a zero-cycle check at a core edge where the packer's word never changes,
+  which needs a multicycle hold exception with a proof (run top-29). The clock trunk rule
+  costs 71 global route overflow on this tree (run top-30), so it stays off for now.
 - The bank columns are not laid out as columns: the placer groups each bank's registers in a
   block, and its regions, which would enforce columns, diverged (run top-25).
 - Detailed route, sign-off, IR drop, the partition LEF hand-off and the record row of the new
