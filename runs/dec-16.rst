@@ -18,14 +18,15 @@ the repair reads it (functional clocks, scan enable free, placement parasitics).
 endpoints below zero, 2,327 were scan inputs (-14.26 ns in all), 767 data pins (-17.64 ns, 512 of
 them behind the flit inputs) and 3 clock gate enables. Sign-off's shift mode, read alike, gave
 the same 2,327 scan inputs. Each scan input was traced to its launching flop, and the two flops' leaf
-buffers and clock gates compared:
+buffers and clock gates compared. ``make -C flow/fdt_dec scan-hops`` gives this table for a
+copy of that database:
 
 ==========================  ======  ======  ===========  ============  ==============
 hop in dec-15               hops    misses  worst slack  median slack  median length
 ==========================  ======  ======  ===========  ============  ==============
 within one leaf             1,750   0       +13.6 ps     +17.3 ps      1.1 um
 to another leaf, same gate  938     6       -7.0 ps      +13.3 ps      1.2 um
-to another clock gate       6,777   2,317   -130.8 ps    +1.9 ps       1.0 um
+to another clock gate       6,777   2,321   -130.8 ps    +1.9 ps       1.0 um
 ==========================  ======  ======  ===========  ============  ==============
 
 A typical miss is a hop of 1.5 um between neighbours under two gates::

@@ -17,7 +17,13 @@ flop that has no clock mux above it, so that chain 3 ends on a clk_core register
     [INFO RSZ-0046] Found 837 endpoints with hold violations.
     [INFO RSZ-0032] Inserted 2109 hold buffers.
 
-The hop from the /2 register takes its hold buffers in the tree stage, as it did inside a chain
+Read by ``make -C flow/fdt_dec scan-hops`` on this tree database before its hold repair, 14
+scan inputs are below zero at FF, 11 of them on the 60 hops between gates::
+
+    [INFO FLW-0936] scan hops within one leaf (4_1_cts, flow): 8557, 0 below zero (0.0 ps in all), worst 13.6 ps, median 18.1 ps, median length 2.38 um
+    [INFO FLW-0936] scan hops to another clock gate (4_1_cts, flow): 60, 11 below zero (-149.6 ps in all), worst -106.0 ps, median 10.2 ps, median length 17.93 um
+
+The hop from the /2 register is the worst and takes its hold buffers in the tree stage, as it did inside a chain
 before dec-16. The zero-delay scan shift simulation fails on a tree database before hold repair
 wherever that register sits inside a chain (dec-15's tree database too, chain 3, 10 of 255 bits),
 and passes on both routed databases.
@@ -67,6 +73,11 @@ utilization (``check_floorplan.tcl``)      67.1%         63.3%         63.2%
 static IR drop                             0.60%         0.63%         0.63%
 =========================================  ============  ============  ============
 
+Own checks on ``6_final.odb`` (``make -k checks-fdt_dec``): outline and layers, SLVT, the clock
+tree (clk_core 303.6 ps at most at SS, skew 60.1 ps) and the crossings pass at SS and FF. The scan
+shift simulation passes through all four chains.
+
 The utilization check still fails, 63.2% against 54% with 5 points allowed. Placement gives
 55.4%, the tree 5.7 points and the 2,500 hold buffers 2.0, of which 1,732 sit behind the flit
-inputs (dec-16). The hand-off views were not written for this database.
+inputs (dec-16). The hand-off views were written (``make views``) and not checked against the
+database.

@@ -24,7 +24,7 @@ VIEWS ?= $(BUILD)/views
 # views of an earlier stage with its tree built (see views.tcl), into a folder of their own
 FDT_VIEW_STAGE ?=
 
-.PHONY: snapshot synth floorplan place ci check report early sdc clean cts route shift-hold final views gds signoff
+.PHONY: snapshot synth floorplan place ci check report early sdc clean cts route shift-hold final views gds signoff scan-hops
 
 snapshot:
 ifneq ($(FDT_COMMIT),)
@@ -78,6 +78,15 @@ final:
 	$(LAYOUT_ORFS) do-finish do-gds
 	$(LAYOUT_ORFS) run RUN_SCRIPT=$(ROOT)/flow/fdt_dec/picture.tcl RUN_LOG_NAME_STEM=picture
 	convert mvg:$(REPORTS)/fdt_dec_final.mvg PNG8:$(REPORTS)/fdt_dec_final.png
+
+# Hold of every scan input at FF by hop kind (within a leaf, to another leaf, to another clock
+# gate) on a tree database, in the flow's mode and in scan shift, with a table in the reports
+FDT_HOPS_STAGE ?= 4_1_cts
+scan-hops:
+	for mode in flow shift; do \
+	  $(LAYOUT_ORFS) run RUN_SCRIPT=$(ROOT)/flow/fdt_dec/scan_hops.tcl CORNERS=fast FDT_HOPS_STAGE=$(FDT_HOPS_STAGE) \
+	    FDT_HOPS_MODE=$$mode RUN_LOG_NAME_STEM=scan_hops_$$mode || exit 1; \
+	done
 
 # Timing views from the routed database, one corner a session, with the netlist and the LEF
 views:
