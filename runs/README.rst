@@ -447,12 +447,38 @@ placement. Utilization is placed cell area over core area.
      - ECO with net splitting to GDS; SIGNOFF PASS
      - +41.4 (sign-off)
      - 0
-     - +0.6 fs at FF (sign-off)
+     - +0.6 ps at FF (sign-off)
      - 0
      - 0 (sign-off)
      - 6,041 routed
      - 67.1% routed
      - `dec-15 <dec-15.rst>`_
+   * - dec-16
+     - 2026-12-22
+     - 0a97192
+     - fdt_dec
+     - scan chains stitched again after the tree, to GDS; sign-off fails (port skew, clock slew, one M4 marker, record)
+     - +35.7 (sign-off)
+     - 0
+     - +0.9 (sign-off)
+     - 0
+     - 1 routing marker
+     - 5,692 routed
+     - 63.3% routed
+     - `dec-16 <dec-16.rst>`_
+   * - dec-17
+     - 2026-12-22
+     - e02600a
+     - fdt_dec
+     - the /2 register inside its chain, to GDS; sign-off passes all but the record, then with ``--record``
+     - +31.4 (sign-off)
+     - 0
+     - +2.1 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 5,689 routed
+     - 63.2% routed
+     - `dec-17 <dec-17.rst>`_
    * - top-19
      - 2026-12-21
      - 2128c31

@@ -81,3 +81,10 @@ The utilization check still fails, 63.2% against 54% with 5 points allowed. Plac
 55.4%, the tree 5.7 points and the 2,500 hold buffers 2.0, of which 1,732 sit behind the flit
 inputs (dec-16). The hand-off views were written (``make views``) and not checked against the
 database.
+
+The run was then repeated with ``--record``, which writes dec-17's figures into
+``runs/signoff.csv`` in place of dec-15's, so dec-17 is the signed-off partition::
+
+    signoff run signoff/fdt_dec.toml -D work=<copy> -j 8 --record --out <folder>
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fdt_dec: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
