@@ -23,16 +23,19 @@ in [runs/](runs/README.rst).
 
 ## State
 
-The partition `fdt_dec` is signed off: `SIGNOFF PASS fdt_dec: 26 passed` (run dec-15). The
+The partition `fdt_dec` is signed off: `SIGNOFF PASS fdt_dec: 27 passed` (run dec-17). The
 top is not. Its tag tracker was rebuilt by bank after the first full pass, and the new top
 has been taken through placement, its clock tree and global route, but not yet detailed
 route or sign-off.
 
-- The partition is routed to GDS with the scan-shift hold ECO in its flow (run dec-15). Its
-  whole sign-off run passes, figures recorded in `runs/signoff.csv`: DRC, LVS, IR drop
-  (0.60%), equivalence, gate-level simulation, setup (+41.4 ps at SS) and hold in both modes
-  among them. Its own checks pass on its clock tree, crossings, SLVT share and layers, and
-  fail on utilization: 67.1% routed against 54%, where placement gives 55.4%.
+- The partition is routed to GDS with the scan-shift hold ECO in its flow, and its scan
+  chains are stitched again after the tree by clock gate and leaf, which cut its routed hold
+  buffers from 7,400 to 2,500 (runs dec-16 and dec-17). Its whole sign-off run passes,
+  figures recorded in `runs/signoff.csv`: DRC, LVS, IR drop (0.63%), equivalence, gate-level
+  simulation, setup (+31.4 ps at SS) and hold in both modes among them. Its own checks pass
+  on its clock tree, crossings, SLVT share and layers, and the scan shift simulation passes
+  through all four chains; utilization is 63.2% routed against 54%, where placement gives
+  55.4%.
 - The first full pass took the top to GDS (run top-20) and through sign-off (run top-21),
   which failed on the layout: 38,884 global route overflow over the tracker's shared conflict
   buffer and its switch onto the bank ports, and every miss downstream of it. The figures of
@@ -70,7 +73,8 @@ Open:
   block, and its regions, which would enforce columns, diverged (run top-25).
 - Detailed route, sign-off, IR drop, the partition LEF hand-off and the record row of the new
   top, and the own checks on its final database.
-- The partition's utilization after hold repair (67.1%).
+- The partition's utilization: 63.2% routed against 54% (run dec-17), of which its tree
+  takes 5.7 points and hold repair 2.0.
 - The partitions' timing views carry no arcs to `msg_*` (880 unconstrained receive-register
   inputs): `write_timing_model` writes none behind a divided clock, shown on the small case
   in tests/cases/timing_model. Flat timing across the hierarchy (`make checks-flat`) times
@@ -97,25 +101,25 @@ placement parasitics, clock tree figures placement parasitics.
 | tracker lookups per half-rate cycle | 8 | 8.0 | met | bench `workload`, `f4ee05a` |
 | flit beat to trigger, no contention | at most 20 core cycles | 17 | met | bench `latency`, `f4ee05a` |
 | line and branch coverage | 90% | fdt_dec 99.6% / 98.8%, fdt_top 99.4% / 98.8% | met | CI (`make coverage-dec coverage-top`), `12a7475`; fdt_dec again in dec-14's sign-off |
-| setup, fdt_dec routed | met | +41.4 ps (sign-off, SS) | met | dec-15, `10af200` |
-| hold, fdt_dec routed | met | met in both modes: +0.6 fs at FF, +13.6 ps at SS (sign-off; -0.04 fs in shift at FF in dec-14) | met | dec-15, `10af200`; dec-14, `7b70067` |
-| slew, fdt_dec routed | at most 0.32 ns | met (sign-off); 0.340 ns at FF on one scan-enable net before it was split | met | dec-15, `10af200`; dec-14, `7b70067` |
+| setup, fdt_dec routed | met | +31.4 ps (sign-off, SS) | met | dec-17, `e02600a` |
+| hold, fdt_dec routed | met | met in both modes: +2.1 ps at least (sign-off) | met | dec-17, `e02600a` |
+| slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
 | setup, fdt_top | met | banked tracker: -42.2 ps with global routes after repair on them (SS); first full pass: -622.0 ps routed (sign-off) | open | top-29, `758768d`; top-21, `5e32163` |
 | hold, fdt_top | met | banked tracker: -254.3 ps at SS with global routes, no hold repair; first full pass: -455.7 ps at FF and -601.8 ps at SS in func, -1,025.7 ps in shift at SS (sign-off) | open | top-29, `758768d`; top-21, `5e32163` |
 | slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | first full pass: 20,725 pins over the slew limit (4.47 ns at most), 21 over capacitance (sign-off, SS); the banked top is not routed | open | top-21, `5e32163` |
-| DRC and LVS | clean | fdt_dec clean (sign-off); fdt_top of the first full pass 19 rule types beyond a stock block's, 2,014 LVS shorts (sign-off); the banked top is not routed | open (top); met (partition) | dec-15, `10af200`; top-21, `5e32163` |
-| insertion delay, clk_core | at most 595 ps | fdt_dec 303.5 ps at most (own check, SS); fdt_top 914.1 ps at most, 614.4 ps mean at the tree stage (own check and tree stage, SS) | open (top); met (partition) | dec-14, `7b70067`; top-29, `758768d` |
+| DRC and LVS | clean | fdt_dec clean (sign-off); fdt_top of the first full pass 19 rule types beyond a stock block's, 2,014 LVS shorts (sign-off); the banked top is not routed | open (top); met (partition) | dec-17, `e02600a`; top-21, `5e32163` |
+| insertion delay, clk_core | at most 595 ps | fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 914.1 ps at most, 614.4 ps mean at the tree stage (own check and tree stage, SS) | open (top); met (partition) | dec-14, `7b70067`; top-29, `758768d` |
 | insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 808.6 ps (clk_half), 776.1 ps (clk_qtr) at most at the tree stage (own check, SS) | open (top); met (partition) | dec-14, `7b70067`; top-29, `758768d` |
 | skew | 80 ps in a partition, 100 ps across | in each partition 62.1 ps (own check, SS, also at the top); across levels 400.4 ps, core/half crossing 228.2 ps, half/quarter 112.7 ps at the top's tree stage | open (top); met (partition) | dec-14, `7b70067`; top-29, `758768d` |
 | cells, fdt_dec | about 27,000 | 24,081 | met | dec-14, `7b70067` |
 | cells, fdt_top's own | about 18,000 (limits: 60,000 placed) | 145,537 synthesized with the banked tracker, 32,742 of them flip-flops | open | top-27, `f5f0ffb` |
-| utilization, fdt_dec | 54% | 55.4% placed, 67.1% routed | open | dec-14, `7b70067` |
+| utilization, fdt_dec | 54% | 55.4% placed, 63.2% routed (67.1% in dec-15) | open | dec-14, `7b70067`; dec-17, `e02600a` |
 | utilization, fdt_top | 52% | 49.0% placed (own check) | met | top-28, `4174147` |
 | outline | about 2:1, die at most 86,000 um2 (limits) | 2.00:1, 489.24 x 244.62 um (119,679 um2) | open (die area) | top-28, `4174147` |
 | channels between partitions | at most 12 um | 11.93 um | met | top-28, `4174147` |
 | SLVT share | at most 32% | fdt_dec 9.2%, fdt_top 14.7% at global route (own check) | met | dec-14, `7b70067`; top-28, `71b71ce` |
 | routing layers | M6 partition, M7 top | fdt_dec highest M6, fdt_top highest M7 (own check) | met | dec-14, `7b70067`; top-28, `4174147` |
-| static IR drop | 3% per rail (1.0% partition share, 2.0% top) | fdt_dec 0.60% (sign-off); fdt_top of the first full pass 4.08% on VDD, 2.99% on VSS (sign-off); the banked top is not routed | open (top); met (partition) | dec-15, `10af200`; top-21, `5e32163` |
+| static IR drop | 3% per rail (1.0% partition share, 2.0% top) | fdt_dec 0.63% (sign-off); fdt_top of the first full pass 4.08% on VDD, 2.99% on VSS (sign-off); the banked top is not routed | open (top); met (partition) | dec-17, `e02600a`; top-21, `5e32163` |
 
 ## Tools
 
