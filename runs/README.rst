@@ -654,8 +654,11 @@ command                                   does
 ``make -C flow/fdt_dec early``            ``signoff run --early`` on ``3_place.odb``
 ``make -C flow/fdt_dec do-3_3_place_gp``  one ORFS step from its saved input
 ``make -C flow/fdt_dec sdc``              a changed SDC into the synthesized database
-``make -C flow/fdt_dec cts``              clock tree and setup repair at SS, then hold repair
+``make -C flow/fdt_dec cts``              clock tree, scan chains stitched again by clock gate
+                                          and leaf, and setup repair at SS, then hold repair
                                           at FF, each corner in a session of its own
+``make -C flow/fdt_dec scan-hops``        hold of every scan input at FF by hop kind (same
+                                          leaf, other leaf, other clock gate)
 ``make -C flow/fdt_dec route``            global route at SS, hold repair at FF on its routes,
                                           detailed route and fill cells, and a copy of the
                                           routed database for the ECO
