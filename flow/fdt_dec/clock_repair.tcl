@@ -32,7 +32,7 @@ utl::info FLW 914 [format "mean slow-corner insertion %.1f ps on clk_core, %.1f 
   [tap_mean clk_core] [tap_mean clk_half]]
 
 # SCAN ORDER
-source $::env(FDT_FLOW)/fdt_dec/scan_order.tcl
+source $::env(FDT_FLOW)/scripts/scan_order.tcl
 
 # SETUP REPAIR
 # This session holds the slow corner alone, since with both loaded OpenSTA gives the divided

@@ -155,6 +155,12 @@ foreach clock {clk_core clk_half clk_qtr} {
   utl::info FLW 957 [format "mean slow-corner insertion %.1f ps on %s" [tap_mean $clock] $clock]
 }
 
+# SCAN ORDER
+# The chains were stitched by location after global placement, where a hop can join registers
+# whose clocks differ by the tree's whole spread at the capture units. Hold repair at FF after
+# global route of run top-29 stopped at -170 ps after 9,808 buffers, mostly on such scan inputs.
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # SETUP REPAIR
 # This session holds the slow corner alone; hold is repaired at the fast corner in a session of
 # its own. The constraints are read again against the final tree, so that the port delays count

@@ -76,6 +76,9 @@ if {$routed} {
     write_spef $parasitics
     set kind extracted
 } else {
+    # Both flows route clock nets on M5 and above, and build their trees against M5's
+    # resistance, where the platform's clock wire is 2.7 times as resistive.
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement -spef_file $parasitics
     set kind estimated
 }
