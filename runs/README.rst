@@ -635,6 +635,32 @@ placement. Utilization is placed cell area over core area.
      - n/a
      - n/a
      - `top-30 <top-30.rst>`_
+   * - dec-18
+     - 2026-12-22
+     - f7bd6b2
+     - fdt_dec
+     - sign-off
+     - +31.4
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 5,689
+     - 63.2%
+     - `dec-18 <dec-18.rst>`_
+   * - top-31
+     - 2026-12-22
+     - f7bd6b2
+     - fdt_top
+     - clock tree
+     - -88.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `top-31 <top-31.rst>`_
 
 Running the partition flow
 --------------------------

@@ -23,10 +23,11 @@ in [runs/](runs/README.rst).
 
 ## State
 
-The partition `fdt_dec` is signed off: `SIGNOFF PASS fdt_dec: 27 passed` (run dec-17). The
-top is not. Its tag tracker was rebuilt by bank after the first full pass, and the new top
-has been taken through placement, its clock tree and global route, but not yet detailed
-route or sign-off.
+The partition `fdt_dec` is signed off: `SIGNOFF PASS fdt_dec: 28 passed` (run dec-18, rebuilt
+from the checkout with its record matching dec-17's figures). The top is not. Its tag tracker was rebuilt by bank after the first full pass, and the new top
+has been taken through placement, its clock tree and global route (top-29), but not yet detailed
+route or sign-off. Its tree stage now chains the scan flops again by clock gate and leaf (run
+top-31, taken to the tree alone, with setup at -88.8 ps); hold repair on that tree is not yet run.
 
 - The partition is routed to GDS with the scan-shift hold ECO in its flow, and its scan
   chains are stitched again after the tree by clock gate and leaf, which cut its routed hold
