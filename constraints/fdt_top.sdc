@@ -174,6 +174,48 @@ if {$sdc_mode ne "shift" && [llength $scan_flops]} {
     set_false_path -setup -to [get_ports scan_out*]
 }
 
+# CAPTURE FIFO WRITE SLOT
+if {$sdc_mode ne "shift"} {
+    # The registers are found from the SRAM pins, since synthesis merges equal ones.
+    set fifo_slot_pins [dict create]
+    set macro_inputs 0
+    foreach macro [get_cells -hierarchical -quiet -filter "ref_name == fakeram7_256x256"] {
+        foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+            if {[get_property $pin name] eq "clk"} continue
+            incr macro_inputs
+
+            # back through the inverter behind a QN output and any buffers
+            set data {}
+            set load $pin
+            for {set hop 0} {$hop < 4 && $data eq ""} {incr hop} {
+                set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $load] -filter "direction == output"]
+                if {[llength $driver] != 1} break
+                set inputs [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+                foreach cell_pin $inputs {
+                    if {[get_property $cell_pin name] eq "D"} {
+                        set data $cell_pin
+                    }
+                }
+                if {[llength $inputs] != 1} break
+                set load [lindex $inputs 0]
+            }
+            if {$data eq ""} {
+                error "capture FIFO write slot: [get_full_name $pin] is not driven by a register"
+            }
+            dict set fifo_slot_pins [get_full_name $data] $data
+        }
+    }
+    if {$macro_inputs != 2 * 2 * (1 + 1 + 8 + 256)} {
+        error "capture FIFO write slot: $macro_inputs SRAM input pins, expected 1064"
+    }
+
+    # The falling-edge SRAM input registers sample at a core edge where nothing they use
+    # changes, since the FIFO's requests load only where clk_half rises and a finished packer
+    # bank holds its word until written. The bench asserts this at every falling clk_half edge
+    # (FIFO write slot monitor), so the zero-cycle hold check moves to the next core edge.
+    set_multicycle_path -hold 1 -start -from [get_clocks clk_core] -to [dict values $fifo_slot_pins]
+}
+
 # ASYNCHRONOUS RESETS
 # core_rst_n and presetn go only to the reset synchronizers of each level, which
 # assert at once and release on clk_core or pclk. Assertion is bounded to one core

@@ -44,8 +44,9 @@ script              measures                                          limit
 ``outline_layers``  outline ratio, layer of every routed wire and     top about 2:1, layers up to M6 in the
                     via and every supply shape                        partition and M7 at the top
 ``crossings``       every path among clk_core, the five clk_half      no negative slack, no exception between
-                    dividers and clk_qtr, grouped by pair and edge    two of these clocks, a written reason for
-                    relation, with the exceptions in force            every multicycle
+                    dividers and clk_qtr, grouped by pair and edge    two of these clocks but a hold
+                    relation, with the exceptions in force            multicycle, a written reason for every
+                                                                      multicycle
 ==================  ================================================  ==========================================
 
 Utilization as the plan defines it, the channels between partitions and the routing layer
@@ -73,10 +74,13 @@ Definitions the checks use:
 - We read "about 2:1" as a ratio of width to height within 10% of 2.0. The partition
   outline has no target.
 - The SLVT share counts cells, not area. Taps, fillers and decaps are left out.
-- An exception between two of the related clocks is any false path, multicycle or clock
-  group whose launch side and capture side can name two different clocks of the three. An
-  open side counts as all of them. A side given only as pins, ports or cells is not traced.
-  The reason for a multicycle is the comment right above it in the SDC.
+- An exception between two of the related clocks is any false path, multicycle, delay bound
+  or clock group whose launch side and capture side can name two different clocks of the
+  three. An open side counts as all of them, pins and cells count with the clocks of their
+  registers, and a side given only as ports names none. A hold multicycle (without -setup)
+  is the one exception allowed between them, since it moves a zero-cycle hold check and
+  leaves setup as it is. The reason for a multicycle is the comment right above it in the
+  SDC.
 
 Commands
 --------
@@ -127,8 +131,10 @@ flat_kit_clock_gates        the clock gates read from the kit as they are,    ``
                             in shift at SS
 flat_partition_net          see below                                         ``flat_timing``
 clock_insertion             the clock port net loaded 200 times over          ``clock_tree``
-crossing_multicycle         a multicycle from clk_core to clk_half            ``crossings``
+crossing_multicycle         a setup multicycle from clk_core to clk_half      ``crossings``
 crossing_unexplained        a multicycle inside clk_core without a comment    ``crossings``
+crossing_hold_unexplained   a hold multicycle from clk_core to clk_half       ``crossings``
+                            without a comment
 crossing_false_path         a false path from clk_half to clk_core, named     ``crossings``
                             by its clocks
 crossing_false_cells        a false path from ``u_out.msg_data*`` to          ``crossings``

@@ -25,8 +25,12 @@ registers and no divided clock exists. Case analysis holds ``scan_en`` at 1 in s
 and at 0 in functional mode. The scan enable is static in operation, and timed at the core
 clock it would need a tree to every scan flop within one period of a pin that the top feeds
 from its west test pins. The scan-in paths are timed in both modes.
-There is no false path or multicycle path between clk_core and clk_half. A transfer
-between them has one core period, because each clk_half edge lies on a clk_core edge.
+There is no false path between clk_core and clk_half. A transfer between them has one core
+period, because each clk_half edge lies on a clk_core edge. The one multicycle is a hold
+multicycle into the capture FIFOs' falling-edge SRAM input registers at the top. These
+registers sample at a core edge where the FIFO's requests and the packer's finished word
+never change, which the top's bench asserts at every falling clk_half edge, so their hold
+check refers to the next core edge. Setup keeps its one core period.
 
 Functional budgets
 ------------------

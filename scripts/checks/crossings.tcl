@@ -211,9 +211,10 @@ if {![llength $rows]} {
 }
 
 # EXCEPTIONS
-# No false path, multicycle, delay bound or clock group may stand between two of the related
-# clocks, and no arc may be disabled. A multicycle inside one clock is listed with the comment
-# above it in the SDC as its reason.
+# No false path, setup multicycle, delay bound or clock group may stand between two of the
+# related clocks, and no arc may be disabled. A hold multicycle between them moves a
+# zero-cycle check, and like every multicycle it is listed with the comment above it in the
+# SDC as its reason.
 set written [file join $out $stem.sdc]
 write_sdc -no_timestamp $written
 set handle [open $written]
@@ -328,7 +329,9 @@ foreach line [split [string map [list "\\\n" " "] $session_sdc] "\n"] {
             }
         }
     }
-    if {$crossing} {
+    if {$crossing && $command eq "set_multicycle_path" && [regexp {\s-hold\M} $line] && ![regexp {\s-setup\M} $line]} {
+        lappend in_force [list hold_multicycle $line]
+    } elseif {$crossing} {
         lappend forbidden $line
         lappend in_force [list forbidden $line]
     } else {

@@ -174,7 +174,8 @@ sta_check "$work/clock_planted" "$work/clocked" propagated scripts/checks/clock_
 expect_caught clock_insertion "^insertion clk_core .* MISS" "$work/clock_clean" "$work/clock_planted"
 
 # CROSSINGS
-# A multicycle from clk_core to clk_half, and one inside clk_core without a written reason
+# A setup multicycle from clk_core to clk_half, and one inside clk_core and a hold multicycle
+# from clk_core to clk_half without a written reason
 sta_check "$work/crossing_clean" "$work/placed" ideal scripts/checks/crossings.tcl
 cp constraints/fdt_dec.sdc "$work/crossing_multicycle.sdc"
 cat >> "$work/crossing_multicycle.sdc" <<'SDC'
@@ -190,6 +191,11 @@ echo 'set_multicycle_path -setup 2 -from [get_clocks clk_core] -to [get_clocks c
 sta_check "$work/crossing_unexplained" "$work/placed" ideal scripts/checks/crossings.tcl \
     "$work/placed/fdt_dec.spef" "$work/crossing_unexplained.sdc"
 expect_caught crossing_unexplained "reason: none written" "$work/crossing_clean" "$work/crossing_unexplained"
+cp constraints/fdt_dec.sdc "$work/crossing_hold_unexplained.sdc"
+echo 'set_multicycle_path -hold 1 -start -from [get_clocks clk_core] -to [get_clocks clk_half]' >> "$work/crossing_hold_unexplained.sdc"
+sta_check "$work/crossing_hold_unexplained" "$work/placed" ideal scripts/checks/crossings.tcl \
+    "$work/placed/fdt_dec.spef" "$work/crossing_hold_unexplained.sdc"
+expect_caught crossing_hold_unexplained "reason: none written" "$work/crossing_clean" "$work/crossing_hold_unexplained"
 
 # A false path from clk_half to clk_core, named by its clocks, then by the cells at its ends,
 # in func and in shift, where the ends are told apart by the divider mux they sit behind
