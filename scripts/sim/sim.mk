@@ -11,7 +11,7 @@ TOP_SYNTH   := build/fdt_top/results/asap7/fdt_top/base/1_2_yosys.v
 export SIM_CELLS
 
 .PHONY: sim-cells xcheck-dec xcheck-top xcheck-dec-synth xcheck-top-synth dividers scan-dec scan-top \
-        sim-faults sim-own unit coverage-dec coverage-top mutants-dec
+        sim-faults fifo-slot sim-own unit coverage-dec coverage-top mutants-dec
 
 # The last model the script writes stands for the set.
 $(SIM_CELLS)/SIMPLE_RVT_TT_201020_SL.v: scripts/sim/kit_cells.sh
@@ -64,7 +64,12 @@ sim-faults: sim-cells scan-dec
 	SCAN_NETLIST=$(SIM_DIR)/scan/fdt_dec/fdt_dec.v SCAN_EXPECT=$(SIM_DIR)/scan/fdt_dec/expect.txt \
 	    bash scripts/sim/faults.sh $(SIM_DIR)/faults
 
-sim-own: xcheck-dec xcheck-top xcheck-dec-synth xcheck-top-synth dividers scan-dec scan-top sim-faults
+# FIFO WRITE SLOT
+# The bench's monitor behind the capture FIFO's hold multicycle, on the RTL and two faults
+fifo-slot:
+	bash tests/faults/fifo_slot_fault.sh $(SIM_DIR)/fifo_slot
+
+sim-own: xcheck-dec xcheck-top xcheck-dec-synth xcheck-top-synth dividers scan-dec scan-top sim-faults fifo-slot
 
 # UNIT TESTS
 # Every test runs, and the target fails if any of them did.
