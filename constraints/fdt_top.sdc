@@ -184,10 +184,10 @@ if {$sdc_mode ne "shift"} {
             if {[get_property $pin name] eq "clk"} continue
             incr macro_inputs
 
-            # back through the inverter behind a QN output and any buffers
+            # back through the inverter behind a QN output and any repeaters
             set data {}
             set load $pin
-            for {set hop 0} {$hop < 4 && $data eq ""} {incr hop} {
+            for {set hop 0} {$hop < 8 && $data eq ""} {incr hop} {
                 set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $load] -filter "direction == output"]
                 if {[llength $driver] != 1} break
                 set inputs [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
