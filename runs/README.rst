@@ -661,6 +661,19 @@ placement. Utilization is placed cell area over core area.
      - n/a
      - n/a
      - `top-31 <top-31.rst>`_
+   * - dec-19
+     - 2026-12-22
+     - cbe05eb
+     - fdt_dec
+     - sign-off
+     - +31.4
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 5,689
+     - 63.2%
+     - `dec-19 <dec-19.rst>`_
 
 Running the partition flow
 --------------------------

@@ -48,12 +48,12 @@ flow: synth
 # corner, hold repair at the fast corner.
 HOLD_REPAIR = $(FDT_ROOT)/flow/scripts/hold_repair.tcl
 
-# Hold repair at the top did not converge in run top-14 (15,921 buffers, 151 ps still failing on
-# a gated branch's skew), and its repair after global route ends in an incremental route that
-# stops on the overflow (GRT-0116, run top-20). Until the overflow is gone the tree's database
-# is taken on as it stands and the hold misses are left to sign-off; TOP_HOLD_REPAIR=1 runs both
-# repairs.
-TOP_HOLD_REPAIR ?= 0
+# Hold repair runs at the fast corner on the tree's database and again on the global routes.
+# The banked top routes globally with no overflow (run top-29), which the incremental route
+# of the second repair needs (GRT-0116 stopped it in run top-20). TOP_HOLD_REPAIR=0 leaves both
+# out, and TOP_SHIFT_HOLD=0 the scan shift repair after global route.
+TOP_HOLD_REPAIR ?= 1
+TOP_SHIFT_HOLD ?= $(TOP_HOLD_REPAIR)
 
 cts:
 	$(ORFS) do-4_1_cts CORNERS=slow
@@ -67,7 +67,9 @@ else
 endif
 
 # Global route runs in a session of its own (top_global_route.tcl), since the flow's step
-# stops on the overflow in its power recovery route.
+# stops on the overflow in its power recovery route. Scan shift hold is repaired on the global
+# routes, ahead of the one detailed route, since a second full route after an ECO on the routed
+# database (as the partition makes) would take the top about three hours more.
 route: global-route
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
@@ -75,6 +77,9 @@ global-route:
 	$(ORFS) run RUN_SCRIPT=$(FDT_ROOT)/flow/scripts/top_global_route.tcl CORNERS=slow RUN_LOG_NAME_STEM=5_1_grt
 ifeq ($(TOP_HOLD_REPAIR),1)
 	$(ORFS) run RUN_SCRIPT=$(HOLD_REPAIR) CORNERS=fast FDT_HOLD_STAGE=5_1_grt RUN_LOG_NAME_STEM=5_1_hold
+endif
+ifeq ($(TOP_SHIFT_HOLD),1)
+	$(ORFS) run RUN_SCRIPT=$(FDT_ROOT)/flow/scripts/top_shift_hold.tcl CORNERS="slow fast" RUN_LOG_NAME_STEM=5_1_shift_hold
 endif
 
 final:

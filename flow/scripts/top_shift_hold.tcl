@@ -1,0 +1,79 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# LIBRARIES
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift mode the gated
+# registers would be untimed. The session reads copies of the sequential libraries without
+# that arc condition, as the partition's shift hold repair does.
+set lib_dir $::env(OBJECTS_DIR)/shift_lib
+file mkdir $lib_dir
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib_file $::env([string toupper $corner]_LIB_FILES) {
+    if {[string match *_SEQ_* [file tail $lib_file]]} {
+      set source_lib [open $lib_file]
+      set text [read $source_lib]
+      close $source_lib
+      set lib_file $lib_dir/[file tail $lib_file]
+      set copy [open $lib_file w]
+      puts -nonewline $copy [string map {{when : "(ENA) + (!ENA * SE)";} {}} $text]
+      close $copy
+    }
+    read_liberty -corner $corner $lib_file
+  }
+}
+
+# SCAN SHIFT CONSTRAINTS
+# The flow's repairs time the functional clocks, where a scan hop sees the divided clocks'
+# taps; in shift every register takes clk_core through the divider muxes, so the hops see the
+# tree's whole spread. Shift mode has no generated clock, so both corners share the session.
+read_db $::env(RESULTS_DIR)/5_1_grt.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+set ::FDT_MODE shift
+source $::env(FDT_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -global_routing
+
+proc report_shift_hold {stage} {
+  foreach corner $::env(CORNERS) {
+    set ends [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max 0]
+    set worst [expr {[llength $ends] ? [sta::time_sta_ui [[lindex $ends 0] slack]] : 0.0}]
+    utl::info FLW 971 [format "shift hold %s, %s: worst %.1f ps, %d endpoints missing" \
+      $stage $corner $worst [llength $ends]]
+  }
+}
+report_shift_hold "before repair"
+
+# REPAIR
+# The clock gate enables carry functional setup that this session does not time, so their nets
+# get no buffer. The margin covers the step from global to detailed routes, which the
+# partition measured at about 2 ps on its routed database (run dec-13); global routes are
+# coarser, so it is 10 ps here.
+set block [ord::get_db_block]
+set enables {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set enable [[$inst findITerm ENA] getNet]
+    if {$enable ne "NULL"} {
+      $enable setDoNotTouch 1
+      lappend enables $enable
+    }
+  }
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_shift_hold.rpt
+foreach enable $enables {
+  $enable setDoNotTouch 0
+}
+
+estimate_parasitics -global_routing
+report_shift_hold "after repair"
+
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
