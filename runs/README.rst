@@ -674,6 +674,32 @@ placement. Utilization is placed cell area over core area.
      - 5,689
      - 63.2%
      - `dec-19 <dec-19.rst>`_
+   * - top-32
+     - 2026-12-22
+     - a475782
+     - fdt_top
+     - global route, hold repaired at the tree and on the routes, shift hold repair
+     - +0.8 after repair
+     - n/a
+     - +2.0 at FF after repair
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - `top-32 <top-32.rst>`_
+   * - top-33
+     - 2026-12-22
+     - 691e7ef
+     - fdt_top
+     - clock tree only, on a fixed trunk (prototype)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `top-33 <top-33.rst>`_
 
 Running the partition flow
 --------------------------

@@ -1,0 +1,93 @@
+top-32: the top placed on the routed partition views, with hold repair on and the FIFO hold exception
+======================================================================================================
+
+The first top to reach global route with hold repaired at both stages. Synthesis, placement,
+tree and global route from the checkout (``b88de62``, the constraints of ``a475782``), on
+dec-19's views, eight cores for placement and the tree and five for global route::
+
+    make top-abstract && make -C flow/fdt_top synth NUM_CORES=4
+    make -C flow/fdt_top floorplan place FDT_DEC_VIEWS=<dec-19 before its ECO> NUM_CORES=8
+    make -C flow/fdt_top cts FDT_DEC_VIEWS=build/fdt_dec/views NUM_CORES=8 TOP_HOLD_REPAIR=1
+    make -C flow/fdt_top global-route FDT_DEC_VIEWS=build/fdt_dec/views NUM_CORES=5
+
+Placement read the LEF and Liberty written from dec-19's routed database before its ECO, so
+that it could start 40 minutes earlier. The tree stage started only after that LEF was found
+to equal the final one byte for byte, and every later stage read the final views.
+
+Two changes since top-31 decide the hold figures. The capture FIFOs' falling-edge SRAM input
+registers now carry a hold multicycle from clk_core (Timing budgets), whose assertion is the
+bench's FIFO write slot monitor, and the tree stage chains the scan flops by clock gate and
+leaf, as in top-31::
+
+    [INFO FLW-0957] mean slow-corner insertion 566.6 ps on clk_core
+    [INFO FLW-0957] mean slow-corner insertion 563.2 ps on clk_half
+    [INFO FLW-0957] mean slow-corner insertion 553.7 ps on clk_qtr
+    [INFO FLW-0931] scan order after, chains 16 to 21: 32502 flops, 389 gate and 3814 leaf changes, 161200 um between neighbours
+    worst slack max -71.3
+    [INFO RSZ-0046] Found 648 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1726 hold buffers.
+    worst slack min 1.3
+
+Global route with the trunk rule off ends with no overflow, setup repair on its routes
+reaches +0.8 ps, and hold repair at FF on the same routes adds 106 buffers::
+
+    Total         10255869       2788376           27.19%             0 /  0 /  0
+    worst slack max 0.8
+    [INFO RSZ-0046] Found 98 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 106 hold buffers.
+    worst slack min 2.0
+
+=========================================  ==========  ==========  ==========
+                                           top-29      top-31      top-32
+=========================================  ==========  ==========  ==========
+mean insertion at the tree, SS, clk_core   614.4       n/a         566.6
+setup after the tree (ps)                  -44.0       -88.8       -71.3
+hold endpoints at the tree stage, FF       22,843      not run     648
+                                           (top-28)
+global route overflow                      0           not run     0
+setup at global route after repair (ps)    -42.2       not run     +0.8
+hold at global route (ps)                  -254.3 SS   not run     +2.0 FF
+                                                                   after repair
+=========================================  ==========  ==========  ==========
+
+Scan shift hold on the global routes
+------------------------------------
+
+``flow/scripts/top_shift_hold.tcl`` then reads the same routes in scan shift at SS and FF
+together and repairs hold with a 10 ps margin, so that the top needs one detailed route::
+
+    [INFO FLW-0971] shift hold before repair, slow: worst -120.1 ps, 820 endpoints missing
+    [INFO FLW-0971] shift hold before repair, fast: worst -125.6 ps, 4935 endpoints missing
+    [INFO RSZ-0046] Found 6383 endpoints with hold violations.
+         4320 |       0 |    6047 |            0 |    +0.6% | -68.030 | -6448.198 | div_sync_q$_DFF_P_/D
+
+The worst endpoint stays at -68.0 ps on ``div_sync_q`` from its port, which the repair does
+not buffer. The repair was still running, at 6,047 buffers and -6,448 ps in all, when this
+record was written, and its end figures, setup after it and detailed route are not in it.
+
+Own clock check on the tree database (SS)
+-----------------------------------------
+
+``make checks-clock-fdt_top-SS CHECK_TOP_DB=.../4_cts.odb`` fails on four figures, each
+much nearer its limit than in top-29::
+
+    insertion clk_core                  all          64362     464.9     731.9     731.9     595  MISS
+    insertion clk_half                  all           4007     478.8     652.6     652.6     714  met
+    insertion clk_qtr                   all           2054     549.6     621.1     621.1     714  met
+    skew clk_core across levels         levels       64362     464.9     731.9     267.0     100  MISS
+    skew clk_half across levels         levels        4007     478.8     652.6     173.9     100  MISS
+    skew clk_core/clk_half crossing     paths         7502         -         -     150.3     100  MISS
+
+The latest clk_core sinks are now the gated rows of the capture buffer (``gen_bank[3].gen_row[1]``
+of link 1, 731.9 ps), where top-29's were the packer's gated registers (914.1 ps). The
+partitions' sinks lie at 464.9 to 544.2 ps and the top's own at 510.4 to 731.9 ps.
+
+Trunk rule on
+-------------
+
+The same tree routed globally with the trunk rule on (``FDT_TRUNK_RULE=on``, in a copy of the
+work folder) took 27.6 minutes, took the rule off 21 clock nets and still ended with 172
+overflow, with setup at -1,669.3 ps before repair. It was stopped in repair and not taken
+further. The rule stays off (it cost 71 overflow on top-29's tree in top-30).
+
+.. image:: top-32.png

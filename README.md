@@ -23,11 +23,13 @@ in [runs/](runs/README.rst).
 
 ## State
 
-The partition `fdt_dec` is signed off: `SIGNOFF PASS fdt_dec: 28 passed` (run dec-18, rebuilt
-from the checkout with its record matching dec-17's figures). The top is not. Its tag tracker was rebuilt by bank after the first full pass, and the new top
-has been taken through placement, its clock tree and global route (top-29), but not yet detailed
-route or sign-off. Its tree stage now chains the scan flops again by clock gate and leaf (run
-top-31, taken to the tree alone, with setup at -88.8 ps); hold repair on that tree is not yet run.
+The partition `fdt_dec` is signed off: `SIGNOFF PASS fdt_dec: 28 passed` (runs dec-18 and
+dec-19, each rebuilt from the checkout with the same record). The top is not. Its tag tracker was
+rebuilt by bank after the first full pass, and the new top has been taken through placement on
+the routed partition views, its clock tree with hold repair, and global route with setup, hold
+and scan shift hold repair (run top-32), but not yet detailed route or sign-off. At global
+route its setup is +0.8 ps after repair with no overflow, and hold at FF +2.0 ps after 106
+buffers, where top-28's tree had left 22,843 hold endpoints.
 
 - The partition is routed to GDS with the scan-shift hold ECO in its flow, and its scan
   chains are stitched again after the tree by clock gate and leaf, which cut its routed hold
@@ -61,15 +63,18 @@ Open:
   that the function needs is 32,742 flip-flops, which map to about four cells each as in the
   partition, and a die within the goal would hold the top at about 90% (plan, Sizes and
   margins; `signoff/pending`).
-- The top's clock tree: at SS its own sinks span 560 to 914 ps on clk_core against 595 ps,
-  with the tails in the capture units' gated packer registers and the FIFO's write registers,
-  and skew across levels is 400.4 ps (own check on top-29's tree). Hold repair at FF after
-  top-28's tree found 22,843 failing endpoints, and after top-29's global routes 16,083; it
-  stalled at -276.5 and -170.2 ps on scan inputs of the packer, since the top still stitches
-  its chains before the tree (runs top-28 and top-30). The FIFO write's worst hold at SS
-  (-248.2 ps) is a zero-cycle check at a core edge where the packer's word never changes,
-  which needs a multicycle hold exception with a proof (run top-29). The clock trunk rule
-  costs 71 global route overflow on this tree (run top-30), so it stays off for now.
+- The top's clock tree: at SS its sinks span 464.9 to 731.9 ps on clk_core against 595 ps,
+  and skew across levels is 267.0 ps on clk_core and 173.9 ps on clk_half, and 150.3 ps on the
+  core/half crossing, against 100 ps (own check on top-32's tree). The divided clocks meet
+  714 ps there (652.6 and 621.1 ps). Half of a top register's insertion is delay that the tree
+  builder puts in front of the register tree to balance it against the partitions (run top-33).
+  A fixed trunk tried on the same placement brought the worst clk_core insertion to 651.4 ps
+  and the skew across levels to 121.8 ps, still over (run top-33, branch `trunk-prototype`).
+  The clock trunk rule costs 172 global route overflow on top-32's tree and 71 on top-29's
+  (runs top-32 and top-30), so it stays off.
+- The top's scan shift hold, repaired on the global routes ahead of detailed route (run
+  top-32): 4,935 endpoints at FF before repair, worst -125.6 ps; `div_sync_q` keeps -68.0 ps
+  from its port, which the repair does not buffer.
 - The bank columns are not laid out as columns: the placer groups each bank's registers in a
   block, and its regions, which would enforce columns, diverged (run top-25).
 - Detailed route, sign-off, IR drop, the partition LEF hand-off and the record row of the new
@@ -105,13 +110,13 @@ placement parasitics, clock tree figures placement parasitics.
 | setup, fdt_dec routed | met | +31.4 ps (sign-off, SS) | met | dec-17, `e02600a` |
 | hold, fdt_dec routed | met | met in both modes: +2.1 ps at least (sign-off) | met | dec-17, `e02600a` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
-| setup, fdt_top | met | banked tracker: -42.2 ps with global routes after repair on them (SS); first full pass: -622.0 ps routed (sign-off) | open | top-29, `758768d`; top-21, `5e32163` |
-| hold, fdt_top | met | banked tracker: -254.3 ps at SS with global routes, no hold repair; first full pass: -455.7 ps at FF and -601.8 ps at SS in func, -1,025.7 ps in shift at SS (sign-off) | open | top-29, `758768d`; top-21, `5e32163` |
+| setup, fdt_top | met | banked tracker: +0.8 ps with global routes after repair on them (SS); first full pass: -622.0 ps routed (sign-off) | open (not routed) | top-32, `a475782`; top-21, `5e32163` |
+| hold, fdt_top | met | banked tracker: +2.0 ps at FF with global routes after repair (flow mode), scan shift -125.6 ps at FF before its repair; first full pass: -455.7 ps at FF and -601.8 ps at SS in func, -1,025.7 ps in shift at SS (sign-off) | open (not routed) | top-32, `a475782`; top-21, `5e32163` |
 | slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | first full pass: 20,725 pins over the slew limit (4.47 ns at most), 21 over capacitance (sign-off, SS); the banked top is not routed | open | top-21, `5e32163` |
 | DRC and LVS | clean | fdt_dec clean (sign-off); fdt_top of the first full pass 19 rule types beyond a stock block's, 2,014 LVS shorts (sign-off); the banked top is not routed | open (top); met (partition) | dec-17, `e02600a`; top-21, `5e32163` |
-| insertion delay, clk_core | at most 595 ps | fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 914.1 ps at most, 614.4 ps mean at the tree stage (own check and tree stage, SS) | open (top); met (partition) | dec-14, `7b70067`; top-29, `758768d` |
-| insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 808.6 ps (clk_half), 776.1 ps (clk_qtr) at most at the tree stage (own check, SS) | open (top); met (partition) | dec-14, `7b70067`; top-29, `758768d` |
-| skew | 80 ps in a partition, 100 ps across | in each partition 62.1 ps (own check, SS, also at the top); across levels 400.4 ps, core/half crossing 228.2 ps, half/quarter 112.7 ps at the top's tree stage | open (top); met (partition) | dec-14, `7b70067`; top-29, `758768d` |
+| insertion delay, clk_core | at most 595 ps | fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 731.9 ps at most, 566.6 ps mean at the tree stage (own check and tree stage, SS); 651.4 ps at most on the trunk prototype | open (top); met (partition) | dec-14, `7b70067`; top-32, `a475782`; top-33, `691e7ef` |
+| insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 652.6 ps (clk_half), 621.1 ps (clk_qtr) at most at the tree stage (own check, SS), not yet on a routed top | open (top, not routed); met (partition) | dec-14, `7b70067`; top-32, `a475782` |
+| skew | 80 ps in a partition, 100 ps across | in each partition 62.1 ps (own check, SS, also at the top); across levels 267.0 ps (clk_core) and 173.9 ps (clk_half), core/half crossing 150.3 ps, half/quarter 63.4 ps at the top's tree stage; 121.8 / 62.1 ps across levels on the trunk prototype | open (top); met (partition) | dec-14, `7b70067`; top-32, `a475782`; top-33, `691e7ef` |
 | cells, fdt_dec | about 27,000 | 24,081 | met | dec-14, `7b70067` |
 | cells, fdt_top's own | about 18,000 (limits: 60,000 placed) | 145,537 synthesized with the banked tracker, 32,742 of them flip-flops | open | top-27, `f5f0ffb` |
 | utilization, fdt_dec | 54% | 55.4% placed, 63.2% routed (67.1% in dec-15) | open | dec-14, `7b70067`; dec-17, `e02600a` |
