@@ -211,8 +211,9 @@ if {$sdc_mode ne "shift"} {
 
     # The falling-edge SRAM input registers sample at a core edge where nothing they use
     # changes, since the FIFO's requests load only where clk_half rises and a finished packer
-    # bank holds its word until written. The bench asserts this at every falling clk_half edge
-    # (FIFO write slot monitor), so the zero-cycle hold check moves to the next core edge.
+    # bank holds its word until written. A monitor bound into each FIFO asserts this at every
+    # falling clk_half edge in every bench test (tb/fdt_fifo_slot_monitor.sv), so the zero-cycle
+    # hold check moves to the next core edge.
     set_multicycle_path -hold 1 -start -from [get_clocks clk_core] -to [dict values $fifo_slot_pins]
 }
 

@@ -29,7 +29,7 @@ There is no false path between clk_core and clk_half. A transfer between them ha
 period, because each clk_half edge lies on a clk_core edge. The one multicycle is a hold
 multicycle into the capture FIFOs' falling-edge SRAM input registers at the top. These
 registers sample at a core edge where the FIFO's requests and the packer's finished word
-never change, which the top's bench asserts at every falling clk_half edge, so their hold
+never change, which a monitor in the top's bench asserts at every falling clk_half edge, so their hold
 check refers to the next core edge. Setup keeps its one core period.
 
 Functional budgets

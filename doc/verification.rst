@@ -56,14 +56,17 @@ limits          latencies of 65,600 core cycles saturated at 65,535 and meeting 
                 threshold writes, and a read held across the APB reset release
 ==============  ==========================================================================
 
-In every run a monitor also compares each capture FIFO's SRAM inputs just before and just
-after every falling clk_half edge, outside the FIFO's reset: ``ce``, ``we`` and the address
-at every such edge, the write data where a write is requested. Any change fails the run.
-This is the assertion behind the hold multicycle into the FIFO's falling-edge input
-registers (Timing budgets). ``tests/faults/fifo_slot_fault.sh`` runs ``capture_burst`` on
-the RTL, where the monitor compares 8,612 edges and 76 writes, and on two copies with a
-planted fault each (the slot phase decoded from the wrong count bit, and the write data
-selected by the packer's current bank), and both planted runs fail on the monitor.
+The FIFO write slot monitor (``tb/fdt_fifo_slot_monitor.sv``) is bound into each capture
+FIFO in our own runs of the same bench, since the bench that ``signoff`` runs must not reach
+inside the design. It compares the SRAM inputs just before and just after every falling
+clk_half edge outside the FIFO's reset: ``ce``, ``we`` and the address at every such edge,
+the write data where a write is requested. This is the assertion behind the hold multicycle
+into the FIFO's falling-edge input registers (Timing budgets). ``make fifo-slot``
+(``tests/faults/fifo_slot_fault.sh``) runs every test with it on the RTL and ``capture_burst``
+on two copies with a planted fault each (the slot phase decoded from the wrong count bit, and
+the write data selected by the packer's current bank), and the monitor must fail on both. Its
+first run compared 252,126 falling edges, 5,055 of them with a write, with no change, and
+failed on both faults.
 
 For TRIG_CLEAR and a trigger in one cycle the bench first measures how many core edges
 after the start of the access ``trig_out`` falls (23) and how many after a completion

@@ -407,69 +407,6 @@ module fdt_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // FIFO WRITE SLOT: the assertion behind the capture FIFO's hold exception
-  // Each capture FIFO's SRAM input registers sample on the falling clk_half edge, which is a
-  // rising clk_core edge. The top's constraints move the hold check of clk_core paths into
-  // them by one core cycle in func mode, which is sound only if nothing those registers take
-  // in and use changes at that edge: ce, we and addr at every such edge, wdata at those where
-  // a write is requested. The values just before and just after every such edge are compared
-  // here, in every test, outside the FIFO's own reset (whose first edge may clear the write
-  // request anywhere, while the pointers restart and no stored word is read again).
-  // ---------------------------------------------------------------------------
-  typedef struct packed {
-    logic         ce;
-    logic         we;
-    logic [7:0]   addr;
-    logic [511:0] wdata;
-  } sram_inputs_t;
-
-  function automatic sram_inputs_t fifo_inputs(int j);
-    sram_inputs_t v;
-    if (j == 0)
-      v = '{dut.u_link0.u_capture.u_fifo.sram_ce, dut.u_link0.u_capture.u_fifo.sram_we,
-            dut.u_link0.u_capture.u_fifo.sram_addr, dut.u_link0.u_capture.u_fifo.sram_wdata};
-    else
-      v = '{dut.u_link1.u_capture.u_fifo.sram_ce, dut.u_link1.u_capture.u_fifo.sram_we,
-            dut.u_link1.u_capture.u_fifo.sram_addr, dut.u_link1.u_capture.u_fifo.sram_wdata};
-    return v;
-  endfunction
-
-  function automatic bit fifo_in_reset(int j);
-    return j == 0 ? dut.u_link0.u_capture.reset_fifo : dut.u_link1.u_capture.reset_fifo;
-  endfunction
-
-  longint fifo_slot_edges = 0;          // falling clk_half edges compared, for the log
-  longint fifo_write_edges = 0;         // of them with a write requested
-
-  always @(posedge clk_core) begin : fifo_write_slot
-    sram_inputs_t pre_edge [2];
-    bit           compare [2];
-    // clk_half falls at this edge when the top's divider holds it high ahead of the edge
-    if (dut.u_half_div.half === 1'b1 && test_mode === 1'b0) begin
-      for (int j = 0; j < 2; j++) begin
-        pre_edge[j]  = fifo_inputs(j);
-        compare[j] = fifo_in_reset(j) === 1'b0;
-      end
-      #(core_period / 8.0);
-      for (int j = 0; j < 2; j++) begin
-        sram_inputs_t post_edge;
-        post_edge = fifo_inputs(j);
-        if (!compare[j] || fifo_in_reset(j) !== 1'b0)
-          continue;
-        fifo_slot_edges++;
-        if ({post_edge.ce, post_edge.we, post_edge.addr} !== {pre_edge[j].ce, pre_edge[j].we, pre_edge[j].addr})
-          fail($sformatf("capture FIFO %0d: SRAM ce/we/addr changed at a falling clk_half edge (%b %b %02h to %b %b %02h)",
-                         j, pre_edge[j].ce, pre_edge[j].we, pre_edge[j].addr, post_edge.ce, post_edge.we, post_edge.addr));
-        if (pre_edge[j].ce && pre_edge[j].we) begin
-          fifo_write_edges++;
-          if (post_edge.wdata !== pre_edge[j].wdata)
-            fail($sformatf("capture FIFO %0d: SRAM write data changed at the falling clk_half edge of its write", j));
-        end
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
   // MONITORS: outputs are sampled a quarter period after the falling edge
   // ---------------------------------------------------------------------------
   always @(negedge clk_core) begin : monitor
@@ -1192,9 +1129,6 @@ module fdt_tb;
 
     check_status();
     $display("FIGURE cycles %0d", cycle);
-    $display("FIGURE fifo_slot_edges %0d with a write %0d", fifo_slot_edges, fifo_write_edges);
-    if ((test_name == "workload" || test_name == "capture_burst") && fifo_write_edges == 0)
-      fail("the FIFO write slot monitor compared no write");
     if (errors == 0)
       $display("BENCH PASS");
     else
