@@ -61,9 +61,14 @@ together and repairs hold with a 10 ps margin, so that the top needs one detaile
     [INFO RSZ-0046] Found 6383 endpoints with hold violations.
          4320 |       0 |    6047 |            0 |    +0.6% | -68.030 | -6448.198 | div_sync_q$_DFF_P_/D
 
-The worst endpoint stays at -68.0 ps on ``div_sync_q`` from its port, which the repair does
-not buffer. The repair was still running, at 6,047 buffers and -6,448 ps in all, when this
-record was written, and its end figures, setup after it and detailed route are not in it.
+    [INFO RSZ-0032] Inserted 8937 hold buffers.
+    [INFO FLW-0971] shift hold after repair, slow: worst 0.0 ps, 0 endpoints missing
+    [INFO FLW-0971] shift hold after repair, fast: worst 0.0 ps, 0 endpoints missing
+
+The repair held at -68.0 ps on ``div_sync_q`` from its port for about 5,000 of its 7,000
+iterations before it moved, and took 58 minutes on five threads. Its 8,937 buffers are 5.5%
+of the top's cells. Setup in the flow's mode after it was not yet read when this record was
+written, and detailed route (ten threads) had just started.
 
 Own clock check on the tree database (SS)
 -----------------------------------------
