@@ -67,8 +67,24 @@ together and repairs hold with a 10 ps margin, so that the top needs one detaile
 
 The repair held at -68.0 ps on ``div_sync_q`` from its port for about 5,000 of its 7,000
 iterations before it moved, and took 58 minutes on five threads. Its 8,937 buffers are 5.5%
-of the top's cells. Setup in the flow's mode after it was not yet read when this record was
-written, and detailed route (ten threads) had just started.
+of the top's cells.
+
+Setup in the flow's mode on the same routes then reads -173.7 ps (SS, -2,947.5 ps in all),
+where it was +0.8 ps before the two hold repairs. The worst path, from the capture buffer's
+head register ``gen_head[0].value[73]`` to the FIFO's ``write_ptr[8]``, carries nine BUFx2
+hold buffers (about 270 ps), three from the shift repair and six from the earlier repairs at
+FF, stacked on the functional net between the register and the logic::
+
+    u_link0.u_capture.u_fifo.write_ptr[8]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L) 1389.23 1562.91 -173.68 (VIOLATED)
+    u_link0.u_capture.u_packer.gen_bank[1].gen_slot[7].u_slot_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1234.87 1374.77 -139.90 (VIOLATED)
+
+Neither hold session times functional setup at SS: the FF session sees only the fast corner,
+and the shift session only the shift constraints. The shift repair works on functional D
+pins as well, since the kit's scan flops keep their D hold check in shift, and in test mode
+every divided branch takes clk_core at its own latency. The step must protect the functional
+setup paths (or the tree be balanced in test mode, so that the D pins need no repair) before
+it stands in the flow. Detailed route was started on this database on ten threads all the
+same, to learn how the banked top routes.
 
 Own clock check on the tree database (SS)
 -----------------------------------------

@@ -74,7 +74,8 @@ Open:
   (runs top-32 and top-30), so it stays off.
 - The top's scan shift hold is repaired on the global routes ahead of detailed route (run
   top-32): 4,935 endpoints at FF before repair, worst -125.6 ps, none after 8,937 buffers.
-  Setup in the functional mode after that repair is not yet read.
+  Functional setup then fell from +0.8 to -173.7 ps, on hold buffers stacked on functional
+  paths that neither hold session times for setup, so the step is not yet fit for the flow.
 - The bank columns are not laid out as columns: the placer groups each bank's registers in a
   block, and its regions, which would enforce columns, diverged (run top-25).
 - Detailed route, sign-off, IR drop, the partition LEF hand-off and the record row of the new
