@@ -679,7 +679,7 @@ placement. Utilization is placed cell area over core area.
      - a475782
      - fdt_top
      - global route, hold repaired at the tree and on the routes, shift hold repair
-     - +0.8 after repair
+     - +0.8 after setup repair, -173.7 after the hold repairs
      - n/a
      - +2.0 at FF after repair
      - 0
