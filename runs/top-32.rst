@@ -84,7 +84,22 @@ pins as well, since the kit's scan flops keep their D hold check in shift, and i
 every divided branch takes clk_core at its own latency. The step must protect the functional
 setup paths (or the tree be balanced in test mode, so that the D pins need no repair) before
 it stands in the flow. Detailed route was started on this database on ten threads all the
-same, to learn how the banked top routes.
+same, to learn how the banked top routes::
+
+    make -C $FLOW_HOME DESIGN_CONFIG=flow/fdt_top/config.mk WORK_HOME=build/fdt_top NUM_CORES=10 do-5_2_route ...
+
+=========  ==========  ==========
+pass       violations  minutes
+=========  ==========  ==========
+0          95,717      43
+1          21,921      32
+=========  ==========  ==========
+
+The first pass left most markers on M2 (30,513 end-of-line keep-outs, 10,002 shorts), and the
+second took them down by 4.4 times, where the partition's second pass took its own down by
+7.4 times (dec-19). The first full pass's top stopped at 130,620 after three passes on its
+overflowed guides (top-21). The route was still in its third pass when this record was
+written, so whether it converges, and the routed timing, are not known.
 
 Own clock check on the tree database (SS)
 -----------------------------------------
