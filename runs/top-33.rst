@@ -58,3 +58,7 @@ The next tree should keep the trunk and the partition branches, leave the builde
 balancing out below the taps and the gated branches to the gate retap, bring the partitions'
 offset down to about 10 ps (u_dec0's latest register is at 596.2 ps), and give the /2 divider
 more delay or a later trunk point, since it stays 41 ps early with four buffers.
+
+The picture is of the prototype's tree database. Its cells stand where top-32 placed them, since only the tree changed, and the trunk buffers are too small to show at this scale.
+
+.. image:: top-33.png
