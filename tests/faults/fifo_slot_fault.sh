@@ -12,7 +12,7 @@ set -u
 cd "$(dirname "$0")/../.."
 out=${1:-build/faults/fifo_slot}
 rm -rf "$out"
-mkdir -p "$out/clean/rtl" "$out/planted_slot/rtl" "$out/planted_data/rtl"
+mkdir -p "$out/clean" "$out/planted_slot/rtl" "$out/planted_data/rtl"
 
 files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" designs/fdt_top.json) || exit 1
 kit=${FLOW_HOME:?}/platforms/asap7/verilog/stdcell
@@ -21,7 +21,7 @@ bench=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1])
 tests=$(python3 -c "import json, sys; print(' '.join(a.split('=')[1] for a in json.load(open(sys.argv[1]))['bench']['plusargs'] if a.startswith('+test=')))" designs/fdt_top.json) || exit 1
 [ -n "$tests" ] || { echo "FAIL fifo_slot: no test listed for the bench"; exit 1; }
 
-for variant in clean planted_slot planted_data; do
+for variant in planted_slot planted_data; do
     cp $files "$out/$variant/rtl/"
 done
 plant() {
@@ -37,8 +37,11 @@ plant planted_data 's/assign sram_wdata = write_bank ?/assign sram_wdata = word_
 
 build_and_run() {
     local variant=$1 dir=$out/$1 run_tests=$2
-    local rtl=""
-    for f in $files; do rtl="$rtl $dir/rtl/$(basename "$f")"; done
+    local rtl=$files
+    if [ -d "$dir/rtl" ]; then
+        rtl=""
+        for f in $files; do rtl="$rtl $dir/rtl/$(basename "$f")"; done
+    fi
     if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
             --timescale 1ns/1ps -j 2 --Mdir "$dir/obj" --top-module fdt_tb -o fdt_tb -Itb \
             $cells $rtl $bench tb/fdt_fifo_slot_monitor.sv > "$dir/build.log" 2>&1; then
