@@ -172,6 +172,24 @@ if {$sdc_mode ne "shift" && [llength $scan_flops]} {
     # notes). Both keep their hold checks, and the shift mode times them in full.
     set_false_path -setup -from [get_ports scan_in*]
     set_false_path -setup -to [get_ports scan_out*]
+
+    # The same holds for the scan inputs inside the chains. The shift repair delays a chain's
+    # hop between two clock branches, and the functional mode then timed that delay against the
+    # core period: one scan input of a capture FIFO's falling-edge SRAM input register at -86.5 ps
+    # (run top-35). Shift times these inputs' setup in full at its own period. In the
+    # functional mode the constraints refuse any scan flop whose scan enable is not held at 0.
+    if {$sdc_mode eq "func"} {
+        set enabled {}
+        foreach pin [get_pins -of_objects $scan_flops -filter "name == SE"] {
+            if {[sta::pin_sim_logic_value $pin] ne "0"} {
+                lappend enabled [get_full_name $pin]
+            }
+        }
+        if {[llength $enabled]} {
+            error "scan inputs outside shift: [llength $enabled] scan enables not held at 0 by scan_en, first [lindex $enabled 0]"
+        }
+    }
+    set_false_path -setup -to [get_pins -of_objects $scan_flops -filter "name == SI"]
 }
 
 # CAPTURE FIFO WRITE SLOT

@@ -142,12 +142,16 @@ crossing_false_cells        a false path from ``u_out.msg_data*`` to          ``
 crossing_shift_false_cells  the same false path by cells, in shift at SS      ``crossings``
 fifo_slot_exception         one SRAM data pin of a capture FIFO moved onto a  the write slot guard
                             rising-edge packer register                       in ``fdt_top.sdc``
+scan_input_exception        one scan flop's scan enable moved onto a          the scan enable guard
+                            functional register output, in func               in ``fdt_top.sdc``
 ==========================  ================================================  ===================
 
-``top_outline``, ``flat_partition_net`` and ``fifo_slot_exception`` run on the top's placed
-database. ``fifo_slot_exception`` reads the top's constraints in flow mode
-(``tests/faults/fifo_slot_sdc.tcl``), where the hold exception names clk_half's falling edge
-and must refuse a falling-edge register that feeds no SRAM. A placed top
+``top_outline``, ``flat_partition_net``, ``fifo_slot_exception`` and ``scan_input_exception``
+run on the top's placed database. ``fifo_slot_exception`` reads the top's constraints in flow
+mode (``tests/faults/fifo_slot_sdc.tcl``), where the hold exception names clk_half's falling
+edge and must refuse a falling-edge register that feeds no SRAM. ``scan_input_exception``
+reads them in func mode, where the setup false path to the scan inputs must refuse a scan flop
+whose scan enable ``scan_en`` does not hold at 0. A placed top
 has no routing, so ``top_outline`` compares only the outline finding.
 ``flat_partition_net`` loads the partition's divider state net 30,000 times over in the
 partition's parasitics, which the top session reads under each instance path, and expects

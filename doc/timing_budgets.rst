@@ -67,7 +67,9 @@ crosses with clock-to-output (about 50 ps), two or three buffers on M5 and M6 (a
 150 ps) and the same 40 ps of skew. We round the top's share up to the flit budget, so
 all clk_core inputs have one figure. Outputs to the centre are budgeted the same way in
 reverse. The scan inputs and outputs take the same figures. They carry no data in
-functional mode, but their paths to the scan flops are timed there.
+functional mode, so only their hold is timed there, and the same goes for each scan flop's
+scan input inside the chains, whose setup shift times at its own period. The constraints
+refuse the functional mode if any scan flop's scan enable is not held at 0 by ``scan_en``.
 
 The message lanes leave on clk_half registers and are taken by the top's clk_half
 receive registers one half-rate period later: 1,777.6 - 53.4 = 1,724 ps. The partition

@@ -170,7 +170,7 @@ expect_caught flat_partition_net "MISS.*u_dec" "$work/top_clean" "$work/top_plan
 # One SRAM data pin moved onto a rising-edge packer register, so a falling-edge clk_half
 # register feeds no SRAM and the write slot exception would cover it
 fifo_slot() {
-    run "$1" env FLOW_HOME="$FLOW_HOME" FAULT_TOP_DB="$top" FAULT_PLANT="$2" \
+    run "$1" env FLOW_HOME="$FLOW_HOME" FAULT_TOP_DB="$top" FAULT_PLANT="$2" FAULT_MODE="${3:-flow}" \
         FAULT_DEC_LIB=build/fdt_dec/views/fdt_dec_slow.lib \
         openroad -no_splash -exit -threads 1 tests/faults/fifo_slot_sdc.tcl
 }
@@ -178,6 +178,14 @@ fifo_slot "$work/fifo_slot_clean" 0
 fifo_slot "$work/fifo_slot_planted" 1
 expect_caught fifo_slot_exception "takes clk_half's falling edge but feeds no SRAM" \
     "$work/fifo_slot_clean" "$work/fifo_slot_planted"
+
+# SCAN INPUTS OUTSIDE SHIFT
+# One scan flop's scan enable moved onto a functional register output, so the functional mode's
+# false path to the scan inputs would cover a scan input that the flop can take
+fifo_slot "$work/scan_enable_clean" 0 func
+fifo_slot "$work/scan_enable_planted" 2 func
+expect_caught scan_input_exception "scan enables not held at 0 by scan_en" \
+    "$work/scan_enable_clean" "$work/scan_enable_planted"
 
 # CLOCK INSERTION
 # The clock port's net loaded 200 times over
