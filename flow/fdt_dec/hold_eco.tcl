@@ -1,27 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # LIBRARIES
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift mode the gated
-# registers would be untimed and the mean clock arrival that the port delays count from would
-# move (7 ps at FF in run dec-09). The session reads copies of the sequential libraries
-# without that arc condition.
-set lib_dir $::env(OBJECTS_DIR)/eco_lib
-file mkdir $lib_dir
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach lib_file $::env([string toupper $corner]_LIB_FILES) {
-    if {[string match *_SEQ_* [file tail $lib_file]]} {
-      set source_lib [open $lib_file]
-      set text [read $source_lib]
-      close $source_lib
-      set lib_file $lib_dir/[file tail $lib_file]
-      set copy [open $lib_file w]
-      puts -nonewline $copy [string map {{when : "(ENA) + (!ENA * SE)";} {}} $text]
-      close $copy
-    }
-    read_liberty -corner $corner $lib_file
-  }
-}
+# Read as the kit has them, the sequential libraries would also move the mean clock arrival
+# that the port delays count from (7 ps at FF in run dec-09).
+source $::env(FDT_FLOW)/scripts/shift_libraries.tcl
+read_shift_libraries $::env(OBJECTS_DIR)/eco_lib
 
 # The database is read without the flow's constraints, whose clk_half would stay defined in
 # shift mode.

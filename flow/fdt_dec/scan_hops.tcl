@@ -7,23 +7,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(FDT_HOPS_STAGE)
 set mode $::env(FDT_HOPS_MODE)
 if {$mode eq "shift"} {
-  set lib_dir $::env(OBJECTS_DIR)/eco_lib
-  file mkdir $lib_dir
-  define_corners {*}$::env(CORNERS)
-  foreach corner $::env(CORNERS) {
-    foreach lib_file $::env([string toupper $corner]_LIB_FILES) {
-      if {[string match *_SEQ_* [file tail $lib_file]]} {
-        set source_lib [open $lib_file]
-        set text [read $source_lib]
-        close $source_lib
-        set lib_file $lib_dir/[file tail $lib_file]
-        set copy [open $lib_file w]
-        puts -nonewline $copy [string map {{when : "(ENA) + (!ENA * SE)";} {}} $text]
-        close $copy
-      }
-      read_liberty -corner $corner $lib_file
-    }
-  }
+  source $::env(FDT_FLOW)/scripts/shift_libraries.tcl
+  read_shift_libraries $::env(OBJECTS_DIR)/eco_lib
   read_db $::env(RESULTS_DIR)/$stage.odb
   source $::env(PLATFORM_DIR)/setRC.tcl
   set ::FDT_MODE shift

@@ -1,26 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # LIBRARIES
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift mode the gated
-# registers would be untimed. The session reads copies of the sequential libraries without
-# that arc condition, as the partition's shift hold repair does.
-set lib_dir $::env(OBJECTS_DIR)/shift_lib
-file mkdir $lib_dir
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach lib_file $::env([string toupper $corner]_LIB_FILES) {
-    if {[string match *_SEQ_* [file tail $lib_file]]} {
-      set source_lib [open $lib_file]
-      set text [read $source_lib]
-      close $source_lib
-      set lib_file $lib_dir/[file tail $lib_file]
-      set copy [open $lib_file w]
-      puts -nonewline $copy [string map {{when : "(ENA) + (!ENA * SE)";} {}} $text]
-      close $copy
-    }
-    read_liberty -corner $corner $lib_file
-  }
-}
+source [file join [file dirname [info script]] shift_libraries.tcl]
+read_shift_libraries $::env(OBJECTS_DIR)/shift_lib
 
 # SCAN SHIFT CONSTRAINTS
 # The flow's repairs time the functional clocks, where a scan hop sees the divided clocks'
