@@ -11,12 +11,7 @@ set die [$block getDieArea]
 set scale 8.0
 set height [expr {int([ord::dbu_to_microns [$die dy]] * $scale)}]
 
-proc picture_point {inst scale height} {
-  set box [$inst getBBox]
-  set x [expr {[ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] * $scale}]
-  set y [expr {$height - [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] * $scale}]
-  return [format "%.1f,%.1f" $x $y]
-}
+source $::env(FDT_FLOW)/scripts/picture_shapes.tcl
 
 # Each trunk net as straight lines from its driver to its loads
 set handle [open $picture a]

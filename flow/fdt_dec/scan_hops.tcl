@@ -21,34 +21,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
-proc hop_driver {net} {
-  if {$net eq "NULL"} {
-    return "NULL"
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return "NULL"
-}
+source $::env(FDT_FLOW)/scripts/scan_clock.tcl
 
 # Leaf buffer and the clock gate or clock mux above a flop
 proc hop_clock {inst} {
-  set leaf [hop_driver [[$inst findITerm CLK] getNet]]
-  set cell $leaf
-  while {$cell ne "NULL"} {
-    set master [[$cell getMaster] getName]
-    if {[string match ICG* $master] || [string match AO22* $master]} {
-      return [list [$leaf getName] [$cell getName]]
-    }
-    set input [$cell findITerm A]
-    if {$input eq "NULL"} {
-      break
-    }
-    set cell [hop_driver [$input getNet]]
-  }
-  return [list [expr {$leaf eq "NULL" ? "none" : [$leaf getName]}] ungated]
+  set leaf [scan_driver [[$inst findITerm CLK] getNet]]
+  return [list [expr {$leaf eq "NULL" ? "none" : [$leaf getName]}] [scan_gate $inst]]
 }
 
 proc hop_early_arrival {pin} {

@@ -3,45 +3,13 @@
 read_db $::env(FDT_PICTURE_DB)
 set block [ord::get_db_block]
 
-proc picture_driver {net} {
-  if {$net eq "NULL"} {
-    return "NULL"
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return "NULL"
-}
-
-proc picture_gate {inst} {
-  set cell [picture_driver [[$inst findITerm CLK] getNet]]
-  while {$cell ne "NULL"} {
-    set master [[$cell getMaster] getName]
-    if {[string match ICG* $master] || [string match AO22* $master]} {
-      return [$cell getName]
-    }
-    set input [$cell findITerm A]
-    if {$input eq "NULL"} {
-      break
-    }
-    set cell [picture_driver [$input getNet]]
-  }
-  return ungated
-}
+source [file join [file dirname [info script]] ../scripts/scan_clock.tcl]
+source [file join [file dirname [info script]] ../scripts/picture_shapes.tcl]
 
 set die [$block getDieArea]
 set scale 6.0
 set width [expr {int([ord::dbu_to_microns [$die dx]] * $scale)}]
 set height [expr {int([ord::dbu_to_microns [$die dy]] * $scale)}]
-
-proc picture_point {inst scale height} {
-  set box [$inst getBBox]
-  set x [expr {[ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] * $scale}]
-  set y [expr {$height - [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] * $scale}]
-  return [format "%.1f,%.1f" $x $y]
-}
 
 # HOPS BY KIND
 # Each scan input is traced back through buffers to the flop that feeds it.
@@ -50,16 +18,16 @@ foreach inst [$block getInsts] {
   if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
     continue
   }
-  set cell [picture_driver [[$inst findITerm SI] getNet]]
+  set cell [scan_driver [[$inst findITerm SI] getNet]]
   while {$cell ne "NULL" && ![regexp {^SDF[HL]x} [[$cell getMaster] getName]] && ![string match *_buffer [$cell getName]]} {
-    set cell [picture_driver [[$cell findITerm A] getNet]]
+    set cell [scan_driver [[$cell findITerm A] getNet]]
   }
   if {$cell eq "NULL" || ![regexp {^SDF[HL]x} [[$cell getMaster] getName]]} {
     continue
   }
-  set here_leaf [picture_driver [[$inst findITerm CLK] getNet]]
-  set there_leaf [picture_driver [[$cell findITerm CLK] getNet]]
-  if {[picture_gate $inst] ne [picture_gate $cell]} {
+  set here_leaf [scan_driver [[$inst findITerm CLK] getNet]]
+  set there_leaf [scan_driver [[$cell findITerm CLK] getNet]]
+  if {[scan_gate $inst] ne [scan_gate $cell]} {
     set kind gate
   } elseif {$here_leaf ne $there_leaf} {
     set kind leaf

@@ -1,31 +1,4 @@
-proc order_driver {net} {
-  if {$net eq "NULL"} {
-    return "NULL"
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return "NULL"
-}
-
-# The clock gate, clock mux or clock port above a flop
-proc order_gate {inst} {
-  set cell [order_driver [[$inst findITerm CLK] getNet]]
-  while {$cell ne "NULL"} {
-    set master [[$cell getMaster] getName]
-    if {[string match ICG* $master] || [string match AO22* $master]} {
-      return [$cell getName]
-    }
-    set input [$cell findITerm A]
-    if {$input eq "NULL"} {
-      break
-    }
-    set cell [order_driver [$input getNet]]
-  }
-  return ungated
-}
+source [file join [file dirname [info script]] scan_clock.tcl]
 
 proc order_centre {inst} {
   set box [$inst getBBox]
@@ -98,12 +71,12 @@ foreach inst [$block getInsts] {
   if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
     continue
   }
-  dict set ::order_gates $inst [order_gate $inst]
-  dict set ::order_leaves $inst [[order_driver [[$inst findITerm CLK] getNet]] getName]
+  dict set ::order_gates $inst [scan_gate $inst]
+  dict set ::order_leaves $inst [[scan_driver [[$inst findITerm CLK] getNet]] getName]
   set net [[$inst findITerm SI] getNet]
-  set cell [order_driver $net]
+  set cell [scan_driver $net]
   while {$cell ne "NULL" && ![regexp {^SDF[HL]x} [[$cell getMaster] getName]] && ![string match $::env(FDT_SCAN_IN)_*_buffer [$cell getName]]} {
-    set cell [order_driver [[$cell findITerm A] getNet]]
+    set cell [scan_driver [[$cell findITerm A] getNet]]
   }
   if {$cell eq "NULL"} {
     utl::error FLW 930 "the scan input of [$inst getName] traces back to no flop or scan-in buffer"
@@ -117,9 +90,9 @@ foreach inst [$block getInsts] {
 }
 foreach chain [dict keys $chain_heads] {
   set out_buffer [$block findInst "$::env(FDT_SCAN_OUT)_${chain}_buffer"]
-  set cell [order_driver [[$out_buffer findITerm A] getNet]]
+  set cell [scan_driver [[$out_buffer findITerm A] getNet]]
   while {$cell ne "NULL" && ![regexp {^SDF[HL]x} [[$cell getMaster] getName]]} {
-    set cell [order_driver [[$cell findITerm A] getNet]]
+    set cell [scan_driver [[$cell findITerm A] getNet]]
   }
   dict set feeds $cell [[$out_buffer findITerm A] getNet]
   dict set chain_tails $chain $out_buffer

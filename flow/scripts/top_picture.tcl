@@ -9,13 +9,7 @@ set width [expr {int([ord::dbu_to_microns [$die dx]] * $scale)}]
 set height [expr {int([ord::dbu_to_microns [$die dy]] * $scale)}]
 set legend_width 200
 
-proc picture_box {box scale height} {
-  set x0 [expr {[ord::dbu_to_microns [$box xMin]] * $scale}]
-  set x1 [expr {[ord::dbu_to_microns [$box xMax]] * $scale}]
-  set y0 [expr {$height - [ord::dbu_to_microns [$box yMax]] * $scale}]
-  set y1 [expr {$height - [ord::dbu_to_microns [$box yMin]] * $scale}]
-  return [format "%.1f,%.1f %.1f,%.1f" $x0 $y0 $x1 $y1]
-}
+source [file join [file dirname [info script]] picture_shapes.tcl]
 
 # UNITS
 set bank_colours {#1f77b4 #ff7f0e #2ca02c #d62728 #9467bd #8c564b #e377c2 #17becf}
