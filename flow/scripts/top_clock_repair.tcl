@@ -188,7 +188,7 @@ set handle [open $::env(FDT_DEC_LIB)]
 set view [read $handle]
 close $handle
 if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view -> partition_insertion]} {
-  utl::error FLW 973 "no max_clock_tree_path in $::env(FDT_DEC_LIB)"
+  utl::error FLW 968 "no max_clock_tree_path in $::env(FDT_DEC_LIB)"
 }
 set partition_offset $::env(FDT_PARTITION_OFFSET)
 set latencies [top_latencies]
@@ -384,7 +384,7 @@ foreach inst [$block getInsts] {
     estimate_parasitics -placement
     incr added
   }
-  utl::info FLW 974 [format "%s: %d delay buffers, clock pin at %.1f ps for %.1f ps (view insertion %.1f ps)" \
+  utl::info FLW 969 [format "%s: %d delay buffers, clock pin at %.1f ps for %.1f ps (view insertion %.1f ps)" \
     [$inst getName] $added [tap_arrival $pin] $pin_target $partition_insertion]
 }
 

@@ -203,7 +203,7 @@ proc trunk_buffer {name net_name x y loads {skip 1}} {
 # builder then balances each group alone, and the free branch is delayed after the tree by the
 # depth of a gate and its subtree (top_clock_repair.tcl). On one shared tap net the gated
 # registers came about 120 ps after the free ones, with the builder's latency balancing off.
-utl::info FLW 972 [format "trunk loads: %d partition pins, gates %s and free registers %s at the taps" \
+utl::info FLW 966 [format "trunk loads: %d partition pins, gates %s and free registers %s at the taps" \
   [llength $partition_pins] [join [lmap loads $gate_loads {llength $loads}] /] \
   [join [lmap loads $free_loads {llength $loads}] /]]
 set tap_inputs [lrepeat 8 {}]
@@ -279,12 +279,12 @@ foreach mux_name $::env(FDT_CLOCK_MUXES) {
   regsub -all {[^A-Za-z0-9]} $mux_name _ label
   lassign [[[sta::sta_to_db_pin [get_pins $mux_name/Y]] getInst] getLocation] x y
   trunk_buffer ${label}_free ${label}_free_net [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $free 0
-  utl::info FLW 975 "$mux_name: [llength $gates] clock gates on the mux output, [llength $free] free registers on a branch of their own"
+  utl::info FLW 967 "$mux_name: [llength $gates] clock gates on the mux output, [llength $free] free registers on a branch of their own"
 }
 
 foreach name $::top_trunk_nets {
   [$block findNet $name] setSigType CLOCK
 }
 set_cts_config -skip_nets $::top_trunk_nets
-utl::info FLW 970 [format "clock trunk of %d nets, taps of %s gates and %s free registers" [llength $::top_trunk_nets] \
+utl::info FLW 965 [format "clock trunk of %d nets, taps of %s gates and %s free registers" [llength $::top_trunk_nets] \
   [join [lmap loads $gate_loads {llength $loads}] /] [join [lmap loads $free_loads {llength $loads}] /]]
