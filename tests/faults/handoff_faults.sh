@@ -5,35 +5,9 @@ build=${HANDOFF_BUILD:-build/handoff}
 work=$build/faults
 rm -rf "$work"
 mkdir -p "$work"
-passed=0
-failed=0
-
-verdict() {
-    local outcome=$1 name=$2 detail=$3
-    echo "$outcome $name: $detail"
-    if [ "$outcome" = PASS ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
-}
-
-run() {
-    local stem=$1
-    shift
-    "$@" > "$stem.log" 2>&1
-    echo $? > "$stem.status"
-}
-
-# A generator that must pass on the clean input, then fail with the message on the planted one
-expect_caught() {
-    local name=$1 message=$2 clean=$3 planted=$4
-    if [ "$(cat "$clean.status")" -ne 0 ]; then
-        verdict FAIL "$name" "the generator fails without the fault: $(grep -m1 -E 'FAIL|NOT WRITTEN|ERROR' "$clean.log")"
-    elif [ "$(cat "$planted.status")" -eq 0 ]; then
-        verdict FAIL "$name" "the generator passes with the fault"
-    elif ! grep -q -- "$message" "$planted.log"; then
-        verdict FAIL "$name" "the generator failed without '$message': $(grep -m1 -E 'FAIL|Error' "$planted.log")"
-    else
-        verdict PASS "$name" "$(grep -m1 -- "$message" "$planted.log" | sed 's/  */ /g')"
-    fi
-}
+tested=generator
+clean_failure='FAIL|NOT WRITTEN|ERROR'
+source tests/faults/verdicts.sh
 
 # CROSSING REPORT
 # The partition alone, on the hand-off views already written, with a false path from clk_half
@@ -92,5 +66,4 @@ else
     verdict FAIL handoff_missing_database "the hand-off did not stop on a missing database"
 fi
 
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+summary

@@ -10,35 +10,9 @@ top=${FAULT_TOP_DB:-build/fdt_top/results/asap7/fdt_top/base/3_place.odb}
 work=build/checks_own/faults
 rm -rf "$work"
 mkdir -p "$work"
-passed=0
-failed=0
-
-verdict() {
-    local outcome=$1 name=$2 detail=$3
-    echo "$outcome $name: $detail"
-    if [ "$outcome" = PASS ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
-}
-
-# A check that must pass on the clean input, then fail with the message on the planted one
-expect_caught() {
-    local name=$1 message=$2 clean=$3 planted=$4
-    if [ "$(cat "$clean.status")" -ne 0 ]; then
-        verdict FAIL "$name" "the check fails without the fault: $(grep -m1 -E 'FAIL|MISS' "$clean.log")"
-    elif [ "$(cat "$planted.status")" -eq 0 ]; then
-        verdict FAIL "$name" "the check passes with the fault"
-    elif ! grep -q -- "$message" "$planted.log"; then
-        verdict FAIL "$name" "the check failed without '$message': $(grep -m1 -E 'FAIL|Error' "$planted.log")"
-    else
-        verdict PASS "$name" "$(grep -m1 -- "$message" "$planted.log" | sed 's/  */ /g')"
-    fi
-}
-
-run() {
-    local stem=$1
-    shift
-    "$@" > "$stem.log" 2>&1
-    echo $? > "$stem.status"
-}
+tested=check
+clean_failure='FAIL|MISS'
+source tests/faults/verdicts.sh
 
 odb_check() {
     local stem=$1 db=$2 script=$3
@@ -249,5 +223,4 @@ shift_check "$work/crossing_shift_cells" "$work/crossing_cells.sdc"
 expect_caught crossing_shift_false_cells "forbidden exception between related clocks" \
     "$work/crossing_shift_clean" "$work/crossing_shift_cells"
 
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+summary
