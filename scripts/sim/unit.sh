@@ -4,15 +4,12 @@
 set -euo pipefail
 name=$1
 out=$2/$name
-kit=${FLOW_HOME:?}/platforms/asap7/verilog/stdcell
+source "$(dirname "$0")/verilator.sh"
 files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" designs/fdt_top.json)
 mkdir -p "$out"
 
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
-        -j 4 --Mdir "$out/obj" --top-module "$name" -o "$name" -Itb \
-        "$kit/asap7sc7p5t_AO_RVT_TT_201020.v" "$kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
-        "$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v" tb/macros/fakeram7_256x256.sv \
-        tb/macros/fakeregfile_128x64.sv $files "tests/unit/$name.sv" > "$out/build.log" 2>&1; then
+if ! verilator_build "$out" "$name" 4 tb/macros/fakeram7_256x256.sv tb/macros/fakeregfile_128x64.sv \
+        $files "tests/unit/$name.sv"; then
     grep -i "%Error" "$out/build.log" | head -10
     echo "FAIL $name: build failed, see $out/build.log"
     exit 1

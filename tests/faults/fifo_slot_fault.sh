@@ -15,8 +15,7 @@ rm -rf "$out"
 mkdir -p "$out/clean" "$out/planted_slot/rtl" "$out/planted_data/rtl"
 
 files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" designs/fdt_top.json) || exit 1
-kit=${FLOW_HOME:?}/platforms/asap7/verilog/stdcell
-cells="$kit/asap7sc7p5t_AO_RVT_TT_201020.v $kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v $kit/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+source scripts/sim/verilator.sh
 bench=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['bench']['files']))" designs/fdt_top.json) || exit 1
 tests=$(python3 -c "import json, sys; print(' '.join(a.split('=')[1] for a in json.load(open(sys.argv[1]))['bench']['plusargs'] if a.startswith('+test=')))" designs/fdt_top.json) || exit 1
 [ -n "$tests" ] || { echo "FAIL fifo_slot: no test listed for the bench"; exit 1; }
@@ -42,9 +41,7 @@ build_and_run() {
         rtl=""
         for f in $files; do rtl="$rtl $dir/rtl/$(basename "$f")"; done
     fi
-    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
-            --timescale 1ns/1ps -j 2 --Mdir "$dir/obj" --top-module fdt_tb -o fdt_tb -Itb \
-            $cells $rtl $bench tb/fdt_fifo_slot_monitor.sv > "$dir/build.log" 2>&1; then
+    if ! verilator_build "$dir" fdt_tb 2 --timescale 1ns/1ps $rtl $bench tb/fdt_fifo_slot_monitor.sv; then
         echo "build failed" > "$dir/run.log"
         return
     fi
