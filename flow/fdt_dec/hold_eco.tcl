@@ -3,7 +3,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # LIBRARIES
 # Read as the kit has them, the sequential libraries would also move the mean clock arrival
 # that the port delays count from (7 ps at FF in run dec-09).
-source $::env(FDT_FLOW)/scripts/shift_libraries.tcl
+source $::env(FDT_FLOW)/scripts/shift_session.tcl
 read_shift_libraries $::env(OBJECTS_DIR)/eco_lib
 
 # The database is read without the flow's constraints, whose clk_half would stay defined in
@@ -56,16 +56,7 @@ foreach inst [$block getInsts] {
 
 # The clock gate enables hold the block's least functional setup slack (+40.7 ps at SS in run
 # dec-10), which this session does not time, so their nets get no buffer.
-set enables {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set enable [[$inst findITerm ENA] getNet]
-    if {$enable ne "NULL"} {
-      $enable setDoNotTouch 1
-      lappend enables $enable
-    }
-  }
-}
+set enables [protect_gate_enables $block]
 
 # The margin is 2 ps, because this session reads the worst shift path within 1.5 ps of sign-off
 # at both corners. At 6 ps, 2,029 endpoints took 2,082 buffers, against 385 and 429 at 2 ps.

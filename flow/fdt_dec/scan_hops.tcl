@@ -7,7 +7,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(FDT_HOPS_STAGE)
 set mode $::env(FDT_HOPS_MODE)
 if {$mode eq "shift"} {
-  source $::env(FDT_FLOW)/scripts/shift_libraries.tcl
+  source $::env(FDT_FLOW)/scripts/shift_session.tcl
   read_shift_libraries $::env(OBJECTS_DIR)/eco_lib
   read_db $::env(RESULTS_DIR)/$stage.odb
   source $::env(PLATFORM_DIR)/setRC.tcl

@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # LIBRARIES
-source [file join [file dirname [info script]] shift_libraries.tcl]
+source [file join [file dirname [info script]] shift_session.tcl]
 read_shift_libraries $::env(OBJECTS_DIR)/shift_lib
 
 # SCAN SHIFT CONSTRAINTS
@@ -41,21 +41,10 @@ foreach mux_name $::env(FDT_CLOCK_MUXES) {
 }
 
 # REPAIR
-# The clock gate enables carry functional setup that this session does not time, so their nets
-# get no buffer. The margin is the flow's hold margin. At 10 ps on top-34's routes, after the
-# functional repair at 2 ps, it took 3,051 endpoints, most of them functional D pins whose
-# setup at SS this session does not see. What the detailed route moves is repaired on the
-# routed database.
-set enables {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set enable [[$inst findITerm ENA] getNet]
-    if {$enable ne "NULL"} {
-      $enable setDoNotTouch 1
-      lappend enables $enable
-    }
-  }
-}
+# The margin is the flow's hold margin. At 10 ps on top-34's routes, after the functional
+# repair at 2 ps, it took 3,051 endpoints, most of them functional D pins whose setup at SS this
+# session does not see. What the detailed route moves is repaired on the routed database.
+set enables [protect_gate_enables $block]
 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 -verbose
 detailed_placement

@@ -19,3 +19,19 @@ proc read_shift_libraries {lib_dir} {
     }
   }
 }
+
+# The clock gate enables carry functional setup that a shift session does not time. This marks
+# their nets do-not-touch, so that hold repair puts no buffer on them, and returns the nets.
+proc protect_gate_enables {block} {
+  set enables {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set enable [[$inst findITerm ENA] getNet]
+      if {$enable ne "NULL"} {
+        $enable setDoNotTouch 1
+        lappend enables $enable
+      }
+    }
+  }
+  return $enables
+}
