@@ -123,12 +123,26 @@ while the same steps with the hold repair that sees setup run on a copy (run top
 =========  ==========  ==========
 pass       violations  minutes
 =========  ==========  ==========
-0          92,828      about 70
-1          20,721      about 47
+0          92,828      63
+1          20,721      52
+2          18,383      47
+3          1,506       23
+4          250         4
+5          17          1
+6, 7       10          1
+8          0           2
 =========  ==========  ==========
 
-Pin access took 25 minutes before the first pass. The route was in its third pass when this
-record was written.
+Pin access took 23 minutes before the first pass. The route ended clean in 3 h 15 min
+(20 h 50 min of CPU), with no antenna violation, 1,646,410 um of wire, and 19.6 GB at its
+peak::
+
+    [INFO DRT-0195] Start 8th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 20:49:42, elapsed time = 03:14:36, memory = 17475.04 (MB), peak = 19555.96 (MB)
+
+This is the first top that detailed route has finished. The flow's final step (fill, extraction,
+reports and the GDS merge) then took 20 minutes on four threads. Its sign-off is run top-40.
 
 Setup ECO on these routes
 -------------------------

@@ -65,11 +65,11 @@ FDT_ECO_UNROUTE ?= all
 export FDT_ECO_UNROUTE
 
 shift-hold:
-	$(LAYOUT_ORFS) run RUN_SCRIPT=$(ROOT)/flow/fdt_dec/extract.tcl RUN_LOG_NAME_STEM=5_2_extract
+	$(LAYOUT_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/extract.tcl RUN_LOG_NAME_STEM=5_2_extract
 	rm -f $(RESULTS)/5_2_eco_strip.txt
 	$(LAYOUT_ORFS) run RUN_SCRIPT=$(ROOT)/flow/fdt_dec/hold_eco.tcl CORNERS="slow fast" RUN_LOG_NAME_STEM=5_2_eco
 	for attempt in 1 2 3 4; do \
-	  $(LAYOUT_ORFS) run RUN_SCRIPT=$(ROOT)/flow/fdt_dec/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route_$$attempt && break; \
+	  $(LAYOUT_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route_$$attempt && break; \
 	  grep -q "FLW-0921" $(BUILD)/logs/asap7/fdt_dec/base/5_2_eco_route_$$attempt.log && [ $$attempt -lt 4 ] || exit 1; \
 	done
 	$(LAYOUT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FDT_ROOT)/flow/fdt_top/config.mk WORK_HOME=$(WORK) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: abstract synth floorplan place flow check timing crossing early clean cts hold-cts global-route route final gds \
+.PHONY: abstract synth floorplan place flow check timing crossing early clean cts hold-cts global-route route eco final gds \
 	power-sources congestion
 
 # PARTITION ABSTRACT
@@ -81,6 +81,29 @@ endif
 ifeq ($(TOP_SHIFT_HOLD),1)
 	$(ORFS) run RUN_SCRIPT=$(FDT_ROOT)/flow/scripts/top_shift_hold.tcl CORNERS="slow fast" RUN_LOG_NAME_STEM=5_1_shift_hold
 endif
+
+# TIMING ECO ON THE ROUTED DATABASE
+# The routed database is extracted, repaired against its parasitics in three sessions
+# (top_eco.tcl: setup at SS, hold at FF, scan shift hold at FF), and routed again keeping every
+# wire that the repairs left. A route that stops with DRT-1231 runs again
+# with that pin's net unrouted, up to four attempts.
+FDT_ECO_UNROUTE ?= listed
+FDT_ECO_SETUP_MARGIN ?= 5
+export FDT_ECO_UNROUTE FDT_ECO_SETUP_MARGIN
+
+eco:
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_pre_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(FDT_ROOT)/flow/scripts/extract.tcl RUN_LOG_NAME_STEM=5_2_extract
+	rm -f $(RESULTS)/5_2_eco_strip.txt
+	$(ORFS) run RUN_SCRIPT=$(FDT_ROOT)/flow/scripts/top_eco.tcl CORNERS=slow FDT_ECO_STEP=setup RUN_LOG_NAME_STEM=5_2_eco_setup
+	$(ORFS) run RUN_SCRIPT=$(FDT_ROOT)/flow/scripts/top_eco.tcl CORNERS=fast FDT_ECO_STEP=hold RUN_LOG_NAME_STEM=5_2_eco_hold
+	$(ORFS) run RUN_SCRIPT=$(FDT_ROOT)/flow/scripts/top_eco.tcl CORNERS=fast FDT_ECO_STEP=shift RUN_LOG_NAME_STEM=5_2_eco_shift
+	cp $(RESULTS)/5_2_eco_shift.odb $(RESULTS)/5_2_eco.odb
+	for attempt in 1 2 3 4; do \
+	  $(ORFS) run RUN_SCRIPT=$(FDT_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route_$$attempt && break; \
+	  grep -q "FLW-0921" $(WORK)/logs/asap7/fdt_top/$(FLOW_VARIANT)/5_2_eco_route_$$attempt.log && [ $$attempt -lt 4 ] || exit 1; \
+	done
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 final:
 	$(ORFS) do-finish do-gds

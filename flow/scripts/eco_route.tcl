@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_eco.odb 5_1_grt.sdc
 
-# DETAILED ROUTE OF THE HOLD ECO
+# DETAILED ROUTE OF THE ECO
 # The router keeps every wire that the repair left and joins the nets that lost theirs. It can
 # still stop on a pin whose old wire it cannot reach from an access point (DRT-1231). The pin's
 # net is then added to a list of nets that lose their wires here, and make runs this session
@@ -59,10 +59,10 @@ if {$failed} {
 }
 
 if {[detailed_route_num_drvs] > 0} {
-  utl::error FLW 917 "[detailed_route_num_drvs] routing violations after the shift hold repair"
+  utl::error FLW 917 "[detailed_route_num_drvs] routing violations after the ECO"
 }
 if {![design_is_routed]} {
-  utl::error FLW 919 "unrouted nets after the shift hold repair"
+  utl::error FLW 919 "unrouted nets after the ECO"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
