@@ -819,3 +819,29 @@ command                                     does
 ``make -C flow/fdt_top early``              ``signoff run --early`` on ``3_place.odb``
 ``tests/faults/floorplan_faults.sh``        plants a bad SRAM orientation and a rising-edge SRAM input register, expects the check to fail
 ==========================================  ==================================================
+   * - top-38
+     - 2026-12-23
+     - 1e29a48
+     - fdt_top
+     - global route of the split-tap tree with hold repaired in both modes, constraints read alone
+     - -6.0
+     - -6.0
+     - -7.7 (SS)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - `top-38 <top-38.rst>`_
+   * - top-40
+     - 2026-12-23
+     - 1e29a48
+     - fdt_top
+     - sign-off (layout, timing) of top-34 routed; timing ECO route stopped (DRT-1231)
+     - -110.9
+     - -5,273
+     - -24.0 (FF, shift)
+     - 0
+     - 0
+     - 25,982
+     - n/a
+     - `top-40 <top-40.rst>`_

@@ -98,7 +98,6 @@ sources.VDD = [
   ["M7", 4.168, 183.600],
   ["M7", 4.168, 205.200],
   ["M7", 4.168, 226.800],
-  ["M7", 4.168, 248.400],
   ["M7", 14.968, 10.800],
   ["M7", 14.968, 32.400],
   ["M7", 14.968, 54.000],
@@ -110,7 +109,6 @@ sources.VDD = [
   ["M7", 14.968, 183.600],
   ["M7", 14.968, 205.200],
   ["M7", 14.968, 226.800],
-  ["M7", 14.968, 248.400],
   ["M7", 25.768, 10.800],
   ["M7", 25.768, 32.400],
   ["M7", 25.768, 54.000],
@@ -122,7 +120,6 @@ sources.VDD = [
   ["M7", 25.768, 183.600],
   ["M7", 25.768, 205.200],
   ["M7", 25.768, 226.800],
-  ["M7", 25.768, 248.400],
   ["M7", 36.568, 10.800],
   ["M7", 36.568, 32.400],
   ["M7", 36.568, 54.000],
@@ -134,7 +131,6 @@ sources.VDD = [
   ["M7", 36.568, 183.600],
   ["M7", 36.568, 205.200],
   ["M7", 36.568, 226.800],
-  ["M7", 36.568, 248.400],
   ["M7", 47.368, 10.800],
   ["M7", 47.368, 32.400],
   ["M7", 47.368, 54.000],
@@ -146,7 +142,6 @@ sources.VDD = [
   ["M7", 47.368, 183.600],
   ["M7", 47.368, 205.200],
   ["M7", 47.368, 226.800],
-  ["M7", 47.368, 248.400],
   ["M7", 58.168, 10.800],
   ["M7", 58.168, 32.400],
   ["M7", 58.168, 54.000],
@@ -158,7 +153,6 @@ sources.VDD = [
   ["M7", 58.168, 183.600],
   ["M7", 58.168, 205.200],
   ["M7", 58.168, 226.800],
-  ["M7", 58.168, 248.400],
   ["M7", 68.968, 10.800],
   ["M7", 68.968, 32.400],
   ["M7", 68.968, 54.000],
@@ -170,7 +164,6 @@ sources.VDD = [
   ["M7", 68.968, 183.600],
   ["M7", 68.968, 205.200],
   ["M7", 68.968, 226.800],
-  ["M7", 68.968, 248.400],
   ["M7", 79.768, 10.800],
   ["M7", 79.768, 32.400],
   ["M7", 79.768, 54.000],
@@ -182,7 +175,6 @@ sources.VDD = [
   ["M7", 79.768, 183.600],
   ["M7", 79.768, 205.200],
   ["M7", 79.768, 226.800],
-  ["M7", 79.768, 248.400],
   ["M7", 90.568, 10.800],
   ["M7", 90.568, 32.400],
   ["M7", 90.568, 54.000],
@@ -194,7 +186,6 @@ sources.VDD = [
   ["M7", 90.568, 183.600],
   ["M7", 90.568, 205.200],
   ["M7", 90.568, 226.800],
-  ["M7", 90.568, 248.400],
   ["M7", 101.368, 10.800],
   ["M7", 101.368, 32.400],
   ["M7", 101.368, 54.000],
@@ -206,7 +197,6 @@ sources.VDD = [
   ["M7", 101.368, 183.600],
   ["M7", 101.368, 205.200],
   ["M7", 101.368, 226.800],
-  ["M7", 101.368, 248.400],
   ["M7", 112.168, 10.800],
   ["M7", 112.168, 32.400],
   ["M7", 112.168, 54.000],
@@ -218,7 +208,6 @@ sources.VDD = [
   ["M7", 112.168, 183.600],
   ["M7", 112.168, 205.200],
   ["M7", 112.168, 226.800],
-  ["M7", 112.168, 248.400],
   ["M7", 122.968, 10.800],
   ["M7", 122.968, 32.400],
   ["M7", 122.968, 54.000],
@@ -230,7 +219,6 @@ sources.VDD = [
   ["M7", 122.968, 183.600],
   ["M7", 122.968, 205.200],
   ["M7", 122.968, 226.800],
-  ["M7", 122.968, 248.400],
   ["M7", 133.768, 10.800],
   ["M7", 133.768, 32.400],
   ["M7", 133.768, 54.000],
@@ -242,7 +230,6 @@ sources.VDD = [
   ["M7", 133.768, 183.600],
   ["M7", 133.768, 205.200],
   ["M7", 133.768, 226.800],
-  ["M7", 133.768, 248.400],
   ["M7", 144.568, 10.800],
   ["M7", 144.568, 32.400],
   ["M7", 144.568, 54.000],
@@ -254,7 +241,6 @@ sources.VDD = [
   ["M7", 144.568, 183.600],
   ["M7", 144.568, 205.200],
   ["M7", 144.568, 226.800],
-  ["M7", 144.568, 248.400],
   ["M7", 155.368, 10.800],
   ["M7", 155.368, 32.400],
   ["M7", 155.368, 54.000],
@@ -266,7 +252,6 @@ sources.VDD = [
   ["M7", 155.368, 183.600],
   ["M7", 155.368, 205.200],
   ["M7", 155.368, 226.800],
-  ["M7", 155.368, 248.400],
   ["M7", 166.168, 10.800],
   ["M7", 166.168, 32.400],
   ["M7", 166.168, 54.000],
@@ -278,7 +263,6 @@ sources.VDD = [
   ["M7", 166.168, 183.600],
   ["M7", 166.168, 205.200],
   ["M7", 166.168, 226.800],
-  ["M7", 166.168, 248.400],
   ["M7", 176.968, 10.800],
   ["M7", 176.968, 32.400],
   ["M7", 176.968, 54.000],
@@ -290,7 +274,6 @@ sources.VDD = [
   ["M7", 176.968, 183.600],
   ["M7", 176.968, 205.200],
   ["M7", 176.968, 226.800],
-  ["M7", 176.968, 248.400],
   ["M7", 187.768, 10.800],
   ["M7", 187.768, 32.400],
   ["M7", 187.768, 54.000],
@@ -302,7 +285,6 @@ sources.VDD = [
   ["M7", 187.768, 183.600],
   ["M7", 187.768, 205.200],
   ["M7", 187.768, 226.800],
-  ["M7", 187.768, 248.400],
   ["M7", 198.568, 10.800],
   ["M7", 198.568, 32.400],
   ["M7", 198.568, 54.000],
@@ -314,7 +296,6 @@ sources.VDD = [
   ["M7", 198.568, 183.600],
   ["M7", 198.568, 205.200],
   ["M7", 198.568, 226.800],
-  ["M7", 198.568, 248.400],
   ["M7", 209.368, 10.800],
   ["M7", 209.368, 32.400],
   ["M7", 209.368, 54.000],
@@ -326,7 +307,6 @@ sources.VDD = [
   ["M7", 209.368, 183.600],
   ["M7", 209.368, 205.200],
   ["M7", 209.368, 226.800],
-  ["M7", 209.368, 248.400],
   ["M7", 220.168, 10.800],
   ["M7", 220.168, 32.400],
   ["M7", 220.168, 54.000],
@@ -338,7 +318,6 @@ sources.VDD = [
   ["M7", 220.168, 183.600],
   ["M7", 220.168, 205.200],
   ["M7", 220.168, 226.800],
-  ["M7", 220.168, 248.400],
   ["M7", 230.968, 10.800],
   ["M7", 230.968, 32.400],
   ["M7", 230.968, 54.000],
@@ -350,7 +329,6 @@ sources.VDD = [
   ["M7", 230.968, 183.600],
   ["M7", 230.968, 205.200],
   ["M7", 230.968, 226.800],
-  ["M7", 230.968, 248.400],
   ["M7", 241.768, 10.800],
   ["M7", 241.768, 32.400],
   ["M7", 241.768, 54.000],
@@ -362,7 +340,6 @@ sources.VDD = [
   ["M7", 241.768, 183.600],
   ["M7", 241.768, 205.200],
   ["M7", 241.768, 226.800],
-  ["M7", 241.768, 248.400],
   ["M7", 252.568, 10.800],
   ["M7", 252.568, 32.400],
   ["M7", 252.568, 54.000],
@@ -374,7 +351,6 @@ sources.VDD = [
   ["M7", 252.568, 183.600],
   ["M7", 252.568, 205.200],
   ["M7", 252.568, 226.800],
-  ["M7", 252.568, 248.400],
   ["M7", 263.368, 10.800],
   ["M7", 263.368, 32.400],
   ["M7", 263.368, 54.000],
@@ -386,7 +362,6 @@ sources.VDD = [
   ["M7", 263.368, 183.600],
   ["M7", 263.368, 205.200],
   ["M7", 263.368, 226.800],
-  ["M7", 263.368, 248.400],
   ["M7", 274.168, 10.800],
   ["M7", 274.168, 32.400],
   ["M7", 274.168, 54.000],
@@ -398,7 +373,6 @@ sources.VDD = [
   ["M7", 274.168, 183.600],
   ["M7", 274.168, 205.200],
   ["M7", 274.168, 226.800],
-  ["M7", 274.168, 248.400],
   ["M7", 284.968, 10.800],
   ["M7", 284.968, 32.400],
   ["M7", 284.968, 54.000],
@@ -410,7 +384,6 @@ sources.VDD = [
   ["M7", 284.968, 183.600],
   ["M7", 284.968, 205.200],
   ["M7", 284.968, 226.800],
-  ["M7", 284.968, 248.400],
   ["M7", 295.768, 10.800],
   ["M7", 295.768, 32.400],
   ["M7", 295.768, 54.000],
@@ -422,7 +395,6 @@ sources.VDD = [
   ["M7", 295.768, 183.600],
   ["M7", 295.768, 205.200],
   ["M7", 295.768, 226.800],
-  ["M7", 295.768, 248.400],
   ["M7", 306.568, 10.800],
   ["M7", 306.568, 32.400],
   ["M7", 306.568, 54.000],
@@ -434,7 +406,6 @@ sources.VDD = [
   ["M7", 306.568, 183.600],
   ["M7", 306.568, 205.200],
   ["M7", 306.568, 226.800],
-  ["M7", 306.568, 248.400],
   ["M7", 317.368, 10.800],
   ["M7", 317.368, 32.400],
   ["M7", 317.368, 54.000],
@@ -446,7 +417,6 @@ sources.VDD = [
   ["M7", 317.368, 183.600],
   ["M7", 317.368, 205.200],
   ["M7", 317.368, 226.800],
-  ["M7", 317.368, 248.400],
   ["M7", 328.168, 10.800],
   ["M7", 328.168, 32.400],
   ["M7", 328.168, 54.000],
@@ -458,7 +428,6 @@ sources.VDD = [
   ["M7", 328.168, 183.600],
   ["M7", 328.168, 205.200],
   ["M7", 328.168, 226.800],
-  ["M7", 328.168, 248.400],
   ["M7", 338.968, 10.800],
   ["M7", 338.968, 32.400],
   ["M7", 338.968, 54.000],
@@ -470,7 +439,6 @@ sources.VDD = [
   ["M7", 338.968, 183.600],
   ["M7", 338.968, 205.200],
   ["M7", 338.968, 226.800],
-  ["M7", 338.968, 248.400],
   ["M7", 349.768, 10.800],
   ["M7", 349.768, 32.400],
   ["M7", 349.768, 54.000],
@@ -482,7 +450,6 @@ sources.VDD = [
   ["M7", 349.768, 183.600],
   ["M7", 349.768, 205.200],
   ["M7", 349.768, 226.800],
-  ["M7", 349.768, 248.400],
   ["M7", 360.568, 10.800],
   ["M7", 360.568, 32.400],
   ["M7", 360.568, 54.000],
@@ -494,7 +461,6 @@ sources.VDD = [
   ["M7", 360.568, 183.600],
   ["M7", 360.568, 205.200],
   ["M7", 360.568, 226.800],
-  ["M7", 360.568, 248.400],
   ["M7", 371.368, 10.800],
   ["M7", 371.368, 32.400],
   ["M7", 371.368, 54.000],
@@ -506,7 +472,6 @@ sources.VDD = [
   ["M7", 371.368, 183.600],
   ["M7", 371.368, 205.200],
   ["M7", 371.368, 226.800],
-  ["M7", 371.368, 248.400],
   ["M7", 382.168, 10.800],
   ["M7", 382.168, 32.400],
   ["M7", 382.168, 54.000],
@@ -518,7 +483,6 @@ sources.VDD = [
   ["M7", 382.168, 183.600],
   ["M7", 382.168, 205.200],
   ["M7", 382.168, 226.800],
-  ["M7", 382.168, 248.400],
   ["M7", 392.968, 10.800],
   ["M7", 392.968, 32.400],
   ["M7", 392.968, 54.000],
@@ -530,7 +494,6 @@ sources.VDD = [
   ["M7", 392.968, 183.600],
   ["M7", 392.968, 205.200],
   ["M7", 392.968, 226.800],
-  ["M7", 392.968, 248.400],
   ["M7", 403.768, 10.800],
   ["M7", 403.768, 32.400],
   ["M7", 403.768, 54.000],
@@ -542,7 +505,6 @@ sources.VDD = [
   ["M7", 403.768, 183.600],
   ["M7", 403.768, 205.200],
   ["M7", 403.768, 226.800],
-  ["M7", 403.768, 248.400],
   ["M7", 414.568, 10.800],
   ["M7", 414.568, 32.400],
   ["M7", 414.568, 54.000],
@@ -554,7 +516,6 @@ sources.VDD = [
   ["M7", 414.568, 183.600],
   ["M7", 414.568, 205.200],
   ["M7", 414.568, 226.800],
-  ["M7", 414.568, 248.400],
   ["M7", 425.368, 10.800],
   ["M7", 425.368, 32.400],
   ["M7", 425.368, 54.000],
@@ -566,7 +527,6 @@ sources.VDD = [
   ["M7", 425.368, 183.600],
   ["M7", 425.368, 205.200],
   ["M7", 425.368, 226.800],
-  ["M7", 425.368, 248.400],
   ["M7", 436.168, 10.800],
   ["M7", 436.168, 32.400],
   ["M7", 436.168, 54.000],
@@ -578,7 +538,6 @@ sources.VDD = [
   ["M7", 436.168, 183.600],
   ["M7", 436.168, 205.200],
   ["M7", 436.168, 226.800],
-  ["M7", 436.168, 248.400],
   ["M7", 446.968, 10.800],
   ["M7", 446.968, 32.400],
   ["M7", 446.968, 54.000],
@@ -590,7 +549,6 @@ sources.VDD = [
   ["M7", 446.968, 183.600],
   ["M7", 446.968, 205.200],
   ["M7", 446.968, 226.800],
-  ["M7", 446.968, 248.400],
   ["M7", 457.768, 10.800],
   ["M7", 457.768, 32.400],
   ["M7", 457.768, 54.000],
@@ -602,7 +560,6 @@ sources.VDD = [
   ["M7", 457.768, 183.600],
   ["M7", 457.768, 205.200],
   ["M7", 457.768, 226.800],
-  ["M7", 457.768, 248.400],
   ["M7", 468.568, 10.800],
   ["M7", 468.568, 32.400],
   ["M7", 468.568, 54.000],
@@ -614,7 +571,6 @@ sources.VDD = [
   ["M7", 468.568, 183.600],
   ["M7", 468.568, 205.200],
   ["M7", 468.568, 226.800],
-  ["M7", 468.568, 248.400],
   ["M7", 479.368, 10.800],
   ["M7", 479.368, 32.400],
   ["M7", 479.368, 54.000],
@@ -625,32 +581,7 @@ sources.VDD = [
   ["M7", 479.368, 162.000],
   ["M7", 479.368, 183.600],
   ["M7", 479.368, 205.200],
-  ["M7", 479.368, 226.800],
-  ["M7", 479.368, 248.400],
-  ["M7", 490.168, 10.800],
-  ["M7", 490.168, 32.400],
-  ["M7", 490.168, 54.000],
-  ["M7", 490.168, 75.600],
-  ["M7", 490.168, 97.200],
-  ["M7", 490.168, 118.800],
-  ["M7", 490.168, 140.400],
-  ["M7", 490.168, 162.000],
-  ["M7", 490.168, 183.600],
-  ["M7", 490.168, 205.200],
-  ["M7", 490.168, 226.800],
-  ["M7", 490.168, 248.400],
-  ["M7", 500.968, 10.800],
-  ["M7", 500.968, 32.400],
-  ["M7", 500.968, 54.000],
-  ["M7", 500.968, 75.600],
-  ["M7", 500.968, 97.200],
-  ["M7", 500.968, 118.800],
-  ["M7", 500.968, 140.400],
-  ["M7", 500.968, 162.000],
-  ["M7", 500.968, 183.600],
-  ["M7", 500.968, 205.200],
-  ["M7", 500.968, 226.800],
-  ["M7", 500.968, 248.400]
+  ["M7", 479.368, 226.800]
 ]
 sources.VSS = [
   ["M7", 3.080, 10.800],
@@ -664,7 +595,6 @@ sources.VSS = [
   ["M7", 3.080, 183.600],
   ["M7", 3.080, 205.200],
   ["M7", 3.080, 226.800],
-  ["M7", 3.080, 248.400],
   ["M7", 13.880, 10.800],
   ["M7", 13.880, 32.400],
   ["M7", 13.880, 54.000],
@@ -676,7 +606,6 @@ sources.VSS = [
   ["M7", 13.880, 183.600],
   ["M7", 13.880, 205.200],
   ["M7", 13.880, 226.800],
-  ["M7", 13.880, 248.400],
   ["M7", 24.680, 10.800],
   ["M7", 24.680, 32.400],
   ["M7", 24.680, 54.000],
@@ -688,7 +617,6 @@ sources.VSS = [
   ["M7", 24.680, 183.600],
   ["M7", 24.680, 205.200],
   ["M7", 24.680, 226.800],
-  ["M7", 24.680, 248.400],
   ["M7", 35.480, 10.800],
   ["M7", 35.480, 32.400],
   ["M7", 35.480, 54.000],
@@ -700,7 +628,6 @@ sources.VSS = [
   ["M7", 35.480, 183.600],
   ["M7", 35.480, 205.200],
   ["M7", 35.480, 226.800],
-  ["M7", 35.480, 248.400],
   ["M7", 46.280, 10.800],
   ["M7", 46.280, 32.400],
   ["M7", 46.280, 54.000],
@@ -712,7 +639,6 @@ sources.VSS = [
   ["M7", 46.280, 183.600],
   ["M7", 46.280, 205.200],
   ["M7", 46.280, 226.800],
-  ["M7", 46.280, 248.400],
   ["M7", 57.080, 10.800],
   ["M7", 57.080, 32.400],
   ["M7", 57.080, 54.000],
@@ -724,7 +650,6 @@ sources.VSS = [
   ["M7", 57.080, 183.600],
   ["M7", 57.080, 205.200],
   ["M7", 57.080, 226.800],
-  ["M7", 57.080, 248.400],
   ["M7", 67.880, 10.800],
   ["M7", 67.880, 32.400],
   ["M7", 67.880, 54.000],
@@ -736,7 +661,6 @@ sources.VSS = [
   ["M7", 67.880, 183.600],
   ["M7", 67.880, 205.200],
   ["M7", 67.880, 226.800],
-  ["M7", 67.880, 248.400],
   ["M7", 78.680, 10.800],
   ["M7", 78.680, 32.400],
   ["M7", 78.680, 54.000],
@@ -748,7 +672,6 @@ sources.VSS = [
   ["M7", 78.680, 183.600],
   ["M7", 78.680, 205.200],
   ["M7", 78.680, 226.800],
-  ["M7", 78.680, 248.400],
   ["M7", 89.480, 10.800],
   ["M7", 89.480, 32.400],
   ["M7", 89.480, 54.000],
@@ -760,7 +683,6 @@ sources.VSS = [
   ["M7", 89.480, 183.600],
   ["M7", 89.480, 205.200],
   ["M7", 89.480, 226.800],
-  ["M7", 89.480, 248.400],
   ["M7", 100.280, 10.800],
   ["M7", 100.280, 32.400],
   ["M7", 100.280, 54.000],
@@ -772,7 +694,6 @@ sources.VSS = [
   ["M7", 100.280, 183.600],
   ["M7", 100.280, 205.200],
   ["M7", 100.280, 226.800],
-  ["M7", 100.280, 248.400],
   ["M7", 111.080, 10.800],
   ["M7", 111.080, 32.400],
   ["M7", 111.080, 54.000],
@@ -784,7 +705,6 @@ sources.VSS = [
   ["M7", 111.080, 183.600],
   ["M7", 111.080, 205.200],
   ["M7", 111.080, 226.800],
-  ["M7", 111.080, 248.400],
   ["M7", 121.880, 10.800],
   ["M7", 121.880, 32.400],
   ["M7", 121.880, 54.000],
@@ -796,7 +716,6 @@ sources.VSS = [
   ["M7", 121.880, 183.600],
   ["M7", 121.880, 205.200],
   ["M7", 121.880, 226.800],
-  ["M7", 121.880, 248.400],
   ["M7", 132.680, 10.800],
   ["M7", 132.680, 32.400],
   ["M7", 132.680, 54.000],
@@ -808,7 +727,6 @@ sources.VSS = [
   ["M7", 132.680, 183.600],
   ["M7", 132.680, 205.200],
   ["M7", 132.680, 226.800],
-  ["M7", 132.680, 248.400],
   ["M7", 143.480, 10.800],
   ["M7", 143.480, 32.400],
   ["M7", 143.480, 54.000],
@@ -820,7 +738,6 @@ sources.VSS = [
   ["M7", 143.480, 183.600],
   ["M7", 143.480, 205.200],
   ["M7", 143.480, 226.800],
-  ["M7", 143.480, 248.400],
   ["M7", 154.280, 10.800],
   ["M7", 154.280, 32.400],
   ["M7", 154.280, 54.000],
@@ -832,7 +749,6 @@ sources.VSS = [
   ["M7", 154.280, 183.600],
   ["M7", 154.280, 205.200],
   ["M7", 154.280, 226.800],
-  ["M7", 154.280, 248.400],
   ["M7", 165.080, 10.800],
   ["M7", 165.080, 32.400],
   ["M7", 165.080, 54.000],
@@ -844,7 +760,6 @@ sources.VSS = [
   ["M7", 165.080, 183.600],
   ["M7", 165.080, 205.200],
   ["M7", 165.080, 226.800],
-  ["M7", 165.080, 248.400],
   ["M7", 175.880, 10.800],
   ["M7", 175.880, 32.400],
   ["M7", 175.880, 54.000],
@@ -856,7 +771,6 @@ sources.VSS = [
   ["M7", 175.880, 183.600],
   ["M7", 175.880, 205.200],
   ["M7", 175.880, 226.800],
-  ["M7", 175.880, 248.400],
   ["M7", 186.680, 10.800],
   ["M7", 186.680, 32.400],
   ["M7", 186.680, 54.000],
@@ -868,7 +782,6 @@ sources.VSS = [
   ["M7", 186.680, 183.600],
   ["M7", 186.680, 205.200],
   ["M7", 186.680, 226.800],
-  ["M7", 186.680, 248.400],
   ["M7", 197.480, 10.800],
   ["M7", 197.480, 32.400],
   ["M7", 197.480, 54.000],
@@ -880,7 +793,6 @@ sources.VSS = [
   ["M7", 197.480, 183.600],
   ["M7", 197.480, 205.200],
   ["M7", 197.480, 226.800],
-  ["M7", 197.480, 248.400],
   ["M7", 208.280, 10.800],
   ["M7", 208.280, 32.400],
   ["M7", 208.280, 54.000],
@@ -892,7 +804,6 @@ sources.VSS = [
   ["M7", 208.280, 183.600],
   ["M7", 208.280, 205.200],
   ["M7", 208.280, 226.800],
-  ["M7", 208.280, 248.400],
   ["M7", 219.080, 10.800],
   ["M7", 219.080, 32.400],
   ["M7", 219.080, 54.000],
@@ -904,7 +815,6 @@ sources.VSS = [
   ["M7", 219.080, 183.600],
   ["M7", 219.080, 205.200],
   ["M7", 219.080, 226.800],
-  ["M7", 219.080, 248.400],
   ["M7", 229.880, 10.800],
   ["M7", 229.880, 32.400],
   ["M7", 229.880, 54.000],
@@ -916,7 +826,6 @@ sources.VSS = [
   ["M7", 229.880, 183.600],
   ["M7", 229.880, 205.200],
   ["M7", 229.880, 226.800],
-  ["M7", 229.880, 248.400],
   ["M7", 240.680, 10.800],
   ["M7", 240.680, 32.400],
   ["M7", 240.680, 54.000],
@@ -928,7 +837,6 @@ sources.VSS = [
   ["M7", 240.680, 183.600],
   ["M7", 240.680, 205.200],
   ["M7", 240.680, 226.800],
-  ["M7", 240.680, 248.400],
   ["M7", 251.480, 10.800],
   ["M7", 251.480, 32.400],
   ["M7", 251.480, 54.000],
@@ -940,7 +848,6 @@ sources.VSS = [
   ["M7", 251.480, 183.600],
   ["M7", 251.480, 205.200],
   ["M7", 251.480, 226.800],
-  ["M7", 251.480, 248.400],
   ["M7", 262.280, 10.800],
   ["M7", 262.280, 32.400],
   ["M7", 262.280, 54.000],
@@ -952,7 +859,6 @@ sources.VSS = [
   ["M7", 262.280, 183.600],
   ["M7", 262.280, 205.200],
   ["M7", 262.280, 226.800],
-  ["M7", 262.280, 248.400],
   ["M7", 273.080, 10.800],
   ["M7", 273.080, 32.400],
   ["M7", 273.080, 54.000],
@@ -964,7 +870,6 @@ sources.VSS = [
   ["M7", 273.080, 183.600],
   ["M7", 273.080, 205.200],
   ["M7", 273.080, 226.800],
-  ["M7", 273.080, 248.400],
   ["M7", 283.880, 10.800],
   ["M7", 283.880, 32.400],
   ["M7", 283.880, 54.000],
@@ -976,7 +881,6 @@ sources.VSS = [
   ["M7", 283.880, 183.600],
   ["M7", 283.880, 205.200],
   ["M7", 283.880, 226.800],
-  ["M7", 283.880, 248.400],
   ["M7", 294.680, 10.800],
   ["M7", 294.680, 32.400],
   ["M7", 294.680, 54.000],
@@ -988,7 +892,6 @@ sources.VSS = [
   ["M7", 294.680, 183.600],
   ["M7", 294.680, 205.200],
   ["M7", 294.680, 226.800],
-  ["M7", 294.680, 248.400],
   ["M7", 305.480, 10.800],
   ["M7", 305.480, 32.400],
   ["M7", 305.480, 54.000],
@@ -1000,7 +903,6 @@ sources.VSS = [
   ["M7", 305.480, 183.600],
   ["M7", 305.480, 205.200],
   ["M7", 305.480, 226.800],
-  ["M7", 305.480, 248.400],
   ["M7", 316.280, 10.800],
   ["M7", 316.280, 32.400],
   ["M7", 316.280, 54.000],
@@ -1012,7 +914,6 @@ sources.VSS = [
   ["M7", 316.280, 183.600],
   ["M7", 316.280, 205.200],
   ["M7", 316.280, 226.800],
-  ["M7", 316.280, 248.400],
   ["M7", 327.080, 10.800],
   ["M7", 327.080, 32.400],
   ["M7", 327.080, 54.000],
@@ -1024,7 +925,6 @@ sources.VSS = [
   ["M7", 327.080, 183.600],
   ["M7", 327.080, 205.200],
   ["M7", 327.080, 226.800],
-  ["M7", 327.080, 248.400],
   ["M7", 337.880, 10.800],
   ["M7", 337.880, 32.400],
   ["M7", 337.880, 54.000],
@@ -1036,7 +936,6 @@ sources.VSS = [
   ["M7", 337.880, 183.600],
   ["M7", 337.880, 205.200],
   ["M7", 337.880, 226.800],
-  ["M7", 337.880, 248.400],
   ["M7", 348.680, 10.800],
   ["M7", 348.680, 32.400],
   ["M7", 348.680, 54.000],
@@ -1048,7 +947,6 @@ sources.VSS = [
   ["M7", 348.680, 183.600],
   ["M7", 348.680, 205.200],
   ["M7", 348.680, 226.800],
-  ["M7", 348.680, 248.400],
   ["M7", 359.480, 10.800],
   ["M7", 359.480, 32.400],
   ["M7", 359.480, 54.000],
@@ -1060,7 +958,6 @@ sources.VSS = [
   ["M7", 359.480, 183.600],
   ["M7", 359.480, 205.200],
   ["M7", 359.480, 226.800],
-  ["M7", 359.480, 248.400],
   ["M7", 370.280, 10.800],
   ["M7", 370.280, 32.400],
   ["M7", 370.280, 54.000],
@@ -1072,7 +969,6 @@ sources.VSS = [
   ["M7", 370.280, 183.600],
   ["M7", 370.280, 205.200],
   ["M7", 370.280, 226.800],
-  ["M7", 370.280, 248.400],
   ["M7", 381.080, 10.800],
   ["M7", 381.080, 32.400],
   ["M7", 381.080, 54.000],
@@ -1084,7 +980,6 @@ sources.VSS = [
   ["M7", 381.080, 183.600],
   ["M7", 381.080, 205.200],
   ["M7", 381.080, 226.800],
-  ["M7", 381.080, 248.400],
   ["M7", 391.880, 10.800],
   ["M7", 391.880, 32.400],
   ["M7", 391.880, 54.000],
@@ -1096,7 +991,6 @@ sources.VSS = [
   ["M7", 391.880, 183.600],
   ["M7", 391.880, 205.200],
   ["M7", 391.880, 226.800],
-  ["M7", 391.880, 248.400],
   ["M7", 402.680, 10.800],
   ["M7", 402.680, 32.400],
   ["M7", 402.680, 54.000],
@@ -1108,7 +1002,6 @@ sources.VSS = [
   ["M7", 402.680, 183.600],
   ["M7", 402.680, 205.200],
   ["M7", 402.680, 226.800],
-  ["M7", 402.680, 248.400],
   ["M7", 413.480, 10.800],
   ["M7", 413.480, 32.400],
   ["M7", 413.480, 54.000],
@@ -1120,7 +1013,6 @@ sources.VSS = [
   ["M7", 413.480, 183.600],
   ["M7", 413.480, 205.200],
   ["M7", 413.480, 226.800],
-  ["M7", 413.480, 248.400],
   ["M7", 424.280, 10.800],
   ["M7", 424.280, 32.400],
   ["M7", 424.280, 54.000],
@@ -1132,7 +1024,6 @@ sources.VSS = [
   ["M7", 424.280, 183.600],
   ["M7", 424.280, 205.200],
   ["M7", 424.280, 226.800],
-  ["M7", 424.280, 248.400],
   ["M7", 435.080, 10.800],
   ["M7", 435.080, 32.400],
   ["M7", 435.080, 54.000],
@@ -1144,7 +1035,6 @@ sources.VSS = [
   ["M7", 435.080, 183.600],
   ["M7", 435.080, 205.200],
   ["M7", 435.080, 226.800],
-  ["M7", 435.080, 248.400],
   ["M7", 445.880, 10.800],
   ["M7", 445.880, 32.400],
   ["M7", 445.880, 54.000],
@@ -1156,7 +1046,6 @@ sources.VSS = [
   ["M7", 445.880, 183.600],
   ["M7", 445.880, 205.200],
   ["M7", 445.880, 226.800],
-  ["M7", 445.880, 248.400],
   ["M7", 456.680, 10.800],
   ["M7", 456.680, 32.400],
   ["M7", 456.680, 54.000],
@@ -1168,7 +1057,6 @@ sources.VSS = [
   ["M7", 456.680, 183.600],
   ["M7", 456.680, 205.200],
   ["M7", 456.680, 226.800],
-  ["M7", 456.680, 248.400],
   ["M7", 467.480, 10.800],
   ["M7", 467.480, 32.400],
   ["M7", 467.480, 54.000],
@@ -1180,7 +1068,6 @@ sources.VSS = [
   ["M7", 467.480, 183.600],
   ["M7", 467.480, 205.200],
   ["M7", 467.480, 226.800],
-  ["M7", 467.480, 248.400],
   ["M7", 478.280, 10.800],
   ["M7", 478.280, 32.400],
   ["M7", 478.280, 54.000],
@@ -1191,30 +1078,5 @@ sources.VSS = [
   ["M7", 478.280, 162.000],
   ["M7", 478.280, 183.600],
   ["M7", 478.280, 205.200],
-  ["M7", 478.280, 226.800],
-  ["M7", 478.280, 248.400],
-  ["M7", 489.080, 10.800],
-  ["M7", 489.080, 32.400],
-  ["M7", 489.080, 54.000],
-  ["M7", 489.080, 75.600],
-  ["M7", 489.080, 97.200],
-  ["M7", 489.080, 118.800],
-  ["M7", 489.080, 140.400],
-  ["M7", 489.080, 162.000],
-  ["M7", 489.080, 183.600],
-  ["M7", 489.080, 205.200],
-  ["M7", 489.080, 226.800],
-  ["M7", 489.080, 248.400],
-  ["M7", 499.880, 10.800],
-  ["M7", 499.880, 32.400],
-  ["M7", 499.880, 54.000],
-  ["M7", 499.880, 75.600],
-  ["M7", 499.880, 97.200],
-  ["M7", 499.880, 118.800],
-  ["M7", 499.880, 140.400],
-  ["M7", 499.880, 162.000],
-  ["M7", 499.880, 183.600],
-  ["M7", 499.880, 205.200],
-  ["M7", 499.880, 226.800],
-  ["M7", 499.880, 248.400]
+  ["M7", 478.280, 226.800]
 ]

@@ -25,14 +25,16 @@ in [runs/](runs/README.rst).
 
 The partition `fdt_dec` is signed off: `SIGNOFF PASS fdt_dec: 28 passed` (runs dec-18 and
 dec-19, each rebuilt from the checkout with the same record). The top is not. Its tag tracker was
-rebuilt by bank after the first full pass, and the new top has been taken through placement on
-the routed partition views, its clock tree and global route with setup, hold and scan shift
-hold repair (runs top-32 to top-35), but not yet through detailed route or sign-off. On its
-global routes hold is met in both modes at SS and FF, and setup misses by 86.5 ps at SS on one
-scan input and by up to 29.2 ps on 12 other endpoints (run top-35). The split-tap clock tree (run top-37) meets clk_core's insertion limit
-and the crossing skews, misses the skew across levels by 29.2 ps at SS, and leaves -6.9 ps of
-setup after the tree; its hold repair and global route have not run yet. A detailed route of
-top-34's database was running at the end of the last session.
+rebuilt by bank after the first full pass. The banked top on top-32's tree routed clean in
+detailed route (run top-34, 3 h 15 min on seven threads), and its sign-off of the layout and
+timing groups (run top-40) passes placement, grid, routing, the macros' views, parasitics,
+corners, power, exceptions and the SDC, and misses setup at SS by 110.9 ps, hold at FF by
+14.5 ps (func) and 24.0 ps (shift), slew on 570 pins and clock slew at TT on 78 pins. A timing
+ECO on those routes met every figure in its own one-corner sessions, but its route stopped on
+pins without access (top-40). The split-tap clock tree (run top-37) on global routes is within
+8 ps of setup and hold in both modes at both corners (run top-38); its detailed route was
+running at the end of the last session. DRC, LVS, IR drop and the logic and function groups
+have not run on the banked top.
 
 - The partition is routed to GDS with the scan-shift hold ECO in its flow, and its scan
   chains are stitched again after the tree by clock gate and leaf, which cut its routed hold
@@ -82,16 +84,17 @@ Open:
   (worst -183.2 ps), mostly skew inside the top's tree (capture buffer rows, tracker banks).
   The exception now names clk_half's falling edge, and the constraints refuse any other
   register on that edge (run top-34, fault test `fifo_slot_exception`).
-- The top's scan shift hold: the clock muxes' test inputs are delayed to their functional
-  inputs' arrival, which took shift misses from 421 to 11 endpoints, and the shift repair then
-  needed 81 buffers (8,937 in top-32, run top-34). In run top-35 most of them went to one
-  scan input, where the chain hops into a capture FIFO's falling-edge SRAM input register,
-  and that scan input's setup (timed in func, since the kit checks SI without a condition)
-  fell to -86.5 ps. The scan order has to avoid that hop or give it a lock-up latch.
+- The top's scan shift hold: the clock muxes' test inputs are matched in the tree stage, and
+  on the split-tap tree the shift repair needs five buffers (run top-38). The functional mode
+  no longer times setup at the scan flops' scan inputs, which shift times at its own period
+  (the -86.5 ps of run top-35); the constraints refuse that mode if any scan enable is not
+  held at 0 (fault test `scan_input_exception`).
 - The bank columns are not laid out as columns: the placer groups each bank's registers in a
   block, and its regions, which would enforce columns, diverged (run top-25).
-- Detailed route, sign-off, IR drop, the partition LEF hand-off and the record row of the new
-  top, and the own checks on its final database.
+- The routed top's timing ECO: its one-corner sessions meet setup, hold and slew, but the ECO
+  route stopped on pins without access next to kept wires (run top-40); DRC, LVS, IR drop
+  (feed table now written for the current die), the logic and function groups and the record
+  row of the banked top, and the own checks on its final database.
 - The partition's utilization: 63.2% routed against 54% (run dec-17), of which its tree
   takes 5.7 points and hold repair 2.0.
 - The partitions' timing views carry no arcs to `msg_*` (880 unconstrained receive-register
@@ -123,10 +126,10 @@ placement parasitics, clock tree figures placement parasitics.
 | setup, fdt_dec routed | met | +31.4 ps (sign-off, SS) | met | dec-17, `e02600a` |
 | hold, fdt_dec routed | met | met in both modes: +2.1 ps at least (sign-off) | met | dec-17, `e02600a` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
-| setup, fdt_top | met | banked tracker: -86.5 ps on one scan input and -29.2 ps at worst on the functional paths (13 endpoints) with global routes after the hold repairs in both modes (SS, constraints read alone); -6.9 ps after the split-tap tree (placement parasitics); first full pass: -622.0 ps routed (sign-off) | open (not routed) | top-35, `408a84a`; top-37, `328fa7d`; top-21, `5e32163` |
-| hold, fdt_top | met | banked tracker: met in both modes at SS and FF with global routes after repair (+2.0 ps at FF, constraints read alone); first full pass: -455.7 ps at FF and -601.8 ps at SS in func, -1,025.7 ps in shift at SS (sign-off) | open (not routed) | top-35, `408a84a`; top-21, `5e32163` |
-| slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | first full pass: 20,725 pins over the slew limit (4.47 ns at most), 21 over capacitance (sign-off, SS); the banked top is not routed | open | top-21, `5e32163` |
-| DRC and LVS | clean | fdt_dec clean (sign-off); fdt_top of the first full pass 19 rule types beyond a stock block's, 2,014 LVS shorts (sign-off); the banked top is not routed | open (top); met (partition) | dec-17, `e02600a`; top-21, `5e32163` |
+| setup, fdt_top | met | banked tracker routed (top-32's tree): -110.9 ps at SS in func, 418 endpoints (sign-off); split-tap tree on global routes: -6.0 ps on one endpoint (constraints read alone); first full pass: -622.0 ps routed (sign-off) | open | top-40, `1e29a48`; top-38, `1e29a48`; top-21, `5e32163` |
+| hold, fdt_top | met | banked tracker routed: -14.5 ps at FF in func (192 endpoints), -24.0 ps at FF in shift, -3.4 ps at TT, met at SS (sign-off); split-tap tree on global routes: -7.7 ps at SS, -3.8 ps in shift at FF (constraints read alone); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-40, `1e29a48`; top-38, `1e29a48`; top-21, `5e32163` |
+| slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | banked tracker routed: 570 pins over the slew limit (0.421 ns at most) and 2 over capacitance (sign-off, SS); clock slew at TT 175.1 ps on 78 pins against 60 ps | open | top-40, `1e29a48` |
+| DRC and LVS | clean | fdt_dec clean (sign-off); banked fdt_top routed with 0 detailed route violations and every routing item of sign-off passing, the DRC and LVS decks not yet run on it; the first full pass had 19 rule types beyond a stock block's and 2,014 LVS shorts | open (top); met (partition) | dec-17, `e02600a`; top-40, `1e29a48`; top-21, `5e32163` |
 | insertion delay, clk_core | at most 595 ps | fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 581.3 ps at most on the split-tap tree (own check, SS, placement parasitics), not yet on a routed top; 731.9 ps on top-32's tree | open (top, not routed); met (partition) | dec-14, `7b70067`; top-37, `328fa7d`; top-32, `a475782` |
 | insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 571.5 ps (clk_half), 553.7 ps (clk_qtr) at most on the split-tap tree (own check, SS), not yet on a routed top | open (top, not routed); met (partition) | dec-14, `7b70067`; top-37, `328fa7d` |
 | skew | 80 ps in a partition, 100 ps across | in each partition 60.1 ps (own check, SS, at the top); across levels 129.2 ps (clk_core) and 105.7 ps (clk_half) at SS on the split-tap tree, met at FF (68.6 / 61.1 ps); core/half crossing 89.8 ps and half/quarter 54.6 ps met; 267.0 / 173.9 ps across levels on top-32's tree | open (top); met (partition) | dec-14, `7b70067`; top-37, `328fa7d`; top-32, `a475782` |
