@@ -94,8 +94,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_HOME)/lib/NLDM/fakeram7_
 # CLOCK TREE
 # A fixed clk_core trunk from the pin at the north centre to eight split taps on a spine, the
 # four partition pins and a divider node (top_clock_tree.tcl), register trees built below each
-# tap's gate and free branches, then delay at the branches and partition pins and SRAM retaps
-# after the tree (top_clock_repair.tcl), and setup repaired against the built tree.
+# tap's gate, rising and falling branches, then delay at the dividers, gates, branches and
+# partition pins and SRAM retaps after the tree (top_clock_repair.tcl), and setup repaired
+# against the built tree.
 export PRE_CTS_TCL            = $(FDT_SCRIPTS)/top_clock_tree.tcl
 export POST_CTS_TCL           = $(FDT_SCRIPTS)/top_clock_repair.tcl
 # The tree builder's latency balancing is left out. It put about seven delay buffers in front of
@@ -107,10 +108,12 @@ export CTS_ARGS               = -sink_clustering_enable -no_insertion_delay -rep
 # The trunk spine runs below the capture FIFOs' SRAMs (y = 158.4 um), so that its taps sit
 # between the receive strip and the tracker banks.
 export FDT_TRUNK_SPINE_Y     ?= 150
-# Each partition clock pin is brought this far (ps) behind the top's mean less the partition's
-# own insertion, to centre the partition's registers on the top's. At 30 ps u_dec0's latest
-# register stood 1.2 ps over 595 ps (run top-33).
-export FDT_PARTITION_OFFSET  ?= 10
+# Each partition clock pin is brought to the midpoint of the top's clk_core sinks (late arrival
+# at SS) less the partition's own insertion from its view (259.4 ps) plus this offset (ps). Behind
+# its pin the partition's clk_core sinks arrive 215.6 to 275.7 ps late (own check on run top-37's
+# tree), so their midpoint lies 259.4 - 275.7 + 60.1 / 2 = 13.7 ps short of the view's
+# insertion, and this offset centres them on the top's.
+export FDT_PARTITION_OFFSET  ?= 14
 export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_CLK_ROUTING_LAYER  = M5
 export FDT_SDC                = $(SDC_FILE)

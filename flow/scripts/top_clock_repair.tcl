@@ -32,12 +32,36 @@ foreach {input iterm} $::top_sram_pins {
 }
 utl::info FLW 960 "[expr {[llength $sram_buffers] / 2}] SRAM clock buffers joined to their wrappers' leaf nets"
 
+# DIVIDED CLOCK BRANCHES
+# With two branch buffers on clk_half's mux output, the tree builder left the falling-edge
+# branch's input without a driver, so its 1,043 FIFO SRAM input registers had no clock. Every
+# branch buffer below a mux whose input has lost its driver is joined to the mux output again.
+foreach mux_name $::env(FDT_CLOCK_MUXES) {
+  regsub -all {[^A-Za-z0-9]} $mux_name _ label
+  set mux_net [[[$block findInst $mux_name] findITerm Y] getNet]
+  foreach inst [$block getInsts] {
+    if {![regexp "^${label}_(free|fall)\[0-9\]*\$" [$inst getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    if {[$input getNet] ne "NULL" && [[$input getNet] getFirstOutput] ne "NULL"} {
+      continue
+    }
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $mux_net
+    utl::warn FLW 989 "[$inst getName] had lost its driver and is joined to the output of $mux_name"
+  }
+}
+
 source [file join [file dirname [info script]] clock_taps.tcl]
 
 # The constraints are read against the built tree for the taps below.
 set ::clock_tree_built 1
 source $::env(FDT_SDC)
 set_propagated_clock [all_clocks]
+
 
 proc top_gate_of {inst} {
   set iterm [$inst findITerm CLK]
@@ -76,7 +100,7 @@ proc top_branch_of {net} {
       break
     }
     set driver [$output getInst]
-    if {[regexp {^(clock_(gates|free)_[0-7]|u_(half|qtr)_div_u_clk_mux_u_ao_free)} [$driver getName]]} {
+    if {[regexp {^(clock_(gates|free|fall)_[0-7]|u_(half|qtr)_div_u_clk_mux_u_ao_(free|fall))} [$driver getName]]} {
       set branch $driver
       break
     }
@@ -106,84 +130,261 @@ proc top_divider_of {mux} {
   }
 }
 
-# Inserts a buffer in front of the pin on its present net, at the pin. The caller estimates
-# parasitics again, after each group of edits where it can, since one estimate takes seconds on
-# the top. A partition's clock pin lies about 100 um from its instance's origin, and one delay
-# buffer put at the origin brought each partition pin from 204 to about 355 ps at SS.
-proc top_delay_pin {iterm cell name} {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set box [$iterm getBBox]
-  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  insert_buffer -net [get_nets [[$iterm getNet] getName]] -load_pins $pin -buffer_cell $cell \
-    -location $location -buffer_name $name -net_name ${name}_net
+proc top_mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# Brings each pin's arrival up to its goal (ps) with a chain of delay buffers in front of it.
-# One buffer goes in first and its measured step sets the length of the rest of the chain, which
-# takes two parasitic estimates for the whole list. Arrivals read before the new nets are
-# estimated run short: buffers added one at a time at clk_half's divider ended 32 ps past the goal.
-# The first step is only an estimate of the rest. It left the free branches 16 to 36 ps short,
-# and the gates' register means at 458 to 538 ps for a target of 480 ps.
-proc top_delay_chains {items cell} {
-  set before {}
-  foreach {iterm goal clock name} $items {
-    dict set before $name [tap_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $clock]
+# SINKS AND GROUPS
+# The own clock check judges the late arrival of each sink's active edge at SS, a falling-edge
+# register at its falling edge less half a period, so the delays below are sized against the
+# same figure. Read from the timing graph after one parasitic estimate, every register takes
+# seconds, where the path iterators of the sign-off package took minutes.
+# Each register belongs to its clock gate, else to the split-tap or mux branch above it, else to
+# its clock alone.
+set dividers {}
+foreach mux_name $::env(FDT_CLOCK_MUXES) {
+  lappend dividers [top_divider_of [$block findInst $mux_name]]
+}
+set ::top_sinks {}
+set ::top_group_clock {}
+set ::top_group_pin {}
+foreach pin [get_pins [all_registers -clock_pins]] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set master [[$inst getMaster] getName]
+  set clock_pin [$inst findITerm CLK]
+  if {[string match ICG* $master] || $clock_pin eq "NULL" || $inst in $dividers} {
+    continue
   }
-  set added {}
-  foreach {iterm goal clock name} $items {
-    dict set added $name 0
-    if {$goal - [dict get $before $name] > 8.0} {
-      top_delay_pin $iterm $cell ${name}_0
-      dict set added $name 1
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    continue
+  }
+  set clock [get_property [lindex $clocks 0] name]
+  set shift [expr {[regexp {^(DFFL|SDFL)} $master] ? [get_property [lindex $clocks 0] period] / 2.0 : -1}]
+  set gate [top_gate_of $inst]
+  if {$gate ne ""} {
+    set group [$gate getName]
+    dict set ::top_group_pin $group [$gate findITerm CLK]
+  } else {
+    set branch [top_branch_of [$clock_pin getNet]]
+    if {$branch ne ""} {
+      set group [$branch getName]
+      dict set ::top_group_pin $group [$branch findITerm A]
+    } else {
+      set group $clock
     }
   }
-  estimate_parasitics -placement
-  set more {}
-  foreach {iterm goal clock name} $items {
-    if {[dict get $added $name]} {
-      set now [tap_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $clock]
-      set step [expr {max(5.0, $now - [dict get $before $name])}]
-      dict set more $name [expr {min(24, max(0, int(round(($goal - $now) / $step))))}]
-    }
-  }
-  foreach {iterm goal clock name} $items {
-    if {[dict exists $more $name]} {
-      for {set index 1} {$index <= [dict get $more $name]} {incr index} {
-        top_delay_pin $iterm $cell ${name}_$index
+  dict set ::top_group_clock $group $clock
+  lappend ::top_sinks $pin $group $shift
+}
+set ::top_sram_sinks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {fakeregfile_128x64 fakeram7_256x256}} {
+    foreach name {clk rclk wclk} {
+      if {[$inst findITerm $name] ne "NULL"} {
+        lappend ::top_sram_sinks [get_pins [$inst getName]/$name]
       }
-      dict incr added $name [dict get $more $name]
     }
   }
-  estimate_parasitics -placement
-  return $added
 }
 
-# Every register's slow-corner clock arrival in ps, by clock. One reading takes minutes on the
-# top, so the steps below read it once and follow their own edits from single arrivals.
-proc top_latencies {} {
+proc top_late {pin {shift -1}} {
+  if {$shift < 0} {
+    return [get_property $pin arrival_max_rise]
+  }
+  return [expr {[get_property $pin arrival_max_fall] - $shift}]
+}
+
+# Mean, earliest and latest late arrival of each group, and the extremes of each clock over the
+# top's registers and SRAM clock pins
+proc top_measure {} {
+  estimate_parasitics -placement
+  set sums {}
+  set groups {}
+  set clocks {}
+  foreach {pin group shift} $::top_sinks {
+    set time [top_late $pin $shift]
+    dict lappend sums $group $time
+    dict lappend clocks [dict get $::top_group_clock $group] $time
+  }
+  dict for {group times} $sums {
+    dict set groups $group [list [top_mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+  }
+  foreach pin $::top_sram_sinks {
+    set found [get_property $pin clocks]
+    if {[llength $found] == 1} {
+      dict lappend clocks [get_property [lindex $found 0] name] [top_late $pin]
+    }
+  }
+  set extremes {}
+  dict for {clock times} $clocks {
+    dict set extremes $clock [list [top_mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+  }
+  return [list $groups $extremes]
+}
+
+proc top_group_means {items} {
+  lassign [top_measure] groups
+  set means {}
+  foreach {name iterm goal cell} $items {
+    dict set means $name [lindex [dict get $groups $name] 0]
+  }
+  return $means
+}
+
+proc top_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc top_pin_arrivals {items} {
   estimate_parasitics -placement
   set times {}
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    dict for {pin corners} $pins {
-      dict set times $clock $pin [expr {[lindex [dict values $corners] 0] * 1e12}]
+  foreach {name iterm goal cell} $items {
+    dict set times $name [top_late [top_pin $iterm]]
+  }
+  return $times
+}
+
+# DELAY CHAINS
+# Inserts a buffer in front of the pin on its present net, at the pin, and returns it. The
+# database edit takes a fraction of the time of insert_buffer, which made most of the 40
+# minutes of run top-37's repair with about 2,150 delay buffers. A partition's clock pin lies
+# about 100 um from its instance's origin, and one delay buffer put at the origin brought each
+# partition pin from 204 to about 355 ps at SS.
+proc top_delay_pin {iterm cell name} {
+  set block [ord::get_db_block]
+  set suffix ""
+  while {[$block findInst $name$suffix] ne "NULL" || [$block findNet $name${suffix}_net] ne "NULL"} {
+    set suffix [expr {$suffix eq "" ? 1 : $suffix + 1}]
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name$suffix]
+  set net [odb::dbNet_create $block $name${suffix}_net]
+  $net setSigType CLOCK
+  set box [$iterm getBBox]
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {([$box xMin] + [$box xMax] - $width) / 2}] [$box yMin]
+  $inst setPlacementStatus PLACED
+  set source [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$inst findITerm A] connect $source
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+proc top_remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Brings each item (name, pin, goal in ps, buffer cell) to its goal with a chain of delay buffers
+# in front of its pin, in rounds: measure, add or remove buffers for the remaining gap, and swap
+# chain buffers to a slower threshold voltage for the part of a gap below one buffer's delay.
+# Each round costs one parasitic estimate and one reading of the arrivals ('measure' is called
+# with the items). The step of each chain is learnt from its own last round, since the
+# first buffer at a pin moves the arrival more or less than the rest (one step measured alone
+# left the free branches of run top-37 16 to 36 ps short and one capture buffer row 58 ps late).
+# The chains persist in ::top_chains across calls, so a later call may trim an earlier chain.
+set ::top_chains {}
+set ::top_steps {BUFx2_ASAP7_75t_SL {16.0 4.5 11.0} BUFx12_ASAP7_75t_SL {20.5 3.3 10.0}}
+proc top_delay_chains {items measure rounds {tolerance 2.5}} {
+  set times [{*}$measure $items]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set edits 0
+    foreach {name iterm goal cell} $items {
+      if {![dict exists $::top_chains $name]} {
+        dict set ::top_chains $name [list $iterm $cell {} 0 0 {*}[dict get $::top_steps $cell] {}]
+      }
+      lassign [dict get $::top_chains $name] iterm cell chain low high step low_step high_step last
+      set gap [expr {$goal - [dict get $times $name]}]
+      if {$last ne "" && [lindex $last 1] == $low && [lindex $last 2] == $high && [llength $chain] != [lindex $last 0]} {
+        set learnt [expr {([dict get $times $name] - [lindex $last 3]) / ([llength $chain] - [lindex $last 0])}]
+        if {$learnt > 0.4 * $step && $learnt < 2.5 * $step} {
+          set step $learnt
+        }
+      }
+      set last [list [llength $chain] $low $high [dict get $times $name]]
+      if {abs($gap) <= $tolerance} {
+        dict set ::top_chains $name [list $iterm $cell $chain $low $high $step $low_step $high_step $last]
+        continue
+      }
+
+      # The cheapest count and swaps that meet the gap; each edit costs 0.5 ps
+      set length [llength $chain]
+      set best {}
+      set best_cost 1e9
+      set first [expr {max(0, $length + int(floor($gap / $step)) - 1)}]
+      for {set count $first} {$count <= min(40, $length + int(ceil($gap / $step)) + 1)} {incr count} {
+        for {set slow 0} {$slow <= min($count, 12)} {incr slow} {
+          for {set slower 0} {$slower <= min($count - $slow, 3)} {incr slower} {
+            set change [expr {($count - $length) * $step + ($slow - $low) * $low_step + ($slower - $high) * $high_step}]
+            set cost [expr {abs($gap - $change) + 0.5 * (abs($count - $length) + abs($slow - $low) + abs($slower - $high))}]
+            if {$cost < $best_cost} {
+              set best_cost $cost
+              set best [list $count $slow $slower]
+            }
+          }
+        }
+      }
+      lassign $best count slow slower
+      if {$count == $length && $slow == $low && $slower == $high} {
+        continue
+      }
+      while {[llength $chain] > $count} {
+        top_remove_buffer [lindex $chain end]
+        set chain [lrange $chain 0 end-1]
+      }
+      regsub -all {/} $name _ label
+      while {[llength $chain] < $count} {
+        lappend chain [top_delay_pin $iterm $cell ${label}_delay_[llength $chain]]
+      }
+      regsub {_SL$} $cell _L low_cell
+      regsub {_SL$} $cell _R high_cell
+      set index 0
+      foreach inst $chain {
+        set want [expr {$index < $slow ? $low_cell : ($index < $slow + $slower ? $high_cell : $cell)}]
+        if {[[$inst getMaster] getName] ne $want} {
+          $inst swapMaster [[ord::get_db] findMaster $want]
+        }
+        incr index
+      }
+      set low $slow
+      set high $slower
+      incr edits
+      dict set ::top_chains $name [list $iterm $cell $chain $low $high $step $low_step $high_step $last]
+    }
+    set times [{*}$measure $items]
+    set gaps [lmap {name iterm goal cell} $items {expr {[dict get $times $name] - $goal}}]
+    set within [llength [lsearch -all -inline -not [lmap gap $gaps {expr {abs($gap) <= $tolerance}}] 0]]
+    utl::info FLW 987 [format "round %d: %d edits, %d of %d within %.1f ps, %+.1f to %+.1f ps from the goals" $round $edits \
+      $within [llength $gaps] $tolerance [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]]
+    if {!$edits} {
+      break
     }
   }
   return $times
 }
 
-proc top_mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+proc top_chain_length {name} {
+  if {![dict exists $::top_chains $name]} {
+    return 0
+  }
+  return [llength [lindex [dict get $::top_chains $name] 2]]
 }
 
-# TARGET MEAN
-# The divided trees start at their muxes in the centre and reach the receive strip and both
-# capture FIFOs with about 340 ps of tree, where a tap's tree is about 150 ps deep, so the
-# dividers hang on their own trunk node and the branches below the taps are delayed to meet
-# them. The common target is the later divided clock's mean, since clk_core, clk_half and
-# clk_qtr all meet on real transfers, or later when the partitions' trunk branches could not
-# otherwise be brought to the top's mean less the partition's own insertion (from its timing
-# view). The clk_qtr registers are gated at the capture FIFOs and set the target.
+# TARGET
+# Every group of registers can only be delayed, and each divided clock as a whole by delay at
+# its divider, so the common target is the latest group's mean (late arrival), or later when a
+# partition's trunk branch could not otherwise be brought to the top's target less the
+# partition's own insertion (from its timing view).
 set handle [open $::env(FDT_DEC_LIB)]
 set view [read $handle]
 close $handle
@@ -191,139 +392,82 @@ if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*valu
   utl::error FLW 973 "no max_clock_tree_path in $::env(FDT_DEC_LIB)"
 }
 set partition_offset $::env(FDT_PARTITION_OFFSET)
-set latencies [top_latencies]
-set means {}
-foreach clock {clk_core clk_half clk_qtr} {
-  dict set means $clock [top_mean [dict values [dict get $latencies $clock]]]
-}
-set partition_latest 0.0
+set partition_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fdt_dec"} {
-    set partition_latest [expr {max($partition_latest, [tap_arrival [get_pins [$inst getName]/clk_core]])}]
+    lappend partition_pins [$inst getName]/clk_core
   }
 }
-set target [expr {max([dict get $means clk_half], [dict get $means clk_qtr], \
-  $partition_latest + $partition_insertion - $partition_offset)}]
-utl::info FLW 980 [format "target mean %.1f ps: clk_core %.1f, clk_half %.1f, clk_qtr %.1f ps, latest partition pin %.1f ps" \
-  $target [dict get $means clk_core] [dict get $means clk_half] [dict get $means clk_qtr] $partition_latest]
-
-# Registers by branch and by clock gate
-set branch_times {}
-set branch_clock {}
-set gate_times {}
-foreach clock {clk_core clk_half clk_qtr} {
-  dict for {pin time} [dict get $latencies $clock] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set gate [top_gate_of $inst]
-    if {$gate ne ""} {
-      dict lappend gate_times $gate $time
-      continue
-    }
-    set branch [top_branch_of [[$inst findITerm CLK] getNet]]
-    if {$branch ne ""} {
-      dict lappend branch_times $branch $time
-      dict set branch_clock $branch $clock
+lassign [top_measure] groups
+set items {}
+foreach pin $partition_pins {
+  lappend items $pin [[$block findInst [file dirname $pin]] findITerm clk_core] 0 BUFx12_ASAP7_75t_SL
+}
+set arrivals [top_pin_arrivals $items]
+set target [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] + $partition_insertion - $partition_offset}]
+set latest "the partition pins"
+set divider_latest {}
+dict for {group figures} $groups {
+  if {![dict exists $::top_group_pin $group]} {
+    continue
+  }
+  set clock [dict get $::top_group_clock $group]
+  set mean [lindex $figures 0]
+  if {$clock ne "clk_core"} {
+    if {![dict exists $divider_latest $clock] || $mean > [dict get $divider_latest $clock]} {
+      dict set divider_latest $clock $mean
     }
   }
+  if {$mean > $target} {
+    set target $mean
+    set latest $group
+  }
 }
+utl::info FLW 980 [format "target %.1f ps (late arrival), set by %s; %d groups of registers, partition pins at %.1f to %.1f ps" \
+  $target $latest [dict size $::top_group_pin] [tcl::mathfunc::min {*}[dict values $arrivals]] \
+  [tcl::mathfunc::max {*}[dict values $arrivals]]]
 
 # DIVIDER DELAY
-# A divided clock that falls short of the target gets buffers in front of its divider's clock
-# pin. Its mean follows the arrival at its mux's output.
+# Each divided clock is moved as a whole by buffers in front of its divider's clock pin, until its
+# latest group meets the target.
 set items {}
-set depths {}
 foreach {mux_name clock} $::env(FDT_CLOCK_MUXES_CLOCKS) {
   set divider [top_divider_of [$block findInst $mux_name]]
-  set output [tap_arrival [get_pins $mux_name/Y] $clock]
-  set clock_pin [get_pins [$divider getName]/CLK]
-  set depth [expr {[dict get $means $clock] - $output}]
-  dict set depths $clock [list $output $depth]
-  lappend items [$divider findITerm CLK] [expr {[tap_arrival $clock_pin] + $target - [dict get $means $clock]}] \
-    clk_core ${clock}_divider_delay
+  set iterm [$divider findITerm CLK]
+  set shift [expr {$target - [dict get $divider_latest $clock]}]
+  lappend items ${clock}_divider $iterm [expr {[top_late [top_pin $iterm]] + $shift}] BUFx2_ASAP7_75t_SL
+  utl::info FLW 964 [format "%s: latest group %.1f ps, its divider %.1f ps later" $clock [dict get $divider_latest $clock] $shift]
 }
-set added [top_delay_chains $items BUFx2_ASAP7_75t_SL]
-set divider_shift {}
-foreach {mux_name clock} $::env(FDT_CLOCK_MUXES_CLOCKS) {
-  lassign [dict get $depths $clock] before depth
-  set output [tap_arrival [get_pins $mux_name/Y] $clock]
-  dict set divider_shift $clock [expr {$output - $before}]
-  dict set means $clock [expr {$output + $depth}]
-  utl::info FLW 964 [format "%s: %d delay buffers at its divider, mean %.1f ps" $clock \
-    [dict get $added ${clock}_divider_delay] [dict get $means $clock]]
-}
+top_delay_chains $items top_pin_arrivals 3
 
-# BRANCH DELAY
-# Each free branch, below a split tap or a divided clock's mux, is delayed until the mean of its
-# registers meets the target. The delay buffers stand at the branch buffer's input, on the trunk
-# side, so the trees below keep the depth they were built with.
+# GROUP DELAY
+# Each clock gate's input, and each free branch below a split tap or a divided clock's mux, is
+# delayed until the mean of its registers meets the target. A gate's registers lie within a few
+# ps of each other, but the gates' subtrees differ by up to 100 ps with the builder's latency
+# balancing off. The branch delay stands at the branch buffer's input, on the trunk side, so the
+# trees below keep the depth they were built with. Two rounds go here and the third after the
+# SRAM retaps, which load the trees.
 set items {}
-set branch_depth {}
-dict for {branch times} $branch_times {
-  set clock [dict get $branch_clock $branch]
-  set depth [expr {[top_mean $times] - [tap_arrival [get_pins [$branch getName]/A] $clock]}]
-  if {$clock ne "clk_core"} {
-    set depth [expr {$depth + [dict get $divider_shift $clock]}]
-  }
-  dict set branch_depth $branch $depth
-  lappend items [$branch findITerm A] [expr {$target - $depth}] $clock [$branch getName]_delay
+dict for {group iterm} $::top_group_pin {
+  set cell [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "BUFx2_ASAP7_75t_SL" : "BUFx12_ASAP7_75t_SL"}]
+  lappend items $group $iterm $target $cell
 }
-set added [top_delay_chains $items BUFx12_ASAP7_75t_SL]
-set core_sum 0.0
-set core_count 0
-dict for {branch times} $branch_times {
-  set clock [dict get $branch_clock $branch]
-  set mean [expr {[tap_arrival [get_pins [$branch getName]/A] $clock] + [dict get $branch_depth $branch]}]
-  if {$clock eq "clk_core"} {
-    set core_sum [expr {$core_sum + $mean * [llength $times]}]
-    incr core_count [llength $times]
-  }
-  utl::info FLW 981 [format "%s: %d %s registers, tree depth %.1f ps, %d delay buffers, mean %.1f ps" \
-    [$branch getName] [llength $times] $clock [dict get $branch_depth $branch] \
-    [dict get $added [$branch getName]_delay] $mean]
-}
-
-# GATE DELAY
-# A gate's registers lie within about 20 ps of each other, but the gates' subtrees differ by up
-# to 100 ps with the builder's latency balancing off, so each gate's clock input gets the delay
-# that brings its own registers' mean to the target. The clk_core gates sit on the undelayed
-# branch of their tap and the clk_qtr gates on their mux's output.
-set items {}
-set gate_depth {}
-dict for {gate times} $gate_times {
-  set pin [get_pins [$gate getName]/CLK]
-  set clock [tap_clock $pin]
-  set depth [expr {[top_mean $times] - [tap_arrival $pin $clock]}]
-  if {$clock ne "clk_core"} {
-    set depth [expr {$depth + [dict get $divider_shift $clock]}]
-  }
-  dict set gate_depth $gate [list $clock $depth]
-  lappend items [$gate findITerm CLK] [expr {$target - $depth}] $clock [$gate getName]_delay
-}
-set added [top_delay_chains $items BUFx2_ASAP7_75t_SL]
-set gate_means {}
-set buffers 0
-dict for {gate times} $gate_times {
-  lassign [dict get $gate_depth $gate] clock depth
-  set mean [expr {[tap_arrival [get_pins [$gate getName]/CLK] $clock] + $depth}]
-  dict lappend gate_means $clock $mean
-  incr buffers [dict get $added [$gate getName]_delay]
-  if {$clock eq "clk_core"} {
-    set core_sum [expr {$core_sum + $mean * [llength $times]}]
-    incr core_count [llength $times]
-  }
-}
-dict for {clock values} $gate_means {
-  utl::info FLW 984 [format "%s: %d clock gates, their registers' means %.1f to %.1f ps" $clock [llength $values] \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
-utl::info FLW 985 "$buffers delay buffers at the clock gates"
-dict set means clk_core [expr {$core_sum / $core_count}]
+top_delay_chains $items top_group_means 2
+detailed_placement
 
 # MUX TEST INPUTS
 # In scan shift the muxes pass clk_core to the divided trees, which skips the divider register
 # and its inverter. Each mux's test input hangs on the divider node behind buffers that match
 # that delay, so the divided trees keep their functional insertion in shift.
-set items {}
+proc top_test_arrivals {items} {
+  estimate_parasitics -placement
+  set times {}
+  foreach {name iterm goal cell} $items {
+    dict set times $name [tap_arrival [top_pin $iterm]]
+  }
+  return $times
+}
+set test_items {}
 set functional {}
 foreach {mux_name clock} $::env(FDT_CLOCK_MUXES_CLOCKS) {
   set output [get_pins $mux_name/Y]
@@ -331,30 +475,29 @@ foreach {mux_name clock} $::env(FDT_CLOCK_MUXES_CLOCKS) {
   set_case_analysis 1 [get_ports test_mode]
   set shift [tap_arrival $output $clock]
   set_case_analysis 0 [get_ports test_mode]
-  lappend items [[$block findInst $mux_name] findITerm A1] \
-    [expr {[tap_arrival [get_pins $mux_name/A1]] + [dict get $functional $clock] - $shift}] clk_core ${clock}_test_delay
+  lappend test_items ${clock}_test [[$block findInst $mux_name] findITerm A1] \
+    [expr {[tap_arrival [get_pins $mux_name/A1]] + [dict get $functional $clock] - $shift}] BUFx2_ASAP7_75t_SL
 }
-set added [top_delay_chains $items BUFx2_ASAP7_75t_SL]
+top_delay_chains $test_items top_test_arrivals 3 1.0
 foreach {mux_name clock} $::env(FDT_CLOCK_MUXES_CLOCKS) {
   set_case_analysis 1 [get_ports test_mode]
   set shift [tap_arrival [get_pins $mux_name/Y] $clock]
   set_case_analysis 0 [get_ports test_mode]
   utl::info FLW 982 [format "%s: mux output at %.1f ps in shift, %.1f ps in function, %d delay buffers" \
-    $clock $shift [dict get $functional $clock] [dict get $added ${clock}_test_delay]]
+    $clock $shift [dict get $functional $clock] [top_chain_length ${clock}_test]]
 }
 
 # SRAM CLOCK TAPS
-# Each SRAM buffer's input moves to the trunk net that clocks the macro at the mean of its
-# clock's registers (the capture FIFOs are on clk_half). The buffer's output stands for the
-# macro's pin, which has no arrival of its own in OpenSTA. A buffer always leaves the
-# wrapper's leaf net, even for a trunk net further from the target: left there in top-28,
-# its wire slowed that leaf to 174.7 ps, and its input registers' hold missed by 184 ps.
-# The fixed trunk above the branch buffers feeds every tap and partition pin, and a branch
-# buffer's own net feeds its whole tree, so no SRAM buffer may load them.
+# Each SRAM buffer's input moves to the tree net that clocks the macro at the target. The
+# buffer's output stands for the macro's pin, which has no arrival of its own in OpenSTA. A
+# buffer always leaves the wrapper's leaf net, even for a tree net further from the target: left
+# there in top-28, its wire slowed that leaf to 174.7 ps, and its input registers' hold missed by
+# 184 ps. The fixed trunk above the branch buffers feeds every tap and partition pin, and a
+# branch buffer's own net feeds its whole tree, so no SRAM buffer may load them.
 set kept {}
 foreach trunk [tap_trunks] {
   set driver [[lindex $trunk 1] getInst]
-  if {![regexp {^(clock_(root|drop|arm|branch|divider|gates|free)|u_dec[0-3]_clock|u_(half|qtr)_div_u_clk_mux_u_ao_free)} [$driver getName]]} {
+  if {![regexp {^(clock_(root|drop|arm|branch|divider|gates|free|fall)|u_dec[0-3]_clock|u_(half|qtr)_div_u_clk_mux_u_ao_(free|fall))} [$driver getName]]} {
     lappend kept $trunk
   }
 }
@@ -363,37 +506,65 @@ set ::tap_trunk_list $kept
 foreach {buffer iterm} $sram_buffers {
   set output [get_pins [$buffer getName]/Y]
   set clock [tap_clock $output]
-  tap_retap [$buffer findITerm A] [expr {[dict get $means $clock] - [tap_arrival $output $clock]}] 40 $clock 1
-}
-estimate_parasitics -placement
-
-# PARTITION BRANCHES
-# Each partition's clock pin is brought to the top's clk_core mean less the partition's own
-# insertion from its timing view, so that the partition's registers straddle the top's mean.
-# The trunk reaches the pins early, and delay buffers beside each pin make up the rest.
-set core_mean [dict get $means clk_core]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fdt_dec"} {
+  if {$clock eq ""} {
+    utl::warn FLW 988 "[$buffer getName] carries no upright clock and stays on its wrapper's leaf net"
     continue
   }
-  set pin [get_pins [$inst getName]/clk_core]
-  set pin_target [expr {$core_mean - $partition_insertion + $partition_offset}]
-  set added 0
-  while {[tap_arrival $pin] < $pin_target - 12.0 && $added < 16} {
-    top_delay_pin [$inst findITerm clk_core] BUFx12_ASAP7_75t_SL [$inst getName]_clock_delay_$added
-    estimate_parasitics -placement
-    incr added
-  }
-  utl::info FLW 974 [format "%s: %d delay buffers, clock pin at %.1f ps for %.1f ps (view insertion %.1f ps)" \
-    [$inst getName] $added [tap_arrival $pin] $pin_target $partition_insertion]
+  tap_retap [$buffer findITerm A] [expr {$target - [top_late $output]}] 40 $clock 1
 }
 
-set latencies [top_latencies]
-foreach clock {clk_core clk_half clk_qtr} {
-  set times [dict values [dict get $latencies $clock]]
-  utl::info FLW 957 [format "mean slow-corner insertion %.1f ps on %s, %.1f to %.1f ps" [top_mean $times] $clock \
-    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+# The third round of the group delay, with the SRAM buffers on their nets
+set times [top_delay_chains $items top_group_means 1]
+set buffers 0
+set errors {}
+dict for {group iterm} $::top_group_pin {
+  incr buffers [top_chain_length $group]
+  dict lappend errors [dict get $::top_group_clock $group] [expr {[dict get $times $group] - $target}]
 }
+dict for {clock values} $errors {
+  utl::info FLW 984 [format "%s: %d groups of registers, means %+.1f to %+.1f ps from the target" $clock [llength $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+utl::info FLW 985 "$buffers delay buffers at the clock gates and branches"
+
+# PARTITION BRANCHES
+# Each partition's clock pin is brought to the midpoint of the top's clk_core sinks less the
+# partition's own insertion from its timing view, plus the offset, so that the partition's
+# registers straddle the top's. The trunk reaches the pins early, and delay buffers beside each
+# pin make up the rest.
+lassign [top_measure] groups extremes
+lassign [dict get $extremes clk_core] mean earliest latest
+set middle [expr {($earliest + $latest) / 2.0}]
+set pin_target [expr {$middle - $partition_insertion + $partition_offset}]
+set items {}
+foreach pin $partition_pins {
+  lappend items $pin [[$block findInst [file dirname $pin]] findITerm clk_core] $pin_target BUFx12_ASAP7_75t_SL
+}
+set arrivals [top_delay_chains $items top_pin_arrivals 3]
+foreach pin $partition_pins {
+  utl::info FLW 974 [format "%s: %d delay buffers, clock pin at %.1f ps for %.1f ps (top's sinks %.1f to %.1f ps, view insertion %.1f ps)" \
+    [file dirname $pin] [top_chain_length $pin] [dict get $arrivals $pin] $pin_target $earliest $latest $partition_insertion]
+}
+
+proc top_report {when} {
+  lassign [top_measure] groups extremes
+  dict for {clock figures} $extremes {
+    lassign $figures mean earliest latest count
+    utl::info FLW 957 [format "%s: late slow-corner insertion on %s, mean %.1f ps, %.1f to %.1f ps over %d sinks" \
+      $when $clock $mean $earliest $latest $count]
+  }
+  set worst {}
+  dict for {group figures} $groups {
+    if {[dict exists $::top_group_pin $group]} {
+      lassign $figures mean earliest latest count
+      lappend worst [list $group $mean $earliest $latest]
+    }
+  }
+  foreach item [concat [lrange [lsort -real -index 2 $worst] 0 1] [lrange [lsort -real -index 3 $worst] end-1 end]] {
+    utl::info FLW 986 [format "%s: %s mean %.1f ps, %.1f to %.1f ps" $when {*}$item]
+  }
+}
+top_report "tree"
 
 # SCAN ORDER
 # The chains were stitched by location after global placement, where a hop can join registers
@@ -417,6 +588,6 @@ if {[info exists ::env(FDT_SETUP_MAX_ITERATIONS)] && $::env(FDT_SETUP_MAX_ITERAT
 }
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+top_report "repair"
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1

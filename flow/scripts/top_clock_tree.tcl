@@ -157,8 +157,13 @@ proc top_is_gate {pin} {
   return [string match ICG* [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]
 }
 
+proc top_is_falling {pin} {
+  return [regexp {^(DFFL|SDFL)} [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]
+}
+
 set gate_loads [lrepeat 8 {}]
 set free_loads [lrepeat 8 {}]
+set fall_loads [lrepeat 8 {}]
 set partition_pins {}
 foreach pin [get_pins -of_objects [get_nets [$root_net getName]]] {
   if {[get_property $pin direction] ne "input"} {
@@ -176,6 +181,8 @@ foreach pin [get_pins -of_objects [get_nets [$root_net getName]]] {
   set tap [expr {min(7, max(0, int(($x - $core_left) / $tap_width)))}]
   if {[top_is_gate $pin]} {
     lset gate_loads $tap [concat [lindex $gate_loads $tap] [list $pin]]
+  } elseif {[top_is_falling $pin]} {
+    lset fall_loads $tap [concat [lindex $fall_loads $tap] [list $pin]]
   } else {
     lset free_loads $tap [concat [lindex $free_loads $tap] [list $pin]]
   }
@@ -199,17 +206,20 @@ proc trunk_buffer {name net_name x y loads {skip 1}} {
 }
 
 # Split taps
-# Each tap is two branches: the clock gates on one and the free registers on the other. The
-# builder then balances each group alone, and the free branch is delayed after the tree by the
-# depth of a gate and its subtree (top_clock_repair.tcl). On one shared tap net the gated
-# registers came about 120 ps after the free ones, with the builder's latency balancing off.
-utl::info FLW 972 [format "trunk loads: %d partition pins, gates %s and free registers %s at the taps" \
+# Each tap is three branches: the clock gates, the free rising-edge registers and the free
+# falling-edge registers. The builder then balances each group alone, and the free branches are
+# delayed after the tree by the depth of a gate and its subtree (top_clock_repair.tcl). On one
+# shared tap net the gated registers came about 120 ps after the free ones, with the builder's
+# latency balancing off. The falling edge runs about 10% slower than the rising edge through
+# every buffer at SS, so the tracker SRAMs' falling-edge input registers came 40 to 50 ps after
+# the rising-edge registers of the same tree (run top-37).
+utl::info FLW 972 [format "trunk loads: %d partition pins, gates %s, rising %s and falling %s registers at the taps" \
   [llength $partition_pins] [join [lmap loads $gate_loads {llength $loads}] /] \
-  [join [lmap loads $free_loads {llength $loads}] /]]
+  [join [lmap loads $free_loads {llength $loads}] /] [join [lmap loads $fall_loads {llength $loads}] /]]
 set tap_inputs [lrepeat 8 {}]
 for {set tap 0} {$tap < 8} {incr tap} {
   set x [expr {$core_left + ($tap + 0.5) * $tap_width}]
-  foreach kind {gates free} loads [list [lindex $gate_loads $tap] [lindex $free_loads $tap]] {
+  foreach kind {gates free fall} loads [list [lindex $gate_loads $tap] [lindex $free_loads $tap] [lindex $fall_loads $tap]] {
     if {[llength $loads]} {
       lset tap_inputs $tap [concat [lindex $tap_inputs $tap] \
         [list [trunk_buffer clock_${kind}_$tap clock_${kind}_net_$tap $x $spine_y $loads 0]]]
@@ -243,48 +253,56 @@ for {set arm 0} {$arm < 2} {incr arm} {
   lappend arm_inputs [trunk_buffer clock_arm_$arm clock_arm_net_$arm $x $spine_y [lrange $branch_inputs [expr {2 * $arm}] [expr {2 * $arm + 1}]]]
 }
 set drop_input [trunk_buffer clock_drop clock_drop_net $root_x $spine_y $arm_inputs]
-set root_y [expr {[ord::dbu_to_microns [$pin_box yMin]] - 4.0}]
-trunk_buffer clock_root clock_root_net $root_x $root_y [concat [list $drop_input] $::top_divider_pins]
 
-# Divider node
+# Divider node and root
 # The divided trees start at their muxes in the centre and span the die, about 340 ps at SS
 # with no trunk of their own, so the dividers are clocked from the root buffer's net, ahead of
 # the drop, and the taps get delay to match after the tree is built (top_clock_repair.tcl).
 # Hung on the pin's own net beside the root buffer, this buffer made the partition pins about
 # 40 ps later, since the port's driver is a BUFx4.
-trunk_buffer clock_divider clock_divider_net [expr {$root_x - 4.0}] $root_y $::top_divider_pins
+set root_y [expr {[ord::dbu_to_microns [$pin_box yMin]] - 4.0}]
+set divider_input [trunk_buffer clock_divider clock_divider_net [expr {$root_x - 4.0}] $root_y $::top_divider_pins]
+trunk_buffer clock_root clock_root_net $root_x $root_y [list $drop_input $divider_input]
 
 # Divided clocks
 # The clk_qtr registers sit almost all behind the four gates at the capture FIFOs, so the free
-# registers of a divided clock with gates get a branch buffer of their own, delayed after the
-# tree like a tap's. The gates stay on the mux output: a split buffer there, with a gate branch
-# below it, put clk_qtr's mean 63 ps later.
+# registers of a divided clock get a branch buffer of their own, one for each edge, delayed
+# after the tree like a tap's. The gates stay on the mux output: a split buffer there, with a
+# gate branch below it, put clk_qtr's mean 63 ps later. clk_half has no gates and two branches,
+# the receive registers on the rising edge and the FIFO SRAM input registers on the falling
+# edge.
 foreach mux_name $::env(FDT_CLOCK_MUXES) {
   set net [get_nets -of_objects [get_pins $mux_name/Y]]
   set gates {}
   set free {}
+  set fall {}
   foreach pin [get_pins -of_objects $net] {
     if {[get_property $pin direction] ne "input"} {
       continue
     }
     if {[top_is_gate $pin]} {
       lappend gates $pin
+    } elseif {[top_is_falling $pin]} {
+      lappend fall $pin
     } else {
       lappend free $pin
     }
   }
-  if {![llength $gates] || ![llength $free]} {
-    continue
-  }
   regsub -all {[^A-Za-z0-9]} $mux_name _ label
   lassign [[[sta::sta_to_db_pin [get_pins $mux_name/Y]] getInst] getLocation] x y
-  trunk_buffer ${label}_free ${label}_free_net [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $free 0
-  utl::info FLW 975 "$mux_name: [llength $gates] clock gates on the mux output, [llength $free] free registers on a branch of their own"
+  set groups [lsearch -all -not [list [llength $gates] [llength $free] [llength $fall]] 0]
+  if {[llength $groups] > 1} {
+    foreach kind {free fall} loads [list $free $fall] {
+      if {[llength $loads]} {
+        trunk_buffer ${label}_$kind ${label}_${kind}_net [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $loads 0
+      }
+    }
+  }
+  utl::info FLW 975 "$mux_name: [llength $gates] clock gates on the mux output, [llength $free] rising and [llength $fall] falling free registers"
 }
 
 foreach name $::top_trunk_nets {
   [$block findNet $name] setSigType CLOCK
 }
 set_cts_config -skip_nets $::top_trunk_nets
-utl::info FLW 970 [format "clock trunk of %d nets, taps of %s gates and %s free registers" [llength $::top_trunk_nets] \
-  [join [lmap loads $gate_loads {llength $loads}] /] [join [lmap loads $free_loads {llength $loads}] /]]
+utl::info FLW 970 "clock trunk of [llength $::top_trunk_nets] nets"
