@@ -61,4 +61,39 @@ output, left the second one's input without a driver, and the scan order step st
 The repair hook now joins any branch buffer below a mux whose input has lost its driver to the
 mux output (``FLW-0989``), and the stage ran again.
 
-RESULTS_PENDING
+The second session (30.3 minutes, against 50.5 for top-37) ends with::
+
+    [WARNING FLW-0989] u_half_div_u_clk_mux_u_ao_fall5337 had lost its driver and is joined to the output of u_half_div.u_clk_mux.u_ao
+    [INFO FLW-0984] clk_core: 393 groups of registers, means -22.5 to +7.4 ps from the target
+    [INFO FLW-0984] clk_half: 2 groups of registers, means -6.7 to -0.6 ps from the target
+    [INFO FLW-0984] clk_qtr: 5 groups of registers, means -5.9 to +9.4 ps from the target
+    [INFO FLW-0957] repair: late slow-corner insertion on clk_core, mean 529.2 ps, 491.8 to 567.1 ps over 28546 sinks
+    [INFO FLW-0957] repair: late slow-corner insertion on clk_half, mean 526.2 ps, 481.3 to 566.8 ps over 1943 sinks
+    [INFO FLW-0957] repair: late slow-corner insertion on clk_qtr, mean 529.9 ps, 481.3 to 555.1 ps over 2054 sinks
+    worst slack max -13.8
+
+The own clock check has not run on this database, so the figures below for attempt 6 are the
+flow's own late arrivals at the top's sinks, and the partition sinks are estimated from the
+partition pins (283.4 to 285.4 ps) and top-37's measured 215.6 to 275.7 ps behind the pin
+(clk_half 229.2 to 236.0 ps). They are estimates, not check results.
+
+==========================================  ============  ===================
+figure, SS                                  top-37 (check) top-39 (flow, est.)
+==========================================  ============  ===================
+clk_core insertion, max (ps)                581.3         567.1
+top's clk_core sinks (ps)                   438.5 / 581.3 491.8 / 567.1
+clk_half / clk_qtr insertion, max (ps)      571.5 / 553.7 566.8 / 555.1
+partition pins, late (ps)                   236.6 to 256.1 283.4 to 285.4
+skew across levels, clk_core / clk_half     129.2 / 105.7 about 69 / 54
+setup after the tree (ps)                   -6.9          -13.8
+==========================================  ============  ===================
+
+Open after this run:
+
+- The own clock check at SS and FF, the crossing skews and FF have not been run on this tree.
+- One round after the SRAM retaps left clk_core groups from -22.5 to +7.4 ps off the target.
+- The pclk clock gates were delayed to the core family's target as well (pclk up to 530.2 ps);
+  pclk has no insertion limit, but it should be left out of the groups.
+- The target (529.2 ps) is set by clk_qtr's output gate at the link 0 FIFO with no delay at all,
+  about 20 ps later than top-37's.
+- Setup after the tree fell from -6.9 to -13.8 ps; the hold step and global route have not run.
