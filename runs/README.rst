@@ -832,6 +832,19 @@ command                                     does
      - n/a
      - n/a
      - `top-38 <top-38.rst>`_
+   * - top-39
+     - 2026-12-23
+     - 025dc5c
+     - fdt_top
+     - clock tree attempt 6 (chains sized in rounds), own clock check met at SS and FF
+     - -13.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `top-39 <top-39.rst>`_
    * - top-40
      - 2026-12-23
      - 1e29a48

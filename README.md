@@ -32,8 +32,9 @@ corners, power, exceptions and the SDC, and misses setup at SS by 110.9 ps, hold
 14.5 ps (func) and 24.0 ps (shift), slew on 570 pins and clock slew at TT on 78 pins. A timing
 ECO on those routes met every figure in its own one-corner sessions, but its route stopped on
 pins without access (top-40). The split-tap clock tree (run top-37) on global routes is within
-8 ps of setup and hold in both modes at both corners (run top-38); its detailed route was
-running at the end of the last session. DRC, LVS, IR drop and the logic and function groups
+8 ps of setup and hold in both modes at both corners (run top-38), and its detailed route was
+running at the end of the last session. Clock tree attempt 6 passes the own clock check at SS
+and FF at the tree stage (run top-39). DRC, LVS, IR drop and the logic and function groups
 have not run on the banked top.
 
 - The partition is routed to GDS with the scan-shift hold ECO in its flow, and its scan
@@ -68,15 +69,13 @@ Open:
   that the function needs is 32,742 flip-flops, which map to about four cells each as in the
   partition, and a die within the goal would hold the top at about 90% (plan, Sizes and
   margins; `signoff/pending`).
-- The top's clock tree: the split-tap tree (run top-37) meets clk_core's 595 ps at SS (581.3 ps)
-  and the crossing skews, and misses the skew across levels at SS by 29.2 ps on clk_core and
-  5.7 ps on clk_half, from the sizing of its delay chains and one overshot capture buffer row;
-  at FF every figure of the own check is met. It is not yet routed. Earlier trees: top-32's
-  spanned 464.9 to 731.9 ps with 267.0 ps of skew across levels, half of a top register's
-  insertion being the builder's balancing delay (run top-33); a fixed trunk brought that to
-  651.4 ps and 121.8 ps (top-33), and the same trunk in the whole tree stage with gate retaps
-  came out worse (734.9 ps, 286.6 ps, run top-36). The clock trunk rule costs 172 global route
-  overflow on top-32's tree and 71 on top-29's (runs top-32 and top-30), so it stays off.
+- The top's clock tree: attempt 6 (run top-39), with taps split by clock gate and edge and
+  every delay chain sized in rounds against the late arrival, passes the own clock check at SS
+  and FF on its tree database (567.1 ps clk_core insertion, 69.8 ps skew across levels), but
+  has had no hold step, global route or detailed route yet, and leaves -13.8 ps of setup after
+  the tree. The split-tap tree of top-37 (skew across levels 129.2 ps) is the one now in
+  detailed route. The clock trunk rule costs 172 global route overflow on top-32's tree (run
+  top-32), so it stays off.
 - The top's hold figures before run top-34 read only part of the paths. The capture FIFO's
   hold exception named its registers by pin, lost them where the floorplan rebuilds every
   register as a scan flop, and held for every path from clk_core in each later stage's
@@ -130,9 +129,9 @@ placement parasitics, clock tree figures placement parasitics.
 | hold, fdt_top | met | banked tracker routed: -14.5 ps at FF in func (192 endpoints), -24.0 ps at FF in shift, -3.4 ps at TT, met at SS (sign-off); split-tap tree on global routes: -7.7 ps at SS, -3.8 ps in shift at FF (constraints read alone); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-40, `1e29a48`; top-38, `1e29a48`; top-21, `5e32163` |
 | slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | banked tracker routed: 570 pins over the slew limit (0.421 ns at most) and 2 over capacitance (sign-off, SS); clock slew at TT 175.1 ps on 78 pins against 60 ps | open | top-40, `1e29a48` |
 | DRC and LVS | clean | fdt_dec clean (sign-off); banked fdt_top routed with 0 detailed route violations and every routing item of sign-off passing, the DRC and LVS decks not yet run on it; the first full pass had 19 rule types beyond a stock block's and 2,014 LVS shorts | open (top); met (partition) | dec-17, `e02600a`; top-40, `1e29a48`; top-21, `5e32163` |
-| insertion delay, clk_core | at most 595 ps | fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 581.3 ps at most on the split-tap tree (own check, SS, placement parasitics), not yet on a routed top; 731.9 ps on top-32's tree | open (top, not routed); met (partition) | dec-14, `7b70067`; top-37, `328fa7d`; top-32, `a475782` |
-| insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 571.5 ps (clk_half), 553.7 ps (clk_qtr) at most on the split-tap tree (own check, SS), not yet on a routed top | open (top, not routed); met (partition) | dec-14, `7b70067`; top-37, `328fa7d` |
-| skew | 80 ps in a partition, 100 ps across | in each partition 60.1 ps (own check, SS, at the top); across levels 129.2 ps (clk_core) and 105.7 ps (clk_half) at SS on the split-tap tree, met at FF (68.6 / 61.1 ps); core/half crossing 89.8 ps and half/quarter 54.6 ps met; 267.0 / 173.9 ps across levels on top-32's tree | open (top); met (partition) | dec-14, `7b70067`; top-37, `328fa7d`; top-32, `a475782` |
+| insertion delay, clk_core | at most 595 ps | fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF), not yet on a routed top | met at the tree (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c` |
+| insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 566.8 ps (clk_half), 555.1 ps (clk_qtr) at most on tree attempt 6 (own check, SS) | met at the tree (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c` |
+| skew | 80 ps in a partition, 100 ps across | in each partition 60.1 ps; across levels 69.8 ps (clk_core) and 53.6 ps (clk_half) at SS, 71.0 / 51.9 ps at FF; core/half crossing 55.9 ps and half/quarter 72.4 ps at SS (own check on tree attempt 6, placement parasitics); not yet on a routed top | met at the tree (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c` |
 | cells, fdt_dec | about 27,000 | 24,081 | met | dec-14, `7b70067` |
 | cells, fdt_top's own | about 18,000 (limits: 60,000 placed) | 145,537 synthesized with the banked tracker, 32,742 of them flip-flops | open | top-27, `f5f0ffb` |
 | utilization, fdt_dec | 54% | 55.4% placed, 63.2% routed (67.1% in dec-15) | open | dec-14, `7b70067`; dec-17, `e02600a` |
