@@ -107,3 +107,7 @@ Open after this run:
 - The target (529.2 ps) is set by clk_qtr's output gate at the link 0 FIFO with no delay at all,
   about 20 ps later than top-37's.
 - Setup after the tree fell from -6.9 to -13.8 ps; the hold step and global route have not run.
+
+The picture is of the tree database of the second session. Its cells stand where top-32 placed them, and the delay buffers are too small to show at this scale.
+
+.. image:: top-39.png

@@ -56,9 +56,9 @@ FF, hold in shift           -24.0 ps, 1 endpoint      met (3 buffers)
 The ECO route, which keeps every wire but those of the changed cells' nets and of small nets
 of the cells abutting them, stopped in each of its four attempts on a pin without an access
 point (DRT-1231): three scan enable pins and one data pin next to a new buffer, each on a net
-that kept its wire. Each attempt cost about 40 minutes of pin access. The next ECO route has to
-free every signal net of the abutting cells, not only those of up to 16 pins, or start from
-the guides as the partition's does. The ECO's figures are therefore not on a routed database.
+that kept its wire. Each attempt cost about 40 minutes of pin access. The ECO now frees every
+signal net of the abutting cells, not only those of up to 16 pins; that version has not run.
+The ECO's figures are therefore not on a routed database.
 
 The picture is of the final database of top-34 (fill cells shown as flow buffers).
 

@@ -125,8 +125,10 @@ dict for {name inst} $changed {
   }
 }
 
-# Clock nets and wide nets of the abutting cells keep their wires, since routing them again
-# would move the tree's latency or much of the block.
+# Clock nets of the abutting cells keep their wires, since routing them again would move the
+# tree's latency. Every other net of theirs is routed again: with their nets of more than 16 pins
+# kept, the ECO route of top-34 stopped four times on pins next to a new cell that the kept wires
+# left without an access point (DRT-1231, three scan enable pins and one data pin, run top-40).
 set rerouted {}
 dict for {name inst} $changed {
   foreach iterm [$inst getITerms] {
@@ -141,7 +143,7 @@ dict for {name inst} $neighbours {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [dict exists $rerouted [$net getName]]} continue
-    if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 16} continue
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
     dict set rerouted [$net getName] $net
     incr near
   }
