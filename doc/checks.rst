@@ -39,7 +39,8 @@ script              measures                                          limit
 ``clock_tree``      insertion delay from the block pin per domain,    insertion 595 ps (clk_core) and 714 ps
                     skew within each partition, across levels and     (clk_half, clk_qtr), skew 80 ps in a
                     on the core/half and half/quarter crossings       partition and 100 ps across levels and
-                                                                      on crossings
+                                                                      on crossings; no register or SRAM
+                                                                      clock pin that no clock reaches in func
 ``slvt_share``      SLVT cells over all logic cells of one level      32%
 ``outline_layers``  outline ratio, layer of every routed wire and     top about 2:1, layers up to M6 in the
                     via and every supply shape                        partition and M7 at the top
@@ -131,6 +132,11 @@ flat_kit_clock_gates        the clock gates read from the kit as they are,    ``
                             in shift at SS
 flat_partition_net          see below                                         ``flat_timing``
 clock_insertion             the clock port net loaded 200 times over          ``clock_tree``
+clock_unclocked_register    one register's clock pin taken off its net in a   the session's guard
+                            copy of the tree's database                       on untimed register
+                                                                              inputs (``clock_tree``)
+clock_unclocked_row         the same, through copies of the scripts without   ``clock_tree``'s row
+                            that guard                                        of unclocked sinks
 crossing_multicycle         a setup multicycle from clk_core to clk_half      ``crossings``
 crossing_unexplained        a multicycle inside clk_core without a comment    ``crossings``
 crossing_hold_unexplained   a hold multicycle from clk_core to clk_half       ``crossings``

@@ -31,8 +31,9 @@ its skew inside the top is smaller. The four endpoints left are within 8 ps and 
 routed ECO. The scan input setup of top-35 is gone from the flow's mode with the false path to
 the scan inputs in ``1e29a48``.
 
-Detailed route of this database was started on seven threads (``do-5_2_route``). It had not
-finished when this record was written.
+Detailed route of this database was started on seven threads (``do-5_2_route``). It had run
+15 rounds with 2 violations left (one short) when last read; the build folder was lost with the
+machine before its end was read, so its outcome is not known.
 
 The picture is of this run's database after the scan shift step, on global routes.
 

@@ -34,6 +34,10 @@ ir            not judged: the feed point table was written for the earlier, tall
 The routing and macros rows are taken off ``signoff/pending``. The feed point table is
 written again from the current floorplan (``make -C flow/fdt_top power-sources``).
 
+A run of the power and IR groups alone with the new table (``--only power,ir``) was started on
+the same database. The power group passed; the build folder and the IR result were lost with
+the machine before the IR figures were read, so IR drop of the banked top is still not judged.
+
 Timing ECO
 ----------
 

@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FDT_ROOT)/flow/fdt_top/config.mk WORK_HOME=$(WORK) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: abstract synth floorplan place flow check timing crossing early clean cts hold-cts global-route route eco final gds \
+.PHONY: abstract synth floorplan place flow check timing crossing early clean cts hold-cts global-route route detail-route eco final gds \
 	power-sources congestion
 
 # PARTITION ABSTRACT
@@ -71,6 +71,10 @@ endif
 # routes, ahead of the one detailed route, since a second full route after an ECO on the routed
 # database (as the partition makes) would take the top about three hours more.
 route: global-route
+	$(MAKE) detail-route
+
+# Detailed route and fill alone, on the global routes in place
+detail-route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 global-route:

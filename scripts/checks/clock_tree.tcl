@@ -44,7 +44,7 @@ set latency {}
 set domain_of {}
 set scope_of {}
 set divider_rows {}
-set skipped 0
+set unclocked {}
 foreach pin $sinks {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match ICG* $cell]} continue
@@ -54,7 +54,7 @@ foreach pin $sinks {
     }
     set pin_clocks [get_property $pin clocks]
     if {[llength $pin_clocks] == 0} {
-        incr skipped
+        lappend unclocked [get_full_name $pin]
         continue
     }
     if {[llength $pin_clocks] > 1} {
@@ -104,6 +104,7 @@ proc spread {filter} {
 
 set rows {}
 set misses 0
+set skipped [llength $unclocked]
 proc judge {what scope count low high figure limit} {
     global rows misses
     if {$limit eq ""} {
@@ -148,6 +149,11 @@ if {$level eq "fdt_top"} {
             [expr {min($top_low, $part_low)}] [expr {max($top_high, $part_high)}] $figure $level_skew_limit
     }
 }
+
+# REGISTERS WITHOUT A CLOCK
+# In func mode every register and SRAM is clocked; one that no clock reaches has no insertion
+# or skew to judge, so it fails the check instead of dropping out of the figures.
+judge "sinks reached by no clock" all $skipped "" "" $skipped 0
 
 # SKEW ON THE CROSSINGS
 # Every endpoint of a core/half or half/quarter path, with the launch register of its worst
@@ -228,6 +234,12 @@ foreach row $rows {
         $figure [expr {$limit eq "" ? "-" : [format %.0f $limit]}] $verdict]
     if {[string length $scope] > 10} {
         lappend lines "    worst: $scope"
+    }
+}
+if {$skipped} {
+    lappend lines "" "sinks reached by no clock (first 20 of $skipped)"
+    foreach name [lrange $unclocked 0 19] {
+        lappend lines "    $name"
     }
 }
 lappend lines "" "divider registers, left out of the sinks"

@@ -168,6 +168,28 @@ scale_net "$work/clocked/fdt_dec.spef" clk_core 200 "$work/clock_heavy.spef"
 sta_check "$work/clock_planted" "$work/clocked" propagated scripts/checks/clock_tree.tcl "$work/clock_heavy.spef"
 expect_caught clock_insertion "^insertion clk_core .* MISS" "$work/clock_clean" "$work/clock_planted"
 
+# One register's clock pin taken off its clock net in a copy of the tree's database
+plant_odb unclocked "$clocked" "$work/unclocked.odb"
+if ! CHECK_DB="$work/unclocked.odb" CHECK_OUT="$work/unclocked" openroad -no_splash -exit -threads 1 \
+    scripts/checks/write_views.tcl > "$work/unclocked.log" 2>&1; then
+    echo "no views from $work/unclocked.odb: $(tail -1 "$work/unclocked.log")"
+fi
+sta_check "$work/clock_unclocked" "$work/unclocked" propagated scripts/checks/clock_tree.tcl
+expect_caught clock_unclocked_register "register inputs are timed against no clock" "$work/clock_clean" "$work/clock_unclocked"
+# The same views through copies of the scripts without the session's guard on untimed register
+# inputs, so that the clock check's own row must catch the register
+mkdir -p "$work/no_guard"
+cp scripts/checks/clock_tree.tcl "$work/no_guard/"
+sed '/fail_now "\[llength \$untimed_pins\] register inputs are timed against no clock/d' \
+    scripts/checks/flat_session.tcl > "$work/no_guard/flat_session.tcl"
+if [ "$(diff scripts/checks/flat_session.tcl "$work/no_guard/flat_session.tcl" | grep -c '^<')" -ne 1 ]; then
+    verdict FAIL clock_unclocked_row "the guard was not taken out of the copy of flat_session.tcl"
+else
+    sta_check "$work/clock_no_guard_clean" "$work/clocked" propagated "$work/no_guard/clock_tree.tcl"
+    sta_check "$work/clock_no_guard" "$work/unclocked" propagated "$work/no_guard/clock_tree.tcl"
+    expect_caught clock_unclocked_row "^sinks reached by no clock .* MISS" "$work/clock_no_guard_clean" "$work/clock_no_guard"
+fi
+
 # CROSSINGS
 # A setup multicycle from clk_core to clk_half, and one inside clk_core and a hold multicycle
 # from clk_core to clk_half without a written reason

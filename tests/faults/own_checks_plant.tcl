@@ -54,6 +54,25 @@ switch $::env(FAULT) {
         $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $height}]]
         puts "planted: die [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $height}]"
     }
+    unclocked {
+        # One register's clock pin taken off its clock net
+        set victim ""
+        foreach inst [$block getInsts] {
+            if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+            set pin [$inst findITerm CLK]
+            if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+                set victim $inst
+                break
+            }
+        }
+        if {$victim eq ""} {
+            puts "no register with a connected clock pin"
+            exit 1
+        }
+        set net [[$victim findITerm CLK] getNet]
+        [$victim findITerm CLK] disconnect
+        puts "planted: [$victim getName] taken off [$net getName]"
+    }
     default {
         puts "unknown FAULT $::env(FAULT)"
         exit 1
