@@ -1,15 +1,11 @@
 #!/usr/bin/env bash
 # Every level from a clean checkout to GDS, then sign-off on each level and the own checks.
 #
-# Two lanes run side by side, on 15 threads at most at any time:
-#   partition: placement, tree, the tree stage's views, route, scan shift ECO, GDS and routed
-#              views, then its sign-off
-#   top:       the partition's floorplan-level abstract, then synthesis, floorplan and placement
-#              on it; the tree and global route on the partition's tree-stage views; detailed
-#              route once the partition is routed; the timing ECO and GDS on the routed views
-# The abstract written at the partition's floorplan obstructs every layer up to M6 over the
-# whole partition, as the routed view does, and its pins are the floorplan's, so the top's
-# database holds the LEF of the routed view (sign-off's macros check compares them).
+# The partition runs first. The top is built on the partition's routed views from synthesis on:
+# the routed view's obstructions reach 0.427 um from the partition's west and east edges, where
+# the floorplan-level abstract's start at 1.08 um, so a top placed on the abstract would hold a
+# LEF other than the routed one (sign-off's macros check) and could route into the partition's
+# edge wires. The partition's sign-off (4 threads) runs beside the top's flow (11 threads).
 set -u
 cd "$(dirname "$0")/.."
 
@@ -43,26 +39,16 @@ step() {
 }
 
 DEC_VIEWS=$PWD/build/fdt_dec/views
-DEC_TREE_VIEWS=$PWD/build/fdt_dec/views_cts
-TOP_ABSTRACT=$PWD/build/fdt_top/abstract
 
 partition_lane() {
-    step dec-place "" make -C flow/fdt_dec place NUM_CORES=6
-    step dec-cts "dec-place" make -C flow/fdt_dec cts LAYOUT_CORES=8
-    step dec-tree-views "dec-cts" make -C flow/fdt_dec views VIEWS="$DEC_TREE_VIEWS" FDT_VIEW_STAGE=4_cts LAYOUT_CORES=1 &
-    step dec-gds "dec-cts" make -C flow/fdt_dec route shift-hold final views LAYOUT_CORES=8
+    step dec-gds "" make -C flow/fdt_dec gds NUM_CORES=6 LAYOUT_CORES=8
     step dec-signoff "dec-gds" signoff run signoff/fdt_dec.toml -j 4 --out build/signoff/dec-full
-    wait
 }
 
 top_lane() {
-    step top-abstract "" make -C flow/fdt_top abstract NUM_CORES=2
-    step top-place "top-abstract" make -C flow/fdt_top flow FDT_DEC_VIEWS="$TOP_ABSTRACT" NUM_CORES=6
-    step top-global-route "top-place dec-tree-views" make -C flow/fdt_top cts global-route \
-        FDT_DEC_VIEWS="$DEC_TREE_VIEWS" NUM_CORES=7
-    step top-route "top-global-route dec-gds" make -C flow/fdt_top detail-route FDT_DEC_VIEWS="$DEC_TREE_VIEWS" NUM_CORES=11
+    step top-route "dec-gds" make -C flow/fdt_top flow cts route FDT_DEC_VIEWS="$DEC_VIEWS" NUM_CORES=11
     step top-gds "top-route" make -C flow/fdt_top eco final FDT_DEC_VIEWS="$DEC_VIEWS" NUM_CORES=11
-    step top-signoff "top-gds" signoff run signoff/fdt_top.toml -j 8 --out build/signoff/top-full
+    step top-signoff "top-gds dec-signoff" signoff run signoff/fdt_top.toml -j 8 --out build/signoff/top-full
 }
 
 partition_lane &
