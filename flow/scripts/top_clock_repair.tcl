@@ -413,6 +413,14 @@ dict for {group figures} $groups {
   }
   set clock [dict get $::top_group_clock $group]
   set mean [lindex $figures 0]
+  # pclk is asynchronous to the core family, so its groups meet a target of their own, the
+  # latest pclk group's mean, and leave the core's target alone.
+  if {$clock eq "pclk"} {
+    if {![info exists pclk_target] || $mean > $pclk_target} {
+      set pclk_target $mean
+    }
+    continue
+  }
   if {$clock ne "clk_core"} {
     if {![dict exists $divider_latest $clock] || $mean > [dict get $divider_latest $clock]} {
       dict set divider_latest $clock $mean
@@ -423,6 +431,10 @@ dict for {group figures} $groups {
     set latest $group
   }
 }
+if {![info exists pclk_target]} {
+  utl::error FLW 1103 "no group of pclk registers"
+}
+utl::info FLW 1104 [format "pclk target %.1f ps (late arrival, the latest pclk group)" $pclk_target]
 utl::info FLW 980 [format "target %.1f ps (late arrival), set by %s; %d groups of registers, partition pins at %.1f to %.1f ps" \
   $target $latest [dict size $::top_group_pin] [tcl::mathfunc::min {*}[dict values $arrivals]] \
   [tcl::mathfunc::max {*}[dict values $arrivals]]]
@@ -450,7 +462,8 @@ top_delay_chains $items top_pin_arrivals 3
 set items {}
 dict for {group iterm} $::top_group_pin {
   set cell [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "BUFx2_ASAP7_75t_SL" : "BUFx12_ASAP7_75t_SL"}]
-  lappend items $group $iterm $target $cell
+  set group_target [expr {[dict get $::top_group_clock $group] eq "pclk" ? $pclk_target : $target}]
+  lappend items $group $iterm $group_target $cell
 }
 top_delay_chains $items top_group_means 2
 detailed_placement
@@ -519,7 +532,8 @@ set buffers 0
 set errors {}
 dict for {group iterm} $::top_group_pin {
   incr buffers [top_chain_length $group]
-  dict lappend errors [dict get $::top_group_clock $group] [expr {[dict get $times $group] - $target}]
+  set clock [dict get $::top_group_clock $group]
+  dict lappend errors $clock [expr {[dict get $times $group] - ($clock eq "pclk" ? $pclk_target : $target)}]
 }
 dict for {clock values} $errors {
   utl::info FLW 984 [format "%s: %d groups of registers, means %+.1f to %+.1f ps from the target" $clock [llength $values] \
