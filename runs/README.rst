@@ -858,3 +858,29 @@ command                                     does
      - 25,982
      - n/a
      - `top-40 <top-40.rst>`_
+   * - dec-20
+     - 2026-12-23
+     - 1963d0e
+     - fdt_dec
+     - sign-off, rebuilt on a new machine
+     - +31.4
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 5,689
+     - 63.2%
+     - `dec-20 <dec-20.rst>`_
+   * - top-41
+     - 2026-12-23
+     - d00bccc
+     - fdt_top
+     - global route of tree attempt 6 on the floorplan abstract, stopped (wrong LEF)
+     - -653.2
+     - n/a
+     - -217.5
+     - 1,001
+     - n/a
+     - n/a
+     - n/a
+     - `top-41 <top-41.rst>`_
