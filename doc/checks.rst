@@ -284,3 +284,7 @@ libraries as before, missed 13 clock pairs at SS and 10 at FF on this layout.
 All 14 fault tests passed with the defaults, on dec-15's databases and the top placement
 in ``build/fdt_top`` that top-20 was routed from, in six minutes on one thread.
 ``flat_kit_clock_gates`` failed the planted session with 9,518 untimed register inputs.
+
+All 19 fault tests passed with the defaults on the databases of run dec-20 and top-41's
+placement in ``build/fdt_top``, among them ``clock_unclocked_register`` (3 register inputs
+timed against no clock) and ``clock_unclocked_row`` (one sink reached by no clock).

@@ -884,3 +884,29 @@ command                                     does
      - n/a
      - n/a
      - `top-41 <top-41.rst>`_
+   * - top-42
+     - 2026-12-23
+     - 18b2a33
+     - fdt_top
+     - global route of tree attempt 6 on the routed views, pclk on its own target (repair not read)
+     - -231.0
+     - n/a
+     - -80.6
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - `top-42 <top-42.rst>`_
+   * - top-43
+     - 2026-12-23
+     - 18b2a33
+     - fdt_top
+     - as top-42 with leaf clusters bounded to 40 um (repair not read)
+     - -334.6
+     - n/a
+     - -41.1
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - `top-43 <top-43.rst>`_

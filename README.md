@@ -23,8 +23,8 @@ in [runs/](runs/README.rst).
 
 ## State
 
-The partition `fdt_dec` is signed off: `SIGNOFF PASS fdt_dec: 28 passed` (runs dec-18 and
-dec-19, each rebuilt from the checkout with the same record). The top is not. Its tag tracker was
+The partition `fdt_dec` is signed off: `SIGNOFF PASS fdt_dec: 28 passed` (runs dec-18, dec-19
+and dec-20, each rebuilt from the checkout with the same record). The top is not. Its tag tracker was
 rebuilt by bank after the first full pass. The banked top on top-32's tree routed clean in
 detailed route (run top-34, 3 h 15 min on seven threads), and its sign-off of the layout and
 timing groups (run top-40) passes placement, grid, routing, the macros' views, parasitics,
@@ -32,10 +32,22 @@ corners, power, exceptions and the SDC, and misses setup at SS by 110.9 ps, hold
 14.5 ps (func) and 24.0 ps (shift), slew on 570 pins and clock slew at TT on 78 pins. A timing
 ECO on those routes met every figure in its own one-corner sessions, but its route stopped on
 pins without access (top-40). The split-tap clock tree (run top-37) on global routes is within
-8 ps of setup and hold in both modes at both corners (run top-38), and its detailed route was
-running at the end of the last session. Clock tree attempt 6 passes the own clock check at SS
-and FF at the tree stage (run top-39). DRC, LVS, IR drop and the logic and function groups
-have not run on the banked top.
+8 ps of setup and hold in both modes at both corners (run top-38); the end of its detailed
+route was never read, since the build folder was lost with the machine. Clock tree attempt 6
+passes the own clock check at SS and FF at the tree stage (run top-39). DRC, LVS, IR drop and
+the logic and function groups have not run on the banked top.
+
+On a new machine the partition was rebuilt from the checkout and signed off again with dec-17's
+figures (run dec-20), and the top was rebuilt through its tree, hold step and global route with
+tree attempt 6. That tree needs 13,675 hold buffers and leaves 1,001 global route overflow
+(run top-41, on the partition's floorplan abstract, stopped since that LEF is not the routed
+one); the hold endpoints come from registers that talk to each other at the two ends of a
+balanced branch pair (the banks' gated and free branches, clk_half's long free leaves). With
+pclk balanced to its own target and the tree's clusters bounded to 40 um, the hold step takes
+10,621 and 8,816 buffers (runs top-42 and top-43), and both route globally with no overflow;
+their first timing read on the global routes, before the repair there, is -231.0 and -334.6 ps
+of setup at SS, and the repair's end was not read. No top database on this machine has reached
+detailed route.
 
 - The partition is routed to GDS with the scan-shift hold ECO in its flow, and its scan
   chains are stitched again after the tree by clock gate and leaf, which cut its routed hold
@@ -71,9 +83,13 @@ Open:
   margins; `signoff/pending`).
 - The top's clock tree: attempt 6 (run top-39), with taps split by clock gate and edge and
   every delay chain sized in rounds against the late arrival, passes the own clock check at SS
-  and FF on its tree database (567.1 ps clk_core insertion, 69.8 ps skew across levels), but
-  has had no hold step, global route or detailed route yet, and leaves -13.8 ps of setup after
-  the tree. The split-tap tree of top-37 (skew across levels 129.2 ps) is the one now in
+  and FF on its tree database (567.1 ps clk_core insertion, 69.8 ps skew across levels; 559.8 ps
+  and 77.3 ps at SS after the hold step in run top-41). It balances branch means, not the
+  registers that feed each other: inside a tracker bank the free registers arrive up to 110 ps
+  after the gated ones at SS, so the hold step needs 8,816 to 13,675 buffers (runs top-41 to
+  top-43), and setup on the global routes reads -231.0 ps or worse before repair (top-42,
+  top-43; 1,001 overflow in top-41, none in top-42 and top-43). The banks' gated and free
+  branches need balancing register to register, or their pairs kept on one branch. The split-tap tree of top-37 (skew across levels 129.2 ps) is the one now in
   detailed route. The clock trunk rule costs 172 global route overflow on top-32's tree (run
   top-32), so it stays off.
 - The top's hold figures before run top-34 read only part of the paths. The capture FIFO's
@@ -100,7 +116,10 @@ Open:
   inputs): `write_timing_model` writes none behind a divided clock, shown on the small case
   in tests/cases/timing_model. Flat timing across the hierarchy (`make checks-flat`) times
   them.
-- `make signoff` has not run from a clean checkout in one piece.
+- `make signoff` has not run from a clean checkout in one piece. It now runs the partition's
+  sign-off beside the top's flow; the partition's flow takes 2 h 39 min (run dec-20) and the
+  top's detailed route alone took 3 h 15 min on seven threads (run top-34), so the whole
+  exceeds the five hours aimed at.
 
 ## RTL changes after freeze
 
@@ -122,8 +141,8 @@ placement parasitics, clock tree figures placement parasitics.
 | tracker lookups per half-rate cycle | 8 | 8.0 | met | bench `workload`, `f4ee05a` |
 | flit beat to trigger, no contention | at most 20 core cycles | 17 | met | bench `latency`, `f4ee05a` |
 | line and branch coverage | 90% | fdt_dec 99.6% / 98.8%, fdt_top 99.4% / 98.8% | met | CI (`make coverage-dec coverage-top`), `12a7475`; fdt_dec again in dec-14's sign-off |
-| setup, fdt_dec routed | met | +31.4 ps (sign-off, SS) | met | dec-17, `e02600a` |
-| hold, fdt_dec routed | met | met in both modes: +2.1 ps at least (sign-off) | met | dec-17, `e02600a` |
+| setup, fdt_dec routed | met | +31.4 ps (sign-off, SS) | met | dec-17, `e02600a`; again in dec-20, `1963d0e` |
+| hold, fdt_dec routed | met | met in both modes: +2.1 ps at least (sign-off) | met | dec-17, `e02600a`; again in dec-20, `1963d0e` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
 | setup, fdt_top | met | banked tracker routed (top-32's tree): -110.9 ps at SS in func, 418 endpoints (sign-off); split-tap tree on global routes: -6.0 ps on one endpoint (constraints read alone); first full pass: -622.0 ps routed (sign-off) | open | top-40, `1e29a48`; top-38, `1e29a48`; top-21, `5e32163` |
 | hold, fdt_top | met | banked tracker routed: -14.5 ps at FF in func (192 endpoints), -24.0 ps at FF in shift, -3.4 ps at TT, met at SS (sign-off); split-tap tree on global routes: -7.7 ps at SS, -3.8 ps in shift at FF (constraints read alone); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-40, `1e29a48`; top-38, `1e29a48`; top-21, `5e32163` |
@@ -131,7 +150,7 @@ placement parasitics, clock tree figures placement parasitics.
 | DRC and LVS | clean | fdt_dec clean (sign-off); banked fdt_top routed with 0 detailed route violations and every routing item of sign-off passing, the DRC and LVS decks not yet run on it; the first full pass had 19 rule types beyond a stock block's and 2,014 LVS shorts | open (top); met (partition) | dec-17, `e02600a`; top-40, `1e29a48`; top-21, `5e32163` |
 | insertion delay, clk_core | at most 595 ps | fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF), not yet on a routed top | met at the tree (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c` |
 | insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 566.8 ps (clk_half), 555.1 ps (clk_qtr) at most on tree attempt 6 (own check, SS) | met at the tree (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c` |
-| skew | 80 ps in a partition, 100 ps across | in each partition 60.1 ps; across levels 69.8 ps (clk_core) and 53.6 ps (clk_half) at SS, 71.0 / 51.9 ps at FF; core/half crossing 55.9 ps and half/quarter 72.4 ps at SS (own check on tree attempt 6, placement parasitics); not yet on a routed top | met at the tree (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c` |
+| skew | 80 ps in a partition, 100 ps across | in each partition 60.1 ps; across levels 69.8 ps (clk_core) and 53.6 ps (clk_half) at SS, 71.0 / 51.9 ps at FF; core/half crossing 55.9 ps and half/quarter 72.4 ps at SS (own check on tree attempt 6, placement parasitics); after the hold step 77.3 ps (clk_core) and 78.7 ps (clk_half) across levels, crossings 49.3 and 58.2 ps at SS (top-41); not yet on a routed top | met at the tree (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c`; top-41, `d00bccc` |
 | cells, fdt_dec | about 27,000 | 24,081 | met | dec-14, `7b70067` |
 | cells, fdt_top's own | about 18,000 (limits: 60,000 placed) | 145,537 synthesized with the banked tracker, 32,742 of them flip-flops | open | top-27, `f5f0ffb` |
 | utilization, fdt_dec | 54% | 55.4% placed, 63.2% routed (67.1% in dec-15) | open | dec-14, `7b70067`; dec-17, `e02600a` |
