@@ -888,8 +888,8 @@ command                                     does
      - 2026-12-23
      - 18b2a33
      - fdt_top
-     - global route of tree attempt 6 on the routed views, pclk on its own target (repair not read)
-     - -231.0
+     - global route of tree attempt 6 on the routed views, pclk on its own target (hold step on the routes not read)
+     - +7.1
      - n/a
      - -80.6
      - 0
@@ -901,10 +901,10 @@ command                                     does
      - 2026-12-23
      - 18b2a33
      - fdt_top
-     - as top-42 with leaf clusters bounded to 40 um (repair not read)
-     - -334.6
+     - as top-42 with leaf clusters bounded to 40 um (hold step on the routes not read)
+     - +3.4
      - n/a
-     - -41.1
+     - -41.7
      - 0
      - n/a
      - n/a

@@ -35,8 +35,10 @@ registers (-231.7 ps, launched one insertion early by design and repaired).
 
 Global route (``flow/scripts/top_global_route.tcl``, seven threads) spent 31 minutes in pin
 access and routed with no overflow on any layer. Its first timing read, at SS on the global
-routes before the session's repair, is -231.0 ps setup and -80.6 ps hold. The session's repair,
-the hold step on the global routes and the scan shift step had not ended when this record was
+routes before the session's repair, is -231.0 ps setup and -80.6 ps hold. The session's repair
+(829 buffers for slew and capacitance, 928 cells resized (830 by threshold voltage), setup repair on the worst 5% of the failing endpoints) ends at +7.1 ps setup at SS
+on the global routes, with the SS read of hold at -80.6 ps (``5_1_grt.log``). The hold step on
+the global routes (FF and SS) and the scan shift step had not ended when this record was
 written; their figures are not read.
 
 The picture of top-43 stands for this run's placement, which it shares.

@@ -46,8 +46,10 @@ routed database (``make checks-clock-fdt_top-SS``), passes::
 
 pclk spans 225.5 to 334.2 ps (108.7 ps, not judged; 308.4 ps in top-41). The check was not run
 at FF.
-Global route spent 29 minutes in pin access and routed with no overflow. The session's repair,
-the hold step on the global routes and the scan shift step had not ended when this record was
+Global route spent 29 minutes in pin access and routed with no overflow. The session's repair
+(810 buffers for slew and capacitance, 1,142 cells resized (1,058 by threshold voltage), setup repair on the worst 5% of the failing endpoints) ends at +3.4 ps setup at SS
+on the global routes, with the SS read of hold at -41.7 ps (``5_1_grt.log``). The hold step on
+the global routes (FF and SS) and the scan shift step had not ended when this record was
 written; their figures are not read.
 
 The picture is of this run's database after the hold step.

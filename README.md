@@ -45,9 +45,9 @@ one); the hold endpoints come from registers that talk to each other at the two 
 balanced branch pair (the banks' gated and free branches, clk_half's long free leaves). With
 pclk balanced to its own target and the tree's clusters bounded to 40 um, the hold step takes
 10,621 and 8,816 buffers (runs top-42 and top-43), and both route globally with no overflow;
-their first timing read on the global routes, before the repair there, is -231.0 and -334.6 ps
-of setup at SS, and the repair's end was not read. No top database on this machine has reached
-detailed route.
+on the global routes the repair there takes setup at SS from -231.0 and -334.6 ps to +7.1 and
++3.4 ps, with hold read at SS at -80.6 and -41.7 ps ahead of the hold step on the global routes,
+whose end was not read. No top database on this machine has reached detailed route.
 
 - The partition is routed to GDS with the scan-shift hold ECO in its flow, and its scan
   chains are stitched again after the tree by clock gate and leaf, which cut its routed hold
@@ -87,9 +87,10 @@ Open:
   and 77.3 ps at SS after the hold step in run top-41). It balances branch means, not the
   registers that feed each other: inside a tracker bank the free registers arrive up to 110 ps
   after the gated ones at SS, so the hold step needs 8,816 to 13,675 buffers (runs top-41 to
-  top-43), and setup on the global routes reads -231.0 ps or worse before repair (top-42,
-  top-43; 1,001 overflow in top-41, none in top-42 and top-43). The banks' gated and free
-  branches need balancing register to register, or their pairs kept on one branch. The split-tap tree of top-37 (skew across levels 129.2 ps) is the one now in
+  top-43), which the router carries without overflow on the routed views (top-42, top-43;
+  1,001 in top-41) and setup repair on the global routes meets (+7.1 and +3.4 ps at SS). The
+  banks' gated and free branches need balancing register to register, or their pairs kept on
+  one branch, to cut those buffers. The split-tap tree of top-37 (skew across levels 129.2 ps) is the one now in
   detailed route. The clock trunk rule costs 172 global route overflow on top-32's tree (run
   top-32), so it stays off.
 - The top's hold figures before run top-34 read only part of the paths. The capture FIFO's
@@ -144,7 +145,7 @@ placement parasitics, clock tree figures placement parasitics.
 | setup, fdt_dec routed | met | +31.4 ps (sign-off, SS) | met | dec-17, `e02600a`; again in dec-20, `1963d0e` |
 | hold, fdt_dec routed | met | met in both modes: +2.1 ps at least (sign-off) | met | dec-17, `e02600a`; again in dec-20, `1963d0e` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
-| setup, fdt_top | met | banked tracker routed (top-32's tree): -110.9 ps at SS in func, 418 endpoints (sign-off); split-tap tree on global routes: -6.0 ps on one endpoint (constraints read alone); first full pass: -622.0 ps routed (sign-off) | open | top-40, `1e29a48`; top-38, `1e29a48`; top-21, `5e32163` |
+| setup, fdt_top | met | banked tracker routed (top-32's tree): -110.9 ps at SS in func, 418 endpoints (sign-off); tree attempt 6 on global routes after repair: +3.4 ps at SS (top-43's flow, before its hold step on the routes); split-tap tree on global routes: -6.0 ps on one endpoint (constraints read alone); first full pass: -622.0 ps routed (sign-off) | open | top-40, `1e29a48`; top-43, `18b2a33`; top-38, `1e29a48`; top-21, `5e32163` |
 | hold, fdt_top | met | banked tracker routed: -14.5 ps at FF in func (192 endpoints), -24.0 ps at FF in shift, -3.4 ps at TT, met at SS (sign-off); split-tap tree on global routes: -7.7 ps at SS, -3.8 ps in shift at FF (constraints read alone); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-40, `1e29a48`; top-38, `1e29a48`; top-21, `5e32163` |
 | slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | banked tracker routed: 570 pins over the slew limit (0.421 ns at most) and 2 over capacitance (sign-off, SS); clock slew at TT 175.1 ps on 78 pins against 60 ps | open | top-40, `1e29a48` |
 | DRC and LVS | clean | fdt_dec clean (sign-off); banked fdt_top routed with 0 detailed route violations and every routing item of sign-off passing, the DRC and LVS decks not yet run on it; the first full pass had 19 rule types beyond a stock block's and 2,014 LVS shorts | open (top); met (partition) | dec-17, `e02600a`; top-40, `1e29a48`; top-21, `5e32163` |
