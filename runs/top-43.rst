@@ -4,7 +4,8 @@ top-43: tree attempt 6 with leaf clusters bounded to 40 um
 top-42's placement (copied) with the tree builder's sink clusters bounded to 40 um
 (``FDT_CTS_DIAMETER``, ``18b2a33``). The first try stopped in the tree stage's detailed
 placement: two of the builder's dummy loads (CKINVDCx20) placed at the east die edge beside the
-capture FIFO's output registers found no room (DPL-0036). The second ran without dummy loads::
+capture FIFO's output registers found no room (DPL-0036). The second ran without dummy loads, which the top's configuration
+now sets by default::
 
     make -C flow/fdt_top cts global-route WORK=<top-43> NUM_CORES=7 FDT_DEC_VIEWS=build/fdt_dec/views \
         FDT_CTS_EXTRA=-dont_use_dummy_load

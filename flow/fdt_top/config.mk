@@ -106,10 +106,14 @@ export POST_CTS_TCL           = $(FDT_SCRIPTS)/top_clock_repair.tcl
 # Each leaf cluster spans at most FDT_CTS_DIAMETER um. Without the bound one clk_half leaf took 16
 # registers in a row 204 um long, and the free branches' long leaves put their registers up to
 # 110 ps after the gated registers that feed them, which cost 13,675 hold buffers (run top-41).
-# FDT_CTS_EXTRA takes further options of the tree builder for a trial.
+# With the bound, two of the builder's dummy loads (CKINVDCx20) at the east die edge found no room
+# in the tree stage's detailed placement (DPL-0036, first try of run top-43), so the builder adds
+# none; the delay chains after the tree balance the groups. FDT_CTS_EXTRA takes further options
+# of the tree builder for a trial.
 FDT_CTS_DIAMETER ?= 40
 FDT_CTS_EXTRA ?=
-export CTS_ARGS               = -sink_clustering_enable -sink_clustering_max_diameter $(FDT_CTS_DIAMETER) $(FDT_CTS_EXTRA) \
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_max_diameter $(FDT_CTS_DIAMETER) \
+                                -dont_use_dummy_load $(FDT_CTS_EXTRA) \
                                 -no_insertion_delay -repair_clock_nets -apply_ndr none \
                                 -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL
 # The trunk spine runs below the capture FIFOs' SRAMs (y = 158.4 um), so that its taps sit

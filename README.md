@@ -149,9 +149,9 @@ placement parasitics, clock tree figures placement parasitics.
 | hold, fdt_top | met | banked tracker routed: -14.5 ps at FF in func (192 endpoints), -24.0 ps at FF in shift, -3.4 ps at TT, met at SS (sign-off); split-tap tree on global routes: -7.7 ps at SS, -3.8 ps in shift at FF (constraints read alone); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-40, `1e29a48`; top-38, `1e29a48`; top-21, `5e32163` |
 | slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | banked tracker routed: 570 pins over the slew limit (0.421 ns at most) and 2 over capacitance (sign-off, SS); clock slew at TT 175.1 ps on 78 pins against 60 ps | open | top-40, `1e29a48` |
 | DRC and LVS | clean | fdt_dec clean (sign-off); banked fdt_top routed with 0 detailed route violations and every routing item of sign-off passing, the DRC and LVS decks not yet run on it; the first full pass had 19 rule types beyond a stock block's and 2,014 LVS shorts | open (top); met (partition) | dec-17, `e02600a`; top-40, `1e29a48`; top-21, `5e32163` |
-| insertion delay, clk_core | at most 595 ps | fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF), not yet on a routed top | met at the tree (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c` |
-| insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 566.8 ps (clk_half), 555.1 ps (clk_qtr) at most on tree attempt 6 (own check, SS) | met at the tree (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c` |
-| skew | 80 ps in a partition, 100 ps across | in each partition 60.1 ps; across levels 69.8 ps (clk_core) and 53.6 ps (clk_half) at SS, 71.0 / 51.9 ps at FF; core/half crossing 55.9 ps and half/quarter 72.4 ps at SS (own check on tree attempt 6, placement parasitics); after the hold step 77.3 ps (clk_core) and 78.7 ps (clk_half) across levels, crossings 49.3 and 58.2 ps at SS (top-41); not yet on a routed top | met at the tree (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c`; top-41, `d00bccc` |
+| insertion delay, clk_core | at most 595 ps | fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF); 557.5 ps at SS after the hold step with 40 um leaf clusters (own check, FF not run), not yet on a routed top | met at the tree (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33` |
+| insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 566.8 ps (clk_half), 555.1 ps (clk_qtr) at most on tree attempt 6 (own check, SS); 547.2 and 561.3 ps at SS with 40 um leaf clusters | met at the tree (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33` |
+| skew | 80 ps in a partition, 100 ps across | in each partition 60.1 ps; across levels 69.8 ps (clk_core) and 53.6 ps (clk_half) at SS, 71.0 / 51.9 ps at FF; core/half crossing 55.9 ps and half/quarter 72.4 ps at SS (own check on tree attempt 6, placement parasitics); after the hold step 77.3 ps (clk_core) and 78.7 ps (clk_half) across levels, crossings 49.3 and 58.2 ps at SS (top-41); with 40 um leaf clusters 67.5 / 42.6 ps across levels and crossings 46.4 / 86.0 ps at SS, FF not run (top-43); not yet on a routed top | met at the tree (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c`; top-41, `d00bccc`; top-43, `18b2a33` |
 | cells, fdt_dec | about 27,000 | 24,081 | met | dec-14, `7b70067` |
 | cells, fdt_top's own | about 18,000 (limits: 60,000 placed) | 145,537 synthesized with the banked tracker, 32,742 of them flip-flops | open | top-27, `f5f0ffb` |
 | utilization, fdt_dec | 54% | 55.4% placed, 63.2% routed (67.1% in dec-15) | open | dec-14, `7b70067`; dec-17, `e02600a` |
