@@ -11,7 +11,6 @@ cd "$(dirname "$0")/.."
 
 logs=build/full
 mkdir -p "$logs"
-rm -f "$logs/results"
 : > "$logs/results"
 
 # A step runs only when every step it needs has passed; a step of the other lane that has

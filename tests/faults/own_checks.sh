@@ -33,6 +33,16 @@ plant_odb() {
         openroad -no_splash -exit -threads 1 tests/faults/own_checks_plant.tcl > "$out.plant.log" 2>&1
 }
 
+# Netlist and parasitics of a database into a folder; a database that is missing or unreadable
+# leaves no views, and every test that reads them fails
+write_views() {
+    local db=$1 out=$2
+    if ! CHECK_DB="$db" CHECK_OUT="$out" openroad -no_splash -exit -threads 1 \
+        scripts/checks/write_views.tcl > "$out.log" 2>&1; then
+        echo "no views from $db: $(tail -1 "$out.log")"
+    fi
+}
+
 # Every capacitance of one net in a copy of a SPEF file, multiplied
 scale_net() {
     local spef=$1 net=$2 factor=$3 out=$4
@@ -49,10 +59,7 @@ scale_net() {
 for kind in placed clocked; do
     db=$placed
     [ $kind = clocked ] && db=$clocked
-    if ! CHECK_DB="$db" CHECK_OUT="$work/$kind" openroad -no_splash -exit -threads 1 \
-        scripts/checks/write_views.tcl > "$work/$kind.log" 2>&1; then
-        echo "no views from $db: $(tail -1 "$work/$kind.log")"
-    fi
+    write_views "$db" "$work/$kind"
 done
 
 # SLVT SHARE
@@ -124,10 +131,7 @@ fi
 # FLAT TIMING AT THE TOP
 # The partition's divider state net loaded 30,000 times over, in the parasitics that the
 # top session reads under each partition's instance path. Shift mode passes without it.
-if ! CHECK_DB="$top" CHECK_OUT="$work/top" openroad -no_splash -exit -threads 1 \
-    scripts/checks/write_views.tcl > "$work/top.log" 2>&1; then
-    echo "no views from $top: $(tail -1 "$work/top.log")"
-fi
+write_views "$top" "$work/top"
 top_check() {
     local stem=$1 spef=$2
     run "$stem" env CHECK_LEVEL=fdt_top CHECK_MODE=shift CHECK_CORNER=SS CHECK_CLOCKS=ideal \
@@ -170,10 +174,7 @@ expect_caught clock_insertion "^insertion clk_core .* MISS" "$work/clock_clean" 
 
 # One register's clock pin taken off its clock net in a copy of the tree's database
 plant_odb unclocked "$clocked" "$work/unclocked.odb"
-if ! CHECK_DB="$work/unclocked.odb" CHECK_OUT="$work/unclocked" openroad -no_splash -exit -threads 1 \
-    scripts/checks/write_views.tcl > "$work/unclocked.log" 2>&1; then
-    echo "no views from $work/unclocked.odb: $(tail -1 "$work/unclocked.log")"
-fi
+write_views "$work/unclocked.odb" "$work/unclocked"
 sta_check "$work/clock_unclocked" "$work/unclocked" propagated scripts/checks/clock_tree.tcl
 expect_caught clock_unclocked_register "register inputs are timed against no clock" "$work/clock_clean" "$work/clock_unclocked"
 # The same views through copies of the scripts without the session's guard on untimed register
