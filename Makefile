@@ -15,7 +15,7 @@ include scripts/handoff/handoff.mk
 include tests/cases/timing_model/case.mk
 
 .PHONY: test signoff bench bench-top bench-dec mutants-top top-synth-ready dec-place dec-check dec-views dec-views-ready dec-early top-abstract top-synth \
-        top-floorplan top-early floorplan-check floorplan-faults model clean
+        top-floorplan top-early floorplan-check floorplan-faults lef-faults model clean
 
 # TEST COMMAND OF CI
 # Five lanes side by side (the top through floorplan, the top's early sign-off once it is
@@ -44,7 +44,8 @@ dec-place:
 dec-check:
 	$(MAKE) -C flow/fdt_dec check NUM_CORES=$(NUM_CORES)
 
-# Placed views of the partition for the top, one corner per session
+# Placed views of the partition for the top, one corner per session, with the partition LEF
+# that every stage writes alike (flow/scripts/partition_lef.tcl)
 DEC_RESULTS := build/fdt_dec/results/asap7/fdt_dec/base
 
 dec-views:
@@ -54,6 +55,9 @@ dec-views:
 	done
 	rm -rf build/fdt_dec/views build/fdt_dec/views.new
 	mkdir -p build/fdt_dec/views.new
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/fdt_dec/config.mk NUM_CORES=1 \
+	    run RUN_SCRIPT=$(ROOT)/flow/scripts/partition_lef_stage.tcl FDT_LEF_STAGE=3_place \
+	    FDT_LEF_OUT=$(ROOT)/$(DEC_RESULTS)/fdt_dec.lef RUN_LOG_NAME_STEM=partition_lef
 	cp $(DEC_RESULTS)/fdt_dec.lef $(DEC_RESULTS)/fdt_dec_slow.lib $(DEC_RESULTS)/fdt_dec_typical.lib \
 	    $(DEC_RESULTS)/fdt_dec_fast.lib build/fdt_dec/views.new/
 	mv build/fdt_dec/views.new build/fdt_dec/views
@@ -86,6 +90,10 @@ floorplan-check:
 
 floorplan-faults:
 	bash tests/faults/floorplan_faults.sh build/fdt_top/results/asap7/fdt_top/base/2_floorplan.odb
+
+# The top's partition LEF gate, on the top's floorplan and the placed partition's views
+lef-faults:
+	bash tests/faults/lef_faults.sh
 
 # TOP
 # CI's top lane runs on floorplan-level views of the partition, made from its own

@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # Every level from a clean checkout to GDS, then sign-off on each level and the own checks.
 #
-# The partition runs first. The top is built on the partition's routed views from synthesis on:
-# the routed view's obstructions reach 0.427 um from the partition's west and east edges, where
-# the floorplan-level abstract's start at 1.08 um, so a top placed on the abstract would hold a
-# LEF other than the routed one (sign-off's macros check) and could route into the partition's
-# edge wires. The partition's sign-off (4 threads) runs beside the top's flow (11 threads).
+# The two levels run side by side. The partition's LEF for the top is the same at every stage of
+# its flow (flow/scripts/partition_lef.tcl), so the top is placed and its tree built on the
+# partition's tree-stage views (about ten minutes into the partition's flow) while the partition
+# is routed, and the top's ECO, final stage and sign-off run on the routed views, once the top's
+# Makefile has found the two LEFs the same. Threads: the partition's flow 8 and the top's 7;
+# the partition's sign-off 4 beside the top's detailed route, ECO and final stage at 11.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -38,15 +39,19 @@ step() {
 }
 
 DEC_VIEWS=$PWD/build/fdt_dec/views
+TREE_VIEWS=$PWD/build/fdt_dec/views_cts
 
 partition_lane() {
-    step dec-gds "" make -C flow/fdt_dec gds NUM_CORES=6 LAYOUT_CORES=8
+    step dec-tree "" make -C flow/fdt_dec place cts NUM_CORES=6 LAYOUT_CORES=8
+    step dec-tree-views "dec-tree" make -C flow/fdt_dec views FDT_VIEW_STAGE=4_cts VIEWS="$TREE_VIEWS" LAYOUT_CORES=1
+    step dec-gds "dec-tree" make -C flow/fdt_dec route shift-hold final views LAYOUT_CORES=8
     step dec-signoff "dec-gds" signoff run signoff/fdt_dec.toml -j 4 --out build/signoff/dec-full
 }
 
 top_lane() {
-    step top-route "dec-gds" make -C flow/fdt_top flow cts route FDT_DEC_VIEWS="$DEC_VIEWS" NUM_CORES=11
-    step top-gds "top-route" make -C flow/fdt_top eco final FDT_DEC_VIEWS="$DEC_VIEWS" NUM_CORES=11
+    step top-global "dec-tree-views" make -C flow/fdt_top flow cts global-route FDT_DEC_VIEWS="$TREE_VIEWS" NUM_CORES=7
+    step top-detail "top-global" make -C flow/fdt_top detail-route FDT_DEC_VIEWS="$TREE_VIEWS" NUM_CORES=11
+    step top-gds "top-detail dec-gds" make -C flow/fdt_top eco final FDT_DEC_VIEWS="$DEC_VIEWS" NUM_CORES=11
     step top-signoff "top-gds dec-signoff" signoff run signoff/fdt_top.toml -j 8 --out build/signoff/top-full
 }
 

@@ -31,7 +31,7 @@ run_lane() {
 # The top lane places the partitions from floorplan-level views of its own. The early lane
 # waits for the top's netlist and for the placed partition's views, which the sign-off
 # configuration names.
-run_lane top top-abstract top-synth top-floorplan floorplan-faults &
+run_lane top top-abstract top-synth top-floorplan floorplan-faults dec-views-ready lef-faults &
 run_lane early top-synth-ready dec-views-ready top-early &
 run_lane bench bench-top bench-dec mutants-dec coverage-dec coverage-top &
 run_lane mutants mutants-top &

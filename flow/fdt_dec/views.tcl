@@ -38,6 +38,7 @@ if {$stage ne "6_final"} {
 # VIEWS
 write_timing_model -scene $corner $view_dir/fdt_dec_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/fdt_dec.lef
+  source $::env(FDT_ROOT)/flow/scripts/partition_lef.tcl
+  fdt_write_partition_lef $view_dir/fdt_dec.lef
   write_verilog $view_dir/fdt_dec.v -remove_cells [find_physical_only_masters]
 }

@@ -4,17 +4,22 @@ NUM_CORES ?= 4
 WORK = $(FDT_ROOT)/build/fdt_top
 FLOW_VARIANT ?= base
 RESULTS = $(WORK)/results/asap7/fdt_top/$(FLOW_VARIANT)
+# The partition's views, as the top's configuration chooses them
+FDT_DEC_VIEWS ?= $(firstword $(wildcard $(FDT_ROOT)/build/fdt_dec/views) $(FDT_ROOT)/build/fdt_top/abstract)
+export FDT_DEC_VIEWS
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FDT_ROOT)/flow/fdt_top/config.mk WORK_HOME=$(WORK) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: abstract synth floorplan place flow check timing crossing early clean cts hold-cts global-route route detail-route eco final gds \
+.PHONY: same-lef abstract synth floorplan place flow check timing crossing early clean cts hold-cts global-route route detail-route eco final gds \
 	power-sources congestion
 
 # PARTITION ABSTRACT
 # Floorplan-level views of fdt_dec, from the partition's own flow run to its floorplan in
-# this build folder, for use until the partition flow writes its placed views.
+# this build folder, for use until the partition flow writes its tree-stage and routed views.
+# Its LEF (flow/scripts/partition_lef.tcl) is the routed partition's, byte for byte, so that
+# the top can be placed on it while the partition is built.
 ABSTRACT = $(WORK)/abstract
 DEC_WORK = $(WORK)/dec
 DEC_RESULTS = $(DEC_WORK)/results/asap7/fdt_dec/base
@@ -24,6 +29,8 @@ DEC_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 abstract:
 	$(DEC_ORFS) floorplan
 	$(DEC_ORFS) ABSTRACT_SOURCE=2_floorplan do-generate_abstract
+	$(DEC_ORFS) run RUN_SCRIPT=$(FDT_ROOT)/flow/scripts/partition_lef_stage.tcl FDT_LEF_STAGE=2_floorplan \
+		FDT_LEF_OUT=$(DEC_RESULTS)/fdt_dec.lef RUN_LOG_NAME_STEM=partition_lef
 	mkdir -p $(ABSTRACT)
 	cp $(DEC_RESULTS)/fdt_dec.lef $(DEC_RESULTS)/fdt_dec_slow.lib $(DEC_RESULTS)/fdt_dec_fast.lib $(ABSTRACT)/
 
@@ -33,7 +40,19 @@ abstract:
 synth:
 	$(ORFS) synth
 
+# The partition's LEF that the floorplan reads stays in the database to the end, so a copy is
+# kept beside it. The stages on the routed partition's timing views (eco, final) first check
+# that those views hold the same LEF (partition_lef.tcl writes it alike at every stage), and
+# stop if they do not.
+BUILT_LEF = $(RESULTS)/fdt_dec_built.lef
+
+same-lef:
+	@cmp $(BUILT_LEF) $(FDT_DEC_VIEWS)/fdt_dec.lef || \
+	  { echo "FDT: the top was built on another partition LEF than $(FDT_DEC_VIEWS)/fdt_dec.lef"; exit 1; }
+
 floorplan:
+	mkdir -p $(RESULTS)
+	cp $(FDT_DEC_VIEWS)/fdt_dec.lef $(BUILT_LEF)
 	$(ORFS) do-floorplan
 
 place:
@@ -95,7 +114,7 @@ FDT_ECO_UNROUTE ?= listed
 FDT_ECO_SETUP_MARGIN ?= 5
 export FDT_ECO_UNROUTE FDT_ECO_SETUP_MARGIN
 
-eco:
+eco: same-lef
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_pre_eco.odb
 	$(ORFS) run RUN_SCRIPT=$(FDT_ROOT)/flow/scripts/extract.tcl RUN_LOG_NAME_STEM=5_2_extract
 	rm -f $(RESULTS)/5_2_eco_strip.txt
@@ -109,11 +128,11 @@ eco:
 	done
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-final:
+final: same-lef
 	$(ORFS) do-finish do-gds
 
 gds: flow
-	$(MAKE) cts route final
+	$(MAKE) cts route eco final
 
 # CONGESTION
 # Overflow of the placed database (or of CONGESTION_STAGE, such as 4_cts) and its map, in the
