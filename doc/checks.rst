@@ -168,6 +168,14 @@ session to fail on the untimed register inputs. The two cell tests name the clk_
 registers ``u_out.msg_data*`` and the clk_core registers ``u_extract.*``. In shift both are
 clocked by clk_core, and the check tells them apart by the divider mux that each sits behind.
 
+The top's partition LEF gate (``make -C flow/fdt_top same-lef``), which the top's ECO and
+final stages run first, has a fault test in ``tests/faults/lef_faults.sh`` (``make
+lef-faults``, in CI's top lane). It compares the LEF that the top's floorplan read with the
+placed partition's views, which another stage of another run wrote, and expects that to pass;
+then it moves the first obstruction's west edge 0.1 um inside in a copy of those views and
+expects the gate to stop with ``FDT: the top was built on another partition LEF``. On dec-21's
+tree-stage LEF against the top's own floorplan-level abstract it passed, 1 passed, 0 failed.
+
 The crossing report of the hand-off has fault tests of its own in
 ``tests/faults/handoff_faults.sh`` (``make handoff-faults``). One of them adds the false
 path from clk_half to clk_core to the partition's SDC and expects the report to refuse it.

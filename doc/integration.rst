@@ -165,6 +165,20 @@ A chip grid with fewer contacts must allow for a larger drop inside the block. P
 3 mW per ``fakeregfile_128x64`` and 12 mW per ``fakeram7_256x256``. The partition's drop is
 0.60% (dec-15). The top's is 4.08% on VDD and 2.99% on VSS in top-21, over its share.
 
+Partition LEF
+-------------
+
+The top places and routes on an abstract of ``fdt_dec``: its die, its pins (on M5 at the
+north and south edges, fixed at the partition's floorplan) and one obstruction over the
+whole die on every layer from M1 to M6 (``flow/scripts/partition_lef.tcl``). The flow's
+abstract writer obstructs each occupied layer over the bounding box of the block's shapes,
+which grows as the partition is routed (1.08 um from the west and east edges at its
+floorplan, 0.427 um once routed); the cover obstruction makes that box the die at every
+stage, so the LEF written at the partition's floorplan, placement, tree stage and final
+stage is the same file (run dec-21 compared them). The top may therefore be placed on an early stage's views, and it
+routes over the partition on M7 alone. The top's ECO and final stages stop when the views
+they read hold another LEF than the one that the top's floorplan read (``same-lef``).
+
 Hand-off
 --------
 

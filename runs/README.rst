@@ -910,3 +910,16 @@ command                                     does
      - n/a
      - n/a
      - `top-43 <top-43.rst>`_
+   * - dec-21
+     - 2026-12-23
+     - 5d96024
+     - fdt_dec
+     - sign-off, rebuilt beside the top in 1 h 25 min, LEF alike at every stage
+     - +31.4
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 5,689
+     - 63.2%
+     - `dec-21 <dec-21.rst>`_

@@ -135,6 +135,9 @@ export SETUP_SLACK_MARGIN     = 20
 # 500 rounds in 20 minutes without moving the worst slack.
 export TNS_END_PERCENT        = 5
 export HOLD_SLACK_MARGIN      = 2
+# Hold repair (tree stage, global routes, scan shift, ECO) may use the kit's hold buffers,
+# which the platform's dont-use list holds back (flow/scripts/hold_cells.tcl, run top-45).
+export FDT_HOLD_CELLS        ?= */HB*xp67_ASAP7_75t_*
 # Setup repair after the tree was still moving at -138 ps after about 780 iterations in run
 # top-18, where the compare paths need more than sizing (plan, Sizes and margins); the bound
 # ends the stage in a known time.

@@ -14,6 +14,7 @@ set ::clock_tree_built 1
 source $::env(FDT_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] hold_cells.tcl]
 if {$routed} {
   estimate_parasitics -global_routing
   global_route -start_incremental

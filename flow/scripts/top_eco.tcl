@@ -27,6 +27,7 @@ set ::clock_tree_built 1
 source $::env(FDT_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] hold_cells.tcl]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
 }

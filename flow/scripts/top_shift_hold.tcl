@@ -15,6 +15,7 @@ set ::FDT_MODE shift
 source $::env(FDT_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] hold_cells.tcl]
 estimate_parasitics -global_routing
 
 proc report_shift_hold {stage} {
