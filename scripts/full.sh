@@ -4,8 +4,8 @@
 # The two levels run side by side. The partition's LEF for the top is the same at every stage of
 # its flow (flow/scripts/partition_lef.tcl), so the top is placed and its tree built on the
 # partition's tree-stage views (about ten minutes into the partition's flow) while the partition
-# is routed, and the top's ECO, final stage and sign-off run on the routed views, once the top's
-# Makefile has found the two LEFs the same. Threads: the partition's flow 8 and the top's 7;
+# is routed (1 h 25 min in run dec-21). The top's hold step and everything after it run on the
+# routed views (the top's ECO and final stages first find the two LEFs the same). Threads: the partition's flow 8 and the top's 7;
 # the partition's sign-off 4 beside the top's detailed route, ECO and final stage at 11.
 set -u
 cd "$(dirname "$0")/.."
@@ -49,8 +49,9 @@ partition_lane() {
 }
 
 top_lane() {
-    step top-global "dec-tree-views" make -C flow/fdt_top flow cts global-route FDT_DEC_VIEWS="$TREE_VIEWS" NUM_CORES=7
-    step top-detail "top-global" make -C flow/fdt_top detail-route FDT_DEC_VIEWS="$TREE_VIEWS" NUM_CORES=11
+    step top-tree "dec-tree-views" make -C flow/fdt_top flow tree FDT_DEC_VIEWS="$TREE_VIEWS" NUM_CORES=7
+    step top-global "top-tree dec-gds" make -C flow/fdt_top hold-cts global-route FDT_DEC_VIEWS="$DEC_VIEWS" NUM_CORES=7
+    step top-detail "top-global" make -C flow/fdt_top detail-route FDT_DEC_VIEWS="$DEC_VIEWS" NUM_CORES=11
     step top-gds "top-detail dec-gds" make -C flow/fdt_top eco final FDT_DEC_VIEWS="$DEC_VIEWS" NUM_CORES=11
     step top-signoff "top-gds dec-signoff" signoff run signoff/fdt_top.toml -j 8 --out build/signoff/top-full
 }

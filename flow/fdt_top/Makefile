@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FDT_ROOT)/flow/fdt_top/config.mk WORK_HOME=$(WORK) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: same-lef abstract synth floorplan place flow check timing crossing early clean cts hold-cts global-route route detail-route eco final gds \
+.PHONY: same-lef abstract synth floorplan place flow check timing crossing early clean cts tree hold-cts global-route route detail-route eco final gds \
 	power-sources congestion
 
 # PARTITION ABSTRACT
@@ -74,9 +74,15 @@ HOLD_REPAIR = $(FDT_ROOT)/flow/scripts/hold_repair.tcl
 TOP_HOLD_REPAIR ?= 1
 TOP_SHIFT_HOLD ?= $(TOP_HOLD_REPAIR)
 
-cts:
-	$(ORFS) do-4_1_cts CORNERS=slow
+cts: tree
 	$(MAKE) hold-cts
+
+# The tree alone, which may run on the partition's tree-stage views; the hold step after it
+# needs the routed partition's views, whose flit input paths carry the partition's own hold
+# buffers (on the tree-stage views the top's hold step took 13,477 buffers and could not place
+# them beside the flit ports, run top-44).
+tree:
+	$(ORFS) do-4_1_cts CORNERS=slow
 
 hold-cts:
 ifeq ($(TOP_HOLD_REPAIR),1)

@@ -23,8 +23,8 @@ in [runs/](runs/README.rst).
 
 ## State
 
-The partition `fdt_dec` is signed off: `SIGNOFF PASS fdt_dec: 28 passed` (runs dec-18, dec-19
-and dec-20, each rebuilt from the checkout with the same record). The top is not. Its tag tracker was
+The partition `fdt_dec` is signed off: `SIGNOFF PASS fdt_dec: 28 passed` (runs dec-18 to
+dec-21, each rebuilt from the checkout with the same record). The top is not. Its tag tracker was
 rebuilt by bank after the first full pass. The banked top on top-32's tree routed clean in
 detailed route (run top-34, 3 h 15 min on seven threads), and its sign-off of the layout and
 timing groups (run top-40) passes placement, grid, routing, the macros' views, parasitics,
@@ -37,17 +37,21 @@ route was never read, since the build folder was lost with the machine. Clock tr
 passes the own clock check at SS and FF at the tree stage (run top-39). DRC, LVS, IR drop and
 the logic and function groups have not run on the banked top.
 
-On a new machine the partition was rebuilt from the checkout and signed off again with dec-17's
-figures (run dec-20), and the top was rebuilt through its tree, hold step and global route with
-tree attempt 6. That tree needs 13,675 hold buffers and leaves 1,001 global route overflow
-(run top-41, on the partition's floorplan abstract, stopped since that LEF is not the routed
-one); the hold endpoints come from registers that talk to each other at the two ends of a
-balanced branch pair (the banks' gated and free branches, clk_half's long free leaves). With
-pclk balanced to its own target and the tree's clusters bounded to 40 um, the hold step takes
-10,621 and 8,816 buffers (runs top-42 and top-43), and both route globally with no overflow;
-on the global routes the repair there takes setup at SS from -231.0 and -334.6 ps to +7.1 and
-+3.4 ps, with hold read at SS at -80.6 and -41.7 ps ahead of the hold step on the global routes,
-whose end was not read. No top database on this machine has reached detailed route.
+The two levels now build side by side. The partition's LEF covers every routing layer up to
+M6 over its die, so it is the same file at every stage of the partition's flow, and the top
+is placed and its tree built on the partition's tree-stage views while the partition routes
+(the top's ECO and final stages check that the routed views hold the same LEF). On another new
+machine the partition was rebuilt in 1 h 25 min beside the top and signed off again with the
+same figures (run dec-21). The top on tree attempt 6 (run top-44) routes globally with no
+overflow and meets setup at SS after the global route session's repair (+2.1 ps); half of its
+hold misses before repair are the flit inputs through the partition's view, which the routed
+view halves (TNS -114.1 to -65.7 ns), so its hold step runs on the routed views. With the kit's
+hold buffers HB1xp67 to HB4xp67 allowed, the same hold step takes 1,158 buffers in place of
+9,052 (run top-45), and top-45's tree, hold step, global route (no overflow, +0.7 ps setup at
+SS) and its hold and shift steps on the routes took 1 h 45 min from placement. Its own clock
+check at SS on the global routes misses clk_half's skew across levels (103.0 ps against 100,
+four registers on one long leaf at 604.3 ps) and meets the rest, the core/half crossing at
+99.9 ps. Its detailed route ran at the end of this record (run top-45).
 
 - The partition is routed to GDS with the scan-shift hold ECO in its flow, and its scan
   chains are stitched again after the tree by clock gate and leaf, which cut its routed hold
@@ -117,10 +121,12 @@ Open:
   inputs): `write_timing_model` writes none behind a divided clock, shown on the small case
   in tests/cases/timing_model. Flat timing across the hierarchy (`make checks-flat`) times
   them.
-- `make signoff` has not run from a clean checkout in one piece. It now runs the partition's
-  sign-off beside the top's flow; the partition's flow takes 2 h 39 min (run dec-20) and the
-  top's detailed route alone took 3 h 15 min on seven threads (run top-34), so the whole
-  exceeds the five hours aimed at.
+- `make signoff` has not run from a clean checkout in one piece. It now runs the two levels
+  side by side: the partition to GDS in 1 h 25 min (run dec-21) and its sign-off in 13 min,
+  and the top through its tree, hold step and global route in about 2 h 20 min from the
+  start (runs top-44 and top-45); the top's detailed route, ECO, final stage and sign-off
+  follow, whose times on this flow are not yet measured (top-34's detailed route took 3 h
+  15 min on seven threads with about 13,000 more cells).
 
 ## RTL changes after freeze
 
