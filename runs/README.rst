@@ -923,3 +923,29 @@ command                                     does
      - 5,689
      - 63.2%
      - `dec-21 <dec-21.rst>`_
+   * - top-44
+     - 2026-12-24
+     - 5d96024
+     - fdt_top
+     - global route, tree attempt 6 placed on the partition's tree-stage views beside dec-21, hold step on the routed views (not routed further)
+     - +2.1
+     - n/a
+     - +0.6 (FF and SS, after the hold step on the routes)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - `top-44 <top-44.rst>`_
+   * - top-45
+     - 2026-12-24
+     - 27043b9
+     - fdt_top
+     - detailed route clean (0 violations, 51 min on 14 threads); ECO running at this row
+     - +0.7
+     - n/a
+     - -12.8 (after the hold step on the routes)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - `top-45 <top-45.rst>`_

@@ -51,7 +51,8 @@ hold buffers HB1xp67 to HB4xp67 allowed, the same hold step takes 1,158 buffers 
 SS) and its hold and shift steps on the routes took 1 h 45 min from placement. Its own clock
 check at SS on the global routes misses clk_half's skew across levels (103.0 ps against 100,
 four registers on one long leaf at 604.3 ps) and meets the rest, the core/half crossing at
-99.9 ps. Its detailed route ran at the end of this record (run top-45).
+99.9 ps. Its detailed route ended clean in 51 min on 14 threads, with no antenna violation
+(run top-45).
 
 - The partition is routed to GDS with the scan-shift hold ECO in its flow, and its scan
   chains are stitched again after the tree by clock gate and leaf, which cut its routed hold
@@ -124,9 +125,8 @@ Open:
 - `make signoff` has not run from a clean checkout in one piece. It now runs the two levels
   side by side: the partition to GDS in 1 h 25 min (run dec-21) and its sign-off in 13 min,
   and the top through its tree, hold step and global route in about 2 h 20 min from the
-  start (runs top-44 and top-45); the top's detailed route, ECO, final stage and sign-off
-  follow, whose times on this flow are not yet measured (top-34's detailed route took 3 h
-  15 min on seven threads with about 13,000 more cells).
+  start (runs top-44 and top-45), and its detailed route in 51 min on 14 threads (top-45); the
+  top's ECO, final stage and sign-off follow.
 
 ## RTL changes after freeze
 
