@@ -41,10 +41,11 @@ synth:
 	$(ORFS) synth
 
 # The partition's LEF that the floorplan reads stays in the database to the end, so a copy is
-# kept beside it. The stages on the routed partition's timing views (eco, final) first check
+# kept in the work folder (not among the results, whose LEF files KLayout's DEF reader takes in
+# with 6_final.def: a copy there stopped the GDS merge of run top-45 on a duplicate macro). The stages on the routed partition's timing views (eco, final) first check
 # that those views hold the same LEF (partition_lef.tcl writes it alike at every stage), and
 # stop if they do not.
-BUILT_LEF = $(RESULTS)/fdt_dec_built.lef
+BUILT_LEF = $(WORK)/fdt_dec_built_$(FLOW_VARIANT).lef
 
 same-lef:
 	@cmp $(BUILT_LEF) $(FDT_DEC_VIEWS)/fdt_dec.lef || \
