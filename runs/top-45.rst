@@ -43,6 +43,66 @@ for 20 of its minutes: 51 min 31 s from start to the filled database (pin access
 2,045,958 vias. top-34's route of the banked top took 3 h 15 min on seven threads with about 13,000
 more cells.
 
+ECO and final stage
+-------------------
+
+``make -C flow/fdt_top eco final`` on 14 threads (``263bcd7``), from 01:47, on the routed
+partition's views; ``same-lef`` found the routed views' LEF equal to the one the top was placed
+on. The sessions read the extracted parasitics (``top_eco.tcl``)::
+
+    flow, before setup repair slow setup: worst -37.1 ps, 504 endpoints below zero, -4986.5 ps in all
+    flow, before setup repair slow hold: worst -3.6 ps, 10 endpoints below zero, -20.7 ps in all
+    (317 slew and 21 capacitance violations: 420 buffers in 309 nets)
+    flow, after setup repair slow setup: worst 0.0 ps, 0 endpoints below zero, 0.0 ps in all
+    setup: 485 cells new, resized or moved; 1647 nets routed again, 754 of them of 307 abutting cells
+    flow, before hold repair fast hold: worst -8.8 ps, 171 endpoints below zero, -590.2 ps in all
+    flow, after hold repair fast hold: worst 0.0 ps, 0 endpoints below zero, 0.0 ps in all   (242 hold buffers)
+    shift, before shift repair fast hold: worst 0.0 ps, 0 endpoints below zero, 0.0 ps in all
+
+The three sessions took 11 minutes. The ECO route's first attempt stopped on a pin without
+access (DRT-1231, the scan enable of ``u_link0.u_tracker.gen_bank[5].u_bank.port_info[5]``)
+after 8 minutes; the second, with that net's wire taken off too, ended clean in 20 minutes
+(15,374, 1,183, 627, 59, 20, 20 and 0 violations). The flow's final report (its own supply
+model, not sign-off's feed points) gives 3.46% static drop on VDD and 3.44% on VSS. The GDS
+merge stopped on a duplicate ``fdt_dec`` macro: the copy of the partition LEF kept among the
+results was read with the DEF. With the copy moved to the work folder (``6ed14c7``) the merge
+step alone (the flow's ``do-gds``) wrote ``6_final.gds`` at 02:42. Stage by stage on this session's clock: tree 22:49 to
+23:25 (top-44's), hold step 23:43 to 00:10 (four threads), global route session with the hold
+and shift steps on the routes 00:14 to 00:47, detailed route 00:50 to 01:41, ECO 01:47 to
+02:26, final report to 02:35 and GDS at 02:42; the stages add up to 3 h 22 min from
+placement.
+
+Sign-off of the layout and timing groups
+----------------------------------------
+
+::
+
+    signoff run signoff/fdt_top.toml -D work=<top-45> -j 14 --only layout,timing --out build/signoff/top-45
+
+    PASS  placement    4 of 4 items passed, 75 s
+    PASS  grid         7 of 7 items passed, 195 s
+    PASS  power        4 of 4 items passed, 1205 s
+    PASS  macros       15 of 15 items passed, 1208 s
+    PASS  parasitics   3 of 3 items passed, 1269 s
+    OPEN  electrical   1 of 13 items passed, 1270 s
+          fail slew/func/SS: 180 pins over; worst u_regs.thresh1_q[2]$_DFF_P_/SI 0.8396 ns, wire12642/Y 0.8229 ns
+          fail capacitance/func/SS: 4 pins over; worst wire12642/Y 34.99 fF (at most 23.04)
+    OPEN  slack        39 of 42 items passed, 1273 s
+          fail setup/func/SS: -0.16286 ns, u_link1.u_capture.u_buffer.head_valid[0]$_SDFF_PP0_/QN to
+               u_link1.u_capture.u_packer.gen_bank[0].gen_slot[3].slot[45]$_DFF_P_/D; 99 of 36549 endpoints miss
+          fail hold/func/FF: -0.002342 ns, u_link1.u_tracker.gen_bank[2].u_bank.u_compare.pair_stamp[0] to
+               ...gen_record[0].record_q[40]; 1 of 69144 endpoints miss (the same in shift)
+    PASS  corners      11 of 11 items passed, 1273 s
+
+The macros check passes with the routed partition's views, so the top placed on the
+tree-stage LEF holds the LEF of the routed partition. The worst setup path runs through three
+HB1xp67 cells named ``wire12318``, ``wire12317`` and ``load_slew12264``, 0.10 to 0.16 ns each
+with up to 0.32 ns slew: the ECO's setup step repairs slew with ``repair_design``, and the
+session had released the kit's hold buffers for its hold step, so the slew repair took them as
+wire buffers. The same cells drive the slew and capacitance misses (``wire12642``,
+``wire12665``). The ECO now releases them in its hold steps alone (``top_eco.tcl``); the ECO
+has not run again on these routes.
+
 Own clock check
 ---------------
 

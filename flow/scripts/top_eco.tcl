@@ -27,7 +27,6 @@ set ::clock_tree_built 1
 source $::env(FDT_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-source [file join [file dirname [info script]] hold_cells.tcl]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
 }
@@ -72,6 +71,10 @@ if {$step eq "setup"} {
 } else {
   # The clock gate enables carry functional setup that the fast corner does not see.
   set enables [protect_gate_enables $block]
+  # The kit's hold buffers are released for hold repair alone: released in the whole session,
+  # the setup step's slew repair took HB1xp67 as wire and load buffers, and sign-off of run
+  # top-45 read -162.9 ps of setup and 0.84 ns of slew through them at SS.
+  source [file join [file dirname [info script]] hold_cells.tcl]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose
   foreach enable $enables {
     $enable setDoNotTouch 0

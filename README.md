@@ -51,8 +51,14 @@ hold buffers HB1xp67 to HB4xp67 allowed, the same hold step takes 1,158 buffers 
 SS) and its hold and shift steps on the routes took 1 h 45 min from placement. Its own clock
 check at SS on the global routes misses clk_half's skew across levels (103.0 ps against 100,
 four registers on one long leaf at 604.3 ps) and meets the rest, the core/half crossing at
-99.9 ps. Its detailed route ended clean in 51 min on 14 threads, with no antenna violation
-(run top-45).
+99.9 ps. Its detailed route ended clean in 51 min on 14 threads, with no antenna violation,
+and the ECO on the routes met setup at SS and hold at FF in its own sessions and routed clean
+(run top-45). Sign-off of its layout and timing groups passes placement, grid, power, the
+macros' views (the routed partition LEF) and parasitics and corners, and misses setup at SS by
+162.9 ps (99 endpoints), hold at FF by 2.3 ps (one endpoint, both modes) and slew on 180 pins
+at SS: the ECO's slew repair had the hold buffers released too and put HB1xp67 cells in as
+wire buffers on those paths. The flow now releases them for hold repair alone; the ECO has not
+run again.
 
 - The partition is routed to GDS with the scan-shift hold ECO in its flow, and its scan
   chains are stitched again after the tree by clock gate and leaf, which cut its routed hold
@@ -151,10 +157,10 @@ placement parasitics, clock tree figures placement parasitics.
 | setup, fdt_dec routed | met | +31.4 ps (sign-off, SS) | met | dec-17, `e02600a`; again in dec-20, `1963d0e` |
 | hold, fdt_dec routed | met | met in both modes: +2.1 ps at least (sign-off) | met | dec-17, `e02600a`; again in dec-20, `1963d0e` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
-| setup, fdt_top | met | banked tracker routed (top-32's tree): -110.9 ps at SS in func, 418 endpoints (sign-off); tree attempt 6 on global routes after repair: +3.4 ps at SS (top-43's flow, before its hold step on the routes); split-tap tree on global routes: -6.0 ps on one endpoint (constraints read alone); first full pass: -622.0 ps routed (sign-off) | open | top-40, `1e29a48`; top-43, `18b2a33`; top-38, `1e29a48`; top-21, `5e32163` |
-| hold, fdt_top | met | banked tracker routed: -14.5 ps at FF in func (192 endpoints), -24.0 ps at FF in shift, -3.4 ps at TT, met at SS (sign-off); split-tap tree on global routes: -7.7 ps at SS, -3.8 ps in shift at FF (constraints read alone); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-40, `1e29a48`; top-38, `1e29a48`; top-21, `5e32163` |
-| slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | banked tracker routed: 570 pins over the slew limit (0.421 ns at most) and 2 over capacitance (sign-off, SS); clock slew at TT 175.1 ps on 78 pins against 60 ps | open | top-40, `1e29a48` |
-| DRC and LVS | clean | fdt_dec clean (sign-off); banked fdt_top routed with 0 detailed route violations and every routing item of sign-off passing, the DRC and LVS decks not yet run on it; the first full pass had 19 rule types beyond a stock block's and 2,014 LVS shorts | open (top); met (partition) | dec-17, `e02600a`; top-40, `1e29a48`; top-21, `5e32163` |
+| setup, fdt_top | met | routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off), through HB1xp67 cells that the ECO's slew repair took as wire buffers (fixed in the flow since, not rerun); banked tracker routed (top-32's tree): -110.9 ps at SS, 418 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-45, `6ed14c7`; top-40, `1e29a48`; top-21, `5e32163` |
+| hold, fdt_top | met | routed with the kit's hold buffers: -2.3 ps at FF on one endpoint in func and in shift, met at SS and TT (sign-off); banked tracker routed (top-32's tree): -14.5 ps at FF in func (192 endpoints), -24.0 ps in shift (sign-off); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-45, `6ed14c7`; top-40, `1e29a48`; top-21, `5e32163` |
+| slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | routed with the kit's hold buffers: 180 pins over the slew limit at SS (0.840 ns at most), 76 at TT, 83 at FF, 4 over capacitance (35.0 fF), on the ECO's HB1xp67 wire buffers and the pins they drive (sign-off); banked tracker routed (top-32's tree): 570 pins over at SS (sign-off) | open | top-45, `6ed14c7`; top-40, `1e29a48` |
+| DRC and LVS | clean | fdt_dec clean (sign-off); fdt_top with the kit's hold buffers routed with 0 detailed route violations and no antenna violation, ECO route clean, GDS written; the DRC and LVS decks not yet run on it; the first full pass had 19 rule types beyond a stock block's and 2,014 LVS shorts | open (top); met (partition) | dec-21, `5d96024`; top-45, `6ed14c7`; top-21, `5e32163` |
 | insertion delay, clk_core | at most 595 ps | fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF); 557.5 ps at SS after the hold step with 40 um leaf clusters (own check, FF not run), not yet on a routed top | met at the tree (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33` |
 | insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 566.8 ps (clk_half), 555.1 ps (clk_qtr) at most on tree attempt 6 (own check, SS); 547.2 and 561.3 ps at SS with 40 um leaf clusters | met at the tree (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33` |
 | skew | 80 ps in a partition, 100 ps across | in each partition 60.1 ps; across levels 69.8 ps (clk_core) and 53.6 ps (clk_half) at SS, 71.0 / 51.9 ps at FF; core/half crossing 55.9 ps and half/quarter 72.4 ps at SS (own check on tree attempt 6, placement parasitics); after the hold step 77.3 ps (clk_core) and 78.7 ps (clk_half) across levels, crossings 49.3 and 58.2 ps at SS (top-41); with 40 um leaf clusters 67.5 / 42.6 ps across levels and crossings 46.4 / 86.0 ps at SS, FF not run (top-43); not yet on a routed top | met at the tree (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c`; top-41, `d00bccc`; top-43, `18b2a33` |
