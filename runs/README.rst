@@ -938,14 +938,14 @@ command                                     does
      - `top-44 <top-44.rst>`_
    * - top-45
      - 2026-12-24
-     - 27043b9
+     - 6ed14c7
      - fdt_top
-     - detailed route clean (0 violations, 51 min on 14 threads); ECO running at this row
-     - +0.7
-     - n/a
-     - -12.8 (after the hold step on the routes)
+     - GDS with the kit's hold buffers: detailed route clean in 51 min on 14 threads, ECO and its route clean; sign-off of the layout and timing groups
+     - -162.9
+     - -3,563
+     - -2.3 (FF)
      - 0
-     - n/a
+     - 0 (detailed route)
      - n/a
      - n/a
      - `top-45 <top-45.rst>`_
