@@ -94,6 +94,10 @@ Sign-off of the layout and timing groups
                ...gen_record[0].record_q[40]; 1 of 69144 endpoints miss (the same in shift)
     PASS  corners      11 of 11 items passed, 1273 s
 
+The routing, IR drop, clocks, SDC, constrained and exceptions checks had not ended after 70
+minutes (the timing audit sessions at SS were still running) and the run was stopped at the
+end of the session; their results were not read.
+
 The macros check passes with the routed partition's views, so the top placed on the
 tree-stage LEF holds the LEF of the routed partition. The worst setup path runs through three
 HB1xp67 cells named ``wire12318``, ``wire12317`` and ``load_slew12264``, 0.10 to 0.16 ns each

@@ -54,7 +54,8 @@ four registers on one long leaf at 604.3 ps) and meets the rest, the core/half c
 99.9 ps. Its detailed route ended clean in 51 min on 14 threads, with no antenna violation,
 and the ECO on the routes met setup at SS and hold at FF in its own sessions and routed clean
 (run top-45). Sign-off of its layout and timing groups passes placement, grid, power, the
-macros' views (the routed partition LEF) and parasitics and corners, and misses setup at SS by
+macros' views (the routed partition LEF) and parasitics and corners (its routing, IR, clocks,
+SDC, constrained and exceptions checks were stopped unread at the session's end), and misses setup at SS by
 162.9 ps (99 endpoints), hold at FF by 2.3 ps (one endpoint, both modes) and slew on 180 pins
 at SS: the ECO's slew repair had the hold buffers released too and put HB1xp67 cells in as
 wire buffers on those paths. The flow now releases them for hold repair alone; the ECO has not
