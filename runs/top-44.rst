@@ -62,3 +62,7 @@ no overflow, 1,971,664 um. Setup at SS -322.8 ps on the first read, +2.1 ps afte
 hold step on the routes found 1,274 endpoints and took 1,747 buffers (+0.6 ps), the scan
 shift step 6 endpoints and 9 buffers. This run was not routed further: top-45, on the same
 tree with the kit's hold buffers, went on to detailed route.
+
+The picture is of this run's database after the hold and shift steps on the global routes.
+
+.. image:: top-44.png

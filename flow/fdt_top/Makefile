@@ -42,9 +42,9 @@ synth:
 
 # The partition's LEF that the floorplan reads stays in the database to the end, so a copy is
 # kept in the work folder (not among the results, whose LEF files KLayout's DEF reader takes in
-# with 6_final.def: a copy there stopped the GDS merge of run top-45 on a duplicate macro). The stages on the routed partition's timing views (eco, final) first check
-# that those views hold the same LEF (partition_lef.tcl writes it alike at every stage), and
-# stop if they do not.
+# with 6_final.def: a copy there stopped the GDS merge of run top-45 on a duplicate macro). The
+# stages on the routed partition's timing views (eco, final) first check that those views hold
+# the same LEF (partition_lef.tcl writes it alike at every stage), and stop if they do not.
 BUILT_LEF = $(WORK)/fdt_dec_built_$(FLOW_VARIANT).lef
 
 same-lef:
@@ -52,7 +52,7 @@ same-lef:
 	  { echo "FDT: the top was built on another partition LEF than $(FDT_DEC_VIEWS)/fdt_dec.lef"; exit 1; }
 
 floorplan:
-	mkdir -p $(RESULTS)
+	mkdir -p $(WORK)
 	cp $(FDT_DEC_VIEWS)/fdt_dec.lef $(BUILT_LEF)
 	$(ORFS) do-floorplan
 

@@ -162,9 +162,9 @@ placement parasitics, clock tree figures placement parasitics.
 | hold, fdt_top | met | routed with the kit's hold buffers: -2.3 ps at FF on one endpoint in func and in shift, met at SS and TT (sign-off); banked tracker routed (top-32's tree): -14.5 ps at FF in func (192 endpoints), -24.0 ps in shift (sign-off); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-45, `6ed14c7`; top-40, `1e29a48`; top-21, `5e32163` |
 | slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | routed with the kit's hold buffers: 180 pins over the slew limit at SS (0.840 ns at most), 76 at TT, 83 at FF, 4 over capacitance (35.0 fF), on the ECO's HB1xp67 wire buffers and the pins they drive (sign-off); banked tracker routed (top-32's tree): 570 pins over at SS (sign-off) | open | top-45, `6ed14c7`; top-40, `1e29a48` |
 | DRC and LVS | clean | fdt_dec clean (sign-off); fdt_top with the kit's hold buffers routed with 0 detailed route violations and no antenna violation, ECO route clean, GDS written; the DRC and LVS decks not yet run on it; the first full pass had 19 rule types beyond a stock block's and 2,014 LVS shorts | open (top); met (partition) | dec-21, `5d96024`; top-45, `6ed14c7`; top-21, `5e32163` |
-| insertion delay, clk_core | at most 595 ps | fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF); 557.5 ps at SS after the hold step with 40 um leaf clusters (own check, FF not run), not yet on a routed top | met at the tree (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33` |
-| insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 566.8 ps (clk_half), 555.1 ps (clk_qtr) at most on tree attempt 6 (own check, SS); 547.2 and 561.3 ps at SS with 40 um leaf clusters | met at the tree (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33` |
-| skew | 80 ps in a partition, 100 ps across | in each partition 60.1 ps; across levels 69.8 ps (clk_core) and 53.6 ps (clk_half) at SS, 71.0 / 51.9 ps at FF; core/half crossing 55.9 ps and half/quarter 72.4 ps at SS (own check on tree attempt 6, placement parasitics); after the hold step 77.3 ps (clk_core) and 78.7 ps (clk_half) across levels, crossings 49.3 and 58.2 ps at SS (top-41); with 40 um leaf clusters 67.5 / 42.6 ps across levels and crossings 46.4 / 86.0 ps at SS, FF not run (top-43); not yet on a routed top | met at the tree (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c`; top-41, `d00bccc`; top-43, `18b2a33` |
+| insertion delay, clk_core | at most 595 ps | fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF); 557.5 ps at SS after the hold step with 40 um leaf clusters (own check, FF not run), 555.7 ps at SS and 391.5 ps at FF on top-45's global routes (own check), not yet on a routed top | met at global route (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33`; top-45, `27043b9` |
+| insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 566.8 ps (clk_half), 555.1 ps (clk_qtr) at most on tree attempt 6 (own check, SS); 547.2 and 561.3 ps at SS with 40 um leaf clusters; 604.3 ps (clk_half) and 539.6 ps (clk_qtr) at SS on top-45's global routes | met at global route (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33`; top-45, `27043b9` |
+| skew | 80 ps in a partition, 100 ps across | on top-45's global routes (own check, after the hold steps): in each partition 60.1 ps at SS, 52.5 ps at FF; across levels clk_core 68.1 / 69.7 ps (SS / FF), clk_half 103.0 ps at SS (four registers on one long leaf at 604.3 ps) and 84.8 ps at FF; crossings core/half 99.9 / 65.7 ps and half/quarter 68.7 / 45.2 ps; tree attempt 6 at the tree stage met every figure (top-39); not yet on a routed top | open (top: clk_half across levels at SS); met (partition) | top-45, `27043b9`; top-39, `025dc5c`; dec-14, `7b70067` |
 | cells, fdt_dec | about 27,000 | 24,081 | met | dec-14, `7b70067` |
 | cells, fdt_top's own | about 18,000 (limits: 60,000 placed) | 145,537 synthesized with the banked tracker, 32,742 of them flip-flops | open | top-27, `f5f0ffb` |
 | utilization, fdt_dec | 54% | 55.4% placed, 63.2% routed (67.1% in dec-15) | open | dec-14, `7b70067`; dec-17, `e02600a` |
