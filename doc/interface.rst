@@ -59,7 +59,7 @@ flit_sb            in    16     clk_core   beat sideband
 msg_valid          out   4      clk_half   lane valid
 msg_data           out   512    clk_half   four 128-bit message records
 half_phase         out   1      clk_core   high in the core cycle that ends on a rising clk_half edge
-cfg_enable         in    1      clk_core   accept beats (0: beats are dropped and counted)
+cfg_enable         in    1      clk_core   accept the beat sampled on the same edge (0: dropped and counted)
 cfg_stat_sel       in    4      clk_core   statistics counter selected onto ``stat_data``
 stat_data          out   32     clk_core   selected counter, two cycles after ``cfg_stat_sel``
 test_mode          in    1      static     bypasses the /2 divider
@@ -74,16 +74,17 @@ from a register. ``msg_*`` are launched by ``clk_half`` registers.
 Flit beats
 ----------
 
-A beat is accepted in every cycle in which ``flit_valid`` is 1. There is no ready.
+A beat is accepted in every cycle in which ``flit_valid`` is 1. There is no ready. Idle
+cycles between the beats of a 256-byte flit are allowed and keep the flit open.
 ``flit_data[128*s+127:128*s]`` is slot s (s = 0 to 3). The sideband is:
 
 ========  ==========  ===================================================
 bits      field       meaning
 ========  ==========  ===================================================
 0         first       first beat of a flit
-1         size        0: 68-byte flit (one beat), 1: 256-byte flit (four beats)
+1         size        0: 68-byte flit (one beat), 1: 256-byte flit (four beats), read from the first beat only
 3:2       beat        beat number within a 256-byte flit, 0 for a 68-byte flit
-5:4       protocol    1: CXL.cache/mem, 0, 2 and 3: other (counted, not decoded)
+5:4       protocol    1: CXL.cache/mem, 0, 2 and 3: other (counted, not decoded), read from every beat
 15:6      reserved    ignored
 ========  ==========  ===================================================
 
@@ -105,8 +106,11 @@ one is dropped and counted as a framing error, and the open flit is closed. Such
 are a beat with ``first`` 0 while no 256-byte flit is open, a beat of a 256-byte flit
 whose beat number does not follow 1, 2, 3, and a first beat while a 256-byte flit is
 open. A beat dropped because ``cfg_enable`` is 0 also closes the open flit. Framing
-applies to every protocol. Beats of other protocols are counted in counter 7 only, not
-in counters 0 and 1, and their slots carry no messages.
+applies to every protocol, and a dropped beat is counted in counter 6 alone. A beat of
+another protocol that is not dropped is counted in counter 7 only, not in counters 0
+and 1, and its slots carry no messages. Every beat is counted by its own protocol
+field, and the slots of a continuation beat are decoded only when it and its first beat
+both carry CXL.cache/mem.
 
 Slot layouts
 ------------
@@ -171,7 +175,8 @@ cycle.
 
 In each half-rate cycle the partition presents up to four records. Lanes 0 and 1 hold
 the two messages compacted in the first of the two core cycles, lanes 2 and 3 those of
-the second, and lanes in ascending order are in flit order. ``msg_valid[l]`` marks a
+the second, and lanes in ascending order are in flit order. A core cycle with a single
+message places it on lane 0 (first core cycle) or lane 2 (second). ``msg_valid[l]`` marks a
 lane that holds a record. A lane without a record has ``msg_data`` bits of 0.
 
 Partition order and rate
@@ -181,8 +186,11 @@ The partition sends at most two messages per core cycle. Slots that carry messag
 written to the four lane queues in rotation, so the heads of the four queues are always
 the four oldest queued slots and two messages can be sent in every cycle while any are
 queued. A slot that finds its queue full is dropped and its messages are counted as
-dropped. Each queue holds ``LANE_QUEUE_DEPTH`` slots (8). A burst of up to
-``4 * LANE_QUEUE_DEPTH`` message slots beyond the drain is absorbed without loss.
+dropped. Each queue holds ``LANE_QUEUE_DEPTH`` slots (8). A slot is dropped when the
+slots written before it, less those popped before the core cycle in which it reaches
+the queues, number ``4 * LANE_QUEUE_DEPTH``, so a slot popped in that same cycle makes
+no room for it. Counted this way, a burst of up to ``4 * LANE_QUEUE_DEPTH`` message
+slots beyond the drain is absorbed without loss.
 
 Pairing at the top
 ------------------
@@ -352,8 +360,8 @@ n    counter
 3    slots dropped on a full lane queue
 4    messages dropped on a full lane queue
 5    slots discarded for a reserved layout code
-6    beats dropped for framing errors or ``cfg_enable`` 0
-7    beats of other protocols
+6    beats dropped for framing errors or ``cfg_enable`` 0, of any protocol
+7    beats of other protocols, not dropped
 8    channel 0 credit balance (returned minus sent, 16 bits signed, sign-extended)
 9    channel 1 credit balance
 10   channel 2 credit balance
