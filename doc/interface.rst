@@ -258,7 +258,7 @@ Records
 
 A record is 64 bits. ``rec<j>_data[64*r+63:64*r]`` is record r of a word (r = 0 to 7),
 and record 0 was stored first. Pair records are stored by bank: the pairs of one bank
-leave in the order they were made, and pairs of different banks made within a few core
+leave in the order they were made, and pairs of different banks made within 5 core
 cycles of each other may leave in either order. The time field of each record is its own
 completion's timestamp, so a reader that needs age order sorts by it.
 
@@ -274,13 +274,13 @@ bits     field        pair record (type 0)
 63:41    time         bits 22:0 of the completion's timestamp
 =======  ===========  ====================================================
 
-A time record (type 1) holds the full 32-bit timestamp in bits 63:32 and zeros
-elsewhere. A fill record (type 3) is all zeros except its type. The reader keeps bits
-31:23 of the last time record and takes them as the upper bits of every later pair
-record. Before it stores a pair record whose timestamp bits 31:23 differ from those of
-the last time record written, the packer writes a time record. If either does not fit,
-both are dropped and counted. After a core reset and after any drop, the next stored pair
-record is preceded by a time record.
+A time record (type 1) holds in bits 63:32 the full 32-bit completion timestamp of the
+pair record that follows it, and zeros elsewhere. A fill record (type 3) is all zeros
+except its type. The reader keeps bits 31:23 of the last time record and takes them as
+the upper bits of every later pair record. Before it stores a pair record whose timestamp
+bits 31:23 differ from those of the last time record written, the packer writes a time
+record. If either does not fit, both are dropped and counted. After a core reset and
+after any drop, the next stored pair record is preceded by a time record.
 
 A time record always shares a word with the pair record that follows it. When only the
 last record of a word is free, it is filled with a fill record and the pair goes to the
