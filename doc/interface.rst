@@ -322,10 +322,19 @@ Registers
 
 The register block is an APB3 slave on ``pclk``. Every access takes at least one wait
 state. Addresses 0x000 to 0x00C are held on the pclk side. All others belong to the
-core family and are read through a request and acknowledge handshake. While the core
-family is in reset, an access to an address from 0x010 up completes at once with
-``apb_pslverr`` 1 and read data 0. An access to an address that is not listed completes
-with ``apb_pslverr`` 1. Counters are 32 bits and wrap.
+core family, and reads from 0x014 up pass a request and acknowledge handshake, in which
+``apb_pready`` rises at most 7 core cycles and 3 pclk cycles after the first pclk edge
+that samples ``apb_penable`` high (four wait states at the rated clocks). A write to a
+read-only register completes without error and changes nothing. Bits that the table
+does not list read 0, and writes to them are ignored. An access to an address that is
+not listed completes with ``apb_pslverr`` 1. Counters are 32 bits and wrap.
+
+While the core family is in reset, an access to an address from 0x010 up completes at
+once with ``apb_pslverr`` 1 and read data 0. The register block sees a core reset begin
+up to one core cycle and two pclk cycles after ``core_rst_n`` falls, and end up to three
+core cycles and two pclk cycles after it rises. An access in either window is judged as
+before the change, so a TRIG_CLEAR write just after ``core_rst_n`` falls can complete
+without error and do nothing.
 
 =======  ===============  ======  ===========================================================
 addr     name             access  contents
@@ -380,7 +389,8 @@ Writes to CTRL and TRIG_THRESH<j> take effect in the core family within 8 core c
 and 3 pclk cycles after the APB access ends. When either reset domain leaves reset the
 whole held configuration is sent across once more, so the core family always runs with
 the values that APB reads back. A write to TRIG_CLEAR is sent as a command and acts
-once. Accesses to the same register in back-to-back APB cycles are all applied in order.
+once, within the same bound. Accesses to the same register in back-to-back APB cycles
+are all applied in order.
 
 Resets
 ------
