@@ -70,8 +70,10 @@ step  chip                                            block
 4     ``presetn`` released, before or after step 3    the register block resends the whole
                                                       configuration to the core family at the
                                                       release of either reset
-5     a later core reset repeats steps 2 and 3        a strobe in it may realign the dividers,
-                                                      all together
+5     a later core reset may carry the strobe of      without a strobe the dividers keep their
+      step 2 or none                                  phase and the timestamps keep counting.
+                                                      With one, all six realign together and
+                                                      the timestamps restart from 0
 ====  ==============================================  =============================================
 
 Reset assertion reaches every level's synchronizer within one core cycle (888 ps, bounded in

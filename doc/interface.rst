@@ -399,11 +399,20 @@ Resets
 domain    while in reset
 ========  ===============================================================================
 core      flit beats are dropped and not counted, ``msg_valid`` and ``rec<j>_valid`` are 0,
-          ``trig_out`` is 0, every counter restarts from 0, the tracker's entries are closed,
-          the FIFOs are empty, and core-family APB accesses end with ``apb_pslverr``
+          ``trig_out`` is 0, the partition counters and the link counters (PAIRS<j> to
+          UNPAIRED<j>) restart from 0, the tracker's entries are closed, the FIFOs are
+          empty, and core-family APB accesses end with ``apb_pslverr``. The timestamps
+          have no reset and keep counting unless a strobe is honoured.
 APB       ``apb_pready`` is 0 and no access is taken; the core family keeps running with
-          its last configuration, which is sent again at release
+          its last configuration until the reset configuration is sent at release
 ========  ===============================================================================
+
+After ``core_rst_n`` falls, ``trig_out`` is 0 from the second core edge, ``msg_valid``
+from the second rising clk_half edge and ``rec<j>_valid`` from the second rising clk_qtr
+edge, and a record word can still be transferred at the first two clk_qtr edges. After
+``presetn`` falls, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 from the
+first pclk edge. A core reset that ends while the APB domain is still in reset leaves
+the core family with the reset configuration until the resend at the APB release.
 
 The first beat in the first cycle after ``core_rst_n`` has risen and been synchronized
 (two core cycles) is captured. An APB access that starts in the first pclk cycle after
