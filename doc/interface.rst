@@ -59,7 +59,7 @@ flit_sb            in    16     clk_core   beat sideband
 msg_valid          out   4      clk_half   lane valid
 msg_data           out   512    clk_half   four 128-bit message records
 half_phase         out   1      clk_core   high in the core cycle that ends on a rising clk_half edge
-cfg_enable         in    1      clk_core   accept beats (0: beats are dropped and counted)
+cfg_enable         in    1      clk_core   accept the beat sampled on the same edge (0: dropped and counted)
 cfg_stat_sel       in    4      clk_core   statistics counter selected onto ``stat_data``
 stat_data          out   32     clk_core   selected counter, two cycles after ``cfg_stat_sel``
 test_mode          in    1      static     bypasses the /2 divider
@@ -74,16 +74,17 @@ from a register. ``msg_*`` are launched by ``clk_half`` registers.
 Flit beats
 ----------
 
-A beat is accepted in every cycle in which ``flit_valid`` is 1. There is no ready.
+A beat is accepted in every cycle in which ``flit_valid`` is 1. There is no ready. Idle
+cycles between the beats of a 256-byte flit are allowed and keep the flit open.
 ``flit_data[128*s+127:128*s]`` is slot s (s = 0 to 3). The sideband is:
 
 ========  ==========  ===================================================
 bits      field       meaning
 ========  ==========  ===================================================
 0         first       first beat of a flit
-1         size        0: 68-byte flit (one beat), 1: 256-byte flit (four beats)
+1         size        0: 68-byte flit (one beat), 1: 256-byte flit (four beats), read from the first beat only
 3:2       beat        beat number within a 256-byte flit, 0 for a 68-byte flit
-5:4       protocol    1: CXL.cache/mem, 0, 2 and 3: other (counted, not decoded)
+5:4       protocol    1: CXL.cache/mem, 0, 2 and 3: other (counted, not decoded), read from every beat
 15:6      reserved    ignored
 ========  ==========  ===================================================
 
@@ -105,8 +106,11 @@ one is dropped and counted as a framing error, and the open flit is closed. Such
 are a beat with ``first`` 0 while no 256-byte flit is open, a beat of a 256-byte flit
 whose beat number does not follow 1, 2, 3, and a first beat while a 256-byte flit is
 open. A beat dropped because ``cfg_enable`` is 0 also closes the open flit. Framing
-applies to every protocol. Beats of other protocols are counted in counter 7 only, not
-in counters 0 and 1, and their slots carry no messages.
+applies to every protocol, and a dropped beat is counted in counter 6 alone. A beat of
+another protocol that is not dropped is counted in counter 7 only, not in counters 0
+and 1, and its slots carry no messages. Every beat is counted by its own protocol
+field, and the slots of a continuation beat are decoded only when it and its first beat
+both carry CXL.cache/mem.
 
 Slot layouts
 ------------
@@ -171,7 +175,8 @@ cycle.
 
 In each half-rate cycle the partition presents up to four records. Lanes 0 and 1 hold
 the two messages compacted in the first of the two core cycles, lanes 2 and 3 those of
-the second, and lanes in ascending order are in flit order. ``msg_valid[l]`` marks a
+the second, and lanes in ascending order are in flit order. A core cycle with a single
+message places it on lane 0 (first core cycle) or lane 2 (second). ``msg_valid[l]`` marks a
 lane that holds a record. A lane without a record has ``msg_data`` bits of 0.
 
 Partition order and rate
@@ -181,8 +186,11 @@ The partition sends at most two messages per core cycle. Slots that carry messag
 written to the four lane queues in rotation, so the heads of the four queues are always
 the four oldest queued slots and two messages can be sent in every cycle while any are
 queued. A slot that finds its queue full is dropped and its messages are counted as
-dropped. Each queue holds ``LANE_QUEUE_DEPTH`` slots (8). A burst of up to
-``4 * LANE_QUEUE_DEPTH`` message slots beyond the drain is absorbed without loss.
+dropped. Each queue holds ``LANE_QUEUE_DEPTH`` slots (8). A slot is dropped when the
+slots written before it, less those popped before the core cycle in which it reaches
+the queues, number ``4 * LANE_QUEUE_DEPTH``, so a slot popped in that same cycle makes
+no room for it. Counted this way, a burst of up to ``4 * LANE_QUEUE_DEPTH`` message
+slots beyond the drain is absorbed without loss.
 
 Pairing at the top
 ------------------
@@ -250,7 +258,7 @@ Records
 
 A record is 64 bits. ``rec<j>_data[64*r+63:64*r]`` is record r of a word (r = 0 to 7),
 and record 0 was stored first. Pair records are stored by bank: the pairs of one bank
-leave in the order they were made, and pairs of different banks made within a few core
+leave in the order they were made, and pairs of different banks made within 5 core
 cycles of each other may leave in either order. The time field of each record is its own
 completion's timestamp, so a reader that needs age order sorts by it.
 
@@ -266,13 +274,13 @@ bits     field        pair record (type 0)
 63:41    time         bits 22:0 of the completion's timestamp
 =======  ===========  ====================================================
 
-A time record (type 1) holds the full 32-bit timestamp in bits 63:32 and zeros
-elsewhere. A fill record (type 3) is all zeros except its type. The reader keeps bits
-31:23 of the last time record and takes them as the upper bits of every later pair
-record. Before it stores a pair record whose timestamp bits 31:23 differ from those of
-the last time record written, the packer writes a time record. If either does not fit,
-both are dropped and counted. After a core reset and after any drop, the next stored pair
-record is preceded by a time record.
+A time record (type 1) holds in bits 63:32 the full 32-bit completion timestamp of the
+pair record that follows it, and zeros elsewhere. A fill record (type 3) is all zeros
+except its type. The reader keeps bits 31:23 of the last time record and takes them as
+the upper bits of every later pair record. Before it stores a pair record whose timestamp
+bits 31:23 differ from those of the last time record written, the packer writes a time
+record. If either does not fit, both are dropped and counted. After a core reset and
+after any drop, the next stored pair record is preceded by a time record.
 
 A time record always shares a word with the pair record that follows it. When only the
 last record of a word is free, it is filled with a fill record and the pair goes to the
@@ -314,10 +322,19 @@ Registers
 
 The register block is an APB3 slave on ``pclk``. Every access takes at least one wait
 state. Addresses 0x000 to 0x00C are held on the pclk side. All others belong to the
-core family and are read through a request and acknowledge handshake. While the core
-family is in reset, an access to an address from 0x010 up completes at once with
-``apb_pslverr`` 1 and read data 0. An access to an address that is not listed completes
-with ``apb_pslverr`` 1. Counters are 32 bits and wrap.
+core family, and reads from 0x014 up pass a request and acknowledge handshake, in which
+``apb_pready`` rises at most 7 core cycles and 3 pclk cycles after the first pclk edge
+that samples ``apb_penable`` high (four wait states at the rated clocks). A write to a
+read-only register completes without error and changes nothing. Bits that the table
+does not list read 0, and writes to them are ignored. An access to an address that is
+not listed completes with ``apb_pslverr`` 1. Counters are 32 bits and wrap.
+
+While the core family is in reset, an access to an address from 0x010 up completes at
+once with ``apb_pslverr`` 1 and read data 0. The register block sees a core reset begin
+up to one core cycle and two pclk cycles after ``core_rst_n`` falls, and end up to three
+core cycles and two pclk cycles after it rises. An access in either window is judged as
+before the change, so a TRIG_CLEAR write just after ``core_rst_n`` falls can complete
+without error and do nothing.
 
 =======  ===============  ======  ===========================================================
 addr     name             access  contents
@@ -352,8 +369,8 @@ n    counter
 3    slots dropped on a full lane queue
 4    messages dropped on a full lane queue
 5    slots discarded for a reserved layout code
-6    beats dropped for framing errors or ``cfg_enable`` 0
-7    beats of other protocols
+6    beats dropped for framing errors or ``cfg_enable`` 0, of any protocol
+7    beats of other protocols, not dropped
 8    channel 0 credit balance (returned minus sent, 16 bits signed, sign-extended)
 9    channel 1 credit balance
 10   channel 2 credit balance
@@ -372,7 +389,8 @@ Writes to CTRL and TRIG_THRESH<j> take effect in the core family within 8 core c
 and 3 pclk cycles after the APB access ends. When either reset domain leaves reset the
 whole held configuration is sent across once more, so the core family always runs with
 the values that APB reads back. A write to TRIG_CLEAR is sent as a command and acts
-once. Accesses to the same register in back-to-back APB cycles are all applied in order.
+once, within the same bound. Accesses to the same register in back-to-back APB cycles
+are all applied in order.
 
 Resets
 ------
@@ -381,11 +399,20 @@ Resets
 domain    while in reset
 ========  ===============================================================================
 core      flit beats are dropped and not counted, ``msg_valid`` and ``rec<j>_valid`` are 0,
-          ``trig_out`` is 0, every counter restarts from 0, the tracker's entries are closed,
-          the FIFOs are empty, and core-family APB accesses end with ``apb_pslverr``
+          ``trig_out`` is 0, the partition counters and the link counters (PAIRS<j> to
+          UNPAIRED<j>) restart from 0, the tracker's entries are closed, the FIFOs are
+          empty, and core-family APB accesses end with ``apb_pslverr``. The timestamps
+          have no reset and keep counting unless a strobe is honoured.
 APB       ``apb_pready`` is 0 and no access is taken; the core family keeps running with
-          its last configuration, which is sent again at release
+          its last configuration until the reset configuration is sent at release
 ========  ===============================================================================
+
+After ``core_rst_n`` falls, ``trig_out`` is 0 from the second core edge, ``msg_valid``
+from the second rising clk_half edge and ``rec<j>_valid`` from the second rising clk_qtr
+edge, and a record word can still be transferred at the first two clk_qtr edges. After
+``presetn`` falls, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 from the
+first pclk edge. A core reset that ends while the APB domain is still in reset leaves
+the core family with the reset configuration until the resend at the APB release.
 
 The first beat in the first cycle after ``core_rst_n`` has risen and been synchronized
 (two core cycles) is captured. An APB access that starts in the first pclk cycle after
