@@ -15,7 +15,8 @@ module fdt_capture_buffer (
   output logic [2:0]   drop_count      // records dropped on a full buffer in this cycle
 );
 
-  localparam int DEPTH = 32;
+  localparam int ROWS = 9;
+  localparam int DEPTH = 4 * ROWS;
   localparam int ENTRY_BITS = 74;      // mark, time bits 31:23, record
 
   // INPUT REGISTER
@@ -109,14 +110,32 @@ module fdt_capture_buffer (
   // STORE
   // Entry p of the buffer is row p/4 of bank p%4. The up to four records of a cycle go to
   // consecutive entries and so to four different banks, which lets every bank share one
-  // input mux among its rows.
-  logic [4:0]            write_ptr;
+  // input mux among its rows. Pointers are kept as row and column, so the wrap at nine
+  // rows is a compare on the row alone.
+  logic [3:0]            write_row;
+  logic [1:0]            write_column;
+  logic [3:0]            write_row_next;   // write_row + 1, wrapped
   logic [ENTRY_BITS-1:0] arrive_entry [4];
-  logic [ENTRY_BITS-1:0] bank_out [4];  // entry of each bank at or after the read pointer
-  logic [4:0]            read_ptr;
-  logic [7:0]            read_row [4];  // row of each bank at or after the read pointer, one-hot
-  logic [3:0]            read_bank;     // bank of the read pointer, one-hot
-  logic [1:0]            refill;        // records moved to the head registers
+  logic [ENTRY_BITS-1:0] bank_out [4];     // entry of each bank at or after the read pointer
+  logic [3:0]            read_row_index;
+  logic [1:0]            read_column;      // encoded from read_bank
+  logic [3:0]            read_row_ahead [3];  // read_row_index + 0, 1 and 2, wrapped
+  logic [ROWS-1:0]       read_row [4];     // row of each bank at or after the read pointer, one-hot
+  logic [3:0]            read_bank;        // bank of the read pointer, one-hot
+  logic [1:0]            refill;           // records moved to the head registers
+
+  assign write_row_next = (write_row == 4'(ROWS - 1)) ? 4'd0 : write_row + 4'd1;
+  assign read_column    = {read_bank[3] | read_bank[2], read_bank[3] | read_bank[1]};
+
+  always_comb begin
+    read_row_ahead[0] = read_row_index;
+    read_row_ahead[1] = (read_row_index == 4'(ROWS - 1)) ? 4'd0 : read_row_index + 4'd1;
+    case (read_row_index)
+      4'(ROWS - 2): read_row_ahead[2] = 4'd0;
+      4'(ROWS - 1): read_row_ahead[2] = 4'd1;
+      default:      read_row_ahead[2] = read_row_index + 4'd2;
+    endcase
+  end
 
   for (genvar r = 0; r < 4; r++) begin : gen_arrive_entry
     assign arrive_entry[r] = {mark[r], arrive_high[r], arrive_record[r]};
@@ -124,31 +143,33 @@ module fdt_capture_buffer (
 
   for (genvar b = 0; b < 4; b++) begin : gen_bank
     logic [1:0]            source;      // input record that lands in this bank
-    logic [4:0]            write_entry;
-    logic [4:0]            read_entry [3];  // for each refill count
+    logic [3:0]            write_entry_row;
+    logic [3:0]            read_entry_row [3];  // for each refill count
     logic                  bank_write;
     logic [ENTRY_BITS-1:0] bank_in;
-    logic [ENTRY_BITS-1:0] row_value [8];
+    logic [ENTRY_BITS-1:0] row_value [ROWS];
 
-    assign source      = 2'(b) - write_ptr[1:0];
-    assign write_entry = write_ptr + {3'b000, source};
-    assign bank_write  = accepted[source];
-    assign bank_in     = arrive_entry[source];
+    assign source          = 2'(b) - write_column;
+    assign write_entry_row = (2'(b) < write_column) ? write_row_next : write_row;
+    assign bank_write      = accepted[source];
+    assign bank_in         = arrive_entry[source];
 
     for (genvar f = 0; f < 3; f++) begin : gen_refill
-      logic [4:0] moved;
+      logic [2:0] moved;                // column of the read pointer after f records
+      logic [1:0] step;                 // rows from the read pointer to this bank's entry
 
-      assign moved         = read_ptr + 5'(f);
-      assign read_entry[f] = moved + {3'b000, 2'(b) - moved[1:0]};
+      assign moved             = {1'b0, read_column} + 3'(f);
+      assign step              = {1'b0, moved[2]} + {1'b0, 2'(b) < moved[1:0]};
+      assign read_entry_row[f] = read_row_ahead[step];
     end
 
-    for (genvar i = 0; i < 8; i++) begin : gen_row
+    for (genvar i = 0; i < ROWS; i++) begin : gen_row
       logic                  row_clk;
       logic [ENTRY_BITS-1:0] value;
 
       fdt_clk_gate u_row_gate (
         .clk         (clk),
-        .enable      (bank_write & (write_entry[4:2] == 3'(i))),
+        .enable      (bank_write & (write_entry_row == 4'(i))),
         .test_enable (scan_en),
         .gclk        (row_clk)
       );
@@ -164,19 +185,19 @@ module fdt_capture_buffer (
     // parallel, to keep the adders and the row decode out of the read mux (run top-09).
     always_ff @(posedge clk) begin
       if (reset) begin
-        read_row[b] <= 8'b0000_0001;
+        read_row[b] <= ROWS'(1);
       end else begin
         case (refill)
-          2'd1:    read_row[b] <= 8'b0000_0001 << read_entry[1][4:2];
-          2'd2:    read_row[b] <= 8'b0000_0001 << read_entry[2][4:2];
-          default: read_row[b] <= 8'b0000_0001 << read_entry[0][4:2];
+          2'd1:    read_row[b] <= ROWS'(1) << read_entry_row[1];
+          2'd2:    read_row[b] <= ROWS'(1) << read_entry_row[2];
+          default: read_row[b] <= ROWS'(1) << read_entry_row[0];
         endcase
       end
     end
 
     always_comb begin
       bank_out[b] = '0;
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < ROWS; i++) begin
         bank_out[b] = bank_out[b] | ({ENTRY_BITS{read_row[b][i]}} & row_value[i]);
       end
     end
@@ -272,17 +293,29 @@ module fdt_capture_buffer (
     end
   end
 
+  logic [2:0] write_column_sum;
+  logic [2:0] read_column_sum;
+
+  assign write_column_sum = {1'b0, write_column} + accepted_count;
+  assign read_column_sum  = {1'b0, read_column} + {1'b0, refill};
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_ptr  <= 5'd0;
-      read_ptr   <= 5'd0;
-      read_bank  <= 4'b0001;
-      occupancy  <= 6'd0;
-      room       <= 4'b1111;
-      head_valid <= 2'b00;
+      write_row      <= 4'd0;
+      write_column   <= 2'd0;
+      read_row_index <= 4'd0;
+      read_bank      <= 4'b0001;
+      occupancy      <= 6'd0;
+      room           <= 4'b1111;
+      head_valid     <= 2'b00;
     end else begin
-      write_ptr  <= write_ptr + {2'b00, accepted_count};
-      read_ptr   <= read_ptr + {3'b000, refill};
+      write_column <= write_column_sum[1:0];
+      if (write_column_sum[2]) begin
+        write_row <= write_row_next;
+      end
+      if (read_column_sum[2]) begin
+        read_row_index <= read_row_ahead[1];
+      end
       case (refill)
         2'd1:    read_bank <= {read_bank[2:0], read_bank[3]};
         2'd2:    read_bank <= {read_bank[1:0], read_bank[3:2]};
