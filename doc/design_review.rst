@@ -146,8 +146,9 @@ Second round
    * - S5
      - Completion bursts pair at twice the FIFO's write rate, and records vanish uncounted.
      - medium
-     - A 32-record buffer ahead of the packer absorbs 16 core cycles of four pairings. Records
-       beyond it are dropped and counted.
+     - A 36-record buffer ahead of the packer absorbs 16 core cycles of four pairings from
+       empty, and a 17th cycle drops two (plan, Sizes and margins). Records beyond it are
+       dropped and counted.
      - ``capture_burst``.
    * - S6
      - A dropped time record gives every later record a wrong upper timestamp.

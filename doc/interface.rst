@@ -279,10 +279,14 @@ last record of a word is free, it is filled with a fill record and the pair goes
 next word, so fill records can stand inside a stream and not only at its end.
 
 Each bank keeps up to two pair records in a queue of its own, and the eight queues drain
-four records a core cycle, taken in rotation, into a 32-record buffer ahead of the packer.
-The packer holds two more in its input registers. The buffer absorbs 16 core cycles of
-four pairings per cycle against a drain of two. A record that finds its bank queue or
-this buffer full is dropped and counted. The packer writes a word when it holds eight records, or when it
+four records a core cycle, taken in rotation, into a 36-record buffer ahead of the packer.
+The packer holds two more in its input registers. A burst of four pairings in each of 16
+consecutive core cycles is stored without loss when it finds the buffer and the packer's
+input registers empty and the packer takes two records in every cycle of it. The packer
+does so while no time record is due, its current word holds an even number of records
+and the capture FIFO has room. A 17th such cycle drops two records, and each further
+cycle two more. A record that finds its bank queue or this buffer full is dropped and
+counted. The packer writes a word when it holds eight records, or when it
 holds at least one and no record has arrived for 16 core cycles (the word is then padded
 with fill records). The capture FIFO holds 256 words. A word that finds it full is
 dropped, and its pair records are counted as dropped.

@@ -232,7 +232,7 @@ link's pair count before the cycle plus that number.
 Record path
 -----------
 
-Pair records go from the drain into a 32-record buffer per link, then to the packer,
+Pair records go from the drain into a 36-record buffer per link, then to the packer,
 which fills 512-bit words of eight records and inserts time records as the interface
 note states. The capture FIFO is two ``fakeram7_256x256`` side by side on clk_half,
 written in one half-rate cycle and read in the next, the slots following the /4 count.
@@ -259,7 +259,7 @@ table wrappers      8 x 80         none                                 8 x 162
 record queues       8 x 144        2 x 72 per bank                      in the bank
 drain               295            4 outputs x 8 queues x 72            3,472
 age order           60             none                                 1,575
-record buffer       2,880          4 writes x 32 entries x 73           7,946
+record buffer       3,180          4 writes x 36 entries x 73           7,946 (32 entries)
 packer              1,037                                               4,740
 FIFO and port       1,071 + 532                                         5,159
 ==================  =============  ===================================  =======
@@ -269,7 +269,7 @@ are flip-flops, against 167,187 in the first full pass. Two thirds of the cells 
 the bank columns, where each bank's queue reads, column writes and valid-bit reads map to
 about four cells per flip-flop. The flip-flops alone are more than half of the 60,000 cells
 that sign-off allows, so the size limit cannot be met with the storage that the function
-needs: the bank queues that hold the loss bound, the 1,024 valid bits, the 32-record buffer
+needs: the bank queues that hold the loss bound, the 1,024 valid bits, the 36-record buffer
 of case S5 and the FIFO's registers of finding R1.
 
 In the first full pass the shared conflict buffer had 16 entries with two 16 x 16 age
@@ -430,8 +430,15 @@ over the core area outside the partitions' outlines.
   of the pair records at full rate in the same program. A queue counts the place that the
   drain frees in the same cycle as space, and counted before the drain two entries would
   drop 1.6e-4.
-- Record buffer. A burst of four pairings per core cycle against a drain of two grows the
-  buffer by two records a cycle, so 32 records hold 16 core cycles of such a burst.
+- Record buffer. The stated burst is 16 core cycles of four pairings against the packer's
+  two records a cycle. The head registers take their first two records in the cycle after
+  the first records are stored, and the room for a cycle's records is counted before that
+  cycle's refill of the head registers. After cycle k of the burst the buffer therefore
+  holds 4k - 2(k - 1) = 2k + 2 records, and cycle k + 1 stores all four only if 2k + 6
+  records fit. Cycle 16 needs 36, which is nine rows of the four banks. A 17th cycle finds
+  room for two records and drops two. Crediting the refill in its own cycle would put the
+  packer's decision on the admission path and the row clock enables, and the drain would
+  still start a cycle late, so we size the buffer instead.
 - Timing margins. The partition's ports are budgeted in the timing budgets note. Inside
   each level we place to the full period less the uncertainty and the 5% derates, and we
   keep about 5% of the period for the clock tree and routing.

@@ -41,7 +41,7 @@ tracker         random tags at full rate and the collisions of one identity, a s
                 completion in every bank, a request behind another completion in its
                 flit (review finding B12), and the skew between the directions up to
                 55 core cycles
-capture_burst   the 32-record buffer, full and overflowing
+capture_burst   the record buffer, full and overflowing
 apb             register map, errors, framing, other protocols, reserved layouts, each
                 partition disabled
 model_cases     the counterexamples of the model check on both links
