@@ -286,7 +286,8 @@ A time record always shares a word with the pair record that follows it. When on
 last record of a word is free, it is filled with a fill record and the pair goes to the
 next word, so fill records can stand inside a stream and not only at its end.
 
-Each bank keeps up to two pair records in a queue of its own, and the eight queues drain
+Each bank keeps up to two pair records in a queue of its own, and a record taken by the
+drain in the cycle in which a pair is made frees its place for that pair. The eight queues drain
 four records a core cycle, taken in rotation, into a 36-record buffer ahead of the packer.
 The packer holds two more in its input registers. A burst of four pairings in each of 16
 consecutive core cycles is stored without loss when it finds the buffer and the packer's
