@@ -34,6 +34,7 @@ module fdt_dec #(
   logic [15:0]  beat_code;
   logic [511:0] beat_data;
   logic [31:0]  beat_stamp;
+  logic [31:0]  ingress_bound;
   logic         event_flit;
   logic         event_beat;
   logic         event_framing;
@@ -72,6 +73,7 @@ module fdt_dec #(
   logic [31:0]  first_stamp;
   logic [127:0] next_slot;
   logic [31:0]  next_stamp;
+  logic [31:0]  bound;
 
   logic [255:0] even_records;
   logic [1:0]   even_valid;
@@ -115,6 +117,7 @@ module fdt_dec #(
     .beat_code        (beat_code),
     .beat_data        (beat_data),
     .beat_stamp       (beat_stamp),
+    .ingress_bound    (ingress_bound),
     .event_flit       (event_flit),
     .event_beat       (event_beat),
     .event_framing    (event_framing),
@@ -256,6 +259,9 @@ module fdt_dec #(
     .head_data        (lane_head),
     .head_info        (lane_head_info),
     .head_valid       (lane_nonempty),
+    .slot_valid       (|entry_valid),
+    .slot_stamp       (slot_stamp),
+    .ingress_bound    (ingress_bound),
     .pop              (lane_pop),
     .take_first       (take_first),
     .take_second      (take_second),
@@ -266,7 +272,8 @@ module fdt_dec #(
     .first_slot       (first_slot),
     .first_stamp      (first_stamp),
     .next_slot        (next_slot),
-    .next_stamp       (next_stamp)
+    .next_stamp       (next_stamp),
+    .bound            (bound)
   );
 
   // RECORD EXTRACTION
@@ -285,6 +292,7 @@ module fdt_dec #(
     .first_stamp      (first_stamp),
     .next_slot        (next_slot),
     .next_stamp       (next_stamp),
+    .bound            (bound),
     .even_records     (even_records),
     .even_valid       (even_valid),
     .odd_records      (odd_records),

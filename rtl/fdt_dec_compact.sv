@@ -6,6 +6,9 @@ module fdt_dec_compact (
   input  logic [639:0] head_data,     // four lanes of {stamp 32, slot 128}
   input  logic [27:0]  head_info,     // four lanes of {count 3, code 4}
   input  logic [3:0]   head_valid,
+  input  logic         slot_valid,    // the header stage holds message slots
+  input  logic [31:0]  slot_stamp,
+  input  logic [31:0]  ingress_bound,
   output logic [3:0]   pop,
   output logic         take_first,
   output logic         take_second,
@@ -16,7 +19,8 @@ module fdt_dec_compact (
   output logic [127:0] first_slot,
   output logic [31:0]  first_stamp,
   output logic [127:0] next_slot,
-  output logic [31:0]  next_stamp
+  output logic [31:0]  next_stamp,
+  output logic [31:0]  bound          // no message chosen from the next cycle on is older
 );
 
   localparam int LANES = 4;
@@ -130,6 +134,19 @@ module fdt_dec_compact (
       first_entry[DATA_WIDTH-1:SPLIT] |= head[q][DATA_WIDTH-1:SPLIT] & {(DATA_WIDTH-SPLIT){oldest_first_high[q]}};
       next_entry[SPLIT-1:0]           |= head[q][SPLIT-1:0] & {SPLIT{oldest_next_low[(q+LANES-1)%LANES]}};
       next_entry[DATA_WIDTH-1:SPLIT]  |= head[q][DATA_WIDTH-1:SPLIT] & {(DATA_WIDTH-SPLIT){oldest_next_high[(q+LANES-1)%LANES]}};
+    end
+  end
+
+  // BOUND
+  // Stages hold messages in flit order, so the oldest message not yet chosen is in the first
+  // occupied stage from the output side: the oldest lane head, the header stage, ingress.
+  always_comb begin
+    if (first_valid) begin
+      bound = first_entry[159:128];
+    end else if (slot_valid) begin
+      bound = slot_stamp;
+    end else begin
+      bound = ingress_bound;
     end
   end
 

@@ -14,6 +14,7 @@ module fdt_dec_extract (
   input  logic [31:0]  first_stamp,
   input  logic [127:0] next_slot,
   input  logic [31:0]  next_stamp,
+  input  logic [31:0]  bound,
   output logic [255:0] even_records,   // {record 1, record 0}, loaded on the second core cycle
   output logic [1:0]   even_valid,
   output logic [255:0] odd_records,    // loaded on the first core cycle of a half-rate cycle
@@ -28,7 +29,8 @@ module fdt_dec_extract (
   logic         odd_clk;
 
   // RECORDS
-  // Unselected words are zero, so a record without a message is all zeros.
+  // Unselected words are zero. A lane without a message carries the bound of the cycle after
+  // its choice in its timestamp field, which the top reads to order the two directions.
   always_comb begin
     record0 = '0;
     record1 = '0;
@@ -39,8 +41,18 @@ module fdt_dec_extract (
       end
       record1[32*w +: 32] |= next_slot[32*w +: 32] & {32{next_select[w]}};
     end
-    record0[127:96] = first_stamp & {32{take_first}};
-    record1[127:96] = (second_from_next ? next_stamp : first_stamp) & {32{take_second}};
+    if (!take_first) begin
+      record0[127:96] = bound;
+    end else begin
+      record0[127:96] = first_stamp;
+    end
+    if (!take_second) begin
+      record1[127:96] = bound;
+    end else if (second_from_next) begin
+      record1[127:96] = next_stamp;
+    end else begin
+      record1[127:96] = first_stamp;
+    end
   end
 
   // HALF-RATE BANKS

@@ -13,6 +13,7 @@ module fdt_dec_ingress (
   output logic [15:0]  beat_code,       // layout codes of the beat's four slots
   output logic [511:0] beat_data,
   output logic [31:0]  beat_stamp,
+  output logic [31:0]  ingress_bound,   // no message still to come from ingress is older
   output logic         event_flit,
   output logic         event_beat,
   output logic         event_framing,
@@ -32,6 +33,7 @@ module fdt_dec_ingress (
   logic         flit_open;
   logic [1:0]   next_beat;
   logic [31:0]  flit_stamp;
+  logic         flit_later;      // later beats of the open flit may carry messages
   logic [47:0]  layout_later;    // codes of generic slots 4 to 15
   logic [15:0]  later_code;
   logic [15:0]  code;
@@ -110,6 +112,7 @@ module fdt_dec_ingress (
   always_ff @(posedge flit_clk) begin
     flit_stamp   <= timestamp;
     layout_later <= is_cxl ? in_data[59:12] : 48'd0;
+    flit_later   <= is_cxl & in_size & (|in_data[59:12]);
   end
 
   // SLOT CODES
@@ -151,6 +154,19 @@ module fdt_dec_ingress (
       event_beat       <= accept;
       event_framing    <= in_valid & ~framed;
       event_other      <= in_valid & framed & ~is_cxl;
+    end
+  end
+
+  // BOUND
+  // The beat register, then the open flit, whose later beats take the first beat's
+  // timestamp however long they are delayed, then the next beat at the counter.
+  always_comb begin
+    if (beat_valid) begin
+      ingress_bound = beat_stamp;
+    end else if (flit_open && flit_later) begin
+      ingress_bound = flit_stamp;
+    end else begin
+      ingress_bound = timestamp;
     end
   end
 
