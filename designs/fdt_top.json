@@ -34,6 +34,7 @@
     "rtl/fdt_tracker_compare.sv",
     "rtl/fdt_tracker_drain.sv",
     "rtl/fdt_tracker_group.sv",
+    "rtl/fdt_tracker_order.sv",
     "rtl/fdt_tracker_valid.sv",
     "rtl/fdt_trigger.sv"
   ],

@@ -128,10 +128,12 @@ Second round
      - Unequal queue delay between the directions lets a reused tag's request reach the tracker
        before the previous completion.
      - high
-     - A completion older than the open request is stale: counted as unmatched, the entry stays
-       with the new request, and no latency is computed. The earlier request is counted as
-       displaced. One transaction is lost from the trace but never mispaired.
-     - ``tracker``: stale completion case. ``model_cases``. Tag lifecycle model.
+     - Each partition sends its bound in lanes without a record, and an order stage at the top
+       merges the two directions by timestamp, taking a lookup only when the other direction
+       can send nothing older. The reused request waits, the previous completion pairs first,
+       and nothing is lost. A completion older than the open request is still counted as
+       unmatched, which now follows only from a lost lookup.
+     - ``order_reuse``. ``tracker``: stale completion case. ``model_cases``. Tag lifecycle model.
    * - S3
      - A lost completion leaves its tag open, and the next use of the tag gives a false latency.
      - high
@@ -232,13 +234,14 @@ answered in their rows.
        queue do not apply. The sum leaves out the span from a flit's timestamp (first beat) to
        its last beat, at least 3 cycles for a 256-byte flit.
      - medium
-     - Interface: the first condition becomes a reuse no earlier than the skew after the
-       completion's timestamp, and the skew is given once as 64 cycles for four full lane queues
-       plus the beat span of a 256-byte flit. A reuse within the skew loses the earlier
-       transaction as in S2, counted in ``DISPLACED<j>`` and ``UNMATCHED<j>``. The skew of
-       68 cycles is adopted in the interface note.
-     - ``model_cases``: ``stale_completion`` with the completion held behind a full upstream
-       lane queue and the reuse one cycle after its timestamp.
+     - Fixed by the order stage of S2. R2 waits in its order queue until the upstream bound
+       passes its timestamp, and a completion that follows its request at the tap by less than
+       the skew waits for the request in the same way. The skew of 68 cycles, with idle cycles
+       inside a 256-byte flit added, is now the longest wait in the order queue. Interface,
+       Pairing at the top.
+     - ``order_reuse``: the reuse one to four cycles after C1's timestamp behind full upstream
+       lane queues. ``order_overtake``: a completion that follows its request by less than the
+       skew.
    * - B5
      - Bank 3 holds five queued requests when completion A reaches it, and completion B
        reaches the empty bank 5 one cycle later, so B pairs four cycles before A. A meets the

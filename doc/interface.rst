@@ -172,7 +172,26 @@ cycle.
 In each half-rate cycle the partition presents up to four records. Lanes 0 and 1 hold
 the two messages compacted in the first of the two core cycles, lanes 2 and 3 those of
 the second, and lanes in ascending order are in flit order. ``msg_valid[l]`` marks a
-lane that holds a record. A lane without a record has ``msg_data`` bits of 0.
+lane that holds a record.
+
+A lane without a record has bits 95:0 of 0 and carries the partition's bound in its
+timestamp field: no message that the partition sends in a later half-rate cycle has an
+older timestamp. The bound is the timestamp of the oldest message still held in the
+partition once the messages of the lane's core cycle are chosen. It is found in the first
+of these that holds anything, from the output side:
+
+- the oldest slot in the lane queues;
+- a message slot on its way to the lane queues, or an accepted beat;
+- a 256-byte flit open at the input whose header gives a later beat a slot with messages,
+  however many idle cycles pass before that beat;
+- the timestamp that a first beat in the input register would get in the core cycle after
+  the lane's messages are chosen.
+
+Lanes 0 and 1 therefore carry the bound after the first core cycle of the half-rate cycle,
+and lanes 2 and 3 the one after the second. Slots dropped on a full lane queue and beats
+dropped for framing, ``cfg_enable`` 0 or another protocol can only make the bound older
+than it needs to be. A partition that holds nothing, whether idle, disabled or in traffic
+without messages, has a bound that advances by two in every half-rate cycle.
 
 Partition order and rate
 ------------------------
@@ -210,40 +229,45 @@ class and tag. The tracker holds one entry for each identity it has open.
   entry whose request is younger than itself, is counted as unmatched and leaves the
   entry unchanged.
 - Latency is the completion's timestamp minus the request's, saturated at 65,535.
-- Lookups are taken in flit order within each direction. Between the directions the
-  order is that of arrival at the tracker. In one core cycle the tracker takes up to two
-  lookups of each direction and merges the two at their heads: of the next lookup of each
-  direction, the one with the older timestamp goes first, on equal timestamps a request
-  goes before a completion, and otherwise the downstream lookup goes first. A request and
-  its completion that reach the tracker in one core cycle with one timestamp therefore
-  pair when the request reaches the head of its direction first. When flit order puts
-  another completion ahead of the request and that completion goes before the request's
-  own completion at the heads, the completion is taken first, counted as unmatched, and
-  the request stays open. No order can take every such request first: with downstream
-  completion A and request B, and upstream completion B and request A, all with one
-  timestamp, flit order and the rule would need A's request before A's completion before
-  B's request before B's completion before A's request.
+- Lookups are taken in flit order within each direction, and the two directions are
+  merged as if both whole streams were known. Each direction's lookups wait in an order
+  queue of 16, and up to four lookups a core cycle leave the two queues one at a time from
+  their heads: the one with the older timestamp goes first, on equal timestamps a request
+  goes before a completion, and otherwise the downstream lookup goes first. While one
+  direction's queue is empty, the other direction's head goes only when it is older than
+  the empty direction's bound, which is the timestamp field of lane 3 in that direction's
+  last half-rate cycle, or equal to it and a downstream request, which goes first in every
+  tie. A request and its completion with one timestamp therefore pair when the request
+  reaches the head of its direction first. When flit order puts another completion ahead
+  of the request and that completion goes before the request's own completion at the
+  heads, the completion is taken first, counted as unmatched, and the request stays open.
+  No order can take every such request first: with downstream completion A and request B,
+  and upstream completion B and request A, all with one timestamp, flit order and the rule
+  would need A's request before A's completion before B's request before B's completion
+  before A's request.
+- A lookup that finds its order queue full is lost and counted in ``LOST<j>``. The lookups
+  behind it in the same half-rate cycle of its direction are lost too.
 - Each bank keeps its lookups in a queue of 8 in arrival order. A lookup that finds its
   bank's queue full is lost and counted in ``LOST<j>``. Lookups to other banks are not
   affected.
 - A second completion of one request (an NDR and a DRS of one M2S Req) finds the entry
   closed and is counted as unmatched.
 
-Pairing is exact under two conditions on the traffic. A tag is reused no earlier than
-one core cycle after its completion's timestamp, and a completion reaches the tracker
-after its own request. The delays of the two directions from the tap to the issue stage
-differ by up to 68 core cycles (61 ns) at ``LANE_QUEUE_DEPTH`` 8: 64 for four full
-lane queues, three for the beats of a 256-byte flit and one for the half-rate packing.
-The bank queues add nothing to this skew, because a request and its completion share one
-location and so one queue, which keeps their arrival order. The second condition
-therefore holds for every transaction whose completion follows its request at the tap by
-more than 68 core cycles. Pairing is exact only while no lookup is lost (``LOST<j>``)
-and no message is dropped in the partitions (statistics counters 3 and 4): a lost
-completion leaves its request open, and the next completion of that identity can pair
-with it. A completion that overtakes its own request finds
-no entry and is counted as unmatched, and its request stays open until the identity is
-used again. If the next completion of that identity also overtakes its request, it pairs
-with the stale request.
+Pairing is exact under two conditions on the traffic: a tag is reused no earlier than one
+core cycle after its completion's timestamp, and a completion's timestamp is not older than
+its own request's. Both hold for traffic seen at a tap. Pairing is exact only while no
+lookup is lost (``LOST<j>``) and no message is dropped in the partitions (statistics
+counters 3 and 4). A lost completion leaves its request open, and the next completion of
+that identity can pair with it and report a latency that is too long.
+
+A lookup waits in its order queue for as long as the other direction may still send an
+older message. This skew is up to 68 core cycles (61 ns) at ``LANE_QUEUE_DEPTH`` 8: 64 for
+four full lane queues, three for the beats of a 256-byte flit and one for the half-rate
+packing. Idle cycles between the beats of a 256-byte flit add to it, since the later beats
+carry the first beat's timestamp. Lookups that arrive behind a waiting lookup in its own
+direction wait with it, so a wait loses lookups once more than 16 of that direction are held.
+Without traffic in the other direction the bound is younger than any message that arrives
+with it, and no lookup waits.
 
 Records
 -------

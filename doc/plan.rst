@@ -124,16 +124,18 @@ are held in registers beside each bank.
 
 A location lives in one bank, so the tracker is built by bank. Each bank has its own
 lookup queue, issue, port registers, valid bits, compare and record queue, and these
-form one column of logic beside the bank (``fdt_tracker_bank``). Only two structures
-span the link: the group stage, which writes up to four lookups a cycle into the bank
-queues, and the drain, which takes up to four pair records a cycle from the bank record
-queues. The pipeline is:
+form one column of logic beside the bank (``fdt_tracker_bank``). Three structures span
+the link: the order stage, which merges the two directions by timestamp, the group stage,
+which writes up to four lookups a cycle into the bank queues, and the drain, which takes
+up to four pair records a cycle from the bank record queues. The pipeline is:
 
 =====  ===============================================================================
 stage  work
 =====  ===============================================================================
-G      group: the four messages classed, hashed and ordered; each lookup's rank among
-       the group's lookups to its bank; registered
+O      order: the word's lookups of each direction join its order queue, and up to
+       four leave the two queues in merge order; registered
+G      group: the four lookups classed and hashed; each lookup's rank among the
+       group's lookups to its bank; registered
 Q      queue write: each bank's lookups written to its queue in group order
 I      issue: the head of each bank queue, and the entry behind it when it is the
        other kind and another index, registered onto the bank ports
@@ -151,21 +153,49 @@ The path from a flit beat to the trigger keeps the stage count of the first full
 step                                           core cycles after P0 registers it
 =============================================  ==================================
 P1 to P5 in the partition                      5
-wait for the half-rate edge and P6             1 to 2
+wait for the half-rate edge and P6             1 (lanes 2, 3) or 2 (lanes 0, 1)
 top receive register (one half-rate period)    2
-second group of the half-rate cycle            0 to 1
+O, the order register                          1
 G, Q, I, T1, T2, T3 and the T4 register        7
-total                                          15 to 17 of the 20 allowed
+total                                          16 or 17 of the 20 allowed
 =============================================  ==================================
+
+The top bench's latency run counts one cycle more than this table. It measured 17 for
+lanes 2 and 3 and 18 for lanes 0 and 1 (``FIGURE trigger_latency_cycles 18``), against 17
+for every lane before the order stage, when lanes 2 and 3 joined the group a core cycle
+after lanes 0 and 1.
+
+Order stage
+~~~~~~~~~~~
+
+The partitions' lane queues delay one direction behind the other by up to the skew of the
+interface note, so the tracker does not take lookups in order of arrival. Each direction
+has an order queue of 16 lookups (``DEPTH`` of ``fdt_tracker_order``), each entry its
+timestamp and message head (55 bits). In the first core cycle of a half-rate cycle the
+word's lookups of each direction are packed in lane order behind the queued ones. Messages
+that are not lookups are only counted, two lanes a core cycle as before. Up to four lookups
+then leave in four merge steps. Each step compares the two heads of the line. When one
+direction has nothing left, the other head goes only if it is older than that direction's
+bound, lane 3's timestamp field in the receive register, which the partition fills with
+its bound when the lane holds no record. The pairwise compares are made for the ten head
+positions that four steps can reach, and each head is compared with the other bound, so
+the steps themselves are one-hot logic over the numbers taken from each side. The members
+leave in merge order, with their direction, in the order register.
+
+The queue is written in four columns like a bank queue. Fresh lookups go to the tail
+whether or not the merge takes them, and the head moves past every lookup taken, so the
+write does not wait for the merge. A fresh lookup that finds no free entry is lost and
+counted in ``LOST<j>``, with the lookups behind it in its word.
+
+An idle or disabled partition's bound follows its timestamp counter, so a waiting lookup
+always leaves. A core reset empties both queues and the order register.
 
 Group order and bank queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Within a group the messages of one direction keep their lane order, which is flit order.
-The two directions are merged by timestamp, older first, then the request first, then
-the downstream message first. The group stage turns this order into two small numbers
-per lookup: its rank among the group's lookups (for the trigger's age order) and its
-rank among the group's lookups to the same bank. In Q each bank writes its lookups at
+The group's members arrive in merge order, and the group stage turns this order into two
+small numbers per lookup: its rank among the group's lookups (for the trigger's age
+order) and its rank among the group's lookups to the same bank. In Q each bank writes its lookups at
 its tail plus their bank rank, so every bank queue holds its lookups in arrival order.
 
 A bank queue has ``BANK_QUEUE_DEPTH`` entries (8). Two identities at one location differ
@@ -430,6 +460,19 @@ over the core area outside the partitions' outlines.
   of the pair records at full rate in the same program. A queue counts the place that the
   drain frees in the same cycle as space, and counted before the drain two entries would
   drop 1.6e-4.
+- Order queues. At full rate each direction brings four lookups in every half-rate cycle
+  and the merge takes four a core cycle, so the stage has no spare rate, and a merge step
+  lost while one direction is empty and the other's head ties its bound is never made up
+  while the traffic lasts. The backlog grows until both directions hold lookups in every
+  cycle, and from then on the merge takes four a cycle. The top bench's workload (two
+  lookups per beat on every port, 68-byte and 256-byte flits mixed) peaked at 10 queued
+  lookups in one direction and 8 in the other, and with 8 entries it lost 49 and 57
+  lookups on the two links. A queue must also take a whole word (four lookups) on top of
+  that level, and the pointers wrap by power of two, so the depth is 16. The stated worst
+  case is a wait for the other direction's full lane queues (the skew, 68 core cycles):
+  16 entries hold it without loss while at most one lookup arrives in the waiting
+  direction every four core cycles. Each link's two queues hold 1,760 flip-flops, and the
+  order register another 228.
 - Record buffer. A burst of four pairings per core cycle against a drain of two grows the
   buffer by two records a cycle, so 32 records hold 16 core cycles of such a burst.
 - Timing margins. The partition's ports are budgeted in the timing budgets note. Inside

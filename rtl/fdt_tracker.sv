@@ -28,7 +28,7 @@ module fdt_tracker (
 
   // Events of the last cycle for the link counters
   output logic [2:0]       other_step,
-  output logic [2:0]       lost_step,
+  output logic [3:0]       lost_step,
   output logic [3:0]       displaced_step,
   output logic [3:0]       unmatched_step,
   output logic [3:0]       pair_step,
@@ -37,9 +37,16 @@ module fdt_tracker (
 
   // LOCAL RESET
   // One registered copy of the reset beside each link-wide unit, and one in each bank.
+  logic reset_order;
   logic reset_group;
   logic reset_drain;
   logic reset_count;
+
+  fdt_reset_copy u_reset_order (
+    .clk      (clk),
+    .reset_in (reset),
+    .reset    (reset_order)
+  );
 
   fdt_reset_copy u_reset_group (
     .clk      (clk),
@@ -59,25 +66,46 @@ module fdt_tracker (
     .reset    (reset_count)
   );
 
+  // ORDER STAGE
+  logic [3:0]       member_valid;
+  logic [3:0]       member_up;
+  logic [3:0][22:0] member_head;
+  logic [3:0][31:0] member_stamp;
+  logic [3:0]       order_lost;
+
+  fdt_tracker_order u_order (
+    .clk          (clk),
+    .reset        (reset_order),
+    .half_state   (half_state),
+    .down_valid   (down_valid),
+    .down_head    (down_head),
+    .down_stamp   (down_stamp),
+    .up_valid     (up_valid),
+    .up_head      (up_head),
+    .up_stamp     (up_stamp),
+    .member_valid (member_valid),
+    .member_up    (member_up),
+    .member_head  (member_head),
+    .member_stamp (member_stamp),
+    .other_count  (other_step),
+    .lost_count   (order_lost)
+  );
+
   // GROUP STAGE
   logic [3:0][7:0]  write_bank;
   logic [3:0][3:0]  bank_rank;
   logic [3:0][61:0] entry;
 
   fdt_tracker_group u_group (
-    .clk         (clk),
-    .reset       (reset_group),
-    .half_state  (half_state),
-    .down_valid  (down_valid),
-    .down_head   (down_head),
-    .down_stamp  (down_stamp),
-    .up_valid    (up_valid),
-    .up_head     (up_head),
-    .up_stamp    (up_stamp),
-    .write_bank  (write_bank),
-    .bank_rank   (bank_rank),
-    .entry       (entry),
-    .other_count (other_step)
+    .clk          (clk),
+    .reset        (reset_group),
+    .member_valid (member_valid),
+    .member_up    (member_up),
+    .member_head  (member_head),
+    .member_stamp (member_stamp),
+    .write_bank   (write_bank),
+    .bank_rank    (bank_rank),
+    .entry        (entry)
   );
 
   // THRESHOLD
@@ -149,18 +177,18 @@ module fdt_tracker (
   );
 
   // EVENT COUNTS
-  logic [2:0] lost_sum;
+  logic [3:0] lost_sum;
   logic [3:0] displaced_sum;
   logic [3:0] unmatched_sum;
   logic [3:0] dropped_sum;
 
   always_comb begin
-    lost_sum      = 3'd0;
+    lost_sum      = order_lost;
     displaced_sum = 4'd0;
     unmatched_sum = 4'd0;
     dropped_sum   = 4'd0;
     for (int b = 0; b < 8; b++) begin
-      lost_sum      = lost_sum + lost[b];
+      lost_sum      = lost_sum + {1'b0, lost[b]};
       displaced_sum = displaced_sum + {3'b000, displaced[b]};
       unmatched_sum = unmatched_sum + {3'b000, unmatched[b]};
       dropped_sum   = dropped_sum + {3'b000, dropped[b]};
@@ -169,7 +197,7 @@ module fdt_tracker (
 
   always_ff @(posedge clk) begin
     if (reset_count) begin
-      lost_step      <= 3'd0;
+      lost_step      <= 4'd0;
       displaced_step <= 4'd0;
       unmatched_step <= 4'd0;
       drop_step      <= 4'd0;

@@ -71,10 +71,15 @@ module fdt_link_smoke_tb;
 
   // STIMULUS
   // One half-rate cycle of messages is staged per direction, then driven for one clk_half period.
+  // Lanes without a message carry their direction's bound in the timestamp field, as a
+  // partition does.
   logic [3:0]   stage_down_valid = '0;
   logic [511:0] stage_down_data = '0;
   logic [3:0]   stage_up_valid = '0;
   logic [511:0] stage_up_data = '0;
+  logic [31:0]  down_bound = 32'd0;
+  logic [31:0]  up_bound = 32'd0;
+  bit           staged = 1'b0;
   int           errors = 0;
 
   task automatic message(input bit upstream, input int lane, input bit [2:0] channel,
@@ -94,21 +99,39 @@ module fdt_link_smoke_tb;
     end
   endtask
 
+  function automatic logic [511:0] with_bound(input logic [3:0] valid, input logic [511:0] data,
+                                              input logic [31:0] bound);
+    for (int l = 0; l < 4; l++) begin
+      if (!valid[l]) begin
+        data[128*l +: 128] = {bound, 96'd0};
+      end
+    end
+    return data;
+  endfunction
+
+  always @(posedge half) begin
+    down_valid <= staged ? stage_down_valid : 4'b0000;
+    up_valid   <= staged ? stage_up_valid : 4'b0000;
+    down_data  <= with_bound(staged ? stage_down_valid : 4'b0000, stage_down_data, down_bound);
+    up_data    <= with_bound(staged ? stage_up_valid : 4'b0000, stage_up_data, up_bound);
+    if (staged) begin
+      staged           = 1'b0;
+      stage_down_valid = '0;
+      stage_down_data  = '0;
+      stage_up_valid   = '0;
+      stage_up_data    = '0;
+    end
+  end
+
   task automatic send();
+    staged = 1'b1;
     @(posedge half);
-    down_valid       <= stage_down_valid;
-    down_data        <= stage_down_data;
-    up_valid         <= stage_up_valid;
-    up_data          <= stage_up_data;
-    stage_down_valid = '0;
-    stage_down_data  = '0;
-    stage_up_valid   = '0;
-    stage_up_data    = '0;
     @(posedge half);
-    down_valid <= '0;
-    down_data  <= '0;
-    up_valid   <= '0;
-    up_data    <= '0;
+  endtask
+
+  task automatic bounds(input logic [31:0] down, input logic [31:0] up);
+    down_bound = down;
+    up_bound   = up;
   endtask
 
   task automatic idle(input int cycles);
@@ -158,11 +181,15 @@ module fdt_link_smoke_tb;
     idle(4);
 
     // A request, then its completion 50 cycles later: the trigger fires at threshold 40.
+    bounds(32'd100, 32'd100);
+    idle(4);
     message(0, 0, 3'd3, 4'h5, 16'h0011, 32'd100);
     send();
+    bounds(32'd150, 32'd150);
     idle(4);
     message(1, 0, 3'd3, 4'h0, 16'h0011, 32'd150);
     send();
+    bounds(32'd200, 32'd200);
     expected.push_back(pair_record(2'd0, 1'b1, 4'h5, 16'h0011, 16'd50, 32'd150));
     idle(12);
     if (trig_out !== 1'b1 || event_time !== 32'd150 || event_count !== 32'd0) begin
@@ -180,6 +207,7 @@ module fdt_link_smoke_tb;
     message(0, 1, 3'd4, 4'h7, 16'h0333, 32'd300);
     message(1, 1, 3'd3, 4'h0, 16'h0333, 32'd300);
     send();
+    bounds(32'd400, 32'd400);
     expected.push_back(pair_record(2'd0, 1'b1, 4'h7, 16'h0333, 16'd0, 32'd300));
     expected.push_back(pair_record(2'd0, 1'b1, 4'h6, 16'h0222, 16'd5, 32'd205));
     idle(12);
@@ -198,6 +226,7 @@ module fdt_link_smoke_tb;
     send();
     idle(4);
     message(1, 0, 3'd3, 4'h0, 16'h4444, 32'd430);
+    bounds(32'd500, 32'd500);
     send();
     expected.push_back(pair_record(2'd0, 1'b1, 4'h1, 16'h4444, 16'd10, 32'd410));
     expected.push_back(pair_record(2'd0, 1'b1, 4'h2, 16'h4444, 16'd19, 32'd430));
@@ -211,12 +240,15 @@ module fdt_link_smoke_tb;
     idle(4);
     message(1, 0, 3'd3, 4'h0, 16'h0009, 32'd520);
     message(0, 0, 3'd1, 4'h0, 16'h0010, 32'd521);
+    bounds(32'd600, 32'd600);
     send();
     expected.push_back(pair_record(2'd0, 1'b1, 4'h3, 16'h0009, 16'd20, 32'd520));
     expected.push_back(pair_record(2'd1, 1'b0, 4'h4, 16'h0010, 16'd21, 32'd521));
     idle(12);
 
     // A stale completion, stamped before the open request, is unmatched and leaves the entry.
+    // Only a lost lookup leads to it, so the upstream bound here runs ahead of the message.
+    bounds(32'd600, 32'd700);
     message(0, 0, 3'd3, 4'h8, 16'h0555, 32'd600);
     send();
     idle(4);
@@ -225,6 +257,7 @@ module fdt_link_smoke_tb;
     idle(4);
     message(1, 0, 3'd3, 4'h0, 16'h0555, 32'd620);
     send();
+    bounds(32'd1000, 32'd1000);
     expected.push_back(pair_record(2'd0, 1'b1, 4'h8, 16'h0555, 16'd20, 32'd620));
     idle(12);
 
@@ -233,8 +266,10 @@ module fdt_link_smoke_tb;
     message(0, 1, 3'd2, 4'h0, 16'h0666, 32'd1000);
     send();
     idle(4);
+    bounds(32'd71000, 32'd71000);
     message(1, 0, 3'd3, 4'h0, 16'h0666, 32'd71000);
     send();
+    bounds(32'd71100, 32'd71100);
     expected.push_back(pair_record(2'd0, 1'b1, 4'h9, 16'h0666, 16'hFFFF, 32'd71000));
     idle(12);
     if (trig_out !== 1'b1 || event_time !== 32'd71000 || event_count !== 32'd8) begin
@@ -246,12 +281,15 @@ module fdt_link_smoke_tb;
     trig_clear <= 1'b1;
     @(posedge clk_core);
     trig_clear <= 1'b0;
+    bounds(32'd80000, 32'd80000);
     message(0, 0, 3'd3, 4'hA, 16'h0777, 32'd80000);
     message(0, 1, 3'd3, 4'hB, 16'h0778, 32'd80001);
     send();
     idle(4);
+    bounds(32'd80039, 32'd80039);
     message(1, 0, 3'd3, 4'h0, 16'h0777, 32'd80039);
     send();
+    bounds(32'd80041, 32'd80041);
     idle(12);
     if (trig_out !== 1'b0) begin
       $display("FAIL trigger raised by a latency below the threshold");
@@ -259,8 +297,47 @@ module fdt_link_smoke_tb;
     end
     message(1, 0, 3'd3, 4'h0, 16'h0778, 32'd80041);
     send();
+    bounds(32'd80100, 32'd80100);
     expected.push_back(pair_record(2'd0, 1'b1, 4'hA, 16'h0777, 16'd39, 32'd80039));
     expected.push_back(pair_record(2'd0, 1'b1, 4'hB, 16'h0778, 16'd40, 32'd80041));
+    idle(12);
+
+    // A reused tag's request waits while the upstream bound is older than it, so the previous
+    // completion, held back in its partition, pairs first.
+    trig_thresh <= 16'hFFFF;
+    bounds(32'd80200, 32'd80200);
+    message(0, 0, 3'd3, 4'hC, 16'h0888, 32'd80200);
+    send();
+    bounds(32'd80230, 32'd80224);
+    idle(8);
+    message(0, 0, 3'd3, 4'hD, 16'h0888, 32'd80226);
+    send();
+    idle(8);
+    if (count_pairs !== 32'd11 || count_displaced !== 32'd0) begin
+      $display("FAIL reused tag's request taken ahead of the upstream bound");
+      errors++;
+    end
+    message(1, 0, 3'd3, 4'h0, 16'h0888, 32'd80225);
+    send();
+    bounds(32'd80300, 32'd80300);
+    idle(8);
+    message(1, 0, 3'd3, 4'h0, 16'h0888, 32'd80300);
+    send();
+    bounds(32'd80400, 32'd80400);
+    expected.push_back(pair_record(2'd0, 1'b1, 4'hC, 16'h0888, 16'd25, 32'd80225));
+    expected.push_back(pair_record(2'd0, 1'b1, 4'hD, 16'h0888, 16'd74, 32'd80300));
+    idle(12);
+
+    // A completion that reaches the link before its request waits for the downstream bound.
+    bounds(32'd80500, 32'd80520);
+    idle(4);
+    message(1, 0, 3'd3, 4'h0, 16'h0999, 32'd80510);
+    send();
+    idle(8);
+    message(0, 0, 3'd3, 4'hE, 16'h0999, 32'd80501);
+    bounds(32'd80600, 32'd80600);
+    send();
+    expected.push_back(pair_record(2'd0, 1'b1, 4'hE, 16'h0999, 16'd9, 32'd80510));
     idle(12);
 
     // CHECKS
