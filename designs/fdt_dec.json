@@ -48,7 +48,8 @@
       "+test=bursts",
       "+test=framing",
       "+test=resets",
-      "+test=stats"
+      "+test=stats",
+      "+test=bound"
     ]
   },
   "spec": "doc/plan.rst",

@@ -85,9 +85,9 @@
       "+test=div_sync",
       "+test=bursts",
       "+test=tracker",
-      "+test=capture_burst",
+      "+test=capture_burst16,capture_burst",
       "+test=apb",
-      "+test=model_cases",
+      "+test=model_cases,order_reuse,order_overtake",
       "+test=bank_conflicts",
       "+test=limits"
     ]

@@ -5,6 +5,7 @@ module fdt_dec_tb;
 
   localparam int     STAT_SELECTS = 16;
   localparam longint NEVER        = 64'h3fff_ffff_ffff_ffff;
+  localparam int     IDLE_EDGES   = 10;   // edges without a beat before a partition counts as empty
 
   // CLOCK, RESET AND PORTS
   real          core_period;
@@ -88,6 +89,19 @@ module fdt_dec_tb;
   longint    first_output = -1;
   longint    last_output = -1;
 
+  // bounds carried by lanes without a record, each held to the messages sent after it
+  typedef struct {
+    longint      at;
+    int          lane;
+    int unsigned value;
+  } bound_t;
+
+  bound_t    bounds [$];
+  longint    last_beat_edge = -100;
+  bit        exact_bound = 0;          // with nothing held, the bound is the next beat's timestamp
+  int        bounds_judged = 0;
+  int        empty_bounds_judged = 0;
+
   // WATCHDOG
   initial begin
     #60000.0;
@@ -153,6 +167,7 @@ module fdt_dec_tb;
       model.reset();
       early.reset();
       expected.delete();
+      bounds.delete();
       last_arrive = -1;
     end else if (!reset_request && !core_rst_n) begin
       core_rst_n         = 1;
@@ -179,6 +194,8 @@ module fdt_dec_tb;
     flit_valid = b.valid;
     flit_data  = b.data;
     flit_sb    = b.sb;
+    if (b.valid)
+      last_beat_edge = now;
     if (b.valid && !beat_in_reset(now))
       take_beat(now, b);
   end
@@ -237,6 +254,7 @@ module fdt_dec_tb;
       end else if (output_edge) begin
         for (int l = 0; l < 4; l++)
           judge_lane(l, msg_valid[l], msg_data[128 * l +: 128], edge_number);
+        judge_empty(edge_number);
       end
     end
     valid_previous = msg_valid;
@@ -247,12 +265,18 @@ module fdt_dec_tb;
     expected_t e;
     longint    offset;
     if (valid !== 1'b1) begin
+      bound_t b;
       if (valid !== 1'b0)
         fail($sformatf("msg_valid[%0d] is %b", l, valid));
-      if (record !== '0)
+      if (record[95:0] !== '0)
         fail($sformatf("lane %0d without a record carries %h", l, record));
+      b.at    = at;
+      b.lane  = l;
+      b.value = record[127:96];
+      bounds.push_back(b);
       return;
     end
+    judge_bounds(record[127:96], at);
     while (allow_drops && expected.size() > 0 && expected[0].maybe_dropped &&
            expected[0].record !== record) begin
       void'(expected.pop_front());
@@ -286,6 +310,44 @@ module fdt_dec_tb;
                      l, e.arrive, at, offset - output_offset));
     if (l % 2 != e.index)
       fail($sformatf("lane %0d holds message %0d of its compaction cycle", l, e.index));
+  endfunction
+
+  // Messages leave in flit order, so a bound need only be held to the first message sent
+  // in a later half-rate cycle.
+  function automatic void judge_bounds(int unsigned ts, longint at);
+    while (bounds.size() > 0 && bounds[0].at < at) begin
+      bound_t b;
+      b = bounds.pop_front();
+      bounds_judged++;
+      if ($signed(ts - b.value) < 0)
+        bound_failure($sformatf("bound: lane %0d at edge %0d carries %0d, younger than a message stamped %0d at edge %0d",
+                                b.lane, b.at, b.value, ts, at));
+    end
+  endfunction
+
+  // With nothing held, every lane without a record carries the timestamp that a beat
+  // registered on the same edge gets. The check waits IDLE_EDGES after any beat, because
+  // the partition may count a beat without messages as held until it is decoded.
+  function automatic void judge_empty(longint at);
+    if (!exact_bound || expected.size() > 0 || last_beat_edge >= at - IDLE_EDGES)
+      return;
+    foreach (bounds[i])
+      if (bounds[i].at == at) begin
+        empty_bounds_judged++;
+        if (bounds[i].value != timestamp(at))
+          bound_failure($sformatf("bound: lane %0d at edge %0d carries %0d with nothing held, the next beat's timestamp is %0d",
+                                  bounds[i].lane, at, bounds[i].value, timestamp(at)));
+      end
+  endfunction
+
+  // Bound failures after the tenth are counted and reported once at the end, so that the
+  // run goes on and other errors still show.
+  int bound_failures = 0;
+
+  function automatic void bound_failure(string message);
+    bound_failures++;
+    if (bound_failures <= 10)
+      fail(message);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -465,9 +527,12 @@ module fdt_dec_tb;
       "framing":  test_framing();
       "resets":   test_resets();
       "stats":    test_stats();
+      "bound":    test_bound();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
+    if (bound_failures > 10)
+      fail($sformatf("bound: %0d failures in all", bound_failures));
     $display("note: %0d records checked, %0d skipped as dropped", received, skipped_messages);
     $display("FIGURE cycles %0d", cycle);
     if (received == 0)

@@ -423,3 +423,81 @@
     settle();
     check_stats("after the credit balances wrapped");
   endtask
+
+  // ---------------------------------------------------------------------------
+  // BOUND: the timestamp carried by lanes without a record
+  // ---------------------------------------------------------------------------
+  // A 256-byte flit whose only message is in the last slot of its last beat.
+  function automatic flit_builder late_message_flit();
+    flit_builder f;
+    bit [95:0]   messages [$];
+    f = new(1);
+    messages.push_back(random_message(32));
+    f.set_slot(15, 10, messages);
+    return f;
+  endfunction
+
+  task automatic test_bound();
+    flit_builder f;
+    exact_bound = 1;
+    startup();
+    wait_core(30);
+
+    // single flits with idle time after each: one message, a message in the last beat only,
+    // data slots only, another protocol, a reserved layout
+    queue_flit(message_flit(0, 1), 30);
+    queue_flit(late_message_flit(), 30);
+    f = new(1);
+    queue_flit(f, 30);
+    f = message_flit(1, 15);
+    f.protocol = 2;
+    queue_flit(f, 30);
+    f = random_flit(0);
+    f.set_reserved(2, 14);
+    queue_flit(f, 30);
+    settle();
+
+    // a backlog in the lane queues kept up by beats with idle cycles between them
+    dense_burst(4 * LANE_QUEUE_DEPTH);
+    for (int i = 0; i < 12; i++) begin
+      while (beats.size() > 0 || queue_level() > LANE_QUEUE_DEPTH - 3)
+        @(posedge clk_core);
+      queue_flit(message_flit(0, 3), i % 4);
+    end
+    queue_flit(late_message_flit());
+    settle();
+    wait_core(20);
+
+    // beats dropped while the port is disabled, and framing errors
+    enable_request = 0;
+    wait_core(2);
+    queue_flit(message_flit(1, 15));
+    settle();
+    enable_request = 1;
+    wait_core(2);
+    f = message_flit(1, 15);
+    beats.push_back(f.make_beat(2));
+    beats.push_back(f.make_beat(0));
+    beats.push_back(f.make_beat(1));
+    beats.push_back(f.make_beat(3));
+    settle();
+    wait_core(20);
+
+    // random traffic as fast as the queues drain, with idle gaps
+    paced_traffic(60, 15);
+    settle();
+    wait_core(20);
+
+    // after a core reset with a strobe the timestamps start again
+    core_reset(8, 2);
+    wait_core(30);
+    queue_flit(message_flit(0, 3), 30);
+    settle();
+    wait_core(20);
+    check_stats("after the bound run");
+
+    $display("note: %0d bounds held to later messages, %0d with nothing held", bounds_judged,
+             empty_bounds_judged);
+    if (bounds_judged == 0 || empty_bounds_judged == 0)
+      fail("bound: no lane without a record was judged");
+  endtask

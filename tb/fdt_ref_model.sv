@@ -9,6 +9,7 @@ package fdt_ref_model_pkg;
   localparam int BANK_QUEUE_DEPTH  = 8;
   localparam int BANK_RECORD_DEPTH = 2;
   localparam int DRAIN_WIDTH       = 4;
+  localparam int DIRECTION_WIDTH   = 2;    // lookups of one direction taken per core cycle
   localparam int DRAIN_VARIANTS    = 8;
 
   // Stage offsets from the input register edge. Only their difference between
@@ -43,7 +44,7 @@ package fdt_ref_model_pkg;
     int          link;
     int          dir;            // 0 downstream, 1 upstream
     longint      beat_cycle;     // core edge at which the beat was registered
-    longint      arrive;         // compaction cycle, which orders lookups at the tracker
+    longint      arrive;         // compaction cycle, the first in which the tracker can take it
     int unsigned ts;
     bit [95:0]   bits;
     int          channel;
@@ -58,7 +59,8 @@ package fdt_ref_model_pkg;
     bit [63:0]   record;         // time field taken from the model timestamp
     int unsigned ts;
     int          latency;
-    longint      arrive;
+    longint      arrive;         // compaction cycle of the completion
+    longint      taken;          // cycle in which the merge took the completion
     longint      made;           // issue cycle of the completion
     int          bank;
     int          rank;
@@ -390,6 +392,7 @@ package fdt_ref_model_pkg;
     message_t m;
     int       rank;           // place in its group, which orders one cycle's pairs by age
     int       index;          // loc[9:3]
+    longint   taken;          // cycle of its group
   } lookup_t;
 
   class fdt_link_model;
@@ -475,16 +478,29 @@ package fdt_ref_model_pkg;
       trig_state = 0;
     endfunction
 
-    // Flit order within a direction. Between the directions in one cycle the older
-    // timestamp goes first, then the request, then downstream.
+    // Order of the two heads: the older timestamp, then the request, then downstream.
     function bit precedes(message_t a, message_t b);
-      if (a.arrive != b.arrive)
-        return a.arrive < b.arrive;
       if (a.ts != b.ts)
         return $signed(a.ts - b.ts) < 0;
       if (a.kind != b.kind)
         return a.kind == KIND_REQUEST;
       return a.dir == 0;
+    endfunction
+
+    // A head may go when it precedes the other direction's head, or, where that has not
+    // arrived, when every message the other direction still holds is younger or has the
+    // same timestamp and the head is a downstream request. A beat not yet registered there
+    // is younger than every arrived message.
+    function bit clear_of(message_t m, int other, longint a);
+      message_t next;
+      if (pending[other].size() == 0)
+        return 1;
+      next = pending[other][0];
+      if (next.arrive <= a)
+        return precedes(m, next);
+      if ($signed(m.ts - next.ts) < 0)
+        return 1;
+      return m.ts == next.ts && m.kind == KIND_REQUEST && m.dir == 0;
     endfunction
 
     function void add(message_t m);
@@ -532,7 +548,7 @@ package fdt_ref_model_pkg;
     endfunction
 
     function bit older(pair_t a, pair_t b);
-      return a.arrive < b.arrive || (a.arrive == b.arrive && a.rank < b.rank);
+      return a.taken < b.taken || (a.taken == b.taken && a.rank < b.rank);
     endfunction
 
     // Pairs of one cycle in age order: each counts the pairs made before it.
@@ -608,6 +624,7 @@ package fdt_ref_model_pkg;
         p.ts            = m.ts;
         p.record        = pair_record(m.cls, m.dir, entry_opcode[loc], m.tag, p.latency, m.ts);
         p.arrive        = m.arrive;
+        p.taken         = l.taken;
         p.made          = a;
         p.bank          = b;
         p.rank          = l.rank;
@@ -624,31 +641,40 @@ package fdt_ref_model_pkg;
       end
     endfunction
 
-    // The group of cycle a, merged at the heads of the two directions. Messages that are
-    // not lookups take no part in the order. Each bank takes its lookups while it has space,
-    // counting its head as gone and the entry behind the head as staying even when that
-    // issues too, and the rest are lost.
+    // The group of cycle a: lookups of both directions in timestamp order. A head waits
+    // while the other direction may still send a message that goes before it, and up to
+    // two lookups of each direction are taken a cycle. Messages that are not lookups take
+    // no part in the order. Each bank takes its lookups while it has space, counting its
+    // head as gone and the entry behind the head as staying even when that issues too, and
+    // the rest are lost.
     function void write_group(longint a);
       message_t group [$];
+      int       taken [2];
+      taken = '{0, 0};
       forever begin
-        bit       down;
-        bit       up;
+        bit       ready [2];
+        int       d;
         message_t m;
-        for (int d = 0; d < 2; d++)
-          while (pending[d].size() > 0 && pending[d][0].arrive <= a &&
-                 pending[d][0].kind == KIND_OTHER) begin
-            m = pending[d].pop_front();
+        for (int k = 0; k < 2; k++)
+          while (pending[k].size() > 0 && pending[k][0].arrive <= a &&
+                 pending[k][0].kind == KIND_OTHER) begin
+            m = pending[k].pop_front();
             if (m.channel == 2 || m.channel >= 5)
               unpaired++;
           end
-        down = pending[0].size() > 0 && pending[0][0].arrive <= a;
-        up   = pending[1].size() > 0 && pending[1][0].arrive <= a;
-        if (down && (!up || precedes(pending[0][0], pending[1][0])))
-          group.push_back(pending[0].pop_front());
-        else if (up)
-          group.push_back(pending[1].pop_front());
+        for (int k = 0; k < 2; k++)
+          ready[k] = pending[k].size() > 0 && pending[k][0].arrive <= a &&
+                     taken[k] < DIRECTION_WIDTH;
+        if (ready[0] && ready[1])
+          d = precedes(pending[0][0], pending[1][0]) ? 0 : 1;
+        else if (ready[0] && clear_of(pending[0][0], 1, a))
+          d = 0;
+        else if (ready[1] && clear_of(pending[1][0], 0, a))
+          d = 1;
         else
           break;
+        group.push_back(pending[d].pop_front());
+        taken[d]++;
       end
 
       foreach (group[i]) begin
@@ -658,6 +684,7 @@ package fdt_ref_model_pkg;
         l.m     = group[i];
         l.rank  = i;
         l.index = loc >> 3;
+        l.taken = a;
         if (staying[loc % BANKS] >= BANK_QUEUE_DEPTH) begin
           lost++;
         end else begin

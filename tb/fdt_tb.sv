@@ -181,6 +181,16 @@ module fdt_tb;
       return by_bank[bank].pop_front();
     endfunction
 
+    // Pairs still expected once traffic has settled are missing, and no later record may
+    // be judged against them.
+    function void set_aside();
+      for (int b = 0; b < BANKS; b++)
+        while (by_bank[b].size() > 0) begin
+          passed.push_back(by_bank[b].pop_front());
+          pending--;
+        end
+    endfunction
+
     function void missing(ref pair_t list [$]);
       list = passed;
       for (int b = 0; b < BANKS; b++)
@@ -212,6 +222,7 @@ module fdt_tb;
   bit        delivered [int];
   bit        case_logging = 0;
   bit [63:0] case_pairs [2][$];
+  longint    case_made [2][$];          // issue cycles of the pairs logged
 
   // trigger
   trigger_t  trig_events [2][$];
@@ -519,8 +530,10 @@ module fdt_tb;
 
   function automatic void expect_pair(int j, pair_t p);
     book[j].add(p);
-    if (case_logging)
+    if (case_logging) begin
       case_pairs[j].push_back(p.record);
+      case_made[j].push_back(p.made);
+    end
   endfunction
 
   function automatic void take_word(int j, bit [511:0] word);
@@ -1061,7 +1074,16 @@ module fdt_tb;
     wait_core(3);
   endtask
 
+  // The first test of a run starts the design, and each later one starts from its settled
+  // state.
+  bit started = 0;
+
   task automatic startup();
+    if (started) begin
+      settle();
+      return;
+    end
+    started = 1;
     wait_core(12);
     strobe_length = 1;
     wait_core(10);
@@ -1078,6 +1100,27 @@ module fdt_tb;
   // TESTS
   // ---------------------------------------------------------------------------
   `include "fdt_tb_tests.svh"
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":        test_workload();
+      "latency":         test_latency();
+      "resets":          test_resets();
+      "record_port":     test_record_port();
+      "div_sync":        test_div_sync();
+      "bursts":          test_bursts();
+      "tracker":         test_tracker();
+      "capture_burst":   test_capture_burst();
+      "capture_burst16": test_capture_burst16();
+      "apb":             test_apb();
+      "model_cases":     test_model_cases();
+      "order_reuse":     test_order_reuse();
+      "order_overtake":  test_order_overtake();
+      "bank_conflicts":  test_bank_conflicts();
+      "limits":          test_limits();
+      default:           fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
   // ---------------------------------------------------------------------------
   // MAIN
@@ -1111,21 +1154,21 @@ module fdt_tb;
       last_event[j] = '{0, 0, 0, 0, 0, 0};
     $display("test %s seed %0d clk_core period %0.4f ns", test_name, seed, core_period);
 
-    case (test_name)
-      "workload":      test_workload();
-      "latency":       test_latency();
-      "resets":        test_resets();
-      "record_port":   test_record_port();
-      "div_sync":      test_div_sync();
-      "bursts":        test_bursts();
-      "tracker":       test_tracker();
-      "capture_burst": test_capture_burst();
-      "apb":           test_apb();
-      "model_cases":   test_model_cases();
-      "bank_conflicts": test_bank_conflicts();
-      "limits":        test_limits();
-      default:         fail($sformatf("unknown test %s", test_name));
-    endcase
+    // a run may name several tests, separated by commas
+    begin
+      string names [$];
+      int    from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      foreach (names[i]) begin
+        $display("note: test %s from cycle %0d", names[i], cycle);
+        run_test(names[i]);
+      end
+    end
 
     check_status();
     $display("FIGURE cycles %0d", cycle);

@@ -613,8 +613,133 @@
       fail($sformatf("port %0d: %0d messages dropped with %0d slots", k, messages, slots));
   endtask
 
+  // Beats of dense data header slots: a 68-byte flit of lead slots, then 256-byte flits and
+  // 68-byte flits for the rest.
+  function automatic void dense_beats(int lead, int slots, output beat_t beats [$]);
+    flit_builder f;
+    beats.delete();
+    for (int n = 0; lead > 0 || slots > 0; n++) begin
+      int count;
+      bit wide;
+      wide  = lead == 0 && slots >= 15;
+      count = lead > 0 ? lead : wide ? 15 : slots < 3 ? slots : 3;
+      f = new(wide);
+      for (int g = 1; g <= count; g++) begin
+        bit [95:0] messages [$];
+        for (int m = 0; m < 4; m++)
+          messages.push_back(make_message(2, $urandom % 16, $urandom % 65536, 32));
+        f.set_slot(g, 1, messages);
+      end
+      for (int b = 0; b < f.beats(); b++)
+        beats.push_back(f.make_beat(b));
+      if (lead > 0)
+        lead = 0;
+      else
+        slots -= count;
+    end
+  endfunction
+
+  // Slots a partition model with empty queues drops on a burst, and the most slots it holds.
+  function automatic int dry_drops(int port, int stage, int lane, beat_t beats [$],
+                                   output int peak);
+    fdt_partition_model m;
+    message_t           out [$];
+    longint             at;
+    m = new(port, stage);
+    m.write_lane = lane;
+    at   = 1000;
+    peak = 0;
+    foreach (beats[i]) begin
+      int held;
+      m.beat(at, 0, 1, beats[i].data, beats[i].sb, out);
+      held = 0;
+      for (int l = 0; l < LANES; l++)
+        held += m.occupancy(l, at + QUEUE_WRITE_STAGE);
+      if (held > peak)
+        peak = held;
+      at++;
+    end
+    return int'(m.stat[STAT_SLOT_DROPS]);
+  endfunction
+
+  // The largest dense burst from an idle port that both compactor timings absorb with the
+  // four lane queues full at its peak, where one slot more is dropped by both.
+  function automatic void lane_fill(int p, int lane, output beat_t fill [$],
+                                    output beat_t over [$]);
+    for (int lead = 0; lead <= 3; lead++)
+      for (int slots = 4 * LANE_QUEUE_DEPTH; slots < 8 * LANE_QUEUE_DEPTH; slots++) begin
+        int peak [2];
+        int drops [4];
+        int next;
+        next = (lane + lead + slots) % LANES;
+        dense_beats(lead, slots, fill);
+        dense_beats(lead, slots + 1, over);
+        drops[0] = dry_drops(p, COMPACT_STAGE, lane, fill, peak[0]);
+        drops[1] = dry_drops(p, COMPACT_STAGE - 1, lane, fill, peak[1]);
+        if (drops[0] > 0)
+          break;
+        drops[2] = dry_drops(p, COMPACT_STAGE, next, over, peak[0]);
+        drops[3] = dry_drops(p, COMPACT_STAGE - 1, next, over, peak[1]);
+        if (drops[1] == 0 && drops[2] == 1 && drops[3] == 1) begin
+          void'(dry_drops(p, COMPACT_STAGE, lane, fill, peak[0]));
+          void'(dry_drops(p, COMPACT_STAGE - 1, lane, fill, peak[1]));
+          if (peak[0] == 4 * LANE_QUEUE_DEPTH && peak[1] == 4 * LANE_QUEUE_DEPTH) begin
+            $display("note: port %0d: a burst of %0d dense slots after %0d fills the lane queues, one more drops one",
+                     p, slots + lead, lead);
+            return;
+          end
+        end
+      end
+    fail($sformatf("port %0d: no dense burst fills the lane queues in both compactor timings", p));
+    fill.delete();
+    over.delete();
+  endfunction
+
+  // The lane queues hold exactly 4 * LANE_QUEUE_DEPTH slots beyond the drain: a burst that
+  // fills them is absorbed, and a burst one slot longer loses exactly one.
+  task automatic lane_capacity();
+    beat_t       fill [4][$];
+    beat_t       over [4][$];
+    int unsigned plan_drops [4];
+    int unsigned near_drops [4];
+    for (int p = 0; p < 4; p++)
+      lane_fill(p, partition[p].write_lane, fill[p], over[p]);
+    @(posedge clk_core);
+    for (int p = 0; p < 4; p++)
+      foreach (fill[p][i])
+        port_queue[p].push_back(fill[p][i]);
+    wait_ports_idle();
+    wait_core(100);
+    for (int k = 0; k < 4; k++)
+      check_partition(k, STAT_SENT, STAT_MESSAGE_DROPS);
+
+    for (int k = 0; k < 4; k++) begin
+      plan_drops[k] = partition[k].stat[STAT_SLOT_DROPS];
+      near_drops[k] = shadow[k].stat[STAT_SLOT_DROPS];
+      if (partition[k].write_lane != shadow[k].write_lane)
+        fail($sformatf("port %0d: the two partition models rotate apart", k));
+    end
+    @(posedge clk_core);
+    for (int p = 0; p < 4; p++)
+      foreach (over[p][i])
+        port_queue[p].push_back(over[p][i]);
+    wait_ports_idle();
+    wait_core(100);
+    for (int k = 0; k < 4; k++)
+      take_drops(k, plan_drops[k], near_drops[k], 6);
+  endtask
+
   task automatic test_bursts();
     startup();
+
+    // 4 * LANE_QUEUE_DEPTH dense slots at the highest rate are absorbed
+    @(posedge clk_core);
+    for (int p = 0; p < 4; p++)
+      dense_burst(p, 4 * LANE_QUEUE_DEPTH);
+    settle();
+    for (int k = 0; k < 4; k++)
+      check_partition(k, STAT_SENT, STAT_MESSAGE_DROPS);
+    lane_capacity();
 
     // 3 then 1 lookups, all in slot position 1, at two per cycle: no loss
     for (int p = 0; p < 4; p++)
@@ -629,17 +754,9 @@
     drain_completions();
     settle();
     for (int k = 0; k < 4; k++)
-      if (partition[k].stat[STAT_SLOT_DROPS] != 0)
+      if (partition[k].stat[STAT_SLOT_DROPS] != 1)
         fail($sformatf("model drops slots on port %0d in the alternating run", k));
     check_counters();
-
-    // 4 * LANE_QUEUE_DEPTH dense slots at the highest rate are absorbed
-    @(posedge clk_core);
-    for (int p = 0; p < 4; p++)
-      dense_burst(p, 4 * LANE_QUEUE_DEPTH);
-    settle();
-    for (int k = 0; k < 4; k++)
-      check_partition(k, STAT_SENT, STAT_MESSAGE_DROPS);
 
     // Overflow bursts from each position of the lane rotation, then 68-byte dense flits of
     // three and of two slots that lose two or three slots in one cycle. The interface note fixes the depth but
@@ -734,7 +851,7 @@
     join_none
     wait_core(80);
 
-    // review case 2: the reuse overtakes the old completion held up in its partition
+    // review case 2: the reuse waits for the old completion held up in its partition
     for (int j = 0; j < 2; j++) begin
       int cls;
       cls = j == 0 ? 0 : 1;
@@ -822,10 +939,10 @@
     end
     wait_core(60);
 
-    // A stale completion in every bank of both links: the request's tag is reused while its
-    // completion waits behind a header burst in its partition, so the completion reaches the
-    // tracker after the new request, older than it, and is unmatched. The next completion
-    // pairs with the new request.
+    // A reuse behind its completion in every bank of both links: the request's tag is reused
+    // while its completion waits behind a header burst in its partition. The new request
+    // waits for the older completion, which pairs with the first request, and the next
+    // completion pairs with the new one.
     for (int b = 0; b < BANKS; b++) begin
       int unsigned counts [2][3];
       for (int j = 0; j < 2; j++)
@@ -846,18 +963,17 @@
       end
       wait_core(100);
       for (int j = 0; j < 2; j++)
-        if (link[j].pairs - counts[j][0] != 1 || link[j].stale - counts[j][1] != 1 ||
-            link[j].displaced - counts[j][2] != 1)
-          fail($sformatf("model: the stale completion case in bank %0d of link %0d gives %0d pairs, %0d stale, %0d displaced",
+        if (link[j].pairs - counts[j][0] != 2 || link[j].stale - counts[j][1] != 0 ||
+            link[j].displaced - counts[j][2] != 0)
+          fail($sformatf("model: the reuse behind its completion in bank %0d of link %0d gives %0d pairs, %0d stale, %0d displaced",
                          b, j, link[j].pairs - counts[j][0], link[j].stale - counts[j][1],
                          link[j].displaced - counts[j][2]));
     end
 
-    // The skew bound between the directions: a request in the last beat of a 256-byte flit
-    // behind four full lane queues, and its completion on an idle port 69 core cycles later
-    // at the tap, pair. This stimulus gives a skew of 55 cycles, short of the 68 that the
-    // bound allows, so a completion 54 cycles after its request overtakes it and is
-    // unmatched, one 55 cycles after pairs, and the next completion closes a stale request.
+    // A request in the last beat of a 256-byte flit behind four full lane queues, and its
+    // completion on an idle port 54, 55 and 69 core cycles later at the tap. The stimulus
+    // delays the request by 55 cycles against the completion, and every completion waits
+    // for its request and pairs. A second completion after the first finds no request open.
     for (int trial = 0; trial < 3; trial++) begin
       int          gap;
       int          ahead;
@@ -881,12 +997,14 @@
         delayed_flit(completion_port(0, 0), completion_message(0, tag), ahead + gap);
       join_none
       wait_core(ahead + gap + 120);
-      if (link[0].pairs - pairs_before != (trial > 0) || link[0].unmatched - unmatched_before != (trial == 0))
+      if (link[0].pairs - pairs_before != 1 || link[0].unmatched - unmatched_before != 0)
         fail($sformatf("model: a completion %0d cycles after its request behind full lane queues made %0d pairs and %0d unmatched",
                        gap, link[0].pairs - pairs_before, link[0].unmatched - unmatched_before));
       if (trial == 0) begin
         send_flit(completion_port(0, 0), completion_message(0, tag));
         wait_core(40);
+        if (link[0].unmatched - unmatched_before != 1)
+          fail("model: a second completion after a completion that waited for its request is not unmatched");
       end
     end
 
@@ -979,6 +1097,102 @@
                        received_pairs[j], drops, made));
     end
     check_counters(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // CAPTURE BURST 16: the stated burst of four pairings a cycle for 16 core cycles
+  // ---------------------------------------------------------------------------
+  localparam int STATED_BURST = 16;
+
+  // Location of pair i (0 to 3) of burst cycle c: the four pairs of a cycle fall in four
+  // banks, and the next cycle takes the other four.
+  function automatic int burst_location(int c, int i);
+    return 8 * (16 + c) + (4 * c + i) % BANKS;
+  endfunction
+
+  // One burst on both links: 64 requests opened well ahead, then for 16 cycles a 68-byte
+  // flit on each port with two completions each, class 1 downstream and class 0 upstream.
+  task automatic stated_burst(int trial);
+    int unsigned pairs_before [2];
+    int          stored_before [2];
+    bit [31:0]   drops_before [2];
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      for (int c = 0; c < STATED_BURST; c++) begin
+        send_flit(2 * j, request_message(0, tag_at(0, burst_location(c, 2))), 2, 1,
+                  request_message(0, tag_at(0, burst_location(c, 3))));
+        send_flit(2 * j + 1, request_message(1, tag_at(1, burst_location(c, 0))), 2, 1,
+                  request_message(1, tag_at(1, burst_location(c, 1))));
+      end
+    wait_ports_idle();
+    for (int j = 0; j < 2; j++) begin
+      apb_read(ADDR_REC_DROP + 4 * j, drops_before[j]);
+      pairs_before[j]  = link[j].pairs;
+      stored_before[j] = received_pairs[j];
+      case_pairs[j].delete();
+      case_made[j].delete();
+    end
+    wait_core(100);
+    while (cycle % BANKS != trial)
+      @(posedge clk_core);
+
+    case_logging = 1;
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      for (int c = 0; c < STATED_BURST; c++) begin
+        send_flit(2 * j, completion_message(1, tag_at(1, burst_location(c, 0))), 2, 1,
+                  completion_message(1, tag_at(1, burst_location(c, 1))));
+        send_flit(2 * j + 1, completion_message(0, tag_at(0, burst_location(c, 2))), 2, 1,
+                  completion_message(0, tag_at(0, burst_location(c, 3))));
+      end
+    settle();
+    case_logging = 0;
+
+    for (int j = 0; j < 2; j++) begin
+      bit [31:0] made;
+      bit [31:0] drops;
+      int        per_cycle [longint];
+      longint    first;
+      int        full_cycles;
+
+      // the model makes four pairs in each of 16 consecutive cycles
+      foreach (case_made[j][i])
+        per_cycle[case_made[j][i]] = per_cycle.exists(case_made[j][i]) ? per_cycle[case_made[j][i]] + 1 : 1;
+      full_cycles = 0;
+      if (per_cycle.first(first))
+        while (per_cycle.exists(first + full_cycles) && per_cycle[first + full_cycles] == 4)
+          full_cycles++;
+      if (link[j].pairs - pairs_before[j] != 4 * STATED_BURST || per_cycle.num() != STATED_BURST ||
+          full_cycles != STATED_BURST)
+        fail($sformatf("model: the burst on link %0d makes %0d pairs in %0d cycles, %0d of them consecutive with four",
+                       j, link[j].pairs - pairs_before[j], per_cycle.num(), full_cycles));
+
+      apb_read(ADDR_PAIRS + 4 * j, made);
+      apb_read(ADDR_REC_DROP + 4 * j, drops);
+      $display("note: burst %0d link %0d: PAIRS%0d %0d, %0d pair records stored, REC_DROP%0d %0d",
+               trial, j, j, made, received_pairs[j] - stored_before[j], j, drops - drops_before[j]);
+      if (drops != drops_before[j])
+        fail($sformatf("burst %0d link %0d: REC_DROP%0d rose by %0d in a burst of 16 core cycles of four pairings",
+                       trial, j, j, drops - drops_before[j]));
+      if (received_pairs[j] - stored_before[j] != 4 * STATED_BURST)
+        fail($sformatf("burst %0d link %0d: %0d of %0d pair records reached rec%0d", trial, j,
+                       received_pairs[j] - stored_before[j], 4 * STATED_BURST, j));
+      book[j].set_aside();
+    end
+  endtask
+
+  task automatic test_capture_burst16();
+    startup();
+
+    // a warm-up pair on each link, delivered, so that no time record is due
+    send_pair(0, 0, directed_tag(0), 20);
+    send_pair(1, 0, directed_tag(0), 20);
+    settle();
+
+    // the burst at every phase of clk_qtr and four of the drain rotation
+    for (int trial = 0; trial < 4; trial++)
+      stated_burst(trial);
+    check_counters();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1212,8 +1426,8 @@
       send_flit(up, memory_completion(16'h0009));
       at_ts(100);
       send_flit(up, memory_completion(16'h0009));
-      case_pair(0, 16'h0009, 1, 38);
-      case_pair(0, 16'h0009, 1, 54);
+      case_pair(0, 16'h0009, 1, 2);
+      case_pair(0, 16'h0009, 1, 2);
       case_end(j, "completion_first", 2, 1, 0, 120);
 
       // group_order
@@ -1286,11 +1500,178 @@
       send_flit(down, memory_request(16'h0007));
       at_ts(70);
       send_flit(up, memory_completion(16'h0007));
+      case_pair(0, 16'h0007, 1, 10);
       case_pair(0, 16'h0007, 1, 40);
-      case_end(j, "stale_completion", 1, 1, 1, 60);
+      case_end(j, "stale_completion", 2, 0, 0, 60);
     end
     settle();
     check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ORDER: lookups of the two directions taken in timestamp order
+  // ---------------------------------------------------------------------------
+  int unsigned order_start [2][5];
+
+  // Both links run one case at once, with one stimulus each.
+  task automatic order_begin();
+    wait_core(40);
+    @(posedge clk_core);
+    case_base = cycle + 1;
+    for (int j = 0; j < 2; j++) begin
+      order_start[j] = '{link[j].pairs, link[j].unmatched, link[j].displaced, link[j].lost,
+                         link[j].stale};
+      case_pairs[j].delete();
+      case_made[j].delete();
+    end
+    case_expected.delete();
+    case_logging = 1;
+  endtask
+
+  // The model must make the case's pairs and counts, and the scoreboard and the counters
+  // hold the design to it.
+  task automatic order_end(string name, int cls, int tag, int pairs_made, int unmatched);
+    settle();
+    case_logging = 0;
+    for (int j = 0; j < 2; j++) begin
+      int unsigned now [5];
+      bit [63:0]   mask;
+      bit [63:0]   made [$];
+      now  = '{link[j].pairs, link[j].unmatched, link[j].displaced, link[j].lost, link[j].stale};
+      mask = 64'h0000_01ff_ffff_fe1f;   // type, class, direction, tag and latency
+      if (now[0] - order_start[j][0] != pairs_made || now[1] - order_start[j][1] != unmatched ||
+          now[2] != order_start[j][2] || now[3] != order_start[j][3] || now[4] != order_start[j][4])
+        fail($sformatf("case %s link %0d: model counts %0d pairs, %0d unmatched, %0d displaced, %0d lost, %0d stale",
+                       name, j, now[0] - order_start[j][0], now[1] - order_start[j][1],
+                       now[2] - order_start[j][2], now[3] - order_start[j][3],
+                       now[4] - order_start[j][4]));
+      foreach (case_pairs[j][i])
+        made.push_back(case_pairs[j][i] & mask);
+      foreach (case_expected[i]) begin
+        int found;
+        found = -1;
+        foreach (made[k])
+          if (found < 0 && made[k] == (case_expected[i] & mask))
+            found = k;
+        if (found < 0)
+          fail($sformatf("case %s link %0d: model makes no pair %s", name, j,
+                         describe(case_expected[i])));
+        else
+          made.delete(found);
+      end
+      if (made.size() > 0)
+        fail($sformatf("case %s link %0d: model makes %0d pairs the case does not", name, j,
+                       made.size()));
+      if (link[j].entry_valid[location(cls, tag)])
+        fail($sformatf("case %s link %0d: the model leaves a request open", name, j));
+      book[j].set_aside();
+    end
+    for (int k = 0; k < 4; k++)
+      if (partition[k].stat[STAT_SLOT_DROPS] != 0)
+        fail($sformatf("case %s: the model drops slots on port %0d", name, k));
+  endtask
+
+  function automatic int completion_dir(int cls);
+    return cls == 1 ? 0 : 1;
+  endfunction
+
+  // Class 0 completes with an S2M NDR here, classes 1 and 2 with their Rsp.
+  function automatic bit [95:0] order_completion(int cls, int tag);
+    if (cls == 0)
+      return make_message(3, $urandom % 16, tag, 32);
+    return completion_message(cls, tag);
+  endfunction
+
+  // Two 256-byte flits of data headers, four to a slot, the last message of the second
+  // being the completion.
+  function automatic void completion_behind_headers(int p, bit [95:0] completion);
+    for (int n = 0; n < 2; n++) begin
+      flit_builder f;
+      f = new(1);
+      for (int g = 1; g <= 15; g++) begin
+        bit [95:0] messages [$];
+        for (int m = 0; m < 4; m++)
+          messages.push_back(n == 1 && g == 15 && m == 3 ? completion :
+                             make_message(2, $urandom % 16, $urandom % 65536, 32));
+        f.set_slot(g, 1, messages);
+      end
+      for (int b = 0; b < 4; b++)
+        port_queue[p].push_back(f.make_beat(b));
+    end
+  endfunction
+
+  // R1 at 0, C1 at 25 behind 119 data headers in its partition, R2 reusing the tag on an
+  // empty port at 26 to 29, and C2 at 150. R2 must wait for C1, so both transactions pair.
+  task automatic test_order_reuse();
+    localparam int C2_TS = 150;
+    startup();
+    for (int cls = 0; cls < 3; cls++) begin
+      for (int reuse = 26; reuse <= 29; reuse++) begin
+        int tag;
+        tag = directed_tag(cls);
+        order_begin();
+        at_ts(0);
+        for (int j = 0; j < 2; j++)
+          send_flit(request_port(j, cls), request_message(cls, tag));
+        at_ts(21);
+        for (int j = 0; j < 2; j++)
+          completion_behind_headers(completion_port(j, cls), order_completion(cls, tag));
+        at_ts(reuse);
+        for (int j = 0; j < 2; j++)
+          send_flit(request_port(j, cls), request_message(cls, tag, 9));
+        at_ts(C2_TS);
+        for (int j = 0; j < 2; j++)
+          send_flit(completion_port(j, cls), order_completion(cls, tag));
+        case_pair(cls, tag, completion_dir(cls), 25);
+        case_pair(cls, tag, completion_dir(cls), C2_TS - reuse);
+        order_end($sformatf("order_reuse class %0d reuse at %0d", cls, reuse), cls, tag, 2, 0);
+      end
+      for (int j = 0; j < 2; j++)
+        check_link(j);
+    end
+    for (int k = 0; k < 4; k++)
+      check_partition(k, STAT_SLOT_DROPS, STAT_MESSAGE_DROPS);
+  endtask
+
+  // A request behind 24 dense slots in its partition, its completion on an idle port 1, 20
+  // or 40 cycles after it at the tap, and another completion of the tag later. The first
+  // completion must wait for its request and pair, which leaves no request open, so the
+  // second is unmatched.
+  task automatic test_order_overtake();
+    int gaps [3] = '{1, 20, 40};
+    startup();
+    for (int cls = 0; cls < 3; cls++) begin
+      foreach (gaps[g]) begin
+        int tag;
+        int ahead;
+        tag = directed_tag(cls);
+        order_begin();
+        at_ts(0);
+        for (int j = 0; j < 2; j++) begin
+          flit_builder f;
+          bit [95:0]   messages [$];
+          dense_burst(request_port(j, cls), 24);
+          ahead = port_queue[request_port(j, cls)].size();
+          f = new(1);
+          messages.push_back(request_message(cls, tag));
+          f.set_slot(15, 10, messages);
+          for (int b = 0; b < 4; b++)
+            port_queue[request_port(j, cls)].push_back(f.make_beat(b));
+        end
+        at_ts(ahead + gaps[g]);
+        for (int j = 0; j < 2; j++)
+          send_flit(completion_port(j, cls), completion_message(cls, tag));
+        at_ts(ahead + 200);
+        for (int j = 0; j < 2; j++)
+          send_flit(completion_port(j, cls), completion_message(cls, tag));
+        case_pair(cls, tag, completion_dir(cls), gaps[g]);
+        order_end($sformatf("order_overtake class %0d gap %0d", cls, gaps[g]), cls, tag, 1, 1);
+      end
+      for (int j = 0; j < 2; j++)
+        check_link(j);
+    end
+    for (int k = 0; k < 4; k++)
+      check_partition(k, STAT_SLOT_DROPS, STAT_MESSAGE_DROPS);
   endtask
 
   // ---------------------------------------------------------------------------
