@@ -16,45 +16,69 @@ Top bench
 
 The top bench takes the records at the record ports and the counters over APB, so it
 judges the partitions only through pairing. Its model follows each bank queue and each
-bank record queue cycle by cycle, with the drain in all eight phases of its rotation. Every
+bank record queue cycle by cycle, with the drain in all eight phases of its rotation.
+Between the directions it takes lookups in timestamp order (the older first, on equal
+timestamps a request first, otherwise downstream first). A head waits while the other
+direction may still send a message that goes before it, judged by the oldest message that
+direction still holds, and up to four lookups are taken a cycle. The model has no limit on
+the lookups that wait, so a loss in the RTL's wait shows as a ``LOST<j>`` mismatch. Where
+one direction waits, the issue cycles and with them the bank record order and the event
+count rest on this reading of the merge. Every
 expected pair record must arrive exactly once with all 64 bits, the records of one bank in
 the order the bank made them; records of different banks may pass each other only within
 8 issue cycles, which is the bench's reading of the interface's "within a few core cycles"
 (the drain can reorder by about 5, and the runs showed at most 3). It has twelve runs,
-about 14 s together in the command's build.
+the most the command allows, so two of them hold several tests (``+test=A,B`` runs A and
+then B in one simulation). The twelve took 13.6 s together in the command's build at
+commit 64bbefc.
 
-==============  ==========================================================================
-run             what it checks
-==============  ==========================================================================
-workload        full ingress on all four ports, ``FIGURE ingress_gbps`` and
-                ``FIGURE lookups_per_half_cycle``
-latency         flit beat to ``trig_out`` without contention, event registers, a trigger
-                condition while ``trig_out`` is high, the packer's 16-cycle wait
-resets          each reset domain alone in traffic, configuration written in core reset
-                after an odd and an even number of writes since the previous release,
-                an access in the first cycle after release
-record_port     ready high, random and low, one word per clk_qtr cycle, capture FIFO drops
-div_sync        strobes in traffic at every /4 phase, a strobe in core reset
-bursts          lane queue depth and overflow on every port, with 68-byte flits of three and
-                of two dense slots that lose several slots in one cycle
-tracker         random tags at full rate and the collisions of one identity, a stale
-                completion in every bank, a request behind another completion in its
-                flit (review finding B12), and the skew between the directions up to
-                55 core cycles
-capture_burst   the 32-record buffer, full and overflowing
-apb             register map, errors, framing, other protocols, reserved layouts, each
-                partition disabled
-model_cases     the counterexamples of the model check on both links
-bank_conflicts  the bank queues of 8: fill and loss with four lookups a cycle into one
-                bank, the entry behind the head issuing with it or not, a tag reused one
-                cycle after its completion in one queue, eight banks pairing in one cycle
-                with the event count, record-queue overflow in every drain phase, and a
-                core reset with lookups queued
-limits          latencies of 65,600 core cycles saturated at 65,535 and meeting the
-                threshold 65,535, credit balances of every partition past 32,767,
-                TRIG_CLEAR meeting a new trigger, a core reset after each of two
-                threshold writes, and a read held across the APB reset release
-==============  ==========================================================================
+===============  ==========================================================================
+run              what it checks
+===============  ==========================================================================
+workload         full ingress on all four ports, ``FIGURE ingress_gbps`` and
+                 ``FIGURE lookups_per_half_cycle``
+latency          flit beat to ``trig_out`` without contention, event registers, a trigger
+                 condition while ``trig_out`` is high, the packer's 16-cycle wait
+resets           each reset domain alone in traffic, configuration written in core reset
+                 after an odd and an even number of writes since the previous release,
+                 an access in the first cycle after release
+record_port      ready high, random and low, one word per clk_qtr cycle, capture FIFO drops
+div_sync         strobes in traffic at every /4 phase, a strobe in core reset
+bursts           lane queue depth and overflow on every port, with 68-byte flits of three and
+                 of two dense slots that lose several slots in one cycle, and a burst that
+                 fills the four lane queues to exactly ``4 * LANE_QUEUE_DEPTH`` slots in
+                 both compactor timings without loss, then one slot more that loses
+                 exactly one
+tracker          random tags at full rate and the collisions of one identity, a reuse
+                 behind its held completion in every bank, a request behind another
+                 completion in its flit (review finding B12), and a request held 55 core
+                 cycles behind its completion by full lane queues
+capture_burst16  64 requests opened ahead on each link, then 16 core cycles of four
+                 pairings a cycle in four banks with ready held high, at four phases of
+                 clk_qtr and of the drain: all 64 pair records delivered, ``REC_DROP<j>`` 0
+capture_burst    the 32-record buffer, full and overflowing (run after capture_burst16)
+apb              register map, errors, framing, other protocols, reserved layouts, each
+                 partition disabled
+model_cases      the counterexamples of the model check on both links
+order_reuse      R1, then C1 as the last of 120 messages in two 256-byte flits on the
+                 other port, R2 reusing the tag 1 to 4 cycles after C1's first beat on an
+                 empty port, and C2 later, for each class on both links: R1/C1 paired with
+                 latency 25, R2/C2 paired, ``DISPLACED``, ``UNMATCHED`` and ``LOST``
+                 unchanged, partition counters 3 and 4 at 0 (run after model_cases)
+order_overtake   a request behind 24 dense slots in its partition and its completion on an
+                 idle port 1, 20 and 40 cycles later at the tap, for each class on both
+                 links: paired with latency C - R, and a later completion of the tag
+                 unmatched, so no request is left open (run after order_reuse)
+bank_conflicts   the bank queues of 8: fill and loss with four lookups a cycle into one
+                 bank, the entry behind the head issuing with it or not, a tag reused one
+                 cycle after its completion in one queue, eight banks pairing in one cycle
+                 with the event count, record-queue overflow in every drain phase, and a
+                 core reset with lookups queued
+limits           latencies of 65,600 core cycles saturated at 65,535 and meeting the
+                 threshold 65,535, credit balances of every partition past 32,767,
+                 TRIG_CLEAR meeting a new trigger, a core reset after each of two
+                 threshold writes, and a read held across the APB reset release
+===============  ==========================================================================
 
 The FIFO write slot monitor (``tb/fdt_fifo_slot_monitor.sv``) is bound into each capture
 FIFO in our own runs of the same bench, since the bench that ``signoff`` runs must not reach
@@ -130,7 +154,9 @@ The partition bench feeds each registered beat to the reference model and compar
 every lane of every half-rate cycle with the record it predicts: all 128 bits, the lane,
 and the core edge. Records leave two core edges after their compaction cycle in the
 model, lanes 0 and 1 hold the earlier core cycle and each pair is in compaction order. A
-lane without a record must read 0, ``msg_*`` may change only on a rising clk_half edge,
+lane without a record must have bits 95:0 at 0, and its timestamp field (the partition's
+bound) may be no younger than the first message sent in a later half-rate cycle. ``msg_*``
+may change only on a rising clk_half edge,
 and ``half_phase`` is checked in every cycle after the first honoured strobe. The
 counters are read through ``cfg_stat_sel`` two cycles later, all sixteen selects,
 whenever traffic has drained.
@@ -152,11 +178,24 @@ framing    other protocols, continuations without a flit, wrong beat numbers, a 
 resets     core reset in traffic with and without a strobe, beats in reset, a beat in the
            first cycle after release, a flit cut by a reset, a strobe across the release
 stats      reads in traffic, every select, credit balances that wrap and go negative
+bound      the bound with nothing held (no beat in the 10 edges before and every message
+           sent): the timestamp of a beat registered on the edge that loads the lane less
+           a lag that is the same for each lane pair all run and shorter than a message's
+           way from the input register to that lane; single flits of each kind with idle
+           time after them, a backlog kept up by beats with gaps, disabled beats, framing
+           errors, random traffic and a reset with a strobe
 =========  ===========================================================================
 
+Both bound checks were seen to fail on a copy of ``fdt_dec_out`` that puts 2^20 in the
+timestamp field of every lane without a record (workload and bound fail). The RTL at
+commit 64bbefc leaves the field at 0, which passes the first check and fails bound. In
+core reset only ``msg_valid`` and bits 95:0 of each lane are held to 0, since a lane
+without a record carries the bound.
+
 The workload run is the one whose activity gives the partition's power. The six runs
-also pass ``signoff run signoff/fdt_dec.toml --only gatesim`` on the synthesized netlist
-from all four starts. The final netlist was not there to run.
+before bound also pass ``signoff run signoff/fdt_dec.toml --only gatesim`` on the
+synthesized netlist from all four starts. The final netlist was not there to run, and
+bound has not been run at gate level.
 
 The plan gives the cycle in which a popped slot's space can be written again, the next
 core cycle, and both of the bench's models follow it. The interface note does not fix the

@@ -9,7 +9,7 @@ package fdt_ref_model_pkg;
   localparam int BANK_QUEUE_DEPTH  = 8;
   localparam int BANK_RECORD_DEPTH = 2;
   localparam int DRAIN_WIDTH       = 4;
-  localparam int DIRECTION_WIDTH   = 2;    // lookups of one direction taken per core cycle
+  localparam int GROUP_WIDTH       = 4;    // lookups taken per core cycle
   localparam int DRAIN_VARIANTS    = 8;
 
   // Stage offsets from the input register edge. Only their difference between
@@ -643,15 +643,13 @@ package fdt_ref_model_pkg;
 
     // The group of cycle a: lookups of both directions in timestamp order. A head waits
     // while the other direction may still send a message that goes before it, and up to
-    // two lookups of each direction are taken a cycle. Messages that are not lookups take
+    // four lookups are taken a cycle. Messages that are not lookups take
     // no part in the order. Each bank takes its lookups while it has space, counting its
     // head as gone and the entry behind the head as staying even when that issues too, and
     // the rest are lost.
     function void write_group(longint a);
       message_t group [$];
-      int       taken [2];
-      taken = '{0, 0};
-      forever begin
+      while (group.size() < GROUP_WIDTH) begin
         bit       ready [2];
         int       d;
         message_t m;
@@ -663,8 +661,7 @@ package fdt_ref_model_pkg;
               unpaired++;
           end
         for (int k = 0; k < 2; k++)
-          ready[k] = pending[k].size() > 0 && pending[k][0].arrive <= a &&
-                     taken[k] < DIRECTION_WIDTH;
+          ready[k] = pending[k].size() > 0 && pending[k][0].arrive <= a;
         if (ready[0] && ready[1])
           d = precedes(pending[0][0], pending[1][0]) ? 0 : 1;
         else if (ready[0] && clear_of(pending[0][0], 1, a))
@@ -674,7 +671,6 @@ package fdt_ref_model_pkg;
         else
           break;
         group.push_back(pending[d].pop_front());
-        taken[d]++;
       end
 
       foreach (group[i]) begin
