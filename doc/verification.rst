@@ -29,8 +29,8 @@ the order the bank made them; records of different banks may pass each other onl
 8 issue cycles, which is the bench's reading of the interface's "within a few core cycles"
 (the drain can reorder by about 5, and the runs showed at most 3). It has twelve runs,
 the most the command allows, so two of them hold several tests (``+test=A,B`` runs A and
-then B in one simulation). The twelve took 13.6 s together in the command's build at
-commit 64bbefc.
+then B in one simulation). The twelve took 18.5 s together in the command's build at
+commit 8c25430 on a shared machine, against 12.7 s at commit 4813285 before the new tests.
 
 ===============  ==========================================================================
 run              what it checks
@@ -299,3 +299,9 @@ Misses
 - The 32-bit counters and the 32-bit timestamp cannot wrap in a bench run. The 16-bit
   credit balances do, at both levels.
 - Lane queue drops are bounded between two models, not predicted exactly, as above.
+- The model does not limit the lookups that wait in the merge, so it predicts no loss
+  there. A loss in the RTL's wait shows only as a ``LOST<j>`` mismatch.
+- At commit 8c25430 the RTL fails capture_burst16 (4 or 5 of 64 records dropped in each
+  burst), order_reuse, order_overtake, the model cases completion_first and
+  stale_completion, the tracker's reuse and skew cases, the alternating traffic of bursts,
+  and the partition's bound run. Each run stands in ``signoff/pending`` with its figure.
