@@ -125,6 +125,8 @@ export FDT_TRUNK_SPINE_Y     ?= 150
 # tree), so their midpoint lies 259.4 - 275.7 + 60.1 / 2 = 13.7 ps short of the view's
 # insertion, and this offset centres them on the top's.
 export FDT_PARTITION_OFFSET  ?= 14
+# A register later than the tree's target by more than this (ps) moves to a nearer leaf
+export FDT_LATE_SINK_MARGIN ?= 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_CLK_ROUTING_LAYER  = M5
 export FDT_SDC                = $(SDC_FILE)

@@ -541,6 +541,100 @@ dict for {clock values} $errors {
 }
 utl::info FLW 985 "$buffers delay buffers at the clock gates and branches"
 
+# LATE SINKS
+# The builder can leave a few registers on a long leaf of their own, well after the rest of their
+# clock: four clk_half receive registers at 604.3 ps, 36 ps after the next, which alone broke the
+# skew across levels (run top-46). A register later than the target by more than
+# FDT_LATE_SINK_MARGIN ps moves to the ungated leaf net of its clock and edge within 20 um whose
+# registers arrive closest to the target. Registers behind a clock gate stay, since their net
+# carries the gate's enable.
+proc top_leaf_arrival {net clock falling} {
+  set times {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match ICG* $master] || [regexp {^(DFFL|SDFL)} $master] != $falling} {
+      continue
+    }
+    set pin [top_pin $iterm]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_property [lindex $clocks 0] name] ne $clock} {
+      continue
+    }
+    lappend times [top_late $pin [expr {$falling ? [get_property [lindex $clocks 0] period] / 2.0 : -1}]]
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [top_mean $times]
+}
+
+set late_margin $::env(FDT_LATE_SINK_MARGIN)
+set reach [ord::microns_to_dbu 20]
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL" || ![tap_ungated $net]} {
+    continue
+  }
+  set output [$net getFirstOutput]
+  if {$output ne "NULL" && [regexp {^(BUFx|INVx|CKINV)} [[[$output getInst] getMaster] getName]]} {
+    lappend leaves $net
+  }
+}
+estimate_parasitics -placement
+set moved 0
+foreach {pin group shift} $::top_sinks {
+  set clock [dict get $::top_group_clock $group]
+  set goal [expr {$clock eq "pclk" ? $pclk_target : $target}]
+  set late [top_late $pin $shift]
+  if {$late <= $goal + $late_margin} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set present [$iterm getNet]
+  if {![tap_ungated $present]} {
+    utl::warn FLW 1107 [format "%s at %.1f ps is behind a clock gate and stays" [get_full_name $pin] $late]
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] here_x here_y
+  set falling [expr {$shift >= 0}]
+  set best ""
+  set best_error [expr {$late - $goal}]
+  foreach net $leaves {
+    if {$net eq $present} {
+      continue
+    }
+    set near 0
+    foreach load [$net getITerms] {
+      lassign [[$load getInst] getLocation] x y
+      if {abs($x - $here_x) + abs($y - $here_y) <= $reach} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    set arrival [top_leaf_arrival $net $clock $falling]
+    if {$arrival ne "" && abs($arrival - $goal) < $best_error} {
+      set best $net
+      set best_error [expr {abs($arrival - $goal)}]
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 1107 [format "%s at %.1f ps has no leaf within 20 um nearer the target" [get_full_name $pin] $late]
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $best
+  incr moved
+  utl::info FLW 1108 [format "%s moved from %.1f ps to %s, whose registers arrive %.1f ps from the target" \
+    [get_full_name $pin] $late [$best getName] $best_error]
+}
+utl::info FLW 1108 "$moved late registers moved to other leaves"
+
 # PARTITION BRANCHES
 # Each partition's clock pin is brought to the midpoint of the top's clk_core sinks less the
 # partition's own insertion from its timing view, plus the offset, so that the partition's
