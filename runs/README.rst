@@ -949,3 +949,16 @@ command                                     does
      - n/a
      - n/a
      - `top-45 <top-45.rst>`_
+   * - dec-22
+     - 2026-12-24
+     - 7060603
+     - fdt_dec
+     - sign-off (SIGNOFF PASS, 27 passed, recorded), the bound in lanes without a record
+     - +35.0
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 5,771
+     - n/a
+     - `dec-22 <dec-22.rst>`_
