@@ -1,6 +1,6 @@
 // Order queues: the two directions' lookups merged by timestamp ahead of the group stage.
 module fdt_tracker_order #(
-  parameter int DEPTH = 16                    // lookups held per direction, a power of two
+  parameter int DEPTH = 16                    // lookups held per direction, line and ring
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -9,7 +9,7 @@ module fdt_tracker_order #(
   // Receive registers, direction 0 downstream and 1 upstream
   input  logic [3:0]       down_valid,
   input  logic [3:0][22:0] down_head,         // channel, opcode and tag of each lane
-  input  logic [3:0][31:0] down_stamp,        // lane 3 is the direction's bound when it is empty
+  input  logic [3:0][31:0] down_stamp,        // lanes without a record carry the bound
   input  logic [3:0]       up_valid,
   input  logic [3:0][22:0] up_head,
   input  logic [3:0][31:0] up_stamp,
@@ -24,6 +24,8 @@ module fdt_tracker_order #(
 );
 
   localparam int WIDTH = 55;                  // {timestamp, head}
+  localparam int RING  = DEPTH - 4;           // entries behind the line, a multiple of 4
+  localparam int PTR   = $clog2(RING);
 
   // PHASE COPY
   // A word of four lanes enters in the first core cycle after its clk_half edge. The copy
@@ -70,7 +72,7 @@ module fdt_tracker_order #(
       end
     end
 
-    // Messages that are not lookups are counted two lanes a core cycle, as before.
+    // Messages that are not lookups are counted two lanes a core cycle.
     for (int n = 0; n < 2; n++) begin
       int l;
       l = phase ? n : n + 2;
@@ -79,8 +81,17 @@ module fdt_tracker_order #(
     end
   end
 
+  // BOUNDS
+  // The word in the receive registers joins the line at the end of its first core cycle, so
+  // in that cycle its lane 0 field bounds what the direction sends next, and lane 3 only in
+  // the second. Lanes are in flit order, so lane 0 is never younger than the word's lookups.
+  logic [1:0][31:0] bound;
+
+  assign bound[0] = phase ? down_stamp[0] : down_stamp[3];
+  assign bound[1] = phase ? up_stamp[0] : up_stamp[3];
+
   // NEW WORD
-  // The word's lookups, packed in lane order. Those beyond the free entries are lost.
+  // The word's lookups, packed in lane order
   logic [1:0][3:0][WIDTH-1:0] fresh;
   logic [1:0][3:0]            fresh_valid;
 
@@ -106,190 +117,324 @@ module fdt_tracker_order #(
     end
   end
 
-  // QUEUE
-  // Entries are written in four columns (entry number modulo 4), so each column takes one
-  // fresh lookup at most and an entry needs no choice of its own. The four heads of the
-  // line are the queued lookups followed by the fresh ones.
-  localparam int PTR  = $clog2(DEPTH);
+  // LINE AND RING
+  // The four oldest lookups of each direction stand in the line, which the merge reads
+  // straight from registers. The rest wait in a ring behind it, which is written in four
+  // columns (entry number modulo 4) like a bank queue. The line is full whenever the ring
+  // holds anything.
+  logic [1:0][3:0][WIDTH-1:0] line;
+  logic [1:0][3:0]            line_valid;    // thermometer
+  logic [1:0][RING-1:0][WIDTH-1:0] ring;
+  logic [1:0][PTR-1:0]        ring_head;
+  logic [1:0][PTR:0]          ring_count;
 
-  logic [1:0][DEPTH-1:0][WIDTH-1:0] queue;
-  logic [1:0][PTR-1:0]              head;
-  logic [1:0][PTR:0]                count;
-  logic [1:0][3:0][WIDTH-1:0]       line;
-  logic [1:0][3:0]                  line_valid;
-  logic [1:0][3:0]                  written;     // fresh lookups that find a free entry
+  logic [1:0][4:0]            line_count_hot;
+  logic [1:0][3:0]            written;       // fresh lookups that find a free entry
+  logic [1:0][2:0]            stored;
+  logic [1:0][3:0]            lost;
+  logic [1:0][PTR:0]          behind;        // ring and stored lookups
+  logic [1:0][PTR-1:0]        ring_tail;
+  logic [1:0][3:0][WIDTH-1:0] ring_read;
+  logic [1:0][3:0][WIDTH-1:0] refill;
+  logic [1:0][7:0][WIDTH-1:0] source;        // line, then ring, then the new word
+
+  function automatic logic [PTR-1:0] ring_add(input logic [PTR-1:0] base, input logic [PTR:0] offset);
+    logic [PTR:0] sum;
+    sum = {1'b0, base} + offset;
+    if (sum >= (PTR+1)'(RING)) begin
+      sum = sum - (PTR+1)'(RING);
+    end
+    return sum[PTR-1:0];
+  endfunction
 
   always_comb begin
     for (int d = 0; d < 2; d++) begin
-      for (int k = 0; k < 4; k++) begin
-        logic [PTR-1:0] place;
-        place = head[d] + PTR'(k);
-        written[d][k] = fresh_valid[d][k] && (int'(count[d]) + k < DEPTH);
-        if (int'(count[d]) > k) begin
-          line[d][k]       = queue[d][place];
-          line_valid[d][k] = 1'b1;
+      line_count_hot[d][0] = ~line_valid[d][0];
+      for (int c = 1; c < 4; c++) begin
+        line_count_hot[d][c] = line_valid[d][c - 1] & ~line_valid[d][c];
+      end
+      line_count_hot[d][4] = line_valid[d][3];
+
+      // Space is counted before the merge takes anything, and the ring holds lookups only
+      // behind a full line.
+      stored[d] = 3'd0;
+      lost[d]   = 4'd0;
+      for (int m = 0; m < 4; m++) begin
+        written[d][m] = fresh_valid[d][m] & (~line_valid[d][3] | (ring_count[d] < (PTR+1)'(RING - m)));
+        stored[d]     = stored[d] + {2'd0, written[d][m]};
+        lost[d]       = lost[d] + {3'd0, fresh_valid[d][m] & ~written[d][m]};
+      end
+      behind[d] = ring_count[d] + (PTR+1)'(stored[d]);
+
+      ring_tail[d] = ring_add(ring_head[d], ring_count[d]);
+      for (int r = 0; r < 4; r++) begin
+        ring_read[d][r] = ring[d][ring_add(ring_head[d], (PTR+1)'(r))];
+      end
+
+      for (int r = 0; r < 4; r++) begin
+        refill[d][r] = ring_read[d][r];
+        for (int m = 0; m <= r; m++) begin
+          if (ring_count[d] == (PTR+1)'(r - m)) begin
+            refill[d][r] = fresh[d][m];
+          end
+        end
+      end
+
+      for (int e = 0; e < 8; e++) begin
+        source[d][e] = '0;
+        if (e < 4 && line_valid[d][e]) begin
+          source[d][e] = line[d][e];
         end else begin
-          line[d][k]       = fresh[d][k - int'(count[d])];
-          line_valid[d][k] = fresh_valid[d][k - int'(count[d])];
+          for (int c = 0; c <= 4; c++) begin
+            if (e - c >= 0 && e - c < 4 && line_count_hot[d][c]) begin
+              source[d][e] = source[d][e] | refill[d][e - c];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar d = 0; d < 2; d++) begin : g_direction
+    for (genvar e = 0; e < RING; e++) begin : g_entry
+      logic [1:0] column_rank;
+      logic       load;
+      assign column_rank = 2'(e) - ring_tail[d][1:0];
+      assign load        = written[d][column_rank] && (PTR'(e) == ring_add(ring_tail[d], (PTR+1)'(column_rank)));
+
+      always_ff @(posedge clk) begin
+        if (load) begin
+          ring[d][e] <= fresh[d][column_rank];
         end
       end
     end
   end
 
   // COMPARES
-  // Downstream lookup i against upstream lookup j, for the places that four merge steps can
-  // reach, and each head against the other direction's bound. Timestamps wrap, so they are
-  // compared by the sign of their difference.
+  // Downstream head i against upstream head j where i + j < 4, and each head against the
+  // other direction's bound. Timestamps wrap, so they are compared by the sign of their
+  // difference, which is bit 31 of each stamp against a tree compare of bits 30:0. The tree
+  // is written out because the adder that synthesis makes for the difference ripples.
   logic [3:0][3:0] down_first;
   logic [3:0]      down_clear;
   logic [3:0]      up_clear;
-  logic [31:0]     down_bound;
-  logic [31:0]     up_bound;
 
-  assign down_bound = down_stamp[3];
-  assign up_bound   = up_stamp[3];
+  function automatic logic [1:0] stamp_order(input logic [31:0] first, input logic [31:0] second);
+    logic [31:0] less;
+    logic [31:0] same;
+    less = ~first & second;
+    same = ~(first ^ second);
+    less[31] = 1'b0;
+    same[31] = 1'b1;
+    for (int width = 1; width < 32; width = width * 2) begin
+      for (int bit_index = 0; bit_index < 32; bit_index = bit_index + 2 * width) begin
+        less[bit_index] = less[bit_index + width] | (same[bit_index + width] & less[bit_index]);
+        same[bit_index] = same[bit_index + width] & same[bit_index];
+      end
+    end
+    // {older, equal}
+    return {first[31] ^ second[31] ^ less[0], same[0] & (first[31] == second[31])};
+  endfunction
 
   always_comb begin
     down_first = '0;
     for (int i = 0; i < 4; i++) begin
-      logic [31:0] down_time;
-      logic [31:0] up_time;
-      down_time = line[0][i][54:23];
-      up_time   = line[1][i][54:23];
+      logic [1:0] against_bound;
+      logic [1:0] against_up;
 
       // A downstream lookup beats every later upstream message only as a request.
-      down_clear[i] = (signed'(down_time - up_bound) < 0) ||
-                      (down_time == up_bound && entry_request(line[0][i], 1'b0));
-      up_clear[i]   = signed'(up_time - down_bound) < 0;
+      against_bound = stamp_order(line[0][i][54:23], bound[1]);
+      down_clear[i] = against_bound[1] | (against_bound[0] & entry_request(line[0][i], 1'b0));
+      against_bound = stamp_order(line[1][i][54:23], bound[0]);
+      up_clear[i]   = against_bound[1];
 
       for (int j = 0; j < 4 - i; j++) begin
-        logic [31:0] other_time;
-        other_time = line[1][j][54:23];
-        down_first[i][j] = (signed'(down_time - other_time) < 0) ||
-                           (down_time == other_time &&
-                            (entry_request(line[0][i], 1'b0) || !entry_request(line[1][j], 1'b1)));
+        against_up       = stamp_order(line[0][i][54:23], line[1][j][54:23]);
+        down_first[i][j] = against_up[1] |
+                           (against_up[0] & (entry_request(line[0][i], 1'b0) || !entry_request(line[1][j], 1'b1)));
       end
     end
   end
 
-  // MERGE
-  // Each step takes the older of the two heads. A direction with nothing left in its line
-  // may still hold older messages in its partition, so the other head goes only when it is
-  // older than that direction's bound. The state after each step is one-hot over the
-  // numbers taken from each direction, which keeps the four steps flat.
-  logic [1:0][4:0] left;                  // the line holds lookup i
-  logic [3:0]      take_valid;
-  logic [3:0]      take_up;
-  logic [3:0][WIDTH-1:0] take_entry;
-  logic [4:0][4:0] state;                 // after the last step, taken down i and up j
-  logic [1:0][4:0] taken_hot;
+  // MERGE BY RANK
+  // Taking the older head four times over is the same as merging the two lines with each
+  // lookup's key raised to the largest key ahead of it in its own line, since a head that
+  // is older than a lookup ahead of it waits for that one anyway. With keys raised, head i
+  // goes before head j exactly when down_first holds for some upstream j' <= j against all
+  // downstream i' <= i. A lookup's place is its own index plus the other line's lookups that
+  // go before it. It goes if that place is below 4 and it goes before the other line's
+  // end, which is its last lookup or, raised the same way, its bound.
+  logic [3:0][3:0] ranked_first;      // down i before up j, keys raised
+  logic [1:0][3:0] go;
+  logic [1:0][3:0][3:0] place;        // one-hot output place of each head
 
   always_comb begin
-    left = '0;
-    for (int d = 0; d < 2; d++) begin
-      for (int i = 0; i < 4; i++) begin
-        left[d][i] = line_valid[d][i];
-      end
-    end
-
-    state       = '0;
-    state[0][0] = 1'b1;
-    for (int s = 0; s < 4; s++) begin
-      logic [4:0][4:0] after;
-      after         = '0;
-      take_valid[s] = 1'b0;
-      take_up[s]    = 1'b0;
-      take_entry[s] = '0;
-      for (int i = 0; i <= s; i++) begin
-        for (int j = 0; i + j <= s; j++) begin
-          logic down_go;
-          logic up_go;
-          if (i + j == s) begin
-            if (left[0][i] && left[1][j]) begin
-              down_go = down_first[i][j];
-              up_go   = !down_first[i][j];
-            end else begin
-              down_go = left[0][i] && down_clear[i];
-              up_go   = left[1][j] && up_clear[j];
-            end
-            take_valid[s] = take_valid[s] | (state[i][j] & (down_go | up_go));
-            take_up[s]    = take_up[s] | (state[i][j] & up_go);
-            take_entry[s] = take_entry[s] | (line[0][i] & {WIDTH{state[i][j] & down_go}})
-                                          | (line[1][j] & {WIDTH{state[i][j] & up_go}});
-            after[i+1][j] = after[i+1][j] | (state[i][j] & down_go);
-            after[i][j+1] = after[i][j+1] | (state[i][j] & up_go);
-            after[i][j]   = after[i][j] | (state[i][j] & !down_go & !up_go);
-          end else begin
-            after[i][j] = after[i][j] | state[i][j];
+    ranked_first = '0;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4 - i; j++) begin
+        for (int other = 0; other <= j; other++) begin
+          logic all_down;
+          all_down = 1'b1;
+          for (int own = 0; own <= i; own++) begin
+            all_down = all_down & down_first[own][other];
           end
+          ranked_first[i][j] = ranked_first[i][j] | all_down;
         end
       end
-      state = after;
     end
 
-    taken_hot = '0;
-    for (int i = 0; i < 5; i++) begin
-      for (int j = 0; i + j < 5; j++) begin
-        taken_hot[0][i] = taken_hot[0][i] | state[i][j];
-        taken_hot[1][j] = taken_hot[1][j] | state[i][j];
+    place = '0;
+    for (int i = 0; i < 4; i++) begin
+      logic [3:0] up_before;          // valid upstream heads that go before down i
+      logic [3:0] down_before;        // valid downstream heads that go before up i
+      logic       down_end;
+      logic       up_end;
+      logic       down_bound;
+      logic       up_bound;
+      up_before   = '0;
+      down_before = '0;
+      down_end    = 1'b0;
+      up_end      = 1'b0;
+      down_bound  = 1'b1;
+      up_bound    = 1'b1;
+      for (int j = 0; j < 4 - i; j++) begin
+        up_before[j]   = line_valid[1][j] & ~ranked_first[i][j];
+        down_before[j] = line_valid[0][j] & ranked_first[j][i];
+        down_end       = down_end | (line_valid[1][j] & ranked_first[i][j]);
+        up_end         = up_end | (line_valid[0][j] & ~ranked_first[j][i]);
+      end
+      for (int own = 0; own <= i; own++) begin
+        down_bound = down_bound & down_clear[own];
+        up_bound   = up_bound & up_clear[own];
+      end
+      go[0][i] = line_valid[0][i] & ~up_before[3 - i] & (down_end | down_bound);
+      go[1][i] = line_valid[1][i] & ~down_before[3 - i] & (up_end | up_bound);
+
+      place[0][i][i] = ~up_before[0];
+      place[1][i][i] = ~down_before[0];
+      for (int p = i + 1; p < 4; p++) begin
+        place[0][i][p] = up_before[p - i - 1] & ~up_before[p - i];
+        place[1][i][p] = down_before[p - i - 1] & ~down_before[p - i];
       end
     end
   end
 
-  // QUEUE UPDATE
-  // Fresh lookups are written from the tail whether or not the merge takes them, and the
-  // head moves past every lookup taken.
-  logic [1:0][2:0]   taken;
-  logic [1:0][2:0]   stored;
-  logic [1:0][3:0]   lost;
-  logic [PTR-1:0]    tail [2];
+  // MEMBERS
+  logic [3:0]            take_valid;
+  logic [3:0]            take_up;
+  logic [3:0][WIDTH-1:0] take_entry;
+
+  always_comb begin
+    take_valid = '0;
+    take_up    = '0;
+    take_entry = '0;
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i <= p; i++) begin
+        logic down_here;
+        logic up_here;
+        down_here     = go[0][i] & place[0][i][p];
+        up_here       = go[1][i] & place[1][i][p];
+        take_valid[p] = take_valid[p] | down_here | up_here;
+        take_up[p]    = take_up[p] | up_here;
+        take_entry[p] = take_entry[p] | (line[0][i] & {WIDTH{down_here}})
+                                      | (line[1][i] & {WIDTH{up_here}});
+      end
+    end
+  end
+
+  // LINE UPDATE
+  // Every choice of the taken count is prepared ahead of the merge, which then selects one.
+  // The new word is written to the ring whether or not it enters the line at once, and the
+  // ring head moves past every entry that moves into the line.
+  logic [1:0][4:0]                 taken_hot;
+  logic [1:0][3:0][WIDTH-1:0]      line_next;
+  logic [1:0][3:0]                 line_valid_next;
+  logic [1:0][PTR-1:0]             ring_head_next;
+  logic [1:0][PTR:0]               ring_count_next;
 
   always_comb begin
     for (int d = 0; d < 2; d++) begin
-      taken[d]  = 3'd0;
-      stored[d] = 3'd0;
-      lost[d]   = 4'd0;
-      for (int t = 1; t <= 4; t++) begin
-        if (taken_hot[d][t]) begin
-          taken[d] = 3'(t);
+      logic [4:1]               available;     // lookups behind the line, at least n
+      logic [4:0][PTR-1:0]      head_step;
+      logic [4:0][PTR:0]        count_step;
+
+      taken_hot[d][0] = ~go[d][0];
+      for (int t = 1; t < 4; t++) begin
+        taken_hot[d][t] = go[d][t - 1] & ~go[d][t];
+      end
+      taken_hot[d][4] = go[d][3];
+
+      // A ring of fewer than 4 never loses a fresh lookup, so the word's valid lookups
+      // count in full there.
+      for (int n = 1; n <= 4; n++) begin
+        available[n] = ring_count[d] >= (PTR+1)'(n);
+        for (int r = 0; r < n; r++) begin
+          available[n] = available[n] | ((ring_count[d] == (PTR+1)'(r)) & fresh_valid[d][n - 1 - r]);
         end
       end
-      for (int m = 0; m < 4; m++) begin
-        stored[d] = stored[d] + {2'd0, written[d][m]};
-        lost[d]   = lost[d] + {3'd0, fresh_valid[d][m] & ~written[d][m]};
+      for (int n = 0; n <= 4; n++) begin
+        head_step[n]  = ring_add(ring_head[d], (PTR+1)'(n));
+        count_step[n] = behind[d] - (PTR+1)'(n);
       end
-      tail[d] = head[d] + count[d][PTR-1:0];
+
+      line_next[d]       = '0;
+      line_valid_next[d] = '0;
+      ring_head_next[d]  = '0;
+      ring_count_next[d] = '0;
+      for (int t = 0; t <= 4; t++) begin
+        logic [4:0] moved;                    // thermometer, at least n moved into the line
+        logic [4:0] moved_hot;
+        moved[0] = 1'b1;
+        for (int n = 1; n <= 4; n++) begin
+          moved[n] = available[n] & ((4 - n + t > 3) || !line_valid[d][(4 - n + t) % 4]);
+        end
+        for (int n = 0; n < 4; n++) begin
+          moved_hot[n] = moved[n] & ~moved[n + 1];
+        end
+        moved_hot[4] = moved[4];
+
+        for (int k = 0; k < 4; k++) begin
+          logic stays;
+          stays = (k + t < 4) && line_valid[d][(k + t) % 4];
+          for (int c = 0; c <= 4; c++) begin
+            if (k + t >= c && k + t - c < 4) begin
+              stays = stays | (line_count_hot[d][c] & available[k + t - c + 1]);
+            end
+          end
+          line_next[d][k]       = line_next[d][k] | (source[d][k + t] & {WIDTH{taken_hot[d][t]}});
+          line_valid_next[d][k] = line_valid_next[d][k] | (stays & taken_hot[d][t]);
+        end
+        for (int n = 0; n <= 4; n++) begin
+          ring_head_next[d]  = ring_head_next[d] | (head_step[n] & {PTR{taken_hot[d][t] & moved_hot[n]}});
+          ring_count_next[d] = ring_count_next[d] | (count_step[n] & {(PTR+1){taken_hot[d][t] & moved_hot[n]}});
+        end
+      end
     end
   end
 
-  for (genvar d = 0; d < 2; d++) begin : g_direction
-    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-      logic [1:0] column_rank;
-      logic       load;
-      assign column_rank = 2'(e) - tail[d][1:0];
-      assign load        = written[d][column_rank] && (PTR'(e) == tail[d] + PTR'(column_rank));
-
-      always_ff @(posedge clk) begin
-        if (load) begin
-          queue[d][e] <= fresh[d][column_rank];
-        end
-      end
-    end
-  end
-
-  // MEMBERS AND COUNTS
   always_ff @(posedge clk) begin
     if (reset) begin
-      head         <= '0;
-      count        <= '0;
+      line_valid <= '0;
+      ring_head  <= '0;
+      ring_count <= '0;
+    end else begin
+      line_valid <= line_valid_next;
+      ring_head  <= ring_head_next;
+      ring_count <= ring_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    line <= line_next;
+  end
+
+  // MEMBER REGISTER AND COUNTS
+  always_ff @(posedge clk) begin
+    if (reset) begin
       member_valid <= 4'b0000;
       other_count  <= 3'd0;
       lost_count   <= 4'd0;
     end else begin
-      for (int d = 0; d < 2; d++) begin
-        head[d]  <= head[d] + PTR'(taken[d]);
-        count[d] <= count[d] + (PTR+1)'(stored[d]) - (PTR+1)'(taken[d]);
-      end
       member_valid <= take_valid;
       other_count  <= 3'(lane_other[0]) + 3'(lane_other[1]) + 3'(lane_other[2]) + 3'(lane_other[3]);
       lost_count   <= lost[0] + lost[1];
@@ -297,10 +442,10 @@ module fdt_tracker_order #(
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      member_up[s]    <= take_up[s];
-      member_head[s]  <= take_entry[s][22:0];
-      member_stamp[s] <= take_entry[s][54:23];
+    for (int p = 0; p < 4; p++) begin
+      member_up[p]    <= take_up[p];
+      member_head[p]  <= take_entry[p][22:0];
+      member_stamp[p] <= take_entry[p][54:23];
     end
   end
 
