@@ -243,9 +243,10 @@ class and tag. The tracker holds one entry for each identity it has open.
   their heads: the one with the older timestamp goes first, on equal timestamps a request
   goes before a completion, and otherwise the downstream lookup goes first. While one
   direction's queue is empty, the other direction's head goes only when it is older than
-  the empty direction's bound, which is the timestamp field of lane 3 in that direction's
-  last half-rate cycle, or equal to it and a downstream request, which goes first in every
-  tie. A request and its completion with one timestamp therefore pair when the request
+  the empty direction's bound, or equal to it and a downstream request, which goes first
+  in every tie. A half-rate cycle's lookups join their queue at the end of its first core
+  cycle. The bound in that core cycle is the timestamp field of the half-rate cycle's
+  lane 0, and in the second core cycle that of its lane 3. A request and its completion with one timestamp therefore pair when the request
   reaches the head of its direction first. When flit order puts another completion ahead
   of the request and that completion goes before the request's own completion at the
   heads, the completion is taken first, counted as unmatched, and the request stays open.

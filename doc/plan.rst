@@ -132,8 +132,9 @@ up to four pair records a cycle from the bank record queues. The pipeline is:
 =====  ===============================================================================
 stage  work
 =====  ===============================================================================
-O      order: the word's lookups of each direction join its order queue, and up to
-       four leave the two queues in merge order; registered
+O1     order line: the word's lookups of each direction join its line of four or the
+       ring behind it; registered
+O2     order merge: up to four lookups leave the two lines in merge order; registered
 G      group: the four lookups classed and hashed; each lookup's rank among the
        group's lookups to its bank; registered
 Q      queue write: each bank's lookups written to its queue in group order
@@ -155,40 +156,61 @@ step                                           core cycles after P0 registers it
 P1 to P5 in the partition                      5
 wait for the half-rate edge and P6             1 (lanes 2, 3) or 2 (lanes 0, 1)
 top receive register (one half-rate period)    2
-O, the order register                          1
+O1 line register and O2 order register         2
 G, Q, I, T1, T2, T3 and the T4 register        7
-total                                          16 or 17 of the 20 allowed
+total                                          17 or 18 of the 20 allowed
 =============================================  ==================================
 
-The top bench's latency run counts one cycle more than this table. It measured 17 for
-lanes 2 and 3 and 18 for lanes 0 and 1 (``FIGURE trigger_latency_cycles 18``), against 17
-for every lane before the order stage, when lanes 2 and 3 joined the group a core cycle
-after lanes 0 and 1.
+The top bench's latency run counts one cycle more than this table. It measured 18 for
+lanes 2 and 3 and 19 for lanes 0 and 1 (``FIGURE trigger_latency_cycles 19``, bench run
+on the order stage with the line in registers). The order stage with a single merge
+register gave 18, and the tracker before the order stage 17.
 
 Order stage
 ~~~~~~~~~~~
 
 The partitions' lane queues delay one direction behind the other by up to the skew of the
 interface note, so the tracker does not take lookups in order of arrival. Each direction
-has an order queue of 16 lookups (``DEPTH`` of ``fdt_tracker_order``), each entry its
-timestamp and message head (55 bits). In the first core cycle of a half-rate cycle the
-word's lookups of each direction are packed in lane order behind the queued ones. Messages
-that are not lookups are only counted, two lanes a core cycle as before. Up to four lookups
-then leave in four merge steps. Each step compares the two heads of the line. When one
-direction has nothing left, the other head goes only if it is older than that direction's
-bound, lane 3's timestamp field in the receive register, which the partition fills with
-its bound when the lane holds no record. The pairwise compares are made for the ten head
-positions that four steps can reach, and each head is compared with the other bound, so
-the steps themselves are one-hot logic over the numbers taken from each side. The members
-leave in merge order, with their direction, in the order register.
+holds 16 lookups (``DEPTH`` of ``fdt_tracker_order``), each its timestamp and message head
+(55 bits). The four oldest stand in the line, a register of four entries that the merge
+reads directly, and the rest wait in a ring of 12 behind it. The line is full whenever the
+ring holds anything.
 
-The queue is written in four columns like a bank queue. Fresh lookups go to the tail
-whether or not the merge takes them, and the head moves past every lookup taken, so the
-write does not wait for the merge. A fresh lookup that finds no free entry is lost and
-counted in ``LOST<j>``, with the lookups behind it in its word.
+In the first core cycle of a half-rate cycle the word's lookups of each direction are
+packed in lane order and join the line at the end of that cycle, behind the entries that
+stay and the ring's oldest. They are written to the ring's tail in the same cycle, and the
+ring head moves past every entry that moves into the line, so the write does not wait for
+the merge. The ring is written in four columns like a bank queue. Messages that are not
+lookups are only counted, two lanes a core cycle.
 
+The merge takes up to four lookups a cycle from the two lines:
+
+- A downstream head and an upstream head are compared by timestamp, then kind, then
+  direction, for the ten pairs (i, j) with i + j < 4. Timestamps are compared by the sign
+  of their 32-bit difference, with bits 30:0 in a compare tree.
+- Taking the older head four times over gives the same order as a merge by rank in which
+  each lookup's key is raised to the largest key ahead of it in its own line. Head i of
+  one line goes before head j of the other when it goes before some head j' <= j that
+  every head i' <= i also goes before.
+- A lookup's place among the members is its index plus the number of the other line's
+  lookups that go before it. It leaves when the place is below 4 and it goes before the
+  end of the other line, which is the line's last lookup or, when that comes first, the
+  other direction's bound.
+- The bound is a timestamp field of the other direction's receive register, which the
+  partition fills with its bound when the lane holds no record. In the first core cycle of
+  a half-rate cycle the word is not yet in the line, so the bound is lane 0's field, which
+  is never younger than the word's lookups. In the second it is lane 3's field.
+
+The members leave in merge order, with their direction, in the order register. Every
+choice of the taken count (0 to 4 per direction) of the next line, its valid entries and
+the ring pointers is prepared from registers and the new word, so the merge only selects
+one of them. The loop from the line registers through the compares, the merge and that
+selection back to the line is the stage's longest path.
+
+A fresh lookup is lost and counted in ``LOST<j>`` when the line and ring as they stand
+before the merge have no free entry for it, and so are the lookups behind it in its word.
 An idle or disabled partition's bound follows its timestamp counter, so a waiting lookup
-always leaves. A core reset empties both queues and the order register.
+always leaves. A core reset empties both lines, both rings and the order register.
 
 Group order and bank queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -467,12 +489,14 @@ over the core area outside the partitions' outlines.
   cycle, and from then on the merge takes four a cycle. The top bench's workload (two
   lookups per beat on every port, 68-byte and 256-byte flits mixed) peaked at 10 queued
   lookups in one direction and 8 in the other, and with 8 entries it lost 49 and 57
-  lookups on the two links. A queue must also take a whole word (four lookups) on top of
-  that level, and the pointers wrap by power of two, so the depth is 16. The stated worst
-  case is a wait for the other direction's full lane queues (the skew, 68 core cycles):
-  16 entries hold it without loss while at most one lookup arrives in the waiting
-  direction every four core cycles. Each link's two queues hold 1,760 flip-flops, and the
-  order register another 228.
+  lookups on the two links (both figures from the order stage with a single merge
+  register). A direction must also take a whole word (four lookups) on top of that level,
+  which needs 14, and the ring behind the line of four is written in four columns, so the
+  depth is 16. The stated worst case is a wait for the other direction's full lane queues
+  (the skew, 68 core cycles): 16 entries hold it without loss while at most one lookup
+  arrives in the waiting direction every four core cycles. Each link's lines and rings hold
+  1,760 flip-flops, their valid bits, ring pointers and counts 26, and the order register
+  another 228.
 - Record buffer. The stated burst is 16 core cycles of four pairings against the packer's
   two records a cycle. The head registers take their first two records in the cycle after
   the first records are stored, and the room for a cycle's records is counted before that
