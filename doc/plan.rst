@@ -193,9 +193,9 @@ The merge takes up to four lookups a cycle from the two lines:
   one line goes before head j of the other when it goes before some head j' <= j that
   every head i' <= i also goes before.
 - A lookup's place among the members is its index plus the number of the other line's
-  lookups that go before it. It leaves when the place is below 4 and it goes before the
-  end of the other line, which is the line's last lookup or, when that comes first, the
-  other direction's bound.
+  lookups that go before it. It leaves when the place is below 4 and either it goes
+  before the other line's last lookup or it and every lookup ahead of it in its line go
+  before the other direction's bound.
 - The bound is a timestamp field of the other direction's receive register, which the
   partition fills with its bound when the lane holds no record. In the first core cycle of
   a half-rate cycle the word is not yet in the line, so the bound is lane 0's field, which
@@ -206,6 +206,13 @@ choice of the taken count (0 to 4 per direction) of the next line, its valid ent
 the ring pointers is prepared from registers and the new word, so the merge only selects
 one of them. The loop from the line registers through the compares, the merge and that
 selection back to the line is the stage's longest path.
+
+We checked the stage by synthesizing it alone at commit b65057f, which is not a flow run.
+In Yosys generic gates its longest path has 34 levels, against 58 for the four merge
+steps of the first order stage. Mapped to the kit's cells at SS with LVT first, as the top's
+flow maps, and timed at 888.9 ps without wires after buffering and sizing, it meets the
+period with 0.4 ps to spare, where the four merge steps miss it by 297.3 ps. With RVT cells
+alone the two miss it by 353.9 ps and 948.0 ps.
 
 A fresh lookup is lost and counted in ``LOST<j>`` when the line and ring as they stand
 before the merge have no free entry for it, and so are the lookups behind it in its word.
