@@ -56,7 +56,7 @@ tracker          random tags at full rate and the collisions of one identity, a 
 capture_burst16  64 requests opened ahead on each link, then 16 core cycles of four
                  pairings a cycle in four banks with ready held high, at four phases of
                  clk_qtr and of the drain: all 64 pair records delivered, ``REC_DROP<j>`` 0
-capture_burst    the 32-record buffer, full and overflowing (run after capture_burst16)
+capture_burst    the record buffer, full and overflowing (run after capture_burst16)
 apb              register map, errors, framing, other protocols, reserved layouts, each
                  partition disabled
 model_cases      the counterexamples of the model check on both links
