@@ -20,7 +20,9 @@ bank record queue cycle by cycle, with the drain in all eight phases of its rota
 Between the directions it takes lookups in timestamp order (the older first, on equal
 timestamps a request first, otherwise downstream first). A head waits while the other
 direction may still send a message that goes before it, judged by the oldest message that
-direction still holds, and up to four lookups are taken a cycle. The model has no limit on
+direction still holds. That includes the later beats of a 256-byte flit still open at its
+input, whose header gives them messages, since they carry the first beat's timestamp. Up
+to four lookups are taken a cycle. The model has no limit on
 the lookups that wait, so a loss in the RTL's wait shows as a ``LOST<j>`` mismatch. Where
 one direction waits, the issue cycles and with them the bank record order and the event
 count rest on this reading of the merge. Every

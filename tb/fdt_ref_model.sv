@@ -195,6 +195,7 @@ package fdt_ref_model_pkg;
 
     // framing
     bit          flit_open;
+    bit          flit_cxl;       // the open flit's first beat carries CXL.cache/mem
     int          next_beat;
     bit [59:0]   layouts;
     int unsigned flit_ts;
@@ -222,6 +223,7 @@ package fdt_ref_model_pkg;
 
     function void reset();
       flit_open           = 0;
+      flit_cxl            = 0;
       next_beat           = 0;
       layouts             = '0;
       flit_ts             = 0;
@@ -244,6 +246,19 @@ package fdt_ref_model_pkg;
         balance = credit[n - STAT_CREDIT][15:0];
         return {{16{balance[15]}}, balance};
       end
+      return 0;
+    endfunction
+
+    // Timestamp that a later beat of the open 256-byte flit gives its messages, when the
+    // header promises that beat a slot with messages. Such a beat may come after any number
+    // of idle cycles and still carries the first beat's timestamp.
+    function bit open_stamp(output int unsigned ts);
+      ts = flit_ts;
+      if (!flit_open || !flit_cxl)
+        return 0;
+      for (int g = 4 * next_beat; g < 16; g++)
+        if (layout_count(int'(layouts[4 * g - 4 +: 4])) > 0)
+          return 1;
       return 0;
     endfunction
 
@@ -280,6 +295,7 @@ package fdt_ref_model_pkg;
           return;
         end
         flit_open = sb[1];
+        flit_cxl  = protocol == 1;
         next_beat = 1;
       end else begin
         if (!flit_open || beat_number != next_beat) begin
@@ -431,6 +447,7 @@ package fdt_ref_model_pkg;
     bit          trig_state;
 
     message_t    pending[2][$];   // by direction, in flit order
+    fdt_partition_model port_model[2];   // by direction, for flits still open at the input
     pair_t       new_pairs[$];
     trigger_t    new_triggers[$];
 
@@ -489,18 +506,24 @@ package fdt_ref_model_pkg;
 
     // A head may go when it precedes the other direction's head, or, where that has not
     // arrived, when every message the other direction still holds is younger or has the
-    // same timestamp and the head is a downstream request. A beat not yet registered there
-    // is younger than every arrived message.
+    // same timestamp and the head is a downstream request. What the other direction holds
+    // includes the later beats of a 256-byte flit still open at its input, which carry the
+    // first beat's timestamp. Any other beat not yet registered is younger than every
+    // arrived message.
     function bit clear_of(message_t m, int other, longint a);
-      message_t next;
-      if (pending[other].size() == 0)
+      message_t    next;
+      int unsigned bound;
+      if (pending[other].size() > 0) begin
+        next = pending[other][0];
+        if (next.arrive <= a)
+          return precedes(m, next);
+        bound = next.ts;
+      end else if (port_model[other] == null || !port_model[other].open_stamp(bound)) begin
         return 1;
-      next = pending[other][0];
-      if (next.arrive <= a)
-        return precedes(m, next);
-      if ($signed(m.ts - next.ts) < 0)
+      end
+      if ($signed(m.ts - bound) < 0)
         return 1;
-      return m.ts == next.ts && m.kind == KIND_REQUEST && m.dir == 0;
+      return m.ts == bound && m.kind == KIND_REQUEST && m.dir == 0;
     endfunction
 
     function void add(message_t m);

@@ -1141,6 +1141,8 @@ module fdt_tb;
       link[j]  = new(j);
       pairs[j] = new(j);
       book[j]  = new();
+      link[j].port_model[0] = partition[2 * j];
+      link[j].port_model[1] = partition[2 * j + 1];
     end
     for (int p = 0; p < 4; p++) begin
       source[p] = new(p, pairs[p / 2]);
