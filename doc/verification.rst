@@ -78,8 +78,9 @@ bank_conflicts   the bank queues of 8: fill and loss with four lookups a cycle i
                  core reset with lookups queued
 limits           latencies of 65,600 core cycles saturated at 65,535 and meeting the
                  threshold 65,535, credit balances of every partition past 32,767,
-                 TRIG_CLEAR meeting a new trigger, a core reset after each of two
-                 threshold writes, and a read held across the APB reset release
+                 TRIG_CLEAR meeting a new trigger with the clear placed at both clk_half
+                 parities (the trigger rises on one of them), a core reset after each
+                 of two threshold writes, and a read held across the APB reset release
 ===============  ==========================================================================
 
 The FIFO write slot monitor (``tb/fdt_fifo_slot_monitor.sv``) is bound into each capture

@@ -2299,11 +2299,12 @@
     trigger_free = 1;
   endtask
 
-  // One TRIG_CLEAR whose access starts at a fixed pclk phase, with a completion over the
-  // threshold registered delay core edges after the access starts. Outcome 0: the trigger
-  // came first and was ignored, 1: both in one cycle, 2: the clear came first.
-  task automatic clear_meets_trigger(int delay, output int outcome, output longint fall_at,
-                                     output int rise_after);
+  // One TRIG_CLEAR whose access starts at a fixed pclk phase and in a core cycle of the given
+  // clk_half parity, with a completion over the threshold registered delay core edges after
+  // the access starts. Outcome 0: the trigger came first and was ignored, 1: both in one
+  // cycle, 2: the clear came first.
+  task automatic clear_meets_trigger(int delay, int parity, output int outcome,
+                                     output longint fall_at, output int rise_after);
     bit [31:0] old_time;
     bit [31:0] new_time;
     bit [31:0] new_count;
@@ -2318,8 +2319,16 @@
     tag = directed_tag(0);
     send_flit(request_port(0, 0), request_message(0, tag));
     wait_core(45);
-    while (int'($realtime / 10.0) % 4 != 0)
+
+    // The trigger can rise only in core cycles of one clk_half parity, so the clear is placed
+    // in both. Four pclk cycles are 45 core cycles, which changes the parity.
+    forever begin
+      while (int'($realtime / 10.0) % 4 != 0)
+        @(negedge pclk);
+      if ((cycle + 1 - strobe_for(cycle + 1) - 3) % 2 == parity)
+        break;
       @(negedge pclk);
+    end
     fork
       apb_write(ADDR_TRIG_CLEAR, 1);
     join_none
@@ -2375,7 +2384,7 @@
     int        outcome;
     int        seen [3];
     int        last;
-    int        fall_delay;
+    int        fall_delay [2];
     int        rise_delay;
     longint    fall_at;
     longint    saturated_start;
@@ -2415,36 +2424,43 @@
     check_counters(1);
 
     // TRIG_CLEAR and a new trigger in one cycle: the clear acts first and the trigger fires.
-    // The clear's delay across the crossing is measured first, then completions are placed
-    // around the cycle in which it acts.
+    // The clear's delay across the crossing is measured first at both clk_half parities, then
+    // completions are placed around the cycle in which it acts.
     apb_write(ADDR_THRESH, 40);
     wait_config();
-    raise_trigger();
-    rise_delay = -1;
-    clear_meets_trigger(-1, outcome, fall_at, rise_delay);
-    fall_delay = int'(fall_at - apb_start_cycle);
+    for (int parity = 0; parity < 2; parity++) begin
+      trigger_free = 1;
+      if (trig_out[0] !== 1'b1)
+        raise_trigger();
+      rise_delay = -1;
+      clear_meets_trigger(-1, parity, outcome, fall_at, rise_delay);
+      fall_delay[parity] = int'(fall_at - apb_start_cycle);
+    end
     trigger_free = 0;
     clear_pending[0] = 0;
     send_pair(0, 0, directed_tag(0), 60);
     wait_core(100);
     rise_delay = trigger_latency[trigger_latency.size() - 1];
-    $display("note: trig_out falls %0d edges after a TRIG_CLEAR access starts and rises %0d edges after a completion beat",
-             fall_delay, rise_delay);
+    $display("note: trig_out falls %0d and %0d edges after a TRIG_CLEAR access starts at each clk_half parity and rises %0d edges after a completion beat",
+             fall_delay[0], fall_delay[1], rise_delay);
     seen = '{0, 0, 0};
-    last = 0;
-    for (int offset = -3; offset <= 3; offset++) begin
-      int ignored;
-      trigger_free = 1;
-      if (trig_out[0] !== 1'b1)
-        raise_trigger();
-      ignored = -1;
-      clear_meets_trigger(fall_delay - rise_delay + offset, outcome, fall_at, ignored);
-      $display("note: completion %0d edges from the clear: outcome %0d", offset, outcome);
-      if (outcome >= 0) begin
-        seen[outcome]++;
-        if (outcome < last)
-          fail($sformatf("TRIG_CLEAR outcome %0d after outcome %0d at a later completion", outcome, last));
-        last = outcome;
+    for (int parity = 0; parity < 2; parity++) begin
+      last = 0;
+      for (int offset = -3; offset <= 3; offset++) begin
+        int ignored;
+        trigger_free = 1;
+        if (trig_out[0] !== 1'b1)
+          raise_trigger();
+        ignored = -1;
+        clear_meets_trigger(fall_delay[parity] - rise_delay + offset, parity, outcome, fall_at, ignored);
+        $display("note: parity %0d, completion %0d edges from the clear: outcome %0d", parity, offset,
+                 outcome);
+        if (outcome >= 0) begin
+          seen[outcome]++;
+          if (outcome < last)
+            fail($sformatf("TRIG_CLEAR outcome %0d after outcome %0d at a later completion", outcome, last));
+          last = outcome;
+        end
       end
     end
     if (seen[1] == 0)
