@@ -64,6 +64,8 @@ module fdt_dec_smoke_tb;
   int           first_out_half;
   int           last_out_half;
   logic         sample_next;
+  logic [31:0]  bounds [$];     // carried by empty lanes, judged in a later half-rate cycle
+  int           bounds_judged;
 
   // Message sizes in 32-bit words for each layout code, packed from offset 0 upward.
   function automatic int message_count(input int code);
@@ -234,6 +236,20 @@ module fdt_dec_smoke_tb;
         end
         last_out_half = half_cycles;
       end
+      // Lanes are in flit order, so the lowest valid lane holds the oldest message sent.
+      for (int l = 0; l < 4; l++) begin
+        if (msg_valid[l]) begin
+          foreach (bounds[b]) begin
+            bounds_judged++;
+            if ($signed(msg_data[128*l + 96 +: 32] - bounds[b]) < 0) begin
+              $error("lane %0d: message stamped %0d after a bound of %0d", l, msg_data[128*l + 96 +: 32], bounds[b]);
+              errors++;
+            end
+          end
+          bounds.delete();
+          break;
+        end
+      end
       for (int l = 0; l < 4; l++) begin
         if (msg_valid[l]) begin
           out_messages++;
@@ -254,9 +270,11 @@ module fdt_dec_smoke_tb;
           end else begin
             void'(expected.pop_front());
           end
-        end else if (msg_data[128*l +: 128] !== '0) begin
+        end else if (msg_data[128*l +: 96] !== '0 || $isunknown(msg_data[128*l + 96 +: 32])) begin
           $error("lane %0d without a record carries %h", l, msg_data[128*l +: 128]);
           errors++;
+        end else begin
+          bounds.push_back(msg_data[128*l + 96 +: 32]);
         end
       end
     end
@@ -432,6 +450,10 @@ module fdt_dec_smoke_tb;
     check_stat(0, 1);
     check_stat(1, 1);
     check_stat(6, 0);
+    if (bounds_judged == 0) begin
+      $error("no bound of an empty lane was judged");
+      errors++;
+    end
 
     if (errors == 0) begin
       $display("BENCH PASS");
