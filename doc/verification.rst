@@ -21,18 +21,19 @@ Between the directions it takes lookups in timestamp order (the older first, on 
 timestamps a request first, otherwise downstream first). A head waits while the other
 direction may still send a message that goes before it, judged by the oldest message that
 direction still holds. That includes the later beats of a 256-byte flit still open at its
-input, whose header gives them messages, since they carry the first beat's timestamp. Up
-to four lookups are taken a cycle. The model has no limit on
-the lookups that wait, so a loss in the RTL's wait shows as a ``LOST<j>`` mismatch. Where
-one direction waits, the issue cycles and with them the bank record order and the event
-count rest on this reading of the merge. Every
-expected pair record must arrive exactly once with all 64 bits, the records of one bank in
-the order the bank made them; records of different banks may pass each other only within
-8 issue cycles, which is the bench's reading of the interface's "within a few core cycles"
-(the drain can reorder by about 5, and the runs showed at most 3). It has twelve runs,
-the most the command allows, so two of them hold several tests (``+test=A,B`` runs A and
-then B in one simulation). The twelve took 18.5 s together in the command's build at
-commit 8c25430 on a shared machine, against 12.7 s at commit 4813285 before the new tests.
+input, whose header gives them messages, since they carry the first beat's timestamp. The
+lookups of one half-rate word join the order queues together, in the second of the two
+core cycles in which they were compacted, and up to four lookups are taken a cycle. The
+model has no limit on the lookups that wait, so a loss in the RTL's wait shows as a
+``LOST<j>`` mismatch. Where one direction waits, the issue cycles and with them the bank
+record order and the event count rest on this reading of the merge. Every expected pair
+record must arrive exactly once with all 64 bits, the records of one bank in the order the
+bank made them; records of different banks may pass each other only within 8 issue cycles,
+which is the bench's reading of the interface's "within a few core cycles" (the drain can
+reorder by about 5, and the runs showed at most 3). It has twelve runs, the most the
+command allows, so two of them hold several tests (``+test=A,B`` runs A and then B in one
+simulation). The twelve took 18.5 s together in the command's build at commit 8c25430 on a
+shared machine, against 12.7 s at commit 4813285 before the new tests.
 
 ===============  ==========================================================================
 run              what it checks

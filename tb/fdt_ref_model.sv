@@ -44,7 +44,7 @@ package fdt_ref_model_pkg;
     int          link;
     int          dir;            // 0 downstream, 1 upstream
     longint      beat_cycle;     // core edge at which the beat was registered
-    longint      arrive;         // compaction cycle, the first in which the tracker can take it
+    longint      arrive;         // compaction cycle, then the first in which the tracker can take it
     int unsigned ts;
     bit [95:0]   bits;
     int          channel;
@@ -401,9 +401,11 @@ package fdt_ref_model_pkg;
   // ---------------------------------------------------------------------------
   // LINK: tag tracker by bank, pair records, counters and latency trigger
   // ---------------------------------------------------------------------------
-  // Cycles are counted in compaction cycles of the partitions: the group of cycle a holds
-  // the messages compacted in cycle a, is written to the bank queues at the end of cycle a
-  // and issues from cycle a + 1. Only differences of these cycles reach the checks.
+  // Cycles are counted in compaction cycles of the partitions. The bench sets each message's
+  // arrival to the second compaction cycle of its half-rate cycle, in which the lookups of
+  // both core cycles join the order queues together. The group of cycle a is taken from the
+  // messages arrived by cycle a, is written to the bank queues at the end of cycle a and
+  // issues from cycle a + 1. Only differences of these cycles reach the checks.
   typedef struct {
     message_t m;
     int       rank;           // place in its group, which orders one cycle's pairs by age

@@ -308,6 +308,14 @@ module fdt_tb;
     return ((k - s - 3) % 4) == 0;
   endfunction
 
+  // A half-rate word's lookups join the order queue together, so a message compacted in the
+  // first core cycle of a half-rate cycle can be taken only from the second on.
+  function automatic longint join_cycle(longint at);
+    if ((at - strobe_for(at) - 3) % 2 == 0)
+      return at + 1;
+    return at;
+  endfunction
+
   function automatic int unsigned timestamp(longint at);
     longint s;
     s = strobe_for(at);
@@ -389,8 +397,11 @@ module fdt_tb;
       message_t ignored [$];
       shadow[p].beat(now, timestamp(now), core_ctrl[p], b.data, b.sb, ignored);
     end
-    foreach (out[i])
+    foreach (out[i]) begin
+      if (!out[i].dropped)
+        out[i].arrive = join_cycle(out[i].arrive);
       link[p / 2].add(out[i]);
+    end
     if (logging) begin
       beat_log_t entry;
       entry.cycle    = now;

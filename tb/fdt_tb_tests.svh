@@ -2134,6 +2134,11 @@
       wait_core(40);
       while (cycle % 64 != 32 * (round / (2 * BANKS)))
         @(posedge clk_core);
+
+      // The staircase's first group goes in the first core cycle of a half-rate cycle, so
+      // that each half-rate word holds two groups and no group waits for the next one.
+      if ((cycle + 1 - strobe_for(cycle + 1) - 3) % 2 != 0)
+        @(posedge clk_core);
       for (int j = 0; j < 2; j++) begin
         link[j].widest = 0;
         staircase(j, steps, first, turn);
