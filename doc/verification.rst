@@ -57,9 +57,12 @@ tracker          random tags at full rate and the collisions of one identity, a 
                  completion in its flit (review finding B12), and a request held 55 core
                  cycles behind its completion by full lane queues
 capture_burst16  64 requests opened ahead on each link, then 16 core cycles of four
-                 pairings a cycle in four banks with ready held high, at four phases of
-                 clk_qtr and of the drain: all 64 pair records delivered, ``REC_DROP<j>`` 0
-capture_burst    the record buffer, full and overflowing (run after capture_burst16)
+                 pairings a cycle in four banks with ready held high, started with a
+                 half-rate word at both phases of clk_qtr that allow it and at four of
+                 the drain: all 64 pair records delivered, ``REC_DROP<j>`` 0
+capture_burst    the record buffer, full and overflowing (run after capture_burst16); a
+                 record lost at a bank record queue in the 12-cycle burst of random tags
+                 must be one that a phase of the drain loses
 apb              register map, errors, framing, other protocols, reserved layouts, each
                  partition disabled
 model_cases      the counterexamples of the model check on both links
@@ -305,7 +308,8 @@ Misses
 - Lane queue drops are bounded between two models, not predicted exactly, as above.
 - The model does not limit the lookups that wait in the merge, so it predicts no loss
   there. A loss in the RTL's wait shows only as a ``LOST<j>`` mismatch.
-- At commit 8c25430 the RTL fails capture_burst16 (4 or 5 of 64 records dropped in each
-  burst), order_reuse, order_overtake, the model cases completion_first and
-  stale_completion, the tracker's reuse and skew cases, the alternating traffic of bursts,
-  and the partition's bound run. Each run stands in ``signoff/pending`` with its figure.
+- ``signoff run --only design,bench`` passes all twelve runs of the top bench and all ten
+  of the partition bench on the RTL with the order stage and the 36-record buffer, with
+  the bench's model joining each half-rate word's lookups and counting the other
+  direction's open 256-byte flit. Coverage, mutants and gate-level runs were not repeated
+  on this bench.

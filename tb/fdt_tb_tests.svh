@@ -19,6 +19,14 @@
       @(posedge clk_core);
   endtask
 
+  // Flits sent after this task fill the first core cycle of a half-rate word at the
+  // tracker. A run of groups started in the second core cycle has its first group taken
+  // alone, one cycle ahead of the rest.
+  task automatic wait_word_start();
+    if ((cycle + 1 - strobe_for(cycle + 1) - 3) % 2 != 0)
+      @(posedge clk_core);
+  endtask
+
   // Dense slots of unpaired data headers on port p: four messages each.
   function automatic void send_dense(int p, bit wide, int slots);
     flit_builder f;
@@ -1071,15 +1079,44 @@
 
   task automatic test_capture_burst();
     bit [31:0] drops;
+    int        queue_drops_before [2][DRAIN_VARIANTS];
     startup();
     for (int p = 0; p < 4; p++) begin
       source[p].small_only = 1;
       source[p].min_age    = 0;
     end
 
-    // 12 cycles of four pairings per cycle fit the record buffer
+    // 12 cycles of four pairings per cycle fit the record buffer. With random tags a bank can
+    // still make pairs faster than the rotating drain reaches it, so records lost at the bank
+    // record queues are accepted when one phase of the drain loses exactly those.
+    for (int j = 0; j < 2; j++)
+      for (int v = 0; v < DRAIN_VARIANTS; v++)
+        queue_drops_before[j][v] = link[j].record_dropped[v].size();
+    allow_drops = '{1, 1};
     completion_burst(12);
     check_counters();
+    for (int j = 0; j < 2; j++) begin
+      pair_t missing [$];
+      int    ids [$];
+      bit    matched;
+      book[j].missing(missing);
+      foreach (missing[i])
+        ids.push_back(missing[i].completion_id);
+      ids.sort();
+      matched = 0;
+      for (int v = 0; v < DRAIN_VARIANTS; v++) begin
+        int dropped [$];
+        for (int i = queue_drops_before[j][v]; i < link[j].record_dropped[v].size(); i++)
+          dropped.push_back(link[j].record_dropped[v][i]);
+        dropped.sort();
+        matched |= dropped == ids;
+      end
+      $display("note: link %0d: %0d records dropped at the bank record queues in 12 cycles", j,
+               ids.size());
+      if (!matched)
+        fail($sformatf("link %0d: the %0d records missing after 12 cycles are not those of any phase of the drain",
+                       j, ids.size()));
+    end
 
     // 100 cycles overflow it: every pair the tracker made is either stored or counted
     allow_drops = '{1, 1};
@@ -1133,11 +1170,12 @@
       case_made[j].delete();
     end
     wait_core(100);
-    while (cycle % BANKS != trial)
+    while (cycle % BANKS != 2 * trial)
       @(posedge clk_core);
 
     case_logging = 1;
     @(posedge clk_core);
+    wait_word_start();
     for (int j = 0; j < 2; j++)
       for (int c = 0; c < STATED_BURST; c++) begin
         send_flit(2 * j, completion_message(1, tag_at(1, burst_location(c, 0))), 2, 1,
@@ -1189,7 +1227,8 @@
     send_pair(1, 0, directed_tag(0), 20);
     settle();
 
-    // the burst at every phase of clk_qtr and four of the drain rotation
+    // the burst at both phases of clk_qtr on which a half-rate word starts, and at four of
+    // the drain rotation
     for (int trial = 0; trial < 4; trial++)
       stated_burst(trial);
     check_counters();
@@ -2134,11 +2173,7 @@
       wait_core(40);
       while (cycle % 64 != 32 * (round / (2 * BANKS)))
         @(posedge clk_core);
-
-      // The staircase's first group goes in the first core cycle of a half-rate cycle, so
-      // that each half-rate word holds two groups and no group waits for the next one.
-      if ((cycle + 1 - strobe_for(cycle + 1) - 3) % 2 != 0)
-        @(posedge clk_core);
+      wait_word_start();
       for (int j = 0; j < 2; j++) begin
         link[j].widest = 0;
         staircase(j, steps, first, turn);
@@ -2191,6 +2226,7 @@
       settle();
       while (cycle % BANKS != turn)
         @(posedge clk_core);
+      wait_word_start();
       for (int j = 0; j < 2; j++)
         staircase(j, steps, 0, turn);
       bank_case_end($sformatf("record queue overflow, turn %0d", turn), 52, 0, 0, 0);
