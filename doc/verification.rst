@@ -32,8 +32,8 @@ bank made them; records of different banks may pass each other only within 8 iss
 which is the bench's reading of the interface's "within a few core cycles" (the drain can
 reorder by about 5, and the runs showed at most 3). It has twelve runs, the most the
 command allows, so two of them hold several tests (``+test=A,B`` runs A and then B in one
-simulation). The twelve took 18.5 s together in the command's build at commit 8c25430 on a
-shared machine, against 12.7 s at commit 4813285 before the new tests.
+simulation). The twelve took 18.5 s together in the command's build at commit 0c3e076 on a
+shared machine, against 12.7 s at commit 4813285 before the burst and order tests.
 
 ===============  ==========================================================================
 run              what it checks
@@ -311,5 +311,5 @@ Misses
 - ``signoff run --only design,bench`` passes all twelve runs of the top bench and all ten
   of the partition bench on the RTL with the order stage and the 36-record buffer, with
   the bench's model joining each half-rate word's lookups and counting the other
-  direction's open 256-byte flit. Coverage, mutants and gate-level runs were not repeated
-  on this bench.
+  direction's open 256-byte flit (commit 0c3e076). Coverage, mutants and gate-level runs
+  were not repeated on this bench.
