@@ -20,17 +20,20 @@ bank record queue cycle by cycle, with the drain in all eight phases of its rota
 Between the directions it takes lookups in timestamp order (the older first, on equal
 timestamps a request first, otherwise downstream first). A head waits while the other
 direction may still send a message that goes before it, judged by the oldest message that
-direction still holds, and up to four lookups are taken a cycle. The model has no limit on
-the lookups that wait, so a loss in the RTL's wait shows as a ``LOST<j>`` mismatch. Where
-one direction waits, the issue cycles and with them the bank record order and the event
-count rest on this reading of the merge. Every
-expected pair record must arrive exactly once with all 64 bits, the records of one bank in
-the order the bank made them; records of different banks may pass each other only within
-8 issue cycles, which is the bench's reading of the interface's "within a few core cycles"
-(the drain can reorder by about 5, and the runs showed at most 3). It has twelve runs,
-the most the command allows, so two of them hold several tests (``+test=A,B`` runs A and
-then B in one simulation). The twelve took 18.5 s together in the command's build at
-commit 8c25430 on a shared machine, against 12.7 s at commit 4813285 before the new tests.
+direction still holds. That includes the later beats of a 256-byte flit still open at its
+input, whose header gives them messages, since they carry the first beat's timestamp. The
+lookups of one half-rate word join the order queues together, in the second of the two
+core cycles in which they were compacted, and up to four lookups are taken a cycle. The
+model has no limit on the lookups that wait, so a loss in the RTL's wait shows as a
+``LOST<j>`` mismatch. Where one direction waits, the issue cycles and with them the bank
+record order and the event count rest on this reading of the merge. Every expected pair
+record must arrive exactly once with all 64 bits, the records of one bank in the order the
+bank made them; records of different banks may pass each other only within 8 issue cycles,
+which is the bench's reading of the interface's "within a few core cycles" (the drain can
+reorder by about 5, and the runs showed at most 3). It has twelve runs, the most the
+command allows, so two of them hold several tests (``+test=A,B`` runs A and then B in one
+simulation). The twelve took 18.5 s together in the command's build at commit 0c3e076 on a
+shared machine, against 12.7 s at commit 4813285 before the burst and order tests.
 
 ===============  ==========================================================================
 run              what it checks
@@ -54,9 +57,12 @@ tracker          random tags at full rate and the collisions of one identity, a 
                  completion in its flit (review finding B12), and a request held 55 core
                  cycles behind its completion by full lane queues
 capture_burst16  64 requests opened ahead on each link, then 16 core cycles of four
-                 pairings a cycle in four banks with ready held high, at four phases of
-                 clk_qtr and of the drain: all 64 pair records delivered, ``REC_DROP<j>`` 0
-capture_burst    the record buffer, full and overflowing (run after capture_burst16)
+                 pairings a cycle in four banks with ready held high, started with a
+                 half-rate word at both phases of clk_qtr that allow it and at four of
+                 the drain: all 64 pair records delivered, ``REC_DROP<j>`` 0
+capture_burst    the record buffer, full and overflowing (run after capture_burst16); a
+                 record lost at a bank record queue in the 12-cycle burst of random tags
+                 must be one that a phase of the drain loses
 apb              register map, errors, framing, other protocols, reserved layouts, each
                  partition disabled
 model_cases      the counterexamples of the model check on both links
@@ -76,8 +82,9 @@ bank_conflicts   the bank queues of 8: fill and loss with four lookups a cycle i
                  core reset with lookups queued
 limits           latencies of 65,600 core cycles saturated at 65,535 and meeting the
                  threshold 65,535, credit balances of every partition past 32,767,
-                 TRIG_CLEAR meeting a new trigger, a core reset after each of two
-                 threshold writes, and a read held across the APB reset release
+                 TRIG_CLEAR meeting a new trigger with the clear placed at both clk_half
+                 parities (the trigger rises on one of them), a core reset after each
+                 of two threshold writes, and a read held across the APB reset release
 ===============  ==========================================================================
 
 The FIFO write slot monitor (``tb/fdt_fifo_slot_monitor.sv``) is bound into each capture
@@ -301,7 +308,8 @@ Misses
 - Lane queue drops are bounded between two models, not predicted exactly, as above.
 - The model does not limit the lookups that wait in the merge, so it predicts no loss
   there. A loss in the RTL's wait shows only as a ``LOST<j>`` mismatch.
-- At commit 8c25430 the RTL fails capture_burst16 (4 or 5 of 64 records dropped in each
-  burst), order_reuse, order_overtake, the model cases completion_first and
-  stale_completion, the tracker's reuse and skew cases, the alternating traffic of bursts,
-  and the partition's bound run. Each run stands in ``signoff/pending`` with its figure.
+- ``signoff run --only design,bench`` passes all twelve runs of the top bench and all ten
+  of the partition bench on the RTL with the order stage and the 36-record buffer, with
+  the bench's model joining each half-rate word's lookups and counting the other
+  direction's open 256-byte flit (commit 0c3e076). Coverage, mutants and gate-level runs
+  were not repeated on this bench.

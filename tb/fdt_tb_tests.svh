@@ -19,6 +19,14 @@
       @(posedge clk_core);
   endtask
 
+  // Flits sent after this task fill the first core cycle of a half-rate word at the
+  // tracker. A run of groups started in the second core cycle has its first group taken
+  // alone, one cycle ahead of the rest.
+  task automatic wait_word_start();
+    if ((cycle + 1 - strobe_for(cycle + 1) - 3) % 2 != 0)
+      @(posedge clk_core);
+  endtask
+
   // Dense slots of unpaired data headers on port p: four messages each.
   function automatic void send_dense(int p, bit wide, int slots);
     flit_builder f;
@@ -1071,15 +1079,44 @@
 
   task automatic test_capture_burst();
     bit [31:0] drops;
+    int        queue_drops_before [2][DRAIN_VARIANTS];
     startup();
     for (int p = 0; p < 4; p++) begin
       source[p].small_only = 1;
       source[p].min_age    = 0;
     end
 
-    // 12 cycles of four pairings per cycle fit the record buffer
+    // 12 cycles of four pairings per cycle fit the record buffer. With random tags a bank can
+    // still make pairs faster than the rotating drain reaches it, so records lost at the bank
+    // record queues are accepted when one phase of the drain loses exactly those.
+    for (int j = 0; j < 2; j++)
+      for (int v = 0; v < DRAIN_VARIANTS; v++)
+        queue_drops_before[j][v] = link[j].record_dropped[v].size();
+    allow_drops = '{1, 1};
     completion_burst(12);
     check_counters();
+    for (int j = 0; j < 2; j++) begin
+      pair_t missing [$];
+      int    ids [$];
+      bit    matched;
+      book[j].missing(missing);
+      foreach (missing[i])
+        ids.push_back(missing[i].completion_id);
+      ids.sort();
+      matched = 0;
+      for (int v = 0; v < DRAIN_VARIANTS; v++) begin
+        int dropped [$];
+        for (int i = queue_drops_before[j][v]; i < link[j].record_dropped[v].size(); i++)
+          dropped.push_back(link[j].record_dropped[v][i]);
+        dropped.sort();
+        matched |= dropped == ids;
+      end
+      $display("note: link %0d: %0d records dropped at the bank record queues in 12 cycles", j,
+               ids.size());
+      if (!matched)
+        fail($sformatf("link %0d: the %0d records missing after 12 cycles are not those of any phase of the drain",
+                       j, ids.size()));
+    end
 
     // 100 cycles overflow it: every pair the tracker made is either stored or counted
     allow_drops = '{1, 1};
@@ -1133,11 +1170,12 @@
       case_made[j].delete();
     end
     wait_core(100);
-    while (cycle % BANKS != trial)
+    while (cycle % BANKS != 2 * trial)
       @(posedge clk_core);
 
     case_logging = 1;
     @(posedge clk_core);
+    wait_word_start();
     for (int j = 0; j < 2; j++)
       for (int c = 0; c < STATED_BURST; c++) begin
         send_flit(2 * j, completion_message(1, tag_at(1, burst_location(c, 0))), 2, 1,
@@ -1189,7 +1227,8 @@
     send_pair(1, 0, directed_tag(0), 20);
     settle();
 
-    // the burst at every phase of clk_qtr and four of the drain rotation
+    // the burst at both phases of clk_qtr on which a half-rate word starts, and at four of
+    // the drain rotation
     for (int trial = 0; trial < 4; trial++)
       stated_burst(trial);
     check_counters();
@@ -2134,6 +2173,7 @@
       wait_core(40);
       while (cycle % 64 != 32 * (round / (2 * BANKS)))
         @(posedge clk_core);
+      wait_word_start();
       for (int j = 0; j < 2; j++) begin
         link[j].widest = 0;
         staircase(j, steps, first, turn);
@@ -2186,6 +2226,7 @@
       settle();
       while (cycle % BANKS != turn)
         @(posedge clk_core);
+      wait_word_start();
       for (int j = 0; j < 2; j++)
         staircase(j, steps, 0, turn);
       bank_case_end($sformatf("record queue overflow, turn %0d", turn), 52, 0, 0, 0);
@@ -2299,11 +2340,12 @@
     trigger_free = 1;
   endtask
 
-  // One TRIG_CLEAR whose access starts at a fixed pclk phase, with a completion over the
-  // threshold registered delay core edges after the access starts. Outcome 0: the trigger
-  // came first and was ignored, 1: both in one cycle, 2: the clear came first.
-  task automatic clear_meets_trigger(int delay, output int outcome, output longint fall_at,
-                                     output int rise_after);
+  // One TRIG_CLEAR whose access starts at a fixed pclk phase and in a core cycle of the given
+  // clk_half parity, with a completion over the threshold registered delay core edges after
+  // the access starts. Outcome 0: the trigger came first and was ignored, 1: both in one
+  // cycle, 2: the clear came first.
+  task automatic clear_meets_trigger(int delay, int parity, output int outcome,
+                                     output longint fall_at, output int rise_after);
     bit [31:0] old_time;
     bit [31:0] new_time;
     bit [31:0] new_count;
@@ -2318,8 +2360,16 @@
     tag = directed_tag(0);
     send_flit(request_port(0, 0), request_message(0, tag));
     wait_core(45);
-    while (int'($realtime / 10.0) % 4 != 0)
+
+    // The trigger can rise only in core cycles of one clk_half parity, so the clear is placed
+    // in both. Four pclk cycles are 45 core cycles, which changes the parity.
+    forever begin
+      while (int'($realtime / 10.0) % 4 != 0)
+        @(negedge pclk);
+      if ((cycle + 1 - strobe_for(cycle + 1) - 3) % 2 == parity)
+        break;
       @(negedge pclk);
+    end
     fork
       apb_write(ADDR_TRIG_CLEAR, 1);
     join_none
@@ -2375,7 +2425,7 @@
     int        outcome;
     int        seen [3];
     int        last;
-    int        fall_delay;
+    int        fall_delay [2];
     int        rise_delay;
     longint    fall_at;
     longint    saturated_start;
@@ -2415,36 +2465,43 @@
     check_counters(1);
 
     // TRIG_CLEAR and a new trigger in one cycle: the clear acts first and the trigger fires.
-    // The clear's delay across the crossing is measured first, then completions are placed
-    // around the cycle in which it acts.
+    // The clear's delay across the crossing is measured first at both clk_half parities, then
+    // completions are placed around the cycle in which it acts.
     apb_write(ADDR_THRESH, 40);
     wait_config();
-    raise_trigger();
-    rise_delay = -1;
-    clear_meets_trigger(-1, outcome, fall_at, rise_delay);
-    fall_delay = int'(fall_at - apb_start_cycle);
+    for (int parity = 0; parity < 2; parity++) begin
+      trigger_free = 1;
+      if (trig_out[0] !== 1'b1)
+        raise_trigger();
+      rise_delay = -1;
+      clear_meets_trigger(-1, parity, outcome, fall_at, rise_delay);
+      fall_delay[parity] = int'(fall_at - apb_start_cycle);
+    end
     trigger_free = 0;
     clear_pending[0] = 0;
     send_pair(0, 0, directed_tag(0), 60);
     wait_core(100);
     rise_delay = trigger_latency[trigger_latency.size() - 1];
-    $display("note: trig_out falls %0d edges after a TRIG_CLEAR access starts and rises %0d edges after a completion beat",
-             fall_delay, rise_delay);
+    $display("note: trig_out falls %0d and %0d edges after a TRIG_CLEAR access starts at each clk_half parity and rises %0d edges after a completion beat",
+             fall_delay[0], fall_delay[1], rise_delay);
     seen = '{0, 0, 0};
-    last = 0;
-    for (int offset = -3; offset <= 3; offset++) begin
-      int ignored;
-      trigger_free = 1;
-      if (trig_out[0] !== 1'b1)
-        raise_trigger();
-      ignored = -1;
-      clear_meets_trigger(fall_delay - rise_delay + offset, outcome, fall_at, ignored);
-      $display("note: completion %0d edges from the clear: outcome %0d", offset, outcome);
-      if (outcome >= 0) begin
-        seen[outcome]++;
-        if (outcome < last)
-          fail($sformatf("TRIG_CLEAR outcome %0d after outcome %0d at a later completion", outcome, last));
-        last = outcome;
+    for (int parity = 0; parity < 2; parity++) begin
+      last = 0;
+      for (int offset = -3; offset <= 3; offset++) begin
+        int ignored;
+        trigger_free = 1;
+        if (trig_out[0] !== 1'b1)
+          raise_trigger();
+        ignored = -1;
+        clear_meets_trigger(fall_delay[parity] - rise_delay + offset, parity, outcome, fall_at, ignored);
+        $display("note: parity %0d, completion %0d edges from the clear: outcome %0d", parity, offset,
+                 outcome);
+        if (outcome >= 0) begin
+          seen[outcome]++;
+          if (outcome < last)
+            fail($sformatf("TRIG_CLEAR outcome %0d after outcome %0d at a later completion", outcome, last));
+          last = outcome;
+        end
       end
     end
     if (seen[1] == 0)
