@@ -33,7 +33,7 @@ figure                 dec-21             dec-22
 synthesized cells      24,081             24,274
 setup at SS            +31.4 ps           +35.0 ps
 hold                   +2.1 ps            +2.9 ps
-static IR drop         0.63%              0.55%
+static IR drop         0.63%              0.63% VDD, 0.55% VSS
 power                  18.277 mW          18.861 mW
 view insertion (SS)    259.4 ps           266.8 ps
 =====================  =================  =================
