@@ -27,16 +27,20 @@ module fdt_tracker_order #(
   localparam int RING  = DEPTH - 4;           // entries behind the line, a multiple of 4
   localparam int PTR   = $clog2(RING);
 
-  // PHASE COPY
-  // A word of four lanes enters in the first core cycle after its clk_half edge. The copy
-  // loads the inverted phase in reset and toggles after it, as in the group stage.
-  (* keep *) logic phase;
+  // PHASE COPIES
+  // A word of four lanes enters in the first core cycle after its clk_half edge. Each copy
+  // loads the inverted phase in reset and toggles after it, as in the group stage. The bound
+  // selects have copies of their own to keep a buffer tree off the compares.
+  (* keep *) logic            phase;
+  (* keep *) logic [1:0][1:0] phase_bound;   // direction, half of the stamp
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      phase <= ~half_state;
+      phase       <= ~half_state;
+      phase_bound <= {4{~half_state}};
     end else begin
-      phase <= ~phase;
+      phase       <= ~phase;
+      phase_bound <= ~phase_bound;
     end
   end
 
@@ -68,7 +72,7 @@ module fdt_tracker_order #(
     end
     for (int d = 0; d < 2; d++) begin
       for (int l = 0; l < 4; l++) begin
-        lane_lookup[d][l] = phase & lane_valid[d][l] & channel_lookup(lane[d][l][2:0]);
+        lane_lookup[d][l] = lane_valid[d][l] & channel_lookup(lane[d][l][2:0]);
       end
     end
 
@@ -87,11 +91,14 @@ module fdt_tracker_order #(
   // the second. Lanes are in flit order, so lane 0 is never younger than the word's lookups.
   logic [1:0][31:0] bound;
 
-  assign bound[0] = phase ? down_stamp[0] : down_stamp[3];
-  assign bound[1] = phase ? up_stamp[0] : up_stamp[3];
+  assign bound[0][15:0]  = phase_bound[0][0] ? down_stamp[0][15:0] : down_stamp[3][15:0];
+  assign bound[0][31:16] = phase_bound[0][1] ? down_stamp[0][31:16] : down_stamp[3][31:16];
+  assign bound[1][15:0]  = phase_bound[1][0] ? up_stamp[0][15:0] : up_stamp[3][15:0];
+  assign bound[1][31:16] = phase_bound[1][1] ? up_stamp[0][31:16] : up_stamp[3][31:16];
 
   // NEW WORD
-  // The word's lookups, packed in lane order
+  // The word's lookups, packed in lane order. Only the valid bits take the phase, and they
+  // come from the lookup count rather than from the packing selects, which fan out widely.
   logic [1:0][3:0][WIDTH-1:0] fresh;
   logic [1:0][3:0]            fresh_valid;
 
@@ -105,14 +112,13 @@ module fdt_tracker_order #(
         end
       end
       for (int m = 0; m < 4; m++) begin
-        fresh[d][m]       = '0;
-        fresh_valid[d][m] = 1'b0;
+        fresh[d][m] = '0;
         for (int l = m; l < 4; l++) begin
           if (lane_lookup[d][l] && rank[l] == 3'(m)) begin
-            fresh[d][m]       = fresh[d][m] | lane[d][l];
-            fresh_valid[d][m] = 1'b1;
+            fresh[d][m] = fresh[d][m] | lane[d][l];
           end
         end
+        fresh_valid[d][m] = phase & (rank[3] + {2'd0, lane_lookup[d][3]} > 3'(m));
       end
     end
   end
@@ -125,7 +131,8 @@ module fdt_tracker_order #(
   logic [1:0][3:0][WIDTH-1:0] line;
   logic [1:0][3:0]            line_valid;    // thermometer
   logic [1:0][RING-1:0][WIDTH-1:0] ring;
-  logic [1:0][PTR-1:0]        ring_head;
+  logic [1:0][RING-1:0]       ring_head;     // one-hot
+  logic [1:0][RING-1:0]       ring_tail;     // one-hot, head plus count
   logic [1:0][PTR:0]          ring_count;
 
   logic [1:0][4:0]            line_count_hot;
@@ -133,18 +140,17 @@ module fdt_tracker_order #(
   logic [1:0][2:0]            stored;
   logic [1:0][3:0]            lost;
   logic [1:0][PTR:0]          behind;        // ring and stored lookups
-  logic [1:0][PTR-1:0]        ring_tail;
   logic [1:0][3:0][WIDTH-1:0] ring_read;
   logic [1:0][3:0][WIDTH-1:0] refill;
   logic [1:0][7:0][WIDTH-1:0] source;        // line, then ring, then the new word
 
-  function automatic logic [PTR-1:0] ring_add(input logic [PTR-1:0] base, input logic [PTR:0] offset);
-    logic [PTR:0] sum;
-    sum = {1'b0, base} + offset;
-    if (sum >= (PTR+1)'(RING)) begin
-      sum = sum - (PTR+1)'(RING);
+  // One-hot ring pointers
+  function automatic logic [RING-1:0] ring_step(input logic [RING-1:0] pointer, input int offset);
+    logic [RING-1:0] moved;
+    for (int e = 0; e < RING; e++) begin
+      moved[e] = pointer[(e - offset + RING) % RING];
     end
-    return sum[PTR-1:0];
+    return moved;
   endfunction
 
   always_comb begin
@@ -166,9 +172,11 @@ module fdt_tracker_order #(
       end
       behind[d] = ring_count[d] + (PTR+1)'(stored[d]);
 
-      ring_tail[d] = ring_add(ring_head[d], ring_count[d]);
       for (int r = 0; r < 4; r++) begin
-        ring_read[d][r] = ring[d][ring_add(ring_head[d], (PTR+1)'(r))];
+        ring_read[d][r] = '0;
+        for (int e = 0; e < RING; e++) begin
+          ring_read[d][r] = ring_read[d][r] | (ring[d][e] & {WIDTH{ring_head[d][(e - r + RING) % RING]}});
+        end
       end
 
       for (int r = 0; r < 4; r++) begin
@@ -197,14 +205,21 @@ module fdt_tracker_order #(
 
   for (genvar d = 0; d < 2; d++) begin : g_direction
     for (genvar e = 0; e < RING; e++) begin : g_entry
-      logic [1:0] column_rank;
-      logic       load;
-      assign column_rank = 2'(e) - ring_tail[d][1:0];
-      assign load        = written[d][column_rank] && (PTR'(e) == ring_add(ring_tail[d], (PTR+1)'(column_rank)));
+      logic             load;
+      logic [WIDTH-1:0] data;
+
+      always_comb begin
+        load = 1'b0;
+        data = '0;
+        for (int m = 0; m < 4; m++) begin
+          load = load | (ring_tail[d][(e - m + RING) % RING] & written[d][m]);
+          data = data | (fresh[d][m] & {WIDTH{ring_tail[d][(e - m + RING) % RING]}});
+        end
+      end
 
       always_ff @(posedge clk) begin
         if (load) begin
-          ring[d][e] <= fresh[d][column_rank];
+          ring[d][e] <= data;
         end
       end
     end
@@ -214,44 +229,36 @@ module fdt_tracker_order #(
   // Downstream head i against upstream head j where i + j < 4, and each head against the
   // other direction's bound. Timestamps wrap, so they are compared by the sign of their
   // difference, which is bit 31 of each stamp against a tree compare of bits 30:0. The tree
-  // is written out because the adder that synthesis makes for the difference ripples.
+  // is written out because the adder that synthesis makes for the difference ripples. The
+  // tie rule enters below bit 0, and only when bits 31 agree, since the stamps differ otherwise.
   logic [3:0][3:0] down_first;
   logic [3:0]      down_clear;
   logic [3:0]      up_clear;
 
-  function automatic logic [1:0] stamp_order(input logic [31:0] first, input logic [31:0] second);
+  function automatic logic stamp_before(input logic [31:0] first, input logic [31:0] second, input logic tie);
     logic [31:0] less;
     logic [31:0] same;
-    less = ~first & second;
-    same = ~(first ^ second);
-    less[31] = 1'b0;
-    same[31] = 1'b1;
+    less = {~first[30:0] & second[30:0], tie & (first[31] == second[31])};
+    same = {~(first[30:0] ^ second[30:0]), 1'b0};
     for (int width = 1; width < 32; width = width * 2) begin
       for (int bit_index = 0; bit_index < 32; bit_index = bit_index + 2 * width) begin
         less[bit_index] = less[bit_index + width] | (same[bit_index + width] & less[bit_index]);
         same[bit_index] = same[bit_index + width] & same[bit_index];
       end
     end
-    // {older, equal}
-    return {first[31] ^ second[31] ^ less[0], same[0] & (first[31] == second[31])};
+    return first[31] ^ second[31] ^ less[0];
   endfunction
 
   always_comb begin
     down_first = '0;
     for (int i = 0; i < 4; i++) begin
-      logic [1:0] against_bound;
-      logic [1:0] against_up;
-
       // A downstream lookup beats every later upstream message only as a request.
-      against_bound = stamp_order(line[0][i][54:23], bound[1]);
-      down_clear[i] = against_bound[1] | (against_bound[0] & entry_request(line[0][i], 1'b0));
-      against_bound = stamp_order(line[1][i][54:23], bound[0]);
-      up_clear[i]   = against_bound[1];
+      down_clear[i] = stamp_before(line[0][i][54:23], bound[1], entry_request(line[0][i], 1'b0));
+      up_clear[i]   = stamp_before(line[1][i][54:23], bound[0], 1'b0);
 
       for (int j = 0; j < 4 - i; j++) begin
-        against_up       = stamp_order(line[0][i][54:23], line[1][j][54:23]);
-        down_first[i][j] = against_up[1] |
-                           (against_up[0] & (entry_request(line[0][i], 1'b0) || !entry_request(line[1][j], 1'b1)));
+        down_first[i][j] = stamp_before(line[0][i][54:23], line[1][j][54:23],
+                                        entry_request(line[0][i], 1'b0) || !entry_request(line[1][j], 1'b1));
       end
     end
   end
@@ -320,6 +327,8 @@ module fdt_tracker_order #(
   end
 
   // MEMBERS
+  // At most one valid lookup of the two lines holds a place, so the entry is selected by
+  // place alone and only the valid bit waits for the bound.
   logic [3:0]            take_valid;
   logic [3:0]            take_up;
   logic [3:0][WIDTH-1:0] take_entry;
@@ -332,9 +341,9 @@ module fdt_tracker_order #(
       for (int i = 0; i <= p; i++) begin
         logic down_here;
         logic up_here;
-        down_here     = go[0][i] & place[0][i][p];
-        up_here       = go[1][i] & place[1][i][p];
-        take_valid[p] = take_valid[p] | down_here | up_here;
+        down_here     = line_valid[0][i] & place[0][i][p];
+        up_here       = line_valid[1][i] & place[1][i][p];
+        take_valid[p] = take_valid[p] | (go[0][i] & place[0][i][p]) | (go[1][i] & place[1][i][p]);
         take_up[p]    = take_up[p] | up_here;
         take_entry[p] = take_entry[p] | (line[0][i] & {WIDTH{down_here}})
                                       | (line[1][i] & {WIDTH{up_here}});
@@ -349,13 +358,14 @@ module fdt_tracker_order #(
   logic [1:0][4:0]                 taken_hot;
   logic [1:0][3:0][WIDTH-1:0]      line_next;
   logic [1:0][3:0]                 line_valid_next;
-  logic [1:0][PTR-1:0]             ring_head_next;
+  logic [1:0][RING-1:0]            ring_head_next;
+  logic [1:0][RING-1:0]            ring_tail_next;
   logic [1:0][PTR:0]               ring_count_next;
 
   always_comb begin
     for (int d = 0; d < 2; d++) begin
       logic [4:1]               available;     // lookups behind the line, at least n
-      logic [4:0][PTR-1:0]      head_step;
+      logic [4:0][RING-1:0]     head_step;
       logic [4:0][PTR:0]        count_step;
 
       taken_hot[d][0] = ~go[d][0];
@@ -373,7 +383,7 @@ module fdt_tracker_order #(
         end
       end
       for (int n = 0; n <= 4; n++) begin
-        head_step[n]  = ring_add(ring_head[d], (PTR+1)'(n));
+        head_step[n]  = ring_step(ring_head[d], n);
         count_step[n] = behind[d] - (PTR+1)'(n);
       end
 
@@ -405,9 +415,15 @@ module fdt_tracker_order #(
           line_valid_next[d][k] = line_valid_next[d][k] | (stays & taken_hot[d][t]);
         end
         for (int n = 0; n <= 4; n++) begin
-          ring_head_next[d]  = ring_head_next[d] | (head_step[n] & {PTR{taken_hot[d][t] & moved_hot[n]}});
+          ring_head_next[d]  = ring_head_next[d] | (head_step[n] & {RING{taken_hot[d][t] & moved_hot[n]}});
           ring_count_next[d] = ring_count_next[d] | (count_step[n] & {(PTR+1){taken_hot[d][t] & moved_hot[n]}});
         end
+      end
+
+      // Tail moves by the lookups written
+      ring_tail_next[d] = '0;
+      for (int n = 0; n <= 4; n++) begin
+        ring_tail_next[d] = ring_tail_next[d] | (ring_step(ring_tail[d], n) & {RING{stored[d] == 3'(n)}});
       end
     end
   end
@@ -415,11 +431,13 @@ module fdt_tracker_order #(
   always_ff @(posedge clk) begin
     if (reset) begin
       line_valid <= '0;
-      ring_head  <= '0;
+      ring_head  <= {2{RING'(1)}};
+      ring_tail  <= {2{RING'(1)}};
       ring_count <= '0;
     end else begin
       line_valid <= line_valid_next;
       ring_head  <= ring_head_next;
+      ring_tail  <= ring_tail_next;
       ring_count <= ring_count_next;
     end
   end
