@@ -180,14 +180,18 @@ In the first core cycle of a half-rate cycle the word's lookups of each directio
 packed in lane order and join the line at the end of that cycle, behind the entries that
 stay and the ring's oldest. They are written to the ring's tail in the same cycle, and the
 ring head moves past every entry that moves into the line, so the write does not wait for
-the merge. The ring is written in four columns like a bank queue. Messages that are not
-lookups are only counted, two lanes a core cycle.
+the merge. The ring is written in four columns like a bank queue. Its head and tail are
+one-hot registers, so a ring read or write is selected by a pointer bit, and the tail moves
+only with the lookups written. Messages that are not lookups are only counted, two lanes a
+core cycle.
 
 The merge takes up to four lookups a cycle from the two lines:
 
 - A downstream head and an upstream head are compared by timestamp, then kind, then
   direction, for the ten pairs (i, j) with i + j < 4. Timestamps are compared by the sign
-  of their 32-bit difference, with bits 30:0 in a compare tree.
+  of their 32-bit difference, with bits 30:0 in a compare tree. The kind and direction
+  rule enters the tree below bit 0 when bits 31 agree, because only then can the two
+  timestamps be equal.
 - Taking the older head four times over gives the same order as a merge by rank in which
   each lookup's key is raised to the largest key ahead of it in its own line. Head i of
   one line goes before head j of the other when it goes before some head j' <= j that
@@ -201,18 +205,48 @@ The merge takes up to four lookups a cycle from the two lines:
   a half-rate cycle the word is not yet in the line, so the bound is lane 0's field, which
   is never younger than the word's lookups. In the second it is lane 3's field.
 
-The members leave in merge order, with their direction, in the order register. Every
-choice of the taken count (0 to 4 per direction) of the next line, its valid entries and
-the ring pointers is prepared from registers and the new word, so the merge only selects
-one of them. The loop from the line registers through the compares, the merge and that
-selection back to the line is the stage's longest path.
+The members leave in merge order, with their direction, in the order register. A place
+holds at most one valid lookup of the two lines, so each member's entry is selected by
+place from the line registers, and only its valid bit depends on the bound. Every choice
+of the taken count (0 to 4 per direction) of the next line, its valid entries and the ring
+pointers is prepared from registers and the new word, so the merge only selects one of
+them. The packing of the new word reads the receive registers without the phase, which
+gates only the word's valid bits. The bound selects have four phase registers of their own
+(one for 16 bits of each direction's bound). The loop from the line registers and the
+bound through the compares, the merge and that selection back to the line is the stage's
+longest path.
 
-We checked the stage by synthesizing it alone at commit b65057f, which is not a flow run.
-In Yosys generic gates its longest path has 34 levels, against 58 for the four merge
-steps of the first order stage. Mapped to the kit's cells at SS with LVT first, as the top's
-flow maps, and timed at 888.9 ps without wires after buffering and sizing, it meets the
-period with 0.4 ps to spare, where the four merge steps miss it by 297.3 ps. With RVT cells
-alone the two miss it by 353.9 ps and 948.0 ps.
+We checked the stage by synthesizing it alone, which is not a flow run. At commit b65057f,
+in Yosys generic gates its longest path had 34 levels, against 58 for the four merge steps
+of the first order stage. Mapped to the kit's cells at SS with LVT first, as the top's flow
+maps, and timed at 888.9 ps without wires after buffering and sizing, it met the period
+with 0.4 ps to spare, where the four merge steps missed it by 297.3 ps. With RVT cells
+alone the two missed it by 353.9 ps and 948.0 ps.
+
+Timed that way, the stage hid the wires. In the top's flow (run top-47) the order stage
+missed setup at SS by 473.5 ps after placement and by about 275 ps after the tree stage's
+repair, on a path from the phase register through five buffers and the bound select into
+the member register. We now time the unit alone with wires. It is mapped as above, placed
+on an 80 x 80 um die (44 to 45% of the core) with its receive-register inputs on the south
+edge and its member outputs on the north edge, and timed with placement parasitics after
+design repair and a setup repair that aims at 150 ps of margin. The SS clock is 888.9 ps with
+26.7 ps uncertainty, ideal.
+
+=====================================  =============  ====================
+unit alone, with placement parasitics  line register  one-hot ring pointers
+=====================================  =============  ====================
+commit                                 b1398d5        5005485
+cells after mapping                    19,826         17,704
+flip-flops                             2,022          2,066
+cell area after mapping (um2)          2,548.5        2,600.9
+worst setup slack after repair (ps)    -55.5          +12.3
+cell area after repair (um2)           2,701          2,773
+=====================================  =============  ====================
+
+The longest path is still the loop through the bound select, a 32-bit compare, the merge
+and the taken-count select back to the line. The top's scan flip-flops add about 80 ps of
+clock-to-output and setup time to it, and the unit's real inputs come over long wires from
+the receive strip, so the stage is not yet closed in the top.
 
 A fresh lookup is lost and counted in ``LOST<j>`` when the line and ring as they stand
 before the merge have no free entry for it, and so are the lookups behind it in its word.
@@ -502,8 +536,8 @@ over the core area outside the partitions' outlines.
   depth is 16. The stated worst case is a wait for the other direction's full lane queues
   (the skew, 68 core cycles): 16 entries hold it without loss while at most one lookup
   arrives in the waiting direction every four core cycles. Each link's lines and rings hold
-  1,760 flip-flops, their valid bits, ring pointers and counts 26, and the order register
-  another 228.
+  1,760 flip-flops, their valid bits, one-hot ring pointers and counts 66, the order
+  register another 228, and the phase copies 5.
 - Record buffer. The stated burst is 16 core cycles of four pairings against the packer's
   two records a cycle. The head registers take their first two records in the cycle after
   the first records are stored, and the room for a cycle's records is counted before that
