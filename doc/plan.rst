@@ -163,8 +163,9 @@ total                                          17 or 18 of the 20 allowed
 
 The top bench's latency run counts one cycle more than this table. It measured 18 for
 lanes 2 and 3 and 19 for lanes 0 and 1 (``FIGURE trigger_latency_cycles 19``, bench run
-on the order stage with the line in registers). The order stage with a single merge
-register gave 18, and the tracker before the order stage 17.
+on the order stage with the line in registers, and the same on commit 5005485 with one-hot
+ring pointers). The order stage with a single merge register gave 18, and the tracker
+before the order stage 17.
 
 Order stage
 ~~~~~~~~~~~
@@ -227,26 +228,32 @@ Timed that way, the stage hid the wires. In the top's flow (run top-47) the orde
 missed setup at SS by 473.5 ps after placement and by about 275 ps after the tree stage's
 repair, on a path from the phase register through five buffers and the bound select into
 the member register. We now time the unit alone with wires. It is mapped as above, placed
-on an 80 x 80 um die (44 to 45% of the core) with its receive-register inputs on the south
-edge and its member outputs on the north edge, and timed with placement parasitics after
-design repair and a setup repair that aims at 150 ps of margin. The SS clock is 888.9 ps with
-26.7 ps uncertainty, ideal.
+on an 80 x 80 um or a 74 x 74 um die with its receive-register inputs on the south edge and
+its member outputs on the north edge, and timed with placement parasitics after design
+repair and after a setup repair that aims at 150 ps of margin. The SS clock is 888.9 ps
+with 26.7 ps uncertainty, ideal.
 
-=====================================  =============  ====================
-unit alone, with placement parasitics  line register  one-hot ring pointers
-=====================================  =============  ====================
-commit                                 b1398d5        5005485
-cells after mapping                    19,826         17,704
-flip-flops                             2,022          2,066
-cell area after mapping (um2)          2,548.5        2,600.9
-worst setup slack after repair (ps)    -55.5          +12.3
-cell area after repair (um2)           2,701          2,773
-=====================================  =============  ====================
+======================================  =============  =====================
+unit alone, with placement parasitics   line register  one-hot ring pointers
+======================================  =============  =====================
+commit                                  b1398d5        5005485
+cells after mapping                     19,826         17,704
+flip-flops                              2,022          2,066
+cell area after mapping (um2)           2,548.5        2,600.9
+worst slack, design repair, 80 um (ps)  -666.7         -672.9
+worst slack, setup repair, 80 um (ps)   -55.5          +12.3
+worst slack, design repair, 74 um (ps)  -765.6         -600.9
+worst slack, setup repair, 74 um (ps)   +1.7           +10.7
+cell area, setup repair, 80 um (um2)    2,701          2,773
+======================================  =============  =====================
 
-The longest path is still the loop through the bound select, a 32-bit compare, the merge
-and the taken-count select back to the line. The top's scan flip-flops add about 80 ps of
-clock-to-output and setup time to it, and the unit's real inputs come over long wires from
-the receive strip, so the stage is not yet closed in the top.
+The setup repair of the unit alone varies by tens of picoseconds from one placement to the
+next, so the gain is between 9 and 68 ps, and the new stage has 2% more cell area in 11%
+fewer cells. The worst paths moved from the ring pointers' adders and decoders to the
+merge itself. The longest path is now the loop through the bound select, a 32-bit compare,
+the merge and the taken-count select back to the line. The top's scan flip-flops add about
+80 ps of clock-to-output and setup time to it, and the unit's real inputs come over long
+wires from the receive strip, so the stage is not yet closed in the top.
 
 A fresh lookup is lost and counted in ``LOST<j>`` when the line and ring as they stand
 before the merge have no free entry for it, and so are the lookups behind it in its word.
