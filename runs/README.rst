@@ -962,3 +962,29 @@ command                                     does
      - 5,771
      - n/a
      - `dec-22 <dec-22.rst>`_
+   * - top-46
+     - 2026-12-24
+     - f01fb89
+     - fdt_top
+     - detailed route started; tree with late registers moved (own clock check passes at SS and FF), hold step and global route on dec-22's views, 595 overflow
+     - -0.5 (GRT)
+     - n/a
+     - -5.7 (GRT)
+     - 595
+     - n/a
+     - n/a
+     - 49.0%
+     - `top-46 <top-46.rst>`_
+   * - top-47
+     - 2026-12-24
+     - fd3d974
+     - fdt_top
+     - tree stage, the order stage and the 36-record buffer (stopped: the order stage misses timing)
+     - -148.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 45,731
+     - 57.0%
+     - `top-47 <top-47.rst>`_

@@ -23,43 +23,38 @@ in [runs/](runs/README.rst).
 
 ## State
 
-The partition `fdt_dec` is signed off: `SIGNOFF PASS fdt_dec: 28 passed` (runs dec-18 to
-dec-21, each rebuilt from the checkout with the same record). The top is not. Its tag tracker was
-rebuilt by bank after the first full pass. The banked top on top-32's tree routed clean in
-detailed route (run top-34, 3 h 15 min on seven threads), and its sign-off of the layout and
-timing groups (run top-40) passes placement, grid, routing, the macros' views, parasitics,
-corners, power, exceptions and the SDC, and misses setup at SS by 110.9 ps, hold at FF by
-14.5 ps (func) and 24.0 ps (shift), slew on 570 pins and clock slew at TT on 78 pins. A timing
-ECO on those routes met every figure in its own one-corner sessions, but its route stopped on
-pins without access (top-40). The split-tap clock tree (run top-37) on global routes is within
-8 ps of setup and hold in both modes at both corners (run top-38); the end of its detailed
-route was never read, since the build folder was lost with the machine. Clock tree attempt 6
-passes the own clock check at SS and FF at the tree stage (run top-39). DRC, LVS, IR drop and
-the logic and function groups have not run on the banked top.
+The partition `fdt_dec` is signed off: `SIGNOFF PASS fdt_dec: 27 passed` on the partition
+that carries its bound in lanes without a record (run dec-22, rebuilt from synthesis, figures
+recorded in `runs/signoff.csv`; dec-18 to dec-21 before the change). The top is not signed
+off, and the RTL changed after its last routed run:
 
-The two levels now build side by side. The partition's LEF covers every routing layer up to
-M6 over its die, so it is the same file at every stage of the partition's flow, and the top
-is placed and its tree built on the partition's tree-stage views while the partition routes
-(the top's ECO and final stages check that the routed views hold the same LEF). On another new
-machine the partition was rebuilt in 1 h 25 min beside the top and signed off again with the
-same figures (run dec-21). The top on tree attempt 6 (run top-44) routes globally with no
-overflow and meets setup at SS after the global route session's repair (+2.1 ps); half of its
-hold misses before repair are the flit inputs through the partition's view, which the routed
-view halves (TNS -114.1 to -65.7 ns), so its hold step runs on the routed views. With the kit's
-hold buffers HB1xp67 to HB4xp67 allowed, the same hold step takes 1,158 buffers in place of
-9,052 (run top-45), and top-45's tree, hold step, global route (no overflow, +0.7 ps setup at
-SS) and its hold and shift steps on the routes took 1 h 45 min from placement. Its own clock
-check at SS on the global routes misses clk_half's skew across levels (103.0 ps against 100,
-four registers on one long leaf at 604.3 ps) and meets the rest, the core/half crossing at
-99.9 ps. Its detailed route ended clean in 51 min on 14 threads, with no antenna violation,
-and the ECO on the routes met setup at SS and hold at FF in its own sessions and routed clean
-(run top-45). Sign-off of its layout and timing groups passes placement, grid, power, the
-macros' views (the routed partition LEF) and parasitics and corners (its routing, IR, clocks,
-SDC, constrained and exceptions checks were stopped unread at the session's end), and misses setup at SS by
-162.9 ps (99 endpoints), hold at FF by 2.3 ps (one endpoint, both modes) and slew on 180 pins
-at SS: the ECO's slew repair had the hold buffers released too and put HB1xp67 cells in as
-wire buffers on those paths. The flow now releases them for hold repair alone; the ECO has not
-run again.
+- A link's two directions now reach the tag tracker in timestamp order. Each partition puts
+  its bound, the oldest timestamp it can still send, in the timestamp field of every lane
+  without a record, and the top's order stage keeps up to 16 lookups per direction and merges
+  the directions by timestamp, so a reused tag's request no longer overtakes the previous
+  completion and a completion no longer overtakes its own request (interface note, Pairing at
+  the top). The bench runs `order_reuse` and `order_overtake` fail on the RTL before the change
+  and pass after it; the flit-beat-to-trigger latency is 19 core cycles of the 20 allowed.
+- The record buffer holds 36 records, so a burst of four pairings in each of 16 core cycles is
+  stored without loss (bench run `capture_burst16`; 32 records lost 4 of them).
+- The top with the order stage has been placed and taken through its tree stage once (run
+  top-47): setup misses by 473.5 ps after placement and 148.8 ps after the tree stage's repair,
+  all in the order stage, utilization outside the partitions rose from 49.0% to 57.0% against
+  52%, and clk_core's insertion reached 599.2 ps against 595. The stage was reworked since
+  (phase copies, one-hot ring pointers), which a placement of the unit alone puts 9 to 68 ps
+  better, but it has not run in the top's flow. The order stage needs a structure that closes at
+  1.125 GHz in less area before the top is laid out again.
+- The tree stage now moves registers that arrive more than 40 ps after the tree's target to a
+  nearer leaf; on the top before the order stage that took clk_half's latest register from
+  604.3 to 543.6 ps and the own clock check passes at SS and FF on the tree (run top-46).
+- Flat timing across the hierarchy, which times the partitions' `msg_*` outputs into the
+  top's receive registers, has figures only from the first full pass (run top-21); the setup
+  and hold rows below leave those 880 receive-register inputs out. It is to be run on the
+  routed banked top.
+- The top before the order stage routed clean with the kit's hold buffers (run top-45); its
+  sign-off of the layout and timing groups missed setup at SS by 162.9 ps, hold at FF by 2.3 ps
+  and slew on 180 pins, through hold buffers that the ECO's slew repair had taken as wire
+  buffers (the ECO now releases them for hold repair alone and has not run again).
 
 - The partition is routed to GDS with the scan-shift hold ECO in its flow, and its scan
   chains are stitched again after the tree by clock gate and leaf, which cut its routed hold
@@ -151,29 +146,29 @@ placement parasitics, clock tree figures placement parasitics.
 
 | target | specification | measured | state | run, commit |
 |---|---|---|---|---|
-| ingress per direction | 72 GB/s | 72.007 GB/s | met | bench `workload`, `f4ee05a`; sign-off of dec-14, `7b70067` |
-| tracker lookups per half-rate cycle | 8 | 8.0 | met | bench `workload`, `f4ee05a` |
-| flit beat to trigger, no contention | at most 20 core cycles | 17 | met | bench `latency`, `f4ee05a` |
+| ingress per direction | 72 GB/s | 72.007 GB/s | met | bench `workload` in sign-off of dec-22, `7060603`, and of the top at `0c3e076` |
+| tracker lookups per half-rate cycle | 8 | 8.000, no lookup lost, with the order stage | met | bench `workload`, `0c3e076` |
+| flit beat to trigger, no contention | at most 20 core cycles | 19 with the order stage (17 before it) | met | bench `latency`, `0c3e076` and `6463cf6`; `f4ee05a` |
 | line and branch coverage | 90% | fdt_dec 99.6% / 98.8%, fdt_top 99.4% / 98.8% | met | CI (`make coverage-dec coverage-top`), `12a7475`; fdt_dec again in dec-14's sign-off |
-| setup, fdt_dec routed | met | +31.4 ps (sign-off, SS) | met | dec-17, `e02600a`; again in dec-20, `1963d0e` |
-| hold, fdt_dec routed | met | met in both modes: +2.1 ps at least (sign-off) | met | dec-17, `e02600a`; again in dec-20, `1963d0e` |
+| setup, fdt_dec routed | met | +35.0 ps (sign-off, SS) | met | dec-22, `7060603`; +31.4 ps in dec-17 to dec-21 |
+| hold, fdt_dec routed | met | met in both modes: +2.9 ps at least (sign-off) | met | dec-22, `7060603` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
-| setup, fdt_top | met | routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off), through HB1xp67 cells that the ECO's slew repair took as wire buffers (fixed in the flow since, not rerun); banked tracker routed (top-32's tree): -110.9 ps at SS, 418 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-45, `6ed14c7`; top-40, `1e29a48`; top-21, `5e32163` |
-| hold, fdt_top | met | routed with the kit's hold buffers: -2.3 ps at FF on one endpoint in func and in shift, met at SS and TT (sign-off); banked tracker routed (top-32's tree): -14.5 ps at FF in func (192 endpoints), -24.0 ps in shift (sign-off); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-45, `6ed14c7`; top-40, `1e29a48`; top-21, `5e32163` |
+| setup, fdt_top | met | with the order stage (top-47, not routed): -473.5 ps after placement, -148.8 ps after the tree stage, in the order stage; the flat timing of the 880 receive-register inputs fed by `msg_*` is not in these figures (own-flat-fdt_top); before the order stage, routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off), through HB1xp67 cells that the ECO's slew repair took as wire buffers (fixed in the flow since, not rerun); banked tracker routed (top-32's tree): -110.9 ps at SS, 418 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-47, `fd3d974`; top-45, `6ed14c7`; top-40, `1e29a48`; top-21, `5e32163` |
+| hold, fdt_top | met | the flat timing of the receive-register inputs fed by `msg_*` is not in these figures (own-flat-fdt_top); routed with the kit's hold buffers: -2.3 ps at FF on one endpoint in func and in shift, met at SS and TT (sign-off); banked tracker routed (top-32's tree): -14.5 ps at FF in func (192 endpoints), -24.0 ps in shift (sign-off); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-45, `6ed14c7`; top-40, `1e29a48`; top-21, `5e32163` |
 | slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | routed with the kit's hold buffers: 180 pins over the slew limit at SS (0.840 ns at most), 76 at TT, 83 at FF, 4 over capacitance (35.0 fF), on the ECO's HB1xp67 wire buffers and the pins they drive (sign-off); banked tracker routed (top-32's tree): 570 pins over at SS (sign-off) | open | top-45, `6ed14c7`; top-40, `1e29a48` |
 | DRC and LVS | clean | fdt_dec clean (sign-off); fdt_top with the kit's hold buffers routed with 0 detailed route violations and no antenna violation, ECO route clean, GDS written; the DRC and LVS decks not yet run on it; the first full pass had 19 rule types beyond a stock block's and 2,014 LVS shorts | open (top); met (partition) | dec-21, `5d96024`; top-45, `6ed14c7`; top-21, `5e32163` |
-| insertion delay, clk_core | at most 595 ps | fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF); 557.5 ps at SS after the hold step with 40 um leaf clusters (own check, FF not run), 555.7 ps at SS and 391.5 ps at FF on top-45's global routes (own check), not yet on a routed top | met at global route (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33`; top-45, `27043b9` |
+| insertion delay, clk_core | at most 595 ps | fdt_top with the order stage 599.2 ps at SS (tree stage report, top-47); fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF); 557.5 ps at SS after the hold step with 40 um leaf clusters (own check, FF not run), 555.7 ps at SS and 391.5 ps at FF on top-45's global routes (own check), not yet on a routed top | open (top, with the order stage); met (partition) | top-47, `fd3d974`; dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33`; top-45, `27043b9` |
 | insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 566.8 ps (clk_half), 555.1 ps (clk_qtr) at most on tree attempt 6 (own check, SS); 547.2 and 561.3 ps at SS with 40 um leaf clusters; 604.3 ps (clk_half) and 539.6 ps (clk_qtr) at SS on top-45's global routes | met at global route (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33`; top-45, `27043b9` |
-| skew | 80 ps in a partition, 100 ps across | on top-45's global routes (own check, after the hold steps): in each partition 60.1 ps at SS, 52.5 ps at FF; across levels clk_core 68.1 / 69.7 ps (SS / FF), clk_half 103.0 ps at SS (four registers on one long leaf at 604.3 ps) and 84.8 ps at FF; crossings core/half 99.9 / 65.7 ps and half/quarter 68.7 / 45.2 ps; tree attempt 6 at the tree stage met every figure (top-39); not yet on a routed top | open (top: clk_half across levels at SS); met (partition) | top-45, `27043b9`; top-39, `025dc5c`; dec-14, `7b70067` |
-| cells, fdt_dec | about 27,000 | 24,081 | met | dec-14, `7b70067` |
+| skew | 80 ps in a partition, 100 ps across | on top-46's tree with the late registers moved (own check): clk_half across levels 41.4 / 39.1 ps (SS / FF), core/half 39.7 / 65.7 ps, every figure met; on top-45's global routes (own check, after the hold steps): in each partition 60.1 ps at SS, 52.5 ps at FF; across levels clk_core 68.1 / 69.7 ps (SS / FF), clk_half 103.0 ps at SS (four registers on one long leaf at 604.3 ps) and 84.8 ps at FF; crossings core/half 99.9 / 65.7 ps and half/quarter 68.7 / 45.2 ps; tree attempt 6 at the tree stage met every figure (top-39); not yet on a routed top | met at the tree stage (top, before the order stage); met (partition) | top-46, `f01fb89`; top-45, `27043b9`; top-39, `025dc5c`; dec-14, `7b70067` |
+| cells, fdt_dec | about 27,000 | 24,274 synthesized | met | dec-22, `7060603` |
 | cells, fdt_top's own | about 18,000 (limits: 60,000 placed) | 145,537 synthesized with the banked tracker, 32,742 of them flip-flops | open | top-27, `f5f0ffb` |
 | utilization, fdt_dec | 54% | 55.4% placed, 63.2% routed (67.1% in dec-15) | open | dec-14, `7b70067`; dec-17, `e02600a` |
-| utilization, fdt_top | 52% | 49.0% placed (own check) | met | top-28, `4174147` |
+| utilization, fdt_top | 52% | 57.0% placed with the order stage (own check); 49.0% before it | open | top-47, `fd3d974`; top-46, `4813285` |
 | outline | about 2:1, die at most 86,000 um2 (limits) | 2.00:1, 489.24 x 244.62 um (119,679 um2) | open (die area) | top-28, `4174147` |
 | channels between partitions | at most 12 um | 11.93 um | met | top-28, `4174147` |
 | SLVT share | at most 32% | fdt_dec 9.2%, fdt_top 14.7% at global route (own check) | met | dec-14, `7b70067`; top-28, `71b71ce` |
 | routing layers | M6 partition, M7 top | fdt_dec highest M6, fdt_top highest M7 (own check) | met | dec-14, `7b70067`; top-28, `4174147` |
-| static IR drop | 3% per rail (1.0% partition share, 2.0% top) | fdt_dec 0.63% (sign-off); fdt_top of the first full pass 4.08% on VDD, 2.99% on VSS (sign-off); the banked top is not routed | open (top); met (partition) | dec-17, `e02600a`; top-21, `5e32163` |
+| static IR drop | 3% per rail (1.0% partition share, 2.0% top) | fdt_dec 0.63% VDD, 0.55% VSS (sign-off, dec-22); fdt_top of the first full pass 4.08% on VDD, 2.99% on VSS (sign-off); the banked top is not routed | open (top); met (partition) | dec-17, `e02600a`; top-21, `5e32163` |
 
 ## Tools
 
