@@ -256,8 +256,11 @@ class and tag. The tracker holds one entry for each identity it has open.
   before A's request.
 - A lookup that finds its order queue full is lost and counted in ``LOST<j>``. The lookups
   behind it in the same half-rate cycle of its direction are lost too.
-- Each bank keeps its lookups in a queue of 8 in arrival order. A lookup that finds its
-  bank's queue full is lost and counted in ``LOST<j>``. Lookups to other banks are not
+- Each bank keeps its lookups in a queue of 8 in arrival order. In each core cycle the
+  head issues before the cycle's lookups are written, and the entry behind the head counts
+  as staying even when it issues too, so a lookup is lost and counted in ``LOST<j>`` when
+  the entries that stay and the lookups ahead of it in its group to the same bank already
+  number 8. Lookups to other banks are not
   affected.
 - A second completion of one request (an NDR and a DRS of one M2S Req) finds the entry
   closed and is counted as unmatched.
@@ -272,8 +275,8 @@ that identity can pair with it and report a latency that is too long.
 A lookup waits in its order queue for as long as the other direction may still send an
 older message. This skew is up to 68 core cycles (61 ns) at ``LANE_QUEUE_DEPTH`` 8: 64 for
 four full lane queues, three for the beats of a 256-byte flit and one for the half-rate
-packing. Idle cycles between the beats of a 256-byte flit add to it, since the later beats
-carry the first beat's timestamp. Lookups that arrive behind a waiting lookup in its own
+packing. Each idle cycle between the first and the last beat of a 256-byte flit adds one
+core cycle to it, without limit, since the later beats carry the first beat's timestamp. Lookups that arrive behind a waiting lookup in its own
 direction wait with it, so a wait loses lookups once more than 16 of that direction are held.
 Without traffic in the other direction the bound is younger than any message that arrives
 with it, and no lookup waits.
