@@ -151,7 +151,8 @@ Second round
      - A 36-record buffer ahead of the packer absorbs 16 core cycles of four pairings from
        empty, and a 17th cycle drops two (plan, Sizes and margins). Records beyond it are
        dropped and counted.
-     - ``capture_burst``.
+     - ``capture_burst16``: 16 cycles of four pairings on both links, all 64 records
+       delivered. ``capture_burst``.
    * - S6
      - A dropped time record gives every later record a wrong upper timestamp.
      - medium
