@@ -352,3 +352,74 @@ answered in their rows.
        completion B and request A). The interface now states the merge at the heads and the
        outcome of this case.
      - ``tracker``: the case, with the outcome of the interface note.
+
+Review of the order stage
+-------------------------
+
+The partition's bound and the order stage at the top (findings S2 and B4) were reviewed
+against the requirements, the plan and the interface note, with the RTL read only to
+confirm a case. Cycle counts were worked from the plan's stage tables and were not
+simulated. O5 and O6 are answered in the interface note. O1 to O4 are open: the order stage
+as built is not the final design, and each of them needs a change of the design or of its
+size before the top is laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 8 30 33
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - O1
+     - A port receives the first beat of a 256-byte flit whose header gives a later beat
+       messages, and no further beat comes. The partition's bound stays at that flit's
+       timestamp, so the other direction's lookups wait, fill their order queue and are
+       lost from then on. Setting ``cfg_enable`` to 0 does not help, because an open flit is
+       closed only by a beat.
+     - high
+     - Open. Close an open flit when ``cfg_enable`` is 0, and close it (counted in counter
+       6) after a set number of idle cycles between its beats, which then bounds the skew.
+     - None yet. A bench run that stalls one port inside a flit and then disables it.
+   * - O2
+     - Twelve data headers downstream and one completion upstream in the same cycle, the
+       completion's request open long before. The completion waits about six cycles for the
+       downstream bound, which data headers hold back, and the trigger rises 24 core cycles
+       after the beat against 20.
+     - high
+     - Open. A bound over lookups only, and a bound for each kind (a completion needs only the
+       other direction's requests), with the order wait added to the latency table.
+     - None yet. The case in the bench's ``latency`` run.
+   * - O3
+     - A burst leaves the upstream lane queues 20 cycles behind, and traffic at the rated two
+       messages a cycle keeps that backlog. Each downstream lookup then waits about 20
+       cycles, about 40 must be held against 16, and most downstream lookups are lost while
+       the traffic lasts.
+     - high
+     - Open. Size the order queues from rate times skew (about 136 lookups a direction for
+       68 cycles, in SRAM rather than flip-flops), or bound the skew that they must hold.
+     - None yet. A bench run with a lasting one-sided backlog at full rate.
+   * - O4
+     - A lookup that waits the stated 68 cycles while one lookup arrives every four cycles
+       behind it: 17 lookups fall in the wait, and room is counted before the merge, so the
+       sixteenth entry is not enough.
+     - medium
+     - Open, with O3. The plan's sentence on the worst case is wrong by one entry.
+     - None yet.
+   * - O5
+     - One timestamp on three messages: upstream a completion of tag Y and then a request of
+       tag A, downstream the completion of tag A. Both traffic conditions of the interface
+       hold, and the downstream completion is taken first and counted as unmatched.
+     - low
+     - The interface now asks for a completion younger than its request, and equal
+       timestamps pair as the merge rule gives. The case cannot occur at a tap.
+     - ``tracker``: the equal-timestamp case of B12.
+   * - O6
+     - The bound is taken before the core cycle's messages are chosen, so it is older than
+       the interface defined it, and a check written from the interface fails on the lane
+       after a pop.
+     - low
+     - The interface now defines the bound as the design takes it, at the start of the core
+       cycle.
+     - Partition bench, ``bound`` run and the bound check of every run.

@@ -181,19 +181,18 @@ lane that holds a record.
 
 A lane without a record has bits 95:0 of 0 and carries the partition's bound in its
 timestamp field: no message that the partition sends in a later half-rate cycle has an
-older timestamp. The bound is the timestamp of the oldest message still held in the
-partition once the messages of the lane's core cycle are chosen. It is found in the first
-of these that holds anything, from the output side:
+older timestamp. The bound is taken at the start of the lane's core cycle, before its
+messages are chosen, so it can be older than it needs to be by the messages that the cycle
+sends. It is the timestamp of the first of these that holds anything, from the output side:
 
-- the oldest slot in the lane queues;
+- the oldest slot in the lane queues, the one being sent included;
 - a message slot on its way to the lane queues, or an accepted beat;
 - a 256-byte flit open at the input whose header gives a later beat a slot with messages,
   however many idle cycles pass before that beat;
-- the timestamp that a first beat in the input register would get in the core cycle after
-  the lane's messages are chosen.
+- the timestamp that a first beat registered at the start of that core cycle gets.
 
-Lanes 0 and 1 therefore carry the bound after the first core cycle of the half-rate cycle,
-and lanes 2 and 3 the one after the second. Slots dropped on a full lane queue and beats
+Lanes 0 and 1 therefore carry the bound taken in the first core cycle of the half-rate
+cycle, and lanes 2 and 3 the one taken in the second. Slots dropped on a full lane queue and beats
 dropped for framing, ``cfg_enable`` 0 or another protocol can only make the bound older
 than it needs to be. A partition that holds nothing, whether idle, disabled or in traffic
 without messages, has a bound that advances by two in every half-rate cycle.
@@ -266,8 +265,8 @@ class and tag. The tracker holds one entry for each identity it has open.
   closed and is counted as unmatched.
 
 Pairing is exact under two conditions on the traffic: a tag is reused no earlier than one
-core cycle after its completion's timestamp, and a completion's timestamp is not older than
-its own request's. Both hold for traffic seen at a tap. Pairing is exact only while no
+core cycle after its completion's timestamp, and a completion's timestamp is younger than
+its own request's (equal timestamps pair as the merge rule above gives). Both hold for traffic seen at a tap. Pairing is exact only while no
 lookup is lost (``LOST<j>``) and no message is dropped in the partitions (statistics
 counters 3 and 4). A lost completion leaves its request open, and the next completion of
 that identity can pair with it and report a latency that is too long.
