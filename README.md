@@ -149,7 +149,7 @@ placement parasitics, clock tree figures placement parasitics.
 | ingress per direction | 72 GB/s | 72.007 GB/s | met | bench `workload` in sign-off of dec-22, `7060603`, and of the top at `0c3e076` |
 | tracker lookups per half-rate cycle | 8 | 8.000, no lookup lost, with the order stage | met | bench `workload`, `0c3e076` |
 | flit beat to trigger, no contention | at most 20 core cycles | 19 with the order stage (17 before it) | met | bench `latency`, `0c3e076` and `6463cf6`; `f4ee05a` |
-| line and branch coverage | 90% | fdt_dec 99.6% / 98.8%, fdt_top 99.4% / 98.8% | met | CI (`make coverage-dec coverage-top`), `12a7475`; fdt_dec again in dec-14's sign-off |
+| line and branch coverage | 90% | fdt_top 99.7% / 99.3% with the order stage, fdt_dec 99.6% / 98.9% | met | CI on a clean clone of `6463cf6` (`make coverage-top coverage-dec`), 20 passed, 0 failed |
 | setup, fdt_dec routed | met | +35.0 ps (sign-off, SS) | met | dec-22, `7060603`; +31.4 ps in dec-17 to dec-21 |
 | hold, fdt_dec routed | met | met in both modes: +2.9 ps at least (sign-off) | met | dec-22, `7060603` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
