@@ -46,3 +46,24 @@ the location of the M6 overflow were not read this session, so the cause (the ex
 buffers, the retapped leaves or the views' offset) is not known. Detailed route was started
 anyway to get a routed database for flat timing across the hierarchy; see the table in
 runs/README.rst for where it stood at the end of the session.
+
+Flat timing across the hierarchy on the global routes
+-----------------------------------------------------
+
+``make checks-flat`` on ``5_1_grt.odb`` with dec-22's routed partition (placement-estimated
+parasitics at the top, which the views writer uses for a database without detailed routes)
+gave the first figures of the ``msg_*`` receive paths on the banked top. Worst rows for the
+partitions' clk_half into the top's clk_half::
+
+    func SS  setup  clk_half_u_dec3  clk_half   1467.4  met   u_dec3/u_out.msg_valid[3] -> u_link1.up_valid_q[3]
+    func SS  hold   clk_half_u_dec3  clk_half    -26.5  MISS  u_dec3/u_out.msg_data[132] -> u_link1.up_head_q[27]
+    func FF  hold   clk_half_u_dec3  clk_half    -32.9  MISS  u_dec3/u_out.msg_data[139] -> u_link1.up_head_q[34]
+    shift SS hold   clk_core         clk_core    -75.2  MISS  u_dec3/u_out.msg_data[132] -> u_link1.up_head_q[27]
+    shift FF hold   clk_core         clk_core    -56.2  MISS  u_dec3/u_out.msg_data[139] -> u_link1.up_head_q[34]
+
+All four partitions miss hold into the receive registers in func (-0.4 to -26.5 ps at SS,
+-12.6 to -32.9 ps at FF). The flow's hold repair works from the partition's Liberty view, which
+has no arcs for ``msg_*``, so it never sees these paths. The same sessions also read a setup
+miss of 10.6 ps at SS on one record drop counter and a hold miss of 8.0 ps at FF from a
+clk_half receive register to the group stage, both inside the top. The check was not run on a
+detailed-routed database.
