@@ -966,12 +966,12 @@ command                                     does
      - 2026-12-24
      - f01fb89
      - fdt_top
-     - detailed route started; tree with late registers moved (own clock check passes at SS and FF), hold step and global route on dec-22's views, 595 overflow
-     - -0.5 (GRT)
+     - detailed route (0 violations, before the ECO stage); tree with late registers moved (own clock check passes at SS and FF), global route with 595 overflow; flat timing of msg_* on the routes
+     - -41.2 (flat, routed)
      - n/a
-     - -5.7 (GRT)
+     - -26.9 (flat, FF)
      - 595
-     - n/a
+     - 0 (detailed route)
      - n/a
      - 49.0%
      - `top-46 <top-46.rst>`_

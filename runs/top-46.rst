@@ -43,27 +43,36 @@ top-44's tree). Global route then left 595 overflow, 581 of it on M6 (top-45: no
 1,960,723 um of wire; setup after the session's repair read -0.5 ps at SS, the hold step on the
 routes inserted 735 buffers and the shift step met hold at both corners. The congestion map and
 the location of the M6 overflow were not read this session, so the cause (the extra hold
-buffers, the retapped leaves or the views' offset) is not known. Detailed route was started
-anyway to get a routed database for flat timing across the hierarchy; see the table in
-runs/README.rst for where it stood at the end of the session.
+buffers, the retapped leaves or the views' offset) is not known. Detailed route was run anyway
+to get a routed database for flat timing across the hierarchy, on nine threads beside CI:
+1 h 18 min, ending with 0 violations (passes from 88,158 down).
 
-Flat timing across the hierarchy on the global routes
------------------------------------------------------
+Flat timing across the hierarchy
+--------------------------------
 
-``make checks-flat`` on ``5_1_grt.odb`` with dec-22's routed partition (placement-estimated
-parasitics at the top, which the views writer uses for a database without detailed routes)
-gave the first figures of the ``msg_*`` receive paths on the banked top. Worst rows for the
-partitions' clk_half into the top's clk_half::
+``make checks-flat`` ran on the global routes (placement-estimated parasitics) and then on
+``5_route.odb`` (extracted parasitics, before the ECO stage), with dec-22's routed partition.
+These are the first figures of the ``msg_*`` receive paths on the banked top. Worst rows from
+the partitions' clk_half into the top's clk_half on the detailed routes::
 
-    func SS  setup  clk_half_u_dec3  clk_half   1467.4  met   u_dec3/u_out.msg_valid[3] -> u_link1.up_valid_q[3]
-    func SS  hold   clk_half_u_dec3  clk_half    -26.5  MISS  u_dec3/u_out.msg_data[132] -> u_link1.up_head_q[27]
-    func FF  hold   clk_half_u_dec3  clk_half    -32.9  MISS  u_dec3/u_out.msg_data[139] -> u_link1.up_head_q[34]
-    shift SS hold   clk_core         clk_core    -75.2  MISS  u_dec3/u_out.msg_data[132] -> u_link1.up_head_q[27]
-    shift FF hold   clk_core         clk_core    -56.2  MISS  u_dec3/u_out.msg_data[139] -> u_link1.up_head_q[34]
+    func SS  setup  clk_half_u_dec1  clk_half   1447.4  met   u_dec1/u_out.msg_valid[3] -> u_link0.up_valid_q[3]
+    func SS  hold   clk_half_u_dec3  clk_half    -19.3  MISS  u_dec3/u_out.msg_data[132] -> u_link1.up_head_q[27]
+    func FF  hold   clk_half_u_dec3  clk_half    -26.9  MISS  u_dec3/u_out.msg_data[139] -> u_link1.up_head_q[34]
+    shift SS hold   clk_core         clk_core    -68.8  MISS  u_dec3/u_out.msg_data[132] -> u_link1.up_head_q[27]
+    shift FF hold   clk_core         clk_core    -50.4  MISS  u_dec3/u_out.msg_data[139] -> u_link1.up_head_q[34]
 
-All four partitions miss hold into the receive registers in func (-0.4 to -26.5 ps at SS,
--12.6 to -32.9 ps at FF). The flow's hold repair works from the partition's Liberty view, which
-has no arcs for ``msg_*``, so it never sees these paths. The same sessions also read a setup
-miss of 10.6 ps at SS on one record drop counter and a hold miss of 8.0 ps at FF from a
-clk_half receive register to the group stage, both inside the top. The check was not run on a
-detailed-routed database.
+=================================  ===================  ===================
+msg_* receive paths                global routes        detailed routes
+=================================  ===================  ===================
+setup at SS, func, worst           +1,467.4 ps          +1,447.4 ps
+hold at SS, func, worst            -26.5 ps             -19.3 ps
+hold at FF, func, worst            -32.9 ps             -26.9 ps
+hold in shift, SS / FF             -75.2 / -56.2 ps     -68.8 / -50.4 ps
+=================================  ===================  ===================
+
+Every partition misses hold into the receive registers at FF in func. The flow's hold repair
+works from the partition's Liberty view, which has no arcs for ``msg_*``, so it never sees
+these paths; a repair needs the flat session or delays written for those pins. Inside the top
+the detailed routes also read, before the ECO stage, setup -41.2 ps (core to half, a FIFO write
+register) and -30.4 ps, and hold -22.5 ps (clk_qtr) at worst; the ECO stage, final stage and
+sign-off were not run on this database.

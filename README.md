@@ -49,10 +49,10 @@ off, and the RTL changed after its last routed run:
   604.3 to 543.6 ps and the own clock check passes at SS and FF on the tree (run top-46).
 - Flat timing across the hierarchy, which times the partitions' `msg_*` outputs into the
   top's 880 receive-register inputs (the setup and hold rows below leave them out), ran on
-  the banked top's global routes with estimated parasitics (run top-46): setup is met by
-  1,467 ps at SS, and hold misses by up to 26.5 ps at SS and 32.9 ps at FF in func and by
-  75.2 ps in shift, because the flow's hold repair cannot see paths that the partition's view
-  has no arcs for. It has not run on a routed banked top.
+  the detailed-routed banked top before its ECO stage (run top-46, extracted parasitics):
+  setup is met by 1,447 ps at SS, and hold misses by up to 19.3 ps at SS and 26.9 ps at FF in
+  func and by 68.8 ps at SS in shift, because the flow's hold repair cannot see paths that the
+  partition's view has no arcs for. The top with the order stage has not been routed.
 - The top before the order stage routed clean with the kit's hold buffers (run top-45); its
   sign-off of the layout and timing groups missed setup at SS by 162.9 ps, hold at FF by 2.3 ps
   and slew on 180 pins, through hold buffers that the ECO's slew repair had taken as wire
@@ -155,8 +155,8 @@ placement parasitics, clock tree figures placement parasitics.
 | setup, fdt_dec routed | met | +35.0 ps (sign-off, SS) | met | dec-22, `7060603`; +31.4 ps in dec-17 to dec-21 |
 | hold, fdt_dec routed | met | met in both modes: +2.9 ps at least (sign-off) | met | dec-22, `7060603` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
-| setup, fdt_top | met | with the order stage (top-47, not routed): -473.5 ps after placement, -148.8 ps after the tree stage, in the order stage; the 880 receive-register inputs fed by `msg_*` are not in these figures, and flat timing meets setup there by 1,467 ps at SS on top-46's global routes (own-flat-fdt_top); before the order stage, routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off), through HB1xp67 cells that the ECO's slew repair took as wire buffers (fixed in the flow since, not rerun); banked tracker routed (top-32's tree): -110.9 ps at SS, 418 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-47, `fd3d974`; top-45, `6ed14c7`; top-40, `1e29a48`; top-21, `5e32163` |
-| hold, fdt_top | met | the receive-register inputs fed by `msg_*` are not in these figures: flat timing on top-46's global routes misses hold there by up to 32.9 ps at FF in func and 75.2 ps at SS in shift (own-flat-fdt_top); routed with the kit's hold buffers: -2.3 ps at FF on one endpoint in func and in shift, met at SS and TT (sign-off); banked tracker routed (top-32's tree): -14.5 ps at FF in func (192 endpoints), -24.0 ps in shift (sign-off); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-45, `6ed14c7`; top-40, `1e29a48`; top-21, `5e32163` |
+| setup, fdt_top | met | with the order stage (top-47, not routed): -473.5 ps after placement, -148.8 ps after the tree stage, in the order stage; the 880 receive-register inputs fed by `msg_*` are not in these figures, and flat timing meets setup there by 1,447 ps at SS on top-46's detailed routes (own-flat-fdt_top); before the order stage, routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off), through HB1xp67 cells that the ECO's slew repair took as wire buffers (fixed in the flow since, not rerun); banked tracker routed (top-32's tree): -110.9 ps at SS, 418 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-47, `fd3d974`; top-45, `6ed14c7`; top-40, `1e29a48`; top-21, `5e32163` |
+| hold, fdt_top | met | the receive-register inputs fed by `msg_*` are not in these figures: flat timing on top-46's detailed routes misses hold there by up to 26.9 ps at FF in func and 68.8 ps at SS in shift (own-flat-fdt_top); routed with the kit's hold buffers: -2.3 ps at FF on one endpoint in func and in shift, met at SS and TT (sign-off); banked tracker routed (top-32's tree): -14.5 ps at FF in func (192 endpoints), -24.0 ps in shift (sign-off); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-45, `6ed14c7`; top-40, `1e29a48`; top-21, `5e32163` |
 | slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | routed with the kit's hold buffers: 180 pins over the slew limit at SS (0.840 ns at most), 76 at TT, 83 at FF, 4 over capacitance (35.0 fF), on the ECO's HB1xp67 wire buffers and the pins they drive (sign-off); banked tracker routed (top-32's tree): 570 pins over at SS (sign-off) | open | top-45, `6ed14c7`; top-40, `1e29a48` |
 | DRC and LVS | clean | fdt_dec clean (sign-off); fdt_top with the kit's hold buffers routed with 0 detailed route violations and no antenna violation, ECO route clean, GDS written; the DRC and LVS decks not yet run on it; the first full pass had 19 rule types beyond a stock block's and 2,014 LVS shorts | open (top); met (partition) | dec-21, `5d96024`; top-45, `6ed14c7`; top-21, `5e32163` |
 | insertion delay, clk_core | at most 595 ps | fdt_top with the order stage 599.2 ps at SS (tree stage report, top-47); fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF); 557.5 ps at SS after the hold step with 40 um leaf clusters (own check, FF not run), 555.7 ps at SS and 391.5 ps at FF on top-45's global routes (own check), not yet on a routed top | open (top, with the order stage); met (partition) | top-47, `fd3d974`; dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33`; top-45, `27043b9` |
