@@ -541,9 +541,10 @@ over the core area outside the partitions' outlines.
   lookups on the two links (both figures from the order stage with a single merge
   register). A direction must also take a whole word (four lookups) on top of that level,
   which needs 14, and the ring behind the line of four is written in four columns, so the
-  depth is 16. The stated worst case is a wait for the other direction's full lane queues
-  (the skew, 68 core cycles): 16 entries hold it without loss while at most one lookup
-  arrives in the waiting direction every four core cycles. Each link's lines and rings hold
+  depth is 16. A wait for the other direction's full lane queues (the skew, 68 core cycles)
+  is not held: at one lookup every four core cycles 17 fall in the wait, and at the rated
+  two a cycle a lasting one-sided backlog needs about 136 entries (design review, O3 and
+  O4, open). Each link's lines and rings hold
   1,760 flip-flops, their valid bits, one-hot ring pointers and counts 66, the order
   register another 228, and the phase copies 5.
 - Record buffer. The stated burst is 16 core cycles of four pairings against the packer's
