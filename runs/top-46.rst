@@ -76,3 +76,7 @@ these paths; a repair needs the flat session or delays written for those pins. I
 the detailed routes also read, before the ECO stage, setup -41.2 ps (core to half, a FIFO write
 register) and -30.4 ps, and hold -22.5 ps (clk_qtr) at worst; the ECO stage, final stage and
 sign-off were not run on this database.
+
+The picture shows the detailed-routed database (fill cells in grey).
+
+.. image:: top-46.png
