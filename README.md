@@ -85,6 +85,13 @@ off, and the RTL changed after its last routed run:
 
 Open:
 
+- The order stage between a link's directions (run top-47 and the design review's O1 to O4):
+  it misses timing and area in the top's flow, a 256-byte flit that stays open stalls the
+  other direction, the order wait can pass the 20-cycle trigger bound, and a lasting
+  one-sided backlog overruns its queues. The top is not laid out again until it is redesigned.
+- Hold on the `msg_*` receive paths: flat timing on top-46's detailed routes misses hold by up
+  to 26.9 ps at FF in func and 68.8 ps in shift, and the flow's hold repair cannot see these
+  paths.
 - The top's size and die: 145,537 cells synthesized against 60,000 placed (90,000
   synthesized) allowed, and a die of 119,679 um2 against the goal of 86,000 um2. The storage
   that the function needs is 32,742 flip-flops, which map to about four cells each as in the
@@ -99,8 +106,7 @@ Open:
   top-43), which the router carries without overflow on the routed views (top-42, top-43;
   1,001 in top-41) and setup repair on the global routes meets (+7.1 and +3.4 ps at SS). The
   banks' gated and free branches need balancing register to register, or their pairs kept on
-  one branch, to cut those buffers. The split-tap tree of top-37 (skew across levels 129.2 ps) is the one now in
-  detailed route. The clock trunk rule costs 172 global route overflow on top-32's tree (run
+  one branch, to cut those buffers. The clock trunk rule costs 172 global route overflow on top-32's tree (run
   top-32), so it stays off.
 - The top's hold figures before run top-34 read only part of the paths. The capture FIFO's
   hold exception named its registers by pin, lost them where the floorplan rebuilds every
@@ -125,7 +131,7 @@ Open:
 - The partitions' timing views carry no arcs to `msg_*` (880 unconstrained receive-register
   inputs): `write_timing_model` writes none behind a divided clock, shown on the small case
   in tests/cases/timing_model. Flat timing across the hierarchy (`make checks-flat`) times
-  them.
+  them (run top-46, above).
 - `make signoff` has not run from a clean checkout in one piece. It now runs the two levels
   side by side: the partition to GDS in 1 h 25 min (run dec-21) and its sign-off in 13 min,
   and the top through its tree, hold step and global route in about 2 h 20 min from the
