@@ -88,9 +88,11 @@ if {$FDT_MODE ne "shift"} {
   set_output_delay {*}$core_reference -max 500 $core_outputs
   set_output_delay {*}$core_reference -min 0 $core_outputs
 
-  # Message lanes to the top's clk_half receive registers
+  # Message lanes to the top's clk_half receive registers. The top's flow has no arcs for
+  # these outputs and cannot repair their hold, so the partition keeps 50 ps past its mean
+  # clock for the top's receive clock arriving later than the partition's.
   set_output_delay {*}$half_reference -max 1420 $message_outputs
-  set_output_delay {*}$half_reference -min 0 $message_outputs
+  set_output_delay {*}$half_reference -min -50 $message_outputs
 } else {
   # Every port at the scan clock, from and to the top's test pins
   set shift_inputs [concat $flit_inputs $control_inputs]
@@ -98,7 +100,10 @@ if {$FDT_MODE ne "shift"} {
   set_input_delay {*}$core_reference -max 5000 $shift_inputs
   set_input_delay {*}$core_reference -min 0 $shift_inputs
   set_output_delay {*}$core_reference -max 5000 $shift_outputs
-  set_output_delay {*}$core_reference -min 0 $shift_outputs
+  set_output_delay {*}$core_reference -min 0 $core_outputs
+
+  # Message lanes keep hold past the top's later receive clock, as in functional mode
+  set_output_delay {*}$core_reference -min -90 $message_outputs
 }
 
 # RESET

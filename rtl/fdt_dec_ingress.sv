@@ -1,5 +1,7 @@
 // Flit port input registers, beat framing and the ingress timestamp.
-module fdt_dec_ingress (
+module fdt_dec_ingress #(
+  parameter int FLIT_GAP = 8            // idle core cycles that close an open flit
+) (
   input  logic         clk_core,
   input  logic         core_reset,
   input  logic         strobe_honoured,
@@ -32,6 +34,8 @@ module fdt_dec_ingress (
   logic [31:0]  timestamp;
   logic         flit_open;
   logic [1:0]   next_beat;
+  logic [$clog2(FLIT_GAP)-1:0] gap_count;
+  logic         gap_close;
   logic [31:0]  flit_stamp;
   logic         flit_later;      // later beats of the open flit may carry messages
   logic [47:0]  layout_later;    // codes of generic slots 4 to 15
@@ -82,12 +86,18 @@ module fdt_dec_ingress (
   assign accept         = in_valid & framed & is_cxl;
   assign accept_first   = in_valid & framed & in_first;
 
-  // A beat dropped for framing or while disabled closes the open flit.
+  // A beat dropped for framing or while disabled closes the open flit. So do cfg_enable 0
+  // and FLIT_GAP cycles without a beat, because an open flit holds the bound at its stamp
+  // and so stops the other direction's lookups at the top.
+  assign gap_close = ~in_valid & flit_open & enable_q & (gap_count == $bits(gap_count)'(FLIT_GAP - 1));
+
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       flit_open <= 1'b0;
       next_beat <= 2'd0;
+      gap_count <= '0;
     end else if (in_valid) begin
+      gap_count <= '0;
       if (!framed) begin
         flit_open <= 1'b0;
       end else if (in_first) begin
@@ -96,6 +106,11 @@ module fdt_dec_ingress (
       end else begin
         flit_open <= (next_beat != 2'd3);
         next_beat <= next_beat + 2'd1;
+      end
+    end else begin
+      gap_count <= flit_open ? gap_count + 1'b1 : '0;
+      if (!enable_q || gap_close) begin
+        flit_open <= 1'b0;
       end
     end
   end
@@ -152,7 +167,7 @@ module fdt_dec_ingress (
       beat_valid       <= accept;
       event_flit       <= accept & in_first;
       event_beat       <= accept;
-      event_framing    <= in_valid & ~framed;
+      event_framing    <= (in_valid & ~framed) | gap_close;
       event_other      <= in_valid & framed & ~is_cxl;
     end
   end
