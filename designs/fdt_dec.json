@@ -49,7 +49,8 @@
       "+test=framing",
       "+test=resets",
       "+test=stats",
-      "+test=bound"
+      "+test=bound",
+      "+test=open_flit"
     ]
   },
   "spec": "doc/plan.rst",

@@ -103,6 +103,9 @@ module fdt_dec_tb;
   int        empty_bounds_judged = 0;
   bit        lag_known [2] = '{0, 0};
   int        bound_lag [2];            // by lane pair, edges behind the next beat's timestamp
+  bit        tracing = 0;
+  bound_t    trace [$];                // every bound while tracing
+  longint    disable_edge = NEVER;     // first edge that registers cfg_enable 0
 
   // WATCHDOG
   initial begin
@@ -185,6 +188,8 @@ module fdt_dec_tb;
       div_sync = 0;
     end
 
+    if (cfg_enable && !enable_request)
+      disable_edge = now;
     cfg_enable = enable_request;
     if (beats.size() > 0) begin
       b = beats.pop_front();
@@ -198,8 +203,14 @@ module fdt_dec_tb;
     flit_sb    = b.sb;
     if (b.valid)
       last_beat_edge = now;
-    if (b.valid && !beat_in_reset(now))
-      take_beat(now, b);
+    if (!beat_in_reset(now)) begin
+      if (b.valid) begin
+        take_beat(now, b);
+      end else begin
+        model.idle(enable_request);
+        early.idle(enable_request);
+      end
+    end
   end
 
   function automatic void take_beat(longint now, beat_t b);
@@ -279,6 +290,8 @@ module fdt_dec_tb;
       b.lane  = l;
       b.value = record[127:96];
       bounds.push_back(b);
+      if (tracing)
+        trace.push_back(b);
       return;
     end
     judge_bounds(record[127:96], at);
@@ -544,14 +557,15 @@ module fdt_dec_tb;
     $display("test %s seed %0d clk_core period %0.4f ns", test_name, seed, core_period);
 
     case (test_name)
-      "workload": test_workload();
-      "layouts":  test_layouts();
-      "bursts":   test_bursts();
-      "framing":  test_framing();
-      "resets":   test_resets();
-      "stats":    test_stats();
-      "bound":    test_bound();
-      default:    fail($sformatf("unknown test %s", test_name));
+      "workload":  test_workload();
+      "layouts":   test_layouts();
+      "bursts":    test_bursts();
+      "framing":   test_framing();
+      "resets":    test_resets();
+      "stats":     test_stats();
+      "bound":     test_bound();
+      "open_flit": test_open_flit();
+      default:     fail($sformatf("unknown test %s", test_name));
     endcase
 
     if (bound_failures > 10)

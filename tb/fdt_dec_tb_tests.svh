@@ -501,3 +501,126 @@
     if (bounds_judged == 0 || empty_bounds_judged == 0)
       fail("bound: no lane without a record was judged");
   endtask
+
+  // ---------------------------------------------------------------------------
+  // OPEN FLIT: a port that stops inside a 256-byte flit
+  // ---------------------------------------------------------------------------
+  // Bounds traced since the stop after the last beat at edge last. Each lane pair carries the
+  // bound of the input cycle its lag before, which is the flit's stamp up to held_to and
+  // the timestamp counter after it.
+  function automatic void judge_stop(string what, int unsigned stamp, longint last,
+                                     longint held_to);
+    int held;
+    int free;
+    int wrong;
+    held  = 0;
+    free  = 0;
+    wrong = 0;
+    foreach (trace[i]) begin
+      longint      input_edge;
+      int unsigned expected_value;
+      input_edge = trace[i].at - bound_lag[trace[i].lane / 2];
+      if (input_edge <= last)
+        continue;
+      expected_value = input_edge <= held_to ? stamp : timestamp(input_edge);
+      if (input_edge <= held_to)
+        held++;
+      else
+        free++;
+      if (trace[i].value != expected_value) begin
+        if (wrong == 0)
+          fail($sformatf("%s: lane %0d at edge %0d carries %0d for input edge %0d, expected %0d (flit stamped %0d, held to edge %0d)",
+                         what, trace[i].lane, trace[i].at, trace[i].value, input_edge,
+                         expected_value, stamp, held_to));
+        wrong++;
+      end
+    end
+    if (wrong > 1)
+      fail($sformatf("%s: %0d of %0d traced bounds differ", what, wrong, held + free));
+    if (held == 0 || free == 0)
+      fail($sformatf("%s: %0d bounds traced while held and %0d after", what, held, free));
+  endfunction
+
+  task automatic test_open_flit();
+    flit_builder f;
+    bit [31:0]   framing;
+    bit [31:0]   start_count;
+    int unsigned stamp;
+    longint      last;
+    exact_bound = 1;
+    startup();
+    wait_core(30);
+
+    // lag of each lane pair with nothing held
+    queue_flit(message_flit(0, 1), 30);
+    settle();
+    wait_core(20);
+    if (!lag_known[0] || !lag_known[1])
+      fail("open flit: the bound lag of a lane pair was never measured");
+    exact_bound = 0;
+
+    // the flit closes on its FLIT_GAP-th idle cycle, as one framing event
+    read_stat(STAT_BEAT_DROPS, start_count);
+    f = late_message_flit();
+    trace.delete();
+    tracing = 1;
+    beats.push_back(f.make_beat(0));
+    beats.push_back(f.make_beat(1));
+    while (beats.size() > 0)
+      @(posedge clk_core);
+    last  = last_beat_edge;
+    stamp = timestamp(last - 1);
+    wait_core(FLIT_GAP + 30);
+    tracing = 0;
+    judge_stop("stop inside a flit", stamp, last, last + FLIT_GAP);
+    read_stat(STAT_BEAT_DROPS, framing);
+    if (framing != start_count + 1)
+      fail($sformatf("stop inside a flit: counter 6 rose by %0d, 1 expected",
+                     framing - start_count));
+
+    // its late beats are dropped and counted
+    beats.push_back(f.make_beat(2));
+    beats.push_back(f.make_beat(3));
+    settle();
+    read_stat(STAT_BEAT_DROPS, framing);
+    if (framing != start_count + 3)
+      fail($sformatf("late beats of a closed flit: counter 6 rose by %0d, 3 expected",
+                     framing - start_count));
+    check_stats("after a stop inside a flit");
+    wait_core(20);
+
+    // cfg_enable 0 three idle cycles into the stop closes the flit without a count
+    read_stat(STAT_BEAT_DROPS, start_count);
+    f = late_message_flit();
+    trace.delete();
+    tracing = 1;
+    beats.push_back(f.make_beat(0));
+    beats.push_back(f.make_beat(1));
+    while (beats.size() > 0)
+      @(posedge clk_core);
+    last  = last_beat_edge;
+    stamp = timestamp(last - 1);
+    wait_core(2);
+    enable_request = 0;
+    wait_core(FLIT_GAP + 30);
+    tracing = 0;
+    judge_stop("stop inside a flit, then cfg_enable 0", stamp, last, disable_edge);
+    if (disable_edge - last >= FLIT_GAP)
+      fail($sformatf("cfg_enable fell %0d cycles after the last beat, after the gap closure",
+                     disable_edge - last));
+    enable_request = 1;
+    wait_core(2);
+    beats.push_back(f.make_beat(2));
+    beats.push_back(f.make_beat(3));
+    settle();
+    read_stat(STAT_BEAT_DROPS, framing);
+    if (framing != start_count + 2)
+      fail($sformatf("stop and cfg_enable 0: counter 6 rose by %0d, 2 expected for the late beats",
+                     framing - start_count));
+    check_stats("after a stop inside a flit and cfg_enable 0");
+
+    // traffic afterwards is taken as before
+    paced_traffic(20, 15);
+    settle();
+    check_stats("after the open flit run");
+  endtask

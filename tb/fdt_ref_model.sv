@@ -11,6 +11,7 @@ package fdt_ref_model_pkg;
   localparam int DRAIN_WIDTH       = 4;
   localparam int GROUP_WIDTH       = 4;    // lookups taken per core cycle
   localparam int DRAIN_VARIANTS    = 8;
+  localparam int FLIT_GAP          = 8;    // idle core cycles that close an open flit
 
   // Stage offsets from the input register edge. Only their difference between
   // the two directions of a link matters, so they order lookups at the tracker.
@@ -197,6 +198,7 @@ package fdt_ref_model_pkg;
     bit          flit_open;
     bit          flit_cxl;       // the open flit's first beat carries CXL.cache/mem
     int          next_beat;
+    int          idle_cycles;    // since the open flit's last beat
     bit [59:0]   layouts;
     int unsigned flit_ts;
 
@@ -225,6 +227,7 @@ package fdt_ref_model_pkg;
       flit_open           = 0;
       flit_cxl            = 0;
       next_beat           = 0;
+      idle_cycles         = 0;
       layouts             = '0;
       flit_ts             = 0;
       write_lane          = 0;
@@ -250,8 +253,7 @@ package fdt_ref_model_pkg;
     endfunction
 
     // Timestamp that a later beat of the open 256-byte flit gives its messages, when the
-    // header promises that beat a slot with messages. Such a beat may come after any number
-    // of idle cycles and still carries the first beat's timestamp.
+    // header promises that beat a slot with messages.
     function bit open_stamp(output int unsigned ts);
       ts = flit_ts;
       if (!flit_open || !flit_cxl)
@@ -269,6 +271,21 @@ package fdt_ref_model_pkg;
       return queue_pop[lane].size();
     endfunction
 
+    // A registered cycle without a beat. The open flit closes at once while the port is
+    // disabled, which is not counted, and on its FLIT_GAP-th idle cycle, which counts as a
+    // framing event.
+    function void idle(bit enable);
+      if (!flit_open)
+        return;
+      idle_cycles++;
+      if (!enable) begin
+        flit_open = 0;
+      end else if (idle_cycles == FLIT_GAP) begin
+        flit_open = 0;
+        stat[STAT_BEAT_DROPS]++;
+      end
+    endfunction
+
     // One registered beat. Messages of the beat, dropped ones included, go to out.
     function void beat(longint cycle, int unsigned ts, bit enable, bit [511:0] data, bit [15:0] sb,
                        ref message_t out[$]);
@@ -280,6 +297,7 @@ package fdt_ref_model_pkg;
       first       = sb[0];
       beat_number = int'(sb[3:2]);
       protocol    = int'(sb[5:4]);
+      idle_cycles = 0;
 
       if (!enable) begin
         stat[STAT_BEAT_DROPS]++;

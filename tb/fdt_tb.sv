@@ -387,11 +387,17 @@ module fdt_tb;
     flit_valid[p] = b.valid;
     flit_sb[p]    = b.sb;
     flit_data[p]  = b.data;
-    if (!b.valid)
+    if (core_in_reset(now)) begin
+      if (b.valid)
+        last_beat_cycle = now;
       return;
+    end
+    if (!b.valid) begin
+      partition[p].idle(core_ctrl[p]);
+      shadow[p].idle(core_ctrl[p]);
+      return;
+    end
     last_beat_cycle = now;
-    if (core_in_reset(now))
-      return;
     partition[p].beat(now, timestamp(now), core_ctrl[p], b.data, b.sb, out);
     begin
       message_t ignored [$];
@@ -1127,6 +1133,7 @@ module fdt_tb;
       "model_cases":     test_model_cases();
       "order_reuse":     test_order_reuse();
       "order_overtake":  test_order_overtake();
+      "order_stall":     test_order_stall();
       "bank_conflicts":  test_bank_conflicts();
       "limits":          test_limits();
       default:           fail($sformatf("unknown test %s", name));

@@ -1714,6 +1714,79 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // ORDER STALL: a port of link 0 stops inside a 256-byte flit
+  // ---------------------------------------------------------------------------
+  // Port 0 stops after beat 1 of a flit whose last beat carries a message, while port 1
+  // goes on with paired traffic. The flit closes FLIT_GAP cycles into the stop, so the
+  // lookups of port 1 are taken from then on. The late beats of the flit come at the end.
+  task automatic order_stall(bit disable_port);
+    string       name;
+    flit_builder f;
+    bit [95:0]   messages [$];
+    int unsigned start [4];
+    int unsigned framing;
+    name = disable_port ? "order_stall with port 0 disabled" : "order_stall";
+    f = new(1);
+    messages.push_back(make_message(2, $urandom % 16, $urandom % 65536, 32));
+    f.set_slot(15, 10, messages);
+
+    // open transactions in both directions, then the stop
+    start   = '{link[0].pairs, link[0].unmatched, link[0].lost, pairs[0].completions};
+    set_sources(MODE_PAIRED, 4'b0011);
+    wait_core(60);
+    set_sources(MODE_OFF, 4'b0001);
+    while (source[0].busy())
+      @(posedge clk_core);
+    framing = partition[0].stat[STAT_BEAT_DROPS];
+    port_queue[0].push_back(f.make_beat(0));
+    port_queue[0].push_back(f.make_beat(1));
+    while (port_queue[0].size() > 0)
+      @(posedge clk_core);
+    if (disable_port)
+      apb_write(ADDR_CTRL, 32'h1e);
+    wait_core(150);
+
+    // late beats, then every open transaction completed
+    if (disable_port) begin
+      apb_write(ADDR_CTRL, 32'h1f);
+      wait_config();
+    end
+    @(posedge clk_core);
+    port_queue[0].push_back(f.make_beat(2));
+    port_queue[0].push_back(f.make_beat(3));
+    drain_completions();
+    settle();
+
+    if (partition[0].stat[STAT_BEAT_DROPS] - framing != 3)
+      fail($sformatf("%s: the model counts %0d framing events on port 0, 3 expected", name,
+                     partition[0].stat[STAT_BEAT_DROPS] - framing));
+    if (link[0].pairs - start[0] != pairs[0].completions - start[3] ||
+        link[0].unmatched != start[1] || link[0].lost != start[2])
+      fail($sformatf("%s: the model pairs %0d of %0d completions, %0d unmatched, %0d lost", name,
+                     link[0].pairs - start[0], pairs[0].completions - start[3],
+                     link[0].unmatched - start[1], link[0].lost - start[2]));
+    if (trig_out[0] !== 1'b1)
+      fail($sformatf("%s: trig_out[0] did not rise for a latency of 60", name));
+    check_link(0);
+    check_partition(0);
+    check_partition(1);
+  endtask
+
+  task automatic test_order_stall();
+    startup();
+    apb_write(ADDR_THRESH, 60);
+    apb_write(ADDR_CTRL, 32'h1f);
+    wait_config();
+    order_stall(0);
+    clear_trigger(0);
+    order_stall(1);
+    clear_trigger(0);
+    apb_write(ADDR_CTRL, CTRL_RESET);
+    apb_write(ADDR_THRESH, THRESH_RESET);
+    wait_config();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // BANK QUEUES: lookups by bank, their issue, losses and the record queues
   // ---------------------------------------------------------------------------
   // The reference model follows each bank queue cycle by cycle, so LOST and REC_DROP are
