@@ -282,14 +282,18 @@
     settle();
     check_stats("after the framing errors");
 
-    // beats while the port is disabled are dropped and close the open flit
+    // beats while the port is disabled are dropped and close the open flit, the first of
+    // them in the first cycle with cfg_enable 0
     f = message_flit(1, 15);
+    g = message_flit(0, 3);
     queue_flit(message_flit(0, 3));
+    settle();
+    @(posedge clk_core);
     beats.push_back(f.make_beat(0));
     beats.push_back(f.make_beat(1));
-    settle();
-    enable_request = 0;
+    beats.push_back(g.make_beat(0));
     wait_core(2);
+    enable_request = 0;
     queue_flit(message_flit(0, 3));
     queue_flit(random_flit(1));
     settle();

@@ -1335,14 +1335,14 @@
     end
     wait_ports_idle();
 
-    // a beat dropped while cfg_enable is 0 closes the open flit
+    // a flit left open on port 2 closes on its eighth idle cycle
     closing = unpaired_flit(15);
     @(posedge clk_core);
     port_queue[2].push_back(closing.make_beat(0));
     port_queue[2].push_back(closing.make_beat(1));
     wait_ports_idle();
-    // each partition disabled in turn: beats dropped and counted, and partition 2 closes
-    // its open flit
+    // each partition disabled in turn: beats dropped and counted, among them the late beat
+    // of port 2's closed flit
     for (int k = 0; k < 4; k++) begin
       apb_write(ADDR_CTRL, CTRL_RESET & ~(1 << k));
       wait_config();
