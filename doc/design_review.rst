@@ -359,9 +359,10 @@ Review of the order stage
 The partition's bound and the order stage at the top (findings S2 and B4) were reviewed
 against the requirements, the plan and the interface note, with the RTL read only to
 confirm a case. Cycle counts were worked from the plan's stage tables and were not
-simulated. O5 and O6 are answered in the interface note. O1 to O4 are open: the order stage
-as built is not the final design, and each of them needs a change of the design or of its
-size before the top is laid out again.
+simulated. O5 and O6 are answered in the interface note, and O1 is fixed in the
+partition's ingress. O2 to O4 are open: the order stage as built is not the final design,
+and each of them needs a change of the design or of its size before the top is laid out
+again.
 
 .. list-table::
    :header-rows: 1
@@ -379,9 +380,12 @@ size before the top is laid out again.
        lost from then on. Setting ``cfg_enable`` to 0 does not help, because an open flit is
        closed only by a beat.
      - high
-     - Open. Close an open flit when ``cfg_enable`` is 0, and close it (counted in counter
-       6) after a set number of idle cycles between its beats, which then bounds the skew.
-     - None yet. A bench run that stalls one port inside a flit and then disables it.
+     - Fixed. An open flit is closed in every core cycle in which ``cfg_enable`` is 0, and in
+       its eighth idle cycle (``FLIT_GAP`` = 8), which counter 6 counts. A port that stops
+       holds the bound for eight core cycles at most, and an open flit adds at most 21 core
+       cycles to the skew.
+     - Partition bench ``open_flit`` and top bench ``order_stall`` (a stop with and without
+       ``cfg_enable`` 0). Both fail on the ingress before the fix.
    * - O2
      - Twelve data headers downstream and one completion upstream in the same cycle, the
        completion's request open long before. The completion waits about six cycles for the

@@ -74,8 +74,8 @@ from a register. ``msg_*`` are launched by ``clk_half`` registers.
 Flit beats
 ----------
 
-A beat is accepted in every cycle in which ``flit_valid`` is 1. There is no ready. Idle
-cycles between the beats of a 256-byte flit are allowed and keep the flit open.
+A beat is accepted in every cycle in which ``flit_valid`` is 1. There is no ready. Up to
+seven idle cycles between the beats of a 256-byte flit keep the flit open.
 ``flit_data[128*s+127:128*s]`` is slot s (s = 0 to 3). The sideband is:
 
 ========  ==========  ===================================================
@@ -105,7 +105,16 @@ to 15 are ignored. A first beat must carry beat number 0. A beat that is not the
 one is dropped and counted as a framing error, and the open flit is closed. Such beats
 are a beat with ``first`` 0 while no 256-byte flit is open, a beat of a 256-byte flit
 whose beat number does not follow 1, 2, 3, and a first beat while a 256-byte flit is
-open. A beat dropped because ``cfg_enable`` is 0 also closes the open flit. Framing
+open. A beat dropped because ``cfg_enable`` is 0 also closes the open flit.
+
+An open 256-byte flit is also closed without a beat in two cases:
+
+- in every core cycle in which the registered ``cfg_enable`` is 0, which is not counted;
+- in the eighth consecutive core cycle without a beat (``FLIT_GAP`` = 8), which is counted
+  as one framing error in counter 6. Every beat restarts the count.
+
+A later beat of a flit closed this way has ``first`` 0 while no 256-byte flit is open, so
+it is dropped and counted as above. Framing
 applies to every protocol, and a dropped beat is counted in counter 6 alone. A beat of
 another protocol that is not dropped is counted in counter 7 only, not in counters 0
 and 1, and its slots carry no messages. Every beat is counted by its own protocol
@@ -188,7 +197,7 @@ sends. It is the timestamp of the first of these that holds anything, from the o
 - the oldest slot in the lane queues, the one being sent included;
 - a message slot on its way to the lane queues, or an accepted beat;
 - a 256-byte flit open at the input whose header gives a later beat a slot with messages,
-  however many idle cycles pass before that beat;
+  until that beat or the flit's closure without a beat;
 - the timestamp that a first beat registered at the start of that core cycle gets.
 
 Lanes 0 and 1 therefore carry the bound taken in the first core cycle of the half-rate
@@ -275,7 +284,10 @@ A lookup waits in its order queue for as long as the other direction may still s
 older message. This skew is up to 68 core cycles (61 ns) at ``LANE_QUEUE_DEPTH`` 8: 64 for
 four full lane queues, three for the beats of a 256-byte flit and one for the half-rate
 packing. Each idle cycle between the first and the last beat of a 256-byte flit adds one
-core cycle to it, without limit, since the later beats carry the first beat's timestamp. Lookups that arrive behind a waiting lookup in its own
+core cycle to it, since the later beats carry the first beat's timestamp. The eighth idle
+cycle closes the flit, so the three gaps of one flit add at most 21 core cycles and the
+skew is at most 89 core cycles (79 ns). A port that stops inside a flit holds the bound
+for eight core cycles at most. Lookups that arrive behind a waiting lookup in its own
 direction wait with it, so a wait loses lookups once more than 16 of that direction are held.
 Without traffic in the other direction the bound is younger than any message that arrives
 with it, and no lookup waits.
@@ -392,16 +404,16 @@ addr     name             access  contents
 
 Partition counters, selected by ``cfg_stat_sel``:
 
-===  =====================================================
+===  ===============================================================================================================
 n    counter
-===  =====================================================
+===  ===============================================================================================================
 0    flits accepted (first beats)
 1    beats accepted
 2    messages sent to the top
 3    slots dropped on a full lane queue
 4    messages dropped on a full lane queue
 5    slots discarded for a reserved layout code
-6    beats dropped for framing errors or ``cfg_enable`` 0, of any protocol
+6    beats dropped for framing errors or ``cfg_enable`` 0, of any protocol, and flits closed after eight idle cycles
 7    beats of other protocols, not dropped
 8    channel 0 credit balance (returned minus sent, 16 bits signed, sign-extended)
 9    channel 1 credit balance
@@ -409,7 +421,7 @@ n    counter
 11   channel 3 credit balance
 12   channel 4 credit balance
 13   to 15 read 0
-===  =====================================================
+===  ===============================================================================================================
 
 A message is counted as sent on its channel when it is compacted, and credits are
 counted as returned when the header slot is decoded.

@@ -51,7 +51,7 @@ ports                              clock      max    min    partition keeps
 ``cfg_stat_sel``, ``scan_in``
 ``half_phase``, ``stat_data``,     clk_core   500    0      362 from the clock
 ``scan_out``
-``msg_valid``, ``msg_data``        clk_half   1,420  0      304 from the clock
+``msg_valid``, ``msg_data``        clk_half   1,420  -50    304 from the clock
 =================================  =========  =====  =====  ===================
 
 The flit budget follows from the top's 440 ps input delay at its south pins. The top's
@@ -80,9 +80,16 @@ every core edge and taken one core period later, and the top then has
 888.8 - 26.7 - 304 = 558 ps from the partition pin to its receive register. Flat timing
 gives the true half-rate figure with about 900 ps more.
 
-Every minimum is 0, which matches the top's minimum at its own pins. The top must keep
-its strip and receive paths at least as long as the skew between its registers and the
-partition's at the fast corner.
+Every other minimum is 0, which matches the top's minimum at its own pins. The top must
+keep its strip and receive paths at least as long as the skew between its registers and
+the partition's at the fast corner.
+
+The message lanes have a minimum of -50 ps in functional mode and -90 ps in shift, so the
+partition keeps that much hold past its own mean clock. The top's flow times the
+partition through its view, which has no arcs for these paths, so the top's hold repair
+cannot see them. Flat timing on run top-46 found their hold short by up to 26.9 ps in
+functional mode (FF) and 68.8 ps in shift (SS) with a minimum of 0. The budgets keep about
+20 ps beyond that for the next layout of the top.
 
 Shift budgets
 -------------

@@ -75,6 +75,12 @@ order_overtake   a request behind 24 dense slots in its partition and its comple
                  idle port 1, 20 and 40 cycles later at the tap, for each class on both
                  links: paired with latency C - R, and a later completion of the tag
                  unmatched, so no request is left open (run after order_reuse)
+order_stall      port 0 stops after beat 1 of a 256-byte flit whose last beat carries a
+                 message while port 1 sends paired traffic for 150 cycles, then the late
+                 beats and every completion, once with port 0 only stopped and once also
+                 disabled: every completion pairs, ``UNMATCHED0`` and ``LOST0`` unchanged,
+                 the trigger at 60 rises, partition 0 counts the closure and both late
+                 beats in counter 6 (run after order_overtake)
 bank_conflicts   the bank queues of 8: fill and loss with four lookups a cycle into one
                  bank, the entry behind the head issuing with it or not, a tag reused one
                  cycle after its completion in one queue, eight banks pairing in one cycle
@@ -191,6 +197,12 @@ bound      the bound with nothing held (no beat in the 10 edges before and every
            way from the input register to that lane; single flits of each kind with idle
            time after them, a backlog kept up by beats with gaps, disabled beats, framing
            errors, random traffic and a reset with a strobe
+open_flit  a port stopped after beat 1 of a 256-byte flit whose last beat carries a
+           message: every lane carries the flit's stamp for input cycles up to the
+           eighth idle one and the counter from the next, counter 6 counts the closure,
+           and beats 2 and 3 sent later are dropped and counted. The same stop with
+           ``cfg_enable`` 0 from the third idle cycle: the bound follows the counter
+           from the cycle after the first registered 0, and only the late beats count
 =========  ===========================================================================
 
 Both bound checks were seen to fail on a copy of ``fdt_dec_out`` that puts 2^20 in the
