@@ -258,8 +258,10 @@ wires from the receive strip, so the stage is not yet closed in the top.
 A fresh lookup is lost and counted in ``LOST<j>`` when the line and ring as they stand
 before the merge have no free entry for it, and so are the lookups behind it in its word.
 An idle or disabled partition's bound follows its timestamp counter, so a waiting lookup
-leaves, except behind a 256-byte flit that stays open: its bound stays at that flit's
-timestamp until the next beat or a core reset (design review, O1, open). A core reset empties both lines, both rings and the order register.
+leaves. Behind a 256-byte flit that stays open the bound stays at that flit's timestamp
+until its next beat, for eight idle core cycles at most, after which the partition closes
+the flit (design review, O1). A core reset empties both lines, both rings and the order
+register.
 
 Group order and bank queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

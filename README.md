@@ -85,10 +85,9 @@ off, and the RTL changed after its last routed run:
 
 Open:
 
-- The order stage between a link's directions (run top-47 and the design review's O1 to O4):
-  it misses timing and area in the top's flow, a 256-byte flit that stays open stalls the
-  other direction, the order wait can pass the 20-cycle trigger bound, and a lasting
-  one-sided backlog overruns its queues. The top is not laid out again until it is redesigned.
+- The order stage between a link's directions (run top-47 and the design review's O2 to O4):
+  it misses timing and area in the top's flow, the order wait can pass the 20-cycle trigger
+  bound, and a lasting one-sided backlog overruns its queues. The top is not laid out again until it is redesigned.
 - Hold on the `msg_*` receive paths: flat timing on top-46's detailed routes misses hold by up
   to 26.9 ps at FF in func and 68.8 ps in shift, and the flow's hold repair cannot see these
   paths.
