@@ -30,14 +30,14 @@ module fdt_tracker_order #(
   // PHASE COPIES
   // A word of four lanes enters in the first core cycle after its clk_half edge. Each copy
   // loads the inverted phase in reset and toggles after it, as in the group stage. The bound
-  // selects have copies of their own to keep a buffer tree off the compares.
-  (* keep *) logic            phase;
-  (* keep *) logic [1:0][1:0] phase_bound;   // direction, half of the stamp
+  // compares have a copy for each direction, which selects their results.
+  (* keep *) logic       phase;
+  (* keep *) logic [1:0] phase_bound;       // by direction of the bound
 
   always_ff @(posedge clk) begin
     if (reset) begin
       phase       <= ~half_state;
-      phase_bound <= {4{~half_state}};
+      phase_bound <= {2{~half_state}};
     end else begin
       phase       <= ~phase;
       phase_bound <= ~phase_bound;
@@ -89,12 +89,15 @@ module fdt_tracker_order #(
   // The word in the receive registers joins the line at the end of its first core cycle, so
   // in that cycle its lane 0 field bounds what the direction sends next, and lane 3 only in
   // the second. Lanes are in flit order, so lane 0 is never younger than the word's lookups.
-  logic [1:0][31:0] bound;
+  // Each head is compared with both fields and the phase selects the result, which keeps
+  // the phase's fan-out off the compares.
+  logic [1:0][31:0] bound_first;
+  logic [1:0][31:0] bound_second;
 
-  assign bound[0][15:0]  = phase_bound[0][0] ? down_stamp[0][15:0] : down_stamp[3][15:0];
-  assign bound[0][31:16] = phase_bound[0][1] ? down_stamp[0][31:16] : down_stamp[3][31:16];
-  assign bound[1][15:0]  = phase_bound[1][0] ? up_stamp[0][15:0] : up_stamp[3][15:0];
-  assign bound[1][31:16] = phase_bound[1][1] ? up_stamp[0][31:16] : up_stamp[3][31:16];
+  assign bound_first[0]  = down_stamp[0];
+  assign bound_second[0] = down_stamp[3];
+  assign bound_first[1]  = up_stamp[0];
+  assign bound_second[1] = up_stamp[3];
 
   // NEW WORD
   // The word's lookups, packed in lane order. Only the valid bits take the phase, and they
@@ -227,34 +230,43 @@ module fdt_tracker_order #(
 
   // COMPARES
   // Downstream head i against upstream head j where i + j < 4, and each head against the
-  // other direction's bound. Timestamps wrap, so they are compared by the sign of their
-  // difference, which is bit 31 of each stamp against a tree compare of bits 30:0. The tree
-  // is written out because the adder that synthesis makes for the difference ripples. The
-  // tie rule enters below bit 0, and only when bits 31 agree, since the stamps differ otherwise.
+  // other direction's bound. Timestamps wrap, so they are compared by the sign of the
+  // difference of their low 16 bits, which is exact while the two lie within 32,767 core
+  // cycles of each other. Every lookup held here and every bound is far younger than that,
+  // since a message reaches the top within the skew of the partitions. The compare is bit
+  // 15 of each stamp against a tree compare of bits 14:0, written out because the adder that
+  // synthesis makes for the difference ripples. The tie rule enters below bit 0, and only
+  // when bits 15 agree, since the stamps differ otherwise.
+  localparam int KEY = 16;
+
   logic [3:0][3:0] down_first;
   logic [3:0]      down_clear;
   logic [3:0]      up_clear;
 
   function automatic logic stamp_before(input logic [31:0] first, input logic [31:0] second, input logic tie);
-    logic [31:0] less;
-    logic [31:0] same;
-    less = {~first[30:0] & second[30:0], tie & (first[31] == second[31])};
-    same = {~(first[30:0] ^ second[30:0]), 1'b0};
-    for (int width = 1; width < 32; width = width * 2) begin
-      for (int bit_index = 0; bit_index < 32; bit_index = bit_index + 2 * width) begin
+    logic [KEY-1:0] less;
+    logic [KEY-1:0] same;
+    less = {~first[KEY-2:0] & second[KEY-2:0], tie & (first[KEY-1] == second[KEY-1])};
+    same = {~(first[KEY-2:0] ^ second[KEY-2:0]), 1'b0};
+    for (int width = 1; width < KEY; width = width * 2) begin
+      for (int bit_index = 0; bit_index < KEY; bit_index = bit_index + 2 * width) begin
         less[bit_index] = less[bit_index + width] | (same[bit_index + width] & less[bit_index]);
         same[bit_index] = same[bit_index + width] & same[bit_index];
       end
     end
-    return first[31] ^ second[31] ^ less[0];
+    return first[KEY-1] ^ second[KEY-1] ^ less[0];
   endfunction
 
   always_comb begin
     down_first = '0;
     for (int i = 0; i < 4; i++) begin
       // A downstream lookup beats every later upstream message only as a request.
-      down_clear[i] = stamp_before(line[0][i][54:23], bound[1], entry_request(line[0][i], 1'b0));
-      up_clear[i]   = stamp_before(line[1][i][54:23], bound[0], 1'b0);
+      down_clear[i] = phase_bound[1]
+                    ? stamp_before(line[0][i][54:23], bound_first[1], entry_request(line[0][i], 1'b0))
+                    : stamp_before(line[0][i][54:23], bound_second[1], entry_request(line[0][i], 1'b0));
+      up_clear[i]   = phase_bound[0]
+                    ? stamp_before(line[1][i][54:23], bound_first[0], 1'b0)
+                    : stamp_before(line[1][i][54:23], bound_second[0], 1'b0);
 
       for (int j = 0; j < 4 - i; j++) begin
         down_first[i][j] = stamp_before(line[0][i][54:23], line[1][j][54:23],
