@@ -10,9 +10,11 @@ module fdt_tracker (
   input  logic [3:0]       down_valid,
   input  logic [3:0][22:0] down_head,
   input  logic [3:0][31:0] down_stamp,
+  input  logic [1:0][15:0] down_bound,        // low stamp bits of lanes 0 and 3
   input  logic [3:0]       up_valid,
   input  logic [3:0][22:0] up_head,
   input  logic [3:0][31:0] up_stamp,
+  input  logic [1:0][15:0] up_bound,
 
   // Pair records, registered at the end of T3
   output logic [3:0]       in_valid,
@@ -80,9 +82,11 @@ module fdt_tracker (
     .down_valid   (down_valid),
     .down_head    (down_head),
     .down_stamp   (down_stamp),
+    .down_bound   (down_bound),
     .up_valid     (up_valid),
     .up_head      (up_head),
     .up_stamp     (up_stamp),
+    .up_bound     (up_bound),
     .member_valid (member_valid),
     .member_up    (member_up),
     .member_head  (member_head),

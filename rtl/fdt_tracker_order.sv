@@ -10,9 +10,11 @@ module fdt_tracker_order #(
   input  logic [3:0]       down_valid,
   input  logic [3:0][22:0] down_head,         // channel, opcode and tag of each lane
   input  logic [3:0][31:0] down_stamp,        // lanes without a record carry the bound
+  input  logic [1:0][15:0] down_bound,        // copies of bits 15:0 of lanes 0 and 3
   input  logic [3:0]       up_valid,
   input  logic [3:0][22:0] up_head,
   input  logic [3:0][31:0] up_stamp,
+  input  logic [1:0][15:0] up_bound,
 
   // Registered members of the next group, in merge order
   output logic [3:0]       member_valid,
@@ -91,13 +93,13 @@ module fdt_tracker_order #(
   // the second. Lanes are in flit order, so lane 0 is never younger than the word's lookups.
   // Each head is compared with both fields and the phase selects the result, which keeps
   // the phase's fan-out off the compares.
-  logic [1:0][31:0] bound_first;
-  logic [1:0][31:0] bound_second;
+  logic [1:0][15:0] bound_first;
+  logic [1:0][15:0] bound_second;
 
-  assign bound_first[0]  = down_stamp[0];
-  assign bound_second[0] = down_stamp[3];
-  assign bound_first[1]  = up_stamp[0];
-  assign bound_second[1] = up_stamp[3];
+  assign bound_first[0]  = down_bound[0];
+  assign bound_second[0] = down_bound[1];
+  assign bound_first[1]  = up_bound[0];
+  assign bound_second[1] = up_bound[1];
 
   // NEW WORD
   // The word's lookups, packed in lane order. Only the valid bits take the phase, and they
@@ -243,7 +245,7 @@ module fdt_tracker_order #(
   logic [3:0]      down_clear;
   logic [3:0]      up_clear;
 
-  function automatic logic stamp_before(input logic [31:0] first, input logic [31:0] second, input logic tie);
+  function automatic logic stamp_before(input logic [KEY-1:0] first, input logic [KEY-1:0] second, input logic tie);
     logic [KEY-1:0] less;
     logic [KEY-1:0] same;
     less = {~first[KEY-2:0] & second[KEY-2:0], tie & (first[KEY-1] == second[KEY-1])};
@@ -262,14 +264,14 @@ module fdt_tracker_order #(
     for (int i = 0; i < 4; i++) begin
       // A downstream lookup beats every later upstream message only as a request.
       down_clear[i] = phase_bound[1]
-                    ? stamp_before(line[0][i][54:23], bound_first[1], entry_request(line[0][i], 1'b0))
-                    : stamp_before(line[0][i][54:23], bound_second[1], entry_request(line[0][i], 1'b0));
+                    ? stamp_before(line[0][i][38:23], bound_first[1], entry_request(line[0][i], 1'b0))
+                    : stamp_before(line[0][i][38:23], bound_second[1], entry_request(line[0][i], 1'b0));
       up_clear[i]   = phase_bound[0]
-                    ? stamp_before(line[1][i][54:23], bound_first[0], 1'b0)
-                    : stamp_before(line[1][i][54:23], bound_second[0], 1'b0);
+                    ? stamp_before(line[1][i][38:23], bound_first[0], 1'b0)
+                    : stamp_before(line[1][i][38:23], bound_second[0], 1'b0);
 
       for (int j = 0; j < 4 - i; j++) begin
-        down_first[i][j] = stamp_before(line[0][i][54:23], line[1][j][54:23],
+        down_first[i][j] = stamp_before(line[0][i][38:23], line[1][j][38:23],
                                         entry_request(line[0][i], 1'b0) || !entry_request(line[1][j], 1'b1));
       end
     end
