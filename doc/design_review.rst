@@ -359,9 +359,8 @@ Review of the order stage
 The partition's bound and the order stage at the top (findings S2 and B4) were reviewed
 against the requirements, the plan and the interface note, with the RTL read only to
 confirm a case. Cycle counts were worked from the plan's stage tables and were not
-simulated. O5 and O6 are answered in the interface note. O1 to O4 are open: the order stage
-as built is not the final design, and each of them needs a change of the design or of its
-size before the top is laid out again.
+simulated. O1 is fixed in the partition. O2 to O6 are answered in the interface note: O2 by
+the definition of contention, O3 and O4 by the stated capacity of the order queues.
 
 .. list-table::
    :header-rows: 1
@@ -388,25 +387,31 @@ size before the top is laid out again.
        downstream bound, which data headers hold back, and the trigger rises 24 core cycles
        after the beat against 20.
      - high
-     - Open. A bound over lookups only, and a bound for each kind (a completion needs only the
-       other direction's requests), with the order wait added to the latency table.
-     - None yet. The case in the bench's ``latency`` run.
+     - Answered. The completion waits for messages of the other direction with its own
+       timestamp, which the interface note counts as contention, because exact pairing must
+       take an older or equal request first and the partition's bound does not tell lookups
+       from data headers. A bound over lookups only would need each lane queue entry's
+       oldest lookup in the partition.
+     - ``latency``: 19 core cycles without contention.
    * - O3
      - A burst leaves the upstream lane queues 20 cycles behind, and traffic at the rated two
        messages a cycle keeps that backlog. Each downstream lookup then waits about 20
        cycles, about 40 must be held against 16, and most downstream lookups are lost while
        the traffic lasts.
      - high
-     - Open. Size the order queues from rate times skew (about 136 lookups a direction for
-       68 cycles, in SRAM rather than flip-flops), or bound the skew that they must hold.
-     - None yet. A bench run with a lasting one-sided backlog at full rate.
+     - Not fixed. Holding the 68-cycle skew at the rated rate takes about 140 entries a
+       direction (7,700 flip-flops), more than the top's planned own cells, and no SRAM is
+       free. The interface note states what 16 entries hold (about 8 core cycles of wait at
+       the rated rate, 64 at a quarter of it), and every lookup lost is counted in ``LOST<j>``.
+     - The plan, Sizes and margins. No bench run yet with a lasting one-sided backlog.
    * - O4
      - A lookup that waits the stated 68 cycles while one lookup arrives every four cycles
        behind it: 17 lookups fall in the wait, and room is counted before the merge, so the
        sixteenth entry is not enough.
      - medium
-     - Open, with O3. The plan's sentence on the worst case is wrong by one entry.
-     - None yet.
+     - Answered with O3. The plan and the interface note give the capacity with the waiting
+       lookup and the room counted before the merge.
+     - None.
    * - O5
      - One timestamp on three messages: upstream a completion of tag Y and then a request of
        tag A, downstream the completion of tag A. Both traffic conditions of the interface

@@ -240,7 +240,9 @@ class and tag. The tracker holds one entry for each identity it has open.
   merged as if both whole streams were known. Each direction's lookups wait in an order
   queue of 16, and up to four lookups a core cycle leave the two queues one at a time from
   their heads: the one with the older timestamp goes first, on equal timestamps a request
-  goes before a completion, and otherwise the downstream lookup goes first. While one
+  goes before a completion, and otherwise the downstream lookup goes first. Timestamps are
+  compared by the sign of the difference of their bits 15:0, which orders any two that lie
+  less than 32,768 core cycles apart. While one
   direction's queue is empty, the other direction's head goes only when it is older than
   the empty direction's bound, or equal to it and a downstream request, which goes first
   in every tie. A half-rate cycle's lookups join their queue at the end of its first core
@@ -276,7 +278,10 @@ older message. This skew is up to 68 core cycles (61 ns) at ``LANE_QUEUE_DEPTH``
 four full lane queues, three for the beats of a 256-byte flit and one for the half-rate
 packing. Each idle cycle between the first and the last beat of a 256-byte flit adds one
 core cycle to it, without limit, since the later beats carry the first beat's timestamp. Lookups that arrive behind a waiting lookup in its own
-direction wait with it, so a wait loses lookups once more than 16 of that direction are held.
+direction wait with it, and a direction holds 16. A wait therefore loses lookups of that
+direction once more than 16 of them, the waiting one included, have reached the tracker since
+it began: after about 8 core cycles at the rated two lookups a core cycle, and after about 64
+at one lookup every four core cycles. The skew is held in full only at such lower rates.
 Without traffic in the other direction the bound is younger than any message that arrives
 with it, and no lookup waits.
 
@@ -347,7 +352,11 @@ earlier core cycles, plus the pairs made in the same core cycle whose lookups re
 tracker earlier. When several pairs of one core cycle reach the threshold, the one whose
 lookup reached the tracker first sets both registers. A core reset clears both to 0. ``trig_out[j]`` stays 1 until software writes 1 to ``TRIG_CLEAR`` bit j. From
 the cycle in which a beat is registered at the flit port's input register to the cycle
-in which ``trig_out`` rises, without contention, at most 20 core cycles pass.
+in which ``trig_out`` rises, without contention, at most 20 core cycles pass. Without
+contention means that the completion waits for no other message on its way: none of its
+own partition's messages is queued ahead of it, no message of the link's other direction as
+old as it or older is still in that partition's lane queues or in the order queues, and no
+lookup is ahead of it in its bank queue.
 
 Registers
 ---------

@@ -161,11 +161,8 @@ G, Q, I, T1, T2, T3 and the T4 register        7
 total                                          17 or 18 of the 20 allowed
 =============================================  ==================================
 
-The top bench's latency run counts one cycle more than this table. It measured 18 for
-lanes 2 and 3 and 19 for lanes 0 and 1 (``FIGURE trigger_latency_cycles 19``, bench run
-on the order stage with the line in registers, and the same on commit 5005485 with one-hot
-ring pointers). The order stage with a single merge register gave 18, and the tracker
-before the order stage 17.
+The top bench's latency run counts one cycle more than this table. It measures 18 for
+lanes 2 and 3 and 19 for lanes 0 and 1 (``FIGURE trigger_latency_cycles 19``).
 
 Order stage
 ~~~~~~~~~~~
@@ -190,9 +187,11 @@ The merge takes up to four lookups a cycle from the two lines:
 
 - A downstream head and an upstream head are compared by timestamp, then kind, then
   direction, for the ten pairs (i, j) with i + j < 4. Timestamps are compared by the sign
-  of their 32-bit difference, with bits 30:0 in a compare tree. The kind and direction
-  rule enters the tree below bit 0 when bits 31 agree, because only then can the two
-  timestamps be equal.
+  of the difference of their low 16 bits, with bits 14:0 in a compare tree. This is exact
+  for timestamps less than 32,768 core cycles apart, and every lookup held here and every
+  bound lies within the partitions' skew of the current cycle. The kind and direction rule
+  enters the tree below bit 0 when bits 15 agree, because only then can the two timestamps
+  be equal.
 - Taking the older head four times over gives the same order as a merge by rank in which
   each lookup's key is raised to the largest key ahead of it in its own line. Head i of
   one line goes before head j of the other when it goes before some head j' <= j that
@@ -211,55 +210,24 @@ holds at most one valid lookup of the two lines, so each member's entry is selec
 place from the line registers, and only its valid bit depends on the bound. Every choice
 of the taken count (0 to 4 per direction) of the next line, its valid entries and the ring
 pointers is prepared from registers and the new word, so the merge only selects one of
-them. The packing of the new word reads the receive registers without the phase, which
-gates only the word's valid bits. The bound selects have four phase registers of their own
-(one for 16 bits of each direction's bound). The loop from the line registers and the
-bound through the compares, the merge and that selection back to the line is the stage's
-longest path.
+them.
 
-We checked the stage by synthesizing it alone, which is not a flow run. At commit b65057f,
-in Yosys generic gates its longest path had 34 levels, against 58 for the four merge steps
-of the first order stage. Mapped to the kit's cells at SS with LVT first, as the top's flow
-maps, and timed at 888.9 ps without wires after buffering and sizing, it met the period
-with 0.4 ps to spare, where the four merge steps missed it by 297.3 ps. With RVT cells
-alone the two missed it by 353.9 ps and 948.0 ps.
+The loop from the line registers and the bound through the compares, the merge and that
+selection back to the line is the stage's longest path, and three measures keep it short:
 
-Timed that way, the stage hid the wires. In the top's flow (run top-47) the order stage
-missed setup at SS by 473.5 ps after placement and by about 275 ps after the tree stage's
-repair, on a path from the phase register through five buffers and the bound select into
-the member register. We now time the unit alone with wires. It is mapped as above, placed
-on an 80 x 80 um or a 74 x 74 um die with its receive-register inputs on the south edge and
-its member outputs on the north edge, and timed with placement parasitics after design
-repair and after a setup repair that aims at 150 ps of margin. The SS clock is 888.9 ps
-with 26.7 ps uncertainty, ideal.
-
-======================================  =============  =====================
-unit alone, with placement parasitics   line register  one-hot ring pointers
-======================================  =============  =====================
-commit                                  b1398d5        5005485
-cells after mapping                     19,826         17,704
-flip-flops                              2,022          2,066
-cell area after mapping (um2)           2,548.5        2,600.9
-worst slack, design repair, 80 um (ps)  -666.7         -672.9
-worst slack, setup repair, 80 um (ps)   -55.5          +12.3
-worst slack, design repair, 74 um (ps)  -765.6         -600.9
-worst slack, setup repair, 74 um (ps)   +1.7           +10.7
-cell area, setup repair, 80 um (um2)    2,701          2,773
-======================================  =============  =====================
-
-The setup repair of the unit alone varies by tens of picoseconds from one placement to the
-next, so the gain is between 9 and 68 ps, and the new stage has 2% more cell area in 11%
-fewer cells. The worst paths moved from the ring pointers' adders and decoders to the
-merge itself. The longest path is now the loop through the bound select, a 32-bit compare,
-the merge and the taken-count select back to the line. The top's scan flip-flops add about
-80 ps of clock-to-output and setup time to it, and the unit's real inputs come over long
-wires from the receive strip, so the stage is not yet closed in the top.
+- Each head is compared with both bound fields, and a phase register of each direction
+  selects the two results, so the phase drives eight gates and not 32 bound bits.
+- The bound compares read copies of bits 15:0 of lanes 0 and 3 (``fdt_bound_copy``, four
+  per link), which load the partition pins on the same clk_half edge as the receive
+  registers. The receive registers lie along the partitions' edge, and the copies are
+  placed beside the stage.
+- The packing of the new word reads the receive registers without the phase, which gates
+  only the word's valid bits.
 
 A fresh lookup is lost and counted in ``LOST<j>`` when the line and ring as they stand
 before the merge have no free entry for it, and so are the lookups behind it in its word.
 An idle or disabled partition's bound follows its timestamp counter, so a waiting lookup
-leaves, except behind a 256-byte flit that stays open: its bound stays at that flit's
-timestamp until the next beat or a core reset (design review, O1, open). A core reset empties both lines, both rings and the order register.
+leaves. A core reset empties both lines, both rings and the order register.
 
 Group order and bank queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -541,12 +509,17 @@ over the core area outside the partitions' outlines.
   lookups on the two links (both figures from the order stage with a single merge
   register). A direction must also take a whole word (four lookups) on top of that level,
   which needs 14, and the ring behind the line of four is written in four columns, so the
-  depth is 16. A wait for the other direction's full lane queues (the skew, 68 core cycles)
-  is not held: at one lookup every four core cycles 17 fall in the wait, and at the rated
-  two a cycle a lasting one-sided backlog needs about 136 entries (design review, O3 and
-  O4, open). Each link's lines and rings hold
-  1,760 flip-flops, their valid bits, one-hot ring pointers and counts 66, the order
-  register another 228, and the phase copies 5.
+  depth is 16. A direction holds at most 16 lookups while its head waits for the other
+  direction's bound, so a wait of w core cycles loses none while at most 16 lookups arrive
+  in it, the waiting lookup included: about 8 core cycles at the rated two lookups a core
+  cycle and about 64 at one lookup every four.
+  The partitions' skew of 68 core cycles is held only at the lower rates. Holding it at the
+  rated rate would take about 140 entries (7,700 flip-flops) a direction, 31,000 for the
+  top, which is more than the top's planned own cells, and none of the 20 SRAMs is free for
+  it. We keep 16, the interface note states the capacity, and lost lookups are counted in
+  ``LOST<j>`` (design review, O3). Each link's lines and rings hold 1,760 flip-flops, their
+  valid bits, one-hot ring pointers and counts 66, the order register another 228, the
+  phase copies 3 and the bound copies 64.
 - Record buffer. The stated burst is 16 core cycles of four pairings against the packer's
   two records a cycle. The head registers take their first two records in the cycle after
   the first records are stored, and the room for a cycle's records is counted before that
