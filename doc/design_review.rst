@@ -131,8 +131,9 @@ Second round
      - Each partition sends its bound in lanes without a record, and an order stage at the top
        merges the two directions by timestamp, taking a lookup only when the other direction
        can send nothing older. The reused request waits, the previous completion pairs first,
-       and nothing is lost. A completion older than the open request is still counted as
-       unmatched, which now follows only from a lost lookup.
+       and nothing is lost while the wait fits the order queue (O3). A completion older than
+       the open request is still counted as unmatched, which now follows only from a lost
+       lookup.
      - ``order_reuse``. ``tracker``: stale completion case. ``model_cases``. Tag lifecycle model.
    * - S3
      - A lost completion leaves its tag open, and the next use of the tag gives a false latency.
@@ -238,9 +239,10 @@ answered in their rows.
      - medium
      - Fixed by the order stage of S2. R2 waits in its order queue until the upstream bound
        passes its timestamp, and a completion that follows its request at the tap by less than
-       the skew waits for the request in the same way. The skew of 68 cycles, with idle cycles
-       inside a 256-byte flit added, is now the longest wait in the order queue. Interface,
-       Pairing at the top.
+       the skew waits for the request in the same way. The skew of the interface note, which
+       now includes the idle cycles that an open 256-byte flit may take (O1), is the longest
+       wait in the order queue, and how much of it is held depends on the rate (O3).
+       Interface, Pairing at the top.
      - ``order_reuse``: the reuse one to four cycles after C1's timestamp behind full upstream
        lane queues. ``order_overtake``: a completion that follows its request by less than the
        skew.
