@@ -89,7 +89,7 @@
       "+test=tracker",
       "+test=capture_burst16,capture_burst",
       "+test=apb",
-      "+test=model_cases,order_reuse,order_overtake",
+      "+test=model_cases,order_reuse,order_overtake,order_backlog",
       "+test=bank_conflicts",
       "+test=limits"
     ]

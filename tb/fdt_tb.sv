@@ -209,6 +209,7 @@ module fdt_tb;
 
   link_book  book [2];
   int        received_pairs [2] = '{0, 0};
+  int        lookups_sent [2] = '{0, 0};     // requests and completions compacted
   int        words_received [2] = '{0, 0};
   bit        allow_drops [2] = '{0, 0};
   bit        offset_known = 0;
@@ -400,6 +401,8 @@ module fdt_tb;
     foreach (out[i]) begin
       if (!out[i].dropped)
         out[i].arrive = join_cycle(out[i].arrive);
+      if (!out[i].dropped && out[i].kind != KIND_OTHER)
+        lookups_sent[p / 2]++;
       link[p / 2].add(out[i]);
     end
     if (logging) begin
@@ -1127,6 +1130,7 @@ module fdt_tb;
       "model_cases":     test_model_cases();
       "order_reuse":     test_order_reuse();
       "order_overtake":  test_order_overtake();
+      "order_backlog":   test_order_backlog();
       "bank_conflicts":  test_bank_conflicts();
       "limits":          test_limits();
       default:           fail($sformatf("unknown test %s", name));

@@ -1714,6 +1714,240 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // ORDER BACKLOG: a lasting one-sided backlog at the rated rate and at a lower one
+  // ---------------------------------------------------------------------------
+  localparam int BACKLOG_SLOTS = 24;
+
+  // Flits of one slot of lookups on port p, one every interval cycles. A slot of four every
+  // other cycle keeps the upstream lane queues at the backlog's depth, where one or two
+  // messages to a slot would fill them and drop slots in the partition.
+  task automatic lookup_stream(int p, int cycles, int interval, int count);
+    int layout;
+    layout = count == 4 ? 1 : 10;
+    for (int c = 0; c < cycles; c += interval) begin
+      flit_builder f;
+      bit [95:0]   messages [$];
+      f = new(0);
+      for (int m = 0; m < count; m++) begin
+        int offset;
+        int size;
+        layout_message(layout, m, offset, size);
+        messages.push_back(source[p].lookup(cycle + 1, size, 1));
+      end
+      f.set_slot(1, layout, messages);
+      port_queue[p].push_back(f.make_beat(0));
+      wait_core(interval);
+    end
+  endtask
+
+  task automatic read_unpaired(int j, output bit [31:0] value);
+    apb_read(ADDR_UNPAIRED + 4 * j, value);
+  endtask
+
+  // Data headers on the upstream port of link 0, then lookups on both ports of the link.
+  task automatic backlog_phase(int cycles, int interval, int count, ref bit [31:0] lost_seen);
+    dense_burst(1, BACKLOG_SLOTS);
+    wait_ports_idle();
+    fork
+      lookup_stream(0, cycles, interval, count);
+      lookup_stream(1, cycles, interval, count);
+      begin
+        wait_core(cycles / 2);
+        apb_read(ADDR_LOST, lost_seen);
+      end
+    join
+
+    // drain the backlog first, since one completion a beat would fill the lane queues behind it
+    settle();
+    drain_completions();
+    settle();
+    for (int k = 0; k < 2; k++)
+      if (partition[k].stat[STAT_SLOT_DROPS] != 0)
+        fail($sformatf("order_backlog: the model drops slots on port %0d", k));
+  endtask
+
+  // Link 0's counters over a phase against the model's, once the model and the design
+  // no longer agree on their totals.
+  function automatic void judge_link_change(string name, bit [31:0] at_start [5], bit [31:0] at_end [5],
+                                            int unsigned model_start [4]);
+    if (at_end[0] - at_start[0] != link[0].pairs - model_start[0] ||
+        at_end[1] - at_start[1] != link[0].unmatched - model_start[1] ||
+        at_end[2] - at_start[2] != link[0].displaced - model_start[2] ||
+        at_end[3] - at_start[3] != link[0].lost - model_start[3] || at_end[4] != at_start[4])
+      fail($sformatf("order_backlog %s: PAIRS0 +%0d, UNMATCHED0 +%0d, DISPLACED0 +%0d, LOST0 +%0d, REC_DROP0 +%0d, the model %0d, %0d, %0d, %0d, 0",
+                     name, at_end[0] - at_start[0], at_end[1] - at_start[1], at_end[2] - at_start[2],
+                     at_end[3] - at_start[3], at_end[4] - at_start[4], link[0].pairs - model_start[0],
+                     link[0].unmatched - model_start[1], link[0].displaced - model_start[2],
+                     link[0].lost - model_start[3]));
+    if (book[0].pending != 0)
+      fail($sformatf("order_backlog %s: %0d pair records never delivered", name, book[0].pending));
+  endfunction
+
+  // Fresh transactions on locations that the backlog phase left alone, each one pairing.
+  task automatic fresh_pairs(longint touched [LOCATIONS]);
+    bit [31:0]   at_start [5];
+    bit [31:0]   at_end [5];
+    int unsigned model_start [4];
+    int          sent;
+    int          loc;
+    bit [63:0]   mask;
+    bit [63:0]   made [$];
+    read_link(0, at_start);
+    model_start = '{link[0].pairs, link[0].unmatched, link[0].displaced, link[0].lost};
+    case_pairs[0].delete();
+    case_expected.delete();
+    case_logging = 1;
+    sent = 0;
+    loc  = 0;
+    while (sent < 12) begin
+      if (touched[loc] == pairs[0].free_at[loc] && !link[0].entry_valid[loc]) begin
+        int cls;
+        int tag;
+        int latency;
+        cls     = sent % 3;
+        tag     = tag_at(cls, loc, 2);
+        latency = 12 + 5 * sent;
+        send_pair(0, cls, tag, latency);
+        case_pair(cls, tag, completion_dir(cls), latency);
+        wait_core(6);
+        sent++;
+      end
+      loc = loc + 37 < LOCATIONS ? loc + 37 : loc + 37 - LOCATIONS;
+    end
+    settle();
+    case_logging = 0;
+    read_link(0, at_end);
+
+    // model against the case
+    if (link[0].pairs - model_start[0] != 12 || link[0].unmatched != model_start[1] ||
+        link[0].displaced != model_start[2] || link[0].lost != model_start[3])
+      fail($sformatf("order_backlog fresh pairs: the model counts %0d pairs, %0d unmatched, %0d displaced, %0d lost",
+                     link[0].pairs - model_start[0], link[0].unmatched - model_start[1],
+                     link[0].displaced - model_start[2], link[0].lost - model_start[3]));
+    mask = 64'h0000_01ff_ffff_fe1f;
+    foreach (case_pairs[0][i])
+      made.push_back(case_pairs[0][i] & mask);
+    foreach (case_expected[i]) begin
+      int found;
+      found = -1;
+      foreach (made[k])
+        if (found < 0 && made[k] == (case_expected[i] & mask))
+          found = k;
+      if (found < 0)
+        fail($sformatf("order_backlog fresh pairs: the model makes no pair %s",
+                       describe(case_expected[i])));
+      else
+        made.delete(found);
+    end
+
+    judge_link_change("fresh pairs", at_start, at_end, model_start);
+  endtask
+
+  // The order queues hold 16 lookups a direction, and the bench's model does not bound them,
+  // so it cannot name the lookups that the design loses. At the rated rate the phase is
+  // judged by its sums, every delivered record must be one the model makes, and a sweep
+  // of the locations it used shows the requests it left open. At one lookup every four
+  // core cycles the model is exact.
+  task automatic test_order_backlog();
+    bit [31:0] start [5];
+    bit [31:0] phase [5];
+    bit [31:0] swept [5];
+    bit [31:0] unpaired [2];
+    bit [31:0] lost_seen;
+    longint    touched [LOCATIONS];
+    int        used [$];
+    int        sent;
+    int        received;
+    int        open;
+    int        unpaired_start;
+    int        sweep_pairs;
+    int unsigned model_start [4];
+    startup();
+    for (int k = 0; k < 2; k++)
+      check_partition(k, STAT_SLOT_DROPS, STAT_MESSAGE_DROPS);
+
+    // RATED RATE
+    read_link(0, start);
+    read_unpaired(0, unpaired[0]);
+    unpaired_start = link[0].unpaired;
+    touched        = pairs[0].free_at;
+    sent           = lookups_sent[0];
+    received       = received_pairs[0];
+    allow_drops[0] = 1;
+    backlog_phase(240, 2, 4, lost_seen);
+    sent     = lookups_sent[0] - sent;
+    received = received_pairs[0] - received;
+    read_link(0, phase);
+    read_unpaired(0, unpaired[1]);
+    $display("note: order_backlog rated: %0d lookups sent, LOST0 +%0d (+%0d at mid-phase), PAIRS0 +%0d, UNMATCHED0 +%0d, DISPLACED0 +%0d, %0d records",
+             sent, phase[3] - start[3], lost_seen - start[3], phase[0] - start[0],
+             phase[1] - start[1], phase[2] - start[2], received);
+    if (lost_seen == start[3] || phase[3] == start[3])
+      fail("order_backlog rated: LOST0 did not rise with the backlog");
+    if (received != phase[0] - start[0] || phase[4] != start[4])
+      fail($sformatf("order_backlog rated: %0d records for %0d pairs, REC_DROP0 +%0d", received,
+                     phase[0] - start[0], phase[4] - start[4]));
+    if (unpaired[1] - unpaired[0] != link[0].unpaired - unpaired_start)
+      fail($sformatf("order_backlog rated: UNPAIRED0 +%0d, the model %0d", unpaired[1] - unpaired[0],
+                     link[0].unpaired - unpaired_start));
+    book[0].clear();
+    allow_drops[0] = 0;
+
+    // sweep of the locations used
+    foreach (touched[loc])
+      if (touched[loc] != pairs[0].free_at[loc]) begin
+        used.push_back(loc);
+        if (link[0].entry_valid[loc])
+          fail($sformatf("order_backlog: location %03h still open in the model", loc));
+      end
+    sweep_pairs = link[0].pairs;
+    @(posedge clk_core);
+    for (int i = 0; i < used.size(); i += 2)
+      send_flit(0, request_message(0, used[i]), i + 1 < used.size() ? 2 : 1, 1,
+                i + 1 < used.size() ? request_message(0, used[i + 1]) : '0);
+    settle();
+    @(posedge clk_core);
+    for (int i = 0; i < used.size(); i += 2)
+      send_flit(1, order_completion(0, used[i]), i + 1 < used.size() ? 2 : 1, 1,
+                i + 1 < used.size() ? order_completion(0, used[i + 1]) : '0);
+    settle();
+    read_link(0, swept);
+    open = int'(swept[2] - phase[2]);
+    $display("note: order_backlog sweep of %0d locations: %0d requests left open", used.size(), open);
+    if (link[0].pairs - sweep_pairs != used.size() || swept[0] - phase[0] != used.size() ||
+        swept[1] != phase[1] || swept[3] != phase[3])
+      fail($sformatf("order_backlog sweep of %0d locations: the model pairs %0d, PAIRS0 +%0d, UNMATCHED0 +%0d, LOST0 +%0d",
+                     used.size(), link[0].pairs - sweep_pairs, swept[0] - phase[0],
+                     swept[1] - phase[1], swept[3] - phase[3]));
+    if (book[0].pending != 0)
+      fail($sformatf("order_backlog sweep: %0d pair records never delivered", book[0].pending));
+
+    // every lookup lost or taken
+    if (sent != int'(phase[3] - start[3]) + 2 * int'(phase[0] - start[0]) +
+                int'(phase[1] - start[1]) + int'(phase[2] - start[2]) + open)
+      fail($sformatf("order_backlog rated: %0d lookups sent, %0d lost and %0d taken",
+                     sent, phase[3] - start[3],
+                     2 * (phase[0] - start[0]) + (phase[1] - start[1]) + (phase[2] - start[2]) + open));
+
+    // recovery
+    fresh_pairs(touched);
+
+    // ONE LOOKUP EVERY FOUR CORE CYCLES
+    read_link(0, start);
+    model_start = '{link[0].pairs, link[0].unmatched, link[0].displaced, link[0].lost};
+    backlog_phase(480, 4, 1, lost_seen);
+    read_link(0, phase);
+    $display("note: order_backlog at one lookup in four cycles: PAIRS0 +%0d, UNMATCHED0 +%0d, LOST0 +%0d",
+             phase[0] - start[0], phase[1] - start[1], phase[3] - start[3]);
+    if (phase[3] != start[3] || lost_seen != start[3] || link[0].lost != model_start[3])
+      fail($sformatf("order_backlog at one lookup in four cycles: LOST0 +%0d (+%0d at mid-phase), the model %0d",
+                     phase[3] - start[3], lost_seen - start[3], link[0].lost - model_start[3]));
+    judge_link_change("at one lookup in four cycles", start, phase, model_start);
+    for (int k = 0; k < 2; k++)
+      check_partition(k, STAT_SLOT_DROPS, STAT_MESSAGE_DROPS);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // BANK QUEUES: lookups by bank, their issue, losses and the record queues
   // ---------------------------------------------------------------------------
   // The reference model follows each bank queue cycle by cycle, so LOST and REC_DROP are
