@@ -33,7 +33,9 @@ which is the bench's reading of the interface's "within a few core cycles" (the 
 reorder by about 5, and the runs showed at most 3). It has twelve runs, the most the
 command allows, so two of them hold several tests (``+test=A,B`` runs A and then B in one
 simulation). The twelve took 18.5 s together in the command's build at commit 0c3e076 on a
-shared machine, against 12.7 s at commit 4813285 before the burst and order tests.
+shared machine, against 12.7 s at commit 4813285 before the burst and order tests. With
+``order_backlog`` (commit 4266e68) they took 35.4 s on a machine loaded with other runs,
+3.7 s of it in the run that holds the order tests.
 
 ===============  ==========================================================================
 run              what it checks
@@ -75,6 +77,13 @@ order_overtake   a request behind 24 dense slots in its partition and its comple
                  idle port 1, 20 and 40 cycles later at the tap, for each class on both
                  links: paired with latency C - R, and a later completion of the tag
                  unmatched, so no request is left open (run after order_reuse)
+order_backlog    link 0's upstream lane queues left 24 dense slots behind, then a slot of
+                 four lookups every other core cycle on both ports for 240 cycles, which
+                 keeps the backlog. ``LOST0`` must rise during the phase, every lookup
+                 compacted must be lost or taken, and every record delivered must be one
+                 the model makes, with its latency. Then 12 fresh transactions pair with
+                 the model's counts. The same backlog at one lookup every four core
+                 cycles loses none and pairs exactly (run after order_overtake)
 bank_conflicts   the bank queues of 8: fill and loss with four lookups a cycle into one
                  bank, the entry behind the head issuing with it or not, a tag reused one
                  cycle after its completion in one queue, eight banks pairing in one cycle
@@ -86,6 +95,17 @@ limits           latencies of 65,600 core cycles saturated at 65,535 and meeting
                  parities (the trigger rises on one of them), a core reset after each
                  of two threshold writes, and a read held across the APB reset release
 ===============  ==========================================================================
+
+In the lossy phase of ``order_backlog`` the model cannot name the lookups that the RTL
+loses, so the phase is judged by sums. The lookups compacted on the link must equal the
+sum of the rises of ``LOST0``, twice ``PAIRS0``, ``UNMATCHED0`` and ``DISPLACED0``, plus
+the requests left open. A request is left open where its completion was lost, so the
+bench then sends a request and a completion to every location the phase used, and the
+rise of ``DISPLACED0`` counts them. In ``make bench-top`` at commit 4266e68 the rated
+phase compacted 1,070 lookups and lost 384, 210 of them by mid-phase, the sweep of 477
+locations found 161 requests open, and the phase at one lookup every four core cycles lost
+none. With the check of ``LOST0`` changed to expect 0, the test alone fails in our own
+Verilator build (LOST0 +384).
 
 The FIFO write slot monitor (``tb/fdt_fifo_slot_monitor.sv``) is bound into each capture
 FIFO in our own runs of the same bench, since the bench that ``signoff`` runs must not reach
