@@ -402,7 +402,8 @@ the definition of contention, O3 and O4 by the stated capacity of the order queu
      - Not fixed. Holding the 68-cycle skew at the rated rate takes about 140 entries a
        direction (7,700 flip-flops), more than the top's planned own cells, and no SRAM is
        free. The interface note states what 16 entries hold (about 8 core cycles of wait at
-       the rated rate, 64 at a quarter of it), and every lookup lost is counted in ``LOST<j>``.
+       the rated rate, 64 at one lookup every four core cycles), and every lookup lost is
+       counted in ``LOST<j>``.
      - The plan, Sizes and margins. ``order_backlog``: a backlog of 24 dense slots kept
        by the rated rate on link 0 loses lookups, ``LOST0`` rises and the counters account
        for every lookup compacted, and fresh transactions then pair exactly. The same
