@@ -405,7 +405,7 @@ addr     name             access  contents
 0x040    PAIRS<j>         RO      pair records made (0x040 link 0, 0x044 link 1)
 0x048    UNMATCHED<j>     RO      completions counted as unmatched (0x048, 0x04C)
 0x050    DISPLACED<j>     RO      requests displaced and counted as unpaired (0x050, 0x054)
-0x058    LOST<j>          RO      lookups lost on a full bank queue (0x058, 0x05C)
+0x058    LOST<j>          RO      lookups lost on a full order or bank queue (0x058, 0x05C)
 0x060    REC_DROP<j>      RO      pair records dropped before the record port (0x060, 0x064)
 0x068    UNPAIRED<j>      RO      channel 2 and 5 to 7 messages seen (0x068, 0x06C)
 0x100    DEC<k>_STAT<n>   RO      partition k counter n at 0x100 + 0x40*k + 4*n, n as below
