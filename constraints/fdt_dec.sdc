@@ -91,7 +91,7 @@ if {$FDT_MODE ne "shift"} {
   # Message lanes to the top's clk_half receive registers. The top's flow has no arcs for
   # these outputs and cannot repair their hold, so the partition keeps 50 ps past its mean
   # clock for the top's receive clock arriving later than the partition's.
-  set_output_delay {*}$half_reference -max 1420 $message_outputs
+  set_output_delay {*}$half_reference -max 1120 $message_outputs
   set_output_delay {*}$half_reference -min -50 $message_outputs
 } else {
   # Every port at the scan clock, from and to the top's test pins

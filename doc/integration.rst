@@ -113,7 +113,7 @@ ports                                                        clock     edge   bu
 ``flit_valid``, ``flit_data``, ``flit_sb``                   clk_core  south  input 500 ps
 ``div_sync``, ``cfg_enable``, ``cfg_stat_sel``, ``scan_in``  clk_core  north  input 500 ps
 ``half_phase``, ``stat_data``, ``scan_out``                  clk_core  north  output 500 ps
-``msg_valid``, ``msg_data``                                  clk_half  north  output 1,420 ps
+``msg_valid``, ``msg_data``                                  clk_half  north  output 1,120 ps
 ``core_rst_n``                                               none      north  asynchronous, 888 ps
 every port in shift                                          clk_core         5.0 ns each way
 ===========================================================  ========  =====  ====================

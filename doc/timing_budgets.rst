@@ -51,7 +51,7 @@ ports                              clock      max    min    partition keeps
 ``cfg_stat_sel``, ``scan_in``
 ``half_phase``, ``stat_data``,     clk_core   500    0      362 from the clock
 ``scan_out``
-``msg_valid``, ``msg_data``        clk_half   1,420  -50    304 from the clock
+``msg_valid``, ``msg_data``        clk_half   1,120  -50    604 from the clock
 =================================  =========  =====  =====  ===================
 
 The flit budget follows from the top's 440 ps input delay at its south pins. The top's
@@ -73,12 +73,12 @@ refuse the functional mode if any scan flop's scan enable is not held at 0 by ``
 
 The message lanes leave on clk_half registers and are taken by the top's clk_half
 receive registers one half-rate period later: 1,777.6 - 53.4 = 1,724 ps. The partition
-keeps 304 ps for clock-to-output and the wire to its north pin, so the output delay is
-1,420 ps. That split is set by the top's view of the partition, not by the half-rate
-path. The view has only the ``clk_core`` pin, so the top times ``msg_*`` as launched on
-every core edge and taken one core period later, and the top then has
-888.8 - 26.7 - 304 = 558 ps from the partition pin to its receive register. Flat timing
-gives the true half-rate figure with about 900 ps more.
+keeps 604 ps for clock-to-output, its hold buffers and the wire to its north pin, so the
+output delay is 1,120 ps, and the top has the rest for the wire to its receive registers.
+The partition's view has no arcs for these outputs, so only flat timing across the
+hierarchy times the whole path. The partition's hold buffers for the minimum below took
+a split of 304 ps past its limit on 20 outputs at SS (run dec-23), where flat timing had
+found the top's share used by less than 300 ps of its 1,420.
 
 Every other minimum is 0, which matches the top's minimum at its own pins. The top must
 keep its strip and receive paths at least as long as the skew between its registers and
