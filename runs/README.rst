@@ -988,3 +988,68 @@ command                                     does
      - 45,731
      - 57.0%
      - `top-47 <top-47.rst>`_
+   * - top-48
+     - 2026-12-24
+     - 9d8d80f
+     - fdt_top
+     - placement, the order stage of 5005485 (stopped: the order stage misses timing)
+     - -322.5
+     - -374,633
+     - n/a
+     - n/a
+     - n/a
+     - not read
+     - not read
+     - `top-48 <top-48.rst>`_
+   * - dec-23
+     - 2026-12-24
+     - 6fccd6a
+     - fdt_dec
+     - sign-off failed: message output setup -37.4 ps, flit input -1.6 ps, clock slew at TT
+     - -37.4
+     - n/a
+     - +0.4
+     - 0
+     - 0
+     - 5,938
+     - 65.6% routed (cells without taps)
+     - `dec-23 <dec-23.rst>`_
+   * - top-49
+     - 2026-12-24
+     - 966a758
+     - fdt_top
+     - tree stage, then hold step and global route; not routed (setup far from met)
+     - -81.4
+     - -118,253
+     - n/a
+     - n/a
+     - n/a
+     - 45,401
+     - 56.6%
+     - `top-49 <top-49.rst>`_
+   * - top-50
+     - 2026-12-24
+     - 966a758
+     - fdt_top
+     - global placement with a region for each order stage (failed: GPL-0307, GPL-0304)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `top-50 <top-50.rst>`_
+   * - top-51
+     - 2026-12-24
+     - 966a758
+     - fdt_top
+     - timing-driven global placement (stopped in its first repair after 40 minutes)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `top-51 <top-51.rst>`_
