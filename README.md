@@ -23,36 +23,50 @@ in [runs/](runs/README.rst).
 
 ## State
 
-The partition `fdt_dec` is signed off: `SIGNOFF PASS fdt_dec: 27 passed` on the partition
-that carries its bound in lanes without a record (run dec-22, rebuilt from synthesis, figures
-recorded in `runs/signoff.csv`; dec-18 to dec-21 before the change). The top is not signed
-off, and the RTL changed after its last routed run:
+Neither level is signed off on the current RTL. The partition `fdt_dec` passed its whole
+sign-off as run dec-22 (`SIGNOFF PASS fdt_dec: 27 passed`, figures in `runs/signoff.csv`)
+before the two partition changes below; with them, run dec-23 failed sign-off on the message
+outputs' setup and a clock slew, and run dec-24 rebuilds it with the new split of the message
+X
+through its tree stage and globally routed (run top-49), and it misses setup.
 
-- A link's two directions now reach the tag tracker in timestamp order. Each partition puts
-  its bound, the oldest timestamp it can still send, in the timestamp field of every lane
-  without a record, and the top's order stage keeps up to 16 lookups per direction and merges
-  the directions by timestamp, so a reused tag's request no longer overtakes the previous
+- A link's two directions reach the tag tracker in timestamp order. Each partition puts its
+  bound, the oldest timestamp it can still send, in the timestamp field of every lane without
+  a record, and the top's order stage keeps up to 16 lookups per direction and merges the
+  directions by timestamp, so a reused tag's request no longer overtakes the previous
   completion and a completion no longer overtakes its own request (interface note, Pairing at
   the top). The bench runs `order_reuse` and `order_overtake` fail on the RTL before the change
   and pass after it; the flit-beat-to-trigger latency is 19 core cycles of the 20 allowed.
+- A partition closes an open 256-byte flit when `cfg_enable` is 0 and after 8 core cycles
+  without a beat, so a port that stops inside a flit holds the other direction's lookups for
+  8 cycles at most, and the skew between the directions is at most 89 core cycles (design
+  review O1; bench runs `open_flit` and `order_stall` fail on the RTL before and pass after).
+- The order queues hold a wait of about 8 core cycles at the rated two lookups a core cycle
+  per direction and about 64 at one lookup every four; beyond that, lookups are lost and
+  counted in `LOST<j>` (design review O3 and O4, answered by the stated capacity; bench run
+  `order_backlog`). Holding the whole skew at the rated rate would take about 40,000 more
+  flip-flops. The trigger bound holds without contention, which the interface note defines
+  so that it excludes waiting for the other direction's messages as old as the completion
+  (design review O2).
 - The record buffer holds 36 records, so a burst of four pairings in each of 16 core cycles is
   stored without loss (bench run `capture_burst16`; 32 records lost 4 of them).
-- The top with the order stage has been placed and taken through its tree stage once (run
-  top-47): setup misses by 473.5 ps after placement and 148.8 ps after the tree stage's repair,
-  all in the order stage, utilization outside the partitions rose from 49.0% to 57.0% against
-  52%, and clk_core's insertion reached 599.2 ps against 595. The stage was reworked since
-  (phase copies, one-hot ring pointers), which a placement of the unit alone puts 9 to 68 ps
-  better, but it has not run in the top's flow. The order stage needs a structure that closes at
-  1.125 GHz in less area before the top is laid out again.
-- The tree stage now moves registers that arrive more than 40 ps after the tree's target to a
+- The order stage's bound compares read copies of lanes 0 and 3's low stamp bits registered
+  beside the stage, compare 16 bits and select their result by phase. Setup at SS went from
+  -322.5 ps after placement (run top-48) to -273.6 ps (run top-49), and from -148.8 ps after
+  the tree stage (run top-47) to -81.4 ps on 5,190 endpoints, most of them in the order stage.
+  The placer puts each stage in two clusters beside its link's two partitions' message pins,
+  so the stage's loop spans both. A placement region for the stage (run top-50) and
+  timing-driven global placement (run top-51) both failed in global placement.
+- On top-49's tree clk_core's latest register is at 610.4 ps against 595, and the top places
+  at 56.6% outside the partitions against 52%.
+- The partition keeps 50 ps (functional) and 90 ps (shift) of hold past its mean clock at the
+  message outputs, which the top's flow cannot time, and 604 ps of their half-rate path. Flat
+  timing across the hierarchy on top-49's tree with dec-23's routed partition still misses
+  hold there by 77.9 ps at FF in func, into link 1's upstream receive registers, which the tree
+  left at about 620 ps with no nearer leaf.
+- The tree stage moves registers that arrive more than 40 ps after the tree's target to a
   nearer leaf; on the top before the order stage that took clk_half's latest register from
   604.3 to 543.6 ps and the own clock check passes at SS and FF on the tree (run top-46).
-- Flat timing across the hierarchy, which times the partitions' `msg_*` outputs into the
-  top's 880 receive-register inputs (the setup and hold rows below leave them out), ran on
-  the detailed-routed banked top before its ECO stage (run top-46, extracted parasitics):
-  setup is met by 1,447 ps at SS, and hold misses by up to 19.3 ps at SS and 26.9 ps at FF in
-  func and by 68.8 ps at SS in shift, because the flow's hold repair cannot see paths that the
-  partition's view has no arcs for. The top with the order stage has not been routed.
 - The top before the order stage routed clean with the kit's hold buffers (run top-45); its
   sign-off of the layout and timing groups missed setup at SS by 162.9 ps, hold at FF by 2.3 ps
   and slew on 180 pins, through hold buffers that the ECO's slew repair had taken as wire
@@ -85,14 +99,17 @@ off, and the RTL changed after its last routed run:
 
 Open:
 
-- The order stage between a link's directions (run top-47 and the design review's O2 to O4):
-  it misses timing and area in the top's flow, the order wait can pass the 20-cycle trigger
-  bound, and a lasting one-sided backlog overruns its queues. The top is not laid out again until it is redesigned.
-- Hold on the `msg_*` receive paths: flat timing on top-46's detailed routes misses hold by up
-  to 26.9 ps at FF in func and 68.8 ps in shift, and the flow's hold repair cannot see these
-  paths.
-- The top's size and die: 145,537 cells synthesized against 60,000 placed (90,000
-  synthesized) allowed, and a die of 119,679 um2 against the goal of 86,000 um2. The storage
+- The top's setup with the order stage: -81.4 ps at SS after the tree stage (run top-49),
+  after three attempts (the stage's own changes, a placement region, timing-driven
+  placement; runs top-49 to top-51). The stage's two lines must be placed together, by a
+  floorplan that the placer honours or a structure whose loop does not span the link, before
+  the top is routed again.
+- Hold on the `msg_*` receive paths: 77.9 ps short at FF in func on top-49's tree (flat timing
+  across the hierarchy, placement parasitics), because the top's tree clocks some receive
+  registers late and the flow's hold repair cannot see these paths; not yet on a routed top.
+- clk_core's insertion on the top with the order stage: 610.4 ps against 595 (top-49).
+- The top's size and die: 185,963 cells synthesized with the order stage (run top-49) and
+  145,537 before it, against 60,000 placed (90,000 synthesized) allowed, and a die of 119,679 um2 against the goal of 86,000 um2. The storage
   that the function needs is 32,742 flip-flops, which map to about four cells each as in the
   partition, and a die within the goal would hold the top at about 90% (plan, Sizes and
   margins; `signoff/pending`).
@@ -160,17 +177,17 @@ placement parasitics, clock tree figures placement parasitics.
 | setup, fdt_dec routed | met | +35.0 ps (sign-off, SS) | met | dec-22, `7060603`; +31.4 ps in dec-17 to dec-21 |
 | hold, fdt_dec routed | met | met in both modes: +2.9 ps at least (sign-off) | met | dec-22, `7060603` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
-| setup, fdt_top | met | with the order stage (top-47, not routed): -473.5 ps after placement, -148.8 ps after the tree stage, in the order stage; the 880 receive-register inputs fed by `msg_*` are not in these figures, and flat timing meets setup there by 1,447 ps at SS on top-46's detailed routes (own-flat-fdt_top); before the order stage, routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off), through HB1xp67 cells that the ECO's slew repair took as wire buffers (fixed in the flow since, not rerun); banked tracker routed (top-32's tree): -110.9 ps at SS, 418 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-47, `fd3d974`; top-45, `6ed14c7`; top-40, `1e29a48`; top-21, `5e32163` |
-| hold, fdt_top | met | the receive-register inputs fed by `msg_*` are not in these figures: flat timing on top-46's detailed routes misses hold there by up to 26.9 ps at FF in func and 68.8 ps at SS in shift (own-flat-fdt_top); routed with the kit's hold buffers: -2.3 ps at FF on one endpoint in func and in shift, met at SS and TT (sign-off); banked tracker routed (top-32's tree): -14.5 ps at FF in func (192 endpoints), -24.0 ps in shift (sign-off); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-45, `6ed14c7`; top-40, `1e29a48`; top-21, `5e32163` |
+| setup, fdt_top | met | with the order stage (top-49, not routed): -273.6 ps after placement, -81.4 ps after the tree stage on 5,190 endpoints, most in the order stage (-148.8 ps in top-47); the 880 receive-register inputs fed by `msg_*` are not in these figures, and flat timing meets setup there by 1,130 ps at SS on top-49's tree (own-flat-fdt_top); before the order stage, routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-49, `966a758`; top-47, `fd3d974`; top-45, `6ed14c7`; top-21, `5e32163` |
+| hold, fdt_top | met | the receive-register inputs fed by `msg_*` are not in these figures: flat timing on top-49's tree with dec-23's partition misses hold there by 77.9 ps at FF and 17.1 ps at SS in func (own-flat-fdt_top; 26.9 ps at FF on top-46's detailed routes with the old budget); routed with the kit's hold buffers: -2.3 ps at FF on one endpoint in func and in shift, met at SS and TT (sign-off); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-49, `966a758`; top-46, `4813285`; top-45, `6ed14c7`; top-21, `5e32163` |
 | slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | routed with the kit's hold buffers: 180 pins over the slew limit at SS (0.840 ns at most), 76 at TT, 83 at FF, 4 over capacitance (35.0 fF), on the ECO's HB1xp67 wire buffers and the pins they drive (sign-off); banked tracker routed (top-32's tree): 570 pins over at SS (sign-off) | open | top-45, `6ed14c7`; top-40, `1e29a48` |
 | DRC and LVS | clean | fdt_dec clean (sign-off); fdt_top with the kit's hold buffers routed with 0 detailed route violations and no antenna violation, ECO route clean, GDS written; the DRC and LVS decks not yet run on it; the first full pass had 19 rule types beyond a stock block's and 2,014 LVS shorts | open (top); met (partition) | dec-21, `5d96024`; top-45, `6ed14c7`; top-21, `5e32163` |
-| insertion delay, clk_core | at most 595 ps | fdt_top with the order stage 599.2 ps at SS (tree stage report, top-47); fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF); 557.5 ps at SS after the hold step with 40 um leaf clusters (own check, FF not run), 555.7 ps at SS and 391.5 ps at FF on top-45's global routes (own check), not yet on a routed top | open (top, with the order stage); met (partition) | top-47, `fd3d974`; dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33`; top-45, `27043b9` |
+| insertion delay, clk_core | at most 595 ps | fdt_top with the order stage 610.4 ps at SS (tree stage report, top-49; 599.2 ps in top-47); fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF); 557.5 ps at SS after the hold step with 40 um leaf clusters (own check, FF not run), 555.7 ps at SS and 391.5 ps at FF on top-45's global routes (own check), not yet on a routed top | open (top, with the order stage); met (partition) | top-49, `966a758`; dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33`; top-45, `27043b9` |
 | insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 566.8 ps (clk_half), 555.1 ps (clk_qtr) at most on tree attempt 6 (own check, SS); 547.2 and 561.3 ps at SS with 40 um leaf clusters; 604.3 ps (clk_half) and 539.6 ps (clk_qtr) at SS on top-45's global routes | met at global route (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33`; top-45, `27043b9` |
 | skew | 80 ps in a partition, 100 ps across | on top-46's tree with the late registers moved (own check): clk_half across levels 41.4 / 39.1 ps (SS / FF), core/half 39.7 / 65.7 ps, every figure met; on top-45's global routes (own check, after the hold steps): in each partition 60.1 ps at SS, 52.5 ps at FF; across levels clk_core 68.1 / 69.7 ps (SS / FF), clk_half 103.0 ps at SS (four registers on one long leaf at 604.3 ps) and 84.8 ps at FF; crossings core/half 99.9 / 65.7 ps and half/quarter 68.7 / 45.2 ps; tree attempt 6 at the tree stage met every figure (top-39); not yet on a routed top | met at the tree stage (top, before the order stage); met (partition) | top-46, `f01fb89`; top-45, `27043b9`; top-39, `025dc5c`; dec-14, `7b70067` |
 | cells, fdt_dec | about 27,000 | 24,274 synthesized | met | dec-22, `7060603` |
-| cells, fdt_top's own | about 18,000 (limits: 60,000 placed) | 196,298 synthesized with the order stage and the 36-record buffer; 145,537 with the banked tracker before them, 32,742 of them flip-flops | open | top-47, `fd3d974`; top-27, `f5f0ffb` |
+| cells, fdt_top's own | about 18,000 (limits: 60,000 placed) | 185,963 synthesized with the order stage and the 36-record buffer (196,298 in top-47); 145,537 with the banked tracker before them, 32,742 of them flip-flops | open | top-49, `966a758`; top-27, `f5f0ffb` |
 | utilization, fdt_dec | 54% | 55.4% placed, 63.2% routed (67.1% in dec-15) | open | dec-14, `7b70067`; dec-17, `e02600a` |
-| utilization, fdt_top | 52% | 57.0% placed with the order stage (own check); 49.0% before it | open | top-47, `fd3d974`; top-46, `4813285` |
+| utilization, fdt_top | 52% | 56.6% placed with the order stage (own check; 57.0% in top-47); 49.0% before it | open | top-49, `966a758`; top-46, `4813285` |
 | outline | about 2:1, die at most 86,000 um2 (limits) | 2.00:1, 489.24 x 244.62 um (119,679 um2) | open (die area) | top-28, `4174147` |
 | channels between partitions | at most 12 um | 11.93 um | met | top-28, `4174147` |
 | SLVT share | at most 32% | fdt_dec 9.2%, fdt_top 14.7% at global route (own check) | met | dec-14, `7b70067`; top-28, `71b71ce` |
