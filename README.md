@@ -27,8 +27,8 @@ Neither level is signed off on the current RTL. The partition `fdt_dec` passed i
 sign-off as run dec-22 (`SIGNOFF PASS fdt_dec: 27 passed`, figures in `runs/signoff.csv`)
 before the two partition changes below; with them, run dec-23 failed sign-off on the message
 outputs' setup and a clock slew, and run dec-24 rebuilds it with the new split of the message
-X
-through its tree stage and globally routed (run top-49), and it misses setup.
+lanes' path. The top is not signed off: with the order stage it has been placed and taken
+through its tree stage (run top-49), and it misses setup.
 
 - A link's two directions reach the tag tracker in timestamp order. Each partition puts its
   bound, the oldest timestamp it can still send, in the timestamp field of every lane without
