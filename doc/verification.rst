@@ -113,6 +113,13 @@ locations found 161 requests open, and the phase at one lookup every four core c
 none. With the check of ``LOST0`` changed to expect 0, the test alone fails in our own
 Verilator build (LOST0 +384).
 
+An open weakness was seen while the test was written and is not covered. A first version
+with a backlog of 30 slots, whose completions began before the backlog had drained, made the
+partition model count 22 dropped slots on port 1 (11 in a second try) where ``DEC1_STAT3``
+read 21 (10), and the top model then expected two pair records that did not come. The
+committed test uses 24 slots and drains the backlog first, so the difference between the
+model and the RTL on that pattern has not been traced to either side.
+
 The FIFO write slot monitor (``tb/fdt_fifo_slot_monitor.sv``) is bound into each capture
 FIFO in our own runs of the same bench, since the bench that ``signoff`` runs must not reach
 inside the design. It compares the SRAM inputs just before and just after every falling
