@@ -108,6 +108,9 @@ Open:
   across the hierarchy, placement parasitics), because the top's tree clocks some receive
   registers late and the flow's hold repair cannot see these paths; not yet on a routed top.
 - clk_core's insertion on the top with the order stage: 610.4 ps against 595 (top-49).
+- The partition model and the RTL counted dropped slots one apart on a 30-slot backlog with
+  completions arriving behind it, seen once while writing `order_backlog` and not traced to
+  either side (verification note, Top bench).
 - The top's size and die: 185,963 cells synthesized with the order stage (run top-49) and
   145,537 before it, against 60,000 placed (90,000 synthesized) allowed, and a die of 119,679 um2 against the goal of 86,000 um2. The storage
   that the function needs is 32,742 flip-flops, which map to about four cells each as in the
