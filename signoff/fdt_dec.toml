@@ -32,7 +32,7 @@ load_ff = 5
 [[timing.port]]
 name = "msg*"
 modes = ["func"]
-output_ns = [0.0, 1.42]
+output_ns = [-0.05, 1.12]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
