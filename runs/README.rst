@@ -1018,11 +1018,11 @@ command                                     does
      - 2026-12-24
      - 966a758
      - fdt_top
-     - tree stage, then hold step and global route; not routed (setup far from met)
-     - -81.4
-     - -118,253
+     - global route (setup repair stopped at -116.9 ps on 8,826 endpoints); -81.4 ps after the tree stage; not routed
+     - -116.9
+     - -136,373
      - n/a
-     - n/a
+     - 888
      - n/a
      - 45,401
      - 56.6%

@@ -48,6 +48,17 @@ nearer leaf within 20 um (FLW-1107), among them link 1's upstream receive regist
 read setup -81.4 ps (clk_half to clk_core into the order stage) and -78.7 ps (bank column)
 at SS, and hold before the hold step down to -112.5 ps.
 
-The top was not taken to detailed route, since setup is far from met.
+The hold step and global route ran on dec-23's routed views (the same LEF as the built
+top). Global route left 888 overflow, 864 of it on M6, and 2.70 m of wire. On the global
+routes setup at SS read -519.9 ps before repair, and the repair stood at -116.9 ps on 8,826
+endpoints after 1,090 iterations, the worst in the order stage's ring counts::
+
+    [INFO GRT-0018] Total wirelength: 2704755 um
+    Total         10165723       3878381           38.15%            11 /  5 / 888
+    worst slack max -519.9
+     1090* |  10 |  744 |  188 |  0 |  105 | +0.0% | -116.920 | -136372.5 | -239176.0 | 8826 | u_link1.u_tracker.u_order.ring_count[1]
+
+The top was not taken to detailed route, since setup is far from met, and the repair was
+stopped at the end of the session.
 
 .. image:: top-49.png
