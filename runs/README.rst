@@ -1018,7 +1018,7 @@ command                                     does
      - 2026-12-24
      - 966a758
      - fdt_top
-     - global route (setup repair stopped at -116.9 ps on 8,826 endpoints); -81.4 ps after the tree stage; not routed
+     - global route (setup repair stopped at -115.5 ps on 7,489 endpoints); -81.4 ps after the tree stage; not routed
      - -116.9
      - -136,373
      - n/a

@@ -50,15 +50,20 @@ at SS, and hold before the hold step down to -112.5 ps.
 
 The hold step and global route ran on dec-23's routed views (the same LEF as the built
 top). Global route left 888 overflow, 864 of it on M6, and 2.70 m of wire. On the global
-routes setup at SS read -519.9 ps before repair, and the repair stood at -116.9 ps on 8,826
-endpoints after 1,090 iterations, the worst in the order stage's ring counts::
+routes setup at SS read -519.9 ps before repair and -115.5 ps on 7,489 endpoints after it,
+the worst in the order stage's ring counts. The hold repair on the global routes then put in
+1,513 buffers, and its legality check stopped the stage on one overlap in the register block::
 
     [INFO GRT-0018] Total wirelength: 2704755 um
     Total         10165723       3878381           38.15%            11 /  5 / 888
     worst slack max -519.9
-     1090* |  10 |  744 |  188 |  0 |  105 | +0.0% | -116.920 | -136372.5 | -239176.0 | 8826 | u_link1.u_tracker.u_order.ring_count[1]
+        final |  10 | 2900 | 212 |  0 | 127 | +0.0% | -115.472 | -130747.3 | -171328.8 | 7489 | u_link1.u_tracker.u_order.ring_count[1]$_SDFF_PP0_/D
+    [INFO RSZ-0032] Inserted 1513 hold buffers.
+    [WARNING DPL-0005] Overlap check failed (1).
+     u_regs.status_req$_SDFFE_PP0P_ (SDFHx1_ASAP7_75t_L) overlaps u_regs.status_addr[6]$_SDFFE_PP0P_ (SDFHx4_ASAP7_75t_L)
+    [ERROR DPL-0033] detailed placement checks failed.
 
-The top was not taken to detailed route, since setup is far from met, and the repair was
-stopped at the end of the session.
+The overlap was not traced. The top was not taken to detailed route, since setup is far
+from met.
 
 .. image:: top-49.png

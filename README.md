@@ -100,7 +100,7 @@ setup.
 
 Open:
 
-- The top's setup with the order stage: -81.4 ps at SS after the tree stage and -116.9 ps
+- The top's setup with the order stage: -81.4 ps at SS after the tree stage and -115.5 ps
   after the repair on the global routes (run top-49),
   after three attempts (the stage's own changes, a placement region, timing-driven
   placement; runs top-49 to top-51). The stage's two lines must be placed together, by a
@@ -182,7 +182,7 @@ placement parasitics, clock tree figures placement parasitics.
 | setup, fdt_dec routed | met | +35.0 ps (sign-off, SS) | met | dec-22, `7060603`; +31.4 ps in dec-17 to dec-21 |
 | hold, fdt_dec routed | met | met in both modes: +2.9 ps at least (sign-off) | met | dec-22, `7060603` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
-| setup, fdt_top | met | with the order stage (top-49, not routed): -273.6 ps after placement, -81.4 ps after the tree stage on 5,190 endpoints, most in the order stage (-148.8 ps in top-47), -116.9 ps on 8,826 endpoints after the repair on the global routes; the 880 receive-register inputs fed by `msg_*` are not in these figures, and flat timing meets setup there by 1,130 ps at SS on top-49's tree (own-flat-fdt_top); before the order stage, routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-49, `966a758`; top-47, `fd3d974`; top-45, `6ed14c7`; top-21, `5e32163` |
+| setup, fdt_top | met | with the order stage (top-49, not routed): -273.6 ps after placement, -81.4 ps after the tree stage on 5,190 endpoints, most in the order stage (-148.8 ps in top-47), -115.5 ps on 7,489 endpoints after the repair on the global routes; the 880 receive-register inputs fed by `msg_*` are not in these figures, and flat timing meets setup there by 1,130 ps at SS on top-49's tree (own-flat-fdt_top); before the order stage, routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-49, `966a758`; top-47, `fd3d974`; top-45, `6ed14c7`; top-21, `5e32163` |
 | hold, fdt_top | met | the receive-register inputs fed by `msg_*` are not in these figures: flat timing on top-49's tree with dec-23's partition misses hold there by 77.9 ps at FF and 17.1 ps at SS in func (own-flat-fdt_top; 26.9 ps at FF on top-46's detailed routes with the old budget); routed with the kit's hold buffers: -2.3 ps at FF on one endpoint in func and in shift, met at SS and TT (sign-off); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-49, `966a758`; top-46, `4813285`; top-45, `6ed14c7`; top-21, `5e32163` |
 | slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | routed with the kit's hold buffers: 180 pins over the slew limit at SS (0.840 ns at most), 76 at TT, 83 at FF, 4 over capacitance (35.0 fF), on the ECO's HB1xp67 wire buffers and the pins they drive (sign-off); banked tracker routed (top-32's tree): 570 pins over at SS (sign-off) | open | top-45, `6ed14c7`; top-40, `1e29a48` |
 | DRC and LVS | clean | fdt_dec clean (sign-off); fdt_top with the kit's hold buffers routed with 0 detailed route violations and no antenna violation, ECO route clean, GDS written; the DRC and LVS decks not yet run on it; the first full pass had 19 rule types beyond a stock block's and 2,014 LVS shorts | open (top); met (partition) | dec-21, `5d96024`; top-45, `6ed14c7`; top-21, `5e32163` |
