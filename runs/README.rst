@@ -1018,9 +1018,9 @@ command                                     does
      - 2026-12-24
      - 966a758
      - fdt_top
-     - global route (setup repair stopped at -115.5 ps on 7,489 endpoints); -81.4 ps after the tree stage; not routed
-     - -116.9
-     - -136,373
+     - global route (setup -115.5 ps after its repair on 7,489 endpoints; the hold step after it stopped on DPL-0033); -81.4 ps after the tree stage; not routed
+     - -115.5
+     - -130,747
      - n/a
      - 888
      - n/a
