@@ -110,6 +110,8 @@ Open:
   across the hierarchy, placement parasitics), because the top's tree clocks some receive
   registers late and the flow's hold repair cannot see these paths; not yet on a routed top.
 - clk_core's insertion on the top with the order stage: 610.4 ps against 595 (top-49).
+- The hold repair on top-49's global routes stopped on one overlap of two register-block
+  flip-flops after placing 1,513 buffers (DPL-0033), not traced.
 - The partition model and the RTL counted dropped slots one apart on a 30-slot backlog with
   completions arriving behind it, seen once while writing `order_backlog` and not traced to
   either side (verification note, Top bench).
