@@ -62,9 +62,10 @@ setup.
   at 56.6% outside the partitions against 52%.
 - The partition keeps 50 ps (functional) and 90 ps (shift) of hold past its mean clock at the
   message outputs, which the top's flow cannot time, and 604 ps of their half-rate path. Flat
-  timing across the hierarchy on top-49's tree with dec-23's routed partition still misses
-  hold there by 77.9 ps at FF in func, into link 1's upstream receive registers, which the tree
-  left at about 620 ps with no nearer leaf.
+  timing across the hierarchy on top-49's global routes with dec-23's routed partition still
+  misses hold there by 87.8 ps at FF in func and 69.7 ps at FF in shift, into link 1's
+  upstream receive registers, which the tree left late with no nearer leaf: the own clock
+  check reads clk_half across levels at 129.5 ps against 100 on top-49's tree.
 - The tree stage moves registers that arrive more than 40 ps after the tree's target to a
   nearer leaf; on the top before the order stage that took clk_half's latest register from
   604.3 to 543.6 ps and the own clock check passes at SS and FF on the tree (run top-46).
@@ -106,10 +107,13 @@ Open:
   placement; runs top-49 to top-51). The stage's two lines must be placed together, by a
   floorplan that the placer honours or a structure whose loop does not span the link, before
   the top is routed again.
-- Hold on the `msg_*` receive paths: 77.9 ps short at FF in func on top-49's tree (flat timing
-  across the hierarchy, placement parasitics), because the top's tree clocks some receive
-  registers late and the flow's hold repair cannot see these paths; not yet on a routed top.
-- clk_core's insertion on the top with the order stage: 610.4 ps against 595 (top-49).
+- Hold on the `msg_*` receive paths: 87.8 ps short at FF in func and 69.7 ps in shift on
+  top-49's global routes (flat timing across the hierarchy, estimated parasitics), because the
+  top's tree clocks some receive registers late and the flow's hold repair cannot see these
+  paths; not yet on a detailed-routed top.
+- The top's clock tree with the order stage (own check on top-49's tree): clk_core insertion
+  627.7 ps against 595, clk_half across levels 122.3 / 129.5 ps (SS / FF) and the core/half
+  crossing 129.0 / 121.9 ps against 100.
 - The hold repair on top-49's global routes stopped on one overlap of two register-block
   flip-flops after placing 1,513 buffers (DPL-0033), not traced.
 - The partition model and the RTL counted dropped slots one apart on a 30-slot backlog with
@@ -185,12 +189,12 @@ placement parasitics, clock tree figures placement parasitics.
 | hold, fdt_dec routed | met | met in both modes: +2.9 ps at least (sign-off) | met | dec-22, `7060603` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
 | setup, fdt_top | met | with the order stage (top-49, not routed): -273.6 ps after placement, -81.4 ps after the tree stage on 5,190 endpoints, most in the order stage (-148.8 ps in top-47), -115.5 ps on 7,489 endpoints after the repair on the global routes; the 880 receive-register inputs fed by `msg_*` are not in these figures, and flat timing meets setup there by 1,130 ps at SS on top-49's tree (own-flat-fdt_top); before the order stage, routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-49, `966a758`; top-47, `fd3d974`; top-45, `6ed14c7`; top-21, `5e32163` |
-| hold, fdt_top | met | the receive-register inputs fed by `msg_*` are not in these figures: flat timing on top-49's tree with dec-23's partition misses hold there by 77.9 ps at FF and 17.1 ps at SS in func (own-flat-fdt_top; 26.9 ps at FF on top-46's detailed routes with the old budget); routed with the kit's hold buffers: -2.3 ps at FF on one endpoint in func and in shift, met at SS and TT (sign-off); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-49, `966a758`; top-46, `4813285`; top-45, `6ed14c7`; top-21, `5e32163` |
+| hold, fdt_top | met | the receive-register inputs fed by `msg_*` are not in these figures: flat timing on top-49's global routes with dec-23's partition misses hold there by 87.8 ps at FF and 27.2 ps at SS in func and 69.7 ps at FF in shift (own-flat-fdt_top; 26.9 ps at FF in func on top-46's detailed routes with the old budget); routed with the kit's hold buffers: -2.3 ps at FF on one endpoint in func and in shift, met at SS and TT (sign-off); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-49, `966a758`; top-46, `4813285`; top-45, `6ed14c7`; top-21, `5e32163` |
 | slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | routed with the kit's hold buffers: 180 pins over the slew limit at SS (0.840 ns at most), 76 at TT, 83 at FF, 4 over capacitance (35.0 fF), on the ECO's HB1xp67 wire buffers and the pins they drive (sign-off); banked tracker routed (top-32's tree): 570 pins over at SS (sign-off) | open | top-45, `6ed14c7`; top-40, `1e29a48` |
 | DRC and LVS | clean | fdt_dec clean (sign-off); fdt_top with the kit's hold buffers routed with 0 detailed route violations and no antenna violation, ECO route clean, GDS written; the DRC and LVS decks not yet run on it; the first full pass had 19 rule types beyond a stock block's and 2,014 LVS shorts | open (top); met (partition) | dec-21, `5d96024`; top-45, `6ed14c7`; top-21, `5e32163` |
-| insertion delay, clk_core | at most 595 ps | fdt_top with the order stage 610.4 ps at SS (tree stage report, top-49; 599.2 ps in top-47); fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF); 557.5 ps at SS after the hold step with 40 um leaf clusters (own check, FF not run), 555.7 ps at SS and 391.5 ps at FF on top-45's global routes (own check), not yet on a routed top | open (top, with the order stage); met (partition) | top-49, `966a758`; dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33`; top-45, `27043b9` |
+| insertion delay, clk_core | at most 595 ps | fdt_top with the order stage 627.7 ps at SS (own check on top-49's tree; 610.4 ps in the tree stage's report; 599.2 ps in top-47); fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF); 557.5 ps at SS after the hold step with 40 um leaf clusters (own check, FF not run), 555.7 ps at SS and 391.5 ps at FF on top-45's global routes (own check), not yet on a routed top | open (top, with the order stage); met (partition) | top-49, `966a758`; dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33`; top-45, `27043b9` |
 | insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 566.8 ps (clk_half), 555.1 ps (clk_qtr) at most on tree attempt 6 (own check, SS); 547.2 and 561.3 ps at SS with 40 um leaf clusters; 604.3 ps (clk_half) and 539.6 ps (clk_qtr) at SS on top-45's global routes | met at global route (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33`; top-45, `27043b9` |
-| skew | 80 ps in a partition, 100 ps across | on top-46's tree with the late registers moved (own check): clk_half across levels 41.4 / 39.1 ps (SS / FF), core/half 39.7 / 65.7 ps, every figure met; on top-45's global routes (own check, after the hold steps): in each partition 60.1 ps at SS, 52.5 ps at FF; across levels clk_core 68.1 / 69.7 ps (SS / FF), clk_half 103.0 ps at SS (four registers on one long leaf at 604.3 ps) and 84.8 ps at FF; crossings core/half 99.9 / 65.7 ps and half/quarter 68.7 / 45.2 ps; tree attempt 6 at the tree stage met every figure (top-39); not yet on a routed top | met at the tree stage (top, before the order stage); met (partition) | top-46, `f01fb89`; top-45, `27043b9`; top-39, `025dc5c`; dec-14, `7b70067` |
+| skew | 80 ps in a partition, 100 ps across | with the order stage, on top-49's tree (own check): clk_half across levels 122.3 / 129.5 ps (SS / FF) and core/half 129.0 / 121.9 ps, over the limit, in each partition 65.1 ps (FF); before the order stage, on top-46's tree with the late registers moved (own check): clk_half across levels 41.4 / 39.1 ps (SS / FF), core/half 39.7 / 65.7 ps, every figure met; on top-45's global routes (own check, after the hold steps): in each partition 60.1 ps at SS, 52.5 ps at FF; across levels clk_core 68.1 / 69.7 ps (SS / FF), clk_half 103.0 ps at SS (four registers on one long leaf at 604.3 ps) and 84.8 ps at FF; crossings core/half 99.9 / 65.7 ps and half/quarter 68.7 / 45.2 ps; tree attempt 6 at the tree stage met every figure (top-39); not yet on a routed top | open (top, with the order stage); met (partition) | top-49, `966a758`; top-46, `f01fb89`; top-45, `27043b9`; top-39, `025dc5c`; dec-14, `7b70067` |
 | cells, fdt_dec | about 27,000 | 24,274 synthesized | met | dec-22, `7060603` |
 | cells, fdt_top's own | about 18,000 (limits: 60,000 placed) | 185,963 synthesized with the order stage and the 36-record buffer (196,298 in top-47); 145,537 with the banked tracker before them, 32,742 of them flip-flops | open | top-49, `966a758`; top-27, `f5f0ffb` |
 | utilization, fdt_dec | 54% | 55.4% placed, 63.2% routed (67.1% in dec-15) | open | dec-14, `7b70067`; dec-17, `e02600a` |
