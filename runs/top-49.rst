@@ -63,7 +63,12 @@ the worst in the order stage's ring counts. The hold repair on the global routes
      u_regs.status_req$_SDFFE_PP0P_ (SDFHx1_ASAP7_75t_L) overlaps u_regs.status_addr[6]$_SDFFE_PP0P_ (SDFHx4_ASAP7_75t_L)
     [ERROR DPL-0033] detailed placement checks failed.
 
-The overlap was not traced. The top was not taken to detailed route, since setup is far
+The overlap was not traced. Flat timing on the global routes (after their setup repair,
+estimated parasitics) misses hold on the same message path by 87.8 ps at FF and 27.2 ps at SS
+in func and by 69.7 ps at FF in shift. The own clock check on the tree database reads the
+causes: clk_half across levels 122.3 / 129.5 ps (SS / FF) and the core/half crossing 129.0 /
+121.9 ps against 100 ps, and clk_core's insertion 627.7 ps against 595 ps with the partitions'
+registers counted. The top was not taken to detailed route, since setup is far
 from met.
 
 .. image:: top-49.png

@@ -81,7 +81,7 @@ reason = "configuration, read address and read data are held while the handshake
 scheme = "other"
 from = ["u_dec*.msg_valid", "u_dec*.msg_data"]
 modes = ["func"]
-reason = "the partitions' messages are launched by clk_half registers behind each partition's own divider, which the partition's Liberty view does not model, so they read as asynchronous here; flat timing across the hierarchy (make checks-flat) times them as clk_half paths; on run top-49's tree database with dec-23's routed partition (placement parasitics at the top) setup is met by 1,130 ps at SS and hold is missed by up to 77.9 ps at FF and 17.1 ps at SS in func"
+reason = "the partitions' messages are launched by clk_half registers behind each partition's own divider, which the partition's Liberty view does not model, so they read as asynchronous here; flat timing across the hierarchy (make checks-flat) times them as clk_half paths; on run top-49's global routes with dec-23's routed partition (estimated parasitics at the top) setup is met by 1,131 ps at SS and hold is missed by up to 87.8 ps at FF and 27.2 ps at SS in func and 69.7 ps at FF in shift"
 
 # POWER FEED POINTS
 # Written by make -C flow/fdt_top power-sources (flow/scripts/power_sources.tcl).
