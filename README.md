@@ -26,8 +26,9 @@ in [runs/](runs/README.rst).
 Neither level is signed off on the current RTL. The partition `fdt_dec` passed its whole
 sign-off as run dec-22 (`SIGNOFF PASS fdt_dec: 27 passed`, figures in `runs/signoff.csv`)
 before the two partition changes below; with them, run dec-23 failed sign-off on the message
-outputs' setup and a clock slew, and run dec-24 rebuilds it with the new split of the message
-lanes' path. The top is not signed off: with the order stage it has been placed, taken
+outputs' setup and a clock slew, and run dec-24, which rebuilds it with the new split of the
+message lanes' path, was in detailed route with 10 to 11 violations left at its 33rd
+iteration when this state was written. The top is not signed off: with the order stage it has been placed, taken
 through its tree stage and routed globally with 888 overflow (run top-49), and it misses
 setup.
 
@@ -185,8 +186,8 @@ placement parasitics, clock tree figures placement parasitics.
 | tracker lookups per half-rate cycle | 8 | 8.000, no lookup lost, with the order stage | met | bench `workload`, `0c3e076` |
 | flit beat to trigger, no contention | at most 20 core cycles | 19 with the order stage (17 before it) | met | bench `latency`, `0c3e076` and `6463cf6`; `f4ee05a` |
 | line and branch coverage | 90% | fdt_top 99.7% / 99.3% with the order stage, fdt_dec 99.6% / 98.9% | met | CI on a clean clone of `6463cf6` (`make coverage-top coverage-dec`), 20 passed, 0 failed |
-| setup, fdt_dec routed | met | +35.0 ps (sign-off, SS) | met | dec-22, `7060603`; +31.4 ps in dec-17 to dec-21 |
-| hold, fdt_dec routed | met | met in both modes: +2.9 ps at least (sign-off) | met | dec-22, `7060603` |
+| setup, fdt_dec routed | met | -37.4 ps on 20 message outputs and -1.6 ps on one flit input with the open-flit closure and the message hold budget (sign-off, dec-23); +35.0 ps on the RTL before them (sign-off, dec-22) | open (current RTL) | dec-23, `6fccd6a`; dec-22, `7060603` |
+| hold, fdt_dec routed | met | met in both modes: +0.4 ps at least with the open-flit closure (sign-off, dec-23), +2.9 ps before it (dec-22) | met | dec-23, `6fccd6a`; dec-22, `7060603` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
 | setup, fdt_top | met | with the order stage (top-49, not routed): -273.6 ps after placement, -81.4 ps after the tree stage on 5,190 endpoints, most in the order stage (-148.8 ps in top-47), -115.5 ps on 7,489 endpoints after the repair on the global routes; the 880 receive-register inputs fed by `msg_*` are not in these figures, and flat timing meets setup there by 1,130 ps at SS on top-49's tree (own-flat-fdt_top); before the order stage, routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-49, `966a758`; top-47, `fd3d974`; top-45, `6ed14c7`; top-21, `5e32163` |
 | hold, fdt_top | met | the receive-register inputs fed by `msg_*` are not in these figures: flat timing on top-49's global routes with dec-23's partition misses hold there by 87.8 ps at FF and 27.2 ps at SS in func and 69.7 ps at FF in shift (own-flat-fdt_top; 26.9 ps at FF in func on top-46's detailed routes with the old budget); routed with the kit's hold buffers: -2.3 ps at FF on one endpoint in func and in shift, met at SS and TT (sign-off); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-49, `966a758`; top-46, `4813285`; top-45, `6ed14c7`; top-21, `5e32163` |
@@ -195,7 +196,7 @@ placement parasitics, clock tree figures placement parasitics.
 | insertion delay, clk_core | at most 595 ps | fdt_top with the order stage 627.7 ps at SS (own check on top-49's tree; 610.4 ps in the tree stage's report; 599.2 ps in top-47); fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF); 557.5 ps at SS after the hold step with 40 um leaf clusters (own check, FF not run), 555.7 ps at SS and 391.5 ps at FF on top-45's global routes (own check), not yet on a routed top | open (top, with the order stage); met (partition) | top-49, `966a758`; dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33`; top-45, `27043b9` |
 | insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 566.8 ps (clk_half), 555.1 ps (clk_qtr) at most on tree attempt 6 (own check, SS); 547.2 and 561.3 ps at SS with 40 um leaf clusters; 604.3 ps (clk_half) and 539.6 ps (clk_qtr) at SS on top-45's global routes | met at global route (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33`; top-45, `27043b9` |
 | skew | 80 ps in a partition, 100 ps across | with the order stage, on top-49's tree (own check): clk_half across levels 122.3 / 129.5 ps (SS / FF) and core/half 129.0 / 121.9 ps, over the limit, in each partition 65.1 ps (FF); before the order stage, on top-46's tree with the late registers moved (own check): clk_half across levels 41.4 / 39.1 ps (SS / FF), core/half 39.7 / 65.7 ps, every figure met; on top-45's global routes (own check, after the hold steps): in each partition 60.1 ps at SS, 52.5 ps at FF; across levels clk_core 68.1 / 69.7 ps (SS / FF), clk_half 103.0 ps at SS (four registers on one long leaf at 604.3 ps) and 84.8 ps at FF; crossings core/half 99.9 / 65.7 ps and half/quarter 68.7 / 45.2 ps; tree attempt 6 at the tree stage met every figure (top-39); not yet on a routed top | open (top, with the order stage); met (partition) | top-49, `966a758`; top-46, `f01fb89`; top-45, `27043b9`; top-39, `025dc5c`; dec-14, `7b70067` |
-| cells, fdt_dec | about 27,000 | 24,274 synthesized | met | dec-22, `7060603` |
+| cells, fdt_dec | about 27,000 | 24,335 synthesized | met | dec-23, `6fccd6a` |
 | cells, fdt_top's own | about 18,000 (limits: 60,000 placed) | 185,963 synthesized with the order stage and the 36-record buffer (196,298 in top-47); 145,537 with the banked tracker before them, 32,742 of them flip-flops | open | top-49, `966a758`; top-27, `f5f0ffb` |
 | utilization, fdt_dec | 54% | 55.4% placed, 63.2% routed (67.1% in dec-15) | open | dec-14, `7b70067`; dec-17, `e02600a` |
 | utilization, fdt_top | 52% | 56.6% placed with the order stage (own check; 57.0% in top-47); 49.0% before it | open | top-49, `966a758`; top-46, `4813285` |
