@@ -1053,3 +1053,16 @@ command                                     does
      - n/a
      - n/a
      - `top-51 <top-51.rst>`_
+   * - dec-24
+     - 2026-12-25
+     - 29fc5e6
+     - fdt_dec
+     - detailed route, 10 to 11 violations at its 33rd iteration (still running when recorded)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 11
+     - n/a
+     - n/a
+     - `dec-24 <dec-24.rst>`_
