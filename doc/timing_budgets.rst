@@ -89,7 +89,10 @@ partition keeps that much hold past its own mean clock. The top's flow times the
 partition through its view, which has no arcs for these paths, so the top's hold repair
 cannot see them. Flat timing on run top-46 found their hold short by up to 26.9 ps in
 functional mode (FF) and 68.8 ps in shift (SS) with a minimum of 0. The budgets keep about
-20 ps beyond that for the next layout of the top.
+20 ps beyond that for the next layout of the top. They cover the top's receive registers
+only while its tree keeps them near the partitions' clock. On run top-49, whose tree left
+clk_half 129.5 ps apart across the levels at FF, flat timing found these paths short again
+by 87.8 ps.
 
 Shift budgets
 -------------
