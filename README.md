@@ -186,10 +186,10 @@ placement parasitics, clock tree figures placement parasitics.
 
 | target | specification | measured | state | run, commit |
 |---|---|---|---|---|
-| ingress per direction | 72 GB/s | 72.007 GB/s | met | bench `workload` in sign-off of dec-22, `7060603`, and of the top at `0c3e076` |
-| tracker lookups per half-rate cycle | 8 | 8.000, no lookup lost, with the order stage | met | bench `workload`, `0c3e076` |
-| flit beat to trigger, no contention | at most 20 core cycles | 19 with the order stage (17 before it) | met | bench `latency`, `0c3e076` and `6463cf6`; `f4ee05a` |
-| line and branch coverage | 90% | fdt_top 99.7% / 99.3% with the order stage, fdt_dec 99.6% / 98.9% | met | CI on a clean clone of `6463cf6` (`make coverage-top coverage-dec`), 20 passed, 0 failed |
+| ingress per direction | 72 GB/s | 72.007 GB/s | met | bench `workload` in CI on a clean clone of `e93b493` (`make test`, 20 passed, 0 failed) |
+| tracker lookups per half-rate cycle | 8 | 8.000, no lookup lost, with the order stage | met | bench `workload`, CI at `e93b493` |
+| flit beat to trigger, no contention | at most 20 core cycles | 19 with the order stage (17 before it) | met | bench `latency`, CI at `e93b493`; `f4ee05a` |
+| line and branch coverage | 90% | fdt_top 99.7% / 99.3% with the order stage, fdt_dec 99.6% / 98.9% | met | CI on a clean clone of `e93b493` (`make coverage-top coverage-dec`), 20 passed, 0 failed |
 | setup, fdt_dec routed | met | -37.4 ps on 20 message outputs and -1.6 ps on one flit input with the open-flit closure and the message hold budget (sign-off, dec-23); +35.0 ps on the RTL before them (sign-off, dec-22) | open (current RTL) | dec-23, `6fccd6a`; dec-22, `7060603` |
 | hold, fdt_dec routed | met | met in both modes: +0.4 ps at least with the open-flit closure (sign-off, dec-23), +2.9 ps before it (dec-22) | met | dec-23, `6fccd6a`; dec-22, `7060603` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
