@@ -26,6 +26,7 @@ module fdt_tracker_order #(
 );
 
   localparam int WIDTH = 55;                  // {timestamp, head}
+  localparam int KEY   = 16;                  // timestamp bits that the compares read
   localparam int RING  = DEPTH - 4;           // entries behind the line, a multiple of 4
   localparam int PTR   = $clog2(RING);
 
@@ -93,8 +94,8 @@ module fdt_tracker_order #(
   // the second. Lanes are in flit order, so lane 0 is never younger than the word's lookups.
   // Each head is compared with both fields and the phase selects the result, which keeps
   // the phase's fan-out off the compares.
-  logic [1:0][15:0] bound_first;
-  logic [1:0][15:0] bound_second;
+  logic [1:0][KEY-1:0] bound_first;
+  logic [1:0][KEY-1:0] bound_second;
 
   assign bound_first[0]  = down_bound[0];
   assign bound_second[0] = down_bound[1];
@@ -239,8 +240,6 @@ module fdt_tracker_order #(
   // 15 of each stamp against a tree compare of bits 14:0, written out because the adder that
   // synthesis makes for the difference ripples. The tie rule enters below bit 0, and only
   // when bits 15 agree, since the stamps differ otherwise.
-  localparam int KEY = 16;
-
   logic [3:0][3:0] down_first;
   logic [3:0]      down_clear;
   logic [3:0]      up_clear;
@@ -264,14 +263,14 @@ module fdt_tracker_order #(
     for (int i = 0; i < 4; i++) begin
       // A downstream lookup beats every later upstream message only as a request.
       down_clear[i] = phase_bound[1]
-                    ? stamp_before(line[0][i][38:23], bound_first[1], entry_request(line[0][i], 1'b0))
-                    : stamp_before(line[0][i][38:23], bound_second[1], entry_request(line[0][i], 1'b0));
+                    ? stamp_before(line[0][i][23 +: KEY], bound_first[1], entry_request(line[0][i], 1'b0))
+                    : stamp_before(line[0][i][23 +: KEY], bound_second[1], entry_request(line[0][i], 1'b0));
       up_clear[i]   = phase_bound[0]
-                    ? stamp_before(line[1][i][38:23], bound_first[0], 1'b0)
-                    : stamp_before(line[1][i][38:23], bound_second[0], 1'b0);
+                    ? stamp_before(line[1][i][23 +: KEY], bound_first[0], 1'b0)
+                    : stamp_before(line[1][i][23 +: KEY], bound_second[0], 1'b0);
 
       for (int j = 0; j < 4 - i; j++) begin
-        down_first[i][j] = stamp_before(line[0][i][38:23], line[1][j][38:23],
+        down_first[i][j] = stamp_before(line[0][i][23 +: KEY], line[1][j][23 +: KEY],
                                         entry_request(line[0][i], 1'b0) || !entry_request(line[1][j], 1'b1));
       end
     end
@@ -310,14 +309,14 @@ module fdt_tracker_order #(
       logic [3:0] down_before;        // valid downstream heads that go before up i
       logic       down_end;
       logic       up_end;
-      logic       down_bound;
-      logic       up_bound;
+      logic       down_cleared;       // down i and every head ahead of it clear the bound
+      logic       up_cleared;
       up_before   = '0;
       down_before = '0;
       down_end    = 1'b0;
       up_end      = 1'b0;
-      down_bound  = 1'b1;
-      up_bound    = 1'b1;
+      down_cleared = 1'b1;
+      up_cleared   = 1'b1;
       for (int j = 0; j < 4 - i; j++) begin
         up_before[j]   = line_valid[1][j] & ~ranked_first[i][j];
         down_before[j] = line_valid[0][j] & ranked_first[j][i];
@@ -325,11 +324,11 @@ module fdt_tracker_order #(
         up_end         = up_end | (line_valid[0][j] & ~ranked_first[j][i]);
       end
       for (int own = 0; own <= i; own++) begin
-        down_bound = down_bound & down_clear[own];
-        up_bound   = up_bound & up_clear[own];
+        down_cleared = down_cleared & down_clear[own];
+        up_cleared   = up_cleared & up_clear[own];
       end
-      go[0][i] = line_valid[0][i] & ~up_before[3 - i] & (down_end | down_bound);
-      go[1][i] = line_valid[1][i] & ~down_before[3 - i] & (up_end | up_bound);
+      go[0][i] = line_valid[0][i] & ~up_before[3 - i] & (down_end | down_cleared);
+      go[1][i] = line_valid[1][i] & ~down_before[3 - i] & (up_end | up_cleared);
 
       place[0][i][i] = ~up_before[0];
       place[1][i][i] = ~down_before[0];

@@ -1407,21 +1407,12 @@
     case_expected.push_back(pair_record(cls, dir, 0, tag, latency, 0));
   endfunction
 
-  // The model must give the outcome the case states, and the scoreboard holds the RTL to it.
-  task automatic case_end(int j, string name, int pairs_made, int unmatched, int displaced,
-                          int unpaired);
-    int unsigned now [4];
-    bit [63:0]   mask;
-    bit [63:0]   made [$];
-    wait_core(120);
-    case_logging = 0;
-    now  = '{link[j].pairs, link[j].unmatched, link[j].displaced, link[j].unpaired};
-    mask = 64'h0000_01ff_ffff_fe1f;   // type, class, direction, tag and latency
-    if (now[0] - case_start[0] != pairs_made || now[1] - case_start[1] != unmatched ||
-        now[2] - case_start[2] != displaced || now[3] - case_start[3] != unpaired)
-      fail($sformatf("case %s link %0d: model counts %0d pairs, %0d unmatched, %0d displaced, %0d unpaired",
-                     name, j, now[0] - case_start[0], now[1] - case_start[1],
-                     now[2] - case_start[2], now[3] - case_start[3]));
+  // Matches each expected pair against the model's pairs on link j by type, class, direction,
+  // tag and latency, and returns the number of the model's pairs left over.
+  function automatic int match_case_pairs(string name, int j);
+    bit [63:0] mask;
+    bit [63:0] made [$];
+    mask = 64'h0000_01ff_ffff_fe1f;
     foreach (case_pairs[j][i])
       made.push_back(case_pairs[j][i] & mask);
     foreach (case_expected[i]) begin
@@ -1431,14 +1422,30 @@
         if (found < 0 && made[k] == (case_expected[i] & mask))
           found = k;
       if (found < 0)
-        fail($sformatf("case %s link %0d: model makes no pair %s", name, j,
-                       describe(case_expected[i])));
+        fail($sformatf("%s: model makes no pair %s", name, describe(case_expected[i])));
       else
         made.delete(found);
     end
-    if (made.size() > 0)
+    return made.size();
+  endfunction
+
+  // The model must give the outcome the case states, and the scoreboard holds the RTL to it.
+  task automatic case_end(int j, string name, int pairs_made, int unmatched, int displaced,
+                          int unpaired);
+    int unsigned now [4];
+    int          extra;
+    wait_core(120);
+    case_logging = 0;
+    now  = '{link[j].pairs, link[j].unmatched, link[j].displaced, link[j].unpaired};
+    if (now[0] - case_start[0] != pairs_made || now[1] - case_start[1] != unmatched ||
+        now[2] - case_start[2] != displaced || now[3] - case_start[3] != unpaired)
+      fail($sformatf("case %s link %0d: model counts %0d pairs, %0d unmatched, %0d displaced, %0d unpaired",
+                     name, j, now[0] - case_start[0], now[1] - case_start[1],
+                     now[2] - case_start[2], now[3] - case_start[3]));
+    extra = match_case_pairs($sformatf("case %s link %0d", name, j), j);
+    if (extra > 0)
       fail($sformatf("case %s link %0d: model makes %0d pairs the case does not", name, j,
-                     made.size()));
+                     extra));
   endtask
 
   task automatic test_model_cases();
@@ -1574,33 +1581,18 @@
     case_logging = 0;
     for (int j = 0; j < 2; j++) begin
       int unsigned now [5];
-      bit [63:0]   mask;
-      bit [63:0]   made [$];
+      int          extra;
       now  = '{link[j].pairs, link[j].unmatched, link[j].displaced, link[j].lost, link[j].stale};
-      mask = 64'h0000_01ff_ffff_fe1f;   // type, class, direction, tag and latency
       if (now[0] - order_start[j][0] != pairs_made || now[1] - order_start[j][1] != unmatched ||
           now[2] != order_start[j][2] || now[3] != order_start[j][3] || now[4] != order_start[j][4])
         fail($sformatf("case %s link %0d: model counts %0d pairs, %0d unmatched, %0d displaced, %0d lost, %0d stale",
                        name, j, now[0] - order_start[j][0], now[1] - order_start[j][1],
                        now[2] - order_start[j][2], now[3] - order_start[j][3],
                        now[4] - order_start[j][4]));
-      foreach (case_pairs[j][i])
-        made.push_back(case_pairs[j][i] & mask);
-      foreach (case_expected[i]) begin
-        int found;
-        found = -1;
-        foreach (made[k])
-          if (found < 0 && made[k] == (case_expected[i] & mask))
-            found = k;
-        if (found < 0)
-          fail($sformatf("case %s link %0d: model makes no pair %s", name, j,
-                         describe(case_expected[i])));
-        else
-          made.delete(found);
-      end
-      if (made.size() > 0)
+      extra = match_case_pairs($sformatf("case %s link %0d", name, j), j);
+      if (extra > 0)
         fail($sformatf("case %s link %0d: model makes %0d pairs the case does not", name, j,
-                       made.size()));
+                       extra));
       if (link[j].entry_valid[location(cls, tag)])
         fail($sformatf("case %s link %0d: the model leaves a request open", name, j));
       book[j].set_aside();
@@ -1863,8 +1855,6 @@
     int unsigned model_start [4];
     int          sent;
     int          loc;
-    bit [63:0]   mask;
-    bit [63:0]   made [$];
     read_link(0, at_start);
     model_start = '{link[0].pairs, link[0].unmatched, link[0].displaced, link[0].lost};
     case_pairs[0].delete();
@@ -1897,21 +1887,7 @@
       fail($sformatf("order_backlog fresh pairs: the model counts %0d pairs, %0d unmatched, %0d displaced, %0d lost",
                      link[0].pairs - model_start[0], link[0].unmatched - model_start[1],
                      link[0].displaced - model_start[2], link[0].lost - model_start[3]));
-    mask = 64'h0000_01ff_ffff_fe1f;
-    foreach (case_pairs[0][i])
-      made.push_back(case_pairs[0][i] & mask);
-    foreach (case_expected[i]) begin
-      int found;
-      found = -1;
-      foreach (made[k])
-        if (found < 0 && made[k] == (case_expected[i] & mask))
-          found = k;
-      if (found < 0)
-        fail($sformatf("order_backlog fresh pairs: the model makes no pair %s",
-                       describe(case_expected[i])));
-      else
-        made.delete(found);
-    end
+    void'(match_case_pairs("order_backlog fresh pairs", 0));
 
     judge_link_change("fresh pairs", at_start, at_end, model_start);
   endtask
