@@ -1,7 +1,6 @@
 {
   "top": "fdt_top",
   "files": [
-    "rtl/fdt_bound_copy.sv",
     "rtl/fdt_capture.sv",
     "rtl/fdt_capture_buffer.sv",
     "rtl/fdt_capture_fifo.sv",
@@ -35,7 +34,6 @@
     "rtl/fdt_tracker_compare.sv",
     "rtl/fdt_tracker_drain.sv",
     "rtl/fdt_tracker_group.sv",
-    "rtl/fdt_tracker_order.sv",
     "rtl/fdt_tracker_valid.sv",
     "rtl/fdt_trigger.sv"
   ],

@@ -91,27 +91,6 @@ module fdt_link (
     end
   end
 
-  // BOUND COPIES
-  // The low stamp bits of lanes 0 and 3 are taken a second time into registers that are
-  // placed beside the order stage, because its bound compares sit in a one-cycle loop and the
-  // receive registers lie along the partitions' edge.
-  logic [1:0][15:0] down_bound_q;    // lane 0, lane 3
-  logic [1:0][15:0] up_bound_q;
-
-  for (genvar b = 0; b < 2; b++) begin : g_bound
-    fdt_bound_copy u_down_bound (
-      .clk      (clk_half),
-      .stamp_in (down_data[128*3*b+96 +: 16]),
-      .stamp    (down_bound_q[b])
-    );
-
-    fdt_bound_copy u_up_bound (
-      .clk      (clk_half),
-      .stamp_in (up_data[128*3*b+96 +: 16]),
-      .stamp    (up_bound_q[b])
-    );
-  end
-
   // TRACKER
   logic [3:0]       in_valid;
   logic [255:0]     in_record;
@@ -137,11 +116,9 @@ module fdt_link (
     .down_valid     (down_valid_q),
     .down_head      (down_head_q),
     .down_stamp     (down_stamp_q),
-    .down_bound     (down_bound_q),
     .up_valid       (up_valid_q),
     .up_head        (up_head_q),
     .up_stamp       (up_stamp_q),
-    .up_bound       (up_bound_q),
     .in_valid       (in_valid),
     .in_record      (in_record),
     .in_time_high   (in_time_high),

@@ -10,11 +10,9 @@ module fdt_tracker (
   input  logic [3:0]       down_valid,
   input  logic [3:0][22:0] down_head,
   input  logic [3:0][31:0] down_stamp,
-  input  logic [1:0][15:0] down_bound,        // low stamp bits of lanes 0 and 3
   input  logic [3:0]       up_valid,
   input  logic [3:0][22:0] up_head,
   input  logic [3:0][31:0] up_stamp,
-  input  logic [1:0][15:0] up_bound,
 
   // Pair records, registered at the end of T3
   output logic [3:0]       in_valid,
@@ -39,16 +37,9 @@ module fdt_tracker (
 
   // LOCAL RESET
   // One registered copy of the reset beside each link-wide unit, and one in each bank.
-  logic reset_order;
   logic reset_group;
   logic reset_drain;
   logic reset_count;
-
-  fdt_reset_copy u_reset_order (
-    .clk      (clk),
-    .reset_in (reset),
-    .reset    (reset_order)
-  );
 
   fdt_reset_copy u_reset_group (
     .clk      (clk),
@@ -68,48 +59,25 @@ module fdt_tracker (
     .reset    (reset_count)
   );
 
-  // ORDER STAGE
-  logic [3:0]       member_valid;
-  logic [3:0]       member_up;
-  logic [3:0][22:0] member_head;
-  logic [3:0][31:0] member_stamp;
-  logic [3:0]       order_lost;
-
-  fdt_tracker_order u_order (
-    .clk          (clk),
-    .reset        (reset_order),
-    .half_state   (half_state),
-    .down_valid   (down_valid),
-    .down_head    (down_head),
-    .down_stamp   (down_stamp),
-    .down_bound   (down_bound),
-    .up_valid     (up_valid),
-    .up_head      (up_head),
-    .up_stamp     (up_stamp),
-    .up_bound     (up_bound),
-    .member_valid (member_valid),
-    .member_up    (member_up),
-    .member_head  (member_head),
-    .member_stamp (member_stamp),
-    .other_count  (other_step),
-    .lost_count   (order_lost)
-  );
-
   // GROUP STAGE
   logic [3:0][7:0]  write_bank;
   logic [3:0][3:0]  bank_rank;
   logic [3:0][61:0] entry;
 
   fdt_tracker_group u_group (
-    .clk          (clk),
-    .reset        (reset_group),
-    .member_valid (member_valid),
-    .member_up    (member_up),
-    .member_head  (member_head),
-    .member_stamp (member_stamp),
-    .write_bank   (write_bank),
-    .bank_rank    (bank_rank),
-    .entry        (entry)
+    .clk         (clk),
+    .reset       (reset_group),
+    .half_state  (half_state),
+    .down_valid  (down_valid),
+    .down_head   (down_head),
+    .down_stamp  (down_stamp),
+    .up_valid    (up_valid),
+    .up_head     (up_head),
+    .up_stamp    (up_stamp),
+    .write_bank  (write_bank),
+    .bank_rank   (bank_rank),
+    .entry       (entry),
+    .other_count (other_step)
   );
 
   // THRESHOLD
@@ -119,6 +87,17 @@ module fdt_tracker (
 
   always_ff @(posedge clk) begin
     threshold <= trig_thresh;
+  end
+
+  // BOUNDS
+  // Lane 3 holds the youngest stamp field of a half-rate word, so it bounds what its
+  // direction sends later. Its low bits are registered once more for the banks' hold lists,
+  // where a later copy only holds entries longer.
+  logic [1:0][15:0] bound;
+
+  always_ff @(posedge clk) begin
+    bound[0] <= down_stamp[3][15:0];
+    bound[1] <= up_stamp[3][15:0];
   end
 
   // BANKS
@@ -142,6 +121,7 @@ module fdt_tracker (
       .write_bank    (write_bank),
       .bank_rank     (bank_rank),
       .entry         (entry),
+      .bound         (bound),
       .read_sequence (read_sequence[b]),
       .pair          (pair[b]),
       .reached       (pair_reached[b]),
@@ -187,7 +167,7 @@ module fdt_tracker (
   logic [3:0] dropped_sum;
 
   always_comb begin
-    lost_sum      = order_lost;
+    lost_sum      = 4'd0;
     displaced_sum = 4'd0;
     unmatched_sum = 4'd0;
     dropped_sum   = 4'd0;

@@ -2,7 +2,9 @@
 module fdt_tracker_bank #(
   parameter logic [2:0] BANK         = 3'd0,
   parameter int         DEPTH        = 8,     // lookup queue entries, a multiple of four
-  parameter int         RECORD_DEPTH = 2
+  parameter int         RECORD_DEPTH = 2,
+  parameter int         HOLD         = 4,     // hold list entries
+  parameter int         DUE_DELAY    = 16     // core cycles from a passed bound to a retry
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -13,6 +15,9 @@ module fdt_tracker_bank #(
   input  logic [3:0][7:0]  write_bank,        // one-hot per member
   input  logic [3:0][3:0]  bank_rank,         // one-hot per member
   input  logic [3:0][61:0] entry,
+
+  // Bounds of the downstream and upstream partitions, stamp bits 15:0
+  input  logic [1:0][15:0] bound,
 
   // Completions in T2, and their outcome in T3
   output logic [9:0]       read_sequence,
@@ -57,18 +62,173 @@ module fdt_tracker_bank #(
   assign head       = slot[head_ptr];
   assign second     = slot[second_ptr];
 
-  // ISSUE
-  // The head issues in every cycle. The entry behind it goes with it when it is the other
-  // kind and another index, so the two ports are used and no index is issued twice.
-  logic issue_head;
+  // HOLD LIST STATE
+  // A request waits here while an older completion may still close the request open at
+  // its location, and a completion while its own request may still arrive. A completion
+  // read from the queue reserves an entry, which it keeps only if it does not pair.
+  localparam int WAIT_BITS = $clog2(DUE_DELAY);
+
+  logic [HOLD-1:0]            hold_used;
+  logic [HOLD-1:0]            hold_reserved;
+  logic [HOLD-1:0]            hold_passed;
+  logic [HOLD-1:0][WAIT_BITS-1:0] hold_wait;
+  logic [HOLD-1:0][61:0]      hold_entry;
+  logic [HOLD-1:0][HOLD-1:0]  hold_older;      // [i][j]: entry i was taken before entry j
+
+  // Sign of the difference of the low stamp bits
+  function automatic logic stamp_before(input logic [15:0] early, input logic [15:0] late);
+    logic [15:0] difference;
+    difference = early - late;
+    return difference[15];
+  endfunction
+
+  // ISSUE CANDIDATES
+  // The head leaves the queue in every cycle: to its port, into the hold list, or, with the
+  // list full, to its port as it is. The entry behind it goes with it only when it is the
+  // other kind and another index, so the two ports are used and no index is issued twice.
+  logic        issue_head;
+  logic        other_second;
+  logic [61:0] request_candidate;
+  logic [61:0] completion_candidate;
+
+  always_comb begin
+    issue_head           = count != '0;
+    other_second         = issue_head && (count > (PTR+1)'(1)) &&
+                           (second[0] != head[0]) && (second[7:1] != head[7:1]);
+    request_candidate    = head[0] ? second : head;
+    completion_candidate = head[0] ? head : second;
+  end
+
+  // HOLD CONDITIONS
+  // A request waits behind a held request of its index, behind an older completion of its
+  // index, or while its location is open. A completion waits behind a held completion of its
+  // index and behind a held request of its index that is not younger.
+  logic            request_open;
+  logic            request_wait;
+  logic            completion_wait;
+  logic [HOLD-1:0] hold_request;
+  logic [HOLD-1:0] hold_completion;
+  logic            hold_free;
+  logic [HOLD-1:0] free_slot;          // lowest free entry, one-hot
+  logic            wen;
+  logic [6:0]      waddr;
+  logic            issue_found;
+
+  always_comb begin
+    for (int i = 0; i < HOLD; i++) begin
+      hold_request[i]    = hold_used[i] && !hold_entry[i][0];
+      hold_completion[i] = hold_used[i] && hold_entry[i][0];
+    end
+    request_wait    = 1'b0;
+    completion_wait = 1'b0;
+    for (int i = 0; i < HOLD; i++) begin
+      logic request_index;
+      logic completion_index;
+      request_index    = hold_entry[i][7:1] == request_candidate[7:1];
+      completion_index = hold_entry[i][7:1] == completion_candidate[7:1];
+      request_wait     = request_wait | (hold_request[i] & request_index) |
+                         (hold_completion[i] & request_index &
+                          stamp_before(hold_entry[i][31:16], request_candidate[31:16]));
+      completion_wait  = completion_wait | (hold_completion[i] & completion_index) |
+                         (hold_request[i] & completion_index &
+                          !stamp_before(completion_candidate[31:16], hold_entry[i][31:16]));
+    end
+    request_open = issue_found | (wen && waddr == request_candidate[7:1]);
+    request_wait = request_wait | request_open;
+
+    hold_free = |(~hold_used);
+    free_slot = '0;
+    for (int i = HOLD - 1; i >= 0; i--) begin
+      if (!hold_used[i]) begin
+        free_slot = HOLD'(1) << i;
+      end
+    end
+  end
+
+  // QUEUE ISSUE
+  // At most one hold entry is taken in a cycle. A waiting head takes a free entry, and a
+  // completion head that need not wait reserves one. The entry behind the head never
+  // waits and never goes without an entry of its own when it is a completion.
+  logic head_wait;
+  logic head_hold;
+  logic head_reserve;
   logic issue_second;
+  logic second_reserve;
+  logic queue_write;
+  logic queue_read;
+  logic queue_reserve;
   logic [1:0] issued;
 
   always_comb begin
-    issue_head   = count != '0;
-    issue_second = issue_head && (count > (PTR+1)'(1)) &&
-                   (second[0] != head[0]) && (second[7:1] != head[7:1]);
-    issued       = {1'b0, issue_head} + {1'b0, issue_second};
+    head_wait      = head[0] ? completion_wait : request_wait;
+    head_hold      = issue_head && head_wait && hold_free;
+    head_reserve   = issue_head && head[0] && !head_wait && hold_free;
+    issue_second   = other_second &&
+                     (second[0] ? (!completion_wait && hold_free && !head_hold && !head_reserve)
+                                : !request_wait);
+    second_reserve = issue_second && second[0];
+    queue_write    = (issue_head && !head[0] && !head_hold) || (issue_second && !second[0]);
+    queue_read     = (issue_head && head[0] && !head_hold) || (issue_second && second[0]);
+    queue_reserve  = head_reserve || second_reserve;
+    issued         = {1'b0, issue_head} + {1'b0, issue_second};
+  end
+
+  // RETRY
+  // One held entry a cycle goes to a port that the queue leaves free, the oldest that is
+  // due. Entries of one index keep their order: requests among requests and completions
+  // among completions by age, and across the kinds by timestamp, a request first on equal
+  // stamps. An entry is due DUE_DELAY cycles after the other direction's bound passed it,
+  // which covers every older lookup on its way from the receive registers to a decision.
+  logic [HOLD-1:0] hold_due;
+  logic [HOLD-1:0] retry_ready;
+  logic [HOLD-1:0] retry_pick;
+  logic            retry_write;
+  logic            retry_read;
+  logic [61:0]     retry_entry;
+
+  always_comb begin
+    for (int i = 0; i < HOLD; i++) begin
+      logic ahead;
+      logic port_free;
+      logic clash;
+      hold_due[i] = hold_used[i] && !hold_reserved[i] && hold_passed[i] &&
+                    hold_wait[i] == WAIT_BITS'(DUE_DELAY - 1);
+      ahead = 1'b0;
+      for (int j = 0; j < HOLD; j++) begin
+        if (j != i && hold_entry[j][7:1] == hold_entry[i][7:1]) begin
+          if (hold_entry[i][0]) begin
+            ahead = ahead | (hold_completion[j] && hold_older[j][i]) |
+                    (hold_request[j] && !stamp_before(hold_entry[i][31:16], hold_entry[j][31:16]));
+          end else begin
+            ahead = ahead | (hold_request[j] && hold_older[j][i]) |
+                    (hold_completion[j] && stamp_before(hold_entry[j][31:16], hold_entry[i][31:16]));
+          end
+        end
+      end
+      port_free = hold_entry[i][0] ? !queue_read : !queue_write;
+      clash     = hold_entry[i][0] ? (queue_write && hold_entry[i][7:1] == request_candidate[7:1])
+                                   : (queue_read && hold_entry[i][7:1] == completion_candidate[7:1]);
+      retry_ready[i] = hold_due[i] && !ahead && port_free && !clash;
+    end
+
+    retry_pick = '0;
+    for (int i = 0; i < HOLD; i++) begin
+      logic younger;
+      younger = 1'b0;
+      for (int j = 0; j < HOLD; j++) begin
+        if (j != i) begin
+          younger = younger | (retry_ready[j] && hold_older[j][i]);
+        end
+      end
+      retry_pick[i] = retry_ready[i] && !younger;
+    end
+
+    retry_entry = '0;
+    for (int i = 0; i < HOLD; i++) begin
+      retry_entry = retry_entry | (hold_entry[i] & {62{retry_pick[i]}});
+    end
+    retry_write = |retry_pick && !retry_entry[0];
+    retry_read  = |retry_pick && retry_entry[0];
   end
 
   // QUEUE WRITE
@@ -170,10 +330,10 @@ module fdt_tracker_bank #(
   logic [61:0] write_entry;
   logic [61:0] read_entry;
 
-  assign write_issue = (issue_head && !head[0]) || (issue_second && !second[0]);
-  assign read_issue  = (issue_head && head[0]) || (issue_second && second[0]);
-  assign write_entry = head[0] ? second : head;
-  assign read_entry  = head[0] ? head : second;
+  assign write_issue = queue_write || retry_write;
+  assign read_issue  = queue_read || retry_read;
+  assign write_entry = queue_write ? request_candidate : retry_entry;
+  assign read_entry  = queue_read ? completion_candidate : retry_entry;
 
   function automatic logic [15:0] full_tag(logic [61:0] word);
     logic [9:0] location;
@@ -181,8 +341,6 @@ module fdt_tracker_bank #(
     return {word[15:10], location ^ {2'b00, word[15:10], word[9:8]}};
   endfunction
 
-  logic        wen;
-  logic [6:0]  waddr;
   logic [63:0] wdata;
   logic        ren;
   logic [6:0]  raddr;
@@ -289,6 +447,8 @@ module fdt_tracker_bank #(
     .write_found (write_found),
     .read_index  (read_index),
     .read_found  (read_found),
+    .issue_index (request_candidate[7:1]),
+    .issue_found (issue_found),
     .clear_valid (pair),
     .clear_index (pair_index)
   );
@@ -303,14 +463,30 @@ module fdt_tracker_bank #(
     end
   end
 
+  // RESERVED ENTRY OF THE READ
+  logic [HOLD-1:0] read_slot;
+  logic [HOLD-1:0] compare_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset_bank) begin
+      read_slot    <= '0;
+      compare_slot <= '0;
+    end else begin
+      read_slot    <= free_slot & {HOLD{queue_reserve}};
+      compare_slot <= read_slot;
+    end
+  end
+
   // COMPARE
   logic [39:0] pair_fields;
+  logic        settled;
 
   fdt_tracker_compare u_compare (
     .clk         (clk),
     .reset       (reset_bank),
     .scan_en     (scan_en),
     .lookup      (read_valid),
+    .last_try    (compare_slot == '0),
     .index       (read_index),
     .entry       (rdata),
     .found       (read_found),
@@ -319,6 +495,7 @@ module fdt_tracker_bank #(
     .stamp       (read_info[49:18]),
     .direction   (read_info[50]),
     .threshold   (threshold),
+    .settled     (settled),
     .pair        (pair),
     .unmatched   (unmatched),
     .pair_index  (pair_index),
@@ -326,6 +503,84 @@ module fdt_tracker_bank #(
     .pair_stamp  (pair_stamp),
     .pair_fields (pair_fields)
   );
+
+  // HOLD LIST UPDATE
+  // An entry is taken at issue and visible from the next cycle. A reserved entry is given
+  // up when its completion settles at the compare and is held otherwise. A retried entry
+  // leaves at its issue.
+  logic [HOLD-1:0] hold_take;
+  logic [HOLD-1:0] hold_passes;
+
+  always_comb begin
+    hold_take = free_slot & {HOLD{head_hold || queue_reserve}};
+    for (int i = 0; i < HOLD; i++) begin
+      logic wait_up;
+      logic [15:0] limit;
+      wait_up        = hold_entry[i][0] ^ (hold_entry[i][9:8] != 2'd1);
+      limit          = bound[wait_up];
+      hold_passes[i] = hold_entry[i][0] ? stamp_before(hold_entry[i][31:16], limit)
+                                        : !stamp_before(limit, hold_entry[i][31:16]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_bank) begin
+      hold_used     <= '0;
+      hold_reserved <= '0;
+      hold_passed   <= '0;
+      hold_wait     <= '0;
+    end else begin
+      for (int i = 0; i < HOLD; i++) begin
+        if (hold_take[i]) begin
+          hold_used[i]     <= 1'b1;
+          hold_reserved[i] <= queue_reserve;
+          hold_passed[i]   <= 1'b0;
+          hold_wait[i]     <= '0;
+        end else if (retry_pick[i] || (compare_slot[i] && settled)) begin
+          hold_used[i]     <= 1'b0;
+          hold_reserved[i] <= 1'b0;
+        end else if (compare_slot[i]) begin
+          hold_reserved[i] <= 1'b0;
+        end else if (hold_used[i] && !hold_reserved[i]) begin
+          hold_passed[i] <= hold_passed[i] || hold_passes[i];
+          if (hold_passed[i] && hold_wait[i] != WAIT_BITS'(DUE_DELAY - 1)) begin
+            hold_wait[i] <= hold_wait[i] + WAIT_BITS'(1);
+          end
+        end
+      end
+    end
+  end
+
+  // Entries are taken in the order of the queue, so a new entry is younger than every other.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < HOLD; i++) begin
+      for (int j = 0; j < HOLD; j++) begin
+        if (hold_take[i]) begin
+          hold_older[i][j] <= 1'b0;
+        end else if (hold_take[j]) begin
+          hold_older[i][j] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < HOLD; i++) begin : gen_hold
+    logic        hold_clk;
+    logic [61:0] hold_q;
+
+    fdt_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (hold_take[i]),
+      .test_enable (scan_en),
+      .gclk        (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold_q <= (head_hold || head_reserve) ? head : second;
+    end
+
+    assign hold_entry[i] = hold_q;
+  end
 
   // RECORD QUEUE
   // Pairs of this bank wait here for the drain. The space is counted after this cycle's take.

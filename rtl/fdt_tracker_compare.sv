@@ -6,6 +6,7 @@ module fdt_tracker_compare (
 
   // T2
   input  logic        lookup,
+  input  logic        last_try,         // no hold entry waits on the outcome
   input  logic [6:0]  index,
   input  logic [63:0] entry,
   input  logic        found,            // valid bit of the location
@@ -14,6 +15,8 @@ module fdt_tracker_compare (
   input  logic [31:0] stamp,
   input  logic        direction,
   input  logic [15:0] threshold,        // trigger threshold
+
+  output logic        settled,          // paired, or older than the open request of its identity
 
   // T3
   output logic        pair,
@@ -38,6 +41,7 @@ module fdt_tracker_compare (
   // borrow into bit 31 is needed, which keeps the full subtraction off the SRAM read path.
   assign stale     = stamp[31] ^ request_stamp[31] ^ (stamp[30:0] < request_stamp[30:0]);
   assign pair_next = lookup & same & ~stale;
+  assign settled   = same;
 
   // THRESHOLD
   // The latency reaches the threshold when the completion time less the threshold and the
@@ -96,7 +100,7 @@ module fdt_tracker_compare (
       unmatched <= 1'b0;
     end else begin
       pair      <= pair_next;
-      unmatched <= lookup & ~pair_next;
+      unmatched <= lookup & ~pair_next & (last_try | same);
     end
   end
 

@@ -13,6 +13,10 @@ module fdt_tracker_valid (
   input  logic [6:0] read_index,
   output logic       read_found,
 
+  // The request about to issue looks at its location
+  input  logic [6:0] issue_index,
+  output logic       issue_found,
+
   // Pairs in T3 close their location
   input  logic       clear_valid,
   input  logic [6:0] clear_index
@@ -49,5 +53,9 @@ module fdt_tracker_valid (
   // the cycle in which that pair closes it, so the closing pair is applied to the read.
   assign write_found = bits_q[write_index] & ~(clear_valid && clear_index == write_index);
   assign read_found  = bits_q[read_index] & ~(clear_valid && clear_index == read_index);
+
+  // A request in T2 opens its location at the end of the cycle, so it counts already.
+  assign issue_found = (bits_q[issue_index] & ~(clear_valid && clear_index == issue_index)) |
+                       (write_valid && write_index == issue_index);
 
 endmodule
