@@ -13,7 +13,7 @@ source [file join [file dirname [info script]] picture_shapes.tcl]
 
 # UNITS
 set bank_colours {#1f77b4 #ff7f0e #2ca02c #d62728 #9467bd #8c564b #e377c2 #17becf}
-set legend [list "bank column 0 to 7" [lindex $bank_colours 0] "order stage" #00c000 \
+set legend [list "bank column 0 to 7" [lindex $bank_colours 0] \
   "group stage" #bcbd22 "drain and age order" #393b79 "capture" #98df8a \
   "receive, counters, trigger" #c49c94 \
   "register block" #f7b6d2 "clock root" #ff0000 "logic (synthesis names)" #000000 \
@@ -25,8 +25,6 @@ proc unit_colour {name} {
     return [lindex $bank_colours $bank]
   }
   foreach {pattern colour} {
-    u_link?.u_tracker.u_order* #00c000
-    u_link?.g_bound* #00c000
     u_link?.u_tracker.u_group* #bcbd22
     u_link?.u_tracker.u_drain* #393b79
     u_link?.u_tracker.u_age* #393b79
