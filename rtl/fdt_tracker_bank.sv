@@ -174,11 +174,12 @@ module fdt_tracker_bank #(
   end
 
   // RETRY
-  // One held entry a cycle goes to a port that the queue leaves free, the oldest that is
-  // due. Entries of one index keep their order: requests among requests and completions
-  // among completions by age, and across the kinds by timestamp, a request first on equal
-  // stamps. An entry is due DUE_DELAY cycles after the other direction's bound passed it,
-  // which covers every older lookup on its way from the receive registers to a decision.
+  // A held entry is retried only in a cycle in which the lookup queue is empty, so the retry
+  // does not wait for the queue's issue. The oldest due entry goes, and entries of one index
+  // keep their order: requests among requests and completions among completions by age, and
+  // across the kinds by timestamp, a request first on equal stamps. An entry is due
+  // DUE_DELAY cycles after the other direction's bound passed it, which covers every older
+  // lookup on its way from the receive registers to a decision.
   logic [HOLD-1:0] hold_due;
   logic [HOLD-1:0] retry_ready;
   logic [HOLD-1:0] retry_pick;
@@ -189,8 +190,6 @@ module fdt_tracker_bank #(
   always_comb begin
     for (int i = 0; i < HOLD; i++) begin
       logic ahead;
-      logic port_free;
-      logic clash;
       hold_due[i] = hold_used[i] && !hold_reserved[i] && hold_passed[i] &&
                     hold_wait[i] == WAIT_BITS'(DUE_DELAY - 1);
       ahead = 1'b0;
@@ -205,10 +204,7 @@ module fdt_tracker_bank #(
           end
         end
       end
-      port_free = hold_entry[i][0] ? !queue_read : !queue_write;
-      clash     = hold_entry[i][0] ? (queue_write && hold_entry[i][7:1] == request_candidate[7:1])
-                                   : (queue_read && hold_entry[i][7:1] == completion_candidate[7:1]);
-      retry_ready[i] = hold_due[i] && !ahead && port_free && !clash;
+      retry_ready[i] = hold_due[i] && !ahead;
     end
 
     retry_pick = '0;
@@ -220,7 +216,7 @@ module fdt_tracker_bank #(
           younger = younger | (retry_ready[j] && hold_older[j][i]);
         end
       end
-      retry_pick[i] = retry_ready[i] && !younger;
+      retry_pick[i] = retry_ready[i] && !younger && !issue_head;
     end
 
     retry_entry = '0;
@@ -332,8 +328,8 @@ module fdt_tracker_bank #(
 
   assign write_issue = queue_write || retry_write;
   assign read_issue  = queue_read || retry_read;
-  assign write_entry = queue_write ? request_candidate : retry_entry;
-  assign read_entry  = queue_read ? completion_candidate : retry_entry;
+  assign write_entry = issue_head ? request_candidate : retry_entry;
+  assign read_entry  = issue_head ? completion_candidate : retry_entry;
 
   function automatic logic [15:0] full_tag(logic [61:0] word);
     logic [9:0] location;
