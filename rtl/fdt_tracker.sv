@@ -91,14 +91,11 @@ module fdt_tracker (
 
   // BOUNDS
   // Lane 3 holds the youngest stamp field of a half-rate word, so it bounds what its
-  // direction sends later. Its low bits are registered once more for the banks' hold lists,
-  // where a later copy only holds entries longer.
+  // direction sends later. Each bank registers its low bits beside its hold list.
   logic [1:0][15:0] bound;
 
-  always_ff @(posedge clk) begin
-    bound[0] <= down_stamp[3][15:0];
-    bound[1] <= up_stamp[3][15:0];
-  end
+  assign bound[0] = down_stamp[3][15:0];
+  assign bound[1] = up_stamp[3][15:0];
 
   // BANKS
   logic [7:0][9:0]  read_sequence;

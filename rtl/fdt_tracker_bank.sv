@@ -16,7 +16,7 @@ module fdt_tracker_bank #(
   input  logic [3:0][3:0]  bank_rank,         // one-hot per member
   input  logic [3:0][61:0] entry,
 
-  // Bounds of the downstream and upstream partitions, stamp bits 15:0
+  // Lane 3 stamp bits 15:0 of the downstream and upstream receive registers
   input  logic [1:0][15:0] bound,
 
   // Completions in T2, and their outcome in T3
@@ -75,6 +75,13 @@ module fdt_tracker_bank #(
   logic [HOLD-1:0][61:0]      hold_entry;
   logic [HOLD-1:0][HOLD-1:0]  hold_older;      // [i][j]: entry i was taken before entry j
 
+  // Each bank keeps its own copy of the bounds, since they are compared in every entry.
+  (* keep *) logic [1:0][15:0] bound_q;
+
+  always_ff @(posedge clk) begin
+    bound_q <= bound;
+  end
+
   // Sign of the difference of the low stamp bits
   function automatic logic stamp_before(input logic [15:0] early, input logic [15:0] late);
     logic [15:0] difference;
@@ -112,7 +119,8 @@ module fdt_tracker_bank #(
   logic [HOLD-1:0] free_slot;          // lowest free entry, one-hot
   logic            wen;
   logic [6:0]      waddr;
-  logic            issue_found;
+  logic            head_found;
+  logic            second_found;
 
   always_comb begin
     for (int i = 0; i < HOLD; i++) begin
@@ -133,7 +141,7 @@ module fdt_tracker_bank #(
                          (hold_request[i] & completion_index &
                           !stamp_before(completion_candidate[31:16], hold_entry[i][31:16]));
     end
-    request_open = issue_found | (wen && waddr == request_candidate[7:1]);
+    request_open = (head[0] ? second_found : head_found) | (wen && waddr == request_candidate[7:1]);
     request_wait = request_wait | request_open;
 
     hold_free = |(~hold_used);
@@ -443,9 +451,11 @@ module fdt_tracker_bank #(
     .write_found (write_found),
     .read_index  (read_index),
     .read_found  (read_found),
-    .issue_index (request_candidate[7:1]),
-    .issue_found (issue_found),
-    .clear_valid (pair),
+    .head_index   (head[7:1]),
+    .head_found   (head_found),
+    .second_index (second[7:1]),
+    .second_found (second_found),
+    .clear_valid (close),
     .clear_index (pair_index)
   );
 
@@ -476,6 +486,7 @@ module fdt_tracker_bank #(
   // COMPARE
   logic [39:0] pair_fields;
   logic        settled;
+  logic        close;
 
   fdt_tracker_compare u_compare (
     .clk         (clk),
@@ -493,6 +504,7 @@ module fdt_tracker_bank #(
     .threshold   (threshold),
     .settled     (settled),
     .pair        (pair),
+    .close       (close),
     .unmatched   (unmatched),
     .pair_index  (pair_index),
     .reached     (reached),
@@ -513,7 +525,7 @@ module fdt_tracker_bank #(
       logic wait_up;
       logic [15:0] limit;
       wait_up        = hold_entry[i][0] ^ (hold_entry[i][9:8] != 2'd1);
-      limit          = bound[wait_up];
+      limit          = bound_q[wait_up];
       hold_passes[i] = hold_entry[i][0] ? stamp_before(hold_entry[i][31:16], limit)
                                         : !stamp_before(limit, hold_entry[i][31:16]);
     end

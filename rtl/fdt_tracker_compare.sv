@@ -20,6 +20,7 @@ module fdt_tracker_compare (
 
   // T3
   output logic        pair,
+  output logic        close,            // copy of pair for the valid bits
   output logic        unmatched,
   output logic [6:0]  pair_index,
   output logic        reached,          // latency at or above the threshold
@@ -94,12 +95,20 @@ module fdt_tracker_compare (
   assign saturated = low_borrow ? ~high_next : ~high_same;
 
   // T3 REGISTERS
+  // The valid bits take their own copy of the pair flag, which stays beside them while the
+  // pair flag itself runs to the trigger and the counters.
+  (* keep *) logic close_q;
+
+  assign close = close_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       pair      <= 1'b0;
+      close_q   <= 1'b0;
       unmatched <= 1'b0;
     end else begin
       pair      <= pair_next;
+      close_q   <= pair_next;
       unmatched <= lookup & ~pair_next & (last_try | same);
     end
   end
