@@ -1,6 +1,7 @@
 {
   "top": "fdt_top",
   "files": [
+    "rtl/fdt_bound_copy.sv",
     "rtl/fdt_capture.sv",
     "rtl/fdt_capture_buffer.sv",
     "rtl/fdt_capture_fifo.sv",

@@ -75,11 +75,16 @@ module fdt_tracker_bank #(
   logic [HOLD-1:0][61:0]      hold_entry;
   logic [HOLD-1:0][HOLD-1:0]  hold_older;      // [i][j]: entry i was taken before entry j
 
-  // Each bank keeps its own copy of the bounds, since they are compared in every entry.
-  (* keep *) logic [1:0][15:0] bound_q;
+  // Each bank keeps its own copy of the bounds, since they are compared in every entry. The
+  // copies are modules of their own, since synthesis merges equal registers.
+  logic [1:0][15:0] bound_q;
 
-  always_ff @(posedge clk) begin
-    bound_q <= bound;
+  for (genvar d = 0; d < 2; d++) begin : g_bound
+    fdt_bound_copy u_copy (
+      .clk      (clk),
+      .stamp_in (bound[d]),
+      .stamp    (bound_q[d])
+    );
   end
 
   // Sign of the difference of the low stamp bits

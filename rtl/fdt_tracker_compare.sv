@@ -96,19 +96,20 @@ module fdt_tracker_compare (
 
   // T3 REGISTERS
   // The valid bits take their own copy of the pair flag, which stays beside them while the
-  // pair flag itself runs to the trigger and the counters.
-  (* keep *) logic close_q;
+  // pair flag itself runs to the trigger and the counters. The copy is held inverted, since
+  // synthesis merges equal registers.
+  logic close_inverted;
 
-  assign close = close_q;
+  assign close = ~close_inverted;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pair      <= 1'b0;
-      close_q   <= 1'b0;
+      close_inverted    <= 1'b1;
       unmatched <= 1'b0;
     end else begin
       pair      <= pair_next;
-      close_q   <= pair_next;
+      close_inverted    <= ~pair_next;
       unmatched <= lookup & ~pair_next & (last_try | same);
     end
   end
