@@ -104,13 +104,13 @@ module fdt_tracker_compare (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pair      <= 1'b0;
-      close_inverted    <= 1'b1;
-      unmatched <= 1'b0;
+      pair           <= 1'b0;
+      close_inverted <= 1'b1;
+      unmatched      <= 1'b0;
     end else begin
-      pair      <= pair_next;
-      close_inverted    <= ~pair_next;
-      unmatched <= lookup & ~pair_next & (last_try | same);
+      pair           <= pair_next;
+      close_inverted <= ~pair_next;
+      unmatched      <= lookup & ~pair_next & (last_try | same);
     end
   end
 
