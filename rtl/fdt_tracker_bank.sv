@@ -124,8 +124,7 @@ module fdt_tracker_bank #(
   logic [HOLD-1:0] free_slot;          // lowest free entry, one-hot
   logic            wen;
   logic [6:0]      waddr;
-  logic            head_found;
-  logic            second_found;
+  logic            issue_found;
 
   always_comb begin
     for (int i = 0; i < HOLD; i++) begin
@@ -146,7 +145,7 @@ module fdt_tracker_bank #(
                          (hold_request[i] & completion_index &
                           !stamp_before(completion_candidate[31:16], hold_entry[i][31:16]));
     end
-    request_open = (head[0] ? second_found : head_found) | (wen && waddr == request_candidate[7:1]);
+    request_open = issue_found | (wen && waddr == request_candidate[7:1]);
     request_wait = request_wait | request_open;
 
     hold_free = |(~hold_used);
@@ -160,8 +159,11 @@ module fdt_tracker_bank #(
 
   // QUEUE ISSUE
   // At most one hold entry is taken in a cycle. A waiting head takes a free entry, and a
-  // completion head that need not wait reserves one. The entry behind the head never
-  // waits and never goes without an entry of its own when it is a completion.
+  // completion head that need not wait reserves one. The entry behind the head issues with
+  // it only while the hold list is empty, which keeps the hold compares off the queue's
+  // pointers, and then only to a port: a request to a closed location, or a completion
+  // behind a head that takes no entry.
+  logic hold_empty;
   logic head_wait;
   logic head_hold;
   logic head_reserve;
@@ -173,12 +175,11 @@ module fdt_tracker_bank #(
   logic [1:0] issued;
 
   always_comb begin
+    hold_empty     = hold_used == '0;
     head_wait      = head[0] ? completion_wait : request_wait;
     head_hold      = issue_head && head_wait && hold_free;
     head_reserve   = issue_head && head[0] && !head_wait && hold_free;
-    issue_second   = other_second &&
-                     (second[0] ? (!completion_wait && hold_free && !head_hold && !head_reserve)
-                                : !request_wait);
+    issue_second   = other_second && hold_empty && !request_open;
     second_reserve = issue_second && second[0];
     queue_write    = (issue_head && !head[0] && !head_hold) || (issue_second && !second[0]);
     queue_read     = (issue_head && head[0] && !head_hold) || (issue_second && second[0]);
@@ -456,10 +457,8 @@ module fdt_tracker_bank #(
     .write_found (write_found),
     .read_index  (read_index),
     .read_found  (read_found),
-    .head_index   (head[7:1]),
-    .head_found   (head_found),
-    .second_index (second[7:1]),
-    .second_found (second_found),
+    .issue_index (request_candidate[7:1]),
+    .issue_found (issue_found),
     .clear_valid (close),
     .clear_index (pair_index)
   );

@@ -13,11 +13,9 @@ module fdt_tracker_valid (
   input  logic [6:0] read_index,
   output logic       read_found,
 
-  // The queue's head and the entry behind it look at their locations before they issue
-  input  logic [6:0] head_index,
-  output logic       head_found,
-  input  logic [6:0] second_index,
-  output logic       second_found,
+  // The request about to issue looks at its location
+  input  logic [6:0] issue_index,
+  output logic       issue_found,
 
   // Pairs in T3 close their location
   input  logic       clear_valid,
@@ -57,9 +55,7 @@ module fdt_tracker_valid (
   assign read_found  = bits_q[read_index] & ~(clear_valid && clear_index == read_index);
 
   // A request in T2 opens its location at the end of the cycle, so it counts already.
-  assign head_found   = (bits_q[head_index] & ~(clear_valid && clear_index == head_index)) |
-                        (write_valid && write_index == head_index);
-  assign second_found = (bits_q[second_index] & ~(clear_valid && clear_index == second_index)) |
-                        (write_valid && write_index == second_index);
+  assign issue_found = (bits_q[issue_index] & ~(clear_valid && clear_index == issue_index)) |
+                       (write_valid && write_index == issue_index);
 
 endmodule
