@@ -81,7 +81,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,trigger_behind_flit",
       "+test=resets",
       "+test=record_port",
       "+test=div_sync",
@@ -89,7 +89,7 @@
       "+test=tracker",
       "+test=capture_burst16,capture_burst",
       "+test=apb",
-      "+test=model_cases,order_reuse,order_overtake,order_stall,order_backlog",
+      "+test=model_cases,order_reuse,order_overtake,order_stall,order_backlog,rate_behind_burst",
       "+test=bank_conflicts",
       "+test=limits"
     ]

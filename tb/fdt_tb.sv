@@ -235,6 +235,7 @@ module fdt_tb;
   longint    clear_deadline [2] = '{0, 0};
   int        trig_limit = TRIGGER_LIMIT;
   int        trigger_latency [$];
+  int        last_rise [2] = '{-1, -1};   // beat to trig_out of each link's latest trigger
 
   // figures
   typedef struct {
@@ -500,6 +501,7 @@ module fdt_tb;
           e = trig_events[j].pop_front();
           n = int'(now - e.beat_cycle);
           trigger_latency.push_back(n);
+          last_rise[j] = n;
           last_event[j] = e;
           event_held[j] = 1;
           // the limit holds without contention, and a wait in the bank queue adds to it
@@ -1123,24 +1125,26 @@ module fdt_tb;
 
   task automatic run_test(string name);
     case (name)
-      "workload":        test_workload();
-      "latency":         test_latency();
-      "resets":          test_resets();
-      "record_port":     test_record_port();
-      "div_sync":        test_div_sync();
-      "bursts":          test_bursts();
-      "tracker":         test_tracker();
-      "capture_burst":   test_capture_burst();
-      "capture_burst16": test_capture_burst16();
-      "apb":             test_apb();
-      "model_cases":     test_model_cases();
-      "order_reuse":     test_order_reuse();
-      "order_overtake":  test_order_overtake();
-      "order_stall":     test_order_stall();
-      "order_backlog":   test_order_backlog();
-      "bank_conflicts":  test_bank_conflicts();
-      "limits":          test_limits();
-      default:           fail($sformatf("unknown test %s", name));
+      "workload":            test_workload();
+      "latency":             test_latency();
+      "resets":              test_resets();
+      "record_port":         test_record_port();
+      "div_sync":            test_div_sync();
+      "bursts":              test_bursts();
+      "tracker":             test_tracker();
+      "capture_burst":       test_capture_burst();
+      "capture_burst16":     test_capture_burst16();
+      "apb":                 test_apb();
+      "model_cases":         test_model_cases();
+      "order_reuse":         test_order_reuse();
+      "order_overtake":      test_order_overtake();
+      "order_stall":         test_order_stall();
+      "order_backlog":       test_order_backlog();
+      "rate_behind_burst":   test_rate_behind_burst();
+      "trigger_behind_flit": test_trigger_behind_flit();
+      "bank_conflicts":      test_bank_conflicts();
+      "limits":              test_limits();
+      default:               fail($sformatf("unknown test %s", name));
     endcase
   endtask
 

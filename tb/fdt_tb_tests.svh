@@ -1997,6 +1997,170 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // RATE BEHIND BURST: requests at the rated rate while the other direction drains
+  // ---------------------------------------------------------------------------
+  // Two 256-byte flits of 120 data headers upstream from cycle 0, then from cycle 1 one
+  // 68-byte flit a cycle downstream for 40 cycles with per_flit requests each, on both
+  // links. The completions follow 300 cycles later, one flit every four cycles. Every
+  // request must pair and none may be lost.
+  task automatic rate_burst(int per_flit);
+    beat_t       idle;
+    bit [31:0]   start [2][5];
+    bit [31:0]   finish [2][5];
+    bit [31:0]   drops [4][2];
+    int          tags [$];
+    int          total;
+    string       name;
+    name  = per_flit == 2 ? "rate_behind_burst, two requests a cycle" :
+                            "rate_behind_burst, one request a cycle";
+    total = 40 * per_flit;
+    idle  = '{0, '0, '0};
+    for (int j = 0; j < 2; j++)
+      read_link(j, start[j]);
+    for (int k = 0; k < 4; k++)
+      for (int n = 0; n < 2; n++)
+        apb_read(ADDR_DEC + 12'(64 * k + 4 * (STAT_SLOT_DROPS + n)), drops[k][n]);
+
+    // burst and requests
+    for (int i = 0; i < total; i++)
+      tags.push_back(directed_tag(0));
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++) begin
+      send_dense(2 * j + 1, 1, 15);
+      send_dense(2 * j + 1, 1, 15);
+      port_queue[2 * j].push_back(idle);
+      for (int c = 0; c < 40; c++) begin
+        if (per_flit == 2)
+          send_flit(2 * j, request_message(0, tags[2 * c]), 2, 1, request_message(0, tags[2 * c + 1]));
+        else
+          send_flit(2 * j, request_message(0, tags[c]));
+      end
+    end
+    wait_ports_idle();
+    wait_core(300);
+
+    // completions, NDR and DRS in turn
+    foreach (tags[i]) begin
+      for (int j = 0; j < 2; j++)
+        send_flit(2 * j + 1, i % 2 ? completion_message(0, tags[i]) : order_completion(0, tags[i]));
+      wait_core(4);
+    end
+    settle();
+
+    for (int j = 0; j < 2; j++) begin
+      read_link(j, finish[j]);
+      $display("note: %s: link %0d PAIRS +%0d, LOST +%0d, UNMATCHED +%0d, DISPLACED +%0d", name, j,
+               finish[j][0] - start[j][0], finish[j][3] - start[j][3], finish[j][1] - start[j][1],
+               finish[j][2] - start[j][2]);
+      if (finish[j][0] - start[j][0] != total || finish[j][3] != start[j][3] ||
+          finish[j][1] != start[j][1])
+        fail($sformatf("%s: link %0d PAIRS +%0d, LOST +%0d, UNMATCHED +%0d, expected +%0d, +0, +0",
+                       name, j, finish[j][0] - start[j][0], finish[j][3] - start[j][3],
+                       finish[j][1] - start[j][1], total));
+    end
+    for (int k = 0; k < 4; k++)
+      for (int n = 0; n < 2; n++) begin
+        bit [31:0] value;
+        apb_read(ADDR_DEC + 12'(64 * k + 4 * (STAT_SLOT_DROPS + n)), value);
+        if (value != drops[k][n])
+          fail($sformatf("%s: DEC%0d_STAT%0d +%0d", name, k, STAT_SLOT_DROPS + n,
+                         value - drops[k][n]));
+      end
+    for (int j = 0; j < 2; j++)
+      check_link(j);
+  endtask
+
+  task automatic test_rate_behind_burst();
+    startup();
+    rate_burst(2);
+    rate_burst(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // TRIGGER BEHIND FLIT: a completion beside an open 256-byte flit of the other direction
+  // ---------------------------------------------------------------------------
+  // The other port's flit has four data headers in generic slot 15 and data in every other
+  // slot. Its first beat comes lead cycles before the completion, and its later beats gap
+  // idle cycles apart. A lead below 0 leaves the other port idle. The completion beat falls
+  // in the first or the second core cycle of a half-rate cycle, as phase gives.
+  task automatic flit_beside(int cls, int lead, int gap, int phase);
+    flit_builder f;
+    bit [95:0]   messages [$];
+    beat_t       idle;
+    int          tag;
+    string       what;
+    idle = '{0, '0, '0};
+    tag  = directed_tag(cls);
+    f    = new(1);
+    for (int m = 0; m < 4; m++)
+      messages.push_back(make_message(2, $urandom % 16, $urandom % 65536, 32));
+    f.set_slot(15, 1, messages);
+    if (lead < 0)
+      what = "other port idle";
+    else if (lead == 0)
+      what = $sformatf("other flit in the same cycle, %0d idle cycles between its beats", gap);
+    else
+      what = $sformatf("other flit one cycle ahead, %0d idle cycles between its beats", gap);
+    what = $sformatf("class %0d, %s, phase %0d", cls, what, phase);
+
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      send_flit(request_port(j, cls), request_message(cls, tag));
+    wait_core(60);
+    apb_write(ADDR_TRIG_CLEAR, 3);
+    wait_config();
+    wait_core(30);
+
+    wait_word_start();
+    if ((phase + (lead > 0 ? lead : 0)) % 2 != 0)
+      @(posedge clk_core);
+    last_rise = '{-1, -1};
+    for (int j = 0; j < 2; j++) begin
+      if (lead >= 0)
+        for (int b = 0; b < 4; b++) begin
+          if (b > 0)
+            repeat (gap) port_queue[request_port(j, cls)].push_back(idle);
+          port_queue[request_port(j, cls)].push_back(f.make_beat(b));
+        end
+      repeat (lead > 0 ? lead : 0) port_queue[completion_port(j, cls)].push_back(idle);
+      send_flit(completion_port(j, cls), completion_message(cls, tag));
+    end
+    wait_ports_idle();
+    wait_core(60);
+
+    for (int j = 0; j < 2; j++) begin
+      $display("note: trigger_behind_flit link %0d, %s: trig_out %0d cycles after the completion beat",
+               j, what, last_rise[j]);
+      if (last_rise[j] < 0 || last_rise[j] > TRIGGER_LIMIT)
+        fail($sformatf("trigger_behind_flit link %0d, %s: trig_out %0d cycles after the completion beat, limit %0d",
+                       j, what, last_rise[j], TRIGGER_LIMIT));
+    end
+  endtask
+
+  task automatic test_trigger_behind_flit();
+    int gaps [3] = '{0, 1, 7};
+    startup();
+    apb_write(ADDR_THRESH, 0);
+    apb_write(ADDR_THRESH + 4, 0);
+    apb_write(ADDR_CTRL, 32'h3f);
+    wait_config();
+    for (int cls = 0; cls < 3; cls++)
+      for (int phase = 0; phase < 2; phase++) begin
+        flit_beside(cls, -1, 0, phase);
+        for (int lead = 1; lead >= 0; lead--)
+          foreach (gaps[g])
+            flit_beside(cls, lead, gaps[g], phase);
+      end
+    apb_write(ADDR_TRIG_CLEAR, 3);
+    apb_write(ADDR_CTRL, CTRL_RESET);
+    apb_write(ADDR_THRESH, THRESH_RESET);
+    apb_write(ADDR_THRESH + 4, THRESH_RESET);
+    wait_config();
+    settle();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // BANK QUEUES: lookups by bank, their issue, losses and the record queues
   // ---------------------------------------------------------------------------
   // The reference model follows each bank queue cycle by cycle, so LOST and REC_DROP are
