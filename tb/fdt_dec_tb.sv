@@ -207,8 +207,8 @@ module fdt_dec_tb;
       if (b.valid) begin
         take_beat(now, b);
       end else begin
-        model.idle(enable_request);
-        early.idle(enable_request);
+        model.idle(now, enable_request);
+        early.idle(now, enable_request);
       end
     end
   end

@@ -9,14 +9,17 @@ package fdt_ref_model_pkg;
   localparam int BANK_QUEUE_DEPTH  = 8;
   localparam int BANK_RECORD_DEPTH = 2;
   localparam int DRAIN_WIDTH       = 4;
-  localparam int GROUP_WIDTH       = 4;    // lookups taken per core cycle
+  localparam int HOLD              = 4;    // hold list entries of a bank
+  localparam int DUE_DELAY         = 16;   // cycles from a passed bound to a retry
   localparam int DRAIN_VARIANTS    = 8;
+  localparam longint NEVER_CYCLE   = 64'h3fff_ffff_ffff_ffff;
   localparam int FLIT_GAP          = 8;    // idle core cycles that close an open flit
 
   // Stage offsets from the input register edge. Only their difference between
   // the two directions of a link matters, so they order lookups at the tracker.
   localparam int QUEUE_WRITE_STAGE = 3;
   localparam int COMPACT_STAGE     = 5;
+  localparam int BEAT_STAGE        = 3;    // beat register, two cycles ahead of the compactor
 
   // MESSAGE KINDS
   localparam int KIND_OTHER      = 0;
@@ -55,6 +58,16 @@ package fdt_ref_model_pkg;
     int          cls;
     bit          dropped;
   } message_t;
+
+  // What a partition holds for its bound, in compaction cycles: a message from its beat
+  // register to its choice (or to the lane write that drops it), an accepted beat in the beat
+  // register, or an open 256-byte flit whose later slots may carry messages.
+  typedef struct {
+    longint      from;
+    longint      last;
+    int unsigned ts;
+    bit          sent;
+  } span_t;
 
   typedef struct {
     bit [63:0]   record;         // time field taken from the model timestamp
@@ -206,6 +219,12 @@ package fdt_ref_model_pkg;
     int unsigned stat[8];
     int          credit[5];
 
+    // bound
+    bit          flit_later;     // the open flit's header gives slots 4 to 15 a code
+    span_t       held[$];        // messages, in flit order
+    span_t       beats[$];
+    span_t       open_flits[$];
+
     // lane queues, each entry the cycle its slot is popped
     longint      queue_pop[LANES][$];
     int          write_lane;
@@ -226,6 +245,10 @@ package fdt_ref_model_pkg;
     function void reset();
       flit_open           = 0;
       flit_cxl            = 0;
+      flit_later          = 0;
+      held.delete();
+      beats.delete();
+      open_flits.delete();
       next_beat           = 0;
       idle_cycles         = 0;
       layouts             = '0;
@@ -252,16 +275,46 @@ package fdt_ref_model_pkg;
       return 0;
     endfunction
 
-    // Timestamp that a later beat of the open 256-byte flit gives its messages, when the
-    // header promises that beat a slot with messages.
-    function bit open_stamp(output int unsigned ts);
-      ts = flit_ts;
-      if (!flit_open || !flit_cxl)
-        return 0;
-      for (int g = 4 * next_beat; g < 16; g++)
-        if (layout_count(int'(layouts[4 * g - 4 +: 4])) > 0)
-          return 1;
-      return 0;
+    // An open flit stops holding the bound from the stage after the cycle that closes it.
+    function void close_flit(longint cycle);
+      if (open_flits.size() > 0 && open_flits[$].last == NEVER_CYCLE)
+        open_flits[$].last = cycle + BEAT_STAGE - 1;
+    endfunction
+
+    // The compactor's bound in cycle k: the oldest message it holds, the beat register, an
+    // open flit with later slots, else the counter. The beat registered in cycle origin
+    // takes timestamp 0, and the counter reaches the compactor two cycles after the beat.
+    function int unsigned bound_at(longint k, longint origin);
+      foreach (held[i])
+        if (held[i].from <= k && k <= held[i].last)
+          return held[i].ts;
+      foreach (beats[i])
+        if (beats[i].from == k)
+          return beats[i].ts;
+      foreach (open_flits[i])
+        if (open_flits[i].from <= k && k <= open_flits[i].last)
+          return open_flits[i].ts;
+      return int'(k - 2 - origin);
+    endfunction
+
+    // Timestamp field of lane 3 of the word whose second compaction cycle is c: the second
+    // record chosen in c, else the bound of the next cycle.
+    function int unsigned lane3_stamp(longint c, longint origin);
+      int chosen;
+      while (held.size() > 0 && held[0].last < c - 4)
+        void'(held.pop_front());
+      while (beats.size() > 0 && beats[0].from < c - 4)
+        void'(beats.pop_front());
+      while (open_flits.size() > 1 && open_flits[0].last < c - 4)
+        void'(open_flits.pop_front());
+      chosen = 0;
+      foreach (held[i])
+        if (held[i].sent && held[i].last == c) begin
+          chosen++;
+          if (chosen == 2)
+            return held[i].ts;
+        end
+      return bound_at(c + 1, origin);
     endfunction
 
     // Slots queued in a lane when a write is judged in cycle write_cycle.
@@ -274,14 +327,16 @@ package fdt_ref_model_pkg;
     // A registered cycle without a beat. The open flit closes at once while the port is
     // disabled, which is not counted, and on its FLIT_GAP-th idle cycle, which counts as a
     // framing event.
-    function void idle(bit enable);
+    function void idle(longint cycle, bit enable);
       if (!flit_open)
         return;
       idle_cycles++;
       if (!enable) begin
         flit_open = 0;
+        close_flit(cycle);
       end else if (idle_cycles == FLIT_GAP) begin
         flit_open = 0;
+        close_flit(cycle);
         stat[STAT_BEAT_DROPS]++;
       end
     endfunction
@@ -302,6 +357,7 @@ package fdt_ref_model_pkg;
       if (!enable) begin
         stat[STAT_BEAT_DROPS]++;
         flit_open = 0;
+        close_flit(cycle);
         return;
       end
 
@@ -310,20 +366,27 @@ package fdt_ref_model_pkg;
         if (flit_open || beat_number != 0) begin
           stat[STAT_BEAT_DROPS]++;
           flit_open = 0;
+          close_flit(cycle);
           return;
         end
-        flit_open = sb[1];
-        flit_cxl  = protocol == 1;
-        next_beat = 1;
+        flit_open  = sb[1];
+        flit_cxl   = protocol == 1;
+        flit_later = flit_open && flit_cxl && data[59:12] != 0;
+        next_beat  = 1;
+        if (flit_later)
+          open_flits.push_back('{cycle + BEAT_STAGE, NEVER_CYCLE, ts, 0});
       end else begin
         if (!flit_open || beat_number != next_beat) begin
           stat[STAT_BEAT_DROPS]++;
           flit_open = 0;
+          close_flit(cycle);
           return;
         end
         next_beat = next_beat + 1;
-        if (next_beat == 4)
+        if (next_beat == 4) begin
           flit_open = 0;
+          close_flit(cycle);
+        end
       end
       if (protocol != 1) begin
         stat[STAT_OTHER_PROTOCOL]++;
@@ -332,6 +395,7 @@ package fdt_ref_model_pkg;
 
       // header and generic slots of the beat
       stat[STAT_BEATS]++;
+      beats.push_back('{cycle + BEAT_STAGE, cycle + BEAT_STAGE, first ? ts : flit_ts, 0});
       if (first) begin
         layouts = data[59:0];
         flit_ts = ts;
@@ -393,6 +457,8 @@ package fdt_ref_model_pkg;
         classify(dir, m.channel, raw_tag, m.kind, m.cls, m.tag);
         m.dropped    = drop;
         m.arrive     = -1;
+        if (drop)
+          held.push_back('{cycle + BEAT_STAGE, cycle + BEAT_STAGE + 1, flit_ts, 0});
         if (!drop) begin
           longint at;
           at = cycle + compact_stage;
@@ -403,6 +469,7 @@ package fdt_ref_model_pkg;
           compact_before_last = compact_last;
           compact_last        = at;
           m.arrive            = at;
+          held.push_back('{cycle + BEAT_STAGE, at, flit_ts, 1});
           stat[STAT_SENT]++;
           if (m.channel < 5)
             credit[m.channel] -= 1;
@@ -419,17 +486,28 @@ package fdt_ref_model_pkg;
   // ---------------------------------------------------------------------------
   // LINK: tag tracker by bank, pair records, counters and latency trigger
   // ---------------------------------------------------------------------------
-  // Cycles are counted in compaction cycles of the partitions. The bench sets each message's
-  // arrival to the second compaction cycle of its half-rate cycle, in which the lookups of
-  // both core cycles join the order queues together. The group of cycle a is taken from the
-  // messages arrived by cycle a, is written to the bank queues at the end of cycle a and
-  // issues from cycle a + 1. Only differences of these cycles reach the checks.
+  // Cycles are counted in compaction cycles of the partitions. The group of cycle a holds the
+  // lookups compacted in cycle a, is written to the bank queues at the end of cycle a and
+  // issues from cycle a + 1. In cycle a the banks see the lane 3 stamp of each direction's
+  // word that holds compaction cycle a. Only differences of these cycles reach the checks.
   typedef struct {
     message_t m;
     int       rank;           // place in its group, which orders one cycle's pairs by age
     int       index;          // loc[9:3]
     longint   taken;          // cycle of its group
   } lookup_t;
+
+  // Hold list entry. A reservation is a completion read from the queue whose outcome is not
+  // known before the end of reserved_until.
+  typedef struct {
+    lookup_t  l;
+    longint   visible;        // first cycle in which the rules see it
+    longint   reserved_until;
+    longint   check_from;     // first cycle in which its bound is judged
+    longint   free_from;      // first cycle in which its entry is free again
+    bit       passed;
+    longint   due;
+  } hold_t;
 
   class fdt_link_model;
     int          link;
@@ -441,11 +519,14 @@ package fdt_ref_model_pkg;
     int          entry_opcode[LOCATIONS];
     int          entry_id[LOCATIONS];
     int unsigned entry_ts[LOCATIONS];
+    longint      entry_closed[LOCATIONS];   // issue cycle of the completion that closed it
 
-    // bank lookup queues, and the entries each counts as staying in this cycle's write
+    // bank lookup queues and hold lists, and the entries each queue counts as staying
     lookup_t     queue[BANKS][$];
+    hold_t       hold[BANKS][$];
     int          staying[BANKS];
     longint      stepped;
+    longint      stamp_origin;    // cycle of the beat that takes timestamp 0
 
     // bank record queues, one copy for each drain variant
     int          record_level[DRAIN_VARIANTS][BANKS];
@@ -459,6 +540,9 @@ package fdt_ref_model_pkg;
     int unsigned unpaired;
     int unsigned lost;
     int unsigned stale;           // unmatched completions older than their identity's request
+    int unsigned holds;           // lookups taken into a hold list to wait
+    int unsigned kept;            // reservations kept as held completions
+    int unsigned overflows;       // lookups that waited or reserved and found the hold list full
     int          widest;          // most pairs made in one cycle, cleared by the bench
 
     // configuration in effect and trigger state
@@ -467,23 +551,27 @@ package fdt_ref_model_pkg;
     bit          trig_state;
 
     message_t    pending[2][$];   // by direction, in flit order
-    fdt_partition_model port_model[2];   // by direction, for flits still open at the input
+    fdt_partition_model port_model[2];   // by direction, for the bounds
     pair_t       new_pairs[$];
     trigger_t    new_triggers[$];
 
     function new(int link);
-      this.link   = link;
-      trig_enable = 0;
-      threshold   = 16'hffff;
-      stepped     = 0;
+      this.link    = link;
+      trig_enable  = 0;
+      threshold    = 16'hffff;
+      stepped      = 0;
+      stamp_origin = 0;
       reset();
     endfunction
 
     function void reset();
-      foreach (entry_valid[i])
-        entry_valid[i] = 0;
+      foreach (entry_valid[i]) begin
+        entry_valid[i]  = 0;
+        entry_closed[i] = -10;
+      end
       for (int b = 0; b < BANKS; b++) begin
         queue[b].delete();
+        hold[b].delete();
         staying[b] = 0;
       end
       for (int v = 0; v < DRAIN_VARIANTS; v++) begin
@@ -498,6 +586,9 @@ package fdt_ref_model_pkg;
       unpaired   = 0;
       lost       = 0;
       stale      = 0;
+      holds      = 0;
+      kept       = 0;
+      overflows  = 0;
       widest     = 0;
       trig_state = 0;
       pending[0].delete();
@@ -515,7 +606,7 @@ package fdt_ref_model_pkg;
       trig_state = 0;
     endfunction
 
-    // Order of the two heads: the older timestamp, then the request, then downstream.
+    // Order within a group: the older timestamp, then the request, then downstream.
     function bit precedes(message_t a, message_t b);
       if (a.ts != b.ts)
         return $signed(a.ts - b.ts) < 0;
@@ -524,26 +615,11 @@ package fdt_ref_model_pkg;
       return a.dir == 0;
     endfunction
 
-    // A head may go when it precedes the other direction's head, or, where that has not
-    // arrived, when every message the other direction still holds is younger or has the
-    // same timestamp and the head is a downstream request. What the other direction holds
-    // includes the later beats of a 256-byte flit still open at its input, which carry the
-    // first beat's timestamp. Any other beat not yet registered is younger than every
-    // arrived message.
-    function bit clear_of(message_t m, int other, longint a);
-      message_t    next;
-      int unsigned bound;
-      if (pending[other].size() > 0) begin
-        next = pending[other][0];
-        if (next.arrive <= a)
-          return precedes(m, next);
-        bound = next.ts;
-      end else if (port_model[other] == null || !port_model[other].open_stamp(bound)) begin
-        return 1;
-      end
-      if ($signed(m.ts - bound) < 0)
-        return 1;
-      return m.ts == bound && m.kind == KIND_REQUEST && m.dir == 0;
+    // Hold lists compare the low 16 stamp bits by the sign of their difference.
+    function bit stamp_before(int unsigned a, int unsigned b);
+      bit [15:0] difference;
+      difference = 16'(a - b);
+      return difference[15];
     endfunction
 
     function void add(message_t m);
@@ -551,34 +627,31 @@ package fdt_ref_model_pkg;
         pending[m.dir].push_back(m);
     endfunction
 
-    // A beat registered in cycle now is compacted COMPACT_STAGE cycles later at the
-    // earliest, so every group up to now + COMPACT_STAGE is complete.
+    // The bound of cycle a needs every beat registered up to cycle a - 1, so the model runs
+    // one cycle ahead of the driver.
     function void advance(longint now);
-      while (stepped < now + COMPACT_STAGE) begin
+      while (stepped < now + 1) begin
         stepped++;
         step(stepped);
       end
     endfunction
 
-    // One core cycle: issue from every bank queue, then the group of cycle a written. The
-    // table is taken whole at issue, since a lookup issued in the cycle after a completion
-    // to its location sees that pair's clear.
+    // Lane 3 stamp of direction d that the banks see in cycle a. Compaction cycle a is the
+    // first of its half-rate cycle when it lies an even number of cycles after the origin.
+    function int unsigned bound(int d, longint a);
+      longint second;
+      second = (a - stamp_origin) % 2 == 0 ? a + 1 : a;
+      return port_model[d].lane3_stamp(second, stamp_origin);
+    endfunction
+
+    // One core cycle: issue in every bank, then the group of cycle a written.
     function void step(longint a);
-      pair_t made[$];
-      for (int b = 0; b < BANKS; b++) begin
-        lookup_t head;
-        staying[b] = queue[b].size() > 0 ? queue[b].size() - 1 : 0;
-        if (queue[b].size() == 0)
-          continue;
-        head = queue[b].pop_front();
-        issue(b, head, a, made);
-        if (queue[b].size() > 0 && queue[b][0].m.kind != head.m.kind &&
-            queue[b][0].index != head.index) begin
-          lookup_t second;
-          second = queue[b].pop_front();
-          issue(b, second, a, made);
-        end
-      end
+      pair_t       made[$];
+      int unsigned bounds[2];
+      bounds[0] = bound(0, a);
+      bounds[1] = bound(1, a);
+      for (int b = 0; b < BANKS; b++)
+        bank_cycle(b, a, bounds, made);
       for (int i = 1; i < made.size(); i++)
         for (int k = i; k > 0 && older(made[k], made[k - 1]); k--) begin
           pair_t swap;
@@ -592,6 +665,201 @@ package fdt_ref_model_pkg;
 
     function bit older(pair_t a, pair_t b);
       return a.taken < b.taken || (a.taken == b.taken && a.rank < b.rank);
+    endfunction
+
+    // HOLD RULES
+    // A location counts as open at issue while its valid bit is set, including the two cycles
+    // before a closing pair reaches the valid bits.
+    function bit open_at(int loc, longint a);
+      return entry_valid[loc] || entry_closed[loc] >= a - 2;
+    endfunction
+
+    function bit is_request(lookup_t l);
+      return l.m.kind == KIND_REQUEST;
+    endfunction
+
+    function bit request_waits(int b, lookup_t r, longint a);
+      if (open_at(location(r.m.cls, r.m.tag), a))
+        return 1;
+      foreach (hold[b][i])
+        if (hold[b][i].visible <= a && hold[b][i].l.index == r.index &&
+            (is_request(hold[b][i].l) || stamp_before(hold[b][i].l.m.ts, r.m.ts)))
+          return 1;
+      return 0;
+    endfunction
+
+    function bit completion_waits(int b, lookup_t c, longint a);
+      foreach (hold[b][i])
+        if (hold[b][i].visible <= a && hold[b][i].l.index == c.index &&
+            (!is_request(hold[b][i].l) || !stamp_before(c.m.ts, hold[b][i].l.m.ts)))
+          return 1;
+      return 0;
+    endfunction
+
+    // A due entry keeps the order of its index: behind older entries of its kind and behind
+    // the other kind's entries that go first by timestamp.
+    function bit retry_eligible(int b, int n);
+      lookup_t l;
+      l = hold[b][n].l;
+      foreach (hold[b][i]) begin
+        lookup_t o;
+        o = hold[b][i].l;
+        if (i == n || o.index != l.index)
+          continue;
+        if (is_request(l) && (is_request(o) ? i < n : stamp_before(o.m.ts, l.m.ts)))
+          return 0;
+        if (!is_request(l) && (is_request(o) ? !stamp_before(l.m.ts, o.m.ts) : i < n))
+          return 0;
+      end
+      return 1;
+    endfunction
+
+    function void take_hold(int b, lookup_t l, longint a, bit reserve);
+      hold_t h;
+      h.l              = l;
+      h.visible        = a + 1;
+      h.reserved_until = reserve ? a + 2 : a;
+      h.check_from     = reserve ? a + 3 : a + 1;
+      h.free_from      = NEVER_CYCLE;
+      h.passed         = 0;
+      h.due            = NEVER_CYCLE;
+      hold[b].push_back(h);
+      if (!reserve)
+        holds++;
+    endfunction
+
+    // ISSUE
+    // Entries taken in this cycle are seen from the next. At most one entry is taken a cycle,
+    // and held entries are retried only while the queue is empty. The table is taken whole at
+    // issue, in issue order, since a lookup issued in the cycle after another to its location
+    // sees that lookup's write or clear. Only the hold rules see a closing pair late.
+    function void bank_cycle(int b, longint a, int unsigned bounds[2], ref pair_t made[$]);
+      bit free;
+      for (int i = hold[b].size() - 1; i >= 0; i--)
+        if (hold[b][i].free_from <= a)
+          hold[b].delete(i);
+      foreach (hold[b][i]) begin
+        hold_t h;
+        h = hold[b][i];
+        if (!h.passed && a >= h.check_from) begin
+          int unsigned limit;
+          limit = bounds[1 - h.l.m.dir];
+          if (is_request(h.l) ? !stamp_before(limit, h.l.m.ts) : stamp_before(h.l.m.ts, limit)) begin
+            hold[b][i].passed = 1;
+            hold[b][i].due    = a + DUE_DELAY;
+          end
+        end
+      end
+      free       = hold[b].size() < HOLD;
+      staying[b] = queue[b].size() > 0 ? queue[b].size() - 1 : 0;
+
+      if (queue[b].size() == 0) begin
+        foreach (hold[b][i])
+          if (a > hold[b][i].reserved_until && hold[b][i].passed && a >= hold[b][i].due &&
+              retry_eligible(b, i)) begin
+            hold[b][i].free_from = a + 1;
+            if (is_request(hold[b][i].l))
+              write(hold[b][i].l);
+            else
+              void'(read(b, hold[b][i].l, a, 0, made));
+            break;
+          end
+      end else begin
+        lookup_t head;
+        bit      took;
+        head = queue[b].pop_front();
+        took = 0;
+        if (is_request(head) ? request_waits(b, head, a) : completion_waits(b, head, a)) begin
+          if (free) begin
+            take_hold(b, head, a, 0);
+            took = 1;
+          end else begin
+            overflows++;
+            if (is_request(head))
+              write(head);
+            else
+              void'(read(b, head, a, 0, made));
+          end
+        end else if (is_request(head)) begin
+          write(head);
+        end else begin
+          overflows += !free;
+          took = read(b, head, a, free, made);
+        end
+
+        if (queue[b].size() > 0 && queue[b][0].m.kind != head.m.kind &&
+            queue[b][0].index != head.index) begin
+          lookup_t second;
+          second = queue[b][0];
+          if (is_request(second) && !request_waits(b, second, a)) begin
+            void'(queue[b].pop_front());
+            write(second);
+          end else if (!is_request(second) && !completion_waits(b, second, a) && free && !took) begin
+            void'(queue[b].pop_front());
+            void'(read(b, second, a, 1, made));
+          end
+        end
+      end
+    endfunction
+
+    function void write(lookup_t l);
+      message_t m;
+      int       loc;
+      m   = l.m;
+      loc = location(m.cls, m.tag);
+      if (entry_valid[loc])
+        displaced++;
+      entry_valid[loc]  = 1;
+      entry_cls[loc]    = m.cls;
+      entry_tag[loc]    = m.tag;
+      entry_opcode[loc] = m.opcode;
+      entry_id[loc]     = m.id;
+      entry_ts[loc]     = m.ts;
+    endfunction
+
+    // A completion read in cycle a, with a reservation where reserve is set. The outcome
+    // stands at T2, two cycles later: a reservation that neither pairs nor meets an older
+    // completion of its identity's request becomes a held completion. Returns the reservation.
+    function bit read(int b, lookup_t l, longint a, bit reserve, ref pair_t made[$]);
+      message_t m;
+      int       loc;
+      bit       same;
+      m    = l.m;
+      loc  = location(m.cls, m.tag);
+      same = entry_valid[loc] && entry_cls[loc] == m.cls && entry_tag[loc] == m.tag;
+      if (reserve) begin
+        take_hold(b, l, a, 1);
+        if (same)
+          hold[b][$].free_from = a + 3;
+      end
+      if (same && $signed(m.ts - entry_ts[loc]) >= 0) begin
+        pair_t       p;
+        int unsigned difference;
+        difference      = m.ts - entry_ts[loc];
+        p.latency       = difference > LATENCY_MAX ? LATENCY_MAX : int'(difference);
+        p.ts            = m.ts;
+        p.record        = pair_record(m.cls, m.dir, entry_opcode[loc], m.tag, p.latency, m.ts);
+        p.arrive        = m.arrive;
+        p.taken         = l.taken;
+        p.made          = a;
+        p.bank          = b;
+        p.rank          = l.rank;
+        p.beat_cycle    = m.beat_cycle;
+        p.request_id    = entry_id[loc];
+        p.completion_id = m.id;
+        p.count         = 0;
+        entry_valid[loc]  = 0;
+        entry_closed[loc] = a;
+        made.push_back(p);
+      end else if (same) begin
+        unmatched++;
+        stale++;
+      end else if (reserve) begin
+        kept++;
+      end else begin
+        unmatched++;
+      end
+      return reserve;
     endfunction
 
     // Pairs of one cycle in age order: each counts the pairs made before it.
@@ -642,57 +910,13 @@ package fdt_ref_model_pkg;
       end
     endfunction
 
-    function void issue(int b, lookup_t l, longint a, ref pair_t made[$]);
-      message_t m;
-      int       loc;
-      m   = l.m;
-      loc = location(m.cls, m.tag);
-      if (m.kind == KIND_REQUEST) begin
-        if (entry_valid[loc])
-          displaced++;
-        entry_valid[loc]  = 1;
-        entry_cls[loc]    = m.cls;
-        entry_tag[loc]    = m.tag;
-        entry_opcode[loc] = m.opcode;
-        entry_id[loc]     = m.id;
-        entry_ts[loc]     = m.ts;
-        return;
-      end
-      if (entry_valid[loc] && entry_cls[loc] == m.cls && entry_tag[loc] == m.tag &&
-          $signed(m.ts - entry_ts[loc]) >= 0) begin
-        pair_t       p;
-        int unsigned difference;
-        difference      = m.ts - entry_ts[loc];
-        p.latency       = difference > LATENCY_MAX ? LATENCY_MAX : int'(difference);
-        p.ts            = m.ts;
-        p.record        = pair_record(m.cls, m.dir, entry_opcode[loc], m.tag, p.latency, m.ts);
-        p.arrive        = m.arrive;
-        p.taken         = l.taken;
-        p.made          = a;
-        p.bank          = b;
-        p.rank          = l.rank;
-        p.beat_cycle    = m.beat_cycle;
-        p.request_id    = entry_id[loc];
-        p.completion_id = m.id;
-        p.count         = 0;
-        entry_valid[loc] = 0;
-        made.push_back(p);
-      end else begin
-        unmatched++;
-        if (entry_valid[loc] && entry_cls[loc] == m.cls && entry_tag[loc] == m.tag)
-          stale++;
-      end
-    endfunction
-
-    // The group of cycle a: lookups of both directions in timestamp order. A head waits
-    // while the other direction may still send a message that goes before it, and up to
-    // four lookups are taken a cycle. Messages that are not lookups take
-    // no part in the order. Each bank takes its lookups while it has space, counting its
-    // head as gone and the entry behind the head as staying even when that issues too, and
-    // the rest are lost.
+    // The group of cycle a: the lookups compacted in cycle a, each direction in flit order and
+    // the two merged by precedes. Messages that are not lookups take no part in the order.
+    // Each bank takes its lookups while it has space, counting its head as gone and the entry
+    // behind the head as staying even when that issues too, and the rest are lost.
     function void write_group(longint a);
       message_t group [$];
-      while (group.size() < GROUP_WIDTH) begin
+      forever begin
         bit       ready [2];
         int       d;
         message_t m;
@@ -705,11 +929,9 @@ package fdt_ref_model_pkg;
           end
         for (int k = 0; k < 2; k++)
           ready[k] = pending[k].size() > 0 && pending[k][0].arrive <= a;
-        if (ready[0] && ready[1])
-          d = precedes(pending[0][0], pending[1][0]) ? 0 : 1;
-        else if (ready[0] && clear_of(pending[0][0], 1, a))
+        if (ready[0] && (!ready[1] || precedes(pending[0][0], pending[1][0])))
           d = 0;
-        else if (ready[1] && clear_of(pending[1][0], 0, a))
+        else if (ready[1])
           d = 1;
         else
           break;

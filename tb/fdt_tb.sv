@@ -310,14 +310,6 @@ module fdt_tb;
     return ((k - s - 3) % 4) == 0;
   endfunction
 
-  // A half-rate word's lookups join the order queue together, so a message compacted in the
-  // first core cycle of a half-rate cycle can be taken only from the second on.
-  function automatic longint join_cycle(longint at);
-    if ((at - strobe_for(at) - 3) % 2 == 0)
-      return at + 1;
-    return at;
-  endfunction
-
   function automatic int unsigned timestamp(longint at);
     longint s;
     s = strobe_for(at);
@@ -371,6 +363,7 @@ module fdt_tb;
 
     // tracker model
     for (int j = 0; j < 2; j++) begin
+      link[j].stamp_origin = strobe_for(now) + 3;
       link[j].advance(now);
       while (link[j].new_pairs.size() > 0)
         expect_pair(j, link[j].new_pairs.pop_front());
@@ -395,8 +388,8 @@ module fdt_tb;
       return;
     end
     if (!b.valid) begin
-      partition[p].idle(core_ctrl[p]);
-      shadow[p].idle(core_ctrl[p]);
+      partition[p].idle(now, core_ctrl[p]);
+      shadow[p].idle(now, core_ctrl[p]);
       return;
     end
     last_beat_cycle = now;
@@ -406,8 +399,6 @@ module fdt_tb;
       shadow[p].beat(now, timestamp(now), core_ctrl[p], b.data, b.sb, ignored);
     end
     foreach (out[i]) begin
-      if (!out[i].dropped)
-        out[i].arrive = join_cycle(out[i].arrive);
       if (!out[i].dropped && out[i].kind != KIND_OTHER)
         lookups_sent[p / 2]++;
       link[p / 2].add(out[i]);
