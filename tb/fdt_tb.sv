@@ -212,6 +212,7 @@ module fdt_tb;
   int        lookups_sent [2] = '{0, 0};     // requests and completions compacted
   int        words_received [2] = '{0, 0};
   bit        allow_drops [2] = '{0, 0};
+  int        dropped_before [2] = '{0, 0};  // records dropped in phases that allowed it
   bit        offset_known = 0;
   int        ts_offset = 0;
   bit [8:0]  reader_upper [2] = '{0, 0};
@@ -690,6 +691,7 @@ module fdt_tb;
   function automatic void flush_scoreboard();
     for (int j = 0; j < 2; j++) begin
       book[j].clear();
+      dropped_before[j]     = 0;
       reader_upper[j]       = 0;
       time_waiting[j]       = 0;
       previous_was_time[j]  = 0;
@@ -964,8 +966,8 @@ module fdt_tb;
     if (drops != missing.size())
       fail($sformatf("link %0d: %0d pair records missing at the record port, REC_DROP%0d reads %0d",
                      j, missing.size(), j, drops));
-    if (!allow_drops[j] && missing.size() > 0)
-      fail($sformatf("link %0d: %0d pair records dropped", j, missing.size()));
+    if (!allow_drops[j] && missing.size() > dropped_before[j])
+      fail($sformatf("link %0d: %0d pair records dropped", j, missing.size() - dropped_before[j]));
     check_time_after_drops(j);
   endtask
 

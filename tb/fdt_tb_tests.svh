@@ -1029,14 +1029,16 @@
 
     // A request and its completion with one timestamp in one group, the request behind
     // another completion in its own flit and its completion at the head of the other
-    // direction. At the heads the two completions meet and the downstream one goes first,
-    // so the request's own completion is unmatched and the request stays open until the
-    // next completion of its tag.
+    // direction. The group takes the two completions first, so the request's own completion
+    // finds no request. It keeps its reservation and pairs at its retry after the request,
+    // and the next completion of its tag is unmatched.
     for (int j = 0; j < 2; j++) begin
       bit [95:0]   down [$];
       bit [95:0]   up [$];
       int          open_tag;
       int unsigned unmatched;
+      int unsigned pairs_before;
+      int unsigned kept;
       open_tag = directed_tag(0);
       tag      = directed_tag(1);
       @(posedge clk_core);
@@ -1045,13 +1047,18 @@
       down.push_back(completion_message(1, tag));
       up.push_back(completion_message(0, open_tag));
       up.push_back(request_message(1, tag));
-      unmatched = link[j].unmatched;
+      unmatched    = link[j].unmatched;
+      pairs_before = link[j].pairs;
+      kept         = link[j].kept;
       send_group(j, down, up);
       settle();
-      if (link[j].unmatched != unmatched + 1 || !link[j].entry_valid[location(1, tag)])
-        fail($sformatf("model: link %0d takes a request behind another completion before its own completion", j));
+      if (link[j].pairs != pairs_before + 2 || link[j].unmatched != unmatched ||
+          link[j].kept != kept + 1 || link[j].entry_valid[location(1, tag)])
+        fail($sformatf("model: link %0d does not pair a request behind another completion with its own completion", j));
       send_flit(completion_port(j, 1), completion_message(1, tag));
-      wait_core(40);
+      wait_core(100);
+      if (link[j].unmatched != unmatched + 1)
+        fail($sformatf("model: link %0d pairs a completion after the request's own", j));
     end
     settle();
     check_counters(1);
@@ -1555,9 +1562,9 @@
   endtask
 
   // ---------------------------------------------------------------------------
-  // ORDER: lookups of the two directions taken in timestamp order
+  // ORDER: a reused tag and an overtaking completion between the two directions
   // ---------------------------------------------------------------------------
-  int unsigned order_start [2][5];
+  int unsigned order_start [2][7];
 
   // Both links run one case at once, with one stimulus each.
   task automatic order_begin();
@@ -1566,7 +1573,7 @@
     case_base = cycle + 1;
     for (int j = 0; j < 2; j++) begin
       order_start[j] = '{link[j].pairs, link[j].unmatched, link[j].displaced, link[j].lost,
-                         link[j].stale};
+                         link[j].stale, link[j].holds, link[j].kept};
       case_pairs[j].delete();
       case_made[j].delete();
     end
@@ -1574,21 +1581,26 @@
     case_logging = 1;
   endtask
 
-  // The model must make the case's pairs and counts, and the scoreboard and the counters
-  // hold the design to it.
-  task automatic order_end(string name, int cls, int tag, int pairs_made, int unmatched);
+  // The model must make the case's pairs and counts, with the lookups it names waiting in
+  // the hold lists (holds) and the completions that keep their reservation (kept), and the
+  // scoreboard and the counters hold the design to it.
+  task automatic order_end(string name, int cls, int tag, int pairs_made, int unmatched,
+                           int holds, int kept);
     settle();
     case_logging = 0;
     for (int j = 0; j < 2; j++) begin
-      int unsigned now [5];
+      int unsigned now [7];
       int          extra;
-      now  = '{link[j].pairs, link[j].unmatched, link[j].displaced, link[j].lost, link[j].stale};
+      now  = '{link[j].pairs, link[j].unmatched, link[j].displaced, link[j].lost, link[j].stale,
+               link[j].holds, link[j].kept};
       if (now[0] - order_start[j][0] != pairs_made || now[1] - order_start[j][1] != unmatched ||
-          now[2] != order_start[j][2] || now[3] != order_start[j][3] || now[4] != order_start[j][4])
-        fail($sformatf("case %s link %0d: model counts %0d pairs, %0d unmatched, %0d displaced, %0d lost, %0d stale",
+          now[2] != order_start[j][2] || now[3] != order_start[j][3] || now[4] != order_start[j][4] ||
+          now[5] - order_start[j][5] != holds || now[6] - order_start[j][6] != kept)
+        fail($sformatf("case %s link %0d: model counts %0d pairs, %0d unmatched, %0d displaced, %0d lost, %0d stale, %0d held, %0d kept",
                        name, j, now[0] - order_start[j][0], now[1] - order_start[j][1],
                        now[2] - order_start[j][2], now[3] - order_start[j][3],
-                       now[4] - order_start[j][4]));
+                       now[4] - order_start[j][4], now[5] - order_start[j][5],
+                       now[6] - order_start[j][6]));
       extra = match_case_pairs($sformatf("case %s link %0d", name, j), j);
       if (extra > 0)
         fail($sformatf("case %s link %0d: model makes %0d pairs the case does not", name, j,
@@ -1632,7 +1644,8 @@
   endfunction
 
   // R1 at 0, C1 at 25 behind 119 data headers in its partition, R2 reusing the tag on an
-  // empty port at 26 to 29, and C2 at 150. R2 must wait for C1, so both transactions pair.
+  // empty port at 26 to 29, and C2 at 150. R2 finds R1 open and waits in its hold list until
+  // C1 has paired R1, so both transactions pair.
   task automatic test_order_reuse();
     localparam int C2_TS = 150;
     startup();
@@ -1655,7 +1668,7 @@
           send_flit(completion_port(j, cls), order_completion(cls, tag));
         case_pair(cls, tag, completion_dir(cls), 25);
         case_pair(cls, tag, completion_dir(cls), C2_TS - reuse);
-        order_end($sformatf("order_reuse class %0d reuse at %0d", cls, reuse), cls, tag, 2, 0);
+        order_end($sformatf("order_reuse class %0d reuse at %0d", cls, reuse), cls, tag, 2, 0, 1, 0);
       end
       for (int j = 0; j < 2; j++)
         check_link(j);
@@ -1666,8 +1679,9 @@
 
   // A request behind 24 dense slots in its partition, its completion on an idle port 1, 20
   // or 40 cycles after it at the tap, and another completion of the tag later. The first
-  // completion must wait for its request and pair, which leaves no request open, so the
-  // second is unmatched.
+  // completion finds no request, keeps its reservation, and pairs when it is retried after
+  // the request, which leaves no request open. The second also keeps its reservation and is
+  // unmatched at its retry.
   task automatic test_order_overtake();
     int gaps [3] = '{1, 20, 40};
     startup();
@@ -1696,7 +1710,7 @@
         for (int j = 0; j < 2; j++)
           send_flit(completion_port(j, cls), completion_message(cls, tag));
         case_pair(cls, tag, completion_dir(cls), gaps[g]);
-        order_end($sformatf("order_overtake class %0d gap %0d", cls, gaps[g]), cls, tag, 1, 1);
+        order_end($sformatf("order_overtake class %0d gap %0d", cls, gaps[g]), cls, tag, 1, 1, 0, 2);
       end
       for (int j = 0; j < 2; j++)
         check_link(j);
@@ -1709,8 +1723,9 @@
   // ORDER STALL: a port of link 0 stops inside a 256-byte flit
   // ---------------------------------------------------------------------------
   // Port 0 stops after beat 1 of a flit whose last beat carries a message, while port 1
-  // goes on with paired traffic. The flit closes FLIT_GAP cycles into the stop, so the
-  // lookups of port 1 are taken from then on. The late beats of the flit come at the end.
+  // goes on with paired traffic. The open flit holds port 0's bound until it closes FLIT_GAP
+  // cycles into the stop, which keeps port 1's waiting lookups in their hold lists no longer
+  // than that. The late beats of the flit come at the end.
   task automatic order_stall(bit disable_port);
     string       name;
     flit_builder f;
@@ -1831,20 +1846,21 @@
         fail($sformatf("order_backlog: the model drops slots on port %0d", k));
   endtask
 
-  // Link 0's counters over a phase against the model's, once the model and the design
-  // no longer agree on their totals.
+  // Link 0's counters over a phase against the model's. Where drops is set the record path
+  // may drop records, which the scoreboard then counts against REC_DROP0.
   function automatic void judge_link_change(string name, bit [31:0] at_start [5], bit [31:0] at_end [5],
-                                            int unsigned model_start [4]);
+                                            int unsigned model_start [4], bit drops = 0);
     if (at_end[0] - at_start[0] != link[0].pairs - model_start[0] ||
         at_end[1] - at_start[1] != link[0].unmatched - model_start[1] ||
         at_end[2] - at_start[2] != link[0].displaced - model_start[2] ||
-        at_end[3] - at_start[3] != link[0].lost - model_start[3] || at_end[4] != at_start[4])
+        at_end[3] - at_start[3] != link[0].lost - model_start[3] ||
+        (!drops && at_end[4] != at_start[4]))
       fail($sformatf("order_backlog %s: PAIRS0 +%0d, UNMATCHED0 +%0d, DISPLACED0 +%0d, LOST0 +%0d, REC_DROP0 +%0d, the model %0d, %0d, %0d, %0d, 0",
                      name, at_end[0] - at_start[0], at_end[1] - at_start[1], at_end[2] - at_start[2],
                      at_end[3] - at_start[3], at_end[4] - at_start[4], link[0].pairs - model_start[0],
                      link[0].unmatched - model_start[1], link[0].displaced - model_start[2],
                      link[0].lost - model_start[3]));
-    if (book[0].pending != 0)
+    if (!drops && book[0].pending != 0)
       fail($sformatf("order_backlog %s: %0d pair records never delivered", name, book[0].pending));
   endfunction
 
@@ -1892,11 +1908,11 @@
     judge_link_change("fresh pairs", at_start, at_end, model_start);
   endtask
 
-  // The order queues hold 16 lookups a direction, and the bench's model does not bound them,
-  // so it cannot name the lookups that the design loses. At the rated rate the phase is
-  // judged by its sums, every delivered record must be one the model makes, and a sweep
-  // of the locations it used shows the requests it left open. At one lookup every four
-  // core cycles the model is exact.
+  // At the rated rate no lookup may be lost. The model is exact, and where a hold list is
+  // full when a lookup must wait it leaves the request open or the completion unmatched as
+  // the design does, so a sweep of the locations used finds the requests left open. The
+  // record path drops what it cannot carry, and REC_DROP0 must count it. At one lookup every
+  // four core cycles every record arrives.
   task automatic test_order_backlog();
     bit [31:0] start [5];
     bit [31:0] phase [5];
@@ -1908,8 +1924,10 @@
     int        sent;
     int        received;
     int        open;
+    int        open_model;
     int        unpaired_start;
     int        sweep_pairs;
+    int unsigned overflows;
     int unsigned model_start [4];
     startup();
     for (int k = 0; k < 2; k++)
@@ -1918,6 +1936,8 @@
     // RATED RATE
     read_link(0, start);
     read_unpaired(0, unpaired[0]);
+    model_start    = '{link[0].pairs, link[0].unmatched, link[0].displaced, link[0].lost};
+    overflows      = link[0].overflows;
     unpaired_start = link[0].unpaired;
     touched        = pairs[0].free_at;
     sent           = lookups_sent[0];
@@ -1928,26 +1948,34 @@
     received = received_pairs[0] - received;
     read_link(0, phase);
     read_unpaired(0, unpaired[1]);
-    $display("note: order_backlog rated: %0d lookups sent, LOST0 +%0d (+%0d at mid-phase), PAIRS0 +%0d, UNMATCHED0 +%0d, DISPLACED0 +%0d, %0d records",
+    $display("note: order_backlog rated: %0d lookups sent, LOST0 +%0d (+%0d at mid-phase), PAIRS0 +%0d, UNMATCHED0 +%0d, DISPLACED0 +%0d, %0d records, REC_DROP0 +%0d, %0d lookups found the hold list full",
              sent, phase[3] - start[3], lost_seen - start[3], phase[0] - start[0],
-             phase[1] - start[1], phase[2] - start[2], received);
-    if (lost_seen == start[3] || phase[3] == start[3])
-      fail("order_backlog rated: LOST0 did not rise with the backlog");
-    if (received != phase[0] - start[0] || phase[4] != start[4])
+             phase[1] - start[1], phase[2] - start[2], received, phase[4] - start[4],
+             link[0].overflows - overflows);
+    if (lost_seen != start[3] || phase[3] != start[3])
+      fail($sformatf("order_backlog rated: LOST0 +%0d (+%0d at mid-phase), expected +0",
+                     phase[3] - start[3], lost_seen - start[3]));
+    judge_link_change("rated", start, phase, model_start, 1);
+    if (received + int'(phase[4] - start[4]) != int'(phase[0] - start[0]))
       fail($sformatf("order_backlog rated: %0d records for %0d pairs, REC_DROP0 +%0d", received,
                      phase[0] - start[0], phase[4] - start[4]));
     if (unpaired[1] - unpaired[0] != link[0].unpaired - unpaired_start)
       fail($sformatf("order_backlog rated: UNPAIRED0 +%0d, the model %0d", unpaired[1] - unpaired[0],
                      link[0].unpaired - unpaired_start));
-    book[0].clear();
+    book[0].set_aside();
+    begin
+      pair_t missing [$];
+      book[0].missing(missing);
+      dropped_before[0] = missing.size();
+    end
     allow_drops[0] = 0;
 
     // sweep of the locations used
+    open_model = 0;
     foreach (touched[loc])
       if (touched[loc] != pairs[0].free_at[loc]) begin
         used.push_back(loc);
-        if (link[0].entry_valid[loc])
-          fail($sformatf("order_backlog: location %03h still open in the model", loc));
+        open_model += link[0].entry_valid[loc];
       end
     sweep_pairs = link[0].pairs;
     @(posedge clk_core);
@@ -1964,18 +1992,17 @@
     open = int'(swept[2] - phase[2]);
     $display("note: order_backlog sweep of %0d locations: %0d requests left open", used.size(), open);
     if (link[0].pairs - sweep_pairs != used.size() || swept[0] - phase[0] != used.size() ||
-        swept[1] != phase[1] || swept[3] != phase[3])
-      fail($sformatf("order_backlog sweep of %0d locations: the model pairs %0d, PAIRS0 +%0d, UNMATCHED0 +%0d, LOST0 +%0d",
+        swept[1] != phase[1] || swept[3] != phase[3] || open != open_model)
+      fail($sformatf("order_backlog sweep of %0d locations: the model pairs %0d, PAIRS0 +%0d, UNMATCHED0 +%0d, LOST0 +%0d, %0d requests open, the model %0d",
                      used.size(), link[0].pairs - sweep_pairs, swept[0] - phase[0],
-                     swept[1] - phase[1], swept[3] - phase[3]));
+                     swept[1] - phase[1], swept[3] - phase[3], open, open_model));
     if (book[0].pending != 0)
       fail($sformatf("order_backlog sweep: %0d pair records never delivered", book[0].pending));
 
-    // every lookup lost or taken
-    if (sent != int'(phase[3] - start[3]) + 2 * int'(phase[0] - start[0]) +
-                int'(phase[1] - start[1]) + int'(phase[2] - start[2]) + open)
-      fail($sformatf("order_backlog rated: %0d lookups sent, %0d lost and %0d taken",
-                     sent, phase[3] - start[3],
+    // every lookup taken
+    if (sent != 2 * int'(phase[0] - start[0]) + int'(phase[1] - start[1]) +
+                int'(phase[2] - start[2]) + open)
+      fail($sformatf("order_backlog rated: %0d lookups sent, %0d taken", sent,
                      2 * (phase[0] - start[0]) + (phase[1] - start[1]) + (phase[2] - start[2]) + open));
 
     // recovery

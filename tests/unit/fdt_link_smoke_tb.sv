@@ -302,7 +302,8 @@ module fdt_link_smoke_tb;
     expected.push_back(pair_record(2'd0, 1'b1, 4'hB, 16'h0778, 16'd40, 32'd80041));
     idle(12);
 
-    // A reused tag's request waits while the upstream bound is older than it, so the previous
+    // A reused tag's request finds its location open and waits in its hold list while the
+    // upstream bound is older than it, longer than the hold list's delay, so the previous
     // completion, held back in its partition, pairs first.
     trig_thresh <= 16'hFFFF;
     bounds(32'd80200, 32'd80200);
@@ -312,7 +313,7 @@ module fdt_link_smoke_tb;
     idle(8);
     message(0, 0, 3'd3, 4'hD, 16'h0888, 32'd80226);
     send();
-    idle(8);
+    idle(30);
     if (count_pairs !== 32'd11 || count_displaced !== 32'd0) begin
       $display("FAIL reused tag's request taken ahead of the upstream bound");
       errors++;
@@ -328,7 +329,8 @@ module fdt_link_smoke_tb;
     expected.push_back(pair_record(2'd0, 1'b1, 4'hD, 16'h0888, 16'd74, 32'd80300));
     idle(12);
 
-    // A completion that reaches the link before its request waits for the downstream bound.
+    // A completion that reaches the link before its request keeps its hold list entry and
+    // pairs at its retry once the downstream bound has passed it.
     bounds(32'd80500, 32'd80520);
     idle(4);
     message(1, 0, 3'd3, 4'h0, 16'h0999, 32'd80510);
@@ -338,7 +340,7 @@ module fdt_link_smoke_tb;
     bounds(32'd80600, 32'd80600);
     send();
     expected.push_back(pair_record(2'd0, 1'b1, 4'hE, 16'h0999, 16'd9, 32'd80510));
-    idle(12);
+    idle(40);
 
     // CHECKS
     // Records of one bank keep their order, and those of different banks may interleave.
@@ -349,6 +351,8 @@ module fdt_link_smoke_tb;
     for (int b = 0; b < 8; b++) begin
       logic [63:0] seen_bank[$];
       logic [63:0] expected_bank[$];
+      seen_bank.delete();
+      expected_bank.delete();
       foreach (seen[i])
         if (bank_of(seen[i]) == b)
           seen_bank.push_back(seen[i]);
