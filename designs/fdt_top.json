@@ -84,7 +84,7 @@
       "+test=record_port",
       "+test=div_sync",
       "+test=bursts",
-      "+test=tracker",
+      "+test=tracker,hold_lists",
       "+test=capture_burst16,capture_burst",
       "+test=apb",
       "+test=model_cases,order_reuse,order_overtake,order_stall,order_backlog,rate_behind_burst",

@@ -543,6 +543,8 @@ package fdt_ref_model_pkg;
     int unsigned holds;           // lookups taken into a hold list to wait
     int unsigned kept;            // reservations kept as held completions
     int unsigned overflows;       // lookups that waited or reserved and found the hold list full
+    int unsigned stayed;          // entries behind the head kept in the queue by the hold list
+    int unsigned blocked;         // cycles in which a due entry waits for an older one of its index
     int          widest;          // most pairs made in one cycle, cleared by the bench
 
     // configuration in effect and trigger state
@@ -589,6 +591,8 @@ package fdt_ref_model_pkg;
       holds      = 0;
       kept       = 0;
       overflows  = 0;
+      stayed     = 0;
+      blocked    = 0;
       widest     = 0;
       trig_state = 0;
       pending[0].delete();
@@ -756,6 +760,12 @@ package fdt_ref_model_pkg;
       if (queue[b].size() == 0) begin
         foreach (hold[b][i])
           if (a > hold[b][i].reserved_until && hold[b][i].passed && a >= hold[b][i].due &&
+              !retry_eligible(b, i)) begin
+            blocked++;
+            break;
+          end
+        foreach (hold[b][i])
+          if (a > hold[b][i].reserved_until && hold[b][i].passed && a >= hold[b][i].due &&
               retry_eligible(b, i)) begin
             hold[b][i].free_from = a + 1;
             if (is_request(hold[b][i].l))
@@ -797,6 +807,8 @@ package fdt_ref_model_pkg;
           end else if (!is_request(second) && !completion_waits(b, second, a) && free && !took) begin
             void'(queue[b].pop_front());
             void'(read(b, second, a, 1, made));
+          end else begin
+            stayed++;
           end
         end
       end

@@ -1136,6 +1136,7 @@ module fdt_tb;
       "rate_behind_burst":   test_rate_behind_burst();
       "trigger_behind_flit": test_trigger_behind_flit();
       "bank_conflicts":      test_bank_conflicts();
+      "hold_lists":          test_hold_lists();
       "limits":              test_limits();
       default:               fail($sformatf("unknown test %s", name));
     endcase

@@ -2794,6 +2794,152 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // HOLD LISTS: the rules that the other runs leave out, in bank 5 of both links
+  // ---------------------------------------------------------------------------
+  localparam int HOLD_BANK = 5;
+
+  int unsigned hold_start [2][6];
+
+  function automatic int hold_location(int i);
+    return bank_location(HOLD_BANK, 30 + i);
+  endfunction
+
+  function automatic void hold_case_begin();
+    bank_case_begin();
+    for (int j = 0; j < 2; j++)
+      hold_start[j] = '{link[j].holds, link[j].kept, link[j].overflows, link[j].stayed,
+                        link[j].blocked, link[j].stale};
+  endfunction
+
+  // The case's counts as bank_case_end takes them, and the model must take the hold list
+  // path the case is written for: at least the given rise of holds, kept reservations, full
+  // lists, entries left behind the head, cycles of a blocked retry and stale completions.
+  task automatic hold_case_end(string name, int pairs_made, int unmatched, int displaced,
+                               int unsigned least [6]);
+    string what [6] = '{"holds", "kept reservations", "full lists", "entries left behind the head",
+                        "blocked retries", "stale completions"};
+    bank_case_end(name, pairs_made, unmatched, displaced, 0);
+    for (int j = 0; j < 2; j++) begin
+      int unsigned now [6];
+      now = '{link[j].holds, link[j].kept, link[j].overflows, link[j].stayed, link[j].blocked,
+              link[j].stale};
+      for (int n = 0; n < 6; n++)
+        if (now[n] - hold_start[j][n] < least[n])
+          fail($sformatf("case %s link %0d: the model counts %0d %s, at least %0d expected", name, j,
+                         now[n] - hold_start[j][n], what[n], least[n]));
+    end
+  endtask
+
+  task automatic test_hold_lists();
+    int        tags [12];
+    int        ahead;
+    bit [95:0] none [$];
+    startup();
+    foreach (tags[i])
+      tags[i] = tag_at(0, hold_location(i));
+
+    // The head request waits for an open location and takes the cycle's entry, so the
+    // completion behind it stays in the queue for a cycle.
+    hold_case_begin();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      send_group(j, '{request_message(0, tags[0]), request_message(0, tags[1])}, none);
+    wait_core(40);
+    for (int j = 0; j < 2; j++)
+      send_group(j, '{request_message(0, tags[0], 9)}, '{completion_message(0, tags[1])});
+    wait_core(80);
+    for (int j = 0; j < 2; j++)
+      send_group(j, none, '{completion_message(0, tags[0])});
+    hold_case_end("completion behind a waiting request", 2, 0, 1, '{1, 0, 0, 1, 0, 0});
+
+    // A completion and a reused class 1 request in one upstream slot: the request behind the
+    // completion must wait, so it stays in the queue for a cycle.
+    hold_case_begin();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      send_group(j, '{request_message(0, tags[2])}, '{request_message(1, tag_at(1, hold_location(3)))});
+    wait_core(40);
+    for (int j = 0; j < 2; j++)
+      send_group(j, none, '{completion_message(0, tags[2]),
+                            request_message(1, tag_at(1, hold_location(3)), 9)});
+    wait_core(80);
+    for (int j = 0; j < 2; j++)
+      send_group(j, '{completion_message(1, tag_at(1, hold_location(3)))}, none);
+    hold_case_end("waiting request behind a completion", 2, 0, 1, '{1, 0, 0, 1, 0, 0});
+
+    // A completion with no request keeps its entry, and a second one of its tag behind a
+    // request stays in the queue, then waits behind the first. Both end unmatched.
+    hold_case_begin();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      send_group(j, none, '{completion_message(0, tags[4])});
+    wait_core(4);
+    for (int j = 0; j < 2; j++)
+      send_group(j, '{request_message(0, tags[5])}, '{completion_message(0, tags[4])});
+    wait_core(100);
+    for (int j = 0; j < 2; j++)
+      send_group(j, none, '{completion_message(0, tags[5])});
+    hold_case_end("completion behind a held one of its tag", 1, 2, 0, '{1, 1, 0, 1, 0, 0});
+
+    // Two identities on one location: a class 1 request open there, a class 0 request held
+    // up behind 24 dense slots in its partition and its completion 10 cycles later on an
+    // idle port. The completion finds the other identity, keeps its entry and is due first,
+    // but waits for the held request of its index, which displaces the open one.
+    hold_case_begin();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      send_group(j, none, '{request_message(1, tag_at(1, hold_location(6)))});
+    wait_core(30);
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++) begin
+      dense_burst(2 * j, 24);
+      ahead = port_queue[2 * j].size();
+      send_flit(2 * j, request_message(0, tags[6]));
+    end
+    wait_core(ahead + 10);
+    for (int j = 0; j < 2; j++)
+      send_flit(2 * j + 1, completion_message(0, tags[6]));
+    hold_case_end("completion due before the request of its index", 1, 0, 1, '{1, 1, 0, 0, 1, 0});
+
+    // A completion behind 24 dense slots and a reuse of its tag on an idle port: the request
+    // is written, and the completion, older than it, is unmatched at its first read.
+    hold_case_begin();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++) begin
+      dense_burst(2 * j + 1, 24);
+      ahead = port_queue[2 * j + 1].size();
+      send_flit(2 * j + 1, completion_message(0, tags[7]));
+    end
+    wait_core(ahead + 5);
+    for (int j = 0; j < 2; j++)
+      send_flit(2 * j, request_message(0, tags[7]));
+    wait_core(120);
+    for (int j = 0; j < 2; j++)
+      send_flit(2 * j + 1, completion_message(0, tags[7]));
+    hold_case_end("stale completion", 1, 1, 0, '{0, 0, 0, 0, 0, 1});
+
+    // Four completions with no request fill the list while 24 dense slots hold the other
+    // direction's bound, and a fifth behind one of them must wait and is read at once.
+    hold_case_begin();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++) begin
+      flit_builder f;
+      bit [95:0]   messages [$];
+      dense_burst(2 * j, 24);
+      f = new(0);
+      for (int i = 8; i < 12; i++)
+        messages.push_back(completion_message(0, tags[i]));
+      f.set_slot(1, 1, messages);
+      port_queue[2 * j + 1].push_back(f.make_beat(0));
+    end
+    wait_core(8);
+    for (int j = 0; j < 2; j++)
+      send_flit(2 * j + 1, completion_message(0, tags[8]));
+    hold_case_end("completion that must wait on a full list", 0, 5, 0, '{0, 4, 1, 0, 0, 0});
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // LIMITS: saturated latency, credit balances that wrap, TRIG_CLEAR meeting a trigger
   // ---------------------------------------------------------------------------
   // Edge number of the next sample of trig_out, as the monitor counts it.
