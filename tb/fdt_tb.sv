@@ -212,6 +212,7 @@ module fdt_tb;
   int        lookups_sent [2] = '{0, 0};     // requests and completions compacted
   int        words_received [2] = '{0, 0};
   bit        allow_drops [2] = '{0, 0};
+  int        dropped_before [2] = '{0, 0};  // records dropped in phases that allowed it
   bit        offset_known = 0;
   int        ts_offset = 0;
   bit [8:0]  reader_upper [2] = '{0, 0};
@@ -235,6 +236,7 @@ module fdt_tb;
   longint    clear_deadline [2] = '{0, 0};
   int        trig_limit = TRIGGER_LIMIT;
   int        trigger_latency [$];
+  int        last_rise [2] = '{-1, -1};   // beat to trig_out of each link's latest trigger
 
   // figures
   typedef struct {
@@ -309,14 +311,6 @@ module fdt_tb;
     return ((k - s - 3) % 4) == 0;
   endfunction
 
-  // A half-rate word's lookups join the order queue together, so a message compacted in the
-  // first core cycle of a half-rate cycle can be taken only from the second on.
-  function automatic longint join_cycle(longint at);
-    if ((at - strobe_for(at) - 3) % 2 == 0)
-      return at + 1;
-    return at;
-  endfunction
-
   function automatic int unsigned timestamp(longint at);
     longint s;
     s = strobe_for(at);
@@ -370,6 +364,7 @@ module fdt_tb;
 
     // tracker model
     for (int j = 0; j < 2; j++) begin
+      link[j].stamp_origin = strobe_for(now) + 3;
       link[j].advance(now);
       while (link[j].new_pairs.size() > 0)
         expect_pair(j, link[j].new_pairs.pop_front());
@@ -394,8 +389,8 @@ module fdt_tb;
       return;
     end
     if (!b.valid) begin
-      partition[p].idle(core_ctrl[p]);
-      shadow[p].idle(core_ctrl[p]);
+      partition[p].idle(now, core_ctrl[p]);
+      shadow[p].idle(now, core_ctrl[p]);
       return;
     end
     last_beat_cycle = now;
@@ -405,8 +400,6 @@ module fdt_tb;
       shadow[p].beat(now, timestamp(now), core_ctrl[p], b.data, b.sb, ignored);
     end
     foreach (out[i]) begin
-      if (!out[i].dropped)
-        out[i].arrive = join_cycle(out[i].arrive);
       if (!out[i].dropped && out[i].kind != KIND_OTHER)
         lookups_sent[p / 2]++;
       link[p / 2].add(out[i]);
@@ -500,6 +493,7 @@ module fdt_tb;
           e = trig_events[j].pop_front();
           n = int'(now - e.beat_cycle);
           trigger_latency.push_back(n);
+          last_rise[j] = n;
           last_event[j] = e;
           event_held[j] = 1;
           // the limit holds without contention, and a wait in the bank queue adds to it
@@ -697,6 +691,7 @@ module fdt_tb;
   function automatic void flush_scoreboard();
     for (int j = 0; j < 2; j++) begin
       book[j].clear();
+      dropped_before[j]     = 0;
       reader_upper[j]       = 0;
       time_waiting[j]       = 0;
       previous_was_time[j]  = 0;
@@ -971,8 +966,8 @@ module fdt_tb;
     if (drops != missing.size())
       fail($sformatf("link %0d: %0d pair records missing at the record port, REC_DROP%0d reads %0d",
                      j, missing.size(), j, drops));
-    if (!allow_drops[j] && missing.size() > 0)
-      fail($sformatf("link %0d: %0d pair records dropped", j, missing.size()));
+    if (!allow_drops[j] && missing.size() > dropped_before[j])
+      fail($sformatf("link %0d: %0d pair records dropped", j, missing.size() - dropped_before[j]));
     check_time_after_drops(j);
   endtask
 
@@ -1123,24 +1118,27 @@ module fdt_tb;
 
   task automatic run_test(string name);
     case (name)
-      "workload":        test_workload();
-      "latency":         test_latency();
-      "resets":          test_resets();
-      "record_port":     test_record_port();
-      "div_sync":        test_div_sync();
-      "bursts":          test_bursts();
-      "tracker":         test_tracker();
-      "capture_burst":   test_capture_burst();
-      "capture_burst16": test_capture_burst16();
-      "apb":             test_apb();
-      "model_cases":     test_model_cases();
-      "order_reuse":     test_order_reuse();
-      "order_overtake":  test_order_overtake();
-      "order_stall":     test_order_stall();
-      "order_backlog":   test_order_backlog();
-      "bank_conflicts":  test_bank_conflicts();
-      "limits":          test_limits();
-      default:           fail($sformatf("unknown test %s", name));
+      "workload":            test_workload();
+      "latency":             test_latency();
+      "resets":              test_resets();
+      "record_port":         test_record_port();
+      "div_sync":            test_div_sync();
+      "bursts":              test_bursts();
+      "tracker":             test_tracker();
+      "capture_burst":       test_capture_burst();
+      "capture_burst16":     test_capture_burst16();
+      "apb":                 test_apb();
+      "model_cases":         test_model_cases();
+      "order_reuse":         test_order_reuse();
+      "order_overtake":      test_order_overtake();
+      "order_stall":         test_order_stall();
+      "order_backlog":       test_order_backlog();
+      "rate_behind_burst":   test_rate_behind_burst();
+      "trigger_behind_flit": test_trigger_behind_flit();
+      "bank_conflicts":      test_bank_conflicts();
+      "hold_lists":          test_hold_lists();
+      "limits":              test_limits();
+      default:               fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
