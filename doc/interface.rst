@@ -238,68 +238,91 @@ class       request                                   completion                
 
 Channel 2 (data headers) and channels 5 to 7 are counted and not paired. For classes 1
 and 2, tag bits 15:12 are ignored (treated as 0). The identity of a transaction is its
-class and tag. The tracker holds one entry for each identity it has open.
+class and tag, and it has one location, an entry in one of the link's eight banks
+(plan, Top ``fdt_top`` and the tag tracker). A location holds one open request.
 
-- A request always writes its entry. If an entry for another identity, or an older
-  request of the same identity, was open there, that request is displaced and counted
-  in ``DISPLACED<j>``. A request never waits for a completion.
-- A completion whose identity matches the open entry, and whose timestamp is not older
-  than the entry's request timestamp, is paired: it closes the entry and makes a pair
-  record. A completion that finds no open entry, an entry of another identity, or an
-  entry whose request is younger than itself, is counted as unmatched and leaves the
-  entry unchanged.
-- Latency is the completion's timestamp minus the request's, saturated at 65,535.
-- Lookups are taken in flit order within each direction, and the two directions are
-  merged as if both whole streams were known. Each direction's lookups wait in an order
-  queue of 16, and up to four lookups a core cycle leave the two queues one at a time from
-  their heads: the one with the older timestamp goes first, on equal timestamps a request
-  goes before a completion, and otherwise the downstream lookup goes first. Timestamps are
-  compared by the sign of the difference of their bits 15:0, which orders any two that lie
-  less than 32,768 core cycles apart. While one
-  direction's queue is empty, the other direction's head goes only when it is older than
-  the empty direction's bound, or equal to it and a downstream request, which goes first
-  in every tie. A half-rate cycle's lookups join their queue at the end of its first core
-  cycle. The bound in that core cycle is the timestamp field of the half-rate cycle's
-  lane 0, and in the second core cycle that of its lane 3. A request and its completion with one timestamp therefore pair when the request
-  reaches the head of its direction first. When flit order puts another completion ahead
-  of the request and that completion goes before the request's own completion at the
-  heads, the completion is taken first, counted as unmatched, and the request stays open.
-  No order can take every such request first: with downstream completion A and request B,
-  and upstream completion B and request A, all with one timestamp, flit order and the rule
-  would need A's request before A's completion before B's request before B's completion
-  before A's request.
-- A lookup that finds its order queue full is lost and counted in ``LOST<j>``. The lookups
-  behind it in the same half-rate cycle of its direction are lost too.
+Lookups reach the banks in flit order within each direction and in order of arrival
+between the directions. In each core cycle the tracker takes two lanes of each
+direction's receive word, lanes 0 and 1 in the first core cycle of the half-rate cycle and
+lanes 2 and 3 in the second, and merges them at their heads: the older timestamp first,
+on equal timestamps a request first, otherwise the downstream lookup first. The order
+between the directions that pairing needs is kept per location by a hold list in each
+bank.
+
 - Each bank keeps its lookups in a queue of 8 in arrival order. In each core cycle the
-  head issues before the cycle's lookups are written, and the entry behind the head counts
+  head leaves before the cycle's lookups are written, and the entry behind the head counts
   as staying even when it issues too, so a lookup is lost and counted in ``LOST<j>`` when
   the entries that stay and the lookups ahead of it in its group to the same bank already
-  number 8. Lookups to other banks are not
-  affected.
+  number 8. Lookups to other banks are not affected.
+- A request to a closed location writes its entry at once. It is held instead when its
+  location is open (the entry is valid, or a request to it is still being written), when a
+  request to its location is held, or when a completion to its location with an older
+  timestamp is held or waits for the outcome of its read.
+- A completion reads its location at once. It is held instead when a completion to its
+  location is held or waits for the outcome of its read, or when a request to its location
+  with an older or equal timestamp is held.
+- A completion whose identity matches the open entry, and whose timestamp is not older
+  than the entry's request timestamp, is paired: it closes the entry and makes a pair
+  record. A completion that finds an entry of its identity whose request is younger than
+  itself is stale, counted as unmatched, and leaves the entry unchanged. A completion that
+  finds no open entry or an entry of another identity stays in the hold list, where it took
+  a place when it read, and reads again when it is due. A completion read from the hold
+  list is final: it pairs, or it is counted as unmatched and leaves the entry unchanged.
+- A held request is due 16 core cycles (the due delay) after the other direction's bound
+  reaches its timestamp (equal or younger), and a held completion the due delay after that
+  bound passes its timestamp (younger). The tracker reads each direction's bound in lane 3's
+  timestamp field of its receive word, which no later message of that direction is older
+  than, whether or not the lane holds a record.
+- One due lookup a core cycle leaves the hold list, the oldest that may go, on a port that
+  the bank queue leaves free. It never goes ahead of a held lookup of its location that
+  holds it back by the rules above, nor on the location of the lookup that the queue
+  issues on the other port. A due request writes its entry whatever it finds, and a due
+  completion reads its location.
+- A request written over an open entry of another identity, or of an older request of the
+  same identity, displaces that request, which is counted in ``DISPLACED<j>``.
+- The hold list's 4 places hold held lookups and the completions that wait for the outcome
+  of their read. A request that must be held when no place is free writes its entry at
+  once. A completion that must be held when no place is free reads at once, and a
+  completion that reads without a place is final.
+- The hold rules compare timestamps by the sign of the difference of their bits 15:0,
+  which orders any two that lie less than 32,768 core cycles apart.
+- Latency is the completion's timestamp minus the request's, saturated at 65,535.
 - A second completion of one request (an NDR and a DRS of one M2S Req) finds the entry
-  closed and is counted as unmatched.
+  closed and is counted as unmatched when it is final.
 
-Pairing is exact under two conditions on the traffic: a tag is reused no earlier than one
-core cycle after its completion's timestamp, and a completion's timestamp is younger than
-its own request's (equal timestamps pair as the merge rule above gives). Both hold for traffic seen at a tap. Pairing is exact only while no
-lookup is lost (``LOST<j>``) and no message is dropped in the partitions (statistics
-counters 3 and 4). A lost completion leaves its request open, and the next completion of
-that identity can pair with it and report a latency that is too long.
+A completion whose request is open therefore pairs at its first read, and a request to a
+closed location is written at once, whatever the other direction carries. Only lookups
+that meet an older lookup of their location from the other direction, or that can still
+meet one, wait.
 
-A lookup waits in its order queue for as long as the other direction may still send an
-older message. This skew is up to 68 core cycles (61 ns) at ``LANE_QUEUE_DEPTH`` 8: 64 for
+Pairing is exact, with the outcomes of a merge of both directions by timestamp in which a
+request goes before a completion of the same timestamp, while:
+
+- a tag is reused no earlier than one core cycle after its completion's timestamp, and a
+  completion's timestamp is not older than its own request's. Both hold for traffic seen
+  at a tap;
+- no location is shared by two identities at once;
+- no lookup is lost (``LOST<j>``), no message is dropped in the partitions (statistics
+  counters 3 and 4), and no hold list is full when a lookup must be held.
+
+A lost completion leaves its request open, and the next completion of that identity can
+pair with it and report a latency that is too long.
+
+Two identities at one location (a collision) leave one order free. A completion pairs the
+open request of its identity at its first read, even when a request of the other identity
+with an older timestamp than the completion is still to come. A merge by timestamp would
+have let that request displace the open one first and counted the completion as
+unmatched. The tracker makes the pair.
+
+A lookup is held for as long as the other direction may still send a message that goes
+before it. This skew is up to 68 core cycles (61 ns) at ``LANE_QUEUE_DEPTH`` 8: 64 for
 four full lane queues, three for the beats of a 256-byte flit and one for the half-rate
 packing. Each idle cycle between the first and the last beat of a 256-byte flit adds one
 core cycle to it, since the later beats carry the first beat's timestamp. The eighth idle
 cycle closes the flit, so the three gaps of one flit add at most 21 core cycles and the
 skew is at most 89 core cycles (79 ns). A port that stops inside a flit holds the bound
-for eight core cycles at most. Lookups that arrive behind a waiting lookup in its own
-direction wait with it, and a direction holds 16. A wait therefore loses lookups of that
-direction once more than 16 of them, the waiting one included, have reached the tracker since
-it began: after about 8 core cycles at the rated two lookups a core cycle, and after about 64
-at one lookup every four core cycles. The skew is held in full only at such lower rates.
-Without traffic in the other direction the bound is younger than any message that arrives
-with it, and no lookup waits.
+for eight core cycles at most. A held lookup waits at most the skew, the due delay after
+it and the cycles in which its bank queue takes its port.
 
 Records
 -------
@@ -369,10 +392,10 @@ tracker earlier. When several pairs of one core cycle reach the threshold, the o
 lookup reached the tracker first sets both registers. A core reset clears both to 0. ``trig_out[j]`` stays 1 until software writes 1 to ``TRIG_CLEAR`` bit j. From
 the cycle in which a beat is registered at the flit port's input register to the cycle
 in which ``trig_out`` rises, without contention, at most 20 core cycles pass. Without
-contention means that the completion waits for no other message on its way: none of its
-own partition's messages is queued ahead of it, no message of the link's other direction as
-old as it or older is still in that partition's lane queues or in the order queues, and no
-lookup is ahead of it in its bank queue.
+contention means that nothing competes with the completion for its own queues, group and
+bank: none of its own partition's messages is queued ahead of it, and no other lookup to
+its bank is queued, held or in the bank's pipeline. Such a completion, with its request
+open, pairs at its first read (Pairing at the top).
 
 Registers
 ---------
@@ -408,8 +431,8 @@ addr     name             access  contents
 0x02C    EVENT_COUNT1     RO      pair count saved by the trigger of link 1
 0x040    PAIRS<j>         RO      pair records made (0x040 link 0, 0x044 link 1)
 0x048    UNMATCHED<j>     RO      completions counted as unmatched (0x048, 0x04C)
-0x050    DISPLACED<j>     RO      requests displaced and counted as unpaired (0x050, 0x054)
-0x058    LOST<j>          RO      lookups lost on a full order or bank queue (0x058, 0x05C)
+0x050    DISPLACED<j>     RO      open requests displaced by a later request (0x050, 0x054)
+0x058    LOST<j>          RO      lookups lost on a full bank queue (0x058, 0x05C)
 0x060    REC_DROP<j>      RO      pair records dropped before the record port (0x060, 0x064)
 0x068    UNPAIRED<j>      RO      channel 2 and 5 to 7 messages seen (0x068, 0x06C)
 0x100    DEC<k>_STAT<n>   RO      partition k counter n at 0x100 + 0x40*k + 4*n, n as below
@@ -482,10 +505,18 @@ Order and collisions
 case                                              outcome
 ================================================  =================================================
 two lookups to one bank port in one core cycle    the older goes first, the other waits in its bank queue
-request and completion of one identity in flight  the completion sees every request that reached the tracker before it
+a due held lookup and a queue lookup on one port  the queue's lookup goes first, the held one waits
+completion reaches its bank before its request    held, read again when due, and paired
+request reuses an identity before the previous    held until due, the previous completion pairs first,
+completion reaches its bank                       nothing is counted as displaced or unmatched
 request reuses an identity one cycle after its    the request is not counted as displaced, and the entry
 completion                                        stays open for the new request
 completion older than the open request            counted as unmatched, entry unchanged (a stale completion)
+lookup to be held while its hold list is full     a request writes at once and displaces what is open, a
+                                                  completion reads at once and is final
+two identities at one location (a collision)      order free: a completion pairs the open request of its
+                                                  identity, though an older request of the other identity
+                                                  may still be to come
 trigger condition while ``trig_out`` is 1         ignored, event registers unchanged
 TRIG_CLEAR and a new trigger in one cycle         the clear acts first and the trigger fires
 bank record queue or record buffer full           record dropped and counted, the tracker does not wait

@@ -123,26 +123,25 @@ Every bank is a ``fakeregfile_128x64`` with one write port (requests) and one re
 are held in registers beside each bank.
 
 A location lives in one bank, so the tracker is built by bank. Each bank has its own
-lookup queue, issue, port registers, valid bits, compare and record queue, and these
-form one column of logic beside the bank (``fdt_tracker_bank``). Three structures span
-the link: the order stage, which merges the two directions by timestamp, the group stage,
-which writes up to four lookups a cycle into the bank queues, and the drain, which takes
-up to four pair records a cycle from the bank record queues. The pipeline is:
+lookup queue, hold list, issue, port registers, valid bits, compare and record queue, and
+these form one column of logic beside the bank (``fdt_tracker_bank``). Only two structures
+span the link: the group stage, which writes up to four lookups a cycle into the bank
+queues, and the drain, which takes up to four pair records a cycle from the bank record
+queues. The pipeline is:
 
 =====  ===============================================================================
 stage  work
 =====  ===============================================================================
-O1     order line: the word's lookups of each direction join its line of four or the
-       ring behind it; registered
-O2     order merge: up to four lookups leave the two lines in merge order; registered
-G      group: the four lookups classed and hashed; each lookup's rank among the
-       group's lookups to its bank; registered
+G      group: the four messages classed, hashed and ordered; each lookup's rank among
+       the group's lookups to its bank; registered
 Q      queue write: each bank's lookups written to its queue in group order
 I      issue: the head of each bank queue, and the entry behind it when it is the
-       other kind and another index, registered onto the bank ports
+       other kind and another index, onto the bank ports or into the hold list; a due
+       held lookup on a port that they leave free; registered onto the bank ports
 T1     falling-edge registers at the macro pins; the SRAM samples at the end of the cycle
 T2     valid bits read, with the bypass of a T3 clear; compare class, tag and timestamp
-       order; requests set their valid bit
+       order; requests set their valid bit; a completion's outcome frees its reserved
+       hold place or keeps it as a held completion
 T3     latency and threshold; a pair clears its valid bit at the end and is written to
        its bank's record queue
 T4     ``trig_out`` register; the drain takes four records in rotation
@@ -156,89 +155,25 @@ step                                           core cycles after P0 registers it
 P1 to P5 in the partition                      5
 wait for the half-rate edge and P6             1 (lanes 2, 3) or 2 (lanes 0, 1)
 top receive register (one half-rate period)    2
-O1 line register and O2 order register         2
+second group of the half-rate cycle            1 (lanes 2, 3) or 0 (lanes 0, 1)
 G, Q, I, T1, T2, T3 and the T4 register        7
-total                                          17 or 18 of the 20 allowed
+total                                          16 of the 20 allowed
 =============================================  ==================================
 
-The top bench's latency run counts one cycle more than this table. It measures 18 for
-lanes 2 and 3 and 19 for lanes 0 and 1 (``FIGURE trigger_latency_cycles 19``).
-
-Order stage
-~~~~~~~~~~~
-
-The partitions' lane queues delay one direction behind the other by up to the skew of the
-interface note, so the tracker does not take lookups in order of arrival. Each direction
-holds 16 lookups (``DEPTH`` of ``fdt_tracker_order``), each its timestamp and message head
-(55 bits). The four oldest stand in the line, a register of four entries that the merge
-reads directly, and the rest wait in a ring of 12 behind it. The line is full whenever the
-ring holds anything.
-
-In the first core cycle of a half-rate cycle the word's lookups of each direction are
-packed in lane order and join the line at the end of that cycle, behind the entries that
-stay and the ring's oldest. They are written to the ring's tail in the same cycle, and the
-ring head moves past every entry that moves into the line, so the write does not wait for
-the merge. The ring is written in four columns like a bank queue. Its head and tail are
-one-hot registers, so a ring read or write is selected by a pointer bit, and the tail moves
-only with the lookups written. Messages that are not lookups are only counted, two lanes a
-core cycle.
-
-The merge takes up to four lookups a cycle from the two lines:
-
-- A downstream head and an upstream head are compared by timestamp, then kind, then
-  direction, for the ten pairs (i, j) with i + j < 4. Timestamps are compared by the sign
-  of the difference of their low 16 bits, with bits 14:0 in a compare tree. This is exact
-  for timestamps less than 32,768 core cycles apart, and every lookup held here and every
-  bound lies within the partitions' skew of the current cycle. The kind and direction rule
-  enters the tree below bit 0 when bits 15 agree, because only then can the two timestamps
-  be equal.
-- Taking the older head four times over gives the same order as a merge by rank in which
-  each lookup's key is raised to the largest key ahead of it in its own line. Head i of
-  one line goes before head j of the other when it goes before some head j' <= j that
-  every head i' <= i also goes before.
-- A lookup's place among the members is its index plus the number of the other line's
-  lookups that go before it. It leaves when the place is below 4 and either it goes
-  before the other line's last lookup or it and every lookup ahead of it in its line go
-  before the other direction's bound.
-- The bound is a timestamp field of the other direction's receive register, which the
-  partition fills with its bound when the lane holds no record. In the first core cycle of
-  a half-rate cycle the word is not yet in the line, so the bound is lane 0's field, which
-  is never younger than the word's lookups. In the second it is lane 3's field.
-
-The members leave in merge order, with their direction, in the order register. A place
-holds at most one valid lookup of the two lines, so each member's entry is selected by
-place from the line registers, and only its valid bit depends on the bound. Every choice
-of the taken count (0 to 4 per direction) of the next line, its valid entries and the ring
-pointers is prepared from registers and the new word, so the merge only selects one of
-them.
-
-The loop from the line registers and the bound through the compares, the merge and that
-selection back to the line is the stage's longest path, and three measures keep it short:
-
-- Each head is compared with both bound fields, and a phase register of each direction
-  selects the two results, so the phase drives eight gates and not 32 bound bits.
-- The bound compares read copies of bits 15:0 of lanes 0 and 3 (``fdt_bound_copy``, four
-  per link), which load the partition pins on the same clk_half edge as the receive
-  registers. The receive registers lie along the partitions' edge, and the copies are
-  placed beside the stage.
-- The packing of the new word reads the receive registers without the phase, which gates
-  only the word's valid bits.
-
-A fresh lookup is lost and counted in ``LOST<j>`` when the line and ring as they stand
-before the merge have no free entry for it, and so are the lookups behind it in its word.
-An idle or disabled partition's bound follows its timestamp counter, so a waiting lookup
-leaves. Behind a 256-byte flit that stays open the bound stays at that flit's timestamp
-until its next beat, for eight idle core cycles at most, after which the partition closes
-the flit (design review, O1). A core reset empties both lines, both rings and the order
-register.
+The top bench's latency run counts one cycle more than this table. The path holds for a
+completion whose request is open, which pairs at its first read whatever the link's other
+direction carries (Hold lists).
 
 Group order and bank queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The group's members arrive in merge order, and the group stage turns this order into two
-small numbers per lookup: its rank among the group's lookups (for the trigger's age
-order) and its rank among the group's lookups to the same bank. In Q each bank writes its lookups at
-its tail plus their bank rank, so every bank queue holds its lookups in arrival order.
+Within a group the messages of one direction keep their lane order, which is flit order.
+The two directions are merged by timestamp, older first, then the request first, then
+the downstream message first. The group stage turns this order into two small numbers
+per lookup: its rank among the group's lookups (for the trigger's age order) and its
+rank among the group's lookups to the same bank. Messages that are not lookups are only
+counted. In Q each bank writes its lookups at its tail plus their bank rank, so every
+bank queue holds its lookups in arrival order.
 
 A bank queue has ``BANK_QUEUE_DEPTH`` entries (8). Two identities at one location differ
 in class or in tag bits 15:10, because tag bits 9:0 follow from the location, class and
@@ -259,17 +194,18 @@ written in Q issues in the next cycle at the earliest.
 Issue
 ~~~~~
 
-Each bank issues its head in every core cycle, a request onto the write port and a
-completion onto the read port. In the same cycle it also issues the entry behind the head
-when that entry is the other kind and has another index. A location's lookups therefore
-leave the queue in arrival order and no age matrix is needed.
+Each bank takes the head out of its queue in every core cycle, a request onto the write
+port and a completion onto the read port, or either into the hold list (below). In the
+same cycle it also issues the entry behind the head when that entry is the other kind and
+has another index. A location's lookups therefore leave the queue in arrival order and no
+age matrix is needed.
 
 A request writes at the end of T1 and a completion reads at the end of T1, so a completion
 reads every request issued in an earlier cycle. Requests read and set their valid bit
 in T2, and pairs clear it at the end of T3. A lookup issued in the cycle after a completion
 to its location reads the valid bit in the cycle in which that pair closes it, so the
 closing pair is applied to the read (a bypass), and a request that opens the location in
-that cycle wins over the clear. No lookup waits for another. A first version held the
+that cycle wins over the clear. No lookup waits in the queue for another. A first version held the
 location for two cycles behind every completion, which blocked the whole bank queue behind
 the second completion of an M2S request (an NDR and a DRS) and lost about 6e-3 of the
 lookups of such a read stream at full rate (review finding B1). The model check of the
@@ -281,8 +217,91 @@ A request that finds the valid bit set displaces the open request, which is coun
 ``DISPLACED<j>``. A completion pairs only if the entry is valid, its class and tag are equal,
 and its timestamp is not older than the entry's request timestamp. Timestamps are
 compared by the sign of their 32-bit difference, so they may wrap. A completion older
-than its request is one that was overtaken by the reuse of its tag between the two
-directions' queues. It is counted as unmatched and leaves the entry to the new request.
+than the open request of its identity is stale. It is counted as unmatched and leaves the
+entry to the younger request. A request to an open location waits in the hold list until
+the older completions of the other direction have been read, so under the traffic
+conditions of the interface note a stale completion follows only from a lost lookup, a
+dropped message or a full hold list.
+
+Hold lists
+~~~~~~~~~~
+
+The partitions' lane queues delay one direction behind the other by up to the skew of the
+interface note, so the lookups of one location can reach their bank out of tap order.
+Exact pairing needs two things only: a request must not be written before an older
+completion that can still close the request open at its location, and a completion must
+not be read before its own request. Both can be decided only at the table, so each bank
+holds a lookup where its location needs it and lets every other lookup go.
+
+Each bank has a hold list of ``HOLD`` entries (4) beside its queue. An entry holds a bank
+queue entry (62 bits, the same format) and its state: occupied, reserved (a completion
+read from the queue whose outcome is not yet known), passed (the bound that it waits for
+has passed its timestamp) and a 4-bit countdown. Age bits between the entries keep the
+order in which they were taken, and the oldest goes first.
+
+Lane 3 holds the youngest timestamp field of a half-rate word, whether a record or the
+partition's bound, so its bits 15:0 bound what that direction sends later. The tracker
+registers them once more on clk_core for each direction and sends them to the eight banks.
+An entry waits for the bound of the other direction, which follows from its class and
+kind (a request of class 0 or 2 and a completion of class 1 are downstream):
+
+- a held request has passed when that bound is equal to or younger than its timestamp,
+  since a completion with the same timestamp goes after it;
+- a held completion has passed when that bound is younger than its timestamp, since a
+  request with the same timestamp goes before it.
+
+Timestamps are compared by the sign of the difference of bits 15:0. An entry is due
+``DUE_DELAY`` core cycles (16) after its bound passes (Sizes and margins).
+
+An index is open at issue when its valid bit is set and no pair closes it in this cycle
+(the bypass of T2), or when a request to it is in T1 or T2. Completions in flight that may
+close it are not counted, so a request may be held when it need not be. The head leaves
+the queue in every cycle:
+
+- A request is held, taking a list entry and no port, when its index is open at issue,
+  when a held request of its index is in the list, or when a held or reserved completion
+  of its index with an older timestamp is in the list. With the list full it is written at
+  once and displaces whatever is open. Otherwise it is written.
+- A completion is held when a held or reserved completion of its index is in the list, or
+  a held request of its index with an older or equal timestamp. With the list full it is
+  read as final. Otherwise it is read and reserves a free entry, or is read as final when
+  none is free.
+- At most one entry is taken in a cycle, for a hold or a reservation.
+
+The entry behind the head issues with it only when it needs no hold, and a completion
+there only when it can take a reservation that the head leaves free. Otherwise it stays in
+the queue as the next head.
+
+One due entry a cycle is retried on a port that the queue leaves free, the oldest that
+may go. Entries of one index keep their order: a held request goes after every older held
+request of its index and every held or reserved completion of its index with an older
+timestamp, and a held completion after every older held completion of its index and every
+held request of its index with an older or equal timestamp. A retried request needs
+another index than the completion read from the queue in the same cycle, and a retried
+completion another index than the request written from it. A retried request is written
+whatever its valid bit says and displaces what is still open, and a retried completion is
+final. Either frees its entry at issue. Reserved entries are never retried.
+
+At T2 a completion's outcome settles its reservation:
+
+- a valid entry of its identity, not older than the request: a pair, which closes the
+  location and frees the reservation;
+- a valid entry of its identity, older than the request: stale, counted as unmatched and final,
+  and the reservation is freed. Requests of one identity come from one direction in flit
+  order, and a request waits behind a held request of its index, so every request of that
+  identity older than the completion has been written;
+- otherwise a final completion is counted as unmatched, and a reserved one is not counted.
+  Its entry becomes a held completion, which waits for its bound from then on.
+
+A reservation is taken at issue and settled at T2, so it occupies its entry for two core
+cycles. ``UNMATCHED<j>`` therefore counts a completion only when it is final,
+``DISPLACED<j>`` a request written onto an open location after its wait or with the list
+full, and ``LOST<j>`` only the lookups lost on a full bank queue.
+
+A held completion keeps its group sequence, so the trigger orders one cycle's pairs by it
+as for any other (Records by bank). A held entry waits at most the skew (89 core cycles),
+``DUE_DELAY`` and its waits for a free port. The 8-bit cycle count of the sequence tells
+apart 128 core cycles, which leaves 23 for the port waits.
 
 Records by bank
 ~~~~~~~~~~~~~~~
@@ -324,8 +343,10 @@ unit                flip-flops     choice inputs per bit and width      cells
 group stage         301            lane select 2 x 4 members x 55 bits  2,122
 bank queues and     8 x 496        writes 4 x 4 columns x 62, reads     4,815 to
 issue                              2 x 8 x 62, per bank                 6,191 each
+hold lists          8 x 300        takes 4 x 2 x 62, retry 4 x 62,      no synthesis
+                                   per bank
 port and T1         8 x 208        none (one source each)               in the above
-valid bits          8 x 128        128 per bank read, twice             8 x 1,212
+valid bits          8 x 128        128 per bank read, three times       8 x 1,212 (two reads)
 compare             8 x 82         none                                 8 x 559
 table wrappers      8 x 80         none                                 8 x 162
 record queues       8 x 144        2 x 72 per bank                      in the bank
@@ -383,8 +404,9 @@ would hold at about 90%.
   are above the pair.
 - Each link's eight tracker banks stand in one row under the north edge, from 15 um
   beside its FIFO pair to the edge of a 24 um centre zone, at a pitch of 18.3 um. Each
-  bank is one column of logic (``fdt_tracker_bank``): its queue, issue, port registers,
-  valid bits, compare and record queue stand on the macro's pin side and below it. The
+  bank is one column of logic (``fdt_tracker_bank``): its queue, hold list, issue, port
+  registers, valid bits, compare and record queue stand on the macro's pin side and below
+  it. The
   pins face the FIFO pair (R0 for link 0, MY for link 1), the way the records leave.
 - The receive registers and the group stage of each link stand above its two partitions'
   ``msg_*`` pins, below the bank columns.
@@ -502,27 +524,21 @@ over the core area outside the partitions' outlines.
   of the pair records at full rate in the same program. A queue counts the place that the
   drain frees in the same cycle as space, and counted before the drain two entries would
   drop 1.6e-4.
-- Order queues. At full rate each direction brings four lookups in every half-rate cycle
-  and the merge takes four a core cycle, so the stage has no spare rate, and a merge step
-  lost while one direction is empty and the other's head ties its bound is never made up
-  while the traffic lasts. The backlog grows until both directions hold lookups in every
-  cycle, and from then on the merge takes four a cycle. The top bench's workload (two
-  lookups per beat on every port, 68-byte and 256-byte flits mixed) peaked at 10 queued
-  lookups in one direction and 8 in the other, and with 8 entries it lost 49 and 57
-  lookups on the two links (both figures from the order stage with a single merge
-  register). A direction must also take a whole word (four lookups) on top of that level,
-  which needs 14, and the ring behind the line of four is written in four columns, so the
-  depth is 16. A direction holds at most 16 lookups while its head waits for the other
-  direction's bound, so a wait of w core cycles loses none while at most 16 lookups arrive
-  in it, the waiting lookup included: about 8 core cycles at the rated two lookups a core
-  cycle and about 64 at one lookup every four.
-  The partitions' skew of up to 89 core cycles is held only at the lower rates. Holding it
-  at the rated rate would take about 180 entries (9,900 flip-flops) a direction, 40,000 for
-  the top, which is more than the top's planned own cells, and none of the 20 SRAMs is free
-  for it. We keep 16, the interface note states the capacity, and lost lookups are counted in
-  ``LOST<j>`` (design review, O3). Each link's lines and rings hold 1,760 flip-flops, their
-  valid bits, one-hot ring pointers and counts 66, the order register another 228, the
-  phase copies 3 and the bound copies 64.
+- Hold lists. A held entry must not go before any lookup of the other direction that
+  goes before it. Such a lookup stands in the receive registers no later than the bound
+  that passes the entry, at the latest in the same word, since a lane's bound can be
+  younger than a message beside it (interface note, Message records). A lookup in the
+  receive registers at core cycle t is in its bank queue by t + 3 and leaves the queue by
+  t + 11, since the head leaves in every cycle and the queue holds 8, and its table write
+  or read lands by t + 12. The banks see the bound a core cycle after the receive
+  registers, through the tracker's own register, so ``DUE_DELAY`` of 16 core cycles after
+  the bound passes covers that way with a few cycles to spare. A longer delay only holds
+  entries longer. At most one entry is taken a cycle and a reservation lasts two cycles,
+  so reservations take at most two of the four entries and leave two for held lookups. A
+  full list costs exactness and never a lookup, since a request is then written at once
+  and a completion read as final. The sizing program of the model note does not run the
+  hold lists. Each link's hold lists hold about 2,400 flip-flops and its bound registers
+  32.
 - Record buffer. The stated burst is 16 core cycles of four pairings against the packer's
   two records a cycle. The head registers take their first two records in the cycle after
   the first records are stored, and the room for a cycle's records is counted before that
