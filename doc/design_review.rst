@@ -128,12 +128,12 @@ Second round
      - Unequal queue delay between the directions lets a reused tag's request reach the tracker
        before the previous completion.
      - high
-     - Each partition sends its bound in lanes without a record, and an order stage at the top
-       merges the two directions by timestamp, taking a lookup only when the other direction
-       can send nothing older. The reused request waits, the previous completion pairs first,
-       and nothing is lost while the wait fits the order queue (O3). A completion older than
-       the open request is still counted as unmatched, which now follows only from a lost
-       lookup.
+     - Each partition sends its bound in lanes without a record. A request that finds its
+       location open waits in its bank's hold list until the other direction's bound reaches
+       its timestamp and 16 core cycles more, so the previous completion pairs first and the
+       reused request is then written on a closed location (plan, Hold lists). A completion
+       older than the open request is counted as unmatched, which under the interface's
+       conditions follows only from a lost lookup, a dropped message or a full hold list.
      - ``order_reuse``. ``tracker``: stale completion case. ``model_cases``. Tag lifecycle model.
    * - S3
      - A lost completion leaves its tag open, and the next use of the tag gives a false latency.
@@ -237,12 +237,12 @@ answered in their rows.
        queue do not apply. The sum leaves out the span from a flit's timestamp (first beat) to
        its last beat, at least 3 cycles for a 256-byte flit.
      - medium
-     - Fixed by the order stage of S2. R2 waits in its order queue until the upstream bound
-       passes its timestamp, and a completion that follows its request at the tap by less than
-       the skew waits for the request in the same way. The skew of the interface note, which
-       now includes the idle cycles that an open 256-byte flit may take (O1), is the longest
-       wait in the order queue, and how much of it is held depends on the rate (O3).
-       Interface, Pairing at the top.
+     - Fixed by the hold lists of S2. R2 finds R1 open and waits until the upstream bound
+       reaches its timestamp and the due delay has passed, while C1 pairs with R1. A
+       completion that follows its request at the tap by less than the skew finds no open
+       entry, keeps its reserved place and reads again when due, after its request is
+       written. The skew of the interface note, which includes the idle cycles that an open
+       256-byte flit may take (O1), bounds the wait. Interface, Pairing at the top.
      - ``order_reuse``: the reuse one to four cycles after C1's timestamp behind full upstream
        lane queues. ``order_overtake``: a completion that follows its request by less than the
        skew.
@@ -349,20 +349,23 @@ answered in their rows.
        unmatched. The interface promised the request first. Found by the top bench
        (``tracker``).
      - low
-     - No design change: no order of the group can keep flit order and take every request
-       of one cycle before its completion (downstream completion A and request B, upstream
-       completion B and request A). The interface now states the merge at the heads and the
-       outcome of this case.
+     - No order of the group can keep flit order and take every request of one cycle before
+       its completion (downstream completion A and request B, upstream completion B and
+       request A), so the group keeps its merge at the heads. The completion taken first
+       finds no open entry, keeps its reserved place in the hold list and reads again when
+       due, after its request is written, so it pairs (interface, Pairing at the top).
      - ``tracker``: the case, with the outcome of the interface note.
 
-Review of the order stage
--------------------------
+Review of the order between the directions
+------------------------------------------
 
-The partition's bound and the order stage at the top (findings S2 and B4) were reviewed
-against the requirements, the plan and the interface note, with the RTL read only to
-confirm a case. Cycle counts were worked from the plan's stage tables and were not
-simulated. O1 is fixed in the partition. O2 to O6 are answered in the interface note: O2 by
-the definition of contention, O3 and O4 by the stated capacity of the order queues.
+The partition's bound and the order of a link's two directions at the tracker (findings
+S2 and B4) were reviewed against the requirements, the plan and the interface note, with
+the RTL read only to confirm a case. Cycle counts were worked from the plan's stage tables
+and were not simulated. O2 to O5 are cases of a design in which every lookup waits until
+the other direction's bound passes its timestamp, which exact pairing does not need. The
+banks' hold lists (plan, Hold lists) make a lookup wait only where its location needs it,
+and answer them. O1 is fixed in the partition and O6 in the interface note.
 
 .. list-table::
    :header-rows: 1
@@ -376,9 +379,9 @@ the definition of contention, O3 and O4 by the stated capacity of the order queu
    * - O1
      - A port receives the first beat of a 256-byte flit whose header gives a later beat
        messages, and no further beat comes. The partition's bound stays at that flit's
-       timestamp, so the other direction's lookups wait, fill their order queue and are
-       lost from then on. Setting ``cfg_enable`` to 0 does not help, because an open flit is
-       closed only by a beat.
+       timestamp, so every lookup of the other direction that waits for the bound waits
+       without end. Setting ``cfg_enable`` to 0 does not help, because an open flit is closed
+       only by a beat.
      - high
      - Fixed. An open flit is closed in every core cycle in which ``cfg_enable`` is 0, and in
        its eighth idle cycle (``FLIT_GAP`` = 8), which counter 6 counts. A port that stops
@@ -388,46 +391,48 @@ the definition of contention, O3 and O4 by the stated capacity of the order queu
        ``cfg_enable`` 0). Both fail on the ingress before the fix.
    * - O2
      - Twelve data headers downstream and one completion upstream in the same cycle, the
-       completion's request open long before. The completion waits about six cycles for the
-       downstream bound, which data headers hold back, and the trigger rises 24 core cycles
-       after the beat against 20.
+       completion's request open long before. A completion that waits for the downstream
+       bound, which the data headers hold back, raises the trigger 24 core cycles after its
+       beat, and up to 42 behind an open 256-byte flit of the other direction, against 20.
      - high
-     - Answered. The completion waits for messages of the other direction with its own
-       timestamp, which the interface note counts as contention, because exact pairing must
-       take an older or equal request first and the partition's bound does not tell lookups
-       from data headers. A bound over lookups only would need each lane queue entry's
-       oldest lookup in the partition.
-     - ``latency``: 19 core cycles without contention.
+     - Fixed. A completion whose request is open pairs at its first read whatever the other
+       direction carries, so the 20 core cycles hold without contention in its ordinary
+       sense, competition for the completion's own queues, group and bank (interface,
+       Latency trigger).
+     - ``latency``: the bound without contention. ``<TRIGGER_TEST>``: the completion one cycle
+       after the first beat of a 256-byte flit of data headers on the other port, with 0, 1
+       and 7 idle cycles between that flit's beats, at most 20 core cycles for each link and
+       class.
    * - O3
      - A burst leaves the upstream lane queues 20 cycles behind, and traffic at the rated two
-       messages a cycle keeps that backlog. Each downstream lookup then waits about 20
-       cycles, about 40 must be held against 16, and most downstream lookups are lost while
-       the traffic lasts.
+       messages a cycle keeps that backlog. If each downstream lookup waits for the upstream
+       bound, it waits about 20 cycles, about 40 must be held at once, and every one that
+       finds no room is lost while the traffic lasts.
      - high
-     - Not fixed. Holding the skew (up to 89 core cycles) at the rated rate takes about 180
-       entries a direction (9,900 flip-flops), more than the top's planned own cells, and no
-       SRAM is free. The interface note states what 16 entries hold (about 8 core cycles of
-       wait at the rated rate, 64 at one lookup every four core cycles), and every lookup lost
-       is counted in ``LOST<j>``.
-     - The plan, Sizes and margins. ``order_backlog``: a backlog of 24 dense slots kept
-       by the rated rate on link 0 loses lookups, ``LOST0`` rises and the counters account
-       for every lookup compacted, and fresh transactions then pair exactly. The same
-       backlog at one lookup every four core cycles loses none.
+     - Fixed. A request to a closed location is written at once and a completion whose
+       request is open pairs at once, so a backlog of any messages in one direction holds no
+       lookup of the other. Only a request that finds its location open and a completion
+       that finds no open request of its identity are held, four per bank, and a full list
+       costs exactness, never a lookup. Lookups are lost only on a full bank queue.
+     - ``<RATE_TEST>``: two 256-byte flits of data headers upstream while 80 requests arrive
+       downstream at the rated rate, and 40 at half of it, then their completions:
+       ``PAIRS0`` rises by 80 (40), ``LOST0`` and ``UNMATCHED0`` unchanged.
    * - O4
-     - A lookup that waits the stated 68 cycles while one lookup arrives every four cycles
-       behind it: 17 lookups fall in the wait, and room is counted before the merge, so the
-       sixteenth entry is not enough.
+     - A lookup waits the stated 68 cycles while one lookup arrives every four cycles behind
+       it. If the lookups behind it wait with it, 17 must be held, the waiting one included,
+       with the room counted before any of them leaves.
      - medium
-     - Answered with O3. The plan and the interface note give the capacity with the waiting
-       lookup and the room counted before the merge.
-     - None.
+     - Fixed with O3. The lookups behind a held one in its bank queue do not wait for it,
+       so a wait holds no queue of lookups.
+     - ``<RATE_TEST>`` at half the rated rate.
    * - O5
      - One timestamp on three messages: upstream a completion of tag Y and then a request of
        tag A, downstream the completion of tag A. Both traffic conditions of the interface
        hold, and the downstream completion is taken first and counted as unmatched.
      - low
-     - The interface now asks for a completion younger than its request, and equal
-       timestamps pair as the merge rule gives. The case cannot occur at a tap.
+     - The downstream completion finds no open entry, keeps its reserved place and reads
+       again when due, after the request of tag A is written, so it pairs. The interface
+       asks for a completion not older than its request.
      - ``tracker``: the equal-timestamp case of B12.
    * - O6
      - A partition built or checked from the interface's bound gives other values than the
