@@ -21,9 +21,9 @@ upstream, completion downstream). For each identity a requester opens the tag, a
 completer answers with one completion, or with two for class 0, after which the tag can
 be reused. Every message is stamped when it passes the tap and enters a queue of its
 direction, three deep. The tracker takes the heads of the two queues in any interleaving
-and follows the interface note: a request always writes the entry and counts the request
-it displaces, a completion pairs only with an open entry of its identity whose request is
-not younger than itself, and every other completion is counted as unmatched.
+and applies the interface note's rules at the table: a request writes the entry and counts
+the request it displaces, a completion pairs only with an open entry of its identity whose
+request is not younger than itself, and every other completion is counted as unmatched.
 
 A message that the requester or the completer does not expect in its state is an error,
 which holds the stimulus to legal link traffic. Each completion carries, in a field of
@@ -189,7 +189,9 @@ place. Each broken run takes one of them away and finds a wrong result.
    request, it is counted as unmatched and the request then stays open. When the next
    transaction of that identity does the same, its completion pairs with the stale request
    and reports a latency that belongs to no transaction (``tag_lifecycle.completion_first``).
-   The interface note bounds the skew between the two directions and states the condition.
+   In the design the banks' hold lists keep such a completion and read it again once no
+   request as old as it can still come (interface note, Pairing at the top), so it reaches
+   the table after its own request while its bank's hold list has room.
 
 9. **Two completions.** A request answered by two completions of its class pairs with the
    first, and the second is counted as unmatched. The lifecycle model finds no wrong pair
@@ -323,6 +325,9 @@ What the models leave out
   65,535.
 - Neither model has the group stage's registers, T4, the record queues and the drain, the
   record buffer, the trigger and its age order, resets, the opcode or the record index.
+- Neither model has the hold lists, so their rules, the bounds they wait for and the due
+  delay are not model checked. The bench runs named in the design review's rows S2, B4 and
+  O1 to O5 cover them.
 - The sizing program has uniformly random tags and three fixed mixes of traffic, and it
   takes the lanes of a group in a fixed order. It takes every completion to pair, and does
   not model the pipeline stages between the issue and the record queue, which shift every
@@ -335,8 +340,7 @@ Each counterexample is written as a directed case in ``tests/cases``: the messag
 ports and timestamps, the tracker cycle in which each must arrive, and the records and
 counters expected, with the outcome of the broken rule where it differs. The first five
 cases of the table come from the model of the conflict buffer before the tracker was
-built by bank. Their expected outcomes still hold, while their notes on the broken rules
-describe that pipeline.
+built by bank, and their notes on the broken rules describe that pipeline.
 
 .. list-table::
    :header-rows: 1
@@ -357,10 +361,11 @@ describe that pipeline.
      - flit order within one direction
    * - ``model_stale_completion.txt``
      - ``tag_lifecycle.no_time_check``
-     - a completion overtaken by the reuse of its tag is unmatched
+     - a completion overtaken by the reuse of its tag between the directions pairs with its
+       own request, and the reuse waits for it
    * - ``model_completion_first.txt``
      - ``tag_lifecycle.completion_first``
-     - the outcome when completions overtake their own requests
+     - completions that reach the tracker ahead of their own requests pair with them
    * - ``model_reuse_same_stamp.txt``
      - ``tag_lifecycle.reuse_same_cycle``
      - the outcome when a reuse has the stamp of the completion before it
@@ -375,6 +380,5 @@ describe that pipeline.
      - ``tracker_pipeline.no_completion_bypass``
      - the DRS behind an NDR of one request is unmatched
 
-The cases ``model_completion_first`` and ``model_reuse_same_stamp`` pin the outcome that
-the pairing rules give on traffic that breaks the conditions of findings 8 and 7. No link
-sends the second.
+The case ``model_reuse_same_stamp`` pins the outcome that the pairing rules give on
+traffic that breaks the condition of finding 7, which no link sends.
