@@ -273,10 +273,9 @@ bank.
   bound passes its timestamp (younger). The tracker reads each direction's bound in lane 3's
   timestamp field of its receive word, which no later message of that direction is older
   than, whether or not the lane holds a record.
-- One due lookup a core cycle leaves the hold list, the oldest that may go, on a port that
-  the bank queue leaves free. It never goes ahead of a held lookup of its location that
-  holds it back by the rules above, nor on the location of the lookup that the queue
-  issues on the other port. A due request writes its entry whatever it finds, and a due
+- In a core cycle in which its bank queue is empty, one due lookup leaves the hold list,
+  the oldest that may go. It never goes ahead of a held lookup of its location that holds
+  it back by the rules above. A due request writes its entry whatever it finds, and a due
   completion reads its location.
 - A request written over an open entry of another identity, or of an older request of the
   same identity, displaces that request, which is counted in ``DISPLACED<j>``.
@@ -322,7 +321,7 @@ core cycle to it, since the later beats carry the first beat's timestamp. The ei
 cycle closes the flit, so the three gaps of one flit add at most 21 core cycles and the
 skew is at most 89 core cycles (79 ns). A port that stops inside a flit holds the bound
 for eight core cycles at most. A held lookup waits at most the skew, the due delay after
-it and the cycles in which its bank queue takes its port.
+it and the cycles in which its bank queue is not empty.
 
 Records
 -------
@@ -505,7 +504,7 @@ Order and collisions
 case                                              outcome
 ================================================  =================================================
 two lookups to one bank port in one core cycle    the older goes first, the other waits in its bank queue
-a due held lookup and a queue lookup on one port  the queue's lookup goes first, the held one waits
+a due held lookup and a lookup in its bank queue  the queue's lookup goes first, the held one waits
 completion reaches its bank before its request    held, read again when due, and paired
 request reuses an identity before the previous    held until due, the previous completion pairs first,
 completion reaches its bank                       nothing is counted as displaced or unmatched

@@ -137,7 +137,7 @@ G      group: the four messages classed, hashed and ordered; each lookup's rank 
 Q      queue write: each bank's lookups written to its queue in group order
 I      issue: the head of each bank queue, and the entry behind it when it is the
        other kind and another index, onto the bank ports or into the hold list; a due
-       held lookup on a port that they leave free; registered onto the bank ports
+       held lookup when the queue is empty; registered onto the bank ports
 T1     falling-edge registers at the macro pins; the SRAM samples at the end of the cycle
 T2     valid bits read, with the bypass of a T3 clear; compare class, tag and timestamp
        order; requests set their valid bit; a completion's outcome frees its reserved
@@ -195,10 +195,10 @@ Issue
 ~~~~~
 
 Each bank takes the head out of its queue in every core cycle, a request onto the write
-port and a completion onto the read port, or either into the hold list (below). In the
-same cycle it also issues the entry behind the head when that entry is the other kind and
-has another index. A location's lookups therefore leave the queue in arrival order and no
-age matrix is needed.
+port and a completion onto the read port, or either into the hold list (below). While the
+hold list is empty, it also issues the entry behind the head in the same cycle when that
+entry is the other kind and has another index. A location's lookups therefore leave the
+queue in arrival order and no age matrix is needed.
 
 A request writes at the end of T1 and a completion reads at the end of T1, so a completion
 reads every request issued in an earlier cycle. Requests read and set their valid bit
@@ -268,19 +268,20 @@ the queue in every cycle:
   none is free.
 - At most one entry is taken in a cycle, for a hold or a reservation.
 
-The entry behind the head issues with it only when it needs no hold, and a completion
-there only when it can take a reservation that the head leaves free. Otherwise it stays in
-the queue as the next head.
+The entry behind the head issues with it only while the hold list is empty, and then only
+to a port: a request when its index is not open, a completion when the head is a request
+that is written and so takes no entry. Otherwise it stays in the queue as the next head.
+This keeps the hold compares off the queue's pointers, which are already the bank's
+longest path.
 
-One due entry a cycle is retried on a port that the queue leaves free, the oldest that
-may go. Entries of one index keep their order: a held request goes after every older held
-request of its index and every held or reserved completion of its index with an older
-timestamp, and a held completion after every older held completion of its index and every
-held request of its index with an older or equal timestamp. A retried request needs
-another index than the completion read from the queue in the same cycle, and a retried
-completion another index than the request written from it. A retried request is written
-whatever its valid bit says and displaces what is still open, and a retried completion is
-final. Either frees its entry at issue. Reserved entries are never retried.
+A due entry is retried only in a cycle in which the bank queue is empty, so the retry
+never waits for the queue's decisions, and one entry goes in such a cycle, the oldest
+that may go. Entries of one index keep their order: a held request goes after every older
+held request of its index and every held or reserved completion of its index with an
+older timestamp, and a held completion after every older held completion of its index and
+every held request of its index with an older or equal timestamp. A retried request is
+written whatever its valid bit says and displaces what is still open, and a retried
+completion is final. Either frees its entry at issue. Reserved entries are never retried.
 
 At T2 a completion's outcome settles its reservation:
 
@@ -300,8 +301,8 @@ full, and ``LOST<j>`` only the lookups lost on a full bank queue.
 
 A held completion keeps its group sequence, so the trigger orders one cycle's pairs by it
 as for any other (Records by bank). A held entry waits at most the skew (89 core cycles),
-``DUE_DELAY`` and its waits for a free port. The 8-bit cycle count of the sequence tells
-apart 128 core cycles, which leaves 23 for the port waits.
+``DUE_DELAY`` and the cycles in which its bank queue is not empty. The 8-bit cycle count
+of the sequence tells apart 128 core cycles, which leaves 23 for the busy queue.
 
 Records by bank
 ~~~~~~~~~~~~~~~
