@@ -800,11 +800,13 @@ package fdt_ref_model_pkg;
           took = read(b, head, a, free, made);
         end
 
-        if (empty && queue[b].size() > 0 && queue[b][0].m.kind != head.m.kind &&
+        if (queue[b].size() > 0 && queue[b][0].m.kind != head.m.kind &&
             queue[b][0].index != head.index) begin
           lookup_t second;
           second = queue[b][0];
-          if (is_request(second) && !request_waits(b, second, a)) begin
+          if (!empty) begin
+            stayed++;
+          end else if (is_request(second) && !request_waits(b, second, a)) begin
             void'(queue[b].pop_front());
             write(second);
           end else if (!is_request(second) && !completion_waits(b, second, a) && free && !took) begin
