@@ -240,8 +240,9 @@ has passed its timestamp) and a 4-bit countdown. Age bits between the entries ke
 order in which they were taken, and the oldest goes first.
 
 Lane 3 holds the youngest timestamp field of a half-rate word, whether a record or the
-partition's bound, so its bits 15:0 bound what that direction sends later. The tracker
-registers them once more on clk_core for each direction and sends them to the eight banks.
+partition's bound, so its bits 15:0 bound what that direction sends later. Each bank
+registers them once more on clk_core for each direction, in a copy of its own
+(``fdt_bound_copy``), since every entry compares them.
 An entry waits for the bound of the other direction, which follows from its class and
 kind (a request of class 0 or 2 and a completion of class 1 are downstream):
 
@@ -344,8 +345,8 @@ unit                flip-flops     choice inputs per bit and width      cells
 group stage         301            lane select 2 x 4 members x 55 bits  2,122
 bank queues and     8 x 496        writes 4 x 4 columns x 62, reads     4,815 to
 issue                              2 x 8 x 62, per bank                 6,191 each
-hold lists          8 x 300        takes 4 x 2 x 62, retry 4 x 62,      no synthesis
-                                   per bank
+hold lists          8 x 300        takes 4 x 2 x 62, retry 4 x 62,      not run
+                                   per bank                             alone
 port and T1         8 x 208        none (one source each)               in the above
 valid bits          8 x 128        128 per bank read, three times       8 x 1,212 (two reads)
 compare             8 x 82         none                                 8 x 559
@@ -532,14 +533,14 @@ over the core area outside the partitions' outlines.
   receive registers at core cycle t is in its bank queue by t + 3 and leaves the queue by
   t + 11, since the head leaves in every cycle and the queue holds 8, and its table write
   or read lands by t + 12. The banks see the bound a core cycle after the receive
-  registers, through the tracker's own register, so ``DUE_DELAY`` of 16 core cycles after
+  registers, through a copy of it in each bank, so ``DUE_DELAY`` of 16 core cycles after
   the bound passes covers that way with a few cycles to spare. A longer delay only holds
   entries longer. At most one entry is taken a cycle and a reservation lasts two cycles,
   so reservations take at most two of the four entries and leave two for held lookups. A
   full list costs exactness and never a lookup, since a request is then written at once
   and a completion read as final. The sizing program of the model note does not run the
-  hold lists. Each link's hold lists hold about 2,400 flip-flops and its bound registers
-  32.
+  hold lists. Each link's hold lists hold about 2,400 flip-flops and its bound copies
+  256, two of 16 bits in each bank.
 - Record buffer. The stated burst is 16 core cycles of four pairings against the packer's
   two records a cycle. The head registers take their first two records in the cycle after
   the first records are stored, and the room for a cycle's records is counted before that

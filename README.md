@@ -32,41 +32,44 @@ iteration when this state was written. The top is not signed off: with the order
 through its tree stage and routed globally with 888 overflow (run top-49), and it misses
 setup.
 
-- A link's two directions reach the tag tracker in timestamp order. Each partition puts its
-  bound, the oldest timestamp it can still send, in the timestamp field of every lane without
-  a record, and the top's order stage keeps up to 16 lookups per direction and merges the
-  directions by timestamp, so a reused tag's request no longer overtakes the previous
-  completion and a completion no longer overtakes its own request (interface note, Pairing at
-  the top). The bench runs `order_reuse` and `order_overtake` fail on the RTL before the change
-  and pass after it; the flit-beat-to-trigger latency is 19 core cycles of the 20 allowed.
+- A link's two directions reach the tag tracker in arrival order, and each bank keeps the
+  order that pairing needs in a hold list of four lookups (interface note, Pairing at the top;
+  plan, Hold lists). A request waits there only while its location is open or behind held
+  lookups of its location, a completion only when it finds neither its request nor a younger
+  request of its identity, and a held lookup is retried 16 core cycles after the other
+  direction's bound has passed it. A reused tag's request and a completion that overtakes its
+  own request pair exactly (bench runs `order_reuse` and `order_overtake`).
+- A completion whose request is open pairs at its first read, whatever the other direction
+  carries: flit beat to trigger is 17 core cycles behind the other direction's open 256-byte
+  flit at every beat pace, where the order stage took 22 to 44 (bench run
+  `trigger_behind_flit`). Requests to closed locations are written at once: 80 requests at two
+  a core cycle behind the other direction's burst of 120 data headers all pair with no lookup
+  lost, where the order stage paired 24 and lost 56 (bench run `rate_behind_burst`).
+- A full hold list costs exactness, never a lookup: a request is then written at once and a
+  completion read as final. In `order_backlog`, a lasting one-sided backlog at the rated rate
+  with completions that overtake their requests, no lookup is lost (the order stage lost 384),
+  but 57 lookups found their hold list full, and 4 completions were counted unmatched, 1
+  request displaced and 3 left open that a larger list would have paired.
 - A partition closes an open 256-byte flit when `cfg_enable` is 0 and after 8 core cycles
-  without a beat, so a port that stops inside a flit holds the other direction's lookups for
+  without a beat, so a port that stops inside a flit holds the other direction's bound for
   8 cycles at most, and the skew between the directions is at most 89 core cycles (design
   review O1; bench runs `open_flit` and `order_stall` fail on the RTL before and pass after).
-- The order queues hold a wait of about 8 core cycles at the rated two lookups a core cycle
-  per direction and about 64 at one lookup every four; beyond that, lookups are lost and
-  counted in `LOST<j>` (design review O3 and O4, answered by the stated capacity; bench run
-  `order_backlog`). Holding the whole skew at the rated rate would take about 40,000 more
-  flip-flops. The trigger bound holds without contention, which the interface note defines
-  so that it excludes waiting for the other direction's messages as old as the completion
-  (design review O2).
 - The record buffer holds 36 records, so a burst of four pairings in each of 16 core cycles is
   stored without loss (bench run `capture_burst16`; 32 records lost 4 of them).
-- The order stage's bound compares read copies of lanes 0 and 3's low stamp bits registered
-  beside the stage, compare 16 bits and select their result by phase. Setup at SS went from
-  -322.5 ps after placement (run top-48) to -273.6 ps (run top-49), and from -148.8 ps after
-  the tree stage (run top-47) to -81.4 ps on 5,190 endpoints, most of them in the order stage.
-  The placer puts each stage in two clusters beside its link's two partitions' message pins,
-  so the stage's loop spans both. A placement region for the stage (run top-50) and
-  timing-driven global placement (run top-51) both failed in global placement.
-- On top-49's tree clk_core's latest register is at 610.4 ps against 595, and the top places
-  at 56.6% outside the partitions against 52%.
+- With the order stage gone, the top's setup is limited by the banks' issue, where the hold
+  compares, the valid-bit read and the queue head meet: -551.0 ps at SS after placement and
+  -342.9 ps on 16,922 endpoints after the tree stage (run top-52; the order stage read -273.6
+  and -81.4 ps in run top-49). The top places at 57.3% outside the partitions against 52%.
+- On top-52's tree the clocks across the levels that the order stage had spread are met
+  (clk_half 65.0 / 41.1 ps at SS / FF, core/half crossing 43.5 / 65.8 ps), while clk_core
+  reaches 675.9 ps against 595 and 109.8 ps across levels against 100, through the
+  partitions' registers and the banks' compare stages, which stay late behind their clock
+  gates (own clock check with dec-25's routed partition).
 - The partition keeps 50 ps (functional) and 90 ps (shift) of hold past its mean clock at the
   message outputs, which the top's flow cannot time, and 604 ps of their half-rate path. Flat
-  timing across the hierarchy on top-49's global routes with dec-23's routed partition still
-  misses hold there by 87.8 ps at FF in func and 69.7 ps at FF in shift, into link 1's
-  upstream receive registers, which the tree left late with no nearer leaf: the own clock
-  check reads clk_half across levels at 129.5 ps against 100 on top-49's tree.
+  timing across the hierarchy on top-52's tree with dec-25's routed partition meets setup on
+  these paths by 1,347 ps at SS and hold at SS by 11.4 ps and in shift, and misses hold by
+  6.3 ps at FF in func (77.9 ps on top-49's tree); it has not run on a routed top.
 - The tree stage moves registers that arrive more than 40 ps after the tree's target to a
   nearer leaf; on the top before the order stage that took clk_half's latest register from
   604.3 to 543.6 ps and the own clock check passes at SS and FF on the tree (run top-46).
