@@ -105,26 +105,35 @@ setup.
 
 Open:
 
-- The top's setup with the order stage: -81.4 ps at SS after the tree stage and -115.5 ps
-  after the repair on the global routes (run top-49),
-  after three attempts (the stage's own changes, a placement region, timing-driven
-  placement; runs top-49 to top-51). The stage's two lines must be placed together, by a
-  floorplan that the placer honours or a structure whose loop does not span the link, before
-  the top is routed again.
-- Hold on the `msg_*` receive paths: 87.8 ps short at FF in func and 69.7 ps in shift on
-  top-49's global routes (flat timing across the hierarchy, estimated parasitics), because the
-  top's tree clocks some receive registers late and the flow's hold repair cannot see these
-  paths; not yet on a detailed-routed top.
-- The top's clock tree with the order stage (own check on top-49's tree): clk_core insertion
-  627.7 ps against 595, clk_half across levels 122.3 / 129.5 ps (SS / FF) and the core/half
-  crossing 129.0 / 121.9 ps against 100.
+- The top's setup with the hold lists: -342.9 ps at SS after the tree stage on 16,922
+  endpoints (run top-52), in the banks' issue: the queue head's hold compares and valid-bit
+  read decide the hold list's entries, the port clock gates and the queue's pointers in one
+  cycle. The issue needs the hold conditions worked out ahead of the head (per queue entry,
+  or a stage before the ports) before the top is routed again. The order stage, whose loop
+  spanned the link, missed by -81.4 ps after the tree stage after three attempts (runs
+  top-49 to top-51) and is gone.
+- Exactness with a full hold list: a lasting one-sided backlog at the rated rate in which
+  completions overtake their requests fills the four entries of a bank (57 lookups in
+  `order_backlog`), and such completions are then read as final. Holding every overtaking
+  completion of the 89-cycle skew at the rated rate would take about 180 entries a link.
+- A held completion's group sequence tells apart 128 core cycles, which leaves 23 cycles of a
+  busy bank queue beyond the skew and the due delay (plan, Hold lists); no test reaches it.
+- Hold on the `msg_*` receive paths: 6.3 ps short at FF in func on top-52's tree with
+  dec-25's routed partition (flat timing across the hierarchy, placement parasitics, before
+  the top's hold step), met at SS and in shift; not yet on global or detailed routes of this
+  top. The flow's hold repair cannot see these paths.
+- The top's clock tree with the hold lists (own check on top-52's tree with dec-25's routed
+  partition): clk_core insertion 675.9 ps against 595 and clk_core across levels 109.8 /
+  102.3 ps (SS / FF) against 100, with the banks' compare-stage registers behind their clock
+  gates at up to 672.7 ps, which the tree stage could not move (FLW-1107); clk_core skew in
+  each partition 84.6 ps at SS against 80 with dec-25 in the top.
 - The hold repair on top-49's global routes stopped on one overlap of two register-block
   flip-flops after placing 1,513 buffers (DPL-0033), not traced.
 - The partition model and the RTL counted dropped slots one apart on a 30-slot backlog with
   completions arriving behind it, seen once while writing `order_backlog` and not traced to
   either side (verification note, Top bench).
-- The top's size and die: 185,963 cells synthesized with the order stage (run top-49) and
-  145,537 before it, against 60,000 placed (90,000 synthesized) allowed, and a die of 119,679 um2 against the goal of 86,000 um2. The storage
+- The top's size and die: 191,002 cells synthesized with the hold lists (run top-52),
+  185,963 with the order stage (run top-49) and 145,537 before it, against 60,000 placed (90,000 synthesized) allowed, and a die of 119,679 um2 against the goal of 86,000 um2. The storage
   that the function needs is 32,742 flip-flops, which map to about four cells each as in the
   partition, and a die within the goal would hold the top at about 90% (plan, Sizes and
   margins; `signoff/pending`).
