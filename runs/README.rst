@@ -1066,3 +1066,16 @@ command                                     does
      - n/a
      - n/a
      - `dec-24 <dec-24.rst>`_
+   * - top-52
+     - 2026-12-25
+     - 1089806
+     - fdt_top
+     - tree stage (-342.9 ps after its repair on 16,922 endpoints, in the banks' issue); -551.0 ps after placement
+     - -342.9
+     - -640,314
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 57.3%
+     - `top-52 <top-52.rst>`_
