@@ -1076,6 +1076,6 @@ command                                     does
      - n/a
      - n/a
      - n/a
-     - n/a
+     - 45,983
      - 57.3%
      - `top-52 <top-52.rst>`_
