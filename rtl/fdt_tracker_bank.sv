@@ -68,12 +68,12 @@ module fdt_tracker_bank #(
   // read from the queue reserves an entry, which it keeps only if it does not pair.
   localparam int WAIT_BITS = $clog2(DUE_DELAY);
 
-  logic [HOLD-1:0]            hold_used;
-  logic [HOLD-1:0]            hold_reserved;
-  logic [HOLD-1:0]            hold_passed;
+  logic [HOLD-1:0]                hold_used;
+  logic [HOLD-1:0]                hold_reserved;
+  logic [HOLD-1:0]                hold_passed;
   logic [HOLD-1:0][WAIT_BITS-1:0] hold_wait;
-  logic [HOLD-1:0][61:0]      hold_entry;
-  logic [HOLD-1:0][HOLD-1:0]  hold_older;      // [i][j]: entry i was taken before entry j
+  logic [HOLD-1:0][61:0]          hold_entry;
+  logic [HOLD-1:0][HOLD-1:0]      hold_older;      // [i][j]: entry i was taken before entry j
 
   // Each bank keeps its own copy of the bounds, since they are compared in every entry. The
   // copies are modules of their own, since synthesis merges equal registers.
