@@ -399,10 +399,10 @@ and answer them. O1 is fixed in the partition and O6 in the interface note.
        direction carries, so the 20 core cycles hold without contention in its ordinary
        sense, competition for the completion's own queues, group and bank (interface,
        Latency trigger).
-     - ``latency``: the bound without contention. ``<TRIGGER_TEST>``: the completion one cycle
-       after the first beat of a 256-byte flit of data headers on the other port, with 0, 1
-       and 7 idle cycles between that flit's beats, at most 20 core cycles for each link and
-       class.
+     - ``latency``: the bound without contention. ``trigger_behind_flit``: the completion
+       one cycle after the first beat of a 256-byte flit of data headers on the other port,
+       or in the same cycle, with 0, 1 and 7 idle cycles between that flit's beats, at most
+       20 core cycles for each link and class.
    * - O3
      - A burst leaves the upstream lane queues 20 cycles behind, and traffic at the rated two
        messages a cycle keeps that backlog. If each downstream lookup waits for the upstream
@@ -410,13 +410,17 @@ and answer them. O1 is fixed in the partition and O6 in the interface note.
        finds no room is lost while the traffic lasts.
      - high
      - Fixed. A request to a closed location is written at once and a completion whose
-       request is open pairs at once, so a backlog of any messages in one direction holds no
-       lookup of the other. Only a request that finds its location open and a completion
-       that finds no open request of its identity are held, four per bank, and a full list
-       costs exactness, never a lookup. Lookups are lost only on a full bank queue.
-     - ``<RATE_TEST>``: two 256-byte flits of data headers upstream while 80 requests arrive
-       downstream at the rated rate, and 40 at half of it, then their completions:
+       request is open pairs at once, so a backlog in one direction holds no lookup of the
+       other that does not meet its own location's traffic. Only a request that finds its
+       location open and a completion that finds no open request of its identity are held,
+       four per bank. A full list costs exactness, never a lookup, and lookups are lost only
+       on a full bank queue. Completions that overtake their requests at the rated rate for
+       as long as a backlog lasts fill the lists (57 lookups found theirs full in
+       ``order_backlog``), since each must be held until its request arrives.
+     - ``rate_behind_burst``: two 256-byte flits of data headers upstream while 80 requests
+       arrive downstream at the rated rate, and 40 at half of it, then their completions:
        ``PAIRS0`` rises by 80 (40), ``LOST0`` and ``UNMATCHED0`` unchanged.
+       ``order_backlog``: no lookup lost in a lasting backlog at the rated rate.
    * - O4
      - A lookup waits the stated 68 cycles while one lookup arrives every four cycles behind
        it. If the lookups behind it wait with it, 17 must be held, the waiting one included,
@@ -424,7 +428,7 @@ and answer them. O1 is fixed in the partition and O6 in the interface note.
      - medium
      - Fixed with O3. The lookups behind a held one in its bank queue do not wait for it,
        so a wait holds no queue of lookups.
-     - ``<RATE_TEST>`` at half the rated rate.
+     - ``rate_behind_burst`` at half the rated rate.
    * - O5
      - One timestamp on three messages: upstream a completion of tag Y and then a request of
        tag A, downstream the completion of tag A. Both traffic conditions of the interface
