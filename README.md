@@ -187,9 +187,11 @@ the T3 clear into the T2 valid reads in place of a two-cycle hold (`4594dae`, re
 B1), the bank queue's space (`8de3cea`), the one-hot bank rank (`f5f0ffb`) and registered
 counts in the group stage and the capture unit (`6eb1e36`, `5c5838e`). Two losses of legal
 traffic then changed the RTL again: the record buffer grew to 36 records, and each partition
-sends its bound for the top's order stage, which merges a link's directions by timestamp
-(from `7060603`; its timing changes in `d0c4d91` and `966a758`). The partition's ingress closes
-an open flit on `cfg_enable` 0 and after 8 idle cycles (`6fccd6a`).
+sends its bound, which the top first used in an order stage that merged a link's directions
+by timestamp (from `7060603`). That stage lost lookups at the rated rate and held the trigger
+past 20 core cycles, so hold lists in the tracker banks replaced it (from `8c34bf4`; timing
+changes in `5a78bce`, `1e2c112` and `1089806`). The partition's ingress closes an open flit
+on `cfg_enable` 0 and after 8 idle cycles (`6fccd6a`).
 
 ## Targets
 
