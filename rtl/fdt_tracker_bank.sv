@@ -444,6 +444,7 @@ module fdt_tracker_bank #(
   assign read_sequence = read_info[60:51];
 
   // VALID BITS
+  logic       close;            // the pair flag's copy for the valid bits
   logic       write_found;
   logic       read_found;
   logic [6:0] pair_index;
@@ -490,7 +491,6 @@ module fdt_tracker_bank #(
   // COMPARE
   logic [39:0] pair_fields;
   logic        settled;
-  logic        close;
 
   fdt_tracker_compare u_compare (
     .clk         (clk),
