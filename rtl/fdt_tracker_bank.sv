@@ -208,14 +208,16 @@ module fdt_tracker_bank #(
                     hold_wait[i] == WAIT_BITS'(DUE_DELAY - 1);
       ahead = 1'b0;
       for (int j = 0; j < HOLD; j++) begin
-        if (j != i && hold_entry[j][7:1] == hold_entry[i][7:1]) begin
-          if (hold_entry[i][0]) begin
-            ahead = ahead | (hold_completion[j] && hold_older[j][i]) |
-                    (hold_request[j] && !stamp_before(hold_entry[i][31:16], hold_entry[j][31:16]));
-          end else begin
-            ahead = ahead | (hold_request[j] && hold_older[j][i]) |
-                    (hold_completion[j] && stamp_before(hold_entry[j][31:16], hold_entry[i][31:16]));
-          end
+        if (j != i) begin
+          logic same_index;
+          logic same_kind_older;
+          logic other_kind_first;
+          same_index       = hold_entry[j][7:1] == hold_entry[i][7:1];
+          same_kind_older  = (hold_entry[i][0] ? hold_completion[j] : hold_request[j]) && hold_older[j][i];
+          other_kind_first = hold_entry[i][0]
+                           ? hold_request[j] && !stamp_before(hold_entry[i][31:16], hold_entry[j][31:16])
+                           : hold_completion[j] && stamp_before(hold_entry[j][31:16], hold_entry[i][31:16]);
+          ahead = ahead | (same_index && (same_kind_older || other_kind_first));
         end
       end
       retry_ready[i] = hold_due[i] && !ahead;
