@@ -55,6 +55,7 @@ export FDT_SCAN_BUFFER = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 # PLACEMENT
 export SKIP_REPORT_METRICS  = 1
 export PLACE_DENSITY        = 0.62
+export PRE_GLOBAL_PLACE_TCL  = $(FDT_FLOW)/fdt_dec/south_strip.tcl
 export POST_GLOBAL_PLACE_TCL = $(FDT_FLOW)/fdt_dec/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FDT_FLOW)/fdt_dec/detail_place.tcl
 

@@ -1,3 +1,8 @@
+# SOUTH STRIP
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # PORT BUFFER ON TEST_MODE
 # buffer_ports leaves out inputs under case analysis, and test_mode switches in the tester.
 set bterm [[ord::get_db_block] findBTerm test_mode]
