@@ -72,3 +72,6 @@ export MIN_CLK_ROUTING_LAYER  = M5
 export FDT_SDC                = $(SDC_FILE)
 export SETUP_SLACK_MARGIN     = 20
 export HOLD_SLACK_MARGIN      = 2
+# Hold repair on the tree and on the global routes may use the kit's hold buffers, as the top's
+# does. With BUFx2 alone the flit inputs took about 2,500 buffers next to the south edge.
+export FDT_HOLD_CELLS        ?= */HB*xp67_ASAP7_75t_*
