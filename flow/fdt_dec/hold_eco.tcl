@@ -58,11 +58,74 @@ foreach inst [$block getInsts] {
 # dec-10), which this session does not time, so their nets get no buffer.
 set enables [protect_gate_enables $block]
 
+global_route -start_incremental
+
+# CLOCK PINS ON LONG LEAF WIRES
+# The tree can leave a register 15 to 25 um from its leaf buffer, and the route then gave two
+# such clock pins 4.9 and 6.7 kohm of leaf wire and 147 and 199 ps of slew at SS, against 60 ps
+# at TT and under 51 ps on every other clock pin (run dec-25). A register clock pin over 60 ps
+# here moves to the leaf net of the same clock gate whose buffer is nearest, ahead of the hold
+# repair, which then sees its new arrival.
+proc clock_source {net} {
+  while {1} {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || ![regexp {^BUFx} [[[$output getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$output getInst] findITerm A] getNet]
+  }
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set output [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $output eq "NULL" || ![regexp {^BUFx} [[[$output getInst] getMaster] getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      dict lappend leaves [[clock_source $net] getName] [list $net {*}[[$output getInst] getLocation]]
+      break
+    }
+  }
+}
+
+set retapped 0
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= 60} continue
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[string match ICG* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  set source [[clock_source $net] getName]
+  if {![dict exists $leaves $source]} continue
+  lassign [$inst getLocation] x y
+  set best $net
+  set best_distance 1e12
+  foreach leaf [dict get $leaves $source] {
+    lassign $leaf leaf_net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf_net
+      set best_distance $distance
+    }
+  }
+  if {$best eq $net} continue
+  foreach changed [list $net $best] {
+    if {[$changed getWire] ne "NULL"} {
+      odb::dbWire_destroy [$changed getWire]
+    }
+  }
+  $iterm disconnect
+  $iterm connect $best
+  incr retapped
+  utl::info FLW 926 [format "clock: %s at %.1f ps moved from %s to %s" [$inst getName] $slew [$net getName] [$best getName]]
+}
+utl::info FLW 927 "$retapped register clock pins over 60 ps of slew moved to a nearer leaf"
+
 # The margin is 2 ps, because this session reads the worst shift path within 1.5 ps of sign-off
 # at both corners. At 6 ps, 2,029 endpoints took 2,082 buffers, against 385 and 429 at 2 ps.
 # After the full route from the guides the worst shift path came out 2.05 ps below this
 # session's figure, 0.05 fs short of zero at FF (run dec-13), so the margin is 3 ps.
-global_route -start_incremental
 repair_timing -hold -hold_margin 3 -max_buffer_percent 40 -verbose
 
 # The pins over a slew limit given in seconds, read from the slew report: the session reads
