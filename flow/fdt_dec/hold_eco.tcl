@@ -65,7 +65,9 @@ global_route -start_incremental
 # such clock pins 4.9 and 6.7 kohm of leaf wire and 147 and 199 ps of slew at SS, against 60 ps
 # at TT and under 51 ps on every other clock pin (run dec-25). A register clock pin over 60 ps
 # here moves to the leaf net of the same clock gate whose buffer is nearest, ahead of the hold
-# repair, which then sees its new arrival.
+# repair, which then sees its new arrival. The move clocks the register earlier, and this
+# session does not time functional setup, so setup into the moved register is left to sign-off
+# (+0.07 ps at SS into u_lane1.g_entry[0].entry_q[50] in run dec-25).
 proc clock_source {net} {
   while {1} {
     set output [$net getFirstOutput]
