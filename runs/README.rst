@@ -1057,12 +1057,25 @@ command                                     does
      - 2026-12-25
      - 29fc5e6
      - fdt_dec
-     - detailed route, 10 to 11 violations at its 33rd iteration (still running when recorded)
+     - detailed route, stopped at its 51st iteration with 9 violations at one spot (read in dec-25)
      - n/a
      - n/a
      - n/a
      - 0
-     - 11
+     - 9
      - n/a
      - n/a
      - `dec-24 <dec-24.rst>`_
+   * - dec-25
+     - 2026-12-25
+     - 1f3f8d5
+     - fdt_dec
+     - GDS with room for the flit inputs' hold buffers, ECO stage again for two clock pins; SIGNOFF PASS, recorded
+     - +0.07
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 5,817
+     - 64.2% routed (cells without taps)
+     - `dec-25 <dec-25.rst>`_

@@ -1,5 +1,5 @@
-dec-24: the partition with 604 ps of the message lanes' path (in detailed route)
-================================================================================
+dec-24: the partition with 604 ps of the message lanes' path (stopped in detailed route)
+========================================================================================
 
 The partition at 29fc5e6: dec-23's RTL and hold budgets, with the message outputs' maximum
 delay at 1,120 ps, so that the partition keeps 604 ps of the half-rate path for
@@ -19,6 +19,6 @@ violation. At the 33rd iteration 10 to 11 violations remained, on M2 and M3 at o
     Short                0      1      0
     eolKeepOut           3      0      0
 
-The run was still routing when this record was written, so it has no shift-hold ECO, final
-stage, views or sign-off, and the partition on the current RTL is not signed off. The
-violations' place was not read.
+The run stood at 9 violations from its 34th iteration and was stopped at its 51st, so it has
+no shift-hold ECO, final stage, views or sign-off. Run dec-25 reads the violations' place and
+routes the partition clean.
