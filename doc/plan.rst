@@ -367,7 +367,9 @@ The partition is 91.37 x 103.68 um with a core ring of 1.08 um and routes on M1 
 Flit pins are on the south edge in bus order, and ``msg_*``, ``half_phase``, ``cfg_*``,
 ``stat_*`` and the test ports on the north edge, with ``clk_core`` at the north centre.
 Its grid has rails on M1 and M2 and straps on M5 and M6, and the M6 straps are its supply
-pins.
+pins. Hold repair puts most of its buffers on the flit inputs beside the south edge, so global
+placement fills at most 70% of the 10.8 um strip along that edge, and the repair uses the
+kit's hold buffers (run dec-25).
 
 The top is a 509.76 x 254.88 um die (2:1) and routes on M2 to M7. The outline was to
 shrink to 415 x 207 um with the banked tracker, but the tracker's storage keeps the top's

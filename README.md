@@ -23,14 +23,14 @@ in [runs/](runs/README.rst).
 
 ## State
 
-Neither level is signed off on the current RTL. The partition `fdt_dec` passed its whole
-sign-off as run dec-22 (`SIGNOFF PASS fdt_dec: 27 passed`, figures in `runs/signoff.csv`)
-before the two partition changes below; with them, run dec-23 failed sign-off on the message
-outputs' setup and a clock slew, and run dec-24, which rebuilds it with the new split of the
-message lanes' path, was in detailed route with 10 to 11 violations left at its 33rd
-iteration when this state was written. The top is not signed off: with the order stage it has been placed, taken
-through its tree stage and routed globally with 888 overflow (run top-49), and it misses
-setup.
+The partition `fdt_dec` on the current RTL passes its whole sign-off as run dec-25
+(`SIGNOFF PASS fdt_dec: 26 passed`, figures in `runs/signoff.csv`), with setup met by
+0.07 ps at SS on one register that its routed ECO moved to a nearer clock leaf. Its flow
+keeps global placement to 70% of the strip along the south edge and repairs hold with the
+kit's hold buffers, so the flit inputs' hold buffers leave the router room there; run dec-24
+without them stopped in detailed route with 9 violations at one spot. The top is not signed
+off: with the order stage it has been placed, taken through its tree stage and routed
+globally with 888 overflow (run top-49), and it misses setup.
 
 - A link's two directions reach the tag tracker in timestamp order. Each partition puts its
   bound, the oldest timestamp it can still send, in the timestamp field of every lane without
@@ -78,11 +78,11 @@ setup.
 - The partition is routed to GDS with the scan-shift hold ECO in its flow, and its scan
   chains are stitched again after the tree by clock gate and leaf, which cut its routed hold
   buffers from 7,400 to 2,500 (runs dec-16 and dec-17). Its whole sign-off run passes,
-  figures recorded in `runs/signoff.csv`: DRC, LVS, IR drop (0.63%), equivalence, gate-level
-  simulation, setup (+31.4 ps at SS) and hold in both modes among them. Its own checks pass
-  on its clock tree, crossings, SLVT share and layers, and the scan shift simulation passes
-  through all four chains; utilization is 63.2% routed against 54%, where placement gives
-  55.4%.
+  figures recorded in `runs/signoff.csv`: DRC, LVS, IR drop (0.47%), equivalence, gate-level
+  simulation, setup (+0.07 ps at SS) and hold in both modes among them (run dec-25). Its own
+  checks passed on dec-17's database on its clock tree, crossings, SLVT share and layers, and
+  the scan shift simulation through all four chains; they have not run on dec-25's.
+  Utilization is 63.2% routed against 54% (dec-17), where placement gives 55.4%.
 - The first full pass took the top to GDS (run top-20) and through sign-off (run top-21),
   which failed on the layout: 38,884 global route overflow over the tracker's shared conflict
   buffer and its switch onto the bank ports, and every miss downstream of it. The figures of
@@ -190,13 +190,13 @@ placement parasitics, clock tree figures placement parasitics.
 | tracker lookups per half-rate cycle | 8 | 8.000, no lookup lost, with the order stage | met | bench `workload`, CI at `e93b493` |
 | flit beat to trigger, no contention | at most 20 core cycles | 19 with the order stage (17 before it) | met | bench `latency`, CI at `e93b493`; `f4ee05a` |
 | line and branch coverage | 90% | fdt_top 99.7% / 99.3% with the order stage, fdt_dec 99.6% / 98.9% | met | CI on a clean clone of `e93b493` (`make coverage-top coverage-dec`), 20 passed, 0 failed |
-| setup, fdt_dec routed | met | -37.4 ps on 20 message outputs and -1.6 ps on one flit input with the open-flit closure and the message hold budget (sign-off, dec-23); +35.0 ps on the RTL before them (sign-off, dec-22) | open (current RTL) | dec-23, `6fccd6a`; dec-22, `7060603` |
-| hold, fdt_dec routed | met | met in both modes: +0.4 ps at least with the open-flit closure (sign-off, dec-23), +2.9 ps before it (dec-22) | met | dec-23, `6fccd6a`; dec-22, `7060603` |
+| setup, fdt_dec routed | met | +0.07 ps at SS into the register that the routed ECO moved to a nearer clock leaf, +12.3 ps on the same route before the move (sign-off, dec-25); -37.4 ps on 20 message outputs with the old 304 ps split of their path (sign-off, dec-23) | met | dec-25, `1f3f8d5`; dec-23, `6fccd6a` |
+| hold, fdt_dec routed | met | met in both modes: +1.9 ps at least (sign-off, dec-25) | met | dec-25, `1f3f8d5` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
 | setup, fdt_top | met | with the order stage (top-49, not routed): -273.6 ps after placement, -81.4 ps after the tree stage on 5,190 endpoints, most in the order stage (-148.8 ps in top-47), -115.5 ps on 7,489 endpoints after the repair on the global routes; the 880 receive-register inputs fed by `msg_*` are not in these figures, and flat timing meets setup there by 1,130 ps at SS on top-49's tree (own-flat-fdt_top); before the order stage, routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-49, `966a758`; top-47, `fd3d974`; top-45, `6ed14c7`; top-21, `5e32163` |
 | hold, fdt_top | met | the receive-register inputs fed by `msg_*` are not in these figures: flat timing on top-49's global routes with dec-23's partition misses hold there by 87.8 ps at FF and 27.2 ps at SS in func and 69.7 ps at FF in shift (own-flat-fdt_top; 26.9 ps at FF in func on top-46's detailed routes with the old budget); routed with the kit's hold buffers: -2.3 ps at FF on one endpoint in func and in shift, met at SS and TT (sign-off); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-49, `966a758`; top-46, `4813285`; top-45, `6ed14c7`; top-21, `5e32163` |
 | slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | routed with the kit's hold buffers: 180 pins over the slew limit at SS (0.840 ns at most), 76 at TT, 83 at FF, 4 over capacitance (35.0 fF), on the ECO's HB1xp67 wire buffers and the pins they drive (sign-off); banked tracker routed (top-32's tree): 570 pins over at SS (sign-off) | open | top-45, `6ed14c7`; top-40, `1e29a48` |
-| DRC and LVS | clean | fdt_dec clean (sign-off); fdt_top with the kit's hold buffers routed with 0 detailed route violations and no antenna violation, ECO route clean, GDS written; the DRC and LVS decks not yet run on it; the first full pass had 19 rule types beyond a stock block's and 2,014 LVS shorts | open (top); met (partition) | dec-21, `5d96024`; top-45, `6ed14c7`; top-21, `5e32163` |
+| DRC and LVS | clean | fdt_dec clean with the kit's hold buffers (sign-off, dec-25); fdt_top with the kit's hold buffers routed with 0 detailed route violations and no antenna violation, ECO route clean, GDS written; the DRC and LVS decks not yet run on it; the first full pass had 19 rule types beyond a stock block's and 2,014 LVS shorts | open (top); met (partition) | dec-25, `1f3f8d5`; top-45, `6ed14c7`; top-21, `5e32163` |
 | insertion delay, clk_core | at most 595 ps | fdt_top with the order stage 627.7 ps at SS (own check on top-49's tree; 610.4 ps in the tree stage's report; 599.2 ps in top-47); fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF); 557.5 ps at SS after the hold step with 40 um leaf clusters (own check, FF not run), 555.7 ps at SS and 391.5 ps at FF on top-45's global routes (own check), not yet on a routed top | open (top, with the order stage); met (partition) | top-49, `966a758`; dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33`; top-45, `27043b9` |
 | insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 566.8 ps (clk_half), 555.1 ps (clk_qtr) at most on tree attempt 6 (own check, SS); 547.2 and 561.3 ps at SS with 40 um leaf clusters; 604.3 ps (clk_half) and 539.6 ps (clk_qtr) at SS on top-45's global routes | met at global route (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33`; top-45, `27043b9` |
 | skew | 80 ps in a partition, 100 ps across | with the order stage, on top-49's tree (own check): clk_half across levels 122.3 / 129.5 ps (SS / FF) and core/half 129.0 / 121.9 ps, over the limit, in each partition 65.1 ps (FF); before the order stage, on top-46's tree with the late registers moved (own check): clk_half across levels 41.4 / 39.1 ps (SS / FF), core/half 39.7 / 65.7 ps, every figure met; on top-45's global routes (own check, after the hold steps): in each partition 60.1 ps at SS, 52.5 ps at FF; across levels clk_core 68.1 / 69.7 ps (SS / FF), clk_half 103.0 ps at SS (four registers on one long leaf at 604.3 ps) and 84.8 ps at FF; crossings core/half 99.9 / 65.7 ps and half/quarter 68.7 / 45.2 ps; tree attempt 6 at the tree stage met every figure (top-39); not yet on a routed top | open (top, with the order stage); met (partition) | top-49, `966a758`; top-46, `f01fb89`; top-45, `27043b9`; top-39, `025dc5c`; dec-14, `7b70067` |
@@ -208,7 +208,7 @@ placement parasitics, clock tree figures placement parasitics.
 | channels between partitions | at most 12 um | 11.93 um | met | top-28, `4174147` |
 | SLVT share | at most 32% | fdt_dec 9.2%, fdt_top 14.7% at global route (own check) | met | dec-14, `7b70067`; top-28, `71b71ce` |
 | routing layers | M6 partition, M7 top | fdt_dec highest M6, fdt_top highest M7 (own check) | met | dec-14, `7b70067`; top-28, `4174147` |
-| static IR drop | 3% per rail (1.0% partition share, 2.0% top) | fdt_dec 0.63% VDD, 0.55% VSS (sign-off, dec-22); fdt_top of the first full pass 4.08% on VDD, 2.99% on VSS (sign-off); the banked top is not routed | open (top); met (partition) | dec-17, `e02600a`; top-21, `5e32163` |
+| static IR drop | 3% per rail (1.0% partition share, 2.0% top) | fdt_dec 0.47% VDD, 0.43% VSS (sign-off, dec-25); fdt_top of the first full pass 4.08% on VDD, 2.99% on VSS (sign-off); the banked top is not routed | open (top); met (partition) | dec-25, `1f3f8d5`; top-21, `5e32163` |
 
 ## Tools
 
