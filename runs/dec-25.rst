@@ -20,7 +20,8 @@ signal nets and the supply stacks from M2 to M5 under the M5 strap pair at x = 1
 12.4 um, which put an M3 pad on every rail, an end-of-line conflict on M2 between the scan
 nets of ``u_ingress.in_data[45]`` and ``[46]``, and one V3 cut on a clock leaf. We read the
 placement of dec-24's ``5_1_grt.odb`` there. The 9 x 5.2 um window around the markers was
-98% filled, with 196 BUFx2 hold buffers, 87 ingress scan flops and 30 port buffers.
+98% filled, with 196 BUFx2 hold buffers, 87 scan flops (84 of them the ingress's) and 29
+port buffers.
 
 The hold buffers come from the flit inputs. Their minimum input delay of 0 counts from the
 registers' mean clock arrival, and the input registers at the south edge are clocked after
