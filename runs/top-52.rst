@@ -55,25 +55,26 @@ picture shows the bank columns as blocks again, with a few pieces of some banks 
 outer ends beside the partitions' message pins. The issue needs its hold conditions worked
 out ahead of the head before the top is routed again.
 
-Own clock check on the tree database, with dec-25's routed partition in place (SS / FF)::
+Own clock check on the tree database, with dec-25's routed partition in place (SS, and FF
+where marked)::
 
-    insertion clk_core                  all          70228     566.1     675.9     675.9     595  MISS
-    skew clk_core across levels         levels       70228     566.1     675.9     109.8     100  MISS
-    skew clk_half across levels         levels        4007     573.6     652.0      65.0     100  met
+    insertion clk_core                  all          70228     566.1     672.7     672.7     595  MISS
+    skew clk_core across levels         levels       70228     566.1     672.7     104.8     100  MISS
+    skew clk_half across levels         levels        4007     573.6     652.0      64.5     100  met
     skew clk_core/clk_half crossing     paths         8509         -         -      43.5     100  met
-    skew clk_core across levels         levels       70228     373.0     475.3     102.3     100  MISS   (FF)
+    skew clk_core across levels         levels       70228     373.0     465.8      92.8     100  met   (FF)
 
 clk_half across levels and the core/half crossing, which the order stage's receive registers
-had taken to 122.3 / 129.5 ps and 129.0 / 121.9 ps in top-49, are met. clk_core's latest
-registers are the banks' compare stages behind their clock gates at up to 672.7 ps, which the
-tree stage's late-register move leaves in place (FLW-1107), and dec-25's own registers at up
-to 675.9 ps through the top's tree, whose skew inside each partition reads 84.6 ps at SS
-against 80. The top's tree was balanced on dec-22's tree-stage views, not on dec-25's.
+had taken to 122.3 / 129.5 ps and 129.0 / 121.9 ps in top-49, are met, and every figure is met
+at FF. clk_core's latest registers are the banks' compare stages behind their clock gates at
+up to 672.7 ps, which the tree stage's late-register move leaves in place (FLW-1107). The
+partitions' clk_core skew through the top's tree reads 79.3 ps at SS against 80. The top's
+tree was balanced on dec-22's tree-stage views, not on dec-25's.
 
 Flat timing across the hierarchy on the tree database with dec-25's routed partition
 (``make checks-flat``, placement parasitics at the top, before the top's hold step) meets
-setup on the message lanes by 1,347.2 ps at SS and hold by 11.4 ps at SS, and misses hold
-at FF in func by 6.3 ps (``u_dec1`` lane into ``u_link0.up_head_q[29]``; 77.9 ps on top-49's
+setup on the message lanes by 1,346.8 ps at SS and hold by 12.3 ps at SS, and misses hold
+at FF in func by 6.5 ps (``u_dec1`` lane into ``u_link0.up_head_q[29]``; 77.9 ps on top-49's
 tree). In shift the message lanes meet hold. Inside the top the same sessions read the setup
 above and hold before the hold step down to -141.0 ps.
 

@@ -61,15 +61,15 @@ its tree stage (run top-52), and it misses setup in the tracker banks' issue.
   -342.9 ps on 16,922 endpoints after the tree stage (run top-52; the order stage read -273.6
   and -81.4 ps in run top-49). The top places at 57.3% outside the partitions against 52%.
 - On top-52's tree the clocks across the levels that the order stage had spread are met
-  (clk_half 65.0 / 41.1 ps at SS / FF, core/half crossing 43.5 / 65.8 ps), while clk_core
-  reaches 675.9 ps against 595 and 109.8 ps across levels against 100, through the
-  partitions' registers and the banks' compare stages, which stay late behind their clock
-  gates (own clock check with dec-25's routed partition).
+  (clk_half 64.5 / 41.0 ps at SS / FF, core/half crossing 43.5 / 65.8 ps), while clk_core
+  reaches 672.7 ps against 595 and 104.8 ps across levels at SS against 100 (92.8 ps at FF),
+  through the banks' compare stages, which stay late behind their clock gates (own clock check
+  with dec-25's routed partition).
 - The partition keeps 50 ps (functional) and 90 ps (shift) of hold past its mean clock at the
   message outputs, which the top's flow cannot time, and 604 ps of their half-rate path. Flat
   timing across the hierarchy on top-52's tree with dec-25's routed partition meets setup on
-  these paths by 1,347 ps at SS and hold at SS by 11.4 ps and in shift, and misses hold by
-  6.3 ps at FF in func (77.9 ps on top-49's tree); it has not run on a routed top.
+  these paths by 1,346.8 ps at SS and hold at SS by 12.3 ps and in shift, and misses hold by
+  6.5 ps at FF in func (77.9 ps on top-49's tree); it has not run on a routed top.
 - The tree stage moves registers that arrive more than 40 ps after the tree's target to a
   nearer leaf; on the top before the order stage that took clk_half's latest register from
   604.3 to 543.6 ps and the own clock check passes at SS and FF on the tree (run top-46).
@@ -118,15 +118,14 @@ Open:
   completion of the 89-cycle skew at the rated rate would take about 180 entries a link.
 - A held completion's group sequence tells apart 128 core cycles, which leaves 23 cycles of a
   busy bank queue beyond the skew and the due delay (plan, Hold lists); no test reaches it.
-- Hold on the `msg_*` receive paths: 6.3 ps short at FF in func on top-52's tree with
+- Hold on the `msg_*` receive paths: 6.5 ps short at FF in func on top-52's tree with
   dec-25's routed partition (flat timing across the hierarchy, placement parasitics, before
   the top's hold step), met at SS and in shift; not yet on global or detailed routes of this
   top. The flow's hold repair cannot see these paths.
 - The top's clock tree with the hold lists (own check on top-52's tree with dec-25's routed
-  partition): clk_core insertion 675.9 ps against 595 and clk_core across levels 109.8 /
-  102.3 ps (SS / FF) against 100, with the banks' compare-stage registers behind their clock
-  gates at up to 672.7 ps, which the tree stage could not move (FLW-1107); clk_core skew in
-  each partition 84.6 ps at SS against 80 with dec-25 in the top.
+  partition): clk_core insertion 672.7 ps against 595 and clk_core across levels 104.8 ps at
+  SS against 100 (92.8 ps at FF), with the banks' compare-stage registers behind their clock
+  gates at up to 672.7 ps, which the tree stage could not move (FLW-1107).
 - The hold repair on top-49's global routes stopped on one overlap of two register-block
   flip-flops after placing 1,513 buffers (DPL-0033), not traced.
 - The partition model and the RTL counted dropped slots one apart on a 30-slot backlog with
