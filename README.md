@@ -206,17 +206,17 @@ placement parasitics, clock tree figures placement parasitics.
 | setup, fdt_dec routed | met | +0.07 ps at SS into the register that the routed ECO moved to a nearer clock leaf, +12.3 ps on the same route before the move (sign-off, dec-25); -37.4 ps on 20 message outputs with the old 304 ps split of their path (sign-off, dec-23) | met | dec-25, `1f3f8d5`; dec-23, `6fccd6a` |
 | hold, fdt_dec routed | met | met in both modes: +1.9 ps at least (sign-off, dec-25) | met | dec-25, `1f3f8d5` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
-| setup, fdt_top | met | with the order stage (top-49, not routed): -273.6 ps after placement, -81.4 ps after the tree stage on 5,190 endpoints, most in the order stage (-148.8 ps in top-47), -115.5 ps on 7,489 endpoints after the repair on the global routes; the 880 receive-register inputs fed by `msg_*` are not in these figures, and flat timing meets setup there by 1,130 ps at SS on top-49's tree (own-flat-fdt_top); before the order stage, routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-49, `966a758`; top-47, `fd3d974`; top-45, `6ed14c7`; top-21, `5e32163` |
-| hold, fdt_top | met | the receive-register inputs fed by `msg_*` are not in these figures: flat timing on top-49's global routes with dec-23's partition misses hold there by 87.8 ps at FF and 27.2 ps at SS in func and 69.7 ps at FF in shift (own-flat-fdt_top; 26.9 ps at FF in func on top-46's detailed routes with the old budget); routed with the kit's hold buffers: -2.3 ps at FF on one endpoint in func and in shift, met at SS and TT (sign-off); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-49, `966a758`; top-46, `4813285`; top-45, `6ed14c7`; top-21, `5e32163` |
+| setup, fdt_top | met | with the hold lists (top-52, not routed): -551.0 ps after placement, -342.9 ps after the tree stage on 16,922 endpoints, in the banks' issue; the 880 receive-register inputs fed by `msg_*` are not in these figures, and flat timing meets setup there by 1,346.8 ps at SS on top-52's tree (own-flat-fdt_top); with the order stage (top-49): -81.4 ps after the tree stage, -115.5 ps after the repair on the global routes; before the order stage, routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-52, `1089806`; top-49, `966a758`; top-45, `6ed14c7`; top-21, `5e32163` |
+| hold, fdt_top | met | the receive-register inputs fed by `msg_*` are not in these figures: flat timing on top-52's tree with dec-25's partition, before the top's hold step, misses hold there by 6.5 ps at FF in func and meets it at SS (+12.3 ps) and in shift (own-flat-fdt_top; 87.8 ps short at FF on top-49's global routes with the order stage); routed with the kit's hold buffers: -2.3 ps at FF on one endpoint in func and in shift, met at SS and TT (sign-off); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-52, `1089806`; top-49, `966a758`; top-45, `6ed14c7`; top-21, `5e32163` |
 | slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | routed with the kit's hold buffers: 180 pins over the slew limit at SS (0.840 ns at most), 76 at TT, 83 at FF, 4 over capacitance (35.0 fF), on the ECO's HB1xp67 wire buffers and the pins they drive (sign-off); banked tracker routed (top-32's tree): 570 pins over at SS (sign-off) | open | top-45, `6ed14c7`; top-40, `1e29a48` |
 | DRC and LVS | clean | fdt_dec clean with the kit's hold buffers (sign-off, dec-25); fdt_top with the kit's hold buffers routed with 0 detailed route violations and no antenna violation, ECO route clean, GDS written; the DRC and LVS decks not yet run on it; the first full pass had 19 rule types beyond a stock block's and 2,014 LVS shorts | open (top); met (partition) | dec-25, `1f3f8d5`; top-45, `6ed14c7`; top-21, `5e32163` |
-| insertion delay, clk_core | at most 595 ps | fdt_top with the order stage 627.7 ps at SS (own check on top-49's tree; 610.4 ps in the tree stage's report; 599.2 ps in top-47); fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF); 557.5 ps at SS after the hold step with 40 um leaf clusters (own check, FF not run), 555.7 ps at SS and 391.5 ps at FF on top-45's global routes (own check), not yet on a routed top | open (top, with the order stage); met (partition) | top-49, `966a758`; dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33`; top-45, `27043b9` |
-| insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 566.8 ps (clk_half), 555.1 ps (clk_qtr) at most on tree attempt 6 (own check, SS); 547.2 and 561.3 ps at SS with 40 um leaf clusters; 604.3 ps (clk_half) and 539.6 ps (clk_qtr) at SS on top-45's global routes | met at global route (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33`; top-45, `27043b9` |
-| skew | 80 ps in a partition, 100 ps across | with the order stage, on top-49's tree (own check): clk_half across levels 122.3 / 129.5 ps (SS / FF) and core/half 129.0 / 121.9 ps, over the limit, in each partition 65.1 ps (FF); before the order stage, on top-46's tree with the late registers moved (own check): clk_half across levels 41.4 / 39.1 ps (SS / FF), core/half 39.7 / 65.7 ps, every figure met; on top-45's global routes (own check, after the hold steps): in each partition 60.1 ps at SS, 52.5 ps at FF; across levels clk_core 68.1 / 69.7 ps (SS / FF), clk_half 103.0 ps at SS (four registers on one long leaf at 604.3 ps) and 84.8 ps at FF; crossings core/half 99.9 / 65.7 ps and half/quarter 68.7 / 45.2 ps; tree attempt 6 at the tree stage met every figure (top-39); not yet on a routed top | open (top, with the order stage); met (partition) | top-49, `966a758`; top-46, `f01fb89`; top-45, `27043b9`; top-39, `025dc5c`; dec-14, `7b70067` |
+| insertion delay, clk_core | at most 595 ps | fdt_top with the hold lists 672.7 ps at SS on the banks' compare stages behind their clock gates (own check on top-52's tree, 465.8 ps at FF); 627.7 ps with the order stage (top-49); fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF); 555.7 ps at SS and 391.5 ps at FF on top-45's global routes (own check), not yet on a routed top | open (top); met (partition) | top-52, `1089806`; top-49, `966a758`; dec-14, `7b70067`; top-39, `025dc5c`; top-45, `27043b9` |
+| insertion delay, divided | at most 714 ps | fdt_top with the hold lists 652.0 ps (clk_half), 649.7 ps (clk_qtr) at SS on top-52's tree (own check); fdt_dec 262.8 ps at most (clk_half); fdt_top 604.3 ps (clk_half) and 539.6 ps (clk_qtr) at SS on top-45's global routes | met at the tree stage (top); met (partition) | top-52, `1089806`; dec-14, `7b70067`; top-45, `27043b9` |
+| skew | 80 ps in a partition, 100 ps across | with the hold lists, on top-52's tree with dec-25 (own check): clk_core across levels 104.8 / 92.8 ps (SS / FF), over the limit at SS; clk_half across levels 64.5 / 41.0 ps, core/half 43.5 / 65.8 ps, half/quarter 76.0 / 42.2 ps and each partition's clk_core 79.3 / 66.7 ps, met; with the order stage (top-49): clk_half across levels 122.3 / 129.5 ps and core/half 129.0 / 121.9 ps; on top-45's global routes (own check, after the hold steps): across levels clk_core 68.1 / 69.7 ps, clk_half 103.0 ps at SS; not yet on a routed top | open (top); met (partition) | top-52, `1089806`; top-49, `966a758`; top-45, `27043b9`; dec-14, `7b70067` |
 | cells, fdt_dec | about 27,000 | 24,335 synthesized | met | dec-23, `6fccd6a` |
-| cells, fdt_top's own | about 18,000 (limits: 60,000 placed) | 185,963 synthesized with the order stage and the 36-record buffer (196,298 in top-47); 145,537 with the banked tracker before them, 32,742 of them flip-flops | open | top-49, `966a758`; top-27, `f5f0ffb` |
+| cells, fdt_top's own | about 18,000 (limits: 60,000 placed) | 191,002 synthesized with the hold lists and the 36-record buffer; 185,963 with the order stage (top-49); 145,537 with the banked tracker before them, 32,742 of them flip-flops | open | top-52, `1089806`; top-49, `966a758`; top-27, `f5f0ffb` |
 | utilization, fdt_dec | 54% | 55.4% placed, 63.2% routed (67.1% in dec-15) | open | dec-14, `7b70067`; dec-17, `e02600a` |
-| utilization, fdt_top | 52% | 56.6% placed with the order stage (own check; 57.0% in top-47); 49.0% before it | open | top-49, `966a758`; top-46, `4813285` |
+| utilization, fdt_top | 52% | 57.3% placed with the hold lists (own check); 56.6% with the order stage (top-49); 49.0% before it | open | top-52, `1089806`; top-49, `966a758`; top-46, `4813285` |
 | outline | about 2:1, die at most 86,000 um2 (limits) | 2.00:1, 489.24 x 244.62 um (119,679 um2) | open (die area) | top-28, `4174147` |
 | channels between partitions | at most 12 um | 11.93 um | met | top-28, `4174147` |
 | SLVT share | at most 32% | fdt_dec 9.2%, fdt_top 14.7% at global route (own check) | met | dec-14, `7b70067`; top-28, `71b71ce` |
