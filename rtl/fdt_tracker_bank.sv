@@ -16,7 +16,7 @@ module fdt_tracker_bank #(
   input  logic [3:0][3:0]  bank_rank,         // one-hot per member
   input  logic [3:0][61:0] entry,
 
-  // Bounds of the downstream and upstream partitions, stamp bits 15:0
+  // Lane 3 stamp bits 15:0 of the downstream and upstream receive registers
   input  logic [1:0][15:0] bound,
 
   // Completions in T2, and their outcome in T3
@@ -68,12 +68,24 @@ module fdt_tracker_bank #(
   // read from the queue reserves an entry, which it keeps only if it does not pair.
   localparam int WAIT_BITS = $clog2(DUE_DELAY);
 
-  logic [HOLD-1:0]            hold_used;
-  logic [HOLD-1:0]            hold_reserved;
-  logic [HOLD-1:0]            hold_passed;
+  logic [HOLD-1:0]                hold_used;
+  logic [HOLD-1:0]                hold_reserved;
+  logic [HOLD-1:0]                hold_passed;
   logic [HOLD-1:0][WAIT_BITS-1:0] hold_wait;
-  logic [HOLD-1:0][61:0]      hold_entry;
-  logic [HOLD-1:0][HOLD-1:0]  hold_older;      // [i][j]: entry i was taken before entry j
+  logic [HOLD-1:0][61:0]          hold_entry;
+  logic [HOLD-1:0][HOLD-1:0]      hold_older;      // [i][j]: entry i was taken before entry j
+
+  // Each bank keeps its own copy of the bounds, since they are compared in every entry. The
+  // copies are modules of their own, since synthesis merges equal registers.
+  logic [1:0][15:0] bound_q;
+
+  for (genvar d = 0; d < 2; d++) begin : g_bound
+    fdt_bound_copy u_copy (
+      .clk      (clk),
+      .stamp_in (bound[d]),
+      .stamp    (bound_q[d])
+    );
+  end
 
   // Sign of the difference of the low stamp bits
   function automatic logic stamp_before(input logic [15:0] early, input logic [15:0] late);
@@ -147,8 +159,11 @@ module fdt_tracker_bank #(
 
   // QUEUE ISSUE
   // At most one hold entry is taken in a cycle. A waiting head takes a free entry, and a
-  // completion head that need not wait reserves one. The entry behind the head never
-  // waits and never goes without an entry of its own when it is a completion.
+  // completion head that need not wait reserves one. The entry behind the head issues with
+  // it only while the hold list is empty, which keeps the hold compares off the queue's
+  // pointers, and then only to a port: a request to a closed location, or a completion
+  // behind a head that takes no entry.
+  logic hold_empty;
   logic head_wait;
   logic head_hold;
   logic head_reserve;
@@ -160,12 +175,11 @@ module fdt_tracker_bank #(
   logic [1:0] issued;
 
   always_comb begin
+    hold_empty     = hold_used == '0;
     head_wait      = head[0] ? completion_wait : request_wait;
     head_hold      = issue_head && head_wait && hold_free;
     head_reserve   = issue_head && head[0] && !head_wait && hold_free;
-    issue_second   = other_second &&
-                     (second[0] ? (!completion_wait && hold_free && !head_hold && !head_reserve)
-                                : !request_wait);
+    issue_second   = other_second && hold_empty && !request_open;
     second_reserve = issue_second && second[0];
     queue_write    = (issue_head && !head[0] && !head_hold) || (issue_second && !second[0]);
     queue_read     = (issue_head && head[0] && !head_hold) || (issue_second && second[0]);
@@ -445,7 +459,7 @@ module fdt_tracker_bank #(
     .read_found  (read_found),
     .issue_index (request_candidate[7:1]),
     .issue_found (issue_found),
-    .clear_valid (pair),
+    .clear_valid (close),
     .clear_index (pair_index)
   );
 
@@ -476,6 +490,7 @@ module fdt_tracker_bank #(
   // COMPARE
   logic [39:0] pair_fields;
   logic        settled;
+  logic        close;
 
   fdt_tracker_compare u_compare (
     .clk         (clk),
@@ -493,6 +508,7 @@ module fdt_tracker_bank #(
     .threshold   (threshold),
     .settled     (settled),
     .pair        (pair),
+    .close       (close),
     .unmatched   (unmatched),
     .pair_index  (pair_index),
     .reached     (reached),
@@ -513,7 +529,7 @@ module fdt_tracker_bank #(
       logic wait_up;
       logic [15:0] limit;
       wait_up        = hold_entry[i][0] ^ (hold_entry[i][9:8] != 2'd1);
-      limit          = bound[wait_up];
+      limit          = bound_q[wait_up];
       hold_passes[i] = hold_entry[i][0] ? stamp_before(hold_entry[i][31:16], limit)
                                         : !stamp_before(limit, hold_entry[i][31:16]);
     end

@@ -20,6 +20,7 @@ module fdt_tracker_compare (
 
   // T3
   output logic        pair,
+  output logic        close,            // copy of pair for the valid bits
   output logic        unmatched,
   output logic [6:0]  pair_index,
   output logic        reached,          // latency at or above the threshold
@@ -94,13 +95,22 @@ module fdt_tracker_compare (
   assign saturated = low_borrow ? ~high_next : ~high_same;
 
   // T3 REGISTERS
+  // The valid bits take their own copy of the pair flag, which stays beside them while the
+  // pair flag itself runs to the trigger and the counters. The copy is held inverted, since
+  // synthesis merges equal registers.
+  logic close_inverted;
+
+  assign close = ~close_inverted;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      pair      <= 1'b0;
-      unmatched <= 1'b0;
+      pair           <= 1'b0;
+      close_inverted <= 1'b1;
+      unmatched      <= 1'b0;
     end else begin
-      pair      <= pair_next;
-      unmatched <= lookup & ~pair_next & (last_try | same);
+      pair           <= pair_next;
+      close_inverted <= ~pair_next;
+      unmatched      <= lookup & ~pair_next & (last_try | same);
     end
   end
 
