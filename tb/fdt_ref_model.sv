@@ -734,11 +734,13 @@ package fdt_ref_model_pkg;
 
     // ISSUE
     // Entries taken in this cycle are seen from the next. At most one entry is taken a cycle,
-    // and held entries are retried only while the queue is empty. The table is taken whole at
+    // the entry behind the head issues only while the list is empty, and held entries are
+    // retried only while the queue is empty. The table is taken whole at
     // issue, in issue order, since a lookup issued in the cycle after another to its location
     // sees that lookup's write or clear. Only the hold rules see a closing pair late.
     function void bank_cycle(int b, longint a, int unsigned bounds[2], ref pair_t made[$]);
       bit free;
+      bit empty;
       for (int i = hold[b].size() - 1; i >= 0; i--)
         if (hold[b][i].free_from <= a)
           hold[b].delete(i);
@@ -755,6 +757,7 @@ package fdt_ref_model_pkg;
         end
       end
       free       = hold[b].size() < HOLD;
+      empty      = hold[b].size() == 0;
       staying[b] = queue[b].size() > 0 ? queue[b].size() - 1 : 0;
 
       if (queue[b].size() == 0) begin
@@ -797,11 +800,15 @@ package fdt_ref_model_pkg;
           took = read(b, head, a, free, made);
         end
 
+        // With the list empty only a valid bit, or the head taking the cycle's entry, keeps
+        // the entry behind the head in the queue.
         if (queue[b].size() > 0 && queue[b][0].m.kind != head.m.kind &&
             queue[b][0].index != head.index) begin
           lookup_t second;
           second = queue[b][0];
-          if (is_request(second) && !request_waits(b, second, a)) begin
+          if (!empty) begin
+            stayed++;
+          end else if (is_request(second) && !request_waits(b, second, a)) begin
             void'(queue[b].pop_front());
             write(second);
           end else if (!is_request(second) && !completion_waits(b, second, a) && free && !took) begin
