@@ -734,8 +734,8 @@ package fdt_ref_model_pkg;
 
     // ISSUE
     // Entries taken in this cycle are seen from the next. At most one entry is taken a cycle,
-    // and held entries are retried only while the queue is empty. The entry behind the head
-    // issues with it only while the hold list is empty. The table is taken whole at
+    // the entry behind the head issues only while the list is empty, and held entries are
+    // retried only while the queue is empty. The table is taken whole at
     // issue, in issue order, since a lookup issued in the cycle after another to its location
     // sees that lookup's write or clear. Only the hold rules see a closing pair late.
     function void bank_cycle(int b, longint a, int unsigned bounds[2], ref pair_t made[$]);
@@ -800,6 +800,8 @@ package fdt_ref_model_pkg;
           took = read(b, head, a, free, made);
         end
 
+        // With the list empty only a valid bit, or the head taking the cycle's entry, keeps
+        // the entry behind the head in the queue.
         if (queue[b].size() > 0 && queue[b][0].m.kind != head.m.kind &&
             queue[b][0].index != head.index) begin
           lookup_t second;
