@@ -17,16 +17,20 @@ Top bench
 The top bench takes the records at the record ports and the counters over APB, so it
 judges the partitions only through pairing. Its model follows each bank queue and each
 bank record queue cycle by cycle, with the drain in all eight phases of its rotation.
-Between the directions it takes lookups in timestamp order (the older first, on equal
-timestamps a request first, otherwise downstream first). A head waits while the other
-direction may still send a message that goes before it, judged by the oldest message that
-direction still holds. That includes the later beats of a 256-byte flit still open at its
-input, whose header gives them messages, since they carry the first beat's timestamp. The
-lookups of one half-rate word join the order queues together, in the second of the two
-core cycles in which they were compacted, and up to four lookups are taken a cycle. The
-model has no limit on the lookups that wait, so a loss in the RTL's wait shows as a
-``LOST<j>`` mismatch. Where one direction waits, the issue cycles and with them the bank
-record order and the event count rest on this reading of the merge. Every expected pair
+Each core cycle's lookups enter the model's group in arrival order, each direction in flit
+order and the two merged by timestamp (the older first, on equal timestamps a request first,
+otherwise downstream first). Each bank's hold list of four entries follows the tracker's
+rules cycle by cycle: holds and reservations at issue, one entry a cycle, the entry behind
+the head only while the list is empty, retries only while the queue is empty, and the
+outcome at T2. The bound each bank sees is derived from the partition model. It is the lane 3
+timestamp field of the direction's half-rate word, which holds the word's last record, or
+else the compactor's bound in the next cycle: the oldest message held between the beat
+register and its choice, an accepted beat in the beat register, an open 256-byte flit whose
+header gives later slots a code, or the counter. The model is exact for the cycle in which
+each pair is made. In a debug build with probes on the tracker's pair outputs (not
+committed), all 43,937 pairs of the twelve runs at commit e8e5634 were made exactly eight
+core cycles after the model's issue cycle, so the bank record order, record queue drops and
+event counts are predicted exactly. Every expected pair
 record must arrive exactly once with all 64 bits, the records of one bank in the order the
 bank made them; records of different banks may pass each other only within 8 issue cycles,
 which is the bench's reading of the interface's "within a few core cycles" (the drain can
@@ -35,83 +39,109 @@ command allows, so two of them hold several tests (``+test=A,B`` runs A and then
 simulation). The twelve took 18.5 s together in the command's build at commit 0c3e076 on a
 shared machine, against 12.7 s at commit 4813285 before the burst and order tests. With
 ``order_backlog`` (commit 4266e68) they took 35.4 s on a machine loaded with other runs,
-3.7 s of it in the run that holds the order tests.
+3.7 s of it in the run that holds the order tests. With the hold lists and the tests
+``rate_behind_burst``, ``trigger_behind_flit`` and ``hold_lists`` (commit e8e5634) they took
+20.3 s together, 2.6 s of it in the run that holds the order tests.
 
-===============  ==========================================================================
-run              what it checks
-===============  ==========================================================================
-workload         full ingress on all four ports, ``FIGURE ingress_gbps`` and
-                 ``FIGURE lookups_per_half_cycle``
-latency          flit beat to ``trig_out`` without contention, event registers, a trigger
-                 condition while ``trig_out`` is high, the packer's 16-cycle wait
-resets           each reset domain alone in traffic, configuration written in core reset
-                 after an odd and an even number of writes since the previous release,
-                 an access in the first cycle after release
-record_port      ready high, random and low, one word per clk_qtr cycle, capture FIFO drops
-div_sync         strobes in traffic at every /4 phase, a strobe in core reset
-bursts           lane queue depth and overflow on every port, with 68-byte flits of three and
-                 of two dense slots that lose several slots in one cycle, and a burst that
-                 fills the four lane queues to exactly ``4 * LANE_QUEUE_DEPTH`` slots in
-                 both compactor timings without loss, then one slot more that loses
-                 exactly one
-tracker          random tags at full rate and the collisions of one identity, a reuse
-                 behind its held completion in every bank, a request behind another
-                 completion in its flit (review finding B12), and a request held 55 core
-                 cycles behind its completion by full lane queues
-capture_burst16  64 requests opened ahead on each link, then 16 core cycles of four
-                 pairings a cycle in four banks with ready held high, started with a
-                 half-rate word at both phases of clk_qtr that allow it and at four of
-                 the drain: all 64 pair records delivered, ``REC_DROP<j>`` 0
-capture_burst    the record buffer, full and overflowing (run after capture_burst16); a
-                 record lost at a bank record queue in the 12-cycle burst of random tags
-                 must be one that a phase of the drain loses
-apb              register map, errors, framing, other protocols, reserved layouts, each
-                 partition disabled
-model_cases      the counterexamples of the model check on both links
-order_reuse      R1, then C1 as the last of 120 messages in two 256-byte flits on the
-                 other port, R2 reusing the tag 1 to 4 cycles after C1's first beat on an
-                 empty port, and C2 later, for each class on both links: R1/C1 paired with
-                 latency 25, R2/C2 paired, ``DISPLACED``, ``UNMATCHED`` and ``LOST``
-                 unchanged, partition counters 3 and 4 at 0 (run after model_cases)
-order_overtake   a request behind 24 dense slots in its partition and its completion on an
-                 idle port 1, 20 and 40 cycles later at the tap, for each class on both
-                 links: paired with latency C - R, and a later completion of the tag
-                 unmatched, so no request is left open (run after order_reuse)
-order_stall      port 0 stops after beat 1 of a 256-byte flit whose last beat carries a
-                 message while port 1 sends paired traffic for 150 cycles, then the late
-                 beats and every completion, once with port 0 only stopped and once also
-                 disabled: every completion pairs, ``UNMATCHED0`` and ``LOST0`` unchanged,
-                 the trigger at 60 rises, partition 0 counts the closure and both late
-                 beats in counter 6 (run after order_overtake)
-order_backlog    link 0's upstream lane queues left 24 dense slots behind, then a slot of
-                 four lookups every other core cycle on both ports for 240 cycles, which
-                 keeps the backlog. ``LOST0`` must rise during the phase, every lookup
-                 compacted must be lost or taken, and every record delivered must be one
-                 the model makes, with its latency. Then 12 fresh transactions pair with
-                 the model's counts. The same backlog at one lookup every four core
-                 cycles loses none and pairs exactly (run after order_overtake)
-bank_conflicts   the bank queues of 8: fill and loss with four lookups a cycle into one
-                 bank, the entry behind the head issuing with it or not, a tag reused one
-                 cycle after its completion in one queue, eight banks pairing in one cycle
-                 with the event count, record-queue overflow in every drain phase, and a
-                 core reset with lookups queued
-limits           latencies of 65,600 core cycles saturated at 65,535 and meeting the
-                 threshold 65,535, credit balances of every partition past 32,767,
-                 TRIG_CLEAR meeting a new trigger with the clear placed at both clk_half
-                 parities (the trigger rises on one of them), a core reset after each
-                 of two threshold writes, and a read held across the APB reset release
-===============  ==========================================================================
+===================  ==========================================================================
+run                  what it checks
+===================  ==========================================================================
+workload             full ingress on all four ports, ``FIGURE ingress_gbps`` and
+                     ``FIGURE lookups_per_half_cycle``
+latency              flit beat to ``trig_out`` without contention, event registers, a trigger
+                     condition while ``trig_out`` is high, the packer's 16-cycle wait
+trigger_behind_flit  a completion alone on its port while the other port of the link sends a
+                     256-byte flit with four data headers in generic slot 15 and data in every
+                     other slot, its first beat one cycle ahead of the completion or in the
+                     same cycle, its later beats 0, 1 or 7 idle cycles apart, at both clk_half
+                     phases, for every class on both links, and the same with the other port
+                     idle: ``trig_out`` within 20 core cycles of the completion's beat (run
+                     after latency)
+resets               each reset domain alone in traffic, configuration written in core reset
+                     after an odd and an even number of writes since the previous release,
+                     an access in the first cycle after release
+record_port          ready high, random and low, one word per clk_qtr cycle, capture FIFO drops
+div_sync             strobes in traffic at every /4 phase, a strobe in core reset
+bursts               lane queue depth and overflow on every port, with 68-byte flits of three and
+                     of two dense slots that lose several slots in one cycle, and a burst that
+                     fills the four lane queues to exactly ``4 * LANE_QUEUE_DEPTH`` slots in
+                     both compactor timings without loss, then one slot more that loses
+                     exactly one
+tracker              random tags at full rate and the collisions of one identity, a reuse
+                     behind its held completion in every bank, a request behind another
+                     completion in its flit whose own completion is ahead of it in the group
+                     and pairs at its retry (review finding B12), and a request held 55 core
+                     cycles behind its completion by full lane queues
+hold_lists           in bank 5 of both links: a completion kept in the queue while the head
+                     takes the cycle's entry, a waiting request behind a completion, a
+                     completion behind a held one of its tag, a completion due before the held
+                     request of its location with two identities on that location, a stale
+                     completion, and a completion that must wait on a full list; each case
+                     gives exact counts, and the model must take the path the case is written
+                     for (run after tracker)
+capture_burst16      64 requests opened ahead on each link, then 16 core cycles of four
+                     pairings a cycle in four banks with ready held high, started with a
+                     half-rate word at both phases of clk_qtr that allow it and at four of
+                     the drain: all 64 pair records delivered, ``REC_DROP<j>`` 0
+capture_burst        the record buffer, full and overflowing (run after capture_burst16); a
+                     record lost at a bank record queue in the 12-cycle burst of random tags
+                     must be one that a phase of the drain loses
+apb                  register map, errors, framing, other protocols, reserved layouts, each
+                     partition disabled
+model_cases          the counterexamples of the model check on both links
+order_reuse          R1, then C1 as the last of 120 messages in two 256-byte flits on the
+                     other port, R2 reusing the tag 1 to 4 cycles after C1's first beat on an
+                     empty port, and C2 later, for each class on both links: R2 waits in its
+                     hold list, R1/C1 paired with latency 25, R2/C2 paired, ``DISPLACED``, ``UNMATCHED`` and ``LOST``
+                     unchanged, partition counters 3 and 4 at 0 (run after model_cases)
+order_overtake       a request behind 24 dense slots in its partition and its completion on an
+                     idle port 1, 20 and 40 cycles later at the tap, for each class on both
+                     links: the completion keeps its hold list entry and pairs at its retry
+                     with latency C - R, and a later completion of the tag
+                     unmatched, so no request is left open (run after order_reuse)
+order_stall          port 0 stops after beat 1 of a 256-byte flit whose last beat carries a
+                     message while port 1 sends paired traffic for 150 cycles, then the late
+                     beats and every completion, once with port 0 only stopped and once also
+                     disabled: every completion pairs, ``UNMATCHED0`` and ``LOST0`` unchanged,
+                     the trigger at 60 rises, partition 0 counts the closure and both late
+                     beats in counter 6 (run after order_overtake)
+order_backlog        link 0's upstream lane queues left 24 dense slots behind, then a slot of
+                     four lookups every other core cycle on both ports for 240 cycles, which
+                     keeps the backlog: ``LOST0`` unchanged, ``PAIRS0``, ``UNMATCHED0`` and
+                     ``DISPLACED0`` as the model counts them, every lookup compacted taken,
+                     every record delivered or counted in ``REC_DROP0``, and a sweep finds the
+                     requests the model leaves open. Then 12 fresh transactions pair. At one
+                     lookup every four core cycles it pairs exactly (run after order_stall)
+rate_behind_burst    two 256-byte flits of 120 data headers upstream and, from the next cycle,
+                     40 downstream flits with two M2S Req each (80 locations in all eight
+                     banks), the completions 300 cycles later, on both links, and the same
+                     again with one request a flit: ``PAIRS`` +80 (+40), ``LOST`` and
+                     ``UNMATCHED`` unchanged, partition counters 3 and 4 unchanged (run after
+                     order_backlog)
+bank_conflicts       the bank queues of 8: fill and loss with four lookups a cycle into one
+                     bank, the entry behind the head issuing with it or not, a tag reused one
+                     cycle after its completion in one queue, eight banks pairing in one cycle
+                     with the event count, record-queue overflow in every drain phase, and a
+                     core reset with lookups queued
+limits               latencies of 65,600 core cycles saturated at 65,535 and meeting the
+                     threshold 65,535, credit balances of every partition past 32,767,
+                     TRIG_CLEAR meeting a new trigger with the clear placed at both clk_half
+                     parities (the trigger rises on one of them), a core reset after each
+                     of two threshold writes, and a read held across the APB reset release
+===================  ==========================================================================
 
-In the lossy phase of ``order_backlog`` the model cannot name the lookups that the RTL
-loses, so the phase is judged by sums. The lookups compacted on the link must equal the
-sum of the rises of ``LOST0``, twice ``PAIRS0``, ``UNMATCHED0`` and ``DISPLACED0``, plus
-the requests left open. A request is left open where its completion was lost, so the
-bench then sends a request and a completion to every location the phase used, and the
-rise of ``DISPLACED0`` counts them. In ``make bench-top`` at commit 4266e68 the rated
-phase compacted 1,070 lookups and lost 384, 210 of them by mid-phase, the sweep of 477
-locations found 161 requests open, and the phase at one lookup every four core cycles lost
-none. With the check of ``LOST0`` changed to expect 0, the test alone fails in our own
-Verilator build (LOST0 +384).
+In the rated phase of ``order_backlog`` the two directions are about 50 core cycles apart,
+so many completions reach their bank before their request and the hold lists fill. Where a
+lookup must wait and the list is full, the request is written at once or the completion is
+read without an entry, and pairing is no longer exact. The model follows the design there,
+and the phase is also judged by its sums: the lookups compacted on the link must equal the
+sum of the rises of ``LOST0``, twice ``PAIRS0``, ``UNMATCHED0`` and ``DISPLACED0``, plus the
+requests left open. In ``make bench-top`` at commit e8e5634 the phase compacted 1,092
+lookups and lost none, made 542 pairs with ``UNMATCHED0`` +4 and ``DISPLACED0`` +1, and 57
+lookups found their list full; the sweep of 487 locations found 3 requests open, and the
+record path dropped 29 records. With the order stage (commit 4266e68) the same phase lost
+384 lookups. Pairing is exact only while no hold list is full when a lookup must wait, and
+only this phase reaches a full list.
 
 An open weakness was seen while the test was written and is not covered. A first version
 with a backlog of 30 slots, whose completions began before the backlog had drained, made the
