@@ -2796,12 +2796,11 @@
   // ---------------------------------------------------------------------------
   // HOLD LISTS: the rules that the other runs leave out, in bank 5 of both links
   // ---------------------------------------------------------------------------
-  localparam int HOLD_BANK = 5;
 
   int unsigned hold_start [2][6];
 
-  function automatic int hold_location(int i);
-    return bank_location(HOLD_BANK, 30 + i);
+  function automatic int hold_location(int b, int i);
+    return bank_location(b, 30 + i);
   endfunction
 
   function automatic void hold_case_begin();
@@ -2830,13 +2829,20 @@
     end
   endtask
 
+  // Each case runs in every bank of both links, since each bank has its own hold list.
   task automatic test_hold_lists();
+    startup();
+    for (int b = 0; b < 8; b++)
+      hold_cases(b);
+    check_counters();
+  endtask
+
+  task automatic hold_cases(int b);
     int        tags [12];
     int        ahead;
     bit [95:0] none [$];
-    startup();
     foreach (tags[i])
-      tags[i] = tag_at(0, hold_location(i));
+      tags[i] = tag_at(0, hold_location(b, i));
 
     // The head request waits for an open location and takes the cycle's entry, so the
     // completion behind it stays in the queue for a cycle.
@@ -2850,22 +2856,22 @@
     wait_core(80);
     for (int j = 0; j < 2; j++)
       send_group(j, none, '{completion_message(0, tags[0])});
-    hold_case_end("completion behind a waiting request", 2, 0, 1, '{1, 0, 0, 1, 0, 0});
+    hold_case_end($sformatf("completion behind a waiting request in bank %0d", b), 2, 0, 1, '{1, 0, 0, 1, 0, 0});
 
     // A completion and a reused class 1 request in one upstream slot: the request behind the
     // completion must wait, so it stays in the queue for a cycle.
     hold_case_begin();
     @(posedge clk_core);
     for (int j = 0; j < 2; j++)
-      send_group(j, '{request_message(0, tags[2])}, '{request_message(1, tag_at(1, hold_location(3)))});
+      send_group(j, '{request_message(0, tags[2])}, '{request_message(1, tag_at(1, hold_location(b, 3)))});
     wait_core(40);
     for (int j = 0; j < 2; j++)
       send_group(j, none, '{completion_message(0, tags[2]),
-                            request_message(1, tag_at(1, hold_location(3)), 9)});
+                            request_message(1, tag_at(1, hold_location(b, 3)), 9)});
     wait_core(80);
     for (int j = 0; j < 2; j++)
-      send_group(j, '{completion_message(1, tag_at(1, hold_location(3)))}, none);
-    hold_case_end("waiting request behind a completion", 2, 0, 1, '{1, 0, 0, 1, 0, 0});
+      send_group(j, '{completion_message(1, tag_at(1, hold_location(b, 3)))}, none);
+    hold_case_end($sformatf("waiting request behind a completion in bank %0d", b), 2, 0, 1, '{1, 0, 0, 1, 0, 0});
 
     // A completion with no request keeps its entry, and a second one of its tag behind a
     // request stays in the queue, then waits behind the first. Both end unmatched.
@@ -2879,7 +2885,7 @@
     wait_core(100);
     for (int j = 0; j < 2; j++)
       send_group(j, none, '{completion_message(0, tags[5])});
-    hold_case_end("completion behind a held one of its tag", 1, 2, 0, '{1, 1, 0, 1, 0, 0});
+    hold_case_end($sformatf("completion behind a held one of its tag in bank %0d", b), 1, 2, 0, '{1, 1, 0, 1, 0, 0});
 
     // Two identities on one location: a class 1 request open there, a class 0 request held
     // up behind 24 dense slots in its partition and its completion 10 cycles later on an
@@ -2888,7 +2894,7 @@
     hold_case_begin();
     @(posedge clk_core);
     for (int j = 0; j < 2; j++)
-      send_group(j, none, '{request_message(1, tag_at(1, hold_location(6)))});
+      send_group(j, none, '{request_message(1, tag_at(1, hold_location(b, 6)))});
     wait_core(30);
     @(posedge clk_core);
     for (int j = 0; j < 2; j++) begin
@@ -2899,7 +2905,7 @@
     wait_core(ahead + 10);
     for (int j = 0; j < 2; j++)
       send_flit(2 * j + 1, completion_message(0, tags[6]));
-    hold_case_end("completion due before the request of its index", 1, 0, 1, '{1, 1, 0, 0, 1, 0});
+    hold_case_end($sformatf("completion due before the request of its index in bank %0d", b), 1, 0, 1, '{1, 1, 0, 0, 1, 0});
 
     // A completion behind 24 dense slots and a reuse of its tag on an idle port: the request
     // is written, and the completion, older than it, is unmatched at its first read.
@@ -2916,7 +2922,7 @@
     wait_core(120);
     for (int j = 0; j < 2; j++)
       send_flit(2 * j + 1, completion_message(0, tags[7]));
-    hold_case_end("stale completion", 1, 1, 0, '{0, 0, 0, 0, 0, 1});
+    hold_case_end($sformatf("stale completion in bank %0d", b), 1, 1, 0, '{0, 0, 0, 0, 0, 1});
 
     // Four completions with no request fill the list while 24 dense slots hold the other
     // direction's bound, and a fifth behind one of them must wait and is read at once.
@@ -2935,8 +2941,7 @@
     wait_core(8);
     for (int j = 0; j < 2; j++)
       send_flit(2 * j + 1, completion_message(0, tags[8]));
-    hold_case_end("completion that must wait on a full list", 0, 5, 0, '{0, 4, 1, 0, 0, 0});
-    check_counters();
+    hold_case_end($sformatf("completion that must wait on a full list in bank %0d", b), 0, 5, 0, '{0, 4, 1, 0, 0, 0});
   endtask
 
   // ---------------------------------------------------------------------------
