@@ -24,6 +24,7 @@ module fdt_tb;
   localparam bit [31:0] THRESH_RESET = 32'h0000_FFFF;
 
   localparam int     TRIGGER_LIMIT = 20;
+  localparam int     TRIGGER_AFTER_ISSUE = 11;   // trig_out rises this long after its pair issues
   localparam int     CONFIG_CYCLES = 8;
   localparam int     RECORD_WINDOW = 8;    // issue cycles within which banks may swap
   localparam int     APB_TIMEOUT   = 200;
@@ -496,6 +497,10 @@ module fdt_tb;
           last_rise[j] = n;
           last_event[j] = e;
           event_held[j] = 1;
+          // The model issues each pair in the cycle the design does, so the rise is exact.
+          if (n != TRIGGER_AFTER_ISSUE + int'(e.arrive + e.delay + 1 - e.beat_cycle))
+            fail($sformatf("trig_out[%0d] rose %0d cycles after the completion beat, the model's pair %0d",
+                           j, n, TRIGGER_AFTER_ISSUE + int'(e.arrive + e.delay + 1 - e.beat_cycle)));
           // the limit holds without contention, and a wait in the bank queue adds to it
           if (n > trig_limit + e.delay)
             fail($sformatf("trig_out[%0d] rose %0d cycles after the completion beat (limit %0d, %0d of them in its bank queue)",
@@ -1202,14 +1207,17 @@ module fdt_tb;
   end
 
   // WATCHDOG
-  // The limits run waits 65,600 core cycles for one saturated latency, and the bank queue
-  // run takes about 90,000 core cycles.
+  // The limits run waits 65,600 core cycles for one saturated latency, the bank queue run
+  // takes about 90,000 core cycles, and the hold list cases in all sixteen banks after the
+  // tracker run about 75,000 together.
   initial begin
     #40000.0;
     if (test_name == "limits")
       #60000.0;
     if (test_name == "bank_conflicts")
       #60000.0;
+    if (test_name == "tracker,hold_lists")
+      #40000.0;
     $display("BENCH ERROR watchdog expired at cycle %0d", cycle);
     $display("BENCH FAIL");
     $finish;

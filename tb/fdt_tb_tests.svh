@@ -2803,12 +2803,16 @@
     return bank_location(b, 30 + i);
   endfunction
 
-  function automatic void hold_case_begin();
+  // Each case starts with the trigger cleared, so the first pair of the case on each link
+  // raises trig_out in the cycle that the model gives it.
+  task automatic hold_case_begin();
+    apb_write(ADDR_TRIG_CLEAR, 3);
+    wait_config();
     bank_case_begin();
     for (int j = 0; j < 2; j++)
       hold_start[j] = '{link[j].holds, link[j].kept, link[j].overflows, link[j].stayed,
                         link[j].blocked, link[j].stale};
-  endfunction
+  endtask
 
   // The case's counts as bank_case_end takes them, and the model must take the hold list
   // path the case is written for: at least the given rise of holds, kept reservations, full
@@ -2832,8 +2836,18 @@
   // Each case runs in every bank of both links, since each bank has its own hold list.
   task automatic test_hold_lists();
     startup();
+    apb_write(ADDR_THRESH, 0);
+    apb_write(ADDR_THRESH + 4, 0);
+    apb_write(ADDR_CTRL, 32'h3f);
+    wait_config();
     for (int b = 0; b < 8; b++)
       hold_cases(b);
+    apb_write(ADDR_TRIG_CLEAR, 3);
+    apb_write(ADDR_CTRL, CTRL_RESET);
+    apb_write(ADDR_THRESH, THRESH_RESET);
+    apb_write(ADDR_THRESH + 4, THRESH_RESET);
+    wait_config();
+    settle();
     check_counters();
   endtask
 
