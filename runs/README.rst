@@ -1083,11 +1083,11 @@ command                                     does
      - 2026-12-25
      - 1089806
      - fdt_top
-     - tree stage (-342.9 ps after its repair on 16,922 endpoints, in the banks' issue); -551.0 ps after placement
-     - -342.9
-     - -640,314
+     - global route (setup -356.4 ps after its repair on 17,409 endpoints, in the banks' issue; the hold step after it stopped on DPL-0036); -342.9 ps after the tree stage; not routed
+     - -356.4
+     - -742,650
      - n/a
-     - n/a
+     - 1,409
      - n/a
      - 45,983
      - 57.3%

@@ -1,5 +1,5 @@
-top-52: the hold lists in the banks in place of the order stage, through the tree stage
-=========================================================================================
+top-52: the hold lists in the banks in place of the order stage, to global route
+==================================================================================
 
 The top at 1089806: the order stage is removed, the group stage takes the receive registers
 again, and each tracker bank keeps a hold list of four lookups (plan, Hold lists). It was
@@ -8,6 +8,7 @@ placed and taken through its tree stage on dec-22's tree-stage views, as run top
     make -C flow/fdt_top flow FDT_DEC_VIEWS=<dec-22>/views_cts NUM_CORES=7
     make -C flow/fdt_top timing check
     make -C flow/fdt_top tree FDT_DEC_VIEWS=<dec-22>/views_cts NUM_CORES=7
+    make -C flow/fdt_top hold-cts global-route FDT_DEC_VIEWS=<dec-25>/views NUM_CORES=6
 
 Three earlier placements of the same change decided its last commits. The first (43d74c9)
 read -701.5 ps from the compare's pair flag, which also runs to the trigger and the counters,
@@ -77,5 +78,22 @@ setup on the message lanes by 1,346.8 ps at SS and hold by 12.3 ps at SS, and mi
 at FF in func by 6.5 ps (``u_dec1`` lane into ``u_link0.up_head_q[29]``; 77.9 ps on top-49's
 tree). In shift the message lanes meet hold. Inside the top the same sessions read the setup
 above and hold before the hold step down to -141.0 ps.
+
+The hold step and global route ran on the views of dec-25's first routed database
+(8fd0b8c, before the ECO that moved two of its clock pins). Global route left 1,409
+overflow, 1,334 of it on M6, and 2.68 m of wire (888 and 2.70 m in top-49). On the global
+routes setup at SS read -918.6 ps before repair and -356.4 ps on 17,409 endpoints after it,
+again in the banks' issue. The hold repair on the global routes then put in 6,499 buffers, and
+detailed placement could not place 25 of them beside link 1's capture FIFO, which stopped
+the stage::
+
+    Total         10158800       3836410           37.76%            16 /  5 / 1409
+    [INFO GRT-0018] Total wirelength: 2678213 um
+        final |  8 | 2794 | 250 | 17 | 151 | +0.1% | -356.439 | -742649.8 | -1815840.9 | 17409 | u_link1.u_tracker.gen_bank\[7\].u_bank.gen_hold\[3\].u_gate.u_icg/ENA
+    [INFO RSZ-0032] Inserted 6499 hold buffers.
+    [ERROR DPL-0036] Detailed placement failed.
+
+Flat timing was not run on the global routes, and the top was not taken to detailed route,
+since setup is far from met.
 
 .. image:: top-52.png

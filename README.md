@@ -29,8 +29,9 @@ The partition `fdt_dec` on the current RTL passes its whole sign-off as run dec-
 keeps global placement to 70% of the strip along the south edge and repairs hold with the
 kit's hold buffers, so the flit inputs' hold buffers leave the router room there; run dec-24
 without them stopped in detailed route with 9 violations at one spot. The top is not signed
-off: with the hold lists that replaced its order stage it has been placed and taken through
-its tree stage (run top-52), and it misses setup in the tracker banks' issue.
+off: with the hold lists that replaced its order stage it has been placed, taken through its
+tree stage and routed globally with 1,409 overflow (run top-52), and it misses setup in the
+tracker banks' issue.
 
 - A link's two directions reach the tag tracker in arrival order, and each bank keeps the
   order that pairing needs in a hold list of four lookups (interface note, Pairing at the top;
