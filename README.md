@@ -127,8 +127,9 @@ Open:
   partition): clk_core insertion 672.7 ps against 595 and clk_core across levels 104.8 ps at
   SS against 100 (92.8 ps at FF), with the banks' compare-stage registers behind their clock
   gates at up to 672.7 ps, which the tree stage could not move (FLW-1107).
-- The hold repair on top-49's global routes stopped on one overlap of two register-block
-  flip-flops after placing 1,513 buffers (DPL-0033), not traced.
+- The hold repair on the global routes stopped in both recent runs: on one overlap of two
+  register-block flip-flops after 1,513 buffers (DPL-0033, top-49), and with 25 of 6,499
+  buffers unplaced beside link 1's capture FIFO (DPL-0036, top-52); neither traced.
 - The partition model and the RTL counted dropped slots one apart on a 30-slot backlog with
   completions arriving behind it, seen once while writing `order_backlog` and not traced to
   either side (verification note, Top bench).
