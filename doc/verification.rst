@@ -143,6 +143,11 @@ record path dropped 29 records. With the order stage (commit 4266e68) the same p
 384 lookups. Pairing is exact only while no hold list is full when a lookup must wait, and
 only this phase reaches a full list.
 
+The top's control mutant draw catches 10 of 20 (bar 14) on the hold lists, with hold_lists
+in every bank and the first pair of each case timed at ``trig_out``. The survivors change
+the hold lists' order terms, due count and entry flags at one entry position of one bank,
+and no case yet fills that position with the pattern that shows them. This is a listed miss.
+
 An open weakness was seen while the test was written and is not covered. A first version
 with a backlog of 30 slots, whose completions began before the backlog had drained, made the
 partition model count 22 dropped slots on port 1 (11 in a second try) where ``DEC1_STAT3``

@@ -106,6 +106,12 @@ tracker banks' issue.
 
 Open:
 
+- The top's control mutant draw catches 10 of 20 against 14 on the hold lists (`signoff run
+  signoff/fdt_top.toml --only mutants` at the tip of this branch): the survivors are in the
+  hold lists' order terms, their due count and their entry flags, per entry position, which
+  the bench's cases (every bank of both links, the first pair of each timed exactly at
+  `trig_out`) do not yet tell apart. So `make test` fails on this branch, and the branch is
+  not merged.
 - The top's setup with the hold lists: -342.9 ps at SS after the tree stage on 16,922
   endpoints (run top-52), in the banks' issue: the queue head's hold compares and valid-bit
   read decide the hold list's entries, the port clock gates and the queue's pointers in one
