@@ -430,10 +430,14 @@ the definition of contention, O3 and O4 by the stated capacity of the order queu
        timestamps pair as the merge rule gives. The case cannot occur at a tap.
      - ``tracker``: the equal-timestamp case of B12.
    * - O6
-     - The bound is taken before the core cycle's messages are chosen, so it is older than
-       the interface defined it, and a check written from the interface fails on the lane
-       after a pop.
+     - A partition built or checked from the interface's bound gives other values than the
+       design sends. A core cycle with a single message stamped 0x11 on lane 0 and nothing
+       else held gives lane 1 the bound 0x1E, and a 256-byte flit whose beat 1 carries
+       messages and whose beats 2 and 3 are data holds the bound until beat 3.
      - low
-     - The interface now defines the bound as the design takes it, at the start of the core
-       cycle.
-     - Partition bench, ``bound`` run and the bound check of every run.
+     - The interface (Message records) defines the bound as the design takes it: at the end
+       of the lane's core cycle, an accepted beat only ahead of the header decode, and an open
+       flit with a nonzero code in any of generic slots 4 to 15 until it closes.
+     - Partition bench, ``bound`` run and the bound check of every run, which hold every bound
+       to the messages sent after it and the bound with nothing held to a fixed lag. The three
+       points are not checked one by one.

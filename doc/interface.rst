@@ -190,21 +190,25 @@ lane that holds a record.
 
 A lane without a record has bits 95:0 of 0 and carries the partition's bound in its
 timestamp field: no message that the partition sends in a later half-rate cycle has an
-older timestamp. The bound is taken at the start of the lane's core cycle, before its
-messages are chosen, so it can be older than it needs to be by the messages that the cycle
-sends. It is the timestamp of the first of these that holds anything, from the output side:
+older timestamp. The bound is taken on the core edge that ends the lane's core cycle,
+after its messages are chosen, so they are not in it and it can be younger than a message
+beside it. It is the timestamp of the first of these that holds anything, from the output
+side:
 
-- the oldest slot in the lane queues, the one being sent included;
-- a message slot on its way to the lane queues, or an accepted beat;
-- a 256-byte flit open at the input whose header gives a later beat a slot with messages,
-  until that beat or the flit's closure without a beat;
-- the timestamp that a first beat registered at the start of that core cycle gets.
+- the oldest slot left in the lane queues;
+- a message slot on its way to the lane queues, or an accepted beat ahead of the header
+  decode (after that only its slots that carry messages count);
+- a 256-byte flit open at the input whose header gives any of generic slots 4 to 15 a
+  nonzero layout code, reserved codes included, until the flit closes (its last beat, a
+  framing drop, ``cfg_enable`` 0 or the eighth idle cycle);
+- the timestamp that a first beat registered at the input on that edge gets.
 
-Lanes 0 and 1 therefore carry the bound taken in the first core cycle of the half-rate
-cycle, and lanes 2 and 3 the one taken in the second. Slots dropped on a full lane queue and beats
-dropped for framing, ``cfg_enable`` 0 or another protocol can only make the bound older
-than it needs to be. A partition that holds nothing, whether idle, disabled or in traffic
-without messages, has a bound that advances by two in every half-rate cycle.
+Lanes 0 and 1 therefore carry the bound taken at the end of the first core cycle of the
+half-rate cycle, and lanes 2 and 3 the one taken at the end of the second. Slots dropped on
+a full lane queue and beats dropped for framing, ``cfg_enable`` 0 or another protocol can
+only make the bound older than it needs to be. A partition that holds nothing, whether
+idle, disabled or taking 68-byte flits without messages, has a bound that advances by two
+in every half-rate cycle.
 
 Partition order and rate
 ------------------------
