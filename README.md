@@ -102,6 +102,15 @@ globally with 888 overflow (run top-49), and it misses setup.
 
 Open:
 
+- The order stage loses lookups at the rated rate while the other direction drains a burst
+  of data headers, and a completion whose request is open waits for the other direction's
+  open 256-byte flit, up to 43 core cycles from beat to trigger in the bench's count
+  (design review O2 and O3). Branch `hold-lists` replaces the stage with hold lists in the
+  tracker banks: its bench passes all twelve runs, with the two cases paired without loss
+  and the trigger at 17 cycles, but the top's control mutant draw catches 10 of 20 against
+  14, the survivors in the hold lists' order and retry logic, so it is not merged. On that
+  branch the top reaches global route with 1,409 overflow and -356.4 ps of setup in the
+  banks' issue (run top-52, recorded there).
 - The top's setup with the order stage: -81.4 ps at SS after the tree stage and -115.5 ps
   after the repair on the global routes (run top-49),
   after three attempts (the stage's own changes, a placement region, timing-driven
