@@ -1079,3 +1079,16 @@ command                                     does
      - 5,817
      - 64.2% routed (cells without taps)
      - `dec-25 <dec-25.rst>`_
+   * - top-52
+     - 2026-12-25
+     - 1089806
+     - fdt_top
+     - global route (setup -356.4 ps after its repair on 17,409 endpoints, in the banks' issue; the hold step after it stopped on DPL-0036); -342.9 ps after the tree stage; not routed
+     - -356.4
+     - -742,650
+     - n/a
+     - 1,409
+     - n/a
+     - 45,983
+     - 57.3%
+     - `top-52 <top-52.rst>`_
