@@ -1,8 +1,9 @@
 top-52: the hold lists in the banks in place of the order stage, to global route
 ==================================================================================
 
-The top at 1089806, on branch ``hold-lists``, which is not merged: the order stage is removed, the group stage takes the receive registers
-again, and each tracker bank keeps a hold list of four lookups (plan, Hold lists). It was
+The top at 1089806, on branch ``hold-lists``, which is not merged: the order stage is
+removed, the group stage takes the receive registers again, and each tracker bank keeps a
+hold list of four lookups (that branch's plan, Hold lists). It was
 placed and taken through its tree stage on dec-22's tree-stage views, as run top-49 was::
 
     make -C flow/fdt_top flow FDT_DEC_VIEWS=<dec-22>/views_cts NUM_CORES=7
