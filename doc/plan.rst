@@ -198,7 +198,10 @@ Each bank takes the head out of its queue in every core cycle, a request onto th
 port and a completion onto the read port, or either into the hold list (below). While the
 hold list is empty, it also issues the entry behind the head in the same cycle when that
 entry is the other kind and has another index. A location's lookups therefore leave the
-queue in arrival order and no age matrix is needed.
+queue in arrival order and no age matrix is needed. The head and the entry behind it are
+kept in registers of their own, loaded as the queue moves from the entries behind them or
+from the group's writes of the same cycle, so the issue starts at flip-flops rather than
+behind the queue's read multiplexers and its pointer.
 
 A request writes at the end of T1 and a completion reads at the end of T1, so a completion
 reads every request issued in an earlier cycle. Requests read and set their valid bit

@@ -54,13 +54,12 @@ module fdt_tracker_bank #(
   logic [PTR-1:0]         head_ptr;
   logic [PTR:0]           count;
 
+  // The head and the entry behind it have registers of their own, loaded as the queue
+  // moves, so that the issue starts at flip-flops and not behind the queue's read
+  // multiplexers. Beyond the count they hold stale words, which nothing uses.
   logic [61:0] head;
   logic [61:0] second;
-  logic [PTR-1:0] second_ptr;
-
-  assign second_ptr = head_ptr + PTR'(1);
-  assign head       = slot[head_ptr];
-  assign second     = slot[second_ptr];
+  logic [6:0]  candidate_index;  // index of the request among the two
 
   // HOLD LIST STATE
   // A request waits here while an older completion may still close the request open at
@@ -334,6 +333,60 @@ module fdt_tracker_bank #(
     end
   end
 
+  // ISSUE REGISTERS
+  // After the issue the head and the entry behind it are the oldest entries left, and the
+  // first ones written in this cycle where fewer are left.
+  logic [61:0] third;
+  logic [61:0] fourth;
+  logic [61:0] new_first;
+  logic [61:0] new_second;
+  logic [61:0] head_next;
+  logic [61:0] second_next;
+  logic        issue_load;
+  logic        issue_clk;
+
+  assign third  = slot[head_ptr + PTR'(2)];
+  assign fourth = slot[head_ptr + PTR'(3)];
+
+  always_comb begin
+    new_first  = '0;
+    new_second = '0;
+    issue_load = count != '0;
+    for (int n = 0; n < 4; n++) begin
+      new_first  = new_first | (entry[n] & {62{write_bank[n][BANK] & bank_rank[n][0]}});
+      new_second = new_second | (entry[n] & {62{write_bank[n][BANK] & bank_rank[n][1]}});
+      issue_load = issue_load | write_bank[n][BANK];
+    end
+
+    case (issued)
+      2'd0: begin
+        head_next   = new_first;
+        second_next = new_second;
+      end
+      2'd1: begin
+        head_next   = count > (PTR+1)'(1) ? second : new_first;
+        second_next = count > (PTR+1)'(2) ? third : count > (PTR+1)'(1) ? new_first : new_second;
+      end
+      default: begin
+        head_next   = count > (PTR+1)'(2) ? third : new_first;
+        second_next = count > (PTR+1)'(3) ? fourth : count > (PTR+1)'(2) ? new_first : new_second;
+      end
+    endcase
+  end
+
+  fdt_clk_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_load),
+    .test_enable (scan_en),
+    .gclk        (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    head          <= head_next;
+    second        <= second_next;
+    candidate_index <= head_next[0] ? second_next[7:1] : head_next[7:1];
+  end
+
   // BANK PORTS
   // The issued request goes to the write port and the issued completion to the read port.
   // Tag bits 9:0 are rebuilt from the location for the table and the record.
@@ -460,7 +513,7 @@ module fdt_tracker_bank #(
     .write_found (write_found),
     .read_index  (read_index),
     .read_found  (read_found),
-    .issue_index (request_candidate[7:1]),
+    .issue_index (candidate_index),
     .issue_found (issue_found),
     .clear_valid (close),
     .clear_index (pair_index)
@@ -524,6 +577,12 @@ module fdt_tracker_bank #(
   // leaves at its issue.
   logic [HOLD-1:0] hold_take;
   logic [HOLD-1:0] hold_passes;
+
+  // The entry behind the head takes an entry only as a completion behind a request that
+  // need not wait, so the source is chosen without the list's free flags.
+  logic hold_from_head;
+
+  assign hold_from_head = head[0] || !second[0] || request_wait;
 
   always_comb begin
     hold_take = free_slot & {HOLD{head_hold || queue_reserve}};
@@ -590,7 +649,7 @@ module fdt_tracker_bank #(
     );
 
     always_ff @(posedge hold_clk) begin
-      hold_q <= (head_hold || head_reserve) ? head : second;
+      hold_q <= hold_from_head ? head : second;
     end
 
     assign hold_entry[i] = hold_q;
