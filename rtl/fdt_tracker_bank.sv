@@ -125,24 +125,27 @@ module fdt_tracker_bank #(
   logic [6:0]      waddr;
   logic            issue_found;
 
+  logic [HOLD-1:0] request_same;       // entry has the request's index
+  logic [HOLD-1:0] completion_same;
+  logic [HOLD-1:0] request_after;      // entry's stamp before the request's
+  logic [HOLD-1:0] completion_before;  // completion's stamp before the entry's
+
   always_comb begin
     for (int i = 0; i < HOLD; i++) begin
-      hold_request[i]    = hold_used[i] && !hold_entry[i][0];
-      hold_completion[i] = hold_used[i] && hold_entry[i][0];
+      hold_request[i]      = hold_used[i] && !hold_entry[i][0];
+      hold_completion[i]   = hold_used[i] && hold_entry[i][0];
+      request_same[i]      = hold_entry[i][7:1] == request_candidate[7:1];
+      completion_same[i]   = hold_entry[i][7:1] == completion_candidate[7:1];
+      request_after[i]     = stamp_before(hold_entry[i][31:16], request_candidate[31:16]);
+      completion_before[i] = stamp_before(completion_candidate[31:16], hold_entry[i][31:16]);
     end
     request_wait    = 1'b0;
     completion_wait = 1'b0;
     for (int i = 0; i < HOLD; i++) begin
-      logic request_index;
-      logic completion_index;
-      request_index    = hold_entry[i][7:1] == request_candidate[7:1];
-      completion_index = hold_entry[i][7:1] == completion_candidate[7:1];
-      request_wait     = request_wait | (hold_request[i] & request_index) |
-                         (hold_completion[i] & request_index &
-                          stamp_before(hold_entry[i][31:16], request_candidate[31:16]));
-      completion_wait  = completion_wait | (hold_completion[i] & completion_index) |
-                         (hold_request[i] & completion_index &
-                          !stamp_before(completion_candidate[31:16], hold_entry[i][31:16]));
+      request_wait    = request_wait | (hold_request[i] & request_same[i]) |
+                        (hold_completion[i] & request_same[i] & request_after[i]);
+      completion_wait = completion_wait | (hold_completion[i] & completion_same[i]) |
+                        (hold_request[i] & completion_same[i] & !completion_before[i]);
     end
     request_open = issue_found | (wen && waddr == request_candidate[7:1]);
     request_wait = request_wait | request_open;
@@ -200,6 +203,8 @@ module fdt_tracker_bank #(
   logic            retry_read;
   logic [61:0]     retry_entry;
 
+  logic [HOLD-1:0][HOLD-1:0] hold_first;   // [j][i]: entry j must go before entry i
+
   always_comb begin
     for (int i = 0; i < HOLD; i++) begin
       logic ahead;
@@ -208,15 +213,7 @@ module fdt_tracker_bank #(
       ahead = 1'b0;
       for (int j = 0; j < HOLD; j++) begin
         if (j != i) begin
-          logic same_index;
-          logic same_kind_older;
-          logic other_kind_first;
-          same_index       = hold_entry[j][7:1] == hold_entry[i][7:1];
-          same_kind_older  = (hold_entry[i][0] ? hold_completion[j] : hold_request[j]) && hold_older[j][i];
-          other_kind_first = hold_entry[i][0]
-                           ? hold_request[j] && !stamp_before(hold_entry[i][31:16], hold_entry[j][31:16])
-                           : hold_completion[j] && stamp_before(hold_entry[j][31:16], hold_entry[i][31:16]);
-          ahead = ahead | (same_index && (same_kind_older || other_kind_first));
+          ahead = ahead | (hold_used[j] && hold_first[j][i]);
         end
       end
       retry_ready[i] = hold_due[i] && !ahead;
@@ -345,16 +342,14 @@ module fdt_tracker_bank #(
   logic        issue_load;
   logic        issue_clk;
 
-  assign third  = slot[head_ptr + PTR'(2)];
-  assign fourth = slot[head_ptr + PTR'(3)];
+  assign third      = slot[head_ptr + PTR'(2)];
+  assign fourth     = slot[head_ptr + PTR'(3)];
+  assign new_first  = column_data[tail[1:0]];
+  assign new_second = column_data[tail[1:0] + 2'd1];
 
   always_comb begin
-    new_first  = '0;
-    new_second = '0;
     issue_load = count != '0;
     for (int n = 0; n < 4; n++) begin
-      new_first  = new_first | (entry[n] & {62{write_bank[n][BANK] & bank_rank[n][0]}});
-      new_second = new_second | (entry[n] & {62{write_bank[n][BANK] & bank_rank[n][1]}});
       issue_load = issue_load | write_bank[n][BANK];
     end
 
@@ -508,6 +503,8 @@ module fdt_tracker_bank #(
     .clk         (clk),
     .reset       (reset_bank),
     .scan_en     (scan_en),
+    .write_early (waddr),
+    .read_early  (raddr),
     .write_valid (write_valid),
     .write_index (write_index),
     .write_found (write_found),
@@ -632,6 +629,36 @@ module fdt_tracker_bank #(
           hold_older[i][j] <= 1'b0;
         end else if (hold_take[j]) begin
           hold_older[i][j] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // RETRY ORDER
+  // A held entry never changes, so its order against another entry of its index is fixed
+  // when the later of the two is taken, from the issue's own compares of the new entry. An
+  // older entry of the same kind goes first, and across the kinds the older stamp, the
+  // request first on equal stamps.
+  logic            new_kind;
+  logic [HOLD-1:0] new_same;
+  logic [HOLD-1:0] new_stamp;
+
+  always_comb begin
+    new_kind = hold_from_head ? head[0] : second[0];
+    for (int j = 0; j < HOLD; j++) begin
+      new_same[j]  = new_kind ? completion_same[j] : request_same[j];
+      new_stamp[j] = new_kind ? completion_before[j] : request_after[j];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < HOLD; i++) begin
+      for (int j = 0; j < HOLD; j++) begin
+        if (j != i && hold_take[i]) begin
+          logic same_kind;
+          same_kind        = hold_entry[j][0] == new_kind;
+          hold_first[j][i] <= new_same[j] && (same_kind || (new_stamp[j] ^ new_kind));
+          hold_first[i][j] <= new_same[j] && !same_kind && !(new_stamp[j] ^ new_kind);
         end
       end
     end
