@@ -198,17 +198,20 @@ Each bank takes the head out of its queue in every core cycle, a request onto th
 port and a completion onto the read port, or either into the hold list (below). While the
 hold list is empty, it also issues the entry behind the head in the same cycle when that
 entry is the other kind and has another index. A location's lookups therefore leave the
-queue in arrival order and no age matrix is needed. The head and the entry behind it are
-kept in registers of their own, loaded as the queue moves from the entries behind them or
-from the group's writes of the same cycle, so the issue starts at flip-flops rather than
-behind the queue's read multiplexers and its pointer.
+queue in arrival order and no age matrix is needed. The fields of the head and of the
+entry behind it that the issue decides on (kind, index and the low 16 stamp bits) are kept
+in registers of their own, loaded as the queue moves from the entries behind them or from
+the group's writes of the same cycle, so the decision starts at flip-flops rather than
+behind the queue's read multiplexers and its pointer. The rest of each word is read
+through the multiplexers on its way to a port or a hold entry.
 
 A request writes at the end of T1 and a completion reads at the end of T1, so a completion
 reads every request issued in an earlier cycle. Requests read and set their valid bit
 in T2, and pairs clear it at the end of T3. A lookup issued in the cycle after a completion
 to its location reads the valid bit in the cycle in which that pair closes it, so the
 closing pair is applied to the read (a bypass), and a request that opens the location in
-that cycle wins over the clear. No lookup waits in the queue for another. A first version held the
+that cycle wins over the clear. The bit is selected from the 128 in T1 and registered with
+that cycle's opening and closing applied, so T2 sees only the bypass ahead of the compare. No lookup waits in the queue for another. A first version held the
 location for two cycles behind every completion, which blocked the whole bank queue behind
 the second completion of an M2S request (an NDR and a DRS) and lost about 6e-3 of the
 lookups of such a read stream at full rate (review finding B1). The model check of the
@@ -283,7 +286,9 @@ never waits for the queue's decisions, and one entry goes in such a cycle, the o
 that may go. Entries of one index keep their order: a held request goes after every older
 held request of its index and every held or reserved completion of its index with an
 older timestamp, and a held completion after every older held completion of its index and
-every held request of its index with an older or equal timestamp. A retried request is
+every held request of its index with an older or equal timestamp. Since a held entry never
+changes, the order of two entries is fixed when the later of them is taken, from the
+issue's compares of the new entry, and kept in a register per pair. A retried request is
 written whatever its valid bit says and displaces what is still open, and a retried
 completion is final. Either frees its entry at issue. Reserved entries are never retried.
 

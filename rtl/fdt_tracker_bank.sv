@@ -54,12 +54,25 @@ module fdt_tracker_bank #(
   logic [PTR-1:0]         head_ptr;
   logic [PTR:0]           count;
 
-  // The head and the entry behind it have registers of their own, loaded as the queue
-  // moves, so that the issue starts at flip-flops and not behind the queue's read
-  // multiplexers. Beyond the count they hold stale words, which nothing uses.
   logic [61:0] head;
   logic [61:0] second;
-  logic [6:0]  candidate_index;  // index of the request among the two
+
+  assign head   = slot[head_ptr];
+  assign second = slot[head_ptr + PTR'(1)];
+
+  // The fields that the issue decides on (stamp bits 15:0, index and kind) have registers of
+  // their own, loaded as the queue moves, so that the decision starts at flip-flops and not
+  // behind the queue's read multiplexers. Beyond the count they hold stale fields, which
+  // nothing uses.
+  localparam int KEY = 24;
+
+  function automatic logic [KEY-1:0] key(input logic [61:0] word);
+    return {word[31:16], word[7:0]};
+  endfunction
+
+  logic [KEY-1:0] head_key;
+  logic [KEY-1:0] second_key;
+  logic [6:0]     candidate_index;  // index of the request among the two
 
   // HOLD LIST STATE
   // A request waits here while an older completion may still close the request open at
@@ -99,15 +112,19 @@ module fdt_tracker_bank #(
   // other kind and another index, so the two ports are used and no index is issued twice.
   logic        issue_head;
   logic        other_second;
-  logic [61:0] request_candidate;
-  logic [61:0] completion_candidate;
+  logic [61:0]    request_candidate;
+  logic [61:0]    completion_candidate;
+  logic [KEY-1:0] request_key;
+  logic [KEY-1:0] completion_key;
 
   always_comb begin
     issue_head           = count != '0;
     other_second         = issue_head && (count > (PTR+1)'(1)) &&
-                           (second[0] != head[0]) && (second[7:1] != head[7:1]);
-    request_candidate    = head[0] ? second : head;
-    completion_candidate = head[0] ? head : second;
+                           (second_key[0] != head_key[0]) && (second_key[7:1] != head_key[7:1]);
+    request_candidate    = head_key[0] ? second : head;
+    completion_candidate = head_key[0] ? head : second;
+    request_key          = head_key[0] ? second_key : head_key;
+    completion_key       = head_key[0] ? head_key : second_key;
   end
 
   // HOLD CONDITIONS
@@ -134,10 +151,10 @@ module fdt_tracker_bank #(
     for (int i = 0; i < HOLD; i++) begin
       hold_request[i]      = hold_used[i] && !hold_entry[i][0];
       hold_completion[i]   = hold_used[i] && hold_entry[i][0];
-      request_same[i]      = hold_entry[i][7:1] == request_candidate[7:1];
-      completion_same[i]   = hold_entry[i][7:1] == completion_candidate[7:1];
-      request_after[i]     = stamp_before(hold_entry[i][31:16], request_candidate[31:16]);
-      completion_before[i] = stamp_before(completion_candidate[31:16], hold_entry[i][31:16]);
+      request_same[i]      = hold_entry[i][7:1] == request_key[7:1];
+      completion_same[i]   = hold_entry[i][7:1] == completion_key[7:1];
+      request_after[i]     = stamp_before(hold_entry[i][31:16], request_key[23:8]);
+      completion_before[i] = stamp_before(completion_key[23:8], hold_entry[i][31:16]);
     end
     request_wait    = 1'b0;
     completion_wait = 1'b0;
@@ -147,7 +164,7 @@ module fdt_tracker_bank #(
       completion_wait = completion_wait | (hold_completion[i] & completion_same[i]) |
                         (hold_request[i] & completion_same[i] & !completion_before[i]);
     end
-    request_open = issue_found | (wen && waddr == request_candidate[7:1]);
+    request_open = issue_found | (wen && waddr == candidate_index);
     request_wait = request_wait | request_open;
 
     hold_free = |(~hold_used);
@@ -178,13 +195,13 @@ module fdt_tracker_bank #(
 
   always_comb begin
     hold_empty     = hold_used == '0;
-    head_wait      = head[0] ? completion_wait : request_wait;
+    head_wait      = head_key[0] ? completion_wait : request_wait;
     head_hold      = issue_head && head_wait && hold_free;
-    head_reserve   = issue_head && head[0] && !head_wait && hold_free;
+    head_reserve   = issue_head && head_key[0] && !head_wait && hold_free;
     issue_second   = other_second && hold_empty && !request_open;
-    second_reserve = issue_second && second[0];
-    queue_write    = (issue_head && !head[0] && !head_hold) || (issue_second && !second[0]);
-    queue_read     = (issue_head && head[0] && !head_hold) || (issue_second && second[0]);
+    second_reserve = issue_second && second_key[0];
+    queue_write    = (issue_head && !head_key[0] && !head_hold) || (issue_second && !second_key[0]);
+    queue_read     = (issue_head && head_key[0] && !head_hold) || (issue_second && second_key[0]);
     queue_reserve  = head_reserve || second_reserve;
     issued         = {1'b0, issue_head} + {1'b0, issue_second};
   end
@@ -333,19 +350,19 @@ module fdt_tracker_bank #(
   // ISSUE REGISTERS
   // After the issue the head and the entry behind it are the oldest entries left, and the
   // first ones written in this cycle where fewer are left.
-  logic [61:0] third;
-  logic [61:0] fourth;
-  logic [61:0] new_first;
-  logic [61:0] new_second;
-  logic [61:0] head_next;
-  logic [61:0] second_next;
-  logic        issue_load;
-  logic        issue_clk;
+  logic [KEY-1:0] third;
+  logic [KEY-1:0] fourth;
+  logic [KEY-1:0] new_first;
+  logic [KEY-1:0] new_second;
+  logic [KEY-1:0] head_next;
+  logic [KEY-1:0] second_next;
+  logic           issue_load;
+  logic           issue_clk;
 
-  assign third      = slot[head_ptr + PTR'(2)];
-  assign fourth     = slot[head_ptr + PTR'(3)];
-  assign new_first  = column_data[tail[1:0]];
-  assign new_second = column_data[tail[1:0] + 2'd1];
+  assign third      = key(slot[head_ptr + PTR'(2)]);
+  assign fourth     = key(slot[head_ptr + PTR'(3)]);
+  assign new_first  = key(column_data[tail[1:0]]);
+  assign new_second = key(column_data[tail[1:0] + 2'd1]);
 
   always_comb begin
     issue_load = count != '0;
@@ -359,7 +376,7 @@ module fdt_tracker_bank #(
         second_next = new_second;
       end
       2'd1: begin
-        head_next   = count > (PTR+1)'(1) ? second : new_first;
+        head_next   = count > (PTR+1)'(1) ? second_key : new_first;
         second_next = count > (PTR+1)'(2) ? third : count > (PTR+1)'(1) ? new_first : new_second;
       end
       default: begin
@@ -377,8 +394,8 @@ module fdt_tracker_bank #(
   );
 
   always_ff @(posedge issue_clk) begin
-    head          <= head_next;
-    second        <= second_next;
+    head_key        <= head_next;
+    second_key      <= second_next;
     candidate_index <= head_next[0] ? second_next[7:1] : head_next[7:1];
   end
 
@@ -579,7 +596,7 @@ module fdt_tracker_bank #(
   // need not wait, so the source is chosen without the list's free flags.
   logic hold_from_head;
 
-  assign hold_from_head = head[0] || !second[0] || request_wait;
+  assign hold_from_head = head_key[0] || !second_key[0] || request_wait;
 
   always_comb begin
     hold_take = free_slot & {HOLD{head_hold || queue_reserve}};
@@ -644,7 +661,7 @@ module fdt_tracker_bank #(
   logic [HOLD-1:0] new_stamp;
 
   always_comb begin
-    new_kind = hold_from_head ? head[0] : second[0];
+    new_kind = hold_from_head ? head_key[0] : second_key[0];
     for (int j = 0; j < HOLD; j++) begin
       new_same[j]  = new_kind ? completion_same[j] : request_same[j];
       new_stamp[j] = new_kind ? completion_before[j] : request_after[j];
