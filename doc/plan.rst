@@ -351,12 +351,12 @@ link). A choice input is one data input of a multiplexer, per bit.
 unit                flip-flops     choice inputs per bit and width      cells
 ==================  =============  ===================================  =======
 group stage         301            lane select 2 x 4 members x 55 bits  2,122
-bank queues and     8 x 496        writes 4 x 4 columns x 62, reads     4,815 to
-issue                              2 x 8 x 62, per bank                 6,191 each
-hold lists          8 x 300        takes 4 x 2 x 62, retry 4 x 62,      not run
+bank queues and     8 x 551        writes 4 x 4 columns x 62, reads     4,815 to
+issue                              2 x 8 x 62 and 2 x 8 x 24, per bank  6,191 each
+hold lists          8 x 312        takes 4 x 2 x 62, retry 4 x 62,      not run
                                    per bank                             alone
 port and T1         8 x 208        none (one source each)               in the above
-valid bits          8 x 128        128 per bank read, three times       8 x 1,212 (two reads)
+valid bits          8 x 130        128 per bank read, three times       8 x 1,212 (two reads)
 compare             8 x 82         none                                 8 x 559
 table wrappers      8 x 80         none                                 8 x 162
 record queues       8 x 144        2 x 72 per bank                      in the bank
@@ -549,7 +549,7 @@ over the core area outside the partitions' outlines.
   so reservations take at most two of the four entries and leave two for held lookups. A
   full list costs exactness and never a lookup, since a request is then written at once
   and a completion read as final. The sizing program of the model note does not run the
-  hold lists. Each link's hold lists hold about 2,400 flip-flops and its bound copies
+  hold lists. Each link's hold lists hold about 2,500 flip-flops and its bound copies
   256, two of 16 bits in each bank.
 - Record buffer. The stated burst is 16 core cycles of four pairings against the packer's
   two records a cycle. The head registers take their first two records in the cycle after
