@@ -99,6 +99,9 @@ module fdt_tracker_compare (
   // pair flag itself runs to the trigger and the counters. The copy is held inverted, since
   // synthesis merges equal registers.
   logic close_inverted;
+  logic lookup_q;
+  logic same_q;
+  logic last_try_q;
 
   assign close = ~close_inverted;
 
@@ -106,13 +109,22 @@ module fdt_tracker_compare (
     if (reset) begin
       pair           <= 1'b0;
       close_inverted <= 1'b1;
-      unmatched      <= 1'b0;
+      lookup_q       <= 1'b0;
     end else begin
       pair           <= pair_next;
       close_inverted <= ~pair_next;
-      unmatched      <= lookup & ~pair_next & (last_try | same);
+      lookup_q       <= lookup;
     end
   end
+
+  // The unmatched flag is formed after the registers, which keeps the stale compare off
+  // its SRAM read path.
+  always_ff @(posedge clk) begin
+    same_q     <= same;
+    last_try_q <= last_try;
+  end
+
+  assign unmatched = lookup_q & ~pair & (last_try_q | same_q);
 
   logic        stage_clk;
   logic        saturated_q;
