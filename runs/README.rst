@@ -1092,3 +1092,42 @@ command                                     does
      - 45,983
      - 57.3%
      - `top-52 <top-52.rst>`_
+   * - top-53a
+     - 2026-12-25
+     - 18d1c42
+     - fdt_top
+     - placement with issue registers for the bank queue's head and second entry (full width)
+     - -677.5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not read
+     - not read
+     - `top-53 <top-53.rst>`_
+   * - top-53b
+     - 2026-12-25
+     - 4ce08ee
+     - fdt_top
+     - placement with the retry order fixed at take and the valid bits read in T1 (tree stage stopped)
+     - -516.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 49,007
+     - 61.1%
+     - `top-53 <top-53.rst>`_
+   * - top-53c
+     - 2026-12-25
+     - ed6b673
+     - fdt_top
+     - tree stage with issue registers for the decision's fields only (-239.3 ps after its repair on 8,275 endpoints; -324.7 ps after placement on 3,295)
+     - -239.3
+     - -221,370
+     - n/a
+     - n/a
+     - n/a
+     - 47,454
+     - 59.2%
+     - `top-53 <top-53.rst>`_
