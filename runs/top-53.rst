@@ -1,10 +1,10 @@
-top-53: the banks' issue retimed, placed three times and taken through the tree
-==================================================================================
+top-53: the banks' issue retimed, placed four times and taken through the tree
+=================================================================================
 
 Run top-52 left the top's setup in each tracker bank's issue. The queue head was read
 through an 8-to-1 select, compared with the four hold entries and looked up in the 128 valid
 bits, and that one decision drove the hold entries, the port clock gates and the queue's
-pointers. We changed the bank three times without changing its cycle behaviour (the top
+pointers. We changed the bank four times without changing its cycle behaviour (the top
 bench passes 16 of 16 after each step, with the model's issue cycles unchanged) and placed
 each step as top-52 was, on dec-22's tree-stage views::
 
@@ -22,18 +22,21 @@ each step as top-52 was, on dec-22's tree-stage views::
 - 53c (ed6b673): the issue registers cut to the fields the decision uses (kind, index and
   the low 16 stamp bits, 24 of 62), the rest of each word read through the multiplexers on
   its way to a port or a hold entry.
+- 53d (2021456): the compare's unmatched flag formed after T3's registers from registered
+  found, last-try and lookup flags, which takes the stale compare off its SRAM path.
 
-==================================  ============  ============  ============  ============
-figure                              top-52        53a           53b           53c
-==================================  ============  ============  ============  ============
-cells after synthesis               191,002       218,709       213,941       204,611
-area after synthesis (um2)          64,547        67,633        67,027        65,827
-setup at SS after placement (ps)    -551.0        -677.5        -516.0        -324.7
-violating endpoints, placement      10,747        14,083        5,091         3,295
-utilization outside the partitions  57.3%         not read      61.1%         59.2%
-setup at SS after the tree stage    -342.9        not run       stopped       -239.3
-endpoints missing after the tree    16,922        not run       stopped       8,275
-==================================  ============  ============  ============  ============
+==================================  ========  ========  ========  ========  ========
+figure                              top-52    53a       53b       53c       53d
+==================================  ========  ========  ========  ========  ========
+cells after synthesis               191,002   218,709   213,941   204,611   204,776
+area after synthesis (um2)          64,547    67,633    67,027    65,827    not read
+setup at SS after placement (ps)    -551.0    -677.5    -516.0    -324.7    -261.0
+violating endpoints, placement      10,747    14,083    5,091     3,295     3,632
+utilization outside the partitions  57.3%     not read  61.1%     59.2%     59.2%
+setup at SS after the tree (ps)     -342.9    not run   stopped   -239.3    -154.7
+endpoints missing after the tree    16,922    not run   stopped   8,275     6,593
+global route overflow               1,409     not run   not run   3,213     see below
+==================================  ========  ========  ========  ========  ========
 
 Placement figures are read with the same script on each database (ideal clocks, placement
 parasitics, SS, func). The tree stage of 53b was stopped when 53c had placed. After 53c's
@@ -51,12 +54,20 @@ and after the tree stage's repair::
     final |  7 |  2411 | 111 |  6 |  63 | +0.0% | -239.270 | -221369.5 | -415925.1 |  8275 | u_link1.u_tracker.gen_bank\[5\].u_bank.u_write_gate.u_icg/ENA
     worst slack max -239.3
 
-The unmatched flag is now formed after T3's registers from registered found, last-try and
-lookup flags (2021456), which takes the stale compare off its SRAM path; that commit has
-been simulated (top bench, X check) and not laid out. In the first two placements most of
-the worst paths ran through chains of wire buffers between cells of one bank that the
-placer had put in the strips beside the outer partitions, far from the bank's SRAM at the
-top edge (picture: orange and blue bank pieces at the left edge). The issue registers cost
+53d reached -154.7 ps on 6,593 endpoints after the tree stage's repair::
+
+    final |  2 |  3471 |  87 |  0 |  40 | +0.0% | -154.612 | -173043.0 | -207269.4 |  6593 | u_link1.u_tracker.gen_bank\[6\].u_bank.u_write_gate.u_icg/ENA
+    worst slack max -154.7
+
+53c's hold step on the tree put in 830 buffers, and its global route ended with 3,213
+overflow, 2,375 of it on M6, and 2.93 m of wire (1,409 and 2.68 m in top-52). Its repair on
+the global routes was stopped when 53d's tree was done, so that 53d's global route could
+use the cores.
+
+In the first two placements most of the worst paths ran through chains of wire buffers
+between cells of one bank that the placer had put in the strips beside the outer
+partitions, far from the bank's SRAM at the top edge (picture of 53d's tree: orange and blue
+bank pieces at the left edge, pink and cyan at the right). The issue registers cost
 1,280 um2 of synthesized area in 53c, and the utilization outside the partitions rose from
 57.3% to 59.2% against the 52% target.
 
