@@ -1122,12 +1122,25 @@ command                                     does
      - 2026-12-25
      - ed6b673
      - fdt_top
-     - tree stage with issue registers for the decision's fields only (-239.3 ps after its repair on 8,275 endpoints; -324.7 ps after placement on 3,295)
+     - global route with issue registers for the decision's fields only (3,213 overflow; repair on the global routes stopped); -239.3 ps after the tree stage on 8,275 endpoints; -324.7 ps after placement on 3,295
      - -239.3
      - -221,370
      - n/a
-     - n/a
+     - 3,213
      - n/a
      - 47,454
+     - 59.2%
+     - `top-53 <top-53.rst>`_
+   * - top-53d
+     - 2026-12-25
+     - 2021456
+     - fdt_top
+     - tree stage with the compare's unmatched flag formed after T3's registers (-154.7 ps after its repair on 6,593 endpoints; -261.0 ps after placement on 3,632)
+     - -154.7
+     - -173,043
+     - n/a
+     - n/a
+     - n/a
+     - 47,472
      - 59.2%
      - `top-53 <top-53.rst>`_

@@ -60,10 +60,10 @@ tracker banks' issue.
 - The banks' issue is retimed with its cycle behaviour unchanged: the fields that the
   decision uses have registers of their own, the retry order of two held entries is fixed
   when the later one is taken, and the valid bits are read in T1. The top's setup at SS went
-  from -551.0 ps on 10,747 endpoints to -324.7 ps on 3,295 after placement, and from -342.9 ps
-  on 16,922 to -239.3 ps on 8,275 after the tree stage (runs top-52 and top-53c), and is now
-  limited by the SRAM read into the compare and the issue's valid-bit read. The top places at
-  59.2% outside the partitions against 52% (57.3% before the issue registers).
+  from -551.0 ps on 10,747 endpoints to -261.0 ps on 3,632 after placement, and from -342.9 ps
+  on 16,922 to -154.7 ps on 6,593 after the tree stage (runs top-52 and top-53d), and is now
+  limited by the issue's valid-bit read into the hold entries and the port clock gates. The
+  top places at 59.2% outside the partitions against 52% (57.3% before the issue registers).
 - On top-53c's tree clk_half across levels (75.2 / 49.4 ps at SS / FF) and the core/half
   crossing (51.3 / 58.0 ps) are met, while clk_core reaches 711.5 ps against 595 and 110.3 ps
   across levels at SS against 100 (102.9 ps at FF). The tree's target is set by the clock gate
@@ -116,12 +116,12 @@ Open:
   the bench's cases (every bank of both links, the first pair of each timed exactly at
   `trig_out`) do not yet tell apart. So `make test` fails on this branch, and the branch is
   not merged.
-- The top's setup with the hold lists: -239.3 ps at SS after the tree stage on 8,275
-  endpoints with the retimed issue (run top-53c), in the SRAM read into the compare, the
-  issue's valid-bit read into the hold entries and the port clock gates. In the placements
-  most of the worst paths ran through wire buffers between pieces of one bank that the placer
-  put in the strips beside the outer partitions, far from the bank's SRAM. The unmatched flag
-  no longer waits for the stale compare (2021456), which has not been laid out. The order
+- The top's setup with the hold lists: -154.7 ps at SS after the tree stage on 6,593
+  endpoints with the retimed issue (run top-53d), in the issue's valid-bit read into the hold
+  entries and the port clock gates. In the placements most of the worst paths ran through
+  wire buffers between pieces of one bank that the placer put in the strips beside the outer
+  partitions, far from the bank's SRAM. Global route of the previous placement (top-53c) left
+  3,213 overflow, 2,375 of it on M6 (1,409 in top-52). The order
   stage, whose loop spanned the link, missed by -81.4 ps after the tree stage after three
   attempts (runs top-49 to top-51) and is gone.
 - Exactness with a full hold list: a lasting one-sided backlog at the rated rate in which
@@ -219,7 +219,7 @@ placement parasitics, clock tree figures placement parasitics.
 | setup, fdt_dec routed | met | +0.07 ps at SS into the register that the routed ECO moved to a nearer clock leaf, +12.3 ps on the same route before the move (sign-off, dec-25); -37.4 ps on 20 message outputs with the old 304 ps split of their path (sign-off, dec-23) | met | dec-25, `1f3f8d5`; dec-23, `6fccd6a` |
 | hold, fdt_dec routed | met | met in both modes: +1.9 ps at least (sign-off, dec-25) | met | dec-25, `1f3f8d5` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
-| setup, fdt_top | met | with the hold lists and the retimed issue (top-53c, not routed): -324.7 ps after placement on 3,295 endpoints, -239.3 ps after the tree stage on 8,275 endpoints, in the SRAM read into the compare and the issue's valid-bit read; the 880 receive-register inputs fed by `msg_*` are not in these figures, and flat timing meets setup there by 1,323.8 ps at SS on top-53c's tree (own-flat-fdt_top); before the retiming (top-52): -551.0 and -342.9 ps; with the order stage (top-49): -81.4 ps after the tree stage, -115.5 ps after the repair on the global routes; before the order stage, routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; top-45, `6ed14c7`; top-21, `5e32163` |
+| setup, fdt_top | met | with the hold lists and the retimed issue (top-53d, not routed): -261.0 ps after placement on 3,632 endpoints, -154.7 ps after the tree stage on 6,593 endpoints, in the issue's valid-bit read into the hold entries and port clock gates and the bank queue's count (top-53c, before the unmatched flag moved after T3's registers: -324.7 and -239.3 ps); the 880 receive-register inputs fed by `msg_*` are not in these figures, and flat timing meets setup there by 1,323.8 ps at SS on top-53c's tree (own-flat-fdt_top); before the retiming (top-52): -551.0 and -342.9 ps; with the order stage (top-49): -81.4 ps after the tree stage, -115.5 ps after the repair on the global routes; before the order stage, routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-53d, `2021456`; top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; top-45, `6ed14c7`; top-21, `5e32163` |
 | hold, fdt_top | met | the receive-register inputs fed by `msg_*` are not in these figures: flat timing on top-53c's tree with dec-25's partition, before the top's hold step, meets hold there by 4.8 ps at FF and 37.5 ps at SS in func (own-flat-fdt_top; shift not read for these paths; 6.5 ps short at FF on top-52's tree; 87.8 ps short at FF on top-49's global routes with the order stage); routed with the kit's hold buffers: -2.3 ps at FF on one endpoint in func and in shift, met at SS and TT (sign-off); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; top-45, `6ed14c7`; top-21, `5e32163` |
 | slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | routed with the kit's hold buffers: 180 pins over the slew limit at SS (0.840 ns at most), 76 at TT, 83 at FF, 4 over capacitance (35.0 fF), on the ECO's HB1xp67 wire buffers and the pins they drive (sign-off); banked tracker routed (top-32's tree): 570 pins over at SS (sign-off) | open | top-45, `6ed14c7`; top-40, `1e29a48` |
 | DRC and LVS | clean | fdt_dec clean with the kit's hold buffers (sign-off, dec-25); fdt_top with the kit's hold buffers routed with 0 detailed route violations and no antenna violation, ECO route clean, GDS written; the DRC and LVS decks not yet run on it; the first full pass had 19 rule types beyond a stock block's and 2,014 LVS shorts | open (top); met (partition) | dec-25, `1f3f8d5`; top-45, `6ed14c7`; top-21, `5e32163` |
