@@ -367,6 +367,7 @@ module fdt_tb;
     for (int j = 0; j < 2; j++) begin
       link[j].stamp_origin = strobe_for(now) + 3;
       link[j].advance(now);
+      follow_entries(j);
       while (link[j].new_pairs.size() > 0)
         expect_pair(j, link[j].new_pairs.pop_front());
       while (link[j].new_triggers.size() > 0)
@@ -1209,7 +1210,7 @@ module fdt_tb;
   // WATCHDOG
   // The limits run waits 65,600 core cycles for one saturated latency, the bank queue run
   // takes about 90,000 core cycles, and the hold list cases in all sixteen banks after the
-  // tracker run about 75,000 together.
+  // tracker run about 119,000 together.
   initial begin
     #40000.0;
     if (test_name == "limits")
@@ -1217,7 +1218,7 @@ module fdt_tb;
     if (test_name == "bank_conflicts")
       #60000.0;
     if (test_name == "tracker,hold_lists")
-      #40000.0;
+      #90000.0;
     $display("BENCH ERROR watchdog expired at cycle %0d", cycle);
     $display("BENCH FAIL");
     $finish;

@@ -2840,8 +2840,10 @@
     apb_write(ADDR_THRESH + 4, 0);
     apb_write(ADDR_CTRL, 32'h3f);
     wait_config();
-    for (int b = 0; b < 8; b++)
+    for (int b = 0; b < 8; b++) begin
       hold_cases(b);
+      entry_cases(b);
+    end
     apb_write(ADDR_TRIG_CLEAR, 3);
     apb_write(ADDR_CTRL, CTRL_RESET);
     apb_write(ADDR_THRESH, THRESH_RESET);
@@ -2956,6 +2958,463 @@
     for (int j = 0; j < 2; j++)
       send_flit(2 * j + 1, completion_message(0, tags[8]));
     hold_case_end($sformatf("completion that must wait on a full list in bank %0d", b), 0, 5, 0, '{0, 4, 1, 0, 0, 0});
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // HOLD LIST ENTRIES: each entry number with each kind and order
+  // ---------------------------------------------------------------------------
+  // The design takes the lowest free entry of a bank's hold list, while the model keeps its
+  // list in age order, so the bench follows the entry of each lookup beside the model.
+  typedef struct {
+    int     kind;
+    int     loc;
+    int     entry;
+    longint due;
+    longint left;           // cycle of its retry or its outcome
+  } entry_use_t;
+
+  int         entry_message [2][BANKS][HOLD];   // message id + 1 in each entry, 0 when free
+  int         entry_record [2][BANKS][HOLD];    // its place in entry_uses
+  entry_use_t entry_uses [2][BANKS][$];
+  bit         entry_following = 0;          // a case records the entries it takes
+
+  // Called after each model cycle. Entries that left are free in the same cycle, and a
+  // new entry takes the lowest free one.
+  function automatic void follow_entries(int j);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int e = 0; e < HOLD; e++)
+        if (entry_message[j][b][e] != 0) begin
+          bit present;
+          int place;
+          present = 0;
+          place   = entry_record[j][b][e];
+          foreach (link[j].hold[b][i])
+            if (link[j].hold[b][i].l.m.id + 1 == entry_message[j][b][e]) begin
+              present = 1;
+              if (place >= 0)
+                entry_uses[j][b][place].due = link[j].hold[b][i].due;
+            end
+          if (!present) begin
+            if (place >= 0)
+              entry_uses[j][b][place].left = link[j].stepped - 1;
+            entry_message[j][b][e] = 0;
+          end
+        end
+      foreach (link[j].hold[b][i]) begin
+        bit known;
+        known = 0;
+        for (int e = 0; e < HOLD; e++)
+          known |= entry_message[j][b][e] == link[j].hold[b][i].l.m.id + 1;
+        if (!known)
+          for (int e = 0; e < HOLD; e++)
+            if (entry_message[j][b][e] == 0) begin
+              entry_use_t fresh;
+              fresh.kind  = link[j].hold[b][i].l.m.kind;
+              fresh.loc   = location(link[j].hold[b][i].l.m.cls, link[j].hold[b][i].l.m.tag);
+              fresh.entry = e;
+              fresh.due   = link[j].hold[b][i].due;
+              fresh.left  = -1;
+              entry_message[j][b][e] = link[j].hold[b][i].l.m.id + 1;
+              entry_record[j][b][e]  = entry_following ? entry_uses[j][b].size() : -1;
+              if (entry_following)
+                entry_uses[j][b].push_back(fresh);
+              break;
+            end
+      end
+    end
+  endfunction
+
+  // Use n (from 0) of location loc by a lookup of the kind since the case began.
+  function automatic int entry_use(int j, int b, int kind, int loc, int n);
+    foreach (entry_uses[j][b][i])
+      if (entry_uses[j][b][i].kind == kind && entry_uses[j][b][i].loc == loc) begin
+        if (n == 0)
+          return i;
+        n--;
+      end
+    return -1;
+  endfunction
+
+  function automatic void check_entry(string name, int b, int kind, int loc, int n, int entry);
+    for (int j = 0; j < 2; j++) begin
+      int place;
+      place = entry_use(j, b, kind, loc, n);
+      if (place < 0)
+        fail($sformatf("case %s link %0d: the model takes no hold list entry for %s %0d of location %03h",
+                       name, j, kind == KIND_REQUEST ? "request" : "completion", n, loc));
+      else if (entry_uses[j][b][place].entry != entry)
+        fail($sformatf("case %s link %0d: %s %0d of location %03h takes entry %0d, the case is written for %0d",
+                       name, j, kind == KIND_REQUEST ? "request" : "completion", n, loc,
+                       entry_uses[j][b][place].entry, entry));
+    end
+  endfunction
+
+  // Location i of bank b among those the entry cases use.
+  function automatic int entry_location(int b, int i);
+    return 8 * (40 + i) + b;
+  endfunction
+
+  task automatic entry_case_begin(int b);
+    hold_case_begin();
+    for (int j = 0; j < 2; j++) begin
+      entry_uses[j][b].delete();
+      for (int e = 0; e < HOLD; e++)
+        entry_record[j][b][e] = -1;
+    end
+    entry_following = 1;
+  endtask
+
+  // Every lookup taken and decided, and the trigger past, in the model.
+  task automatic wait_quiet();
+    bit busy;
+    do begin
+      @(posedge clk_core);
+      busy = 0;
+      for (int p = 0; p < 4; p++)
+        busy |= source[p].busy() || port_queue[p].size() > 0;
+      for (int j = 0; j < 2; j++) begin
+        busy |= link[j].pending[0].size() > 0 || link[j].pending[1].size() > 0;
+        for (int b = 0; b < BANKS; b++)
+          busy |= link[j].queue[b].size() > 0 || link[j].hold[b].size() > 0;
+      end
+    end while (busy);
+    wait_core(TRIGGER_AFTER_ISSUE + 4);
+  endtask
+
+  // The case's counts in the model, as hold_case_end takes them, and every pair record of
+  // the case delivered, so that a pair the design makes late fails its own case. The
+  // counters are read once after all banks.
+  task automatic entry_case_end(string name, int pairs_made, int unmatched, int displaced,
+                                int unsigned least [6]);
+    string  what [6] = '{"holds", "kept reservations", "full lists", "entries left behind the head",
+                         "blocked retries", "stale completions"};
+    longint limit;
+    wait_quiet();
+    entry_following = 0;
+    limit = cycle + 300;
+    while ((book[0].pending > 0 || book[1].pending > 0) && cycle < limit)
+      @(posedge clk_core);
+    if (cycle >= limit)
+      fail($sformatf("case %s: %0d and %0d pair records still to come 300 cycles after the model made them",
+                     name, book[0].pending, book[1].pending));
+    for (int j = 0; j < 2; j++) begin
+      int          made [4];
+      int unsigned now [6];
+      made = '{int'(link[j].pairs - bank_start[j][0]), int'(link[j].unmatched - bank_start[j][1]),
+               int'(link[j].displaced - bank_start[j][2]), int'(link[j].lost - bank_start[j][3])};
+      if (made[0] != pairs_made || made[1] != unmatched || made[2] != displaced || made[3] != 0)
+        fail($sformatf("case %s link %0d: the model counts %0d pairs, %0d unmatched, %0d displaced, %0d lost, the case %0d, %0d, %0d, 0",
+                       name, j, made[0], made[1], made[2], made[3], pairs_made, unmatched,
+                       displaced));
+      now = '{link[j].holds, link[j].kept, link[j].overflows, link[j].stayed, link[j].blocked,
+              link[j].stale};
+      for (int n = 0; n < 6; n++)
+        if (now[n] - hold_start[j][n] < least[n])
+          fail($sformatf("case %s link %0d: the model counts %0d %s, at least %0d expected", name, j,
+                         now[n] - hold_start[j][n], what[n], least[n]));
+    end
+  endtask
+
+  // Completions with no request in one slot, class 1 on the downstream port and class 0 on
+  // the upstream port, at entry locations first to first + count - 1.
+  function automatic void lone_completions(int j, int cls, int b, int first, int count);
+    int          layouts [4] = '{0, 10, 9, 8};
+    flit_builder f;
+    bit [95:0]   messages [$];
+    if (count == 0)
+      return;
+    f = new(0);
+    for (int i = 0; i < count; i++)
+      messages.push_back(completion_message(cls, tag_at(cls, entry_location(b, first + i))));
+    f.set_slot(1, layouts[count], messages);
+    port_queue[completion_port(j, cls)].push_back(f.make_beat(0));
+  endfunction
+
+  task automatic wait_open(int loc);
+    longint limit;
+    limit = cycle + 400;
+    while (!(link[0].entry_valid[loc] && link[1].entry_valid[loc]) && cycle < limit)
+      @(posedge clk_core);
+    if (cycle >= limit)
+      fail($sformatf("the model never opens location %03h", loc));
+  endtask
+
+  // A completion behind the burst in its partition may make the first pair of a case. It
+  // rises exactly when the model says, but later than the limit without contention.
+  task automatic entry_cases(int b);
+    trig_limit = 200;
+    for (int p = 0; p < HOLD; p++)
+      entry_second_completion(b, p);
+    for (int q = 0; q < HOLD; q++)
+      for (int p = 0; p < HOLD; p++)
+        if (q != p)
+          entry_completion_first(b, q, p);
+    entry_due_while_busy(b);
+    entry_stale(b, 0, 0, 0, 1, 0, 1);
+    entry_stale(b, 0, 0, 1, 1, 0, 2);
+    entry_stale(b, 0, 0, 2, 1, 0, 3);
+    entry_stale(b, 0, 1, 0, 3, 1, 0);
+    entry_stale(b, 1, 0, 0, 1, 1, 2);
+    entry_stale(b, 1, 1, 0, 3, 2, 1);
+    entry_stale(b, 0, 2, 0, 3, 2, 0);
+    entry_stale(b, 2, 0, 0, 1, 2, 3);
+    trig_limit = TRIGGER_LIMIT;
+  endtask
+
+  // A request behind 24 dense slots and two completions of its tag on an idle port (an NDR,
+  // then a DRS). The NDR overtakes the request and keeps entry p, behind p class 1
+  // completions with no request that are retried before the request comes. The DRS comes
+  // once the request is written and must wait behind the NDR, which pairs at its retry, so
+  // the DRS is unmatched.
+  task automatic entry_second_completion(int b, int p);
+    string name;
+    int    loc;
+    int    tag;
+    int    ahead;
+    name = $sformatf("second completion behind the first in entry %0d of bank %0d", p, b);
+    loc  = entry_location(b, 0);
+    tag  = tag_at(0, loc);
+    entry_case_begin(b);
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++) begin
+      lone_completions(j, 1, b, 4, p);
+      dense_burst(2 * j, 24);
+      ahead = port_queue[2 * j].size();
+      send_flit(2 * j, request_message(0, tag));
+    end
+    wait_core(ahead + 2);
+    for (int j = 0; j < 2; j++)
+      send_flit(2 * j + 1, make_message(3, 0, tag, 32));
+    wait_open(loc);
+    for (int j = 0; j < 2; j++)
+      send_flit(2 * j + 1, make_message(4, 0, tag, 32));
+    entry_case_end(name, 1, p + 1, 0, '{1, p + 1, 0, 0, 0, 0});
+    check_entry(name, b, KIND_COMPLETION, loc, 0, p);
+    check_entry(name, b, KIND_COMPLETION, loc, 1, p == 0 ? 1 : 0);
+  endtask
+
+  // A class 1 request open at a location, a class 0 request to it behind 24 dense slots and
+  // its completion on an idle port. The completion overtakes the request, finds the other
+  // identity and keeps entry q, and the request waits for the open location in entry p.
+  // The completion is due first but must wait for the request, which displaces the open
+  // one, and then pairs. Class 0 completions with no request fill the entries below that
+  // stay taken; stamped with the request, they wait for the burst. The entries between p
+  // and q must be free again when the request comes: class 0 completions with no request
+  // stamped before the burst take them when p is 0, else transactions whose completions
+  // pair at their first read, just ahead of the overtaking one.
+  task automatic entry_completion_first(int b, int q, int p);
+    string     name;
+    int        loc;
+    int        tag;
+    int        ahead;
+    int        below;
+    int        between;
+    int        moved;
+    int        paired;
+    bit [95:0] messages [$];
+    beat_t     idle;
+    name    = $sformatf("completion in entry %0d first, its request in entry %0d of bank %0d", q, p, b);
+    loc     = entry_location(b, 1);
+    tag     = tag_at(0, loc);
+    below   = q < p ? q : p;
+    between = q < p ? p - q - 1 : 0;
+    moved   = q < p ? 0 : q - p;
+    paired  = p > 0 ? moved : 0;
+    idle.valid = 0;
+    idle.data  = '0;
+    idle.sb    = '0;
+    entry_case_begin(b);
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++) begin
+      send_flit(2 * j + 1, request_message(1, tag_at(1, loc)));
+      if (paired > 0)
+        send_flit(2 * j, request_message(0, tag_at(0, entry_location(b, 12))), paired, 1,
+                  request_message(0, tag_at(0, entry_location(b, 13))));
+    end
+    wait_core(20);
+    @(posedge clk_core);
+    if (p == 0)
+      for (int j = 0; j < 2; j++)
+        lone_completions(j, 0, b, 12, moved);
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++) begin
+      dense_burst(2 * j, 24);
+      ahead = port_queue[2 * j].size();
+      send_flit(2 * j, request_message(0, tag));
+      for (int i = 0; i < ahead; i++)
+        port_queue[2 * j + 1].push_back(idle);
+      lone_completions(j, 0, b, 8, below);
+    end
+    wait_core(ahead + 2);
+    for (int j = 0; j < 2; j++) begin
+      messages.delete();
+      for (int i = 0; i < paired; i++)
+        messages.push_back(completion_message(0, tag_at(0, entry_location(b, 12 + i))));
+      messages.push_back(completion_message(0, tag));
+      if (messages.size() == 1)
+        send_flit(2 * j + 1, messages[0]);
+      else begin
+        flit_builder f;
+        int          layouts [4] = '{0, 10, 9, 8};
+        f = new(0);
+        f.set_slot(1, layouts[messages.size()], messages);
+        port_queue[2 * j + 1].push_back(f.make_beat(0));
+      end
+    end
+    wait_core(2);
+    for (int j = 0; j < 2; j++)
+      lone_completions(j, 0, b, 16, between);
+    entry_case_end(name, 1 + paired, below + between + moved - paired, 1,
+                   '{1, 1 + below + between + moved - paired, 0, 0, 1, 0});
+    check_entry(name, b, KIND_COMPLETION, loc, 0, q);
+    check_entry(name, b, KIND_REQUEST, loc, 0, p);
+  endtask
+
+  // Four requests behind 24 dense slots and their completions on an idle port, which
+  // overtake them and keep entries 0 to 3. All four are due in one cycle, in which three
+  // requests to other locations of the bank keep its queue busy, so each must stay due
+  // until the queue is empty. A completion of one of those requests comes after the
+  // retries, so that a retry that comes too late also shows in the bank's record order.
+  task automatic entry_due_while_busy(int b);
+    string       name;
+    int          ahead;
+    longint      due;
+    longint      limit;
+    flit_builder f;
+    bit [95:0]   messages [$];
+    name = $sformatf("entries due while the queue of bank %0d is busy", b);
+    entry_case_begin(b);
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++) begin
+      dense_burst(2 * j, 24);
+      ahead = port_queue[2 * j].size();
+      messages.delete();
+      for (int i = 0; i < 4; i++)
+        messages.push_back(request_message(0, tag_at(0, entry_location(b, 20 + i))));
+      f = new(0);
+      f.set_slot(1, 1, messages);
+      port_queue[2 * j].push_back(f.make_beat(0));
+    end
+    wait_core(ahead + 2);
+    for (int j = 0; j < 2; j++) begin
+      messages.delete();
+      for (int i = 0; i < 4; i++)
+        messages.push_back(completion_message(0, tag_at(0, entry_location(b, 20 + i))));
+      f = new(0);
+      f.set_slot(1, 1, messages);
+      port_queue[2 * j + 1].push_back(f.make_beat(0));
+    end
+
+    // The model sets the due cycle when the bound passes, 16 cycles ahead. A lookup
+    // registered at its port in cycle c issues from its bank queue in c + 6 at the
+    // earliest, so the three requests issue in the cycle before the due cycle and the two
+    // after it.
+    due   = NEVER;
+    limit = cycle + 400;
+    while (due == NEVER && cycle < limit) begin
+      @(posedge clk_core);
+      foreach (link[0].hold[b][i])
+        if (link[0].hold[b][i].passed)
+          due = link[0].hold[b][i].due;
+    end
+    if (due == NEVER || due < cycle + 10)
+      fail($sformatf("case %s: no due cycle in time from the model", name));
+    while (cycle + 8 < due)
+      @(posedge clk_core);
+    for (int j = 0; j < 2; j++) begin
+      messages.delete();
+      for (int i = 0; i < 3; i++)
+        messages.push_back(request_message(0, tag_at(0, entry_location(b, 24 + i))));
+      f = new(0);
+      f.set_slot(1, 8, messages);
+      port_queue[2 * j].push_back(f.make_beat(0));
+    end
+    wait_core(8);
+    for (int j = 0; j < 2; j++)
+      send_flit(2 * j + 1, completion_message(0, tag_at(0, entry_location(b, 24))));
+    wait_core(20);
+    for (int j = 0; j < 2; j++)
+      send_flit(2 * j + 1, completion_message(0, tag_at(0, entry_location(b, 25))), 2, 1,
+                completion_message(0, tag_at(0, entry_location(b, 26))));
+    entry_case_end(name, 7, 0, 0, '{0, 4, 0, 0, 0, 0});
+    for (int i = 0; i < 4; i++) begin
+      check_entry(name, b, KIND_COMPLETION, entry_location(b, 20 + i), 0, i);
+      for (int j = 0; j < 2; j++) begin
+        int place;
+        place = entry_use(j, b, KIND_COMPLETION, entry_location(b, 20 + i), 0);
+        if (place >= 0 && entry_uses[j][b][place].left <= entry_uses[j][b][place].due)
+          fail($sformatf("case %s link %0d: the completion in entry %0d is retried in its due cycle %0d",
+                         name, j, i, entry_uses[j][b][place].due));
+      end
+    end
+  endtask
+
+  // Three transactions of one tag in turn: R0 open, its completion C0 behind 24 dense
+  // slots, and the tag reused by R1 and R2 on the idle request port, gap cycles apart, with
+  // C1 in the cycle of R1 and C2 behind a slot of data headers, so that C0 has settled its
+  // entry when C2 comes. R1 and R2 wait for the open location, C1 and C2 for their
+  // requests, and each lookup that leaves the list leaves its contents in its entry. A
+  // later lookup of the tag must not wait for those. Lookups of other locations move R1
+  // and R2 to the entries given: class 0 completions with no request ahead of everything
+  // (lone), and class 1 transactions whose completions pair at their first read just ahead
+  // of R1 (ahead) or behind it (behind), which hold their entries for three cycles.
+  task automatic entry_stale(int b, int lone, int ahead, int behind, int gap, int first,
+                             int second);
+    string       name;
+    int          loc;
+    int          tag;
+    int          burst;
+    int          layouts [5] = '{0, 10, 9, 8, 1};
+    flit_builder f;
+    bit [95:0]   messages [$];
+    beat_t       idle;
+    loc  = entry_location(b, 2);
+    tag  = tag_at(0, loc);
+    name = $sformatf("stale entries of a reused tag in entries %0d and %0d of bank %0d", first,
+                     second, b);
+    idle.valid = 0;
+    idle.data  = '0;
+    idle.sb    = '0;
+    entry_case_begin(b);
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++) begin
+      send_flit(2 * j, request_message(0, tag));
+      if (lone + ahead + behind > 0) begin
+        messages.delete();
+        for (int i = 0; i < lone; i++)
+          messages.push_back(completion_message(0, tag_at(0, entry_location(b, 30 + i))));
+        for (int i = 0; i < ahead + behind; i++)
+          messages.push_back(request_message(1, tag_at(1, entry_location(b, 34 + i))));
+        f = new(0);
+        f.set_slot(1, layouts[messages.size()], messages);
+        port_queue[2 * j + 1].push_back(f.make_beat(0));
+      end
+      dense_burst(2 * j + 1, 24);
+      burst = port_queue[2 * j + 1].size();
+      send_flit(2 * j + 1, completion_message(0, tag));
+      send_flit(2 * j + 1, completion_message(0, tag));
+      send_dense(2 * j + 1, 0, 1);
+      for (int i = 2; i < gap; i++)
+        port_queue[2 * j + 1].push_back(idle);
+      send_flit(2 * j + 1, completion_message(0, tag));
+      for (int i = 0; i < burst; i++)
+        port_queue[2 * j].push_back(idle);
+      messages.delete();
+      for (int i = 0; i < ahead; i++)
+        messages.push_back(completion_message(1, tag_at(1, entry_location(b, 34 + i))));
+      messages.push_back(request_message(0, tag, 9));
+      for (int i = ahead; i < ahead + behind; i++)
+        messages.push_back(completion_message(1, tag_at(1, entry_location(b, 34 + i))));
+      f = new(0);
+      f.set_slot(1, layouts[messages.size()], messages);
+      port_queue[2 * j].push_back(f.make_beat(0));
+      for (int i = 1; i < gap; i++)
+        port_queue[2 * j].push_back(idle);
+      send_flit(2 * j, request_message(0, tag, 10));
+    end
+    entry_case_end(name, 3 + ahead + behind, lone, 0, '{4, lone, 0, 0, 0, 0});
+    check_entry(name, b, KIND_REQUEST, loc, 0, first);
+    check_entry(name, b, KIND_REQUEST, loc, 1, second);
   endtask
 
   // ---------------------------------------------------------------------------
