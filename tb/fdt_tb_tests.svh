@@ -2842,7 +2842,7 @@
     wait_config();
     for (int b = 0; b < 8; b++) begin
       hold_cases(b);
-      entry_cases(b);
+      run_entry_cases(b);
     end
     apb_write(ADDR_TRIG_CLEAR, 3);
     apb_write(ADDR_CTRL, CTRL_RESET);
@@ -3035,17 +3035,45 @@
     return -1;
   endfunction
 
-  function automatic void check_entry(string name, int b, int kind, int loc, int n, int entry);
-    for (int j = 0; j < 2; j++) begin
-      int place;
-      place = entry_use(j, b, kind, loc, n);
-      if (place < 0)
-        fail($sformatf("case %s link %0d: the model takes no hold list entry for %s %0d of location %03h",
-                       name, j, kind == KIND_REQUEST ? "request" : "completion", n, loc));
-      else if (entry_uses[j][b][place].entry != entry)
-        fail($sformatf("case %s link %0d: %s %0d of location %03h takes entry %0d, the case is written for %0d",
-                       name, j, kind == KIND_REQUEST ? "request" : "completion", n, loc,
-                       entry_uses[j][b][place].entry, entry));
+  // What a case expects of the model: its counts, and the entry that use n of a location
+  // by a lookup of the kind takes, where late asks for a retry after its due cycle.
+  typedef struct {
+    int kind;
+    int loc;
+    int n;
+    int entry;
+    bit late;
+  } entry_expect_t;
+
+  string         entry_name;
+  int            entry_counts [3];          // pairs, unmatched, displaced
+  int unsigned   entry_least [6];           // as hold_case_end takes them
+  entry_expect_t entry_expects [$];
+
+  function automatic void expect_entry(int kind, int loc, int n, int entry, bit late = 0);
+    entry_expects.push_back('{kind, loc, n, entry, late});
+  endfunction
+
+  function automatic void check_entries(int b);
+    foreach (entry_expects[x]) begin
+      entry_expect_t e;
+      string         what;
+      e    = entry_expects[x];
+      what = $sformatf("%s %0d of location %03h", e.kind == KIND_REQUEST ? "request" : "completion",
+                       e.n, e.loc);
+      for (int j = 0; j < 2; j++) begin
+        int place;
+        place = entry_use(j, b, e.kind, e.loc, e.n);
+        if (place < 0)
+          fail($sformatf("case %s link %0d: the model takes no hold list entry for %s", entry_name,
+                         j, what));
+        else if (entry_uses[j][b][place].entry != e.entry)
+          fail($sformatf("case %s link %0d: %s takes entry %0d, the case is written for %0d",
+                         entry_name, j, what, entry_uses[j][b][place].entry, e.entry));
+        else if (e.late && entry_uses[j][b][place].left <= entry_uses[j][b][place].due)
+          fail($sformatf("case %s link %0d: %s is retried in its due cycle %0d", entry_name, j,
+                         what, entry_uses[j][b][place].due));
+      end
     end
   endfunction
 
@@ -3054,144 +3082,200 @@
     return 8 * (40 + i) + b;
   endfunction
 
-  task automatic entry_case_begin(int b);
-    hold_case_begin();
-    for (int j = 0; j < 2; j++) begin
-      entry_uses[j][b].delete();
-      for (int e = 0; e < HOLD; e++)
-        entry_record[j][b][e] = -1;
-    end
-    entry_following = 1;
-  endtask
-
-  // Every lookup taken and decided, and the trigger past, in the model.
-  task automatic wait_quiet();
-    bit busy;
-    do begin
-      @(posedge clk_core);
-      busy = 0;
-      for (int p = 0; p < 4; p++)
-        busy |= source[p].busy() || port_queue[p].size() > 0;
-      for (int j = 0; j < 2; j++) begin
-        busy |= link[j].pending[0].size() > 0 || link[j].pending[1].size() > 0;
-        for (int b = 0; b < BANKS; b++)
-          busy |= link[j].queue[b].size() > 0 || link[j].hold[b].size() > 0;
-      end
-    end while (busy);
-    wait_core(TRIGGER_AFTER_ISSUE + 4);
-  endtask
-
-  // The case's counts in the model, as hold_case_end takes them, and every pair record of
-  // the case delivered, so that a pair the design makes late fails its own case. The
-  // counters are read once after all banks.
-  task automatic entry_case_end(string name, int pairs_made, int unmatched, int displaced,
-                                int unsigned least [6]);
-    string  what [6] = '{"holds", "kept reservations", "full lists", "entries left behind the head",
-                         "blocked retries", "stale completions"};
-    longint limit;
-    wait_quiet();
-    entry_following = 0;
-    limit = cycle + 300;
-    while ((book[0].pending > 0 || book[1].pending > 0) && cycle < limit)
-      @(posedge clk_core);
-    if (cycle >= limit)
-      fail($sformatf("case %s: %0d and %0d pair records still to come 300 cycles after the model made them",
-                     name, book[0].pending, book[1].pending));
-    for (int j = 0; j < 2; j++) begin
-      int          made [4];
-      int unsigned now [6];
-      made = '{int'(link[j].pairs - bank_start[j][0]), int'(link[j].unmatched - bank_start[j][1]),
-               int'(link[j].displaced - bank_start[j][2]), int'(link[j].lost - bank_start[j][3])};
-      if (made[0] != pairs_made || made[1] != unmatched || made[2] != displaced || made[3] != 0)
-        fail($sformatf("case %s link %0d: the model counts %0d pairs, %0d unmatched, %0d displaced, %0d lost, the case %0d, %0d, %0d, 0",
-                       name, j, made[0], made[1], made[2], made[3], pairs_made, unmatched,
-                       displaced));
-      now = '{link[j].holds, link[j].kept, link[j].overflows, link[j].stayed, link[j].blocked,
-              link[j].stale};
-      for (int n = 0; n < 6; n++)
-        if (now[n] - hold_start[j][n] < least[n])
-          fail($sformatf("case %s link %0d: the model counts %0d %s, at least %0d expected", name, j,
-                         now[n] - hold_start[j][n], what[n], least[n]));
-    end
-  endtask
-
-  // Completions with no request in one slot, class 1 on the downstream port and class 0 on
-  // the upstream port, at entry locations first to first + count - 1.
-  function automatic void lone_completions(int j, int cls, int b, int first, int count);
-    int          layouts [4] = '{0, 10, 9, 8};
-    flit_builder f;
-    bit [95:0]   messages [$];
-    if (count == 0)
-      return;
-    f = new(0);
-    for (int i = 0; i < count; i++)
-      messages.push_back(completion_message(cls, tag_at(cls, entry_location(b, first + i))));
-    f.set_slot(1, layouts[count], messages);
-    port_queue[completion_port(j, cls)].push_back(f.make_beat(0));
+  // Beats queued while a port is idle go out from the next cycle, one a cycle, so place n
+  // of the queue is n cycles later.
+  function automatic void idle_to(int p, int at);
+    beat_t idle;
+    idle.valid = 0;
+    idle.data  = '0;
+    idle.sb    = '0;
+    while (port_queue[p].size() < at)
+      port_queue[p].push_back(idle);
   endfunction
 
-  task automatic wait_open(int loc);
-    longint limit;
-    limit = cycle + 400;
-    while (!(link[0].entry_valid[loc] && link[1].entry_valid[loc]) && cycle < limit)
-      @(posedge clk_core);
-    if (cycle >= limit)
-      fail($sformatf("the model never opens location %03h", loc));
+  function automatic void beat_at(int p, int at, beat_t beat);
+    idle_to(p, at);
+    port_queue[p].push_back(beat);
+  endfunction
+
+  // One 68-byte flit with up to four 32-bit messages in generic slot 1.
+  function automatic beat_t slot_beat(bit [95:0] messages [$]);
+    int          layouts [5] = '{0, 10, 9, 8, 1};
+    flit_builder f;
+    f = new(0);
+    f.set_slot(1, layouts[messages.size()], messages);
+    return f.make_beat(0);
+  endfunction
+
+  // The entry cases run in a process of their own, as the composite checks do, which keeps
+  // them out of the routine that the simulator builds from all tests.
+  int entry_bank;
+  int entry_requests = 0;
+  int entry_served = 0;
+
+  initial begin : entry_server
+    forever begin
+      wait (entry_requests > entry_served);
+      entry_cases(entry_bank);
+      entry_served++;
+    end
+  end
+
+  task automatic run_entry_cases(int b);
+    entry_bank = b;
+    entry_requests++;
+    wait (entry_served == entry_requests);
   endtask
 
   // A completion behind the burst in its partition may make the first pair of a case. It
   // rises exactly when the model says, but later than the limit without contention.
   task automatic entry_cases(int b);
+    int     stale [8][6] = '{'{0, 0, 0, 1, 0, 1}, '{0, 0, 1, 1, 0, 2}, '{0, 0, 2, 1, 0, 3},
+                             '{0, 1, 0, 3, 1, 0}, '{1, 0, 0, 1, 1, 2}, '{1, 1, 0, 3, 2, 1},
+                             '{0, 2, 0, 3, 2, 0}, '{2, 0, 0, 1, 2, 3}};
+    longint limit;
+    longint due;
     trig_limit = 200;
-    for (int p = 0; p < HOLD; p++)
-      entry_second_completion(b, p);
-    for (int q = 0; q < HOLD; q++)
-      for (int p = 0; p < HOLD; p++)
-        if (q != p)
-          entry_completion_first(b, q, p);
-    entry_due_while_busy(b);
-    entry_stale(b, 0, 0, 0, 1, 0, 1);
-    entry_stale(b, 0, 0, 1, 1, 0, 2);
-    entry_stale(b, 0, 0, 2, 1, 0, 3);
-    entry_stale(b, 0, 1, 0, 3, 1, 0);
-    entry_stale(b, 1, 0, 0, 1, 1, 2);
-    entry_stale(b, 1, 1, 0, 3, 2, 1);
-    entry_stale(b, 0, 2, 0, 3, 2, 0);
-    entry_stale(b, 2, 0, 0, 1, 2, 3);
+    for (int n = 0; n < 25; n++) begin
+      int pair;
+      hold_case_begin();
+      entry_case_begin(b);
+      pair = n - 4;
+      @(posedge clk_core);
+      if (n < 4) begin
+        // the DRS once the model has written the request
+        entry_second_completion(b, n);
+        limit = cycle + 400;
+        while (!entry_open(b) && cycle < limit)
+          @(posedge clk_core);
+        entry_second_drs(b);
+      end else if (n < 16) begin
+        entry_completion_first(b, pair / 3, pair % 3 < pair / 3 ? pair % 3 : pair % 3 + 1);
+      end else if (n == 16) begin
+        // three requests that issue from the cycle before the due cycle
+        entry_due_while_busy(b);
+        due   = NEVER;
+        limit = cycle + 400;
+        while (due == NEVER && cycle < limit) begin
+          @(posedge clk_core);
+          due = entry_due(b);
+        end
+        if (due == NEVER || due < cycle + 10)
+          fail($sformatf("case %s: no due cycle in time from the model", entry_name));
+        while (cycle + 8 < due)
+          @(posedge clk_core);
+        entry_busy_queue(b);
+      end else begin
+        entry_stale(b, stale[n - 17][0], stale[n - 17][1], stale[n - 17][2], stale[n - 17][3],
+                    stale[n - 17][4], stale[n - 17][5]);
+      end
+
+      // every lookup taken and decided, the trigger past, and every record delivered
+      do
+        @(posedge clk_core);
+      while (entry_busy());
+      wait_core(TRIGGER_AFTER_ISSUE + 4);
+      entry_following = 0;
+      limit = cycle + 300;
+      while ((book[0].pending > 0 || book[1].pending > 0) && cycle < limit)
+        @(posedge clk_core);
+      if (cycle >= limit)
+        fail($sformatf("case %s: %0d and %0d pair records still to come 300 cycles after the model made them",
+                       entry_name, book[0].pending, book[1].pending));
+      entry_case_end(b);
+    end
     trig_limit = TRIGGER_LIMIT;
   endtask
+
+  function automatic void entry_case_begin(int b);
+    for (int j = 0; j < 2; j++) begin
+      entry_uses[j][b].delete();
+      for (int e = 0; e < HOLD; e++)
+        entry_record[j][b][e] = -1;
+    end
+    entry_expects.delete();
+    entry_following = 1;
+  endfunction
+
+  function automatic bit entry_busy();
+    for (int p = 0; p < 4; p++)
+      if (source[p].busy() || port_queue[p].size() > 0)
+        return 1;
+    for (int j = 0; j < 2; j++) begin
+      if (link[j].pending[0].size() > 0 || link[j].pending[1].size() > 0)
+        return 1;
+      for (int k = 0; k < BANKS; k++)
+        if (link[j].queue[k].size() > 0 || link[j].hold[k].size() > 0)
+          return 1;
+    end
+    return 0;
+  endfunction
+
+  // The model's counts and entries as the case expects them. The counters are read once
+  // after all banks.
+  function automatic void entry_case_end(int b);
+    string what [6] = '{"holds", "kept reservations", "full lists", "entries left behind the head",
+                        "blocked retries", "stale completions"};
+    for (int j = 0; j < 2; j++) begin
+      int          made [4];
+      int unsigned now [6];
+      made = '{int'(link[j].pairs - bank_start[j][0]), int'(link[j].unmatched - bank_start[j][1]),
+               int'(link[j].displaced - bank_start[j][2]), int'(link[j].lost - bank_start[j][3])};
+      if (made[0] != entry_counts[0] || made[1] != entry_counts[1] ||
+          made[2] != entry_counts[2] || made[3] != 0)
+        fail($sformatf("case %s link %0d: the model counts %0d pairs, %0d unmatched, %0d displaced, %0d lost, the case %0d, %0d, %0d, 0",
+                       entry_name, j, made[0], made[1], made[2], made[3], entry_counts[0],
+                       entry_counts[1], entry_counts[2]));
+      now = '{link[j].holds, link[j].kept, link[j].overflows, link[j].stayed, link[j].blocked,
+              link[j].stale};
+      for (int n = 0; n < 6; n++)
+        if (now[n] - hold_start[j][n] < entry_least[n])
+          fail($sformatf("case %s link %0d: the model counts %0d %s, at least %0d expected",
+                         entry_name, j, now[n] - hold_start[j][n], what[n], entry_least[n]));
+    end
+    check_entries(b);
+  endfunction
 
   // A request behind 24 dense slots and two completions of its tag on an idle port (an NDR,
   // then a DRS). The NDR overtakes the request and keeps entry p, behind p class 1
   // completions with no request that are retried before the request comes. The DRS comes
   // once the request is written and must wait behind the NDR, which pairs at its retry, so
   // the DRS is unmatched.
-  task automatic entry_second_completion(int b, int p);
-    string name;
-    int    loc;
-    int    tag;
-    int    ahead;
-    name = $sformatf("second completion behind the first in entry %0d of bank %0d", p, b);
-    loc  = entry_location(b, 0);
-    tag  = tag_at(0, loc);
-    entry_case_begin(b);
-    @(posedge clk_core);
+  function automatic void entry_second_completion(int b, int p);
+    int        loc;
+    int        tag;
+    int        ahead;
+    bit [95:0] messages [$];
+    loc          = entry_location(b, 0);
+    tag          = tag_at(0, loc);
+    entry_name   = $sformatf("second completion behind the first in entry %0d of bank %0d", p, b);
+    entry_counts = '{1, p + 1, 0};
+    entry_least  = '{1, p + 1, 0, 0, 0, 0};
+    expect_entry(KIND_COMPLETION, loc, 0, p);
+    expect_entry(KIND_COMPLETION, loc, 1, p == 0 ? 1 : 0);
     for (int j = 0; j < 2; j++) begin
-      lone_completions(j, 1, b, 4, p);
+      if (p > 0) begin
+        messages.delete();
+        for (int i = 0; i < p; i++)
+          messages.push_back(completion_message(1, tag_at(1, entry_location(b, 4 + i))));
+        port_queue[2 * j].push_back(slot_beat(messages));
+      end
       dense_burst(2 * j, 24);
       ahead = port_queue[2 * j].size();
       send_flit(2 * j, request_message(0, tag));
+      messages = '{make_message(3, 0, tag, 32)};
+      beat_at(2 * j + 1, ahead + 2, slot_beat(messages));
     end
-    wait_core(ahead + 2);
+  endfunction
+
+  function automatic bit entry_open(int b);
+    return link[0].entry_valid[entry_location(b, 0)] && link[1].entry_valid[entry_location(b, 0)];
+  endfunction
+
+  function automatic void entry_second_drs(int b);
     for (int j = 0; j < 2; j++)
-      send_flit(2 * j + 1, make_message(3, 0, tag, 32));
-    wait_open(loc);
-    for (int j = 0; j < 2; j++)
-      send_flit(2 * j + 1, make_message(4, 0, tag, 32));
-    entry_case_end(name, 1, p + 1, 0, '{1, p + 1, 0, 0, 0, 0});
-    check_entry(name, b, KIND_COMPLETION, loc, 0, p);
-    check_entry(name, b, KIND_COMPLETION, loc, 1, p == 0 ? 1 : 0);
-  endtask
+      send_flit(2 * j + 1, make_message(4, 0, tag_at(0, entry_location(b, 0)), 32));
+  endfunction
 
   // A class 1 request open at a location, a class 0 request to it behind 24 dense slots and
   // its completion on an idle port. The completion overtakes the request, finds the other
@@ -3202,152 +3286,119 @@
   // and q must be free again when the request comes: class 0 completions with no request
   // stamped before the burst take them when p is 0, else transactions whose completions
   // pair at their first read, just ahead of the overtaking one.
-  task automatic entry_completion_first(int b, int q, int p);
-    string     name;
+  function automatic void entry_completion_first(int b, int q, int p);
     int        loc;
     int        tag;
-    int        ahead;
+    int        start;
     int        below;
     int        between;
     int        moved;
     int        paired;
     bit [95:0] messages [$];
-    beat_t     idle;
-    name    = $sformatf("completion in entry %0d first, its request in entry %0d of bank %0d", q, p, b);
     loc     = entry_location(b, 1);
     tag     = tag_at(0, loc);
     below   = q < p ? q : p;
     between = q < p ? p - q - 1 : 0;
     moved   = q < p ? 0 : q - p;
     paired  = p > 0 ? moved : 0;
-    idle.valid = 0;
-    idle.data  = '0;
-    idle.sb    = '0;
-    entry_case_begin(b);
-    @(posedge clk_core);
+    entry_name   = $sformatf("completion in entry %0d first, its request in entry %0d of bank %0d",
+                             q, p, b);
+    entry_counts = '{1 + paired, below + between + moved - paired, 1};
+    entry_least  = '{1, 1 + below + between + moved - paired, 0, 0, 1, 0};
+    expect_entry(KIND_COMPLETION, loc, 0, q);
+    expect_entry(KIND_REQUEST, loc, 0, p);
     for (int j = 0; j < 2; j++) begin
-      send_flit(2 * j + 1, request_message(1, tag_at(1, loc)));
-      if (paired > 0)
-        send_flit(2 * j, request_message(0, tag_at(0, entry_location(b, 12))), paired, 1,
-                  request_message(0, tag_at(0, entry_location(b, 13))));
-    end
-    wait_core(20);
-    @(posedge clk_core);
-    if (p == 0)
-      for (int j = 0; j < 2; j++)
-        lone_completions(j, 0, b, 12, moved);
-    @(posedge clk_core);
-    for (int j = 0; j < 2; j++) begin
+      messages = '{request_message(1, tag_at(1, loc))};
+      beat_at(2 * j + 1, 0, slot_beat(messages));
+      if (paired > 0) begin
+        messages.delete();
+        for (int i = 0; i < paired; i++)
+          messages.push_back(request_message(0, tag_at(0, entry_location(b, 12 + i))));
+        beat_at(2 * j, 0, slot_beat(messages));
+      end
+      if (p == 0 && moved > 0) begin
+        messages.delete();
+        for (int i = 0; i < moved; i++)
+          messages.push_back(completion_message(0, tag_at(0, entry_location(b, 12 + i))));
+        beat_at(2 * j + 1, 21, slot_beat(messages));
+      end
+      idle_to(2 * j, 22);
       dense_burst(2 * j, 24);
-      ahead = port_queue[2 * j].size();
+      start = port_queue[2 * j].size();
       send_flit(2 * j, request_message(0, tag));
-      for (int i = 0; i < ahead; i++)
-        port_queue[2 * j + 1].push_back(idle);
-      lone_completions(j, 0, b, 8, below);
-    end
-    wait_core(ahead + 2);
-    for (int j = 0; j < 2; j++) begin
+      if (below > 0) begin
+        messages.delete();
+        for (int i = 0; i < below; i++)
+          messages.push_back(completion_message(0, tag_at(0, entry_location(b, 8 + i))));
+        beat_at(2 * j + 1, start, slot_beat(messages));
+      end
       messages.delete();
       for (int i = 0; i < paired; i++)
         messages.push_back(completion_message(0, tag_at(0, entry_location(b, 12 + i))));
       messages.push_back(completion_message(0, tag));
-      if (messages.size() == 1)
-        send_flit(2 * j + 1, messages[0]);
-      else begin
-        flit_builder f;
-        int          layouts [4] = '{0, 10, 9, 8};
-        f = new(0);
-        f.set_slot(1, layouts[messages.size()], messages);
-        port_queue[2 * j + 1].push_back(f.make_beat(0));
+      beat_at(2 * j + 1, start + 2, slot_beat(messages));
+      if (between > 0) begin
+        messages.delete();
+        for (int i = 0; i < between; i++)
+          messages.push_back(completion_message(0, tag_at(0, entry_location(b, 16 + i))));
+        beat_at(2 * j + 1, start + 4, slot_beat(messages));
       end
     end
-    wait_core(2);
-    for (int j = 0; j < 2; j++)
-      lone_completions(j, 0, b, 16, between);
-    entry_case_end(name, 1 + paired, below + between + moved - paired, 1,
-                   '{1, 1 + below + between + moved - paired, 0, 0, 1, 0});
-    check_entry(name, b, KIND_COMPLETION, loc, 0, q);
-    check_entry(name, b, KIND_REQUEST, loc, 0, p);
-  endtask
+  endfunction
 
   // Four requests behind 24 dense slots and their completions on an idle port, which
   // overtake them and keep entries 0 to 3. All four are due in one cycle, in which three
   // requests to other locations of the bank keep its queue busy, so each must stay due
   // until the queue is empty. A completion of one of those requests comes after the
   // retries, so that a retry that comes too late also shows in the bank's record order.
-  task automatic entry_due_while_busy(int b);
-    string       name;
-    int          ahead;
-    longint      due;
-    longint      limit;
-    flit_builder f;
-    bit [95:0]   messages [$];
-    name = $sformatf("entries due while the queue of bank %0d is busy", b);
-    entry_case_begin(b);
-    @(posedge clk_core);
+  function automatic void entry_due_while_busy(int b);
+    int        ahead;
+    bit [95:0] messages [$];
+    entry_name   = $sformatf("entries due while the queue of bank %0d is busy", b);
+    entry_counts = '{7, 0, 0};
+    entry_least  = '{0, 4, 0, 0, 0, 0};
+    for (int i = 0; i < 4; i++)
+      expect_entry(KIND_COMPLETION, entry_location(b, 20 + i), 0, i, 1);
     for (int j = 0; j < 2; j++) begin
       dense_burst(2 * j, 24);
       ahead = port_queue[2 * j].size();
       messages.delete();
       for (int i = 0; i < 4; i++)
         messages.push_back(request_message(0, tag_at(0, entry_location(b, 20 + i))));
-      f = new(0);
-      f.set_slot(1, 1, messages);
-      port_queue[2 * j].push_back(f.make_beat(0));
-    end
-    wait_core(ahead + 2);
-    for (int j = 0; j < 2; j++) begin
+      beat_at(2 * j, ahead, slot_beat(messages));
       messages.delete();
       for (int i = 0; i < 4; i++)
         messages.push_back(completion_message(0, tag_at(0, entry_location(b, 20 + i))));
-      f = new(0);
-      f.set_slot(1, 1, messages);
-      port_queue[2 * j + 1].push_back(f.make_beat(0));
+      beat_at(2 * j + 1, ahead + 2, slot_beat(messages));
     end
+  endfunction
 
-    // The model sets the due cycle when the bound passes, 16 cycles ahead. A lookup
-    // registered at its port in cycle c issues from its bank queue in c + 6 at the
-    // earliest, so the three requests issue in the cycle before the due cycle and the two
-    // after it.
-    due   = NEVER;
-    limit = cycle + 400;
-    while (due == NEVER && cycle < limit) begin
-      @(posedge clk_core);
-      foreach (link[0].hold[b][i])
-        if (link[0].hold[b][i].passed)
-          due = link[0].hold[b][i].due;
-    end
-    if (due == NEVER || due < cycle + 10)
-      fail($sformatf("case %s: no due cycle in time from the model", name));
-    while (cycle + 8 < due)
-      @(posedge clk_core);
+  // The due cycle the model sets for an entry of the bank when the bound passes it, 16
+  // cycles ahead.
+  function automatic longint entry_due(int b);
+    foreach (link[0].hold[b][i])
+      if (link[0].hold[b][i].passed)
+        return link[0].hold[b][i].due;
+    return NEVER;
+  endfunction
+
+  // A lookup queued here is registered at its port in the next cycle c and issues from its
+  // bank queue in c + 6 at the earliest. The completion of the first request follows the
+  // retries, the others come later.
+  function automatic void entry_busy_queue(int b);
+    bit [95:0] messages [$];
     for (int j = 0; j < 2; j++) begin
       messages.delete();
       for (int i = 0; i < 3; i++)
         messages.push_back(request_message(0, tag_at(0, entry_location(b, 24 + i))));
-      f = new(0);
-      f.set_slot(1, 8, messages);
-      port_queue[2 * j].push_back(f.make_beat(0));
+      beat_at(2 * j, 0, slot_beat(messages));
+      messages = '{completion_message(0, tag_at(0, entry_location(b, 24)))};
+      beat_at(2 * j + 1, 8, slot_beat(messages));
+      messages = '{completion_message(0, tag_at(0, entry_location(b, 25))),
+                   completion_message(0, tag_at(0, entry_location(b, 26)))};
+      beat_at(2 * j + 1, 28, slot_beat(messages));
     end
-    wait_core(8);
-    for (int j = 0; j < 2; j++)
-      send_flit(2 * j + 1, completion_message(0, tag_at(0, entry_location(b, 24))));
-    wait_core(20);
-    for (int j = 0; j < 2; j++)
-      send_flit(2 * j + 1, completion_message(0, tag_at(0, entry_location(b, 25))), 2, 1,
-                completion_message(0, tag_at(0, entry_location(b, 26))));
-    entry_case_end(name, 7, 0, 0, '{0, 4, 0, 0, 0, 0});
-    for (int i = 0; i < 4; i++) begin
-      check_entry(name, b, KIND_COMPLETION, entry_location(b, 20 + i), 0, i);
-      for (int j = 0; j < 2; j++) begin
-        int place;
-        place = entry_use(j, b, KIND_COMPLETION, entry_location(b, 20 + i), 0);
-        if (place >= 0 && entry_uses[j][b][place].left <= entry_uses[j][b][place].due)
-          fail($sformatf("case %s link %0d: the completion in entry %0d is retried in its due cycle %0d",
-                         name, j, i, entry_uses[j][b][place].due));
-      end
-    end
-  endtask
+  endfunction
 
   // Three transactions of one tag in turn: R0 open, its completion C0 behind 24 dense
   // slots, and the tag reused by R1 and R2 on the idle request port, gap cycles apart, with
@@ -3358,25 +3409,20 @@
   // and R2 to the entries given: class 0 completions with no request ahead of everything
   // (lone), and class 1 transactions whose completions pair at their first read just ahead
   // of R1 (ahead) or behind it (behind), which hold their entries for three cycles.
-  task automatic entry_stale(int b, int lone, int ahead, int behind, int gap, int first,
-                             int second);
-    string       name;
-    int          loc;
-    int          tag;
-    int          burst;
-    int          layouts [5] = '{0, 10, 9, 8, 1};
-    flit_builder f;
-    bit [95:0]   messages [$];
-    beat_t       idle;
-    loc  = entry_location(b, 2);
-    tag  = tag_at(0, loc);
-    name = $sformatf("stale entries of a reused tag in entries %0d and %0d of bank %0d", first,
-                     second, b);
-    idle.valid = 0;
-    idle.data  = '0;
-    idle.sb    = '0;
-    entry_case_begin(b);
-    @(posedge clk_core);
+  function automatic void entry_stale(int b, int lone, int ahead, int behind, int gap,
+                                     int first, int second);
+    int        loc;
+    int        tag;
+    int        burst;
+    bit [95:0] messages [$];
+    loc          = entry_location(b, 2);
+    tag          = tag_at(0, loc);
+    entry_name   = $sformatf("stale entries of a reused tag in entries %0d and %0d of bank %0d",
+                             first, second, b);
+    entry_counts = '{3 + ahead + behind, lone, 0};
+    entry_least  = '{4, lone, 0, 0, 0, 0};
+    expect_entry(KIND_REQUEST, loc, 0, first);
+    expect_entry(KIND_REQUEST, loc, 1, second);
     for (int j = 0; j < 2; j++) begin
       send_flit(2 * j, request_message(0, tag));
       if (lone + ahead + behind > 0) begin
@@ -3385,37 +3431,26 @@
           messages.push_back(completion_message(0, tag_at(0, entry_location(b, 30 + i))));
         for (int i = 0; i < ahead + behind; i++)
           messages.push_back(request_message(1, tag_at(1, entry_location(b, 34 + i))));
-        f = new(0);
-        f.set_slot(1, layouts[messages.size()], messages);
-        port_queue[2 * j + 1].push_back(f.make_beat(0));
+        port_queue[2 * j + 1].push_back(slot_beat(messages));
       end
       dense_burst(2 * j + 1, 24);
       burst = port_queue[2 * j + 1].size();
       send_flit(2 * j + 1, completion_message(0, tag));
       send_flit(2 * j + 1, completion_message(0, tag));
       send_dense(2 * j + 1, 0, 1);
-      for (int i = 2; i < gap; i++)
-        port_queue[2 * j + 1].push_back(idle);
+      idle_to(2 * j + 1, burst + 1 + gap);
       send_flit(2 * j + 1, completion_message(0, tag));
-      for (int i = 0; i < burst; i++)
-        port_queue[2 * j].push_back(idle);
       messages.delete();
       for (int i = 0; i < ahead; i++)
         messages.push_back(completion_message(1, tag_at(1, entry_location(b, 34 + i))));
       messages.push_back(request_message(0, tag, 9));
       for (int i = ahead; i < ahead + behind; i++)
         messages.push_back(completion_message(1, tag_at(1, entry_location(b, 34 + i))));
-      f = new(0);
-      f.set_slot(1, layouts[messages.size()], messages);
-      port_queue[2 * j].push_back(f.make_beat(0));
-      for (int i = 1; i < gap; i++)
-        port_queue[2 * j].push_back(idle);
-      send_flit(2 * j, request_message(0, tag, 10));
+      beat_at(2 * j, burst + 1, slot_beat(messages));
+      messages = '{request_message(0, tag, 10)};
+      beat_at(2 * j, burst + 1 + gap, slot_beat(messages));
     end
-    entry_case_end(name, 3 + ahead + behind, lone, 0, '{4, lone, 0, 0, 0, 0});
-    check_entry(name, b, KIND_REQUEST, loc, 0, first);
-    check_entry(name, b, KIND_REQUEST, loc, 1, second);
-  endtask
+  endfunction
 
   // ---------------------------------------------------------------------------
   // LIMITS: saturated latency, credit balances that wrap, TRIG_CLEAR meeting a trigger
