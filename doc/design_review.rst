@@ -135,6 +135,8 @@ Second round
        older than the open request is counted as unmatched, which under the interface's
        conditions follows only from a lost lookup, a dropped message or a full hold list.
      - ``order_reuse``. ``tracker``: stale completion case. ``model_cases``. Tag lifecycle model.
+       ``hold_lists``: stale entries, a tag reused twice with the reuses in eight pairs of
+       hold list entries in every bank.
    * - S3
      - A lost completion leaves its tag open, and the next use of the tag gives a false latency.
      - high
@@ -245,7 +247,8 @@ answered in their rows.
        256-byte flit may take (O1), bounds the wait. Interface, Pairing at the top.
      - ``order_reuse``: the reuse one to four cycles after C1's timestamp behind full upstream
        lane queues. ``order_overtake``: a completion that follows its request by less than the
-       skew.
+       skew. ``hold_lists``: second completion, completion first and due while busy, with the
+       overtaking completions in every hold list entry of every bank.
    * - B5
      - Bank 3 holds five queued requests when completion A reaches it, and completion B
        reaches the empty bank 5 one cycle later, so B pairs four cycles before A. A meets the

@@ -22,11 +22,14 @@ order and the two merged by timestamp (the older first, on equal timestamps a re
 otherwise downstream first). Each bank's hold list of four entries follows the tracker's
 rules cycle by cycle: holds and reservations at issue, one entry a cycle, the entry behind
 the head only while the list is empty, retries only while the queue is empty, and the
-outcome at T2. The bound each bank sees is derived from the partition model. It is the lane 3
-timestamp field of the direction's half-rate word, which holds the word's last record, or
-else the compactor's bound in the next cycle: the oldest message held between the beat
-register and its choice, an accepted beat in the beat register, an open 256-byte flit whose
-header gives later slots a code, or the counter. The model is exact for the cycle in which
+outcome at T2. The model keeps each list in the order its entries were taken, and the bench
+follows beside it the entry number that the design gives each lookup (the lowest free
+one), so a case can check which entries its lookups take. The bound each bank sees is
+derived from the partition model. It is the lane 3 timestamp field of the direction's
+half-rate word, which holds the word's last record, or else the compactor's bound in the
+next cycle: the oldest message held between the beat register and its choice, an accepted
+beat in the beat register, an open 256-byte flit whose header gives later slots a code, or
+the counter. The model is exact for the cycle in which
 each pair is made. In a debug build with probes on the tracker's pair outputs (not
 committed), all 43,937 pairs of the twelve runs at commit e8e5634 were made exactly eight
 core cycles after the model's issue cycle, so the bank record order, record queue drops and
@@ -41,7 +44,10 @@ shared machine, against 12.7 s at commit 4813285 before the burst and order test
 ``order_backlog`` (commit 4266e68) they took 35.4 s on a machine loaded with other runs,
 3.7 s of it in the run that holds the order tests. With the hold lists and the tests
 ``rate_behind_burst``, ``trigger_behind_flit`` and ``hold_lists`` (commit e8e5634) they took
-20.3 s together, 2.6 s of it in the run that holds the order tests.
+20.3 s together, 2.6 s of it in the run that holds the order tests. With the entry cases of
+``hold_lists`` (commit b3a3f2f) they took 38.9 s together on a machine loaded with other
+runs, 10.7 s of it in ``tracker,hold_lists``, against 19.5 s and 4.0 s at commit 4131860
+on the same day with less load. That run grew from 75,137 to 118,583 core cycles.
 
 ===================  ==========================================================================
 run                  what it checks
@@ -72,13 +78,30 @@ tracker              random tags at full rate and the collisions of one identity
                      completion in its flit whose own completion is ahead of it in the group
                      and pairs at its retry (review finding B12), and a request held 55 core
                      cycles behind its completion by full lane queues
-hold_lists           in bank 5 of both links: a completion kept in the queue while the head
-                     takes the cycle's entry, a waiting request behind a completion, a
+hold_lists           in every bank of both links: a completion kept in the queue while the
+                     head takes the cycle's entry, a waiting request behind a completion, a
                      completion behind a held one of its tag, a completion due before the held
                      request of its location with two identities on that location, a stale
                      completion, and a completion that must wait on a full list; each case
                      gives exact counts, and the model must take the path the case is written
-                     for (run after tracker)
+                     for (run after tracker). The four entry cases below follow in each bank.
+                     Each checks the entries its lookups take, and every pair record of the
+                     case must arrive before the next case starts
+second completion    an NDR overtakes its request behind 24 dense slots and keeps entry 0, 1, 2
+                     or 3, and the DRS, which comes once the request is written, must wait
+                     behind it: the NDR pairs at its retry and the DRS is unmatched
+completion first     a completion that finds another identity open keeps entry q while its
+                     request waits for the open location in entry p, for all twelve pairs of
+                     entries: the completion is due first, the request goes first and
+                     displaces the open one, then the completion pairs
+due while busy       four completions that overtook their requests keep entries 0 to 3 and
+                     become due in one cycle, in which three requests keep the bank queue
+                     busy: each is retried after its due cycle, in age order, ahead of a later
+                     pair of the bank
+stale entries        a tag reused twice while its first completion waits behind 24 dense
+                     slots, with the two reuses in eight pairs of entries: a lookup that
+                     leaves the list leaves its contents in its entry, and no later lookup of
+                     the tag waits for them
 capture_burst16      64 requests opened ahead on each link, then 16 core cycles of four
                      pairings a cycle in four banks with ready held high, started with a
                      half-rate word at both phases of clk_qtr that allow it and at four of
@@ -143,10 +166,65 @@ record path dropped 29 records. With the order stage (commit 4266e68) the same p
 384 lookups. Pairing is exact only while no hold list is full when a lookup must wait, and
 only this phase reaches a full list.
 
-The top's control mutant draw catches 10 of 20 (bar 14) on the hold lists, with hold_lists
-in every bank and the first pair of each case timed at ``trig_out``. The survivors change
-the hold lists' order terms, due count and entry flags at one entry position of one bank,
-and no case yet fills that position with the pattern that shows them. This is a listed miss.
+The top's control mutant draw (``signoff run signoff/fdt_top.toml --only mutants`` at
+commit 4131860) caught 10 of 20 against the bar of 14. Seven survivors changed a hold list's
+entry flags, due count or order terms at one entry of one bank, which no case then put a
+lookup in. The entry cases of ``hold_lists`` were written for them and for the same fault
+at any entry of any bank. We made each of the seven by hand in a copy of the tracker bank
+outside the repository, switched on at run time for its link, bank and entries, and ran
+``tracker,hold_lists`` on it. Each fails, and the copy with no fault switched on passes.
+The sign-off mutant run itself has not been repeated on this bench.
+
+=======  =========================================================  ============================
+mutant   change (link, bank)                                        first case that fails
+=======  =========================================================  ============================
+90       completion flag of entry 2 stuck at 0 (0, 7)               second completion, entry 2
+107      kind of entry 3 inverted in its completion flag (1, 0)     second completion, entry 3
+103      request flag of entry 3 stuck at 0 (0, 1)                  completion first, 0 and 3
+96       due count of entry 1 wraps instead of holding (1, 4)       completion first, and due
+                                                                    while busy
+97       a request in entry 3 waits for entry 0 when that is not a  stale entries, 0 and 3
+         completion (0, 3)
+98       entry 0 ignores the other kind in entry 3 (1, 5)           completion first, 0 and 3
+106      entry 2 retried without its order terms (1, 5)             completion first, 2 and 0
+=======  =========================================================  ============================
+
+To judge the draw on another netlist of the bank, where another bank and entry will be
+drawn, we also ran the entry cases alone in bank 2 of link 0 and in bank 6 of link 1 with
+each of these faults: the completion and request flags stuck at 0 or with the kind
+inverted, and the due count wrapping, at each entry; a retry without order terms at each
+entry; and, for each of the twelve pairs of entries, the other-kind term stuck at 0 and
+with the other entry's flag inverted for a request and for a completion. Every one of them
+fails. Two kinds of change pass. The first is the reserved term of the due condition (mutant
+100 at entry 0 of bank 3), which no input can reach. Taking an entry clears its passed bit,
+and a reserved entry never sets it, so a reserved entry is never passed and the term never
+decides. The second is the order among held lookups of one kind by their age in the list,
+stuck at 0 for any pair of entries. It decides a retry only when two lookups of one kind
+and one location were taken out of timestamp order, which needs two identities of that
+location from opposite directions, and no case has that.
+
+The other two survivors are outside the hold lists, and no stimulus at the ports shows
+either of them. Mutant 99 removes the configuration resend after a core release. The core
+side keeps its configuration and its toggle detector through a core reset alone and loads
+a write made in reset at once, so the resend repeats values already in effect (fault 1
+below). Mutant 104 inverts bit 3 of the packer's idle count where the count holds at 15,
+so the count goes on from 7 instead. It holds at 15 only with no record in the current
+word, because the word is flushed in the cycle the count reaches 15, and a record placed
+later clears the count. The count matters only to that flush, so no output changes. Hand
+copies of 99, 100 and 104 pass all twelve runs.
+
+A weakness of the hold list rules came up while these cases were written. It is not covered,
+because a case for it fails on the design. A class 0 request behind 24 dense slots stamped
+t, its completion at t + 2 on the idle port, a class 1 request to the same location at t + 4
+and its completion later meet every condition under which the interface calls pairing exact,
+and both transactions should pair. The completion of the first finds no request and is kept,
+the class 1 request waits behind it (a completion of its location with an older stamp), the
+class 0 request waits behind the class 1 request (a held request of its location), and the
+completion waits for the class 0 request (a request not younger). The three wait for each
+other without end. Lookups of one kind go in the order they were taken while the two kinds
+go by timestamp, and lookups of one location from opposite directions can be taken out of
+timestamp order. In a run of this stimulus (not committed) the model and the RTL agree: 600
+cycles later both still hold all four entries of that bank, and neither pair is made.
 
 An open weakness was seen while the test was written and is not covered. A first version
 with a backlog of 30 slots, whose completions began before the backlog had drained, made the
