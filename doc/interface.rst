@@ -254,13 +254,14 @@ bank.
   as staying even when it issues too, so a lookup is lost and counted in ``LOST<j>`` when
   the entries that stay and the lookups ahead of it in its group to the same bank already
   number 8. Lookups to other banks are not affected.
+- The lookups to one location go in one order: by timestamp, a request before a
+  completion on equal timestamps, and in arrival order within a kind on equal timestamps.
 - A request to a closed location writes its entry at once. It is held instead when its
-  location is open (the entry is valid, or a request to it is still being written), when a
-  request to its location is held, or when a completion to its location with an older
-  timestamp is held or waits for the outcome of its read.
-- A completion reads its location at once. It is held instead when a completion to its
-  location is held or waits for the outcome of its read, or when a request to its location
-  with an older or equal timestamp is held.
+  location is open (the entry is valid, or a request to it is still being written), or
+  when a lookup to its location that goes before it is held or waits for the outcome of
+  its read.
+- A completion reads its location at once. It is held instead when a lookup to its
+  location that goes before it is held or waits for the outcome of its read.
 - A completion whose identity matches the open entry, and whose timestamp is not older
   than the entry's request timestamp, is paired: it closes the entry and makes a pair
   record. A completion that finds an entry of its identity whose request is younger than

@@ -260,19 +260,24 @@ kind (a request of class 0 or 2 and a completion of class 1 are downstream):
 Timestamps are compared by the sign of the difference of bits 15:0. An entry is due
 ``DUE_DELAY`` core cycles (16) after its bound passes (Sizes and margins).
 
+The lookups of one index go in one order: by timestamp, a request before a completion on
+equal stamps, and by age within a kind on equal stamps. The order is the tap's, so an
+entry never waits on one that goes after it, and held entries cannot wait on each other
+in a cycle. Ordering each kind by age instead let two identities of one location from the
+two directions lock a bank's list (a request behind a younger request of the other
+direction, which waited behind the first request's own completion).
+
 An index is open at issue when its valid bit is set and no pair closes it in this cycle
 (the bypass of T2), or when a request to it is in T1 or T2. Completions in flight that may
 close it are not counted, so a request may be held when it need not be. The head leaves
 the queue in every cycle:
 
-- A request is held, taking a list entry and no port, when its index is open at issue,
-  when a held request of its index is in the list, or when a held or reserved completion
-  of its index with an older timestamp is in the list. With the list full it is written at
-  once and displaces whatever is open. Otherwise it is written.
-- A completion is held when a held or reserved completion of its index is in the list, or
-  a held request of its index with an older or equal timestamp. With the list full it is
-  read as final. Otherwise it is read and reserves a free entry, or is read as final when
-  none is free.
+- A request is held, taking a list entry and no port, when its index is open at issue or
+  when a held or reserved entry of its index goes before it. With the list full it is
+  written at once and displaces whatever is open. Otherwise it is written.
+- A completion is held when a held or reserved entry of its index goes before it. With the
+  list full it is read as final. Otherwise it is read and reserves a free entry, or is read
+  as final when none is free.
 - At most one entry is taken in a cycle, for a hold or a reservation.
 
 The entry behind the head issues with it only while the hold list is empty, and then only
@@ -283,10 +288,8 @@ longest path.
 
 A due entry is retried only in a cycle in which the bank queue is empty, so the retry
 never waits for the queue's decisions, and one entry goes in such a cycle, the oldest
-that may go. Entries of one index keep their order: a held request goes after every older
-held request of its index and every held or reserved completion of its index with an
-older timestamp, and a held completion after every older held completion of its index and
-every held request of its index with an older or equal timestamp. Since a held entry never
+that may go. Entries of one index keep their order, each going after every entry of its
+index that goes before it. Since a held entry never
 changes, the order of two entries is fixed when the later of them is taken, from the
 issue's compares of the new entry, and kept in a register per pair. A retried request is
 written whatever its valid bit says and displaces what is still open, and a retried
@@ -298,8 +301,8 @@ At T2 a completion's outcome settles its reservation:
   location and frees the reservation;
 - a valid entry of its identity, older than the request: stale, counted as unmatched and final,
   and the reservation is freed. Requests of one identity come from one direction in flit
-  order, and a request waits behind a held request of its index, so every request of that
-  identity older than the completion has been written;
+  order, and a request waits behind a held request of its index that is not younger, so
+  every request of that identity older than the completion has been written;
 - otherwise a final completion is counted as unmatched, and a reserved one is not counted.
   Its entry becomes a held completion, which waits for its bound from then on.
 

@@ -81,8 +81,10 @@ tracker              random tags at full rate and the collisions of one identity
 hold_lists           in every bank of both links: a completion kept in the queue while the
                      head takes the cycle's entry, a waiting request behind a completion, a
                      completion behind a held one of its tag, a completion due before the held
-                     request of its location with two identities on that location, a stale
-                     completion, and a completion that must wait on a full list; each case
+                     request of its location with two identities on that location, requests
+                     of those two identities from the two directions reaching the bank out of
+                     timestamp order, a stale completion, and a completion that must wait on
+                     a full list; each case
                      gives exact counts, and the model must take the path the case is written
                      for (run after tracker). The four entry cases below follow in each bank.
                      Each checks the entries its lookups take, and every pair record of the
@@ -213,18 +215,15 @@ word, because the word is flushed in the cycle the count reaches 15, and a recor
 later clears the count. The count matters only to that flush, so no output changes. Hand
 copies of 99, 100 and 104 pass all twelve runs.
 
-A weakness of the hold list rules came up while these cases were written. It is not covered,
-because a case for it fails on the design. A class 0 request behind 24 dense slots stamped
-t, its completion at t + 2 on the idle port, a class 1 request to the same location at t + 4
-and its completion later meet every condition under which the interface calls pairing exact,
-and both transactions should pair. The completion of the first finds no request and is kept,
-the class 1 request waits behind it (a completion of its location with an older stamp), the
-class 0 request waits behind the class 1 request (a held request of its location), and the
-completion waits for the class 0 request (a request not younger). The three wait for each
-other without end. Lookups of one kind go in the order they were taken while the two kinds
-go by timestamp, and lookups of one location from opposite directions can be taken out of
-timestamp order. In a run of this stimulus (not committed) the model and the RTL agree: 600
-cycles later both still hold all four entries of that bank, and neither pair is made.
+The case of two directions out of timestamp order sends a class 0 request behind 24 dense
+slots stamped t, its completion at t + 2 on the idle port, a class 1 request to the same
+location at t + 4 and its completion later, which meets every condition under which the
+interface calls pairing exact. With each kind ordered by its age in the list (commit
+2021456 and before), the completion found no request and was kept, the class 1 request
+waited behind it, the class 0 request waited behind the class 1 request, and the completion
+waited for the class 0 request, so the three waited for each other without end, with all
+four entries of the bank held and neither pair made. The lookups of one location now go
+in one order by timestamp, and the case makes both pairs.
 
 An open weakness was seen while the test was written and is not covered. A first version
 with a backlog of 30 slots, whose completions began before the backlog had drained, made the

@@ -128,14 +128,13 @@ module fdt_tracker_bank #(
   end
 
   // HOLD CONDITIONS
-  // A request waits behind a held request of its index, behind an older completion of its
-  // index, or while its location is open. A completion waits behind a held completion of its
-  // index and behind a held request of its index that is not younger.
+  // Lookups of one index go in one order: by timestamp, a request before a completion on
+  // equal stamps, and by age within a kind on equal stamps. A lookup waits behind every held
+  // entry of its index that goes first, and a request also while its location is open.
+  // Retries keep the same order, so held entries never wait on each other in a cycle.
   logic            request_open;
   logic            request_wait;
   logic            completion_wait;
-  logic [HOLD-1:0] hold_request;
-  logic [HOLD-1:0] hold_completion;
   logic            hold_free;
   logic [HOLD-1:0] free_slot;          // lowest free entry, one-hot
   logic            wen;
@@ -145,24 +144,24 @@ module fdt_tracker_bank #(
   logic [HOLD-1:0] request_same;       // entry has the request's index
   logic [HOLD-1:0] completion_same;
   logic [HOLD-1:0] request_after;      // entry's stamp before the request's
+  logic [HOLD-1:0] request_equal;
   logic [HOLD-1:0] completion_before;  // completion's stamp before the entry's
+  logic [HOLD-1:0] request_behind;     // entry goes before the request
 
   always_comb begin
     for (int i = 0; i < HOLD; i++) begin
-      hold_request[i]      = hold_used[i] && !hold_entry[i][0];
-      hold_completion[i]   = hold_used[i] && hold_entry[i][0];
       request_same[i]      = hold_entry[i][7:1] == request_key[7:1];
       completion_same[i]   = hold_entry[i][7:1] == completion_key[7:1];
       request_after[i]     = stamp_before(hold_entry[i][31:16], request_key[23:8]);
+      request_equal[i]     = hold_entry[i][31:16] == request_key[23:8];
       completion_before[i] = stamp_before(completion_key[23:8], hold_entry[i][31:16]);
+      request_behind[i]    = request_after[i] | (request_equal[i] & !hold_entry[i][0]);
     end
     request_wait    = 1'b0;
     completion_wait = 1'b0;
     for (int i = 0; i < HOLD; i++) begin
-      request_wait    = request_wait | (hold_request[i] & request_same[i]) |
-                        (hold_completion[i] & request_same[i] & request_after[i]);
-      completion_wait = completion_wait | (hold_completion[i] & completion_same[i]) |
-                        (hold_request[i] & completion_same[i] & !completion_before[i]);
+      request_wait    = request_wait | (hold_used[i] & request_same[i] & request_behind[i]);
+      completion_wait = completion_wait | (hold_used[i] & completion_same[i] & !completion_before[i]);
     end
     request_open = issue_found | (wen && waddr == candidate_index);
     request_wait = request_wait | request_open;
@@ -653,18 +652,16 @@ module fdt_tracker_bank #(
 
   // RETRY ORDER
   // A held entry never changes, so its order against another entry of its index is fixed
-  // when the later of the two is taken, from the issue's own compares of the new entry. An
-  // older entry of the same kind goes first, and across the kinds the older stamp, the
-  // request first on equal stamps.
+  // when the later of the two is taken, from the issue's own compares of the new entry.
   logic            new_kind;
   logic [HOLD-1:0] new_same;
-  logic [HOLD-1:0] new_stamp;
+  logic [HOLD-1:0] new_behind;         // the entry goes before the new one
 
   always_comb begin
     new_kind = hold_from_head ? head_key[0] : second_key[0];
     for (int j = 0; j < HOLD; j++) begin
-      new_same[j]  = new_kind ? completion_same[j] : request_same[j];
-      new_stamp[j] = new_kind ? completion_before[j] : request_after[j];
+      new_same[j]   = new_kind ? completion_same[j] : request_same[j];
+      new_behind[j] = new_kind ? !completion_before[j] : request_behind[j];
     end
   end
 
@@ -672,10 +669,8 @@ module fdt_tracker_bank #(
     for (int i = 0; i < HOLD; i++) begin
       for (int j = 0; j < HOLD; j++) begin
         if (j != i && hold_take[i]) begin
-          logic same_kind;
-          same_kind        = hold_entry[j][0] == new_kind;
-          hold_first[j][i] <= new_same[j] && (same_kind || (new_stamp[j] ^ new_kind));
-          hold_first[i][j] <= new_same[j] && !same_kind && !(new_stamp[j] ^ new_kind);
+          hold_first[j][i] <= new_same[j] && new_behind[j];
+          hold_first[i][j] <= new_same[j] && !new_behind[j];
         end
       end
     end

@@ -682,12 +682,23 @@ package fdt_ref_model_pkg;
       return l.m.kind == KIND_REQUEST;
     endfunction
 
+    // Lookups of one index go in one order: by timestamp, a request before a completion on
+    // equal stamps, and by age within a kind on equal stamps. Waits at issue and retries both
+    // follow it, so held entries never wait on each other in a cycle.
+    function bit goes_first(lookup_t o, lookup_t l, bit o_older);
+      if (16'(o.m.ts) != 16'(l.m.ts))
+        return stamp_before(o.m.ts, l.m.ts);
+      if (is_request(o) != is_request(l))
+        return is_request(o);
+      return o_older;
+    endfunction
+
     function bit request_waits(int b, lookup_t r, longint a);
       if (open_at(location(r.m.cls, r.m.tag), a))
         return 1;
       foreach (hold[b][i])
         if (hold[b][i].visible <= a && hold[b][i].l.index == r.index &&
-            (is_request(hold[b][i].l) || stamp_before(hold[b][i].l.m.ts, r.m.ts)))
+            goes_first(hold[b][i].l, r, 1))
           return 1;
       return 0;
     endfunction
@@ -695,13 +706,11 @@ package fdt_ref_model_pkg;
     function bit completion_waits(int b, lookup_t c, longint a);
       foreach (hold[b][i])
         if (hold[b][i].visible <= a && hold[b][i].l.index == c.index &&
-            (!is_request(hold[b][i].l) || !stamp_before(c.m.ts, hold[b][i].l.m.ts)))
+            goes_first(hold[b][i].l, c, 1))
           return 1;
       return 0;
     endfunction
 
-    // A due entry keeps the order of its index: behind older entries of its kind and behind
-    // the other kind's entries that go first by timestamp.
     function bit retry_eligible(int b, int n);
       lookup_t l;
       l = hold[b][n].l;
@@ -710,9 +719,8 @@ package fdt_ref_model_pkg;
         o = hold[b][i].l;
         if (i == n || o.index != l.index)
           continue;
-        if (is_request(l) && (is_request(o) ? i < n : stamp_before(o.m.ts, l.m.ts)))
-          return 0;
-        if (!is_request(l) && (is_request(o) ? !stamp_before(l.m.ts, o.m.ts) : i < n))
+        // The order of two entries is fixed when the younger is taken, against the older.
+        if (i < n ? goes_first(o, l, 1) : !goes_first(l, o, 1))
           return 0;
       end
       return 1;

@@ -2923,6 +2923,29 @@
       send_flit(2 * j + 1, completion_message(0, tags[6]));
     hold_case_end($sformatf("completion due before the request of its index in bank %0d", b), 1, 0, 1, '{1, 1, 0, 0, 1, 0});
 
+    // Two identities on one location, reaching the bank out of timestamp order: a class 0
+    // request at t behind 24 dense slots, its completion at t + 2 and a class 1 request to
+    // the location at t + 4 on the idle port. The completion keeps its entry and the class 1
+    // request waits behind it, while the class 0 request, the oldest, must not wait behind
+    // the class 1 request. Both pairs are made.
+    hold_case_begin();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++) begin
+      dense_burst(2 * j, 24);
+      ahead = port_queue[2 * j].size();
+      send_flit(2 * j, request_message(0, tag_at(0, hold_location(b, 12))));
+    end
+    wait_core(ahead + 2);
+    for (int j = 0; j < 2; j++)
+      send_flit(2 * j + 1, completion_message(0, tag_at(0, hold_location(b, 12))));
+    wait_core(2);
+    for (int j = 0; j < 2; j++)
+      send_flit(2 * j + 1, request_message(1, tag_at(1, hold_location(b, 12))));
+    wait_core(150);
+    for (int j = 0; j < 2; j++)
+      send_flit(2 * j, completion_message(1, tag_at(1, hold_location(b, 12))));
+    hold_case_end($sformatf("requests of two directions out of order in bank %0d", b), 2, 0, 0, '{1, 1, 0, 0, 0, 0});
+
     // A completion behind 24 dense slots and a reuse of its tag on an idle port: the request
     // is written, and the completion, older than it, is unmatched at its first read.
     hold_case_begin();
