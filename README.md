@@ -29,17 +29,20 @@ The partition `fdt_dec` on the current RTL passes its whole sign-off as run dec-
 keeps global placement to 70% of the strip along the south edge and repairs hold with the
 kit's hold buffers, so the flit inputs' hold buffers leave the router room there; run dec-24
 without them stopped in detailed route with 9 violations at one spot. The top is not signed
-off: with the hold lists that replaced its order stage it has been placed, taken through its
-tree stage and routed globally with 1,409 overflow (run top-52), and it misses setup in the
-tracker banks' issue.
+off: with the hold lists that replaced its order stage and their retimed issue it has been
+placed and taken through its tree stage, where setup misses by 154.7 ps at SS in the
+tracker banks' issue (run top-53d), and routed globally with 3,213 overflow (run top-53c).
 
 - A link's two directions reach the tag tracker in arrival order, and each bank keeps the
   order that pairing needs in a hold list of four lookups (interface note, Pairing at the top;
   plan, Hold lists). A request waits there only while its location is open or behind held
-  lookups of its location, a completion only when it finds neither its request nor a younger
-  request of its identity, and a held lookup is retried 16 core cycles after the other
-  direction's bound has passed it. A reused tag's request and a completion that overtakes its
-  own request pair exactly (bench runs `order_reuse` and `order_overtake`).
+  lookups of its location that go before it by timestamp, a completion only behind such
+  lookups or when it finds neither its request nor a younger request of its identity, and a
+  held lookup is retried 16 core cycles after the other direction's bound has passed it. A
+  reused tag's request and a completion that overtakes its own request pair exactly (bench
+  runs `order_reuse` and `order_overtake`), and so do two identities of one location whose
+  lookups reach the bank out of timestamp order from the two directions, which locked the
+  bank's list while each kind went by its age (`hold_lists`, fbf6d17).
 - A completion whose request is open pairs at its first read, whatever the other direction
   carries: flit beat to trigger is 17 core cycles behind the other direction's open 256-byte
   flit at every beat pace, where the order stage took 22 to 44 (bench run
@@ -202,7 +205,9 @@ traffic then changed the RTL again: the record buffer grew to 36 records, and ea
 sends its bound, which the top first used in an order stage that merged a link's directions
 by timestamp (from `7060603`). That stage lost lookups at the rated rate and held the trigger
 past 20 core cycles, so hold lists in the tracker banks replaced it (from `8c34bf4`; timing
-changes in `5a78bce`, `1e2c112` and `1089806`). The partition's ingress closes an open flit
+changes in `5a78bce`, `1e2c112` and `1089806`; the issue retimed with its cycle behaviour
+kept in `18d1c42` to `2021456`; one order for a location's lookups in `fbf6d17`). The
+partition's ingress closes an open flit
 on `cfg_enable` 0 and after 8 idle cycles (`6fccd6a`).
 
 ## Targets
