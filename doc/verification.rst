@@ -168,14 +168,16 @@ record path dropped 29 records. With the order stage (commit 4266e68) the same p
 384 lookups. Pairing is exact only while no hold list is full when a lookup must wait, and
 only this phase reaches a full list.
 
-The top's control mutant draw (``signoff run signoff/fdt_top.toml --only mutants`` at
-commit 4131860) caught 10 of 20 against the bar of 14. Seven survivors changed a hold list's
-entry flags, due count or order terms at one entry of one bank, which no case then put a
-lookup in. The entry cases of ``hold_lists`` were written for them and for the same fault
-at any entry of any bank. We made each of the seven by hand in a copy of the tracker bank
-outside the repository, switched on at run time for its link, bank and entries, and ran
+The top's mutant draw (``signoff run signoff/fdt_top.toml --only mutants``) on this bench
+catches 27 of 30 over all modules (2 more proved equivalent) and 17 of 20 in control, against
+bars of 85% and 70% (run at commit de00176, 20 minutes on 13 threads). Its control survivors
+are mutants 99, 100 and 102, discussed below. A draw on the bench without the entry cases of
+``hold_lists`` (commit 4131860) caught 10 of 20 in control: seven survivors changed a hold
+list's entry flags, due count or order terms at one entry of one bank, which no case then
+put a lookup in. The entry cases were written for them and for the same fault at any entry
+of any bank. We made each of the seven by hand in a copy of the tracker bank outside the
+repository, switched on at run time for its link, bank and entries, and ran
 ``tracker,hold_lists`` on it. Each fails, and the copy with no fault switched on passes.
-The sign-off mutant run itself has not been repeated on this bench.
 
 =======  =========================================================  ============================
 mutant   change (link, bank)                                        first case that fails
@@ -197,23 +199,26 @@ each of these faults: the completion and request flags stuck at 0 or with the ki
 inverted, and the due count wrapping, at each entry; a retry without order terms at each
 entry; and, for each of the twelve pairs of entries, the other-kind term stuck at 0 and
 with the other entry's flag inverted for a request and for a completion. Every one of them
-fails. Two kinds of change pass. The first is the reserved term of the due condition (mutant
-100 at entry 0 of bank 3), which no input can reach. Taking an entry clears its passed bit,
-and a reserved entry never sets it, so a reserved entry is never passed and the term never
-decides. The second is the order among held lookups of one kind by their age in the list,
-stuck at 0 for any pair of entries. It decides a retry only when two lookups of one kind
-and one location were taken out of timestamp order, which needs two identities of that
-location from opposite directions, and no case has that.
+fails. These hand faults were run on the RTL before the one order of a location's lookups
+(commit fbf6d17) and not again after it. Two kinds of change passed. The first is the
+reserved term of the due condition (mutant 100 at entry 0 of bank 3), which no input can
+reach. Taking an entry clears its passed bit, and a reserved entry never sets it, so a
+reserved entry is never passed and the term never decides. The second was the order among
+held lookups of one kind by their age in the list, stuck at 0 for any pair of entries. It
+decided a retry only when two lookups of one kind and one location were taken out of
+timestamp order, which needs two identities of that location from opposite directions. The
+case of two directions out of order below sends such lookups; the same kind of fault in the
+current order terms has not been run on it.
 
 The other two survivors are outside the hold lists, and no stimulus at the ports shows
 either of them. Mutant 99 removes the configuration resend after a core release. The core
 side keeps its configuration and its toggle detector through a core reset alone and loads
 a write made in reset at once, so the resend repeats values already in effect (fault 1
-below). Mutant 104 inverts bit 3 of the packer's idle count where the count holds at 15,
+below). Mutant 102 inverts bit 3 of the packer's idle count where the count holds at 15,
 so the count goes on from 7 instead. It holds at 15 only with no record in the current
 word, because the word is flushed in the cycle the count reaches 15, and a record placed
 later clears the count. The count matters only to that flush, so no output changes. Hand
-copies of 99, 100 and 104 pass all twelve runs.
+copies of the three passed every run of the bench when they were made (twelve runs then).
 
 The case of two directions out of timestamp order sends a class 0 request behind 24 dense
 slots stamped t, its completion at t + 2 on the idle port, a class 1 request to the same
@@ -223,7 +228,10 @@ interface calls pairing exact. With each kind ordered by its age in the list (co
 waited behind it, the class 0 request waited behind the class 1 request, and the completion
 waited for the class 0 request, so the three waited for each other without end, with all
 four entries of the bank held and neither pair made. The lookups of one location now go
-in one order by timestamp, and the case makes both pairs.
+in one order by timestamp, and the case makes both pairs. We ran ``hold_lists`` with the
+case on the RTL and model of commit efbdc71, before the change: both links made 0 pairs in
+it, a later case (a completion that must wait on a full list) found no reservation kept
+where it expected four, and the bench's watchdog expired at cycle 45,045.
 
 An open weakness was seen while the test was written and is not covered. A first version
 with a backlog of 30 slots, whose completions began before the backlog had drained, made the
