@@ -35,7 +35,6 @@
     "rtl/fdt_tracker_compare.sv",
     "rtl/fdt_tracker_drain.sv",
     "rtl/fdt_tracker_group.sv",
-    "rtl/fdt_tracker_order.sv",
     "rtl/fdt_tracker_valid.sv",
     "rtl/fdt_trigger.sv"
   ],
@@ -81,15 +80,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,trigger_behind_flit",
       "+test=resets",
       "+test=record_port",
       "+test=div_sync",
       "+test=bursts",
-      "+test=tracker",
+      "+test=tracker,hold_lists",
       "+test=capture_burst16,capture_burst",
       "+test=apb",
-      "+test=model_cases,order_reuse,order_overtake,order_stall,order_backlog",
+      "+test=model_cases,order_reuse,order_overtake,order_stall,order_backlog,rate_behind_burst",
       "+test=bank_conflicts",
       "+test=limits"
     ]

@@ -17,16 +17,23 @@ Top bench
 The top bench takes the records at the record ports and the counters over APB, so it
 judges the partitions only through pairing. Its model follows each bank queue and each
 bank record queue cycle by cycle, with the drain in all eight phases of its rotation.
-Between the directions it takes lookups in timestamp order (the older first, on equal
-timestamps a request first, otherwise downstream first). A head waits while the other
-direction may still send a message that goes before it, judged by the oldest message that
-direction still holds. That includes the later beats of a 256-byte flit still open at its
-input, whose header gives them messages, since they carry the first beat's timestamp. The
-lookups of one half-rate word join the order queues together, in the second of the two
-core cycles in which they were compacted, and up to four lookups are taken a cycle. The
-model has no limit on the lookups that wait, so a loss in the RTL's wait shows as a
-``LOST<j>`` mismatch. Where one direction waits, the issue cycles and with them the bank
-record order and the event count rest on this reading of the merge. Every expected pair
+Each core cycle's lookups enter the model's group in arrival order, each direction in flit
+order and the two merged by timestamp (the older first, on equal timestamps a request first,
+otherwise downstream first). Each bank's hold list of four entries follows the tracker's
+rules cycle by cycle: holds and reservations at issue, one entry a cycle, the entry behind
+the head only while the list is empty, retries only while the queue is empty, and the
+outcome at T2. The model keeps each list in the order its entries were taken, and the bench
+follows beside it the entry number that the design gives each lookup (the lowest free
+one), so a case can check which entries its lookups take. The bound each bank sees is
+derived from the partition model. It is the lane 3 timestamp field of the direction's
+half-rate word, which holds the word's last record, or else the compactor's bound in the
+next cycle: the oldest message held between the beat register and its choice, an accepted
+beat in the beat register, an open 256-byte flit whose header gives later slots a code, or
+the counter. The model is exact for the cycle in which
+each pair is made. In a debug build with probes on the tracker's pair outputs (not
+committed), all 43,937 pairs of the twelve runs at commit e8e5634 were made exactly eight
+core cycles after the model's issue cycle, so the bank record order, record queue drops and
+event counts are predicted exactly. Every expected pair
 record must arrive exactly once with all 64 bits, the records of one bank in the order the
 bank made them; records of different banks may pass each other only within 8 issue cycles,
 which is the bench's reading of the interface's "within a few core cycles" (the drain can
@@ -35,83 +42,196 @@ command allows, so two of them hold several tests (``+test=A,B`` runs A and then
 simulation). The twelve took 18.5 s together in the command's build at commit 0c3e076 on a
 shared machine, against 12.7 s at commit 4813285 before the burst and order tests. With
 ``order_backlog`` (commit 4266e68) they took 35.4 s on a machine loaded with other runs,
-3.7 s of it in the run that holds the order tests.
+3.7 s of it in the run that holds the order tests. With the hold lists and the tests
+``rate_behind_burst``, ``trigger_behind_flit`` and ``hold_lists`` (commit e8e5634) they took
+20.3 s together, 2.6 s of it in the run that holds the order tests. With the entry cases of
+``hold_lists`` (commit b3a3f2f) they took 38.9 s together on a machine loaded with other
+runs, 10.7 s of it in ``tracker,hold_lists``, against 19.5 s and 4.0 s at commit 4131860
+on the same day with less load. That run grew from 75,137 to 118,583 core cycles.
 
-===============  ==========================================================================
-run              what it checks
-===============  ==========================================================================
-workload         full ingress on all four ports, ``FIGURE ingress_gbps`` and
-                 ``FIGURE lookups_per_half_cycle``
-latency          flit beat to ``trig_out`` without contention, event registers, a trigger
-                 condition while ``trig_out`` is high, the packer's 16-cycle wait
-resets           each reset domain alone in traffic, configuration written in core reset
-                 after an odd and an even number of writes since the previous release,
-                 an access in the first cycle after release
-record_port      ready high, random and low, one word per clk_qtr cycle, capture FIFO drops
-div_sync         strobes in traffic at every /4 phase, a strobe in core reset
-bursts           lane queue depth and overflow on every port, with 68-byte flits of three and
-                 of two dense slots that lose several slots in one cycle, and a burst that
-                 fills the four lane queues to exactly ``4 * LANE_QUEUE_DEPTH`` slots in
-                 both compactor timings without loss, then one slot more that loses
-                 exactly one
-tracker          random tags at full rate and the collisions of one identity, a reuse
-                 behind its held completion in every bank, a request behind another
-                 completion in its flit (review finding B12), and a request held 55 core
-                 cycles behind its completion by full lane queues
-capture_burst16  64 requests opened ahead on each link, then 16 core cycles of four
-                 pairings a cycle in four banks with ready held high, started with a
-                 half-rate word at both phases of clk_qtr that allow it and at four of
-                 the drain: all 64 pair records delivered, ``REC_DROP<j>`` 0
-capture_burst    the record buffer, full and overflowing (run after capture_burst16); a
-                 record lost at a bank record queue in the 12-cycle burst of random tags
-                 must be one that a phase of the drain loses
-apb              register map, errors, framing, other protocols, reserved layouts, each
-                 partition disabled
-model_cases      the counterexamples of the model check on both links
-order_reuse      R1, then C1 as the last of 120 messages in two 256-byte flits on the
-                 other port, R2 reusing the tag 1 to 4 cycles after C1's first beat on an
-                 empty port, and C2 later, for each class on both links: R1/C1 paired with
-                 latency 25, R2/C2 paired, ``DISPLACED``, ``UNMATCHED`` and ``LOST``
-                 unchanged, partition counters 3 and 4 at 0 (run after model_cases)
-order_overtake   a request behind 24 dense slots in its partition and its completion on an
-                 idle port 1, 20 and 40 cycles later at the tap, for each class on both
-                 links: paired with latency C - R, and a later completion of the tag
-                 unmatched, so no request is left open (run after order_reuse)
-order_stall      port 0 stops after beat 1 of a 256-byte flit whose last beat carries a
-                 message while port 1 sends paired traffic for 150 cycles, then the late
-                 beats and every completion, once with port 0 only stopped and once also
-                 disabled: every completion pairs, ``UNMATCHED0`` and ``LOST0`` unchanged,
-                 the trigger at 60 rises, partition 0 counts the closure and both late
-                 beats in counter 6 (run after order_overtake)
-order_backlog    link 0's upstream lane queues left 24 dense slots behind, then a slot of
-                 four lookups every other core cycle on both ports for 240 cycles, which
-                 keeps the backlog. ``LOST0`` must rise during the phase, every lookup
-                 compacted must be lost or taken, and every record delivered must be one
-                 the model makes, with its latency. Then 12 fresh transactions pair with
-                 the model's counts. The same backlog at one lookup every four core
-                 cycles loses none and pairs exactly (run after order_overtake)
-bank_conflicts   the bank queues of 8: fill and loss with four lookups a cycle into one
-                 bank, the entry behind the head issuing with it or not, a tag reused one
-                 cycle after its completion in one queue, eight banks pairing in one cycle
-                 with the event count, record-queue overflow in every drain phase, and a
-                 core reset with lookups queued
-limits           latencies of 65,600 core cycles saturated at 65,535 and meeting the
-                 threshold 65,535, credit balances of every partition past 32,767,
-                 TRIG_CLEAR meeting a new trigger with the clear placed at both clk_half
-                 parities (the trigger rises on one of them), a core reset after each
-                 of two threshold writes, and a read held across the APB reset release
-===============  ==========================================================================
+===================  ==========================================================================
+run                  what it checks
+===================  ==========================================================================
+workload             full ingress on all four ports, ``FIGURE ingress_gbps`` and
+                     ``FIGURE lookups_per_half_cycle``
+latency              flit beat to ``trig_out`` without contention, event registers, a trigger
+                     condition while ``trig_out`` is high, the packer's 16-cycle wait
+trigger_behind_flit  a completion alone on its port while the other port of the link sends a
+                     256-byte flit with four data headers in generic slot 15 and data in every
+                     other slot, its first beat one cycle ahead of the completion or in the
+                     same cycle, its later beats 0, 1 or 7 idle cycles apart, at both clk_half
+                     phases, for every class on both links, and the same with the other port
+                     idle: ``trig_out`` within 20 core cycles of the completion's beat (run
+                     after latency)
+resets               each reset domain alone in traffic, configuration written in core reset
+                     after an odd and an even number of writes since the previous release,
+                     an access in the first cycle after release
+record_port          ready high, random and low, one word per clk_qtr cycle, capture FIFO drops
+div_sync             strobes in traffic at every /4 phase, a strobe in core reset
+bursts               lane queue depth and overflow on every port, with 68-byte flits of three and
+                     of two dense slots that lose several slots in one cycle, and a burst that
+                     fills the four lane queues to exactly ``4 * LANE_QUEUE_DEPTH`` slots in
+                     both compactor timings without loss, then one slot more that loses
+                     exactly one
+tracker              random tags at full rate and the collisions of one identity, a reuse
+                     behind its held completion in every bank, a request behind another
+                     completion in its flit whose own completion is ahead of it in the group
+                     and pairs at its retry (review finding B12), and a request held 55 core
+                     cycles behind its completion by full lane queues
+hold_lists           in every bank of both links: a completion kept in the queue while the
+                     head takes the cycle's entry, a waiting request behind a completion, a
+                     completion behind a held one of its tag, a completion due before the held
+                     request of its location with two identities on that location, requests
+                     of those two identities from the two directions reaching the bank out of
+                     timestamp order, a stale completion, and a completion that must wait on
+                     a full list; each case
+                     gives exact counts, and the model must take the path the case is written
+                     for (run after tracker). The four entry cases below follow in each bank.
+                     Each checks the entries its lookups take, and every pair record of the
+                     case must arrive before the next case starts
+second completion    an NDR overtakes its request behind 24 dense slots and keeps entry 0, 1, 2
+                     or 3, and the DRS, which comes once the request is written, must wait
+                     behind it: the NDR pairs at its retry and the DRS is unmatched
+completion first     a completion that finds another identity open keeps entry q while its
+                     request waits for the open location in entry p, for all twelve pairs of
+                     entries: the completion is due first, the request goes first and
+                     displaces the open one, then the completion pairs
+due while busy       four completions that overtook their requests keep entries 0 to 3 and
+                     become due in one cycle, in which three requests keep the bank queue
+                     busy: each is retried after its due cycle, in age order, ahead of a later
+                     pair of the bank
+stale entries        a tag reused twice while its first completion waits behind 24 dense
+                     slots, with the two reuses in eight pairs of entries: a lookup that
+                     leaves the list leaves its contents in its entry, and no later lookup of
+                     the tag waits for them
+capture_burst16      64 requests opened ahead on each link, then 16 core cycles of four
+                     pairings a cycle in four banks with ready held high, started with a
+                     half-rate word at both phases of clk_qtr that allow it and at four of
+                     the drain: all 64 pair records delivered, ``REC_DROP<j>`` 0
+capture_burst        the record buffer, full and overflowing (run after capture_burst16); a
+                     record lost at a bank record queue in the 12-cycle burst of random tags
+                     must be one that a phase of the drain loses
+apb                  register map, errors, framing, other protocols, reserved layouts, each
+                     partition disabled
+model_cases          the counterexamples of the model check on both links
+order_reuse          R1, then C1 as the last of 120 messages in two 256-byte flits on the
+                     other port, R2 reusing the tag 1 to 4 cycles after C1's first beat on an
+                     empty port, and C2 later, for each class on both links: R2 waits in its
+                     hold list, R1/C1 paired with latency 25, R2/C2 paired, ``DISPLACED``, ``UNMATCHED`` and ``LOST``
+                     unchanged, partition counters 3 and 4 at 0 (run after model_cases)
+order_overtake       a request behind 24 dense slots in its partition and its completion on an
+                     idle port 1, 20 and 40 cycles later at the tap, for each class on both
+                     links: the completion keeps its hold list entry and pairs at its retry
+                     with latency C - R, and a later completion of the tag
+                     unmatched, so no request is left open (run after order_reuse)
+order_stall          port 0 stops after beat 1 of a 256-byte flit whose last beat carries a
+                     message while port 1 sends paired traffic for 150 cycles, then the late
+                     beats and every completion, once with port 0 only stopped and once also
+                     disabled: every completion pairs, ``UNMATCHED0`` and ``LOST0`` unchanged,
+                     the trigger at 60 rises, partition 0 counts the closure and both late
+                     beats in counter 6 (run after order_overtake)
+order_backlog        link 0's upstream lane queues left 24 dense slots behind, then a slot of
+                     four lookups every other core cycle on both ports for 240 cycles, which
+                     keeps the backlog: ``LOST0`` unchanged, ``PAIRS0``, ``UNMATCHED0`` and
+                     ``DISPLACED0`` as the model counts them, every lookup compacted taken,
+                     every record delivered or counted in ``REC_DROP0``, and a sweep finds the
+                     requests the model leaves open. Then 12 fresh transactions pair. At one
+                     lookup every four core cycles it pairs exactly (run after order_stall)
+rate_behind_burst    two 256-byte flits of 120 data headers upstream and, from the next cycle,
+                     40 downstream flits with two M2S Req each (80 locations in all eight
+                     banks), the completions 300 cycles later, on both links, and the same
+                     again with one request a flit: ``PAIRS`` +80 (+40), ``LOST`` and
+                     ``UNMATCHED`` unchanged, partition counters 3 and 4 unchanged (run after
+                     order_backlog)
+bank_conflicts       the bank queues of 8: fill and loss with four lookups a cycle into one
+                     bank, the entry behind the head issuing with it or not, a tag reused one
+                     cycle after its completion in one queue, eight banks pairing in one cycle
+                     with the event count, record-queue overflow in every drain phase, and a
+                     core reset with lookups queued
+limits               latencies of 65,600 core cycles saturated at 65,535 and meeting the
+                     threshold 65,535, credit balances of every partition past 32,767,
+                     TRIG_CLEAR meeting a new trigger with the clear placed at both clk_half
+                     parities (the trigger rises on one of them), a core reset after each
+                     of two threshold writes, and a read held across the APB reset release
+===================  ==========================================================================
 
-In the lossy phase of ``order_backlog`` the model cannot name the lookups that the RTL
-loses, so the phase is judged by sums. The lookups compacted on the link must equal the
-sum of the rises of ``LOST0``, twice ``PAIRS0``, ``UNMATCHED0`` and ``DISPLACED0``, plus
-the requests left open. A request is left open where its completion was lost, so the
-bench then sends a request and a completion to every location the phase used, and the
-rise of ``DISPLACED0`` counts them. In ``make bench-top`` at commit 4266e68 the rated
-phase compacted 1,070 lookups and lost 384, 210 of them by mid-phase, the sweep of 477
-locations found 161 requests open, and the phase at one lookup every four core cycles lost
-none. With the check of ``LOST0`` changed to expect 0, the test alone fails in our own
-Verilator build (LOST0 +384).
+In the rated phase of ``order_backlog`` the two directions are about 50 core cycles apart,
+so many completions reach their bank before their request and the hold lists fill. Where a
+lookup must wait and the list is full, the request is written at once or the completion is
+read without an entry, and pairing is no longer exact. The model follows the design there,
+and the phase is also judged by its sums: the lookups compacted on the link must equal the
+sum of the rises of ``LOST0``, twice ``PAIRS0``, ``UNMATCHED0`` and ``DISPLACED0``, plus the
+requests left open. In ``make bench-top`` at commit e8e5634 the phase compacted 1,092
+lookups and lost none, made 542 pairs with ``UNMATCHED0`` +4 and ``DISPLACED0`` +1, and 57
+lookups found their list full; the sweep of 487 locations found 3 requests open, and the
+record path dropped 29 records. With the order stage (commit 4266e68) the same phase lost
+384 lookups. Pairing is exact only while no hold list is full when a lookup must wait, and
+only this phase reaches a full list.
+
+The top's mutant draw (``signoff run signoff/fdt_top.toml --only mutants``) on this bench
+catches 27 of 30 over all modules (2 more proved equivalent) and 17 of 20 in control, against
+bars of 85% and 70% (run at commit de00176, 20 minutes on 13 threads). Its control survivors
+are mutants 99, 100 and 102, discussed below. A draw on the bench without the entry cases of
+``hold_lists`` (commit 4131860) caught 10 of 20 in control: seven survivors changed a hold
+list's entry flags, due count or order terms at one entry of one bank, which no case then
+put a lookup in. The entry cases were written for them and for the same fault at any entry
+of any bank. We made each of the seven by hand in a copy of the tracker bank outside the
+repository, switched on at run time for its link, bank and entries, and ran
+``tracker,hold_lists`` on it. Each fails, and the copy with no fault switched on passes.
+
+=======  =========================================================  ============================
+mutant   change (link, bank)                                        first case that fails
+=======  =========================================================  ============================
+90       completion flag of entry 2 stuck at 0 (0, 7)               second completion, entry 2
+107      kind of entry 3 inverted in its completion flag (1, 0)     second completion, entry 3
+103      request flag of entry 3 stuck at 0 (0, 1)                  completion first, 0 and 3
+96       due count of entry 1 wraps instead of holding (1, 4)       completion first, and due
+                                                                    while busy
+97       a request in entry 3 waits for entry 0 when that is not a  stale entries, 0 and 3
+         completion (0, 3)
+98       entry 0 ignores the other kind in entry 3 (1, 5)           completion first, 0 and 3
+106      entry 2 retried without its order terms (1, 5)             completion first, 2 and 0
+=======  =========================================================  ============================
+
+To judge the draw on another netlist of the bank, where another bank and entry will be
+drawn, we also ran the entry cases alone in bank 2 of link 0 and in bank 6 of link 1 with
+each of these faults: the completion and request flags stuck at 0 or with the kind
+inverted, and the due count wrapping, at each entry; a retry without order terms at each
+entry; and, for each of the twelve pairs of entries, the other-kind term stuck at 0 and
+with the other entry's flag inverted for a request and for a completion. Every one of them
+fails. These hand faults were run on the RTL before the one order of a location's lookups
+(commit fbf6d17) and not again after it. Two kinds of change passed. The first is the
+reserved term of the due condition (mutant 100 at entry 0 of bank 3), which no input can
+reach. Taking an entry clears its passed bit, and a reserved entry never sets it, so a
+reserved entry is never passed and the term never decides. The second was the order among
+held lookups of one kind by their age in the list, stuck at 0 for any pair of entries. It
+decided a retry only when two lookups of one kind and one location were taken out of
+timestamp order, which needs two identities of that location from opposite directions. The
+case of two directions out of order below sends such lookups; the same kind of fault in the
+current order terms has not been run on it.
+
+The other two survivors are outside the hold lists, and no stimulus at the ports shows
+either of them. Mutant 99 removes the configuration resend after a core release. The core
+side keeps its configuration and its toggle detector through a core reset alone and loads
+a write made in reset at once, so the resend repeats values already in effect (fault 1
+below). Mutant 102 inverts bit 3 of the packer's idle count where the count holds at 15,
+so the count goes on from 7 instead. It holds at 15 only with no record in the current
+word, because the word is flushed in the cycle the count reaches 15, and a record placed
+later clears the count. The count matters only to that flush, so no output changes. Hand
+copies of the three passed every run of the bench when they were made (twelve runs then).
+
+The case of two directions out of timestamp order sends a class 0 request behind 24 dense
+slots stamped t, its completion at t + 2 on the idle port, a class 1 request to the same
+location at t + 4 and its completion later, which meets every condition under which the
+interface calls pairing exact. With each kind ordered by its age in the list (commit
+2021456 and before), the completion found no request and was kept, the class 1 request
+waited behind it, the class 0 request waited behind the class 1 request, and the completion
+waited for the class 0 request, so the three waited for each other without end, with all
+four entries of the bank held and neither pair made. The lookups of one location now go
+in one order by timestamp, and the case makes both pairs. We ran ``hold_lists`` with the
+case on the RTL and model of commit efbdc71, before the change: both links made 0 pairs in
+it, a later case (a completion that must wait on a full list) found no reservation kept
+where it expected four, and the bench's watchdog expired at cycle 45,045.
 
 An open weakness was seen while the test was written and is not covered. A first version
 with a backlog of 30 slots, whose completions began before the backlog had drained, made the

@@ -1,4 +1,4 @@
-// Registered copy of a lane's bound bits, placed beside the order stage that compares them.
+// Registered copy of a direction's bound bits, placed beside the hold list that compares them.
 (* keep_hierarchy *)
 module fdt_bound_copy (
   input  logic        clk,

@@ -2,7 +2,9 @@
 module fdt_tracker_bank #(
   parameter logic [2:0] BANK         = 3'd0,
   parameter int         DEPTH        = 8,     // lookup queue entries, a multiple of four
-  parameter int         RECORD_DEPTH = 2
+  parameter int         RECORD_DEPTH = 2,
+  parameter int         HOLD         = 4,     // hold list entries
+  parameter int         DUE_DELAY    = 16     // core cycles from a passed bound to a retry
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -13,6 +15,9 @@ module fdt_tracker_bank #(
   input  logic [3:0][7:0]  write_bank,        // one-hot per member
   input  logic [3:0][3:0]  bank_rank,         // one-hot per member
   input  logic [3:0][61:0] entry,
+
+  // Lane 3 stamp bits 15:0 of the downstream and upstream receive registers
+  input  logic [1:0][15:0] bound,
 
   // Completions in T2, and their outcome in T3
   output logic [9:0]       read_sequence,
@@ -51,24 +56,203 @@ module fdt_tracker_bank #(
 
   logic [61:0] head;
   logic [61:0] second;
-  logic [PTR-1:0] second_ptr;
 
-  assign second_ptr = head_ptr + PTR'(1);
-  assign head       = slot[head_ptr];
-  assign second     = slot[second_ptr];
+  assign head   = slot[head_ptr];
+  assign second = slot[head_ptr + PTR'(1)];
 
-  // ISSUE
-  // The head issues in every cycle. The entry behind it goes with it when it is the other
-  // kind and another index, so the two ports are used and no index is issued twice.
-  logic issue_head;
+  // The fields that the issue decides on (stamp bits 15:0, index and kind) have registers of
+  // their own, loaded as the queue moves, so that the decision starts at flip-flops and not
+  // behind the queue's read multiplexers. Beyond the count they hold stale fields, which
+  // nothing uses.
+  localparam int KEY = 24;
+
+  function automatic logic [KEY-1:0] key(input logic [61:0] word);
+    return {word[31:16], word[7:0]};
+  endfunction
+
+  logic [KEY-1:0] head_key;
+  logic [KEY-1:0] second_key;
+  logic [6:0]     candidate_index;  // index of the request among the two
+
+  // HOLD LIST STATE
+  // A request waits here while an older completion may still close the request open at
+  // its location, and a completion while its own request may still arrive. A completion
+  // read from the queue reserves an entry, which it keeps only if it does not pair.
+  localparam int WAIT_BITS = $clog2(DUE_DELAY);
+
+  logic [HOLD-1:0]                hold_used;
+  logic [HOLD-1:0]                hold_reserved;
+  logic [HOLD-1:0]                hold_passed;
+  logic [HOLD-1:0][WAIT_BITS-1:0] hold_wait;
+  logic [HOLD-1:0][61:0]          hold_entry;
+  logic [HOLD-1:0][HOLD-1:0]      hold_older;      // [i][j]: entry i was taken before entry j
+
+  // Each bank keeps its own copy of the bounds, since they are compared in every entry. The
+  // copies are modules of their own, since synthesis merges equal registers.
+  logic [1:0][15:0] bound_q;
+
+  for (genvar d = 0; d < 2; d++) begin : g_bound
+    fdt_bound_copy u_copy (
+      .clk      (clk),
+      .stamp_in (bound[d]),
+      .stamp    (bound_q[d])
+    );
+  end
+
+  // Sign of the difference of the low stamp bits
+  function automatic logic stamp_before(input logic [15:0] early, input logic [15:0] late);
+    logic [15:0] difference;
+    difference = early - late;
+    return difference[15];
+  endfunction
+
+  // ISSUE CANDIDATES
+  // The head leaves the queue in every cycle: to its port, into the hold list, or, with the
+  // list full, to its port as it is. The entry behind it goes with it only when it is the
+  // other kind and another index, so the two ports are used and no index is issued twice.
+  logic        issue_head;
+  logic        other_second;
+  logic [61:0]    request_candidate;
+  logic [61:0]    completion_candidate;
+  logic [KEY-1:0] request_key;
+  logic [KEY-1:0] completion_key;
+
+  always_comb begin
+    issue_head           = count != '0;
+    other_second         = issue_head && (count > (PTR+1)'(1)) &&
+                           (second_key[0] != head_key[0]) && (second_key[7:1] != head_key[7:1]);
+    request_candidate    = head_key[0] ? second : head;
+    completion_candidate = head_key[0] ? head : second;
+    request_key          = head_key[0] ? second_key : head_key;
+    completion_key       = head_key[0] ? head_key : second_key;
+  end
+
+  // HOLD CONDITIONS
+  // Lookups of one index go in one order: by timestamp, a request before a completion on
+  // equal stamps, and by age within a kind on equal stamps. A lookup waits behind every held
+  // entry of its index that goes first, and a request also while its location is open.
+  // Retries keep the same order, so held entries never wait on each other in a cycle.
+  logic            request_open;
+  logic            request_wait;
+  logic            completion_wait;
+  logic            hold_free;
+  logic [HOLD-1:0] free_slot;          // lowest free entry, one-hot
+  logic            wen;
+  logic [6:0]      waddr;
+  logic            issue_found;
+
+  logic [HOLD-1:0] request_same;       // entry has the request's index
+  logic [HOLD-1:0] completion_same;
+  logic [HOLD-1:0] request_after;      // entry's stamp before the request's
+  logic [HOLD-1:0] request_equal;
+  logic [HOLD-1:0] completion_before;  // completion's stamp before the entry's
+  logic [HOLD-1:0] request_behind;     // entry goes before the request
+
+  always_comb begin
+    for (int i = 0; i < HOLD; i++) begin
+      request_same[i]      = hold_entry[i][7:1] == request_key[7:1];
+      completion_same[i]   = hold_entry[i][7:1] == completion_key[7:1];
+      request_after[i]     = stamp_before(hold_entry[i][31:16], request_key[23:8]);
+      request_equal[i]     = hold_entry[i][31:16] == request_key[23:8];
+      completion_before[i] = stamp_before(completion_key[23:8], hold_entry[i][31:16]);
+      request_behind[i]    = request_after[i] | (request_equal[i] & !hold_entry[i][0]);
+    end
+    request_wait    = 1'b0;
+    completion_wait = 1'b0;
+    for (int i = 0; i < HOLD; i++) begin
+      request_wait    = request_wait | (hold_used[i] & request_same[i] & request_behind[i]);
+      completion_wait = completion_wait | (hold_used[i] & completion_same[i] & !completion_before[i]);
+    end
+    request_open = issue_found | (wen && waddr == candidate_index);
+    request_wait = request_wait | request_open;
+
+    hold_free = |(~hold_used);
+    free_slot = '0;
+    for (int i = HOLD - 1; i >= 0; i--) begin
+      if (!hold_used[i]) begin
+        free_slot = HOLD'(1) << i;
+      end
+    end
+  end
+
+  // QUEUE ISSUE
+  // At most one hold entry is taken in a cycle. A waiting head takes a free entry, and a
+  // completion head that need not wait reserves one. The entry behind the head issues with
+  // it only while the hold list is empty, which keeps the hold compares off the queue's
+  // pointers, and then only to a port: a request to a closed location, or a completion
+  // behind a head that takes no entry.
+  logic hold_empty;
+  logic head_wait;
+  logic head_hold;
+  logic head_reserve;
   logic issue_second;
+  logic second_reserve;
+  logic queue_write;
+  logic queue_read;
+  logic queue_reserve;
   logic [1:0] issued;
 
   always_comb begin
-    issue_head   = count != '0;
-    issue_second = issue_head && (count > (PTR+1)'(1)) &&
-                   (second[0] != head[0]) && (second[7:1] != head[7:1]);
-    issued       = {1'b0, issue_head} + {1'b0, issue_second};
+    hold_empty     = hold_used == '0;
+    head_wait      = head_key[0] ? completion_wait : request_wait;
+    head_hold      = issue_head && head_wait && hold_free;
+    head_reserve   = issue_head && head_key[0] && !head_wait && hold_free;
+    issue_second   = other_second && hold_empty && !request_open;
+    second_reserve = issue_second && second_key[0];
+    queue_write    = (issue_head && !head_key[0] && !head_hold) || (issue_second && !second_key[0]);
+    queue_read     = (issue_head && head_key[0] && !head_hold) || (issue_second && second_key[0]);
+    queue_reserve  = head_reserve || second_reserve;
+    issued         = {1'b0, issue_head} + {1'b0, issue_second};
+  end
+
+  // RETRY
+  // A held entry is retried only in a cycle in which the lookup queue is empty, so the retry
+  // does not wait for the queue's issue. The oldest due entry goes, and entries of one index
+  // keep their order: requests among requests and completions among completions by age, and
+  // across the kinds by timestamp, a request first on equal stamps. An entry is due
+  // DUE_DELAY cycles after the other direction's bound passed it, which covers every older
+  // lookup on its way from the receive registers to a decision.
+  logic [HOLD-1:0] hold_due;
+  logic [HOLD-1:0] retry_ready;
+  logic [HOLD-1:0] retry_pick;
+  logic            retry_write;
+  logic            retry_read;
+  logic [61:0]     retry_entry;
+
+  logic [HOLD-1:0][HOLD-1:0] hold_first;   // [j][i]: entry j must go before entry i
+
+  always_comb begin
+    for (int i = 0; i < HOLD; i++) begin
+      logic ahead;
+      hold_due[i] = hold_used[i] && !hold_reserved[i] && hold_passed[i] &&
+                    hold_wait[i] == WAIT_BITS'(DUE_DELAY - 1);
+      ahead = 1'b0;
+      for (int j = 0; j < HOLD; j++) begin
+        if (j != i) begin
+          ahead = ahead | (hold_used[j] && hold_first[j][i]);
+        end
+      end
+      retry_ready[i] = hold_due[i] && !ahead;
+    end
+
+    retry_pick = '0;
+    for (int i = 0; i < HOLD; i++) begin
+      logic younger;
+      younger = 1'b0;
+      for (int j = 0; j < HOLD; j++) begin
+        if (j != i) begin
+          younger = younger | (retry_ready[j] && hold_older[j][i]);
+        end
+      end
+      retry_pick[i] = retry_ready[i] && !younger && !issue_head;
+    end
+
+    retry_entry = '0;
+    for (int i = 0; i < HOLD; i++) begin
+      retry_entry = retry_entry | (hold_entry[i] & {62{retry_pick[i]}});
+    end
+    retry_write = |retry_pick && !retry_entry[0];
+    retry_read  = |retry_pick && retry_entry[0];
   end
 
   // QUEUE WRITE
@@ -162,6 +346,58 @@ module fdt_tracker_bank #(
     end
   end
 
+  // ISSUE REGISTERS
+  // After the issue the head and the entry behind it are the oldest entries left, and the
+  // first ones written in this cycle where fewer are left.
+  logic [KEY-1:0] third;
+  logic [KEY-1:0] fourth;
+  logic [KEY-1:0] new_first;
+  logic [KEY-1:0] new_second;
+  logic [KEY-1:0] head_next;
+  logic [KEY-1:0] second_next;
+  logic           issue_load;
+  logic           issue_clk;
+
+  assign third      = key(slot[head_ptr + PTR'(2)]);
+  assign fourth     = key(slot[head_ptr + PTR'(3)]);
+  assign new_first  = key(column_data[tail[1:0]]);
+  assign new_second = key(column_data[tail[1:0] + 2'd1]);
+
+  always_comb begin
+    issue_load = count != '0;
+    for (int n = 0; n < 4; n++) begin
+      issue_load = issue_load | write_bank[n][BANK];
+    end
+
+    case (issued)
+      2'd0: begin
+        head_next   = new_first;
+        second_next = new_second;
+      end
+      2'd1: begin
+        head_next   = count > (PTR+1)'(1) ? second_key : new_first;
+        second_next = count > (PTR+1)'(2) ? third : count > (PTR+1)'(1) ? new_first : new_second;
+      end
+      default: begin
+        head_next   = count > (PTR+1)'(2) ? third : new_first;
+        second_next = count > (PTR+1)'(3) ? fourth : count > (PTR+1)'(2) ? new_first : new_second;
+      end
+    endcase
+  end
+
+  fdt_clk_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_load),
+    .test_enable (scan_en),
+    .gclk        (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    head_key        <= head_next;
+    second_key      <= second_next;
+    candidate_index <= head_next[0] ? second_next[7:1] : head_next[7:1];
+  end
+
   // BANK PORTS
   // The issued request goes to the write port and the issued completion to the read port.
   // Tag bits 9:0 are rebuilt from the location for the table and the record.
@@ -170,10 +406,10 @@ module fdt_tracker_bank #(
   logic [61:0] write_entry;
   logic [61:0] read_entry;
 
-  assign write_issue = (issue_head && !head[0]) || (issue_second && !second[0]);
-  assign read_issue  = (issue_head && head[0]) || (issue_second && second[0]);
-  assign write_entry = head[0] ? second : head;
-  assign read_entry  = head[0] ? head : second;
+  assign write_issue = queue_write || retry_write;
+  assign read_issue  = queue_read || retry_read;
+  assign write_entry = issue_head ? request_candidate : retry_entry;
+  assign read_entry  = issue_head ? completion_candidate : retry_entry;
 
   function automatic logic [15:0] full_tag(logic [61:0] word);
     logic [9:0] location;
@@ -181,8 +417,6 @@ module fdt_tracker_bank #(
     return {word[15:10], location ^ {2'b00, word[15:10], word[9:8]}};
   endfunction
 
-  logic        wen;
-  logic [6:0]  waddr;
   logic [63:0] wdata;
   logic        ren;
   logic [6:0]  raddr;
@@ -276,6 +510,7 @@ module fdt_tracker_bank #(
   assign read_sequence = read_info[60:51];
 
   // VALID BITS
+  logic       close;            // the pair flag's copy for the valid bits
   logic       write_found;
   logic       read_found;
   logic [6:0] pair_index;
@@ -284,12 +519,16 @@ module fdt_tracker_bank #(
     .clk         (clk),
     .reset       (reset_bank),
     .scan_en     (scan_en),
+    .write_early (waddr),
+    .read_early  (raddr),
     .write_valid (write_valid),
     .write_index (write_index),
     .write_found (write_found),
     .read_index  (read_index),
     .read_found  (read_found),
-    .clear_valid (pair),
+    .issue_index (candidate_index),
+    .issue_found (issue_found),
+    .clear_valid (close),
     .clear_index (pair_index)
   );
 
@@ -303,14 +542,30 @@ module fdt_tracker_bank #(
     end
   end
 
+  // RESERVED ENTRY OF THE READ
+  logic [HOLD-1:0] read_slot;
+  logic [HOLD-1:0] compare_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset_bank) begin
+      read_slot    <= '0;
+      compare_slot <= '0;
+    end else begin
+      read_slot    <= free_slot & {HOLD{queue_reserve}};
+      compare_slot <= read_slot;
+    end
+  end
+
   // COMPARE
   logic [39:0] pair_fields;
+  logic        settled;
 
   fdt_tracker_compare u_compare (
     .clk         (clk),
     .reset       (reset_bank),
     .scan_en     (scan_en),
     .lookup      (read_valid),
+    .last_try    (compare_slot == '0),
     .index       (read_index),
     .entry       (rdata),
     .found       (read_found),
@@ -319,13 +574,125 @@ module fdt_tracker_bank #(
     .stamp       (read_info[49:18]),
     .direction   (read_info[50]),
     .threshold   (threshold),
+    .settled     (settled),
     .pair        (pair),
+    .close       (close),
     .unmatched   (unmatched),
     .pair_index  (pair_index),
     .reached     (reached),
     .pair_stamp  (pair_stamp),
     .pair_fields (pair_fields)
   );
+
+  // HOLD LIST UPDATE
+  // An entry is taken at issue and visible from the next cycle. A reserved entry is given
+  // up when its completion settles at the compare and is held otherwise. A retried entry
+  // leaves at its issue.
+  logic [HOLD-1:0] hold_take;
+  logic [HOLD-1:0] hold_passes;
+
+  // The entry behind the head takes an entry only as a completion behind a request that
+  // need not wait, so the source is chosen without the list's free flags.
+  logic hold_from_head;
+
+  assign hold_from_head = head_key[0] || !second_key[0] || request_wait;
+
+  always_comb begin
+    hold_take = free_slot & {HOLD{head_hold || queue_reserve}};
+    for (int i = 0; i < HOLD; i++) begin
+      logic wait_up;
+      logic [15:0] limit;
+      wait_up        = hold_entry[i][0] ^ (hold_entry[i][9:8] != 2'd1);
+      limit          = bound_q[wait_up];
+      hold_passes[i] = hold_entry[i][0] ? stamp_before(hold_entry[i][31:16], limit)
+                                        : !stamp_before(limit, hold_entry[i][31:16]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_bank) begin
+      hold_used     <= '0;
+      hold_reserved <= '0;
+      hold_passed   <= '0;
+      hold_wait     <= '0;
+    end else begin
+      for (int i = 0; i < HOLD; i++) begin
+        if (hold_take[i]) begin
+          hold_used[i]     <= 1'b1;
+          hold_reserved[i] <= queue_reserve;
+          hold_passed[i]   <= 1'b0;
+          hold_wait[i]     <= '0;
+        end else if (retry_pick[i] || (compare_slot[i] && settled)) begin
+          hold_used[i]     <= 1'b0;
+          hold_reserved[i] <= 1'b0;
+        end else if (compare_slot[i]) begin
+          hold_reserved[i] <= 1'b0;
+        end else if (hold_used[i] && !hold_reserved[i]) begin
+          hold_passed[i] <= hold_passed[i] || hold_passes[i];
+          if (hold_passed[i] && hold_wait[i] != WAIT_BITS'(DUE_DELAY - 1)) begin
+            hold_wait[i] <= hold_wait[i] + WAIT_BITS'(1);
+          end
+        end
+      end
+    end
+  end
+
+  // Entries are taken in the order of the queue, so a new entry is younger than every other.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < HOLD; i++) begin
+      for (int j = 0; j < HOLD; j++) begin
+        if (hold_take[i]) begin
+          hold_older[i][j] <= 1'b0;
+        end else if (hold_take[j]) begin
+          hold_older[i][j] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // RETRY ORDER
+  // A held entry never changes, so its order against another entry of its index is fixed
+  // when the later of the two is taken, from the issue's own compares of the new entry.
+  logic            new_kind;
+  logic [HOLD-1:0] new_same;
+  logic [HOLD-1:0] new_behind;         // the entry goes before the new one
+
+  always_comb begin
+    new_kind = hold_from_head ? head_key[0] : second_key[0];
+    for (int j = 0; j < HOLD; j++) begin
+      new_same[j]   = new_kind ? completion_same[j] : request_same[j];
+      new_behind[j] = new_kind ? !completion_before[j] : request_behind[j];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < HOLD; i++) begin
+      for (int j = 0; j < HOLD; j++) begin
+        if (j != i && hold_take[i]) begin
+          hold_first[j][i] <= new_same[j] && new_behind[j];
+          hold_first[i][j] <= new_same[j] && !new_behind[j];
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < HOLD; i++) begin : gen_hold
+    logic        hold_clk;
+    logic [61:0] hold_q;
+
+    fdt_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (hold_take[i]),
+      .test_enable (scan_en),
+      .gclk        (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold_q <= hold_from_head ? head : second;
+    end
+
+    assign hold_entry[i] = hold_q;
+  end
 
   // RECORD QUEUE
   // Pairs of this bank wait here for the drain. The space is counted after this cycle's take.

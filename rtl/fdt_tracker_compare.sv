@@ -6,6 +6,7 @@ module fdt_tracker_compare (
 
   // T2
   input  logic        lookup,
+  input  logic        last_try,         // no hold entry waits on the outcome
   input  logic [6:0]  index,
   input  logic [63:0] entry,
   input  logic        found,            // valid bit of the location
@@ -15,8 +16,11 @@ module fdt_tracker_compare (
   input  logic        direction,
   input  logic [15:0] threshold,        // trigger threshold
 
+  output logic        settled,          // paired, or older than the open request of its identity
+
   // T3
   output logic        pair,
+  output logic        close,            // copy of pair for the valid bits
   output logic        unmatched,
   output logic [6:0]  pair_index,
   output logic        reached,          // latency at or above the threshold
@@ -38,6 +42,7 @@ module fdt_tracker_compare (
   // borrow into bit 31 is needed, which keeps the full subtraction off the SRAM read path.
   assign stale     = stamp[31] ^ request_stamp[31] ^ (stamp[30:0] < request_stamp[30:0]);
   assign pair_next = lookup & same & ~stale;
+  assign settled   = same;
 
   // THRESHOLD
   // The latency reaches the threshold when the completion time less the threshold and the
@@ -90,15 +95,36 @@ module fdt_tracker_compare (
   assign saturated = low_borrow ? ~high_next : ~high_same;
 
   // T3 REGISTERS
+  // The valid bits take their own copy of the pair flag, which stays beside them while the
+  // pair flag itself runs to the trigger and the counters. The copy is held inverted, since
+  // synthesis merges equal registers.
+  logic close_inverted;
+  logic lookup_q;
+  logic same_q;
+  logic last_try_q;
+
+  assign close = ~close_inverted;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      pair      <= 1'b0;
-      unmatched <= 1'b0;
+      pair           <= 1'b0;
+      close_inverted <= 1'b1;
+      lookup_q       <= 1'b0;
     end else begin
-      pair      <= pair_next;
-      unmatched <= lookup & ~pair_next;
+      pair           <= pair_next;
+      close_inverted <= ~pair_next;
+      lookup_q       <= lookup;
     end
   end
+
+  // The unmatched flag is formed after the registers, which keeps the stale compare off
+  // its SRAM read path.
+  always_ff @(posedge clk) begin
+    same_q     <= same;
+    last_try_q <= last_try;
+  end
+
+  assign unmatched = lookup_q & ~pair & (last_try_q | same_q);
 
   logic        stage_clk;
   logic        saturated_q;

@@ -1029,14 +1029,16 @@
 
     // A request and its completion with one timestamp in one group, the request behind
     // another completion in its own flit and its completion at the head of the other
-    // direction. At the heads the two completions meet and the downstream one goes first,
-    // so the request's own completion is unmatched and the request stays open until the
-    // next completion of its tag.
+    // direction. The group takes the two completions first, so the request's own completion
+    // finds no request. It keeps its reservation and pairs at its retry after the request,
+    // and the next completion of its tag is unmatched.
     for (int j = 0; j < 2; j++) begin
       bit [95:0]   down [$];
       bit [95:0]   up [$];
       int          open_tag;
       int unsigned unmatched;
+      int unsigned pairs_before;
+      int unsigned kept;
       open_tag = directed_tag(0);
       tag      = directed_tag(1);
       @(posedge clk_core);
@@ -1045,13 +1047,18 @@
       down.push_back(completion_message(1, tag));
       up.push_back(completion_message(0, open_tag));
       up.push_back(request_message(1, tag));
-      unmatched = link[j].unmatched;
+      unmatched    = link[j].unmatched;
+      pairs_before = link[j].pairs;
+      kept         = link[j].kept;
       send_group(j, down, up);
       settle();
-      if (link[j].unmatched != unmatched + 1 || !link[j].entry_valid[location(1, tag)])
-        fail($sformatf("model: link %0d takes a request behind another completion before its own completion", j));
+      if (link[j].pairs != pairs_before + 2 || link[j].unmatched != unmatched ||
+          link[j].kept != kept + 1 || link[j].entry_valid[location(1, tag)])
+        fail($sformatf("model: link %0d does not pair a request behind another completion with its own completion", j));
       send_flit(completion_port(j, 1), completion_message(1, tag));
-      wait_core(40);
+      wait_core(100);
+      if (link[j].unmatched != unmatched + 1)
+        fail($sformatf("model: link %0d pairs a completion after the request's own", j));
     end
     settle();
     check_counters(1);
@@ -1555,9 +1562,9 @@
   endtask
 
   // ---------------------------------------------------------------------------
-  // ORDER: lookups of the two directions taken in timestamp order
+  // ORDER: a reused tag and an overtaking completion between the two directions
   // ---------------------------------------------------------------------------
-  int unsigned order_start [2][5];
+  int unsigned order_start [2][7];
 
   // Both links run one case at once, with one stimulus each.
   task automatic order_begin();
@@ -1566,7 +1573,7 @@
     case_base = cycle + 1;
     for (int j = 0; j < 2; j++) begin
       order_start[j] = '{link[j].pairs, link[j].unmatched, link[j].displaced, link[j].lost,
-                         link[j].stale};
+                         link[j].stale, link[j].holds, link[j].kept};
       case_pairs[j].delete();
       case_made[j].delete();
     end
@@ -1574,21 +1581,26 @@
     case_logging = 1;
   endtask
 
-  // The model must make the case's pairs and counts, and the scoreboard and the counters
-  // hold the design to it.
-  task automatic order_end(string name, int cls, int tag, int pairs_made, int unmatched);
+  // The model must make the case's pairs and counts, with the lookups it names waiting in
+  // the hold lists (holds) and the completions that keep their reservation (kept), and the
+  // scoreboard and the counters hold the design to it.
+  task automatic order_end(string name, int cls, int tag, int pairs_made, int unmatched,
+                           int holds, int kept);
     settle();
     case_logging = 0;
     for (int j = 0; j < 2; j++) begin
-      int unsigned now [5];
+      int unsigned now [7];
       int          extra;
-      now  = '{link[j].pairs, link[j].unmatched, link[j].displaced, link[j].lost, link[j].stale};
+      now  = '{link[j].pairs, link[j].unmatched, link[j].displaced, link[j].lost, link[j].stale,
+               link[j].holds, link[j].kept};
       if (now[0] - order_start[j][0] != pairs_made || now[1] - order_start[j][1] != unmatched ||
-          now[2] != order_start[j][2] || now[3] != order_start[j][3] || now[4] != order_start[j][4])
-        fail($sformatf("case %s link %0d: model counts %0d pairs, %0d unmatched, %0d displaced, %0d lost, %0d stale",
+          now[2] != order_start[j][2] || now[3] != order_start[j][3] || now[4] != order_start[j][4] ||
+          now[5] - order_start[j][5] != holds || now[6] - order_start[j][6] != kept)
+        fail($sformatf("case %s link %0d: model counts %0d pairs, %0d unmatched, %0d displaced, %0d lost, %0d stale, %0d held, %0d kept",
                        name, j, now[0] - order_start[j][0], now[1] - order_start[j][1],
                        now[2] - order_start[j][2], now[3] - order_start[j][3],
-                       now[4] - order_start[j][4]));
+                       now[4] - order_start[j][4], now[5] - order_start[j][5],
+                       now[6] - order_start[j][6]));
       extra = match_case_pairs($sformatf("case %s link %0d", name, j), j);
       if (extra > 0)
         fail($sformatf("case %s link %0d: model makes %0d pairs the case does not", name, j,
@@ -1632,7 +1644,8 @@
   endfunction
 
   // R1 at 0, C1 at 25 behind 119 data headers in its partition, R2 reusing the tag on an
-  // empty port at 26 to 29, and C2 at 150. R2 must wait for C1, so both transactions pair.
+  // empty port at 26 to 29, and C2 at 150. R2 finds R1 open and waits in its hold list until
+  // C1 has paired R1, so both transactions pair.
   task automatic test_order_reuse();
     localparam int C2_TS = 150;
     startup();
@@ -1655,7 +1668,7 @@
           send_flit(completion_port(j, cls), order_completion(cls, tag));
         case_pair(cls, tag, completion_dir(cls), 25);
         case_pair(cls, tag, completion_dir(cls), C2_TS - reuse);
-        order_end($sformatf("order_reuse class %0d reuse at %0d", cls, reuse), cls, tag, 2, 0);
+        order_end($sformatf("order_reuse class %0d reuse at %0d", cls, reuse), cls, tag, 2, 0, 1, 0);
       end
       for (int j = 0; j < 2; j++)
         check_link(j);
@@ -1666,8 +1679,9 @@
 
   // A request behind 24 dense slots in its partition, its completion on an idle port 1, 20
   // or 40 cycles after it at the tap, and another completion of the tag later. The first
-  // completion must wait for its request and pair, which leaves no request open, so the
-  // second is unmatched.
+  // completion finds no request, keeps its reservation, and pairs when it is retried after
+  // the request, which leaves no request open. The second also keeps its reservation and is
+  // unmatched at its retry.
   task automatic test_order_overtake();
     int gaps [3] = '{1, 20, 40};
     startup();
@@ -1696,7 +1710,7 @@
         for (int j = 0; j < 2; j++)
           send_flit(completion_port(j, cls), completion_message(cls, tag));
         case_pair(cls, tag, completion_dir(cls), gaps[g]);
-        order_end($sformatf("order_overtake class %0d gap %0d", cls, gaps[g]), cls, tag, 1, 1);
+        order_end($sformatf("order_overtake class %0d gap %0d", cls, gaps[g]), cls, tag, 1, 1, 0, 2);
       end
       for (int j = 0; j < 2; j++)
         check_link(j);
@@ -1709,8 +1723,9 @@
   // ORDER STALL: a port of link 0 stops inside a 256-byte flit
   // ---------------------------------------------------------------------------
   // Port 0 stops after beat 1 of a flit whose last beat carries a message, while port 1
-  // goes on with paired traffic. The flit closes FLIT_GAP cycles into the stop, so the
-  // lookups of port 1 are taken from then on. The late beats of the flit come at the end.
+  // goes on with paired traffic. The open flit holds port 0's bound until it closes FLIT_GAP
+  // cycles into the stop, which keeps port 1's waiting lookups in their hold lists no longer
+  // than that. The late beats of the flit come at the end.
   task automatic order_stall(bit disable_port);
     string       name;
     flit_builder f;
@@ -1831,20 +1846,21 @@
         fail($sformatf("order_backlog: the model drops slots on port %0d", k));
   endtask
 
-  // Link 0's counters over a phase against the model's, once the model and the design
-  // no longer agree on their totals.
+  // Link 0's counters over a phase against the model's. Where drops is set the record path
+  // may drop records, which the scoreboard then counts against REC_DROP0.
   function automatic void judge_link_change(string name, bit [31:0] at_start [5], bit [31:0] at_end [5],
-                                            int unsigned model_start [4]);
+                                            int unsigned model_start [4], bit drops = 0);
     if (at_end[0] - at_start[0] != link[0].pairs - model_start[0] ||
         at_end[1] - at_start[1] != link[0].unmatched - model_start[1] ||
         at_end[2] - at_start[2] != link[0].displaced - model_start[2] ||
-        at_end[3] - at_start[3] != link[0].lost - model_start[3] || at_end[4] != at_start[4])
+        at_end[3] - at_start[3] != link[0].lost - model_start[3] ||
+        (!drops && at_end[4] != at_start[4]))
       fail($sformatf("order_backlog %s: PAIRS0 +%0d, UNMATCHED0 +%0d, DISPLACED0 +%0d, LOST0 +%0d, REC_DROP0 +%0d, the model %0d, %0d, %0d, %0d, 0",
                      name, at_end[0] - at_start[0], at_end[1] - at_start[1], at_end[2] - at_start[2],
                      at_end[3] - at_start[3], at_end[4] - at_start[4], link[0].pairs - model_start[0],
                      link[0].unmatched - model_start[1], link[0].displaced - model_start[2],
                      link[0].lost - model_start[3]));
-    if (book[0].pending != 0)
+    if (!drops && book[0].pending != 0)
       fail($sformatf("order_backlog %s: %0d pair records never delivered", name, book[0].pending));
   endfunction
 
@@ -1892,11 +1908,11 @@
     judge_link_change("fresh pairs", at_start, at_end, model_start);
   endtask
 
-  // The order queues hold 16 lookups a direction, and the bench's model does not bound them,
-  // so it cannot name the lookups that the design loses. At the rated rate the phase is
-  // judged by its sums, every delivered record must be one the model makes, and a sweep
-  // of the locations it used shows the requests it left open. At one lookup every four
-  // core cycles the model is exact.
+  // At the rated rate no lookup may be lost. The model is exact, and where a hold list is
+  // full when a lookup must wait it leaves the request open or the completion unmatched as
+  // the design does, so a sweep of the locations used finds the requests left open. The
+  // record path drops what it cannot carry, and REC_DROP0 must count it. At one lookup every
+  // four core cycles every record arrives.
   task automatic test_order_backlog();
     bit [31:0] start [5];
     bit [31:0] phase [5];
@@ -1908,8 +1924,10 @@
     int        sent;
     int        received;
     int        open;
+    int        open_model;
     int        unpaired_start;
     int        sweep_pairs;
+    int unsigned overflows;
     int unsigned model_start [4];
     startup();
     for (int k = 0; k < 2; k++)
@@ -1918,6 +1936,8 @@
     // RATED RATE
     read_link(0, start);
     read_unpaired(0, unpaired[0]);
+    model_start    = '{link[0].pairs, link[0].unmatched, link[0].displaced, link[0].lost};
+    overflows      = link[0].overflows;
     unpaired_start = link[0].unpaired;
     touched        = pairs[0].free_at;
     sent           = lookups_sent[0];
@@ -1928,26 +1948,34 @@
     received = received_pairs[0] - received;
     read_link(0, phase);
     read_unpaired(0, unpaired[1]);
-    $display("note: order_backlog rated: %0d lookups sent, LOST0 +%0d (+%0d at mid-phase), PAIRS0 +%0d, UNMATCHED0 +%0d, DISPLACED0 +%0d, %0d records",
+    $display("note: order_backlog rated: %0d lookups sent, LOST0 +%0d (+%0d at mid-phase), PAIRS0 +%0d, UNMATCHED0 +%0d, DISPLACED0 +%0d, %0d records, REC_DROP0 +%0d, %0d lookups found the hold list full",
              sent, phase[3] - start[3], lost_seen - start[3], phase[0] - start[0],
-             phase[1] - start[1], phase[2] - start[2], received);
-    if (lost_seen == start[3] || phase[3] == start[3])
-      fail("order_backlog rated: LOST0 did not rise with the backlog");
-    if (received != phase[0] - start[0] || phase[4] != start[4])
+             phase[1] - start[1], phase[2] - start[2], received, phase[4] - start[4],
+             link[0].overflows - overflows);
+    if (lost_seen != start[3] || phase[3] != start[3])
+      fail($sformatf("order_backlog rated: LOST0 +%0d (+%0d at mid-phase), expected +0",
+                     phase[3] - start[3], lost_seen - start[3]));
+    judge_link_change("rated", start, phase, model_start, 1);
+    if (received + int'(phase[4] - start[4]) != int'(phase[0] - start[0]))
       fail($sformatf("order_backlog rated: %0d records for %0d pairs, REC_DROP0 +%0d", received,
                      phase[0] - start[0], phase[4] - start[4]));
     if (unpaired[1] - unpaired[0] != link[0].unpaired - unpaired_start)
       fail($sformatf("order_backlog rated: UNPAIRED0 +%0d, the model %0d", unpaired[1] - unpaired[0],
                      link[0].unpaired - unpaired_start));
-    book[0].clear();
+    book[0].set_aside();
+    begin
+      pair_t missing [$];
+      book[0].missing(missing);
+      dropped_before[0] = missing.size();
+    end
     allow_drops[0] = 0;
 
     // sweep of the locations used
+    open_model = 0;
     foreach (touched[loc])
       if (touched[loc] != pairs[0].free_at[loc]) begin
         used.push_back(loc);
-        if (link[0].entry_valid[loc])
-          fail($sformatf("order_backlog: location %03h still open in the model", loc));
+        open_model += link[0].entry_valid[loc];
       end
     sweep_pairs = link[0].pairs;
     @(posedge clk_core);
@@ -1964,18 +1992,17 @@
     open = int'(swept[2] - phase[2]);
     $display("note: order_backlog sweep of %0d locations: %0d requests left open", used.size(), open);
     if (link[0].pairs - sweep_pairs != used.size() || swept[0] - phase[0] != used.size() ||
-        swept[1] != phase[1] || swept[3] != phase[3])
-      fail($sformatf("order_backlog sweep of %0d locations: the model pairs %0d, PAIRS0 +%0d, UNMATCHED0 +%0d, LOST0 +%0d",
+        swept[1] != phase[1] || swept[3] != phase[3] || open != open_model)
+      fail($sformatf("order_backlog sweep of %0d locations: the model pairs %0d, PAIRS0 +%0d, UNMATCHED0 +%0d, LOST0 +%0d, %0d requests open, the model %0d",
                      used.size(), link[0].pairs - sweep_pairs, swept[0] - phase[0],
-                     swept[1] - phase[1], swept[3] - phase[3]));
+                     swept[1] - phase[1], swept[3] - phase[3], open, open_model));
     if (book[0].pending != 0)
       fail($sformatf("order_backlog sweep: %0d pair records never delivered", book[0].pending));
 
-    // every lookup lost or taken
-    if (sent != int'(phase[3] - start[3]) + 2 * int'(phase[0] - start[0]) +
-                int'(phase[1] - start[1]) + int'(phase[2] - start[2]) + open)
-      fail($sformatf("order_backlog rated: %0d lookups sent, %0d lost and %0d taken",
-                     sent, phase[3] - start[3],
+    // every lookup taken
+    if (sent != 2 * int'(phase[0] - start[0]) + int'(phase[1] - start[1]) +
+                int'(phase[2] - start[2]) + open)
+      fail($sformatf("order_backlog rated: %0d lookups sent, %0d taken", sent,
                      2 * (phase[0] - start[0]) + (phase[1] - start[1]) + (phase[2] - start[2]) + open));
 
     // recovery
@@ -1994,6 +2021,170 @@
     judge_link_change("at one lookup in four cycles", start, phase, model_start);
     for (int k = 0; k < 2; k++)
       check_partition(k, STAT_SLOT_DROPS, STAT_MESSAGE_DROPS);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // RATE BEHIND BURST: requests at the rated rate while the other direction drains
+  // ---------------------------------------------------------------------------
+  // Two 256-byte flits of 120 data headers upstream from cycle 0, then from cycle 1 one
+  // 68-byte flit a cycle downstream for 40 cycles with per_flit requests each, on both
+  // links. The completions follow 300 cycles later, one flit every four cycles. Every
+  // request must pair and none may be lost.
+  task automatic rate_burst(int per_flit);
+    beat_t       idle;
+    bit [31:0]   start [2][5];
+    bit [31:0]   finish [2][5];
+    bit [31:0]   drops [4][2];
+    int          tags [$];
+    int          total;
+    string       name;
+    name  = per_flit == 2 ? "rate_behind_burst, two requests a cycle" :
+                            "rate_behind_burst, one request a cycle";
+    total = 40 * per_flit;
+    idle  = '{0, '0, '0};
+    for (int j = 0; j < 2; j++)
+      read_link(j, start[j]);
+    for (int k = 0; k < 4; k++)
+      for (int n = 0; n < 2; n++)
+        apb_read(ADDR_DEC + 12'(64 * k + 4 * (STAT_SLOT_DROPS + n)), drops[k][n]);
+
+    // burst and requests
+    for (int i = 0; i < total; i++)
+      tags.push_back(directed_tag(0));
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++) begin
+      send_dense(2 * j + 1, 1, 15);
+      send_dense(2 * j + 1, 1, 15);
+      port_queue[2 * j].push_back(idle);
+      for (int c = 0; c < 40; c++) begin
+        if (per_flit == 2)
+          send_flit(2 * j, request_message(0, tags[2 * c]), 2, 1, request_message(0, tags[2 * c + 1]));
+        else
+          send_flit(2 * j, request_message(0, tags[c]));
+      end
+    end
+    wait_ports_idle();
+    wait_core(300);
+
+    // completions, NDR and DRS in turn
+    foreach (tags[i]) begin
+      for (int j = 0; j < 2; j++)
+        send_flit(2 * j + 1, i % 2 ? completion_message(0, tags[i]) : order_completion(0, tags[i]));
+      wait_core(4);
+    end
+    settle();
+
+    for (int j = 0; j < 2; j++) begin
+      read_link(j, finish[j]);
+      $display("note: %s: link %0d PAIRS +%0d, LOST +%0d, UNMATCHED +%0d, DISPLACED +%0d", name, j,
+               finish[j][0] - start[j][0], finish[j][3] - start[j][3], finish[j][1] - start[j][1],
+               finish[j][2] - start[j][2]);
+      if (finish[j][0] - start[j][0] != total || finish[j][3] != start[j][3] ||
+          finish[j][1] != start[j][1])
+        fail($sformatf("%s: link %0d PAIRS +%0d, LOST +%0d, UNMATCHED +%0d, expected +%0d, +0, +0",
+                       name, j, finish[j][0] - start[j][0], finish[j][3] - start[j][3],
+                       finish[j][1] - start[j][1], total));
+    end
+    for (int k = 0; k < 4; k++)
+      for (int n = 0; n < 2; n++) begin
+        bit [31:0] value;
+        apb_read(ADDR_DEC + 12'(64 * k + 4 * (STAT_SLOT_DROPS + n)), value);
+        if (value != drops[k][n])
+          fail($sformatf("%s: DEC%0d_STAT%0d +%0d", name, k, STAT_SLOT_DROPS + n,
+                         value - drops[k][n]));
+      end
+    for (int j = 0; j < 2; j++)
+      check_link(j);
+  endtask
+
+  task automatic test_rate_behind_burst();
+    startup();
+    rate_burst(2);
+    rate_burst(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // TRIGGER BEHIND FLIT: a completion beside an open 256-byte flit of the other direction
+  // ---------------------------------------------------------------------------
+  // The other port's flit has four data headers in generic slot 15 and data in every other
+  // slot. Its first beat comes lead cycles before the completion, and its later beats gap
+  // idle cycles apart. A lead below 0 leaves the other port idle. The completion beat falls
+  // in the first or the second core cycle of a half-rate cycle, as phase gives.
+  task automatic flit_beside(int cls, int lead, int gap, int phase);
+    flit_builder f;
+    bit [95:0]   messages [$];
+    beat_t       idle;
+    int          tag;
+    string       what;
+    idle = '{0, '0, '0};
+    tag  = directed_tag(cls);
+    f    = new(1);
+    for (int m = 0; m < 4; m++)
+      messages.push_back(make_message(2, $urandom % 16, $urandom % 65536, 32));
+    f.set_slot(15, 1, messages);
+    if (lead < 0)
+      what = "other port idle";
+    else if (lead == 0)
+      what = $sformatf("other flit in the same cycle, %0d idle cycles between its beats", gap);
+    else
+      what = $sformatf("other flit one cycle ahead, %0d idle cycles between its beats", gap);
+    what = $sformatf("class %0d, %s, phase %0d", cls, what, phase);
+
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      send_flit(request_port(j, cls), request_message(cls, tag));
+    wait_core(60);
+    apb_write(ADDR_TRIG_CLEAR, 3);
+    wait_config();
+    wait_core(30);
+
+    wait_word_start();
+    if ((phase + (lead > 0 ? lead : 0)) % 2 != 0)
+      @(posedge clk_core);
+    last_rise = '{-1, -1};
+    for (int j = 0; j < 2; j++) begin
+      if (lead >= 0)
+        for (int b = 0; b < 4; b++) begin
+          if (b > 0)
+            repeat (gap) port_queue[request_port(j, cls)].push_back(idle);
+          port_queue[request_port(j, cls)].push_back(f.make_beat(b));
+        end
+      repeat (lead > 0 ? lead : 0) port_queue[completion_port(j, cls)].push_back(idle);
+      send_flit(completion_port(j, cls), completion_message(cls, tag));
+    end
+    wait_ports_idle();
+    wait_core(60);
+
+    for (int j = 0; j < 2; j++) begin
+      $display("note: trigger_behind_flit link %0d, %s: trig_out %0d cycles after the completion beat",
+               j, what, last_rise[j]);
+      if (last_rise[j] < 0 || last_rise[j] > TRIGGER_LIMIT)
+        fail($sformatf("trigger_behind_flit link %0d, %s: trig_out %0d cycles after the completion beat, limit %0d",
+                       j, what, last_rise[j], TRIGGER_LIMIT));
+    end
+  endtask
+
+  task automatic test_trigger_behind_flit();
+    int gaps [3] = '{0, 1, 7};
+    startup();
+    apb_write(ADDR_THRESH, 0);
+    apb_write(ADDR_THRESH + 4, 0);
+    apb_write(ADDR_CTRL, 32'h3f);
+    wait_config();
+    for (int cls = 0; cls < 3; cls++)
+      for (int phase = 0; phase < 2; phase++) begin
+        flit_beside(cls, -1, 0, phase);
+        for (int lead = 1; lead >= 0; lead--)
+          foreach (gaps[g])
+            flit_beside(cls, lead, gaps[g], phase);
+      end
+    apb_write(ADDR_TRIG_CLEAR, 3);
+    apb_write(ADDR_CTRL, CTRL_RESET);
+    apb_write(ADDR_THRESH, THRESH_RESET);
+    apb_write(ADDR_THRESH + 4, THRESH_RESET);
+    wait_config();
+    settle();
+    check_counters();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2601,6 +2792,688 @@
       send_pair(j, 0, tag_at(0, bank_location(1, 2)), 20);
     bank_case_end("after a reset with lookups queued", 1, 2, 0, 0);
   endtask
+
+  // ---------------------------------------------------------------------------
+  // HOLD LISTS: the rules that the other runs leave out, in bank 5 of both links
+  // ---------------------------------------------------------------------------
+
+  int unsigned hold_start [2][6];
+
+  function automatic int hold_location(int b, int i);
+    return bank_location(b, 30 + i);
+  endfunction
+
+  // Each case starts with the trigger cleared, so the first pair of the case on each link
+  // raises trig_out in the cycle that the model gives it.
+  task automatic hold_case_begin();
+    apb_write(ADDR_TRIG_CLEAR, 3);
+    wait_config();
+    bank_case_begin();
+    for (int j = 0; j < 2; j++)
+      hold_start[j] = '{link[j].holds, link[j].kept, link[j].overflows, link[j].stayed,
+                        link[j].blocked, link[j].stale};
+  endtask
+
+  // The case's counts as bank_case_end takes them, and the model must take the hold list
+  // path the case is written for: at least the given rise of holds, kept reservations, full
+  // lists, entries left behind the head, cycles of a blocked retry and stale completions.
+  task automatic hold_case_end(string name, int pairs_made, int unmatched, int displaced,
+                               int unsigned least [6]);
+    string what [6] = '{"holds", "kept reservations", "full lists", "entries left behind the head",
+                        "blocked retries", "stale completions"};
+    bank_case_end(name, pairs_made, unmatched, displaced, 0);
+    for (int j = 0; j < 2; j++) begin
+      int unsigned now [6];
+      now = '{link[j].holds, link[j].kept, link[j].overflows, link[j].stayed, link[j].blocked,
+              link[j].stale};
+      for (int n = 0; n < 6; n++)
+        if (now[n] - hold_start[j][n] < least[n])
+          fail($sformatf("case %s link %0d: the model counts %0d %s, at least %0d expected", name, j,
+                         now[n] - hold_start[j][n], what[n], least[n]));
+    end
+  endtask
+
+  // Each case runs in every bank of both links, since each bank has its own hold list.
+  task automatic test_hold_lists();
+    startup();
+    apb_write(ADDR_THRESH, 0);
+    apb_write(ADDR_THRESH + 4, 0);
+    apb_write(ADDR_CTRL, 32'h3f);
+    wait_config();
+    for (int b = 0; b < 8; b++) begin
+      hold_cases(b);
+      run_entry_cases(b);
+    end
+    apb_write(ADDR_TRIG_CLEAR, 3);
+    apb_write(ADDR_CTRL, CTRL_RESET);
+    apb_write(ADDR_THRESH, THRESH_RESET);
+    apb_write(ADDR_THRESH + 4, THRESH_RESET);
+    wait_config();
+    settle();
+    check_counters();
+  endtask
+
+  task automatic hold_cases(int b);
+    int        tags [12];
+    int        ahead;
+    bit [95:0] none [$];
+    foreach (tags[i])
+      tags[i] = tag_at(0, hold_location(b, i));
+
+    // The head request waits for an open location and takes the cycle's entry, so the
+    // completion behind it stays in the queue for a cycle.
+    hold_case_begin();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      send_group(j, '{request_message(0, tags[0]), request_message(0, tags[1])}, none);
+    wait_core(40);
+    for (int j = 0; j < 2; j++)
+      send_group(j, '{request_message(0, tags[0], 9)}, '{completion_message(0, tags[1])});
+    wait_core(80);
+    for (int j = 0; j < 2; j++)
+      send_group(j, none, '{completion_message(0, tags[0])});
+    hold_case_end($sformatf("completion behind a waiting request in bank %0d", b), 2, 0, 1, '{1, 0, 0, 1, 0, 0});
+
+    // A completion and a reused class 1 request in one upstream slot: the request behind the
+    // completion must wait, so it stays in the queue for a cycle.
+    hold_case_begin();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      send_group(j, '{request_message(0, tags[2])}, '{request_message(1, tag_at(1, hold_location(b, 3)))});
+    wait_core(40);
+    for (int j = 0; j < 2; j++)
+      send_group(j, none, '{completion_message(0, tags[2]),
+                            request_message(1, tag_at(1, hold_location(b, 3)), 9)});
+    wait_core(80);
+    for (int j = 0; j < 2; j++)
+      send_group(j, '{completion_message(1, tag_at(1, hold_location(b, 3)))}, none);
+    hold_case_end($sformatf("waiting request behind a completion in bank %0d", b), 2, 0, 1, '{1, 0, 0, 1, 0, 0});
+
+    // A completion with no request keeps its entry, and a second one of its tag behind a
+    // request stays in the queue, then waits behind the first. Both end unmatched.
+    hold_case_begin();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      send_group(j, none, '{completion_message(0, tags[4])});
+    wait_core(4);
+    for (int j = 0; j < 2; j++)
+      send_group(j, '{request_message(0, tags[5])}, '{completion_message(0, tags[4])});
+    wait_core(100);
+    for (int j = 0; j < 2; j++)
+      send_group(j, none, '{completion_message(0, tags[5])});
+    hold_case_end($sformatf("completion behind a held one of its tag in bank %0d", b), 1, 2, 0, '{1, 1, 0, 1, 0, 0});
+
+    // Two identities on one location: a class 1 request open there, a class 0 request held
+    // up behind 24 dense slots in its partition and its completion 10 cycles later on an
+    // idle port. The completion finds the other identity, keeps its entry and is due first,
+    // but waits for the held request of its index, which displaces the open one.
+    hold_case_begin();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      send_group(j, none, '{request_message(1, tag_at(1, hold_location(b, 6)))});
+    wait_core(30);
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++) begin
+      dense_burst(2 * j, 24);
+      ahead = port_queue[2 * j].size();
+      send_flit(2 * j, request_message(0, tags[6]));
+    end
+    wait_core(ahead + 10);
+    for (int j = 0; j < 2; j++)
+      send_flit(2 * j + 1, completion_message(0, tags[6]));
+    hold_case_end($sformatf("completion due before the request of its index in bank %0d", b), 1, 0, 1, '{1, 1, 0, 0, 1, 0});
+
+    // Two identities on one location, reaching the bank out of timestamp order: a class 0
+    // request at t behind 24 dense slots, its completion at t + 2 and a class 1 request to
+    // the location at t + 4 on the idle port. The completion keeps its entry and the class 1
+    // request waits behind it, while the class 0 request, the oldest, must not wait behind
+    // the class 1 request. Both pairs are made.
+    hold_case_begin();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++) begin
+      dense_burst(2 * j, 24);
+      ahead = port_queue[2 * j].size();
+      send_flit(2 * j, request_message(0, tag_at(0, hold_location(b, 12))));
+    end
+    wait_core(ahead + 2);
+    for (int j = 0; j < 2; j++)
+      send_flit(2 * j + 1, completion_message(0, tag_at(0, hold_location(b, 12))));
+    wait_core(2);
+    for (int j = 0; j < 2; j++)
+      send_flit(2 * j + 1, request_message(1, tag_at(1, hold_location(b, 12))));
+    wait_core(150);
+    for (int j = 0; j < 2; j++)
+      send_flit(2 * j, completion_message(1, tag_at(1, hold_location(b, 12))));
+    hold_case_end($sformatf("requests of two directions out of order in bank %0d", b), 2, 0, 0, '{1, 1, 0, 0, 0, 0});
+
+    // A completion behind 24 dense slots and a reuse of its tag on an idle port: the request
+    // is written, and the completion, older than it, is unmatched at its first read.
+    hold_case_begin();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++) begin
+      dense_burst(2 * j + 1, 24);
+      ahead = port_queue[2 * j + 1].size();
+      send_flit(2 * j + 1, completion_message(0, tags[7]));
+    end
+    wait_core(ahead + 5);
+    for (int j = 0; j < 2; j++)
+      send_flit(2 * j, request_message(0, tags[7]));
+    wait_core(120);
+    for (int j = 0; j < 2; j++)
+      send_flit(2 * j + 1, completion_message(0, tags[7]));
+    hold_case_end($sformatf("stale completion in bank %0d", b), 1, 1, 0, '{0, 0, 0, 0, 0, 1});
+
+    // Four completions with no request fill the list while 24 dense slots hold the other
+    // direction's bound, and a fifth behind one of them must wait and is read at once.
+    hold_case_begin();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++) begin
+      flit_builder f;
+      bit [95:0]   messages [$];
+      dense_burst(2 * j, 24);
+      f = new(0);
+      for (int i = 8; i < 12; i++)
+        messages.push_back(completion_message(0, tags[i]));
+      f.set_slot(1, 1, messages);
+      port_queue[2 * j + 1].push_back(f.make_beat(0));
+    end
+    wait_core(8);
+    for (int j = 0; j < 2; j++)
+      send_flit(2 * j + 1, completion_message(0, tags[8]));
+    hold_case_end($sformatf("completion that must wait on a full list in bank %0d", b), 0, 5, 0, '{0, 4, 1, 0, 0, 0});
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // HOLD LIST ENTRIES: each entry number with each kind and order
+  // ---------------------------------------------------------------------------
+  // The design takes the lowest free entry of a bank's hold list, while the model keeps its
+  // list in age order, so the bench follows the entry of each lookup beside the model.
+  typedef struct {
+    int     kind;
+    int     loc;
+    int     entry;
+    longint due;
+    longint left;           // cycle of its retry or its outcome
+  } entry_use_t;
+
+  int         entry_message [2][BANKS][HOLD];   // message id + 1 in each entry, 0 when free
+  int         entry_record [2][BANKS][HOLD];    // its place in entry_uses
+  entry_use_t entry_uses [2][BANKS][$];
+  bit         entry_following = 0;          // a case records the entries it takes
+
+  // Called after each model cycle. Entries that left are free in the same cycle, and a
+  // new entry takes the lowest free one.
+  function automatic void follow_entries(int j);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int e = 0; e < HOLD; e++)
+        if (entry_message[j][b][e] != 0) begin
+          bit present;
+          int place;
+          present = 0;
+          place   = entry_record[j][b][e];
+          foreach (link[j].hold[b][i])
+            if (link[j].hold[b][i].l.m.id + 1 == entry_message[j][b][e]) begin
+              present = 1;
+              if (place >= 0)
+                entry_uses[j][b][place].due = link[j].hold[b][i].due;
+            end
+          if (!present) begin
+            if (place >= 0)
+              entry_uses[j][b][place].left = link[j].stepped - 1;
+            entry_message[j][b][e] = 0;
+          end
+        end
+      foreach (link[j].hold[b][i]) begin
+        bit known;
+        known = 0;
+        for (int e = 0; e < HOLD; e++)
+          known |= entry_message[j][b][e] == link[j].hold[b][i].l.m.id + 1;
+        if (!known)
+          for (int e = 0; e < HOLD; e++)
+            if (entry_message[j][b][e] == 0) begin
+              entry_use_t fresh;
+              fresh.kind  = link[j].hold[b][i].l.m.kind;
+              fresh.loc   = location(link[j].hold[b][i].l.m.cls, link[j].hold[b][i].l.m.tag);
+              fresh.entry = e;
+              fresh.due   = link[j].hold[b][i].due;
+              fresh.left  = -1;
+              entry_message[j][b][e] = link[j].hold[b][i].l.m.id + 1;
+              entry_record[j][b][e]  = entry_following ? entry_uses[j][b].size() : -1;
+              if (entry_following)
+                entry_uses[j][b].push_back(fresh);
+              break;
+            end
+      end
+    end
+  endfunction
+
+  // Use n (from 0) of location loc by a lookup of the kind since the case began.
+  function automatic int entry_use(int j, int b, int kind, int loc, int n);
+    foreach (entry_uses[j][b][i])
+      if (entry_uses[j][b][i].kind == kind && entry_uses[j][b][i].loc == loc) begin
+        if (n == 0)
+          return i;
+        n--;
+      end
+    return -1;
+  endfunction
+
+  // What a case expects of the model: its counts, and the entry that use n of a location
+  // by a lookup of the kind takes, where late asks for a retry after its due cycle.
+  typedef struct {
+    int kind;
+    int loc;
+    int n;
+    int entry;
+    bit late;
+  } entry_expect_t;
+
+  string         entry_name;
+  int            entry_counts [3];          // pairs, unmatched, displaced
+  int unsigned   entry_least [6];           // as hold_case_end takes them
+  entry_expect_t entry_expects [$];
+
+  function automatic void expect_entry(int kind, int loc, int n, int entry, bit late = 0);
+    entry_expects.push_back('{kind, loc, n, entry, late});
+  endfunction
+
+  function automatic void check_entries(int b);
+    foreach (entry_expects[x]) begin
+      entry_expect_t e;
+      string         what;
+      e    = entry_expects[x];
+      what = $sformatf("%s %0d of location %03h", e.kind == KIND_REQUEST ? "request" : "completion",
+                       e.n, e.loc);
+      for (int j = 0; j < 2; j++) begin
+        int place;
+        place = entry_use(j, b, e.kind, e.loc, e.n);
+        if (place < 0)
+          fail($sformatf("case %s link %0d: the model takes no hold list entry for %s", entry_name,
+                         j, what));
+        else if (entry_uses[j][b][place].entry != e.entry)
+          fail($sformatf("case %s link %0d: %s takes entry %0d, the case is written for %0d",
+                         entry_name, j, what, entry_uses[j][b][place].entry, e.entry));
+        else if (e.late && entry_uses[j][b][place].left <= entry_uses[j][b][place].due)
+          fail($sformatf("case %s link %0d: %s is retried in its due cycle %0d", entry_name, j,
+                         what, entry_uses[j][b][place].due));
+      end
+    end
+  endfunction
+
+  // Location i of bank b among those the entry cases use.
+  function automatic int entry_location(int b, int i);
+    return 8 * (40 + i) + b;
+  endfunction
+
+  // Beats queued while a port is idle go out from the next cycle, one a cycle, so place n
+  // of the queue is n cycles later.
+  function automatic void idle_to(int p, int at);
+    beat_t idle;
+    idle.valid = 0;
+    idle.data  = '0;
+    idle.sb    = '0;
+    while (port_queue[p].size() < at)
+      port_queue[p].push_back(idle);
+  endfunction
+
+  function automatic void beat_at(int p, int at, beat_t beat);
+    idle_to(p, at);
+    port_queue[p].push_back(beat);
+  endfunction
+
+  // One 68-byte flit with up to four 32-bit messages in generic slot 1.
+  function automatic beat_t slot_beat(bit [95:0] messages [$]);
+    int          layouts [5] = '{0, 10, 9, 8, 1};
+    flit_builder f;
+    f = new(0);
+    f.set_slot(1, layouts[messages.size()], messages);
+    return f.make_beat(0);
+  endfunction
+
+  // The entry cases run in a process of their own, as the composite checks do, which keeps
+  // them out of the routine that the simulator builds from all tests.
+  int entry_bank;
+  int entry_requests = 0;
+  int entry_served = 0;
+
+  initial begin : entry_server
+    forever begin
+      wait (entry_requests > entry_served);
+      entry_cases(entry_bank);
+      entry_served++;
+    end
+  end
+
+  task automatic run_entry_cases(int b);
+    entry_bank = b;
+    entry_requests++;
+    wait (entry_served == entry_requests);
+  endtask
+
+  // A completion behind the burst in its partition may make the first pair of a case. It
+  // rises exactly when the model says, but later than the limit without contention.
+  task automatic entry_cases(int b);
+    int     stale [8][6] = '{'{0, 0, 0, 1, 0, 1}, '{0, 0, 1, 1, 0, 2}, '{0, 0, 2, 1, 0, 3},
+                             '{0, 1, 0, 3, 1, 0}, '{1, 0, 0, 1, 1, 2}, '{1, 1, 0, 3, 2, 1},
+                             '{0, 2, 0, 3, 2, 0}, '{2, 0, 0, 1, 2, 3}};
+    longint limit;
+    longint due;
+    trig_limit = 200;
+    for (int n = 0; n < 25; n++) begin
+      int pair;
+      hold_case_begin();
+      entry_case_begin(b);
+      pair = n - 4;
+      @(posedge clk_core);
+      if (n < 4) begin
+        // the DRS once the model has written the request
+        entry_second_completion(b, n);
+        limit = cycle + 400;
+        while (!entry_open(b) && cycle < limit)
+          @(posedge clk_core);
+        entry_second_drs(b);
+      end else if (n < 16) begin
+        entry_completion_first(b, pair / 3, pair % 3 < pair / 3 ? pair % 3 : pair % 3 + 1);
+      end else if (n == 16) begin
+        // three requests that issue from the cycle before the due cycle
+        entry_due_while_busy(b);
+        due   = NEVER;
+        limit = cycle + 400;
+        while (due == NEVER && cycle < limit) begin
+          @(posedge clk_core);
+          due = entry_due(b);
+        end
+        if (due == NEVER || due < cycle + 10)
+          fail($sformatf("case %s: no due cycle in time from the model", entry_name));
+        while (cycle + 8 < due)
+          @(posedge clk_core);
+        entry_busy_queue(b);
+      end else begin
+        entry_stale(b, stale[n - 17][0], stale[n - 17][1], stale[n - 17][2], stale[n - 17][3],
+                    stale[n - 17][4], stale[n - 17][5]);
+      end
+
+      // every lookup taken and decided, the trigger past, and every record delivered
+      do
+        @(posedge clk_core);
+      while (entry_busy());
+      wait_core(TRIGGER_AFTER_ISSUE + 4);
+      entry_following = 0;
+      limit = cycle + 300;
+      while ((book[0].pending > 0 || book[1].pending > 0) && cycle < limit)
+        @(posedge clk_core);
+      if (cycle >= limit)
+        fail($sformatf("case %s: %0d and %0d pair records still to come 300 cycles after the model made them",
+                       entry_name, book[0].pending, book[1].pending));
+      entry_case_end(b);
+    end
+    trig_limit = TRIGGER_LIMIT;
+  endtask
+
+  function automatic void entry_case_begin(int b);
+    for (int j = 0; j < 2; j++) begin
+      entry_uses[j][b].delete();
+      for (int e = 0; e < HOLD; e++)
+        entry_record[j][b][e] = -1;
+    end
+    entry_expects.delete();
+    entry_following = 1;
+  endfunction
+
+  function automatic bit entry_busy();
+    for (int p = 0; p < 4; p++)
+      if (source[p].busy() || port_queue[p].size() > 0)
+        return 1;
+    for (int j = 0; j < 2; j++) begin
+      if (link[j].pending[0].size() > 0 || link[j].pending[1].size() > 0)
+        return 1;
+      for (int k = 0; k < BANKS; k++)
+        if (link[j].queue[k].size() > 0 || link[j].hold[k].size() > 0)
+          return 1;
+    end
+    return 0;
+  endfunction
+
+  // The model's counts and entries as the case expects them. The counters are read once
+  // after all banks.
+  function automatic void entry_case_end(int b);
+    string what [6] = '{"holds", "kept reservations", "full lists", "entries left behind the head",
+                        "blocked retries", "stale completions"};
+    for (int j = 0; j < 2; j++) begin
+      int          made [4];
+      int unsigned now [6];
+      made = '{int'(link[j].pairs - bank_start[j][0]), int'(link[j].unmatched - bank_start[j][1]),
+               int'(link[j].displaced - bank_start[j][2]), int'(link[j].lost - bank_start[j][3])};
+      if (made[0] != entry_counts[0] || made[1] != entry_counts[1] ||
+          made[2] != entry_counts[2] || made[3] != 0)
+        fail($sformatf("case %s link %0d: the model counts %0d pairs, %0d unmatched, %0d displaced, %0d lost, the case %0d, %0d, %0d, 0",
+                       entry_name, j, made[0], made[1], made[2], made[3], entry_counts[0],
+                       entry_counts[1], entry_counts[2]));
+      now = '{link[j].holds, link[j].kept, link[j].overflows, link[j].stayed, link[j].blocked,
+              link[j].stale};
+      for (int n = 0; n < 6; n++)
+        if (now[n] - hold_start[j][n] < entry_least[n])
+          fail($sformatf("case %s link %0d: the model counts %0d %s, at least %0d expected",
+                         entry_name, j, now[n] - hold_start[j][n], what[n], entry_least[n]));
+    end
+    check_entries(b);
+  endfunction
+
+  // A request behind 24 dense slots and two completions of its tag on an idle port (an NDR,
+  // then a DRS). The NDR overtakes the request and keeps entry p, behind p class 1
+  // completions with no request that are retried before the request comes. The DRS comes
+  // once the request is written and must wait behind the NDR, which pairs at its retry, so
+  // the DRS is unmatched.
+  function automatic void entry_second_completion(int b, int p);
+    int        loc;
+    int        tag;
+    int        ahead;
+    bit [95:0] messages [$];
+    loc          = entry_location(b, 0);
+    tag          = tag_at(0, loc);
+    entry_name   = $sformatf("second completion behind the first in entry %0d of bank %0d", p, b);
+    entry_counts = '{1, p + 1, 0};
+    entry_least  = '{1, p + 1, 0, 0, 0, 0};
+    expect_entry(KIND_COMPLETION, loc, 0, p);
+    expect_entry(KIND_COMPLETION, loc, 1, p == 0 ? 1 : 0);
+    for (int j = 0; j < 2; j++) begin
+      if (p > 0) begin
+        messages.delete();
+        for (int i = 0; i < p; i++)
+          messages.push_back(completion_message(1, tag_at(1, entry_location(b, 4 + i))));
+        port_queue[2 * j].push_back(slot_beat(messages));
+      end
+      dense_burst(2 * j, 24);
+      ahead = port_queue[2 * j].size();
+      send_flit(2 * j, request_message(0, tag));
+      messages = '{make_message(3, 0, tag, 32)};
+      beat_at(2 * j + 1, ahead + 2, slot_beat(messages));
+    end
+  endfunction
+
+  function automatic bit entry_open(int b);
+    return link[0].entry_valid[entry_location(b, 0)] && link[1].entry_valid[entry_location(b, 0)];
+  endfunction
+
+  function automatic void entry_second_drs(int b);
+    for (int j = 0; j < 2; j++)
+      send_flit(2 * j + 1, make_message(4, 0, tag_at(0, entry_location(b, 0)), 32));
+  endfunction
+
+  // A class 1 request open at a location, a class 0 request to it behind 24 dense slots and
+  // its completion on an idle port. The completion overtakes the request, finds the other
+  // identity and keeps entry q, and the request waits for the open location in entry p.
+  // The completion is due first but must wait for the request, which displaces the open
+  // one, and then pairs. Class 0 completions with no request fill the entries below that
+  // stay taken; stamped with the request, they wait for the burst. The entries between p
+  // and q must be free again when the request comes: class 0 completions with no request
+  // stamped before the burst take them when p is 0, else transactions whose completions
+  // pair at their first read, just ahead of the overtaking one.
+  function automatic void entry_completion_first(int b, int q, int p);
+    int        loc;
+    int        tag;
+    int        start;
+    int        below;
+    int        between;
+    int        moved;
+    int        paired;
+    bit [95:0] messages [$];
+    loc     = entry_location(b, 1);
+    tag     = tag_at(0, loc);
+    below   = q < p ? q : p;
+    between = q < p ? p - q - 1 : 0;
+    moved   = q < p ? 0 : q - p;
+    paired  = p > 0 ? moved : 0;
+    entry_name   = $sformatf("completion in entry %0d first, its request in entry %0d of bank %0d",
+                             q, p, b);
+    entry_counts = '{1 + paired, below + between + moved - paired, 1};
+    entry_least  = '{1, 1 + below + between + moved - paired, 0, 0, 1, 0};
+    expect_entry(KIND_COMPLETION, loc, 0, q);
+    expect_entry(KIND_REQUEST, loc, 0, p);
+    for (int j = 0; j < 2; j++) begin
+      messages = '{request_message(1, tag_at(1, loc))};
+      beat_at(2 * j + 1, 0, slot_beat(messages));
+      if (paired > 0) begin
+        messages.delete();
+        for (int i = 0; i < paired; i++)
+          messages.push_back(request_message(0, tag_at(0, entry_location(b, 12 + i))));
+        beat_at(2 * j, 0, slot_beat(messages));
+      end
+      if (p == 0 && moved > 0) begin
+        messages.delete();
+        for (int i = 0; i < moved; i++)
+          messages.push_back(completion_message(0, tag_at(0, entry_location(b, 12 + i))));
+        beat_at(2 * j + 1, 21, slot_beat(messages));
+      end
+      idle_to(2 * j, 22);
+      dense_burst(2 * j, 24);
+      start = port_queue[2 * j].size();
+      send_flit(2 * j, request_message(0, tag));
+      if (below > 0) begin
+        messages.delete();
+        for (int i = 0; i < below; i++)
+          messages.push_back(completion_message(0, tag_at(0, entry_location(b, 8 + i))));
+        beat_at(2 * j + 1, start, slot_beat(messages));
+      end
+      messages.delete();
+      for (int i = 0; i < paired; i++)
+        messages.push_back(completion_message(0, tag_at(0, entry_location(b, 12 + i))));
+      messages.push_back(completion_message(0, tag));
+      beat_at(2 * j + 1, start + 2, slot_beat(messages));
+      if (between > 0) begin
+        messages.delete();
+        for (int i = 0; i < between; i++)
+          messages.push_back(completion_message(0, tag_at(0, entry_location(b, 16 + i))));
+        beat_at(2 * j + 1, start + 4, slot_beat(messages));
+      end
+    end
+  endfunction
+
+  // Four requests behind 24 dense slots and their completions on an idle port, which
+  // overtake them and keep entries 0 to 3. All four are due in one cycle, in which three
+  // requests to other locations of the bank keep its queue busy, so each must stay due
+  // until the queue is empty. A completion of one of those requests comes after the
+  // retries, so that a retry that comes too late also shows in the bank's record order.
+  function automatic void entry_due_while_busy(int b);
+    int        ahead;
+    bit [95:0] messages [$];
+    entry_name   = $sformatf("entries due while the queue of bank %0d is busy", b);
+    entry_counts = '{7, 0, 0};
+    entry_least  = '{0, 4, 0, 0, 0, 0};
+    for (int i = 0; i < 4; i++)
+      expect_entry(KIND_COMPLETION, entry_location(b, 20 + i), 0, i, 1);
+    for (int j = 0; j < 2; j++) begin
+      dense_burst(2 * j, 24);
+      ahead = port_queue[2 * j].size();
+      messages.delete();
+      for (int i = 0; i < 4; i++)
+        messages.push_back(request_message(0, tag_at(0, entry_location(b, 20 + i))));
+      beat_at(2 * j, ahead, slot_beat(messages));
+      messages.delete();
+      for (int i = 0; i < 4; i++)
+        messages.push_back(completion_message(0, tag_at(0, entry_location(b, 20 + i))));
+      beat_at(2 * j + 1, ahead + 2, slot_beat(messages));
+    end
+  endfunction
+
+  // The due cycle the model sets for an entry of the bank when the bound passes it, 16
+  // cycles ahead.
+  function automatic longint entry_due(int b);
+    foreach (link[0].hold[b][i])
+      if (link[0].hold[b][i].passed)
+        return link[0].hold[b][i].due;
+    return NEVER;
+  endfunction
+
+  // A lookup queued here is registered at its port in the next cycle c and issues from its
+  // bank queue in c + 6 at the earliest. The completion of the first request follows the
+  // retries, the others come later.
+  function automatic void entry_busy_queue(int b);
+    bit [95:0] messages [$];
+    for (int j = 0; j < 2; j++) begin
+      messages.delete();
+      for (int i = 0; i < 3; i++)
+        messages.push_back(request_message(0, tag_at(0, entry_location(b, 24 + i))));
+      beat_at(2 * j, 0, slot_beat(messages));
+      messages = '{completion_message(0, tag_at(0, entry_location(b, 24)))};
+      beat_at(2 * j + 1, 8, slot_beat(messages));
+      messages = '{completion_message(0, tag_at(0, entry_location(b, 25))),
+                   completion_message(0, tag_at(0, entry_location(b, 26)))};
+      beat_at(2 * j + 1, 28, slot_beat(messages));
+    end
+  endfunction
+
+  // Three transactions of one tag in turn: R0 open, its completion C0 behind 24 dense
+  // slots, and the tag reused by R1 and R2 on the idle request port, gap cycles apart, with
+  // C1 in the cycle of R1 and C2 behind a slot of data headers, so that C0 has settled its
+  // entry when C2 comes. R1 and R2 wait for the open location, C1 and C2 for their
+  // requests, and each lookup that leaves the list leaves its contents in its entry. A
+  // later lookup of the tag must not wait for those. Lookups of other locations move R1
+  // and R2 to the entries given: class 0 completions with no request ahead of everything
+  // (lone), and class 1 transactions whose completions pair at their first read just ahead
+  // of R1 (ahead) or behind it (behind), which hold their entries for three cycles.
+  function automatic void entry_stale(int b, int lone, int ahead, int behind, int gap,
+                                     int first, int second);
+    int        loc;
+    int        tag;
+    int        burst;
+    bit [95:0] messages [$];
+    loc          = entry_location(b, 2);
+    tag          = tag_at(0, loc);
+    entry_name   = $sformatf("stale entries of a reused tag in entries %0d and %0d of bank %0d",
+                             first, second, b);
+    entry_counts = '{3 + ahead + behind, lone, 0};
+    entry_least  = '{4, lone, 0, 0, 0, 0};
+    expect_entry(KIND_REQUEST, loc, 0, first);
+    expect_entry(KIND_REQUEST, loc, 1, second);
+    for (int j = 0; j < 2; j++) begin
+      send_flit(2 * j, request_message(0, tag));
+      if (lone + ahead + behind > 0) begin
+        messages.delete();
+        for (int i = 0; i < lone; i++)
+          messages.push_back(completion_message(0, tag_at(0, entry_location(b, 30 + i))));
+        for (int i = 0; i < ahead + behind; i++)
+          messages.push_back(request_message(1, tag_at(1, entry_location(b, 34 + i))));
+        port_queue[2 * j + 1].push_back(slot_beat(messages));
+      end
+      dense_burst(2 * j + 1, 24);
+      burst = port_queue[2 * j + 1].size();
+      send_flit(2 * j + 1, completion_message(0, tag));
+      send_flit(2 * j + 1, completion_message(0, tag));
+      send_dense(2 * j + 1, 0, 1);
+      idle_to(2 * j + 1, burst + 1 + gap);
+      send_flit(2 * j + 1, completion_message(0, tag));
+      messages.delete();
+      for (int i = 0; i < ahead; i++)
+        messages.push_back(completion_message(1, tag_at(1, entry_location(b, 34 + i))));
+      messages.push_back(request_message(0, tag, 9));
+      for (int i = ahead; i < ahead + behind; i++)
+        messages.push_back(completion_message(1, tag_at(1, entry_location(b, 34 + i))));
+      beat_at(2 * j, burst + 1, slot_beat(messages));
+      messages = '{request_message(0, tag, 10)};
+      beat_at(2 * j, burst + 1 + gap, slot_beat(messages));
+    end
+  endfunction
 
   // ---------------------------------------------------------------------------
   // LIMITS: saturated latency, credit balances that wrap, TRIG_CLEAR meeting a trigger

@@ -29,44 +29,55 @@ The partition `fdt_dec` on the current RTL passes its whole sign-off as run dec-
 keeps global placement to 70% of the strip along the south edge and repairs hold with the
 kit's hold buffers, so the flit inputs' hold buffers leave the router room there; run dec-24
 without them stopped in detailed route with 9 violations at one spot. The top is not signed
-off: with the order stage it has been placed, taken through its tree stage and routed
-globally with 888 overflow (run top-49), and it misses setup.
+off: with the hold lists that replaced its order stage and their retimed issue it has been
+placed and taken through its tree stage, where setup misses by 154.7 ps at SS in the
+tracker banks' issue (run top-53d), and routed globally with 3,213 overflow (run top-53c).
 
-- A link's two directions reach the tag tracker in timestamp order. Each partition puts its
-  bound, the oldest timestamp it can still send, in the timestamp field of every lane without
-  a record, and the top's order stage keeps up to 16 lookups per direction and merges the
-  directions by timestamp, so a reused tag's request no longer overtakes the previous
-  completion and a completion no longer overtakes its own request (interface note, Pairing at
-  the top). The bench runs `order_reuse` and `order_overtake` fail on the RTL before the change
-  and pass after it; the flit-beat-to-trigger latency is 19 core cycles of the 20 allowed.
+- A link's two directions reach the tag tracker in arrival order, and each bank keeps the
+  order that pairing needs in a hold list of four lookups (interface note, Pairing at the top;
+  plan, Hold lists). A request waits there only while its location is open or behind held
+  lookups of its location that go before it by timestamp, a completion only behind such
+  lookups or when it finds neither its request nor a younger request of its identity, and a
+  held lookup is retried 16 core cycles after the other direction's bound has passed it. A
+  reused tag's request and a completion that overtakes its own request pair exactly (bench
+  runs `order_reuse` and `order_overtake`), and so do two identities of one location whose
+  lookups reach the bank out of timestamp order from the two directions, which locked the
+  bank's list while each kind went by its age (`hold_lists`, fbf6d17).
+- A completion whose request is open pairs at its first read, whatever the other direction
+  carries: flit beat to trigger is 17 core cycles behind the other direction's open 256-byte
+  flit at every beat pace, where the order stage took 22 to 44 (bench run
+  `trigger_behind_flit`). Requests to closed locations are written at once: 80 requests at two
+  a core cycle behind the other direction's burst of 120 data headers all pair with no lookup
+  lost, where the order stage paired 24 and lost 56 (bench run `rate_behind_burst`).
+- A full hold list costs exactness, never a lookup: a request is then written at once and a
+  completion read as final. In `order_backlog`, a lasting one-sided backlog at the rated rate
+  with completions that overtake their requests, no lookup is lost (the order stage lost 384),
+  but 57 lookups found their hold list full, and 4 completions were counted unmatched, 1
+  request displaced and 3 left open that a larger list would have paired.
 - A partition closes an open 256-byte flit when `cfg_enable` is 0 and after 8 core cycles
-  without a beat, so a port that stops inside a flit holds the other direction's lookups for
+  without a beat, so a port that stops inside a flit holds the other direction's bound for
   8 cycles at most, and the skew between the directions is at most 89 core cycles (design
   review O1; bench runs `open_flit` and `order_stall` fail on the RTL before and pass after).
-- The order queues hold a wait of about 8 core cycles at the rated two lookups a core cycle
-  per direction and about 64 at one lookup every four; beyond that, lookups are lost and
-  counted in `LOST<j>` (design review O3 and O4, answered by the stated capacity; bench run
-  `order_backlog`). Holding the whole skew at the rated rate would take about 40,000 more
-  flip-flops. The trigger bound holds without contention, which the interface note defines
-  so that it excludes waiting for the other direction's messages as old as the completion
-  (design review O2).
 - The record buffer holds 36 records, so a burst of four pairings in each of 16 core cycles is
   stored without loss (bench run `capture_burst16`; 32 records lost 4 of them).
-- The order stage's bound compares read copies of lanes 0 and 3's low stamp bits registered
-  beside the stage, compare 16 bits and select their result by phase. Setup at SS went from
-  -322.5 ps after placement (run top-48) to -273.6 ps (run top-49), and from -148.8 ps after
-  the tree stage (run top-47) to -81.4 ps on 5,190 endpoints, most of them in the order stage.
-  The placer puts each stage in two clusters beside its link's two partitions' message pins,
-  so the stage's loop spans both. A placement region for the stage (run top-50) and
-  timing-driven global placement (run top-51) both failed in global placement.
-- On top-49's tree clk_core's latest register is at 610.4 ps against 595, and the top places
-  at 56.6% outside the partitions against 52%.
+- The banks' issue is retimed with its cycle behaviour unchanged: the fields that the
+  decision uses have registers of their own, the retry order of two held entries is fixed
+  when the later one is taken, and the valid bits are read in T1. The top's setup at SS went
+  from -551.0 ps on 10,747 endpoints to -261.0 ps on 3,632 after placement, and from -342.9 ps
+  on 16,922 to -154.7 ps on 6,593 after the tree stage (runs top-52 and top-53d), and is now
+  limited by the issue's valid-bit read into the hold entries and the port clock gates. The
+  top places at 59.2% outside the partitions against 52% (57.3% before the issue registers).
+- On top-53c's tree clk_half across levels (75.2 / 49.4 ps at SS / FF) and the core/half
+  crossing (51.3 / 58.0 ps) are met, while clk_core reaches 711.5 ps against 595 and 110.3 ps
+  across levels at SS against 100 (102.9 ps at FF). The tree's target is set by the clock gate
+  of link 0 bank 0's compare stage, whose registers stay behind it, and the partitions' clock
+  pins are delayed to it (own clock check with dec-25's routed partition).
 - The partition keeps 50 ps (functional) and 90 ps (shift) of hold past its mean clock at the
   message outputs, which the top's flow cannot time, and 604 ps of their half-rate path. Flat
-  timing across the hierarchy on top-49's global routes with dec-23's routed partition still
-  misses hold there by 87.8 ps at FF in func and 69.7 ps at FF in shift, into link 1's
-  upstream receive registers, which the tree left late with no nearer leaf: the own clock
-  check reads clk_half across levels at 129.5 ps against 100 on top-49's tree.
+  timing across the hierarchy on top-53c's tree with dec-25's routed partition meets setup on
+  these paths by 1,323.8 ps at SS and hold by 4.8 ps at FF and 37.5 ps at SS in func (6.5 ps
+  short at FF on top-52's tree); shift was not read for these paths, and it has not run on a
+  routed top.
 - The tree stage moves registers that arrive more than 40 ps after the tree's target to a
   nearer leaf; on the top before the order stage that took clk_half's latest register from
   604.3 to 543.6 ps and the own clock check passes at SS and FF on the tree (run top-46).
@@ -102,35 +113,42 @@ globally with 888 overflow (run top-49), and it misses setup.
 
 Open:
 
-- The order stage loses lookups at the rated rate while the other direction drains a burst
-  of data headers, and a completion whose request is open waits for the other direction's
-  open 256-byte flit, up to 43 core cycles from beat to trigger in the bench's count
-  (design review O2 and O3). Branch `hold-lists` replaces the stage with hold lists in the
-  tracker banks: its bench passes all twelve runs, with the two cases paired without loss
-  and the trigger at 17 cycles, but the top's control mutant draw catches 10 of 20 against
-  14, the survivors in the hold lists' order and retry logic, so it is not merged. On that
-  branch the top reaches global route with 1,409 overflow and -356.4 ps of setup in the
-  banks' issue (run top-52, recorded there).
-- The top's setup with the order stage: -81.4 ps at SS after the tree stage and -115.5 ps
-  after the repair on the global routes (run top-49),
-  after three attempts (the stage's own changes, a placement region, timing-driven
-  placement; runs top-49 to top-51). The stage's two lines must be placed together, by a
-  floorplan that the placer honours or a structure whose loop does not span the link, before
-  the top is routed again.
-- Hold on the `msg_*` receive paths: 87.8 ps short at FF in func and 69.7 ps in shift on
-  top-49's global routes (flat timing across the hierarchy, estimated parasitics), because the
-  top's tree clocks some receive registers late and the flow's hold repair cannot see these
-  paths; not yet on a detailed-routed top.
-- The top's clock tree with the order stage (own check on top-49's tree): clk_core insertion
-  627.7 ps against 595, clk_half across levels 122.3 / 129.5 ps (SS / FF) and the core/half
-  crossing 129.0 / 121.9 ps against 100.
-- The hold repair on top-49's global routes stopped on one overlap of two register-block
-  flip-flops after placing 1,513 buffers (DPL-0033), not traced.
+- The top's control mutant draw catches 10 of 20 against 14 on the hold lists (`signoff run
+  signoff/fdt_top.toml --only mutants` at the tip of this branch): the survivors are in the
+  hold lists' order terms, their due count and their entry flags, per entry position, which
+  the bench's cases (every bank of both links, the first pair of each timed exactly at
+  `trig_out`) do not yet tell apart. So `make test` fails on this branch, and the branch is
+  not merged.
+- The top's setup with the hold lists: -154.7 ps at SS after the tree stage on 6,593
+  endpoints with the retimed issue (run top-53d), in the issue's valid-bit read into the hold
+  entries and the port clock gates. In the placements most of the worst paths ran through
+  wire buffers between pieces of one bank that the placer put in the strips beside the outer
+  partitions, far from the bank's SRAM. Global route of the previous placement (top-53c) left
+  3,213 overflow, 2,375 of it on M6 (1,409 in top-52). The order
+  stage, whose loop spanned the link, missed by -81.4 ps after the tree stage after three
+  attempts (runs top-49 to top-51) and is gone.
+- Exactness with a full hold list: a lasting one-sided backlog at the rated rate in which
+  completions overtake their requests fills the four entries of a bank (57 lookups in
+  `order_backlog`), and such completions are then read as final. Holding every overtaking
+  completion of the 89-cycle skew at the rated rate would take about 180 entries a link.
+- A held completion's group sequence tells apart 128 core cycles, which leaves 23 cycles of a
+  busy bank queue beyond the skew and the due delay (plan, Hold lists); no test reaches it.
+- Hold on the `msg_*` receive paths: met in func on top-53c's tree (4.8 ps at FF, flat timing
+  across the hierarchy with dec-25's routed partition, placement parasitics, before the top's
+  hold step) and 6.5 ps short at FF on top-52's; shift not read for these paths, and not yet
+  on global or detailed routes of this top. The flow's hold repair cannot see these paths.
+- The top's clock tree with the hold lists (own check on top-53c's tree with dec-25's routed
+  partition): clk_core insertion 711.5 ps against 595 and clk_core across levels 110.3 ps at
+  SS and 102.9 ps at FF against 100. The tree's target follows the clock gate of link 0 bank
+  0's compare stage (640.3 ps), whose registers the tree stage cannot move (FLW-1107).
+- The hold repair on the global routes stopped in both recent runs: on one overlap of two
+  register-block flip-flops after 1,513 buffers (DPL-0033, top-49), and with 25 of 6,499
+  buffers unplaced beside link 1's capture FIFO (DPL-0036, top-52); neither traced.
 - The partition model and the RTL counted dropped slots one apart on a 30-slot backlog with
   completions arriving behind it, seen once while writing `order_backlog` and not traced to
   either side (verification note, Top bench).
-- The top's size and die: 185,963 cells synthesized with the order stage (run top-49) and
-  145,537 before it, against 60,000 placed (90,000 synthesized) allowed, and a die of 119,679 um2 against the goal of 86,000 um2. The storage
+- The top's size and die: 204,611 cells synthesized with the hold lists and their issue
+  registers (run top-53c), 191,002 before the issue registers (top-52), 185,963 with the order stage (run top-49) and 145,537 before it, against 60,000 placed (90,000 synthesized) allowed, and a die of 119,679 um2 against the goal of 86,000 um2. The storage
   that the function needs is 32,742 flip-flops, which map to about four cells each as in the
   partition, and a die within the goal would hold the top at about 90% (plan, Sizes and
   margins; `signoff/pending`).
@@ -184,9 +202,13 @@ the T3 clear into the T2 valid reads in place of a two-cycle hold (`4594dae`, re
 B1), the bank queue's space (`8de3cea`), the one-hot bank rank (`f5f0ffb`) and registered
 counts in the group stage and the capture unit (`6eb1e36`, `5c5838e`). Two losses of legal
 traffic then changed the RTL again: the record buffer grew to 36 records, and each partition
-sends its bound for the top's order stage, which merges a link's directions by timestamp
-(from `7060603`; its timing changes in `d0c4d91` and `966a758`). The partition's ingress closes
-an open flit on `cfg_enable` 0 and after 8 idle cycles (`6fccd6a`).
+sends its bound, which the top first used in an order stage that merged a link's directions
+by timestamp (from `7060603`). That stage lost lookups at the rated rate and held the trigger
+past 20 core cycles, so hold lists in the tracker banks replaced it (from `8c34bf4`; timing
+changes in `5a78bce`, `1e2c112` and `1089806`; the issue retimed with its cycle behaviour
+kept in `18d1c42` to `2021456`; one order for a location's lookups in `fbf6d17`). The
+partition's ingress closes an open flit
+on `cfg_enable` 0 and after 8 idle cycles (`6fccd6a`).
 
 ## Targets
 
@@ -202,17 +224,17 @@ placement parasitics, clock tree figures placement parasitics.
 | setup, fdt_dec routed | met | +0.07 ps at SS into the register that the routed ECO moved to a nearer clock leaf, +12.3 ps on the same route before the move (sign-off, dec-25); -37.4 ps on 20 message outputs with the old 304 ps split of their path (sign-off, dec-23) | met | dec-25, `1f3f8d5`; dec-23, `6fccd6a` |
 | hold, fdt_dec routed | met | met in both modes: +1.9 ps at least (sign-off, dec-25) | met | dec-25, `1f3f8d5` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
-| setup, fdt_top | met | with the order stage (top-49, not routed): -273.6 ps after placement, -81.4 ps after the tree stage on 5,190 endpoints, most in the order stage (-148.8 ps in top-47), -115.5 ps on 7,489 endpoints after the repair on the global routes; the 880 receive-register inputs fed by `msg_*` are not in these figures, and flat timing meets setup there by 1,130 ps at SS on top-49's tree (own-flat-fdt_top); before the order stage, routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-49, `966a758`; top-47, `fd3d974`; top-45, `6ed14c7`; top-21, `5e32163` |
-| hold, fdt_top | met | the receive-register inputs fed by `msg_*` are not in these figures: flat timing on top-49's global routes with dec-23's partition misses hold there by 87.8 ps at FF and 27.2 ps at SS in func and 69.7 ps at FF in shift (own-flat-fdt_top; 26.9 ps at FF in func on top-46's detailed routes with the old budget); routed with the kit's hold buffers: -2.3 ps at FF on one endpoint in func and in shift, met at SS and TT (sign-off); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-49, `966a758`; top-46, `4813285`; top-45, `6ed14c7`; top-21, `5e32163` |
+| setup, fdt_top | met | with the hold lists and the retimed issue (top-53d, not routed): -261.0 ps after placement on 3,632 endpoints, -154.7 ps after the tree stage on 6,593 endpoints, in the issue's valid-bit read into the hold entries and port clock gates and the bank queue's count (top-53c, before the unmatched flag moved after T3's registers: -324.7 and -239.3 ps); the 880 receive-register inputs fed by `msg_*` are not in these figures, and flat timing meets setup there by 1,323.8 ps at SS on top-53c's tree (own-flat-fdt_top); before the retiming (top-52): -551.0 and -342.9 ps; with the order stage (top-49): -81.4 ps after the tree stage, -115.5 ps after the repair on the global routes; before the order stage, routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-53d, `2021456`; top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; top-45, `6ed14c7`; top-21, `5e32163` |
+| hold, fdt_top | met | the receive-register inputs fed by `msg_*` are not in these figures: flat timing on top-53c's tree with dec-25's partition, before the top's hold step, meets hold there by 4.8 ps at FF and 37.5 ps at SS in func (own-flat-fdt_top; shift not read for these paths; 6.5 ps short at FF on top-52's tree; 87.8 ps short at FF on top-49's global routes with the order stage); routed with the kit's hold buffers: -2.3 ps at FF on one endpoint in func and in shift, met at SS and TT (sign-off); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; top-45, `6ed14c7`; top-21, `5e32163` |
 | slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | routed with the kit's hold buffers: 180 pins over the slew limit at SS (0.840 ns at most), 76 at TT, 83 at FF, 4 over capacitance (35.0 fF), on the ECO's HB1xp67 wire buffers and the pins they drive (sign-off); banked tracker routed (top-32's tree): 570 pins over at SS (sign-off) | open | top-45, `6ed14c7`; top-40, `1e29a48` |
 | DRC and LVS | clean | fdt_dec clean with the kit's hold buffers (sign-off, dec-25); fdt_top with the kit's hold buffers routed with 0 detailed route violations and no antenna violation, ECO route clean, GDS written; the DRC and LVS decks not yet run on it; the first full pass had 19 rule types beyond a stock block's and 2,014 LVS shorts | open (top); met (partition) | dec-25, `1f3f8d5`; top-45, `6ed14c7`; top-21, `5e32163` |
-| insertion delay, clk_core | at most 595 ps | fdt_top with the order stage 627.7 ps at SS (own check on top-49's tree; 610.4 ps in the tree stage's report; 599.2 ps in top-47); fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF); 557.5 ps at SS after the hold step with 40 um leaf clusters (own check, FF not run), 555.7 ps at SS and 391.5 ps at FF on top-45's global routes (own check), not yet on a routed top | open (top, with the order stage); met (partition) | top-49, `966a758`; dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33`; top-45, `27043b9` |
-| insertion delay, divided | at most 714 ps | fdt_dec 262.8 ps at most (clk_half); fdt_top 566.8 ps (clk_half), 555.1 ps (clk_qtr) at most on tree attempt 6 (own check, SS); 547.2 and 561.3 ps at SS with 40 um leaf clusters; 604.3 ps (clk_half) and 539.6 ps (clk_qtr) at SS on top-45's global routes | met at global route (top); met (partition) | dec-14, `7b70067`; top-39, `025dc5c`; top-43, `18b2a33`; top-45, `27043b9` |
-| skew | 80 ps in a partition, 100 ps across | with the order stage, on top-49's tree (own check): clk_half across levels 122.3 / 129.5 ps (SS / FF) and core/half 129.0 / 121.9 ps, over the limit, in each partition 65.1 ps (FF); before the order stage, on top-46's tree with the late registers moved (own check): clk_half across levels 41.4 / 39.1 ps (SS / FF), core/half 39.7 / 65.7 ps, every figure met; on top-45's global routes (own check, after the hold steps): in each partition 60.1 ps at SS, 52.5 ps at FF; across levels clk_core 68.1 / 69.7 ps (SS / FF), clk_half 103.0 ps at SS (four registers on one long leaf at 604.3 ps) and 84.8 ps at FF; crossings core/half 99.9 / 65.7 ps and half/quarter 68.7 / 45.2 ps; tree attempt 6 at the tree stage met every figure (top-39); not yet on a routed top | open (top, with the order stage); met (partition) | top-49, `966a758`; top-46, `f01fb89`; top-45, `27043b9`; top-39, `025dc5c`; dec-14, `7b70067` |
+| insertion delay, clk_core | at most 595 ps | fdt_top with the hold lists 711.5 ps at SS (482.3 ps at FF) on top-53c's tree (own check), the tree's target set by link 0 bank 0's compare-stage clock gate; 672.7 ps on top-52's tree; 627.7 ps with the order stage (top-49); fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF); 555.7 ps at SS and 391.5 ps at FF on top-45's global routes (own check), not yet on a routed top | open (top); met (partition) | top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; dec-14, `7b70067`; top-39, `025dc5c`; top-45, `27043b9` |
+| insertion delay, divided | at most 714 ps | fdt_top with the hold lists 692.7 ps (clk_half), 655.0 ps (clk_qtr) at SS on top-53c's tree (own check); fdt_dec 262.8 ps at most (clk_half); fdt_top 604.3 ps (clk_half) and 539.6 ps (clk_qtr) at SS on top-45's global routes | met at the tree stage (top); met (partition) | top-53c, `ed6b673`; dec-14, `7b70067`; top-45, `27043b9` |
+| skew | 80 ps in a partition, 100 ps across | with the hold lists, on top-53c's tree with dec-25 (own check): clk_core across levels 110.3 / 102.9 ps (SS / FF), over the limit; clk_half across levels 75.2 / 49.4 ps, core/half 51.3 / 58.0 ps, half/quarter 37.3 / 54.4 ps and each partition's clk_core 79.3 / 66.7 ps, met; on top-52's tree clk_core across levels 104.8 / 92.8 ps; with the order stage (top-49): clk_half across levels 122.3 / 129.5 ps and core/half 129.0 / 121.9 ps; on top-45's global routes (own check, after the hold steps): across levels clk_core 68.1 / 69.7 ps, clk_half 103.0 ps at SS; not yet on a routed top | open (top); met (partition) | top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; top-45, `27043b9`; dec-14, `7b70067` |
 | cells, fdt_dec | about 27,000 | 24,335 synthesized | met | dec-23, `6fccd6a` |
-| cells, fdt_top's own | about 18,000 (limits: 60,000 placed) | 185,963 synthesized with the order stage and the 36-record buffer (196,298 in top-47); 145,537 with the banked tracker before them, 32,742 of them flip-flops | open | top-49, `966a758`; top-27, `f5f0ffb` |
+| cells, fdt_top's own | about 18,000 (limits: 60,000 placed) | 204,611 synthesized with the hold lists, their issue registers and the 36-record buffer (top-53c); 191,002 before the issue registers (top-52); 185,963 with the order stage (top-49); 145,537 with the banked tracker before them, 32,742 of them flip-flops | open | top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; top-27, `f5f0ffb` |
 | utilization, fdt_dec | 54% | 55.4% placed, 63.2% routed (67.1% in dec-15) | open | dec-14, `7b70067`; dec-17, `e02600a` |
-| utilization, fdt_top | 52% | 56.6% placed with the order stage (own check; 57.0% in top-47); 49.0% before it | open | top-49, `966a758`; top-46, `4813285` |
+| utilization, fdt_top | 52% | 59.2% placed with the hold lists and the issue registers (own check, top-53c); 57.3% before them (top-52); 56.6% with the order stage (top-49); 49.0% before it | open | top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; top-46, `4813285` |
 | outline | about 2:1, die at most 86,000 um2 (limits) | 2.00:1, 489.24 x 244.62 um (119,679 um2) | open (die area) | top-28, `4174147` |
 | channels between partitions | at most 12 um | 11.93 um | met | top-28, `4174147` |
 | SLVT share | at most 32% | fdt_dec 9.2%, fdt_top 14.7% at global route (own check) | met | dec-14, `7b70067`; top-28, `71b71ce` |
