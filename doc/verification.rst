@@ -376,14 +376,16 @@ Coverage and mutants
 
 We ran ``signoff run signoff/NAME.toml --only coverage`` and ``--only mutants`` at both
 levels (``make coverage-dec coverage-top mutants-dec mutants-top``) in CI on a clean clone of
-commit 7bcf9da, with the banked tracker, the partition with its own bench.
+commit 0db411a, with the tracker banks' hold lists.
 
 =========  =========  ===========  ============================================
 level      lines      branches     mutants caught
 =========  =========  ===========  ============================================
-fdt_dec    99.6%      98.8%        29 of 30 over all modules, 20 of 20 in control
-fdt_top    99.7%      99.2%        28 of 30 over all modules (2 more proved
-                                   equivalent), 17 of 20 in control
+fdt_dec    99.6%      98.9%        28 of 30 over all modules (1 set aside),
+                                   19 of 20 in control (1 more proved equivalent)
+fdt_top    99.7%      99.4%        27 of 30 over all modules (2 more proved
+                                   equivalent), 17 of 20 in control (1 more
+                                   proved equivalent)
 =========  =========  ===========  ============================================
 
 What stays uncovered, and why:
@@ -393,13 +395,12 @@ What stays uncovered, and why:
 - ``fdt_top`` half-phase mismatch. Every divider is aligned by the same strobe through two
   registers, so no stimulus at the ports makes the phases differ.
 
-The top's survivors in that draw are a bit of a partition statistics counter's step, bit 21
-of the capture unit's drop counter (reached only after two million drops), the
-configuration resend after a core reset alone, the packer's idle count and an SRAM enable
-held high. The last three survived earlier draws too, where reading the RTL, not a proof,
-gave reasons why none changes an output: the core side keeps its configuration through its
-own reset, and the idle count changes only after it reached 15 with nothing left to flush.
-The first two have no test yet.
+The top's survivors in that draw are bit 3 of a partition statistics counter's step, the
+register block's status read started in every cycle, bit 21 of the capture unit's drop
+counter (reached only after two million drops), and in control the configuration resend
+after a core reset alone, the reserved term of a hold entry's due condition and bit 3 of
+the packer's idle count. Reading the RTL, not a proof, gave the reasons above why the
+last three change no output. The first three have no test yet.
 
 Own simulations
 ---------------

@@ -113,12 +113,6 @@ tracker banks' issue (run top-53d), and routed globally with 3,213 overflow (run
 
 Open:
 
-- The top's control mutant draw catches 10 of 20 against 14 on the hold lists (`signoff run
-  signoff/fdt_top.toml --only mutants` at the tip of this branch): the survivors are in the
-  hold lists' order terms, their due count and their entry flags, per entry position, which
-  the bench's cases (every bank of both links, the first pair of each timed exactly at
-  `trig_out`) do not yet tell apart. So `make test` fails on this branch, and the branch is
-  not merged.
 - The top's setup with the hold lists: -154.7 ps at SS after the tree stage on 6,593
   endpoints with the retimed issue (run top-53d), in the issue's valid-bit read into the hold
   entries and the port clock gates. In the placements most of the worst paths ran through
@@ -217,10 +211,10 @@ placement parasitics, clock tree figures placement parasitics.
 
 | target | specification | measured | state | run, commit |
 |---|---|---|---|---|
-| ingress per direction | 72 GB/s | 72.007 GB/s | met | bench `workload` in CI on a clean clone of `e93b493` (`make test`, 20 passed, 0 failed) |
-| tracker lookups per half-rate cycle | 8 | 8.000, no lookup lost, with the order stage | met | bench `workload`, CI at `e93b493` |
-| flit beat to trigger, no contention | at most 20 core cycles | 19 with the order stage (17 before it) | met | bench `latency`, CI at `e93b493`; `f4ee05a` |
-| line and branch coverage | 90% | fdt_top 99.7% / 99.3% with the order stage, fdt_dec 99.6% / 98.9% | met | CI on a clean clone of `e93b493` (`make coverage-top coverage-dec`), 20 passed, 0 failed |
+| ingress per direction | 72 GB/s | 72.007 GB/s | met | bench `workload` in CI on a clean clone of `0db411a` (`make test`, 20 passed, 0 failed) |
+| tracker lookups per half-rate cycle | 8 | 8.000, no lookup lost; 80 requests at two a core cycle behind the other direction's burst of 120 data headers pair with none lost | met | benches `workload` and `rate_behind_burst`, CI at `0db411a` |
+| flit beat to trigger, no contention | at most 20 core cycles | 17, and 17 behind the other direction's open 256-byte flit at every beat pace | met | benches `latency` and `trigger_behind_flit`, CI at `0db411a` |
+| line and branch coverage | 90% | fdt_top 99.7% / 99.4%, fdt_dec 99.6% / 98.9% | met | CI on a clean clone of `0db411a` (`make coverage-top coverage-dec`), 20 passed, 0 failed |
 | setup, fdt_dec routed | met | +0.07 ps at SS into the register that the routed ECO moved to a nearer clock leaf, +12.3 ps on the same route before the move (sign-off, dec-25); -37.4 ps on 20 message outputs with the old 304 ps split of their path (sign-off, dec-23) | met | dec-25, `1f3f8d5`; dec-23, `6fccd6a` |
 | hold, fdt_dec routed | met | met in both modes: +1.9 ps at least (sign-off, dec-25) | met | dec-25, `1f3f8d5` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
