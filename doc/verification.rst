@@ -466,10 +466,7 @@ Misses
 - The 32-bit counters and the 32-bit timestamp cannot wrap in a bench run. The 16-bit
   credit balances do, at both levels.
 - Lane queue drops are bounded between two models, not predicted exactly, as above.
-- The model does not limit the lookups that wait in the merge, so it predicts no loss
-  there. A loss in the RTL's wait shows only as a ``LOST<j>`` mismatch.
 - ``signoff run --only design,bench`` passes all twelve runs of the top bench and all ten
-  of the partition bench on the RTL with the order stage and the 36-record buffer, with
-  the bench's model joining each half-rate word's lookups and counting the other
-  direction's open 256-byte flit (commit 0c3e076). Coverage, mutants and gate-level runs
-  were not repeated on this bench.
+  of the partition bench on the RTL with the hold lists, and coverage and mutants ran in
+  the same CI (clean clone of commit 0db411a, above). Gate-level runs were not repeated on
+  this bench.
