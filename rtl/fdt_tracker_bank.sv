@@ -403,11 +403,18 @@ module fdt_tracker_bank #(
   // Tag bits 9:0 are rebuilt from the location for the table and the record.
   logic        write_issue;
   logic        read_issue;
+  logic        port_load;
   logic [61:0] write_entry;
   logic [61:0] read_entry;
 
   assign write_issue = queue_write || retry_write;
   assign read_issue  = queue_read || retry_read;
+
+  // The port registers load whenever the head or a retry may issue, which the issue's
+  // decision only narrows. Everything that reads them is qualified by the registered issue
+  // (wen, ren and the T1 valid flags), so their value in other cycles is never used, and the
+  // clock gates' enables come from registers instead of the decision.
+  assign port_load   = issue_head || |retry_pick;
   assign write_entry = issue_head ? request_candidate : retry_entry;
   assign read_entry  = issue_head ? completion_candidate : retry_entry;
 
@@ -436,7 +443,7 @@ module fdt_tracker_bank #(
 
   fdt_clk_gate u_write_gate (
     .clk         (clk),
-    .enable      (write_issue),
+    .enable      (port_load),
     .test_enable (scan_en),
     .gclk        (write_clk)
   );
@@ -449,7 +456,7 @@ module fdt_tracker_bank #(
 
   fdt_clk_gate u_read_gate (
     .clk         (clk),
-    .enable      (read_issue),
+    .enable      (port_load),
     .test_enable (scan_en),
     .gclk        (read_clk)
   );
@@ -676,13 +683,17 @@ module fdt_tracker_bank #(
     end
   end
 
+  // A free entry loads whenever the head issues, which the take only narrows: the word of a
+  // free entry is read nowhere (every use is qualified by hold_used, and an entry's order
+  // registers are written again when it is taken), so the gate's enable comes from registers
+  // instead of the issue's decision.
   for (genvar i = 0; i < HOLD; i++) begin : gen_hold
     logic        hold_clk;
     logic [61:0] hold_q;
 
     fdt_clk_gate u_gate (
       .clk         (clk),
-      .enable      (hold_take[i]),
+      .enable      (free_slot[i] && issue_head),
       .test_enable (scan_en),
       .gclk        (hold_clk)
     );
