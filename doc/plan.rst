@@ -203,7 +203,11 @@ entry behind it that the issue decides on (kind, index and the low 16 stamp bits
 in registers of their own, loaded as the queue moves from the entries behind them or from
 the group's writes of the same cycle, so the decision starts at flip-flops rather than
 behind the queue's read multiplexers and its pointer. The rest of each word is read
-through the multiplexers on its way to a port or a hold entry.
+through the multiplexers on its way to a port or a hold entry. The port registers load in
+every cycle in which the head or a held entry may issue, and a free hold entry whenever the
+head issues; the decision is applied only through the registered port enables and the hold
+list's flags that qualify every reader of those registers, so the clock gates' enables come
+from flip-flops and not from the decision.
 
 A request writes at the end of T1 and a completion reads at the end of T1, so a completion
 reads every request issued in an earlier cycle. Requests read and set their valid bit
