@@ -35,7 +35,12 @@ script              measures                                          limit
 ==================  ================================================  ==========================================
 ``flat_timing``     setup and hold, worst slack per pair of launch    no negative slack, in func and shift, at
                     and capture clocks, paths without a launch        SS and FF
-                    clock in a row of their own
+                    clock in a row of their own; at the top also the
+                    worst setup and hold path through the
+                    partitions' ``msg_*`` pins, as lines of the
+                    report (in shift these paths share clk_core
+                    with the top's own, so a pair's row may name
+                    another path)
 ``clock_tree``      insertion delay from the block pin per domain,    insertion 595 ps (clk_core) and 714 ps
                     skew within each partition, across levels and     (clk_half, clk_qtr), skew 80 ps in a
                     on the core/half and half/quarter crossings       partition and 100 ps across levels and
@@ -167,6 +172,11 @@ the line that swaps in the copies of the sequential libraries is deleted, and ex
 session to fail on the untimed register inputs. The two cell tests name the clk_half
 registers ``u_out.msg_data*`` and the clk_core registers ``u_extract.*``. In shift both are
 clocked by clk_core, and the check tells them apart by the divider mux that each sits behind.
+
+The ``msg_*`` lines of ``flat_timing`` are a report, not a verdict: the clock pairs' rows
+include these paths. The session stops if a partition has no ``msg_*`` pin or no path goes
+through them; no fault test has yet fed it such a netlist. They first ran on top-54's tree
+(run top-54).
 
 The top's partition LEF gate (``make -C flow/fdt_top same-lef``), which the top's ECO and
 final stages run first, has a fault test in ``tests/faults/lef_faults.sh`` (``make

@@ -63,6 +63,35 @@ foreach line $lines {
     puts $handle $line
 }
 
+# MESSAGE PATHS
+# The worst setup and hold path through the partitions' msg_* outputs into the top. In func
+# these paths have clock pairs of their own (the partitions' clk_half copies); in shift they
+# share clk_core with the top's own paths, so the pair's row above may be another path. These
+# lines give the figure; the verdict stays the clock pairs' above, which include these paths.
+if {$level eq "fdt_top"} {
+    set message_pins {}
+    foreach partition $partitions {
+        set found [get_pins -quiet $partition/msg_*]
+        if {![llength $found]} {
+            fail_now "no msg_* pin found on $partition"
+        }
+        lappend message_pins {*}$found
+    }
+    puts $handle ""
+    foreach check {max min} {
+        set kind [expr {$check eq "max" ? "setup" : "hold"}]
+        set paths [find_timing_paths -through $message_pins -path_delay $check -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $paths]} {
+            fail_now "no $kind path through the msg_* pins"
+        }
+        set path [lindex $paths 0]
+        set line [format "msg_* %-5s  %10.1f ps  %s -> %s" $kind [get_property $path slack] \
+                      [pin_name [get_property $path startpoint]] [pin_name [get_property $path endpoint]]]
+        puts $line
+        puts $handle $line
+    }
+}
+
 # WORST PATHS
 puts $handle ""
 sta::redirect_string_begin
