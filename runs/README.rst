@@ -1144,3 +1144,16 @@ command                                     does
      - 47,472
      - 59.2%
      - `top-53 <top-53.rst>`_
+   * - top-54
+     - 2026-12-25
+     - 151d38b
+     - fdt_top
+     - global route at the current RTL, clock gates of the banks' ports and hold entries enabled from registers (-101.9 ps after the tree stage's repair on 7,810 endpoints; -255.7 ps after placement on 5,058; 5,393 global route overflow)
+     - -101.9
+     - -123,412
+     - -12.8
+     - 5,393
+     - n/a
+     - 48,045
+     - 59.9%
+     - `top-54 <top-54.rst>`_

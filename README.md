@@ -29,9 +29,11 @@ The partition `fdt_dec` on the current RTL passes its whole sign-off as run dec-
 keeps global placement to 70% of the strip along the south edge and repairs hold with the
 kit's hold buffers, so the flit inputs' hold buffers leave the router room there; run dec-24
 without them stopped in detailed route with 9 violations at one spot. The top is not signed
-off: with the hold lists that replaced its order stage and their retimed issue it has been
-placed and taken through its tree stage, where setup misses by 154.7 ps at SS in the
-tracker banks' issue (run top-53d), and routed globally with 3,213 overflow (run top-53c).
+off: at the current RTL, with the hold lists that replaced its order stage, their retimed
+issue and clock gates enabled from registers, it has been placed and taken through its tree
+stage, where setup misses by 101.9 ps at SS on 7,810 endpoints spread over the tracker
+banks, the capture packer and the trigger, and routed globally with 5,393 overflow, 3,698
+of it on M6 (run top-54).
 
 - A link's two directions reach the tag tracker in arrival order, and each bank keeps the
   order that pairing needs in a hold list of four lookups (interface note, Pairing at the top;
@@ -62,22 +64,25 @@ tracker banks' issue (run top-53d), and routed globally with 3,213 overflow (run
   stored without loss (bench run `capture_burst16`; 32 records lost 4 of them).
 - The banks' issue is retimed with its cycle behaviour unchanged: the fields that the
   decision uses have registers of their own, the retry order of two held entries is fixed
-  when the later one is taken, and the valid bits are read in T1. The top's setup at SS went
-  from -551.0 ps on 10,747 endpoints to -261.0 ps on 3,632 after placement, and from -342.9 ps
-  on 16,922 to -154.7 ps on 6,593 after the tree stage (runs top-52 and top-53d), and is now
-  limited by the issue's valid-bit read into the hold entries and the port clock gates. The
-  top places at 59.2% outside the partitions against 52% (57.3% before the issue registers).
-- On top-53c's tree clk_half across levels (75.2 / 49.4 ps at SS / FF) and the core/half
-  crossing (51.3 / 58.0 ps) are met, while clk_core reaches 711.5 ps against 595 and 110.3 ps
-  across levels at SS against 100 (102.9 ps at FF). The tree's target is set by the clock gate
-  of link 0 bank 0's compare stage, whose registers stay behind it, and the partitions' clock
-  pins are delayed to it (own clock check with dec-25's routed partition).
+  when the later one is taken, the valid bits are read in T1, and the port registers' and
+  hold entries' clock gates are enabled from registers, the decision reaching their readers
+  through the registered port enables and the hold list's flags. The top's setup at SS after
+  the tree stage went from -342.9 ps on 16,922 endpoints (top-52) to -154.7 ps on 6,593
+  (top-53d) and -101.9 ps on 7,810 (top-54), where no one path family stands out: the port
+  registers' inputs through the queue's read multiplexers, the issue registers, the packer's
+  slots, the trigger and the SRAM inputs lie within 25 ps of each other. The top places at
+  59.9% outside the partitions against 52% (57.3% before the issue registers).
+- On top-54's tree clk_half across levels (88.4 / 55.4 ps at SS / FF) and the core/half
+  crossing (92.0 / 89.6 ps) are met, while clk_core reaches 743.6 ps against 595 and 117.4 ps
+  across levels at SS against 100 (96.8 ps at FF), and clk_half 726.9 ps against 714. The
+  tree's target (664.1 ps) is set by the write port gate of link 0 bank 1, a bank drawn into
+  the strip beside the left partition, and the partitions' clock pins are delayed to it (own
+  clock check with the partition routed in that run).
 - The partition keeps 50 ps (functional) and 90 ps (shift) of hold past its mean clock at the
   message outputs, which the top's flow cannot time, and 604 ps of their half-rate path. Flat
-  timing across the hierarchy on top-53c's tree with dec-25's routed partition meets setup on
-  these paths by 1,323.8 ps at SS and hold by 4.8 ps at FF and 37.5 ps at SS in func (6.5 ps
-  short at FF on top-52's tree); shift was not read for these paths, and it has not run on a
-  routed top.
+  timing across the hierarchy on top-54's tree with its routed partition meets setup on these
+  paths by 1,339.6 ps at SS in func and hold in shift by 50.1 ps at SS and 32.0 ps at FF, and
+  misses hold in func by 2.9 ps at FF (+9.8 ps at SS); it has not run on a routed top.
 - The tree stage moves registers that arrive more than 40 ps after the tree's target to a
   nearer leaf; on the top before the order stage that took clk_half's latest register from
   604.3 to 543.6 ps and the own clock check passes at SS and FF on the tree (run top-46).
@@ -113,36 +118,41 @@ tracker banks' issue (run top-53d), and routed globally with 3,213 overflow (run
 
 Open:
 
-- The top's setup with the hold lists: -154.7 ps at SS after the tree stage on 6,593
-  endpoints with the retimed issue (run top-53d), in the issue's valid-bit read into the hold
-  entries and the port clock gates. In the placements most of the worst paths ran through
-  wire buffers between pieces of one bank that the placer put in the strips beside the outer
-  partitions, far from the bank's SRAM. Global route of the previous placement (top-53c) left
-  3,213 overflow, 2,375 of it on M6 (1,409 in top-52). The order
-  stage, whose loop spanned the link, missed by -81.4 ps after the tree stage after three
-  attempts (runs top-49 to top-51) and is gone.
+- The top's setup with the hold lists: -101.9 ps at SS after the tree stage on 7,810
+  endpoints (run top-54), -154.7 ps before the clock gates' enables came from registers
+  (top-53d). The worst families lie within 25 ps of each other over the banks, the packer and
+  the trigger, and each placement puts pieces of the outer banks in the strips beside the
+  outer partitions, far from their SRAMs at the top edge. Routed globally with 5,393
+  overflow, 3,698 of it on M6 (run top-54), where the tree's hold step had put in 4,672
+  buffers; top-53c's left 3,213, 2,375 of it on M6, after 830. The order stage, whose loop spanned the
+  link, missed by -81.4 ps after the tree stage after three attempts (runs top-49 to top-51)
+  and is gone.
 - Exactness with a full hold list: a lasting one-sided backlog at the rated rate in which
   completions overtake their requests fills the four entries of a bank (57 lookups in
   `order_backlog`), and such completions are then read as final. Holding every overtaking
   completion of the 89-cycle skew at the rated rate would take about 180 entries a link.
 - A held completion's group sequence tells apart 128 core cycles, which leaves 23 cycles of a
   busy bank queue beyond the skew and the due delay (plan, Hold lists); no test reaches it.
-- Hold on the `msg_*` receive paths: met in func on top-53c's tree (4.8 ps at FF, flat timing
-  across the hierarchy with dec-25's routed partition, placement parasitics, before the top's
-  hold step) and 6.5 ps short at FF on top-52's; shift not read for these paths, and not yet
-  on global or detailed routes of this top. The flow's hold repair cannot see these paths.
-- The top's clock tree with the hold lists (own check on top-53c's tree with dec-25's routed
-  partition): clk_core insertion 711.5 ps against 595 and clk_core across levels 110.3 ps at
-  SS and 102.9 ps at FF against 100. The tree's target follows the clock gate of link 0 bank
-  0's compare stage (640.3 ps), whose registers the tree stage cannot move (FLW-1107).
+- Hold on the `msg_*` receive paths: 2.9 ps short at FF in func on top-54's tree (flat timing
+  across the hierarchy with its routed partition, placement parasitics, before the top's hold
+  step), met at SS (+9.8 ps) and in shift (+50.1 / +32.0 ps at SS / FF); met at FF on
+  top-53c's tree (+4.8 ps); not yet on global or detailed routes of this top. The flow's hold
+  repair cannot see these paths.
+- The top's clock tree with the hold lists (own check on top-54's tree with its routed
+  partition): clk_core insertion 743.6 ps against 595, clk_half 726.9 ps against 714 and
+  clk_core across levels 117.4 ps at SS against 100 (96.8 ps at FF). The tree's target
+  follows a clock gate of a bank drawn into a side strip (664.1 ps, link 0 bank 1's write
+  port gate; 640.3 ps in top-53c, link 0 bank 0's compare stage). The tree's hold step put
+  in 4,672 buffers (830 on top-53c's tree).
 - The hold repair on the global routes stopped in both recent runs: on one overlap of two
   register-block flip-flops after 1,513 buffers (DPL-0033, top-49), and with 25 of 6,499
   buffers unplaced beside link 1's capture FIFO (DPL-0036, top-52); neither traced.
 - The partition model and the RTL counted dropped slots one apart on a 30-slot backlog with
   completions arriving behind it, seen once while writing `order_backlog` and not traced to
   either side (verification note, Top bench).
-- The top's size and die: 204,611 cells synthesized with the hold lists and their issue
-  registers (run top-53c), 191,002 before the issue registers (top-52), 185,963 with the order stage (run top-49) and 145,537 before it, against 60,000 placed (90,000 synthesized) allowed, and a die of 119,679 um2 against the goal of 86,000 um2. The storage
+- The top's size and die: 209,034 cells synthesized at the current RTL (run top-54),
+  204,611 before the one order of a location's lookups and the gates' enables (top-53c),
+  191,002 before the issue registers (top-52), 185,963 with the order stage (run top-49) and 145,537 before it, against 60,000 placed (90,000 synthesized) allowed, and a die of 119,679 um2 against the goal of 86,000 um2. The storage
   that the function needs is 32,742 flip-flops, which map to about four cells each as in the
   partition, and a die within the goal would hold the top at about 90% (plan, Sizes and
   margins; `signoff/pending`).
@@ -200,7 +210,8 @@ sends its bound, which the top first used in an order stage that merged a link's
 by timestamp (from `7060603`). That stage lost lookups at the rated rate and held the trigger
 past 20 core cycles, so hold lists in the tracker banks replaced it (from `8c34bf4`; timing
 changes in `5a78bce`, `1e2c112` and `1089806`; the issue retimed with its cycle behaviour
-kept in `18d1c42` to `2021456`; one order for a location's lookups in `fbf6d17`). The
+kept in `18d1c42` to `2021456`; one order for a location's lookups in `fbf6d17`; the port
+and hold clock gates enabled from registers in `151d38b`). The
 partition's ingress closes an open flit
 on `cfg_enable` 0 and after 8 idle cycles (`6fccd6a`).
 
@@ -218,17 +229,17 @@ placement parasitics, clock tree figures placement parasitics.
 | setup, fdt_dec routed | met | +0.07 ps at SS into the register that the routed ECO moved to a nearer clock leaf, +12.3 ps on the same route before the move (sign-off, dec-25); -37.4 ps on 20 message outputs with the old 304 ps split of their path (sign-off, dec-23) | met | dec-25, `1f3f8d5`; dec-23, `6fccd6a` |
 | hold, fdt_dec routed | met | met in both modes: +1.9 ps at least (sign-off, dec-25) | met | dec-25, `1f3f8d5` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
-| setup, fdt_top | met | with the hold lists and the retimed issue (top-53d, not routed): -261.0 ps after placement on 3,632 endpoints, -154.7 ps after the tree stage on 6,593 endpoints, in the issue's valid-bit read into the hold entries and port clock gates and the bank queue's count (top-53c, before the unmatched flag moved after T3's registers: -324.7 and -239.3 ps); the 880 receive-register inputs fed by `msg_*` are not in these figures, and flat timing meets setup there by 1,323.8 ps at SS on top-53c's tree (own-flat-fdt_top); before the retiming (top-52): -551.0 and -342.9 ps; with the order stage (top-49): -81.4 ps after the tree stage, -115.5 ps after the repair on the global routes; before the order stage, routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-53d, `2021456`; top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; top-45, `6ed14c7`; top-21, `5e32163` |
-| hold, fdt_top | met | the receive-register inputs fed by `msg_*` are not in these figures: flat timing on top-53c's tree with dec-25's partition, before the top's hold step, meets hold there by 4.8 ps at FF and 37.5 ps at SS in func (own-flat-fdt_top; shift not read for these paths; 6.5 ps short at FF on top-52's tree; 87.8 ps short at FF on top-49's global routes with the order stage); routed with the kit's hold buffers: -2.3 ps at FF on one endpoint in func and in shift, met at SS and TT (sign-off); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; top-45, `6ed14c7`; top-21, `5e32163` |
+| setup, fdt_top | met | at the current RTL (top-54, not routed): -255.7 ps after placement on 5,058 endpoints, -101.9 ps after the tree stage on 7,810 endpoints over the banks' port and issue registers, the packer's slots, the trigger and the SRAM inputs; the 880 receive-register inputs fed by `msg_*` are not in these figures, and flat timing meets setup there by 1,339.6 ps at SS on top-54's tree (own-flat-fdt_top); with the port and hold gates enabled by the issue's decision (top-53d): -261.0 and -154.7 ps; before the retiming (top-52): -551.0 and -342.9 ps; with the order stage (top-49): -81.4 ps after the tree stage, -115.5 ps after the repair on the global routes; before the order stage, routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-54, `151d38b`; top-53d, `2021456`; top-52, `1089806`; top-49, `966a758`; top-45, `6ed14c7`; top-21, `5e32163` |
+| hold, fdt_top | met | the receive-register inputs fed by `msg_*` are not in these figures: flat timing on top-54's tree with its routed partition, before the top's hold step, misses hold there by 2.9 ps at FF in func and meets it by 9.8 ps at SS, and in shift by 50.1 ps at SS and 32.0 ps at FF (own-flat-fdt_top; +4.8 ps at FF on top-53c's tree; 87.8 ps short at FF on top-49's global routes with the order stage); top-54's hold step on its tree ended at -12.8 ps at FF after 4,672 buffers; routed with the kit's hold buffers: -2.3 ps at FF on one endpoint in func and in shift, met at SS and TT (sign-off, top-45); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-54, `151d38b`; top-53c, `ed6b673`; top-49, `966a758`; top-45, `6ed14c7`; top-21, `5e32163` |
 | slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | routed with the kit's hold buffers: 180 pins over the slew limit at SS (0.840 ns at most), 76 at TT, 83 at FF, 4 over capacitance (35.0 fF), on the ECO's HB1xp67 wire buffers and the pins they drive (sign-off); banked tracker routed (top-32's tree): 570 pins over at SS (sign-off) | open | top-45, `6ed14c7`; top-40, `1e29a48` |
 | DRC and LVS | clean | fdt_dec clean with the kit's hold buffers (sign-off, dec-25); fdt_top with the kit's hold buffers routed with 0 detailed route violations and no antenna violation, ECO route clean, GDS written; the DRC and LVS decks not yet run on it; the first full pass had 19 rule types beyond a stock block's and 2,014 LVS shorts | open (top); met (partition) | dec-25, `1f3f8d5`; top-45, `6ed14c7`; top-21, `5e32163` |
-| insertion delay, clk_core | at most 595 ps | fdt_top with the hold lists 711.5 ps at SS (482.3 ps at FF) on top-53c's tree (own check), the tree's target set by link 0 bank 0's compare-stage clock gate; 672.7 ps on top-52's tree; 627.7 ps with the order stage (top-49); fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF); 555.7 ps at SS and 391.5 ps at FF on top-45's global routes (own check), not yet on a routed top | open (top); met (partition) | top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; dec-14, `7b70067`; top-39, `025dc5c`; top-45, `27043b9` |
-| insertion delay, divided | at most 714 ps | fdt_top with the hold lists 692.7 ps (clk_half), 655.0 ps (clk_qtr) at SS on top-53c's tree (own check); fdt_dec 262.8 ps at most (clk_half); fdt_top 604.3 ps (clk_half) and 539.6 ps (clk_qtr) at SS on top-45's global routes | met at the tree stage (top); met (partition) | top-53c, `ed6b673`; dec-14, `7b70067`; top-45, `27043b9` |
-| skew | 80 ps in a partition, 100 ps across | with the hold lists, on top-53c's tree with dec-25 (own check): clk_core across levels 110.3 / 102.9 ps (SS / FF), over the limit; clk_half across levels 75.2 / 49.4 ps, core/half 51.3 / 58.0 ps, half/quarter 37.3 / 54.4 ps and each partition's clk_core 79.3 / 66.7 ps, met; on top-52's tree clk_core across levels 104.8 / 92.8 ps; with the order stage (top-49): clk_half across levels 122.3 / 129.5 ps and core/half 129.0 / 121.9 ps; on top-45's global routes (own check, after the hold steps): across levels clk_core 68.1 / 69.7 ps, clk_half 103.0 ps at SS; not yet on a routed top | open (top); met (partition) | top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; top-45, `27043b9`; dec-14, `7b70067` |
+| insertion delay, clk_core | at most 595 ps | fdt_top at the current RTL 743.6 ps at SS (499.5 ps at FF) on top-54's tree (own check), the tree's target set by link 0 bank 1's write port gate; 711.5 ps on top-53c's tree; 627.7 ps with the order stage (top-49); fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF); 555.7 ps at SS and 391.5 ps at FF on top-45's global routes (own check), not yet on a routed top | open (top); met (partition) | top-54, `151d38b`; top-53c, `ed6b673`; top-49, `966a758`; dec-14, `7b70067`; top-39, `025dc5c`; top-45, `27043b9` |
+| insertion delay, divided | at most 714 ps | fdt_top at the current RTL 726.9 ps (clk_half, over the limit) and 693.3 ps (clk_qtr) at SS on top-54's tree (own check); 692.7 and 655.0 ps on top-53c's tree; fdt_dec 262.8 ps at most (clk_half); fdt_top 604.3 ps (clk_half) and 539.6 ps (clk_qtr) at SS on top-45's global routes | open (top); met (partition) | top-54, `151d38b`; top-53c, `ed6b673`; dec-14, `7b70067`; top-45, `27043b9` |
+| skew | 80 ps in a partition, 100 ps across | at the current RTL, on top-54's tree with its routed partition (own check): clk_core across levels 117.4 ps at SS, over the limit, 96.8 ps at FF; clk_half across levels 88.4 / 55.4 ps, core/half 92.0 / 89.6 ps, half/quarter 38.4 / 52.3 ps and each partition's clk_core 79.3 / 66.7 ps, met; on top-53c's tree clk_core across levels 110.3 / 102.9 ps; with the order stage (top-49): clk_half across levels 122.3 / 129.5 ps and core/half 129.0 / 121.9 ps; on top-45's global routes (own check, after the hold steps): across levels clk_core 68.1 / 69.7 ps, clk_half 103.0 ps at SS; not yet on a routed top | open (top); met (partition) | top-54, `151d38b`; top-53c, `ed6b673`; top-49, `966a758`; top-45, `27043b9`; dec-14, `7b70067` |
 | cells, fdt_dec | about 27,000 | 24,335 synthesized | met | dec-23, `6fccd6a` |
-| cells, fdt_top's own | about 18,000 (limits: 60,000 placed) | 204,611 synthesized with the hold lists, their issue registers and the 36-record buffer (top-53c); 191,002 before the issue registers (top-52); 185,963 with the order stage (top-49); 145,537 with the banked tracker before them, 32,742 of them flip-flops | open | top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; top-27, `f5f0ffb` |
+| cells, fdt_top's own | about 18,000 (limits: 60,000 placed) | 209,034 synthesized at the current RTL (top-54); 204,611 before the one order of a location's lookups and the gates' enables (top-53c); 191,002 before the issue registers (top-52); 185,963 with the order stage (top-49); 145,537 with the banked tracker before them, 32,742 of them flip-flops | open | top-54, `151d38b`; top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; top-27, `f5f0ffb` |
 | utilization, fdt_dec | 54% | 55.4% placed, 63.2% routed (67.1% in dec-15) | open | dec-14, `7b70067`; dec-17, `e02600a` |
-| utilization, fdt_top | 52% | 59.2% placed with the hold lists and the issue registers (own check, top-53c); 57.3% before them (top-52); 56.6% with the order stage (top-49); 49.0% before it | open | top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; top-46, `4813285` |
+| utilization, fdt_top | 52% | 59.9% placed at the current RTL (own floorplan check, top-54); 59.2% in top-53c; 57.3% before the issue registers (top-52); 56.6% with the order stage (top-49); 49.0% before it | open | top-54, `151d38b`; top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; top-46, `4813285` |
 | outline | about 2:1, die at most 86,000 um2 (limits) | 2.00:1, 489.24 x 244.62 um (119,679 um2) | open (die area) | top-28, `4174147` |
 | channels between partitions | at most 12 um | 11.93 um | met | top-28, `4174147` |
 | SLVT share | at most 32% | fdt_dec 9.2%, fdt_top 14.7% at global route (own check) | met | dec-14, `7b70067`; top-28, `71b71ce` |
@@ -246,7 +257,7 @@ the sign-off command, which judges every level and is not part of this repositor
 
 | command | does |
 |---|---|
-| `make test` | the CI test, about 20 minutes: bench, coverage and both levels' mutants; the partition through placement with its checks and early sign-off; the top's synthesis, floorplan, floorplan faults and early sign-off |
+| `make test` | the CI test, about 25 minutes: bench, coverage and both levels' mutants; the partition through placement with its checks and early sign-off; the top's synthesis, floorplan, floorplan faults and early sign-off |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each, and the own checks and simulations (hours; summary in `build/full/results`) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make -C flow/fdt_dec gds` | the partition from RTL to GDS and its hand-off views |
