@@ -376,7 +376,8 @@ Coverage and mutants
 
 We ran ``signoff run signoff/NAME.toml --only coverage`` and ``--only mutants`` at both
 levels (``make coverage-dec coverage-top mutants-dec mutants-top``) in CI on a clean clone of
-commit 0db411a, with the tracker banks' hold lists.
+commit 582ea9b, with the tracker banks' hold lists (the same figures at 0db411a, before the
+clock gates' enables came from registers).
 
 =========  =========  ===========  ============================================
 level      lines      branches     mutants caught
@@ -468,5 +469,5 @@ Misses
 - Lane queue drops are bounded between two models, not predicted exactly, as above.
 - ``signoff run --only design,bench`` passes all twelve runs of the top bench and all ten
   of the partition bench on the RTL with the hold lists, and coverage and mutants ran in
-  the same CI (clean clone of commit 0db411a, above). Gate-level runs were not repeated on
+  the same CI (clean clone of commit 582ea9b, above). Gate-level runs were not repeated on
   this bench.

@@ -222,10 +222,10 @@ placement parasitics, clock tree figures placement parasitics.
 
 | target | specification | measured | state | run, commit |
 |---|---|---|---|---|
-| ingress per direction | 72 GB/s | 72.007 GB/s | met | bench `workload` in CI on a clean clone of `0db411a` (`make test`, 20 passed, 0 failed) |
-| tracker lookups per half-rate cycle | 8 | 8.000, no lookup lost; 80 requests at two a core cycle behind the other direction's burst of 120 data headers pair with none lost | met | benches `workload` and `rate_behind_burst`, CI at `0db411a` |
-| flit beat to trigger, no contention | at most 20 core cycles | 17, and 17 behind the other direction's open 256-byte flit at every beat pace | met | benches `latency` and `trigger_behind_flit`, CI at `0db411a` |
-| line and branch coverage | 90% | fdt_top 99.7% / 99.4%, fdt_dec 99.6% / 98.9% | met | CI on a clean clone of `0db411a` (`make coverage-top coverage-dec`), 20 passed, 0 failed |
+| ingress per direction | 72 GB/s | 72.007 GB/s | met | bench `workload` in CI on a clean clone of `582ea9b` (`make test`, 20 passed, 0 failed) |
+| tracker lookups per half-rate cycle | 8 | 8.000, no lookup lost; 80 requests at two a core cycle behind the other direction's burst of 120 data headers pair with none lost | met | benches `workload` and `rate_behind_burst`, CI at `582ea9b` |
+| flit beat to trigger, no contention | at most 20 core cycles | 17, and 17 behind the other direction's open 256-byte flit at every beat pace | met | benches `latency` and `trigger_behind_flit`, CI at `582ea9b` |
+| line and branch coverage | 90% | fdt_top 99.7% / 99.4%, fdt_dec 99.6% / 98.9% | met | CI on a clean clone of `582ea9b` (`make coverage-top coverage-dec`), 20 passed, 0 failed |
 | setup, fdt_dec routed | met | +0.07 ps at SS into the register that the routed ECO moved to a nearer clock leaf, +12.3 ps on the same route before the move (sign-off, dec-25); -37.4 ps on 20 message outputs with the old 304 ps split of their path (sign-off, dec-23) | met | dec-25, `1f3f8d5`; dec-23, `6fccd6a` |
 | hold, fdt_dec routed | met | met in both modes: +1.9 ps at least (sign-off, dec-25) | met | dec-25, `1f3f8d5` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
