@@ -84,7 +84,13 @@ if {$level eq "fdt_top"} {
         if {![llength $paths]} {
             fail_now "no $kind path through the msg_* pins"
         }
+        # One path per path group comes back, in group order, so the worst is chosen here.
         set path [lindex $paths 0]
+        foreach candidate $paths {
+            if {[get_property $candidate slack] < [get_property $path slack]} {
+                set path $candidate
+            }
+        }
         set line [format "msg_* %-5s  %10.1f ps  %s -> %s" $kind [get_property $path slack] \
                       [pin_name [get_property $path startpoint]] [pin_name [get_property $path endpoint]]]
         puts $line
