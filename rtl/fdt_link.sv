@@ -101,7 +101,7 @@ module fdt_link (
   logic [7:0][2:0]  pair_position;
   logic [7:0][31:0] pair_stamp;
   logic [2:0]       other_step;
-  logic [3:0]       lost_step;
+  logic [4:0]       lost_step;
   logic [3:0]       displaced_step;
   logic [3:0]       unmatched_step;
   logic [3:0]       pair_step;
@@ -180,7 +180,7 @@ module fdt_link (
     .count   (count_displaced)
   );
 
-  fdt_link_counter #(.STEP_BITS(4)) u_count_lost (
+  fdt_link_counter #(.STEP_BITS(5)) u_count_lost (
     .clk     (clk_core),
     .reset   (reset_count),
     .scan_en (scan_en),

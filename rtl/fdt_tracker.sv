@@ -28,7 +28,7 @@ module fdt_tracker (
 
   // Events of the last cycle for the link counters
   output logic [2:0]       other_step,
-  output logic [3:0]       lost_step,
+  output logic [4:0]       lost_step,
   output logic [3:0]       displaced_step,
   output logic [3:0]       unmatched_step,
   output logic [3:0]       pair_step,
@@ -98,7 +98,7 @@ module fdt_tracker (
   assign bound[1] = up_stamp[3][15:0];
 
   // BANKS
-  logic [7:0][9:0]  read_sequence;
+  logic [7:0][10:0] read_sequence;
   logic [7:0][2:0]  lost;
   logic [7:0]       displaced;
   logic [7:0]       unmatched;
@@ -158,18 +158,18 @@ module fdt_tracker (
   );
 
   // EVENT COUNTS
-  logic [3:0] lost_sum;
+  logic [4:0] lost_sum;
   logic [3:0] displaced_sum;
   logic [3:0] unmatched_sum;
   logic [3:0] dropped_sum;
 
   always_comb begin
-    lost_sum      = 4'd0;
+    lost_sum      = 5'd0;
     displaced_sum = 4'd0;
     unmatched_sum = 4'd0;
     dropped_sum   = 4'd0;
     for (int b = 0; b < 8; b++) begin
-      lost_sum      = lost_sum + {1'b0, lost[b]};
+      lost_sum      = lost_sum + {2'b00, lost[b]};
       displaced_sum = displaced_sum + {3'b000, displaced[b]};
       unmatched_sum = unmatched_sum + {3'b000, unmatched[b]};
       dropped_sum   = dropped_sum + {3'b000, dropped[b]};
@@ -178,7 +178,7 @@ module fdt_tracker (
 
   always_ff @(posedge clk) begin
     if (reset_count) begin
-      lost_step      <= 4'd0;
+      lost_step      <= 5'd0;
       displaced_step <= 4'd0;
       unmatched_step <= 4'd0;
       drop_step      <= 4'd0;

@@ -4,7 +4,7 @@ module fdt_tracker_age (
   input  logic            reset,
 
   // Completions in T2, by bank
-  input  logic [7:0][9:0] read_sequence,
+  input  logic [7:0][10:0] read_sequence,
 
   // Pairs in T3, by bank
   input  logic [7:0]      pair,
@@ -13,14 +13,15 @@ module fdt_tracker_age (
   output logic [3:0]      pair_count      // pairs made in the last cycle
 );
 
-  // Lookups wait far less than the 128 cycles the wrapping sequence numbers can tell apart.
+  // A held completion pairs within the 256 core cycles that the wrapping sequence numbers
+  // can tell apart.
   logic [7:0][7:0] older_next;
 
   always_comb begin
     for (int r = 0; r < 8; r++) begin
       logic [7:0] row;
       for (int q = 0; q < 8; q++) begin
-        row[q] = (q != r) && (signed'(10'(read_sequence[q] - read_sequence[r])) < 0);
+        row[q] = (q != r) && (signed'(11'(read_sequence[q] - read_sequence[r])) < 0);
       end
       older_next[r] = row;
     end

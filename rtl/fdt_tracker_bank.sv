@@ -3,8 +3,9 @@ module fdt_tracker_bank #(
   parameter logic [2:0] BANK         = 3'd0,
   parameter int         DEPTH        = 8,     // lookup queue entries, a multiple of four
   parameter int         RECORD_DEPTH = 2,
-  parameter int         HOLD         = 4,     // hold list entries
-  parameter int         DUE_DELAY    = 16     // core cycles from a passed bound to a retry
+  parameter int         HOLD         = 8,     // hold list entries
+  parameter int         DUE_DELAY    = 16,    // core cycles from a passed bound to a retry
+  parameter int         PORT_WAIT    = 4      // core cycles a due entry waits for a free port
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -20,11 +21,11 @@ module fdt_tracker_bank #(
   input  logic [1:0][15:0] bound,
 
   // Completions in T2, and their outcome in T3
-  output logic [9:0]       read_sequence,
+  output logic [10:0]      read_sequence,
   output logic             pair,
   output logic             reached,
   output logic [31:0]      pair_stamp,
-  output logic [2:0]       lost,            // lookups of this group lost on a full queue
+  output logic [2:0]       lost,            // lookups lost on a full queue or hold list
   output logic             displaced,
   output logic             unmatched,
   output logic             dropped,         // pair lost on a full record queue
@@ -78,7 +79,8 @@ module fdt_tracker_bank #(
   // A request waits here while an older completion may still close the request open at
   // its location, and a completion while its own request may still arrive. A completion
   // read from the queue reserves an entry, which it keeps only if it does not pair.
-  localparam int WAIT_BITS = $clog2(DUE_DELAY);
+  localparam int WAIT_BITS = $clog2(DUE_DELAY + PORT_WAIT);
+  localparam int WAIT_LAST = DUE_DELAY + PORT_WAIT - 1;
 
   logic [HOLD-1:0]                hold_used;
   logic [HOLD-1:0]                hold_reserved;
@@ -107,9 +109,9 @@ module fdt_tracker_bank #(
   endfunction
 
   // ISSUE CANDIDATES
-  // The head leaves the queue in every cycle: to its port, into the hold list, or, with the
-  // list full, to its port as it is. The entry behind it goes with it only when it is the
-  // other kind and another index, so the two ports are used and no index is issued twice.
+  // The head leaves the queue in every cycle: to its port, into the hold list, or, when it
+  // must wait and no entry is free, it is lost. The entry behind it goes with it only when
+  // it is the other kind and another index, so no index is issued twice.
   logic        issue_head;
   logic        other_second;
   logic [61:0]    request_candidate;
@@ -175,48 +177,27 @@ module fdt_tracker_bank #(
     end
   end
 
-  // QUEUE ISSUE
-  // At most one hold entry is taken in a cycle. A waiting head takes a free entry, and a
-  // completion head that need not wait reserves one. The entry behind the head issues with
-  // it only while the hold list is empty, which keeps the hold compares off the queue's
-  // pointers, and then only to a port: a request to a closed location, or a completion
-  // behind a head that takes no entry.
-  logic hold_empty;
-  logic head_wait;
-  logic head_hold;
-  logic head_reserve;
-  logic issue_second;
-  logic second_reserve;
-  logic queue_write;
-  logic queue_read;
-  logic queue_reserve;
-  logic [1:0] issued;
-
-  always_comb begin
-    hold_empty     = hold_used == '0;
-    head_wait      = head_key[0] ? completion_wait : request_wait;
-    head_hold      = issue_head && head_wait && hold_free;
-    head_reserve   = issue_head && head_key[0] && !head_wait && hold_free;
-    issue_second   = other_second && hold_empty && !request_open;
-    second_reserve = issue_second && second_key[0];
-    queue_write    = (issue_head && !head_key[0] && !head_hold) || (issue_second && !second_key[0]);
-    queue_read     = (issue_head && head_key[0] && !head_hold) || (issue_second && second_key[0]);
-    queue_reserve  = head_reserve || second_reserve;
-    issued         = {1'b0, issue_head} + {1'b0, issue_second};
-  end
-
   // RETRY
-  // A held entry is retried only in a cycle in which the lookup queue is empty, so the retry
-  // does not wait for the queue's issue. The oldest due entry goes, and entries of one index
-  // keep their order: requests among requests and completions among completions by age, and
-  // across the kinds by timestamp, a request first on equal stamps. An entry is due
-  // DUE_DELAY cycles after the other direction's bound passed it, which covers every older
-  // lookup on its way from the receive registers to a decision.
+  // The oldest due entry that may go takes its port when the queue leaves that port free.
+  // Once a due entry that may go has waited PORT_WAIT cycles, the oldest takes its port
+  // anyway: a head of its kind is then held in its place, and an entry behind the head of
+  // its kind stays in the queue, so the head still leaves the queue in every cycle. Entries
+  // of one index keep their order: by timestamp, a request first on equal stamps, and by age
+  // within a kind on equal stamps. An entry is due DUE_DELAY cycles after the other
+  // direction's bound passed it, which covers every older lookup on its way from the
+  // receive registers to a decision.
   logic [HOLD-1:0] hold_due;
+  logic [HOLD-1:0] hold_late;
   logic [HOLD-1:0] retry_ready;
+  logic [HOLD-1:0] retry_oldest;
+  logic            retry_kind;
+  logic            claim_write;
+  logic            claim_read;
+  logic            retry_go;
   logic [HOLD-1:0] retry_pick;
   logic            retry_write;
   logic            retry_read;
+  logic            swap;               // the retry takes the head's port
   logic [61:0]     retry_entry;
 
   logic [HOLD-1:0][HOLD-1:0] hold_first;   // [j][i]: entry j must go before entry i
@@ -224,8 +205,9 @@ module fdt_tracker_bank #(
   always_comb begin
     for (int i = 0; i < HOLD; i++) begin
       logic ahead;
-      hold_due[i] = hold_used[i] && !hold_reserved[i] && hold_passed[i] &&
-                    hold_wait[i] == WAIT_BITS'(DUE_DELAY - 1);
+      hold_due[i]  = hold_used[i] && !hold_reserved[i] && hold_passed[i] &&
+                     hold_wait[i] >= WAIT_BITS'(DUE_DELAY - 1);
+      hold_late[i] = hold_wait[i] == WAIT_BITS'(WAIT_LAST);
       ahead = 1'b0;
       for (int j = 0; j < HOLD; j++) begin
         if (j != i) begin
@@ -235,7 +217,6 @@ module fdt_tracker_bank #(
       retry_ready[i] = hold_due[i] && !ahead;
     end
 
-    retry_pick = '0;
     for (int i = 0; i < HOLD; i++) begin
       logic younger;
       younger = 1'b0;
@@ -244,15 +225,68 @@ module fdt_tracker_bank #(
           younger = younger | (retry_ready[j] && hold_older[j][i]);
         end
       end
-      retry_pick[i] = retry_ready[i] && !younger && !issue_head;
+      retry_oldest[i] = retry_ready[i] && !younger;
     end
 
     retry_entry = '0;
+    retry_kind  = 1'b0;
     for (int i = 0; i < HOLD; i++) begin
-      retry_entry = retry_entry | (hold_entry[i] & {62{retry_pick[i]}});
+      retry_entry = retry_entry | (hold_entry[i] & {62{retry_oldest[i]}});
+      retry_kind  = retry_kind | (retry_oldest[i] && hold_entry[i][0]);
     end
-    retry_write = |retry_pick && !retry_entry[0];
-    retry_read  = |retry_pick && retry_entry[0];
+
+    claim_write = issue_head && (!head_key[0] || other_second);
+    claim_read  = issue_head && (head_key[0] || other_second);
+    retry_go    = |retry_oldest &&
+                  ((retry_kind ? !claim_read : !claim_write) || |(retry_ready & hold_late));
+    retry_pick  = retry_oldest & {HOLD{retry_go}};
+    retry_write = retry_go && !retry_kind;
+    retry_read  = retry_go && retry_kind;
+    swap        = retry_go && issue_head && (retry_kind == head_key[0]);
+  end
+
+  // QUEUE ISSUE
+  // At most one hold entry is taken in a cycle: a head that waits or gives its port to a
+  // retry is held, and a completion that reads reserves one. A retry frees its own entry in
+  // the same cycle. The entry behind the head is checked against the list as the head is and
+  // issues only to a port, a completion only when the head takes no entry.
+  logic head_wait;
+  logic second_wait;
+  logic room;
+  logic head_hold;
+  logic head_read;
+  logic head_write;
+  logic head_take;
+  logic head_lost;
+  logic head_unplaced;              // a completion read without a free entry
+  logic second_go;
+  logic second_reserve;
+  logic queue_write;
+  logic queue_read;
+  logic queue_reserve;
+  logic hold_taken;
+  logic [HOLD-1:0] take_slot;
+  logic [1:0] issued;
+
+  always_comb begin
+    head_wait      = head_key[0] ? completion_wait : request_wait;
+    second_wait    = second_key[0] ? completion_wait : request_wait;
+    room           = hold_free || retry_go;
+    head_hold      = issue_head && (head_wait || swap);
+    head_read      = issue_head && head_key[0] && !head_wait && !swap;
+    head_write     = issue_head && !head_key[0] && !head_wait && !swap;
+    head_take      = (head_hold || head_read) && room;
+    head_lost      = head_hold && !room;
+    head_unplaced  = head_read && !room;
+    second_go      = other_second && !second_wait && !(retry_go && retry_kind != head_key[0]) &&
+                     (!second_key[0] || (!head_take && room));
+    second_reserve = second_go && second_key[0];
+    queue_write    = head_write || (second_go && !second_key[0]);
+    queue_read     = head_read || second_reserve;
+    queue_reserve  = (head_read && room) || second_reserve;
+    hold_taken     = head_take || second_reserve;
+    take_slot      = hold_free ? free_slot : retry_pick;
+    issued         = {1'b0, issue_head} + {1'b0, second_go};
   end
 
   // QUEUE WRITE
@@ -326,6 +360,7 @@ module fdt_tracker_bank #(
   end
 
   logic [2:0] taken_count;
+  logic [2:0] lost_queue;
 
   always_comb begin
     taken_count = 3'd0;
@@ -338,11 +373,12 @@ module fdt_tracker_bank #(
     if (reset_bank) begin
       head_ptr <= '0;
       count    <= '0;
-      lost     <= 3'd0;
+      lost_queue <= 3'd0;
     end else begin
       head_ptr <= head_ptr + PTR'(issued);
       count    <= left + (PTR+1)'(taken_count);
-      lost     <= {2'b00, miss[0]} + {2'b00, miss[1]} + {2'b00, miss[2]} + {2'b00, miss[3]};
+      lost_queue <= {2'b00, miss[0]} + {2'b00, miss[1]} + {2'b00, miss[2]} + {2'b00, miss[3]} +
+                    {2'b00, head_lost};
     end
   end
 
@@ -414,9 +450,9 @@ module fdt_tracker_bank #(
   // decision only narrows. Everything that reads them is qualified by the registered issue
   // (wen, ren and the T1 valid flags), so their value in other cycles is never used, and the
   // clock gates' enables come from registers instead of the decision.
-  assign port_load   = issue_head || |retry_pick;
-  assign write_entry = issue_head ? request_candidate : retry_entry;
-  assign read_entry  = issue_head ? completion_candidate : retry_entry;
+  assign port_load   = issue_head || |retry_ready;
+  assign write_entry = retry_write ? retry_entry : request_candidate;
+  assign read_entry  = retry_read ? retry_entry : completion_candidate;
 
   function automatic logic [15:0] full_tag(logic [61:0] word);
     logic [9:0] location;
@@ -427,7 +463,7 @@ module fdt_tracker_bank #(
   logic [63:0] wdata;
   logic        ren;
   logic [6:0]  raddr;
-  logic [60:0] port_info;        // sequence, direction, timestamp, tag and class
+  logic [61:0] port_info;        // sequence, direction, timestamp, tag and class
   logic        write_clk;
   logic        read_clk;
 
@@ -463,7 +499,8 @@ module fdt_tracker_bank #(
 
   always_ff @(posedge read_clk) begin
     raddr     <= read_entry[7:1];
-    port_info <= {read_entry[57:48], read_entry[58], read_entry[47:16], full_tag(read_entry), read_entry[9:8]};
+    port_info <= {read_entry[59], read_entry[57:48], read_entry[58], read_entry[47:16], full_tag(read_entry),
+                  read_entry[9:8]};
   end
 
   // TABLE
@@ -485,7 +522,7 @@ module fdt_tracker_bank #(
   logic [6:0]  write_index;
   logic        read_valid;
   logic [6:0]  read_index;
-  logic [60:0] read_info;
+  logic [61:0] read_info;
   logic        info_clk;
 
   always_ff @(posedge clk) begin
@@ -514,7 +551,7 @@ module fdt_tracker_bank #(
     read_info <= port_info;
   end
 
-  assign read_sequence = read_info[60:51];
+  assign read_sequence = read_info[61:51];
 
   // VALID BITS
   logic       close;            // the pair flag's copy for the valid bits
@@ -552,20 +589,27 @@ module fdt_tracker_bank #(
   // RESERVED ENTRY OF THE READ
   logic [HOLD-1:0] read_slot;
   logic [HOLD-1:0] compare_slot;
+  logic            read_unplaced;
+  logic            compare_unplaced;
 
   always_ff @(posedge clk) begin
     if (reset_bank) begin
-      read_slot    <= '0;
-      compare_slot <= '0;
+      read_slot        <= '0;
+      compare_slot     <= '0;
+      read_unplaced    <= 1'b0;
+      compare_unplaced <= 1'b0;
     end else begin
-      read_slot    <= free_slot & {HOLD{queue_reserve}};
-      compare_slot <= read_slot;
+      read_slot        <= take_slot & {HOLD{queue_reserve}};
+      compare_slot     <= read_slot;
+      read_unplaced    <= head_unplaced;
+      compare_unplaced <= read_unplaced;
     end
   end
 
   // COMPARE
   logic [39:0] pair_fields;
   logic        settled;
+  logic        read_lost;
 
   fdt_tracker_compare u_compare (
     .clk         (clk),
@@ -573,6 +617,7 @@ module fdt_tracker_bank #(
     .scan_en     (scan_en),
     .lookup      (read_valid),
     .last_try    (compare_slot == '0),
+    .unplaced    (compare_unplaced),
     .index       (read_index),
     .entry       (rdata),
     .found       (read_found),
@@ -585,27 +630,30 @@ module fdt_tracker_bank #(
     .pair        (pair),
     .close       (close),
     .unmatched   (unmatched),
+    .lost        (read_lost),
     .pair_index  (pair_index),
     .reached     (reached),
     .pair_stamp  (pair_stamp),
     .pair_fields (pair_fields)
   );
 
+  assign lost = lost_queue + {2'b00, read_lost};
+
   // HOLD LIST UPDATE
   // An entry is taken at issue and visible from the next cycle. A reserved entry is given
   // up when its completion settles at the compare and is held otherwise. A retried entry
-  // leaves at its issue.
+  // leaves at its issue, and a lookup held in its place in that cycle takes it.
   logic [HOLD-1:0] hold_take;
   logic [HOLD-1:0] hold_passes;
 
   // The entry behind the head takes an entry only as a completion behind a request that
-  // need not wait, so the source is chosen without the list's free flags.
+  // is written, so the source is chosen without the list's free flags.
   logic hold_from_head;
 
-  assign hold_from_head = head_key[0] || !second_key[0] || request_wait;
+  assign hold_from_head = head_key[0] || !second_key[0] || request_wait || swap;
 
   always_comb begin
-    hold_take = free_slot & {HOLD{head_hold || queue_reserve}};
+    hold_take = take_slot & {HOLD{hold_taken}};
     for (int i = 0; i < HOLD; i++) begin
       logic wait_up;
       logic [15:0] limit;
@@ -636,7 +684,7 @@ module fdt_tracker_bank #(
           hold_reserved[i] <= 1'b0;
         end else if (hold_used[i] && !hold_reserved[i]) begin
           hold_passed[i] <= hold_passed[i] || hold_passes[i];
-          if (hold_passed[i] && hold_wait[i] != WAIT_BITS'(DUE_DELAY - 1)) begin
+          if (hold_passed[i] && hold_wait[i] != WAIT_BITS'(WAIT_LAST)) begin
             hold_wait[i] <= hold_wait[i] + WAIT_BITS'(1);
           end
         end
@@ -683,17 +731,17 @@ module fdt_tracker_bank #(
     end
   end
 
-  // A free entry loads whenever the head issues, which the take only narrows: the word of a
-  // free entry is read nowhere (every use is qualified by hold_used, and an entry's order
-  // registers are written again when it is taken), so the gate's enable comes from registers
-  // instead of the issue's decision.
+  // The entry that a take would use loads whenever the head issues, which the take only
+  // narrows: the word of a free or retried entry is read nowhere after this cycle (every use
+  // is qualified by hold_used, and an entry's order registers are written again when it is
+  // taken), so the gate's enable does not wait for the issue's decision.
   for (genvar i = 0; i < HOLD; i++) begin : gen_hold
     logic        hold_clk;
     logic [61:0] hold_q;
 
     fdt_clk_gate u_gate (
       .clk         (clk),
-      .enable      (free_slot[i] && issue_head),
+      .enable      (take_slot[i] && issue_head),
       .test_enable (scan_en),
       .gclk        (hold_clk)
     );

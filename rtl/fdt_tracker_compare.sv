@@ -7,6 +7,7 @@ module fdt_tracker_compare (
   // T2
   input  logic        lookup,
   input  logic        last_try,         // no hold entry waits on the outcome
+  input  logic        unplaced,         // read without a hold entry
   input  logic [6:0]  index,
   input  logic [63:0] entry,
   input  logic        found,            // valid bit of the location
@@ -22,6 +23,7 @@ module fdt_tracker_compare (
   output logic        pair,
   output logic        close,            // copy of pair for the valid bits
   output logic        unmatched,
+  output logic        lost,             // read without a hold entry and no request of its identity
   output logic [6:0]  pair_index,
   output logic        reached,          // latency at or above the threshold
   output logic [31:0] pair_stamp,       // completion timestamp
@@ -102,6 +104,7 @@ module fdt_tracker_compare (
   logic lookup_q;
   logic same_q;
   logic last_try_q;
+  logic unplaced_q;
 
   assign close = ~close_inverted;
 
@@ -122,9 +125,13 @@ module fdt_tracker_compare (
   always_ff @(posedge clk) begin
     same_q     <= same;
     last_try_q <= last_try;
+    unplaced_q <= unplaced;
   end
 
-  assign unmatched = lookup_q & ~pair & (last_try_q | same_q);
+  // A completion read without a hold entry may come before its own request, so when it
+  // finds no request of its identity it is counted as lost and not as unmatched.
+  assign unmatched = lookup_q & ~pair & ((last_try_q & ~unplaced_q) | same_q);
+  assign lost      = lookup_q & ~pair & ~same_q & unplaced_q;
 
   logic        stage_clk;
   logic        saturated_q;

@@ -222,15 +222,15 @@ module fdt_tracker_group (
   end
 
   // GROUP SEQUENCE
-  // Orders the pairs of one cycle by age in the trigger. Lookups wait far less than the
-  // 128 cycles that the wrapping count can tell apart.
-  logic [7:0] cycle_count;
+  // Orders the pairs of one cycle by age in the trigger. A held completion pairs within 256
+  // core cycles of its group, which the wrapping count can tell apart.
+  logic [8:0] cycle_count;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      cycle_count <= 8'd0;
+      cycle_count <= 9'd0;
     end else begin
-      cycle_count <= cycle_count + 8'd1;
+      cycle_count <= cycle_count + 9'd1;
     end
   end
 
@@ -246,7 +246,7 @@ module fdt_tracker_group (
       logic [15:0] tag_n;
       tag_n = tag_in[n];
       if (is_completion[n]) begin
-        detail = {3'b000, n >= 2, cycle_count, group_rank_in[n]};
+        detail = {2'b00, cycle_count[8], n >= 2, cycle_count[7:0], group_rank_in[n]};
       end else begin
         detail = {index_in[n], opcode_in[n]};
       end

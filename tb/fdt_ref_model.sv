@@ -9,8 +9,9 @@ package fdt_ref_model_pkg;
   localparam int BANK_QUEUE_DEPTH  = 8;
   localparam int BANK_RECORD_DEPTH = 2;
   localparam int DRAIN_WIDTH       = 4;
-  localparam int HOLD              = 4;    // hold list entries of a bank
+  localparam int HOLD              = 8;    // hold list entries of a bank
   localparam int DUE_DELAY         = 16;   // cycles from a passed bound to a retry
+  localparam int PORT_WAIT         = 4;    // cycles a due entry waits for a free port
   localparam int DRAIN_VARIANTS    = 8;
   localparam longint NEVER_CYCLE   = 64'h3fff_ffff_ffff_ffff;
   localparam int FLIT_GAP          = 8;    // idle core cycles that close an open flit
@@ -545,6 +546,8 @@ package fdt_ref_model_pkg;
     int unsigned overflows;       // lookups that waited or reserved and found the hold list full
     int unsigned stayed;          // entries behind the head kept in the queue by the hold list
     int unsigned blocked;         // cycles in which a due entry waits for an older one of its index
+    int unsigned swaps;           // heads held because a late retry took their port
+    int          longest_retry;   // most cycles from due to retry of an entry free to go
     int          widest;          // most pairs made in one cycle, cleared by the bench
 
     // configuration in effect and trigger state
@@ -593,6 +596,8 @@ package fdt_ref_model_pkg;
       overflows  = 0;
       stayed     = 0;
       blocked    = 0;
+      swaps      = 0;
+      longest_retry = 0;
       widest     = 0;
       trig_state = 0;
       pending[0].delete();
@@ -741,14 +746,23 @@ package fdt_ref_model_pkg;
     endfunction
 
     // ISSUE
-    // Entries taken in this cycle are seen from the next. At most one entry is taken a cycle,
-    // the entry behind the head issues only while the list is empty, and held entries are
-    // retried only while the queue is empty. The table is taken whole at
-    // issue, in issue order, since a lookup issued in the cycle after another to its location
-    // sees that lookup's write or clear. Only the hold rules see a closing pair late.
+    // Entries taken in this cycle are seen from the next, and at most one is taken a cycle. The
+    // oldest due entry that may go retries on its port when the queue leaves it free, or on
+    // any port once a due entry that may go is PORT_WAIT cycles late; a head of its kind is
+    // then held. The entry behind the head is checked as the head is. The table is taken
+    // whole at issue, in issue order, since a lookup issued in the cycle after another to its
+    // location sees that lookup's write or clear. Only the hold rules see a closing pair late.
     function void bank_cycle(int b, longint a, int unsigned bounds[2], ref pair_t made[$]);
       bit free;
-      bit empty;
+      int retry;
+      bit late;
+      bit stuck;
+      bit retry_go;
+      bit retry_request;
+      bit claim_request;
+      bit claim_completion;
+      bit other;
+      bit swap;
       for (int i = hold[b].size() - 1; i >= 0; i--)
         if (hold[b][i].free_from <= a)
           hold[b].delete(i);
@@ -765,63 +779,79 @@ package fdt_ref_model_pkg;
         end
       end
       free       = hold[b].size() < HOLD;
-      empty      = hold[b].size() == 0;
       staying[b] = queue[b].size() > 0 ? queue[b].size() - 1 : 0;
 
-      if (queue[b].size() == 0) begin
-        foreach (hold[b][i])
-          if (a > hold[b][i].reserved_until && hold[b][i].passed && a >= hold[b][i].due &&
-              !retry_eligible(b, i)) begin
-            blocked++;
-            break;
+      // retry candidate: the oldest due entry that may go
+      retry = -1;
+      late  = 0;
+      stuck  = 0;
+      foreach (hold[b][i])
+        if (a > hold[b][i].reserved_until && hold[b][i].passed && a >= hold[b][i].due) begin
+          if (!retry_eligible(b, i)) begin
+            stuck = 1;
+          end else begin
+            if (retry < 0)
+              retry = i;
+            if (a >= hold[b][i].due + PORT_WAIT)
+              late = 1;
           end
-        foreach (hold[b][i])
-          if (a > hold[b][i].reserved_until && hold[b][i].passed && a >= hold[b][i].due &&
-              retry_eligible(b, i)) begin
-            hold[b][i].free_from = a + 1;
-            if (is_request(hold[b][i].l))
-              write(hold[b][i].l);
-            else
-              void'(read(b, hold[b][i].l, a, 0, made));
-            break;
-          end
-      end else begin
+        end
+      blocked += stuck;
+      other = queue[b].size() > 1 && queue[b][1].m.kind != queue[b][0].m.kind &&
+              queue[b][1].index != queue[b][0].index;
+      claim_request    = queue[b].size() > 0 && (is_request(queue[b][0]) || other);
+      claim_completion = queue[b].size() > 0 && (!is_request(queue[b][0]) || other);
+      retry_request    = retry >= 0 && is_request(hold[b][retry].l);
+      retry_go = retry >= 0 && ((retry_request ? !claim_request : !claim_completion) || late);
+      swap     = retry_go && queue[b].size() > 0 && retry_request == is_request(queue[b][0]);
+      if (retry_go) begin
+        if (a - hold[b][retry].due > longest_retry)
+          longest_retry = a - hold[b][retry].due;
+        hold[b][retry].free_from = a + 1;
+        if (retry_request)
+          write(hold[b][retry].l);
+        else
+          void'(read(b, hold[b][retry].l, a, 0, 0, made));
+      end
+
+      if (queue[b].size() > 0) begin
         lookup_t head;
+        bit      room;
         bit      took;
-        head = queue[b].pop_front();
-        took = 0;
-        if (is_request(head) ? request_waits(b, head, a) : completion_waits(b, head, a)) begin
-          if (free) begin
+        bit      head_wait;
+        head      = queue[b].pop_front();
+        room      = free || retry_go;
+        took      = 0;
+        head_wait = is_request(head) ? request_waits(b, head, a) : completion_waits(b, head, a);
+        swaps += swap && !head_wait;
+        if (head_wait || swap) begin
+          if (room) begin
             take_hold(b, head, a, 0);
             took = 1;
           end else begin
             overflows++;
-            if (is_request(head))
-              write(head);
-            else
-              void'(read(b, head, a, 0, made));
+            lost++;
           end
         end else if (is_request(head)) begin
           write(head);
         end else begin
-          overflows += !free;
-          took = read(b, head, a, free, made);
+          overflows += !room;
+          took = read(b, head, a, room, !room, made);
         end
 
-        // With the list empty only a valid bit, or the head taking the cycle's entry, keeps
-        // the entry behind the head in the queue.
-        if (queue[b].size() > 0 && queue[b][0].m.kind != head.m.kind &&
-            queue[b][0].index != head.index) begin
+        // The entry behind the head goes to a port that the retry leaves free, and a
+        // completion only when the head takes no entry.
+        if (other) begin
           lookup_t second;
           second = queue[b][0];
-          if (!empty) begin
+          if (retry_go && retry_request == is_request(second)) begin
             stayed++;
           end else if (is_request(second) && !request_waits(b, second, a)) begin
             void'(queue[b].pop_front());
             write(second);
-          end else if (!is_request(second) && !completion_waits(b, second, a) && free && !took) begin
+          end else if (!is_request(second) && !completion_waits(b, second, a) && room && !took) begin
             void'(queue[b].pop_front());
-            void'(read(b, second, a, 1, made));
+            void'(read(b, second, a, 1, 0, made));
           end else begin
             stayed++;
           end
@@ -846,8 +876,10 @@ package fdt_ref_model_pkg;
 
     // A completion read in cycle a, with a reservation where reserve is set. The outcome
     // stands at T2, two cycles later: a reservation that neither pairs nor meets an older
-    // completion of its identity's request becomes a held completion. Returns the reservation.
-    function bit read(int b, lookup_t l, longint a, bit reserve, ref pair_t made[$]);
+    // completion of its identity's request becomes a held completion. A completion that had
+    // to read without a free entry (unplaced) and finds no request of its identity is lost.
+    // Returns the reservation.
+    function bit read(int b, lookup_t l, longint a, bit reserve, bit unplaced, ref pair_t made[$]);
       message_t m;
       int       loc;
       bit       same;
@@ -883,6 +915,8 @@ package fdt_ref_model_pkg;
         stale++;
       end else if (reserve) begin
         kept++;
+      end else if (unplaced) begin
+        lost++;
       end else begin
         unmatched++;
       end

@@ -2432,7 +2432,10 @@
              what, lost, pairs_made, unmatched);
     if (lost == 0)
       fail($sformatf("link %0d: no lookup lost with four %s per cycle into one bank", j, what));
-    if (pairs_made + lost != n || displaced != 0 || unmatched != (requests_lost ? lost : 0))
+    // A lost request leaves its completion without a request, which is held and counted as
+    // unmatched when due, or lost itself when it finds the hold list full.
+    if ((requests_lost ? unmatched + lost != 2 * (n - pairs_made) || pairs_made + lost < n :
+                         pairs_made + lost != n || unmatched != 0) || displaced != 0)
       fail($sformatf("link %0d: %0d %s gave %0d pairs, %0d lost, %0d unmatched, %0d displaced",
                      j, n, what, pairs_made, lost, unmatched, displaced));
     if (value[4] != 0 || received_pairs[j] != value[0])
@@ -2818,10 +2821,10 @@
   // path the case is written for: at least the given rise of holds, kept reservations, full
   // lists, entries left behind the head, cycles of a blocked retry and stale completions.
   task automatic hold_case_end(string name, int pairs_made, int unmatched, int displaced,
-                               int unsigned least [6]);
+                               int unsigned least [6], int lost = 0);
     string what [6] = '{"holds", "kept reservations", "full lists", "entries left behind the head",
                         "blocked retries", "stale completions"};
-    bank_case_end(name, pairs_made, unmatched, displaced, 0);
+    bank_case_end(name, pairs_made, unmatched, displaced, lost);
     for (int j = 0; j < 2; j++) begin
       int unsigned now [6];
       now = '{link[j].holds, link[j].kept, link[j].overflows, link[j].stayed, link[j].blocked,
@@ -2854,7 +2857,7 @@
   endtask
 
   task automatic hold_cases(int b);
-    int        tags [12];
+    int        tags [16];
     int        ahead;
     bit [95:0] none [$];
     foreach (tags[i])
@@ -2963,8 +2966,8 @@
       send_flit(2 * j + 1, completion_message(0, tags[7]));
     hold_case_end($sformatf("stale completion in bank %0d", b), 1, 1, 0, '{0, 0, 0, 0, 0, 1});
 
-    // Four completions with no request fill the list while 24 dense slots hold the other
-    // direction's bound, and a fifth behind one of them must wait and is read at once.
+    // Eight completions with no request fill the list while 24 dense slots hold the other
+    // direction's bound, and a ninth behind one of them must wait and is lost.
     hold_case_begin();
     @(posedge clk_core);
     for (int j = 0; j < 2; j++) begin
@@ -2975,12 +2978,16 @@
       for (int i = 8; i < 12; i++)
         messages.push_back(completion_message(0, tags[i]));
       f.set_slot(1, 1, messages);
+      messages.delete();
+      for (int i = 12; i < 16; i++)
+        messages.push_back(completion_message(0, tags[i]));
+      f.set_slot(2, 1, messages);
       port_queue[2 * j + 1].push_back(f.make_beat(0));
     end
     wait_core(8);
     for (int j = 0; j < 2; j++)
       send_flit(2 * j + 1, completion_message(0, tags[8]));
-    hold_case_end($sformatf("completion that must wait on a full list in bank %0d", b), 0, 5, 0, '{0, 4, 1, 0, 0, 0});
+    hold_case_end($sformatf("completion that must wait on a full list in bank %0d", b), 0, 8, 0, '{0, 8, 1, 0, 0, 0}, 1);
   endtask
 
   // ---------------------------------------------------------------------------
