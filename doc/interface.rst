@@ -274,18 +274,22 @@ bank.
   bound passes its timestamp (younger). The tracker reads each direction's bound in lane 3's
   timestamp field of its receive word, which no later message of that direction is older
   than, whether or not the lane holds a record.
-- In a core cycle in which its bank queue is empty, one due lookup leaves the hold list,
-  the oldest that may go. It never goes ahead of a held lookup of its location that holds
-  it back by the rules above. A due request writes its entry whatever it finds, and a due
-  completion reads its location.
+- In each core cycle at most one due lookup leaves the hold list, the oldest that may go.
+  It takes its port when the lookups at the head of its bank queue leave that port free,
+  and in any case once a due lookup that may go has waited 4 core cycles. A lookup at the
+  head of the queue that would use the port is then held. A due lookup never goes ahead of
+  a held lookup of its location that holds it back by the rules above. A due request writes
+  its entry whatever it finds, and a due completion reads its location.
 - A request written over an open entry of another identity, or of an older request of the
   same identity, displaces that request, which is counted in ``DISPLACED<j>``.
-- The hold list's 4 places hold held lookups and the completions that wait for the outcome
-  of their read. A request that must be held when no place is free writes its entry at
-  once. A completion that must be held when no place is free reads at once, and a
-  completion that reads without a place is final.
-- The hold rules compare timestamps by the sign of the difference of their bits 15:0,
-  which orders any two that lie less than 32,768 core cycles apart.
+- The hold list's 8 places hold held lookups and the completions that wait for the outcome
+  of their read, and a place that a due lookup leaves is free in the same cycle. A lookup
+  that must be held when no place is free is lost. A completion that reads when no place
+  is free pairs, or is counted as unmatched when it finds a younger request of its
+  identity, and is lost otherwise. Both losses are counted in ``LOST<j>``.
+- The hold rules compare timestamps by the sign of the difference of their bits 9:0,
+  which orders any two that lie less than 512 core cycles apart. The lookups and bounds
+  that they compare lie within about 240 core cycles of each other.
 - Latency is the completion's timestamp minus the request's, saturated at 65,535.
 - A second completion of one request (an NDR and a DRS of one M2S Req) finds the entry
   closed and is counted as unmatched when it is final.
@@ -302,8 +306,8 @@ request goes before a completion of the same timestamp, while:
   completion's timestamp is not older than its own request's. Both hold for traffic seen
   at a tap;
 - no location is shared by two identities at once;
-- no lookup is lost (``LOST<j>``), no message is dropped in the partitions (statistics
-  counters 3 and 4), and no hold list is full when a lookup must be held.
+- no lookup is lost (``LOST<j>``) and no message is dropped in the partitions (statistics
+  counters 3 and 4).
 
 A lost completion leaves its request open, and the next completion of that identity can
 pair with it and report a latency that is too long.
@@ -321,8 +325,9 @@ packing. Each idle cycle between the first and the last beat of a 256-byte flit 
 core cycle to it, since the later beats carry the first beat's timestamp. The eighth idle
 cycle closes the flit, so the three gaps of one flit add at most 21 core cycles and the
 skew is at most 89 core cycles (79 ns). A port that stops inside a flit holds the bound
-for eight core cycles at most. A held lookup waits at most the skew, the due delay after
-it and the cycles in which its bank queue is not empty.
+for eight core cycles at most. A held lookup leaves the hold list at most 24 core cycles
+after it is due, whatever the load, so it waits at most the skew, the due delay and
+25 core cycles.
 
 Records
 -------
@@ -432,7 +437,7 @@ addr     name             access  contents
 0x040    PAIRS<j>         RO      pair records made (0x040 link 0, 0x044 link 1)
 0x048    UNMATCHED<j>     RO      completions counted as unmatched (0x048, 0x04C)
 0x050    DISPLACED<j>     RO      open requests displaced by a later request (0x050, 0x054)
-0x058    LOST<j>          RO      lookups lost on a full bank queue (0x058, 0x05C)
+0x058    LOST<j>          RO      lookups lost on a full bank queue or hold list (0x058, 0x05C)
 0x060    REC_DROP<j>      RO      pair records dropped before the record port (0x060, 0x064)
 0x068    UNPAIRED<j>      RO      channel 2 and 5 to 7 messages seen (0x068, 0x06C)
 0x100    DEC<k>_STAT<n>   RO      partition k counter n at 0x100 + 0x40*k + 4*n, n as below
@@ -505,15 +510,15 @@ Order and collisions
 case                                              outcome
 ================================================  =================================================
 two lookups to one bank port in one core cycle    the older goes first, the other waits in its bank queue
-a due held lookup and a lookup in its bank queue  the queue's lookup goes first, the held one waits
+a due held lookup and a lookup in its bank queue  the queue's lookup goes first, then after 4 core
+for one port                                      cycles the held one, and the queue's lookup is held
 completion reaches its bank before its request    held, read again when due, and paired
 request reuses an identity before the previous    held until due, the previous completion pairs first,
 completion reaches its bank                       nothing is counted as displaced or unmatched
 request reuses an identity one cycle after its    the request is not counted as displaced, and the entry
 completion                                        stays open for the new request
 completion older than the open request            counted as unmatched, entry unchanged (a stale completion)
-lookup to be held while its hold list is full     a request writes at once and displaces what is open, a
-                                                  completion reads at once and is final
+lookup to be held while its hold list is full     lost and counted in ``LOST<j>``
 two identities at one location (a collision)      order free: a completion pairs the open request of its
                                                   identity, though an older request of the other identity
                                                   may still be to come

@@ -137,7 +137,7 @@ G      group: the four messages classed, hashed and ordered; each lookup's rank 
 Q      queue write: each bank's lookups written to its queue in group order
 I      issue: the head of each bank queue, and the entry behind it when it is the
        other kind and another index, onto the bank ports or into the hold list; a due
-       held lookup when the queue is empty; registered onto the bank ports
+       held lookup on a port that the queue leaves free; registered onto the bank ports
 T1     falling-edge registers at the macro pins; the SRAM samples at the end of the cycle
 T2     valid bits read, with the bypass of a T3 clear; compare class, tag and timestamp
        order; requests set their valid bit; a completion's outcome frees its reserved
@@ -195,17 +195,17 @@ Issue
 ~~~~~
 
 Each bank takes the head out of its queue in every core cycle, a request onto the write
-port and a completion onto the read port, or either into the hold list (below). While the
-hold list is empty, it also issues the entry behind the head in the same cycle when that
-entry is the other kind and has another index. A location's lookups therefore leave the
-queue in arrival order and no age matrix is needed. The fields of the head and of the
-entry behind it that the issue decides on (kind, index and the low 16 stamp bits) are kept
+port and a completion onto the read port, or either into the hold list (below). It also
+issues the entry behind the head in the same cycle when that entry is the other kind and
+has another index, so a bank takes a request and a completion in one cycle. A location's
+lookups therefore leave the queue in arrival order and no age matrix is needed. The fields of the head and of the
+entry behind it that the issue decides on (kind, index and the low 10 stamp bits) are kept
 in registers of their own, loaded as the queue moves from the entries behind them or from
 the group's writes of the same cycle, so the decision starts at flip-flops rather than
 behind the queue's read multiplexers and its pointer. The rest of each word is read
 through the multiplexers on its way to a port or a hold entry. The port registers load in
-every cycle in which the head or a held entry may issue, and a free hold entry whenever the
-head issues; the decision is applied only through the registered port enables and the hold
+every cycle in which the head or a held entry may issue, and the hold entry that a take
+would use whenever the head issues; the decision is applied only through the registered port enables and the hold
 list's flags that qualify every reader of those registers, so the clock gates' enables come
 from flip-flops and not from the decision.
 
@@ -230,8 +230,8 @@ compared by the sign of their 32-bit difference, so they may wrap. A completion 
 than the open request of its identity is stale. It is counted as unmatched and leaves the
 entry to the younger request. A request to an open location waits in the hold list until
 the older completions of the other direction have been read, so under the traffic
-conditions of the interface note a stale completion follows only from a lost lookup, a
-dropped message or a full hold list.
+conditions of the interface note a stale completion follows only from a lost lookup or a
+dropped message.
 
 Hold lists
 ~~~~~~~~~~
@@ -243,14 +243,14 @@ completion that can still close the request open at its location, and a completi
 not be read before its own request. Both can be decided only at the table, so each bank
 holds a lookup where its location needs it and lets every other lookup go.
 
-Each bank has a hold list of ``HOLD`` entries (4) beside its queue. An entry holds a bank
+Each bank has a hold list of ``HOLD`` entries (8) beside its queue. An entry holds a bank
 queue entry (62 bits, the same format) and its state: occupied, reserved (a completion
 read from the queue whose outcome is not yet known), passed (the bound that it waits for
-has passed its timestamp) and a 4-bit countdown. Age bits between the entries keep the
+has passed its timestamp) and a 5-bit count of the cycles since then. Age bits between the entries keep the
 order in which they were taken, and the oldest goes first.
 
 Lane 3 holds the youngest timestamp field of a half-rate word, whether a record or the
-partition's bound, so its bits 15:0 bound what that direction sends later. Each bank
+partition's bound, so its bits 9:0 bound what that direction sends later. Each bank
 registers them once more on clk_core for each direction, in a copy of its own
 (``fdt_bound_copy``), since every entry compares them.
 An entry waits for the bound of the other direction, which follows from its class and
@@ -261,7 +261,11 @@ kind (a request of class 0 or 2 and a completion of class 1 are downstream):
 - a held completion has passed when that bound is younger than its timestamp, since a
   request with the same timestamp goes before it.
 
-Timestamps are compared by the sign of the difference of bits 15:0. An entry is due
+Timestamps are compared by the sign of the difference of bits 9:0, which orders any two
+that lie less than 512 core cycles apart. A lookup reaches its bank at most the skew and
+about 20 core cycles of the pipeline after its timestamp and is held at most 130 more,
+and a bound lags the time by at most the skew and the pipeline, so every pair of stamps
+that the hold list compares lies within about 240 core cycles. An entry is due
 ``DUE_DELAY`` core cycles (16) after its bound passes (Sizes and margins).
 
 The lookups of one index go in one order: by timestamp, a request before a completion on
@@ -277,23 +281,28 @@ close it are not counted, so a request may be held when it need not be. The head
 the queue in every cycle:
 
 - A request is held, taking a list entry and no port, when its index is open at issue or
-  when a held or reserved entry of its index goes before it. With the list full it is
-  written at once and displaces whatever is open. Otherwise it is written.
-- A completion is held when a held or reserved entry of its index goes before it. With the
-  list full it is read as final. Otherwise it is read and reserves a free entry, or is read
-  as final when none is free.
-- At most one entry is taken in a cycle, for a hold or a reservation.
+  when a held or reserved entry of its index goes before it. Otherwise it is written.
+- A completion is held when a held or reserved entry of its index goes before it.
+  Otherwise it is read and reserves a free entry, or is read without one when none is free.
+- A lookup that must be held is lost when no entry is free, and so is a completion read
+  without an entry that finds no request of its identity. Both are counted in ``LOST<j>``,
+  since writing the request or settling the completion would break the order that pairing
+  needs.
+- At most one entry is taken in a cycle, for a hold or a reservation. An entry that a
+  retry leaves in the same cycle counts as free.
 
-The entry behind the head issues with it only while the hold list is empty, and then only
-to a port: a request when its index is not open, a completion when the head is a request
-that is written and so takes no entry. Otherwise it stays in the queue as the next head.
-This keeps the hold compares off the queue's pointers, which are already the bank's
-longest path.
+The entry behind the head is checked against the list as the head is. It issues with the
+head when it need not wait and the retry leaves its port free: a request when its index is
+not open, a completion when the head takes no entry. Otherwise it stays in the queue as
+the next head.
 
-A due entry is retried only in a cycle in which the bank queue is empty, so the retry
-never waits for the queue's decisions, and one entry goes in such a cycle, the oldest
-that may go. Entries of one index keep their order, each going after every entry of its
-index that goes before it. Since a held entry never
+One held entry is retried in a cycle, the oldest due entry that may go. It takes its port
+when neither the head nor the entry behind it claims that port. Once any due entry that
+may go has waited ``PORT_WAIT`` core cycles (4), the oldest takes its port in every cycle:
+a head of the same kind is then held in its place, and an entry behind the head of that
+kind stays in the queue. The head therefore leaves the queue in every cycle, which the
+due delay relies on (Sizes and margins). Entries of one index keep their order, each going
+after every entry of its index that goes before it. Since a held entry never
 changes, the order of two entries is fixed when the later of them is taken, from the
 issue's compares of the new entry, and kept in a register per pair. A retried request is
 written whatever its valid bit says and displaces what is still open, and a retried
@@ -312,13 +321,18 @@ At T2 a completion's outcome settles its reservation:
 
 A reservation is taken at issue and settled at T2, so it occupies its entry for two core
 cycles. ``UNMATCHED<j>`` therefore counts a completion only when it is final,
-``DISPLACED<j>`` a request written onto an open location after its wait or with the list
-full, and ``LOST<j>`` only the lookups lost on a full bank queue.
+``DISPLACED<j>`` a request written onto an open location after its wait, and ``LOST<j>``
+the lookups lost on a full bank queue or a full hold list.
 
-A held completion keeps its group sequence, so the trigger orders one cycle's pairs by it
-as for any other (Records by bank). A held entry waits at most the skew (89 core cycles),
-``DUE_DELAY`` and the cycles in which its bank queue is not empty. The 8-bit cycle count
-of the sequence tells apart 128 core cycles, which leaves 23 for the busy queue.
+Every entry of an index that goes before a held entry is due within 13 core cycles after
+it: one of the other direction is taken by the time the bound passes it plus 12, and one
+of the same direction passes first. From four cycles after the last of them is due, a late
+entry that may go is retried in every cycle, and at most seven are ahead of it. A held
+entry is therefore retried at most 24 core cycles after it is due, whatever the load. A held
+completion keeps its group sequence, so the trigger orders one cycle's pairs by it as for
+any other (Records by bank). It waits at most the skew (89 core cycles), the due delay and
+its first cycle, and the 24 cycles of the retry, and the 9-bit cycle count of the sequence
+tells apart 256 core cycles.
 
 Records by bank
 ~~~~~~~~~~~~~~~
@@ -360,7 +374,7 @@ unit                flip-flops     choice inputs per bit and width      cells
 group stage         301            lane select 2 x 4 members x 55 bits  2,122
 bank queues and     8 x 551        writes 4 x 4 columns x 62, reads     4,815 to
 issue                              2 x 8 x 62 and 2 x 8 x 24, per bank  6,191 each
-hold lists          8 x 312        takes 4 x 2 x 62, retry 4 x 62,      not run
+hold lists          8 x 690        takes 8 x 2 x 62, retry 8 x 62,      not run
                                    per bank                             alone
 port and T1         8 x 208        none (one source each)               in the above
 valid bits          8 x 130        128 per bank read, three times       8 x 1,212 (two reads)
@@ -538,7 +552,8 @@ over the core area outside the partitions' outlines.
   group's four places must fall in four different write columns, so it is 8. Traffic of
   one kind (requests only or completions only) loses 2.3e-6 at 8, and a read stream whose
   every M2S request gets an NDR and a DRS loses 1.3e-5, because the second issue needs a
-  request and a completion at the head.
+  request and a completion at the head. The program issues as the bank does while no
+  lookup is held and no retry takes a port, and it does not model either.
 - Bank record queues. Two entries per bank, drained four a cycle in rotation, drop 3.8e-7
   of the pair records at full rate in the same program. A queue counts the place that the
   drain frees in the same cycle as space, and counted before the drain two entries would
@@ -552,12 +567,17 @@ over the core area outside the partitions' outlines.
   or read lands by t + 12. The banks see the bound a core cycle after the receive
   registers, through a copy of it in each bank, so ``DUE_DELAY`` of 16 core cycles after
   the bound passes covers that way with a few cycles to spare. A longer delay only holds
-  entries longer. At most one entry is taken a cycle and a reservation lasts two cycles,
-  so reservations take at most two of the four entries and leave two for held lookups. A
-  full list costs exactness and never a lookup, since a request is then written at once
-  and a completion read as final. The sizing program of the model note does not run the
-  hold lists. Each link's hold lists hold about 2,500 flip-flops and its bound copies
-  256, two of 16 bits in each bank.
+  entries longer. A retry that takes the head's port holds the head in its place, so the
+  head leaves in every cycle under any load. At most one entry is taken a cycle and a
+  reservation lasts two cycles, so reservations take at most two of the eight entries.
+  Eight entries hold the reuse and overtake cases at the rated rate: 60 requests at two a
+  core cycle that reuse tags whose completions wait behind 114 data headers of the other
+  direction are all held at once, 7 or 8 in each bank. Holding every lookup of one
+  direction for the whole skew at two a core cycle would take about 27 entries a bank on
+  average. Such traffic finds lists full, and the lookups that cannot be held are lost and
+  counted, since a full list must not break the order. The sizing program of the model
+  note does not run the hold lists. Each link's hold lists hold about 5,500 flip-flops and
+  its bound copies 256, two of 16 bits in each bank.
 - Record buffer. The stated burst is 16 core cycles of four pairings against the packer's
   two records a cycle. The head registers take their first two records in the cycle after
   the first records are stored, and the room for a cycle's records is counted before that

@@ -92,10 +92,10 @@ module fdt_tracker (
   // BOUNDS
   // Lane 3 holds the youngest stamp field of a half-rate word, so it bounds what its
   // direction sends later. Each bank registers its low bits beside its hold list.
-  logic [1:0][15:0] bound;
+  logic [1:0][9:0] bound;
 
-  assign bound[0] = down_stamp[3][15:0];
-  assign bound[1] = up_stamp[3][15:0];
+  assign bound[0] = down_stamp[3][9:0];
+  assign bound[1] = up_stamp[3][9:0];
 
   // BANKS
   logic [7:0][10:0] read_sequence;

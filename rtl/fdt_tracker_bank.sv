@@ -17,8 +17,8 @@ module fdt_tracker_bank #(
   input  logic [3:0][3:0]  bank_rank,         // one-hot per member
   input  logic [3:0][61:0] entry,
 
-  // Lane 3 stamp bits 15:0 of the downstream and upstream receive registers
-  input  logic [1:0][15:0] bound,
+  // Lane 3 stamp bits 9:0 of the downstream and upstream receive registers
+  input  logic [1:0][9:0]  bound,
 
   // Completions in T2, and their outcome in T3
   output logic [10:0]      read_sequence,
@@ -61,14 +61,14 @@ module fdt_tracker_bank #(
   assign head   = slot[head_ptr];
   assign second = slot[head_ptr + PTR'(1)];
 
-  // The fields that the issue decides on (stamp bits 15:0, index and kind) have registers of
+  // The fields that the issue decides on (stamp bits 9:0, index and kind) have registers of
   // their own, loaded as the queue moves, so that the decision starts at flip-flops and not
   // behind the queue's read multiplexers. Beyond the count they hold stale fields, which
   // nothing uses.
-  localparam int KEY = 24;
+  localparam int KEY = 18;
 
   function automatic logic [KEY-1:0] key(input logic [61:0] word);
-    return {word[31:16], word[7:0]};
+    return {word[25:16], word[7:0]};
   endfunction
 
   logic [KEY-1:0] head_key;
@@ -91,7 +91,7 @@ module fdt_tracker_bank #(
 
   // Each bank keeps its own copy of the bounds, since they are compared in every entry. The
   // copies are modules of their own, since synthesis merges equal registers.
-  logic [1:0][15:0] bound_q;
+  logic [1:0][9:0] bound_q;
 
   for (genvar d = 0; d < 2; d++) begin : g_bound
     fdt_bound_copy u_copy (
@@ -102,10 +102,10 @@ module fdt_tracker_bank #(
   end
 
   // Sign of the difference of the low stamp bits
-  function automatic logic stamp_before(input logic [15:0] early, input logic [15:0] late);
-    logic [15:0] difference;
+  function automatic logic stamp_before(input logic [9:0] early, input logic [9:0] late);
+    logic [9:0] difference;
     difference = early - late;
-    return difference[15];
+    return difference[9];
   endfunction
 
   // ISSUE CANDIDATES
@@ -154,9 +154,9 @@ module fdt_tracker_bank #(
     for (int i = 0; i < HOLD; i++) begin
       request_same[i]      = hold_entry[i][7:1] == request_key[7:1];
       completion_same[i]   = hold_entry[i][7:1] == completion_key[7:1];
-      request_after[i]     = stamp_before(hold_entry[i][31:16], request_key[23:8]);
-      request_equal[i]     = hold_entry[i][31:16] == request_key[23:8];
-      completion_before[i] = stamp_before(completion_key[23:8], hold_entry[i][31:16]);
+      request_after[i]     = stamp_before(hold_entry[i][25:16], request_key[17:8]);
+      request_equal[i]     = hold_entry[i][25:16] == request_key[17:8];
+      completion_before[i] = stamp_before(completion_key[17:8], hold_entry[i][25:16]);
       request_behind[i]    = request_after[i] | (request_equal[i] & !hold_entry[i][0]);
     end
     request_wait    = 1'b0;
@@ -656,11 +656,11 @@ module fdt_tracker_bank #(
     hold_take = take_slot & {HOLD{hold_taken}};
     for (int i = 0; i < HOLD; i++) begin
       logic wait_up;
-      logic [15:0] limit;
+      logic [9:0] limit;
       wait_up        = hold_entry[i][0] ^ (hold_entry[i][9:8] != 2'd1);
       limit          = bound_q[wait_up];
-      hold_passes[i] = hold_entry[i][0] ? stamp_before(hold_entry[i][31:16], limit)
-                                        : !stamp_before(limit, hold_entry[i][31:16]);
+      hold_passes[i] = hold_entry[i][0] ? stamp_before(hold_entry[i][25:16], limit)
+                                        : !stamp_before(limit, hold_entry[i][25:16]);
     end
   end
 

@@ -624,11 +624,11 @@ package fdt_ref_model_pkg;
       return a.dir == 0;
     endfunction
 
-    // Hold lists compare the low 16 stamp bits by the sign of their difference.
+    // Hold lists compare the low 10 stamp bits by the sign of their difference.
     function bit stamp_before(int unsigned a, int unsigned b);
-      bit [15:0] difference;
-      difference = 16'(a - b);
-      return difference[15];
+      bit [9:0] difference;
+      difference = 10'(a - b);
+      return difference[9];
     endfunction
 
     function void add(message_t m);
@@ -691,7 +691,7 @@ package fdt_ref_model_pkg;
     // equal stamps, and by age within a kind on equal stamps. Waits at issue and retries both
     // follow it, so held entries never wait on each other in a cycle.
     function bit goes_first(lookup_t o, lookup_t l, bit o_older);
-      if (16'(o.m.ts) != 16'(l.m.ts))
+      if (10'(o.m.ts) != 10'(l.m.ts))
         return stamp_before(o.m.ts, l.m.ts);
       if (is_request(o) != is_request(l))
         return is_request(o);

@@ -3066,13 +3066,14 @@
   endfunction
 
   // What a case expects of the model: its counts, and the entry that use n of a location
-  // by a lookup of the kind takes, where late asks for a retry after its due cycle.
+  // by a lookup of the kind takes, where delay (if not negative) is the number of cycles
+  // from its due cycle to its retry.
   typedef struct {
     int kind;
     int loc;
     int n;
     int entry;
-    bit late;
+    int delay;
   } entry_expect_t;
 
   string         entry_name;
@@ -3080,8 +3081,8 @@
   int unsigned   entry_least [6];           // as hold_case_end takes them
   entry_expect_t entry_expects [$];
 
-  function automatic void expect_entry(int kind, int loc, int n, int entry, bit late = 0);
-    entry_expects.push_back('{kind, loc, n, entry, late});
+  function automatic void expect_entry(int kind, int loc, int n, int entry, int delay = -1);
+    entry_expects.push_back('{kind, loc, n, entry, delay});
   endfunction
 
   function automatic void check_entries(int b);
@@ -3100,9 +3101,12 @@
         else if (entry_uses[j][b][place].entry != e.entry)
           fail($sformatf("case %s link %0d: %s takes entry %0d, the case is written for %0d",
                          entry_name, j, what, entry_uses[j][b][place].entry, e.entry));
-        else if (e.late && entry_uses[j][b][place].left <= entry_uses[j][b][place].due)
-          fail($sformatf("case %s link %0d: %s is retried in its due cycle %0d", entry_name, j,
-                         what, entry_uses[j][b][place].due));
+        else if (e.delay >= 0 &&
+                 entry_uses[j][b][place].left - entry_uses[j][b][place].due != e.delay)
+          fail($sformatf("case %s link %0d: %s is retried %0d cycles after its due cycle %0d, the case is written for %0d",
+                         entry_name, j, what,
+                         entry_uses[j][b][place].left - entry_uses[j][b][place].due,
+                         entry_uses[j][b][place].due, e.delay));
       end
     end
   endfunction
@@ -3166,7 +3170,7 @@
     longint limit;
     longint due;
     trig_limit = 200;
-    for (int n = 0; n < 25; n++) begin
+    for (int n = 0; n < 26; n++) begin
       int pair;
       hold_case_begin();
       entry_case_begin(b);
@@ -3181,9 +3185,13 @@
         entry_second_drs(b);
       end else if (n < 16) begin
         entry_completion_first(b, pair / 3, pair % 3 < pair / 3 ? pair % 3 : pair % 3 + 1);
-      end else if (n == 16) begin
-        // three requests that issue from the cycle before the due cycle
-        entry_due_while_busy(b);
+      end else if (n == 16 || n == 17) begin
+        // lookups that issue from the cycle before the due cycle: three requests, or ten
+        // completions of requests written before the case's burst
+        if (n == 16)
+          entry_due_while_busy(b);
+        else
+          entry_due_while_read_busy(b);
         due   = NEVER;
         limit = cycle + 400;
         while (due == NEVER && cycle < limit) begin
@@ -3194,10 +3202,13 @@
           fail($sformatf("case %s: no due cycle in time from the model", entry_name));
         while (cycle + 8 < due)
           @(posedge clk_core);
-        entry_busy_queue(b);
+        if (n == 16)
+          entry_busy_queue(b);
+        else
+          entry_read_busy_queue(b);
       end else begin
-        entry_stale(b, stale[n - 17][0], stale[n - 17][1], stale[n - 17][2], stale[n - 17][3],
-                    stale[n - 17][4], stale[n - 17][5]);
+        entry_stale(b, stale[n - 18][0], stale[n - 18][1], stale[n - 18][2], stale[n - 18][3],
+                    stale[n - 18][4], stale[n - 18][5]);
       end
 
       // every lookup taken and decided, the trigger past, and every record delivered
@@ -3217,7 +3228,12 @@
     trig_limit = TRIGGER_LIMIT;
   endtask
 
+  int unsigned swaps_start [2];
+  int unsigned entry_least_swaps;
+
   function automatic void entry_case_begin(int b);
+    swaps_start       = '{link[0].swaps, link[1].swaps};
+    entry_least_swaps = 0;
     for (int j = 0; j < 2; j++) begin
       entry_uses[j][b].delete();
       for (int e = 0; e < HOLD; e++)
@@ -3262,6 +3278,9 @@
         if (now[n] - hold_start[j][n] < entry_least[n])
           fail($sformatf("case %s link %0d: the model counts %0d %s, at least %0d expected",
                          entry_name, j, now[n] - hold_start[j][n], what[n], entry_least[n]));
+      if (link[j].swaps - swaps_start[j] < entry_least_swaps)
+        fail($sformatf("case %s link %0d: the model holds %0d heads for a late retry, at least %0d expected",
+                       entry_name, j, link[j].swaps - swaps_start[j], entry_least_swaps));
     end
     check_entries(b);
   endfunction
@@ -3378,17 +3397,61 @@
 
   // Four requests behind 24 dense slots and their completions on an idle port, which
   // overtake them and keep entries 0 to 3. All four are due in one cycle, in which three
-  // requests to other locations of the bank keep its queue busy, so each must stay due
-  // until the queue is empty. A completion of one of those requests comes after the
-  // retries, so that a retry that comes too late also shows in the bank's record order.
+  // requests to other locations of the bank keep its write port busy, so the completions
+  // take the free read port one a cycle from their due cycle. A completion of one of those
+  // requests comes after the retries, so that a retry at another cycle also shows in the
+  // bank's record order.
   function automatic void entry_due_while_busy(int b);
-    int        ahead;
-    bit [95:0] messages [$];
     entry_name   = $sformatf("entries due while the queue of bank %0d is busy", b);
     entry_counts = '{7, 0, 0};
     entry_least  = '{0, 4, 0, 0, 0, 0};
     for (int i = 0; i < 4; i++)
-      expect_entry(KIND_COMPLETION, entry_location(b, 20 + i), 0, i, 1);
+      expect_entry(KIND_COMPLETION, entry_location(b, 20 + i), 0, i, i);
+    entry_overtaking_four(b);
+  endfunction
+
+  // As above, with ten requests to other locations of the bank written before the burst,
+  // and their completions one a cycle from the cycle before the due cycle, which keep the
+  // read port busy. The held completions wait PORT_WAIT cycles, then take the read port
+  // one a cycle, and a completion at the head of the queue is held in each such cycle and
+  // pairs when it is due.
+  function automatic void entry_due_while_read_busy(int b);
+    bit [95:0] messages [$];
+    entry_name   = $sformatf("entries due while the read port of bank %0d is busy", b);
+    entry_counts = '{14, 0, 0};
+    entry_least  = '{4, 4, 0, 0, 0, 0};
+    for (int i = 0; i < 4; i++)
+      expect_entry(KIND_COMPLETION, entry_location(b, 20 + i), 0, i, PORT_WAIT + i);
+    entry_least_swaps = 1;
+    for (int j = 0; j < 2; j++) begin
+      messages.delete();
+      for (int i = 0; i < 4; i++)
+        messages.push_back(request_message(0, tag_at(0, entry_location(b, 44 + i))));
+      port_queue[2 * j].push_back(slot_beat(messages));
+      messages.delete();
+      for (int i = 4; i < 8; i++)
+        messages.push_back(request_message(0, tag_at(0, entry_location(b, 44 + i))));
+      port_queue[2 * j].push_back(slot_beat(messages));
+      messages.delete();
+      for (int i = 8; i < 10; i++)
+        messages.push_back(request_message(0, tag_at(0, entry_location(b, 44 + i))));
+      port_queue[2 * j].push_back(slot_beat(messages));
+    end
+    entry_overtaking_four(b);
+  endfunction
+
+  function automatic void entry_read_busy_queue(int b);
+    bit [95:0] messages [$];
+    for (int j = 0; j < 2; j++)
+      for (int i = 0; i < 10; i++) begin
+        messages = '{completion_message(0, tag_at(0, entry_location(b, 44 + i)))};
+        beat_at(2 * j + 1, i, slot_beat(messages));
+      end
+  endfunction
+
+  function automatic void entry_overtaking_four(int b);
+    int        ahead;
+    bit [95:0] messages [$];
     for (int j = 0; j < 2; j++) begin
       dense_burst(2 * j, 24);
       ahead = port_queue[2 * j].size();
