@@ -416,10 +416,9 @@ and answer them. O1 is fixed in the partition and O6 in the interface note.
        request is open pairs at once, so a backlog in one direction holds no lookup of the
        other that does not meet its own location's traffic. Only a request that finds its
        location open and a completion that finds no open request of its identity are held,
-       four per bank. A full list costs exactness, never a lookup, and lookups are lost only
-       on a full bank queue. Completions that overtake their requests at the rated rate for
-       as long as a backlog lasts fill the lists (57 lookups found theirs full in
-       ``order_backlog``), since each must be held until its request arrives.
+       eight per bank, and the bank still takes a request and a completion in each cycle. A
+       lookup that must be held on a full list is lost and counted, never paired out of
+       order. In ``order_backlog`` no lookup is lost and pairing is exact.
      - ``rate_behind_burst``: two 256-byte flits of data headers upstream while 80 requests
        arrive downstream at the rated rate, and 40 at half of it, then their completions:
        ``PAIRS0`` rises by 80 (40), ``LOST0`` and ``UNMATCHED0`` unchanged.

@@ -83,10 +83,11 @@ hold_lists           in every bank of both links: a completion kept in the queue
                      completion behind a held one of its tag, a completion due before the held
                      request of its location with two identities on that location, requests
                      of those two identities from the two directions reaching the bank out of
-                     timestamp order, a stale completion, and a completion that must wait on
-                     a full list; each case
-                     gives exact counts, and the model must take the path the case is written
-                     for (run after tracker). The four entry cases below follow in each bank.
+                     timestamp order, a stale completion, and eight completions with no
+                     request that fill the list and a ninth behind one of them, which is
+                     lost; each case gives exact counts, and the model must take the path the
+                     case is written for (run after tracker). The five entry cases below
+                     follow in each bank.
                      Each checks the entries its lookups take, and every pair record of the
                      case must arrive before the next case starts
 second completion    an NDR overtakes its request behind 24 dense slots and keeps entry 0, 1, 2
@@ -97,9 +98,13 @@ completion first     a completion that finds another identity open keeps entry q
                      entries: the completion is due first, the request goes first and
                      displaces the open one, then the completion pairs
 due while busy       four completions that overtook their requests keep entries 0 to 3 and
-                     become due in one cycle, in which three requests keep the bank queue
-                     busy: each is retried after its due cycle, in age order, ahead of a later
-                     pair of the bank
+                     become due in one cycle, in which three requests keep the bank's write
+                     port busy: they take the free read port one a cycle from their due
+                     cycle, in age order, ahead of a later pair of the bank
+due, read busy       the same four, while completions of ten open requests keep the read port
+                     busy from the cycle before their due cycle: each is retried 4 to 7 cycles
+                     after it is due, a completion at the head is held in its place, and all
+                     14 pairs are made
 stale entries        a tag reused twice while its first completion waits behind 24 dense
                      slots, with the two reuses in eight pairs of entries: a lookup that
                      leaves the list leaves its contents in its entry, and no later lookup of
