@@ -87,7 +87,7 @@
       "+test=bursts",
       "+test=tracker,hold_lists",
       "+test=capture_burst16,capture_burst",
-      "+test=apb",
+      "+test=apb,hold_capacity,bank_issue",
       "+test=model_cases,order_reuse,order_overtake,order_stall,order_backlog,rate_behind_burst",
       "+test=bank_conflicts",
       "+test=limits"

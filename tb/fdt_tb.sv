@@ -1143,6 +1143,8 @@ module fdt_tb;
       "trigger_behind_flit": test_trigger_behind_flit();
       "bank_conflicts":      test_bank_conflicts();
       "hold_lists":          test_hold_lists();
+      "hold_capacity":       test_hold_capacity();
+      "bank_issue":          test_bank_issue();
       "limits":              test_limits();
       default:               fail($sformatf("unknown test %s", name));
     endcase
@@ -1210,7 +1212,8 @@ module fdt_tb;
   // WATCHDOG
   // The limits run waits 65,600 core cycles for one saturated latency, the bank queue run
   // takes about 90,000 core cycles, and the hold list cases in all sixteen banks after the
-  // tracker run about 119,000 together.
+  // tracker run about 119,000 together. The random load of bank_issue gets 2 ns for each of
+  // its core cycles, which also covers its drain.
   initial begin
     #40000.0;
     if (test_name == "limits")
@@ -1219,6 +1222,12 @@ module fdt_tb;
       #60000.0;
     if (test_name == "tracker,hold_lists")
       #90000.0;
+    if (test_name == "apb,hold_capacity,bank_issue" || test_name == "bank_issue") begin
+      int load_cycles;
+      load_cycles = 20000;
+      void'($value$plusargs("issue_cycles=%d", load_cycles));
+      #(2.0 * real'(load_cycles));
+    end
     $display("BENCH ERROR watchdog expired at cycle %0d", cycle);
     $display("BENCH FAIL");
     $finish;

@@ -3476,6 +3476,459 @@
   endfunction
 
   // ---------------------------------------------------------------------------
+  // HOLD CAPACITY: more waiting reuses and overtakes in a bank than its hold list has places
+  // ---------------------------------------------------------------------------
+  localparam int CAPACITY_BANK = 3;
+
+  bit [31:0]   exact_start [2][5];
+  int          exact_records [2];
+  int unsigned exact_drops [4][2];
+
+  // Tag i at index 24 + i of one bank, or at location 192 + i over all banks. Class 0 with
+  // tag bits 15:10 at 0, so the tag is the location.
+  function automatic int capacity_tag(int i, bit one_bank);
+    return one_bank ? 8 * (24 + i) + CAPACITY_BANK : 192 + i;
+  endfunction
+
+  // Counters at the start of a case whose every transaction must pair.
+  task automatic exact_begin();
+    for (int j = 0; j < 2; j++) begin
+      read_link(j, exact_start[j]);
+      exact_records[j] = received_pairs[j];
+      case_pairs[j].delete();
+      case_made[j].delete();
+    end
+    for (int k = 0; k < 4; k++)
+      exact_drops[k] = '{partition[k].stat[STAT_SLOT_DROPS], partition[k].stat[STAT_MESSAGE_DROPS]};
+    case_expected.delete();
+    case_logging = 1;
+    @(posedge clk_core);
+    case_base = cycle + 1;
+  endtask
+
+  // Every transaction pairs, none is unmatched, displaced or lost, and every pair record
+  // arrives. The model must make the pairs the case lists, and no partition may drop.
+  task automatic exact_end(string name, int transactions);
+    settle();
+    case_logging = 0;
+    for (int j = 0; j < 2; j++) begin
+      bit [31:0] now [5];
+      int        change [5];
+      int        records;
+      read_link(j, now);
+      foreach (change[n])
+        change[n] = int'(now[n] - exact_start[j][n]);
+      records = received_pairs[j] - exact_records[j];
+      $display("note: %s link %0d: PAIRS +%0d of %0d, UNMATCHED +%0d, DISPLACED +%0d, LOST +%0d, REC_DROP +%0d, %0d pair records",
+               name, j, change[0], transactions, change[1], change[2], change[3], change[4], records);
+      if (change[0] != transactions || change[1] != 0 || change[2] != 0 || change[3] != 0)
+        fail($sformatf("%s link %0d: PAIRS%0d +%0d, UNMATCHED%0d +%0d, DISPLACED%0d +%0d, LOST%0d +%0d, expected +%0d, +0, +0, +0",
+                       name, j, j, change[0], j, change[1], j, change[2], j, change[3], transactions));
+      if (records != change[0] || change[4] != 0 || book[j].pending != 0)
+        fail($sformatf("%s link %0d: %0d pair records for PAIRS%0d +%0d, REC_DROP%0d +%0d, %0d records never delivered",
+                       name, j, records, j, change[0], j, change[4], book[j].pending));
+      if (case_expected.size() > 0) begin
+        int        unmade;
+        int        extra;
+        bit [63:0] first;
+        compare_case_pairs(j, unmade, extra, first);
+        if (unmade > 0 || extra > 0)
+          fail($sformatf("%s link %0d: the model makes %0d of the case's %0d pairs and %0d others, first missing %s",
+                         name, j, case_expected.size() - unmade, case_expected.size(), extra,
+                         unmade > 0 ? describe(first) : "none"));
+      end
+      book[j].set_aside();
+    end
+    for (int k = 0; k < 4; k++)
+      if (partition[k].stat[STAT_SLOT_DROPS] != exact_drops[k][0] ||
+          partition[k].stat[STAT_MESSAGE_DROPS] != exact_drops[k][1])
+        fail($sformatf("%s: the model drops on port %0d", name, k));
+  endtask
+
+  // The case's pairs that the model does not make on link j, matched as match_case_pairs
+  // matches them, and the model's pairs left over.
+  function automatic void compare_case_pairs(int j, output int unmade, output int extra,
+                                             output bit [63:0] first);
+    bit [63:0] mask;
+    bit [63:0] made [$];
+    mask   = 64'h0000_01ff_ffff_fe1f;
+    unmade = 0;
+    first  = '0;
+    foreach (case_pairs[j][i])
+      made.push_back(case_pairs[j][i] & mask);
+    foreach (case_expected[i]) begin
+      int found;
+      found = -1;
+      foreach (made[k])
+        if (found < 0 && made[k] == (case_expected[i] & mask))
+          found = k;
+      if (found >= 0) begin
+        made.delete(found);
+      end else begin
+        if (unmade == 0)
+          first = case_expected[i];
+        unmade++;
+      end
+    end
+    extra = made.size();
+  endfunction
+
+  // Two 256-byte flits of four 32-bit messages in every generic slot: data headers, and the
+  // completions as the last messages of the second.
+  function automatic void completions_behind_headers(int p, bit [95:0] completions [$]);
+    for (int n = 0; n < 2; n++) begin
+      flit_builder f;
+      f = new(1);
+      for (int g = 1; g <= 15; g++) begin
+        bit [95:0] messages [$];
+        for (int m = 0; m < 4; m++) begin
+          int k;
+          k = 60 * n + 4 * (g - 1) + m - (120 - completions.size());
+          messages.push_back(k >= 0 ? completions[k] :
+                             make_message(2, $urandom % 16, $urandom % 65536, 32));
+        end
+        f.set_slot(g, 1, messages);
+      end
+      for (int b = 0; b < 4; b++)
+        port_queue[p].push_back(f.make_beat(b));
+    end
+  endfunction
+
+  // R1 on every tag two a flit, then 100 idle cycles. From cycle 0 upstream, two 256-byte
+  // flits whose last messages are the completions C1 (stamped with cycle 4), and from cycle
+  // 8 the reuses R2 while C1 waits in its lane queues: one a flit every four cycles in one
+  // bank, two a flit in every cycle over all banks. Each R2 must wait until C1 has paired
+  // R1. The completions C2 follow from cycle 300, one every four cycles.
+  task automatic capacity_reuse(bit one_bank);
+    bit [95:0] completions [$];
+    int        count;
+    int        start;
+    string     name;
+    count = one_bank ? 6 : 60;
+    start = count / 2 + 100;
+    name  = one_bank ? "hold_capacity reuse in one bank" : "hold_capacity reuse at the rated rate";
+    for (int i = 0; i < count; i++)
+      completions.push_back(order_completion(0, capacity_tag(i, one_bank)));
+    exact_begin();
+
+    // R1
+    for (int j = 0; j < 2; j++)
+      for (int i = 0; i < count; i += 2)
+        send_flit(2 * j, request_message(0, capacity_tag(i, one_bank)), 2, 1,
+                  request_message(0, capacity_tag(i + 1, one_bank)));
+
+    // C1 behind data headers
+    at_ts(start);
+    for (int j = 0; j < 2; j++)
+      completions_behind_headers(2 * j + 1, completions);
+
+    // R2
+    for (int i = 0; i < count; i += one_bank ? 1 : 2) begin
+      at_ts(start + 8 + (one_bank ? 4 * i : i / 2));
+      for (int j = 0; j < 2; j++)
+        if (one_bank)
+          send_flit(2 * j, request_message(0, capacity_tag(i, 1), 9));
+        else
+          send_flit(2 * j, request_message(0, capacity_tag(i, 0), 9), 2, 1,
+                    request_message(0, capacity_tag(i + 1, 0), 9));
+    end
+
+    // C2
+    for (int i = 0; i < count; i++) begin
+      at_ts(start + 300 + 4 * i);
+      for (int j = 0; j < 2; j++)
+        send_flit(2 * j + 1, order_completion(0, capacity_tag(i, one_bank)));
+    end
+
+    for (int i = 0; i < count; i++) begin
+      case_pair(0, capacity_tag(i, one_bank), 1, start + 4 - i / 2);
+      case_pair(0, capacity_tag(i, one_bank), 1, 300 + 4 * i - 8 - (one_bank ? 4 * i : i / 2));
+    end
+    exact_end(name, 2 * count);
+  endtask
+
+  // Two 256-byte flits of 120 data headers on the request port from cycle 0, then from cycle
+  // 8 one request a flit every interval cycles, and on the idle port each one's completion
+  // two cycles after it, NDR and DRS in turn. Each completion reaches its bank ahead of its
+  // request and must wait for it.
+  task automatic capacity_overtake(string name, int tags [$], int interval);
+    int last;
+    last = 10 + interval * (tags.size() - 1);
+    exact_begin();
+    for (int j = 0; j < 2; j++) begin
+      send_dense(2 * j, 1, 15);
+      send_dense(2 * j, 1, 15);
+    end
+    for (int t = 8; t <= last; t++) begin
+      at_ts(t);
+      foreach (tags[i])
+        for (int j = 0; j < 2; j++) begin
+          if (t == 8 + interval * i)
+            send_flit(2 * j, request_message(0, tags[i]));
+          if (t == 10 + interval * i)
+            send_flit(2 * j + 1, i % 2 ? completion_message(0, tags[i]) : order_completion(0, tags[i]));
+        end
+    end
+    foreach (tags[i])
+      case_pair(0, tags[i], 1, 2);
+    exact_end(name, tags.size());
+  endtask
+
+  // A request and then a completion on every tag of a case. A request that the case left
+  // open is displaced, and the sweep leaves every location closed.
+  task automatic open_sweep(string name, int tags [$]);
+    bit [31:0] opened [2][5];
+    bit [31:0] closed [2][5];
+    for (int j = 0; j < 2; j++)
+      read_link(j, opened[j]);
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      foreach (tags[i])
+        send_flit(2 * j, request_message(0, tags[i], 12));
+    settle();
+    @(posedge clk_core);
+    for (int j = 0; j < 2; j++)
+      foreach (tags[i])
+        send_flit(2 * j + 1, order_completion(0, tags[i]));
+    settle();
+    for (int j = 0; j < 2; j++) begin
+      int change [5];
+      read_link(j, closed[j]);
+      foreach (change[n])
+        change[n] = int'(closed[j][n] - opened[j][n]);
+      $display("note: %s link %0d: requests left open %0d", name, j, change[2]);
+      if (change[2] != 0)
+        fail($sformatf("%s link %0d: requests left open %0d (DISPLACED%0d +%0d at the sweep)", name, j,
+                       change[2], j, change[2]));
+      if (change[0] != tags.size() || change[1] != 0 || change[3] != 0 || change[4] != 0)
+        fail($sformatf("%s link %0d sweep: PAIRS%0d +%0d of %0d, UNMATCHED%0d +%0d, LOST%0d +%0d, REC_DROP%0d +%0d",
+                       name, j, j, change[0], tags.size(), j, change[1], j, change[3], j, change[4]));
+      book[j].set_aside();
+    end
+  endtask
+
+  // Overtakes at one in two cycles take random tags of all banks, drawn from a fixed seed,
+  // so that some banks get more of them than others, as at a tap.
+  task automatic test_hold_capacity();
+    int tags [$];
+    int drawn [$];
+    startup();
+    close_open();
+
+    // reuse
+    capacity_reuse(1);
+    capacity_reuse(0);
+
+    // overtake in one bank
+    for (int i = 0; i < 6; i++)
+      tags.push_back(capacity_tag(i, 1));
+    capacity_overtake("hold_capacity overtake in one bank", tags, 4);
+    open_sweep("hold_capacity overtake in one bank", tags);
+
+    // overtakes at one in two cycles, three draws of 24 tags made ahead
+    void'($urandom(4113));
+    for (int draw = 0; draw < 3; draw++) begin
+      bit taken [LOCATIONS];
+      taken = '{default: 0};
+      while (drawn.size() < 24 * (draw + 1)) begin
+        int tag;
+        tag = $urandom % 65536;
+        if (!taken[location(0, tag)]) begin
+          taken[location(0, tag)] = 1;
+          drawn.push_back(tag);
+        end
+      end
+    end
+    for (int draw = 0; draw < 3; draw++) begin
+      int    banks [BANKS];
+      string name;
+      tags  = drawn[24 * draw : 24 * draw + 23];
+      banks = '{default: 0};
+      foreach (tags[i])
+        banks[location(0, tags[i]) % BANKS]++;
+      name = $sformatf("hold_capacity overtake at one in two cycles, draw %0d", draw);
+      $display("note: %s: banks 0 to 7 take %p", name, banks);
+      capacity_overtake(name, tags, 2);
+      open_sweep(name, tags);
+    end
+    for (int k = 0; k < 4; k++)
+      check_partition(k, STAT_SLOT_DROPS, STAT_MESSAGE_DROPS);
+    for (int j = 0; j < 2; j++)
+      check_link(j);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // BANK ISSUE: a request and a completion of another index in one bank every cycle
+  // ---------------------------------------------------------------------------
+  localparam int ISSUE_BANK = 3;
+  localparam int LOAD_OPEN  = 256;   // open transactions per link in the random load
+
+  typedef struct {
+    longint due;
+    int     channel;
+    int     tag;
+    int     id;
+  } answer_t;
+
+  answer_t load_answers [2][2][$];   // by link and by the direction that sends them
+  int      load_left [2][int];       // completions still to send, by identity
+  longint  load_closed [2][int];     // cycle of an identity's last completion
+
+  // Requests at 400 indexes of one bank in turn (cycling over 100), one a cycle, and each
+  // one's NDR ten cycles later. The last ten completions follow in cycles 400 to 409.
+  task automatic issue_stream();
+    exact_begin();
+    for (int c = 0; c < 410; c++)
+      for (int j = 0; j < 2; j++) begin
+        bit [95:0] down [$];
+        bit [95:0] up [$];
+        if (c < 400)
+          down.push_back(request_message(0, 8 * (c % 100) + ISSUE_BANK));
+        if (c >= 10)
+          up.push_back(order_completion(0, 8 * ((c - 10) % 100) + ISSUE_BANK));
+        send_group(j, down, up);
+      end
+    for (int c = 0; c < 400; c++)
+      case_pair(0, 8 * (c % 100) + ISSUE_BANK, 1, 10);
+    exact_end("bank_issue stream in one bank", 400);
+  endtask
+
+  function automatic int identity(int cls, int raw_tag);
+    return (cls << 16) | (cls == 0 ? raw_tag : raw_tag % 4096);
+  endfunction
+
+  function automatic void load_schedule(int j, int dir, answer_t a);
+    int i;
+    i = load_answers[j][dir].size();
+    while (i > 0 && load_answers[j][dir][i - 1].due > a.due)
+      i--;
+    load_answers[j][dir].insert(i, a);
+  endfunction
+
+  // One lookup of direction dir on link j for the beat of cycle at: a completion that is
+  // due, else a new request while fewer than LOAD_OPEN are open, else a data header. An
+  // identity is reused no earlier than the cycle after its last completion. Completions are
+  // due 8 to 15 cycles after their request, and the upstream ports' backlog delays most of
+  // them further. An M2S Req gets a DRS, in 30% of cases with an NDR due in the same cycle,
+  // and an M2S RwD gets an NDR.
+  function automatic bit [95:0] load_message(int j, int dir, longint at, bit requests);
+    if (load_answers[j][dir].size() > 0 && load_answers[j][dir][0].due <= at) begin
+      answer_t a;
+      a = load_answers[j][dir].pop_front();
+      load_left[j][a.id]--;
+      if (load_left[j][a.id] == 0) begin
+        load_left[j].delete(a.id);
+        load_closed[j][a.id] = at;
+      end
+      return make_message(a.channel, $urandom % 16, a.tag, 32);
+    end
+    if (requests && load_left[j].num() < LOAD_OPEN)
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        int      cls;
+        int      tag;
+        int      id;
+        int      channel;
+        answer_t a;
+        cls = dir == 1 ? 1 : ($urandom % 2 ? 0 : 2);
+        tag = $urandom % 65536;
+        id  = identity(cls, tag);
+        if (load_left[j].exists(id) || (load_closed[j].exists(id) && load_closed[j][id] >= at))
+          continue;
+        channel = cls == 0 ? 3 + $urandom % 2 : 0;
+        a.tag   = tag;
+        a.id    = id;
+        load_left[j][id] = 0;
+        a.due   = at + 8 + $urandom % 8;
+        if (cls == 0 && channel == 3 && $urandom % 100 < 30) begin
+          a.channel = 3;
+          load_schedule(j, 1, a);
+          load_left[j][id]++;
+        end
+        a.channel = cls == 0 ? (channel == 3 ? 4 : 3) : 1;
+        load_schedule(j, cls == 1 ? 0 : 1, a);
+        load_left[j][id]++;
+        return make_message(channel, $urandom % 16, tag, 32);
+      end
+    return make_message(2, $urandom % 16, $urandom % 65536, 32);
+  endfunction
+
+  // Every port sends a 68-byte flit with two lookups in every core cycle, with random tags,
+  // until the open transactions are answered. The upstream ports carry more completions
+  // than the downstream ones, so they set the rate below eight lookups per half-rate cycle.
+  // The model's pairs and counts hold the design to it, and no lookup may be lost. The load
+  // draws from a seed of its own, so the runs ahead of it leave it unchanged.
+  task automatic issue_load(int cycles, int seed);
+    bit [31:0] start [2][5];
+    bit [31:0] finish [2][5];
+    int        records [2];
+    int        sent [2];
+    longint    first;
+    for (int j = 0; j < 2; j++) begin
+      read_link(j, start[j]);
+      records[j] = received_pairs[j];
+      load_answers[j][0].delete();
+      load_answers[j][1].delete();
+      load_left[j].delete();
+      load_closed[j].delete();
+    end
+    @(posedge clk_core);
+    void'($urandom(seed));
+    first = cycle;
+    sent  = lookups_sent;
+    for (int c = 0; c < cycles || load_left[0].num() > 0 || load_left[1].num() > 0; c++) begin
+      if (c == cycles)
+        for (int j = 0; j < 2; j++) begin
+          sent[j] = lookups_sent[j] - sent[j];
+          $display("note: bank_issue random load link %0d: %0d lookups in %0d core cycles, %0.2f per half-rate cycle",
+                   j, sent[j], cycles, 2.0 * real'(sent[j]) / real'(cycles));
+        end
+      for (int j = 0; j < 2; j++)
+        for (int d = 0; d < 2; d++) begin
+          bit [95:0] first_message;
+          first_message = load_message(j, d, cycle + 1, c < cycles);
+          send_flit(2 * j + d, first_message, 2, 1 + $urandom % 3,
+                    load_message(j, d, cycle + 1, c < cycles));
+        end
+      @(posedge clk_core);
+    end
+    settle();
+    for (int j = 0; j < 2; j++) begin
+      int change [5];
+      int received;
+      read_link(j, finish[j]);
+      foreach (change[n])
+        change[n] = int'(finish[j][n] - start[j][n]);
+      received = received_pairs[j] - records[j];
+      $display("note: bank_issue random load link %0d over %0d core cycles: PAIRS +%0d, UNMATCHED +%0d, DISPLACED +%0d, LOST +%0d, REC_DROP +%0d, %0d pair records",
+               j, cycle - first, change[0], change[1], change[2], change[3], change[4], received);
+      if (change[3] != 0)
+        fail($sformatf("bank_issue random load link %0d: LOST%0d +%0d, expected +0", j, j, change[3]));
+      if (received != change[0] || change[4] != 0 || book[j].pending != 0)
+        fail($sformatf("bank_issue random load link %0d: %0d pair records for PAIRS%0d +%0d, REC_DROP%0d +%0d, %0d records never delivered",
+                       j, received, j, change[0], j, change[4], book[j].pending));
+    end
+  endtask
+
+  // The random load runs 20,000 core cycles unless +issue_cycles and +issue_seed give another
+  // length and seed.
+  task automatic test_bank_issue();
+    int cycles;
+    int load_seed;
+    cycles    = 20000;
+    load_seed = 1;
+    void'($value$plusargs("issue_cycles=%d", cycles));
+    void'($value$plusargs("issue_seed=%d", load_seed));
+    startup();
+    close_open();
+    issue_stream();
+    issue_load(cycles, load_seed);
+    for (int k = 0; k < 4; k++)
+      check_partition(k, STAT_SLOT_DROPS, STAT_MESSAGE_DROPS);
+    for (int j = 0; j < 2; j++)
+      check_link(j);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // LIMITS: saturated latency, credit balances that wrap, TRIG_CLEAR meeting a trigger
   // ---------------------------------------------------------------------------
   // Edge number of the next sample of trig_out, as the monitor counts it.
