@@ -38,7 +38,7 @@ record must arrive exactly once with all 64 bits, the records of one bank in the
 bank made them; records of different banks may pass each other only within 8 issue cycles,
 which is the bench's reading of the interface's "within a few core cycles" (the drain can
 reorder by about 5, and the runs showed at most 3). It has twelve runs, the most the
-command allows, so two of them hold several tests (``+test=A,B`` runs A and then B in one
+command allows, so five of them hold several tests (``+test=A,B`` runs A and then B in one
 simulation). The twelve took 18.5 s together in the command's build at commit 0c3e076 on a
 shared machine, against 12.7 s at commit 4813285 before the burst and order tests. With
 ``order_backlog`` (commit 4266e68) they took 35.4 s on a machine loaded with other runs,
@@ -113,6 +113,26 @@ capture_burst        the record buffer, full and overflowing (run after capture_
                      must be one that a phase of the drain loses
 apb                  register map, errors, framing, other protocols, reserved layouts, each
                      partition disabled
+hold_capacity        on both links, six class 0 tags at indexes 24 to 29 of bank 3: R1 long
+                     before, C1 as the last six of 120 messages in two 256-byte flits upstream
+                     from cycle 0, R2 one a flit every four cycles from cycle 8 and C2 later,
+                     then 60 tags over all banks with R2 two a flit in every cycle: every
+                     transaction pairs (``PAIRS`` +12 and +120). Six requests in bank 3 one in
+                     four cycles behind 120 data headers on their port, each NDR or DRS two
+                     cycles later on the idle port, then three draws of 24 random tags at one
+                     in two cycles: every transaction pairs, and a sweep finds no request
+                     open. ``UNMATCHED``, ``DISPLACED``, ``LOST`` and ``REC_DROP`` unchanged
+                     and every pair record delivered in each case (run after apb)
+bank_issue           on both links, for 400 cycles an M2S Req to a new index of bank 3 (over
+                     100 indexes) and the NDR of the request ten cycles older, at one lookup
+                     a cycle for each of the bank's ports: ``PAIRS`` +400, ``UNMATCHED``,
+                     ``DISPLACED`` and ``LOST`` unchanged. Then 20,000 core cycles of a
+                     68-byte flit with two lookups on every port in every cycle (random tags,
+                     at most 256 open per link, 30% of the M2S Req with an NDR beside the
+                     DRS, about 7.7 lookups per half-rate cycle per link): ``LOST``
+                     unchanged, the counters as the model counts them, every pair record
+                     delivered (run after hold_capacity; ``+issue_cycles`` and
+                     ``+issue_seed`` set another length and seed)
 model_cases          the counterexamples of the model check on both links
 order_reuse          R1, then C1 as the last of 120 messages in two 256-byte flits on the
                      other port, R2 reusing the tag 1 to 4 cycles after C1's first beat on an
@@ -166,7 +186,7 @@ lookups and lost none, made 542 pairs with ``UNMATCHED0`` +4 and ``DISPLACED0`` 
 lookups found their list full; the sweep of 487 locations found 3 requests open, and the
 record path dropped 29 records. With the order stage (commit 4266e68) the same phase lost
 384 lookups. Pairing is exact only while no hold list is full when a lookup must wait, and
-only this phase reaches a full list.
+among the passing runs only this phase reaches a full list.
 
 The top's mutant draw (``signoff run signoff/fdt_top.toml --only mutants``) on this bench
 catches 27 of 30 over all modules (2 more proved equivalent) and 17 of 20 in control, against
@@ -471,3 +491,12 @@ Misses
   of the partition bench on the RTL with the hold lists, and coverage and mutants ran in
   the same CI (clean clone of commit 582ea9b, above). Gate-level runs were not repeated on
   this bench.
+- ``apb,hold_capacity,bank_issue`` fails on the current RTL, whose banks hold four lookups
+  in each hold list and issue one lookup a cycle while anything is in it. In our Verilator
+  build of commit 0026e3d both links gave alike: the reuses paired 10 of 12 transactions in
+  one bank and 92 of 120 at the rated rate, the overtakes 4 of 6 in one bank and 23, 22 and
+  20 of 24 in the three draws, and the stream in one bank 18 of 400 with ``LOST`` +382. The
+  random load lost 4 lookups on link 1 and none on link 0 (3 and 4 in 80,000 core cycles).
+  The model follows the same rules, so these runs hold the counters to the counts in the
+  table above and not only to the model. The other eleven runs pass in the same build, and
+  the line took 15.4 s there against 2.1 s for apb alone.
