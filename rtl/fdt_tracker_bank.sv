@@ -3,7 +3,7 @@ module fdt_tracker_bank #(
   parameter logic [2:0] BANK         = 3'd0,
   parameter int         DEPTH        = 8,     // lookup queue entries, a multiple of four
   parameter int         RECORD_DEPTH = 2,
-  parameter int         HOLD         = 8,     // hold list entries
+  parameter int         HOLD         = 16,    // hold list entries
   parameter int         DUE_DELAY    = 16,    // core cycles from a passed bound to a retry
   parameter int         PORT_WAIT    = 4      // core cycles a due entry waits for a free port
 ) (

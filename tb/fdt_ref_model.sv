@@ -9,7 +9,7 @@ package fdt_ref_model_pkg;
   localparam int BANK_QUEUE_DEPTH  = 8;
   localparam int BANK_RECORD_DEPTH = 2;
   localparam int DRAIN_WIDTH       = 4;
-  localparam int HOLD              = 8;    // hold list entries of a bank
+  localparam int HOLD              = 16;   // hold list entries of a bank
   localparam int DUE_DELAY         = 16;   // cycles from a passed bound to a retry
   localparam int PORT_WAIT         = 4;    // cycles a due entry waits for a free port
   localparam int DRAIN_VARIANTS    = 8;

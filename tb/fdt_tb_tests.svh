@@ -2857,11 +2857,14 @@
   endtask
 
   task automatic hold_cases(int b);
-    int        tags [16];
+    int        tags [12];
+    int        fill [16];
     int        ahead;
     bit [95:0] none [$];
     foreach (tags[i])
       tags[i] = tag_at(0, hold_location(b, i));
+    foreach (fill[i])
+      fill[i] = tag_at(0, 8 * (10 + i) + b);
 
     // The head request waits for an open location and takes the cycle's entry, so the
     // completion behind it stays in the queue for a cycle.
@@ -2966,28 +2969,32 @@
       send_flit(2 * j + 1, completion_message(0, tags[7]));
     hold_case_end($sformatf("stale completion in bank %0d", b), 1, 1, 0, '{0, 0, 0, 0, 0, 1});
 
-    // Eight completions with no request fill the list while 24 dense slots hold the other
-    // direction's bound, and a ninth behind one of them must wait and is lost.
+    // Sixteen completions with no request, in two flits six cycles apart, fill the list
+    // while 24 dense slots hold the other direction's bound, and a seventeenth behind one of
+    // them must wait and is lost.
     hold_case_begin();
     @(posedge clk_core);
-    for (int j = 0; j < 2; j++) begin
-      flit_builder f;
-      bit [95:0]   messages [$];
-      dense_burst(2 * j, 24);
-      f = new(0);
-      for (int i = 8; i < 12; i++)
-        messages.push_back(completion_message(0, tags[i]));
-      f.set_slot(1, 1, messages);
-      messages.delete();
-      for (int i = 12; i < 16; i++)
-        messages.push_back(completion_message(0, tags[i]));
-      f.set_slot(2, 1, messages);
-      port_queue[2 * j + 1].push_back(f.make_beat(0));
-    end
-    wait_core(8);
     for (int j = 0; j < 2; j++)
-      send_flit(2 * j + 1, completion_message(0, tags[8]));
-    hold_case_end($sformatf("completion that must wait on a full list in bank %0d", b), 0, 8, 0, '{0, 8, 1, 0, 0, 0}, 1);
+      dense_burst(2 * j, 24);
+    for (int n = 0; n < 2; n++) begin
+      for (int j = 0; j < 2; j++) begin
+        flit_builder f;
+        bit [95:0]   messages [$];
+        f = new(0);
+        for (int s = 1; s <= 2; s++) begin
+          messages.delete();
+          for (int i = 0; i < 4; i++)
+            messages.push_back(completion_message(0, fill[8 * n + 4 * (s - 1) + i]));
+          f.set_slot(s, 1, messages);
+        end
+        port_queue[2 * j + 1].push_back(f.make_beat(0));
+      end
+      wait_core(6);
+    end
+    wait_core(2);
+    for (int j = 0; j < 2; j++)
+      send_flit(2 * j + 1, completion_message(0, fill[0]));
+    hold_case_end($sformatf("completion that must wait on a full list in bank %0d", b), 0, 16, 0, '{0, 16, 1, 0, 0, 0}, 1);
   endtask
 
   // ---------------------------------------------------------------------------
