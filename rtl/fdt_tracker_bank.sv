@@ -87,6 +87,7 @@ module fdt_tracker_bank #(
   logic [HOLD-1:0]                hold_passed;
   logic [HOLD-1:0][WAIT_BITS-1:0] hold_wait;
   logic [HOLD-1:0][61:0]          hold_entry;
+  logic [HOLD-1:0]                hold_kind;
   logic [HOLD-1:0][HOLD-1:0]      hold_older;      // [i][j]: entry i was taken before entry j
 
   // Each bank keeps its own copy of the bounds, since they are compared in every entry. The
@@ -178,22 +179,23 @@ module fdt_tracker_bank #(
   end
 
   // RETRY
-  // The oldest due entry that may go takes its port when the queue leaves that port free.
-  // Once a due entry that may go has waited PORT_WAIT cycles, the oldest takes its port
-  // anyway: a head of its kind is then held in its place, and an entry behind the head of
-  // its kind stays in the queue, so the head still leaves the queue in every cycle. Entries
-  // of one index keep their order: by timestamp, a request first on equal stamps, and by age
-  // within a kind on equal stamps. An entry is due DUE_DELAY cycles after the other
-  // direction's bound passed it, which covers every older lookup on its way from the
-  // receive registers to a decision.
+  // The oldest due entry that may go is chosen in one cycle and issues in the next, so the
+  // issue sees the retry from registers. An entry is chosen in a cycle in which the bank
+  // queue is empty, or once any due entry that may go has waited PORT_WAIT cycles. In its
+  // issue cycle the retry takes its port: a head of its kind is held in its place, and an
+  // entry behind the head of its kind stays in the queue, so the head still leaves the queue
+  // in every cycle. Entries of one index keep their order: by timestamp, a request first on
+  // equal stamps, and by age within a kind on equal stamps. An entry is due DUE_DELAY cycles
+  // after the other direction's bound passed it, which covers every older lookup on its way
+  // from the receive registers to a decision.
   logic [HOLD-1:0] hold_due;
   logic [HOLD-1:0] hold_late;
   logic [HOLD-1:0] retry_ready;
   logic [HOLD-1:0] retry_oldest;
-  logic            retry_kind;
-  logic            claim_write;
-  logic            claim_read;
+  logic            retry_choose;
   logic            retry_go;
+  logic [HOLD-1:0] retry_slot;         // the entry chosen in the cycle before
+  logic            retry_kind;
   logic [HOLD-1:0] retry_pick;
   logic            retry_write;
   logic            retry_read;
@@ -206,7 +208,7 @@ module fdt_tracker_bank #(
     for (int i = 0; i < HOLD; i++) begin
       logic ahead;
       hold_due[i]  = hold_used[i] && !hold_reserved[i] && hold_passed[i] &&
-                     hold_wait[i] >= WAIT_BITS'(DUE_DELAY - 1);
+                     hold_wait[i] >= WAIT_BITS'(DUE_DELAY - 1) && !(retry_go && retry_slot[i]);
       hold_late[i] = hold_wait[i] == WAIT_BITS'(WAIT_LAST);
       ahead = 1'b0;
       for (int j = 0; j < HOLD; j++) begin
@@ -228,18 +230,27 @@ module fdt_tracker_bank #(
       retry_oldest[i] = retry_ready[i] && !younger;
     end
 
-    retry_entry = '0;
-    retry_kind  = 1'b0;
-    for (int i = 0; i < HOLD; i++) begin
-      retry_entry = retry_entry | (hold_entry[i] & {62{retry_oldest[i]}});
-      retry_kind  = retry_kind | (retry_oldest[i] && hold_entry[i][0]);
-    end
+    retry_choose = |retry_oldest && (!issue_head || |(retry_ready & hold_late));
+  end
 
-    claim_write = issue_head && (!head_key[0] || other_second);
-    claim_read  = issue_head && (head_key[0] || other_second);
-    retry_go    = |retry_oldest &&
-                  ((retry_kind ? !claim_read : !claim_write) || |(retry_ready & hold_late));
-    retry_pick  = retry_oldest & {HOLD{retry_go}};
+  always_ff @(posedge clk) begin
+    if (reset_bank) begin
+      retry_go   <= 1'b0;
+      retry_slot <= '0;
+      retry_kind <= 1'b0;
+    end else begin
+      retry_go   <= retry_choose;
+      retry_slot <= retry_oldest;
+      retry_kind <= |(retry_oldest & hold_kind);
+    end
+  end
+
+  always_comb begin
+    retry_entry = '0;
+    for (int i = 0; i < HOLD; i++) begin
+      retry_entry = retry_entry | (hold_entry[i] & {62{retry_slot[i]}});
+    end
+    retry_pick  = retry_slot & {HOLD{retry_go}};
     retry_write = retry_go && !retry_kind;
     retry_read  = retry_go && retry_kind;
     swap        = retry_go && issue_head && (retry_kind == head_key[0]);
@@ -450,7 +461,7 @@ module fdt_tracker_bank #(
   // decision only narrows. Everything that reads them is qualified by the registered issue
   // (wen, ren and the T1 valid flags), so their value in other cycles is never used, and the
   // clock gates' enables come from registers instead of the decision.
-  assign port_load   = issue_head || |retry_ready;
+  assign port_load   = issue_head || retry_go;
   assign write_entry = retry_write ? retry_entry : request_candidate;
   assign read_entry  = retry_read ? retry_entry : completion_candidate;
 
@@ -751,6 +762,7 @@ module fdt_tracker_bank #(
     end
 
     assign hold_entry[i] = hold_q;
+    assign hold_kind[i]  = hold_q[0];
   end
 
   // RECORD QUEUE

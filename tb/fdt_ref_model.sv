@@ -525,6 +525,7 @@ package fdt_ref_model_pkg;
     // bank lookup queues and hold lists, and the entries each queue counts as staying
     lookup_t     queue[BANKS][$];
     hold_t       hold[BANKS][$];
+    int          chosen[BANKS];   // message id of the entry that retries in this cycle, or -1
     int          staying[BANKS];
     longint      stepped;
     longint      stamp_origin;    // cycle of the beat that takes timestamp 0
@@ -577,6 +578,7 @@ package fdt_ref_model_pkg;
       for (int b = 0; b < BANKS; b++) begin
         queue[b].delete();
         hold[b].delete();
+        chosen[b] = -1;
         staying[b] = 0;
       end
       for (int v = 0; v < DRAIN_VARIANTS; v++) begin
@@ -747,20 +749,20 @@ package fdt_ref_model_pkg;
 
     // ISSUE
     // Entries taken in this cycle are seen from the next, and at most one is taken a cycle. The
-    // oldest due entry that may go retries on its port when the queue leaves it free, or on
-    // any port once a due entry that may go is PORT_WAIT cycles late; a head of its kind is
-    // then held. The entry behind the head is checked as the head is. The table is taken
-    // whole at issue, in issue order, since a lookup issued in the cycle after another to its
-    // location sees that lookup's write or clear. Only the hold rules see a closing pair late.
+    // oldest due entry that may go is chosen while the queue is empty, or once a due entry
+    // that may go is PORT_WAIT cycles late, and retries in the next cycle on its port; a head
+    // of its kind is then held. The entry behind the head is checked as the head is. The
+    // table is taken whole at issue, in issue order, since a lookup issued in the cycle after
+    // another to its location sees that lookup's write or clear. Only the hold rules see a
+    // closing pair late.
     function void bank_cycle(int b, longint a, int unsigned bounds[2], ref pair_t made[$]);
       bit free;
       int retry;
+      int next;
       bit late;
       bit stuck;
       bit retry_go;
       bit retry_request;
-      bit claim_request;
-      bit claim_completion;
       bit other;
       bit swap;
       for (int i = hold[b].size() - 1; i >= 0; i--)
@@ -781,29 +783,35 @@ package fdt_ref_model_pkg;
       free       = hold[b].size() < HOLD;
       staying[b] = queue[b].size() > 0 ? queue[b].size() - 1 : 0;
 
-      // retry candidate: the oldest due entry that may go
+      // the entry chosen in the cycle before
       retry = -1;
-      late  = 0;
-      stuck  = 0;
       foreach (hold[b][i])
-        if (a > hold[b][i].reserved_until && hold[b][i].passed && a >= hold[b][i].due) begin
+        if (hold[b][i].l.m.id == chosen[b])
+          retry = i;
+      retry_go      = retry >= 0;
+      retry_request = retry_go && is_request(hold[b][retry].l);
+
+      // the entry chosen for the next cycle: the oldest due entry that may go
+      next  = -1;
+      late  = 0;
+      stuck = 0;
+      foreach (hold[b][i])
+        if (i != retry && a > hold[b][i].reserved_until && hold[b][i].passed && a >= hold[b][i].due) begin
           if (!retry_eligible(b, i)) begin
             stuck = 1;
           end else begin
-            if (retry < 0)
-              retry = i;
+            if (next < 0)
+              next = i;
             if (a >= hold[b][i].due + PORT_WAIT)
               late = 1;
           end
         end
       blocked += stuck;
+      chosen[b] = next >= 0 && (queue[b].size() == 0 || late) ? hold[b][next].l.m.id : -1;
+
       other = queue[b].size() > 1 && queue[b][1].m.kind != queue[b][0].m.kind &&
               queue[b][1].index != queue[b][0].index;
-      claim_request    = queue[b].size() > 0 && (is_request(queue[b][0]) || other);
-      claim_completion = queue[b].size() > 0 && (!is_request(queue[b][0]) || other);
-      retry_request    = retry >= 0 && is_request(hold[b][retry].l);
-      retry_go = retry >= 0 && ((retry_request ? !claim_request : !claim_completion) || late);
-      swap     = retry_go && queue[b].size() > 0 && retry_request == is_request(queue[b][0]);
+      swap  = retry_go && queue[b].size() > 0 && retry_request == is_request(queue[b][0]);
       if (retry_go) begin
         if (a - hold[b][retry].due > longest_retry)
           longest_retry = a - hold[b][retry].due;
