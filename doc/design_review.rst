@@ -416,7 +416,7 @@ and answer them. O1 is fixed in the partition and O6 in the interface note.
        request is open pairs at once, so a backlog in one direction holds no lookup of the
        other that does not meet its own location's traffic. Only a request that finds its
        location open and a completion that finds no open request of its identity are held,
-       eight per bank, and the bank still takes a request and a completion in each cycle. A
+       16 per bank, and the bank still takes a request and a completion in each cycle. A
        lookup that must be held on a full list is lost and counted, never paired out of
        order. In ``order_backlog`` no lookup is lost and pairing is exact.
      - ``rate_behind_burst``: two 256-byte flits of data headers upstream while 80 requests

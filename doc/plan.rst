@@ -243,7 +243,7 @@ completion that can still close the request open at its location, and a completi
 not be read before its own request. Both can be decided only at the table, so each bank
 holds a lookup where its location needs it and lets every other lookup go.
 
-Each bank has a hold list of ``HOLD`` entries (8) beside its queue. An entry holds a bank
+Each bank has a hold list of ``HOLD`` entries (16) beside its queue. An entry holds a bank
 queue entry (62 bits, the same format) and its state: occupied, reserved (a completion
 read from the queue whose outcome is not yet known), passed (the bound that it waits for
 has passed its timestamp) and a 5-bit count of the cycles since then. Age bits between the entries keep the
@@ -296,12 +296,13 @@ head when it need not wait and the retry leaves its port free: a request when it
 not open, a completion when the head takes no entry. Otherwise it stays in the queue as
 the next head.
 
-One held entry is retried in a cycle, the oldest due entry that may go. It takes its port
-when neither the head nor the entry behind it claims that port. Once any due entry that
-may go has waited ``PORT_WAIT`` core cycles (4), the oldest takes its port in every cycle:
-a head of the same kind is then held in its place, and an entry behind the head of that
-kind stays in the queue. The head therefore leaves the queue in every cycle, which the
-due delay relies on (Sizes and margins). Entries of one index keep their order, each going
+One held entry is retried in a cycle. The oldest due entry that may go is chosen in a cycle
+in which the bank queue is empty, or in any cycle once a due entry that may go has waited
+``PORT_WAIT`` core cycles (4), and it issues in the next cycle from registers, so the issue
+does not wait for the choice. It then takes its port: a head of the same kind is held in
+its place, and an entry behind the head of that kind stays in the queue. The head
+therefore leaves the queue in every cycle, which the due delay relies on (Sizes and
+margins). Entries of one index keep their order, each going
 after every entry of its index that goes before it. Since a held entry never
 changes, the order of two entries is fixed when the later of them is taken, from the
 issue's compares of the new entry, and kept in a register per pair. A retried request is
@@ -327,11 +328,11 @@ the lookups lost on a full bank queue or a full hold list.
 Every entry of an index that goes before a held entry is due within 13 core cycles after
 it: one of the other direction is taken by the time the bound passes it plus 12, and one
 of the same direction passes first. From four cycles after the last of them is due, a late
-entry that may go is retried in every cycle, and at most seven are ahead of it. A held
-entry is therefore retried at most 24 core cycles after it is due, whatever the load. A held
+entry that may go is chosen in every cycle, and at most 15 are ahead of it. A held entry
+therefore issues at most 33 core cycles after it is due, whatever the load. A held
 completion keeps its group sequence, so the trigger orders one cycle's pairs by it as for
 any other (Records by bank). It waits at most the skew (89 core cycles), the due delay and
-its first cycle, and the 24 cycles of the retry, and the 9-bit cycle count of the sequence
+its first cycle, and the 33 cycles of the retry, and the 9-bit cycle count of the sequence
 tells apart 256 core cycles.
 
 Records by bank
@@ -374,7 +375,7 @@ unit                flip-flops     choice inputs per bit and width      cells
 group stage         301            lane select 2 x 4 members x 55 bits  2,122
 bank queues and     8 x 551        writes 4 x 4 columns x 62, reads     4,815 to
 issue                              2 x 8 x 62 and 2 x 8 x 24, per bank  6,191 each
-hold lists          8 x 690        takes 8 x 2 x 62, retry 8 x 62,      not run
+hold lists          8 x 1,650      takes 16 x 2 x 62, retry 16 x 62,    not run
                                    per bank                             alone
 port and T1         8 x 208        none (one source each)               in the above
 valid bits          8 x 130        128 per bank read, three times       8 x 1,212 (two reads)
@@ -569,15 +570,19 @@ over the core area outside the partitions' outlines.
   the bound passes covers that way with a few cycles to spare. A longer delay only holds
   entries longer. A retry that takes the head's port holds the head in its place, so the
   head leaves in every cycle under any load. At most one entry is taken a cycle and a
-  reservation lasts two cycles, so reservations take at most two of the eight entries.
-  Eight entries hold the reuse and overtake cases at the rated rate: 60 requests at two a
-  core cycle that reuse tags whose completions wait behind 114 data headers of the other
-  direction are all held at once, 7 or 8 in each bank. Holding every lookup of one
-  direction for the whole skew at two a core cycle would take about 27 entries a bank on
-  average. Such traffic finds lists full, and the lookups that cannot be held are lost and
-  counted, since a full list must not break the order. The sizing program of the model
-  note does not run the hold lists. Each link's hold lists hold about 5,500 flip-flops and
-  its bound copies 256, two of 16 bits in each bank.
+  reservation lasts two cycles, so reservations take at most two of the entries. The list
+  holds 16 entries. With 8, 60 requests at two a core cycle that reuse tags whose
+  completions wait behind 114 data headers of the other direction, 7 or 8 in each bank,
+  lost 4 lookups a link, and a random load of 7.7 lookups per half-rate cycle, in which a
+  quarter of the requests find their location open and 30% of the M2S requests get an NDR
+  and a DRS, lost 151 and 133 in 20,000 core cycles (bench runs ``hold_capacity`` and
+  ``bank_issue``), since completions that find no request and requests to open locations
+  each hold an entry for about 20 core cycles. Holding every lookup of one direction for
+  the whole skew at two a core cycle would take about 27 entries a bank on average. Such
+  traffic finds lists full, and the lookups that cannot be held are lost and counted,
+  since a full list must not break the order. The sizing program of the model note does
+  not run the hold lists. Each link's hold lists hold about 13,000 flip-flops and its bound
+  copies 160, two of 10 bits in each bank.
 - Record buffer. The stated burst is 16 core cycles of four pairings against the packer's
   two records a cycle. The head registers take their first two records in the cycle after
   the first records are stored, and the room for a cycle's records is counted before that

@@ -180,22 +180,24 @@ module fdt_tracker_bank #(
 
   // RETRY
   // The oldest due entry that may go is chosen in one cycle and issues in the next, so the
-  // issue sees the retry from registers. An entry is chosen in a cycle in which the bank
-  // queue is empty, or once any due entry that may go has waited PORT_WAIT cycles. In its
-  // issue cycle the retry takes its port: a head of its kind is held in its place, and an
-  // entry behind the head of its kind stays in the queue, so the head still leaves the queue
-  // in every cycle. Entries of one index keep their order: by timestamp, a request first on
-  // equal stamps, and by age within a kind on equal stamps. An entry is due DUE_DELAY cycles
-  // after the other direction's bound passed it, which covers every older lookup on its way
-  // from the receive registers to a decision.
+  // issue sees the retry from registers. It issues when the head and the entry behind it
+  // leave its port free, or in any case once a due entry that may go has waited PORT_WAIT
+  // cycles: a head of its kind is then held in its place, and an entry behind the head of
+  // its kind stays in the queue, so the head still leaves the queue in every cycle. Entries
+  // of one index keep their order: by timestamp, a request first on equal stamps, and by age
+  // within a kind on equal stamps. An entry is due DUE_DELAY cycles after the other
+  // direction's bound passed it, which covers every older lookup on its way from the receive
+  // registers to a decision.
   logic [HOLD-1:0] hold_due;
   logic [HOLD-1:0] hold_late;
   logic [HOLD-1:0] retry_ready;
   logic [HOLD-1:0] retry_oldest;
-  logic            retry_choose;
+  logic            retry_chosen;
+  logic            retry_late;
   logic            retry_go;
   logic [HOLD-1:0] retry_slot;         // the entry chosen in the cycle before
   logic            retry_kind;
+  logic            retry_claimed;
   logic [HOLD-1:0] retry_pick;
   logic            retry_write;
   logic            retry_read;
@@ -229,24 +231,26 @@ module fdt_tracker_bank #(
       end
       retry_oldest[i] = retry_ready[i] && !younger;
     end
-
-    retry_choose = |retry_oldest && (!issue_head || |(retry_ready & hold_late));
   end
 
   always_ff @(posedge clk) begin
     if (reset_bank) begin
-      retry_go   <= 1'b0;
-      retry_slot <= '0;
-      retry_kind <= 1'b0;
+      retry_chosen <= 1'b0;
+      retry_late   <= 1'b0;
+      retry_slot   <= '0;
+      retry_kind   <= 1'b0;
     end else begin
-      retry_go   <= retry_choose;
-      retry_slot <= retry_oldest;
-      retry_kind <= |(retry_oldest & hold_kind);
+      retry_chosen <= |retry_oldest;
+      retry_late   <= |(retry_ready & hold_late);
+      retry_slot   <= retry_oldest;
+      retry_kind   <= |(retry_oldest & hold_kind);
     end
   end
 
   always_comb begin
-    retry_entry = '0;
+    retry_claimed = issue_head && ((retry_kind == head_key[0]) || other_second);
+    retry_go      = retry_chosen && (retry_late || !retry_claimed);
+    retry_entry   = '0;
     for (int i = 0; i < HOLD; i++) begin
       retry_entry = retry_entry | (hold_entry[i] & {62{retry_slot[i]}});
     end

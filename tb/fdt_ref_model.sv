@@ -525,7 +525,8 @@ package fdt_ref_model_pkg;
     // bank lookup queues and hold lists, and the entries each queue counts as staying
     lookup_t     queue[BANKS][$];
     hold_t       hold[BANKS][$];
-    int          chosen[BANKS];   // message id of the entry that retries in this cycle, or -1
+    int          chosen[BANKS];   // message id of the entry chosen to retry in this cycle, or -1
+    bit          chosen_late[BANKS];
     int          staying[BANKS];
     longint      stepped;
     longint      stamp_origin;    // cycle of the beat that takes timestamp 0
@@ -579,6 +580,7 @@ package fdt_ref_model_pkg;
         queue[b].delete();
         hold[b].delete();
         chosen[b] = -1;
+        chosen_late[b] = 0;
         staying[b] = 0;
       end
       for (int v = 0; v < DRAIN_VARIANTS; v++) begin
@@ -749,9 +751,10 @@ package fdt_ref_model_pkg;
 
     // ISSUE
     // Entries taken in this cycle are seen from the next, and at most one is taken a cycle. The
-    // oldest due entry that may go is chosen while the queue is empty, or once a due entry
-    // that may go is PORT_WAIT cycles late, and retries in the next cycle on its port; a head
-    // of its kind is then held. The entry behind the head is checked as the head is. The
+    // oldest due entry that may go is chosen in one cycle and retries in the next when the
+    // queue leaves its port free, or in any case once a due entry that may go was PORT_WAIT
+    // cycles late when it was chosen; a head of its kind is then held. The entry behind the
+    // head is checked as the head is. The
     // table is taken whole at issue, in issue order, since a lookup issued in the cycle after
     // another to its location sees that lookup's write or clear. Only the hold rules see a
     // closing pair late.
@@ -783,13 +786,18 @@ package fdt_ref_model_pkg;
       free       = hold[b].size() < HOLD;
       staying[b] = queue[b].size() > 0 ? queue[b].size() - 1 : 0;
 
-      // the entry chosen in the cycle before
+      // the entry chosen in the cycle before, if the queue leaves its port free or it is late
+      other = queue[b].size() > 1 && queue[b][1].m.kind != queue[b][0].m.kind &&
+              queue[b][1].index != queue[b][0].index;
       retry = -1;
       foreach (hold[b][i])
         if (hold[b][i].l.m.id == chosen[b])
           retry = i;
-      retry_go      = retry >= 0;
-      retry_request = retry_go && is_request(hold[b][retry].l);
+      retry_request = retry >= 0 && is_request(hold[b][retry].l);
+      if (retry >= 0 && !chosen_late[b] && queue[b].size() > 0 &&
+          (retry_request == is_request(queue[b][0]) || other))
+        retry = -1;
+      retry_go = retry >= 0;
 
       // the entry chosen for the next cycle: the oldest due entry that may go
       next  = -1;
@@ -807,10 +815,9 @@ package fdt_ref_model_pkg;
           end
         end
       blocked += stuck;
-      chosen[b] = next >= 0 && (queue[b].size() == 0 || late) ? hold[b][next].l.m.id : -1;
+      chosen[b]      = next >= 0 ? hold[b][next].l.m.id : -1;
+      chosen_late[b] = late;
 
-      other = queue[b].size() > 1 && queue[b][1].m.kind != queue[b][0].m.kind &&
-              queue[b][1].index != queue[b][0].index;
       swap  = retry_go && queue[b].size() > 0 && retry_request == is_request(queue[b][0]);
       if (retry_go) begin
         if (a - hold[b][retry].due > longest_retry)
