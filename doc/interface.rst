@@ -274,10 +274,11 @@ bank.
   bound passes its timestamp (younger). The tracker reads each direction's bound in lane 3's
   timestamp field of its receive word, which no later message of that direction is older
   than, whether or not the lane holds a record.
-- At most one due lookup leaves the hold list in a core cycle, the oldest that may go. It
-  is chosen in a core cycle in which its bank queue is empty, or once a due lookup that may
-  go has waited 4 core cycles, and leaves in the next core cycle on its port. A lookup at
-  the head of the queue that would use that port is then held. A due lookup never goes
+- At most one due lookup leaves the hold list in a core cycle: of the due lookups that may
+  go two core cycles before, the oldest that is still held. It leaves on its port when the
+  lookups at the head of its bank queue leave that port free, and in any case when a due
+  lookup that may go had waited 4 core cycles two core cycles before. A lookup at the head of the queue that would use the
+  port is then held. A due lookup never goes
   ahead of a held lookup of its location that holds it back by the rules above. A due
   request writes its entry whatever it finds, and a due completion reads its location.
 - A request written over an open entry of another identity, or of an older request of the
@@ -325,9 +326,9 @@ packing. Each idle cycle between the first and the last beat of a 256-byte flit 
 core cycle to it, since the later beats carry the first beat's timestamp. The eighth idle
 cycle closes the flit, so the three gaps of one flit add at most 21 core cycles and the
 skew is at most 89 core cycles (79 ns). A port that stops inside a flit holds the bound
-for eight core cycles at most. A held lookup leaves the hold list at most 33 core cycles
+for eight core cycles at most. A held lookup leaves the hold list at most 34 core cycles
 after it is due, whatever the load, so it waits at most the skew, the due delay and
-34 core cycles.
+35 core cycles.
 
 Records
 -------

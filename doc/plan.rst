@@ -296,13 +296,14 @@ head when it need not wait and the retry leaves its port free: a request when it
 not open, a completion when the head takes no entry. Otherwise it stays in the queue as
 the next head.
 
-One held entry is retried in a cycle. The oldest due entry that may go is chosen in a cycle
-in which the bank queue is empty, or in any cycle once a due entry that may go has waited
-``PORT_WAIT`` core cycles (4), and it issues in the next cycle from registers, so the issue
-does not wait for the choice. It then takes its port: a head of the same kind is held in
-its place, and an entry behind the head of that kind stays in the queue. The head
-therefore leaves the queue in every cycle, which the due delay relies on (Sizes and
-margins). Entries of one index keep their order, each going
+One held entry is retried in a cycle. The due entries that may go are found in one cycle,
+the oldest of them is chosen in the next, and it issues in the cycle after from registers,
+so neither step spans the whole list and the issue does not wait for the choice. It issues
+when neither the head nor the entry behind it claims its port, and in any case when a due
+entry that may go had waited ``PORT_WAIT`` core cycles (4) when it was found. A head of
+the same kind is then held in its place, and an entry behind the head of that kind stays in
+the queue. The head therefore leaves the queue in every cycle, which the due delay relies
+on (Sizes and margins). Entries of one index keep their order, each going
 after every entry of its index that goes before it. Since a held entry never
 changes, the order of two entries is fixed when the later of them is taken, from the
 issue's compares of the new entry, and kept in a register per pair. A retried request is
@@ -329,10 +330,10 @@ Every entry of an index that goes before a held entry is due within 13 core cycl
 it: one of the other direction is taken by the time the bound passes it plus 12, and one
 of the same direction passes first. From four cycles after the last of them is due, a late
 entry that may go is chosen in every cycle, and at most 15 are ahead of it. A held entry
-therefore issues at most 33 core cycles after it is due, whatever the load. A held
+therefore issues at most 34 core cycles after it is due, whatever the load. A held
 completion keeps its group sequence, so the trigger orders one cycle's pairs by it as for
 any other (Records by bank). It waits at most the skew (89 core cycles), the due delay and
-its first cycle, and the 33 cycles of the retry, and the 9-bit cycle count of the sequence
+its first cycle, and the 34 cycles of the retry, and the 9-bit cycle count of the sequence
 tells apart 256 core cycles.
 
 Records by bank

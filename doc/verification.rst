@@ -99,10 +99,10 @@ completion first     a completion that finds another identity open keeps entry q
                      displaces the open one, then the completion pairs
 due while busy       four completions that overtook their requests keep entries 0 to 3 and
                      become due in one cycle, in which three requests keep the bank's write
-                     port busy: they take the free read port one a cycle from the cycle after
-                     their due cycle, in age order, ahead of a later pair of the bank
+                     port busy: they take the free read port one a cycle from two cycles
+                     after their due cycle, in age order, ahead of a later pair of the bank
 due, read busy       the same four, while completions of ten open requests keep the read port
-                     busy from the cycle before their due cycle: each is retried 5 to 8 cycles
+                     busy from the cycle before their due cycle: each is retried 6 to 9 cycles
                      after it is due, a completion at the head is held in its place, and all
                      14 pairs are made
 stale entries        a tag reused twice while its first completion waits behind 24 dense

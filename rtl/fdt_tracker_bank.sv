@@ -179,8 +179,9 @@ module fdt_tracker_bank #(
   end
 
   // RETRY
-  // The oldest due entry that may go is chosen in one cycle and issues in the next, so the
-  // issue sees the retry from registers. It issues when the head and the entry behind it
+  // The due entries that may go are found in one cycle, the oldest of them is chosen in the
+  // next, and it issues in the cycle after, so the issue sees the retry from registers, and
+  // neither step spans the whole list. It issues when the head and the entry behind it
   // leave its port free, or in any case once a due entry that may go has waited PORT_WAIT
   // cycles: a head of its kind is then held in its place, and an entry behind the head of
   // its kind stays in the queue, so the head still leaves the queue in every cycle. Entries
@@ -191,6 +192,9 @@ module fdt_tracker_bank #(
   logic [HOLD-1:0] hold_due;
   logic [HOLD-1:0] hold_late;
   logic [HOLD-1:0] retry_ready;
+  logic [HOLD-1:0] ready_q;            // entries found ready in the cycle before
+  logic [HOLD-1:0] ready_late_q;
+  logic [HOLD-1:0] retry_free;
   logic [HOLD-1:0] retry_oldest;
   logic            retry_chosen;
   logic            retry_late;
@@ -221,27 +225,33 @@ module fdt_tracker_bank #(
       retry_ready[i] = hold_due[i] && !ahead;
     end
 
+    // An entry found ready stays ready until it leaves, and only a retry frees a due entry.
+    retry_free = ready_q & ~(retry_slot & {HOLD{retry_go}});
     for (int i = 0; i < HOLD; i++) begin
       logic younger;
       younger = 1'b0;
       for (int j = 0; j < HOLD; j++) begin
         if (j != i) begin
-          younger = younger | (retry_ready[j] && hold_older[j][i]);
+          younger = younger | (retry_free[j] && hold_older[j][i]);
         end
       end
-      retry_oldest[i] = retry_ready[i] && !younger;
+      retry_oldest[i] = retry_free[i] && !younger;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset_bank) begin
+      ready_q      <= '0;
+      ready_late_q <= '0;
       retry_chosen <= 1'b0;
       retry_late   <= 1'b0;
       retry_slot   <= '0;
       retry_kind   <= 1'b0;
     end else begin
+      ready_q      <= retry_ready;
+      ready_late_q <= retry_ready & hold_late;
       retry_chosen <= |retry_oldest;
-      retry_late   <= |(retry_ready & hold_late);
+      retry_late   <= |(retry_free & ready_late_q);
       retry_slot   <= retry_oldest;
       retry_kind   <= |(retry_oldest & hold_kind);
     end

@@ -527,6 +527,8 @@ package fdt_ref_model_pkg;
     hold_t       hold[BANKS][$];
     int          chosen[BANKS];   // message id of the entry chosen to retry in this cycle, or -1
     bit          chosen_late[BANKS];
+    int          ready_ids[BANKS][$];   // entries found ready in the cycle before, by message id
+    int          ready_late_ids[BANKS][$];
     int          staying[BANKS];
     longint      stepped;
     longint      stamp_origin;    // cycle of the beat that takes timestamp 0
@@ -581,6 +583,8 @@ package fdt_ref_model_pkg;
         hold[b].delete();
         chosen[b] = -1;
         chosen_late[b] = 0;
+        ready_ids[b].delete();
+        ready_late_ids[b].delete();
         staying[b] = 0;
       end
       for (int v = 0; v < DRAIN_VARIANTS; v++) begin
@@ -751,10 +755,10 @@ package fdt_ref_model_pkg;
 
     // ISSUE
     // Entries taken in this cycle are seen from the next, and at most one is taken a cycle. The
-    // oldest due entry that may go is chosen in one cycle and retries in the next when the
-    // queue leaves its port free, or in any case once a due entry that may go was PORT_WAIT
-    // cycles late when it was chosen; a head of its kind is then held. The entry behind the
-    // head is checked as the head is. The
+    // due entries that may go are found in one cycle, the oldest of them is chosen in the
+    // next, and it retries in the cycle after when the queue leaves its port free, or in any
+    // case once a due entry that may go was PORT_WAIT cycles late when it was found; a head
+    // of its kind is then held. The entry behind the head is checked as the head is. The
     // table is taken whole at issue, in issue order, since a lookup issued in the cycle after
     // another to its location sees that lookup's write or clear. Only the hold rules see a
     // closing pair late.
@@ -799,24 +803,35 @@ package fdt_ref_model_pkg;
         retry = -1;
       retry_go = retry >= 0;
 
-      // the entry chosen for the next cycle: the oldest due entry that may go
-      next  = -1;
-      late  = 0;
+      // the entry chosen for the next cycle: the oldest of those found ready in the cycle
+      // before, less the one that goes now
+      next = -1;
+      late = 0;
+      foreach (hold[b][i])
+        if (i != retry && hold[b][i].l.m.id inside {ready_ids[b]}) begin
+          if (next < 0)
+            next = i;
+          if (hold[b][i].l.m.id inside {ready_late_ids[b]})
+            late = 1;
+        end
+      chosen[b]      = next >= 0 ? hold[b][next].l.m.id : -1;
+      chosen_late[b] = late;
+
+      // the due entries that may go, found for the next cycle
+      ready_ids[b].delete();
+      ready_late_ids[b].delete();
       stuck = 0;
       foreach (hold[b][i])
         if (i != retry && a > hold[b][i].reserved_until && hold[b][i].passed && a >= hold[b][i].due) begin
           if (!retry_eligible(b, i)) begin
             stuck = 1;
           end else begin
-            if (next < 0)
-              next = i;
+            ready_ids[b].push_back(hold[b][i].l.m.id);
             if (a >= hold[b][i].due + PORT_WAIT)
-              late = 1;
+              ready_late_ids[b].push_back(hold[b][i].l.m.id);
           end
         end
       blocked += stuck;
-      chosen[b]      = next >= 0 ? hold[b][next].l.m.id : -1;
-      chosen_late[b] = late;
 
       swap  = retry_go && queue[b].size() > 0 && retry_request == is_request(queue[b][0]);
       if (retry_go) begin

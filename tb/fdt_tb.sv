@@ -1202,12 +1202,12 @@ module fdt_tb;
 
     check_status();
 
-    // a held lookup leaves its list at most 33 core cycles after it is due (plan, Hold lists)
+    // a held lookup leaves its list at most 34 core cycles after it is due (plan, Hold lists)
     for (int j = 0; j < 2; j++) begin
       $display("note: link %0d: longest wait of a due held lookup %0d cycles, %0d heads held for a late retry",
                j, link[j].longest_retry, link[j].swaps);
-      if (link[j].longest_retry > 33)
-        fail($sformatf("link %0d: a held lookup retried %0d cycles after it was due, the plan allows 33",
+      if (link[j].longest_retry > 34)
+        fail($sformatf("link %0d: a held lookup retried %0d cycles after it was due, the plan allows 34",
                        j, link[j].longest_retry));
     end
     $display("FIGURE cycles %0d", cycle);

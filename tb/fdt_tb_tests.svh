@@ -3405,8 +3405,8 @@
   // Four requests behind 24 dense slots and their completions on an idle port, which
   // overtake them and keep entries 0 to 3. All four are due in one cycle, in which three
   // requests to other locations of the bank keep its write port busy. The completions take
-  // the free read port one a cycle from the cycle after their due cycle, since each is
-  // chosen a cycle before it issues. A completion of one of those
+  // the free read port one a cycle from two cycles after their due cycle, since each is
+  // found ready, then chosen, before it issues. A completion of one of those
   // requests comes after the retries, so that a retry at another cycle also shows in the
   // bank's record order.
   function automatic void entry_due_while_busy(int b);
@@ -3414,22 +3414,22 @@
     entry_counts = '{7, 0, 0};
     entry_least  = '{0, 4, 0, 0, 0, 0};
     for (int i = 0; i < 4; i++)
-      expect_entry(KIND_COMPLETION, entry_location(b, 20 + i), 0, i, i + 1);
+      expect_entry(KIND_COMPLETION, entry_location(b, 20 + i), 0, i, i + 2);
     entry_overtaking_four(b);
   endfunction
 
   // As above, with ten requests to other locations of the bank written before the burst,
   // and their completions one a cycle from the cycle before the due cycle, which keep the
-  // read port busy. The held completions wait PORT_WAIT cycles and one more from their
-  // choice, then take the read port one a cycle, and a completion at the head of the queue
-  // is held in each such cycle and pairs when it is due.
+  // read port busy. The held completions wait PORT_WAIT cycles and two more to be found
+  // and chosen, then take the read port one a cycle, and a completion at the head of the
+  // queue is held in each such cycle and pairs when it is due.
   function automatic void entry_due_while_read_busy(int b);
     bit [95:0] messages [$];
     entry_name   = $sformatf("entries due while the read port of bank %0d is busy", b);
     entry_counts = '{14, 0, 0};
     entry_least  = '{4, 4, 0, 0, 0, 0};
     for (int i = 0; i < 4; i++)
-      expect_entry(KIND_COMPLETION, entry_location(b, 20 + i), 0, i, PORT_WAIT + 1 + i);
+      expect_entry(KIND_COMPLETION, entry_location(b, 20 + i), 0, i, PORT_WAIT + 2 + i);
     entry_least_swaps = 1;
     for (int j = 0; j < 2; j++) begin
       messages.delete();
