@@ -578,7 +578,8 @@ over the core area outside the partitions' outlines.
   quarter of the requests find their location open and 30% of the M2S requests get an NDR
   and a DRS, lost 151 and 133 in 20,000 core cycles (bench runs ``hold_capacity`` and
   ``bank_issue``), since completions that find no request and requests to open locations
-  each hold an entry for about 20 core cycles. Holding every lookup of one direction for
+  each hold an entry for about 20 core cycles. With 12 the random load still lost 3 and 2,
+  and with 16 none. Holding every lookup of one direction for
   the whole skew at two a core cycle would take about 27 entries a bank on average. Such
   traffic finds lists full, and the lookups that cannot be held are lost and counted,
   since a full list must not break the order. The sizing program of the model note does

@@ -181,17 +181,16 @@ limits               latencies of 65,600 core cycles saturated at 65,535 and mee
 ===================  ==========================================================================
 
 In the rated phase of ``order_backlog`` the two directions are about 50 core cycles apart,
-so many completions reach their bank before their request and the hold lists fill. Where a
-lookup must wait and the list is full, the request is written at once or the completion is
-read without an entry, and pairing is no longer exact. The model follows the design there,
-and the phase is also judged by its sums: the lookups compacted on the link must equal the
+so many completions reach their bank before their request and wait in the hold lists. The
+phase is judged by the model and by its sums: the lookups compacted on the link must equal the
 sum of the rises of ``LOST0``, twice ``PAIRS0``, ``UNMATCHED0`` and ``DISPLACED0``, plus the
-requests left open. In ``make bench-top`` at commit e8e5634 the phase compacted 1,092
-lookups and lost none, made 542 pairs with ``UNMATCHED0`` +4 and ``DISPLACED0`` +1, and 57
-lookups found their list full; the sweep of 487 locations found 3 requests open, and the
-record path dropped 29 records. With the order stage (commit 4266e68) the same phase lost
-384 lookups. Pairing is exact only while no hold list is full when a lookup must wait, and
-among the passing runs only this phase reaches a full list.
+requests left open. In our Verilator build of commit 575863b the phase compacted 1,092
+lookups and lost none, made all 546 pairs with ``UNMATCHED0`` and ``DISPLACED0`` unchanged,
+no lookup found its list full, the sweep of 487 locations found no request open, and the
+record path dropped 38 records. With lists of four (``make bench-top`` at commit e8e5634)
+it made 542 pairs with ``UNMATCHED0`` +4 and ``DISPLACED0`` +1, 57 lookups found their list
+full and 3 requests stayed open, and with the order stage (commit 4266e68) it lost 384
+lookups.
 
 The top's mutant draw (``signoff run signoff/fdt_top.toml --only mutants``) on this bench
 catches 27 of 30 over all modules (2 more proved equivalent) and 17 of 20 in control, against
@@ -496,12 +495,15 @@ Misses
   of the partition bench on the RTL with the hold lists, and coverage and mutants ran in
   the same CI (clean clone of commit 582ea9b, above). Gate-level runs were not repeated on
   this bench.
-- ``apb,hold_capacity,bank_issue`` fails on the current RTL, whose banks hold four lookups
-  in each hold list and issue one lookup a cycle while anything is in it. In our Verilator
-  build of commit 0026e3d both links gave alike: the reuses paired 10 of 12 transactions in
-  one bank and 92 of 120 at the rated rate, the overtakes 4 of 6 in one bank and 23, 22 and
-  20 of 24 in the three draws, and the stream in one bank 18 of 400 with ``LOST`` +382. The
-  random load lost 4 lookups on link 1 and none on link 0 (3 and 4 in 80,000 core cycles).
-  The model follows the same rules, so these runs hold the counters to the counts in the
-  table above and not only to the model. The other eleven runs pass in the same build, and
-  the line took 15.4 s there against 2.1 s for apb alone.
+- ``hold_capacity`` and ``bank_issue`` were written against the banks of the previous RTL,
+  with hold lists of four that issued one lookup a cycle while anything was in them, and
+  failed there (Verilator build of commit 0026e3d, both links alike): the reuses paired 10
+  of 12 transactions in one bank and 92 of 120 at the rated rate, the overtakes 4 of 6 in
+  one bank and 23, 22 and 20 of 24 in the three draws, the stream in one bank 18 of 400 with
+  ``LOST`` +382, and the random load lost 4 lookups on link 1. On the current RTL (commit
+  575863b, our Verilator build) all twelve runs of the top bench pass, and the line took
+  about 16 s.
+- The random load at 80,000 core cycles (``+test=bank_issue +issue_cycles=80000``, not in
+  the bench's list) lost 2 lookups on link 0 with its first load seed and none with seeds
+  2, 3 and 4 on either link (commit 575863b), 2 in about 2.5 million lookups. The banks
+  before the hold lists lost none on this load. The cause of the two is not traced.

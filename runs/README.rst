@@ -1157,3 +1157,29 @@ command                                     does
      - 48,045
      - 59.9%
      - `top-54 <top-54.rst>`_
+   * - top-55
+     - 2026-12-25
+     - 31371e5
+     - fdt_top
+     - placement with hold lists of eight and the bank issuing a request and a completion in every cycle (stopped: the loop from an entry's due count through the retry's port decision to the head's take)
+     - -555.9
+     - -2,163,853
+     - n/a
+     - n/a
+     - n/a
+     - 51,067
+     - 63.7%
+     - `top-55 <top-55.rst>`_
+   * - top-56
+     - 2026-12-25
+     - 38605dc
+     - fdt_top
+     - placement with hold lists of sixteen and the retry chosen a cycle ahead (stopped: the retry's choice across the list of sixteen)
+     - -736.0
+     - -5,871,681
+     - n/a
+     - n/a
+     - n/a
+     - 62,143
+     - 77.5%
+     - `top-56 <top-56.rst>`_

@@ -3940,8 +3940,10 @@
     bit [31:0] finish [2][5];
     int        records [2];
     int        sent [2];
+    int        full [2];
     longint    first;
     for (int j = 0; j < 2; j++) begin
+      full[j] = link[j].overflows;
       read_link(j, start[j]);
       records[j] = received_pairs[j];
       load_answers[j][0].delete();
@@ -3979,6 +3981,8 @@
       received = received_pairs[j] - records[j];
       $display("note: bank_issue random load link %0d over %0d core cycles: PAIRS +%0d, UNMATCHED +%0d, DISPLACED +%0d, LOST +%0d, REC_DROP +%0d, %0d pair records",
                j, cycle - first, change[0], change[1], change[2], change[3], change[4], received);
+      $display("note: bank_issue random load link %0d: the model finds a hold list full for %0d lookups",
+               j, link[j].overflows - full[j]);
       if (change[3] != 0)
         fail($sformatf("bank_issue random load link %0d: LOST%0d +%0d, expected +0", j, j, change[3]));
       if (received != change[0] || change[4] != 0 || book[j].pending != 0)

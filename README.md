@@ -36,26 +36,32 @@ banks, the capture packer and the trigger, and routed globally with 5,393 overfl
 of it on M6 (run top-54).
 
 - A link's two directions reach the tag tracker in arrival order, and each bank keeps the
-  order that pairing needs in a hold list of four lookups (interface note, Pairing at the top;
+  order that pairing needs in a hold list of 16 lookups (interface note, Pairing at the top;
   plan, Hold lists). A request waits there only while its location is open or behind held
   lookups of its location that go before it by timestamp, a completion only behind such
   lookups or when it finds neither its request nor a younger request of its identity, and a
-  held lookup is retried 16 core cycles after the other direction's bound has passed it. A
-  reused tag's request and a completion that overtakes its own request pair exactly (bench
-  runs `order_reuse` and `order_overtake`), and so do two identities of one location whose
-  lookups reach the bank out of timestamp order from the two directions, which locked the
-  bank's list while each kind went by its age (`hold_lists`, fbf6d17).
+  held lookup is retried 16 core cycles after the other direction's bound has passed it, at
+  most 34 core cycles after that whatever the load. A reused tag's request and a completion
+  that overtakes its own request pair exactly (bench runs `order_reuse` and
+  `order_overtake`), also at the rated rate: 60 reuses at two a core cycle behind the other
+  direction's 114 data headers, and 24 overtakes at one in two cycles in three random draws
+  of tags, all pair (`hold_capacity`; lists of four paired 92 of 120 and 20 to 23 of 24). So
+  do two identities of one location whose lookups reach the bank out of timestamp order from
+  the two directions (`hold_lists`, fbf6d17).
 - A completion whose request is open pairs at its first read, whatever the other direction
   carries: flit beat to trigger is 17 core cycles behind the other direction's open 256-byte
   flit at every beat pace, where the order stage took 22 to 44 (bench run
   `trigger_behind_flit`). Requests to closed locations are written at once: 80 requests at two
   a core cycle behind the other direction's burst of 120 data headers all pair with no lookup
   lost, where the order stage paired 24 and lost 56 (bench run `rate_behind_burst`).
-- A full hold list costs exactness, never a lookup: a request is then written at once and a
-  completion read as final. In `order_backlog`, a lasting one-sided backlog at the rated rate
-  with completions that overtake their requests, no lookup is lost (the order stage lost 384),
-  but 57 lookups found their hold list full, and 4 completions were counted unmatched, 1
-  request displaced and 3 left open that a larger list would have paired.
+- A bank takes a request and a completion of another index in every core cycle whatever its
+  hold list holds: 400 transactions at one a core cycle in one bank pair with no lookup lost
+  (`bank_issue`; lists of four paired 18 and lost 382), and a random load of 7.7 lookups per
+  half-rate cycle per link loses none in 20,000 core cycles (lists of four lost 4). A lookup
+  that must be held when its list is full is lost and counted in `LOST<j>`, so pairing is
+  exact while no lookup is lost. In `order_backlog`, a lasting one-sided backlog at the rated
+  rate with completions that overtake their requests, every transaction pairs and none is
+  lost, where lists of four paired 542 of 546 and left 3 requests open.
 - A partition closes an open 256-byte flit when `cfg_enable` is 0 and after 8 core cycles
   without a beat, so a port that stops inside a flit holds the other direction's bound for
   8 cycles at most, and the skew between the directions is at most 89 core cycles (design
@@ -127,12 +133,12 @@ Open:
   buffers; top-53c's left 3,213, 2,375 of it on M6, after 830. The order stage, whose loop spanned the
   link, missed by -81.4 ps after the tree stage after three attempts (runs top-49 to top-51)
   and is gone.
-- Exactness with a full hold list: a lasting one-sided backlog at the rated rate in which
-  completions overtake their requests fills the four entries of a bank (57 lookups in
-  `order_backlog`), and such completions are then read as final. Holding every overtaking
-  completion of the 89-cycle skew at the rated rate would take about 180 entries a link.
-- A held completion's group sequence tells apart 128 core cycles, which leaves 23 cycles of a
-  busy bank queue beyond the skew and the due delay (plan, Hold lists); no test reaches it.
+- Hold list capacity: holding every lookup of one direction for the whole 89-cycle skew at
+  two a core cycle would take about 27 entries a bank on average. Such traffic finds lists of
+  16 full, and the lookups that cannot be held are lost and counted in `LOST<j>`.
+- A held completion's group sequence tells apart 256 core cycles against the skew, the due
+  delay and the 34 cycles of the retry (plan, Hold lists); the bench fails any retry later
+  than 34 cycles after its due cycle, and no run has come near the window.
 - Hold on the `msg_*` receive paths: 2.9 ps short at FF in func on top-54's tree (flat timing
   across the hierarchy with its routed partition, placement parasitics, before the top's hold
   step), met at SS (+9.8 ps) and in shift (+50.1 / +32.0 ps at SS / FF); met at FF on
