@@ -271,9 +271,11 @@ bank.
   list is final: it pairs, or it is counted as unmatched and leaves the entry unchanged.
 - A held request is due 16 core cycles (the due delay) after the other direction's bound
   reaches its timestamp (equal or younger), and a held completion the due delay after that
-  bound passes its timestamp (younger). The tracker reads each direction's bound in lane 3's
-  timestamp field of its receive word, which no later message of that direction is older
-  than, whether or not the lane holds a record.
+  bound passes its timestamp (younger). The due delay counts from the first core cycle in
+  which the lookup is held (a completion once its read has found no pair) and sees its bound
+  passed. The tracker reads each direction's bound in lane 3's timestamp field of its
+  receive word, which no later message of that direction is older than, whether or not the
+  lane holds a record.
 - In a core cycle in which its bank queue is empty, one due lookup leaves the hold list,
   the oldest that may go. It never goes ahead of a held lookup of its location that holds
   it back by the rules above. A due request writes its entry whatever it finds, and a due

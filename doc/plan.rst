@@ -262,7 +262,8 @@ kind (a request of class 0 or 2 and a completion of class 1 are downstream):
   request with the same timestamp goes before it.
 
 Timestamps are compared by the sign of the difference of bits 15:0. An entry is due
-``DUE_DELAY`` core cycles (16) after its bound passes (Sizes and margins).
+``DUE_DELAY`` core cycles (16) after its bound passes, counted from the first cycle in which
+it is held and sees its bound passed (Sizes and margins).
 
 The lookups of one index go in one order: by timestamp, a request before a completion on
 equal stamps, and by age within a kind on equal stamps. The order is the tap's, so an
