@@ -271,16 +271,18 @@ bank.
   list is final: it pairs, or it is counted as unmatched and leaves the entry unchanged.
 - A held request is due 16 core cycles (the due delay) after the other direction's bound
   reaches its timestamp (equal or younger), and a held completion the due delay after that
-  bound passes its timestamp (younger). The tracker reads each direction's bound in lane 3's
-  timestamp field of its receive word, which no later message of that direction is older
-  than, whether or not the lane holds a record.
+  bound passes its timestamp (younger). The due delay counts from the first core cycle in
+  which the lookup is held (a completion once its read has found no pair) and sees its bound
+  passed. The tracker reads each direction's bound in lane 3's timestamp field of its
+  receive word, which no later message of that direction is older than, whether or not the
+  lane holds a record.
 - At most one due lookup leaves the hold list in a core cycle: of the due lookups that may
   go two core cycles before, the oldest that is still held. It leaves on its port when the
   lookups at the head of its bank queue leave that port free, and in any case when a due
-  lookup that may go had waited 4 core cycles two core cycles before. A lookup at the head of the queue that would use the
-  port is then held. A due lookup never goes
-  ahead of a held lookup of its location that holds it back by the rules above. A due
-  request writes its entry whatever it finds, and a due completion reads its location.
+  lookup that may go had waited 4 core cycles two core cycles before. A lookup at the head
+  of the queue that would use the port is then held. A due lookup never goes ahead of a
+  held lookup of its location that holds it back by the rules above. A due request writes
+  its entry whatever it finds, and a due completion reads its location.
 - A request written over an open entry of another identity, or of an older request of the
   same identity, displaces that request, which is counted in ``DISPLACED<j>``.
 - The hold list's 16 places hold held lookups and the completions that wait for the outcome
@@ -290,7 +292,7 @@ bank.
   identity, and is lost otherwise. Both losses are counted in ``LOST<j>``.
 - The hold rules compare timestamps by the sign of the difference of their bits 9:0,
   which orders any two that lie less than 512 core cycles apart. The lookups and bounds
-  that they compare lie within about 240 core cycles of each other.
+  that they compare lie within about 250 core cycles of each other.
 - Latency is the completion's timestamp minus the request's, saturated at 65,535.
 - A second completion of one request (an NDR and a DRS of one M2S Req) finds the entry
   closed and is counted as unmatched when it is final.

@@ -263,10 +263,11 @@ kind (a request of class 0 or 2 and a completion of class 1 are downstream):
 
 Timestamps are compared by the sign of the difference of bits 9:0, which orders any two
 that lie less than 512 core cycles apart. A lookup reaches its bank at most the skew and
-about 20 core cycles of the pipeline after its timestamp and is held at most 130 more,
+about 20 core cycles of the pipeline after its timestamp and is held at most 140 more,
 and a bound lags the time by at most the skew and the pipeline, so every pair of stamps
-that the hold list compares lies within about 240 core cycles. An entry is due
-``DUE_DELAY`` core cycles (16) after its bound passes (Sizes and margins).
+that the hold list compares lies within about 250 core cycles. An entry is due
+``DUE_DELAY`` core cycles (16) after its bound passes, counted from the first cycle in which
+it is held and sees its bound passed (Sizes and margins).
 
 The lookups of one index go in one order: by timestamp, a request before a completion on
 equal stamps, and by age within a kind on equal stamps. The order is the tap's, so an
