@@ -191,7 +191,8 @@ place. Each broken run takes one of them away and finds a wrong result.
    and reports a latency that belongs to no transaction (``tag_lifecycle.completion_first``).
    In the design the banks' hold lists keep such a completion and read it again once no
    request as old as it can still come (interface note, Pairing at the top), so it reaches
-   the table after its own request while its bank's hold list has room.
+   the table after its own request, or is lost and counted when its bank's hold list is
+   full.
 
 9. **Two completions.** A request answered by two completions of its class pairs with the
    first, and the second is counted as unmatched. The lifecycle model finds no wrong pair
