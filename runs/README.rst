@@ -1183,3 +1183,16 @@ command                                     does
      - 62,143
      - 77.5%
      - `top-56 <top-56.rst>`_
+   * - top-57
+     - 2026-12-25
+     - 575863b
+     - fdt_top
+     - placement with hold lists of sixteen and the retry's choice over two cycles (-625.5 ps after placement on the issue's decision); the tree stage stopped in detailed placement with 17 cells unplaced (DPL-0036)
+     - -625.5
+     - -6,400,478
+     - -0.23
+     - n/a
+     - n/a
+     - 62,226
+     - 77.6%
+     - `top-57 <top-57.rst>`_
