@@ -752,73 +752,6 @@ placement. Utilization is placed cell area over core area.
      - n/a
      - n/a
      - `top-37 <top-37.rst>`_
-
-Running the partition flow
---------------------------
-
-The partition is built through placement by ``flow/fdt_dec/Makefile``, which calls
-ORFS with ``DESIGN_CONFIG=flow/fdt_dec/config.mk`` and six cores, under
-``build/fdt_dec``:
-
-========================================  ==================================================
-command                                   does
-========================================  ==================================================
-``make -C flow/fdt_dec ci``               synthesis to detailed placement, stage by stage,
-                                          then the placed checks
-``make -C flow/fdt_dec place``            synthesis to detailed placement, stage by stage
-``make -C flow/fdt_dec check``            the placed checks alone, on ``3_place.odb``
-``make -C flow/fdt_dec report``           timing, cells, congestion and the picture
-``make -C flow/fdt_dec early``            ``signoff run --early`` on ``3_place.odb``
-``make -C flow/fdt_dec do-3_3_place_gp``  one ORFS step from its saved input
-``make -C flow/fdt_dec sdc``              a changed SDC into the synthesized database
-``make -C flow/fdt_dec cts``              clock tree, scan chains stitched again by clock gate
-                                          and leaf, and setup repair at SS, then hold repair
-                                          at FF, each corner in a session of its own
-``make -C flow/fdt_dec scan-hops``        hold of every scan input at FF by hop kind (same
-                                          leaf, other leaf, other clock gate)
-``make -C flow/fdt_dec route``            global route at SS, hold repair at FF on its routes,
-                                          detailed route and fill cells, and a copy of the
-                                          routed database for the ECO
-``make -C flow/fdt_dec shift-hold``       hold repair in scan shift at SS and FF on that copy,
-                                          its detailed route from the guides alone and fill
-                                          cells (runs dec-11 and dec-12)
-``make -C flow/fdt_dec final``            density fill, final report, ``6_final.odb`` and
-                                          ``6_final.gds``
-``make -C flow/fdt_dec views``            Liberty at SS, FF and TT, LEF and netlist of the
-                                          routed partition in ``build/fdt_dec/views``
-``make -C flow/fdt_dec gds``              all of the above from synthesis
-``make -C flow/fdt_dec signoff``          the whole sign-off run into ``build/signoff/dec-full``
-========================================  ==================================================
-
-``FDT_COMMIT=<rev>`` builds the RTL of that commit instead of the working tree. The
-placed checks read the constraints afresh in each sign-off mode and fail on an SDC name
-that matches nothing, any ``check_setup`` finding (unconstrained endpoints included), an
-illegal placement or macro, a supply pin or net that is not connected, a pin off its
-edge, and scan chains that miss a scan flop, visit one twice or do not run from
-``scan_in[k]`` to ``scan_out[k]``. The ``ci`` target takes about ten minutes on six cores. The stages after placement run on
-eight cores unless ``LAYOUT_CORES`` says otherwise.
-
-Running the top flow
---------------------
-
-The top is built through placement by ``flow/fdt_top/Makefile`` with four cores, under
-``build/fdt_top``. Its figures are read with ``constraints/fdt_top.sdc``, and its area
-and utilization follow the plan's definition for the top: its own cells and SRAMs over
-the core area outside the partitions.
-
-==========================================  ==================================================
-command                                     does
-==========================================  ==================================================
-``make -C flow/fdt_top abstract``           floorplan-level views of ``fdt_dec`` from the partition's flow
-``make -C flow/fdt_top flow``               synthesis, then floorplan and placement on that netlist
-``make -C flow/fdt_top check``              ``scripts/check_floorplan.tcl`` on ``3_place.odb``
-``make -C flow/fdt_top timing``             placed timing at SS and FF in func mode
-``make -C flow/fdt_top crossing``           global route and the M6 load across each capture FIFO SRAM
-``make -C flow/fdt_top congestion``         global route of ``3_place.odb`` (or ``CONGESTION_STAGE``) and its overflow map
-``make -C flow/fdt_top global-route``       global route of the tree database with setup repair on its routes (``FDT_GRT_REPAIR``)
-``make -C flow/fdt_top early``              ``signoff run --early`` on ``3_place.odb``
-``tests/faults/floorplan_faults.sh``        plants a bad SRAM orientation and a rising-edge SRAM input register, expects the check to fail
-==========================================  ==================================================
    * - top-38
      - 2026-12-23
      - 1e29a48
@@ -1196,3 +1129,71 @@ command                                     does
      - 62,226
      - 77.6%
      - `top-57 <top-57.rst>`_
+
+
+Running the partition flow
+--------------------------
+
+The partition is built through placement by ``flow/fdt_dec/Makefile``, which calls
+ORFS with ``DESIGN_CONFIG=flow/fdt_dec/config.mk`` and six cores, under
+``build/fdt_dec``:
+
+========================================  ==================================================
+command                                   does
+========================================  ==================================================
+``make -C flow/fdt_dec ci``               synthesis to detailed placement, stage by stage,
+                                          then the placed checks
+``make -C flow/fdt_dec place``            synthesis to detailed placement, stage by stage
+``make -C flow/fdt_dec check``            the placed checks alone, on ``3_place.odb``
+``make -C flow/fdt_dec report``           timing, cells, congestion and the picture
+``make -C flow/fdt_dec early``            ``signoff run --early`` on ``3_place.odb``
+``make -C flow/fdt_dec do-3_3_place_gp``  one ORFS step from its saved input
+``make -C flow/fdt_dec sdc``              a changed SDC into the synthesized database
+``make -C flow/fdt_dec cts``              clock tree, scan chains stitched again by clock gate
+                                          and leaf, and setup repair at SS, then hold repair
+                                          at FF, each corner in a session of its own
+``make -C flow/fdt_dec scan-hops``        hold of every scan input at FF by hop kind (same
+                                          leaf, other leaf, other clock gate)
+``make -C flow/fdt_dec route``            global route at SS, hold repair at FF on its routes,
+                                          detailed route and fill cells, and a copy of the
+                                          routed database for the ECO
+``make -C flow/fdt_dec shift-hold``       hold repair in scan shift at SS and FF on that copy,
+                                          its detailed route from the guides alone and fill
+                                          cells (runs dec-11 and dec-12)
+``make -C flow/fdt_dec final``            density fill, final report, ``6_final.odb`` and
+                                          ``6_final.gds``
+``make -C flow/fdt_dec views``            Liberty at SS, FF and TT, LEF and netlist of the
+                                          routed partition in ``build/fdt_dec/views``
+``make -C flow/fdt_dec gds``              all of the above from synthesis
+``make -C flow/fdt_dec signoff``          the whole sign-off run into ``build/signoff/dec-full``
+========================================  ==================================================
+
+``FDT_COMMIT=<rev>`` builds the RTL of that commit instead of the working tree. The
+placed checks read the constraints afresh in each sign-off mode and fail on an SDC name
+that matches nothing, any ``check_setup`` finding (unconstrained endpoints included), an
+illegal placement or macro, a supply pin or net that is not connected, a pin off its
+edge, and scan chains that miss a scan flop, visit one twice or do not run from
+``scan_in[k]`` to ``scan_out[k]``. The ``ci`` target takes about ten minutes on six cores. The stages after placement run on
+eight cores unless ``LAYOUT_CORES`` says otherwise.
+
+Running the top flow
+--------------------
+
+The top is built through placement by ``flow/fdt_top/Makefile`` with four cores, under
+``build/fdt_top``. Its figures are read with ``constraints/fdt_top.sdc``, and its area
+and utilization follow the plan's definition for the top: its own cells and SRAMs over
+the core area outside the partitions.
+
+==========================================  ==================================================
+command                                     does
+==========================================  ==================================================
+``make -C flow/fdt_top abstract``           floorplan-level views of ``fdt_dec`` from the partition's flow
+``make -C flow/fdt_top flow``               synthesis, then floorplan and placement on that netlist
+``make -C flow/fdt_top check``              ``scripts/check_floorplan.tcl`` on ``3_place.odb``
+``make -C flow/fdt_top timing``             placed timing at SS and FF in func mode
+``make -C flow/fdt_top crossing``           global route and the M6 load across each capture FIFO SRAM
+``make -C flow/fdt_top congestion``         global route of ``3_place.odb`` (or ``CONGESTION_STAGE``) and its overflow map
+``make -C flow/fdt_top global-route``       global route of the tree database with setup repair on its routes (``FDT_GRT_REPAIR``)
+``make -C flow/fdt_top early``              ``signoff run --early`` on ``3_place.odb``
+``tests/faults/floorplan_faults.sh``        plants a bad SRAM orientation and a rising-edge SRAM input register, expects the check to fail
+==========================================  ==================================================
