@@ -506,4 +506,7 @@ Misses
 - The random load at 80,000 core cycles (``+test=bank_issue +issue_cycles=80000``, not in
   the bench's list) lost 2 lookups on link 0 with its first load seed and none with seeds
   2, 3 and 4 on either link (commit 575863b), 2 in about 2.5 million lookups. The banks
-  before the hold lists lost none on this load. The cause of the two is not traced.
+  before the hold lists lost none on this load. The model found no hold list full in that
+  run, so both were lost on a full bank queue: the entry behind the head stays in the queue
+  in a cycle in which the head takes a hold entry or a late retry takes the entry's port,
+  which the banks before the hold lists did not do.

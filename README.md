@@ -134,7 +134,9 @@ Open:
   tried.
 - The bench's random load at 80,000 core cycles lost 2 lookups on one link with one of four
   load seeds (about 2.5 million lookups in all), where the banks before the hold lists lost
-  none; the load of the bench itself (20,000 core cycles) loses none. Not traced.
+  none; the load of the bench itself (20,000 core cycles) loses none. Both were lost on a
+  full bank queue, with no hold list full: the entry behind the head stays in the queue when
+  the head takes a hold entry or a late retry takes the entry's port.
 - The top's setup with hold lists of four: -101.9 ps at SS after the tree stage on 7,810
   endpoints (run top-54), -154.7 ps before the clock gates' enables came from registers
   (top-53d). The worst families lie within 25 ps of each other over the banks, the packer and
