@@ -193,9 +193,16 @@ full and 3 requests stayed open, and with the order stage (commit 4266e68) it lo
 lookups.
 
 The top's mutant draw (``signoff run signoff/fdt_top.toml --only mutants``) on this bench
-catches 27 of 30 over all modules (2 more proved equivalent) and 17 of 20 in control, against
-bars of 85% and 70% (run at commit de00176, 20 minutes on 13 threads). Its control survivors
-are mutants 99, 100 and 102, discussed below. A draw on the bench without the entry cases of
+catches 26 of 30 over all modules (2 more proved equivalent) and 15 of 20 in control, against
+bars of 85% and 70% (CI at commit d641ebb, 35 minutes). Its control survivors are mutants
+97, 98, 103, 109 and 110. Mutant 97 inverts one stamp compare of entry 8 of a bank's hold
+list, and mutant 109 the take condition of entry 6 in the order terms, entries that no entry
+case reaches, since the entry cases were written for lists of four and use entries 0 to 3.
+Mutant 110 is the same change as 109 at entry 2, which the entry cases use, and survived
+them. Mutants 98 and 103 are of the kinds discussed below (the configuration resend after a
+core release, and the packer's idle count where it holds at 15). None of the five has a
+test of its own yet. The draw at commit de00176, with lists of four, caught 27 of 30 and 17
+of 20 in control, with survivors 99, 100 and 102, discussed below. A draw on the bench without the entry cases of
 ``hold_lists`` (commit 4131860) caught 10 of 20 in control: seven survivors changed a hold
 list's entry flags, due count or order terms at one entry of one bank, which no case then
 put a lookup in. The entry cases were written for them and for the same fault at any entry
@@ -400,16 +407,16 @@ Coverage and mutants
 
 We ran ``signoff run signoff/NAME.toml --only coverage`` and ``--only mutants`` at both
 levels (``make coverage-dec coverage-top mutants-dec mutants-top``) in CI on a clean clone of
-commit 582ea9b, with the tracker banks' hold lists (the same figures at 0db411a, before the
-clock gates' enables came from registers).
+commit d641ebb, with hold lists of 16 and the retry from registers (the same coverage at
+582ea9b with lists of four).
 
 =========  =========  ===========  ============================================
 level      lines      branches     mutants caught
 =========  =========  ===========  ============================================
 fdt_dec    99.6%      98.9%        28 of 30 over all modules (1 set aside),
                                    19 of 20 in control (1 more proved equivalent)
-fdt_top    99.7%      99.4%        27 of 30 over all modules (2 more proved
-                                   equivalent), 17 of 20 in control (1 more
+fdt_top    99.7%      99.4%        26 of 30 over all modules (2 more proved
+                                   equivalent), 15 of 20 in control (1 more
                                    proved equivalent)
 =========  =========  ===========  ============================================
 
@@ -492,9 +499,10 @@ Misses
   credit balances do, at both levels.
 - Lane queue drops are bounded between two models, not predicted exactly, as above.
 - ``signoff run --only design,bench`` passes all twelve runs of the top bench and all ten
-  of the partition bench on the RTL with the hold lists, and coverage and mutants ran in
-  the same CI (clean clone of commit 582ea9b, above). Gate-level runs were not repeated on
-  this bench.
+  of the partition bench on the current RTL, and coverage and mutants ran in the same CI
+  (clean clone of commit d641ebb, above). Gate-level runs were not repeated on this bench.
+- The top's mutant survivors 97, 109 and 110 change one hold list entry's stamp compare or
+  order terms; the entry cases reach entries 0 to 3 only (above).
 - ``hold_capacity`` and ``bank_issue`` were written against the banks of the previous RTL,
   with hold lists of four that issued one lookup a cycle while anything was in them, and
   failed there (Verilator build of commit 0026e3d, both links alike): the reuses paired 10

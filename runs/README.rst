@@ -1129,6 +1129,19 @@ placement. Utilization is placed cell area over core area.
      - 62,226
      - 77.6%
      - `top-57 <top-57.rst>`_
+   * - top-58
+     - 2026-12-25
+     - e0659b4
+     - fdt_top
+     - placement of top-57's synthesis on a die of 529.2 x 264.6 um (branch die58), stopped in detailed placement on two overlaps in the register block (DPL-0033)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `top-58 <top-58.rst>`_
 
 
 Running the partition flow

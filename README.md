@@ -129,14 +129,21 @@ Open:
   short at SS after placement on the banks' issue decision. Its tree stage stopped in
   detailed placement with 17 cells unplaced beside the capture buffers and in a bank
   (run top-57). Lists of eight placed at 63.7% and -555.9 ps (top-55), and lists of twelve
-  lost 5 lookups in the bench's random load. Held entries that keep only the low timestamp
-  bits, an age order cheaper than a matrix of flip-flops and a larger die have not been
-  tried.
+  lost 5 lookups in the bench's random load. A die of 529.2 x 264.6 um stopped in detailed
+  placement on two overlaps of register-block flip-flops (DPL-0033, top-58, not traced).
+  Held entries that keep only the low timestamp bits and an age order cheaper than a matrix
+  of flip-flops have not been tried.
 - The bench's random load at 80,000 core cycles lost 2 lookups on one link with one of four
   load seeds (about 2.5 million lookups in all), where the banks before the hold lists lost
   none; the load of the bench itself (20,000 core cycles) loses none. Both were lost on a
   full bank queue, with no hold list full: the entry behind the head stays in the queue when
   the head takes a hold entry or a late retry takes the entry's port.
+- The top's mutant draw at `d641ebb` passes its bars (26 of 30, 15 of 20 in control) with
+  three control survivors in the hold lists (97, 109, 110), two at entries that the entry
+  cases, written for lists of four, never use; no test has been added for them yet
+  (verification note, Coverage and mutants).
+- CI takes 34 minutes against about 20 (`d641ebb`): the top's bench, coverage and mutant
+  builds each compile the bench of the larger tracker, and the mutant lane alone took 35.
 - The top's setup with hold lists of four: -101.9 ps at SS after the tree stage on 7,810
   endpoints (run top-54), -154.7 ps before the clock gates' enables came from registers
   (top-53d). The worst families lie within 25 ps of each other over the banks, the packer and
@@ -241,10 +248,10 @@ placement parasitics, clock tree figures placement parasitics.
 
 | target | specification | measured | state | run, commit |
 |---|---|---|---|---|
-| ingress per direction | 72 GB/s | 72.007 GB/s | met | bench `workload` in CI on a clean clone of `582ea9b` (`make test`, 20 passed, 0 failed) |
-| tracker lookups per half-rate cycle | 8 | 8.000, no lookup lost; 80 requests at two a core cycle behind the other direction's burst of 120 data headers pair with none lost; 400 transactions at one a core cycle in one bank pair with none lost; a random load of 7.74 lookups per half-rate cycle loses none in 20,000 core cycles, and 2 in about 2.5 million lookups over four 80,000-cycle loads (outside the bench) | met in the bench; 2 lost in the long loads | benches `workload`, `rate_behind_burst` and `bank_issue`, our Verilator build of `575863b` |
-| flit beat to trigger, no contention | at most 20 core cycles | 17, and 17 behind the other direction's open 256-byte flit at every beat pace | met | benches `latency` and `trigger_behind_flit`, CI at `582ea9b` |
-| line and branch coverage | 90% | fdt_top 99.7% / 99.4%, fdt_dec 99.6% / 98.9% | met | CI on a clean clone of `582ea9b` (`make coverage-top coverage-dec`), 20 passed, 0 failed |
+| ingress per direction | 72 GB/s | 72.007 GB/s | met | bench `workload` in CI on a clean clone of `d641ebb` (`make test`, 20 passed, 0 failed) |
+| tracker lookups per half-rate cycle | 8 | 8.000, no lookup lost; 80 requests at two a core cycle behind the other direction's burst of 120 data headers pair with none lost; 400 transactions at one a core cycle in one bank pair with none lost; a random load of 7.74 lookups per half-rate cycle loses none in 20,000 core cycles, and 2 in about 2.5 million lookups over four 80,000-cycle loads (outside the bench) | met in the bench; 2 lost in the long loads | benches `workload`, `rate_behind_burst` and `bank_issue`, CI at `d641ebb`; long loads in our Verilator build of `575863b` |
+| flit beat to trigger, no contention | at most 20 core cycles | 17, and 17 behind the other direction's open 256-byte flit at every beat pace | met | benches `latency` and `trigger_behind_flit`, CI at `d641ebb` |
+| line and branch coverage | 90% | fdt_top 99.7% / 99.4%, fdt_dec 99.6% / 98.9% | met | CI on a clean clone of `d641ebb` (`make coverage-top coverage-dec`), 20 passed, 0 failed |
 | setup, fdt_dec routed | met | +0.07 ps at SS into the register that the routed ECO moved to a nearer clock leaf, +12.3 ps on the same route before the move (sign-off, dec-25); -37.4 ps on 20 message outputs with the old 304 ps split of their path (sign-off, dec-23) | met | dec-25, `1f3f8d5`; dec-23, `6fccd6a` |
 | hold, fdt_dec routed | met | met in both modes: +1.9 ps at least (sign-off, dec-25) | met | dec-25, `1f3f8d5` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
@@ -276,7 +283,7 @@ the sign-off command, which judges every level and is not part of this repositor
 
 | command | does |
 |---|---|
-| `make test` | the CI test, about 25 minutes: bench, coverage and both levels' mutants; the partition through placement with its checks and early sign-off; the top's synthesis, floorplan, floorplan faults and early sign-off |
+| `make test` | the CI test, about 35 minutes (34 at `d641ebb`): bench, coverage and both levels' mutants; the partition through placement with its checks and early sign-off; the top's synthesis, floorplan, floorplan faults and early sign-off |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each, and the own checks and simulations (hours; summary in `build/full/results`) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make -C flow/fdt_dec gds` | the partition from RTL to GDS and its hand-off views |
