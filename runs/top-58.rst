@@ -20,6 +20,8 @@ check that stopped top-49's hold repair (DPL-0033)::
      u_regs.thresh1_q\[15\]$_DFF_P_ (SDFHx1_ASAP7_75t_L) overlaps u_regs.thresh1_q\[14\]$_DFF_P_ (SDFHx4_ASAP7_75t_R)
     [ERROR DPL-0033] detailed placement checks failed.
 
-Both pairs are a register sized up to SDFHx4 beside one of x1 in the register block, which
-the floorplan keeps in the centre zone. The cause is not traced, and no figure of this run is
-used elsewhere. The die of the main line stays 489.2 x 244.6 um.
+Both pairs are a register sized up to SDFHx4 beside one of x1 in the register block. The
+floorplan fixes the register block's cells in the centre zone four sites apart, and the
+placement's repair sized the two flip-flops up in place, over their fixed neighbours. The
+fixed cells of the centre zone now keep their size (64336ad, on this branch 2d48652), and the
+run was made again as top-59. No figure of this run is used elsewhere.
