@@ -1142,6 +1142,19 @@ placement. Utilization is placed cell area over core area.
      - n/a
      - n/a
      - `top-58 <top-58.rst>`_
+   * - top-59
+     - 2026-12-25
+     - 2d48652
+     - fdt_top
+     - top-58 again with the fixed centre cells marked dont_touch (branch die58), stopped in global placement by the scan stitch (ODB-0369)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `top-58 <top-58.rst>`_
 
 
 Running the partition flow

@@ -22,6 +22,13 @@ check that stopped top-49's hold repair (DPL-0033)::
 
 Both pairs are a register sized up to SDFHx4 beside one of x1 in the register block. The
 floorplan fixes the register block's cells in the centre zone four sites apart, and the
-placement's repair sized the two flip-flops up in place, over their fixed neighbours. The
-fixed cells of the centre zone now keep their size (64336ad, on this branch 2d48652), and the
-run was made again as top-59. No figure of this run is used elsewhere.
+placement's repair sized the two flip-flops up in place, over their fixed neighbours (an
+SDFHx4 is six sites wider than an SDFHx1). Marking the fixed cells dont_touch (64336ad, on
+this branch 2d48652) stopped the next attempt, top-59, in global placement, where the scan
+stitch may not connect a dont_touch instance's pins::
+
+    [ERROR ODB-0369] Attempt to connect iterm of dont_touch instance u_qtr_div.count\[0\]$_SDFF_PP0_
+
+so that change was taken back. Room beside each fixed cell for its largest size, or a size
+fixed after the scan stitch, is still to be made. No figure of these runs is used
+elsewhere.

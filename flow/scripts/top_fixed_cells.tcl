@@ -76,9 +76,6 @@ proc pack_fixed {names x0 y_top x1 gap_sites} {
     $inst setOrient [$row getOrient]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
-    # The repair would size a fixed flip-flop up in place over its neighbour (DPL-0033 in
-    # the placement of run top-58), so fixed cells keep their size.
-    $inst setDoNotTouch 1
     dict lappend row_spans $y [list $x [expr {$x + $width}]]
     set x [expr {$x + $width + $gap_sites * $site_width}]
   }

@@ -131,7 +131,8 @@ Open:
   (run top-57). Lists of eight placed at 63.7% and -555.9 ps (top-55), and lists of twelve
   lost 5 lookups in the bench's random load. A die of 529.2 x 264.6 um stopped in detailed
   placement on two register-block flip-flops that the repair had sized up in place over
-  their fixed neighbours (DPL-0033, top-58); the fixed cells now keep their size.
+  their fixed neighbours (DPL-0033, top-58); marking the fixed cells dont_touch stopped the
+  scan stitch (top-59) and was taken back.
   Held entries that keep only the low timestamp bits and an age order cheaper than a matrix
   of flip-flops have not been tried.
 - The bench's random load at 80,000 core cycles lost 2 lookups on one link with one of four
@@ -174,8 +175,8 @@ Open:
 - The hold repair on the global routes stopped in both recent runs: on one overlap of two
   register-block flip-flops after 1,513 buffers (DPL-0033, top-49), and with 25 of 6,499
   buffers unplaced beside link 1's capture FIFO (DPL-0036, top-52). The first is likely the
-  cause seen in top-58, a fixed register-block flip-flop sized up in place, which the fixed
-  cells no longer allow (64336ad); neither run was repeated.
+  cause seen in top-58, a fixed register-block flip-flop sized up in place over its fixed
+  neighbour; neither run was repeated.
 - The partition model and the RTL counted dropped slots one apart on a 30-slot backlog with
   completions arriving behind it, seen once while writing `order_backlog` and not traced to
   either side (verification note, Top bench).
