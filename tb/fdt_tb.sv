@@ -1122,33 +1122,68 @@ module fdt_tb;
   // ---------------------------------------------------------------------------
   `include "fdt_tb_tests.svh"
 
+  // Each test runs in a process of its own, which the main process starts and waits for.
+  // A process becomes one C++ function in the Verilator model, and with every test in the
+  // main process that function alone took about 20 minutes to compile.
+  string test_request = "";
+  int    test_requests = 0;
+  int    test_served = 0;
+
   task automatic run_test(string name);
     case (name)
-      "workload":            test_workload();
-      "latency":             test_latency();
-      "resets":              test_resets();
-      "record_port":         test_record_port();
-      "div_sync":            test_div_sync();
-      "bursts":              test_bursts();
-      "tracker":             test_tracker();
-      "capture_burst":       test_capture_burst();
-      "capture_burst16":     test_capture_burst16();
-      "apb":                 test_apb();
-      "model_cases":         test_model_cases();
-      "order_reuse":         test_order_reuse();
-      "order_overtake":      test_order_overtake();
-      "order_stall":         test_order_stall();
-      "order_backlog":       test_order_backlog();
-      "rate_behind_burst":   test_rate_behind_burst();
-      "trigger_behind_flit": test_trigger_behind_flit();
-      "bank_conflicts":      test_bank_conflicts();
-      "hold_lists":          test_hold_lists();
-      "hold_capacity":       test_hold_capacity();
-      "bank_issue":          test_bank_issue();
-      "limits":              test_limits();
-      default:               fail($sformatf("unknown test %s", name));
+      "workload", "latency", "resets", "record_port", "div_sync", "bursts", "tracker",
+      "capture_burst", "capture_burst16", "apb", "model_cases", "order_reuse",
+      "order_overtake", "order_stall", "order_backlog", "rate_behind_burst",
+      "trigger_behind_flit", "bank_conflicts", "hold_lists", "hold_capacity", "bank_issue",
+      "limits": begin
+        test_request = name;
+        test_requests++;
+        wait (test_served == test_requests);
+      end
+      default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
+
+// A process that is not named waits until that request is served. No wait condition holds a
+// string constant, since Verilator writes one into its C++ unescaped.
+`define FDT_TEST_PROCESS(NAME) \
+  initial begin : NAME``_process \
+    int request; \
+    forever begin \
+      wait (test_requests > test_served); \
+      request = test_requests; \
+      if (test_request == `"NAME`") begin \
+        test_``NAME(); \
+        test_served++; \
+      end else begin \
+        wait (test_served >= request); \
+      end \
+    end \
+  end
+
+  `FDT_TEST_PROCESS(workload)
+  `FDT_TEST_PROCESS(latency)
+  `FDT_TEST_PROCESS(resets)
+  `FDT_TEST_PROCESS(record_port)
+  `FDT_TEST_PROCESS(div_sync)
+  `FDT_TEST_PROCESS(bursts)
+  `FDT_TEST_PROCESS(tracker)
+  `FDT_TEST_PROCESS(capture_burst)
+  `FDT_TEST_PROCESS(capture_burst16)
+  `FDT_TEST_PROCESS(apb)
+  `FDT_TEST_PROCESS(model_cases)
+  `FDT_TEST_PROCESS(order_reuse)
+  `FDT_TEST_PROCESS(order_overtake)
+  `FDT_TEST_PROCESS(order_stall)
+  `FDT_TEST_PROCESS(order_backlog)
+  `FDT_TEST_PROCESS(rate_behind_burst)
+  `FDT_TEST_PROCESS(trigger_behind_flit)
+  `FDT_TEST_PROCESS(bank_conflicts)
+  `FDT_TEST_PROCESS(hold_lists)
+  `FDT_TEST_PROCESS(hold_capacity)
+  `FDT_TEST_PROCESS(bank_issue)
+  `FDT_TEST_PROCESS(limits)
+`undef FDT_TEST_PROCESS
 
   // ---------------------------------------------------------------------------
   // MAIN
