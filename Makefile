@@ -18,9 +18,9 @@ include tests/cases/timing_model/case.mk
         top-floorplan top-early floorplan-check floorplan-faults lef-faults model clean
 
 # TEST COMMAND OF CI
-# Six lanes side by side (the top through floorplan, the top's early sign-off once it is
-# synthesized, the bench with the partition's mutants and coverage, the top's coverage, the
-# top's mutants, the partition through placement and its checks); one summary line at the end.
+# Five lanes side by side (the top through floorplan, the top's early sign-off once it is
+# synthesized, both levels' bench and coverage with the partition's mutants, the top's
+# mutants, the partition through placement and its checks); one summary line at the end.
 test:
 	bash scripts/test.sh
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# CI checks in six lanes side by side, with one summary line.
+# CI checks in five lanes side by side, with one summary line.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -33,10 +33,9 @@ run_lane() {
 # configuration names.
 run_lane top top-abstract top-synth top-floorplan floorplan-faults dec-views-ready lef-faults &
 run_lane early top-synth-ready dec-views-ready top-early &
-# The top's coverage build and run take about as long as its bench, so they have a lane of
-# their own (in the bench lane they made it the longest, 38 minutes in all).
-run_lane bench bench-top bench-dec mutants-dec coverage-dec &
-run_lane coverage coverage-top &
+# The bench lane holds both levels' bench and coverage and the partition's mutants, each
+# a few minutes now that the top's bench compiles in about two.
+run_lane bench bench-top coverage-top bench-dec mutants-dec coverage-dec &
 run_lane mutants mutants-top &
 run_lane dec dec-place dec-views dec-check dec-early floorplan-check &
 wait
@@ -44,7 +43,7 @@ wait
 # SUMMARY
 passed=0
 failed=0
-for lane in top early bench coverage dec mutants; do
+for lane in top early bench dec mutants; do
     while read -r verdict rest; do
         echo "$verdict: $rest"
         if [ "$verdict" = pass ]; then
