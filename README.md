@@ -144,8 +144,15 @@ Open:
   three control survivors in the hold lists (97, 109, 110), two at entries that the entry
   cases, written for lists of four, never use; no test has been added for them yet
   (verification note, Coverage and mutants).
-- CI takes 34 minutes against about 20 (`d641ebb`): the top's bench, coverage and mutant
-  builds each compile the bench of the larger tracker, and the mutant lane alone took 35.
+- CI took 36 minutes against about 20 on a clean clone of `35396fb`, with two layout jobs
+  running beside it. About 20 minutes of each of the top's bench, coverage and mutant lanes
+  was the C++ compile of a single function, the top bench's main process with every test
+  inlined. The tests now run in processes of their own. At `adc9555`, with other jobs
+  loading the machine, `make bench-top` took 2 min 13 s, `make coverage-top` 3 min 33 s and
+  `make mutants-top` 23 min 47 s, of which the mutant runs took 12.5 minutes and the proofs
+  of the survivors 4. The whole CI has not been run since. The top's mutants and its
+  abstract, synthesis and early sign-off (19 minutes at `35396fb`, 7.6 of them in ABC) now
+  set its length.
 - The top's setup with hold lists of four: -101.9 ps at SS after the tree stage on 7,810
   endpoints (run top-54), -154.7 ps before the clock gates' enables came from registers
   (top-53d). The worst families lie within 25 ps of each other over the banks, the packer and
