@@ -1221,7 +1221,7 @@ module fdt_tb;
   // WATCHDOG
   // The limits run waits 65,600 core cycles for one saturated latency, the bank queue run
   // takes about 90,000 core cycles, and the hold list cases in all sixteen banks after the
-  // tracker run about 119,000 together. The random load of bank_issue gets 2 ns for each of
+  // tracker run about 147,000 together. The random load of bank_issue gets 2 ns for each of
   // its core cycles, which also covers its drain.
   initial begin
     #40000.0;
@@ -1230,7 +1230,7 @@ module fdt_tb;
     if (test_name == "bank_conflicts")
       #60000.0;
     if (test_name == "tracker,hold_lists")
-      #90000.0;
+      #110000.0;
     if (test_name == "apb,hold_capacity,bank_issue" || test_name == "bank_issue") begin
       int load_cycles;
       load_cycles = 20000;

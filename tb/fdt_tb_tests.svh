@@ -2838,6 +2838,7 @@
 
   // Each case runs in every bank of both links, since each bank has its own hold list.
   task automatic test_hold_lists();
+    hold_chain = $test$plusargs("hold_chain");
     startup();
     apb_write(ADDR_THRESH, 0);
     apb_write(ADDR_THRESH + 4, 0);
@@ -3151,6 +3152,7 @@
   // The entry cases run in a process of their own, as the composite checks do, which keeps
   // them out of the routine that the simulator builds from all tests.
   int entry_bank;
+  bit hold_chain = 0;
   int entry_requests = 0;
   int entry_served = 0;
 
@@ -3177,7 +3179,7 @@
     longint limit;
     longint due;
     trig_limit = 200;
-    for (int n = 0; n < 26; n++) begin
+    for (int n = 0; n < (hold_chain ? 35 : 34); n++) begin
       int pair;
       hold_case_begin();
       entry_case_begin(b);
@@ -3213,9 +3215,34 @@
           entry_busy_queue(b);
         else
           entry_read_busy_queue(b);
-      end else begin
+      end else if (n < 26) begin
         entry_stale(b, stale[n - 18][0], stale[n - 18][1], stale[n - 18][2], stale[n - 18][3],
                     stale[n - 18][4], stale[n - 18][5]);
+      end else if (n < 28) begin
+        // the requests that keep the write port busy follow the model's first due request
+        entry_order_halves(b, n - 26);
+        due   = NEVER;
+        limit = cycle + 400;
+        while (due == NEVER && cycle < limit) begin
+          @(posedge clk_core);
+          due = request_due(b, n - 26);
+        end
+        if (due == NEVER || due < cycle + 8)
+          fail($sformatf("case %s: no due cycle in time from the model", entry_name));
+        while (cycle + 6 < due)
+          @(posedge clk_core);
+        entry_write_busy(b);
+      end else if (n < 30) begin
+        entry_equal_halves(b, n - 28);
+      end else if (n < 32) begin
+        entry_request_halves(b, n - 30);
+      end else if (n == 32) begin
+        // a completion first and its request in one half of the list, above and below it
+        entry_completion_first(b, 2, 7);
+      end else if (n == 33) begin
+        entry_completion_first(b, 7, 6);
+      end else begin
+        entry_chain_mixed(b);
       end
 
       // every lookup taken and decided, the trigger past, and every record delivered
@@ -3350,6 +3377,7 @@
     int        between;
     int        moved;
     int        paired;
+    int        pairing;    // first location of the transactions that pair at their first read
     bit [95:0] messages [$];
     loc     = entry_location(b, 1);
     tag     = tag_at(0, loc);
@@ -3357,6 +3385,7 @@
     between = q < p ? p - q - 1 : 0;
     moved   = q < p ? 0 : q - p;
     paired  = p > 0 ? moved : 0;
+    pairing = below > 4 ? 30 : 12;
     entry_name   = $sformatf("completion in entry %0d first, its request in entry %0d of bank %0d",
                              q, p, b);
     entry_counts = '{1 + paired, below + between + moved - paired, 1};
@@ -3365,18 +3394,18 @@
     expect_entry(KIND_REQUEST, loc, 0, p);
     for (int j = 0; j < 2; j++) begin
       messages = '{request_message(1, tag_at(1, loc))};
-      beat_at(2 * j + 1, 0, slot_beat(messages));
+      beat_at(2 * j + 1, 0, packed_beat(messages));
       if (paired > 0) begin
         messages.delete();
         for (int i = 0; i < paired; i++)
-          messages.push_back(request_message(0, tag_at(0, entry_location(b, 12 + i))));
-        beat_at(2 * j, 0, slot_beat(messages));
+          messages.push_back(request_message(0, tag_at(0, entry_location(b, pairing + i))));
+        beat_at(2 * j, 0, packed_beat(messages));
       end
       if (p == 0 && moved > 0) begin
         messages.delete();
         for (int i = 0; i < moved; i++)
-          messages.push_back(completion_message(0, tag_at(0, entry_location(b, 12 + i))));
-        beat_at(2 * j + 1, 21, slot_beat(messages));
+          messages.push_back(completion_message(0, tag_at(0, entry_location(b, pairing + i))));
+        beat_at(2 * j + 1, 21, packed_beat(messages));
       end
       idle_to(2 * j, 22);
       dense_burst(2 * j, 24);
@@ -3386,18 +3415,18 @@
         messages.delete();
         for (int i = 0; i < below; i++)
           messages.push_back(completion_message(0, tag_at(0, entry_location(b, 8 + i))));
-        beat_at(2 * j + 1, start, slot_beat(messages));
+        beat_at(2 * j + 1, start, packed_beat(messages));
       end
       messages.delete();
       for (int i = 0; i < paired; i++)
-        messages.push_back(completion_message(0, tag_at(0, entry_location(b, 12 + i))));
+        messages.push_back(completion_message(0, tag_at(0, entry_location(b, pairing + i))));
       messages.push_back(completion_message(0, tag));
-      beat_at(2 * j + 1, start + 2, slot_beat(messages));
+      beat_at(2 * j + 1, start + 2, packed_beat(messages));
       if (between > 0) begin
         messages.delete();
         for (int i = 0; i < between; i++)
           messages.push_back(completion_message(0, tag_at(0, entry_location(b, 16 + i))));
-        beat_at(2 * j + 1, start + 4, slot_beat(messages));
+        beat_at(2 * j + 1, start + 4, packed_beat(messages));
       end
     end
   endfunction
@@ -3550,6 +3579,244 @@
       beat_at(2 * j, burst + 1, slot_beat(messages));
       messages = '{request_message(0, tag, 10)};
       beat_at(2 * j, burst + 1 + gap, slot_beat(messages));
+    end
+  endfunction
+
+  // Location k of set s among those the cases over both halves of the list use. No earlier
+  // case of the run leaves these indexes in an entry.
+  function automatic int half_location(int b, int s, int k);
+    return entry_location(b, 54 + 8 * s + k);
+  endfunction
+
+  // One 68-byte flit with eight 32-bit messages, four in each of generic slots 1 and 2.
+  function automatic beat_t eight_beat(bit [95:0] messages [$]);
+    flit_builder f;
+    bit [95:0]   part [$];
+    f = new(0);
+    for (int s = 0; s < 2; s++) begin
+      part.delete();
+      for (int i = 0; i < 4; i++)
+        part.push_back(messages[4 * s + i]);
+      f.set_slot(s + 1, 1, part);
+    end
+    return f.make_beat(0);
+  endfunction
+
+  // Eight class 0 completions with no request, sent at place 8 of the upstream port. They
+  // keep entries 0 to 7 while the case's first eight lookups are taken, and are retried
+  // unmatched about 20 cycles after their reads, before the burst of the case drains.
+  function automatic void half_fillers(int b);
+    bit [95:0] messages [$];
+    for (int k = 0; k < 8; k++) begin
+      messages.push_back(completion_message(0, tag_at(0, 8 * (10 + k) + b)));
+      expect_entry(KIND_COMPLETION, 8 * (10 + k) + b, 0, k);
+    end
+    for (int j = 0; j < 2; j++)
+      beat_at(2 * j + 1, 8, eight_beat(messages));
+  endfunction
+
+  // Eight requests of class cls in one flit, one at each location of the set, with tag
+  // bits 15:10 at high.
+  function automatic beat_t half_requests(int b, int s, int cls, int high = 0);
+    bit [95:0] messages [$];
+    for (int k = 0; k < 8; k++)
+      messages.push_back(request_message(cls, tag_at(cls, half_location(b, s, k), high)));
+    return eight_beat(messages);
+  endfunction
+
+  function automatic beat_t half_completions(int b, int s);
+    bit [95:0] messages [$];
+    for (int k = 0; k < 8; k++)
+      messages.push_back(completion_message(0, tag_at(0, half_location(b, s, k))));
+    return eight_beat(messages);
+  endfunction
+
+  // Location i of bank b among the other locations that these cases use.
+  function automatic int other_location(int b, int i);
+    return 8 * (26 + i) + b;
+  endfunction
+
+  // Eight locations with another identity open, and eight class 0 requests to them sent at
+  // place 16 behind 24 dense slots, with their completions one cycle later on the idle port.
+  // The completions overtake the requests and keep eight entries, and the requests, which
+  // wait for the open identities, take the other eight. Each request goes first, since its
+  // stamp is older, though its completion is older in the list, so the order term written
+  // when the request is taken decides the retry. A request to a ninth location follows the
+  // eight, so that an order term rewritten after the take would differ. With upper set,
+  // fillers keep entries 0 to 7 while the completions are read and leave before the
+  // requests come, so the completions take entries 8 to 15 and the requests 0 to 7.
+  function automatic void entry_order_halves(int b, bit upper);
+    int        last;
+    bit [95:0] messages [$];
+    last         = other_location(b, 8 + upper);
+    entry_name   = $sformatf("completions in entries %0d to %0d first, their requests in the other half of bank %0d",
+                             8 * upper, 8 * upper + 7, b);
+    entry_counts = '{17, upper ? 8 : 0, 8};
+    entry_least  = '{8, upper ? 16 : 8, 0, 0, 1, 0};
+    for (int k = 0; k < 8; k++) begin
+      expect_entry(KIND_COMPLETION, half_location(b, upper, k), 0, 8 * upper + k);
+      expect_entry(KIND_REQUEST, half_location(b, upper, k), 0, 8 * !upper + k);
+    end
+    for (int j = 0; j < 2; j++)
+      beat_at(2 * j, 0, half_requests(b, upper, 0, 1));
+    if (upper)
+      half_fillers(b);
+    for (int j = 0; j < 2; j++) begin
+      idle_to(2 * j, 9);
+      dense_burst(2 * j, 24);
+      beat_at(2 * j, 16, half_requests(b, upper, 0));
+      messages = '{request_message(0, tag_at(0, last))};
+      beat_at(2 * j, 17, slot_beat(messages));
+      beat_at(2 * j + 1, 17, half_completions(b, upper));
+      messages = '{completion_message(0, tag_at(0, last))};
+      beat_at(2 * j + 1, 120, slot_beat(messages));
+    end
+  endfunction
+
+  // The cycle in which the first request held at a location of set s is due, as the model
+  // sets it when the bound passes the request.
+  function automatic longint request_due(int b, int s);
+    longint due;
+    due = NEVER;
+    foreach (link[0].hold[b][i])
+      if (link[0].hold[b][i].passed && link[0].hold[b][i].l.m.kind == KIND_REQUEST &&
+          link[0].hold[b][i].due < due)
+        for (int k = 0; k < 8; k++)
+          if (location(link[0].hold[b][i].l.m.cls, link[0].hold[b][i].l.m.tag) == half_location(b, s, k))
+            due = link[0].hold[b][i].due;
+    return due;
+  endfunction
+
+  // The first held requests are due about when the completions are, and would leave before
+  // the completions are found ready. Eight requests to other locations of the bank, queued
+  // six cycles before that due cycle, issue one a cycle from the cycle after it and keep
+  // the write port busy, so the retries of the held requests wait while the read port is
+  // free for any completion that the order terms let go. Their completions come later.
+  function automatic void entry_write_busy(int b);
+    bit [95:0] messages [$];
+    for (int j = 0; j < 2; j++) begin
+      if (port_queue[2 * j].size() > 0)
+        fail($sformatf("case %s: port %0d still busy when the write port must be kept busy", entry_name,
+                       2 * j));
+      for (int n = 0; n < 2; n++) begin
+        messages.delete();
+        for (int i = 0; i < 4; i++)
+          messages.push_back(request_message(0, tag_at(0, other_location(b, 4 * n + i))));
+        port_queue[2 * j].push_back(slot_beat(messages));
+      end
+      idle_to(2 * j + 1, 60);
+      for (int n = 0; n < 2; n++) begin
+        messages.delete();
+        for (int i = 0; i < 4; i++)
+          messages.push_back(completion_message(0, tag_at(0, other_location(b, 4 * n + i))));
+        port_queue[2 * j + 1].push_back(slot_beat(messages));
+      end
+    end
+  endfunction
+
+  // Eight locations with a class 0 identity (high 1) open, and two requests to each with
+  // equal stamps: a class 1 request on the idle upstream port and a class 0 request sent in
+  // the same cycle behind 24 dense slots. Both wait for the open identity, the class 1
+  // request is taken first and goes first, so each class 0 request is left open and pairs
+  // with its completion, sent once both have been retried. With upper set, the class 1
+  // requests take entries 8 to 15 behind the fillers and the class 0 requests 0 to 7.
+  function automatic void entry_equal_halves(int b, bit upper);
+    entry_name   = $sformatf("requests with equal stamps, the first in entries %0d to %0d of bank %0d",
+                             8 * upper, 8 * upper + 7, b);
+    entry_counts = '{8, upper ? 8 : 0, 16};
+    entry_least  = '{16, upper ? 8 : 0, 0, 0, 0, 0};
+    for (int k = 0; k < 8; k++) begin
+      expect_entry(KIND_REQUEST, half_location(b, upper, k), 0, 8 * upper + k);
+      expect_entry(KIND_REQUEST, half_location(b, upper, k), 1, 8 * !upper + k);
+    end
+    for (int j = 0; j < 2; j++)
+      beat_at(2 * j, 0, half_requests(b, upper, 0, 1));
+    if (upper)
+      half_fillers(b);
+    for (int j = 0; j < 2; j++) begin
+      idle_to(2 * j, 9);
+      dense_burst(2 * j, 24);
+      beat_at(2 * j, 16, half_requests(b, upper, 0));
+      beat_at(2 * j + 1, 16, half_requests(b, upper, 1));
+      beat_at(2 * j + 1, 120, half_completions(b, upper));
+    end
+  endfunction
+
+  // Eight locations with a class 1 identity open, class 0 requests to them on the idle
+  // downstream port, which wait for the open identities, and their completions one cycle
+  // later behind 24 dense slots upstream. The completions must wait behind the held
+  // requests, which are passed only when the burst drains, and each pairs after its
+  // request is retried. With upper set, the requests take entries 8 to 15 behind the
+  // fillers and the completions 0 to 7.
+  function automatic void entry_request_halves(int b, bit upper);
+    entry_name   = $sformatf("requests in entries %0d to %0d first, their completions in the other half of bank %0d",
+                             8 * upper, 8 * upper + 7, b);
+    entry_counts = '{8, upper ? 8 : 0, 8};
+    entry_least  = '{16, upper ? 8 : 0, 0, 0, 0, 0};
+    for (int k = 0; k < 8; k++) begin
+      expect_entry(KIND_REQUEST, half_location(b, upper, k), 0, 8 * upper + k);
+      expect_entry(KIND_COMPLETION, half_location(b, upper, k), 0, 8 * !upper + k);
+    end
+    for (int j = 0; j < 2; j++)
+      beat_at(2 * j + 1, 0, half_requests(b, upper, 1));
+    if (upper)
+      half_fillers(b);
+    for (int j = 0; j < 2; j++) begin
+      idle_to(2 * j + 1, 9);
+      dense_burst(2 * j + 1, 24);
+      beat_at(2 * j + 1, 17, half_completions(b, upper));
+      beat_at(2 * j, 16, half_requests(b, upper, 0));
+    end
+  endfunction
+
+  // One 68-byte flit with up to twelve 32-bit messages, four to a generic slot.
+  function automatic beat_t packed_beat(bit [95:0] messages [$]);
+    int          layouts [5] = '{0, 10, 9, 8, 1};
+    flit_builder f;
+    bit [95:0]   part [$];
+    f = new(0);
+    for (int s = 0; 4 * s < messages.size(); s++) begin
+      part.delete();
+      for (int i = 4 * s; i < messages.size() && i < 4 * s + 4; i++)
+        part.push_back(messages[i]);
+      f.set_slot(s + 1, layouts[part.size()], part);
+    end
+    return f.make_beat(0);
+  endfunction
+
+  // Fifteen lookups of one location sent in two flits on the idle upstream port, class 0
+  // completions and class 1 requests in turn, which wait for a third identity open there,
+  // and then a class 0 request stamped before them, which comes behind 24 dense slots and
+  // goes first. All sixteen are due within a few cycles, and each retry waits for the one
+  // before it. The case runs only with +hold_chain, outside the bench's list: its last
+  // retry comes 50 cycles after its due cycle, more than the 34 that the run's end allows.
+  function automatic void entry_chain_mixed(int b);
+    int        loc;
+    bit [95:0] first [$];
+    bit [95:0] second [$];
+    loc          = half_location(b, 2, 1);
+    entry_name   = $sformatf("completions and requests of one location in turn in bank %0d", b);
+    entry_counts = '{1, 8, 8};
+    entry_least  = '{14, 1, 0, 0, 0, 0};
+    for (int n = 0; n < 15; n++)
+      expect_entry(n % 2 ? KIND_REQUEST : KIND_COMPLETION, loc, n / 2, n);
+    expect_entry(KIND_REQUEST, loc, 7, 15);
+    for (int n = 0; n < 15; n++) begin
+      bit [95:0] m;
+      m = n % 2 ? request_message(1, tag_at(1, loc)) : completion_message(0, tag_at(0, loc));
+      if (n < 8)
+        first.push_back(m);
+      else
+        second.push_back(m);
+    end
+    for (int j = 0; j < 2; j++) begin
+      beat_at(2 * j, 0, slot_beat('{request_message(0, tag_at(0, loc, 1))}));
+      idle_to(2 * j, 9);
+      dense_burst(2 * j, 24);
+      beat_at(2 * j, 16, slot_beat('{request_message(0, tag_at(0, loc))}));
+      beat_at(2 * j + 1, 17, packed_beat(first));
+      beat_at(2 * j + 1, 25, packed_beat(second));
+      beat_at(2 * j, 140, slot_beat('{completion_message(1, tag_at(1, loc))}));
     end
   endfunction
 
