@@ -47,7 +47,14 @@ shared machine, against 12.7 s at commit 4813285 before the burst and order test
 20.3 s together, 2.6 s of it in the run that holds the order tests. With the entry cases of
 ``hold_lists`` (commit b3a3f2f) they took 38.9 s together on a machine loaded with other
 runs, 10.7 s of it in ``tracker,hold_lists``, against 19.5 s and 4.0 s at commit 4131860
-on the same day with less load. That run grew from 75,137 to 118,583 core cycles.
+on the same day with less load. That run grew from 75,137 to 118,583 core cycles. With the
+entry cases over all sixteen entries (commit c58214d, our Verilator build with the command's
+options, one run at a time on a machine loaded with other runs) the twelve took 110.3 s
+together: 34.3 s in ``tracker,hold_lists`` (146,882 core cycles) against 29.3 s (131,206)
+for that line at commit 35396fb on the same machine within the hour, 14.3 s in
+``apb,hold_capacity,bank_issue`` and 18.6 s in ``limits``. The lines this change leaves alone
+took 76.0 s of the total, so on that machine the bench was far above the command's 40 s
+before the change as well, and the change adds 5.0 s.
 
 ===================  ==========================================================================
 run                  what it checks
@@ -86,7 +93,7 @@ hold_lists           in every bank of both links: a completion kept in the queue
                      timestamp order, a stale completion, and eight completions with no
                      request that fill the list and a ninth behind one of them, which is
                      lost; each case gives exact counts, and the model must take the path the
-                     case is written for (run after tracker). The five entry cases below
+                     case is written for (run after tracker). The entry cases below
                      follow in each bank.
                      Each checks the entries its lookups take, and every pair record of the
                      case must arrive before the next case starts
@@ -95,8 +102,9 @@ second completion    an NDR overtakes its request behind 24 dense slots and keep
                      behind it: the NDR pairs at its retry and the DRS is unmatched
 completion first     a completion that finds another identity open keeps entry q while its
                      request waits for the open location in entry p, for all twelve pairs of
-                     entries: the completion is due first, the request goes first and
-                     displaces the open one, then the completion pairs
+                     entries 0 to 3 and for q, p of 2, 7 and 7, 6: the completion is due
+                     first, the request goes first and displaces the open one, then the
+                     completion pairs
 due while busy       four completions that overtook their requests keep entries 0 to 3 and
                      become due in one cycle, in which three requests keep the bank's write
                      port busy: they take the free read port one a cycle from two cycles
@@ -109,6 +117,21 @@ stale entries        a tag reused twice while its first completion waits behind 
                      slots, with the two reuses in eight pairs of entries: a lookup that
                      leaves the list leaves its contents in its entry, and no later lookup of
                      the tag waits for them
+order in halves      eight completions that overtake their requests keep entries 0 to 7, or
+                     8 to 15 behind eight completions with no request that leave before the
+                     requests come, and the requests, waiting for another identity open at
+                     their locations, take the other half. Eight requests to other locations
+                     keep the write port busy from the first request's due cycle, so each
+                     completion, older in the list and due first, must wait for its request
+                     by the order term written at the request's take
+equal stamps         a class 1 request and a class 0 request to each of eight locations with
+                     equal stamps, one from the idle upstream port and one from behind 24
+                     dense slots, both waiting for a third identity: the class 1 request,
+                     taken first into one half, goes first, and the class 0 request in the
+                     other half stays open and pairs
+request in halves    eight requests waiting for another identity in one half, and their
+                     completions from behind 24 dense slots waiting behind them in the other
+                     half: each request goes first, and its completion pairs
 capture_burst16      64 requests opened ahead on each link, then 16 core cycles of four
                      pairings a cycle in four banks with ready held high, started with a
                      half-rate word at both phases of clk_qtr that allow it and at four of
@@ -193,16 +216,28 @@ full and 3 requests stayed open, and with the order stage (commit 4266e68) it lo
 lookups.
 
 The top's mutant draw (``signoff run signoff/fdt_top.toml --only mutants``) on this bench
-catches 26 of 30 over all modules (2 more proved equivalent) and 15 of 20 in control, against
-bars of 85% and 70% (CI at commit d641ebb, 35 minutes). Its control survivors are mutants
-97, 98, 103, 109 and 110. Mutant 97 inverts one stamp compare of entry 8 of a bank's hold
-list, and mutant 109 the take condition of entry 6 in the order terms, entries that no entry
-case reaches, since the entry cases were written for lists of four and use entries 0 to 3.
-Mutant 110 is the same change as 109 at entry 2, which the entry cases use, and survived
-them. Mutants 98 and 103 are of the kinds discussed below (the configuration resend after a
-core release, and the packer's idle count where it holds at 15). None of the five has a
-test of its own yet. The draw at commit de00176, with lists of four, caught 27 of 30 and 17
-of 20 in control, with survivors 99, 100 and 102, discussed below. A draw on the bench without the entry cases of
+catches 26 of 30 over all modules (2 more proved equivalent) and 15 of 20 in control,
+against bars of 85% and 70% (CI at commit d641ebb, 35 minutes). Its control survivors are
+mutants 97, 98, 103, 109 and 110. Mutant 97 inverts the equal-stamp compare of entry 8 in
+bank 5 of link 0 (``request_equal[8]``). It decides only when the entry holds a request and
+a request of its index with the same stamp is checked against it, and no entry case put a
+lookup in entry 8. Mutants 109 and 110 each invert the take condition of one order term,
+and in the draw's netlist each changes one register bit (CI draw at commit 35396fb, which
+left the same survivors): ``hold_first[6][7]`` as written at the take of entry 6 (bank 3 of
+link 1) and ``hold_first[7][2]`` as written at the take of entry 2 (bank 3 of link 0). With
+the condition inverted the term is not written at the take but in every other cycle, from
+the compares of the lookup in the bank's issue registers. When the bank queue empties,
+those registers load the group's empty column, a request of index 0, so the term is cleared
+a cycle after the take. A cleared term changes a retry only when its two entries hold
+lookups of one index that go against their age (a younger request from behind a burst
+before an older completion) and the older one is due before the younger one retries. The
+cases of entries 0 to 3 never put such a pair in entries 6 and 7 or in 2 and 7, which is
+why 110 survived although entry 2 is used. The same inversion applied to all the terms of
+entry 2 at once fails the old cases (below). Mutants 98 and 103 are of the kinds discussed
+below (the configuration resend after a core release, and the packer's idle count where it
+holds at 15), and have no test of their own yet. The draw at commit de00176, with lists of
+four, caught 27 of 30 and 17 of 20 in control, with survivors 99, 100 and 102, discussed
+below. A draw on the bench without the entry cases of
 ``hold_lists`` (commit 4131860) caught 10 of 20 in control: seven survivors changed a hold
 list's entry flags, due count or order terms at one entry of one bank, which no case then
 put a lookup in. The entry cases were written for them and for the same fault at any entry
@@ -250,6 +285,51 @@ so the count goes on from 7 instead. It holds at 15 only with no record in the c
 word, because the word is flushed in the cycle the count reaches 15, and a record placed
 later clears the count. The count matters only to that flush, so no output changes. Hand
 copies of the three passed every run of the bench when they were made (twelve runs then).
+
+For survivors 97, 109 and 110 the entry cases now also fill both halves of every bank's list
+(order in halves, equal stamps and request in halves above), and put a completion first with
+its request in entries 2 and 7 and in 7 and 6. We made the faults below by hand in a copy of
+the tracker bank outside the repository, each switched on at run time by plusargs for its
+link, bank and entry, and for a single order term the other entry. We built the bench once
+with that copy at commit c58214d (our Verilator build with the command's options and the
+kit's cell models, outside sign-off) and ran ``tracker,hold_lists`` with each fault in
+turn. With no fault on, the run passes. Each of the 34 faults fails, and the table gives the
+case in which the first error arose. A trigger that does not rise is reported during the
+next case, and the table names the case that made the pair. The last three rows are the
+drawn survivors as the netlist places them. On the bench of commit 35396fb, built with the
+same copy, these three pass and the run with no fault on passes.
+
+=======  ========================================  ===========  =======  ============================
+kind     change                                    link, bank   entries  first case that fails
+=======  ========================================  ===========  =======  ============================
+compare  ``request_equal`` inverted                0, 5 / 1, 2  2        equal stamps, first in 0 to 7
+compare  ``request_equal`` inverted                0, 5 / 1, 2  8, 13    equal stamps, first in 8 to
+                                                                         15
+compare  ``request_after`` inverted                0, 4         2        second completion, entry 2
+compare  ``request_after`` inverted                0, 4 / 1, 7  8 / 13   order in halves, completions
+                                                                         in 8 to 15
+compare  ``completion_before`` inverted            0, 4         2        second completion, entry 2
+compare  ``completion_before`` inverted            0, 4 / 1, 7  8 / 13   request in halves, requests
+                                                                         in 8 to 15
+take     the take condition of all the entry's     0, 3 / 1, 6  2        completion first, 0 and 2
+         order terms inverted, stuck at 0 or
+         stuck at 1
+take     the same, inverted or stuck at 1          0, 3 / 1, 6  6, 12    order in halves, completions
+                                                                         in 0 to 7
+take     the same, stuck at 0                      0, 3 / 1, 6  6        order in halves, completions
+                                                                         in 8 to 15
+take     the same, stuck at 0                      0, 3 / 1, 6  12       order in halves, completions
+                                                                         in 0 to 7
+110      ``hold_first[7][2]`` written at the take  0, 3 / 1, 6  2, 7     completion first, 2 and 7
+         of entry 2, its condition inverted
+109      ``hold_first[6][7]`` written at the take  1, 3 / 0, 1  6, 7     completion first, 7 and 6
+         of entry 6, its condition inverted
+97       ``request_equal`` inverted                0, 5         8        equal stamps, first in 8 to
+                                                                         15
+=======  ========================================  ===========  =======  ============================
+
+No fault of this list passes. We have not run the mutant draw on this bench. The single
+order terms of other pairs of entries are covered only in part (Misses).
 
 The case of two directions out of timestamp order sends a class 0 request behind 24 dense
 slots stamped t, its completion at t + 2 on the idle port, a class 1 request to the same
@@ -501,8 +581,23 @@ Misses
 - ``signoff run --only design,bench`` passes all twelve runs of the top bench and all ten
   of the partition bench on the current RTL, and coverage and mutants ran in the same CI
   (clean clone of commit d641ebb, above). Gate-level runs were not repeated on this bench.
-- The top's mutant survivors 97, 109 and 110 change one hold list entry's stamp compare or
-  order terms; the entry cases reach entries 0 to 3 only (above).
+- An order term of two hold list entries decides a retry in our cases only for the pairs of
+  entries that hold one location's completion and its request, which goes first: all twelve
+  pairs of entries 0 to 3, entries k and 8 + k both ways round (k from 0 to 7), and the
+  completion in entry 2 with its request in 7 and in 7 with its request in 6. A fault of the
+  take condition of a single term of another pair (as mutants 109 and 110 are, above)
+  passes: ``hold_first[9][3]`` written at the take of entry 3 (link 0, bank 2) and
+  ``hold_first[5][6]`` written at the take of entry 5 (link 1, bank 4), made by hand in the
+  same copy, both pass ``tracker,hold_lists`` at commit c58214d. A case fills at most eight
+  such pairs, so all 240 ordered pairs would take about 30 more cases in each bank, which
+  the line's time does not allow.
+- Sixteen lookups of one location that are due within a few cycles are retried one every
+  three cycles, since each may go only after the one before it has issued. With
+  ``+hold_chain`` (not in the bench's list) ``hold_lists`` adds such a case, fifteen lookups
+  in turn and a request from behind a burst that goes first, and the last retry comes 50
+  core cycles after its due cycle, against the 34 that the plan derives (Hold lists), so the
+  run's end check fails. The plan counts only entries that may go; the trigger's sequence
+  margin still holds at 50 (89 + 16 + 1 + 50 core cycles against 256).
 - ``hold_capacity`` and ``bank_issue`` were written against the banks of the previous RTL,
   with hold lists of four that issued one lookup a cycle while anything was in them, and
   failed there (Verilator build of commit 0026e3d, both links alike): the reuses paired 10
