@@ -141,9 +141,11 @@ Open:
   full bank queue, with no hold list full: the entry behind the head stays in the queue when
   the head takes a hold entry or a late retry takes the entry's port.
 - The top's mutant draw at `d641ebb` passes its bars (26 of 30, 15 of 20 in control) with
-  three control survivors in the hold lists (97, 109, 110), two at entries that the entry
-  cases, written for lists of four, never use; no test has been added for them yet
-  (verification note, Coverage and mutants).
+  three control survivors in the hold lists (97, 109, 110). The entry cases now fill all
+  sixteen entries, and hand copies of the three and of 31 other hold list faults fail the
+  bench at `c58214d` (our Verilator build); the draw has not been run on it. A fault of a
+  single order term between entries that no case relates still passes (verification note,
+  Coverage and mutants, and Misses).
 - CI takes 34 minutes against about 20 (`d641ebb`): the top's bench, coverage and mutant
   builds each compile the bench of the larger tracker, and the mutant lane alone took 35.
 - The top's setup with hold lists of four: -101.9 ps at SS after the tree stage on 7,810
