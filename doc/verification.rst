@@ -54,7 +54,10 @@ together: 34.3 s in ``tracker,hold_lists`` (146,882 core cycles) against 29.3 s 
 for that line at commit 35396fb on the same machine within the hour, 14.3 s in
 ``apb,hold_capacity,bank_issue`` and 18.6 s in ``limits``. The lines this change leaves alone
 took 76.0 s of the total, so on that machine the bench was far above the command's 40 s
-before the change as well, and the change adds 5.0 s.
+before the change as well, and the change adds 5.0 s. ``signoff run signoff/fdt_top.toml
+--only design,bench`` at commit ff2d61d (the same bench) passed all twelve runs in its own
+build, which took 81 s in all, 22.7 s in ``tracker,hold_lists`` and 11.3 s in
+``apb,hold_capacity,bank_issue``, and noted that over 40 s slows gate-level runs and mutants.
 
 ===================  ==========================================================================
 run                  what it checks
