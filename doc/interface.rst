@@ -328,9 +328,11 @@ packing. Each idle cycle between the first and the last beat of a 256-byte flit 
 core cycle to it, since the later beats carry the first beat's timestamp. The eighth idle
 cycle closes the flit, so the three gaps of one flit add at most 21 core cycles and the
 skew is at most 89 core cycles (79 ns). A port that stops inside a flit holds the bound
-for eight core cycles at most. A held lookup leaves the hold list at most 34 core cycles
-after it is due, whatever the load, so it waits at most the skew, the due delay and
-35 core cycles.
+for eight core cycles at most. A held lookup that no other held lookup of its location goes
+before leaves the hold list at most 34 core cycles after it is due, whatever the load, so it
+waits at most the skew, the due delay and 35 core cycles. Lookups of one location that go
+one after another leave one every three core cycles, and sixteen of them took 50 core cycles
+after they were due.
 
 Records
 -------

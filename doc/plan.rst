@@ -331,11 +331,15 @@ Every entry of an index that goes before a held entry is due within 13 core cycl
 it: one of the other direction is taken by the time the bound passes it plus 12, and one
 of the same direction passes first. From four cycles after the last of them is due, a late
 entry that may go is chosen in every cycle, and at most 15 are ahead of it. A held entry
-therefore issues at most 34 core cycles after it is due, whatever the load. A held
-completion keeps its group sequence, so the trigger orders one cycle's pairs by it as for
-any other (Records by bank). It waits at most the skew (89 core cycles), the due delay and
-its first cycle, and the 34 cycles of the retry, and the 9-bit cycle count of the sequence
-tells apart 256 core cycles.
+that no other held entry of its index goes before therefore issues at most 34 core cycles
+after it is due, whatever the load. Entries of one index that go one after another are
+slower, since each is found ready only in the cycle after the one before it has issued, so
+a chain of them is retried one every three cycles. Sixteen such entries took 50 core cycles
+in the bench's chain case, which fails its 34-cycle check and is listed in the verification
+note. A held completion keeps its group sequence, so the trigger orders one cycle's pairs by
+it as for any other (Records by bank). It waits at most the skew (89 core cycles), the due
+delay and its first cycle, and the retry (50 cycles in the chain case), and the 9-bit cycle
+count of the sequence tells apart 256 core cycles.
 
 Records by bank
 ~~~~~~~~~~~~~~~

@@ -41,7 +41,9 @@ RTL before, with lists of four, it was placed, taken through its tree stage with
   lookups of its location that go before it by timestamp, a completion only behind such
   lookups or when it finds neither its request nor a younger request of its identity, and a
   held lookup is retried 16 core cycles after the other direction's bound has passed it, at
-  most 34 core cycles after that whatever the load. A reused tag's request and a completion
+  most 34 core cycles after that whatever the load unless other held lookups of its location
+  go first, which are retried one every three cycles (50 cycles for sixteen, a bench case
+  that fails against the plan's 34 and is listed open). A reused tag's request and a completion
   that overtakes its own request pair exactly (bench runs `order_reuse` and
   `order_overtake`), also at the rated rate: 60 reuses at two a core cycle behind the other
   direction's 114 data headers, and 24 overtakes at one in two cycles in three random draws
@@ -168,8 +170,11 @@ Open:
   two a core cycle would take about 27 entries a bank on average. Such traffic finds lists of
   16 full, and the lookups that cannot be held are lost and counted in `LOST<j>`.
 - A held completion's group sequence tells apart 256 core cycles against the skew, the due
-  delay and the 34 cycles of the retry (plan, Hold lists); the bench fails any retry later
-  than 34 cycles after its due cycle, and no run has come near the window.
+  delay and the retry (plan, Hold lists); the bench fails any retry later than 34 cycles
+  after its due cycle. A chain of sixteen held lookups of one location, each retried after
+  the one before it, waits 50 cycles (156 of the 256 in all), so the 34-cycle bound that the
+  plan derived does not hold for it; the case runs in `hold_lists` with `+hold_chain`,
+  outside the bench's twelve runs, and fails there (verification note, Misses).
 - Hold on the `msg_*` receive paths: 2.9 ps short at FF in func on top-54's tree (flat timing
   across the hierarchy with its routed partition, placement parasitics, before the top's hold
   step), met at SS (+9.8 ps) and in shift (+50.1 / +32.0 ps at SS / FF); met at FF on
