@@ -19,10 +19,10 @@ judges the partitions only through pairing. Its model follows each bank queue an
 bank record queue cycle by cycle, with the drain in all eight phases of its rotation.
 Each core cycle's lookups enter the model's group in arrival order, each direction in flit
 order and the two merged by timestamp (the older first, on equal timestamps a request first,
-otherwise downstream first). Each bank's hold list of four entries follows the tracker's
+otherwise downstream first). Each bank's hold list of sixteen entries follows the tracker's
 rules cycle by cycle: holds and reservations at issue, one entry a cycle, the entry behind
-the head only while the list is empty, retries only while the queue is empty, and the
-outcome at T2. The model keeps each list in the order its entries were taken, and the bench
+the head beside it whatever the list holds, the retry's choice over two cycles with the
+late retry that takes its port, and the outcome at T2. The model keeps each list in the order its entries were taken, and the bench
 follows beside it the entry number that the design gives each lookup (the lowest free
 one), so a case can check which entries its lookups take. The bound each bank sees is
 derived from the partition model. It is the lane 3 timestamp field of the direction's
