@@ -43,13 +43,13 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* IC
 
 # FLOORPLAN
 # Partitions in a row on the south edge at y = 4 um, 12 um channels, the row centred.
-# The banked tracker synthesizes to 145,537 cells (run top-27). Placed on the die of the
-# first full pass it stood at 45.7% outside the partitions with 1,361 global route overflow
-# (top-25), and at 46.6% on a die of 497.9 x 248.9 um (top-27), so the die is 489.2 x 244.6
-# um, for about 49% placed and 52% once the tree and repair are in. A die within the
-# limits' goal of 86,000 um2 would hold the top at about 90% (plan, Sizes and margins).
-export DIE_AREA = 0 0 489.24 244.62
-export CORE_AREA = 1.08 1.08 488.16 243.54
+# With hold lists of 16 entries the top's cells take 62,226 um2 outside the partitions, 77.6%
+# of the core outside them on a die of 489.2 x 244.6 um, where the tree stage's detailed
+# placement found no room for 17 cells (run top-57). The die is 529.2 x 264.6 um, for about
+# 62% placed. A die within the limits' goal of 86,000 um2 would hold the top's cells at
+# about 130% (plan, Sizes and margins).
+export DIE_AREA = 0 0 529.2 264.6
+export CORE_AREA = 1.08 1.08 528.12 263.52
 export FOOTPRINT_TCL = $(FDT_SCRIPTS)/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FDT_SCRIPTS)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1
