@@ -109,11 +109,13 @@ pack_fixed $root [expr {$root_x - [ord::microns_to_dbu 6.0]}] [expr {$core_top -
 utl::info FLW 973 "[llength $root] clock root cells fixed under the clk_core pin"
 
 # REGISTER BLOCK
-# Its registers below the clock root, inside the centre zone between the two bank rows.
+# Its registers below the clock root, inside the centre zone between the two bank rows. Each
+# cell is followed by eight free sites, since the placement's repair sizes fixed flip-flops up
+# in place and an SDFHx4 is six sites wider than an SDFHx1 (DPL-0033 with four, run top-58).
 set regs [names_matching {u_regs.*}]
 if {[llength $regs] == 0} {
   utl::error FLW 974 "no register block cells to place"
 }
 pack_fixed $regs [expr {$root_x - [ord::microns_to_dbu 10.0]}] [expr {$core_top - [ord::microns_to_dbu 6.0]}] \
-  [expr {$root_x + [ord::microns_to_dbu 10.0]}] 4
+  [expr {$root_x + [ord::microns_to_dbu 10.0]}] 8
 utl::info FLW 975 "[llength $regs] register block cells fixed in the centre zone"
