@@ -205,9 +205,11 @@ the group's writes of the same cycle, so the decision starts at flip-flops rathe
 behind the queue's read multiplexers and its pointer. The rest of each word is read
 through the multiplexers on its way to a port or a hold entry. The port registers load in
 every cycle in which the head or a held entry may issue, and the hold entry that a take
-would use whenever the head issues; the decision is applied only through the registered port enables and the hold
-list's flags that qualify every reader of those registers, so the clock gates' enables come
-from flip-flops and not from the decision.
+would use whenever the head issues, with its due count, passed flag, age and order bits;
+the decision is applied only through the registered port enables and the hold list's
+occupied and reserved flags, which qualify every reader of those registers, so the clock
+gates' enables come from flip-flops and the decision drives a few dozen flip-flops in each
+bank rather than every state bit of the new entry.
 
 A request writes at the end of T1 and a completion reads at the end of T1, so a completion
 reads every request issued in an earlier cycle. Requests read and set their valid bit

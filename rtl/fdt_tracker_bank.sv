@@ -669,6 +669,7 @@ module fdt_tracker_bank #(
   // up when its completion settles at the compare and is held otherwise. A retried entry
   // leaves at its issue, and a lookup held in its place in that cycle takes it.
   logic [HOLD-1:0] hold_take;
+  logic [HOLD-1:0] hold_load;          // the entry that a take would use
   logic [HOLD-1:0] hold_passes;
 
   // The entry behind the head takes an entry only as a completion behind a request that
@@ -679,6 +680,7 @@ module fdt_tracker_bank #(
 
   always_comb begin
     hold_take = take_slot & {HOLD{hold_taken}};
+    hold_load = take_slot & {HOLD{issue_head}};
     for (int i = 0; i < HOLD; i++) begin
       logic wait_up;
       logic [9:0] limit;
@@ -693,21 +695,35 @@ module fdt_tracker_bank #(
     if (reset_bank) begin
       hold_used     <= '0;
       hold_reserved <= '0;
-      hold_passed   <= '0;
-      hold_wait     <= '0;
     end else begin
       for (int i = 0; i < HOLD; i++) begin
         if (hold_take[i]) begin
           hold_used[i]     <= 1'b1;
           hold_reserved[i] <= queue_reserve;
-          hold_passed[i]   <= 1'b0;
-          hold_wait[i]     <= '0;
         end else if (retry_pick[i] || (compare_slot[i] && settled)) begin
           hold_used[i]     <= 1'b0;
           hold_reserved[i] <= 1'b0;
         end else if (compare_slot[i]) begin
           hold_reserved[i] <= 1'b0;
-        end else if (hold_used[i] && !hold_reserved[i]) begin
+        end
+      end
+    end
+  end
+
+  // The due counts and the order registers of an entry load whenever the head issues into
+  // it, which the take only narrows, so that the issue's decision drives the used and
+  // reserved flags alone. An entry loaded without a take is free after the cycle, and its
+  // count and order are read only while it is used and written again when it is taken.
+  always_ff @(posedge clk) begin
+    if (reset_bank) begin
+      hold_passed <= '0;
+      hold_wait   <= '0;
+    end else begin
+      for (int i = 0; i < HOLD; i++) begin
+        if (hold_load[i]) begin
+          hold_passed[i] <= 1'b0;
+          hold_wait[i]   <= '0;
+        end else if (hold_used[i] && !hold_reserved[i] && !retry_pick[i] && !compare_slot[i]) begin
           hold_passed[i] <= hold_passed[i] || hold_passes[i];
           if (hold_passed[i] && hold_wait[i] != WAIT_BITS'(WAIT_LAST)) begin
             hold_wait[i] <= hold_wait[i] + WAIT_BITS'(1);
@@ -721,9 +737,9 @@ module fdt_tracker_bank #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < HOLD; i++) begin
       for (int j = 0; j < HOLD; j++) begin
-        if (hold_take[i]) begin
+        if (hold_load[i]) begin
           hold_older[i][j] <= 1'b0;
-        end else if (hold_take[j]) begin
+        end else if (hold_load[j]) begin
           hold_older[i][j] <= 1'b1;
         end
       end
@@ -748,7 +764,7 @@ module fdt_tracker_bank #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < HOLD; i++) begin
       for (int j = 0; j < HOLD; j++) begin
-        if (j != i && hold_take[i]) begin
+        if (j != i && hold_load[i]) begin
           hold_first[j][i] <= new_same[j] && new_behind[j];
           hold_first[i][j] <= new_same[j] && !new_behind[j];
         end
@@ -766,7 +782,7 @@ module fdt_tracker_bank #(
 
     fdt_clk_gate u_gate (
       .clk         (clk),
-      .enable      (take_slot[i] && issue_head),
+      .enable      (hold_load[i]),
       .test_enable (scan_en),
       .gclk        (hold_clk)
     );
