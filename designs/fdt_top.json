@@ -19,6 +19,7 @@
     "rtl/fdt_dec_out.sv",
     "rtl/fdt_dec_stats.sv",
     "rtl/fdt_half_div.sv",
+    "rtl/fdt_kind_copy.sv",
     "rtl/fdt_link.sv",
     "rtl/fdt_link_counter.sv",
     "rtl/fdt_qtr_div.sv",

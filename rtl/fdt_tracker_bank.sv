@@ -73,7 +73,9 @@ module fdt_tracker_bank #(
 
   logic [KEY-1:0] head_key;
   logic [KEY-1:0] second_key;
-  logic [6:0]     candidate_index;  // index of the request among the two
+  logic [KEY-1:0] request_key;      // the two by kind, so the hold compares start at flip-flops
+  logic [KEY-1:0] completion_key;
+  logic           head_kind;        // copy of the head's kind for the port candidates
 
   // HOLD LIST STATE
   // A request waits here while an older completion may still close the request open at
@@ -117,17 +119,13 @@ module fdt_tracker_bank #(
   logic        other_second;
   logic [61:0]    request_candidate;
   logic [61:0]    completion_candidate;
-  logic [KEY-1:0] request_key;
-  logic [KEY-1:0] completion_key;
 
   always_comb begin
     issue_head           = count != '0;
     other_second         = issue_head && (count > (PTR+1)'(1)) &&
                            (second_key[0] != head_key[0]) && (second_key[7:1] != head_key[7:1]);
-    request_candidate    = head_key[0] ? second : head;
-    completion_candidate = head_key[0] ? head : second;
-    request_key          = head_key[0] ? second_key : head_key;
-    completion_key       = head_key[0] ? head_key : second_key;
+    request_candidate    = head_kind ? second : head;
+    completion_candidate = head_kind ? head : second;
   end
 
   // HOLD CONDITIONS
@@ -166,7 +164,7 @@ module fdt_tracker_bank #(
       request_wait    = request_wait | (hold_used[i] & request_same[i] & request_behind[i]);
       completion_wait = completion_wait | (hold_used[i] & completion_same[i] & !completion_before[i]);
     end
-    request_open = issue_found | (wen && waddr == candidate_index);
+    request_open = issue_found | (wen && waddr == request_key[7:1]);
     request_wait = request_wait | request_open;
 
     hold_free = |(~hold_used);
@@ -454,10 +452,18 @@ module fdt_tracker_bank #(
   );
 
   always_ff @(posedge issue_clk) begin
-    head_key        <= head_next;
-    second_key      <= second_next;
-    candidate_index <= head_next[0] ? second_next[7:1] : head_next[7:1];
+    head_key       <= head_next;
+    second_key     <= second_next;
+    request_key    <= head_next[0] ? second_next : head_next;
+    completion_key <= head_next[0] ? head_next : second_next;
   end
+
+  // The head's kind selects 124 bits of port data, so that select has a register of its own.
+  fdt_kind_copy u_kind (
+    .clk     (issue_clk),
+    .kind_in (head_next[0]),
+    .kind    (head_kind)
+  );
 
   // BANK PORTS
   // The issued request goes to the write port and the issued completion to the read port.
@@ -595,7 +601,7 @@ module fdt_tracker_bank #(
     .write_found (write_found),
     .read_index  (read_index),
     .read_found  (read_found),
-    .issue_index (candidate_index),
+    .issue_index (request_key[7:1]),
     .issue_found (issue_found),
     .clear_valid (close),
     .clear_index (pair_index)
