@@ -200,9 +200,11 @@ issues the entry behind the head in the same cycle when that entry is the other 
 has another index, so a bank takes a request and a completion in one cycle. A location's
 lookups therefore leave the queue in arrival order and no age matrix is needed. The fields of the head and of the
 entry behind it that the issue decides on (kind, index and the low 10 stamp bits) are kept
-in registers of their own, loaded as the queue moves from the entries behind them or from
-the group's writes of the same cycle, so the decision starts at flip-flops rather than
-behind the queue's read multiplexers and its pointer. The rest of each word is read
+in registers of their own, once by position and once by kind, loaded as the queue moves
+from the entries behind them or from the group's writes of the same cycle, so the decision
+and the hold list's compares start at flip-flops rather than behind the queue's read
+multiplexers and its pointer. A copy of the head's kind selects the words that go to the
+ports. The rest of each word is read
 through the multiplexers on its way to a port or a hold entry. The port registers load in
 every cycle in which the head or a held entry may issue, and the hold entry that a take
 would use whenever the head issues, with its due count, passed flag, age and order bits;
