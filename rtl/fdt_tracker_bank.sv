@@ -73,7 +73,9 @@ module fdt_tracker_bank #(
 
   logic [KEY-1:0] head_key;
   logic [KEY-1:0] second_key;
-  logic [6:0]     candidate_index;  // index of the request among the two
+  logic [KEY-1:0] request_key;      // the two by kind, so the hold compares start at flip-flops
+  logic [KEY-1:0] completion_key;
+  logic           head_kind;        // copy of the head's kind for the port candidates
 
   // HOLD LIST STATE
   // A request waits here while an older completion may still close the request open at
@@ -117,17 +119,13 @@ module fdt_tracker_bank #(
   logic        other_second;
   logic [61:0]    request_candidate;
   logic [61:0]    completion_candidate;
-  logic [KEY-1:0] request_key;
-  logic [KEY-1:0] completion_key;
 
   always_comb begin
     issue_head           = count != '0;
     other_second         = issue_head && (count > (PTR+1)'(1)) &&
                            (second_key[0] != head_key[0]) && (second_key[7:1] != head_key[7:1]);
-    request_candidate    = head_key[0] ? second : head;
-    completion_candidate = head_key[0] ? head : second;
-    request_key          = head_key[0] ? second_key : head_key;
-    completion_key       = head_key[0] ? head_key : second_key;
+    request_candidate    = head_kind ? second : head;
+    completion_candidate = head_kind ? head : second;
   end
 
   // HOLD CONDITIONS
@@ -166,7 +164,7 @@ module fdt_tracker_bank #(
       request_wait    = request_wait | (hold_used[i] & request_same[i] & request_behind[i]);
       completion_wait = completion_wait | (hold_used[i] & completion_same[i] & !completion_before[i]);
     end
-    request_open = issue_found | (wen && waddr == candidate_index);
+    request_open = issue_found | (wen && waddr == request_key[7:1]);
     request_wait = request_wait | request_open;
 
     hold_free = |(~hold_used);
@@ -454,10 +452,18 @@ module fdt_tracker_bank #(
   );
 
   always_ff @(posedge issue_clk) begin
-    head_key        <= head_next;
-    second_key      <= second_next;
-    candidate_index <= head_next[0] ? second_next[7:1] : head_next[7:1];
+    head_key       <= head_next;
+    second_key     <= second_next;
+    request_key    <= head_next[0] ? second_next : head_next;
+    completion_key <= head_next[0] ? head_next : second_next;
   end
+
+  // The head's kind selects 124 bits of port data, so that select has a register of its own.
+  fdt_kind_copy u_kind (
+    .clk     (issue_clk),
+    .kind_in (head_next[0]),
+    .kind    (head_kind)
+  );
 
   // BANK PORTS
   // The issued request goes to the write port and the issued completion to the read port.
@@ -595,7 +601,7 @@ module fdt_tracker_bank #(
     .write_found (write_found),
     .read_index  (read_index),
     .read_found  (read_found),
-    .issue_index (candidate_index),
+    .issue_index (request_key[7:1]),
     .issue_found (issue_found),
     .clear_valid (close),
     .clear_index (pair_index)
@@ -669,6 +675,7 @@ module fdt_tracker_bank #(
   // up when its completion settles at the compare and is held otherwise. A retried entry
   // leaves at its issue, and a lookup held in its place in that cycle takes it.
   logic [HOLD-1:0] hold_take;
+  logic [HOLD-1:0] hold_load;          // the entry that a take would use
   logic [HOLD-1:0] hold_passes;
 
   // The entry behind the head takes an entry only as a completion behind a request that
@@ -679,6 +686,7 @@ module fdt_tracker_bank #(
 
   always_comb begin
     hold_take = take_slot & {HOLD{hold_taken}};
+    hold_load = take_slot & {HOLD{issue_head}};
     for (int i = 0; i < HOLD; i++) begin
       logic wait_up;
       logic [9:0] limit;
@@ -693,21 +701,35 @@ module fdt_tracker_bank #(
     if (reset_bank) begin
       hold_used     <= '0;
       hold_reserved <= '0;
-      hold_passed   <= '0;
-      hold_wait     <= '0;
     end else begin
       for (int i = 0; i < HOLD; i++) begin
         if (hold_take[i]) begin
           hold_used[i]     <= 1'b1;
           hold_reserved[i] <= queue_reserve;
-          hold_passed[i]   <= 1'b0;
-          hold_wait[i]     <= '0;
         end else if (retry_pick[i] || (compare_slot[i] && settled)) begin
           hold_used[i]     <= 1'b0;
           hold_reserved[i] <= 1'b0;
         end else if (compare_slot[i]) begin
           hold_reserved[i] <= 1'b0;
-        end else if (hold_used[i] && !hold_reserved[i]) begin
+        end
+      end
+    end
+  end
+
+  // The due counts and the order registers of an entry load whenever the head issues into
+  // it, which the take only narrows, so that the issue's decision drives the used and
+  // reserved flags alone. An entry loaded without a take is free after the cycle, and its
+  // count and order are read only while it is used and written again when it is taken.
+  always_ff @(posedge clk) begin
+    if (reset_bank) begin
+      hold_passed <= '0;
+      hold_wait   <= '0;
+    end else begin
+      for (int i = 0; i < HOLD; i++) begin
+        if (hold_load[i]) begin
+          hold_passed[i] <= 1'b0;
+          hold_wait[i]   <= '0;
+        end else if (hold_used[i] && !hold_reserved[i] && !retry_pick[i] && !compare_slot[i]) begin
           hold_passed[i] <= hold_passed[i] || hold_passes[i];
           if (hold_passed[i] && hold_wait[i] != WAIT_BITS'(WAIT_LAST)) begin
             hold_wait[i] <= hold_wait[i] + WAIT_BITS'(1);
@@ -721,9 +743,9 @@ module fdt_tracker_bank #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < HOLD; i++) begin
       for (int j = 0; j < HOLD; j++) begin
-        if (hold_take[i]) begin
+        if (hold_load[i]) begin
           hold_older[i][j] <= 1'b0;
-        end else if (hold_take[j]) begin
+        end else if (hold_load[j]) begin
           hold_older[i][j] <= 1'b1;
         end
       end
@@ -748,7 +770,7 @@ module fdt_tracker_bank #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < HOLD; i++) begin
       for (int j = 0; j < HOLD; j++) begin
-        if (j != i && hold_take[i]) begin
+        if (j != i && hold_load[i]) begin
           hold_first[j][i] <= new_same[j] && new_behind[j];
           hold_first[i][j] <= new_same[j] && !new_behind[j];
         end
@@ -766,7 +788,7 @@ module fdt_tracker_bank #(
 
     fdt_clk_gate u_gate (
       .clk         (clk),
-      .enable      (take_slot[i] && issue_head),
+      .enable      (hold_load[i]),
       .test_enable (scan_en),
       .gclk        (hold_clk)
     );
