@@ -1155,6 +1155,45 @@ placement. Utilization is placed cell area over core area.
      - n/a
      - n/a
      - `top-58 <top-58.rst>`_
+   * - top-60
+     - 2026-12-26
+     - d77de90
+     - fdt_top
+     - the current RTL on a die of 529.2 x 264.6 um with eight free sites beside each fixed register block cell: placed and legal (-586.4 ps at SS on the issue's take), tree built, its setup repair held at -273.3 ps on the hold entries' word inputs and was stopped
+     - -586.4
+     - -6,661,189
+     - n/a
+     - n/a
+     - n/a
+     - 62,388
+     - 62.1%
+     - `top-60 <top-60.rst>`_
+   * - top-61
+     - 2026-12-26
+     - d683329
+     - fdt_top
+     - placement with the new hold entry's count, order and age bits loaded ahead of the take (-586.2 ps at SS, now from the head's kind fanout to the retry's port select); tree stage's setup repair at -296.8 ps when stopped for top-62
+     - -586.2
+     - -6,457,567
+     - n/a
+     - n/a
+     - n/a
+     - 62,292
+     - 62.0%
+     - `top-61 <top-61.rst>`_
+   * - top-62
+     - 2026-12-26
+     - c046718
+     - fdt_top
+     - placement with the request and completion keys in registers of their own and a copy of the head's kind for the port data: -452.0 ps at SS on the compare over the sixteen entries and the take
+     - -452.0
+     - -4,836,672
+     - -0.20
+     - n/a
+     - n/a
+     - 62,460
+     - 62.2%
+     - `top-62 <top-62.rst>`_
 
 
 Running the partition flow
