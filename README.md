@@ -29,11 +29,13 @@ The partition `fdt_dec` on the current RTL passes its whole sign-off as run dec-
 keeps global placement to 70% of the strip along the south edge and repairs hold with the
 kit's hold buffers, so the flit inputs' hold buffers leave the router room there; run dec-24
 without them stopped in detailed route with 9 violations at one spot. The top is not signed
-off. At the current RTL, whose tracker banks hold 16 lookups in each hold list, it places
-at 77.6% outside the partitions, misses setup by 625.5 ps at SS after placement, and its
-tree stage stops in detailed placement with 17 cells that find no room (run top-57). At the
-RTL before, with lists of four, it was placed, taken through its tree stage with setup
-101.9 ps short at SS, and routed globally with 5,393 overflow (run top-54).
+off. At the current RTL, whose tracker banks hold 16 lookups in each hold list, it places on
+a die of 529.2 x 264.6 um at 62.2% outside the partitions and misses setup by 452.0 ps at SS
+after placement, on the banks' issue decision over the sixteen entries (run top-62). The
+same die with the RTL before the last two issue changes was placed legally and taken
+through its clock tree, whose setup repair stalled at -273.3 ps (top-60). At the RTL with
+lists of four, the top was placed, taken through its tree stage with setup 101.9 ps short
+at SS, and routed globally with 5,393 overflow (run top-54).
 
 - A link's two directions reach the tag tracker in arrival order, and each bank keeps the
   order that pairing needs in a hold list of 16 lookups (interface note, Pairing at the top;
@@ -126,37 +128,43 @@ RTL before, with lists of four, it was placed, taken through its tree stage with
 
 Open:
 
-- The top's layout at the current RTL: hold lists of 16 entries add 12,600 um2 of cells over
-  lists of eight, and the top places at 77.6% outside the partitions with setup 625.5 ps
-  short at SS after placement on the banks' issue decision. Its tree stage stopped in
-  detailed placement with 17 cells unplaced beside the capture buffers and in a bank
-  (run top-57). Lists of eight placed at 63.7% and -555.9 ps (top-55), and lists of twelve
-  lost 5 lookups in the bench's random load. A die of 529.2 x 264.6 um stopped in detailed
-  placement on two register-block flip-flops that the repair had sized up in place over
-  their fixed neighbours (DPL-0033, top-58); marking the fixed cells dont_touch stopped the
-  scan stitch (top-59) and was taken back.
-  Held entries that keep only the low timestamp bits and an age order cheaper than a matrix
-  of flip-flops have not been tried.
+- The top's setup at the current RTL: -452.0 ps at SS after placement on a die of 529.2 x
+  264.6 um (run top-62), on the banks' issue decision, whose compare of the two candidates
+  against the sixteen hold entries and their OR take about 620 ps of the 888.8 ps cycle from
+  the key registers. Three changes to the issue have moved it from -625.5 ps (top-57, the
+  smaller die): the retry's choice over two cycles, the new entry's state loaded ahead of
+  the take (top-61) and the keys by kind in registers of their own (top-62). On the RTL
+  before the last two, the tree stage's setup repair went from -664.9 to -273.3 ps and held
+  there for 1,500 iterations (top-60), on the hold entries' word inputs, whose source
+  select waits for the request's compare. Comparing the next cycle's candidates a cycle
+  ahead has not been tried. The tree stage of top-62 had not ended when this was written.
+- The top's die and utilization: 529.2 x 264.6 um (140,030 um2) since run top-60, where
+  the hold lists of 16 entries took 77.6% outside the partitions on 489.2 x 244.6 um and
+  the tree stage found no room for 17 cells (top-57). The larger die places at 62.2%
+  against 52% (top-62), with eight free sites after each fixed register block cell, which
+  the repair sizes up in place (DPL-0033 in top-58 with four). Held entries that keep only
+  the low timestamp bits and an age order cheaper than a matrix of flip-flops have not been
+  tried.
 - The bench's random load at 80,000 core cycles lost 2 lookups on one link with one of four
   load seeds (about 2.5 million lookups in all), where the banks before the hold lists lost
   none; the load of the bench itself (20,000 core cycles) loses none. Both were lost on a
   full bank queue, with no hold list full: the entry behind the head stays in the queue when
   the head takes a hold entry or a late retry takes the entry's port.
-- The top's mutant draw at `d641ebb` passes its bars (26 of 30, 15 of 20 in control) with
-  three control survivors in the hold lists (97, 109, 110). The entry cases now fill all
-  sixteen entries, and hand copies of the three and of 31 other hold list faults fail the
-  bench at `c58214d` (our Verilator build); the draw has not been run on it. A fault of a
-  single order term between entries that no case relates still passes (verification note,
-  Coverage and mutants, and Misses).
-- CI took 36 minutes against about 20 on a clean clone of `35396fb`, with two layout jobs
-  running beside it. About 20 minutes of each of the top's bench, coverage and mutant lanes
-  was the C++ compile of a single function, the top bench's main process with every test
-  inlined. The tests now run in processes of their own. At `adc9555`, with other jobs
-  loading the machine, `make bench-top` took 2 min 13 s, `make coverage-top` 3 min 33 s and
-  `make mutants-top` 23 min 47 s, of which the mutant runs took 12.5 minutes and the proofs
-  of the survivors 4. The whole CI has not been run since. The top's mutants and its
-  abstract, synthesis and early sign-off (19 minutes at `35396fb`, 7.6 of them in ABC) now
-  set its length.
+- The top's mutant draw in CI at `7d9491c` passes its bars (27 of 30, 16 of 20 in control).
+  Its control survivors are 96 (the load condition of one order term of hold entry 4,
+  link 1 bank 5), 98 (the configuration resend after a core release), 102 (the packer's
+  idle count where it holds at 15) and 106 (the passed flag and due count of one hold entry of
+  link 0 bank 7 updated in every cycle, also while the entry is reserved), none with a test of its own yet. The entry cases fill all
+  sixteen entries, and hand copies of the earlier survivors 97, 109 and 110 and of 31 other
+  hold list faults fail the bench at `c58214d` (our Verilator build). A fault of a single
+  order term between entries that no case relates still passes (verification note,
+  Coverage and mutants, and Misses), which is what survivor 96 may be.
+- CI took 24 minutes on a clean clone of `7d9491c` (20 passed), with three layout jobs
+  running beside it, against about 20. The top's bench and coverage now take 160 and 242 s,
+  since the bench's tests run in processes of their own (the bench's main process with
+  every test inlined took 20 minutes of C++ compile at `35396fb`, where CI took 36). The
+  top's synthesis (1,028 s, most of it in ABC on one thread) and mutants (1,130 s) now set
+  its length.
 - The top's setup with hold lists of four: -101.9 ps at SS after the tree stage on 7,810
   endpoints (run top-54), -154.7 ps before the clock gates' enables came from registers
   (top-53d). The worst families lie within 25 ps of each other over the banks, the packer and
@@ -255,7 +263,10 @@ by timestamp (from `7060603`). That stage lost lookups at the rated rate and hel
 past 20 core cycles, so hold lists in the tracker banks replaced it (from `8c34bf4`; timing
 changes in `5a78bce`, `1e2c112` and `1089806`; the issue retimed with its cycle behaviour
 kept in `18d1c42` to `2021456`; one order for a location's lookups in `fbf6d17`; the port
-and hold clock gates enabled from registers in `151d38b`). The
+and hold clock gates enabled from registers in `151d38b`; the lists of 16 with the
+entry behind the head issued beside it in `575863b`; the new entry's state loaded ahead of
+the take in `d683329` and the issue keys by kind in `c046718`, both with the cycle
+behaviour kept). The
 partition's ingress closes an open flit
 on `cfg_enable` 0 and after 8 idle cycles (`6fccd6a`).
 
@@ -266,26 +277,26 @@ placement parasitics, clock tree figures placement parasitics.
 
 | target | specification | measured | state | run, commit |
 |---|---|---|---|---|
-| ingress per direction | 72 GB/s | 72.007 GB/s | met | bench `workload` in CI on a clean clone of `d641ebb` (`make test`, 20 passed, 0 failed) |
-| tracker lookups per half-rate cycle | 8 | 8.000, no lookup lost; 80 requests at two a core cycle behind the other direction's burst of 120 data headers pair with none lost; 400 transactions at one a core cycle in one bank pair with none lost; a random load of 7.74 lookups per half-rate cycle loses none in 20,000 core cycles, and 2 in about 2.5 million lookups over four 80,000-cycle loads (outside the bench) | met in the bench; 2 lost in the long loads | benches `workload`, `rate_behind_burst` and `bank_issue`, CI at `d641ebb`; long loads in our Verilator build of `575863b` |
-| flit beat to trigger, no contention | at most 20 core cycles | 17, and 17 behind the other direction's open 256-byte flit at every beat pace | met | benches `latency` and `trigger_behind_flit`, CI at `d641ebb` |
-| line and branch coverage | 90% | fdt_top 99.7% / 99.4%, fdt_dec 99.6% / 98.9% | met | CI on a clean clone of `d641ebb` (`make coverage-top coverage-dec`), 20 passed, 0 failed |
+| ingress per direction | 72 GB/s | 72.007 GB/s | met | bench `workload` in CI on a clean clone of `7d9491c` (`make test`, 20 passed, 0 failed) |
+| tracker lookups per half-rate cycle | 8 | 8.000, no lookup lost; 80 requests at two a core cycle behind the other direction's burst of 120 data headers pair with none lost; 400 transactions at one a core cycle in one bank pair with none lost; a random load of 7.74 lookups per half-rate cycle loses none in 20,000 core cycles, and 2 in about 2.5 million lookups over four 80,000-cycle loads (outside the bench) | met in the bench; 2 lost in the long loads | benches `workload`, `rate_behind_burst` and `bank_issue`, CI at `7d9491c`; long loads in our Verilator build of `575863b`, whose cycle behaviour the later issue changes keep (all bench runs print the same lines) |
+| flit beat to trigger, no contention | at most 20 core cycles | 17, and 17 behind the other direction's open 256-byte flit at every beat pace | met | benches `latency` and `trigger_behind_flit`, CI at `7d9491c` |
+| line and branch coverage | 90% | fdt_top 99.7% / 99.4%, fdt_dec 99.6% / 98.9% | met | CI on a clean clone of `7d9491c` (`make coverage-top coverage-dec`), 20 passed, 0 failed |
 | setup, fdt_dec routed | met | +0.07 ps at SS into the register that the routed ECO moved to a nearer clock leaf, +12.3 ps on the same route before the move (sign-off, dec-25); -37.4 ps on 20 message outputs with the old 304 ps split of their path (sign-off, dec-23) | met | dec-25, `1f3f8d5`; dec-23, `6fccd6a` |
 | hold, fdt_dec routed | met | met in both modes: +1.9 ps at least (sign-off, dec-25) | met | dec-25, `1f3f8d5` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
-| setup, fdt_top | met | at the current RTL (top-57): -625.5 ps after placement on the banks' issue decision, tree stage stopped in detailed placement; with lists of four (top-54, not routed): -255.7 ps after placement on 5,058 endpoints, -101.9 ps after the tree stage on 7,810 endpoints over the banks' port and issue registers, the packer's slots, the trigger and the SRAM inputs; the 880 receive-register inputs fed by `msg_*` are not in these figures, and flat timing meets setup there by 1,339.6 ps at SS on top-54's tree (own-flat-fdt_top); with the port and hold gates enabled by the issue's decision (top-53d): -261.0 and -154.7 ps; before the retiming (top-52): -551.0 and -342.9 ps; with the order stage (top-49): -81.4 ps after the tree stage, -115.5 ps after the repair on the global routes; before the order stage, routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-57, `575863b`; top-54, `151d38b`; top-53d, `2021456`; top-52, `1089806`; top-49, `966a758`; top-45, `6ed14c7`; top-21, `5e32163` |
+| setup, fdt_top | met | at the current RTL (top-62, die of 529.2 x 264.6 um): -452.0 ps after placement on the banks' issue decision over the sixteen hold entries; the RTL before its last two issue changes (top-60): -586.4 ps after placement and -273.3 ps where the tree stage's setup repair stalled; on the smaller die (top-57): -625.5 ps after placement, tree stage stopped in detailed placement; with lists of four (top-54, not routed): -255.7 ps after placement on 5,058 endpoints, -101.9 ps after the tree stage on 7,810 endpoints over the banks' port and issue registers, the packer's slots, the trigger and the SRAM inputs; the 880 receive-register inputs fed by `msg_*` are not in these figures, and flat timing meets setup there by 1,339.6 ps at SS on top-54's tree (own-flat-fdt_top); with the port and hold gates enabled by the issue's decision (top-53d): -261.0 and -154.7 ps; before the retiming (top-52): -551.0 and -342.9 ps; with the order stage (top-49): -81.4 ps after the tree stage, -115.5 ps after the repair on the global routes; before the order stage, routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-62, `c046718`; top-60, `d77de90`; top-57, `575863b`; top-54, `151d38b`; top-53d, `2021456`; top-52, `1089806`; top-49, `966a758`; top-45, `6ed14c7`; top-21, `5e32163` |
 | hold, fdt_top | met | the receive-register inputs fed by `msg_*` are not in these figures: flat timing on top-54's tree with its routed partition, before the top's hold step, misses hold there by 2.9 ps at FF in func and meets it by 9.8 ps at SS, and in shift by 50.1 ps at SS and 32.0 ps at FF (own-flat-fdt_top; +4.8 ps at FF on top-53c's tree; 87.8 ps short at FF on top-49's global routes with the order stage); top-54's hold step on its tree ended at -12.8 ps at FF after 4,672 buffers; routed with the kit's hold buffers: -2.3 ps at FF on one endpoint in func and in shift, met at SS and TT (sign-off, top-45); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-54, `151d38b`; top-53c, `ed6b673`; top-49, `966a758`; top-45, `6ed14c7`; top-21, `5e32163` |
 | slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | routed with the kit's hold buffers: 180 pins over the slew limit at SS (0.840 ns at most), 76 at TT, 83 at FF, 4 over capacitance (35.0 fF), on the ECO's HB1xp67 wire buffers and the pins they drive (sign-off); banked tracker routed (top-32's tree): 570 pins over at SS (sign-off) | open | top-45, `6ed14c7`; top-40, `1e29a48` |
 | DRC and LVS | clean | fdt_dec clean with the kit's hold buffers (sign-off, dec-25); fdt_top with the kit's hold buffers routed with 0 detailed route violations and no antenna violation, ECO route clean, GDS written; the DRC and LVS decks not yet run on it; the first full pass had 19 rule types beyond a stock block's and 2,014 LVS shorts | open (top); met (partition) | dec-25, `1f3f8d5`; top-45, `6ed14c7`; top-21, `5e32163` |
-| insertion delay, clk_core | at most 595 ps | fdt_top: no tree at the current RTL (top-57 stopped in its tree stage); with hold lists of four 743.6 ps at SS (499.5 ps at FF) on top-54's tree (own check), the tree's target set by link 0 bank 1's write port gate; 711.5 ps on top-53c's tree; 627.7 ps with the order stage (top-49); fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF); 555.7 ps at SS and 391.5 ps at FF on top-45's global routes (own check), not yet on a routed top | open (top); met (partition) | top-54, `151d38b`; top-53c, `ed6b673`; top-49, `966a758`; dec-14, `7b70067`; top-39, `025dc5c`; top-45, `27043b9` |
-| insertion delay, divided | at most 714 ps | fdt_top: no tree at the current RTL (top-57); with hold lists of four 726.9 ps (clk_half, over the limit) and 693.3 ps (clk_qtr) at SS on top-54's tree (own check); 692.7 and 655.0 ps on top-53c's tree; fdt_dec 262.8 ps at most (clk_half); fdt_top 604.3 ps (clk_half) and 539.6 ps (clk_qtr) at SS on top-45's global routes | open (top); met (partition) | top-54, `151d38b`; top-53c, `ed6b673`; dec-14, `7b70067`; top-45, `27043b9` |
-| skew | 80 ps in a partition, 100 ps across | no tree at the current RTL (top-57); with hold lists of four, on top-54's tree with its routed partition (own check): clk_core across levels 117.4 ps at SS, over the limit, 96.8 ps at FF; clk_half across levels 88.4 / 55.4 ps, core/half 92.0 / 89.6 ps, half/quarter 38.4 / 52.3 ps and each partition's clk_core 79.3 / 66.7 ps, met; on top-53c's tree clk_core across levels 110.3 / 102.9 ps; with the order stage (top-49): clk_half across levels 122.3 / 129.5 ps and core/half 129.0 / 121.9 ps; on top-45's global routes (own check, after the hold steps): across levels clk_core 68.1 / 69.7 ps, clk_half 103.0 ps at SS; not yet on a routed top | open (top); met (partition) | top-54, `151d38b`; top-53c, `ed6b673`; top-49, `966a758`; top-45, `27043b9`; dec-14, `7b70067` |
+| insertion delay, clk_core | at most 595 ps | fdt_top: on top-60's tree (RTL before the last two issue changes, die of 529.2 x 264.6 um) 759.5 ps at most at SS in the tree stage's own report (placement parasitics), 622.4 ps at least; 800.3 ps at most on top-61's tree; no own clock check at the current RTL; with hold lists of four 743.6 ps at SS (499.5 ps at FF) on top-54's tree (own check), the tree's target set by link 0 bank 1's write port gate; 711.5 ps on top-53c's tree; 627.7 ps with the order stage (top-49); fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF); 555.7 ps at SS and 391.5 ps at FF on top-45's global routes (own check), not yet on a routed top | open (top); met (partition) | top-60, `d77de90`; top-61, `d683329`; top-54, `151d38b`; top-53c, `ed6b673`; top-49, `966a758`; dec-14, `7b70067`; top-39, `025dc5c`; top-45, `27043b9` |
+| insertion delay, divided | at most 714 ps | fdt_top: on top-60's tree 721.0 ps (clk_half) and 722.1 ps (clk_qtr) at most at SS in the tree stage's own report, over the limit; 763.1 and 766.2 ps on top-61's tree; no own clock check at the current RTL; with hold lists of four 726.9 ps (clk_half, over the limit) and 693.3 ps (clk_qtr) at SS on top-54's tree (own check); 692.7 and 655.0 ps on top-53c's tree; fdt_dec 262.8 ps at most (clk_half); fdt_top 604.3 ps (clk_half) and 539.6 ps (clk_qtr) at SS on top-45's global routes | open (top); met (partition) | top-60, `d77de90`; top-61, `d683329`; top-54, `151d38b`; top-53c, `ed6b673`; dec-14, `7b70067`; top-45, `27043b9` |
+| skew | 80 ps in a partition, 100 ps across | no own clock check at the current RTL (the tree stage's own report on top-60's tree spreads clk_core's top sinks over 622.4 to 759.5 ps); with hold lists of four, on top-54's tree with its routed partition (own check): clk_core across levels 117.4 ps at SS, over the limit, 96.8 ps at FF; clk_half across levels 88.4 / 55.4 ps, core/half 92.0 / 89.6 ps, half/quarter 38.4 / 52.3 ps and each partition's clk_core 79.3 / 66.7 ps, met; on top-53c's tree clk_core across levels 110.3 / 102.9 ps; with the order stage (top-49): clk_half across levels 122.3 / 129.5 ps and core/half 129.0 / 121.9 ps; on top-45's global routes (own check, after the hold steps): across levels clk_core 68.1 / 69.7 ps, clk_half 103.0 ps at SS; not yet on a routed top | open (top); met (partition) | top-54, `151d38b`; top-53c, `ed6b673`; top-49, `966a758`; top-45, `27043b9`; dec-14, `7b70067` |
 | cells, fdt_dec | about 27,000 | 24,335 synthesized | met | dec-23, `6fccd6a` |
-| cells, fdt_top's own | about 18,000 (limits: 60,000 placed) | 284,622 synthesized at the current RTL, with hold lists of 16 (top-57; 220,479 with lists of 8, top-55); 209,034 with lists of four (top-54); 204,611 before the one order of a location's lookups and the gates' enables (top-53c); 191,002 before the issue registers (top-52); 185,963 with the order stage (top-49); 145,537 with the banked tracker before them, 32,742 of them flip-flops | open | top-57, `575863b`; top-55, `31371e5`; top-54, `151d38b`; top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; top-27, `f5f0ffb` |
+| cells, fdt_top's own | about 18,000 (limits: 60,000 placed) | 285,754 synthesized at the current RTL, with hold lists of 16 (top-62; 284,622 before its last two issue changes, top-57; 220,479 with lists of 8, top-55); 209,034 with lists of four (top-54); 204,611 before the one order of a location's lookups and the gates' enables (top-53c); 191,002 before the issue registers (top-52); 185,963 with the order stage (top-49); 145,537 with the banked tracker before them, 32,742 of them flip-flops | open | top-62, `c046718`; top-57, `575863b`; top-55, `31371e5`; top-54, `151d38b`; top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; top-27, `f5f0ffb` |
 | utilization, fdt_dec | 54% | 55.4% placed, 63.2% routed (67.1% in dec-15) | open | dec-14, `7b70067`; dec-17, `e02600a` |
-| utilization, fdt_top | 52% | 77.6% placed at the current RTL (own floorplan check, top-57); 63.7% with lists of 8 (top-55); 59.9% with lists of four (top-54); 59.2% in top-53c; 57.3% before the issue registers (top-52); 56.6% with the order stage (top-49); 49.0% before it | open | top-57, `575863b`; top-55, `31371e5`; top-54, `151d38b`; top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; top-46, `4813285` |
-| outline | about 2:1, die at most 86,000 um2 (limits) | 2.00:1, 489.24 x 244.62 um (119,679 um2) | open (die area) | top-28, `4174147` |
-| channels between partitions | at most 12 um | 11.93 um | met | top-28, `4174147` |
+| utilization, fdt_top | 52% | 62.2% placed at the current RTL on the die of 529.2 x 264.6 um (own floorplan check, top-62); 77.6% on the die of 489.2 x 244.6 um (top-57); 63.7% with lists of 8 (top-55); 59.9% with lists of four (top-54); 59.2% in top-53c; 57.3% before the issue registers (top-52); 56.6% with the order stage (top-49); 49.0% before it | open | top-62, `c046718`; top-57, `575863b`; top-55, `31371e5`; top-54, `151d38b`; top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; top-46, `4813285` |
+| outline | about 2:1, die at most 86,000 um2 (limits) | 2.00:1, 529.2 x 264.6 um (140,030 um2) since the hold lists of 16 (489.24 x 244.62 um, 119,679 um2, before) | open (die area) | top-60, `d77de90`; top-28, `4174147` |
+| channels between partitions | at most 12 um | 11.93 um | met | top-62, `c046718`; top-28, `4174147` |
 | SLVT share | at most 32% | fdt_dec 9.2%, fdt_top 14.7% at global route (own check) | met | dec-14, `7b70067`; top-28, `71b71ce` |
 | routing layers | M6 partition, M7 top | fdt_dec highest M6, fdt_top highest M7 (own check) | met | dec-14, `7b70067`; top-28, `4174147` |
 | static IR drop | 3% per rail (1.0% partition share, 2.0% top) | fdt_dec 0.47% VDD, 0.43% VSS (sign-off, dec-25); fdt_top of the first full pass 4.08% on VDD, 2.99% on VSS (sign-off); the banked top is not routed | open (top); met (partition) | dec-25, `1f3f8d5`; top-21, `5e32163` |
@@ -301,7 +312,7 @@ the sign-off command, which judges every level and is not part of this repositor
 
 | command | does |
 |---|---|
-| `make test` | the CI test, about 35 minutes (34 at `d641ebb`): bench, coverage and both levels' mutants; the partition through placement with its checks and early sign-off; the top's synthesis, floorplan, floorplan faults and early sign-off |
+| `make test` | the CI test, about 25 minutes (24 at `7d9491c` with layout jobs beside it): bench, coverage and both levels' mutants; the partition through placement with its checks and early sign-off; the top's synthesis, floorplan, floorplan faults and early sign-off |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each, and the own checks and simulations (hours; summary in `build/full/results`) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make -C flow/fdt_dec gds` | the partition from RTL to GDS and its hand-off views |
