@@ -238,7 +238,22 @@ cases of entries 0 to 3 never put such a pair in entries 6 and 7 or in 2 and 7, 
 why 110 survived although entry 2 is used. The same inversion applied to all the terms of
 entry 2 at once fails the old cases (below). Mutants 98 and 103 are of the kinds discussed
 below (the configuration resend after a core release, and the packer's idle count where it
-holds at 15), and have no test of their own yet. The draw at commit de00176, with lists of
+holds at 15), and have no test of their own yet.
+
+The draw in CI at commit 7d9491c, on the RTL that loads a new hold entry's state whenever
+the head issues into it and keeps the issue keys by kind, and on the bench with the entry
+cases over sixteen entries, catches 27 of 30 over all modules and 16 of 20 in control.
+Mutants 97, 109 and 110 are no longer drawn. The control survivors are 96, 98, 102 and 106.
+Mutant 96 inverts the load condition of one order term of entry 4 (bank 5 of link 1), the
+single-term fault that Misses lists. Mutant 106 holds at 1 the condition under which one
+entry of bank 7 of link 0 updates its passed flag and due count, so they also move while
+the entry is free, retried or reserved. A free or retried entry's count is cleared when it
+is taken, so the fault shows only for a completion whose bound passes in the two cycles of
+its reservation and that then stays held, which becomes due up to two cycles early. No case
+checks a due cycle that closely. Mutants 98 and 102 are the resend and idle count
+survivors below. None of the four has a test of its own yet.
+
+The draw at commit de00176, with lists of
 four, caught 27 of 30 and 17 of 20 in control, with survivors 99, 100 and 102, discussed
 below. A draw on the bench without the entry cases of
 ``hold_lists`` (commit 4131860) caught 10 of 20 in control: seven survivors changed a hold
