@@ -1012,6 +1012,19 @@ placement. Utilization is placed cell area over core area.
      - 5,817
      - 64.2% routed (cells without taps)
      - `dec-25 <dec-25.rst>`_
+   * - dec-26
+     - 2026-12-26
+     - 35396fb
+     - fdt_dec
+     - dec-25's partition rebuilt from the checkout on a new machine to GDS; SIGNOFF PASS with the same figures
+     - +0.07
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 5,817
+     - 64.7% (sign-off)
+     - `dec-26 <dec-26.rst>`_
    * - top-52
      - 2026-12-25
      - 1089806
