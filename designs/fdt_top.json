@@ -84,8 +84,8 @@
       "+test=latency,trigger_behind_flit",
       "+test=resets",
       "+test=record_port",
-      "+test=div_sync",
-      "+test=bursts",
+      "+test=div_sync,hold_due",
+      "+test=bursts,hold_order",
       "+test=tracker,hold_lists",
       "+test=capture_burst16,capture_burst",
       "+test=apb,hold_capacity,bank_issue",

@@ -1135,7 +1135,7 @@ module fdt_tb;
       "capture_burst", "capture_burst16", "apb", "model_cases", "order_reuse",
       "order_overtake", "order_stall", "order_backlog", "rate_behind_burst",
       "trigger_behind_flit", "bank_conflicts", "hold_lists", "hold_capacity", "bank_issue",
-      "limits": begin
+      "limits", "hold_order", "hold_due": begin
         test_request = name;
         test_requests++;
         wait (test_served == test_requests);
@@ -1183,6 +1183,8 @@ module fdt_tb;
   `FDT_TEST_PROCESS(hold_capacity)
   `FDT_TEST_PROCESS(bank_issue)
   `FDT_TEST_PROCESS(limits)
+  `FDT_TEST_PROCESS(hold_order)
+  `FDT_TEST_PROCESS(hold_due)
 `undef FDT_TEST_PROCESS
 
   // ---------------------------------------------------------------------------
@@ -1256,10 +1258,13 @@ module fdt_tb;
   // WATCHDOG
   // The limits run waits 65,600 core cycles for one saturated latency, the bank queue run
   // takes about 90,000 core cycles, and the hold list cases in all sixteen banks after the
-  // tracker run about 147,000 together. The random load of bank_issue gets 2 ns for each of
-  // its core cycles, which also covers its drain.
+  // tracker run about 147,000 together, and the cases of hold_order and hold_due about
+  // 34,000 and 28,000 after the run before them. The random load of bank_issue gets 2 ns for
+  // each of its core cycles, which also covers its drain.
   initial begin
     #40000.0;
+    if (test_name == "bursts,hold_order" || test_name == "div_sync,hold_due")
+      #20000.0;
     if (test_name == "limits")
       #60000.0;
     if (test_name == "bank_conflicts")

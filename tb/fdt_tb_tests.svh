@@ -3219,19 +3219,7 @@
         entry_stale(b, stale[n - 18][0], stale[n - 18][1], stale[n - 18][2], stale[n - 18][3],
                     stale[n - 18][4], stale[n - 18][5]);
       end else if (n < 28) begin
-        // the requests that keep the write port busy follow the model's first due request
-        entry_order_halves(b, n - 26);
-        due   = NEVER;
-        limit = cycle + 400;
-        while (due == NEVER && cycle < limit) begin
-          @(posedge clk_core);
-          due = request_due(b, n - 26);
-        end
-        if (due == NEVER || due < cycle + 8)
-          fail($sformatf("case %s: no due cycle in time from the model", entry_name));
-        while (cycle + 6 < due)
-          @(posedge clk_core);
-        entry_write_busy(b);
+        entry_order_case(b, n - 26, 0);
       end else if (n < 30) begin
         entry_equal_halves(b, n - 28);
       end else if (n < 32) begin
@@ -3245,21 +3233,48 @@
         entry_chain_mixed(b);
       end
 
-      // every lookup taken and decided, the trigger past, and every record delivered
-      do
-        @(posedge clk_core);
-      while (entry_busy());
-      wait_core(TRIGGER_AFTER_ISSUE + 4);
-      entry_following = 0;
-      limit = cycle + 300;
-      while ((book[0].pending > 0 || book[1].pending > 0) && cycle < limit)
-        @(posedge clk_core);
-      if (cycle >= limit)
-        fail($sformatf("case %s: %0d and %0d pair records still to come 300 cycles after the model made them",
-                       entry_name, book[0].pending, book[1].pending));
-      entry_case_end(b);
+      entry_case_finish(b);
     end
     trig_limit = TRIGGER_LIMIT;
+  endtask
+
+  // The requests that keep the write port busy follow the model's first due request.
+  task automatic entry_order_case(int b, bit upper, int shift);
+    longint limit;
+    longint due;
+    entry_order_halves(b, upper, shift);
+    due   = NEVER;
+    limit = cycle + 400;
+    while (due == NEVER && cycle < limit) begin
+      @(posedge clk_core);
+      due = request_due(b, upper);
+    end
+    if (due == NEVER || due < cycle + 8)
+      fail($sformatf("case %s: no due cycle in time from the model", entry_name));
+    while (cycle + 6 < due)
+      @(posedge clk_core);
+    entry_write_busy(b);
+  endtask
+
+  // Every lookup taken and decided, the trigger past, and every record delivered. With
+  // +case_trace each case prints its name and last cycle, so that an error reported by the
+  // port checks can be placed in its case.
+  task automatic entry_case_finish(int b);
+    longint limit;
+    do
+      @(posedge clk_core);
+    while (entry_busy());
+    wait_core(TRIGGER_AFTER_ISSUE + 4);
+    entry_following = 0;
+    limit = cycle + 300;
+    while ((book[0].pending > 0 || book[1].pending > 0) && cycle < limit)
+      @(posedge clk_core);
+    if (cycle >= limit)
+      fail($sformatf("case %s: %0d and %0d pair records still to come 300 cycles after the model made them",
+                     entry_name, book[0].pending, book[1].pending));
+    entry_case_end(b);
+    if ($test$plusargs("case_trace"))
+      $display("CASE %s ended in cycle %0d", entry_name, cycle);
   endtask
 
   int unsigned swaps_start [2];
@@ -3624,10 +3639,11 @@
     return eight_beat(messages);
   endfunction
 
-  function automatic beat_t half_completions(int b, int s);
+  // With a shift, place m of the flit holds the completion of location m - shift (mod 8).
+  function automatic beat_t half_completions(int b, int s, int shift = 0);
     bit [95:0] messages [$];
-    for (int k = 0; k < 8; k++)
-      messages.push_back(completion_message(0, tag_at(0, half_location(b, s, k))));
+    for (int m = 0; m < 8; m++)
+      messages.push_back(completion_message(0, tag_at(0, half_location(b, s, (m + 8 - shift) % 8))));
     return eight_beat(messages);
   endfunction
 
@@ -3644,17 +3660,19 @@
   // when the request is taken decides the retry. A request to a ninth location follows the
   // eight, so that an order term rewritten after the take would differ. With upper set,
   // fillers keep entries 0 to 7 while the completions are read and leave before the
-  // requests come, so the completions take entries 8 to 15 and the requests 0 to 7.
-  function automatic void entry_order_halves(int b, bit upper);
+  // requests come, so the completions take entries 8 to 15 and the requests 0 to 7. A
+  // shift moves the completion of the request in entry 8 * !upper + k to entry
+  // 8 * upper + (k + shift) mod 8, so the eight shifts give every pair across the halves.
+  function automatic void entry_order_halves(int b, bit upper, int shift = 0);
     int        last;
     bit [95:0] messages [$];
     last         = other_location(b, 8 + upper);
-    entry_name   = $sformatf("completions in entries %0d to %0d first, their requests in the other half of bank %0d",
-                             8 * upper, 8 * upper + 7, b);
+    entry_name   = $sformatf("completions in entries %0d to %0d first, their requests in the other half of bank %0d, shifted by %0d",
+                             8 * upper, 8 * upper + 7, b, shift);
     entry_counts = '{17, upper ? 8 : 0, 8};
     entry_least  = '{8, upper ? 16 : 8, 0, 0, 1, 0};
     for (int k = 0; k < 8; k++) begin
-      expect_entry(KIND_COMPLETION, half_location(b, upper, k), 0, 8 * upper + k);
+      expect_entry(KIND_COMPLETION, half_location(b, upper, k), 0, 8 * upper + (k + shift) % 8);
       expect_entry(KIND_REQUEST, half_location(b, upper, k), 0, 8 * !upper + k);
     end
     for (int j = 0; j < 2; j++)
@@ -3667,7 +3685,7 @@
       beat_at(2 * j, 16, half_requests(b, upper, 0));
       messages = '{request_message(0, tag_at(0, last))};
       beat_at(2 * j, 17, slot_beat(messages));
-      beat_at(2 * j + 1, 17, half_completions(b, upper));
+      beat_at(2 * j + 1, 17, half_completions(b, upper, shift));
       messages = '{completion_message(0, tag_at(0, last))};
       beat_at(2 * j + 1, 120, slot_beat(messages));
     end
@@ -3819,6 +3837,169 @@
       beat_at(2 * j, 140, slot_beat('{completion_message(1, tag_at(1, loc))}));
     end
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // HOLD TIMING: order terms across the halves of a list, and a due cycle after a reservation
+  // ---------------------------------------------------------------------------
+  // These cases run in a process of their own for the reason given for the entry cases.
+  int timing_bank;
+  bit timing_due;
+  int timing_requests = 0;
+  int timing_served = 0;
+
+  initial begin : timing_server
+    forever begin
+      wait (timing_requests > timing_served);
+      if (timing_due)
+        due_cases(timing_bank);
+      else
+        order_cases(timing_bank);
+      timing_served++;
+    end
+  end
+
+  task automatic run_timing_cases(int b, bit due);
+    timing_bank = b;
+    timing_due  = due;
+    timing_requests++;
+    wait (timing_served == timing_requests);
+  endtask
+
+  task automatic timing_begin();
+    startup();
+    apb_write(ADDR_THRESH, 0);
+    apb_write(ADDR_THRESH + 4, 0);
+    apb_write(ADDR_CTRL, 32'h3f);
+    wait_config();
+  endtask
+
+  task automatic timing_end();
+    apb_write(ADDR_TRIG_CLEAR, 3);
+    apb_write(ADDR_CTRL, CTRL_RESET);
+    apb_write(ADDR_THRESH, THRESH_RESET);
+    apb_write(ADDR_THRESH + 4, THRESH_RESET);
+    wait_config();
+    settle();
+    check_counters();
+  endtask
+
+  // The order case of hold_lists with the seven other shifts in every bank. A fault of one
+  // order term between a request in one half and a completion in the other lets the
+  // completion retry first, so it is unmatched and its request stays open.
+  task automatic test_hold_order();
+    timing_begin();
+    for (int b = 0; b < 8; b++)
+      run_timing_cases(b, 0);
+    timing_end();
+  endtask
+
+  task automatic order_cases(int b);
+    trig_limit = 200;
+    for (int upper = 0; upper < 2; upper++)
+      for (int shift = 1; shift < 8; shift++) begin
+        hold_case_begin();
+        entry_case_begin(b);
+        @(posedge clk_core);
+        entry_order_case(b, upper, shift);
+        entry_case_finish(b);
+      end
+    trig_limit = TRIGGER_LIMIT;
+  endtask
+
+  // A held completion's due cycle decides when it pairs, and the trigger of the case's first
+  // pair rises in the cycle that the model gives it, so these cases judge the due count of
+  // one entry to the cycle, at each entry of every bank.
+  task automatic test_hold_due();
+    timing_begin();
+    for (int b = 0; b < 8; b++)
+      run_timing_cases(b, 1);
+    timing_end();
+  endtask
+
+  task automatic due_cases(int b);
+    trig_limit = 200;
+    for (int k = 0; k < HOLD; k++) begin
+      hold_case_begin();
+      entry_case_begin(b);
+      @(posedge clk_core);
+      entry_reserved_pass(b, k);
+      entry_case_finish(b);
+    end
+    trig_limit = TRIGGER_LIMIT;
+  endtask
+
+  function automatic int pass_location(int b, int i);
+    return 8 * (100 + i) + b;
+  endfunction
+
+  // A request behind a 256-byte dense flit and three 68-byte ones, and its completion on the
+  // idle port, timed to reach the bank queue two cycles before the request. The completion
+  // reads first and keeps entry k, while the request's direction passes the completion's
+  // stamp in the two cycles of its reservation. It is due 16 cycles after its outcome and
+  // pairs at its retry, which makes the case's first pair. Class 0 completions with no
+  // request, one a beat before the dense flits end, keep entries 0 to k - 1. They are passed
+  // when the 256-byte flit drains and retried before the completion is due, so no older
+  // entry is ready with it.
+  task automatic entry_reserved_pass(int b, int k);
+    int     loc;
+    int     tag;
+    longint arrive [2];
+    longint limit;
+    loc          = pass_location(b, HOLD);
+    tag          = tag_at(0, loc);
+    entry_name   = $sformatf("completion reserved as its bound passes, in entry %0d of bank %0d", k, b);
+    entry_counts = '{1, k, 0};
+    entry_least  = '{0, k + 1, 0, 0, 0, 0};
+    for (int i = 0; i < k; i++)
+      expect_entry(KIND_COMPLETION, pass_location(b, i), 0, i);
+    expect_entry(KIND_COMPLETION, loc, 0, k, 2);
+    for (int j = 0; j < 2; j++) begin
+      send_dense(2 * j, 1, 15);
+      for (int i = 0; i < k; i++)
+        beat_at(2 * j + 1, i, slot_beat('{completion_message(0, tag_at(0, pass_location(b, i)))}));
+      idle_to(2 * j, HOLD - 1);
+      send_dense(2 * j, 0, 3);
+      send_dense(2 * j, 0, 3);
+      send_dense(2 * j, 0, 2);
+      send_flit(2 * j, request_message(0, tag));
+    end
+
+    // the request's compaction cycle, from the model once its beat is registered
+    arrive = '{-1, -1};
+    limit  = cycle + 100;
+    while ((arrive[0] < 0 || arrive[1] < 0) && cycle < limit) begin
+      @(posedge clk_core);
+      for (int j = 0; j < 2; j++)
+        foreach (link[j].pending[0][i])
+          if (link[j].pending[0][i].kind == KIND_REQUEST && link[j].pending[0][i].tag == tag)
+            arrive[j] = link[j].pending[0][i].arrive;
+    end
+    for (int j = 0; j < 2; j++) begin
+      if (arrive[j] < cycle + COMPACT_STAGE + 4)
+        fail($sformatf("case %s link %0d: the request is compacted in cycle %0d, too soon after %0d",
+                       entry_name, j, arrive[j], cycle));
+      else
+        beat_at(2 * j + 1, int'(arrive[j] - 1 - COMPACT_STAGE - cycle - 2),
+                slot_beat('{completion_message(0, tag)}));
+    end
+
+    // the completion must be compacted two cycles before the request
+    limit = cycle + 100;
+    for (int j = 0; j < 2; j++) begin
+      longint seen;
+      seen = -1;
+      while (seen < 0 && cycle < limit) begin
+        foreach (link[j].pending[1][i])
+          if (link[j].pending[1][i].kind == KIND_COMPLETION && link[j].pending[1][i].tag == tag)
+            seen = link[j].pending[1][i].arrive;
+        if (seen < 0)
+          @(posedge clk_core);
+      end
+      if (seen != arrive[j] - 1)
+        fail($sformatf("case %s link %0d: the completion is compacted in cycle %0d, the request in %0d",
+                       entry_name, j, seen, arrive[j]));
+    end
+  endtask
 
   // ---------------------------------------------------------------------------
   // HOLD CAPACITY: more waiting reuses and overtakes in a bank than its hold list has places
