@@ -58,6 +58,11 @@ before the change as well, and the change adds 5.0 s. ``signoff run signoff/fdt_
 --only design,bench`` at commit ff2d61d (the same bench) passed all twelve runs in its own
 build, which took 81 s in all, 22.7 s in ``tracker,hold_lists`` and 11.3 s in
 ``apb,hold_capacity,bank_issue``, and noted that over 40 s slows gate-level runs and mutants.
+With ``hold_order`` and ``hold_due`` (commit 9562a23) ``signoff run signoff/fdt_top.toml
+--only lock,design,bench`` passed all twelve runs, which took 99 s in all: 8.4 s in
+``bursts,hold_order`` (48,965 core cycles, against 14,833 for ``bursts`` alone) and 7.1 s in
+``div_sync,hold_due`` (40,700 against 12,175). In our own build, four runs at a time, those
+two lines went from 4.2 s to 10.5 s and from 2.7 s to 8.6 s.
 
 ===================  ==========================================================================
 run                  what it checks
@@ -204,6 +209,22 @@ limits               latencies of 65,600 core cycles saturated at 65,535 and mee
                      TRIG_CLEAR meeting a new trigger with the clear placed at both clk_half
                      parities (the trigger rises on one of them), a core reset after each
                      of two threshold writes, and a read held across the APB reset release
+hold_order           in every bank of both links, the order case in halves of ``hold_lists``
+                     with the completions' flit rotated by 1 to 7 places, for both halves:
+                     each request held in one half goes before its completion in the other,
+                     so every one of the 128 pairs of entries in opposite halves has its
+                     request-first order term decide a retry. Exact counts and entries as
+                     in the entry cases (run after bursts)
+hold_due             in every bank of both links and for each entry k, a request behind a
+                     256-byte flit of 15 dense slots and 68-byte flits of 3, 3 and 2, and its
+                     completion on the idle port, placed from the model's compaction cycle
+                     of the request so that it is compacted one cycle ahead of it. The
+                     completion reads first, keeps entry k while the request's direction
+                     passes its stamp in the two cycles of its reservation, and pairs at its
+                     retry two cycles after its due cycle. That pair is the case's first, so
+                     the rise of ``trig_out`` checks the due cycle to the core cycle. k
+                     completions with no request, one a beat beside the 256-byte flit, keep
+                     entries 0 to k - 1 and are retried before it is due (run after div_sync)
 ===================  ==========================================================================
 
 In the rated phase of ``order_backlog`` the two directions are about 50 core cycles apart,
@@ -249,9 +270,65 @@ single-term fault that Misses lists. Mutant 106 holds at 1 the condition under w
 entry of bank 7 of link 0 updates its passed flag and due count, so they also move while
 the entry is free, retried or reserved. A free or retried entry's count is cleared when it
 is taken, so the fault shows only for a completion whose bound passes in the two cycles of
-its reservation and that then stays held, which becomes due up to two cycles early. No case
-checks a due cycle that closely. Mutants 98 and 102 are the resend and idle count
-survivors below. None of the four has a test of its own yet.
+its reservation and that then stays held, which becomes due early. No case
+checked a due cycle that closely. Mutants 98 and 102 are the resend and idle count
+survivors below and have no test of their own yet. For 96 and 106 we added the runs
+``hold_order`` and ``hold_due`` (commit 9562a23).
+
+In the draw's netlist mutant 96 changes one register bit, ``hold_first[4][14]`` (entry 4
+goes before entry 14) as written at the take of entry 4, and mutant 106 changes only the
+load of ``hold_passed[7]``, while the due count keeps its condition. With its condition
+inverted, the order bit is written in every cycle except the take, from the compares of the
+lookup in the issue registers, and so is cleared soon after the take. It decides a retry
+only when entry 4 holds a lookup that goes before a lookup of its location in entry 14. The
+order case in halves pairs entry k with entry 8 + k alone, and no other case puts one
+location's lookups in entries 4 and 14. With mutant 106, a completion whose request's
+direction passes its stamp during its reservation is passed a cycle early, and its count,
+which starts in the first cycle after the reservation, reaches the due value one cycle
+early. The entry cases compare due and retry cycles in the model only, and the design's
+timing only through the case's first trigger. Reading the cases, not a trace, every kept
+completion there waits for a request behind a dense burst in the other direction, so its
+bound passes long after its reservation.
+
+``hold_order`` rotates the completions of the order case so that each request in one half
+meets its completion in every entry of the other half, and ``hold_due`` makes a completion
+reserved while its bound passes, at each entry, and its pair the case's first. We made the
+faults below by hand in a copy of ``rtl/fdt_tracker_bank.sv`` outside the repository,
+switched on at run time by plusargs for link, bank, entry and other entry, built the bench
+with it at commit 9562a23 (our Verilator build with the command's options and its cell
+models, outside sign-off), and ran the line that holds each new run. With no fault on, all
+twelve runs pass. The copies of the two drawn mutants pass ``tracker,hold_lists``, as in
+the draw. The first failing case was placed by the case names that ``+case_trace`` prints.
+
+=============================================  =====  =======  =====================  ========================================
+fault                                          link,  entries  run                    first case that fails
+                                               bank
+=============================================  =====  =======  =====================  ========================================
+96 as drawn: ``hold_first[4][14]`` written at  1, 5   4, 14    ``bursts,hold_order``  order in halves, completions in 8 to 15,
+the take of entry 4, condition inverted                                               shift 2
+the same bit written at the take of entry 14,  1, 5   14, 4    ``bursts,hold_order``  the same
+condition inverted
+``hold_first[2][9]``, take of entry 2          0, 0   2, 9     ``bursts,hold_order``  completions in 8 to 15, shift 7
+``hold_first[7][8]``, take of entry 7          0, 6   7, 8     ``bursts,hold_order``  completions in 8 to 15, shift 1
+``hold_first[13][3]``, take of entry 13        1, 3   13, 3    ``bursts,hold_order``  completions in 0 to 7, shift 6
+``hold_first[11][6]``, take of entry 11        0, 2   11, 6    ``bursts,hold_order``  completions in 0 to 7, shift 3
+``hold_first[4][6]``, take of entry 4          1, 5   4, 6     ``bursts,hold_order``  passes
+``hold_first[9][3]``, take of entry 3          0, 2   3, 9     ``bursts,hold_order``  completions in 0 to 7, shift 2
+``hold_first[5][6]``, take of entry 5          1, 4   5, 6     ``bursts,hold_order``  passes
+106 as drawn: passed flag loaded also while    0, 7   7        ``div_sync,hold_due``  reserved completion in entry 7
+reserved, retried or free                                                             (``trig_out`` one cycle early)
+the same                                       1, 2   0        ``div_sync,hold_due``  reserved completion in entry 0
+the same                                       0, 4   15       ``div_sync,hold_due``  reserved completion in entry 15
+the same                                       1, 6   11       ``div_sync,hold_due``  reserved completion in entry 11
+passed flag and due count both                 0, 1   3        ``div_sync,hold_due``  reserved completion in entry 3
+                                                                                      (two cycles early)
+=============================================  =====  =======  =====================  ========================================
+
+The first error of each order fault is a record of the bank that arrives while an older
+pair of the bank, the one the fault loses, is still expected. At the end of the run the
+counters read one pair fewer and one more unmatched lookup than the model (most also one
+more displaced), and the missing record is reported. The order term of two entries in one
+half, other than the pairs that the entry cases already fill, still passes (Misses).
 
 The draw at commit de00176, with lists of
 four, caught 27 of 30 and 17 of 20 in control, with survivors 99, 100 and 102, discussed
@@ -601,14 +678,16 @@ Misses
   (clean clone of commit d641ebb, above). Gate-level runs were not repeated on this bench.
 - An order term of two hold list entries decides a retry in our cases only for the pairs of
   entries that hold one location's completion and its request, which goes first: all twelve
-  pairs of entries 0 to 3, entries k and 8 + k both ways round (k from 0 to 7), and the
-  completion in entry 2 with its request in 7 and in 7 with its request in 6. A fault of the
-  take condition of a single term of another pair (as mutants 109 and 110 are, above)
-  passes: ``hold_first[9][3]`` written at the take of entry 3 (link 0, bank 2) and
-  ``hold_first[5][6]`` written at the take of entry 5 (link 1, bank 4), made by hand in the
-  same copy, both pass ``tracker,hold_lists`` at commit c58214d. A case fills at most eight
-  such pairs, so all 240 ordered pairs would take about 30 more cases in each bank, which
-  the line's time does not allow.
+  pairs of entries 0 to 3, every pair with the request in one half of the list and the
+  completion in the other (``hold_lists`` and ``hold_order``), and the completion in entry 2
+  with its request in 7 and in 7 with its request in 6. A fault of the take condition of a
+  single term of another pair within one half passes: ``hold_first[5][6]`` written at the
+  take of entry 5 (link 1, bank 4) and ``hold_first[4][6]`` at the take of entry 4 (link 1,
+  bank 5) both pass ``bursts,hold_order`` at commit 9562a23 (hand copy, above).
+  ``hold_first[9][3]``, which passed ``tracker,hold_lists`` at commit c58214d, now fails.
+  The same rotation inside each half would take 14 more cases in each bank, which we have
+  not added. Terms under which the completion goes first are 0 in these cases, so a fault
+  that clears them is not seen either.
 - Sixteen lookups of one location that are due within a few cycles are retried one every
   three cycles, since each may go only after the one before it has issued. With
   ``+hold_chain`` (not in the bench's list) ``hold_lists`` adds such a case, fifteen lookups
