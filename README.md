@@ -154,12 +154,14 @@ Open:
 - The top's mutant draw in CI at `7d9491c` passes its bars (27 of 30, 16 of 20 in control).
   Its control survivors are 96 (the load condition of one order term of hold entry 4,
   link 1 bank 5), 98 (the configuration resend after a core release), 102 (the packer's
-  idle count where it holds at 15) and 106 (the passed flag and due count of one hold entry of
-  link 0 bank 7 updated in every cycle, also while the entry is reserved), none with a test of its own yet. The entry cases fill all
-  sixteen entries, and hand copies of the earlier survivors 97, 109 and 110 and of 31 other
-  hold list faults fail the bench at `c58214d` (our Verilator build). A fault of a single
-  order term between entries that no case relates still passes (verification note,
-  Coverage and mutants, and Misses), which is what survivor 96 may be.
+  idle count where it holds at 15) and 106 (the passed flag of one hold entry of link 0
+  bank 7 updated while the entry is reserved). The bench runs `hold_order` and `hold_due`
+  (`9562a23`) catch hand copies of 96 and 106 and of the same faults at other entries and
+  banks (our Verilator build); 98 and 102 have no test of their own. An order term between
+  two entries of one half of the list still passes, and so did hand copies of 97, 109 and
+  110 before the entry cases filled all sixteen entries (verification note, Coverage and
+  mutants, and Misses). The bench's twelve runs take about 99 s in sign-off, against the
+  40 s that it advises.
 - CI took 24 minutes on a clean clone of `7d9491c` (20 passed), with three layout jobs
   running beside it, against about 20. The top's bench and coverage now take 160 and 242 s,
   since the bench's tests run in processes of their own (the bench's main process with
