@@ -1198,7 +1198,7 @@ placement. Utilization is placed cell area over core area.
      - 2026-12-26
      - c046718
      - fdt_top
-     - placement with the request and completion keys in registers of their own and a copy of the head's kind for the port data: -452.0 ps at SS on the compare over the sixteen entries and the take
+     - placement with the request and completion keys in registers of their own and a copy of the head's kind for the port data: -452.0 ps at SS on the compare over the sixteen entries and the take; tree built, its setup repair held at -272.2 ps on the hold entries' word inputs and was stopped
      - -452.0
      - -4,836,672
      - -0.20

@@ -24,6 +24,7 @@ utilization outside the partitions  62.0%                62.2% (62,460 um2)
 setup at SS after placement         -586.2 ps            -452.0 ps
 TNS at SS after placement           -6,457,567 ps        -4,836,672 ps
 hold at FF after placement          not read             -0.20 ps
+setup at SS after the tree          -296.8 ps, stopped   -272.2 ps, stopped
 ==================================  ===================  ===================
 
 The worst path is now the decision itself, from a key register through the compares of
@@ -40,5 +41,17 @@ About 620 ps of it is the compare and the OR over the entries from a register, a
 cycle of 888.8 ps, so the decision cannot close in one cycle by buffering alone. What
 remains untried is to compare, a cycle ahead, the lookups that can be head and second in
 the next cycle, with the entry taken meanwhile compared on its own.
+
+The tree stage built the tree. Its own report at SS (placement parasitics) gives clk_core
+692.7 to 841.7 ps over 57,520 sinks (mean 751.4), clk_half 719.1 to 786.4 ps and clk_qtr
+716.8 to 774.6 ps, later than on top-60's tree (up to 759.5 ps) and top-61's (800.3 ps);
+we have not traced why each placement's tree came out later. The setup repair after the
+tree went from -732.2 ps on 33,315 endpoints to -272.2 ps at iteration 1,017 and held there
+to iteration 1,583, with TNS falling from -10,415,901 to -4,891,324 ps, on the hold entries'
+word inputs (``gen_hold[13].hold_q[60]`` of link 1 bank 5), whose source select waits for
+the request's compare. That is the slack top-60 stalled at (-273.3 ps) with the older
+issue, so the keys by kind helped the placement figures and the TNS but not the worst
+path after the tree. We stopped the stage after 1 h 10 min as not converging; it wrote no
+tree database.
 
 .. image:: top-62.png

@@ -138,7 +138,9 @@ Open:
   before the last two, the tree stage's setup repair went from -664.9 to -273.3 ps and held
   there for 1,500 iterations (top-60), on the hold entries' word inputs, whose source
   select waits for the request's compare. Comparing the next cycle's candidates a cycle
-  ahead has not been tried. The tree stage of top-62 had not ended when this was written.
+  ahead has not been tried. On top-62's tree the repair stalled at -272.2 ps on the same
+  word inputs, so the keys by kind improved the placement and the TNS but not the worst
+  path after the tree.
 - The top's die and utilization: 529.2 x 264.6 um (140,030 um2) since run top-60, where
   the hold lists of 16 entries took 77.6% outside the partitions on 489.2 x 244.6 um and
   the tree stage found no room for 17 cells (top-57). The larger die places at 62.2%
