@@ -159,10 +159,9 @@ Open:
   idle count where it holds at 15) and 106 (the passed flag of one hold entry of link 0
   bank 7 updated while the entry is reserved). The bench runs `hold_order` and `hold_due`
   (`9562a23`) catch hand copies of 96 and 106 and of the same faults at other entries and
-  banks (our Verilator build); 98 and 102 have no test of their own. An order term between
-  two entries of one half of the list still passes, and so did hand copies of 97, 109 and
-  110 before the entry cases filled all sixteen entries (verification note, Coverage and
-  mutants, and Misses). The bench's twelve runs take about 99 s in sign-off, against the
+  banks (our Verilator build); 98 and 102 have no test of their own. A fault of an order
+  term between two entries of one half of the list still passes (verification note,
+  Coverage and mutants, and Misses). The bench's twelve runs take about 99 s in sign-off, against the
   40 s that it advises.
 - CI took 24 minutes on a clean clone of `7d9491c` (20 passed), with three layout jobs
   running beside it, against about 20. The top's bench and coverage now take 160 and 242 s,
@@ -193,8 +192,12 @@ Open:
   step), met at SS (+9.8 ps) and in shift (+50.1 / +32.0 ps at SS / FF); met at FF on
   top-53c's tree (+4.8 ps); not yet on global or detailed routes of this top. The flow's hold
   repair cannot see these paths.
-- The top's clock tree with the hold lists (own check on top-54's tree with its routed
-  partition): clk_core insertion 743.6 ps against 595, clk_half 726.9 ps against 714 and
+- The top's clock tree at the current RTL on the die of 529.2 x 264.6 um: the tree stage's
+  own report at SS gives clk_core up to 841.7 ps (692.7 ps at least), clk_half up to 786.4 ps
+  and clk_qtr up to 774.6 ps on top-62's tree, and up to 759.5, 721.0 and 722.1 ps on
+  top-60's. Each of the three placements on this die gave a later tree, which has not been
+  traced, and no own clock check has run on them. With lists of four (own check on top-54's
+  tree with its routed partition): clk_core insertion 743.6 ps against 595, clk_half 726.9 ps against 714 and
   clk_core across levels 117.4 ps at SS against 100 (96.8 ps at FF). The tree's target
   follows a clock gate of a bank drawn into a side strip (664.1 ps, link 0 bank 1's write
   port gate; 640.3 ps in top-53c, link 0 bank 0's compare stage). The tree's hold step put
