@@ -273,7 +273,8 @@ is taken, so the fault shows only for a completion whose bound passes in the two
 its reservation and that then stays held, which becomes due early. No case
 checked a due cycle that closely. Mutants 98 and 102 are the resend and idle count
 survivors below and have no test of their own yet. For 96 and 106 we added the runs
-``hold_order`` and ``hold_due`` (commit 9562a23).
+``hold_order`` and ``hold_due`` (commit 9562a23). The draw in CI at commit d2f9723, with
+them, catches 27 of 30 and 18 of 20 in control, and its control survivors are 98 and 102.
 
 In the draw's netlist mutant 96 changes one register bit, ``hold_first[4][14]`` (entry 4
 goes before entry 14) as written at the take of entry 4, and mutant 106 changes only the

@@ -153,18 +153,20 @@ Open:
   none; the load of the bench itself (20,000 core cycles) loses none. Both were lost on a
   full bank queue, with no hold list full: the entry behind the head stays in the queue when
   the head takes a hold entry or a late retry takes the entry's port.
-- The top's mutant draw in CI at `7d9491c` passes its bars (27 of 30, 16 of 20 in control).
-  Its control survivors are 96 (the load condition of one order term of hold entry 4,
+- The top's mutant draw in CI at `d2f9723` catches 27 of 30 and 18 of 20 in control, with
+  control survivors 98 (the configuration resend after a core release) and 102 (the
+  packer's idle count where it holds at 15), which have no test of their own. The draw at
+  `7d9491c` (27 of 30, 16 of 20) also left 96 (the load condition of one order term of hold entry 4,
   link 1 bank 5), 98 (the configuration resend after a core release), 102 (the packer's
   idle count where it holds at 15) and 106 (the passed flag of one hold entry of link 0
-  bank 7 updated while the entry is reserved). The bench runs `hold_order` and `hold_due`
-  (`9562a23`) catch hand copies of 96 and 106 and of the same faults at other entries and
-  banks (our Verilator build); 98 and 102 have no test of their own. A fault of an order
+  bank 7 updated while the entry is reserved), which the bench runs `hold_order` and
+  `hold_due` (`9562a23`) now catch, as they catch hand copies of the same faults at other
+  entries and banks (our Verilator build). A fault of an order
   term between two entries of one half of the list still passes (verification note,
   Coverage and mutants, and Misses). The bench's twelve runs take about 99 s in sign-off, against the
   40 s that it advises.
-- CI took 24 minutes on a clean clone of `7d9491c` (20 passed), with three layout jobs
-  running beside it, against about 20. The top's bench and coverage now take 160 and 242 s,
+- CI took 24 minutes on clean clones of `7d9491c` and `d2f9723` (20 passed), with layout
+  jobs running beside it, against about 20. The top's bench and coverage now take 160 and 242 s,
   since the bench's tests run in processes of their own (the bench's main process with
   every test inlined took 20 minutes of C++ compile at `35396fb`, where CI took 36). The
   top's synthesis (1,028 s, most of it in ABC on one thread) and mutants (1,130 s) now set
@@ -285,10 +287,10 @@ placement parasitics, clock tree figures placement parasitics.
 
 | target | specification | measured | state | run, commit |
 |---|---|---|---|---|
-| ingress per direction | 72 GB/s | 72.007 GB/s | met | bench `workload` in CI on a clean clone of `7d9491c` (`make test`, 20 passed, 0 failed) |
+| ingress per direction | 72 GB/s | 72.007 GB/s | met | bench `workload` in CI on a clean clone of `d2f9723` (`make test`, 20 passed, 0 failed) |
 | tracker lookups per half-rate cycle | 8 | 8.000, no lookup lost; 80 requests at two a core cycle behind the other direction's burst of 120 data headers pair with none lost; 400 transactions at one a core cycle in one bank pair with none lost; a random load of 7.74 lookups per half-rate cycle loses none in 20,000 core cycles, and 2 in about 2.5 million lookups over four 80,000-cycle loads (outside the bench) | met in the bench; 2 lost in the long loads | benches `workload`, `rate_behind_burst` and `bank_issue`, CI at `7d9491c`; long loads in our Verilator build of `575863b`, whose cycle behaviour the later issue changes keep (all bench runs print the same lines) |
-| flit beat to trigger, no contention | at most 20 core cycles | 17, and 17 behind the other direction's open 256-byte flit at every beat pace | met | benches `latency` and `trigger_behind_flit`, CI at `7d9491c` |
-| line and branch coverage | 90% | fdt_top 99.7% / 99.4%, fdt_dec 99.6% / 98.9% | met | CI on a clean clone of `7d9491c` (`make coverage-top coverage-dec`), 20 passed, 0 failed |
+| flit beat to trigger, no contention | at most 20 core cycles | 17, and 17 behind the other direction's open 256-byte flit at every beat pace | met | benches `latency` and `trigger_behind_flit`, CI at `d2f9723` |
+| line and branch coverage | 90% | fdt_top 99.7% / 99.4%, fdt_dec 99.6% / 98.9% | met | CI on a clean clone of `d2f9723` (`make coverage-top coverage-dec`), 20 passed, 0 failed |
 | setup, fdt_dec routed | met | +0.07 ps at SS into the register that the routed ECO moved to a nearer clock leaf, +12.3 ps on the same route before the move (sign-off, dec-25); -37.4 ps on 20 message outputs with the old 304 ps split of their path (sign-off, dec-23) | met | dec-25, `1f3f8d5`; dec-23, `6fccd6a` |
 | hold, fdt_dec routed | met | met in both modes: +1.9 ps at least (sign-off, dec-25) | met | dec-25, `1f3f8d5` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
@@ -320,7 +322,7 @@ the sign-off command, which judges every level and is not part of this repositor
 
 | command | does |
 |---|---|
-| `make test` | the CI test, about 25 minutes (24 at `7d9491c` with layout jobs beside it): bench, coverage and both levels' mutants; the partition through placement with its checks and early sign-off; the top's synthesis, floorplan, floorplan faults and early sign-off |
+| `make test` | the CI test, about 25 minutes (24 at `d2f9723` with layout jobs beside it): bench, coverage and both levels' mutants; the partition through placement with its checks and early sign-off; the top's synthesis, floorplan, floorplan faults and early sign-off |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each, and the own checks and simulations (hours; summary in `build/full/results`) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make -C flow/fdt_dec gds` | the partition from RTL to GDS and its hand-off views |
