@@ -165,12 +165,14 @@ Open:
   term between two entries of one half of the list still passes (verification note,
   Coverage and mutants, and Misses). The bench's twelve runs take about 99 s in sign-off, against the
   40 s that it advises.
-- CI took 24 minutes on clean clones of `7d9491c` and `d2f9723` (20 passed), with layout
-  jobs running beside it, against about 20. The top's bench and coverage now take 160 and 242 s,
-  since the bench's tests run in processes of their own (the bench's main process with
-  every test inlined took 20 minutes of C++ compile at `35396fb`, where CI took 36). The
-  top's synthesis (1,028 s, most of it in ABC on one thread) and mutants (1,130 s) now set
-  its length.
+- CI took 24 minutes on clean clones of `7d9491c` and `d2f9723` (20 passed) with layout
+  jobs running beside it, and 28 minutes on `653b968` with the machine to itself, against
+  about 20. The top's bench and coverage take about 3 and 5 minutes, since the bench's
+  tests run in processes of their own (with every test inlined in its main process the
+  bench took 20 minutes of C++ compile at `35396fb`, where CI took 36). The top's synthesis
+  (1,168 s at `653b968`, most of it in ABC on one thread, 782 s at `35396fb`) and the early
+  sign-off that waits for it (345 s) now set the length, with the top's mutants (1,181 s)
+  beside them.
 - The top's setup with hold lists of four: -101.9 ps at SS after the tree stage on 7,810
   endpoints (run top-54), -154.7 ps before the clock gates' enables came from registers
   (top-53d). The worst families lie within 25 ps of each other over the banks, the packer and
@@ -322,7 +324,7 @@ the sign-off command, which judges every level and is not part of this repositor
 
 | command | does |
 |---|---|
-| `make test` | the CI test, about 25 minutes (24 at `d2f9723` with layout jobs beside it): bench, coverage and both levels' mutants; the partition through placement with its checks and early sign-off; the top's synthesis, floorplan, floorplan faults and early sign-off |
+| `make test` | the CI test, about 28 minutes (at `653b968`): bench, coverage and both levels' mutants; the partition through placement with its checks and early sign-off; the top's synthesis, floorplan, floorplan faults and early sign-off |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each, and the own checks and simulations (hours; summary in `build/full/results`) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make -C flow/fdt_dec gds` | the partition from RTL to GDS and its hand-off views |
