@@ -697,10 +697,17 @@ module fdt_tracker_bank #(
     end
   end
 
+  // The due count and passed flag of an entry load whenever the head issues into it, as do
+  // its order registers below, which the take only narrows, so that the issue's decision
+  // drives the used and reserved flags alone. An entry loaded without a take is free after
+  // the cycle, and its count and order are read only while it is used and written again
+  // when it is taken.
   always_ff @(posedge clk) begin
     if (reset_bank) begin
       hold_used     <= '0;
       hold_reserved <= '0;
+      hold_passed   <= '0;
+      hold_wait     <= '0;
     end else begin
       for (int i = 0; i < HOLD; i++) begin
         if (hold_take[i]) begin
@@ -712,20 +719,7 @@ module fdt_tracker_bank #(
         end else if (compare_slot[i]) begin
           hold_reserved[i] <= 1'b0;
         end
-      end
-    end
-  end
 
-  // The due counts and the order registers of an entry load whenever the head issues into
-  // it, which the take only narrows, so that the issue's decision drives the used and
-  // reserved flags alone. An entry loaded without a take is free after the cycle, and its
-  // count and order are read only while it is used and written again when it is taken.
-  always_ff @(posedge clk) begin
-    if (reset_bank) begin
-      hold_passed <= '0;
-      hold_wait   <= '0;
-    end else begin
-      for (int i = 0; i < HOLD; i++) begin
         if (hold_load[i]) begin
           hold_passed[i] <= 1'b0;
           hold_wait[i]   <= '0;
