@@ -39,3 +39,5 @@ The tree stage built the tree (clk_core 669.3 to 800.3 ps over 57,232 sinks, clk
 692.5 to 763.1 ps, clk_qtr 694.4 to 766.2 ps in its own report at SS) and its setup repair
 went from -888.9 to -296.8 ps in 1,600 iterations on the hold entries' word inputs. We
 stopped it there for top-62, which changes the same paths, so no tree database was kept.
+
+.. image:: top-61.png

@@ -290,7 +290,7 @@ placement parasitics, clock tree figures placement parasitics.
 | target | specification | measured | state | run, commit |
 |---|---|---|---|---|
 | ingress per direction | 72 GB/s | 72.007 GB/s | met | bench `workload` in CI on a clean clone of `d2f9723` (`make test`, 20 passed, 0 failed) |
-| tracker lookups per half-rate cycle | 8 | 8.000, no lookup lost; 80 requests at two a core cycle behind the other direction's burst of 120 data headers pair with none lost; 400 transactions at one a core cycle in one bank pair with none lost; a random load of 7.74 lookups per half-rate cycle loses none in 20,000 core cycles, and 2 in about 2.5 million lookups over four 80,000-cycle loads (outside the bench) | met in the bench; 2 lost in the long loads | benches `workload`, `rate_behind_burst` and `bank_issue`, CI at `d2f9723`; long loads in our Verilator build of `575863b`, whose cycle behaviour the later issue changes keep (all bench runs print the same lines) |
+| tracker lookups per half-rate cycle | 8 | 8.000, no lookup lost; 80 requests at two a core cycle behind the other direction's burst of 120 data headers pair with none lost; 400 transactions at one a core cycle in one bank pair with none lost; a random load of 7.74 lookups per half-rate cycle loses none in 20,000 core cycles, and 2 in about 2.5 million lookups over four 80,000-cycle loads (outside the bench) | open: 2 lost in the long loads (met in the bench) | benches `workload`, `rate_behind_burst` and `bank_issue`, CI at `d2f9723`; long loads in our Verilator build of `575863b`, whose cycle behaviour the later issue changes keep (all bench runs print the same lines) |
 | flit beat to trigger, no contention | at most 20 core cycles | 17, and 17 behind the other direction's open 256-byte flit at every beat pace | met | benches `latency` and `trigger_behind_flit`, CI at `d2f9723` |
 | line and branch coverage | 90% | fdt_top 99.7% / 99.4%, fdt_dec 99.6% / 98.9% | met | CI on a clean clone of `d2f9723` (`make coverage-top coverage-dec`), 20 passed, 0 failed |
 | setup, fdt_dec routed | met | +0.07 ps at SS into the register that the routed ECO moved to a nearer clock leaf, +12.3 ps on the same route before the move (sign-off, dec-25); -37.4 ps on 20 message outputs with the old 304 ps split of their path (sign-off, dec-23) | met | dec-25, `1f3f8d5`; dec-23, `6fccd6a` |
