@@ -166,8 +166,8 @@ Open:
   Coverage and mutants, and Misses). The bench's twelve runs take about 99 s in sign-off, against the
   40 s that it advises.
 - CI took 24 minutes on clean clones of `7d9491c` and `d2f9723` (20 passed) with layout
-  jobs running beside it, and 28 minutes on `653b968` with the machine to itself, against
-  about 20. The top's bench and coverage take about 3 and 5 minutes, since the bench's
+  jobs running beside it, 28 minutes on `653b968` and 25 on `9f1d399` with the machine to
+  itself, against about 20 (the top's draw at `9f1d399` as at `d2f9723`). The top's bench and coverage take about 3 and 5 minutes, since the bench's
   tests run in processes of their own (with every test inlined in its main process the
   bench took 20 minutes of C++ compile at `35396fb`, where CI took 36). The top's synthesis
   (1,168 s at `653b968`, most of it in ABC on one thread, 782 s at `35396fb`) and the early
@@ -324,7 +324,7 @@ the sign-off command, which judges every level and is not part of this repositor
 
 | command | does |
 |---|---|
-| `make test` | the CI test, about 28 minutes (at `653b968`): bench, coverage and both levels' mutants; the partition through placement with its checks and early sign-off; the top's synthesis, floorplan, floorplan faults and early sign-off |
+| `make test` | the CI test, about 25 to 28 minutes (25 at `9f1d399`): bench, coverage and both levels' mutants; the partition through placement with its checks and early sign-off; the top's synthesis, floorplan, floorplan faults and early sign-off |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each, and the own checks and simulations (hours; summary in `build/full/results`) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make -C flow/fdt_dec gds` | the partition from RTL to GDS and its hand-off views |
