@@ -277,8 +277,10 @@ bank.
   receive word, which no later message of that direction is older than, whether or not the
   lane holds a record.
 - At most one due lookup leaves the hold list in a core cycle: of the due lookups that may
-  go two core cycles before, the oldest that is still held. It leaves on its port when the
-  lookups at the head of its bank queue leave that port free, and in any case when a due
+  go two core cycles before, the oldest that is still held. It leaves on its port when
+  neither the lookup at the head of its bank queue nor the one behind it, when that one is
+  the other kind and another index, is of its kind, whether or not that one may go, and in
+  any case when a due
   lookup that may go had waited 4 core cycles two core cycles before. A lookup at the head
   of the queue that would use the port is then held. A due lookup never goes ahead of a
   held lookup of its location that holds it back by the rules above. A due request writes

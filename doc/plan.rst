@@ -298,14 +298,16 @@ the queue in every cycle:
 
 The entry behind the head is checked against the list as the head is. It issues with the
 head when it need not wait and the retry leaves its port free: a request when its index is
-not open, a completion when the head takes no entry. Otherwise it stays in the queue as
-the next head.
+not open, a completion when the head takes no entry and a place is free for its
+reservation. Otherwise it stays in the queue as the next head.
 
 One held entry is retried in a cycle. The due entries that may go are found in one cycle,
 the oldest of them is chosen in the next, and it issues in the cycle after from registers,
 so neither step spans the whole list and the issue does not wait for the choice. It issues
-when neither the head nor the entry behind it claims its port, and in any case when a due
-entry that may go had waited ``PORT_WAIT`` core cycles (4) when it was found. A head of
+when neither the head nor the entry behind it claims its port (the entry behind the head
+claims it when it is the other kind and another index, even when it must wait), and in any
+case when a due entry that may go had waited ``PORT_WAIT`` core cycles (4) when it was
+found. A head of
 the same kind is then held in its place, and an entry behind the head of that kind stays in
 the queue. The head therefore leaves the queue in every cycle, which the due delay relies
 on (Sizes and margins). Entries of one index keep their order, each going
