@@ -3,6 +3,10 @@ ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME  ?= /opt/orfs/flow
 NUM_CORES  ?= 6
 SIGNOFF    ?= signoff
+# Cores for each sign-off run of the bench and the mutants; CI runs five lanes side by side
+# on 15 cores, so each run keeps to its share and the top's synthesis keeps a core.
+SIGNOFF_JOBS ?= 4
+MUTANT_JOBS  ?= 5
 
 export FLOW_HOME
 
@@ -27,15 +31,15 @@ test:
 # BENCH AND MUTANTS
 # A verdict of FAIL or ERROR exits non-zero; OPEN and PARTIAL exit 0 and are printed.
 bench-top:
-	$(SIGNOFF) run signoff/fdt_top.toml --only lock,design,bench --out build/signoff/bench-top
+	$(SIGNOFF) run signoff/fdt_top.toml --only lock,design,bench --out build/signoff/bench-top -j $(SIGNOFF_JOBS)
 
 bench-dec:
-	$(SIGNOFF) run signoff/fdt_dec.toml --only lock,design,bench --out build/signoff/bench-dec
+	$(SIGNOFF) run signoff/fdt_dec.toml --only lock,design,bench --out build/signoff/bench-dec -j $(SIGNOFF_JOBS)
 
 bench: bench-top bench-dec
 
 mutants-top:
-	$(SIGNOFF) run signoff/fdt_top.toml --only mutants --out build/signoff/mutants-top
+	$(SIGNOFF) run signoff/fdt_top.toml --only mutants --out build/signoff/mutants-top -j $(MUTANT_JOBS)
 
 # PARTITION FLOW THROUGH PLACEMENT
 dec-place:
@@ -82,7 +86,7 @@ top-synth-ready:
 
 dec-early:
 	$(SIGNOFF) run signoff/fdt_dec.toml --early build/fdt_dec/results/asap7/fdt_dec/base/3_place.odb \
-	    --out build/signoff/early-dec
+	    --out build/signoff/early-dec -j $(SIGNOFF_JOBS)
 
 floorplan-check:
 	cd $(ROOT) && CHECK_LEVEL=dec CHECK_DB=build/fdt_dec/results/asap7/fdt_dec/base/3_place.odb \

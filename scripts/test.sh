@@ -35,9 +35,15 @@ run_lane top top-abstract top-synth top-floorplan floorplan-faults dec-views-rea
 run_lane early top-synth-ready dec-views-ready top-early &
 # The bench lane holds both levels' bench and coverage and the partition's mutants, each
 # a few minutes now that the top's bench compiles in about two.
-run_lane bench bench-top coverage-top bench-dec mutants-dec coverage-dec &
-run_lane mutants mutants-top &
-run_lane dec dec-place dec-views dec-check dec-early floorplan-check &
+# The top's synthesis sets CI's length, so the other three lanes run at a lower priority
+# and each sign-off run keeps to its cores (SIGNOFF_JOBS, MUTANT_JOBS in the Makefile).
+lower() {
+    renice -n 5 "$BASHPID" > /dev/null
+    run_lane "$@"
+}
+lower bench bench-top coverage-top bench-dec mutants-dec coverage-dec &
+lower mutants mutants-top &
+lower dec dec-place dec-views dec-check dec-early floorplan-check &
 wait
 
 # SUMMARY

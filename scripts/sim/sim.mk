@@ -84,10 +84,10 @@ unit:
 
 # COVERAGE AND MUTANTS
 coverage-dec:
-	$(SIGNOFF) run signoff/fdt_dec.toml --only coverage --out build/signoff/coverage-dec -j 4
+	$(SIGNOFF) run signoff/fdt_dec.toml --only coverage --out build/signoff/coverage-dec -j $(SIGNOFF_JOBS)
 
 coverage-top:
-	$(SIGNOFF) run signoff/fdt_top.toml --only coverage --out build/signoff/coverage-top -j 4
+	$(SIGNOFF) run signoff/fdt_top.toml --only coverage --out build/signoff/coverage-top -j $(SIGNOFF_JOBS)
 
 mutants-dec:
-	$(SIGNOFF) run signoff/fdt_dec.toml --only mutants --out build/signoff/mutants-dec -j 4
+	$(SIGNOFF) run signoff/fdt_dec.toml --only mutants --out build/signoff/mutants-dec -j $(SIGNOFF_JOBS)
