@@ -14,7 +14,7 @@ include scripts/checks/checks.mk
 include scripts/handoff/handoff.mk
 include tests/cases/timing_model/case.mk
 
-.PHONY: test signoff bench bench-top bench-dec mutants-top top-synth-ready dec-place dec-check dec-views dec-views-ready dec-early top-abstract top-synth \
+.PHONY: test signoff bench bench-top bench-dec bench-misses mutants-top top-synth-ready dec-place dec-check dec-views dec-views-ready dec-early top-abstract top-synth \
         top-floorplan top-early floorplan-check floorplan-faults lef-faults model clean
 
 # TEST COMMAND OF CI
@@ -33,6 +33,11 @@ bench-dec:
 	$(SIGNOFF) run signoff/fdt_dec.toml --only lock,design,bench --out build/signoff/bench-dec
 
 bench: bench-top bench-dec
+
+# The top bench's listed misses, outside its runs and CI (verification note, Misses): one line
+# per case, and non-zero while any fails
+bench-misses:
+	bash scripts/sim/bench_misses.sh build/verif/misses
 
 mutants-top:
 	$(SIGNOFF) run signoff/fdt_top.toml --only mutants --out build/signoff/mutants-top

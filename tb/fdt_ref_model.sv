@@ -510,6 +510,14 @@ package fdt_ref_model_pkg;
     longint   due;
   } hold_t;
 
+  // A lost lookup, for the runs' diagnostics
+  typedef struct {
+    longint   cycle;
+    int       bank;
+    int       kind;
+    bit       hold_full;      // 1 on a full hold list, 0 on a full bank queue
+  } loss_t;
+
   class fdt_link_model;
     int          link;
 
@@ -544,6 +552,9 @@ package fdt_ref_model_pkg;
     int unsigned displaced;
     int unsigned unpaired;
     int unsigned lost;
+    int unsigned lost_queue;      // lost on a full bank queue
+    int unsigned lost_hold;       // lost on a full hold list
+    loss_t       losses[$];       // the first 100 losses since the reset
     int unsigned stale;           // unmatched completions older than their identity's request
     int unsigned holds;           // lookups taken into a hold list to wait
     int unsigned kept;            // reservations kept as held completions
@@ -598,6 +609,9 @@ package fdt_ref_model_pkg;
       displaced  = 0;
       unpaired   = 0;
       lost       = 0;
+      lost_queue = 0;
+      lost_hold  = 0;
+      losses.delete();
       stale      = 0;
       holds      = 0;
       kept       = 0;
@@ -693,6 +707,16 @@ package fdt_ref_model_pkg;
 
     function bit is_request(lookup_t l);
       return l.m.kind == KIND_REQUEST;
+    endfunction
+
+    function void count_loss(longint a, int b, int kind, bit hold_full);
+      lost++;
+      if (hold_full)
+        lost_hold++;
+      else
+        lost_queue++;
+      if (losses.size() < 100)
+        losses.push_back('{a, b, kind, hold_full});
     endfunction
 
     // Lookups of one index go in one order: by timestamp, a request before a completion on
@@ -860,7 +884,7 @@ package fdt_ref_model_pkg;
             took = 1;
           end else begin
             overflows++;
-            lost++;
+            count_loss(a, b, head.m.kind, 1);
           end
         end else if (is_request(head)) begin
           write(head);
@@ -946,7 +970,7 @@ package fdt_ref_model_pkg;
       end else if (reserve) begin
         kept++;
       end else if (unplaced) begin
-        lost++;
+        count_loss(a, b, m.kind, 1);
       end else begin
         unmatched++;
       end
@@ -1038,7 +1062,7 @@ package fdt_ref_model_pkg;
         l.index = loc >> 3;
         l.taken = a;
         if (staying[loc % BANKS] >= BANK_QUEUE_DEPTH) begin
-          lost++;
+          count_loss(a, loc % BANKS, l.m.kind, 0);
         end else begin
           queue[loc % BANKS].push_back(l);
           staying[loc % BANKS]++;

@@ -1135,7 +1135,7 @@ module fdt_tb;
       "capture_burst", "capture_burst16", "apb", "model_cases", "order_reuse",
       "order_overtake", "order_stall", "order_backlog", "rate_behind_burst",
       "trigger_behind_flit", "bank_conflicts", "hold_lists", "hold_capacity", "bank_issue",
-      "limits", "hold_order", "hold_due": begin
+      "limits", "hold_order", "hold_due", "lag_overtake", "lag_reuse": begin
         test_request = name;
         test_requests++;
         wait (test_served == test_requests);
@@ -1185,6 +1185,8 @@ module fdt_tb;
   `FDT_TEST_PROCESS(limits)
   `FDT_TEST_PROCESS(hold_order)
   `FDT_TEST_PROCESS(hold_due)
+  `FDT_TEST_PROCESS(lag_overtake)
+  `FDT_TEST_PROCESS(lag_reuse)
 `undef FDT_TEST_PROCESS
 
   // ---------------------------------------------------------------------------
@@ -1260,9 +1262,16 @@ module fdt_tb;
   // takes about 90,000 core cycles, and the hold list cases in all sixteen banks after the
   // tracker run about 147,000 together, and the cases of hold_order and hold_due about
   // 34,000 and 28,000 after the run before them. The random load of bank_issue gets 2 ns for
-  // each of its core cycles, which also covers its drain.
+  // each of its core cycles, which also covers its drain, and the lag cases get 4,000 ns
+  // for each draw.
   initial begin
     #40000.0;
+    if (test_name == "lag_overtake" || test_name == "lag_reuse") begin
+      int draws;
+      draws = 1;
+      void'($value$plusargs("lag_draws=%d", draws));
+      #(4000.0 * real'(draws));
+    end
     if (test_name == "bursts,hold_order" || test_name == "div_sync,hold_due")
       #20000.0;
     if (test_name == "limits")

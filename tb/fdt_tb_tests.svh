@@ -4389,9 +4389,14 @@
     int        records [2];
     int        sent [2];
     int        full [2];
+    int        loss_from [2][3];
+    int        record_drops_from [2][DRAIN_VARIANTS];
     longint    first;
     for (int j = 0; j < 2; j++) begin
       full[j] = link[j].overflows;
+      loss_from[j] = '{link[j].lost_queue, link[j].lost_hold, link[j].losses.size()};
+      for (int v = 0; v < DRAIN_VARIANTS; v++)
+        record_drops_from[j][v] = link[j].record_dropped[v].size();
       read_link(j, start[j]);
       records[j] = received_pairs[j];
       load_answers[j][0].delete();
@@ -4431,6 +4436,21 @@
                j, cycle - first, change[0], change[1], change[2], change[3], change[4], received);
       $display("note: bank_issue random load link %0d: the model finds a hold list full for %0d lookups",
                j, link[j].overflows - full[j]);
+      show_losses("bank_issue random load", j, loss_from[j]);
+      begin
+        int fewest;
+        int most;
+        fewest = 1 << 30;
+        most   = 0;
+        for (int v = 0; v < DRAIN_VARIANTS; v++) begin
+          int n;
+          n = link[j].record_dropped[v].size() - record_drops_from[j][v];
+          fewest = n < fewest ? n : fewest;
+          most   = n > most ? n : most;
+        end
+        $display("note: bank_issue random load link %0d: the model's eight drain phases drop %0d to %0d pair records",
+                 j, fewest, most);
+      end
       if (change[3] != 0)
         fail($sformatf("bank_issue random load link %0d: LOST%0d +%0d, expected +0", j, j, change[3]));
       if (received != change[0] || change[4] != 0 || book[j].pending != 0)
@@ -4438,6 +4458,23 @@
                        j, received, j, change[0], j, change[4], book[j].pending));
     end
   endtask
+
+  // The model's losses on link j since the counts in from were taken (bank queue, hold list
+  // and the length of its log), and the first few of them by bank and cycle.
+  function automatic void show_losses(string name, int j, int from [3]);
+    string kinds [3] = '{"message", "request", "completion"};
+    $display("note: %s link %0d: the model loses %0d lookups on a full bank queue and %0d on a full hold list",
+             name, j, link[j].lost_queue - from[0], link[j].lost_hold - from[1]);
+    for (int i = from[2]; i < link[j].losses.size() && i < from[2] + 6; i++) begin
+      string place;
+      place = "bank queue";
+      if (link[j].losses[i].hold_full)
+        place = "hold list";
+      $display("note: %s link %0d: a %s lost in bank %0d on a full %s in cycle %0d", name, j,
+               kinds[link[j].losses[i].kind], link[j].losses[i].bank, place,
+               link[j].losses[i].cycle);
+    end
+  endfunction
 
   // The random load runs 20,000 core cycles unless +issue_cycles and +issue_seed give another
   // length and seed.
@@ -4456,6 +4493,164 @@
       check_partition(k, STAT_SLOT_DROPS, STAT_MESSAGE_DROPS);
     for (int j = 0; j < 2; j++)
       check_link(j);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // HOLD LAG: one direction about 60 core cycles behind the other at the rated rate
+  // ---------------------------------------------------------------------------
+  // Neither case is in the bench's list of runs. Each sends legal traffic at four lookups a
+  // core cycle on both links while one direction's lane queues stay as full as a burst of
+  // data headers left them. About 19 lookups a bank then wait in its hold list at once on
+  // average, more than its 16 places, and the tracker loses lookups there, so both cases
+  // fail on the current RTL (verification note, Misses). Pairing must be exact.
+  // +lag_seed sets the seed of the tag draw, +lag_flits the number of 256-byte flits of data
+  // headers (1 or 2), and +lag_draws runs that many draws from the seed on, each judged alone.
+  localparam int LAG_TAGS = 240;
+
+  // 240 class 0 tags at different locations, with tag bits 15:10 at 0, so each tag is its
+  // location.
+  function automatic void lag_tags(int draw_seed, output int tags [$], output int banks [BANKS]);
+    bit taken [LOCATIONS];
+    taken = '{default: 0};
+    banks = '{default: 0};
+    tags.delete();
+    void'($urandom(draw_seed));
+    while (tags.size() < LAG_TAGS) begin
+      int tag;
+      tag = $urandom % LOCATIONS;
+      if (!taken[tag]) begin
+        taken[tag] = 1;
+        tags.push_back(tag);
+        banks[tag % BANKS]++;
+      end
+    end
+  endfunction
+
+  // Flit k of the lagging direction carries tags 4k to 4k + 3 at place at + 2k of its queue,
+  // and the other direction answers or reuses them two a flit in every cycle from at + 2, so
+  // each message of the second follows its tag's in the first by two or three core cycles.
+  function automatic int lag_place(int at, int i);
+    return at + 2 + 2 * (i / 4) + (i % 4) / 2;
+  endfunction
+
+  // One 68-byte flit with the requests of tags first to first + count - 1
+  function automatic beat_t lag_requests(int tags [$], int first, int count, int opcode);
+    bit [95:0] messages [$];
+    for (int i = first; i < first + count; i++)
+      messages.push_back(request_message(0, tags[i], opcode));
+    return slot_beat(messages);
+  endfunction
+
+  // The same with their completions, an NDR for an even place and a DRS for an odd one
+  function automatic beat_t lag_completions(int tags [$], int first, int count);
+    bit [95:0] messages [$];
+    for (int i = first; i < first + count; i++)
+      messages.push_back(i % 2 ? completion_message(0, tags[i]) : order_completion(0, tags[i]));
+    return slot_beat(messages);
+  endfunction
+
+  function automatic void lag_headers(int p, int flits);
+    for (int n = 0; n < flits; n++)
+      send_dense(p, 1, 15);
+  endfunction
+
+  // The requests lag behind the data headers on the downstream port, so every completion
+  // reaches its bank ahead of its request and must wait for it.
+  function automatic void lag_overtake_case(int tags [$], int flits);
+    for (int j = 0; j < 2; j++) begin
+      lag_headers(2 * j, flits);
+      for (int k = 0; k < LAG_TAGS / 4; k++)
+        beat_at(2 * j, 8 + 2 * k, lag_requests(tags, 4 * k, 4, 5));
+      for (int i = 0; i < LAG_TAGS; i += 2)
+        beat_at(2 * j + 1, lag_place(8, i), lag_completions(tags, i, 2));
+    end
+    foreach (tags[i])
+      case_pair(0, tags[i], 1, lag_place(8, i) - 8 - 2 * (i / 4));
+  endfunction
+
+  // R1 on every tag long before, one flit every two cycles and then 100 idle cycles. The
+  // completions C1 lag behind the data headers on the upstream port, so the reuses R2 reach
+  // their banks while R1 is still open and must wait for C1. The DRS C2 of each R2 follows
+  // much later, one every two cycles.
+  localparam int LAG_REUSE_START = 219;
+  localparam int LAG_REUSE_C2    = 400;
+
+  function automatic void lag_reuse_case(int tags [$], int flits);
+    for (int j = 0; j < 2; j++) begin
+      for (int k = 0; k < LAG_TAGS / 4; k++)
+        beat_at(2 * j, 2 * k, lag_requests(tags, 4 * k, 4, 5));
+      idle_to(2 * j + 1, LAG_REUSE_START);
+      lag_headers(2 * j + 1, flits);
+      for (int k = 0; k < LAG_TAGS / 4; k++)
+        beat_at(2 * j + 1, LAG_REUSE_START + 8 + 2 * k, lag_completions(tags, 4 * k, 4));
+      for (int i = 0; i < LAG_TAGS; i += 2)
+        beat_at(2 * j, LAG_REUSE_START + lag_place(8, i), lag_requests(tags, i, 2, 9));
+      for (int i = 0; i < LAG_TAGS; i++)
+        beat_at(2 * j + 1, LAG_REUSE_START + LAG_REUSE_C2 + 2 * i,
+                slot_beat('{completion_message(0, tags[i])}));
+    end
+    foreach (tags[i]) begin
+      case_pair(0, tags[i], 1, LAG_REUSE_START + 8);
+      case_pair(0, tags[i], 1, LAG_REUSE_C2 + 2 * i - lag_place(8, i));
+    end
+  endfunction
+
+  // Each draw starts from a closed table. The verdict of every draw stands in the run's.
+  task automatic lag_cases(bit reuse);
+    int    draw_seed;
+    int    flits;
+    int    draws;
+    string test;
+    draw_seed = 1;
+    flits     = 2;
+    draws     = 1;
+    void'($value$plusargs("lag_seed=%d", draw_seed));
+    void'($value$plusargs("lag_flits=%d", flits));
+    void'($value$plusargs("lag_draws=%d", draws));
+    test = reuse ? "lag_reuse" : "lag_overtake";
+    if (flits < 1 || flits > 2)
+      fail($sformatf("%s: +lag_flits=%0d, 1 or 2 expected", test, flits));
+    startup();
+    close_open();
+    for (int d = 0; d < draws; d++) begin
+      int    tags [$];
+      int    banks [BANKS];
+      int    loss_from [2][3];
+      int    errors_before;
+      string name;
+      lag_tags(draw_seed + d, tags, banks);
+      name = $sformatf("%s seed %0d flits %0d", test, draw_seed + d, flits);
+      $display("note: %s: banks 0 to 7 take %p", name, banks);
+      errors_before = errors;
+      exact_begin();
+
+      // Every draw starts at the same phase of the clocks and of the drain.
+      while ((cycle + 1 - strobe_for(cycle + 1) - 3) % 8 != 0)
+        @(posedge clk_core);
+      for (int j = 0; j < 2; j++)
+        loss_from[j] = '{link[j].lost_queue, link[j].lost_hold, link[j].losses.size()};
+      if (reuse)
+        lag_reuse_case(tags, flits);
+      else
+        lag_overtake_case(tags, flits);
+      exact_end(name, reuse ? 2 * LAG_TAGS : LAG_TAGS);
+      for (int j = 0; j < 2; j++)
+        show_losses(name, j, loss_from[j]);
+      for (int k = 0; k < 4; k++)
+        check_partition(k, STAT_SLOT_DROPS, STAT_MESSAGE_DROPS);
+      for (int j = 0; j < 2; j++)
+        check_link(j);
+      $display("note: %s: %s", name, errors == errors_before ? "exact" : "not exact");
+      close_open();
+    end
+  endtask
+
+  task automatic test_lag_overtake();
+    lag_cases(0);
+  endtask
+
+  task automatic test_lag_reuse();
+    lag_cases(1);
   endtask
 
   // ---------------------------------------------------------------------------
