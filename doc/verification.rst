@@ -711,3 +711,60 @@ Misses
   run, so both were lost on a full bank queue: the entry behind the head stays in the queue
   in a cycle in which the head takes a hold entry or a late retry takes the entry's port,
   which the banks before the hold lists did not do.
+- The hold lists lose lookups of legal traffic when one direction of a link runs about 60
+  core cycles behind the other at the rated rate. Two cases outside the bench's list send
+  such traffic on both links at once, with 240 class 0 tags at different locations drawn
+  from ``+lag_seed`` (about 30 a bank), and expect every transaction to pair: ``UNMATCHED``,
+  ``DISPLACED``, ``LOST`` and ``REC_DROP`` unchanged, every pair record delivered, and
+  partition counters 3 and 4 unchanged. In ``lag_overtake`` the downstream port sends two
+  256-byte flits of 120 data headers from cycle 0 and then a 68-byte flit of four M2S Req
+  every two cycles from cycle 8, which keeps its lane queues as full as the burst left them,
+  while the upstream port sends a 68-byte flit with two completions (NDR or DRS) in every
+  cycle from cycle 10, each two or three cycles after its request at the tap. Every
+  completion reaches its bank about 60 cycles before its request and is held (``PAIRS``
+  +240). In ``lag_reuse`` R1 opens every tag long before, the upstream port sends the data
+  headers and the completions C1 in the same pattern, the downstream port sends the reuses
+  R2 two a flit in every cycle, each two or three cycles after its C1, and a DRS C2 of each
+  R2 follows from cycle 400. Every R2 finds R1 open and is held (``PAIRS`` +480).
+  ``+lag_flits=1`` sends one header flit in place of two, and ``+lag_draws=N`` runs N draws
+  from the seed, each from a closed table and at the same phase of the clocks and the
+  drain, so that a draw gives the same figures when run alone. Both cases fail on the
+  current RTL. At commit aacc3c5 (our Verilator build, six draws in one run) both links gave
+  the same figures in every draw:
+
+  ============  =====  ===============================  ==========
+  case          flits  ``LOST`` with seeds 1 to 6       run time
+  ============  =====  ===============================  ==========
+  lag_overtake  2      39, 41, 50, 40, 39, 46           9 s
+  lag_overtake  1      3, 4, 10, 4, 5, 6                9 s
+  lag_reuse     2      42, 42, 46, 39, 41, 46           11 s
+  lag_reuse     1      3, 5, 12, 4, 5, 5                10 s
+  ============  =====  ===============================  ==========
+
+  The model puts every loss on a full hold list. ``PAIRS`` falls short by the lookups lost,
+  and in ``lag_reuse`` ``UNMATCHED`` rises by as many, since each lost R2 leaves its C2
+  without a request. With the default seed a case takes about 2 s. With hold lists of 64 in
+  a copy of the bank and of the model (not committed), both cases pass all six draws with
+  one and with two header flits, and fail on both links when an expected count in a copy of
+  the bench is changed by one (``PAIRS`` 241 or 479, ``LOST`` or ``UNMATCHED`` +1). On the
+  current RTL, expected counts edited to the figures above leave only the check that the
+  model makes the case's pairs failing.
+- The random load of ``bank_issue`` at 20,000 core cycles, run alone with each load seed
+  from 1 to 96 (``+test=bank_issue +issue_seed=N``, commit aacc3c5, our Verilator build,
+  11 to 14 s a run), fails with twelve seeds. Seeds 28, 53 and 56 lose one completion on
+  link 0 on a full hold list (banks 1, 5 and 7), and seed 59 one on link 1 (bank 4). Seeds
+  77, 83 and 87 lose one completion on link 0 on a full bank queue (banks 0, 7 and 4).
+  Seeds 9, 10, 29, 50 and 63 lose no lookup but drop one pair record at a bank record queue
+  (``REC_DROP`` +1, link 0 for 9 and 29, link 1 for the others), a pair made within 80
+  core cycles of the load's first beat, which one of the model's eight drain phases also
+  drops. The bench's seed 1 passes, and seeds 1 to 12 pass in the bench's line
+  ``apb,hold_capacity,bank_issue``. With hold lists of 64 (the copy above) seed 28 passes
+  and seeds 77 and 9 still fail. On the current RTL seed 28 passes with its expected
+  ``LOST0`` edited to +1 in a copy of the bench.
+- ``make bench-misses`` (``scripts/sim/bench_misses.sh``, outside CI) builds the top bench
+  with Verilator and runs ``lag_overtake`` and ``lag_reuse`` with their default draw and
+  ``bank_issue`` with the twelve seeds above, three at a time, and prints one line per case
+  with its verdict and link counters. It fails while any case fails, so it fails now (14 of
+  14 at commit aacc3c5, about 3 minutes with the build). At the same commit
+  ``signoff run signoff/fdt_top.toml --only lock,design,bench`` passes all twelve runs of
+  the bench's list, which took 98 s.
