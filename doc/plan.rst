@@ -593,7 +593,9 @@ over the core area outside the partitions' outlines.
   and with 16 none. Holding every lookup of one direction for
   the whole skew at two a core cycle would take about 27 entries a bank on average. Such
   traffic finds lists full, and the lookups that cannot be held are lost and counted,
-  since a full list must not break the order. The sizing program of the model note does
+  since a full list must not break the order. The bench's listed misses ``lag_overtake``
+  and ``lag_reuse`` (verification note, Misses) lose 39 to 50 of 240 transactions a link
+  with one direction about 60 core cycles late at the rated rate, and none with lists of 64. The sizing program of the model note does
   not run the hold lists. Each link's hold lists hold about 13,000 flip-flops and its bound
   copies 160, two of 10 bits in each bank.
 - Record buffer. The stated burst is 16 core cycles of four pairings against the packer's

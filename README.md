@@ -148,11 +148,17 @@ Open:
   the repair sizes up in place (DPL-0033 in top-58 with four). Held entries that keep only
   the low timestamp bits and an age order cheaper than a matrix of flip-flops have not been
   tried.
-- The bench's random load at 80,000 core cycles lost 2 lookups on one link with one of four
-  load seeds (about 2.5 million lookups in all), where the banks before the hold lists lost
-  none; the load of the bench itself (20,000 core cycles) loses none. Both were lost on a
-  full bank queue, with no hold list full: the entry behind the head stays in the queue when
-  the head takes a hold entry or a late retry takes the entry's port.
+- The bench's random load (7.74 lookups per half-rate cycle per link) loses lookups with
+  some load seeds. At 20,000 core cycles, run alone with seeds 1 to 96 (commit `aacc3c5`),
+  seeds 28, 53, 56 and 59 lose one completion on a full hold list and seeds 77, 83 and 87 one
+  on a full bank queue; seeds 9, 10, 29, 50 and 63 lose no lookup but drop one pair record at
+  a bank record queue within 80 core cycles of the load's start, as one of the model's drain
+  phases does. The bench's own seed loses none. At 80,000 core cycles one of four seeds lost
+  2 lookups on a full bank queue (commit `575863b`). The banks before the hold lists lost
+  none on these loads: the entry behind the head stays in the queue when the head takes a
+  hold entry or a late retry takes the entry's port, and requests to open locations and
+  second completions now and then fill one bank's list. The failing seeds run in
+  `make bench-misses`.
 - The top's mutant draw in CI at `d2f9723` catches 27 of 30 and 18 of 20 in control, with
   control survivors 98 (the configuration resend after a core release) and 102 (the
   packer's idle count where it holds at 15), which have no test of their own. The draw at
@@ -184,7 +190,17 @@ Open:
   and is gone.
 - Hold list capacity: holding every lookup of one direction for the whole 89-cycle skew at
   two a core cycle would take about 27 entries a bank on average. Such traffic finds lists of
-  16 full, and the lookups that cannot be held are lost and counted in `LOST<j>`.
+  16 full, and the lookups that cannot be held are lost and counted in `LOST<j>`. The bench
+  cases `lag_overtake` (completions two or three cycles after their requests at the tap,
+  while the requests' direction runs about 60 core cycles late behind 120 data headers, four
+  lookups a core cycle per link) and `lag_reuse` (reuses two or three cycles after the
+  completions that run late) expect exact pairing and fail: 39 to 50 of 240 transactions
+  lost per link over six tag draws, 3 to 12 with one flit of 60 data headers, every loss on
+  a full hold list (commit `aacc3c5`, our Verilator build). Both pass with lists of 64 in a
+  copy. A link must hold about 2 x (89 + 16 + 12) = 234 lookups at the full skew, which
+  lists searched at every issue cannot hold at this cost and timing; the tracker's structure
+  for it is not yet designed. The cases run outside the bench's twelve runs, in
+  `make bench-misses`, which fails while they do (verification note, Misses).
 - A held completion's group sequence tells apart 256 core cycles against the skew, the due
   delay and the retry (plan, Hold lists); the bench fails any retry later than 34 cycles
   after its due cycle. A chain of sixteen held lookups of one location, each retried after
@@ -290,7 +306,7 @@ placement parasitics, clock tree figures placement parasitics.
 | target | specification | measured | state | run, commit |
 |---|---|---|---|---|
 | ingress per direction | 72 GB/s | 72.007 GB/s | met | bench `workload` in CI on a clean clone of `d2f9723` (`make test`, 20 passed, 0 failed) |
-| tracker lookups per half-rate cycle | 8 | 8.000, no lookup lost; 80 requests at two a core cycle behind the other direction's burst of 120 data headers pair with none lost; 400 transactions at one a core cycle in one bank pair with none lost; a random load of 7.74 lookups per half-rate cycle loses none in 20,000 core cycles, and 2 in about 2.5 million lookups over four 80,000-cycle loads (outside the bench) | open: 2 lost in the long loads (met in the bench) | benches `workload`, `rate_behind_burst` and `bank_issue`, CI at `d2f9723`; long loads in our Verilator build of `575863b`, whose cycle behaviour the later issue changes keep (all bench runs print the same lines) |
+| tracker lookups per half-rate cycle | 8 | 8.000, no lookup lost; 80 requests at two a core cycle behind the other direction's burst of 120 data headers pair with none lost; 400 transactions at one a core cycle in one bank pair with none lost; a random load of 7.74 lookups per half-rate cycle loses none in 20,000 core cycles with the bench's seed; with one direction about 60 core cycles late at four lookups a core cycle, 39 to 50 of 240 overtakes and 39 to 46 of 240 reuses lost per link on full hold lists; 7 of 96 load seeds lose one lookup in 20,000 core cycles, and 2 lost in about 2.5 million lookups over four 80,000-cycle loads | open | benches `workload`, `rate_behind_burst` and `bank_issue`, CI at `d2f9723`; `make bench-misses` (`lag_overtake`, `lag_reuse`, load seeds) at `aacc3c5`; long loads in our Verilator build of `575863b` |
 | flit beat to trigger, no contention | at most 20 core cycles | 17, and 17 behind the other direction's open 256-byte flit at every beat pace | met | benches `latency` and `trigger_behind_flit`, CI at `d2f9723` |
 | line and branch coverage | 90% | fdt_top 99.7% / 99.4%, fdt_dec 99.6% / 98.9% | met | CI on a clean clone of `d2f9723` (`make coverage-top coverage-dec`), 20 passed, 0 failed |
 | setup, fdt_dec routed | met | +0.07 ps at SS into the register that the routed ECO moved to a nearer clock leaf, +12.3 ps on the same route before the move (sign-off, dec-25); -37.4 ps on 20 message outputs with the old 304 ps split of their path (sign-off, dec-23) | met | dec-25, `1f3f8d5`; dec-23, `6fccd6a` |
@@ -327,6 +343,7 @@ the sign-off command, which judges every level and is not part of this repositor
 | `make test` | the CI test, about 25 to 28 minutes (25 at `9f1d399`): bench, coverage and both levels' mutants; the partition through placement with its checks and early sign-off; the top's synthesis, floorplan, floorplan faults and early sign-off |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each, and the own checks and simulations (hours; summary in `build/full/results`) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
+| `make bench-misses` | the top bench's listed misses outside its twelve runs (`lag_overtake`, `lag_reuse` and the failing load seeds of `bank_issue`), one line each; fails while any does (about 3 minutes) |
 | `make -C flow/fdt_dec gds` | the partition from RTL to GDS and its hand-off views |
 | `make -C flow/fdt_top gds` | the top from RTL to GDS on the partition's views |
 | `make checks`, `make sim-own` | the project's own sign-off scripts and simulations |
