@@ -3,10 +3,12 @@ ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME  ?= /opt/orfs/flow
 NUM_CORES  ?= 6
 SIGNOFF    ?= signoff
-# Cores for each sign-off run of the bench and the mutants; CI runs five lanes side by side
-# on 15 cores, so each run keeps to its share and the top's synthesis keeps a core.
+# Cores for each sign-off run of the bench and the mutants. CI runs five lanes side by side on
+# 15 cores, and the top's synthesis keeps its core since the other lanes run at a lower
+# priority; the top's mutants, the longest of those, take the cores that the bench and the
+# partition lanes leave after about 12 minutes.
 SIGNOFF_JOBS ?= 4
-MUTANT_JOBS  ?= 5
+MUTANT_JOBS  ?= 8
 
 export FLOW_HOME
 
