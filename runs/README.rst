@@ -1207,6 +1207,19 @@ placement. Utilization is placed cell area over core area.
      - 62,460
      - 62.2%
      - `top-62 <top-62.rst>`_
+   * - top-63
+     - 2026-12-26
+     - 9f1d399
+     - fdt_top
+     - the current RTL from the checkout on a new machine: placement -604.9 ps at SS on the retry choice of link 0 bank 0, spread beside the outer partition; tree built (clk_core 673.6 to 835.3 ps), its setup repair held at -314.7 ps past its iteration bound and was stopped
+     - -604.9
+     - -5,176,097
+     - n/a
+     - n/a
+     - n/a
+     - 62,672
+     - 62.4%
+     - `top-63 <top-63.rst>`_
 
 
 Running the partition flow
