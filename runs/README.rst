@@ -1025,6 +1025,19 @@ placement. Utilization is placed cell area over core area.
      - 5,817
      - 64.7% (sign-off)
      - `dec-26 <dec-26.rst>`_
+   * - dec-27
+     - 2026-12-26
+     - 9f1d399
+     - fdt_dec
+     - the partition rebuilt from the checkout on another new machine to GDS; SIGNOFF PASS with dec-25's figures
+     - +0.07
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 5,817
+     - 64.7% (sign-off)
+     - `dec-27 <dec-27.rst>`_
    * - top-52
      - 2026-12-25
      - 1089806
