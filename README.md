@@ -25,14 +25,18 @@ in [runs/](runs/README.rst).
 
 The partition `fdt_dec` on the current RTL passes its whole sign-off as run dec-25
 (`SIGNOFF PASS fdt_dec: 26 passed`, figures in `runs/signoff.csv`), and again with the same
-figures when rebuilt from the checkout on another machine (dec-26, 28 passed), with setup met by
+figures when rebuilt from the checkout on other machines (dec-26 and dec-27, 28 passed), with setup met by
 0.07 ps at SS on one register that its routed ECO moved to a nearer clock leaf. Its flow
 keeps global placement to 70% of the strip along the south edge and repairs hold with the
 kit's hold buffers, so the flit inputs' hold buffers leave the router room there; run dec-24
 without them stopped in detailed route with 9 violations at one spot. The top is not signed
 off. At the current RTL, whose tracker banks hold 16 lookups in each hold list, it places on
 a die of 529.2 x 264.6 um at 62.2% outside the partitions and misses setup by 452.0 ps at SS
-after placement, on the banks' issue decision over the sixteen entries (run top-62). The
+after placement, on the banks' issue decision over the sixteen entries (run top-62); built
+again from the checkout on a new machine it placed at 62.4% and -604.9 ps, on the retry
+choice of a bank spread beside an outer partition, and its tree stage's setup repair held at
+-314.7 ps (run top-63). The hold lists also lose lookups of legal traffic when one direction
+runs about 60 core cycles late at the rated rate (bench's listed misses, Open below). The
 same die with the RTL before the last two issue changes was placed legally and taken
 through its clock tree, whose setup repair stalled at -273.3 ps (top-60). At the RTL with
 lists of four, the top was placed, taken through its tree stage with setup 101.9 ps short
@@ -312,17 +316,17 @@ placement parasitics, clock tree figures placement parasitics.
 | setup, fdt_dec routed | met | +0.07 ps at SS into the register that the routed ECO moved to a nearer clock leaf, +12.3 ps on the same route before the move (sign-off, dec-25); -37.4 ps on 20 message outputs with the old 304 ps split of their path (sign-off, dec-23) | met | dec-25, `1f3f8d5`; dec-23, `6fccd6a` |
 | hold, fdt_dec routed | met | met in both modes: +1.9 ps at least (sign-off, dec-25) | met | dec-25, `1f3f8d5` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
-| setup, fdt_top | met | at the current RTL (top-62, die of 529.2 x 264.6 um): -452.0 ps after placement on the banks' issue decision over the sixteen hold entries, and -272.2 ps where the tree stage's setup repair stalled on the hold entries' word inputs; the RTL before its last two issue changes (top-60): -586.4 ps after placement and -273.3 ps where the tree stage's setup repair stalled; on the smaller die (top-57): -625.5 ps after placement, tree stage stopped in detailed placement; with lists of four (top-54, not routed): -255.7 ps after placement on 5,058 endpoints, -101.9 ps after the tree stage on 7,810 endpoints over the banks' port and issue registers, the packer's slots, the trigger and the SRAM inputs; the 880 receive-register inputs fed by `msg_*` are not in these figures, and flat timing meets setup there by 1,339.6 ps at SS on top-54's tree (own-flat-fdt_top); with the port and hold gates enabled by the issue's decision (top-53d): -261.0 and -154.7 ps; before the retiming (top-52): -551.0 and -342.9 ps; with the order stage (top-49): -81.4 ps after the tree stage, -115.5 ps after the repair on the global routes; before the order stage, routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-62, `c046718`; top-60, `d77de90`; top-57, `575863b`; top-54, `151d38b`; top-53d, `2021456`; top-52, `1089806`; top-49, `966a758`; top-45, `6ed14c7`; top-21, `5e32163` |
+| setup, fdt_top | met | at the current RTL (top-62, die of 529.2 x 264.6 um): -452.0 ps after placement on the banks' issue decision over the sixteen hold entries, and -272.2 ps where the tree stage's setup repair stalled on the hold entries' word inputs; rebuilt on a new machine (top-63): -604.9 ps after placement on a bank's retry choice, -314.7 ps where the tree stage's setup repair stalled; the RTL before its last two issue changes (top-60): -586.4 ps after placement and -273.3 ps where the tree stage's setup repair stalled; on the smaller die (top-57): -625.5 ps after placement, tree stage stopped in detailed placement; with lists of four (top-54, not routed): -255.7 ps after placement on 5,058 endpoints, -101.9 ps after the tree stage on 7,810 endpoints over the banks' port and issue registers, the packer's slots, the trigger and the SRAM inputs; the 880 receive-register inputs fed by `msg_*` are not in these figures, and flat timing meets setup there by 1,339.6 ps at SS on top-54's tree (own-flat-fdt_top); with the port and hold gates enabled by the issue's decision (top-53d): -261.0 and -154.7 ps; before the retiming (top-52): -551.0 and -342.9 ps; with the order stage (top-49): -81.4 ps after the tree stage, -115.5 ps after the repair on the global routes; before the order stage, routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-62, `c046718`; top-63, `9f1d399`; top-60, `d77de90`; top-57, `575863b`; top-54, `151d38b`; top-53d, `2021456`; top-52, `1089806`; top-49, `966a758`; top-45, `6ed14c7`; top-21, `5e32163` |
 | hold, fdt_top | met | the receive-register inputs fed by `msg_*` are not in these figures: flat timing on top-54's tree with its routed partition, before the top's hold step, misses hold there by 2.9 ps at FF in func and meets it by 9.8 ps at SS, and in shift by 50.1 ps at SS and 32.0 ps at FF (own-flat-fdt_top; +4.8 ps at FF on top-53c's tree; 87.8 ps short at FF on top-49's global routes with the order stage); top-54's hold step on its tree ended at -12.8 ps at FF after 4,672 buffers; routed with the kit's hold buffers: -2.3 ps at FF on one endpoint in func and in shift, met at SS and TT (sign-off, top-45); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-54, `151d38b`; top-53c, `ed6b673`; top-49, `966a758`; top-45, `6ed14c7`; top-21, `5e32163` |
 | slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | routed with the kit's hold buffers: 180 pins over the slew limit at SS (0.840 ns at most), 76 at TT, 83 at FF, 4 over capacitance (35.0 fF), on the ECO's HB1xp67 wire buffers and the pins they drive (sign-off); banked tracker routed (top-32's tree): 570 pins over at SS (sign-off) | open | top-45, `6ed14c7`; top-40, `1e29a48` |
 | DRC and LVS | clean | fdt_dec clean with the kit's hold buffers (sign-off, dec-25); fdt_top with the kit's hold buffers routed with 0 detailed route violations and no antenna violation, ECO route clean, GDS written; the DRC and LVS decks not yet run on it; the first full pass had 19 rule types beyond a stock block's and 2,014 LVS shorts | open (top); met (partition) | dec-25, `1f3f8d5`; top-45, `6ed14c7`; top-21, `5e32163` |
-| insertion delay, clk_core | at most 595 ps | fdt_top: at the current RTL 841.7 ps at most at SS on top-62's tree in the tree stage's own report (placement parasitics), 692.7 ps at least; 759.5 ps on top-60's tree and 800.3 ps on top-61's (the RTL before the last issue changes, same die); no own clock check at the current RTL; with hold lists of four 743.6 ps at SS (499.5 ps at FF) on top-54's tree (own check), the tree's target set by link 0 bank 1's write port gate; 711.5 ps on top-53c's tree; 627.7 ps with the order stage (top-49); fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF); 555.7 ps at SS and 391.5 ps at FF on top-45's global routes (own check), not yet on a routed top | open (top); met (partition) | top-62, `c046718`; top-60, `d77de90`; top-61, `d683329`; top-54, `151d38b`; top-53c, `ed6b673`; top-49, `966a758`; dec-14, `7b70067`; top-39, `025dc5c`; top-45, `27043b9` |
+| insertion delay, clk_core | at most 595 ps | fdt_top: at the current RTL 841.7 ps at most at SS on top-62's tree in the tree stage's own report (placement parasitics), 692.7 ps at least; 835.3 ps (673.6 ps at least) on top-63's; 759.5 ps on top-60's tree and 800.3 ps on top-61's (the RTL before the last issue changes, same die); no own clock check at the current RTL; with hold lists of four 743.6 ps at SS (499.5 ps at FF) on top-54's tree (own check), the tree's target set by link 0 bank 1's write port gate; 711.5 ps on top-53c's tree; 627.7 ps with the order stage (top-49); fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF); 555.7 ps at SS and 391.5 ps at FF on top-45's global routes (own check), not yet on a routed top | open (top); met (partition) | top-62, `c046718`; top-63, `9f1d399`; top-60, `d77de90`; top-61, `d683329`; top-54, `151d38b`; top-53c, `ed6b673`; top-49, `966a758`; dec-14, `7b70067`; top-39, `025dc5c`; top-45, `27043b9` |
 | insertion delay, divided | at most 714 ps | fdt_top: at the current RTL 786.4 ps (clk_half) and 774.6 ps (clk_qtr) at most at SS on top-62's tree in the tree stage's own report, over the limit; 721.0 and 722.1 ps on top-60's tree, 763.1 and 766.2 ps on top-61's; no own clock check at the current RTL; with hold lists of four 726.9 ps (clk_half, over the limit) and 693.3 ps (clk_qtr) at SS on top-54's tree (own check); 692.7 and 655.0 ps on top-53c's tree; fdt_dec 262.8 ps at most (clk_half); fdt_top 604.3 ps (clk_half) and 539.6 ps (clk_qtr) at SS on top-45's global routes | open (top); met (partition) | top-62, `c046718`; top-60, `d77de90`; top-61, `d683329`; top-54, `151d38b`; top-53c, `ed6b673`; dec-14, `7b70067`; top-45, `27043b9` |
 | skew | 80 ps in a partition, 100 ps across | no own clock check at the current RTL (the tree stage's own report on top-60's tree spreads clk_core's top sinks over 622.4 to 759.5 ps); with hold lists of four, on top-54's tree with its routed partition (own check): clk_core across levels 117.4 ps at SS, over the limit, 96.8 ps at FF; clk_half across levels 88.4 / 55.4 ps, core/half 92.0 / 89.6 ps, half/quarter 38.4 / 52.3 ps and each partition's clk_core 79.3 / 66.7 ps, met; on top-53c's tree clk_core across levels 110.3 / 102.9 ps; with the order stage (top-49): clk_half across levels 122.3 / 129.5 ps and core/half 129.0 / 121.9 ps; on top-45's global routes (own check, after the hold steps): across levels clk_core 68.1 / 69.7 ps, clk_half 103.0 ps at SS; not yet on a routed top | open (top); met (partition) | top-54, `151d38b`; top-53c, `ed6b673`; top-49, `966a758`; top-45, `27043b9`; dec-14, `7b70067` |
 | cells, fdt_dec | about 27,000 | 24,335 synthesized | met | dec-23, `6fccd6a` |
 | cells, fdt_top's own | about 18,000 (limits: 60,000 placed) | 285,754 synthesized at the current RTL, with hold lists of 16 (top-62; 284,622 before its last two issue changes, top-57; 220,479 with lists of 8, top-55); 209,034 with lists of four (top-54); 204,611 before the one order of a location's lookups and the gates' enables (top-53c); 191,002 before the issue registers (top-52); 185,963 with the order stage (top-49); 145,537 with the banked tracker before them, 32,742 of them flip-flops | open | top-62, `c046718`; top-57, `575863b`; top-55, `31371e5`; top-54, `151d38b`; top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; top-27, `f5f0ffb` |
 | utilization, fdt_dec | 54% | 55.4% placed, 63.2% routed (67.1% in dec-15) | open | dec-14, `7b70067`; dec-17, `e02600a` |
-| utilization, fdt_top | 52% | 62.2% placed at the current RTL on the die of 529.2 x 264.6 um (own floorplan check, top-62); 77.6% on the die of 489.2 x 244.6 um (top-57); 63.7% with lists of 8 (top-55); 59.9% with lists of four (top-54); 59.2% in top-53c; 57.3% before the issue registers (top-52); 56.6% with the order stage (top-49); 49.0% before it | open | top-62, `c046718`; top-57, `575863b`; top-55, `31371e5`; top-54, `151d38b`; top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; top-46, `4813285` |
+| utilization, fdt_top | 52% | 62.2% placed at the current RTL on the die of 529.2 x 264.6 um (own floorplan check, top-62), 62.4% in top-63; 77.6% on the die of 489.2 x 244.6 um (top-57); 63.7% with lists of 8 (top-55); 59.9% with lists of four (top-54); 59.2% in top-53c; 57.3% before the issue registers (top-52); 56.6% with the order stage (top-49); 49.0% before it | open | top-62, `c046718`; top-57, `575863b`; top-55, `31371e5`; top-54, `151d38b`; top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; top-46, `4813285` |
 | outline | about 2:1, die at most 86,000 um2 (limits) | 2.00:1, 529.2 x 264.6 um (140,030 um2) since the hold lists of 16 (489.24 x 244.62 um, 119,679 um2, before) | open (die area) | top-60, `d77de90`; top-28, `4174147` |
 | channels between partitions | at most 12 um | 11.93 um | met | top-62, `c046718`; top-28, `4174147` |
 | SLVT share | at most 32% | fdt_dec 9.2%, fdt_top 14.7% at global route (own check) | met | dec-14, `7b70067`; top-28, `71b71ce` |
