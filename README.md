@@ -101,8 +101,9 @@ at SS, and routed globally with 5,393 overflow (run top-54).
 - The tree stage moves registers that arrive more than 40 ps after the tree's target to a
   nearer leaf; on the top before the order stage that took clk_half's latest register from
   604.3 to 543.6 ps and the own clock check passes at SS and FF on the tree (run top-46).
-- The top before the order stage routed clean with the kit's hold buffers (run top-45); its
-  sign-off of the layout and timing groups missed setup at SS by 162.9 ps, hold at FF by 2.3 ps
+- No layout of the current RTL's top has been routed. The last top layout that reached GDS
+  and sign-off is run top-45 at `6ed14c7`, before the order stage and the hold lists: it
+  routed clean with the kit's hold buffers, and its sign-off of the layout and timing groups missed setup at SS by 162.9 ps, hold at FF by 2.3 ps
   and slew on 180 pins, through hold buffers that the ECO's slew repair had taken as wire
   buffers (the ECO now releases them for hold repair alone and has not run again).
 
