@@ -623,6 +623,74 @@
                      framing - start_count));
     check_stats("after a stop inside a flit and cfg_enable 0");
 
+    // the same gap before every later beat: six or seven idle cycles keep the flit open,
+    // and a beat in the cycle after the seventh is taken without a count; eight close it,
+    // so its later beats are dropped
+    for (int gap = FLIT_GAP - 2; gap <= FLIT_GAP; gap++) begin
+      bit [31:0] beats_start;
+      bit [31:0] beats_taken;
+      beat_t     idle;
+      read_stat(STAT_BEAT_DROPS, start_count);
+      read_stat(STAT_BEATS, beats_start);
+      f = message_flit(1, 15);
+      idle.valid = 0;
+      idle.data  = {16{$urandom}};
+      idle.sb    = 16'h0001;
+      for (int n = 0; n < 4; n++) begin
+        beats.push_back(f.make_beat(n));
+        if (n < 3)
+          repeat (gap) beats.push_back(idle);
+      end
+      settle();
+      read_stat(STAT_BEAT_DROPS, framing);
+      read_stat(STAT_BEATS, beats_taken);
+      if (framing - start_count != (gap < FLIT_GAP ? 0 : 4))
+        fail($sformatf("%0d idle cycles before each beat: counter 6 rose by %0d, %0d expected",
+                       gap, framing - start_count, gap < FLIT_GAP ? 0 : 4));
+      if (beats_taken - beats_start != (gap < FLIT_GAP ? 4 : 1))
+        fail($sformatf("%0d idle cycles before each beat: counter 1 rose by %0d, %0d expected",
+                       gap, beats_taken - beats_start, gap < FLIT_GAP ? 4 : 1));
+    end
+    check_stats("after idle cycles before every beat");
+
+    // cfg_enable 0 registered in the seventh, eighth or ninth idle cycle of a stop. The
+    // first registered 0 closes the flit without a count, also in the eighth idle cycle,
+    // and a 0 after the eighth finds the flit already closed and counted.
+    for (int at = FLIT_GAP - 1; at <= FLIT_GAP + 1; at++) begin
+      longint held_to;
+      int     rise;
+      read_stat(STAT_BEAT_DROPS, start_count);
+      f = late_message_flit();
+      trace.delete();
+      tracing = 1;
+      beats.push_back(f.make_beat(0));
+      beats.push_back(f.make_beat(1));
+      while (beats.size() > 0)
+        @(posedge clk_core);
+      last  = last_beat_edge;
+      stamp = timestamp(last - 1);
+      wait_core(at - 1);
+      enable_request = 0;
+      wait_core(2);
+      enable_request = 1;
+      if (disable_edge - last != at)
+        fail($sformatf("cfg_enable 0 registered %0d cycles after the last beat, %0d intended",
+                       disable_edge - last, at));
+      wait_core(FLIT_GAP + 30);
+      tracing = 0;
+      held_to = at <= FLIT_GAP ? disable_edge : last + FLIT_GAP;
+      judge_stop($sformatf("cfg_enable 0 in idle cycle %0d", at), stamp, last, held_to);
+      beats.push_back(f.make_beat(2));
+      beats.push_back(f.make_beat(3));
+      settle();
+      read_stat(STAT_BEAT_DROPS, framing);
+      rise = at <= FLIT_GAP ? 2 : 3;
+      if (framing - start_count != rise)
+        fail($sformatf("cfg_enable 0 in idle cycle %0d: counter 6 rose by %0d, %0d expected",
+                       at, framing - start_count, rise));
+    end
+    check_stats("after cfg_enable 0 around the gap closure");
+
     // traffic afterwards is taken as before
     paced_traffic(20, 15);
     settle();
