@@ -556,7 +556,12 @@ open_flit  a port stopped after beat 1 of a 256-byte flit whose last beat carrie
            eighth idle one and the counter from the next, counter 6 counts the closure,
            and beats 2 and 3 sent later are dropped and counted. The same stop with
            ``cfg_enable`` 0 from the third idle cycle: the bound follows the counter
-           from the cycle after the first registered 0, and only the late beats count
+           from the cycle after the first registered 0, and only the late beats count.
+           A 256-byte flit with 6, 7 or 8 idle cycles before each later beat: after 6
+           or 7 every beat is taken and counter 6 stays, after 8 the flit closes and
+           counter 6 rises by 4. The stop with ``cfg_enable`` 0 first registered in
+           the 7th, 8th or 9th idle cycle: the bound as above, and counter 6 counts
+           the closure only with the 9th
 =========  ===========================================================================
 
 Both bound checks were seen to fail on a copy of ``fdt_dec_out`` that puts 2^20 in the
@@ -609,6 +614,42 @@ counter (reached only after two million drops), and in control the configuration
 after a core reset alone, the reserved term of a hold entry's due condition and bit 3 of
 the packer's idle count. Reading the RTL, not a proof, gave the reasons above why the
 last three change no output. The first three have no test yet.
+
+The partition's draw in its sign-off run dec-27 (commit 9d71429, default seed) gave the
+counts of the table, with survivors 21 and 27 over all modules and 105 in control.
+Mutants 21 and 105 act on the closure of an open flit in its eighth idle cycle
+(``FLIT_GAP``). Mutant 105 holds the no-beat term at 1, so a beat that arrives in the
+cycle after the seventh idle one is taken and also counted in counter 6. Mutant 21 holds
+the registered ``cfg_enable`` at 1 there, so a flit whose eighth idle cycle also registers
+``cfg_enable`` 0 is counted in counter 6 as it closes. Neither changes any other output,
+so only a beat exactly after seven idle cycles, or a 0 exactly in the eighth, shows them.
+``open_flit`` drives both, with six and eight idle cycles and a 0 from the seventh and
+from the ninth beside them (commit 24f37bb). The case of the 0 rests on a reading of the
+interface note (Misses). Mutant 27 holds open the clock gate of counter 1 (beats
+accepted). The counter then loads in every cycle, but in a cycle in which the gate would
+be closed its step is 0 and its reset is not asserted, so it loads its own value and no
+output changes. This is from reading the RTL, not a proof.
+
+We made the three by hand in copies of the RTL under ``build/`` and ran the eight runs of
+the partition bench on each at commit 24f37bb (our Verilator build with the command's
+options). None was committed.
+
+=======  ===========================================================================
+mutant   result
+=======  ===========================================================================
+105      ``open_flit`` fails: counter 6 rises by 3 with seven idle cycles before each
+         later beat, where 0 is expected. The other seven runs pass
+21       ``open_flit`` fails: counter 6 rises by 3 with ``cfg_enable`` 0 from the
+         eighth idle cycle, where 2 (the late beats) are expected. The other seven
+         runs pass
+27       all eight runs pass
+=======  ===========================================================================
+
+``signoff run signoff/fdt_dec.toml --only mutants`` with the default seed at commit
+24f37bb caught 29 of 30 over all modules (1 set aside) and 20 of 20 in control (1 more
+proved equivalent) in 58 s, with 21 and 105 caught by ``open_flit``. Its one survivor is
+27. ``--only lock,design,bench`` passed all eight runs at the same commit, 19 s for the
+bench. ``open_flit`` runs 1,267 core cycles.
 
 Own simulations
 ---------------
@@ -671,6 +712,11 @@ Misses
   capture unit's smoke test (``tests/unit/fdt_capture_smoke_tb.sv``, run by ``make unit``
   with the three other unit tests, all passing) drives the upper bits directly and checks
   the time records, outside sign-off. The top bench checks time records only after drops.
+- The interface note gives two rules for an open flit whose eighth idle cycle also
+  registers ``cfg_enable`` 0: a closure by ``cfg_enable`` 0 is not counted, and the closure
+  in the eighth idle cycle is counted in counter 6. It does not say which applies. The
+  partition model and the case in ``open_flit`` take it as a closure by ``cfg_enable`` 0,
+  not counted, which the RTL also does.
 - The 32-bit counters and the 32-bit timestamp cannot wrap in a bench run. The 16-bit
   credit balances do, at both levels.
 - Lane queue drops are bounded between two models, not predicted exactly, as above.
