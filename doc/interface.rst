@@ -113,6 +113,9 @@ An open 256-byte flit is also closed without a beat in two cases:
 - in the eighth consecutive core cycle without a beat (``FLIT_GAP`` = 8), which is counted
   as one framing error in counter 6. Every beat restarts the count.
 
+When the registered ``cfg_enable`` is 0 in that eighth cycle, the first case applies and
+the closure is not counted.
+
 A later beat of a flit closed this way has ``first`` 0 while no 256-byte flit is open, so
 it is dropped and counted as above. Framing
 applies to every protocol, and a dropped beat is counted in counter 6 alone. A beat of

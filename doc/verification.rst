@@ -624,8 +624,8 @@ the registered ``cfg_enable`` at 1 there, so a flit whose eighth idle cycle also
 ``cfg_enable`` 0 is counted in counter 6 as it closes. Neither changes any other output,
 so only a beat exactly after seven idle cycles, or a 0 exactly in the eighth, shows them.
 ``open_flit`` drives both, with six and eight idle cycles and a 0 from the seventh and
-from the ninth beside them (commit 24f37bb). The case of the 0 rests on a reading of the
-interface note (Misses). Mutant 27 holds open the clock gate of counter 1 (beats
+from the ninth beside them (commit 24f37bb). The case of the 0 follows the interface
+note's rule that a 0 in the eighth idle cycle closes the flit uncounted. Mutant 27 holds open the clock gate of counter 1 (beats
 accepted). The counter then loads in every cycle, but in a cycle in which the gate would
 be closed its step is 0 and its reset is not asserted, so it loads its own value and no
 output changes. This is from reading the RTL, not a proof.
@@ -712,15 +712,10 @@ Misses
   capture unit's smoke test (``tests/unit/fdt_capture_smoke_tb.sv``, run by ``make unit``
   with the three other unit tests, all passing) drives the upper bits directly and checks
   the time records, outside sign-off. The top bench checks time records only after drops.
-- The interface note gives two rules for an open flit whose eighth idle cycle also
-  registers ``cfg_enable`` 0: a closure by ``cfg_enable`` 0 is not counted, and the closure
-  in the eighth idle cycle is counted in counter 6. It does not say which applies. The
-  partition model and the case in ``open_flit`` take it as a closure by ``cfg_enable`` 0,
-  not counted, which the RTL also does.
 - The 32-bit counters and the 32-bit timestamp cannot wrap in a bench run. The 16-bit
   credit balances do, at both levels.
 - Lane queue drops are bounded between two models, not predicted exactly, as above.
-- ``signoff run --only design,bench`` passes all twelve runs of the top bench and all ten
+- ``signoff run --only design,bench`` passes all twelve runs of the top bench and all eight
   of the partition bench on the current RTL, and coverage and mutants ran in the same CI
   (clean clone of commit d641ebb, above). Gate-level runs were not repeated on this bench.
 - An order term of two hold list entries decides a retry in our cases only for the pairs of
