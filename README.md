@@ -175,7 +175,10 @@ Open:
   entries and banks (our Verilator build). A fault of an order
   term between two entries of one half of the list still passes (verification note,
   Coverage and mutants, and Misses). The bench's twelve runs take about 99 s in sign-off, against the
-  40 s that it advises.
+  40 s that it advises. The partition's draw in its sign-off run dec-27 left 21 and 105 (the
+  closure of an open flit in its eighth idle cycle), which `open_flit` now catches
+  (`24f37bb`, 29 of 30 and 20 of 20 in control), and 27 (a statistics counter's clock gate
+  held open), which by reading of the RTL, not a proof, changes no output.
 - CI took 24 minutes on clean clones of `7d9491c` and `d2f9723` (20 passed) with layout
   jobs running beside it, 28 minutes on `653b968` and 25 on `9f1d399` with the machine to
   itself, against about 20 (the top's draw at `9f1d399` as at `d2f9723`). The top's bench and coverage take about 3 and 5 minutes, since the bench's
