@@ -2,9 +2,9 @@
 # Every level from a clean checkout to GDS, then sign-off on each level and the own checks.
 #
 # The two levels run side by side. The partition's LEF for the top is the same at every stage of
-# its flow (flow/scripts/partition_lef.tcl), so the top is placed and its tree built on the
-# partition's tree-stage views (about ten minutes into the partition's flow) while the partition
-# is routed (1 h 25 min in run dec-21). The top's hold step and everything after it run on the
+# its flow (flow/scripts/partition_lef.tcl), so the top is synthesized and placed on views from
+# the partition's own floorplan, its tree is built on the partition's tree-stage views, and both
+# happen while the partition is routed (1 h 25 min in run dec-21). The top's hold step and everything after it run on the
 # routed views (the top's ECO and final stages first find the two LEFs the same). Threads: the partition's flow 8 and the top's 7;
 # the partition's sign-off 4 beside the top's detailed route, ECO and final stage at 11.
 set -u
@@ -49,7 +49,8 @@ partition_lane() {
 }
 
 top_lane() {
-    step top-tree "dec-tree-views" make -C flow/fdt_top flow tree FDT_DEC_VIEWS="$TREE_VIEWS" NUM_CORES=7
+    step top-place "" make -C flow/fdt_top abstract flow FDT_DEC_VIEWS="$PWD/build/fdt_top/abstract" NUM_CORES=7
+    step top-tree "top-place dec-tree-views" make -C flow/fdt_top tree FDT_DEC_VIEWS="$TREE_VIEWS" NUM_CORES=7
     step top-global "top-tree dec-gds" make -C flow/fdt_top hold-cts global-route FDT_DEC_VIEWS="$DEC_VIEWS" NUM_CORES=7
     step top-detail "top-global" make -C flow/fdt_top detail-route FDT_DEC_VIEWS="$DEC_VIEWS" NUM_CORES=11
     step top-gds "top-detail dec-gds" make -C flow/fdt_top eco final FDT_DEC_VIEWS="$DEC_VIEWS" NUM_CORES=11

@@ -142,9 +142,11 @@ export HOLD_SLACK_MARGIN      = 2
 export FDT_HOLD_CELLS        ?= */HB*xp67_ASAP7_75t_*
 # Setup repair after the tree was still moving at -138 ps after about 780 iterations in run
 # top-18, where the compare paths need more than sizing (plan, Sizes and margins). The bound
-# is passed as -max_iterations, at which the installed OpenROAD (26Q2) does not stop: the tree
-# stage of run top-63 went past iteration 2,400 at the same worst slack, as those of top-60 and
-# top-62 went past 1,500, and each was stopped by hand.
+# is passed as -max_iterations, which the installed OpenROAD (26Q2) checks only within one
+# endpoint: with 5% of the failing endpoints the tree stage of run top-63 went past iteration
+# 2,400 at the same worst slack, as those of top-60 and top-62 went past 1,500, and each was
+# stopped by hand. With the bound set, the tree and global route sessions therefore repair the
+# worst endpoint alone (-repair_tns 0), and the ECO on the routed database works on the rest.
 export FDT_SETUP_MAX_ITERATIONS ?= 1000
 
 # ROUTING

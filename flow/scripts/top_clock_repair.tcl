@@ -687,10 +687,12 @@ source [file join [file dirname [info script]] scan_order.tcl]
 source $::env(FDT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-# FDT_SETUP_MAX_ITERATIONS, when set, is passed as the repair's iteration bound, meant to end the
-# stage in a known time on a design whose worst paths need more than sizing and buffering; the
-# installed OpenROAD does not stop at it (flow/fdt_top/config.mk).
+# FDT_SETUP_MAX_ITERATIONS, when set, bounds the repair, so that the stage ends in a known time
+# on a design whose worst paths need more than sizing and buffering. The installed OpenROAD
+# checks the bound only within one endpoint, so the repair then works on the worst endpoint
+# alone (flow/fdt_top/config.mk).
 if {[info exists ::env(FDT_SETUP_MAX_ITERATIONS)] && $::env(FDT_SETUP_MAX_ITERATIONS) ne ""} {
+  set ::env(TNS_END_PERCENT) 0
   repair_timing_helper -setup -max_iterations $::env(FDT_SETUP_MAX_ITERATIONS)
 } else {
   repair_timing_helper -setup

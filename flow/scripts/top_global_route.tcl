@@ -38,7 +38,10 @@ if {$::env(FDT_GRT_REPAIR)} {
   repair_design_helper
   reroute_changed congestion_post_repair_design.rpt
 
+  # The bound holds only within one endpoint (flow/fdt_top/config.mk), so the repair works on
+  # the worst endpoint alone.
   estimate_parasitics -global_routing
+  set ::env(TNS_END_PERCENT) 0
   repair_timing_helper -setup -max_iterations $::env(FDT_SETUP_MAX_ITERATIONS)
   reroute_changed congestion_post_repair_timing.rpt
 
