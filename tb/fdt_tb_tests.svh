@@ -1372,6 +1372,25 @@
     settle();
     check_counters(1);
     check_status();
+    slow_core_reads();
+  endtask
+
+  // Read every core-family register again with clk_core at 4 ns, where the core side of the
+  // status handshake takes longer than a pclk cycle. At the rated clocks it answers within
+  // one, so there a read that does not wait for its own acknowledge still gets its value.
+  task automatic slow_core_reads();
+    real rated;
+    rated = core_period;
+    @(posedge clk_core);
+    core_period = 4.0;
+    wait_core(8);
+    check_counters(1);
+    for (int j = 0; j < 2; j++)
+      check_event(j);
+    check_status();
+    @(posedge clk_core);
+    core_period = rated;
+    wait_core(8);
   endtask
 
   // ---------------------------------------------------------------------------
