@@ -148,7 +148,8 @@ capture_burst        the record buffer, full and overflowing (run after capture_
                      record lost at a bank record queue in the 12-cycle burst of random tags
                      must be one that a phase of the drain loses
 apb                  register map, errors, framing, other protocols, reserved layouts, each
-                     partition disabled
+                     partition disabled, then every core-family register read again with
+                     clk_core at 4 ns
 hold_capacity        on both links, six class 0 tags at indexes 24 to 29 of bank 3: R1 long
                      before, C1 as the last six of 120 messages in two 256-byte flits upstream
                      from cycle 0, R2 one a flit every four cycles from cycle 8 and C2 later,
@@ -613,7 +614,51 @@ register block's status read started in every cycle, bit 21 of the capture unit'
 counter (reached only after two million drops), and in control the configuration resend
 after a core reset alone, the reserved term of a hold entry's due condition and bit 3 of
 the packer's idle count. Reading the RTL, not a proof, gave the reasons above why the
-last three change no output. The first three have no test yet.
+last three change no output. The drop counter's bit 21 has no test.
+
+The draw in CI at commit babd0b6 catches 27 of 30 over all modules (2 more proved
+equivalent) and 18 of 20 in control (1 more proved equivalent). Its control survivors are
+98 and 102, the resend and idle count survivors above, and its other three are these:
+
+- Mutant 2 inverts bit 3 of a counter step of partition 3 where the step opens the
+  counter's clock gate (``counted``). In the draw's netlist it is the step of counter 0
+  (flits accepted), which is one bit wide, so bit 3 is always 0. The fault holds the gate
+  open, and in a cycle without a flit the counter loads its own value, as with the
+  partition's mutant 27. Only counter 4 (messages dropped) can step by 8.
+- Mutant 16 toggles the status request in every pclk cycle in which no access is answered,
+  not only when a read starts. At the rated clocks the core side answers a toggle in at
+  most 7 core cycles, less than a pclk cycle, so a read ends sooner but with the value that
+  its own request took, which the interface allows. When a core read takes longer than a
+  pclk cycle, the acknowledge of an earlier toggle ends the read, and it returns the value
+  read before it. ``apb`` now reads every core-family register again with clk_core at 4 ns
+  (commit f0d1fb3). The interface states the handshake in cycles of both clocks, so it
+  must hold at that ratio as well.
+- Mutant 18 inverts bit 5 of the 11-bit difference of two sequence numbers (banks 7 and 6
+  of link 0) ahead of the test for a negative difference. That test reads bit 10 alone, so
+  no stimulus changes its result.
+
+So 2 and 18 change no output, and 16 changes the read data only away from the rated clocks.
+This is from reading the RTL and the draw's netlist, not a proof. We made the three by hand
+in copies of the RTL under ``build/``, each at its drawn instance, and ran the twelve runs
+of the top bench on each at commit f0d1fb3 (our Verilator build, ``scripts/sim/verilator.sh``
+with the command's X options). None was committed. The RTL passes all twelve.
+
+=======  ===========================================================================
+mutant   result
+=======  ===========================================================================
+2        all twelve runs pass. The same fault on counter 4 fails ``bursts,hold_order``:
+         after its first overflow burst on port 3, counter 4 reads 52 messages for 15
+         dropped slots of four
+16       ``apb,hold_capacity,bank_issue`` fails from the first read at 4 ns: PAIRS0
+         reads 0 where 377 is expected, UNMATCHED0 reads 377, and every later
+         register the value of the one before it. The other eleven runs pass
+18       all twelve runs pass
+=======  ===========================================================================
+
+The reads at 4 ns add 1,649 core cycles to that run (53,734), about 1 s in our build.
+``signoff run signoff/fdt_top.toml --only bench,coverage`` at commit f0d1fb3 passed all
+twelve runs, which took 115 s in all against 114 s in CI at babd0b6, with 99.7% of lines
+and 99.4% of branches covered.
 
 The partition's draw in its sign-off run dec-27 (commit 9d71429, default seed) gave the
 counts of the table, with survivors 21 and 27 over all modules and 105 in control.
