@@ -658,7 +658,9 @@ mutant   result
 The reads at 4 ns add 1,649 core cycles to that run (53,734), about 1 s in our build.
 ``signoff run signoff/fdt_top.toml --only bench,coverage`` at commit f0d1fb3 passed all
 twelve runs, which took 115 s in all against 114 s in CI at babd0b6, with 99.7% of lines
-and 99.4% of branches covered.
+and 99.4% of branches covered. ``--only mutants`` with the default seed at the same commit
+caught 28 of 30 over all modules and 18 of 20 in control in 1,708 s on four cores, with 16
+caught by ``apb,hold_capacity,bank_issue``. Its survivors are 2, 18, 98 and 102.
 
 The partition's draw in its sign-off run dec-27 (commit 9d71429, default seed) gave the
 counts of the table, with survivors 21 and 27 over all modules and 105 in control.
