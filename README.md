@@ -164,18 +164,18 @@ Open:
   hold entry or a late retry takes the entry's port, and requests to open locations and
   second completions now and then fill one bank's list. The failing seeds run in
   `make bench-misses`.
-- The top's mutant draw in CI at `d2f9723` catches 27 of 30 and 18 of 20 in control, with
-  control survivors 98 (the configuration resend after a core release) and 102 (the
-  packer's idle count where it holds at 15), which have no test of their own. The draw at
-  `7d9491c` (27 of 30, 16 of 20) also left 96 (the load condition of one order term of hold entry 4,
-  link 1 bank 5), 98 (the configuration resend after a core release), 102 (the packer's
-  idle count where it holds at 15) and 106 (the passed flag of one hold entry of link 0
-  bank 7 updated while the entry is reserved), which the bench runs `hold_order` and
-  `hold_due` (`9562a23`) now catch, as they catch hand copies of the same faults at other
-  entries and banks (our Verilator build). A fault of an order
+- The top's mutant draw (default seed) catches 28 of 30 and 18 of 20 in control at
+  `f0d1fb3`, where `apb` reads the core-family registers again with clk_core at 4 ns and so
+  catches 16 (a status read started in every pclk cycle, which returns the value of the read
+  before it once a core read outlasts a pclk cycle); CI at `babd0b6` caught 27 of 30. By
+  reading of the RTL and the draw's netlist, not a proof, survivors 2 (bit 3 of a one-bit
+  counter step) and 18 (bit 5 of a difference of which only the sign is read) change no
+  output, and the control survivors 98 (the configuration resend after a core release) and
+  102 (the packer's idle count where it holds at 15) have no test of their own. Earlier
+  draws' survivors 96 and 106 are caught by `hold_order` and `hold_due`. A fault of an order
   term between two entries of one half of the list still passes (verification note,
-  Coverage and mutants, and Misses). The bench's twelve runs take about 99 s in sign-off, against the
-  40 s that it advises. The partition's draw in its sign-off run dec-27 left 21 and 105 (the
+  Coverage and mutants, and Misses). The bench's twelve runs take about 115 s in sign-off
+  (114 s in CI at `babd0b6`), against the 40 s that it advises. The partition's draw in its sign-off run dec-27 left 21 and 105 (the
   closure of an open flit in its eighth idle cycle), which `open_flit` now catches
   (`24f37bb`, 29 of 30 and 20 of 20 in control), and 27 (a statistics counter's clock gate
   held open), which by reading of the RTL, not a proof, changes no output.
