@@ -1233,6 +1233,32 @@ placement. Utilization is placed cell area over core area.
      - 62,672
      - 62.4%
      - `top-63 <top-63.rst>`_
+   * - dec-28
+     - 2026-12-26
+     - babd0b6
+     - fdt_dec
+     - the partition built by make signoff to GDS; SIGNOFF PASS with dec-25's figures
+     - +0.07
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 5,817
+     - 64.7% (sign-off)
+     - `dec-28 <dec-28.rst>`_
+   * - top-64
+     - 2026-12-26
+     - babd0b6
+     - fdt_top
+     - the current RTL by make signoff: placement -606.4 ps; tree stage -323.9 ps after its repair of the worst endpoint, database written (clk_core 666.9 to 823.9 ps); hold step 8,321 buffers, -134.2 ps left; global route 80,251 overflow over the partitions' southern parts; stopped before detailed route
+     - -323.9
+     - -5,532,396
+     - -134.2
+     - 80,251
+     - n/a
+     - 62,695
+     - 62.4%
+     - `top-64 <top-64.rst>`_
 
 
 Running the partition flow

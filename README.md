@@ -25,20 +25,23 @@ in [runs/](runs/README.rst).
 
 The partition `fdt_dec` on the current RTL passes its whole sign-off as run dec-25
 (`SIGNOFF PASS fdt_dec: 26 passed`, figures in `runs/signoff.csv`), and again with the same
-figures when rebuilt from the checkout on other machines (dec-26 and dec-27, 28 passed), with setup met by
+figures when rebuilt from the checkout on other machines (dec-26 to dec-28, 28 passed; dec-28 by `make signoff`), with setup met by
 0.07 ps at SS on one register that its routed ECO moved to a nearer clock leaf. Its flow
 keeps global placement to 70% of the strip along the south edge and repairs hold with the
 kit's hold buffers, so the flit inputs' hold buffers leave the router room there; run dec-24
 without them stopped in detailed route with 9 violations at one spot. The top is not signed
-off. At the current RTL, whose tracker banks hold 16 lookups in each hold list, it places on
-a die of 529.2 x 264.6 um at 62.2% outside the partitions and misses setup by 452.0 ps at SS
-after placement, on the banks' issue decision over the sixteen entries (run top-62); built
-again from the checkout on a new machine it placed at 62.4% and -604.9 ps, on the retry
-choice of a bank spread beside an outer partition, and its tree stage's setup repair held at
--314.7 ps (run top-63). The hold lists also lose lookups of legal traffic when one direction
-runs about 60 core cycles late at the rated rate (bench's listed misses, Open below). The
-same die with the RTL before the last two issue changes was placed legally and taken
-through its clock tree, whose setup repair stalled at -273.3 ps (top-60). At the RTL with
+off, and no top of the current RTL has been detail-routed: the last top layout that reached
+GDS and sign-off is top-45 (`6ed14c7`), before the hold lists. At the current RTL, whose
+tracker banks hold 16 lookups in each hold list, `make signoff` (run top-64, `babd0b6`)
+places the top on a die of 529.2 x 264.6 um at 62.4% outside the partitions with setup
+606.4 ps short at SS, on the retry choice of a bank spread beside an outer partition. Its
+tree stage writes its database with setup -323.9 ps after repairing the worst endpoint
+(clk_core 666.9 to 823.9 ps), the hold step at FF puts in 8,321 buffers and leaves
+-134.2 ps, and the global route ends with 80,251 overflow over the southern parts of the
+partitions, beside the strip below them where 1,421 of the hold cells stand, so the run
+stopped before detailed routing. The same RTL placed at -452.0 ps on another machine
+(top-62). The hold lists also lose lookups of legal traffic when one direction runs about
+60 core cycles late at the rated rate (bench's listed misses, Open below). At the RTL with
 lists of four, the top was placed, taken through its tree stage with setup 101.9 ps short
 at SS, and routed globally with 5,393 overflow (run top-54).
 
@@ -101,7 +104,8 @@ at SS, and routed globally with 5,393 overflow (run top-54).
 - The tree stage moves registers that arrive more than 40 ps after the tree's target to a
   nearer leaf; on the top before the order stage that took clk_half's latest register from
   604.3 to 543.6 ps and the own clock check passes at SS and FF on the tree (run top-46).
-- No layout of the current RTL's top has been routed. The last top layout that reached GDS
+- No layout of the current RTL's top has been detail-routed (top-64 stopped at a global route
+  with 80,251 overflow). The last top layout that reached GDS
   and sign-off is run top-45 at `6ed14c7`, before the order stage and the hold lists: it
   routed clean with the kit's hold buffers, and its sign-off of the layout and timing groups missed setup at SS by 162.9 ps, hold at FF by 2.3 ps
   and slew on 180 pins, through hold buffers that the ECO's slew repair had taken as wire
@@ -179,14 +183,12 @@ Open:
   closure of an open flit in its eighth idle cycle), which `open_flit` now catches
   (`24f37bb`, 29 of 30 and 20 of 20 in control), and 27 (a statistics counter's clock gate
   held open), which by reading of the RTL, not a proof, changes no output.
-- CI took 24 minutes on clean clones of `7d9491c` and `d2f9723` (20 passed) with layout
-  jobs running beside it, 28 minutes on `653b968` and 25 on `9f1d399` with the machine to
-  itself, against about 20 (the top's draw at `9f1d399` as at `d2f9723`). The top's bench and coverage take about 3 and 5 minutes, since the bench's
+- CI took 26 minutes on a clean clone of `589d1aa` and 23 on `babd0b6` (20 passed), both with
+  a layout run beside it, 25 minutes on `9f1d399` with the machine to itself, against about
+  20. The top's mutants (1,299 s at `589d1aa`) and the top's synthesis (1,045 s, most of it
+  in ABC on one thread) set the length. The top's bench and coverage take about 4 and 5 minutes, since the bench's
   tests run in processes of their own (with every test inlined in its main process the
-  bench took 20 minutes of C++ compile at `35396fb`, where CI took 36). The top's synthesis
-  (1,168 s at `653b968`, most of it in ABC on one thread, 782 s at `35396fb`) and the early
-  sign-off that waits for it (345 s) now set the length, with the top's mutants (1,181 s)
-  beside them.
+  bench took 20 minutes of C++ compile at `35396fb`, where CI took 36).
 - The top's setup with hold lists of four: -101.9 ps at SS after the tree stage on 7,810
   endpoints (run top-54), -154.7 ps before the clock gates' enables came from registers
   (top-53d). The worst families lie within 25 ps of each other over the banks, the packer and
@@ -279,11 +281,11 @@ Open:
   inputs): `write_timing_model` writes none behind a divided clock, shown on the small case
   in tests/cases/timing_model. Flat timing across the hierarchy (`make checks-flat`) times
   them (run top-46, above).
-- `make signoff` has not run from a clean checkout in one piece. It now runs the two levels
-  side by side: the partition to GDS in 1 h 25 min (run dec-21) and its sign-off in 13 min,
-  and the top through its tree, hold step and global route in about 2 h 20 min from the
-  start (runs top-44 and top-45), and its detailed route in 51 min on 14 threads (top-45); the
-  top's ECO, final stage and sign-off follow.
+- `make signoff` has not run from a clean checkout in one piece. In runs dec-28 and top-64
+  (`babd0b6`) it took the partition to GDS in 1 h 43 min from the start and signed it off in
+  18 min, and the top through placement (42 min, on the partition's floorplan views), its
+  tree stage (one hour), its hold step (about an hour) and its global route, whose 80,251 overflow
+  stopped the run before detailed routing.
 
 ## RTL changes after freeze
 
@@ -320,17 +322,17 @@ placement parasitics, clock tree figures placement parasitics.
 | setup, fdt_dec routed | met | +0.07 ps at SS into the register that the routed ECO moved to a nearer clock leaf, +12.3 ps on the same route before the move (sign-off, dec-25); -37.4 ps on 20 message outputs with the old 304 ps split of their path (sign-off, dec-23) | met | dec-25, `1f3f8d5`; dec-23, `6fccd6a` |
 | hold, fdt_dec routed | met | met in both modes: +1.9 ps at least (sign-off, dec-25) | met | dec-25, `1f3f8d5` |
 | slew, fdt_dec routed | at most 0.32 ns | met (sign-off) | met | dec-17, `e02600a` |
-| setup, fdt_top | met | at the current RTL (top-62, die of 529.2 x 264.6 um): -452.0 ps after placement on the banks' issue decision over the sixteen hold entries, and -272.2 ps where the tree stage's setup repair stalled on the hold entries' word inputs; rebuilt on a new machine (top-63): -604.9 ps after placement on a bank's retry choice, -314.7 ps where the tree stage's setup repair stalled; the RTL before its last two issue changes (top-60): -586.4 ps after placement and -273.3 ps where the tree stage's setup repair stalled; on the smaller die (top-57): -625.5 ps after placement, tree stage stopped in detailed placement; with lists of four (top-54, not routed): -255.7 ps after placement on 5,058 endpoints, -101.9 ps after the tree stage on 7,810 endpoints over the banks' port and issue registers, the packer's slots, the trigger and the SRAM inputs; the 880 receive-register inputs fed by `msg_*` are not in these figures, and flat timing meets setup there by 1,339.6 ps at SS on top-54's tree (own-flat-fdt_top); with the port and hold gates enabled by the issue's decision (top-53d): -261.0 and -154.7 ps; before the retiming (top-52): -551.0 and -342.9 ps; with the order stage (top-49): -81.4 ps after the tree stage, -115.5 ps after the repair on the global routes; before the order stage, routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-62, `c046718`; top-63, `9f1d399`; top-60, `d77de90`; top-57, `575863b`; top-54, `151d38b`; top-53d, `2021456`; top-52, `1089806`; top-49, `966a758`; top-45, `6ed14c7`; top-21, `5e32163` |
-| hold, fdt_top | met | the receive-register inputs fed by `msg_*` are not in these figures: flat timing on top-54's tree with its routed partition, before the top's hold step, misses hold there by 2.9 ps at FF in func and meets it by 9.8 ps at SS, and in shift by 50.1 ps at SS and 32.0 ps at FF (own-flat-fdt_top; +4.8 ps at FF on top-53c's tree; 87.8 ps short at FF on top-49's global routes with the order stage); top-54's hold step on its tree ended at -12.8 ps at FF after 4,672 buffers; routed with the kit's hold buffers: -2.3 ps at FF on one endpoint in func and in shift, met at SS and TT (sign-off, top-45); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-54, `151d38b`; top-53c, `ed6b673`; top-49, `966a758`; top-45, `6ed14c7`; top-21, `5e32163` |
+| setup, fdt_top | met | at the current RTL by `make signoff` (top-64, die of 529.2 x 264.6 um): -606.4 ps after placement on a bank's retry choice, -752.2 ps after the tree and -323.9 ps after the tree stage's repair of the worst endpoint (TNS -5.53e6 ps on 30,883 endpoints); earlier (top-62): -452.0 ps after placement on the banks' issue decision over the sixteen hold entries, and -272.2 ps where the tree stage's setup repair stalled on the hold entries' word inputs; rebuilt on a new machine (top-63): -604.9 ps after placement on a bank's retry choice, -314.7 ps where the tree stage's setup repair stalled; the RTL before its last two issue changes (top-60): -586.4 ps after placement and -273.3 ps where the tree stage's setup repair stalled; on the smaller die (top-57): -625.5 ps after placement, tree stage stopped in detailed placement; with lists of four (top-54, not routed): -255.7 ps after placement on 5,058 endpoints, -101.9 ps after the tree stage on 7,810 endpoints over the banks' port and issue registers, the packer's slots, the trigger and the SRAM inputs; the 880 receive-register inputs fed by `msg_*` are not in these figures, and flat timing meets setup there by 1,339.6 ps at SS on top-54's tree (own-flat-fdt_top); with the port and hold gates enabled by the issue's decision (top-53d): -261.0 and -154.7 ps; before the retiming (top-52): -551.0 and -342.9 ps; with the order stage (top-49): -81.4 ps after the tree stage, -115.5 ps after the repair on the global routes; before the order stage, routed with the kit's hold buffers (top-45): -162.9 ps at SS in func, 99 endpoints (sign-off); first full pass: -622.0 ps routed (sign-off) | open | top-64, `babd0b6`; top-62, `c046718`; top-63, `9f1d399`; top-60, `d77de90`; top-57, `575863b`; top-54, `151d38b`; top-53d, `2021456`; top-52, `1089806`; top-49, `966a758`; top-45, `6ed14c7`; top-21, `5e32163` |
+| hold, fdt_top | met | at the current RTL the tree stage's hold step at FF (top-64) put in 8,321 buffers and left -134.2 ps on the group stage's entry registers; flat timing on that tree database meets hold on the receive-register inputs fed by `msg_*` by 12.8 ps at SS and 14.8 ps at FF, and misses it by 22.9 ps at FF inside a bank's record path (own-flat-fdt_top). The receive-register inputs fed by `msg_*` are not in the flow's figures: flat timing on top-54's tree with its routed partition, before the top's hold step, misses hold there by 2.9 ps at FF in func and meets it by 9.8 ps at SS, and in shift by 50.1 ps at SS and 32.0 ps at FF (own-flat-fdt_top; +4.8 ps at FF on top-53c's tree; 87.8 ps short at FF on top-49's global routes with the order stage); top-54's hold step on its tree ended at -12.8 ps at FF after 4,672 buffers; routed with the kit's hold buffers: -2.3 ps at FF on one endpoint in func and in shift, met at SS and TT (sign-off, top-45); first full pass: -1,025.7 ps in shift at SS (sign-off) | open | top-64, `babd0b6`; top-54, `151d38b`; top-53c, `ed6b673`; top-49, `966a758`; top-45, `6ed14c7`; top-21, `5e32163` |
 | slew and capacitance, fdt_top routed | 0.32 ns, Liberty's capacitance | routed with the kit's hold buffers: 180 pins over the slew limit at SS (0.840 ns at most), 76 at TT, 83 at FF, 4 over capacitance (35.0 fF), on the ECO's HB1xp67 wire buffers and the pins they drive (sign-off); banked tracker routed (top-32's tree): 570 pins over at SS (sign-off) | open | top-45, `6ed14c7`; top-40, `1e29a48` |
 | DRC and LVS | clean | fdt_dec clean with the kit's hold buffers (sign-off, dec-25); fdt_top with the kit's hold buffers routed with 0 detailed route violations and no antenna violation, ECO route clean, GDS written; the DRC and LVS decks not yet run on it; the first full pass had 19 rule types beyond a stock block's and 2,014 LVS shorts | open (top); met (partition) | dec-25, `1f3f8d5`; top-45, `6ed14c7`; top-21, `5e32163` |
-| insertion delay, clk_core | at most 595 ps | fdt_top: at the current RTL 841.7 ps at most at SS on top-62's tree in the tree stage's own report (placement parasitics), 692.7 ps at least; 835.3 ps (673.6 ps at least) on top-63's; 759.5 ps on top-60's tree and 800.3 ps on top-61's (the RTL before the last issue changes, same die); no own clock check at the current RTL; with hold lists of four 743.6 ps at SS (499.5 ps at FF) on top-54's tree (own check), the tree's target set by link 0 bank 1's write port gate; 711.5 ps on top-53c's tree; 627.7 ps with the order stage (top-49); fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF); 555.7 ps at SS and 391.5 ps at FF on top-45's global routes (own check), not yet on a routed top | open (top); met (partition) | top-62, `c046718`; top-63, `9f1d399`; top-60, `d77de90`; top-61, `d683329`; top-54, `151d38b`; top-53c, `ed6b673`; top-49, `966a758`; dec-14, `7b70067`; top-39, `025dc5c`; top-45, `27043b9` |
-| insertion delay, divided | at most 714 ps | fdt_top: at the current RTL 786.4 ps (clk_half) and 774.6 ps (clk_qtr) at most at SS on top-62's tree in the tree stage's own report, over the limit; 721.0 and 722.1 ps on top-60's tree, 763.1 and 766.2 ps on top-61's; no own clock check at the current RTL; with hold lists of four 726.9 ps (clk_half, over the limit) and 693.3 ps (clk_qtr) at SS on top-54's tree (own check); 692.7 and 655.0 ps on top-53c's tree; fdt_dec 262.8 ps at most (clk_half); fdt_top 604.3 ps (clk_half) and 539.6 ps (clk_qtr) at SS on top-45's global routes | open (top); met (partition) | top-62, `c046718`; top-60, `d77de90`; top-61, `d683329`; top-54, `151d38b`; top-53c, `ed6b673`; dec-14, `7b70067`; top-45, `27043b9` |
-| skew | 80 ps in a partition, 100 ps across | no own clock check at the current RTL (the tree stage's own report on top-60's tree spreads clk_core's top sinks over 622.4 to 759.5 ps); with hold lists of four, on top-54's tree with its routed partition (own check): clk_core across levels 117.4 ps at SS, over the limit, 96.8 ps at FF; clk_half across levels 88.4 / 55.4 ps, core/half 92.0 / 89.6 ps, half/quarter 38.4 / 52.3 ps and each partition's clk_core 79.3 / 66.7 ps, met; on top-53c's tree clk_core across levels 110.3 / 102.9 ps; with the order stage (top-49): clk_half across levels 122.3 / 129.5 ps and core/half 129.0 / 121.9 ps; on top-45's global routes (own check, after the hold steps): across levels clk_core 68.1 / 69.7 ps, clk_half 103.0 ps at SS; not yet on a routed top | open (top); met (partition) | top-54, `151d38b`; top-53c, `ed6b673`; top-49, `966a758`; top-45, `27043b9`; dec-14, `7b70067` |
+| insertion delay, clk_core | at most 595 ps | fdt_top: at the current RTL 823.9 ps at SS (666.9 ps at least) and 567.7 ps at FF on top-64's tree database after its hold step (own check, placement parasitics, the routed partition in place); 841.7 ps at most at SS on top-62's tree in the tree stage's own report (placement parasitics), 692.7 ps at least; 835.3 ps (673.6 ps at least) on top-63's; 759.5 ps on top-60's tree and 800.3 ps on top-61's (the RTL before the last issue changes, same die); with hold lists of four 743.6 ps at SS (499.5 ps at FF) on top-54's tree (own check), the tree's target set by link 0 bank 1's write port gate; 711.5 ps on top-53c's tree; 627.7 ps with the order stage (top-49); fdt_dec 303.6 ps at most (own check, SS, dec-17); fdt_top 567.1 ps at most on tree attempt 6 (own check, SS, placement parasitics; 395.8 ps at FF); 555.7 ps at SS and 391.5 ps at FF on top-45's global routes (own check), not yet on a routed top | open (top); met (partition) | top-64, `babd0b6`; top-62, `c046718`; top-63, `9f1d399`; top-60, `d77de90`; top-61, `d683329`; top-54, `151d38b`; top-53c, `ed6b673`; top-49, `966a758`; dec-14, `7b70067`; top-39, `025dc5c`; top-45, `27043b9` |
+| insertion delay, divided | at most 714 ps | fdt_top: at the current RTL 768.3 ps (clk_half) and 767.2 ps (clk_qtr) at SS on top-64's tree database (own check), over the limit, and 487.4 and 466.4 ps at FF; 786.4 ps (clk_half) and 774.6 ps (clk_qtr) at most at SS on top-62's tree in the tree stage's own report, over the limit; 721.0 and 722.1 ps on top-60's tree, 763.1 and 766.2 ps on top-61's; with hold lists of four 726.9 ps (clk_half, over the limit) and 693.3 ps (clk_qtr) at SS on top-54's tree (own check); 692.7 and 655.0 ps on top-53c's tree; fdt_dec 262.8 ps at most (clk_half); fdt_top 604.3 ps (clk_half) and 539.6 ps (clk_qtr) at SS on top-45's global routes | open (top); met (partition) | top-64, `babd0b6`; top-62, `c046718`; top-60, `d77de90`; top-61, `d683329`; top-54, `151d38b`; top-53c, `ed6b673`; dec-14, `7b70067`; top-45, `27043b9` |
+| skew | 80 ps in a partition, 100 ps across | at the current RTL on top-64's tree database after its hold step (own check): clk_core across levels 125.3 ps at SS and 115.0 ps at FF, over the limit, the core/half crossing 80.8 ps at SS and 127.7 ps at FF, over at FF, half/quarter 58.7 and 28.9 ps, and clk_core inside each partition 79.3 ps at SS; with hold lists of four, on top-54's tree with its routed partition (own check): clk_core across levels 117.4 ps at SS, over the limit, 96.8 ps at FF; clk_half across levels 88.4 / 55.4 ps, core/half 92.0 / 89.6 ps, half/quarter 38.4 / 52.3 ps and each partition's clk_core 79.3 / 66.7 ps, met; on top-53c's tree clk_core across levels 110.3 / 102.9 ps; with the order stage (top-49): clk_half across levels 122.3 / 129.5 ps and core/half 129.0 / 121.9 ps; on top-45's global routes (own check, after the hold steps): across levels clk_core 68.1 / 69.7 ps, clk_half 103.0 ps at SS; not yet on a routed top | open (top); met (partition) | top-64, `babd0b6`; top-54, `151d38b`; top-53c, `ed6b673`; top-49, `966a758`; top-45, `27043b9`; dec-14, `7b70067` |
 | cells, fdt_dec | about 27,000 | 24,335 synthesized | met | dec-23, `6fccd6a` |
 | cells, fdt_top's own | about 18,000 (limits: 60,000 placed) | 285,754 synthesized at the current RTL, with hold lists of 16 (top-62; 284,622 before its last two issue changes, top-57; 220,479 with lists of 8, top-55); 209,034 with lists of four (top-54); 204,611 before the one order of a location's lookups and the gates' enables (top-53c); 191,002 before the issue registers (top-52); 185,963 with the order stage (top-49); 145,537 with the banked tracker before them, 32,742 of them flip-flops | open | top-62, `c046718`; top-57, `575863b`; top-55, `31371e5`; top-54, `151d38b`; top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; top-27, `f5f0ffb` |
 | utilization, fdt_dec | 54% | 55.4% placed, 63.2% routed (67.1% in dec-15) | open | dec-14, `7b70067`; dec-17, `e02600a` |
-| utilization, fdt_top | 52% | 62.2% placed at the current RTL on the die of 529.2 x 264.6 um (own floorplan check, top-62), 62.4% in top-63; 77.6% on the die of 489.2 x 244.6 um (top-57); 63.7% with lists of 8 (top-55); 59.9% with lists of four (top-54); 59.2% in top-53c; 57.3% before the issue registers (top-52); 56.6% with the order stage (top-49); 49.0% before it | open | top-62, `c046718`; top-57, `575863b`; top-55, `31371e5`; top-54, `151d38b`; top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; top-46, `4813285` |
+| utilization, fdt_top | 52% | 62.4% placed at the current RTL by `make signoff` (own floorplan check, top-64); 62.2% placed at the current RTL on the die of 529.2 x 264.6 um (own floorplan check, top-62), 62.4% in top-63; 77.6% on the die of 489.2 x 244.6 um (top-57); 63.7% with lists of 8 (top-55); 59.9% with lists of four (top-54); 59.2% in top-53c; 57.3% before the issue registers (top-52); 56.6% with the order stage (top-49); 49.0% before it | open | top-64, `babd0b6`; top-62, `c046718`; top-57, `575863b`; top-55, `31371e5`; top-54, `151d38b`; top-53c, `ed6b673`; top-52, `1089806`; top-49, `966a758`; top-46, `4813285` |
 | outline | about 2:1, die at most 86,000 um2 (limits) | 2.00:1, 529.2 x 264.6 um (140,030 um2) since the hold lists of 16 (489.24 x 244.62 um, 119,679 um2, before) | open (die area) | top-60, `d77de90`; top-28, `4174147` |
 | channels between partitions | at most 12 um | 11.93 um | met | top-62, `c046718`; top-28, `4174147` |
 | SLVT share | at most 32% | fdt_dec 9.2%, fdt_top 14.7% at global route (own check) | met | dec-14, `7b70067`; top-28, `71b71ce` |
@@ -348,7 +350,7 @@ the sign-off command, which judges every level and is not part of this repositor
 
 | command | does |
 |---|---|
-| `make test` | the CI test, about 25 to 28 minutes (25 at `9f1d399`): bench, coverage and both levels' mutants; the partition through placement with its checks and early sign-off; the top's synthesis, floorplan, floorplan faults and early sign-off |
+| `make test` | the CI test, about 23 to 26 minutes (26 at `589d1aa` with a layout run beside it): bench, coverage and both levels' mutants; the partition through placement with its checks and early sign-off; the top's synthesis, floorplan, floorplan faults and early sign-off |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each, and the own checks and simulations (hours; summary in `build/full/results`) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make bench-misses` | the top bench's listed misses outside its twelve runs (`lag_overtake`, `lag_reuse` and the failing load seeds of `bank_issue`), one line each; fails while any does (about 3 minutes) |
