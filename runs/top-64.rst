@@ -81,10 +81,27 @@ The global route ended its ten extra iterations with 80,251 overflow::
 The map (``top-64-congestion.png``, from the router's report on the tree database) puts
 almost all of it over the southern part of the four partitions, next to the strip below
 them that holds the flit inputs' port buffers and 1,421 hold cells. The upper band with the
-tracker is nearly free of overflow. top-45 routed this floorplan's row of partitions with
-no overflow after a hold step of 1,158 buffers, and top-54 had 5,393. The hold step here
-took 8,321. We have not yet traced which hold paths put cells below the partitions, or
-whether the routed views' input timing changed since top-45.
+tracker is nearly free of overflow. Of the 1,421 hold cells in that strip, 1,414 drive the
+flit ports' input buffers, so the hold step delayed the flit inputs at the top, ahead of the
+partition's own hold buffers behind the same pins. top-45 routed this floorplan's row of
+partitions with no overflow after a hold step of 1,158 buffers, and top-54 had 5,393. The
+hold step here took 8,321.
+
+The flit inputs' hold at FF on the tree database before the hold step shows why (one corner
+loaded, the routed partition's views, one bit read)::
+
+    468.5   clock network delay (propagated)      input delay counts from the mean arrival
+    480.5   u_dec0/flit_data[300] (fdt_dec)       data arrival time
+    425.4   u_dec0/clk_core (fdt_dec)
+    103.3   library hold time                     the routed view's hold at the pin
+    -56.2   slack (VIOLATED)
+
+The routed partition's view asks 103.3 ps of hold at its flit pins at FF, while the top
+clocks the partition pin 43 ps before its registers' mean arrival, from which the flit
+ports' minimum input delay of 0 counts. Each of the 2,112 flit bits therefore needs about
+56 ps of delay at the top, with 323 ps of setup to spare, and the only place beside the ports
+is the strip below the partitions. The partition's own flow repairs hold at these pins
+against its own input delays, so the two budgets for the flit inputs' hold do not meet.
 
 With that overflow the run was stopped in the global route session's repair of the
 routes, before its setup repair and before detailed routing, so the session wrote no
