@@ -119,7 +119,7 @@ export CTS_ARGS               = -sink_clustering_enable -sink_clustering_max_dia
 # The trunk spine runs below the capture FIFOs' SRAMs (y = 158.4 um), so that its taps sit
 # between the receive strip and the tracker banks.
 export FDT_TRUNK_SPINE_Y     ?= 150
-# Each partition clock pin is brought to the midpoint of the top's clk_core sinks (late arrival
+# Each partition clock pin is brought to the mean of the top's clk_core sinks (late arrival
 # at SS) less the partition's own insertion from its view (259.4 ps) plus this offset (ps). Behind
 # its pin the partition's clk_core sinks arrive 215.6 to 275.7 ps late (own check on run top-37's
 # tree), so their midpoint lies 259.4 - 275.7 + 60.1 / 2 = 13.7 ps short of the view's
