@@ -1259,6 +1259,19 @@ placement. Utilization is placed cell area over core area.
      - 62,695
      - 62.4%
      - `top-64 <top-64.rst>`_
+   * - top-65
+     - 2026-12-26
+     - b58b3ea
+     - fdt_top
+     - top-64's placement with the partition clock pins at the mean of the top's tree: flit inputs short of hold at FF before the hold step 1,824 (2,053 in top-64), worst -58.9 ps (-72.8); setup unchanged; tree stage only
+     - -323.9
+     - -5,532,396
+     - -58.9 (flit inputs, FF)
+     - n/a
+     - n/a
+     - 62,695
+     - 62.4%
+     - `top-65 <top-65.rst>`_
 
 
 Running the partition flow

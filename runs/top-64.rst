@@ -108,4 +108,7 @@ routes, before its setup repair and before detailed routing, so the session wrot
 database. The tree database after the hold step stays in the build folder. The last top layout that reached GDS and sign-off
 is still top-45 (``6ed14c7``).
 
+Run top-65 builds the tree again with the partition clock pins at the mean of the top's
+tree (``b58b3ea``).
+
 .. image:: top-64-congestion.png

@@ -39,7 +39,12 @@ tree stage writes its database with setup -323.9 ps after repairing the worst en
 (clk_core 666.9 to 823.9 ps), the hold step at FF puts in 8,321 buffers and leaves
 -134.2 ps, and the global route ends with 80,251 overflow over the southern parts of the
 partitions, beside the strip below them where 1,421 of the hold cells stand, so the run
-stopped before detailed routing. The same RTL placed at -452.0 ps on another machine
+stopped before detailed routing. Those cells delay the flit inputs, whose hold at FF the
+two levels budget apart: the routed partition's view asks 103.3 ps at its flit pins, and
+the top's flit data reach them at its own mean clock arrival. With the partition clock
+pins at the mean of the top's tree rather than its midpoint (top-65, `b58b3ea`), 1,824
+flit bits are short of hold at FF before the hold step, worst -58.9 ps, against 2,053 and
+-72.8 ps (top-64). The same RTL placed at -452.0 ps on another machine
 (top-62). The hold lists also lose lookups of legal traffic when one direction runs about
 60 core cycles late at the rated rate (bench's listed misses, Open below). At the RTL with
 lists of four, the top was placed, taken through its tree stage with setup 101.9 ps short
