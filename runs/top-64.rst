@@ -98,7 +98,7 @@ loaded, the routed partition's views, one bit read)::
 
 The routed partition's view asks 103.3 ps of hold at its flit pins at FF, while the top
 clocks the partition pin 43 ps before its registers' mean arrival, from which the flit
-ports' minimum input delay of 0 counts. Each of the 2,112 flit bits therefore needs about
+ports' minimum input delay of 0 counts. Each of the 2,116 flit inputs therefore needs about
 56 ps of delay at the top, with 323 ps of setup to spare, and the only place beside the ports
 is the strip below the partitions. The partition's own flow repairs hold at these pins
 against its own input delays, so the two budgets for the flit inputs' hold do not meet.
