@@ -4,9 +4,10 @@
 # The two levels run side by side. The partition's LEF for the top is the same at every stage of
 # its flow (flow/scripts/partition_lef.tcl), so the top is synthesized and placed on views from
 # the partition's own floorplan, its tree is built on the partition's tree-stage views, and both
-# happen while the partition is routed (1 h 25 min in run dec-21). The top's hold step and everything after it run on the
-# routed views (the top's ECO and final stages first find the two LEFs the same). Threads: the partition's flow 8 and the top's 7;
-# the partition's sign-off 4 beside the top's detailed route, ECO and final stage at 11.
+# happen while the partition is routed. The top's hold step and everything after it run on the
+# routed views (the top's ECO and final stages first find the two LEFs the same). Threads: the
+# partition's flow 8 and the top's 7; the partition's sign-off 4 beside the top's detailed
+# route, ECO and final stage at 11.
 set -u
 cd "$(dirname "$0")/.."
 

@@ -133,8 +133,9 @@ export FDT_SDC                = $(SDC_FILE)
 export FDT_CLOCK_MUXES        = u_half_div.u_clk_mux.u_ao u_qtr_div.u_clk_mux.u_ao
 export FDT_CLOCK_MUXES_CLOCKS = u_half_div.u_clk_mux.u_ao clk_half u_qtr_div.u_clk_mux.u_ao clk_qtr
 export SETUP_SLACK_MARGIN     = 20
-# Repair works on the worst 5% of the failing endpoints. With all 7,930 of run top-09 it made
-# 500 rounds in 20 minutes without moving the worst slack.
+# Repair works on the worst 5% of the failing endpoints, except in the sessions that
+# FDT_SETUP_MAX_ITERATIONS bounds (below). With all 7,930 of run top-09 it made 500 rounds in
+# 20 minutes without moving the worst slack.
 export TNS_END_PERCENT        = 5
 export HOLD_SLACK_MARGIN      = 2
 # Hold repair (tree stage, global routes, scan shift, ECO) may use the kit's hold buffers,

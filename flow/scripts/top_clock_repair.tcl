@@ -638,11 +638,9 @@ utl::info FLW 1108 "$moved late registers moved to other leaves"
 # PARTITION BRANCHES
 # Each partition's clock pin is brought to the mean of the top's clk_core sinks less the
 # partition's own insertion from its timing view, plus the offset, so that the partition's
-# registers centre on the mean from which the flit ports' budgets count. Centred on the
-# midpoint of a tree with a long late tail (666.9 to 823.9 ps, mean 721.5 ps, run top-64),
-# the partitions' registers came 24 ps after the mean at SS, and each flit input took about
-# 56 ps of hold delay at FF in the strip below the partitions. The trunk reaches the pins
-# early, and delay buffers beside each pin make up the rest.
+# registers centre on the mean from which the flit ports' budgets count, which on a tree with
+# a long late tail lies well before the midpoint. The trunk reaches the pins early, and delay
+# buffers beside each pin make up the rest.
 lassign [top_measure] groups extremes
 lassign [dict get $extremes clk_core] mean earliest latest
 set pin_target [expr {$mean - $partition_insertion + $partition_offset}]
