@@ -176,7 +176,8 @@ Open:
 - The top's mutant draw (default seed) catches 28 of 30 and 18 of 20 in control at
   `f0d1fb3`, where `apb` reads the core-family registers again with clk_core at 4 ns and so
   catches 16 (a status read started in every pclk cycle, which returns the value of the read
-  before it once a core read outlasts a pclk cycle); CI at `babd0b6` caught 27 of 30. By
+  before it once a core read outlasts a pclk cycle), as in CI at `589d1aa`; CI at `babd0b6`
+  caught 27 of 30. By
   reading of the RTL and the draw's netlist, not a proof, survivors 2 (bit 3 of a one-bit
   counter step) and 18 (bit 5 of a difference of which only the sign is read) change no
   output, and the control survivors 98 (the configuration resend after a core release) and
