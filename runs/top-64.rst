@@ -88,7 +88,8 @@ partitions with no overflow after a hold step of 1,158 buffers, and top-54 had 5
 hold step here took 8,321.
 
 The flit inputs' hold at FF on the tree database before the hold step shows why (one corner
-loaded, the routed partition's views, one bit read)::
+loaded, the routed partition's views, one bit read, in an OpenROAD session of our own that
+is not committed, as is the count of hold cells by place above)::
 
     468.5   clock network delay (propagated)      input delay counts from the mean arrival
     480.5   u_dec0/flit_data[300] (fdt_dec)       data arrival time
