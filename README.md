@@ -189,9 +189,9 @@ Open:
   closure of an open flit in its eighth idle cycle), which `open_flit` now catches
   (`24f37bb`, 29 of 30 and 20 of 20 in control), and 27 (a statistics counter's clock gate
   held open), which by reading of the RTL, not a proof, changes no output.
-- CI took 23 minutes on a clean clone of `b58b3ea`, 26 on `589d1aa` and 23 on `babd0b6` (20
-  passed), each with a layout run beside it, and 25 minutes on `9f1d399` with the machine to
-  itself, against about 20. The top's mutants (1,235 s at `b58b3ea`) and the top's synthesis
+- CI took 22 minutes on a clean clone of `030ee76` with the machine to itself, and 23 minutes
+  on `b58b3ea`, 26 on `589d1aa` and 23 on `babd0b6` (20 passed) with a layout run beside
+  each, against about 20. The top's mutants (1,235 s at `b58b3ea`) and the top's synthesis
   (950 s, most of it in ABC on one thread) set the length. The top's bench and coverage take about 4 and 5 minutes, since the bench's
   tests run in processes of their own (with every test inlined in its main process the
   bench took 20 minutes of C++ compile at `35396fb`, where CI took 36).
@@ -356,7 +356,7 @@ the sign-off command, which judges every level and is not part of this repositor
 
 | command | does |
 |---|---|
-| `make test` | the CI test, about 23 to 26 minutes (23 at `b58b3ea` with a layout run beside it): bench, coverage and both levels' mutants; the partition through placement with its checks and early sign-off; the top's synthesis, floorplan, floorplan faults and early sign-off |
+| `make test` | the CI test, about 22 to 26 minutes (22 at `030ee76`): bench, coverage and both levels' mutants; the partition through placement with its checks and early sign-off; the top's synthesis, floorplan, floorplan faults and early sign-off |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each, and the own checks and simulations (hours; summary in `build/full/results`) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make bench-misses` | the top bench's listed misses outside its twelve runs (`lag_overtake`, `lag_reuse` and the failing load seeds of `bank_issue`), one line each; fails while any does (about 3 minutes) |
